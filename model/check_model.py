@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_model.py
+# Physical sanity checks of the reference model
+# -----------------------------------------------------------------------------
+
+import argparse
+import sys
+from dataclasses import replace
+
+import numpy as np
+
+from make_cases import CASE_BY_NAME, build_case, modest_channels
+from pn import HEADER_AMPLITUDE
+from stimulus import SYMBOL_RATE, circular_body, cfo_units
+
+# Error on the true paths and mean floor elsewhere, both relative. A linear PN595 estimate carries
+# partial-correlation sidelobes of about 1/16 of every path at every lag, and taps beyond the cyclic
+# prefix of a PN945 header are read from a partial window, so those cases get wider limits.
+ESTIMATE_LIMITS = {
+    "workload":   (0.20, 0.04),
+    "pn420":      (0.05, 0.02),
+    "pn595":      (0.25, 0.10),
+    "pn595_1000": (0.25, 0.10),
+    "restore":    (0.08, 0.02),
+    "pn945_cfo":  (0.05, 0.02),
+}
+SCALE_TOLERANCE = 0.06
+CFO_TOLERANCE = {"PN420": 30, "PN595": 15, "PN945": 30}
+RESTORE_TOLERANCE = 0.15
+
+
+def fit(measured, reference):
+    gain = np.vdot(reference, measured) / np.vdot(reference, reference)
+    error = np.linalg.norm(measured - gain * reference) / np.linalg.norm(gain * reference)
+    return gain, error
+
+
+def frame_offsets(case, branch):
+    frame = case.result.frames[0]
+    return frame.header_starts[branch] - case.transmission.header_starts[-1]
+
+
+# ---- Lock ----
+
+def check_lock(case):
+    lines = []
+    passed = True
+    frame = case.result.frames[0]
+    for branch, name in enumerate("AB"):
+        offset = frame_offsets(case, branch)
+        previous = frame.work[branch].body_start - frame.mode.header_length - case.transmission.header_starts[-2]
+        good = offset == previous == 0
+        passed &= good
+        lines.append(f"branch {name} header start offset {offset}, previous {previous}")
+    return passed, lines
+
+
+# ---- Channel estimate ----
+
+def expected_response(case, branch):
+    mode = case.spec.mode
+    channel = case.channels[branch]
+    offset = frame_offsets(case, branch)
+    response = np.zeros(mode.lags, dtype=complex)
+    for delay, gain in zip(channel.delays, channel.gains):
+        lag = delay - offset
+        if 0 <= lag < mode.valid_taps:
+            weight = 1.0
+            if mode.cyclic and lag > mode.core_start:
+                weight = (mode.period - (lag - mode.core_start)) / mode.period
+            response[lag] += gain * weight
+    return response
+
+
+def estimate_scale(mode):
+    length = mode.period if mode.cyclic else mode.linear_length
+    return HEADER_AMPLITUDE * length / (1 << mode.shift)
+
+
+def check_estimate(case):
+    lines = []
+    passed = True
+    mode = case.spec.mode
+    path_limit, floor_limit = ESTIMATE_LIMITS[case.spec.name]
+    for branch, name in enumerate("AB"):
+        work = case.result.frames[0].work[branch]
+        measured = work.second_estimate[0] + 1j * work.second_estimate[1]
+        expected = expected_response(case, branch)
+        paths = np.flatnonzero(expected)
+        others = np.setdiff1d(np.arange(mode.valid_taps), paths)
+        gain, error = fit(measured[paths], expected[paths])
+        scale = abs(gain) / estimate_scale(mode)
+        floor = np.sqrt(np.mean(np.abs(measured[others]) ** 2)) / np.max(np.abs(measured))
+        found = len(set(paths.tolist()) & set(work.ranked))
+        good = error < path_limit and floor < floor_limit and abs(scale - 1) < SCALE_TOLERANCE
+        passed &= good
+        lines.append(f"branch {name} error on {len(paths)} paths {error:.4f}, floor elsewhere {floor:.4f} of the main tap,"
+                     f" scale {scale:.4f}, main tap {work.main_tap}, ranked on paths {found} of {min(len(paths), 32)}")
+    return passed, lines
+
+
+# ---- Frequency offset ----
+
+def check_cfo(case):
+    mode = case.spec.mode
+    truth = cfo_units(case.spec.cfo_hz)
+    estimate = case.result.cfo[-1]
+    error = estimate - truth
+    passed = abs(error) <= CFO_TOLERANCE[mode.name]
+    hertz = estimate / (1 << 20) * SYMBOL_RATE
+    return passed, [f"{mode.name} true {case.spec.cfo_hz:.0f} Hz ({truth:.1f}), estimate {estimate} ({hertz:.0f} Hz),"
+                    f" error {error:.1f} units"]
+
+
+# ---- Restored body ----
+
+def check_restore(case):
+    lines = []
+    passed = True
+    mode = case.spec.mode
+    body = case.transmission.bodies[-2]
+    for branch, name in enumerate("AB"):
+        work = case.result.frames[0].work[branch]
+        restored = work.body[0] + 1j * work.body[1]
+        reference = circular_body(body, case.channels[branch])
+        span = mode.valid_taps - 1
+        gain, error = fit(restored[:span], reference[:span])
+        raw_index = work.body_start + np.arange(span)
+        raw = case.samples[raw_index, 2 * branch] + 1j * case.samples[raw_index, 2 * branch + 1]
+        _, raw_error = fit(raw, reference[:span])
+        _, whole_error = fit(restored, reference)
+        good = error < RESTORE_TOLERANCE and 2 * error < raw_error and abs(abs(gain) - 1) < 0.05
+        passed &= good
+        lines.append(f"branch {name} restored samples 0..{span - 1} error {error:.4f} (as received {raw_error:.4f}),"
+                     f" whole body {whole_error:.4f}, gain {abs(gain):.4f}")
+    return passed, lines
+
+
+# ---- Combining ----
+
+def check_combine(case):
+    worst = 0.0
+    passed = True
+    for carrier, (value_i, value_q, power, exponent) in zip(case.carriers, case.result.eq):
+        ya_i, ya_q, ha_i, ha_q, yb_i, yb_q, hb_i, hb_q = (int(value) for value in carrier)
+        combined = np.conj(complex(ha_i, ha_q)) * complex(ya_i, ya_q) + np.conj(complex(hb_i, hb_q)) * complex(yb_i, yb_q)
+        total = ha_i * ha_i + ha_q * ha_q + hb_i * hb_i + hb_q * hb_q
+        step = float(1 << exponent)
+        errors = (value_i * step - combined.real, value_q * step - combined.imag, power * step - total)
+        if any(e > 0 or e <= -step for e in errors):
+            passed = False
+        if not all(-32768 <= v <= 32767 for v in (value_i, value_q, power)):
+            passed = False
+        if exponent and max(abs(value_i), abs(value_q), power) < 1 << 13:
+            passed = False
+        largest = max(abs(combined.real), abs(combined.imag), total, 1.0)
+        worst = max(worst, max(abs(e) for e in errors) / largest)
+    return passed, [f"{len(case.result.eq)} carriers, worst error {worst:.2e} of the largest part"]
+
+
+# PN945 offset estimate on a channel inside the cyclic prefix, which the workload channel is not
+SPECS = dict(CASE_BY_NAME)
+SPECS["pn945_cfo"] = replace(CASE_BY_NAME["workload"], name="pn945_cfo", seed=58, cfo_hz=400.0,
+                             channels=modest_channels, burst_offset=10, carrier_count=0)
+
+CHECKS = {
+    "workload":   (check_lock, check_estimate, check_combine),
+    "pn420":      (check_lock, check_estimate, check_cfo, check_combine),
+    "pn595":      (check_lock, check_estimate, check_cfo, check_combine),
+    "pn595_1000": (check_lock, check_estimate, check_cfo, check_combine),
+    "restore":    (check_lock, check_estimate, check_restore, check_combine),
+    "pn945_cfo":  (check_lock, check_estimate, check_cfo),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Physical checks of the Bight-SYNC model")
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+
+    failures = 0
+    checks = 0
+    for name in arguments.names or list(SPECS):
+        case = build_case(SPECS[name])
+        for check in CHECKS[name]:
+            passed, lines = check(case)
+            checks += 1
+            failures += not passed
+            print(f"{'PASS' if passed else 'FAIL'} {name} {check.__name__}")
+            for line in lines:
+                print(f"     {line}")
+    print(f"{checks - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,158 @@
+# -----------------------------------------------------------------------------
+# frame.py
+# Channel estimates, tail removal and spill per branch
+# -----------------------------------------------------------------------------
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from arith import sat14, sat16
+from pn import BODY_LENGTH
+
+RANKED_TAPS = 32
+REBUILD_SHIFT = 4
+COEFFICIENT_SHIFT = 14
+COEFFICIENT_LIMIT = 32767
+SPILL_BLOCK = 16
+
+
+@dataclass
+class BranchWork:
+    mode: object
+    body_start: int
+    header_start: int
+    first_estimate: tuple = None
+    ranked: list = field(default_factory=list)
+    main_tap: int = 0
+    coefficients: list = field(default_factory=list)
+    tail: tuple = None
+    body: tuple = None
+    second_estimate: tuple = None
+    spill_tap_blocks: int = 0
+
+
+# ---- Estimate ----
+
+def estimate(buffer_i, buffer_q, mode, header_start):
+    reference = mode.estimate_chips
+    lags = np.arange(mode.valid_taps)
+    if mode.cyclic:
+        window = header_start + mode.core_start + np.arange(mode.period)
+        table = reference[(np.arange(mode.period)[None, :] - lags[:, None]) % mode.period]
+        acc_i = table @ buffer_i[window]
+        acc_q = table @ buffer_q[window]
+    else:
+        offsets = header_start + lags[:, None] + np.arange(mode.linear_length)[None, :]
+        acc_i = buffer_i[offsets] @ reference
+        acc_q = buffer_q[offsets] @ reference
+
+    taps_i = np.zeros(mode.lags, dtype=np.int64)
+    taps_q = np.zeros(mode.lags, dtype=np.int64)
+    taps_i[:mode.valid_taps] = sat16(acc_i >> mode.shift)
+    taps_q[:mode.valid_taps] = sat16(acc_q >> mode.shift)
+    return taps_i, taps_q
+
+
+# ---- Ranking and coefficients ----
+
+def rank(taps_i, taps_q, mode):
+    magnitude = np.abs(taps_i[:mode.valid_taps]) + np.abs(taps_q[:mode.valid_taps])
+    order = sorted(range(mode.valid_taps), key=lambda d: (-int(magnitude[d]), d))
+    return order[:RANKED_TAPS]
+
+
+def scaled_ratio(value, power):
+    magnitude = (abs(value) << COEFFICIENT_SHIFT) // power
+    magnitude = min(magnitude, COEFFICIENT_LIMIT)
+    return -magnitude if value < 0 else magnitude
+
+
+def coefficients(taps_i, taps_q, ranked):
+    main = ranked[0]
+    main_i = int(taps_i[main])
+    main_q = int(taps_q[main])
+    power = main_i * main_i + main_q * main_q
+    if power == 0:
+        return main, None
+
+    result = []
+    for d in ranked:
+        delta = d - main
+        if delta <= 0:
+            continue
+        tap_i = int(taps_i[d])
+        tap_q = int(taps_q[d])
+        product_re = tap_i * main_i + tap_q * main_q
+        product_im = tap_q * main_i - tap_i * main_q
+        result.append((delta, scaled_ratio(product_re, power), scaled_ratio(product_im, power)))
+    return main, result
+
+
+# ---- Tail rebuild and restoration ----
+
+def rebuild(taps_i, taps_q, mode):
+    lags = np.arange(mode.lags)
+    table = mode.header_chips[(lags[:, None] - lags[None, :]) % mode.header_length]
+    tail_i = sat16((table @ taps_i) >> REBUILD_SHIFT)
+    tail_q = sat16((table @ taps_q) >> REBUILD_SHIFT)
+    return tail_i, tail_q
+
+
+def restore(buffer_i, buffer_q, mode, body_start, header_start, tail):
+    count = mode.valid_taps - 1
+    body = body_start + np.arange(count)
+    header = header_start + np.arange(count)
+    restored_i = sat14(buffer_i[body] + buffer_i[header] - tail[0][:count])
+    restored_q = sat14(buffer_q[body] + buffer_q[header] - tail[1][:count])
+    buffer_i[body] = restored_i
+    buffer_q[body] = restored_q
+
+
+# ---- Spill pass ----
+
+def spill(buffer_i, buffer_q, mode, body_start, header_start, taps):
+    count = mode.valid_taps - 1
+    acc_i = np.zeros(count, dtype=np.int64)
+    acc_q = np.zeros(count, dtype=np.int64)
+    for delta, gain_i, gain_q in taps:
+        n = np.arange(min(delta, count))
+        source = body_start + BODY_LENGTH + n - delta
+        x_i = buffer_i[source]
+        x_q = buffer_q[source]
+        acc_i[n] += gain_i * x_i - gain_q * x_q
+        acc_q[n] += gain_i * x_q + gain_q * x_i
+
+    # Tap blocks in schedule order
+    tap_blocks = 0
+    for start in range(0, count, SPILL_BLOCK):
+        tap_blocks += sum(1 for delta, _, _ in taps if delta > start)
+
+    header = header_start + np.arange(count)
+    buffer_i[header] = sat14(buffer_i[header] - (acc_i >> COEFFICIENT_SHIFT))
+    buffer_q[header] = sat14(buffer_q[header] - (acc_q >> COEFFICIENT_SHIFT))
+    return tap_blocks
+
+
+# ---- One branch of one frame ----
+
+def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_enable=True):
+    work = BranchWork(mode=mode, body_start=previous_start + mode.header_length, header_start=header_start)
+
+    # First estimate and ranking
+    work.first_estimate = estimate(buffer_i, buffer_q, mode, header_start)
+    work.ranked = rank(*work.first_estimate, mode)
+    work.main_tap, work.coefficients = coefficients(*work.first_estimate, work.ranked)
+
+    # Tail rebuild and restoration
+    work.tail = rebuild(*work.first_estimate, mode)
+    restore(buffer_i, buffer_q, mode, work.body_start, header_start, work.tail)
+    body = work.body_start + np.arange(BODY_LENGTH)
+    work.body = (buffer_i[body].copy(), buffer_q[body].copy())
+
+    # Spill pass and second estimate
+    if spill_enable and work.coefficients is not None:
+        work.spill_tap_blocks = spill(
+            buffer_i, buffer_q, mode, work.body_start, header_start, work.coefficients)
+    work.second_estimate = estimate(buffer_i, buffer_q, mode, header_start)
+    return work

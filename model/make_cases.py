@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# make_cases.py
+# Generate stimulus and expected files for every case
+# -----------------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+from dataclasses import dataclass
+
+import numpy as np
+
+from block import run_block
+from casefiles import expected_files, write_expected, write_stimulus
+from pn import PN420, PN595, PN945
+from stimulus import exponential_channel, receive, sparse_channel, transmit
+
+CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CARRIER_LIMIT = 32767
+
+
+@dataclass
+class CaseSpec:
+    name: str
+    mode: object
+    seed: int
+    cfo_hz: float
+    noise: float
+    lead: int
+    burst_offset: int
+    carrier_count: int
+    channels: object
+    slip_frame: int = None
+    corner_carriers: bool = False
+    start_phase: float = None
+    frames: int = 2
+
+
+@dataclass
+class Case:
+    spec: CaseSpec
+    transmission: object
+    channels: tuple
+    samples: np.ndarray
+    carriers: np.ndarray
+    burst_start: int
+    result: object
+
+
+# ---- Channels ----
+
+def workload_channels(rng):
+    # Echo taps sit at every second lag from 450 to 510, so nearly every ranked tap stays active in
+    # every spill block and the spill pass approaches its longest.
+    delays = np.concatenate([[0], np.arange(450, 511, 2)])
+    channels = []
+    for _ in range(2):
+        magnitudes = np.concatenate([[1.0], rng.uniform(0.12, 0.18, 31)])
+        channels.append(sparse_channel(delays, magnitudes, rng))
+    return channels
+
+
+def modest_channels(rng):
+    return [exponential_channel(40, 6, 20, 0.3, rng) for _ in range(2)]
+
+
+def long_channels(rng):
+    # Branch A leads with a real path 5 samples ahead of a stronger imaginary one. With no frequency
+    # offset and no common phase the I signs follow the first path and the Q signs the second, so the
+    # lock lands on the first path and the main tap of the estimate is lag 5.
+    branch_a = exponential_channel(200, 40, 70, 0.4, rng)
+    branch_a.delays = np.concatenate([[0], branch_a.delays + 5])
+    branch_a.gains = np.concatenate([[0.85], [1j], branch_a.gains[1:]])
+    branch_b = exponential_channel(200, 40, 70, 0.4, rng)
+    return [branch_a, branch_b]
+
+
+# ---- Carriers ----
+
+def random_carriers(rng, count):
+    exponents = rng.uniform(2.0, 14.5, (count, 2))
+    channel = 2.0 ** exponents * np.exp(2j * np.pi * rng.uniform(0, 1, (count, 2)))
+    symbols = (rng.choice([-1, 1], (count, 2)) + 1j * rng.choice([-1, 1], (count, 2))) / np.sqrt(2)
+    values = channel * symbols * rng.uniform(0.5, 1.5, (count, 1))
+    values = values + rng.standard_normal((count, 2)) * 0.05 * np.abs(channel)
+    columns = []
+    for branch in range(2):
+        for part in (values[:, branch], channel[:, branch]):
+            columns.append(np.round(part.real))
+            columns.append(np.round(part.imag))
+    return np.clip(np.stack(columns, axis=1), -CARRIER_LIMIT - 1, CARRIER_LIMIT).astype(np.int64)
+
+
+def corner_carriers():
+    low, high = -CARRIER_LIMIT - 1, CARRIER_LIMIT
+    return np.array([
+        [low] * 8,
+        [high] * 8,
+        [0] * 8,
+        [high, low, low, high, high, low, low, high],
+        [low, high, low, low, low, high, low, low],
+        [1, -1, 1, 1, -1, 1, -1, -1],
+        [0, 0, 1, 0, 0, 0, 0, 0],
+        [12345, -54, 0, 0, 0, 0, 0, 0],
+        [-1, -1, -1, -1, -1, -1, -1, -1],
+        [16383, 16384, -16384, 16383, -16385, 16384, 16383, -16384],
+    ], dtype=np.int64)
+
+
+# ---- Case assembly ----
+
+def build_case(spec):
+    rng = np.random.default_rng(spec.seed)
+    channels = spec.channels(rng)
+    tail = spec.burst_offset + 8
+    transmission = transmit(spec.mode, rng, spec.lead, spec.frames, tail, spec.slip_frame)
+    start_phase = rng.uniform(0, 2 * np.pi)
+    if spec.start_phase is not None:
+        start_phase = spec.start_phase
+    received = [receive(transmission.signal, channel, spec.cfo_hz, spec.noise, rng, start_phase) for channel in channels]
+    samples = np.stack([received[0][0], received[0][1], received[1][0], received[1][1]], axis=1)
+
+    carriers = random_carriers(rng, spec.carrier_count)
+    if spec.corner_carriers:
+        corners = corner_carriers()
+        carriers[:len(corners)] = corners
+
+    # Input ends on the sample that opens the burst
+    first_pass = run_block(samples)
+    if not first_pass.frames:
+        raise RuntimeError(f"{spec.name}: no frame work in the stimulus")
+    burst_start = first_pass.frames[0].start_sample + spec.burst_offset
+    samples = samples[:burst_start + 1]
+    result = run_block(samples, carriers)
+    return Case(spec, transmission, channels, samples, carriers, burst_start, result)
+
+
+CASES = (
+    CaseSpec(name="workload", mode=PN945, seed=6, cfo_hz=300.0, noise=24.0, lead=37, burst_offset=1000,
+             carrier_count=3780, channels=workload_channels),
+    CaseSpec(name="pn420", mode=PN420, seed=11, cfo_hz=400.0, noise=24.0, lead=53, burst_offset=200,
+             carrier_count=512, channels=modest_channels, slip_frame=1, corner_carriers=True),
+    CaseSpec(name="pn595", mode=PN595, seed=23, cfo_hz=1728.0, noise=24.0, lead=29, burst_offset=200,
+             carrier_count=256, channels=modest_channels),
+    CaseSpec(name="pn595_1000", mode=PN595, seed=31, cfo_hz=1000.0, noise=24.0, lead=29, burst_offset=200,
+             carrier_count=256, channels=modest_channels),
+    CaseSpec(name="restore", mode=PN420, seed=42, cfo_hz=0.0, noise=24.0, lead=61, burst_offset=200,
+             carrier_count=256, channels=long_channels, start_phase=0.0),
+)
+CASE_BY_NAME = {spec.name: spec for spec in CASES}
+
+
+def write_case(case, root):
+    case_dir = os.path.join(root, case.spec.name)
+    write_stimulus(case_dir, case.samples, case.carriers)
+    write_expected(case_dir, expected_files(case.result, len(case.samples), len(case.carriers), case.burst_start))
+    return case_dir
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the Bight-SYNC test cases")
+    parser.add_argument("names", nargs="*", help="cases to generate (default all)")
+    parser.add_argument("--root", default=CASE_ROOT)
+    arguments = parser.parse_args()
+
+    for name in arguments.names or [spec.name for spec in CASES]:
+        case = build_case(CASE_BY_NAME[name])
+        case_dir = write_case(case, arguments.root)
+        result = case.result
+        main_a, main_b = result.main_taps
+        print(f"{name}: {len(case.samples)} samples, {len(case.carriers)} carriers, {len(result.fft_out)} fft_out values,"
+              f" cfo {result.cfo}, timing {result.timing[0]} {result.timing[1]}, main taps {main_a} {main_b}"
+              f" -> {os.path.relpath(case_dir)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

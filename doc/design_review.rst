@@ -1,0 +1,201 @@
+========================
+Bight-SYNC Design Review
+========================
+
+1. Findings on the plan
+=======================
+
+The plan was reviewed before design work against the statement of work alone.
+Every finding was shown with a concrete failing case, checked against the
+plan and the kit, and fixed in the plan unless the table gives a reason for
+none. Testbench runs are named by their ``+test`` argument. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A two-bit up-counter released from 00 raises clk_h on clk_root edge 1
+       and clk_q on edge 2, where clk_h falls. Every clk_h to clk_q path then
+       has 8.27 ns in silicon against 16.53 ns in the SDC.
+     - High
+     - Down-counter 00, 11, 10, 01 with clk_h on bit 0 and clk_q on bit 1.
+       Root logic takes its phase from the same counter.
+     - ``+test=clocks`` and the reset simulation
+   * - R2
+     - A spill pass that sums 32 scattered taps per header sample needs two
+       unrelated body samples per clk_h cycle from one read path. With 32
+       isolated taps it makes one MAC per clk_h, 32,768 cycles a branch, and
+       the frame reaches about 90,000 cycles.
+     - High
+     - Tap by tap over blocks of 16 header samples, with 16 accumulators in
+       the complex MAC.
+     - ``+test=workload`` (frame_cycles at most 67,200)
+   * - R3
+     - In shift mode a 0 shifted into a reset synchronizer's last stage resets
+       its domain in mid-shift and clears every chain of that domain.
+     - High
+     - With test_mode at 1 the reset synchronizers pass the pin to the flops,
+       and the shift run holds both resets high.
+     - Scan shift simulation of a 0011 pattern through every chain
+   * - R4
+     - The spill pass changes header k+1 in place, and restoration must read
+       it as received. Started after the first estimate, it overwrote the
+       samples before the same branch's rebuild, so every restored sample
+       lost the spill.
+     - Medium
+     - Lane order first estimate A, rebuild A, first estimate B, rebuild B,
+       then both second estimates, and each spill block waits for its
+       restoration.
+     - ``+test=restore``, ``+test=workload``
+   * - R5
+     - Matching the whole divider (flop and mux, about 0.7 ns) on the root
+       path gave 2.4 to 3.0 ns of clk_root insertion against the limit of
+       2.7 ns, and a 0.35 ns offset between trees in shift mode.
+     - Medium
+     - The root path matches only the bypass mux, the divided trees run
+       about 0.4 ns later within their 3.0 ns, and a stage budget is set.
+     - Clock report of the first clock-tree build at every corner
+   * - R6
+     - The unit estimates added to 33,400 cells at 32 lanes, so the sizing
+       rule would pick 29 lanes and a partial lane group. The complex MAC
+       needs about 4,100 cells, because the kit has no full-adder cell.
+     - Medium
+     - Estimates rebalanced to about 32,400 cells. Lane groups may be
+       partial, an estimate takes ceil(512 / LANES) rounds, and the 28-lane
+       frame is stated.
+     - Cell count by unit at the first synthesis, and ``+test=workload`` at
+       the chosen lane count
+   * - R7
+     - Every header was treated as PN945. PN420's m-sequence has 255 chips,
+       so 511-chip rounds read 91 samples past the header. PN595 has no
+       cyclic extension, so it has neither a CFO source nor a cyclic round.
+     - Medium
+     - Round length, lags and CFO method are specified by mode. PN420 uses
+       255-chip rounds, and PN595 a linear correlation no longer than a PN945
+       round.
+     - ``+test=pn420``, ``+test=pn595``, ``+test=workload``
+   * - R8
+     - 511-chip rounds restarting on word boundaries took 512 cycles each, and
+       with pipeline fill and the last write the estimate reached about
+       8,230 cycles against 8,200.
+     - Medium
+     - A prefetch register holds the window's first word, so a round takes
+       511 cycles. The last write overlaps the next pass, and estimate_cycles
+       counts lane occupancy.
+     - ``+test=workload`` (estimate_cycles)
+   * - R9
+     - At PN945 the buffer overwrites the first sample of body k 55,472
+       cycles after the frame start, while the frame's work runs longer. A
+       late read of the body's start would return the next frame's samples.
+     - Low
+     - Body k is fully read before 55,472 cycles.
+     - Testbench assertion in every run that no buffer word is overwritten
+       before its last read
+   * - R10
+     - The clocks belong on the west edge, but the forwarded clk_q_out and
+       clk_h_out sit on the north and south edges.
+     - Low
+     - None. The rule covers clock inputs, and a forwarded clock must reach
+       its neighbor. The forwarded clocks keep clock names outside the data
+       prefixes.
+     - Floorplan check of pin sides
+
+The budget check also lowered the 1024x64 read margin on clk_h from about
+8 ns to about 5.7 ns once the wire and the bank mux were counted, which still
+fits.
+
+2. Findings of the second reading
+=================================
+
+A second reading of the changed plan worked the frame arithmetic through
+sample by sample and found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Cyclic-tail restoration added header k+1 as received to the body, and
+       with it header k+1's own PN signal, which the rebuild did not remove.
+     - High
+     - The rebuild uses header k+1 chips for taps 0 to n and header k chips
+       beyond, as c_H[(n - d) mod H], and restoration subtracts it from body
+       plus header.
+     - ``+test=restore``
+   * - C2
+     - The spill pass multiplied absolute taps by received samples, which
+       already carry the main path, so the main path's phase and gain
+       corrupted the spill.
+     - High
+     - g = h_i conj(h_0) / abs(h_0)^2 with delays taken from the main tap.
+     - ``+test=workload`` (main tap with an arbitrary phase)
+   * - C3
+     - Lag 511 of a PN945 estimate is a false copy of lag 0, because the
+       sequence period is 511.
+     - Medium
+     - Lags at or beyond the sequence period store 0 and are excluded from
+       ranking, restoration and the spill pass.
+     - ``+test=workload``
+   * - C4
+     - PN595 CFO from consecutive headers alone is ambiguous beyond +/-864
+       Hz.
+     - Medium
+     - A coarse estimate from the two header halves is refined by the phase
+       between consecutive headers.
+     - ``+test=pn595`` at 1,000 Hz and 1,728 Hz
+   * - C5
+     - Asserting rst_n could clear the divider asynchronously and send a runt
+       pulse on the forwarded clocks.
+     - Medium
+     - The divider is cleared synchronously from rst_n through two flops
+       without asynchronous clear.
+     - ``+test=clocks``
+
+3. Testbench runs
+=================
+
+The self-checking testbench has the runs below, each named by its ``+test``
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Content
+   * - workload
+     - PN945 frames with 32 isolated strongest taps and one full combining
+       burst inside the frame, reporting frame_cycles, estimate_cycles,
+       estimate_rounds and the lane count
+   * - pn420
+     - PN420 frames, channel, timing and CFO against the model
+   * - pn595
+     - PN595 frames, CFO at 1,000 Hz and 1,728 Hz
+   * - restore
+     - Channel longer than the spill window, tail removal and restoration
+   * - reset_core
+     - Core reset alone in mid-traffic, ring answering
+   * - reset_ring
+     - Ring reset alone in mid-traffic, core working on
+   * - reset_both
+     - Both resets together from a random state, at their minimum lengths
+   * - reset_crossing
+     - Each reset in every cycle of a transfer between clk_ring and the core
+   * - first_access
+     - A transfer at every port in the first cycle after each reset ends
+   * - ring
+     - Every register, ring forwarding and the ERRORS set-wins case
+   * - clocks
+     - Divider sequence, common rising edges after reset, no runt pulses

@@ -1,0 +1,1041 @@
+==============================
+Bight-SYNC Block Specification
+==============================
+
+1. Design
+=========
+
+Bight-SYNC is the frame synchronizer and diversity combiner of a dual-antenna
+DTMB receiver. It is one flat hardened block, ``bight_sync``, in IHP SG13G2
+with about 32,000 standard cells and ten single-port SRAM macros, and its core
+runs at 120.96 MHz. The front end on the north edge delivers two antenna
+branches (A and B) as complex samples at 7.56 Msymbol/s. The block finds the PN
+frame header of each branch and returns timing and frequency corrections to the
+front end. It buffers both branches, estimates each branch's channel impulse
+response twice per frame, removes the previous header's multipath tail from the
+frame body and restores the body's cyclic tail. Bodies and responses go to the
+transform block on the south edge. The transform returns every carrier of both
+branches with its channel response, and the block combines the two branches by
+maximum-ratio combining for the equalizer. A register ring node holds
+configuration and status.
+
+1.1 Units and data flow
+-----------------------
+
+The units, their clocks and their functions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Unit
+     - Clock
+     - Function
+   * - north_port
+     - clk_q
+     - Sample capture, correction outputs to the front end
+   * - header_search
+     - clk_root
+     - Sign correlation against three PN references per branch, header lock,
+       timing correction, frequency offset (CFO) of branch A
+   * - frame_buffer
+     - clk_h
+     - Two circular buffers of four 1024x64 macros each, TDM access, half-rate
+       read registers
+   * - correlator_bank
+     - clk_root
+     - ``LANES`` complex correlator lanes with +/-1 chips in groups of eight,
+       chip source, group broadcast registers
+   * - response_store, tap_ranker
+     - clk_root
+     - Two 512x32 response memories (one per branch), list of the 32 strongest
+       taps
+   * - tail_removal
+     - clk_root
+     - Restoration of the cyclic tail, spill coefficients, spill pass
+   * - complex_mac
+     - clk_root
+     - One pipelined complex multiply-accumulate with 16 accumulators, shared
+       by the combiner (priority) and the spill pass
+   * - combiner
+     - clk_h ports, clk_root core
+     - Maximum-ratio combining, channel power, block-exponent normalizer
+   * - frame_controller
+     - clk_root
+     - Pass schedule of every frame
+   * - ring_node
+     - clk_ring
+     - Ring protocol, registers, crossings to and from the core
+   * - clock_generator, reset_sync
+     - all
+     - Dividers, shift-mode bypass, reset release
+
+A sample accepted by north_port goes to header_search as two sign bits and to
+its branch's frame buffer as a 14-bit complex value. Header events start the
+frame work. Words leave the frame buffer through half-rate read registers at
+the center of the block and are broadcast along the block to the lane groups.
+Each group of eight lanes (the last group may be partial) has a clk_root
+broadcast register that takes one sample of the word, so these registers are
+the half-to-root crossing flops. The lanes write each estimate into the
+branch's response memory, and tap_ranker lists the strongest taps while the
+first estimate is written. The lanes also rebuild the header's tail from the
+first estimate. tail_removal uses the rebuilt tail to restore the body in the
+buffer and uses the complex MAC to subtract the body's spill from the next
+header. The second estimate runs on the cleaned header. Bodies and second
+estimates leave on ``fft_out``. Carriers return on ``fft_in``, cross into
+clk_root for the complex MAC and leave on ``eq_*``.
+
+1.2 Number formats
+------------------
+
+Samples and taps are two's complement complex values with separate I and Q
+parts. Input samples have 12 bits and are sign-extended to 14 bits when
+stored. Channel taps have 16 bits. In the formulas of this document ``>>>`` is
+an arithmetic right shift (floor), and ``sat14`` and ``sat16`` clamp to
+[-8192, 8191] and [-32768, 32767]. A chip bit b stands for the chip value +1
+when b is 0 and -1 when b is 1. A chip value of 0 contributes nothing. Every
+index into a buffer is taken modulo 8192 samples.
+
+Each branch counts its accepted samples in a 13-bit index ``wr_index``
+(modulo 8192), starting from 0 after reset. x(i) is the value stored for
+sample index i.
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks
+----------
+
+The block has four clock domains and forwards two of its clocks. The SDC
+clock names equal the names below, and each forwarded clock is a generated
+clock on its output port with the port's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 37 14 14 22
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Logic
+   * - clk_root
+     - Port on the west edge, 120.96 MHz from a chip clock pad
+     - 8.2672
+     - 0.2481
+     - Header search, lanes, response memories, tail removal, complex MAC,
+       combiner core, frame controller
+   * - clk_h
+     - Divide-by-2 of clk_root in clock_generator
+     - 16.5344
+     - 0.4961
+     - Frame buffers and their control, south interface
+   * - clk_q
+     - Divide-by-4 of clk_root in clock_generator
+     - 33.0688
+     - 0.9921
+     - North interface
+   * - clk_ring
+     - Port on the west edge, 25 MHz, asynchronous to all others
+     - 40.000
+     - 1.200
+     - Ring node and registers
+   * - clk_h_out
+     - Forwarded clk_h on the south edge
+     - 16.5344
+     - 0.4961
+     - Reference of the south interface
+   * - clk_q_out
+     - Forwarded clk_q on the north edge
+     - 33.0688
+     - 0.9921
+     - Reference of the north interface
+
+Hold uncertainty is 0.05 ns on every clock. clk_root, clk_h and clk_q form one
+synchronous family. There are no false paths, clock groups or multicycle paths
+among them, and every crossing between them is timed single-cycle at
+clk_root's period. clk_ring crosses only through two-stage synchronizers and
+toggle handshakes, and each such path is bounded by ``set_max_delay``.
+
+2.2 Modes
+---------
+
+The block has two modes. In ``func`` the clocks run as in section 2.1. In
+``shift`` the ``test_mode`` pin is 1, bypass muxes in clock_generator route
+clk_root to the half and quarter trees, and clk_root and clk_ring both run at
+25 MHz (40 ns, setup uncertainty 1.2 ns). Scan capture is not a mode of the
+block.
+
+2.3 Dividers
+------------
+
+clock_generator holds one two-bit down-counter ``cnt`` on clk_root ahead of its
+tree. clk_h is ``cnt[0]`` and clk_q is ``cnt[1]``, each through a clock_mux. The
+counter runs through the following states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cnt
+     - 00
+     - 11
+     - 10
+     - 01
+   * - clk_h
+     - 0
+     - 1
+     - 0
+     - 1
+   * - clk_q
+     - 0
+     - 1
+     - 1
+     - 0
+
+Both divided clocks therefore rise together on the clk_root edge that leaves
+00, run at 50% duty, and clk_q changes only on rising edges of clk_h. The SDC
+defines clk_h and clk_q with their rising edges on clk_root edge 1. clk_root
+itself passes a copy of the bypass mux so that the three trees start with
+equal delay.
+
+The counter has no asynchronous clear. It is cleared to 00 synchronously while
+the divider reset is active, and the divider reset is ``rst_n`` passed through
+two clk_root flops without asynchronous clear. Every high and low phase of
+clk_h and clk_q thus lasts at least one clk_root period, also when ``rst_n``
+is asserted. The counter stays at 00 in reset, so clk_h and clk_q stop low.
+After ``rst_n`` rises, the first clk_root edge that sees the divider reset
+released takes the counter from 00 to 11, and clk_h and clk_q rise together on
+that edge. With the release flops this is the third clk_root rising edge after
+``rst_n`` rises. In ``shift`` the counter is not used.
+
+Root-domain logic that needs the half-rate or quarter-rate phase (the
+broadcast select, the combiner) takes it from ``cnt`` as ``phase``. A
+root-domain flop that feeds a clk_h flop changes only on clk_root edges before
+which ``cnt[0]`` is 1. A root-domain flop that feeds a clk_q flop changes only
+on clk_root edges before which ``cnt`` is not 00. Paths from clk_h or clk_q to
+clk_root and between clk_h and clk_q need no such rule. The rule gives each
+root-to-divided path one clk_root period, as the SDC assumes, and it keeps RTL
+simulation, where divided edges follow clk_root edges by delta cycles, equal
+to the hardware.
+
+2.4 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop reset synchronizer in each domain they reset. With ``test_mode`` at 1
+each synchronizer passes its pin straight to the flops, because a pattern
+shifted through a synchronizer would otherwise reset its domain in mid-shift.
+The resets and their minimum lengths follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 18 42
+
+   * - Reset
+     - Domains
+     - Minimum low time
+     - Reason for the minimum
+   * - rst_n
+     - clk_root, clk_h and clk_q (the core), divider
+     - 16 clk_root cycles (132 ns)
+     - Three clk_root edges stop the divider, and the ring side must sample
+       the core reset on at least three clk_ring edges (120 ns) through its
+       two-stage synchronizer.
+   * - ring_rst_n
+     - clk_ring
+     - 4 clk_ring cycles (160 ns)
+     - Covers the two-stage synchronizers on both sides of every ring crossing
+       that the reset clears.
+
+Edges are counted from the rise of the reset pin, and edge 1 is the first
+rising edge of the clock after it. Edge 1 of clk_h and clk_q is the clk_root
+edge that raises both (section 2.3). The clk_root synchronizer is clocked like
+the divider release flops, so root logic leaves reset on that edge too. Each
+port accepts its first transfer on edge 3 of its clock, as listed below.
+Outputs hold 0 while the logic behind them is in reset, and ``ring_out_data``
+is 0 after a ring reset until the first output word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Port
+     - Clock
+     - First accepting edge
+   * - ``fe_a_*``, ``fe_b_*`` inputs (north)
+     - clk_q_out
+     - Edge 3 after ``rst_n`` rises
+   * - ``fft_in_*`` (south)
+     - clk_h_out
+     - Edge 3 after ``rst_n`` rises
+   * - ``ring_in_*`` (west)
+     - clk_ring
+     - Third clk_ring rising edge after ``ring_rst_n`` rises
+
+A core reset alone (``rst_n``) clears the root, half and quarter domains. The
+forwarded clocks stop low, the north and south outputs are 0, samples and
+carriers are ignored, and a frame in progress is abandoned. After release the
+sample counters restart at 0 and both branches search from the SEARCH state.
+The SRAM contents are not cleared, but no frame reads them before two new
+headers have been written. The ring node keeps its registers and answers every
+request, and the register reads seen during a core reset are given in
+Bight-SYNC Interface Specification, section 4.
+
+A ring reset alone (``ring_rst_n``) returns the registers to their reset
+values, holds ``ring_out_valid`` at 0 and ignores ``ring_in_*``. The core keeps
+working with its last configuration while the ring is in reset. How the core's
+configuration settles after either reset is given in Bight-SYNC Interface
+Specification, section 3.2. Both resets together return every flop to its
+reset state.
+
+3. Header modes
+===============
+
+Every frame carries one header of H chips followed by a body of 3,780
+symbols, and every header of a stream is the same chip sequence. The header
+mode sets the frame length, the channel estimate and the CFO method, as
+follows. hs is the index of the first sample of the estimated header
+(header k+1 of section 4.4), and the round length is given in clk_root
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 7 8 25 11 8 8 7 16
+
+   * - Mode (code)
+     - H
+     - Frame F
+     - Estimate kind and window start W0
+     - Round length
+     - Lags D
+     - Valid Dv
+     - Shift
+     - CFO method
+   * - PN420 (0)
+     - 420
+     - 4,200
+     - Cyclic over L = 255 samples, W0 = hs + 82
+     - 255
+     - 256
+     - 255
+     - 4
+     - Cyclic extension, lag 255
+   * - PN595 (1)
+     - 595
+     - 4,375
+     - Linear over N = 256 samples, W0 = hs
+     - 256 + LANES - 1
+     - 256
+     - 256
+     - 4
+     - Header halves, refined by consecutive headers
+   * - PN945 (2)
+     - 945
+     - 4,725
+     - Cyclic over L = 511 samples, W0 = hs + 217
+     - 511
+     - 512
+     - 511
+     - 5
+     - Cyclic extension, lag 511
+
+D lags are computed for every estimate and all D are stored. Lags at or
+beyond the sequence period (lag 255 at PN420, lag 511 at PN945) would be a
+copy of lag 0, so they store 0 and take no part in ranking, restoration or the
+spill pass.
+
+4. Arithmetic
+=============
+
+The arithmetic below is bit-exact. The reference model and the RTL follow it,
+and the testbench compares against it value by value.
+
+4.1 PN sequences
+----------------
+
+The headers are built from three m-sequences of bits a(n), n >= 0::
+
+   m255:  a(n+8)  = a(n+4) ^ a(n+3) ^ a(n+2) ^ a(n)   a(0..7) = 0,0,0,0,0,0,0,1
+   m511:  a(n+9)  = a(n+4) ^ a(n)                      a(0..8) = 0,...,0,1
+   m1023: a(n+10) = a(n+3) ^ a(n)                      a(0..9) = 0,...,0,1
+
+Their periods are 255, 511 and 1,023. The header chip table c_H[i], i in
+[0, H), of each mode and the start ``pre`` of its m-sequence period are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 12 22
+
+   * - Mode
+     - Header chips
+     - pre
+     - Search reference q_m(k)
+   * - PN420
+     - c[i] = m255[(i - 82) mod 255]
+     - 82
+     - m255[k]
+   * - PN595
+     - c[i] = m1023[i]
+     - 0
+     - m1023[k]
+   * - PN945
+     - c[i] = m511[(i - 217) mod 511]
+     - 217
+     - m511[k]
+
+The search reference uses k = 0..254 in every mode, as chip values.
+
+4.2 Header search
+-----------------
+
+Each branch has its own correlators for the three modes, on clk_root. For
+every accepted sample n (its ``wr_index``) the sign bits sI = (I < 0) and
+sQ = (Q < 0) enter a delay line that holds the last 512 pairs. Positions that
+no sample has filled since reset hold (0, 0). The correlations are::
+
+   s(n)    = (1 - 2*sI(n)) + j*(1 - 2*sQ(n))
+   C_m(n)  = sum_{k=0}^{254}   q_m(k) * s(n - 254 + k)
+   C1_m(n) = sum_{k=0}^{127}   q_m(k) * s(n - 254 + k)
+   C2_m(n) = sum_{k=128}^{254} q_m(k) * s(n - 254 + k)
+   M_m(n)  = |Re C_m(n)| + |Im C_m(n)|
+
+Each part of C_m(n) lies in [-255, 255]. THR is the THRESHOLD register
+(reset value 200). Each branch runs the state machine below, in which every
+index is taken modulo 8192 and "best" is the first n with the largest M.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - State
+     - Evaluated at sample
+     - Action
+   * - SEARCH
+     - Every sample n
+     - Modes with M_m(n) >= THR are candidates. The largest M wins, and a tie
+       goes to the lower mode code. Record pos = n and the mode, go to
+       CONFIRM.
+   * - CONFIRM
+     - pos + F + 1
+     - Take the best n in {pos+F-1, pos+F, pos+F+1} for M of the mode. If its
+       M >= THR, set pos to it, go to LOCK and emit a header event. Else go to
+       SEARCH.
+   * - LOCK
+     - e + 1, with e = pos + F
+     - Take the best n in {e-1, e, e+1}. If its M >= THR (a hit), emit the
+       timing correction err = best - e (also when 0), set pos = best and
+       miss = 0. Else (a miss) set pos = e and miss = miss + 1, and at
+       miss = 4 report lock lost and go to SEARCH. Every evaluation, hit or
+       miss, emits a header event.
+
+A header event carries the mode and the header start, and it occurs at sample
+pos + 1::
+
+   hs = pos - 254 - pre
+
+The header is complete once sample hs + H - 1 is written. The timing
+correction is sent on ``fe_a_timing`` or ``fe_b_timing`` as a 4-bit
+two's-complement value in {-1, 0, 1} samples, with its valid. CONTROL.enable
+at 0 holds both branches in SEARCH.
+
+4.3 Frequency offset
+--------------------
+
+The CFO is estimated on branch A after each of its header events in CONFIRM
+or LOCK, and it is sent on ``fe_cfo`` as a signed 16-bit value in units of
+2^-20 turn per sample. A positive value means that the received phase
+advances. In PN420 and PN945 the cyclic extension gives it::
+
+   z   = sum_{n = hs+H-post}^{hs+H-1} s(n) * conj(s(n - P))
+   phi = angle(Re z, Im z)
+   cfo = (phi * K) >>> 16
+
+   PN420: post = 83,  P = 255, K = 4112
+   PN945: post = 217, P = 511, K = 2052
+
+Each term has parts in {-2, 0, 2}. The sum is accumulated as the samples
+arrive, and the CFO is taken when sample hs + H - 1 arrives.
+
+PN595 has no cyclic extension. A coarse value comes from the two halves of
+the search correlation at the peak pos, and it is refined by the phase between
+consecutive headers, which alone is ambiguous beyond +/-864 Hz::
+
+   phi_c = angle(C2(pos) * conj(C1(pos)))
+   cfo_c = phi_c >>> 3
+
+   if the previous header event of branch A was a hit in PN595:
+       phi_f = angle(C(pos) * conj(C(pos_prev)))
+       pred  = ((cfo_c * 4375) >>> 4) mod 2^16
+       r     = signed16(phi_f - pred)
+       cfo   = cfo_c + ((r * 240) >>> 16)
+   else:
+       cfo   = cfo_c
+
+C, C1 and C2 are the PN595 correlations of section 4.2, and pos_prev is the
+pos of the previous header event. Only hits give C values, so a PN595 miss
+produces no CFO. Products of complex values in this section are plain integer
+products without scaling.
+
+The angle of (x, y), with x and y signed values of up to 20 bits, is computed
+by 14 vectoring rotations on 24-bit signed x and y, which cannot overflow. The
+result is a signed 16-bit value in units of 2^-16 turn::
+
+   if x == 0 and y == 0: return 0
+   a = 0
+   if x < 0:
+       x = -x
+       y = -y
+       a = 32768
+   for i in 0..13:
+       if y >= 0: (x, y, a) = (x + (y >>> i), y - (x >>> i), a + T[i])
+       else:      (x, y, a) = (x - (y >>> i), y + (x >>> i), a - T[i])
+   return signed16(a mod 65536)
+
+The rotation angles T[i] in units of 2^-16 turn are given below.
+
+=====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+i      0     1     2     3     4    5    6    7   8   9   10  11  12  13
+T[i]   8192  4836  2555  1297  651  326  163  81  41  20  10  5   3   1
+=====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+
+4.4 Channel estimate
+--------------------
+
+The work of frame k on a branch uses the start hs_k of header k and the start
+hs_{k+1} of header k+1. Body k is the samples hs_k + H + n, n = 0..3779. The
+estimate runs on header k+1 as it stands in the buffer, with W0, L, N, D, Dv
+and the shift of section 3::
+
+   cyclic:  acc(d) = sum_{t=0}^{L-1} x(W0 + t) * p((t - d) mod L),   p(k) = c_H[pre + k]
+   linear:  acc(d) = sum_{k=0}^{N-1} x(W0 + d + k) * c_595[k]
+
+   h(d) = sat16(acc(d) >>> shift)   for 0 <= d < Dv
+   h(d) = 0                          for Dv <= d < D
+
+c_595 is the PN595 header table c_H. h(d) is stored at address d of the branch's 512x32 response memory as
+{Q[15:0], I[15:0]}, with I in bits 15:0.
+
+The lanes compute an estimate in rounds = ceil(D / LANES) rounds, and round r
+computes lag d = r*LANES + j on lane j (only d < D). A cyclic round broadcasts
+x(W0 + t), t = 0..L-1, one sample a clk_root cycle, and lane j uses the chip
+p((t - r*LANES - j) mod L). A linear round broadcasts x(W0 + r*LANES + t),
+t = 0..N+LANES-2, and lane j uses c_595[t - j] when 0 <= t - j < N and 0
+otherwise. Every cyclic round reads the same window, so the window's first word
+is held in a prefetch register and rounds follow each other without a gap.
+
+4.5 Ranking and spill coefficients
+----------------------------------
+
+tap_ranker lists the 32 strongest taps of each first estimate while it is
+written. The spill coefficients are taken relative to the main tap, so the
+main path's phase and gain drop out of the spill pass::
+
+   mag(d) = |I(d)| + |Q(d)|                 for d < Dv
+   rank 0..31 = the 32 largest mag(d), ties to the lower d
+   d0 = d of rank 0 (main tap),  (I0, Q0) = h(d0),  P0 = I0^2 + Q0^2
+
+   for each ranked tap i with delta_i = d_i - d0 > 0, (Ii, Qi) = h(d_i):
+       u_re = Ii*I0 + Qi*Q0
+       u_im = Qi*I0 - Ii*Q0
+       g_i  = sign(u) * floor(|u| * 2^14 / P0)   for each part, clamped to [-32767, 32767]
+
+Ranked taps with delta_i <= 0 take no part. If P0 is 0 there is no spill pass
+in that frame. The MAIN_TAP register of the branch shows d0.
+
+4.6 Tail rebuild and restoration
+--------------------------------
+
+After the first estimate of a branch the lanes rebuild the header signal that
+overlaps the start of body k and the start of header k+1::
+
+   R(n) = sum_{d=0}^{D-1} h(d) * c_H[(n - d) mod H]      n = 0..D-1
+   t(n) = sat16(R(n) >>> 4)
+
+For d <= n the chip is header k+1's own chip n - d, and for d > n it is header
+k's chip H + n - d. t(n) is thus header k+1's own signal at its sample n plus
+header k's tail in body sample n. Round r of the rebuild broadcasts h(d),
+d = 0..D-1 (D cycles), and lane j computes n = r*LANES + j with the chip
+c_H[(r*LANES + j - d) mod H].
+
+Restoration adds header k+1 as received to the start of the body and subtracts
+the rebuilt signal. This removes header k's tail and header k+1's own signal,
+and it adds back the body's spill into header k+1, so the body becomes cyclic
+as the transform requires::
+
+   y(n) = sat14(x(hs_k + H + n) + x(hs_{k+1} + n) - t(n))     n = 0..Dv-2
+   x(hs_k + H + n) = y(n)
+
+Restoration uses the first estimate and must read each header sample before
+the spill pass changes it.
+
+4.7 Spill pass
+--------------
+
+The spill pass subtracts the end of body k, seen through the ranked taps, from
+the start of header k+1, so that the second estimate sees a clean header::
+
+   s(n) = (sum over ranked i with delta_i > n of
+           g_i * x(hs_k + H + 3780 + n - delta_i)) >>> 14           n = 0..Dv-2
+   x(hs_{k+1} + n) = sat14(x(hs_{k+1} + n) - s(n))
+
+The products are full complex products, the sum is exact and the shift
+applies to each part. The source samples are body samples 3,270 to 3,779, so
+no restored sample is read.
+
+The pass runs in blocks b of 16 samples, n = 16b..16b+15 (the last block may be
+shorter). Within a block it runs tap by tap in rank order, with one MAC cycle
+per sample into 16 accumulators. A tap with delta_i <= 16b is skipped in block
+b. Block b is written back only after restoration has read header samples
+16b..16b+15. CONTROL.spill_enable at 0 skips the pass.
+
+4.8 Second estimate
+-------------------
+
+The second estimate is the computation of section 4.4 on the cleaned header
+k+1. It overwrites the branch's response memory, it is not ranked, and it is
+the response sent to the transform.
+
+4.9 Combining
+-------------
+
+For each carrier the transform returns YA, HA, YB and HB, complex values with
+16-bit parts. The combiner forms the exact maximum-ratio sum and the channel
+power and normalizes both with one block exponent::
+
+   Z = conj(HA)*YA + conj(HB)*YB
+   P = |HA|^2 + |HB|^2
+   m = max(|Re Z|, |Im Z|, P)
+   s = max(0, bitlen(m) - 15)              bitlen(v) = bits of v, bitlen(0) = 0
+
+   eq_i = Re Z >>> s     eq_q = Im Z >>> s     eq_power = P >> s     eq_exp = s
+
+m is at most 2^32, so s is at most 18 and every result fits its 16-bit port
+(``eq_power`` unsigned). The two products conj(H)*Y take two clk_root cycles
+of the complex MAC (branch A, then B), which is one clk_h cycle a carrier.
+CONTROL.combine_enable at 0 ignores ``fft_in`` and sends nothing.
+
+5. Frame schedule
+=================
+
+5.1 Frame start
+---------------
+
+A header k+1 of a branch is the header of a header event whose branch already
+had a header event in the same lock. Work on frame k starts when both branches
+are locked in the same mode and header k+1 is complete in both. If the two
+branches are locked in different modes, no work starts and STATUS.mismatch is
+set. A start that arrives while frame work is busy is skipped and sets
+ERRORS.overrun. Frame work is busy from its start until the last response
+value has been sent.
+
+5.2 Order of work
+-----------------
+
+One frame controller runs the lanes and the complex MAC in the order below.
+Each step starts as soon as its resource is free and its inputs are ready.
+
+* Lanes: first estimate A, rebuild A, first estimate B, rebuild B, second
+  estimate A (after spill pass A), second estimate B (after spill pass B).
+* Complex MAC: coefficients A and spill pass A (after ranking A), then
+  coefficients B and spill pass B. Combining pre-empts the MAC at any time.
+* Restoration of each branch follows its rebuild one round of results at a time, and
+  the spill pass of a block waits for the restoration of that block.
+* Sends: body A after restoration A, body B after restoration B and body A,
+  then response A and response B after both second estimates.
+
+5.3 Cycle figures
+-----------------
+
+At LANES = 32 a PN945 frame needs the work below. The spill pass takes one MAC
+cycle per sample for every tap and block in which the tap contributes, which is
+ceil(delta_i / 16) blocks for tap i, and 16 cycles a block for the
+read-modify-write of the block's eight header words. With 31 taps beyond the
+main tap and 32 blocks its bound is 16 x 31 x 32 + 16 x 32 = 16,384 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 18 40
+
+   * - Work
+     - Resource
+     - clk_root cycles
+   * - First estimate, each branch (16 rounds of 511)
+     - Lanes
+     - 8,176
+   * - Tail rebuild, each branch (16 rounds of 512)
+     - Lanes
+     - 8,192
+   * - Second estimate, each branch
+     - Lanes
+     - 8,176
+   * - Spill pass, each branch
+     - Complex MAC, P0, P2
+     - 16 x sum_i ceil(delta_i / 16) + 16 x 32, at most 16,384
+   * - Combining, 3,780 carriers at 2 cycles a carrier
+     - Complex MAC
+     - 7,560
+   * - Body send, each branch (3,780 clk_h cycles)
+     - P1, ``fft_out``
+     - 7,560
+   * - Response send, both branches (2 x 512 clk_h cycles)
+     - ``fft_out``
+     - 2,048
+
+The critical path runs through the complex MAC. It is the first estimate A,
+the first rebuild round of A (which releases the first spill blocks), spill
+pass A with a full combining burst, spill pass B and the second estimate B::
+
+   8,176 + 512 + 16,384 + 7,560 + 16,384 + 8,176 = 57,192 cycles
+
+This is 10,008 cycles (15%) below the budget of one PN420 frame, 67,200
+cycles, and the remainder covers the coefficient runs, pipeline fill and the
+word alignment of the spill reads on P0. The lanes alone are busy for
+4 x 8,176 + 2 x 8,192 = 49,088 cycles. PN420 and PN595 frames have 256 lags
+and 16 spill blocks, and their critical paths are 28,280 and 28,792 cycles.
+
+The lane count changes only the lane work, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Rounds
+     - Estimate
+     - Rebuild
+     - Critical path
+     - Lanes busy
+   * - 28
+     - 19
+     - 9,709
+     - 9,728
+     - 60,258
+     - 58,292
+   * - 32
+     - 16
+     - 8,176
+     - 8,192
+     - 57,192
+     - 49,088
+   * - 40
+     - 13
+     - 6,643
+     - 6,656
+     - 54,126
+     - 39,884
+
+5.4 Measured figures
+--------------------
+
+The block measures its own throughput and shows it in registers.
+frame_cycles counts clk_root cycles from the edge that accepts the last sample
+of header k+1 (of the later branch) to the end of the last accumulate of the
+last second estimate. estimate_cycles is the lane occupancy of one estimate,
+the number of cycles in which a broadcast sample enters the lanes, from the
+first to the last accumulate. The write of the last round's results overlaps
+the next pass and is not counted. estimate_rounds is the number of rounds of
+that estimate. The specification's limits are frame_cycles of at most 67,200
+with one full combining burst inside the frame, and
+16 x estimate_cycles / estimate_rounds of at most 8,200.
+
+6. Frame buffer
+===============
+
+6.1 Layout
+----------
+
+Each branch has a circular buffer of four 1024x64 macros, 4,096 words of two
+samples. Sample index s lives in word s >> 1 (modulo 4096) at half s & 1, and
+word w lives in macro w mod 4 at row w >> 2. The word format is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 13:0
+     - I of the even sample (half 0)
+   * - 27:14
+     - Q of the even sample (half 0)
+   * - 41:28
+     - I of the odd sample (half 1)
+   * - 55:42
+     - Q of the odd sample (half 1)
+   * - 63:56
+     - Written 0
+
+Incoming samples are packed in pairs. An even sample waits in a pair register
+until the odd sample of its word arrives, and the word is then written whole.
+The frame work reads no sample of header k+1 beyond index 727 (PN945), so a
+sample still held at the frame start is never needed.
+
+6.2 Access schedule
+-------------------
+
+Each branch's buffer has four ports with fixed roles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Port
+     - Kind
+     - Users
+   * - P0
+     - Stream read
+     - Lane broadcast of the estimates, spill pass reads of body samples and
+       header words
+   * - P1
+     - Read
+     - Restoration reads of body and header words, body send
+   * - P2
+     - Write, mask per half
+     - Restored body samples, cleaned header samples
+   * - P3
+     - Write
+     - Incoming sample words
+
+The ports share the four macros by time division. A free-running counter on
+clk_h, cleared by the core reset, gives the phase f = c mod 4 of clk_h cycle
+c, and in that cycle port p owns macro (f + p) mod 4 and accesses no other.
+Each macro has exactly one owner in every cycle, as the table shows, so no
+macro is ever asked for two accesses in one clk_h cycle.
+
+=====  =======  =======  =======  =======
+f      Macro 0  Macro 1  Macro 2  Macro 3
+=====  =======  =======  =======  =======
+0      P0       P1       P2       P3
+1      P3       P0       P1       P2
+2      P2       P3       P0       P1
+3      P1       P2       P3       P0
+=====  =======  =======  =======  =======
+
+A port reaches word w only in cycles with (f + p) mod 4 = w mod 4. Consecutive
+words lie in consecutive macros and a port's macro advances by one every
+cycle, so a stream of consecutive words runs at one word per clk_h cycle after
+its first word has waited at most 3 cycles for its slot. An incoming word
+waits in a two-entry queue for its slot, at most 3 cycles. A macro's read data
+passes a four-way bank mux and is registered in the port's half-rate read
+register at the next clk_h edge.
+
+The passes use the ports as below. Passes of the same branch that share a port
+never overlap in time, except restoration and the spill pass on P2, which
+write different words (the start of body k and the start of header k+1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 16 28
+
+   * - Pass
+     - P0
+     - P1
+     - P2
+     - Rate needed
+   * - First and second estimate
+     - Window stream
+     -
+     -
+     - 1 word per clk_h
+   * - Restoration
+     -
+     - Body, header
+     - Body
+     - 3 accesses per 2 samples, paced by the rebuild
+   * - Spill pass
+     - Body tail, header
+     -
+     - Header
+     - 1 word per clk_h
+   * - Body send
+     -
+     - Body
+     -
+     - 1 word per 2 clk_h
+   * - Incoming samples (P3)
+     -
+     -
+     -
+     - 1 word per 16 clk_h
+
+6.3 Overwrite margin
+--------------------
+
+At PN945 body k and header k+1 occupy 4,725 of the 8,192 samples, so 3,467
+further samples, 55,472 clk_root cycles, arrive after the frame start before
+the next write reaches the first sample of body k. Body k is therefore fully
+read (restoration, spill reads and the body send) within 55,472 cycles of the
+frame start. At the bounds of section 5.3 the last read of body k is the end
+of spill pass B at 49,016 cycles (50,549 at 28 lanes). PN420 and PN595 leave
+3,992 and 3,817 samples of margin.
+
+7. Physical design
+==================
+
+7.1 Floorplan
+-------------
+
+The outline is 4:1, with the front end on the north long edge and the
+transform block on the south long edge. Utilization counts standard cells and
+macros over the core area, and it is 52% with the synthesized netlist. The
+main sizes follow from the macro LEF sizes and the cell estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - 1024x64 macros
+     - 2.112 mm2
+     - 8 x 784.48 um x 336.46 um
+   * - 512x32 macros
+     - 0.159 mm2
+     - 2 x 416.64 um x 191.34 um
+   * - Macro area
+     - 2.27 mm2
+     -
+   * - Standard cells
+     - about 0.62 mm2
+     - About 32,000 cells, estimate until the first synthesis
+   * - Core area
+     - about 5.56 mm2
+     - (2.27 + 0.62) / 0.52
+   * - Core outline
+     - about 4,716 um x 1,179 um
+     - 4:1
+   * - Rows
+     - 312
+     - 1,179 um / 3.78 um
+   * - Macro rows
+     - 2 x 336.46 um (89 rows each)
+     - One row of buffers per branch
+   * - Center band
+     - about 506 um (134 rows)
+     - Core height less both macro rows
+   * - Opening in each macro row
+     - about 1,578 um
+     - Core width less 4 x 784.48 um
+
+Branch A's four frame buffers form the north row and branch B's the south
+row, two at each end of a central opening. They are flush with the core edge
+with their pin edges facing the center band (north row R0, south row MX). The
+north opening holds the front-end pins, north_port, header_search and branch
+A's response memory. The south opening holds the transform and equalizer pins,
+the combiner and branch B's response memory. The center band holds the
+half-rate read registers, frame_controller, tail_removal, complex_mac and
+tap_ranker at the middle, with the lane groups along it to the west and east.
+The clock generator, reset synchronizers, ring node and test control sit at
+the west end beside their pins, and the ring output register sits at the east
+end. Clock, reset, test and ring input pins are on the west edge and the ring
+output pins on the east edge. The forwarded clocks sit beside their
+interfaces, clk_q_out on the north edge and clk_h_out on the south edge.
+Signals route on Metal1 to Metal5, and TopMetal2 belongs to the chip.
+
+7.2 SRAM read paths
+-------------------
+
+The read paths at the slow corner (1.08 V, 125 C) use the access times of the
+kit's SRAM models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 14 34
+
+   * - Path
+     - Period less uncertainty (ns)
+     - Access (ns)
+     - Left (ns)
+     - Use of the remainder
+   * - 512x32 read, clk_root
+     - 8.02
+     - about 6.4
+     - about 1.6
+     - Setup of the read register at the macro pins, with no logic between
+   * - 1024x64 read, clk_h
+     - 16.04
+     - 7.3
+     - 8.7
+     - 2.35 mm repeated wire, four-way bank mux and setup of the central read
+       register, leaving about 5.7 ns
+
+7.3 Clock tree
+--------------
+
+The three synchronous trees start together at clock_generator beside the west
+pins. The root tree's source passes a copy of the bypass mux, so the half and
+quarter trees run one flop clock-to-output (0.35 to 0.45 ns at the slow
+corner) behind it, and the offset vanishes in shift mode. Their smaller sink
+counts take fewer levels, which brings them within 0.3 ns of the root tree at
+the crossing flops. Trunks run east along the center band on Metal4 and Metal5
+with double width and double spacing. The slow-corner budget to the farthest
+root flop is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay (ns)
+   * - Port buffer
+     - 0.2
+   * - Bypass mux copy
+     - 0.35
+   * - Trunk, 4.7 mm, buf_16 about every millimetre
+     - 0.8
+   * - Tap buffer, two leaf levels and the leaf clock gate
+     - 1.0
+   * - clk_root insertion
+     - about 2.35 (limit 2.7)
+   * - clk_h and clk_q insertion, with the divider flop
+     - about 2.75 (limit 3.0)
+
+Skew is at most 0.6 ns within each domain and between root, half and quarter
+flops that exchange data. Insertion and skew are measured at every corner,
+and the first clock-tree build is held to this table. Clock gates with a test
+enable driven by ``scan_en`` stop idle lane groups, the complex MAC and the
+combiner core. They sit at the leaf level of the root tree.
+
+7.4 Power grid
+--------------
+
+Metal1 carries the cell rails. Metal5 straps run horizontally over the core
+and across the Metal4 supply pins of every SRAM. TopMetal1 straps run
+vertically and carry the block's VDD and VSS pins. The specification's static
+IR-drop limit is 3% of the supply on each rail (36 mV at 1.2 V), measured from
+the TopMetal1 pins to every cell and macro pin with the activity of the
+workload run. The block is flat, so the whole 3% belongs to this one level,
+and the chip's drop above the pins is the chip's.
+
+7.5 Scan
+--------
+
+Full scan uses mux-D scan flops in eight chains, which the flow inserts and
+stitches after placement. The RTL declares the scan ports and ties
+``scan_out`` to 0. The chains are assigned to the clock trees as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in`` and ``scan_out`` bit)
+     - Clock tree
+   * - 0 to 4
+     - clk_root
+   * - 5
+     - clk_h
+   * - 6
+     - clk_q
+   * - 7
+     - clk_ring
+
+No chain crosses trees or ends on the first stage of a synchronizer. In
+``test_mode`` the SRAMs are disabled, the resets come straight from their
+pins and the dividers are bypassed. The shift simulation holds both resets
+high and flushes a 0011 pattern through every chain.
+
+7.6 Lane count
+--------------
+
+``LANES`` is the block's only sizing parameter. Any value from 28 to 40 meets
+the frame budget (section 5.3), and the value is chosen after the first
+synthesis as the one that brings the cell count nearest to 32,000. This
+document uses 32.

@@ -1,0 +1,202 @@
+// -----------------------------------------------------------------------------
+// buffer_bank.sv
+// One branch of the frame buffer with its TDM ports
+// -----------------------------------------------------------------------------
+
+module buffer_bank (
+  input  logic        clk_root,
+  input  logic        rst_root_n,
+  input  logic        clk_h,
+  input  logic        rst_h_n,
+  input  logic        test_mode,
+  input  logic        half_phase,     // phase[0], high before a clk_h falling edge
+
+  // incoming samples
+  input  logic        smp_valid,
+  input  logic [11:0] smp_i,
+  input  logic [11:0] smp_q,
+  output logic [12:0] written,
+
+  // P0 stream read
+  input  logic        p0_req,
+  input  logic [11:0] p0_addr,
+  output logic        p0_gnt,
+  output logic        p0_rvalid,
+  output logic [55:0] p0_rdata,
+
+  // P1 read
+  input  logic        p1_req,
+  input  logic [11:0] p1_addr,
+  output logic        p1_gnt,
+  output logic        p1_rvalid,
+  output logic [55:0] p1_rdata,
+
+  // P2 half-word write
+  input  logic        p2_req,
+  input  logic [11:0] p2_addr,
+  input  logic [1:0]  p2_wmask,
+  input  logic [55:0] p2_wdata,
+  output logic        p2_gnt,
+
+  // P0 macro data ahead of its read register
+  output logic [55:0] stream_data
+);
+
+  logic             mid;
+  logic [1:0]       slot;
+  logic [2:0]       match;
+  logic [2:0]       grant;
+  logic [2:0]       stage_valid;
+  logic [2:0][11:0] stage_addr;
+  logic [1:0]       stage_wmask;
+  logic [55:0]      stage_wdata;
+  logic [1:0]       read_delay1;
+  logic [1:0]       read_delay2;
+  logic [1:0]       read_return;
+
+  logic             pack_enable;
+  logic [9:0]       pack_row;
+  logic [55:0]      pack_data;
+
+  logic [3:0]       macro_enable;
+  logic [3:0]       macro_write;
+  logic [3:0][9:0]  macro_addr;
+  logic [3:0][63:0] macro_wdata;
+  logic [3:0][63:0] macro_wmask;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // bits 63:56 are written 0 and never read
+  logic [3:0][63:0] macro_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ---- TDM phase ----
+  always_ff @(posedge clk_h or negedge rst_h_n) begin
+    if (!rst_h_n) begin
+      slot <= '0;
+    end else begin
+      slot <= slot + 2'd1;
+    end
+  end
+
+  // ---- Root request stage ----
+  // Port p may only take the macro (slot + p) mod 4. The stage loads on mid edges of clk_h
+  // (phase[0] high), so it is stable at every clk_h rising edge that reads it.
+  assign mid      = half_phase;
+  assign match[0] = p0_req & (p0_addr[1:0] == slot);
+  assign match[1] = p1_req & (p1_addr[1:0] == slot + 2'd1);
+  assign match[2] = p2_req & (p2_addr[1:0] == slot + 2'd2);
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      grant       <= '0;
+      stage_valid <= '0;
+      stage_addr  <= '0;
+      stage_wmask <= '0;
+      stage_wdata <= '0;
+    end else begin
+      grant <= match & {3{mid}};
+
+      if (mid) begin
+        stage_valid <= match;
+        stage_addr  <= {p2_addr, p1_addr, p0_addr};
+        stage_wmask <= p2_wmask;
+        stage_wdata <= p2_wdata;
+      end
+    end
+  end
+
+  assign p0_gnt = grant[0];
+  assign p1_gnt = grant[1];
+  assign p2_gnt = grant[2];
+
+  // ---- Read return ----
+  // Read data is in the read register three root cycles after the grant.
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      read_delay1 <= '0;
+      read_delay2 <= '0;
+      read_return <= '0;
+    end else begin
+      read_delay1 <= grant[1:0];
+      read_delay2 <= read_delay1;
+      read_return <= read_delay2;
+    end
+  end
+
+  assign p0_rvalid = read_return[0];
+  assign p1_rvalid = read_return[1];
+
+  // ---- Incoming writes, port 3 ----
+  buffer_packer packer (
+    .clk_h        (clk_h),
+    .rst_h_n      (rst_h_n),
+    .slot         (slot),
+    .smp_valid    (smp_valid),
+    .smp_i        (smp_i),
+    .smp_q        (smp_q),
+    .write_enable (pack_enable),
+    .write_row    (pack_row),
+    .write_data   (pack_data),
+    .written      (written)
+  );
+
+  // ---- Macro ownership ----
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      macro_wdata[m] = {8'h00, stage_wdata};
+      macro_wmask[m] = {8'h00, {28{stage_wmask[1]}}, {28{stage_wmask[0]}}};
+
+      case (2'(m) - slot)
+        2'd0: begin
+          macro_enable[m] = stage_valid[0];
+          macro_write[m]  = 1'b0;
+          macro_addr[m]   = stage_addr[0][11:2];
+        end
+        2'd1: begin
+          macro_enable[m] = stage_valid[1];
+          macro_write[m]  = 1'b0;
+          macro_addr[m]   = stage_addr[1][11:2];
+        end
+        2'd2: begin
+          macro_enable[m] = stage_valid[2];
+          macro_write[m]  = 1'b1;
+          macro_addr[m]   = stage_addr[2][11:2];
+        end
+        default: begin
+          macro_enable[m] = pack_enable;
+          macro_write[m]  = 1'b1;
+          macro_addr[m]   = pack_row;
+          macro_wdata[m]  = {8'h00, pack_data};
+          macro_wmask[m]  = '1;
+        end
+      endcase
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : gen_macro
+    sram_1024x64 memory (
+      .clk       (clk_h),
+      .test_mode (test_mode),
+      .enable    (macro_enable[m]),
+      .write     (macro_write[m]),
+      .addr      (macro_addr[m]),
+      .wdata     (macro_wdata[m]),
+      .wmask     (macro_wmask[m]),
+      .rdata     (macro_rdata[m])
+    );
+  end
+
+  // ---- Read registers ----
+  // A macro accessed in the previous cycle by port p is (slot - 1 + p) mod 4 now.
+  assign stream_data = macro_rdata[slot + 2'd3][55:0];
+
+  always_ff @(posedge clk_h or negedge rst_h_n) begin
+    if (!rst_h_n) begin
+      p0_rdata <= '0;
+      p1_rdata <= '0;
+    end else begin
+      p0_rdata <= stream_data;
+      p1_rdata <= macro_rdata[slot][55:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,78 @@
+// -----------------------------------------------------------------------------
+// buffer_packer.sv
+// Incoming sample packing and write queue
+// -----------------------------------------------------------------------------
+
+module buffer_packer (
+  input  logic        clk_h,
+  input  logic        rst_h_n,
+  input  logic [1:0]  slot,
+  input  logic        smp_valid,
+  input  logic [11:0] smp_i,
+  input  logic [11:0] smp_q,
+  output logic        write_enable,
+  output logic [9:0]  write_row,
+  output logic [55:0] write_data,
+  output logic [12:0] written
+);
+
+  logic        valid_delay;
+  logic        sample_new;
+  logic [27:0] sample;
+  logic [12:0] sample_index;
+  logic [27:0] even_half;
+  logic        queue_valid;
+  logic [11:0] write_addr;
+
+  // ---- Sample capture ----
+  // smp_valid is a clk_q flop held for two clk_h cycles, so only its rising edge counts.
+  assign sample_new = smp_valid & ~valid_delay;
+  assign sample     = {{2{smp_q[11]}}, smp_q, {2{smp_i[11]}}, smp_i};
+
+  always_ff @(posedge clk_h or negedge rst_h_n) begin
+    if (!rst_h_n) begin
+      valid_delay  <= 1'b0;
+      sample_index <= '0;
+      even_half    <= '0;
+    end else begin
+      valid_delay <= smp_valid;
+
+      if (sample_new) begin
+        sample_index <= sample_index + 13'd1;
+      end
+
+      if (sample_new && !sample_index[0]) begin
+        even_half <= sample;
+      end
+    end
+  end
+
+  // ---- Word queue ----
+  // Words arrive at least 16 clk_h cycles apart and wait at most three cycles for the
+  // port 3 slot, so a single entry never overflows.
+  assign write_enable = queue_valid & (write_addr[1:0] == slot + 2'd3);
+  assign write_row    = write_addr[11:2];
+
+  always_ff @(posedge clk_h or negedge rst_h_n) begin
+    if (!rst_h_n) begin
+      queue_valid <= 1'b0;
+      write_addr  <= '0;
+      write_data  <= '0;
+      written     <= '0;
+    end else begin
+      if (sample_new && sample_index[0]) begin
+        queue_valid <= 1'b1;
+        write_addr  <= sample_index[12:1];
+        write_data  <= {sample, even_half};
+      end else if (write_enable) begin
+        queue_valid <= 1'b0;
+      end
+
+      // committed sample count
+      if (write_enable) begin
+        written <= {write_addr + 12'd1, 1'b0};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,293 @@
+// -----------------------------------------------------------------------------
+// complex_mac.sv
+// Shared complex multiplier with sixteen accumulators
+// -----------------------------------------------------------------------------
+module complex_mac (
+  input  logic        clk_root,
+  input  logic        rst_root_n,
+  input  logic        scan_en,
+
+  input  logic        c_req,
+  input  logic [15:0] c_a_i,
+  input  logic [15:0] c_a_q,
+  input  logic [15:0] c_b_i,
+  input  logic [15:0] c_b_q,
+  input  logic        c_conj_a,
+  output logic        c_out_valid,
+  output logic [32:0] c_prod_i,
+  output logic [32:0] c_prod_q,
+
+  input  logic        t_req,
+  output logic        t_gnt,
+  input  logic [15:0] t_a_i,
+  input  logic [15:0] t_a_q,
+  input  logic [15:0] t_b_i,
+  input  logic [15:0] t_b_q,
+  input  logic        t_conj_b,
+  input  logic [3:0]  t_acc_sel,
+  input  logic        t_acc_clear,
+  input  logic        t_acc_en,
+  output logic        t_out_valid,
+  output logic [32:0] t_prod_i,
+  output logic [32:0] t_prod_q,
+  output logic [39:0] t_acc_i,
+  output logic [39:0] t_acc_q
+);
+
+  // ---- Partial product helpers ----
+  // Each 16x16 product is split on the b operand into a signed high byte and an
+  // unsigned low byte, so that the first multiplier stage is only 16x8 deep.
+  function automatic logic signed [24:0] multiply_low(input logic [15:0] a, input logic [7:0] b);
+    logic signed [24:0] wide_a;
+    logic signed [24:0] wide_b;
+    wide_a = 25'($signed(a));
+    wide_b = 25'($signed({1'b0, b}));
+    return wide_a * wide_b;
+  endfunction
+
+  function automatic logic signed [24:0] multiply_high(input logic [15:0] a, input logic [7:0] b);
+    logic signed [24:0] wide_a;
+    logic signed [24:0] wide_b;
+    wide_a = 25'($signed(a));
+    wide_b = 25'($signed(b));
+    return wide_a * wide_b;
+  endfunction
+
+  function automatic logic signed [32:0] join_halves(input logic signed [24:0] high, input logic signed [24:0] low);
+    return (33'(high) <<< 8) + 33'(low);
+  endfunction
+
+  // Carry-select 40-bit add: the upper half is formed for both carries while
+  // the lower half ripples, which keeps the accumulate loop within one cycle.
+  function automatic logic [39:0] add_select(input logic [39:0] a, input logic [39:0] b);
+    logic [20:0] low;
+    logic [19:0] high_carry;
+    logic [19:0] high_plain;
+    low        = {1'b0, a[19:0]} + {1'b0, b[19:0]};
+    high_plain = a[39:20] + b[39:20];
+    high_carry = a[39:20] + b[39:20] + 20'd1;
+    return {low[20] ? high_carry : high_plain, low[19:0]};
+  endfunction
+
+  // ---- Pipeline registers ----
+  logic               operand_valid;
+  logic               operand_tail;
+  logic [15:0]        operand_a_i;
+  logic [15:0]        operand_a_q;
+  logic [15:0]        operand_b_i;
+  logic [15:0]        operand_b_q;
+  logic               operand_conj_a;
+  logic               operand_conj_b;
+  logic [3:0]         operand_acc_sel;
+  logic               operand_acc_clear;
+  logic               operand_acc_en;
+
+  logic               partial_valid;
+  logic               partial_tail;
+  logic signed [24:0] partial_rr_high;
+  logic signed [24:0] partial_rr_low;
+  logic signed [24:0] partial_qq_high;
+  logic signed [24:0] partial_qq_low;
+  logic signed [24:0] partial_rq_high;
+  logic signed [24:0] partial_rq_low;
+  logic signed [24:0] partial_qr_high;
+  logic signed [24:0] partial_qr_low;
+  logic               partial_subtract_qq;
+  logic               partial_subtract_rq;
+  logic               partial_subtract_qr;
+  logic [3:0]         partial_acc_sel;
+  logic               partial_acc_clear;
+  logic               partial_acc_en;
+
+  logic               product_valid;
+  logic               product_tail;
+  logic signed [32:0] product_i;
+  logic signed [32:0] product_q;
+  logic [3:0]         product_acc_sel;
+  logic               product_acc_clear;
+  logic               product_acc_en;
+  logic signed [39:0] product_acc_value_i;
+  logic signed [39:0] product_acc_value_q;
+
+  logic               result_valid;
+  logic signed [32:0] result_prod_i;
+  logic signed [32:0] result_prod_q;
+  logic signed [39:0] result_acc_i;
+  logic signed [39:0] result_acc_q;
+
+  logic signed [39:0] accumulator_i [16];
+  logic signed [39:0] accumulator_q [16];
+  logic               accumulate;
+  logic signed [39:0] sum_i;
+  logic signed [39:0] sum_q;
+
+  // ---- Arbitration ----
+  // The combiner is never refused, so the tail requester only gets idle cycles.
+  logic take_tail;
+
+  assign take_tail = t_req & ~c_req;
+  assign t_gnt     = take_tail;
+
+  // ---- Clock gate ----
+  logic mac_clk;
+  logic active;
+
+  assign active = c_req | t_req | operand_valid | partial_valid | product_valid | result_valid;
+
+  clock_gate u_clock_gate (
+    .clk     (clk_root),
+    .enable  (active),
+    .scan_en (scan_en),
+    .gclk    (mac_clk)
+  );
+
+  // ---- Stage 1: operands ----
+  always_ff @(posedge mac_clk or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      operand_valid <= 1'b0;
+      operand_tail  <= 1'b0;
+    end else begin
+      operand_valid <= c_req | t_req;
+      operand_tail  <= take_tail;
+    end
+  end
+
+  always_ff @(posedge mac_clk) begin
+    operand_a_i       <= c_req ? c_a_i : t_a_i;
+    operand_a_q       <= c_req ? c_a_q : t_a_q;
+    operand_b_i       <= c_req ? c_b_i : t_b_i;
+    operand_b_q       <= c_req ? c_b_q : t_b_q;
+    operand_conj_a    <= c_req & c_conj_a;
+    operand_conj_b    <= ~c_req & t_conj_b;
+    operand_acc_sel   <= t_acc_sel;
+    operand_acc_clear <= t_acc_clear;
+    operand_acc_en    <= ~c_req & t_acc_en;
+  end
+
+  // ---- Stage 2: partial products ----
+  always_ff @(posedge mac_clk or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      partial_valid <= 1'b0;
+      partial_tail  <= 1'b0;
+    end else begin
+      partial_valid <= operand_valid;
+      partial_tail  <= operand_tail;
+    end
+  end
+
+  always_ff @(posedge mac_clk) begin
+    partial_rr_high     <= multiply_high(operand_a_i, operand_b_i[15:8]);
+    partial_rr_low      <= multiply_low (operand_a_i, operand_b_i[7:0]);
+    partial_qq_high     <= multiply_high(operand_a_q, operand_b_q[15:8]);
+    partial_qq_low      <= multiply_low (operand_a_q, operand_b_q[7:0]);
+    partial_rq_high     <= multiply_high(operand_a_i, operand_b_q[15:8]);
+    partial_rq_low      <= multiply_low (operand_a_i, operand_b_q[7:0]);
+    partial_qr_high     <= multiply_high(operand_a_q, operand_b_i[15:8]);
+    partial_qr_low      <= multiply_low (operand_a_q, operand_b_i[7:0]);
+    partial_subtract_qq <= ~(operand_conj_a | operand_conj_b);
+    partial_subtract_rq <= operand_conj_b;
+    partial_subtract_qr <= operand_conj_a;
+    partial_acc_sel     <= operand_acc_sel;
+    partial_acc_clear   <= operand_acc_clear;
+    partial_acc_en      <= operand_acc_en;
+  end
+
+  // ---- Stage 3: complex product ----
+  // a*b:       re = rr - qq, im = rq + qr
+  // conj(a)*b: re = rr + qq, im = rq - qr
+  // a*conj(b): re = rr + qq, im = qr - rq
+  // A subtracted product enters inverted in both halves, with 2 added back,
+  // so that each part is one five-operand sum.
+  function automatic logic signed [32:0] upper(input logic signed [24:0] high, input logic subtract);
+    return subtract ? ~(33'(high) <<< 8) : (33'(high) <<< 8);
+  endfunction
+
+  function automatic logic signed [32:0] lower(input logic signed [24:0] low, input logic subtract);
+    return subtract ? ~33'(low) : 33'(low);
+  endfunction
+
+  logic signed [32:0] sum_re;
+  logic signed [32:0] sum_im;
+  logic signed [32:0] restore_re;
+  logic signed [32:0] restore_im;
+
+  assign restore_re = partial_subtract_qq                       ? 33'sd2 : 33'sd0;
+  assign restore_im = (partial_subtract_rq | partial_subtract_qr) ? 33'sd2 : 33'sd0;
+
+  assign sum_re = upper(partial_rr_high, 1'b0)                + lower(partial_rr_low, 1'b0) +
+                  upper(partial_qq_high, partial_subtract_qq) + lower(partial_qq_low, partial_subtract_qq) +
+                  restore_re;
+  assign sum_im = upper(partial_rq_high, partial_subtract_rq) + lower(partial_rq_low, partial_subtract_rq) +
+                  upper(partial_qr_high, partial_subtract_qr) + lower(partial_qr_low, partial_subtract_qr) +
+                  restore_im;
+
+  always_ff @(posedge mac_clk or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      product_valid <= 1'b0;
+      product_tail  <= 1'b0;
+    end else begin
+      product_valid <= partial_valid;
+      product_tail  <= partial_tail;
+    end
+  end
+
+  always_ff @(posedge mac_clk) begin
+    product_i         <= sum_re;
+    product_q         <= sum_im;
+    product_acc_sel   <= partial_acc_sel;
+    product_acc_clear <= partial_acc_clear;
+    product_acc_en    <= partial_acc_en;
+  end
+
+  // The accumulator is read one stage early. When the op ahead writes the
+  // same entry at this edge, its sum is taken instead of the stale entry.
+  logic bypass;
+
+  assign bypass = accumulate & product_acc_en & (product_acc_sel == partial_acc_sel);
+
+  always_ff @(posedge mac_clk) begin
+    product_acc_value_i <= bypass ? sum_i : accumulator_i[partial_acc_sel];
+    product_acc_value_q <= bypass ? sum_q : accumulator_q[partial_acc_sel];
+  end
+
+  assign c_out_valid = product_valid & ~product_tail;
+  assign c_prod_i    = product_i;
+  assign c_prod_q    = product_q;
+
+  // ---- Stage 4: accumulate ----
+  assign accumulate = product_valid & product_tail;
+  assign sum_i      = add_select(product_acc_clear ? 40'd0 : product_acc_value_i, 40'(product_i));
+  assign sum_q      = add_select(product_acc_clear ? 40'd0 : product_acc_value_q, 40'(product_q));
+
+  always_ff @(posedge mac_clk or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= accumulate;
+    end
+  end
+
+  always_ff @(posedge mac_clk) begin
+    result_prod_i <= product_i;
+    result_prod_q <= product_q;
+    result_acc_i  <= sum_i;
+    result_acc_q  <= sum_q;
+  end
+
+  // ---- Accumulator bank ----
+  always_ff @(posedge mac_clk) begin
+    for (int k = 0; k < 16; k++) begin
+      if (accumulate && product_acc_en && product_acc_sel == 4'(k)) begin
+        accumulator_i[k] <= sum_i;
+        accumulator_q[k] <= sum_q;
+      end
+    end
+  end
+
+  assign t_out_valid = result_valid;
+  assign t_prod_i    = result_prod_i;
+  assign t_prod_q    = result_prod_q;
+  assign t_acc_i     = result_acc_i;
+  assign t_acc_q     = result_acc_q;
+
+endmodule

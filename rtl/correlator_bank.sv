@@ -1,0 +1,435 @@
+// -----------------------------------------------------------------------------
+// correlator_bank.sv
+// Channel estimates and tail rebuilds on the lane array
+// -----------------------------------------------------------------------------
+
+module correlator_bank
+  import pn_tables_pkg::*;
+#(
+  parameter int LANES = 32
+) (
+  input  logic        clk_root,
+  input  logic        rst_root_n,
+  input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]  phase,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // command
+  input  logic        cmd_start,
+  input  logic [1:0]  cmd_kind,
+  input  logic [1:0]  cmd_mode,
+  input  logic        cmd_branch,
+  input  logic        cmd_first,
+  output logic        busy,
+
+  // broadcast samples
+  input  logic [55:0] fb_word,
+  input  logic [55:0] fb_prefetch,
+  input  logic        bc_valid,
+  input  logic [1:0]  bc_sel,
+
+  // rebuild results
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [9:0]  res_index,
+  output logic [15:0] res_i,
+  output logic [15:0] res_q,
+
+  // response send
+  input  logic        resp_rd_en,
+  input  logic        resp_rd_branch,
+  input  logic [8:0]  resp_rd_addr,
+  output logic [31:0] resp_rd_data,
+
+  // ranked list
+  input  logic [4:0]  rank_rd_addr,
+  output logic        rank_rd_valid,
+  output logic [9:0]  rank_rd_index,
+  output logic [31:0] rank_rd_value,
+  output logic        rank_done,
+
+  // figures
+  output logic [15:0] estimate_cycles,
+  output logic [7:0]  estimate_rounds
+);
+
+  localparam int         GROUPS     = (LANES + 7) / 8;
+  localparam logic [9:0] LANE_COUNT = 10'(LANES);
+
+  // ---- Command ----
+
+  logic       start;
+  logic       pass_rebuild;
+  logic       pass_linear;
+  logic       pass_first;
+  logic       pass_branch;
+  logic [1:0] pass_mode;
+
+  assign start = cmd_start && !busy;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      pass_rebuild <= 1'b0;
+      pass_linear  <= 1'b0;
+      pass_first   <= 1'b0;
+      pass_branch  <= 1'b0;
+      pass_mode    <= MODE_PN420;
+    end else if (start) begin
+      pass_rebuild <= cmd_kind[1];
+      pass_linear  <= !cmd_kind[1] && cmd_kind[0];
+      pass_first   <= cmd_first;
+      pass_branch  <= cmd_branch;
+      pass_mode    <= cmd_mode;
+    end
+  end
+
+  // ---- Pass constants ----
+
+  function automatic logic [9:0] tap_count(input logic [1:0] mode);
+    return (mode == MODE_PN945) ? 10'(TAPS_LONG) : 10'(TAPS_SHORT);
+  endfunction
+
+  logic [9:0] tap_total;
+  logic [9:0] valid_taps;
+  logic [9:0] round_length;
+  logic       half_shift;
+  logic [9:0] preload_low;
+  logic [9:0] preload_high;
+
+  assign tap_total = tap_count(pass_mode);
+
+  always_comb begin
+    if (pass_rebuild) begin
+      valid_taps   = tap_total;
+      round_length = tap_total;
+      half_shift   = 1'b0;
+      preload_low  = 10'd1;
+      preload_high = LANE_COUNT;
+    end else if (pass_linear) begin
+      valid_taps   = 10'(LINEAR_CHIPS);
+      round_length = 10'(LINEAR_CHIPS) + LANE_COUNT - 10'd1;
+      half_shift   = 1'b0;
+      preload_low  = 10'd1023;
+      preload_high = 10'd0;
+    end else begin
+      valid_taps   = tap_total - 10'd1;
+      round_length = tap_total - 10'd1;
+      half_shift   = (pass_mode == MODE_PN945);
+      preload_low  = tap_total - LANE_COUNT - LANE_COUNT;
+      preload_high = tap_total - LANE_COUNT - 10'd1;
+    end
+  end
+
+  // ---- Rounds ----
+
+  logic       step;
+  logic       estimate_step;
+  logic       step_first;
+  logic       step_last;
+  logic       step_reload;
+  logic       step_preload;
+  logic       first_round;
+  logic       last_round;
+  logic [9:0] step_index;
+  logic [9:0] round_base;
+  logic [9:0] capture_base;
+  logic       lanes_done;
+  logic [1:0] tap_pipe;
+
+  assign estimate_step = busy && !pass_rebuild && !lanes_done && bc_valid;
+  assign step          = pass_rebuild ? tap_pipe[1] : estimate_step;
+  assign step_first    = (step_index == 10'd0);
+  assign step_last     = (step_index == round_length - 10'd1);
+  assign step_reload   = (step_index == round_length - 10'd2);
+  assign step_preload  = (step_index >= preload_low) && (step_index <= preload_high);
+  assign first_round   = (round_base == 10'd0);
+  assign last_round    = (round_base + LANE_COUNT >= tap_total);
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      step_index   <= 10'd0;
+      round_base   <= 10'd0;
+      capture_base <= 10'd0;
+      lanes_done   <= 1'b0;
+    end else if (start) begin
+      step_index <= 10'd0;
+      round_base <= 10'd0;
+      lanes_done <= 1'b0;
+    end else if (step) begin
+      if (step_last) begin
+        step_index   <= 10'd0;
+        round_base   <= round_base + LANE_COUNT;
+        capture_base <= round_base;
+        lanes_done   <= last_round;
+      end else begin
+        step_index <= step_index + 10'd1;
+      end
+    end
+  end
+
+  // ---- Rebuild tap reads ----
+
+  // Taps go out from d = D - 1 down to 0, so the chips of the next round
+  // pass through the chains early in the current one. The last read of a
+  // round waits until the previous round's results have all left the lanes.
+  logic       read_active;
+  logic       read_issue;
+  logic [9:0] read_address;
+  logic [9:0] read_base;
+  logic [5:0] results_left;
+
+  assign read_issue = read_active && !(read_address == 10'd0 && results_left != 6'd0);
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      read_active  <= 1'b0;
+      read_address <= 10'd0;
+      read_base    <= 10'd0;
+      tap_pipe     <= 2'b00;
+    end else begin
+      tap_pipe <= {tap_pipe[0], read_issue};
+
+      if (start) begin
+        read_active  <= cmd_kind[1];
+        read_address <= tap_count(cmd_mode) - 10'd1;
+        read_base    <= 10'd0;
+      end else if (read_issue) begin
+        if (read_address != 10'd0) begin
+          read_address <= read_address - 10'd1;
+        end else if (read_base + LANE_COUNT >= tap_total) begin
+          read_active <= 1'b0;
+        end else begin
+          read_address <= tap_total - 10'd1;
+          read_base    <= read_base + LANE_COUNT;
+        end
+      end
+    end
+  end
+
+  // ---- Lane pipeline ----
+
+  logic step_delay;
+  logic last_delay;
+  logic capture_now;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      step_delay  <= 1'b0;
+      last_delay  <= 1'b0;
+      capture_now <= 1'b0;
+    end else begin
+      step_delay  <= step;
+      last_delay  <= step && step_last;
+      capture_now <= last_delay;
+    end
+  end
+
+  // ---- Chips ----
+
+  logic [LANES-1:0] chip;
+  logic [LANES-1:0] window;
+  logic [LANES-1:0] window_first;
+
+  chip_source #(
+    .LANES (LANES)
+  ) u_chip_source (
+    .clk_root     (clk_root),
+    .rst_root_n   (rst_root_n),
+    .start        (start),
+    .start_kind   (cmd_kind),
+    .start_mode   (cmd_mode),
+    .step         (step),
+    .step_first   (step_first),
+    .step_reload  (step_reload),
+    .step_preload (step_preload),
+    .first_round  (first_round),
+    .chip         (chip),
+    .window       (window),
+    .window_first (window_first)
+  );
+
+  // ---- Lane groups ----
+
+  logic [31:0] tap_data;
+  logic        shift;
+  logic [21:0] chain_i [GROUPS+1];
+  logic [21:0] chain_q [GROUPS+1];
+
+  assign chain_i[GROUPS] = 22'd0;
+  assign chain_q[GROUPS] = 22'd0;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int FIRST = 8 * g;
+    localparam int COUNT = (g == GROUPS - 1) ? LANES - FIRST : 8;
+
+    lane_group #(
+      .LANE_COUNT (COUNT)
+    ) u_group (
+      .clk_root     (clk_root),
+      .rst_root_n   (rst_root_n),
+      .scan_en      (scan_en),
+      .group_enable (busy),
+      .fb_word      (fb_word),
+      .fb_prefetch  (fb_prefetch),
+      .bc_sel       (bc_sel),
+      .tap          (tap_data),
+      .rebuild      (pass_rebuild),
+      .linear       (pass_linear),
+      .step         (step),
+      .step_first   (step_first),
+      .step_last    (step_last),
+      .chip         (chip[FIRST +: COUNT]),
+      .window       (window[FIRST +: COUNT]),
+      .window_first (window_first[FIRST +: COUNT]),
+      .shift        (shift),
+      .shift_in_i   (chain_i[g+1]),
+      .shift_in_q   (chain_q[g+1]),
+      .shift_out_i  (chain_i[g]),
+      .shift_out_q  (chain_q[g])
+    );
+  end
+
+  // ---- Output stage ----
+
+  function automatic logic [15:0] saturate(input logic [21:0] value, input logic halve);
+    logic [21:0] scaled;
+    scaled = halve ? {value[21], value[21:1]} : value;
+    if (scaled[21:15] == {7{scaled[21]}})
+      return scaled[15:0];
+    else
+      return scaled[21] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  logic        out_valid;
+  logic        out_ranked;
+  logic        out_take;
+  logic [9:0]  out_index;
+  logic [15:0] out_i;
+  logic [15:0] out_q;
+  logic [9:0]  result_index;
+  logic [9:0]  results_remaining;
+  logic [5:0]  capture_count;
+  logic        result_zero;
+  logic        rank_ready;
+
+  assign results_remaining = tap_total - capture_base;
+  assign capture_count     = (results_remaining > LANE_COUNT) ? 6'(LANES) : results_remaining[5:0];
+  assign result_zero       = !pass_rebuild && (result_index >= valid_taps);
+  assign out_take          = out_valid && (pass_rebuild ? res_ready : (!out_ranked || rank_ready));
+  assign shift             = (results_left != 6'd0) && (!out_valid || out_take);
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      results_left <= 6'd0;
+      result_index <= 10'd0;
+      out_valid    <= 1'b0;
+      out_ranked   <= 1'b0;
+      out_index    <= 10'd0;
+    end else begin
+      if (capture_now) begin
+        results_left <= capture_count;
+        result_index <= capture_base;
+      end else if (shift) begin
+        results_left <= results_left - 6'd1;
+        result_index <= result_index + 10'd1;
+      end
+
+      if (shift) begin
+        out_valid  <= 1'b1;
+        out_ranked <= pass_first && !pass_rebuild && !result_zero;
+        out_index  <= result_index;
+      end else if (out_take) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (shift) begin
+      out_i <= result_zero ? 16'd0 : saturate(chain_i[0], half_shift);
+      out_q <= result_zero ? 16'd0 : saturate(chain_q[0], half_shift);
+    end
+  end
+
+  assign res_valid = out_valid && pass_rebuild;
+  assign res_index = out_index;
+  assign res_i     = out_i;
+  assign res_q     = out_q;
+
+  // ---- Pass end ----
+
+  logic pass_end;
+
+  assign pass_end = busy && lanes_done && !step_delay && !last_delay && !capture_now
+                    && (results_left == 6'd0) && !out_valid;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n)
+      busy <= 1'b0;
+    else if (start)
+      busy <= 1'b1;
+    else if (pass_end)
+      busy <= 1'b0;
+  end
+
+  // ---- Figures ----
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      estimate_cycles <= 16'd0;
+      estimate_rounds <= 8'd0;
+    end else if (start && !cmd_kind[1]) begin
+      estimate_cycles <= 16'd0;
+      estimate_rounds <= 8'd0;
+    end else if (estimate_step) begin
+      estimate_cycles <= estimate_cycles + 16'd1;
+      if (step_last)
+        estimate_rounds <= estimate_rounds + 8'd1;
+    end
+  end
+
+  // ---- Response memories ----
+
+  // The bank has no test_mode pin, so the macros' test disable is held low here.
+  response_store u_response_store (
+    .clk_root      (clk_root),
+    .test_mode     (1'b0),
+    .write_enable  (out_take && !pass_rebuild),
+    .write_branch  (pass_branch),
+    .write_address (out_index[8:0]),
+    .write_data    ({out_q, out_i}),
+    .tap_enable    (read_issue),
+    .tap_branch    (pass_branch),
+    .tap_address   (read_address[8:0]),
+    .tap_data      (tap_data),
+    .send_enable   (resp_rd_en),
+    .send_branch   (resp_rd_branch),
+    .send_address  (resp_rd_addr),
+    .send_data     (resp_rd_data)
+  );
+
+  // ---- Ranking ----
+
+  logic [8:0] rank_index;
+
+  tap_ranker u_tap_ranker (
+    .clk_root     (clk_root),
+    .rst_root_n   (rst_root_n),
+    .scan_en      (scan_en),
+    .clear        (start && !cmd_kind[1] && cmd_first),
+    .finish       (pass_end && !pass_rebuild && pass_first),
+    .done         (rank_done),
+    .in_valid     (out_valid && out_ranked),
+    .in_ready     (rank_ready),
+    .in_index     (out_index[8:0]),
+    .in_value     ({out_q, out_i}),
+    .read_address (rank_rd_addr),
+    .read_valid   (rank_rd_valid),
+    .read_index   (rank_index),
+    .read_value   (rank_rd_value)
+  );
+
+  assign rank_rd_index = {1'b0, rank_index};
+
+endmodule

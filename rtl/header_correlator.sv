@@ -1,0 +1,318 @@
+// -----------------------------------------------------------------------------
+// header_correlator.sv
+// Sign delay line and sliding PN correlation, one branch
+// -----------------------------------------------------------------------------
+
+module header_correlator #(
+  parameter int DEPTH    = 512,
+  parameter bit WITH_CFO = 1'b1
+) (
+  input  logic                    clk_root,
+  input  logic                    rst_root_n,
+
+  input  logic                    accept,
+  input  logic                    sign_i,
+  input  logic                    sign_q,
+
+  output logic                    result_valid,
+  output logic [2:0][9:0]         magnitude,
+  output logic signed [8:0]       first_half_i,
+  output logic signed [8:0]       first_half_q,
+  output logic signed [8:0]       second_half_i,
+  output logic signed [8:0]       second_half_q,
+  output logic [7:0]              product
+);
+
+  // ---- Reference chips q(k), bit k, by mode code ----
+  // Bit 255 is zero and meets a zero tap, so the 256th lane never counts.
+  localparam logic [2:0][255:0] CHIPS = {
+    256'h2fad06edac177c79a6b8d17f4b14c60332b27ed24df96a144ecbd86a9c862100,
+    256'h7f71e076c51320d27be2ad0a02dbcf11fb1d6a19b0601b6baf0a90b260890200,
+    256'h58f43fc853eab8315997ef3772a512d19cf1b08baf6f869ada82764981d23880
+  };
+
+  localparam int MODES = 3;
+  localparam int PN595 = 1;
+
+  // ---- Adder cells ----
+  function automatic logic [1:0] full_add(input logic a, input logic b, input logic c);
+    full_add = {(a & b) | (c & (a ^ b)), a ^ b ^ c};
+  endfunction
+
+  function automatic logic [3:0] count_ones8(input logic [7:0] bits);
+    logic [1:0] group0;
+    logic [1:0] group1;
+    logic [1:0] group2;
+    logic [1:0] ones;
+    logic [1:0] twos;
+    logic [1:0] twos_merged;
+    logic [1:0] fours;
+    group0      = full_add(bits[0], bits[1], bits[2]);
+    group1      = full_add(bits[3], bits[4], bits[5]);
+    group2      = full_add(bits[6], bits[7], 1'b0);
+    ones        = full_add(group0[0], group1[0], group2[0]);
+    twos        = full_add(group0[1], group1[1], group2[1]);
+    twos_merged = full_add(ones[1], twos[0], 1'b0);
+    fours       = full_add(twos[1], twos_merged[1], 1'b0);
+    count_ones8 = {fours[1], fours[0], twos_merged[0], ones[0]};
+  endfunction
+
+  // one bit of sixteen, as a tree on the select bits
+  function automatic logic select16(input logic [15:0] group, input logic [3:0] index);
+    logic [7:0] level1;
+    logic [3:0] level2;
+    logic [1:0] level3;
+    for (int j = 0; j < 8; j++) begin
+      level1[j] = index[0] ? group[2*j+1] : group[2*j];
+    end
+    for (int j = 0; j < 4; j++) begin
+      level2[j] = index[1] ? level1[2*j+1] : level1[2*j];
+    end
+    for (int j = 0; j < 2; j++) begin
+      level3[j] = index[2] ? level2[2*j+1] : level2[2*j];
+    end
+    select16 = index[3] ? level3[1] : level3[0];
+  endfunction
+
+  // |255 - 2D| = 2 * fold(D) + 1
+  function automatic logic [6:0] fold(input logic [7:0] mismatches);
+    fold = mismatches[6:0] ^ {7{~mismatches[7]}};
+  endfunction
+
+  // s(n) * conj(s(n - P)) / 2, each part as a two-bit signed value
+  function automatic logic [3:0] half_product(input logic new_i, input logic new_q,
+                                              input logic old_i, input logic old_q);
+    logic [1:0] real_part;
+    logic [1:0] imag_part;
+    if ((new_i == old_i) && (new_q == old_q)) begin
+      real_part = 2'b01;
+    end else if ((new_i != old_i) && (new_q != old_q)) begin
+      real_part = 2'b11;
+    end else begin
+      real_part = 2'b00;
+    end
+    if ((new_q == old_i) && (new_i != old_q)) begin
+      imag_part = 2'b01;
+    end else if ((new_q != old_i) && (new_i == old_q)) begin
+      imag_part = 2'b11;
+    end else begin
+      imag_part = 2'b00;
+    end
+    half_product = {imag_part, real_part};
+  endfunction
+
+  // ---- Sign delay line ----
+  logic [DEPTH-1:0] line_i;
+  logic [DEPTH-1:0] line_q;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      line_i <= '0;
+      line_q <= '0;
+    end else if (accept) begin
+      line_i <= {line_i[DEPTH-2:0], sign_i};
+      line_q <= {line_q[DEPTH-2:0], sign_q};
+    end
+  end
+
+  // ---- Correlation window, lane by slot ----
+  // Chip k = 16 * slot + lane sits at line position 254 - k. Chip 255 does not
+  // exist and reads as zero.
+  logic [15:0][15:0] lane_group_i;
+  logic [15:0][15:0] lane_group_q;
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int c = 0; c < 16; c++) begin
+        if (16 * c + lane < 255) begin
+          lane_group_i[lane][c] = line_i[254-16*c-lane];
+          lane_group_q[lane][c] = line_q[254-16*c-lane];
+        end else begin
+          lane_group_i[lane][c] = 1'b0;
+          lane_group_q[lane][c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---- Slot counter, 16 chips a cycle ----
+  logic       selecting;
+  logic [3:0] slot;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      selecting <= 1'b0;
+      slot      <= 4'd0;
+    end else if (accept) begin
+      selecting <= 1'b1;
+      slot      <= 4'd0;
+    end else if (selecting) begin
+      selecting <= (slot != 4'd15);
+      slot      <= slot + 4'd1;
+    end
+  end
+
+  // ---- Stage 1: tap select ----
+  // Stages 1 to 3 load every cycle and are read only behind their valid bits.
+  logic        stage1_valid;
+  logic [3:0]  stage1_slot;
+  logic [15:0] stage1_tap_i;
+  logic [15:0] stage1_tap_q;
+  logic [7:0]  stage1_product;
+  logic [7:0]  product_now;
+
+  if (WITH_CFO) begin : g_product
+    assign product_now[3:0] = half_product(line_i[0], line_q[0], line_i[255], line_q[255]);
+    assign product_now[7:4] = half_product(line_i[0], line_q[0], line_i[511], line_q[511]);
+  end else begin : g_no_product
+    assign product_now = '0;
+  end
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      stage1_valid   <= 1'b0;
+      stage1_slot    <= 4'd0;
+      stage1_tap_i   <= '0;
+      stage1_tap_q   <= '0;
+      stage1_product <= '0;
+    end else begin
+      stage1_valid <= selecting;
+      stage1_slot  <= slot;
+      for (int lane = 0; lane < 16; lane++) begin
+        stage1_tap_i[lane] <= select16(lane_group_i[lane], slot);
+        stage1_tap_q[lane] <= select16(lane_group_q[lane], slot);
+      end
+      if (selecting && (slot == 4'd15)) begin
+        stage1_product <= product_now;
+      end
+    end
+  end
+
+  // ---- Stage 2: chip compare and half counts ----
+  logic             stage2_valid;
+  logic [3:0]       stage2_slot;
+  logic [2:0][3:0]  stage2_low_i;
+  logic [2:0][3:0]  stage2_high_i;
+  logic [2:0][3:0]  stage2_low_q;
+  logic [2:0][3:0]  stage2_high_q;
+  logic [2:0][15:0] chips;
+  logic [2:0][15:0] mismatch_i;
+  logic [2:0][15:0] mismatch_q;
+
+  always_comb begin
+    for (int m = 0; m < MODES; m++) begin
+      chips[m] = '0;
+      for (int c = 0; c < 16; c++) begin
+        if (stage1_slot == 4'(c)) begin
+          chips[m] = CHIPS[m][16*c +: 16];
+        end
+      end
+      mismatch_i[m] = stage1_tap_i ^ chips[m];
+      mismatch_q[m] = stage1_tap_q ^ chips[m];
+    end
+  end
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      stage2_valid  <= 1'b0;
+      stage2_slot   <= 4'd0;
+      stage2_low_i  <= '0;
+      stage2_high_i <= '0;
+      stage2_low_q  <= '0;
+      stage2_high_q <= '0;
+    end else begin
+      stage2_valid <= stage1_valid;
+      stage2_slot  <= stage1_slot;
+      for (int m = 0; m < MODES; m++) begin
+        stage2_low_i[m]  <= count_ones8(mismatch_i[m][7:0]);
+        stage2_high_i[m] <= count_ones8(mismatch_i[m][15:8]);
+        stage2_low_q[m]  <= count_ones8(mismatch_q[m][7:0]);
+        stage2_high_q[m] <= count_ones8(mismatch_q[m][15:8]);
+      end
+    end
+  end
+
+  // ---- Stage 3: mismatch totals over 16 slots ----
+  logic            total_ready;
+  logic [2:0][7:0] total_i;
+  logic [2:0][7:0] total_q;
+  logic [2:0][7:0] sum_i;
+  logic [2:0][7:0] sum_q;
+
+  always_comb begin
+    for (int m = 0; m < MODES; m++) begin
+      if (stage2_slot == 4'd0) begin
+        sum_i[m] = 8'(stage2_low_i[m]) + 8'(stage2_high_i[m]);
+        sum_q[m] = 8'(stage2_low_q[m]) + 8'(stage2_high_q[m]);
+      end else begin
+        sum_i[m] = total_i[m] + 8'(stage2_low_i[m]) + 8'(stage2_high_i[m]);
+        sum_q[m] = total_q[m] + 8'(stage2_low_q[m]) + 8'(stage2_high_q[m]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      total_ready <= 1'b0;
+      total_i     <= '0;
+      total_q     <= '0;
+    end else begin
+      total_ready <= stage2_valid && (stage2_slot == 4'd15);
+      total_i     <= sum_i;
+      total_q     <= sum_q;
+    end
+  end
+
+  // ---- Stage 4: magnitudes and half correlations ----
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      result_valid <= 1'b0;
+      magnitude    <= '0;
+      product      <= '0;
+    end else begin
+      result_valid <= total_ready;
+      if (total_ready) begin
+        for (int m = 0; m < MODES; m++) begin
+          magnitude[m] <= {9'(fold(total_i[m])) + 9'(fold(total_q[m])) + 9'd1, 1'b0};
+        end
+        product <= stage1_product;
+      end
+    end
+  end
+
+  // First 128 chips of PN595, for the coarse frequency estimate
+  if (WITH_CFO) begin : g_halves
+    logic [7:0] half_i;
+    logic [7:0] half_q;
+
+    always_ff @(posedge clk_root or negedge rst_root_n) begin
+      if (!rst_root_n) begin
+        half_i <= '0;
+        half_q <= '0;
+      end else if (stage2_valid && (stage2_slot == 4'd7)) begin
+        half_i <= sum_i[PN595];
+        half_q <= sum_q[PN595];
+      end
+    end
+
+    always_ff @(posedge clk_root or negedge rst_root_n) begin
+      if (!rst_root_n) begin
+        first_half_i  <= '0;
+        first_half_q  <= '0;
+        second_half_i <= '0;
+        second_half_q <= '0;
+      end else if (total_ready) begin
+        first_half_i  <= 9'sd128 - signed'({half_i, 1'b0});
+        first_half_q  <= 9'sd128 - signed'({half_q, 1'b0});
+        second_half_i <= 9'sd127 - signed'({total_i[PN595] - half_i, 1'b0});
+        second_half_q <= 9'sd127 - signed'({total_q[PN595] - half_q, 1'b0});
+      end
+    end
+  end else begin : g_no_halves
+    assign first_half_i  = '0;
+    assign first_half_q  = '0;
+    assign second_half_i = '0;
+    assign second_half_q = '0;
+  end
+
+endmodule

@@ -1,0 +1,262 @@
+// -----------------------------------------------------------------------------
+// header_search.sv
+// Sliding PN correlation, header lock and frequency offset
+// -----------------------------------------------------------------------------
+
+module header_search (
+  input  logic        clk_root,
+  input  logic        rst_root_n,
+  input  logic [1:0]  phase,
+
+  input  logic        smp_a_valid,
+  input  logic        smp_b_valid,
+  // Only the sign bits are correlated.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] smp_a_i,
+  input  logic [11:0] smp_a_q,
+  input  logic [11:0] smp_b_i,
+  input  logic [11:0] smp_b_q,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic        cfg_enable,
+  input  logic [8:0]  cfg_threshold,
+
+  output logic        hdr_a_event,
+  output logic        hdr_b_event,
+  output logic [12:0] hdr_a_start,
+  output logic [12:0] hdr_b_start,
+  output logic [1:0]  hdr_a_mode,
+  output logic [1:0]  hdr_b_mode,
+  output logic        lock_a,
+  output logic        lock_b,
+  output logic        lock_lost_a,
+  output logic        lock_lost_b,
+  output logic [12:0] wr_index_a,
+  output logic [12:0] wr_index_b,
+
+  output logic        corr_a_timing_valid,
+  output logic        corr_b_timing_valid,
+  output logic [3:0]  corr_a_timing,
+  output logic [3:0]  corr_b_timing,
+  output logic        corr_cfo_valid,
+  output logic [15:0] corr_cfo,
+  output logic        corr_lock,
+  output logic [1:0]  corr_mode
+);
+
+  // ---- Sample accept ----
+  // A captured sample is taken in the first root cycle of its clk_q cycle
+  // (phase 11), so every flop it loads changes only on a mid-cycle edge of
+  // clk_h and clk_q.
+  logic accept_a;
+  logic accept_b;
+
+  assign accept_a = smp_a_valid && (phase == 2'b11);
+  assign accept_b = smp_b_valid && (phase == 2'b11);
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      wr_index_a <= 13'd0;
+      wr_index_b <= 13'd0;
+    end else begin
+      if (accept_a) begin
+        wr_index_a <= wr_index_a + 13'd1;
+      end
+      if (accept_b) begin
+        wr_index_b <= wr_index_b + 13'd1;
+      end
+    end
+  end
+
+  // ---- Branch A: correlation, tracking, frequency offset ----
+  logic              result_a_valid;
+  logic [2:0][9:0]   magnitude_a;
+  logic signed [8:0] first_half_i;
+  logic signed [8:0] first_half_q;
+  logic signed [8:0] second_half_i;
+  logic signed [8:0] second_half_q;
+  logic [7:0]        product_a;
+
+  header_correlator #(
+    .DEPTH    (512),
+    .WITH_CFO (1'b1)
+  ) correlator_a (
+    .clk_root      (clk_root),
+    .rst_root_n    (rst_root_n),
+    .accept        (accept_a),
+    .sign_i        (smp_a_i[11]),
+    .sign_q        (smp_a_q[11]),
+    .result_valid  (result_a_valid),
+    .magnitude     (magnitude_a),
+    .first_half_i  (first_half_i),
+    .first_half_q  (first_half_q),
+    .second_half_i (second_half_i),
+    .second_half_q (second_half_q),
+    .product       (product_a)
+  );
+
+  logic              step_a;
+  logic [12:0]       step_a_index;
+  logic [7:0]        step_a_product;
+  logic              hit_a;
+  logic [12:0]       position_a;
+  logic              timing_a_valid;
+  logic [3:0]        timing_a;
+  logic              peak_update;
+
+  header_tracker tracker_a (
+    .clk_root        (clk_root),
+    .rst_root_n      (rst_root_n),
+    .enable          (cfg_enable),
+    .threshold       (cfg_threshold),
+    .result_valid    (result_a_valid),
+    .magnitude       (magnitude_a),
+    .product         (product_a),
+    .step            (step_a),
+    .step_index      (step_a_index),
+    .step_product    (step_a_product),
+    .header_event    (hdr_a_event),
+    .header_hit      (hit_a),
+    .header_start    (hdr_a_start),
+    .header_position (position_a),
+    .mode            (hdr_a_mode),
+    .locked          (lock_a),
+    .lock_lost       (lock_lost_a),
+    .timing_valid    (timing_a_valid),
+    .timing          (timing_a),
+    .peak_update     (peak_update)
+  );
+
+  logic        cfo_valid;
+  logic [15:0] cfo;
+
+  cfo_estimator estimator (
+    .clk_root        (clk_root),
+    .rst_root_n      (rst_root_n),
+    .step            (step_a),
+    .step_index      (step_a_index),
+    .step_product    (step_a_product),
+    .header_event    (hdr_a_event),
+    .header_hit      (hit_a),
+    .header_mode     (hdr_a_mode),
+    .header_position (position_a),
+    .peak_update     (peak_update),
+    .first_half_i    (first_half_i),
+    .first_half_q    (first_half_q),
+    .second_half_i   (second_half_i),
+    .second_half_q   (second_half_q),
+    .cfo_valid       (cfo_valid),
+    .cfo             (cfo)
+  );
+
+  // ---- Branch B: correlation and tracking ----
+  // Branch B gives no frequency estimate, so its line stops at the 255 chips.
+  logic              result_b_valid;
+  logic [2:0][9:0]   magnitude_b;
+  logic signed [8:0] unused_first_i;
+  logic signed [8:0] unused_first_q;
+  logic signed [8:0] unused_second_i;
+  logic signed [8:0] unused_second_q;
+  logic [7:0]        product_b;
+
+  header_correlator #(
+    .DEPTH    (255),
+    .WITH_CFO (1'b0)
+  ) correlator_b (
+    .clk_root      (clk_root),
+    .rst_root_n    (rst_root_n),
+    .accept        (accept_b),
+    .sign_i        (smp_b_i[11]),
+    .sign_q        (smp_b_q[11]),
+    .result_valid  (result_b_valid),
+    .magnitude     (magnitude_b),
+    .first_half_i  (unused_first_i),
+    .first_half_q  (unused_first_q),
+    .second_half_i (unused_second_i),
+    .second_half_q (unused_second_q),
+    .product       (product_b)
+  );
+
+  logic              timing_b_valid;
+  logic [3:0]        timing_b;
+  logic              unused_step;
+  logic [12:0]       unused_step_index;
+  logic [7:0]        unused_step_product;
+  logic              unused_hit;
+  logic [12:0]       unused_position;
+  logic              unused_peak_update;
+
+  header_tracker tracker_b (
+    .clk_root        (clk_root),
+    .rst_root_n      (rst_root_n),
+    .enable          (cfg_enable),
+    .threshold       (cfg_threshold),
+    .result_valid    (result_b_valid),
+    .magnitude       (magnitude_b),
+    .product         (product_b),
+    .step            (unused_step),
+    .step_index      (unused_step_index),
+    .step_product    (unused_step_product),
+    .header_event    (hdr_b_event),
+    .header_hit      (unused_hit),
+    .header_start    (hdr_b_start),
+    .header_position (unused_position),
+    .mode            (hdr_b_mode),
+    .locked          (lock_b),
+    .lock_lost       (lock_lost_b),
+    .timing_valid    (timing_b_valid),
+    .timing          (timing_b),
+    .peak_update     (unused_peak_update)
+  );
+
+  // ---- Corrections to the north port ----
+  // These flops load only on the root edge that ends phase 01, one edge before
+  // clk_q rises, so each value stands for exactly one clk_q cycle.
+  logic launch;
+  logic timing_a_pending;
+  logic timing_b_pending;
+  logic cfo_pending;
+
+  assign launch = (phase == 2'b01);
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      timing_a_pending <= 1'b0;
+      timing_b_pending <= 1'b0;
+      cfo_pending      <= 1'b0;
+    end else begin
+      timing_a_pending <= timing_a_valid || (timing_a_pending && !launch);
+      timing_b_pending <= timing_b_valid || (timing_b_pending && !launch);
+      cfo_pending      <= cfo_valid || (cfo_pending && !launch);
+    end
+  end
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      corr_a_timing_valid <= 1'b0;
+      corr_b_timing_valid <= 1'b0;
+      corr_cfo_valid      <= 1'b0;
+      corr_a_timing       <= 4'd0;
+      corr_b_timing       <= 4'd0;
+      corr_cfo            <= 16'd0;
+      corr_lock           <= 1'b0;
+      corr_mode           <= 2'd0;
+    end else if (launch) begin
+      corr_a_timing_valid <= timing_a_pending;
+      corr_b_timing_valid <= timing_b_pending;
+      corr_cfo_valid      <= cfo_pending;
+      corr_lock           <= lock_a && lock_b && (hdr_a_mode == hdr_b_mode);
+      corr_mode           <= hdr_a_mode;
+      if (timing_a_pending) begin
+        corr_a_timing <= timing_a;
+      end
+      if (timing_b_pending) begin
+        corr_b_timing <= timing_b;
+      end
+      if (cfo_pending) begin
+        corr_cfo <= cfo;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,227 @@
+// -----------------------------------------------------------------------------
+// header_tracker.sv
+// Header detection, confirmation and lock, one branch
+// -----------------------------------------------------------------------------
+
+module header_tracker (
+  input  logic              clk_root,
+  input  logic              rst_root_n,
+
+  input  logic              enable,
+  input  logic [8:0]        threshold,
+
+  input  logic              result_valid,
+  input  logic [2:0][9:0]   magnitude,
+  input  logic [7:0]        product,
+
+  output logic              step,
+  output logic [12:0]       step_index,
+  output logic [7:0]        step_product,
+
+  output logic              header_event,
+  output logic              header_hit,
+  output logic [12:0]       header_start,
+  output logic [12:0]       header_position,
+  output logic [1:0]        mode,
+  output logic              locked,
+  output logic              lock_lost,
+  output logic              timing_valid,
+  output logic [3:0]        timing,
+  output logic              peak_update
+);
+
+  typedef enum logic [1:0] {
+    SEARCH  = 2'd0,
+    CONFIRM = 2'd1,
+    LOCK    = 2'd2
+  } state_t;
+
+  // ---- Mode constants ----
+  // frame length minus one, and header start to correlation peak (254 + pre)
+  function automatic logic [12:0] frame_less_one(input logic [1:0] code);
+    case (code)
+      2'd0:    frame_less_one = 13'd4199;
+      2'd1:    frame_less_one = 13'd4374;
+      default: frame_less_one = 13'd4724;
+    endcase
+  endfunction
+
+  function automatic logic [12:0] peak_offset(input logic [1:0] code);
+    case (code)
+      2'd0:    peak_offset = 13'd336;
+      2'd1:    peak_offset = 13'd254;
+      default: peak_offset = 13'd471;
+    endcase
+  endfunction
+
+  state_t      state;
+  logic [12:0] sample_index;
+  logic [12:0] window_first;
+  logic [1:0]  window_count;
+  logic [9:0]  best_value;
+  logic [1:0]  best_offset;
+  logic [2:0]  miss_count;
+  logic [12:0] position;
+  logic        plan;
+  logic        announce;
+  logic        announce_hit;
+  logic        announce_timing;
+
+  // ---- Candidate mode, largest magnitude, ties to the lower code ----
+  logic [1:0] lead_mode;
+  logic [9:0] lead_value;
+  logic [9:0] current;
+  logic       lead_found;
+  logic       window_last;
+  logic       final_from_current;
+  logic [9:0] final_value;
+  logic [1:0] final_offset;
+  logic       final_hit;
+
+  always_comb begin
+    if (magnitude[1] > magnitude[0]) begin
+      lead_mode  = 2'd1;
+      lead_value = magnitude[1];
+    end else begin
+      lead_mode  = 2'd0;
+      lead_value = magnitude[0];
+    end
+    if (magnitude[2] > lead_value) begin
+      lead_mode  = 2'd2;
+      lead_value = magnitude[2];
+    end
+    lead_found = (lead_value >= {1'b0, threshold});
+  end
+
+  // ---- Window evaluation ----
+  assign current            = magnitude[mode];
+  assign window_last        = (window_count == 2'd2);
+  assign final_from_current = (current > best_value);
+  assign final_value        = final_from_current ? current : best_value;
+  assign final_offset       = final_from_current ? 2'd2 : best_offset;
+  assign final_hit          = (final_value >= {1'b0, threshold});
+
+  // ---- Per-sample step ----
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      state           <= SEARCH;
+      mode            <= 2'd0;
+      sample_index    <= 13'd0;
+      window_count    <= 2'd0;
+      best_value      <= 10'd0;
+      best_offset     <= 2'd0;
+      miss_count      <= 3'd0;
+      position        <= 13'd0;
+      plan            <= 1'b0;
+      announce        <= 1'b0;
+      announce_hit    <= 1'b0;
+      announce_timing <= 1'b0;
+      lock_lost       <= 1'b0;
+      step            <= 1'b0;
+      step_index      <= 13'd0;
+      step_product    <= 8'd0;
+    end else begin
+      plan            <= 1'b0;
+      announce        <= 1'b0;
+      announce_timing <= 1'b0;
+      lock_lost       <= 1'b0;
+      step            <= result_valid;
+
+      if (result_valid) begin
+        sample_index <= sample_index + 13'd1;
+        step_index   <= sample_index;
+        step_product <= product;
+
+        if (!enable) begin
+          state        <= SEARCH;
+          window_count <= 2'd0;
+        end else if (state == SEARCH) begin
+          if (lead_found) begin
+            state    <= CONFIRM;
+            mode     <= lead_mode;
+            position <= sample_index;
+            plan     <= 1'b1;
+          end
+        end else if (window_count == 2'd0) begin
+          if (sample_index == window_first) begin
+            window_count <= 2'd1;
+            best_value   <= current;
+            best_offset  <= 2'd0;
+          end
+        end else if (!window_last) begin
+          window_count <= 2'd2;
+          if (final_from_current) begin
+            best_value  <= current;
+            best_offset <= 2'd1;
+          end
+        end else begin
+          window_count <= 2'd0;
+          best_value   <= final_value;
+          best_offset  <= final_offset;
+          if (final_hit) begin
+            state           <= LOCK;
+            position        <= window_first + 13'(final_offset);
+            miss_count      <= 3'd0;
+            plan            <= 1'b1;
+            announce        <= 1'b1;
+            announce_hit    <= 1'b1;
+            announce_timing <= (state == LOCK);
+          end else if (state == CONFIRM) begin
+            state <= SEARCH;
+          end else begin
+            position     <= window_first + 13'd1;
+            miss_count   <= miss_count + 3'd1;
+            plan         <= 1'b1;
+            announce     <= 1'b1;
+            announce_hit <= 1'b0;
+            if (miss_count == 3'd3) begin
+              state     <= SEARCH;
+              lock_lost <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ---- Next window and header event ----
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      window_first    <= 13'd0;
+      header_event    <= 1'b0;
+      header_hit      <= 1'b0;
+      header_start    <= 13'd0;
+      header_position <= 13'd0;
+      timing_valid    <= 1'b0;
+      timing          <= 4'd0;
+    end else begin
+      header_event <= announce;
+      timing_valid <= announce_timing;
+      if (plan) begin
+        window_first <= position + frame_less_one(mode);
+      end
+      if (announce) begin
+        header_hit      <= announce_hit;
+        header_start    <= position - peak_offset(mode);
+        header_position <= position;
+      end
+      if (announce_timing) begin
+        timing <= 4'(signed'({1'b0, best_offset}) - 3'sd1);
+      end
+    end
+  end
+
+  assign locked = (state == LOCK);
+
+  // ---- New best sample in the window ----
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      peak_update <= 1'b0;
+    end else begin
+      peak_update <= result_valid && enable && (state != SEARCH) &&
+                     (((window_count == 2'd0) && (sample_index == window_first)) ||
+                      ((window_count != 2'd0) && final_from_current));
+    end
+  end
+
+endmodule

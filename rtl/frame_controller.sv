@@ -596,8 +596,8 @@ module frame_controller #(
   assign a_p1_addr   = send_owns[0] ? send_addr : tr_p1_addr;
   assign b_p1_req    = send_owns[1] ? send_req : tail_owns[1] & tr_p1_req;
   assign b_p1_addr   = send_owns[1] ? send_addr : tr_p1_addr;
-  assign send_gnt    = send_kind[0] ? b_p1_gnt : a_p1_gnt;
-  assign send_rvalid = send_kind[0] ? b_p1_rvalid : a_p1_rvalid;
+  assign send_gnt    = send_kind[0] ? (b_p1_gnt & send_owns[1]) : (a_p1_gnt & send_owns[0]);
+  assign send_rvalid = send_kind[0] ? (b_p1_rvalid & send_owns[1]) : (a_p1_rvalid & send_owns[0]);
   assign send_rdata  = send_kind[0] ? b_p1_rdata : a_p1_rdata;
 
   assign a_p2_req    = tail_owns[0] & tr_p2_req;

@@ -32,7 +32,6 @@ module ring_core_bridge (
   input  logic [7:0]  stat_estimate_rounds,
   input  logic [9:0]  stat_main_tap_a,
   input  logic [9:0]  stat_main_tap_b,
-  input  logic [7:0]  stat_lanes,
 
   output logic        status_toggle,
   input  logic        status_seen,
@@ -40,7 +39,6 @@ module ring_core_bridge (
   output logic [2:0]  status_errors,
   output logic [15:0] status_frames,
   output logic [15:0] status_cfo,
-  output logic [7:0]  status_lanes,
   output logic [31:0] status_frame_cycles,
   output logic [15:0] status_estimate_cycles,
   output logic [7:0]  status_estimate_rounds,
@@ -130,7 +128,6 @@ module ring_core_bridge (
       status_errors          <= '0;
       status_frames          <= '0;
       status_cfo             <= '0;
-      status_lanes           <= '0;
       status_frame_cycles    <= '0;
       status_estimate_cycles <= '0;
       status_estimate_rounds <= '0;
@@ -142,7 +139,6 @@ module ring_core_bridge (
       status_errors          <= errors_pending | error_pulses;
       status_frames          <= frames;
       status_cfo             <= stat_cfo;
-      status_lanes           <= stat_lanes;
       status_frame_cycles    <= stat_frame_cycles;
       status_estimate_cycles <= stat_estimate_cycles;
       status_estimate_rounds <= stat_estimate_rounds;

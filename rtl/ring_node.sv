@@ -84,13 +84,13 @@ module ring_node (
   logic [2:0]  status_errors;
   logic [15:0] status_frames;
   logic [15:0] status_cfo;
-  logic [7:0]  status_lanes;
   logic [31:0] status_frame_cycles;
   logic [15:0] status_estimate_cycles;
   logic [7:0]  status_estimate_rounds;
   logic [9:0]  status_main_tap_a;
   logic [9:0]  status_main_tap_b;
 
+  // stat_lanes is a constant of the build, so LANES needs no crossing
   ring_registers registers (
     .clk_ring               (clk_ring),
     .rst_ring_n             (rst_ring_n),
@@ -109,12 +109,12 @@ module ring_node (
     .status_errors          (status_errors),
     .status_frames          (status_frames),
     .status_cfo             (status_cfo),
-    .status_lanes           (status_lanes),
     .status_frame_cycles    (status_frame_cycles),
     .status_estimate_cycles (status_estimate_cycles),
     .status_estimate_rounds (status_estimate_rounds),
     .status_main_tap_a      (status_main_tap_a),
-    .status_main_tap_b      (status_main_tap_b)
+    .status_main_tap_b      (status_main_tap_b),
+    .lanes                  (stat_lanes)
   );
 
   // ---- Core side ----
@@ -145,14 +145,12 @@ module ring_node (
     .stat_estimate_rounds   (stat_estimate_rounds),
     .stat_main_tap_a        (stat_main_tap_a),
     .stat_main_tap_b        (stat_main_tap_b),
-    .stat_lanes             (stat_lanes),
     .status_toggle          (status_toggle),
     .status_seen            (status_seen),
     .status_flags           (status_flags),
     .status_errors          (status_errors),
     .status_frames          (status_frames),
     .status_cfo             (status_cfo),
-    .status_lanes           (status_lanes),
     .status_frame_cycles    (status_frame_cycles),
     .status_estimate_cycles (status_estimate_cycles),
     .status_estimate_rounds (status_estimate_rounds),

@@ -24,12 +24,13 @@ module ring_registers (
   input  logic [2:0]  status_errors,
   input  logic [15:0] status_frames,
   input  logic [15:0] status_cfo,
-  input  logic [7:0]  status_lanes,
   input  logic [31:0] status_frame_cycles,
   input  logic [15:0] status_estimate_cycles,
   input  logic [7:0]  status_estimate_rounds,
   input  logic [9:0]  status_main_tap_a,
-  input  logic [9:0]  status_main_tap_b
+  input  logic [9:0]  status_main_tap_b,
+
+  input  logic [7:0]  lanes
 );
 
   // ---- Addresses ----
@@ -53,9 +54,9 @@ module ring_registers (
   localparam logic [8:0]  THRESHOLD_RESET = 9'd200;
 
   // ---- Core reset seen from the ring ----
-  // A reset synchronizer of the core reset into the ring domain. It also clears
-  // the status copies, so they read zero while the core is in reset and
-  // survive a ring reset alone.
+  // The core reset sets core_in_reset at once and releases it through two
+  // clk_ring flops. It is used as data only, so every other ring flop has the
+  // ring reset as its one asynchronous reset.
   logic core_running;
   logic core_in_reset;
 
@@ -69,12 +70,13 @@ module ring_registers (
   assign core_in_reset = ~core_running;
 
   // ---- Status snapshot, ring side ----
+  // Capture stops as soon as the core reset is seen, because the core clears
+  // the snapshot bus asynchronously.
   logic        status_level;
   logic        status_capture;
   logic [7:0]  copy_flags;
   logic [15:0] copy_frames;
   logic [15:0] copy_cfo;
-  logic [7:0]  copy_lanes;
   logic [31:0] copy_frame_cycles;
   logic [15:0] copy_estimate_cycles;
   logic [7:0]  copy_estimate_rounds;
@@ -83,20 +85,29 @@ module ring_registers (
 
   sync_cell status_sync (
     .clk   (clk_ring),
-    .rst_n (core_running),
+    .rst_n (rst_ring_n),
     .d     (status_toggle),
     .q     (status_level)
   );
 
-  assign status_capture = (status_level != status_seen);
+  assign status_capture = core_running && (status_level != status_seen);
 
-  always_ff @(posedge clk_ring or negedge core_running) begin
-    if (!core_running) begin
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
       status_seen          <= 1'b0;
       copy_flags           <= '0;
       copy_frames          <= '0;
       copy_cfo             <= '0;
-      copy_lanes           <= '0;
+      copy_frame_cycles    <= '0;
+      copy_estimate_cycles <= '0;
+      copy_estimate_rounds <= '0;
+      copy_main_tap_a      <= '0;
+      copy_main_tap_b      <= '0;
+    end else if (core_in_reset) begin
+      status_seen          <= 1'b0;
+      copy_flags           <= '0;
+      copy_frames          <= '0;
+      copy_cfo             <= '0;
       copy_frame_cycles    <= '0;
       copy_estimate_cycles <= '0;
       copy_estimate_rounds <= '0;
@@ -107,7 +118,6 @@ module ring_registers (
       copy_flags           <= status_flags;
       copy_frames          <= status_frames;
       copy_cfo             <= status_cfo;
-      copy_lanes           <= status_lanes;
       copy_frame_cycles    <= status_frame_cycles;
       copy_estimate_cycles <= status_estimate_cycles;
       copy_estimate_rounds <= status_estimate_rounds;
@@ -128,7 +138,7 @@ module ring_registers (
   assign error_clear = (write && (address == ERRORS)) ? write_data[2:0] : 3'b000;
 
   // a set in the same cycle as a clear of the same bit wins
-  assign errors_next = (errors & ~error_clear) | error_set;
+  assign errors_next = core_in_reset ? 3'b000 : ((errors & ~error_clear) | error_set);
 
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
@@ -147,23 +157,37 @@ module ring_registers (
   end
 
   // ---- Read and write-back values ----
+  // Core values read 0 from the first core reset cycle, one edge before the
+  // copies clear.
+  logic [15:0] core_value;
+
   always_comb begin
     case (address)
-      ID:              read_value = ID_VALUE;
-      CONTROL:         read_value = {13'd0, control};
-      THRESHOLD:       read_value = {7'd0, threshold};
-      STATUS:          read_value = {7'd0, core_in_reset, copy_flags};
-      ERRORS:          read_value = {13'd0, errors};
-      FRAMES:          read_value = copy_frames;
-      CFO:             read_value = copy_cfo;
-      LANES:           read_value = {8'd0, copy_lanes};
-      FRAME_CYCLES_LO: read_value = copy_frame_cycles[15:0];
-      FRAME_CYCLES_HI: read_value = copy_frame_cycles[31:16];
-      ESTIMATE_CYCLES: read_value = copy_estimate_cycles;
-      ESTIMATE_ROUNDS: read_value = {8'd0, copy_estimate_rounds};
-      MAIN_TAP_A:      read_value = {6'd0, copy_main_tap_a};
-      MAIN_TAP_B:      read_value = {6'd0, copy_main_tap_b};
-      default:         read_value = 16'd0;
+      STATUS:          core_value = {8'd0, copy_flags};
+      ERRORS:          core_value = {13'd0, errors};
+      FRAMES:          core_value = copy_frames;
+      CFO:             core_value = copy_cfo;
+      FRAME_CYCLES_LO: core_value = copy_frame_cycles[15:0];
+      FRAME_CYCLES_HI: core_value = copy_frame_cycles[31:16];
+      ESTIMATE_CYCLES: core_value = copy_estimate_cycles;
+      ESTIMATE_ROUNDS: core_value = {8'd0, copy_estimate_rounds};
+      MAIN_TAP_A:      core_value = {6'd0, copy_main_tap_a};
+      MAIN_TAP_B:      core_value = {6'd0, copy_main_tap_b};
+      default:         core_value = 16'd0;
+    endcase
+    if (core_in_reset) begin
+      core_value = 16'd0;
+    end
+  end
+
+  always_comb begin
+    case (address)
+      ID:        read_value = ID_VALUE;
+      CONTROL:   read_value = {13'd0, control};
+      THRESHOLD: read_value = {7'd0, threshold};
+      STATUS:    read_value = {7'd0, core_in_reset, core_value[7:0]};
+      LANES:     read_value = {8'd0, lanes};
+      default:   read_value = core_value;
     endcase
   end
 
@@ -178,8 +202,9 @@ module ring_registers (
 
   // ---- Configuration launch ----
   // The core takes the bus when the toggle changes, so the bus changes only
-  // after the core has answered the last toggle. A core reset queues a resend
-  // of the current values.
+  // after the core has answered the last toggle. A resend of the current
+  // values is queued by either reset, so the core settles to what a read
+  // returns.
   logic config_level;
   logic config_dirty;
   logic config_launch;
@@ -197,7 +222,7 @@ module ring_registers (
 
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
-      config_dirty  <= 1'b0;
+      config_dirty  <= 1'b1;
       config_toggle <= 1'b0;
       config_bus    <= {THRESHOLD_RESET, CONTROL_RESET};
     end else begin

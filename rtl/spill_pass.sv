@@ -6,6 +6,7 @@ module spill_pass (
   input  logic        clk_root,
   input  logic        rst_root_n,
   input  logic        scan_en,
+  input  logic        half_phase,
   input  logic        cfg_spill_enable,
 
   input  logic        coeff_start,
@@ -307,107 +308,85 @@ module spill_pass (
   end
 
   // ---- Descriptor queue ----
-  // The reader runs ahead of the MAC by up to two descriptors: a tap pass
-  // {g, first, start half, live samples} or a block write-back.
-  localparam int DESCRIPTOR_WIDTH = 45;
+  // One descriptor per live tap pass and one per block write-back. The reader
+  // and the MAC user walk the queue with their own pointers, and an entry is
+  // freed when the MAC user takes it. An odd descriptor starts on the high
+  // half of its first word. A cached one skips that word and takes its first
+  // sample from the boundary cache, and a kept one leaves the high half of
+  // its last word there for the next block.
+  localparam int DESCRIPTORS = 4;
 
-  logic [DESCRIPTOR_WIDTH-1:0] descriptor [2];
-  logic [1:0]                  descriptor_count;
-  logic                        descriptor_push;
-  logic                        descriptor_pop;
-  logic [DESCRIPTOR_WIDTH-1:0] descriptor_entry;
-  logic                        descriptor_room;
+  typedef struct packed {
+    logic        header;
+    logic        first;
+    logic        odd;
+    logic        cached;
+    logic        keep;
+    logic [4:0]  limit;
+    logic [15:0] g_i;
+    logic [15:0] g_q;
+    logic [11:0] word;
+    logic [4:0]  block;
+  } descriptor_t;
 
-  logic                        head_writeback;
-  logic                        head_first;
-  logic                        head_half;
-  logic [4:0]                  head_limit;
-  logic [15:0]                 head_g_i;
-  logic [15:0]                 head_g_q;
-  logic [4:0]                  head_block;
+  descriptor_t descriptor [DESCRIPTORS];
+  descriptor_t descriptor_entry;
+  descriptor_t read_head;
+  descriptor_t use_head;
+  logic [2:0]  descriptor_write;
+  logic [2:0]  descriptor_read;
+  logic [2:0]  descriptor_use;
+  logic        descriptor_push;
+  logic        descriptor_take;
+  logic        descriptor_pop;
+  logic        descriptor_room;
+  logic        read_available;
+  logic        use_available;
 
-  assign descriptor_room = descriptor_count != 2'd2;
-  assign {head_writeback, head_first, head_half, head_limit, head_g_i, head_g_q, head_block} = descriptor[0];
+  assign descriptor_room = (descriptor_write - descriptor_use) != 3'(DESCRIPTORS);
+  assign read_available  = descriptor_read != descriptor_write;
+  assign use_available   = descriptor_use != descriptor_read;
+  assign read_head       = descriptor[descriptor_read[1:0]];
+  assign use_head        = descriptor[descriptor_use[1:0]];
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      descriptor_count <= 2'd0;
+      descriptor_write <= 3'd0;
+      descriptor_read  <= 3'd0;
+      descriptor_use   <= 3'd0;
     end else begin
-      descriptor_count <= descriptor_count + {1'b0, descriptor_push} - {1'b0, descriptor_pop};
+      if (descriptor_push) begin
+        descriptor_write <= descriptor_write + 3'd1;
+      end
+      if (descriptor_take) begin
+        descriptor_read <= descriptor_read + 3'd1;
+      end
+      if (descriptor_pop) begin
+        descriptor_use <= descriptor_use + 3'd1;
+      end
     end
   end
 
   always_ff @(posedge clk_root) begin
-    if (descriptor_pop) begin
-      descriptor[0] <= descriptor[1];
-    end
     if (descriptor_push) begin
-      if (descriptor_count == (descriptor_pop ? 2'd1 : 2'd0)) begin
-        descriptor[0] <= descriptor_entry;
-      end else begin
-        descriptor[1] <= descriptor_entry;
-      end
+      descriptor[descriptor_write[1:0]] <= descriptor_entry;
     end
   end
 
-  // ---- Word queue ----
-  localparam int WORDS = 4;
+  // ---- Scanner ----
+  // Block b: every live tap (delta > 16b) in rank order, then the block's
+  // write-back. Dead taps cost one ring step each.
+  typedef enum logic [1:0] {
+    SCAN_IDLE,
+    SCAN_TAPS,
+    SCAN_HEADER,
+    SCAN_FINISH
+  } scan_state_t;
 
-  logic [55:0] word_queue [WORDS];
-  logic [1:0]  word_write;
-  logic [1:0]  word_read;
-  logic [2:0]  word_count;
-  logic [2:0]  word_outstanding;
-  logic        word_pop;
-  logic [55:0] word_head;
-  logic        word_room;
-
-  assign word_head = word_queue[word_read];
-  assign word_room = (word_count + word_outstanding) < 3'(WORDS);
-
-  always_ff @(posedge clk_root or negedge rst_root_n) begin
-    if (!rst_root_n) begin
-      word_write       <= 2'd0;
-      word_read        <= 2'd0;
-      word_count       <= 3'd0;
-      word_outstanding <= 3'd0;
-    end else begin
-      word_count       <= word_count + {2'd0, p0_rvalid} - {2'd0, word_pop};
-      word_outstanding <= word_outstanding + {2'd0, p0_req & p0_gnt} - {2'd0, p0_rvalid};
-      if (p0_rvalid) begin
-        word_write <= word_write + 2'd1;
-      end
-      if (word_pop) begin
-        word_read <= word_read + 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_root) begin
-    if (p0_rvalid) begin
-      word_queue[word_write] <= p0_rdata;
-    end
-  end
-
-  // ---- Reader ----
-  // Block b: every live tap (delta > 16b) in rank order reads its 16 body
-  // samples, then the block's header words follow for the write-back.
-  typedef enum logic [2:0] {
-    READ_IDLE,
-    READ_SCAN,
-    READ_PASS,
-    READ_BLOCK_END,
-    READ_HEADER,
-    READ_FINISH
-  } read_state_t;
-
-  read_state_t read_state;
+  scan_state_t scan_state;
   logic [4:0]  block;
   logic [4:0]  scan_tap;
-  logic        scan_last;
   logic        block_first;
-  logic [11:0] read_word;
-  logic [3:0]  read_left;
 
   logic [15:0] ring_g_i;
   logic [15:0] ring_g_q;
@@ -415,163 +394,491 @@ module spill_pass (
   logic        ring_used;
   logic [8:0]  block_offset;
   logic        tap_live;
+  logic        tap_stays;
+  logic        last_block;
   logic [12:0] sample_base;
   logic [8:0]  live_samples;
   logic [4:0]  pass_limit;
+  logic        pass_cached;
   logic [12:0] block_header;
+  logic        header_cached;
   logic        skip_spill;
 
   assign {ring_g_i, ring_g_q, ring_delta, ring_used} = ring_head;
 
-  assign block_offset = {block, 4'd0};
-  assign tap_live     = ring_used & (ring_delta > block_offset);
-  assign sample_base  = body_end + {4'd0, block_offset} - {4'd0, ring_delta};
-  assign live_samples = ring_delta - block_offset;
-  assign pass_limit   = (live_samples >= 9'd16) ? 5'd16 : live_samples[4:0];
-  assign block_header = header_index + {4'd0, block_offset};
-  assign skip_spill   = ~cfg_spill_enable | ~coefficients_ready | (max_delta == 9'd0);
+  assign block_offset  = {block, 4'd0};
+  assign tap_live      = ring_used & (ring_delta > block_offset);
+  assign tap_stays     = {1'b0, ring_delta} > {1'b0, block_offset} + 10'd16;
+  assign last_block    = {1'b0, block_offset} + 10'd16 >= {1'b0, max_delta};
+  assign sample_base   = body_end + {4'd0, block_offset} - {4'd0, ring_delta};
+  assign live_samples  = ring_delta - block_offset;
+  assign pass_limit    = (live_samples >= 9'd16) ? 5'd16 : live_samples[4:0];
+  assign pass_cached   = sample_base[0] & (block != 5'd0);
+  assign block_header  = header_index + {4'd0, block_offset};
+  assign header_cached = block_header[0] & (block != 5'd0);
+  assign skip_spill    = ~cfg_spill_enable | ~coefficients_ready | (max_delta == 9'd0);
 
-  assign ring_rotate  = (read_state == READ_SCAN) & (~tap_live | descriptor_room);
-  assign p0_req       = ((read_state == READ_PASS) | (read_state == READ_HEADER)) & word_room;
-  assign p0_addr      = read_word;
+  assign ring_rotate   = (scan_state == SCAN_TAPS) & (~tap_live | descriptor_room);
 
   always_comb begin
-    descriptor_push  = 1'b0;
-    descriptor_entry = {1'b0, block_first, sample_base[0], pass_limit, ring_g_i, ring_g_q, block};
-    if (read_state == READ_SCAN) begin
+    descriptor_push         = 1'b0;
+    descriptor_entry.header = 1'b0;
+    descriptor_entry.first  = block_first;
+    descriptor_entry.odd    = sample_base[0];
+    descriptor_entry.cached = pass_cached;
+    descriptor_entry.keep   = sample_base[0] & tap_stays;
+    descriptor_entry.limit  = pass_limit;
+    descriptor_entry.g_i    = ring_g_i;
+    descriptor_entry.g_q    = ring_g_q;
+    descriptor_entry.word   = sample_base[12:1] + {11'd0, pass_cached};
+    descriptor_entry.block  = block;
+    if (scan_state == SCAN_TAPS) begin
       descriptor_push = tap_live & descriptor_room;
-    end else if (read_state == READ_BLOCK_END) begin
-      descriptor_push  = descriptor_room;
-      descriptor_entry = {1'b1, 1'b0, block_header[0], 5'd0, 16'd0, 16'd0, block};
+    end else if (scan_state == SCAN_HEADER) begin
+      descriptor_push         = descriptor_room;
+      descriptor_entry.header = 1'b1;
+      descriptor_entry.first  = 1'b0;
+      descriptor_entry.odd    = block_header[0];
+      descriptor_entry.cached = header_cached;
+      descriptor_entry.keep   = block_header[0] & ~last_block;
+      descriptor_entry.limit  = 5'd16;
+      descriptor_entry.g_i    = 16'd0;
+      descriptor_entry.g_q    = 16'd0;
+      descriptor_entry.word   = block_header[12:1] + {11'd0, header_cached};
     end
   end
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      read_state  <= READ_IDLE;
+      scan_state  <= SCAN_IDLE;
       block       <= 5'd0;
       scan_tap    <= 5'd0;
-      scan_last   <= 1'b0;
       block_first <= 1'b1;
-      read_word   <= 12'd0;
-      read_left   <= 4'd0;
     end else begin
-      case (read_state)
-        READ_IDLE: begin
+      case (scan_state)
+        SCAN_IDLE: begin
           if (spill_start & ~spill_active) begin
             block       <= 5'd0;
             scan_tap    <= 5'd0;
-            scan_last   <= 1'b0;
             block_first <= 1'b1;
-            read_state  <= skip_spill ? READ_FINISH : READ_SCAN;
+            scan_state  <= skip_spill ? SCAN_FINISH : SCAN_TAPS;
           end
         end
 
-        READ_SCAN: begin
+        SCAN_TAPS: begin
           if (ring_rotate) begin
-            scan_tap  <= scan_tap + 5'd1;
-            scan_last <= scan_tap == 5'(TAPS - 1);
+            scan_tap <= scan_tap + 5'd1;
             if (tap_live) begin
               block_first <= 1'b0;
-              read_word   <= sample_base[12:1];
-              read_left   <= 4'd8 + {3'd0, sample_base[0]};
-              read_state  <= READ_PASS;
-            end else if (scan_tap == 5'(TAPS - 1)) begin
-              read_state <= READ_BLOCK_END;
+            end
+            if (scan_tap == 5'(TAPS - 1)) begin
+              scan_state <= SCAN_HEADER;
             end
           end
         end
 
-        READ_PASS: begin
-          if (p0_req & p0_gnt) begin
-            read_word <= read_word + 12'd1;
-            read_left <= read_left - 4'd1;
-            if (read_left == 4'd1) begin
-              read_state <= scan_last ? READ_BLOCK_END : READ_SCAN;
-            end
-          end
-        end
-
-        READ_BLOCK_END: begin
+        SCAN_HEADER: begin
           if (descriptor_room) begin
-            read_word  <= block_header[12:1];
-            read_left  <= 4'd8 + {3'd0, block_header[0]};
-            read_state <= READ_HEADER;
-          end
-        end
-
-        READ_HEADER: begin
-          if (p0_req & p0_gnt) begin
-            read_word <= read_word + 12'd1;
-            read_left <= read_left - 4'd1;
-            if (read_left == 4'd1) begin
-              block       <= block + 5'd1;
-              scan_tap    <= 5'd0;
-              scan_last   <= 1'b0;
-              block_first <= 1'b1;
-              read_state  <= ({1'b0, block_offset} + 10'd16 >= {1'b0, max_delta}) ? READ_FINISH : READ_SCAN;
-            end
+            block       <= block + 5'd1;
+            scan_tap    <= 5'd0;
+            block_first <= 1'b1;
+            scan_state  <= last_block ? SCAN_FINISH : SCAN_TAPS;
           end
         end
 
         default: begin
           if (spill_finish) begin
-            read_state <= READ_IDLE;
+            scan_state <= SCAN_IDLE;
           end
         end
       endcase
     end
   end
 
+  // ---- Slot tracking ----
+  // Root-domain copy of the TDM phase, taken from the last grant and advanced
+  // on every request edge. It only picks the first word of a pass, so a wrong
+  // guess costs cycles, never data.
+  logic [1:0] next_slot;
+  logic [1:0] target_slot;
+
+  assign target_slot = half_phase ? next_slot + 2'd1 : (p0_gnt ? p0_addr[1:0] + 2'd1 : next_slot);
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      next_slot <= 2'd0;
+    end else if (p0_gnt) begin
+      next_slot <= p0_addr[1:0] + 2'd1;
+    end else if (half_phase) begin
+      next_slot <= next_slot + 2'd1;
+    end
+  end
+
+  // ---- Reader ----
+  // Words of one descriptor go out back to back across descriptor edges. An
+  // eight-word run starts at the word that owns the next slot and wraps, so
+  // every word meets its slot. A nine-word run starts at its first word.
+  localparam int WORDS = 8;
+
+  logic [11:0] read_base;
+  logic [3:0]  read_offset;
+  logic [3:0]  read_left;
+  logic [3:0]  read_final;
+  logic        read_wrap;
+  logic        read_keep;
+  logic [3:0]  word_alloc;
+  logic        request_free;
+  logic        raise_start;
+  logic        raise_next;
+  logic        start_wrap;
+  logic [3:0]  start_offset;
+  logic [3:0]  next_offset;
+  logic [4:0]  raise_tag;
+  logic [2:0]  tag_write;
+
+  logic [4:0]  word_tag [WORDS];
+  logic [55:0] word_data [WORDS];
+  logic [2:0]  word_write;
+  logic [2:0]  word_read;
+  logic [3:0]  word_count;
+  logic        word_pop;
+  logic [4:0]  arrival_tag;
+  logic [4:0]  head_tag;
+  logic [55:0] word_head;
+
+  assign request_free    = ~p0_req | p0_gnt;
+  assign raise_next      = request_free & (word_alloc < 4'(WORDS)) & (read_left != 4'd0);
+  assign raise_start     = request_free & (word_alloc < 4'(WORDS)) & (read_left == 4'd0) & read_available;
+  assign descriptor_take = raise_start;
+  assign start_wrap      = ~read_head.odd | read_head.cached;
+  assign start_offset    = start_wrap ? {2'd0, target_slot - read_head.word[1:0]} : 4'd0;
+  assign next_offset     = read_wrap ? {1'b0, read_offset[2:0] + 3'd1} : read_offset + 4'd1;
+
+  always_comb begin
+    if (raise_start) begin
+      raise_tag = {read_head.keep & (start_offset == (start_wrap ? 4'd7 : 4'd8)), start_offset};
+    end else begin
+      raise_tag = {read_keep & (next_offset == read_final), next_offset};
+    end
+  end
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      p0_req      <= 1'b0;
+      p0_addr     <= 12'd0;
+      read_base   <= 12'd0;
+      read_offset <= 4'd0;
+      read_left   <= 4'd0;
+      read_final  <= 4'd0;
+      read_wrap   <= 1'b0;
+      read_keep   <= 1'b0;
+      tag_write   <= 3'd0;
+    end else begin
+      if (raise_start) begin
+        p0_req      <= 1'b1;
+        p0_addr     <= read_head.word + {8'd0, start_offset};
+        read_base   <= read_head.word;
+        read_offset <= start_offset;
+        read_left   <= start_wrap ? 4'd7 : 4'd8;
+        read_final  <= start_wrap ? 4'd7 : 4'd8;
+        read_wrap   <= start_wrap;
+        read_keep   <= read_head.keep;
+      end else if (raise_next) begin
+        p0_req      <= 1'b1;
+        p0_addr     <= read_base + {8'd0, next_offset};
+        read_offset <= next_offset;
+        read_left   <= read_left - 4'd1;
+      end else if (request_free) begin
+        p0_req <= 1'b0;
+      end
+      if (raise_start | raise_next) begin
+        tag_write <= tag_write + 3'd1;
+      end
+    end
+  end
+
+  // ---- Word queue ----
+  // An entry is claimed when its read is raised, so a raised request is never
+  // withdrawn. The tag {keep, offset} follows the word.
+  assign arrival_tag = word_tag[word_write];
+  assign head_tag    = word_tag[word_read];
+  assign word_head   = word_data[word_read];
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      word_write <= 3'd0;
+      word_read  <= 3'd0;
+      word_count <= 4'd0;
+      word_alloc <= 4'd0;
+    end else begin
+      word_count <= word_count + {3'd0, p0_rvalid} - {3'd0, word_pop};
+      word_alloc <= word_alloc + {3'd0, raise_start | raise_next} - {3'd0, word_pop};
+      if (p0_rvalid) begin
+        word_write <= word_write + 3'd1;
+      end
+      if (word_pop) begin
+        word_read <= word_read + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (raise_start | raise_next) begin
+      word_tag[tag_write] <= raise_tag;
+    end
+    if (p0_rvalid) begin
+      word_data[word_write] <= p0_rdata;
+    end
+  end
+
+  // ---- Boundary cache ----
+  // An odd run needs nine words, and its last sample is the first sample of
+  // the same tap's run (or the header's) in the next block. Keeping that
+  // sample saves a word on every later run, which holds the read stream at
+  // the MAC rate. Runs come in the same order every block, so a first-in
+  // first-out list serves. It holds one block of 31 taps and the header,
+  // and one more entry because a run's last word may arrive before the
+  // MAC user has taken the run's own cached sample.
+  localparam int CACHED = 33;
+
+  logic [27:0] cache [CACHED];
+  logic [5:0]  cache_count;
+  logic        cache_push;
+  logic        cache_pop;
+  logic [27:0] cache_value;
+  logic        cache_clk;
+
+  assign cache_push  = p0_rvalid & arrival_tag[4];
+  assign cache_value = cache[cache_count - 6'd1];
+
+  clock_gate u_cache_clock_gate (
+    .clk     (clk_root),
+    .enable  (cache_push),
+    .scan_en (scan_en),
+    .gclk    (cache_clk)
+  );
+
+  always_ff @(posedge cache_clk) begin
+    cache[0] <= p0_rdata[55:28];
+    for (int j = 1; j < CACHED; j++) begin
+      cache[j] <= cache[j - 1];
+    end
+  end
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      cache_count <= 6'd0;
+    end else begin
+      cache_count <= cache_count + {5'd0, cache_push} - {5'd0, cache_pop};
+    end
+  end
+
   // ---- MAC user ----
   // A pass issues 16 products into accumulators 0..15, zero past the tap's
-  // live samples. The write-back reads each accumulator with a zero product
-  // and cleans the header word by word.
-  typedef enum logic [2:0] {
+  // live samples. A write-back reads each accumulator with a zero product
+  // against its header sample. Order within a pass follows the words.
+  typedef enum logic [1:0] {
     USE_IDLE,
-    USE_PASS,
-    USE_DRAIN,
-    USE_OPS,
-    USE_RESULTS,
-    USE_PUT
+    USE_HOLD,
+    USE_CACHE,
+    USE_WORDS
   } use_state_t;
 
   use_state_t  use_state;
-  logic [3:0]  use_k;
-  logic        use_half;
-  logic        word_last;
-  logic [1:0]  ops_count;
-  logic [1:0]  results_count;
+  logic        use_header;
+  logic        use_first;
+  logic        use_odd;
+  logic        use_cached;
+  logic [4:0]  use_limit;
+  logic [15:0] use_g_i;
+  logic [15:0] use_g_q;
+  logic [4:0]  use_block;
+  logic [3:0]  use_words;
+  logic        low_done;
+
+  logic [3:0]  word_position;
+  logic [4:0]  low_index;
+  logic [4:0]  high_index;
+  logic        low_valid;
+  logic        high_valid;
+  logic        op_high;
+  logic        op_last;
+  logic [3:0]  op_k;
+  logic [27:0] op_sample;
+  logic        op_request;
+  logic        op_grant;
+  logic        write_room;
+  logic        pass_end;
+  logic        head_ready;
+  logic        hold_ready;
+  logic        use_gnt;
+
+  function automatic logic [9:0] block_need(input logic [4:0] block_number, input logic [9:0] last);
+    logic [9:0] samples;
+    samples = {1'b0, block_number, 4'd0} + 10'd16;
+    return (samples > last + 10'd1) ? last + 10'd1 : samples;
+  endfunction
+
+  assign word_position = head_tag[3:0] + {3'd0, use_cached};
+  assign low_index     = {word_position, 1'b0} - {4'd0, use_odd};
+  assign high_index    = {word_position, 1'b1} - {4'd0, use_odd};
+  assign low_valid     = ~use_odd | (word_position != 4'd0);
+  assign high_valid    = ~use_odd | (word_position != 4'd8);
+  assign op_high       = low_done | ~low_valid;
+  assign op_last       = (use_state == USE_CACHE) | op_high | ~high_valid;
+  assign op_k          = (use_state == USE_CACHE) ? 4'd0 : (op_high ? high_index[3:0] : low_index[3:0]);
+
+  always_comb begin
+    if (use_state == USE_CACHE) begin
+      op_sample = cache_value;
+    end else begin
+      op_sample = op_high ? word_head[55:28] : word_head[27:0];
+    end
+  end
+
+  assign op_request = ((use_state == USE_CACHE) | ((use_state == USE_WORDS) & (word_count != 4'd0))) &
+                      (~use_header | write_room);
+  assign use_gnt    = mac_req & mac_gnt;
+  assign op_grant   = op_request & mac_gnt;
+  assign word_pop   = op_grant & (use_state == USE_WORDS) & op_last;
+  assign pass_end   = word_pop & (use_words == 4'd1);
+  assign head_ready = header_read >= block_need(use_head.block, last_sample);
+  assign hold_ready = header_read >= block_need(use_block, last_sample);
+
+  assign cache_pop      = op_grant & (use_state == USE_CACHE);
+  assign descriptor_pop = ((use_state == USE_IDLE) | pass_end) & use_available;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      use_state  <= USE_IDLE;
+      use_header <= 1'b0;
+      use_first  <= 1'b0;
+      use_odd    <= 1'b0;
+      use_cached <= 1'b0;
+      use_limit  <= 5'd0;
+      use_g_i    <= 16'd0;
+      use_g_q    <= 16'd0;
+      use_block  <= 5'd0;
+      use_words  <= 4'd0;
+      low_done   <= 1'b0;
+    end else begin
+      if (descriptor_pop) begin
+        use_header <= use_head.header;
+        use_first  <= use_head.first;
+        use_odd    <= use_head.odd;
+        use_cached <= use_head.cached;
+        use_limit  <= use_head.limit;
+        use_g_i    <= use_head.g_i;
+        use_g_q    <= use_head.g_q;
+        use_block  <= use_head.block;
+        use_words  <= (use_head.odd & ~use_head.cached) ? 4'd9 : 4'd8;
+        low_done   <= 1'b0;
+        if (use_head.header & ~head_ready) begin
+          use_state <= USE_HOLD;
+        end else begin
+          use_state <= use_head.cached ? USE_CACHE : USE_WORDS;
+        end
+      end else if (pass_end) begin
+        use_state <= USE_IDLE;
+      end else begin
+        case (use_state)
+          USE_HOLD: begin
+            if (hold_ready) begin
+              use_state <= use_cached ? USE_CACHE : USE_WORDS;
+            end
+          end
+
+          USE_CACHE: begin
+            if (op_grant) begin
+              use_state <= USE_WORDS;
+            end
+          end
+
+          USE_WORDS: begin
+            if (op_grant) begin
+              if (word_pop) begin
+                use_words <= use_words - 4'd1;
+                low_done  <= 1'b0;
+              end else begin
+                low_done <= 1'b1;
+              end
+            end
+          end
+
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // ---- Write-back ----
+  // The MAC returns every op exactly four cycles after its grant, so the
+  // header samples of the accumulator reads follow in a matching delay line.
+  localparam int READOUT_DELAY = 4;
+  localparam int WRITES        = 4;
+
+  logic        readout_valid [READOUT_DELAY];
+  logic        readout_last [READOUT_DELAY];
+  logic [3:0]  readout_k [READOUT_DELAY];
+  logic [27:0] readout_sample [READOUT_DELAY];
+
+  logic [11:0] result_base;
+  logic        result_odd;
+  logic [4:0]  result_block;
+  logic        result_valid;
+  logic        result_last;
+  logic [4:0]  result_position;
   logic        result_half;
-  logic [3:0]  result_k;
-  logic [11:0] header_word;
+  logic        result_live;
+  logic [1:0]  result_mask;
+  logic [55:0] result_data;
   logic [55:0] assembly;
   logic [1:0]  assembly_mask;
-  logic [3:0]  ops_outstanding;
 
-  logic [27:0] use_sample;
-  logic [27:0] result_sample;
-  logic        word_ready;
-  logic [9:0]  block_need;
-  logic [9:0]  block_samples;
-  logic [9:0]  result_index;
-  logic        use_gnt;
-  logic        write_free;
+  logic [11:0] write_queue_addr [WRITES];
+  logic [1:0]  write_queue_mask [WRITES];
+  logic [55:0] write_queue_data [WRITES];
+  logic [1:0]  write_in;
+  logic [1:0]  write_out;
+  logic [2:0]  write_count;
+  logic [2:0]  write_pending;
+  logic        write_push;
+  logic        write_claim;
 
-  assign word_ready    = word_count != 3'd0;
-  assign use_sample    = use_half ? word_head[55:28] : word_head[27:0];
-  assign result_sample = result_half ? word_head[55:28] : word_head[27:0];
-  assign block_samples = {1'b0, head_block, 4'd0} + 10'd16;
-  assign block_need    = (block_samples > last_sample + 10'd1) ? last_sample + 10'd1 : block_samples;
-  assign result_index  = {1'b0, head_block, result_k};
-  assign use_gnt       = mac_req & mac_gnt;
-  assign write_free    = ~write_req | write_gnt;
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      for (int j = 0; j < READOUT_DELAY; j++) begin
+        readout_valid[j] <= 1'b0;
+      end
+    end else begin
+      readout_valid[0] <= op_grant & use_header;
+      for (int j = 1; j < READOUT_DELAY; j++) begin
+        readout_valid[j] <= readout_valid[j - 1];
+      end
+    end
+  end
 
-  assign word_pop = (use_state == USE_PASS & use_gnt & (use_half | use_k == 4'd15)) |
-                    (use_state == USE_PUT  & write_free);
+  always_ff @(posedge clk_root) begin
+    readout_last[0]   <= op_last;
+    readout_k[0]      <= op_k;
+    readout_sample[0] <= op_sample;
+    for (int j = 1; j < READOUT_DELAY; j++) begin
+      readout_last[j]   <= readout_last[j - 1];
+      readout_k[j]      <= readout_k[j - 1];
+      readout_sample[j] <= readout_sample[j - 1];
+    end
+  end
 
-  assign descriptor_pop = (use_state == USE_PASS & use_gnt & use_k == 4'd15) |
-                          (use_state == USE_PUT  & write_free & word_last);
+  // The next block's accumulator reads come at least one pass later, so
+  // the block's word base may change as soon as its descriptor is taken.
+  always_ff @(posedge clk_root) begin
+    if (descriptor_pop & use_head.header) begin
+      result_base  <= use_head.word - {11'd0, use_head.cached};
+      result_odd   <= use_head.odd;
+      result_block <= use_head.block;
+    end
+  end
 
   // ---- Cleaned sample ----
   function automatic logic [13:0] clean_part(input logic [13:0] header, input logic [25:0] spill);
@@ -586,129 +893,68 @@ module spill_pass (
     end
   endfunction
 
+  logic [27:0] result_sample;
   logic [27:0] cleaned;
 
-  assign cleaned = {clean_part(result_sample[27:14], mac_spill_q), clean_part(result_sample[13:0], mac_spill_i)};
+  assign result_valid    = readout_valid[READOUT_DELAY - 1];
+  assign result_last     = readout_last[READOUT_DELAY - 1];
+  assign result_sample   = readout_sample[READOUT_DELAY - 1];
+  assign result_position = {1'b0, readout_k[READOUT_DELAY - 1]} + {4'd0, result_odd};
+  assign result_half     = result_position[0];
+  assign result_live     = {1'b0, result_block, readout_k[READOUT_DELAY - 1]} <= last_sample;
+  assign cleaned         = {clean_part(result_sample[27:14], mac_spill_q), clean_part(result_sample[13:0], mac_spill_i)};
+  assign result_mask     = assembly_mask | (result_half ? {result_live, 1'b0} : {1'b0, result_live});
+  assign result_data     = result_half ? {cleaned, assembly[27:0]} : {assembly[55:28], cleaned};
+  assign write_push      = result_valid & result_last & (result_mask != 2'd0);
+  assign write_claim     = op_grant & use_header & op_last;
+  assign write_room      = (write_count + write_pending) < 3'(WRITES);
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      use_state       <= USE_IDLE;
-      use_k           <= 4'd0;
-      use_half        <= 1'b0;
-      word_last       <= 1'b0;
-      ops_count       <= 2'd0;
-      results_count   <= 2'd0;
-      result_half     <= 1'b0;
-      result_k        <= 4'd0;
-      header_word     <= 12'd0;
-      assembly_mask   <= 2'd0;
-      ops_outstanding <= 4'd0;
-      write_req       <= 1'b0;
+      assembly_mask <= 2'd0;
+      write_in      <= 2'd0;
+      write_out     <= 2'd0;
+      write_count   <= 3'd0;
+      write_pending <= 3'd0;
     end else begin
-      ops_outstanding <= ops_outstanding + {3'd0, use_gnt} - {3'd0, mac_out_valid};
-
+      if (result_valid) begin
+        assembly_mask <= result_last ? 2'd0 : result_mask;
+      end
+      write_pending <= write_pending + {2'd0, write_claim} - {2'd0, result_valid & result_last};
+      write_count   <= write_count + {2'd0, write_push} - {2'd0, write_gnt};
+      if (write_push) begin
+        write_in <= write_in + 2'd1;
+      end
       if (write_gnt) begin
-        write_req <= 1'b0;
+        write_out <= write_out + 2'd1;
       end
-
-      if ((use_state == USE_OPS || use_state == USE_RESULTS) && mac_out_valid) begin
-        results_count <= results_count + 2'd1;
-        result_half   <= ~result_half;
-        result_k      <= result_k + 4'd1;
-        if (result_index <= last_sample) begin
-          assembly_mask[result_half] <= 1'b1;
-        end
-      end
-
-      case (use_state)
-        USE_IDLE: begin
-          if (descriptor_count != 2'd0) begin
-            use_k     <= 4'd0;
-            use_half  <= head_half;
-            use_state <= head_writeback ? USE_DRAIN : USE_PASS;
-          end
-        end
-
-        USE_PASS: begin
-          if (use_gnt) begin
-            use_k    <= use_k + 4'd1;
-            use_half <= ~use_half;
-            if (use_k == 4'd15) begin
-              use_state <= USE_IDLE;
-            end
-          end
-        end
-
-        USE_DRAIN: begin
-          if (ops_outstanding == 4'd0 && header_read >= block_need) begin
-            header_word   <= block_header[12:1];
-            ops_count     <= 2'd0;
-            results_count <= 2'd0;
-            result_half   <= head_half;
-            result_k      <= 4'd0;
-            assembly_mask <= 2'd0;
-            use_state     <= USE_OPS;
-          end
-        end
-
-        USE_OPS: begin
-          if (use_gnt) begin
-            ops_count <= ops_count + 2'd1;
-            use_k     <= use_k + 4'd1;
-            use_half  <= ~use_half;
-            if (use_half || use_k == 4'd15) begin
-              word_last <= use_k == 4'd15;
-              use_state <= USE_RESULTS;
-            end
-          end
-        end
-
-        USE_RESULTS: begin
-          if (results_count == ops_count) begin
-            use_state <= USE_PUT;
-          end
-        end
-
-        default: begin
-          if (write_free) begin
-            if (assembly_mask != 2'd0) begin
-              write_req <= 1'b1;
-            end
-            header_word   <= header_word + 12'd1;
-            ops_count     <= 2'd0;
-            results_count <= 2'd0;
-            assembly_mask <= 2'd0;
-            use_state     <= word_last ? USE_IDLE : USE_OPS;
-          end
-        end
-      endcase
     end
   end
 
   always_ff @(posedge clk_root) begin
-    if ((use_state == USE_OPS || use_state == USE_RESULTS) && mac_out_valid) begin
-      if (result_half) begin
-        assembly[55:28] <= cleaned;
-      end else begin
-        assembly[27:0] <= cleaned;
-      end
+    if (result_valid & ~result_last) begin
+      assembly <= result_data;
     end
-
-    if (use_state == USE_PUT && write_free && assembly_mask != 2'd0) begin
-      write_addr <= header_word;
-      write_mask <= assembly_mask;
-      write_data <= assembly;
+    if (write_push) begin
+      write_queue_addr[write_in] <= result_base + {8'd0, result_position[4:1]};
+      write_queue_mask[write_in] <= result_mask;
+      write_queue_data[write_in] <= result_data;
     end
   end
+
+  assign write_req  = write_count != 3'd0;
+  assign write_addr = write_queue_addr[write_out];
+  assign write_mask = write_queue_mask[write_out];
+  assign write_data = write_queue_data[write_out];
 
   // ---- MAC operands ----
   logic [15:0] sample_i;
   logic [15:0] sample_q;
   logic        sample_live;
 
-  assign sample_i    = 16'($signed(use_sample[13:0]));
-  assign sample_q    = 16'($signed(use_sample[27:14]));
-  assign sample_live = {1'b0, use_k} < head_limit;
+  assign sample_i    = 16'($signed(op_sample[13:0]));
+  assign sample_q    = 16'($signed(op_sample[27:14]));
+  assign sample_live = {1'b0, op_k} < use_limit;
 
   always_comb begin
     mac_req       = 1'b0;
@@ -717,7 +963,7 @@ module spill_pass (
     mac_b_i       = 16'd0;
     mac_b_q       = 16'd0;
     mac_conj_b    = 1'b0;
-    mac_acc_sel   = use_k;
+    mac_acc_sel   = op_k;
     mac_acc_clear = 1'b0;
     mac_acc_en    = 1'b1;
     if (coeff_state == COEFF_MULTIPLY) begin
@@ -729,20 +975,38 @@ module spill_pass (
       mac_conj_b  = 1'b1;
       mac_acc_sel = 4'd0;
       mac_acc_en  = 1'b0;
-    end else if (use_state == USE_PASS) begin
-      mac_req       = word_ready;
-      mac_a_i       = head_g_i;
-      mac_a_q       = head_g_q;
+    end else if (~use_header) begin
+      mac_req       = op_request;
+      mac_a_i       = use_g_i;
+      mac_a_q       = use_g_q;
       mac_b_i       = sample_live ? sample_i : 16'd0;
       mac_b_q       = sample_live ? sample_q : 16'd0;
-      mac_acc_clear = head_first;
-    end else if (use_state == USE_OPS) begin
-      mac_req = word_ready;
+      mac_acc_clear = use_first;
+    end else begin
+      mac_req = op_request;
     end
   end
 
+  // ---- Unused fields ----
+  logic unused_fields;
+
+  assign unused_fields = use_head.keep | read_head.header | read_head.first | (|read_head.limit) | (|read_head.g_i) |
+                         (|read_head.g_q) | (|read_head.block) | (|arrival_tag[3:0]) | head_tag[4] |
+                         low_index[4] | high_index[4];
+
   // ---- Completion ----
-  assign spill_finish = spill_active & (read_state == READ_FINISH) & (descriptor_count == 2'd0) &
-                        (use_state == USE_IDLE) & ~write_req & (ops_outstanding == 4'd0);
+  logic [3:0] ops_outstanding;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      ops_outstanding <= 4'd0;
+    end else begin
+      ops_outstanding <= ops_outstanding + {3'd0, use_gnt} - {3'd0, mac_out_valid};
+    end
+  end
+
+  assign spill_finish = spill_active & (scan_state == SCAN_FINISH) & (descriptor_use == descriptor_write) &
+                        (use_state == USE_IDLE) & (ops_outstanding == 4'd0) & (word_alloc == 4'd0) & ~p0_req &
+                        (write_count == 3'd0) & (write_pending == 3'd0);
 
 endmodule

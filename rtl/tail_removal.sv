@@ -71,7 +71,7 @@ module tail_removal (
   // ---- Unused inputs ----
   logic unused_inputs;
 
-  assign unused_inputs = (|phase) | (|mac_acc_i[13:0]) | (|mac_acc_q[13:0]);
+  assign unused_inputs = phase[1] | (|mac_acc_i[13:0]) | (|mac_acc_q[13:0]);
 
   // ---- Restoration ----
   logic        restore_busy;
@@ -158,6 +158,7 @@ module tail_removal (
     .clk_root           (clk_root),
     .rst_root_n         (rst_root_n),
     .scan_en            (scan_en),
+    .half_phase         (phase[0]),
     .cfg_spill_enable   (cfg_spill_enable),
     .coeff_start        (coeff_start),
     .coeff_done         (coeff_done),

@@ -36,11 +36,14 @@ module combiner (
 );
 
   // ---- Square helpers ----
+  // The low byte is widened by a plain zero concatenation. Verilator 5.046
+  // sign-extends 25'($signed({1'b0, b})) from bit 7 wherever it inlines the
+  // generated function, which corrupts the power.
   function automatic logic signed [24:0] multiply_low(input logic [15:0] a, input logic [7:0] b);
     logic signed [24:0] wide_a;
     logic signed [24:0] wide_b;
     wide_a = 25'($signed(a));
-    wide_b = 25'($signed({1'b0, b}));
+    wide_b = {17'd0, b};
     return wide_a * wide_b;
   endfunction
 
@@ -231,20 +234,47 @@ module combiner (
     end
   end
 
-  // ---- Output registers (clk_h) ----
+  // ---- Delay stage (clk_h) ----
+  // One clk_h stage behind the result registers sets the latency to six
+  // clk_h cycles.
+  logic        delay_valid;
+  logic [15:0] delay_i;
+  logic [15:0] delay_q;
+  logic [15:0] delay_power;
+  logic [4:0]  delay_exponent;
+
   always_ff @(posedge clk_h or negedge rst_h_n) begin
     if (!rst_h_n) begin
-      eq_valid <= 1'b0;
+      delay_valid <= 1'b0;
     end else begin
-      eq_valid <= result_valid;
+      delay_valid <= result_valid;
     end
   end
 
   always_ff @(posedge clk_h) begin
-    eq_i     <= result_i;
-    eq_q     <= result_q;
-    eq_power <= result_power;
-    eq_exp   <= result_exponent;
+    delay_i        <= result_i;
+    delay_q        <= result_q;
+    delay_power    <= result_power;
+    delay_exponent <= result_exponent;
+  end
+
+  // ---- Output registers (clk_h) ----
+  // The data flops take the reset as well, because eq_* must read 0 during a
+  // core reset.
+  always_ff @(posedge clk_h or negedge rst_h_n) begin
+    if (!rst_h_n) begin
+      eq_valid <= 1'b0;
+      eq_i     <= 16'd0;
+      eq_q     <= 16'd0;
+      eq_power <= 16'd0;
+      eq_exp   <= 5'd0;
+    end else begin
+      eq_valid <= delay_valid;
+      eq_i     <= delay_i;
+      eq_q     <= delay_q;
+      eq_power <= delay_power;
+      eq_exp   <= delay_exponent;
+    end
   end
 
 endmodule

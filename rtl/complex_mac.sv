@@ -37,11 +37,13 @@ module complex_mac (
   // ---- Partial product helpers ----
   // Each 16x16 product is split on the b operand into a signed high byte and an
   // unsigned low byte, so that the first multiplier stage is only 16x8 deep.
+  // The low byte is widened by a zero concatenation, because Verilator 5.046
+  // sign-extends a $signed({1'b0, b}) cast from bit 7 where it inlines it.
   function automatic logic signed [24:0] multiply_low(input logic [15:0] a, input logic [7:0] b);
     logic signed [24:0] wide_a;
     logic signed [24:0] wide_b;
     wide_a = 25'($signed(a));
-    wide_b = 25'($signed({1'b0, b}));
+    wide_b = {17'd0, b};
     return wide_a * wide_b;
   endfunction
 

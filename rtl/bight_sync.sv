@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module bight_sync #(
-  parameter int LANES = 32
+  parameter int LANES = 28
 ) (
   // clocks, resets, test
   input  logic        clk_root,

@@ -1,0 +1,40 @@
+# -----------------------------------------------------------------------------
+# ci.mk
+# Continuous integration and own-check targets
+# -----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/bight_sync.toml
+SIGNOFF_JOBS  ?= 8
+CI_DIR         = build/ci
+
+.PHONY: ci ci-function ci-flow ci-early checks
+
+# ---- Function group ----
+# lock, design, bench, coverage and mutants need only the sources.
+ci-function:
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function | tee $(CI_DIR)/function.log
+	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_DIR)/function.log
+
+# ---- Flow through placement ----
+ci-flow: place
+
+# ---- Early sign-off on the placed database ----
+ci-early: ci-flow
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early | tee $(CI_DIR)/early.log
+	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_DIR)/early.log
+
+# ---- Own checks ----
+checks:
+	bash tests/run_reset_clocks.sh
+	bash tests/run_xprop.sh
+
+ci:
+	@passed=0; failed=0; \
+	for step in ci-function ci-early; do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

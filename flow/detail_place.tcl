@@ -1,0 +1,53 @@
+# -----------------------------------------------------------------------------
+# detail_place.tcl
+# Legal placement and the placed timing report
+# -----------------------------------------------------------------------------
+
+source flow/open.tcl
+read_db $build_dir/3_2_repair_design.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+
+# ---- Legalization ----
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ---- Constraint checks ----
+# Scan pins wait for the chains, and the forwarded clock ports are clock sources, so only
+# those may stand unconstrained here. Anything else check_setup reports stops the flow.
+tee -quiet -variable setup_text {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_clock -generated_clocks -loops}
+set findings {}
+foreach line [split $setup_text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {unconstrained endpoints\.$} $line]} continue
+    if {[regexp {/(SCD|SCE)$} $line] || $line in {clk_h_out clk_q_out}} continue
+    lappend findings $line
+}
+if {[llength $findings]} {
+    error "check_setup: [join [lrange $findings 0 9] {; }]"
+}
+
+# ---- Placed timing ----
+# Slow corner, with the derates and uncertainty of the functional SDC.
+estimate_parasitics -placement
+set report [open $build_dir/reports/3_3_timing.rpt w]
+puts $report [format "%-10s %10s %10s %8s" clock wns_ns tns_ns failing]
+foreach clock [all_clocks] {
+    set name  [get_name $clock]
+    set worst [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
+    set worst [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
+    set total 0.0
+    set failing [find_timing_paths -path_delay max -path_group $name -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+    foreach path $failing {
+        set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+    }
+    puts $report [format "%-10s %10.3f %10.3f %8d" $name $worst $total [llength $failing]]
+}
+close $report
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/reports/3_3_setup_paths.rpt
+report_design_area
+write_db $build_dir/3_3_place.odb

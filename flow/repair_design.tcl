@@ -1,0 +1,32 @@
+# -----------------------------------------------------------------------------
+# repair_design.tcl
+# Port buffers, tie cells, slew, load and fanout repair
+# -----------------------------------------------------------------------------
+
+source flow/open.tcl
+read_db $build_dir/3_1_global_place.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+estimate_parasitics -placement
+
+# ---- Port buffers ----
+# They go in after global placement, which crashed in its timing-driven rebuffering with the
+# mode pin buffers in place. buffer_ports leaves out inputs under case analysis, so the mode
+# pins get theirs by hand.
+buffer_ports -inputs -outputs
+foreach port {test_mode scan_en} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# ---- Tie cells ----
+# One tie cell a load, beside it, in place of the single cell synthesis left.
+repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
+
+# ---- Electrical repair ----
+repair_design
+global_connect
+
+report_design_area
+write_db $build_dir/3_2_repair_design.odb

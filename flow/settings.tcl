@@ -1,0 +1,83 @@
+# -----------------------------------------------------------------------------
+# settings.tcl
+# Flow settings of bight_sync, by stage
+# -----------------------------------------------------------------------------
+
+set top_module            bight_sync
+set thread_count          8
+
+# ---- Kit ----
+set platform_dir          $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir              $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef              $platform_dir/lef/sg13g2_tech.lef
+set cell_lef              $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters          {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set slow_cell_lib         $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set slow_sram_suffix      slow_1p08V_125C
+
+# ---- Synthesis ----
+# The stock script, not the area one. On this netlist the area script placed 1.5 ns worse on
+# clk_root, with 6% less cell area and 6% more instances.
+set abc_script            speed
+# The clock gates belong to their wrappers and the delay cells to hold repair.
+set dont_use_cells        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+                          sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set tie_high              {sg13g2_tiehi L_HI}
+set tie_low               {sg13g2_tielo L_LO}
+set pass_buffer           {sg13g2_buf_1 A X}
+
+# ---- Floorplan ----
+set utilization_pct       52
+set aspect_width          4.0
+set core_margin_x         10.08
+set core_margin_y         7.56
+set site                  CoreSite
+set track_layers          {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x         0.48
+set track_pitch_y         0.42
+
+# ---- Macros ----
+set frame_master          RM_IHPSG13_1P_1024x64_c2_bm_bist
+set response_master       RM_IHPSG13_1P_512x32_c2_bm_bist
+set north_frame_path      *bank_a/*
+set south_frame_path      *bank_b/*
+set north_response_path   {*g_branch\[0\]*}
+set south_response_path   {*g_branch\[1\]*}
+set north_orientation     R0
+set south_orientation     MX
+set macro_gap             20.0
+set macro_halo_x          20.0
+set macro_halo_y          40.0
+
+# ---- Pins ----
+set pins_west             {ring_in_valid ring_in_data* ring_rst_n clk_ring clk_root rst_n
+                          test_mode scan_en scan_in* scan_out*}
+set pins_east             {ring_out_valid ring_out_data*}
+set pins_north            {fe_* clk_q_out}
+set pins_south            {fft_* eq_* clk_h_out}
+set pin_layer_vertical    Metal4
+set pin_layer_horizontal  Metal3
+set pin_width             0.30
+set pin_depth             1.00
+
+# ---- Power grid ----
+set rail_width            0.44
+set strap5_width          1.00
+set strap5_pitch          75.60
+set strap5_offset         1.39
+set strap5_spacing        2.78
+set strap_top_width       2.20
+set strap_top_pitch       75.60
+set strap_top_offset      13.60
+set sram_strap_width      2.00
+set sram_strap_pitch      30.24
+
+# ---- Placement ----
+set place_density         0.62
+set signal_layer_bottom   Metal1
+set signal_layer_top      Metal5
+set clock_layer_bottom    Metal4
+set clock_layer_top       Metal5
+
+# ---- Timing ----
+set func_sdc              constraints/bight_sync.func.sdc

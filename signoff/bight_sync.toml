@@ -33,3 +33,69 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow replaces flops by mux-D scan flops and stitches eight chains after placement"
+
+# ---- Ports not in the specification's table ----
+# Clock, reset and test inputs come from the chip's pads through the same buffer as the data.
+[[timing.port]]
+name   = "clk_root"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "clk_ring"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "ring_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name    = "clk_h_out"
+load_ff = 10
+
+[[timing.port]]
+name    = "clk_q_out"
+load_ff = 10
+
+# Shift mode keeps the functional port budgets, so the interfaces stay timed while scan runs.
+[[timing.port]]
+name      = "fe_*"
+modes     = ["shift"]
+input_ns  = [0.0, 14.9]
+output_ns = [0.0, 13.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "fft_*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.3]
+output_ns = [0.0, 7.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "eq_*"
+modes     = ["shift"]
+output_ns = [0.0, 7.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20

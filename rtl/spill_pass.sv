@@ -526,6 +526,8 @@ module spill_pass (
   logic [3:0]  read_final;
   logic        read_wrap;
   logic        read_keep;
+  logic        read_odd;
+  logic        read_cached;
   logic [3:0]  word_alloc;
   logic        request_free;
   logic        raise_start;
@@ -533,18 +535,17 @@ module spill_pass (
   logic        start_wrap;
   logic [3:0]  start_offset;
   logic [3:0]  next_offset;
-  logic [4:0]  raise_tag;
+  logic [6:0]  raise_tag;
   logic [2:0]  tag_write;
 
-  logic [4:0]  word_tag [WORDS];
+  logic [6:0]  word_tag [WORDS];
   logic [55:0] word_data [WORDS];
   logic [2:0]  word_write;
   logic [2:0]  word_read;
+  logic [2:0]  word_follow;
   logic [3:0]  word_count;
   logic        word_pop;
-  logic [4:0]  arrival_tag;
-  logic [4:0]  head_tag;
-  logic [55:0] word_head;
+  logic [6:0]  arrival_tag;
 
   assign request_free    = ~p0_req | p0_gnt;
   assign raise_next      = request_free & (word_alloc < 4'(WORDS)) & (read_left != 4'd0);
@@ -556,9 +557,10 @@ module spill_pass (
 
   always_comb begin
     if (raise_start) begin
-      raise_tag = {read_head.keep & (start_offset == (start_wrap ? 4'd7 : 4'd8)), start_offset};
+      raise_tag = {read_head.keep & (start_offset == (start_wrap ? 4'd7 : 4'd8)), read_head.cached, read_head.odd,
+                   start_offset};
     end else begin
-      raise_tag = {read_keep & (next_offset == read_final), next_offset};
+      raise_tag = {read_keep & (next_offset == read_final), read_cached, read_odd, next_offset};
     end
   end
 
@@ -572,6 +574,8 @@ module spill_pass (
       read_final  <= 4'd0;
       read_wrap   <= 1'b0;
       read_keep   <= 1'b0;
+      read_odd    <= 1'b0;
+      read_cached <= 1'b0;
       tag_write   <= 3'd0;
     end else begin
       if (raise_start) begin
@@ -583,6 +587,8 @@ module spill_pass (
         read_final  <= start_wrap ? 4'd7 : 4'd8;
         read_wrap   <= start_wrap;
         read_keep   <= read_head.keep;
+        read_odd    <= read_head.odd;
+        read_cached <= read_head.cached;
       end else if (raise_next) begin
         p0_req      <= 1'b1;
         p0_addr     <= read_base + {8'd0, next_offset};
@@ -599,10 +605,9 @@ module spill_pass (
 
   // ---- Word queue ----
   // An entry is claimed when its read is raised, so a raised request is never
-  // withdrawn. The tag {keep, offset} follows the word.
+  // withdrawn. The tag {keep, cached, odd, offset} follows the word.
   assign arrival_tag = word_tag[word_write];
-  assign head_tag    = word_tag[word_read];
-  assign word_head   = word_data[word_read];
+  assign word_follow = word_read + 3'd1;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -631,6 +636,43 @@ module spill_pass (
     end
   end
 
+  // ---- Word head ----
+  // The head word and the accumulator indices of its two samples are held
+  // in registers, loaded from the entry behind the head or from the word
+  // arriving into an empty queue.
+  typedef struct packed {
+    logic       low_valid;
+    logic       high_valid;
+    logic [3:0] low_k;
+    logic [3:0] high_k;
+  } lanes_t;
+
+  function automatic lanes_t word_lanes(input logic [5:0] tag);
+    logic [3:0] position;
+    lanes_t     lanes;
+    position         = tag[3:0] + {3'd0, tag[5]};
+    lanes.low_valid  = ~tag[4] | (position != 4'd0);
+    lanes.high_valid = ~tag[4] | (position != 4'd8);
+    lanes.low_k      = {position[2:0], 1'b0} - {3'd0, tag[4]};
+    lanes.high_k     = {position[2:0], 1'b1} - {3'd0, tag[4]};
+    return lanes;
+  endfunction
+
+  logic [55:0] head_data;
+  lanes_t      head_lanes;
+  logic        head_load;
+  logic        head_behind;
+
+  assign head_load   = word_pop | (word_count == 4'd0);
+  assign head_behind = word_pop & (word_count > 4'd1);
+
+  always_ff @(posedge clk_root) begin
+    if (head_load) begin
+      head_data  <= head_behind ? word_data[word_follow] : p0_rdata;
+      head_lanes <= head_behind ? word_lanes(word_tag[word_follow][5:0]) : word_lanes(arrival_tag[5:0]);
+    end
+  end
+
   // ---- Boundary cache ----
   // An odd run needs nine words, and its last sample is the first sample of
   // the same tap's run (or the header's) in the next block. Keeping that
@@ -643,13 +685,14 @@ module spill_pass (
 
   logic [27:0] cache [CACHED];
   logic [5:0]  cache_count;
+  logic [5:0]  cache_oldest;
   logic        cache_push;
   logic        cache_pop;
   logic [27:0] cache_value;
+  logic        cache_fresh;
   logic        cache_clk;
 
-  assign cache_push  = p0_rvalid & arrival_tag[4];
-  assign cache_value = cache[cache_count - 6'd1];
+  assign cache_push = p0_rvalid & arrival_tag[6];
 
   clock_gate u_cache_clock_gate (
     .clk     (clk_root),
@@ -667,10 +710,21 @@ module spill_pass (
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      cache_count <= 6'd0;
+      cache_count  <= 6'd0;
+      cache_oldest <= 6'h3f;
+      cache_fresh  <= 1'b0;
     end else begin
-      cache_count <= cache_count + {5'd0, cache_push} - {5'd0, cache_pop};
+      cache_count  <= cache_count + {5'd0, cache_push} - {5'd0, cache_pop};
+      cache_oldest <= cache_oldest + {5'd0, cache_push} - {5'd0, cache_pop};
+      cache_fresh  <= ~cache_pop & (cache_count != 6'd0);
     end
+  end
+
+  // The oldest entry is read through a register a cycle late. A push into a
+  // filled list leaves the oldest value where it was, so the copy is current
+  // unless the list was empty or popped in the cycle before.
+  always_ff @(posedge clk_root) begin
+    cache_value <= cache[cache_oldest];
   end
 
   // ---- MAC user ----
@@ -687,7 +741,6 @@ module spill_pass (
   use_state_t  use_state;
   logic        use_header;
   logic        use_first;
-  logic        use_odd;
   logic        use_cached;
   logic [4:0]  use_limit;
   logic [15:0] use_g_i;
@@ -696,17 +749,14 @@ module spill_pass (
   logic [3:0]  use_words;
   logic        low_done;
 
-  logic [3:0]  word_position;
-  logic [4:0]  low_index;
-  logic [4:0]  high_index;
-  logic        low_valid;
-  logic        high_valid;
   logic        op_high;
   logic        op_last;
   logic [3:0]  op_k;
   logic [27:0] op_sample;
+  logic        op_live;
   logic        op_request;
   logic        op_grant;
+  logic        offer_room;
   logic        write_room;
   logic        pass_end;
   logic        head_ready;
@@ -719,27 +769,23 @@ module spill_pass (
     return (samples > last + 10'd1) ? last + 10'd1 : samples;
   endfunction
 
-  assign word_position = head_tag[3:0] + {3'd0, use_cached};
-  assign low_index     = {word_position, 1'b0} - {4'd0, use_odd};
-  assign high_index    = {word_position, 1'b1} - {4'd0, use_odd};
-  assign low_valid     = ~use_odd | (word_position != 4'd0);
-  assign high_valid    = ~use_odd | (word_position != 4'd8);
-  assign op_high       = low_done | ~low_valid;
-  assign op_last       = (use_state == USE_CACHE) | op_high | ~high_valid;
-  assign op_k          = (use_state == USE_CACHE) ? 4'd0 : (op_high ? high_index[3:0] : low_index[3:0]);
+  assign op_high = low_done | ~head_lanes.low_valid;
+  assign op_last = (use_state == USE_CACHE) | op_high | ~head_lanes.high_valid;
+  assign op_k    = (use_state == USE_CACHE) ? 4'd0 : (op_high ? head_lanes.high_k : head_lanes.low_k);
+  assign op_live = ({1'b0, op_k} < use_limit) & ~use_header;
 
   always_comb begin
     if (use_state == USE_CACHE) begin
       op_sample = cache_value;
     end else begin
-      op_sample = op_high ? word_head[55:28] : word_head[27:0];
+      op_sample = op_high ? head_data[55:28] : head_data[27:0];
     end
   end
 
-  assign op_request = ((use_state == USE_CACHE) | ((use_state == USE_WORDS) & (word_count != 4'd0))) &
+  assign op_request = (((use_state == USE_CACHE) & cache_fresh) | ((use_state == USE_WORDS) & (word_count != 4'd0))) &
                       (~use_header | write_room);
   assign use_gnt    = mac_req & mac_gnt;
-  assign op_grant   = op_request & mac_gnt;
+  assign op_grant   = op_request & offer_room;
   assign word_pop   = op_grant & (use_state == USE_WORDS) & op_last;
   assign pass_end   = word_pop & (use_words == 4'd1);
   assign head_ready = header_read >= block_need(use_head.block, last_sample);
@@ -753,7 +799,6 @@ module spill_pass (
       use_state  <= USE_IDLE;
       use_header <= 1'b0;
       use_first  <= 1'b0;
-      use_odd    <= 1'b0;
       use_cached <= 1'b0;
       use_limit  <= 5'd0;
       use_g_i    <= 16'd0;
@@ -765,7 +810,6 @@ module spill_pass (
       if (descriptor_pop) begin
         use_header <= use_head.header;
         use_first  <= use_head.first;
-        use_odd    <= use_head.odd;
         use_cached <= use_head.cached;
         use_limit  <= use_head.limit;
         use_g_i    <= use_head.g_i;
@@ -812,6 +856,65 @@ module spill_pass (
     end
   end
 
+  // ---- Operand offer ----
+  // Ops wait in a two-entry queue whose room is a register, so the MAC grant
+  // never reaches the op selection and the MAC still takes one op a cycle.
+  typedef struct packed {
+    logic        header;
+    logic        last;
+    logic        clear;
+    logic        live;
+    logic [3:0]  k;
+    logic [15:0] g_i;
+    logic [15:0] g_q;
+    logic [27:0] sample;
+  } offer_t;
+
+  offer_t      offer [2];
+  offer_t      offer_entry;
+  offer_t      offer_head;
+  logic        offer_in;
+  logic        offer_out;
+  logic [1:0]  offer_count;
+  logic        offer_take;
+  logic        coeff_multiply;
+
+  assign coeff_multiply     = coeff_state == COEFF_MULTIPLY;
+  assign offer_room         = offer_count != 2'd2;
+  assign offer_head         = offer[offer_out];
+  assign offer_take         = mac_gnt & ~coeff_multiply & (offer_count != 2'd0);
+
+  assign offer_entry.header = use_header;
+  assign offer_entry.last   = op_last;
+  assign offer_entry.clear  = use_first & ~use_header;
+  assign offer_entry.live   = op_live;
+  assign offer_entry.k      = op_k;
+  assign offer_entry.g_i    = use_header ? 16'd0 : use_g_i;
+  assign offer_entry.g_q    = use_header ? 16'd0 : use_g_q;
+  assign offer_entry.sample = op_sample;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      offer_in    <= 1'b0;
+      offer_out   <= 1'b0;
+      offer_count <= 2'd0;
+    end else begin
+      offer_count <= offer_count + {1'b0, op_grant} - {1'b0, offer_take};
+      if (op_grant) begin
+        offer_in <= ~offer_in;
+      end
+      if (offer_take) begin
+        offer_out <= ~offer_out;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (op_grant) begin
+      offer[offer_in] <= offer_entry;
+    end
+  end
+
   // ---- Write-back ----
   // The MAC returns every op exactly four cycles after its grant, so the
   // header samples of the accumulator reads follow in a matching delay line.
@@ -852,7 +955,7 @@ module spill_pass (
         readout_valid[j] <= 1'b0;
       end
     end else begin
-      readout_valid[0] <= op_grant & use_header;
+      readout_valid[0] <= offer_take & offer_head.header;
       for (int j = 1; j < READOUT_DELAY; j++) begin
         readout_valid[j] <= readout_valid[j - 1];
       end
@@ -860,9 +963,9 @@ module spill_pass (
   end
 
   always_ff @(posedge clk_root) begin
-    readout_last[0]   <= op_last;
-    readout_k[0]      <= op_k;
-    readout_sample[0] <= op_sample;
+    readout_last[0]   <= offer_head.last;
+    readout_k[0]      <= offer_head.k;
+    readout_sample[0] <= offer_head.sample;
     for (int j = 1; j < READOUT_DELAY; j++) begin
       readout_last[j]   <= readout_last[j - 1];
       readout_k[j]      <= readout_k[j - 1];
@@ -950,40 +1053,31 @@ module spill_pass (
   // ---- MAC operands ----
   logic [15:0] sample_i;
   logic [15:0] sample_q;
-  logic        sample_live;
 
-  assign sample_i    = 16'($signed(op_sample[13:0]));
-  assign sample_q    = 16'($signed(op_sample[27:14]));
-  assign sample_live = {1'b0, op_k} < use_limit;
+  assign sample_i = offer_head.live ? 16'($signed(offer_head.sample[13:0])) : 16'd0;
+  assign sample_q = offer_head.live ? 16'($signed(offer_head.sample[27:14])) : 16'd0;
 
   always_comb begin
-    mac_req       = 1'b0;
-    mac_a_i       = 16'd0;
-    mac_a_q       = 16'd0;
-    mac_b_i       = 16'd0;
-    mac_b_q       = 16'd0;
-    mac_conj_b    = 1'b0;
-    mac_acc_sel   = op_k;
-    mac_acc_clear = 1'b0;
-    mac_acc_en    = 1'b1;
-    if (coeff_state == COEFF_MULTIPLY) begin
-      mac_req     = 1'b1;
-      mac_a_i     = tap_value[15:0];
-      mac_a_q     = tap_value[31:16];
-      mac_b_i     = main_value[15:0];
-      mac_b_q     = main_value[31:16];
-      mac_conj_b  = 1'b1;
-      mac_acc_sel = 4'd0;
-      mac_acc_en  = 1'b0;
-    end else if (~use_header) begin
-      mac_req       = op_request;
-      mac_a_i       = use_g_i;
-      mac_a_q       = use_g_q;
-      mac_b_i       = sample_live ? sample_i : 16'd0;
-      mac_b_q       = sample_live ? sample_q : 16'd0;
-      mac_acc_clear = use_first;
+    if (coeff_multiply) begin
+      mac_req       = 1'b1;
+      mac_a_i       = tap_value[15:0];
+      mac_a_q       = tap_value[31:16];
+      mac_b_i       = main_value[15:0];
+      mac_b_q       = main_value[31:16];
+      mac_conj_b    = 1'b1;
+      mac_acc_sel   = 4'd0;
+      mac_acc_clear = 1'b0;
+      mac_acc_en    = 1'b0;
     end else begin
-      mac_req = op_request;
+      mac_req       = offer_count != 2'd0;
+      mac_a_i       = offer_head.g_i;
+      mac_a_q       = offer_head.g_q;
+      mac_b_i       = sample_i;
+      mac_b_q       = sample_q;
+      mac_conj_b    = 1'b0;
+      mac_acc_sel   = offer_head.k;
+      mac_acc_clear = offer_head.clear;
+      mac_acc_en    = 1'b1;
     end
   end
 
@@ -991,8 +1085,7 @@ module spill_pass (
   logic unused_fields;
 
   assign unused_fields = use_head.keep | read_head.header | read_head.first | (|read_head.limit) | (|read_head.g_i) |
-                         (|read_head.g_q) | (|read_head.block) | (|arrival_tag[3:0]) | head_tag[4] |
-                         low_index[4] | high_index[4];
+                         (|read_head.g_q) | (|read_head.block);
 
   // ---- Completion ----
   logic [3:0] ops_outstanding;
@@ -1006,7 +1099,8 @@ module spill_pass (
   end
 
   assign spill_finish = spill_active & (scan_state == SCAN_FINISH) & (descriptor_use == descriptor_write) &
-                        (use_state == USE_IDLE) & (ops_outstanding == 4'd0) & (word_alloc == 4'd0) & ~p0_req &
+                        (use_state == USE_IDLE) & (offer_count == 2'd0) & (ops_outstanding == 4'd0) & (word_alloc == 4'd0) &
+                        ~p0_req &
                         (write_count == 3'd0) & (write_pending == 3'd0);
 
 endmodule

@@ -81,6 +81,7 @@
     "plusargs": [
       "+test=workload",
       "+test=pn420",
+      "+test=slip",
       "+test=pn595",
       "+test=restore",
       "+test=reset_core",

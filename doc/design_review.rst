@@ -177,14 +177,19 @@ argument.
      - Content
    * - workload
      - PN945 frames with 32 isolated strongest taps and one full combining
-       burst inside the frame, reporting frame_cycles, estimate_cycles,
-       estimate_rounds and the lane count
+       burst inside the frame, branch B four samples behind branch A,
+       reporting frame_cycles, estimate_cycles, estimate_rounds and the lane
+       count
    * - pn420
      - PN420 frames, channel, timing and CFO against the model
+   * - slip
+     - PN420 frames with timing corrections of +1 on branch A and -1 on
+       branch B at one header, with the spill pass off
    * - pn595
      - PN595 frames, CFO at 1,000 Hz and 1,728 Hz
    * - restore
-     - Channel longer than the spill window, tail removal and restoration
+     - Channel longer than the spill window, tail removal and restoration,
+       with the input ending two samples after the last header sample
    * - reset_core
      - Core reset alone in mid-traffic, ring answering
    * - reset_ring

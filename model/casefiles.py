@@ -8,7 +8,9 @@ import os
 from arith import to_unsigned
 from block import drain_cycles, eq_word, fft_word
 
-INFO_WORDS = 12
+INFO_WORDS = 14
+CONTROL_DEFAULT = 0x7
+CONTROL_NO_SPILL = 0x3
 
 
 def write_hex(path, values, bits):
@@ -61,11 +63,12 @@ def write_stimulus(case_dir, samples, carriers):
 
 # ---- Expected results ----
 
-def expected_files(result, sample_count, carrier_count, burst_start):
+def expected_files(result, sample_count, carrier_count, burst_start, threshold, spill_enable=True):
     main_a, main_b = result.main_taps
     info = [sample_count, carrier_count, burst_start, len(result.fft_out), len(result.cfo),
             len(result.timing[0]), len(result.timing[1]), result.mode_code, main_a, main_b,
-            len(result.frames), drain_cycles(result, sample_count, carrier_count, burst_start)]
+            len(result.frames), drain_cycles(result, sample_count, carrier_count, burst_start), threshold,
+            CONTROL_DEFAULT if spill_enable else CONTROL_NO_SPILL]
     return {
         "info.hex": ([to_unsigned(word, 32) for word in info], 32),
         "expect_eq.hex": ([eq_word(*value) for value in result.eq], 53),

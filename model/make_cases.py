@@ -11,7 +11,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from block import run_block
+from block import Config, run_block
 from casefiles import expected_files, write_expected, write_stimulus
 from pn import PN420, PN595, PN945
 from stimulus import exponential_channel, receive, sparse_channel, transmit
@@ -32,6 +32,11 @@ class CaseSpec:
     carrier_count: int
     channels: object
     slip_frame: int = None
+    slip_b: int = 1
+    delay_b: int = 0
+    end_at_header: bool = False
+    threshold: int = 200
+    spill_enable: bool = True
     corner_carriers: bool = False
     start_phase: float = None
     frames: int = 2
@@ -110,43 +115,68 @@ def corner_carriers():
 
 # ---- Case assembly ----
 
+# Branch B sees the same frames, except that the body before the slipped header is
+# 1 - slip_b samples shorter than on branch A. The end is padded to keep both lengths.
+def branch_signals(spec, transmission):
+    signal = transmission.signal
+    if spec.slip_frame is None or spec.slip_b == 1:
+        return signal, signal
+    cut = 1 - spec.slip_b
+    header = transmission.header_starts[spec.slip_frame + 1]
+    signal_b = np.concatenate([signal[:header - cut], signal[header:], signal[len(signal) - cut:]])
+    return signal, signal_b
+
+
 def build_case(spec):
     rng = np.random.default_rng(spec.seed)
     channels = spec.channels(rng)
+    channels[1].delays = channels[1].delays + spec.delay_b
     tail = spec.burst_offset + 8
     transmission = transmit(spec.mode, rng, spec.lead, spec.frames, tail, spec.slip_frame)
     start_phase = rng.uniform(0, 2 * np.pi)
     if spec.start_phase is not None:
         start_phase = spec.start_phase
-    received = [receive(transmission.signal, channel, spec.cfo_hz, spec.noise, rng, start_phase) for channel in channels]
+    signals = branch_signals(spec, transmission)
+    received = [receive(signal, channel, spec.cfo_hz, spec.noise, rng, start_phase)
+                for signal, channel in zip(signals, channels)]
     samples = np.stack([received[0][0], received[0][1], received[1][0], received[1][1]], axis=1)
+    config = Config(threshold=spec.threshold, spill_enable=spec.spill_enable)
 
     carriers = random_carriers(rng, spec.carrier_count)
     if spec.corner_carriers:
         corners = corner_carriers()
         carriers[:len(corners)] = corners
 
-    # Input ends on the sample that opens the burst
-    first_pass = run_block(samples)
+    # Input ends on the sample that opens the burst. With end_at_header it ends two
+    # samples after the last header sample, which must open a buffer word. The word
+    # after it is then never complete, and the CFO still gets the two samples that
+    # its window lags behind the tracker.
+    first_pass = run_block(samples, config=config)
     if not first_pass.frames:
         raise RuntimeError(f"{spec.name}: no frame work in the stimulus")
     burst_start = first_pass.frames[0].start_sample + spec.burst_offset
+    if spec.end_at_header:
+        if first_pass.frames[0].start_sample % 2:
+            raise RuntimeError(f"{spec.name}: the last header sample closes a buffer word")
+        burst_start = first_pass.frames[0].start_sample + 2
     samples = samples[:burst_start + 1]
-    result = run_block(samples, carriers)
+    result = run_block(samples, carriers, config)
     return Case(spec, transmission, channels, samples, carriers, burst_start, result)
 
 
 CASES = (
     CaseSpec(name="workload", mode=PN945, seed=6, cfo_hz=300.0, noise=24.0, lead=37, burst_offset=1000,
-             carrier_count=3780, channels=workload_channels),
+             carrier_count=3780, channels=workload_channels, delay_b=4),
     CaseSpec(name="pn420", mode=PN420, seed=11, cfo_hz=400.0, noise=24.0, lead=53, burst_offset=200,
              carrier_count=512, channels=modest_channels, slip_frame=1, corner_carriers=True),
+    CaseSpec(name="slip", mode=PN420, seed=17, cfo_hz=-600.0, noise=24.0, lead=71, burst_offset=200,
+             carrier_count=128, channels=modest_channels, slip_frame=1, slip_b=-1, spill_enable=False),
     CaseSpec(name="pn595", mode=PN595, seed=23, cfo_hz=1728.0, noise=24.0, lead=29, burst_offset=200,
              carrier_count=256, channels=modest_channels),
     CaseSpec(name="pn595_1000", mode=PN595, seed=31, cfo_hz=1000.0, noise=24.0, lead=29, burst_offset=200,
              carrier_count=256, channels=modest_channels),
     CaseSpec(name="restore", mode=PN420, seed=42, cfo_hz=0.0, noise=24.0, lead=61, burst_offset=200,
-             carrier_count=256, channels=long_channels, start_phase=0.0),
+             carrier_count=256, channels=long_channels, start_phase=0.0, end_at_header=True),
 )
 CASE_BY_NAME = {spec.name: spec for spec in CASES}
 
@@ -154,7 +184,8 @@ CASE_BY_NAME = {spec.name: spec for spec in CASES}
 def write_case(case, root):
     case_dir = os.path.join(root, case.spec.name)
     write_stimulus(case_dir, case.samples, case.carriers)
-    write_expected(case_dir, expected_files(case.result, len(case.samples), len(case.carriers), case.burst_start))
+    write_expected(case_dir, expected_files(case.result, len(case.samples), len(case.carriers), case.burst_start,
+                                            case.spec.threshold, case.spec.spill_enable))
     return case_dir
 
 

@@ -15,7 +15,7 @@ def main():
     parser = argparse.ArgumentParser(description="Bight-SYNC reference model")
     parser.add_argument("case_dir")
     parser.add_argument("--write", action="store_true", help="rewrite the expected files")
-    parser.add_argument("--threshold", type=int, default=200)
+    parser.add_argument("--threshold", type=int, help="detection threshold (default from info.hex)")
     parser.add_argument("--no-spill", action="store_true")
     parser.add_argument("--no-combine", action="store_true")
     parser.add_argument("--lanes", type=int, default=32)
@@ -25,10 +25,14 @@ def main():
     carriers = read_carriers(arguments.case_dir)
     info = read_hex(f"{arguments.case_dir}/info.hex")
     burst_start = info[2] if len(info) == INFO_WORDS else 0
-    config = Config(threshold=arguments.threshold, spill_enable=not arguments.no_spill,
+    threshold = info[12] if len(info) == INFO_WORDS else 200
+    spill_enable = bool(info[13] & 4) if len(info) == INFO_WORDS else True
+    if arguments.threshold is not None:
+        threshold = arguments.threshold
+    config = Config(threshold=threshold, spill_enable=spill_enable and not arguments.no_spill,
                     combine_enable=not arguments.no_combine)
     result = run_block(samples, carriers, config)
-    files = expected_files(result, len(samples), len(carriers), burst_start)
+    files = expected_files(result, len(samples), len(carriers), burst_start, threshold, config.spill_enable)
 
     # Summary
     for branch, name in enumerate("AB"):

@@ -287,6 +287,8 @@ module bight_sync_tb;
   int case_frames    = 0;
   int case_eq_count  = 0;
   int case_drain     = 0;
+  int case_threshold = THRESHOLD_DEFAULT;
+  int case_control   = CONTROL_DEFAULT;
 
   function automatic logic [47:0] random_sample();
     logic [63:0] bits;
@@ -330,6 +332,8 @@ module bight_sync_tb;
     case_frames         = case_info[10];
     case_eq_count       = carrier_count;
     case_drain          = case_info[11];
+    case_threshold      = case_info[12];
+    case_control        = case_info[13];
 
     if (sample_count > SCRATCH_BASE || carrier_count > PROBE_BASE || case_fft_count > FFT_DEPTH ||
         case_cfo_count > EVENT_DEPTH || case_timing_a_count > EVENT_DEPTH || case_timing_b_count > EVENT_DEPTH) begin
@@ -363,7 +367,11 @@ module bight_sync_tb;
     if (failures > 0)
       finish_run();
 
-    reference_search(sample_count, THRESHOLD_DEFAULT);
+    if (case_threshold < 1 || case_threshold > 511) begin
+      mismatch($sformatf("case %s gives the threshold %0d", name, case_threshold));
+      finish_run();
+    end
+    reference_search(sample_count, case_threshold);
     $display("case %s: %0d samples, %0d carriers from sample %0d, mode %0d, %0d values out, %0d frames",
              name, sample_count, carrier_count, burst_sample, case_mode, case_fft_count, case_frames);
     $display("reference search: %0d and %0d header events, %0d frame windows, the last opening at sample %0d",
@@ -985,7 +993,8 @@ module bight_sync_tb;
 
   // The window of a frame opens on the capture of the last sample of the later header k+1. The
   // first value of response A follows the end of the last second estimate.
-  task automatic check_frame_at_ports(input int register_cycles, output int port_cycles);
+  // Only a frame in which the lanes finish after the body sends bounds the send from above.
+  task automatic check_frame_at_ports(input int register_cycles, input bit bounded, output int port_cycles);
     real window_time;
     int frame;
     port_cycles = -1;
@@ -1005,7 +1014,7 @@ module bight_sync_tb;
     end
     if (port_cycles < 0) begin
       mismatch("no response block to measure frame_cycles at the ports");
-    end else if (port_cycles < register_cycles || port_cycles > register_cycles + FRAME_MARGIN) begin
+    end else if (port_cycles < register_cycles || bounded && port_cycles > register_cycles + FRAME_MARGIN) begin
       mismatch($sformatf("frame_cycles reads %0d, the ports show %0d root cycles to the first response value",
                          register_cycles, port_cycles));
     end
@@ -1050,19 +1059,31 @@ module bight_sync_tb;
     watchdog_ns = (sample_count * 16.0 + 250000.0) * period_ns;
     power_on_reset();
     restart_compare(1'b1);
+
+    // Case configuration, applied before the first sample
+    if (case_threshold != THRESHOLD_DEFAULT || case_control != CONTROL_DEFAULT)
+      wait_ring(RING_RESET_CYCLES);
+    if (case_threshold != THRESHOLD_DEFAULT)
+      write_config(REG_THRESHOLD, 16'(case_threshold), name);
+    if (case_control != CONTROL_DEFAULT)
+      write_config(REG_CONTROL, 16'(case_control), name);
+
     stream_case_after_release();
     wait_outputs(output_limit(), 2000);
     check_counts(name);
     check_case_registers(name, FRAMES_EXACT);
     check_body_reads();
 
-    if (figures) begin
+    if (case_frames > 0) begin
       read_frame_cycles(low, high);
+      check_frame_at_ports(frame_cycles_of(low, high), figures, port_cycles);
+      $display("frame window at the ports: %0d root cycles, FRAME_CYCLES %0d", port_cycles, frame_cycles_of(low, high));
+    end
+
+    if (figures) begin
       read_register(REG_ESTIMATE_CYCLES, estimate);
       read_register(REG_ESTIMATE_ROUNDS, rounds);
       read_register(REG_LANES, lanes);
-      check_frame_at_ports(frame_cycles_of(low, high), port_cycles);
-      $display("frame window at the ports: %0d root cycles", port_cycles);
       $display("FIGURE frame_cycles %0d", frame_cycles_of(low, high));
       $display("FIGURE estimate_cycles %0d", estimate);
       $display("FIGURE estimate_rounds %0d", rounds);
@@ -1726,6 +1747,7 @@ module bight_sync_tb;
     case (test_name)
       "workload":       run_case("workload", 1'b1);
       "pn420":          run_case("pn420", 1'b0);
+      "slip":           run_case("slip", 1'b0);
       "pn595":          run_case("pn595", 1'b0);
       "restore":        run_case("restore", 1'b0);
       "reset_core":     run_reset_core();

@@ -7,7 +7,7 @@ SIGNOFF_CONFIG = signoff/bight_sync.toml
 SIGNOFF_JOBS  ?= 8
 CI_DIR         = build/ci
 
-.PHONY: ci ci-function ci-flow ci-early checks
+.PHONY: ci ci-function ci-flow ci-early checks picture
 
 # ---- Function group ----
 # lock, design, bench, coverage and mutants need only the sources.
@@ -38,3 +38,11 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ---- Layout picture ----
+# Writes build/bight_sync/reports/STAGE.png; run records keep a copy.
+PICTURE_STAGE ?= 3_3_place
+export PICTURE_STAGE
+picture: $(BUILD_DIR)/$(PICTURE_STAGE).odb
+	$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+	python3 flow/picture.py $(BUILD_DIR)/reports/$(PICTURE_STAGE).shapes $(BUILD_DIR)/reports/$(PICTURE_STAGE).png

@@ -36,7 +36,11 @@ foreach inst [$block getInsts] {
 }
 
 # ---- Pins ----
+# Supply pins are straps across the core, so only signal pins are drawn.
 foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach pin [$term getBPins] {
         set box [$pin getBBox]
         puts $out "pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]"

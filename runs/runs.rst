@@ -25,7 +25,7 @@ clock tree and routing, and are marked as not run.
      - Hold
      - Overflow
      - DRC
-     - Cell area (mm2)
+     - Cell area at the floorplan (mm2)
      - Record
    * - r01
      - e2bffbc
@@ -36,7 +36,7 @@ clock tree and routing, and are marked as not run.
      - not run
      - not run
      - not run
-     - 1.47
+     - 1.47 at synthesis
      - r01_first_synthesis.rst
    * - r02
      - e2bffbc
@@ -47,7 +47,7 @@ clock tree and routing, and are marked as not run.
      - not run
      - not run
      - not run
-     - 1.85
+     - 1.43
      - r02_first_placement.rst
    * - r03
      - 225f399
@@ -58,7 +58,7 @@ clock tree and routing, and are marked as not run.
      - not run
      - not run
      - not run
-     - 1.77
+     - 1.46
      - r02_first_placement.rst
    * - r03b
      - 225f399

@@ -154,7 +154,10 @@ sample by sample and found the cases below.
      - Medium
      - A coarse estimate from the two header halves is refined by the phase
        between consecutive headers.
-     - ``+test=pn595`` at 1,000 Hz and 1,728 Hz
+     - ``+test=pn595`` at 1,728 Hz. The case for 1,000 Hz is generated
+       but has no run of its own. The reference model shows that the coarse
+       estimate resolves 1,728 Hz on only 40 to 55% of random channels, so
+       the fix is incomplete and stays open.
    * - C5
      - Asserting rst_n could clear the divider asynchronously and send a runt
        pulse on the forwarded clocks.
@@ -186,7 +189,7 @@ argument.
      - PN420 frames with timing corrections of +1 on branch A and -1 on
        branch B at one header, with the spill pass off
    * - pn595
-     - PN595 frames, CFO at 1,000 Hz and 1,728 Hz
+     - PN595 frames, CFO at 1,728 Hz
    * - restore
      - Channel longer than the spill window, tail removal and restoration,
        with the input ending two samples after the last header sample
@@ -204,3 +207,33 @@ argument.
      - Every register, ring forwarding and the ERRORS set-wins case
    * - clocks
      - Divider sequence, common rising edges after reset, no runt pulses
+
+4. Open findings
+================
+
+The findings below came from the testbench and the reference model after the
+RTL was written. They are not fixed yet, and each stands in the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Case
+     - Severity
+     - Status
+   * - A -1 timing slip makes body k 3,779 samples long, so its last sample
+       and header k+1 sample 0 share one buffer location. The spill pass
+       cleans that location in place, and the RTL then sends the cleaned
+       value as the last body sample while the model sends the received one.
+     - Medium
+     - The specification must state the outcome. ``+test=slip`` runs with
+       the spill pass off meanwhile.
+   * - The CFO of a PN420 or PN945 header is produced two samples after the
+       header's last sample, not when that sample arrives.
+     - Low
+     - The specification or the RTL must change.
+   * - The PN420 and PN945 CFO from sign products over the cyclic extension
+       reads about 65 to 70% of a 400 Hz offset in the reference model.
+     - Medium
+     - Open. A full-precision correlation over the buffered samples would
+       remove the bias.

@@ -521,8 +521,11 @@ computes lag d = r*LANES + j on lane j (only d < D). A cyclic round broadcasts
 x(W0 + t), t = 0..L-1, one sample a clk_root cycle, and lane j uses the chip
 p((t - r*LANES - j) mod L). A linear round broadcasts x(W0 + r*LANES + t),
 t = 0..N+LANES-2, and lane j uses c_595[t - j] when 0 <= t - j < N and 0
-otherwise. Every cyclic round reads the same window, so the window's first word
-is held in a prefetch register and rounds follow each other without a gap.
+otherwise. Every cyclic round reads the same window. A 511-sample round covers
+256 words, and the TDM slot rule lets one port fetch the window's first word
+again only one clk_h cycle later, so each cyclic round has exactly one cycle
+with no broadcast sample. The lanes count only broadcast cycles, so an
+estimate still occupies them for rounds x L cycles.
 
 4.5 Ranking and spill coefficients
 ----------------------------------
@@ -1037,5 +1040,7 @@ high and flushes a 0011 pattern through every chain.
 
 ``LANES`` is the block's only sizing parameter. Any value from 28 to 40 meets
 the frame budget (section 5.3), and the value is chosen after the first
-synthesis as the one that brings the cell count nearest to 32,000. This
-document uses 32.
+synthesis as the one that brings the cell count nearest to 32,000. The first
+synthesis gave far more than 32,000 cells at every lane count in the range, so
+the block uses 28 lanes. The figures of section 5.3 are given at 32 lanes for
+comparison with the plan, and the table there gives the 28-lane case.

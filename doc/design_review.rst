@@ -89,6 +89,10 @@ listed below.
      - A prefetch register holds the window's first word, so a round takes
        511 cycles. The last write overlaps the next pass, and estimate_cycles
        counts lane occupancy.
+       As built, the frame buffer's TDM slots leave one cycle without a
+       broadcast sample in each round, so an estimate spans 8,191 cycles
+       while the lanes are occupied for 8,176. The prefetch input of the
+       lane groups is tied off, and its select logic is left over.
      - ``+test=workload`` (estimate_cycles)
    * - R9
      - At PN945 the buffer overwrites the first sample of body k 55,472

@@ -59,16 +59,8 @@ module complex_mac (
     return (33'(high) <<< 8) + 33'(low);
   endfunction
 
-  // Carry-select 40-bit add: the upper half is formed for both carries while
-  // the lower half ripples, which keeps the accumulate loop within one cycle.
-  function automatic logic [39:0] add_select(input logic [39:0] a, input logic [39:0] b);
-    logic [20:0] low;
-    logic [19:0] high_carry;
-    logic [19:0] high_plain;
-    low        = {1'b0, a[19:0]} + {1'b0, b[19:0]};
-    high_plain = a[39:20] + b[39:20];
-    high_carry = a[39:20] + b[39:20] + 20'd1;
-    return {low[20] ? high_carry : high_plain, low[19:0]};
+  function automatic logic signed [33:0] widen(input logic signed [32:0] term);
+    return 34'(term);
   endfunction
 
   // ---- Pipeline registers ----
@@ -100,16 +92,21 @@ module complex_mac (
   logic [3:0]         partial_acc_sel;
   logic               partial_acc_clear;
   logic               partial_acc_en;
+  logic [19:0]        partial_low_read_i;
+  logic [19:0]        partial_low_read_q;
+  logic               partial_low_forward;
 
   logic               product_valid;
   logic               product_tail;
   logic signed [32:0] product_i;
   logic signed [32:0] product_q;
   logic [3:0]         product_acc_sel;
-  logic               product_acc_clear;
   logic               product_acc_en;
-  logic signed [39:0] product_acc_value_i;
-  logic signed [39:0] product_acc_value_q;
+  logic signed [33:0] product_wide_i;
+  logic signed [33:0] product_wide_q;
+  logic [19:0]        product_high_read_i;
+  logic [19:0]        product_high_read_q;
+  logic               product_high_forward;
 
   logic               result_valid;
   logic signed [32:0] result_prod_i;
@@ -117,11 +114,12 @@ module complex_mac (
   logic signed [39:0] result_acc_i;
   logic signed [39:0] result_acc_q;
 
-  logic signed [39:0] accumulator_i [16];
-  logic signed [39:0] accumulator_q [16];
+  logic [19:0]        accumulator_low_i  [16];
+  logic [19:0]        accumulator_low_q  [16];
+  logic [19:0]        accumulator_high_i [16];
+  logic [19:0]        accumulator_high_q [16];
+  logic               accumulate_low;
   logic               accumulate;
-  logic signed [39:0] sum_i;
-  logic signed [39:0] sum_q;
 
   // ---- Arbitration ----
   // The combiner is never refused, so the tail requester only gets idle cycles.
@@ -194,6 +192,15 @@ module complex_mac (
     partial_acc_en      <= operand_acc_en;
   end
 
+  // ---- Accumulator low half read ----
+  // The op one stage ahead writes its low half at this same edge, so a match
+  // on its index is flagged here and served from product_wide one cycle later.
+  always_ff @(posedge mac_clk) begin
+    partial_low_read_i  <= operand_acc_clear ? 20'd0 : accumulator_low_i[operand_acc_sel];
+    partial_low_read_q  <= operand_acc_clear ? 20'd0 : accumulator_low_q[operand_acc_sel];
+    partial_low_forward <= ~operand_acc_clear & accumulate_low & (partial_acc_sel == operand_acc_sel);
+  end
+
   // ---- Stage 3: complex product ----
   // a*b:       re = rr - qq, im = rq + qr
   // conj(a)*b: re = rr + qq, im = rq - qr
@@ -212,6 +219,10 @@ module complex_mac (
   logic signed [32:0] sum_im;
   logic signed [32:0] restore_re;
   logic signed [32:0] restore_im;
+  logic        [33:0] low_operand_i;
+  logic        [33:0] low_operand_q;
+  logic signed [33:0] wide_re;
+  logic signed [33:0] wide_im;
 
   assign restore_re = partial_subtract_qq                       ? 33'sd2 : 33'sd0;
   assign restore_im = (partial_subtract_rq | partial_subtract_qr) ? 33'sd2 : 33'sd0;
@@ -222,6 +233,20 @@ module complex_mac (
   assign sum_im = upper(partial_rq_high, partial_subtract_rq) + lower(partial_rq_low, partial_subtract_rq) +
                   upper(partial_qr_high, partial_subtract_qr) + lower(partial_qr_low, partial_subtract_qr) +
                   restore_im;
+
+  // Low accumulate: the low 20 accumulator bits join the product terms as a
+  // sixth operand. Bits 33:20 of the wide sum are the carry into the high half.
+  assign low_operand_i = {14'd0, partial_low_forward ? product_wide_i[19:0] : partial_low_read_i};
+  assign low_operand_q = {14'd0, partial_low_forward ? product_wide_q[19:0] : partial_low_read_q};
+
+  assign wide_re = widen(upper(partial_rr_high, 1'b0))                + widen(lower(partial_rr_low, 1'b0)) +
+                   widen(upper(partial_qq_high, partial_subtract_qq)) + widen(lower(partial_qq_low, partial_subtract_qq)) +
+                   widen(restore_re)                                  + low_operand_i;
+  assign wide_im = widen(upper(partial_rq_high, partial_subtract_rq)) + widen(lower(partial_rq_low, partial_subtract_rq)) +
+                   widen(upper(partial_qr_high, partial_subtract_qr)) + widen(lower(partial_qr_low, partial_subtract_qr)) +
+                   widen(restore_im)                                  + low_operand_q;
+
+  assign accumulate_low = partial_valid & partial_tail & partial_acc_en;
 
   always_ff @(posedge mac_clk or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -237,29 +262,36 @@ module complex_mac (
     product_i         <= sum_re;
     product_q         <= sum_im;
     product_acc_sel   <= partial_acc_sel;
-    product_acc_clear <= partial_acc_clear;
     product_acc_en    <= partial_acc_en;
   end
 
-  // The accumulator is read one stage early. When the op ahead writes the
-  // same entry at this edge, its sum is taken instead of the stale entry.
-  logic bypass;
-
-  assign bypass = accumulate & product_acc_en & (product_acc_sel == partial_acc_sel);
-
   always_ff @(posedge mac_clk) begin
-    product_acc_value_i <= bypass ? sum_i : accumulator_i[partial_acc_sel];
-    product_acc_value_q <= bypass ? sum_q : accumulator_q[partial_acc_sel];
+    product_wide_i <= wide_re;
+    product_wide_q <= wide_im;
+  end
+
+  // ---- Accumulator high half read ----
+  always_ff @(posedge mac_clk) begin
+    product_high_read_i  <= partial_acc_clear ? 20'd0 : accumulator_high_i[partial_acc_sel];
+    product_high_read_q  <= partial_acc_clear ? 20'd0 : accumulator_high_q[partial_acc_sel];
+    product_high_forward <= ~partial_acc_clear & accumulate & product_acc_en & (product_acc_sel == partial_acc_sel);
   end
 
   assign c_out_valid = product_valid & ~product_tail;
   assign c_prod_i    = product_i;
   assign c_prod_q    = product_q;
 
-  // ---- Stage 4: accumulate ----
-  assign accumulate = product_valid & product_tail;
-  assign sum_i      = add_select(product_acc_clear ? 40'd0 : product_acc_value_i, 40'(product_i));
-  assign sum_q      = add_select(product_acc_clear ? 40'd0 : product_acc_value_q, 40'(product_q));
+  // ---- Stage 4: high accumulate ----
+  logic [19:0] high_operand_i;
+  logic [19:0] high_operand_q;
+  logic [19:0] high_sum_i;
+  logic [19:0] high_sum_q;
+
+  assign accumulate     = product_valid & product_tail;
+  assign high_operand_i = product_high_forward ? result_acc_i[39:20] : product_high_read_i;
+  assign high_operand_q = product_high_forward ? result_acc_q[39:20] : product_high_read_q;
+  assign high_sum_i     = high_operand_i + {{6{product_wide_i[33]}}, product_wide_i[33:20]};
+  assign high_sum_q     = high_operand_q + {{6{product_wide_q[33]}}, product_wide_q[33:20]};
 
   always_ff @(posedge mac_clk or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -272,16 +304,21 @@ module complex_mac (
   always_ff @(posedge mac_clk) begin
     result_prod_i <= product_i;
     result_prod_q <= product_q;
-    result_acc_i  <= sum_i;
-    result_acc_q  <= sum_q;
+    result_acc_i  <= {high_sum_i, product_wide_i[19:0]};
+    result_acc_q  <= {high_sum_q, product_wide_q[19:0]};
   end
 
   // ---- Accumulator bank ----
+  // Low halves are written from stage 3, high halves one cycle later from stage 4.
   always_ff @(posedge mac_clk) begin
     for (int k = 0; k < 16; k++) begin
+      if (accumulate_low && partial_acc_sel == 4'(k)) begin
+        accumulator_low_i[k] <= wide_re[19:0];
+        accumulator_low_q[k] <= wide_im[19:0];
+      end
       if (accumulate && product_acc_en && product_acc_sel == 4'(k)) begin
-        accumulator_i[k] <= sum_i;
-        accumulator_q[k] <= sum_q;
+        accumulator_high_i[k] <= high_sum_i;
+        accumulator_high_q[k] <= high_sum_q;
       end
     end
   end

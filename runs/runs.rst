@@ -82,6 +82,17 @@ clock tree and routing, and are marked as not run.
      - not run
      - 1.56
      - r04_pipelined_spill.rst
+   * - r05
+     - 38b83a7
+     - 28
+     - detailed placement
+     - -8.40
+     - -10,803
+     - not run
+     - not run
+     - not run
+     - 1.58
+     - r05_mac_split.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -16,9 +16,9 @@ bodies and responses to the transform block, and combines the returned carriers 
 by maximum-ratio combining with a block exponent. Ten SRAM macros hold the frame buffers and the
 responses, and a register ring node on its own clock holds configuration and status.
 
-![Placed layout, LANES = 28](runs/images/r04_placed.png)
+![Placed layout, LANES = 28](runs/images/r05_placed.png)
 
-The picture shows the placed block of run r04 (macros blue, cell density grey, signal pins red).
+The picture shows the placed block of run r05 (macros blue, cell density grey, signal pins red).
 It is drawn by `flow/picture.py` from `make picture`.
 
 The block is not signed off. It has been taken through placement only, and placed clk_root
@@ -34,18 +34,18 @@ are those at which the figure was taken.
 | Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 60,932 | bench `+test=workload`, commit 3758d23 |
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | bench `+test=workload`, commit 3758d23 |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
-| Cells | planned 32,000, ceiling 64,000 | 81,296 (flat, after buffer removal) | record r02, run r04 |
-| Utilization at the floorplan | 52% | 52.03% | run r04 |
-| Outline | 4:1 | core 5,430.7 x 1,357.0 um (4.002:1), die 5,450.9 x 1,372.8 um | run r04 |
-| clk_root setup, placed, slow corner | slack at least -0.41 ns at placement, 0 at sign-off | -9.44 ns (TNS -16,310 ns) | run r04 |
-| clk_h and clk_q setup, placed | 0 | +1.22 ns and +5.20 ns | run r04 |
+| Cells | planned 32,000, ceiling 64,000 | 81,986 (flat, after buffer removal) | run r05 |
+| Utilization at the floorplan | 52% | 52.12% | run r05 |
+| Outline | 4:1 | core 5,439.8 x 1,357.0 um (4.009:1), die 5,460.2 x 1,375.1 um | run r05 |
+| clk_root setup, placed, slow corner | slack at least -0.41 ns at placement, 0 at sign-off | -8.40 ns (TNS -10,803 ns) | run r05, commit 38b83a7 |
+| clk_h and clk_q setup, placed | 0 | +1.23 ns and +5.03 ns | run r05 |
 | Hold at slow and fast | 0 after 50 ps uncertainty | not repaired yet | |
 | Clock skew and insertion | 0.6 ns; 2.7 ns root, 3.0 ns divided | not measured, no clock tree yet | |
 | Static IR drop | 3% per rail | not analysed yet | |
 | Testbench | all runs pass | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | `signoff run --only mutants` |
-| Constraints before routing | no failures | lock, constrained, exceptions and sdc pass | `signoff run --early` on run r04 |
+| Constraints before routing | no failures | lock, constrained, exceptions and sdc pass | `signoff run --early` on the CI placement of commit 0aed5d0 |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
 `runs/runs.rst`.
@@ -58,7 +58,7 @@ RTL of every unit, the top-level testbench (all twelve runs pass against the mod
 constraints of both modes, the flow from synthesis to detailed placement on the designed
 floorplan, the floorplan check, and CI.
 
-Open: clk_root timing (the MAC accumulate, the header search write index, the tap ranker, the chip
+Open: clk_root timing (the lane pass-kind fan-out, the header search write index, the tap ranker, the chip
 source, restoration and the correlator partial sums need pipelining), the cell count, the scan
 chains and their shift simulation, the clock trees, routing, GDS and the whole sign-off run, the
 hand-off views, and the findings listed in `signoff/pending`. The reset-edge and four-state

@@ -46,3 +46,15 @@ export PICTURE_STAGE
 picture: $(BUILD_DIR)/$(PICTURE_STAGE).odb
 	$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 	python3 flow/picture.py $(BUILD_DIR)/reports/$(PICTURE_STAGE).shapes $(BUILD_DIR)/reports/$(PICTURE_STAGE).png
+
+# ---- Timing of one unit ----
+# make unit-timing UNIT=header_search writes build/units/UNIT/UNIT.timing
+UNIT     ?= header_search
+UNIT_DIR ?= build/units/$(UNIT)
+export UNIT UNIT_DIR
+.PHONY: unit-timing
+unit-timing:
+	@mkdir -p $(UNIT_DIR)
+	$(YOSYS) -c flow/unit_synth.tcl > $(UNIT_DIR)/synth.log 2>&1 || (tail -30 $(UNIT_DIR)/synth.log; exit 1)
+	$(OPENROAD) -no_init -no_splash -exit flow/unit_timing.tcl > $(UNIT_DIR)/timing.log 2>&1 || (tail -30 $(UNIT_DIR)/timing.log; exit 1)
+	@grep -m1 "Number of cells" $(UNIT_DIR)/$(UNIT).stat; grep -E "^(tns|wns)" $(UNIT_DIR)/$(UNIT).timing

@@ -204,6 +204,7 @@ module bight_sync #(
   header_search search (
     .clk_root            (clk_root_tree),
     .rst_root_n          (rst_root_n),
+    .scan_en             (scan_en),
     .phase               (phase),
     .smp_a_valid         (smp_a_valid),
     .smp_b_valid         (smp_b_valid),

@@ -116,6 +116,10 @@ module cfo_estimator (
   end
 
   // ---- Sequential multiplier ----
+  // The product builds from the top of the accumulator, which shifts right
+  // once a step, so the adder is 18 bits wide. A product that adds to the
+  // last one starts from it shifted up 14 bits, and every such value fits
+  // in 18 bits.
   logic               multiply_start;
   logic               multiply_clear;
   logic               multiply_subtract;
@@ -124,16 +128,16 @@ module cfo_estimator (
   logic               multiplying;
   logic               multiply_done;
   logic [3:0]         multiply_bit;
-  logic signed [31:0] multiplicand;
+  logic signed [15:0] multiplicand;
   logic [13:0]        multiplier;
   logic               subtracting;
   logic signed [31:0] accumulator;
   logic               negate;
-  logic signed [31:0] addend;
+  logic [18:0]        partial;
 
   // The sign bit of the multiplier weighs -2^13.
-  assign negate = subtracting ^ (multiply_bit == 4'd13);
-  assign addend = multiplicand ^ {32{negate}};
+  assign negate  = subtracting ^ (multiply_bit == 4'd13);
+  assign partial = {accumulator[31:14], negate} + {18'(multiplicand) ^ {18{negate}}, negate};
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -149,17 +153,20 @@ module cfo_estimator (
       if (multiply_start) begin
         multiplying  <= 1'b1;
         multiply_bit <= 4'd0;
-        multiplicand <= 32'(multiply_x);
+        multiplicand <= multiply_x;
         multiplier   <= multiply_y;
         subtracting  <= multiply_subtract;
         if (multiply_clear) begin
           accumulator <= '0;
+        end else begin
+          accumulator <= {accumulator[17:0], 14'd0};
         end
       end else if (multiplying) begin
         if (multiplier[0]) begin
-          accumulator <= accumulator + addend + 32'(negate);
+          accumulator <= {partial[18], partial[18:1], accumulator[13:1]};
+        end else begin
+          accumulator <= {accumulator[31], accumulator[31:1]};
         end
-        multiplicand <= multiplicand <<< 1;
         multiplier   <= multiplier >> 1;
         multiply_bit <= multiply_bit + 4'd1;
         if (multiply_bit == 4'd13) begin

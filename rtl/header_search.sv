@@ -6,6 +6,7 @@
 module header_search (
   input  logic        clk_root,
   input  logic        rst_root_n,
+  input  logic        scan_en,
   input  logic [1:0]  phase,
 
   input  logic        smp_a_valid,
@@ -68,6 +69,21 @@ module header_search (
     end
   end
 
+  // ---- Search settings ----
+  // Local copies keep the ring registers' long wires off the compare paths.
+  logic       search_enable;
+  logic [8:0] threshold;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      search_enable <= 1'b0;
+      threshold     <= 9'd0;
+    end else begin
+      search_enable <= cfg_enable;
+      threshold     <= cfg_threshold;
+    end
+  end
+
   // ---- Branch A: correlation, tracking, frequency offset ----
   logic              result_a_valid;
   logic [2:0][9:0]   magnitude_a;
@@ -83,6 +99,7 @@ module header_search (
   ) correlator_a (
     .clk_root      (clk_root),
     .rst_root_n    (rst_root_n),
+    .scan_en       (scan_en),
     .accept        (accept_a),
     .sign_i        (smp_a_i[11]),
     .sign_q        (smp_a_q[11]),
@@ -107,8 +124,8 @@ module header_search (
   header_tracker tracker_a (
     .clk_root        (clk_root),
     .rst_root_n      (rst_root_n),
-    .enable          (cfg_enable),
-    .threshold       (cfg_threshold),
+    .enable          (search_enable),
+    .threshold       (threshold),
     .result_valid    (result_a_valid),
     .magnitude       (magnitude_a),
     .product         (product_a),
@@ -165,6 +182,7 @@ module header_search (
   ) correlator_b (
     .clk_root      (clk_root),
     .rst_root_n    (rst_root_n),
+    .scan_en       (scan_en),
     .accept        (accept_b),
     .sign_i        (smp_b_i[11]),
     .sign_q        (smp_b_q[11]),
@@ -189,8 +207,8 @@ module header_search (
   header_tracker tracker_b (
     .clk_root        (clk_root),
     .rst_root_n      (rst_root_n),
-    .enable          (cfg_enable),
-    .threshold       (cfg_threshold),
+    .enable          (search_enable),
+    .threshold       (threshold),
     .result_valid    (result_b_valid),
     .magnitude       (magnitude_b),
     .product         (product_b),

@@ -68,33 +68,66 @@ module header_tracker (
   logic        announce_timing;
 
   // ---- Candidate mode, largest magnitude, ties to the lower code ----
+  logic [9:0] magnitude_420;
+  logic [9:0] magnitude_595;
+  logic [9:0] magnitude_945;
   logic [1:0] lead_mode;
   logic [9:0] lead_value;
-  logic [9:0] current;
   logic       lead_found;
+
+  assign magnitude_420 = magnitude[0];
+  assign magnitude_595 = magnitude[1];
+  assign magnitude_945 = magnitude[2];
+
+  always_comb begin
+    if (magnitude_595 > magnitude_420) begin
+      lead_mode  = 2'd1;
+      lead_value = magnitude_595;
+    end else begin
+      lead_mode  = 2'd0;
+      lead_value = magnitude_420;
+    end
+    if (magnitude_945 > lead_value) begin
+      lead_mode  = 2'd2;
+      lead_value = magnitude_945;
+    end
+    lead_found = (lead_value >= {1'b0, threshold});
+  end
+
+  // ---- Compare stage ----
+  // The magnitudes are compared one cycle ahead of the state update. A result
+  // arrives at most every 16 cycles, so mode and window_first have settled.
+  logic       evaluate;
+  logic [1:0] candidate_mode;
+  logic       candidate_found;
+  logic [9:0] current;
+  logic       at_window_first;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      evaluate        <= 1'b0;
+      candidate_mode  <= 2'd0;
+      candidate_found <= 1'b0;
+      current         <= 10'd0;
+      at_window_first <= 1'b0;
+    end else begin
+      evaluate <= result_valid;
+      if (result_valid) begin
+        candidate_mode  <= lead_mode;
+        candidate_found <= lead_found;
+        current         <= magnitude[mode];
+        at_window_first <= (sample_index == window_first);
+      end
+    end
+  end
+
+  // ---- Window evaluation ----
   logic       window_last;
   logic       final_from_current;
   logic [9:0] final_value;
   logic [1:0] final_offset;
   logic       final_hit;
 
-  always_comb begin
-    if (magnitude[1] > magnitude[0]) begin
-      lead_mode  = 2'd1;
-      lead_value = magnitude[1];
-    end else begin
-      lead_mode  = 2'd0;
-      lead_value = magnitude[0];
-    end
-    if (magnitude[2] > lead_value) begin
-      lead_mode  = 2'd2;
-      lead_value = magnitude[2];
-    end
-    lead_found = (lead_value >= {1'b0, threshold});
-  end
-
-  // ---- Window evaluation ----
-  assign current            = magnitude[mode];
   assign window_last        = (window_count == 2'd2);
   assign final_from_current = (current > best_value);
   assign final_value        = final_from_current ? current : best_value;
@@ -125,9 +158,9 @@ module header_tracker (
       announce        <= 1'b0;
       announce_timing <= 1'b0;
       lock_lost       <= 1'b0;
-      step            <= result_valid;
+      step            <= evaluate;
 
-      if (result_valid) begin
+      if (evaluate) begin
         sample_index <= sample_index + 13'd1;
         step_index   <= sample_index;
         step_product <= product;
@@ -136,14 +169,14 @@ module header_tracker (
           state        <= SEARCH;
           window_count <= 2'd0;
         end else if (state == SEARCH) begin
-          if (lead_found) begin
+          if (candidate_found) begin
             state    <= CONFIRM;
-            mode     <= lead_mode;
+            mode     <= candidate_mode;
             position <= sample_index;
             plan     <= 1'b1;
           end
         end else if (window_count == 2'd0) begin
-          if (sample_index == window_first) begin
+          if (at_window_first) begin
             window_count <= 2'd1;
             best_value   <= current;
             best_offset  <= 2'd0;
@@ -218,8 +251,8 @@ module header_tracker (
     if (!rst_root_n) begin
       peak_update <= 1'b0;
     end else begin
-      peak_update <= result_valid && enable && (state != SEARCH) &&
-                     (((window_count == 2'd0) && (sample_index == window_first)) ||
+      peak_update <= evaluate && enable && (state != SEARCH) &&
+                     (((window_count == 2'd0) && at_window_first) ||
                       ((window_count != 2'd0) && final_from_current));
     end
   end

@@ -452,6 +452,7 @@ module bight_sync #(
     .rst_root_n           (rst_root_n),
     .clk_h                (clk_h),
     .rst_h_n              (rst_h_n),
+    .scan_en              (scan_en),
     .half_phase           (phase[0]),
     .hdr_a_event          (hdr_a_event),
     .hdr_b_event          (hdr_b_event),

@@ -44,6 +44,11 @@ module buffer_bank (
 
   logic             mid;
   logic [1:0]       slot;
+  logic [1:0]       slot_next;
+  logic [1:0]       match_slot;
+  logic [3:0][1:0]  owner;
+  logic [1:0]       stream_select;
+  logic [1:0]       read_select;
   logic [2:0]       match;
   logic [2:0]       grant;
   logic [2:0]       stage_valid;
@@ -66,41 +71,80 @@ module buffer_bank (
   /* verilator lint_off UNUSEDSIGNAL */
   // bits 63:56 are written 0 and never read
   logic [3:0][63:0] macro_rdata;
+  logic [63:0]      stream_word;
+  logic [63:0]      read_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // ---- TDM phase ----
+  // The phase drives the request match, every macro's port mux and both
+  // read muxes, so each of them has its own registered copy of it.
+  // owner[m] is the port that owns macro m, (m - slot) mod 4.
+  assign slot_next = slot + 2'd1;
+
   always_ff @(posedge clk_h or negedge rst_h_n) begin
     if (!rst_h_n) begin
       slot <= '0;
     end else begin
-      slot <= slot + 2'd1;
+      slot <= slot_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_h or negedge rst_h_n) begin
+    if (!rst_h_n) begin
+      match_slot    <= '0;
+      stream_select <= 2'd3;
+      read_select   <= '0;
+      for (int m = 0; m < 4; m++) begin
+        owner[m] <= 2'(m);
+      end
+    end else begin
+      match_slot    <= slot_next;
+      stream_select <= slot;
+      read_select   <= slot_next;
+      for (int m = 0; m < 4; m++) begin
+        owner[m] <= 2'(m) - slot_next;
+      end
     end
   end
 
   // ---- Root request stage ----
   // Port p may only take the macro (slot + p) mod 4. The stage loads on mid edges of clk_h
   // (phase[0] high), so it is stable at every clk_h rising edge that reads it.
+  logic stage_clk;
+
   assign mid      = half_phase;
-  assign match[0] = p0_req & (p0_addr[1:0] == slot);
-  assign match[1] = p1_req & (p1_addr[1:0] == slot + 2'd1);
-  assign match[2] = p2_req & (p2_addr[1:0] == slot + 2'd2);
+  assign match[0] = p0_req & (p0_addr[1:0] == match_slot);
+  assign match[1] = p1_req & (p1_addr[1:0] == match_slot + 2'd1);
+  assign match[2] = p2_req & (p2_addr[1:0] == match_slot + 2'd2);
+
+  // The gate stays open in test mode, so the stage shifts with its chain.
+  clock_gate u_stage_gate (
+    .clk     (clk_root),
+    .enable  (mid),
+    .scan_en (test_mode),
+    .gclk    (stage_clk)
+  );
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      grant       <= '0;
+      grant <= '0;
+    end else begin
+      grant <= match & {3{mid}};
+    end
+  end
+
+  always_ff @(posedge stage_clk or negedge rst_root_n) begin
+    if (!rst_root_n) begin
       stage_valid <= '0;
       stage_addr  <= '0;
       stage_wmask <= '0;
       stage_wdata <= '0;
     end else begin
-      grant <= match & {3{mid}};
-
-      if (mid) begin
-        stage_valid <= match;
-        stage_addr  <= {p2_addr, p1_addr, p0_addr};
-        stage_wmask <= p2_wmask;
-        stage_wdata <= p2_wdata;
-      end
+      stage_valid <= match;
+      stage_addr  <= {p2_addr, p1_addr, p0_addr};
+      stage_wmask <= p2_wmask;
+      stage_wdata <= p2_wdata;
     end
   end
 
@@ -129,6 +173,7 @@ module buffer_bank (
   buffer_packer packer (
     .clk_h        (clk_h),
     .rst_h_n      (rst_h_n),
+    .test_mode    (test_mode),
     .slot         (slot),
     .smp_valid    (smp_valid),
     .smp_i        (smp_i),
@@ -140,39 +185,19 @@ module buffer_bank (
   );
 
   // ---- Macro ownership ----
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      macro_wdata[m] = {8'h00, stage_wdata};
-      macro_wmask[m] = {8'h00, {28{stage_wmask[1]}}, {28{stage_wmask[0]}}};
-
-      case (2'(m) - slot)
-        2'd0: begin
-          macro_enable[m] = stage_valid[0];
-          macro_write[m]  = 1'b0;
-          macro_addr[m]   = stage_addr[0][11:2];
-        end
-        2'd1: begin
-          macro_enable[m] = stage_valid[1];
-          macro_write[m]  = 1'b0;
-          macro_addr[m]   = stage_addr[1][11:2];
-        end
-        2'd2: begin
-          macro_enable[m] = stage_valid[2];
-          macro_write[m]  = 1'b1;
-          macro_addr[m]   = stage_addr[2][11:2];
-        end
-        default: begin
-          macro_enable[m] = pack_enable;
-          macro_write[m]  = 1'b1;
-          macro_addr[m]   = pack_row;
-          macro_wdata[m]  = {8'h00, pack_data};
-          macro_wmask[m]  = '1;
-        end
-      endcase
-    end
-  end
-
   for (genvar m = 0; m < 4; m++) begin : gen_macro
+    logic packer_owns;
+
+    assign packer_owns = (owner[m] == 2'd3);
+
+    assign macro_enable[m] = owner[m][1] ? (owner[m][0] ? pack_enable : stage_valid[2])
+                                         : (owner[m][0] ? stage_valid[1] : stage_valid[0]);
+    assign macro_addr[m]   = owner[m][1] ? (owner[m][0] ? pack_row : stage_addr[2][11:2])
+                                         : (owner[m][0] ? stage_addr[1][11:2] : stage_addr[0][11:2]);
+    assign macro_write[m]  = owner[m][1];
+    assign macro_wdata[m]  = {8'h00, packer_owns ? pack_data : stage_wdata};
+    assign macro_wmask[m]  = packer_owns ? '1 : {8'h00, {28{stage_wmask[1]}}, {28{stage_wmask[0]}}};
+
     sram_1024x64 memory (
       .clk       (clk_h),
       .test_mode (test_mode),
@@ -187,7 +212,9 @@ module buffer_bank (
 
   // ---- Read registers ----
   // A macro accessed in the previous cycle by port p is (slot - 1 + p) mod 4 now.
-  assign stream_data = macro_rdata[slot + 2'd3][55:0];
+  assign stream_word = macro_rdata[stream_select];
+  assign read_word   = macro_rdata[read_select];
+  assign stream_data = stream_word[55:0];
 
   always_ff @(posedge clk_h or negedge rst_h_n) begin
     if (!rst_h_n) begin
@@ -195,7 +222,7 @@ module buffer_bank (
       p1_rdata <= '0;
     end else begin
       p0_rdata <= stream_data;
-      p1_rdata <= macro_rdata[slot][55:0];
+      p1_rdata <= read_word[55:0];
     end
   end
 

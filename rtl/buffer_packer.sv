@@ -6,6 +6,7 @@
 module buffer_packer (
   input  logic        clk_h,
   input  logic        rst_h_n,
+  input  logic        test_mode,
   input  logic [1:0]  slot,
   input  logic        smp_valid,
   input  logic [11:0] smp_i,
@@ -26,24 +27,40 @@ module buffer_packer (
 
   // ---- Sample capture ----
   // smp_valid is a clk_q flop held for two clk_h cycles, so only its rising edge counts.
+  logic even_clk;
+  logic word_clk;
+  logic word_new;
+
   assign sample_new = smp_valid & ~valid_delay;
   assign sample     = {{2{smp_q[11]}}, smp_q, {2{smp_i[11]}}, smp_i};
+  assign word_new   = sample_new & sample_index[0];
 
   always_ff @(posedge clk_h or negedge rst_h_n) begin
     if (!rst_h_n) begin
       valid_delay  <= 1'b0;
       sample_index <= '0;
-      even_half    <= '0;
     end else begin
       valid_delay <= smp_valid;
 
       if (sample_new) begin
         sample_index <= sample_index + 13'd1;
       end
+    end
+  end
 
-      if (sample_new && !sample_index[0]) begin
-        even_half <= sample;
-      end
+  // Both gates stay open in test mode, so their flops shift with the chain.
+  clock_gate u_even_gate (
+    .clk     (clk_h),
+    .enable  (sample_new & ~sample_index[0]),
+    .scan_en (test_mode),
+    .gclk    (even_clk)
+  );
+
+  always_ff @(posedge even_clk or negedge rst_h_n) begin
+    if (!rst_h_n) begin
+      even_half <= '0;
+    end else begin
+      even_half <= sample;
     end
   end
 
@@ -53,17 +70,30 @@ module buffer_packer (
   assign write_enable = queue_valid & (write_addr[1:0] == slot + 2'd3);
   assign write_row    = write_addr[11:2];
 
+  clock_gate u_word_gate (
+    .clk     (clk_h),
+    .enable  (word_new),
+    .scan_en (test_mode),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_h_n) begin
+    if (!rst_h_n) begin
+      write_addr <= '0;
+      write_data <= '0;
+    end else begin
+      write_addr <= sample_index[12:1];
+      write_data <= {sample, even_half};
+    end
+  end
+
   always_ff @(posedge clk_h or negedge rst_h_n) begin
     if (!rst_h_n) begin
       queue_valid <= 1'b0;
-      write_addr  <= '0;
-      write_data  <= '0;
       written     <= '0;
     end else begin
-      if (sample_new && sample_index[0]) begin
+      if (word_new) begin
         queue_valid <= 1'b1;
-        write_addr  <= sample_index[12:1];
-        write_data  <= {sample, even_half};
       end else if (write_enable) begin
         queue_valid <= 1'b0;
       end

@@ -8,6 +8,7 @@ module buffer_send (
   input  logic        rst_root_n,
   input  logic        clk_h,
   input  logic        rst_h_n,
+  input  logic        scan_en,
   input  logic        half_phase,       // phase[0], high before a clk_h falling edge
 
   // block command, taken on a mid edge while idle
@@ -59,6 +60,7 @@ module buffer_send (
   logic [3:0]       entry_high;
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
+  logic [1:0]       head_pointer;
   logic [2:0]       count;
   logic             push;
   logic [55:0]      push_data;
@@ -140,17 +142,38 @@ module buffer_send (
   assign push_low  = response | ~(push_first & first_odd);
   assign push_high = ~response & ~(~fetching & (outstanding == 3'd1) & last_even);
 
-  assign head     = entry_data[read_pointer];
+  assign head     = entry_data[head_pointer];
   assign present  = (count != 3'd0);
   assign half_now = half_done | ~entry_low[read_pointer];
   assign value    = half_now ? head[55:28] : head[27:0];
   assign pop      = half_phase & present & (half_now == entry_high[read_pointer]);
 
+  // Each entry loads through its own clock gate.
+  for (genvar k = 0; k < 4; k++) begin : gen_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk     (clk_root),
+      .enable  (push & (write_pointer == 2'(k))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_root_n) begin
+      if (!rst_root_n) begin
+        entry_data[k] <= '0;
+        entry_low[k]  <= 1'b0;
+        entry_high[k] <= 1'b0;
+      end else begin
+        entry_data[k] <= push_data;
+        entry_low[k]  <= push_low;
+        entry_high[k] <= push_high;
+      end
+    end
+  end
+
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      entry_data    <= '0;
-      entry_low     <= '0;
-      entry_high    <= '0;
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
@@ -159,11 +182,8 @@ module buffer_send (
       push_first    <= 1'b0;
     end else begin
       if (push) begin
-        entry_data[write_pointer] <= push_data;
-        entry_low[write_pointer]  <= push_low;
-        entry_high[write_pointer] <= push_high;
-        write_pointer             <= write_pointer + 2'd1;
-        push_first                <= 1'b0;
+        write_pointer <= write_pointer + 2'd1;
+        push_first    <= 1'b0;
       end
 
       if (accept) begin
@@ -182,6 +202,17 @@ module buffer_send (
       end
 
       count <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // The head data mux has its own copy of the read pointer, which keeps the
+  // pop logic off its fan-out.
+  (* keep *)
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      head_pointer <= '0;
+    end else if (pop) begin
+      head_pointer <= head_pointer + 2'd1;
     end
   end
 

@@ -35,28 +35,78 @@ module combiner (
   input  logic [32:0] c_prod_q
 );
 
-  // ---- Square helpers ----
-  // The low byte is widened by a plain zero concatenation. Verilator 5.046
-  // sign-extends 25'($signed({1'b0, b})) from bit 7 wherever it inlines the
-  // generated function, which corrupts the power.
-  function automatic logic signed [24:0] multiply_low(input logic [15:0] a, input logic [7:0] b);
-    logic signed [24:0] wide_a;
-    logic signed [24:0] wide_b;
-    wide_a = 25'($signed(a));
-    wide_b = {17'd0, b};
-    return wide_a * wide_b;
+  // ---- Booth radix-4 squares ----
+  // Digit d of a is -2*a[2d+1] + a[2d] + a[2d-1], coded as one and two with
+  // its sign a[2d+1]. Each row is shifted and negated by inversion, and the
+  // +1 of a negated row goes into a free low bit of the next row.
+  function automatic logic [1:0][7:0] digit_magnitudes(input logic [15:0] a);
+    logic [1:0][7:0] magnitudes;
+    logic            low;
+    for (int digit = 0; digit < 8; digit++) begin
+      low                  = (digit == 0) ? 1'b0 : a[2 * digit - 1];
+      magnitudes[0][digit] = a[2 * digit] ^ low;
+      magnitudes[1][digit] = (a[2 * digit + 1] & ~a[2 * digit] & ~low) | (~a[2 * digit + 1] & a[2 * digit] & low);
+    end
+    return magnitudes;
   endfunction
 
-  function automatic logic signed [24:0] multiply_high(input logic [15:0] a, input logic [7:0] b);
-    logic signed [24:0] wide_a;
-    logic signed [24:0] wide_b;
-    wide_a = 25'($signed(a));
-    wide_b = 25'($signed(b));
-    return wide_a * wide_b;
+  function automatic logic [7:0][32:0] square_rows(input logic [15:0] a, input logic [1:0][7:0] magnitudes);
+    logic [32:0] wide_a;
+    logic [32:0] magnitude;
+    logic [32:0] row;
+    logic        carry_in;
+    logic [7:0][32:0] rows;
+    wide_a   = 33'($signed(a));
+    carry_in = 1'b0;
+    for (int digit = 0; digit < 8; digit++) begin
+      magnitude = ({33{magnitudes[0][digit]}} & wide_a) | ({33{magnitudes[1][digit]}} & (wide_a << 1));
+      row       = (magnitude ^ {33{a[2 * digit + 1]}}) << (2 * digit);
+      if (digit > 0) begin
+        row[2 * digit - 2] = carry_in;
+      end
+      rows[digit] = row;
+      carry_in    = a[2 * digit + 1];
+    end
+    return rows;
   endfunction
 
-  function automatic logic [31:0] join_square(input logic signed [24:0] high, input logic signed [24:0] low);
-    return (32'(high) << 8) + 32'(low);
+  function automatic logic [1:0][32:0] carry_save(input logic [32:0] x, input logic [32:0] y,
+                                                   input logic [32:0] z);
+    logic [1:0][32:0] pair;
+    pair[0] = x ^ y ^ z;
+    pair[1] = ((x & y) | (x & z) | (y & z)) << 1;
+    return pair;
+  endfunction
+
+  // I^2 + Q^2 as a sum and a carry word, seventeen rows in six levels.
+  function automatic logic [1:0][32:0] power_pair(input logic [15:0] part_i, input logic [1:0][7:0] digits_i,
+                                                   input logic [15:0] part_q, input logic [1:0][7:0] digits_q);
+    logic [16:0][32:0] rows;
+    logic [11:0][32:0] level_1;
+    logic [7:0][32:0]  level_2;
+    logic [5:0][32:0]  level_3;
+    logic [3:0][32:0]  level_4;
+    logic [2:0][32:0]  level_5;
+    rows[7:0]  = square_rows(part_i, digits_i);
+    rows[15:8] = square_rows(part_q, digits_q);
+    rows[16]   = 33'({part_i[15] & part_q[15], part_i[15] ^ part_q[15]}) << 14;
+    for (int group = 0; group < 5; group++) begin
+      level_1[2 * group +: 2] = carry_save(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    end
+    level_1[11:10] = rows[16:15];
+    for (int group = 0; group < 4; group++) begin
+      level_2[2 * group +: 2] = carry_save(level_1[3 * group], level_1[3 * group + 1], level_1[3 * group + 2]);
+    end
+    for (int group = 0; group < 2; group++) begin
+      level_3[2 * group +: 2] = carry_save(level_2[3 * group], level_2[3 * group + 1], level_2[3 * group + 2]);
+    end
+    level_3[5:4] = level_2[7:6];
+    for (int group = 0; group < 2; group++) begin
+      level_4[2 * group +: 2] = carry_save(level_3[3 * group], level_3[3 * group + 1], level_3[3 * group + 2]);
+    end
+    level_5[1:0] = carry_save(level_4[0], level_4[1], level_4[2]);
+    level_5[2]   = level_4[3];
+    return carry_save(level_5[0], level_5[1], level_5[2]);
   endfunction
 
   // ---- Input registers (clk_h) ----
@@ -140,28 +190,30 @@ module combiner (
   assign c_conj_a = 1'b1;
 
   // ---- Channel power ----
-  // One squarer pair serves A then B, in step with the MAC.
-  logic [15:0]        square_i;
-  logic [15:0]        square_q;
-  logic signed [24:0] square_i_high;
-  logic signed [24:0] square_i_low;
-  logic signed [24:0] square_q_high;
-  logic signed [24:0] square_q_low;
-  logic [32:0]        power_half;
-  logic [32:0]        power_a;
+  // One squarer serves A then B, in step with the MAC. Every stage loads on
+  // each core clock, and the stage flags say which branch it holds, so
+  // power_a is branch A whenever branch B is in power_half.
+  logic [15:0]      channel_i;
+  logic [15:0]      channel_q;
+  logic [15:0]      square_i;
+  logic [15:0]      square_q;
+  logic [1:0][7:0]  square_digits_i;
+  logic [1:0][7:0]  square_digits_q;
+  logic [1:0][32:0] square_words;
+  logic [32:0]      power_half;
+  logic [32:0]      power_a;
 
-  // Every stage loads on each core clock, and the stage flags say which
-  // branch it holds. power_a is therefore branch A whenever branch B is in
-  // power_half.
+  assign channel_i = issue_b ? input_hb_i : input_ha_i;
+  assign channel_q = issue_b ? input_hb_q : input_ha_q;
+
   always_ff @(posedge core_clk) begin
-    square_i      <= issue_b ? input_hb_i : input_ha_i;
-    square_q      <= issue_b ? input_hb_q : input_ha_q;
-    square_i_high <= multiply_high(square_i, square_i[15:8]);
-    square_i_low  <= multiply_low (square_i, square_i[7:0]);
-    square_q_high <= multiply_high(square_q, square_q[15:8]);
-    square_q_low  <= multiply_low (square_q, square_q[7:0]);
-    power_half    <= 33'(join_square(square_i_high, square_i_low)) + 33'(join_square(square_q_high, square_q_low));
-    power_a       <= power_half;
+    square_i        <= channel_i;
+    square_q        <= channel_q;
+    square_digits_i <= digit_magnitudes(channel_i);
+    square_digits_q <= digit_magnitudes(channel_q);
+    square_words    <= power_pair(square_i, square_digits_i, square_q, square_digits_q);
+    power_half      <= square_words[0] + square_words[1];
+    power_a         <= power_half;
   end
 
   // ---- Branch sum ----
@@ -225,13 +277,20 @@ module combiner (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (phase[0] & normal_valid) begin
-      result_i        <= normal_i;
-      result_q        <= normal_q;
-      result_power    <= normal_power;
-      result_exponent <= normal_exponent;
-    end
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk     (core_clk),
+    .enable  (phase[0] & normal_valid),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_i        <= normal_i;
+    result_q        <= normal_q;
+    result_power    <= normal_power;
+    result_exponent <= normal_exponent;
   end
 
   // ---- Delay stage (clk_h) ----

@@ -34,92 +34,110 @@ module complex_mac (
   output logic [39:0] t_acc_q
 );
 
-  // ---- Partial product helpers ----
-  // Each 16x16 product is split on the b operand into a signed high byte and an
-  // unsigned low byte, so that the first multiplier stage is only 16x8 deep.
-  // The low byte is widened by a zero concatenation, because Verilator 5.046
-  // sign-extends a $signed({1'b0, b}) cast from bit 7 where it inlines it.
-  function automatic logic signed [24:0] multiply_low(input logic [15:0] a, input logic [7:0] b);
-    logic signed [24:0] wide_a;
-    logic signed [24:0] wide_b;
-    wide_a = 25'($signed(a));
-    wide_b = {17'd0, b};
-    return wide_a * wide_b;
+  // A spill sum holds at most 31 products of a 16-bit coefficient and a 14-bit
+  // sample, each part below 2^29, so 35 signed bits hold it exactly. The port
+  // shows the accumulator sign-extended to 40 bits.
+  localparam int ACCUMULATOR_WIDTH = 35;
+  localparam int SELECT_COPIES     = 5;
+
+  // ---- Booth radix-4 digits ----
+  // Digit d of b is -2*b[2d+1] + b[2d] + b[2d-1]. Its magnitude is coded as
+  // one and two, and its sign is flipped for a subtracted product, which
+  // negates the whole product.
+  function automatic logic [7:0] digit_signs(input logic [15:0] b);
+    logic [7:0] signs;
+    for (int digit = 0; digit < 8; digit++) begin
+      signs[digit] = b[2 * digit + 1];
+    end
+    return signs;
   endfunction
 
-  function automatic logic signed [24:0] multiply_high(input logic [15:0] a, input logic [7:0] b);
-    logic signed [24:0] wide_a;
-    logic signed [24:0] wide_b;
-    wide_a = 25'($signed(a));
-    wide_b = 25'($signed(b));
-    return wide_a * wide_b;
+  function automatic logic [1:0][7:0] digit_magnitudes(input logic [15:0] b);
+    logic [1:0][7:0] magnitudes;
+    logic            low;
+    for (int digit = 0; digit < 8; digit++) begin
+      low                  = (digit == 0) ? 1'b0 : b[2 * digit - 1];
+      magnitudes[0][digit] = b[2 * digit] ^ low;
+      magnitudes[1][digit] = (b[2 * digit + 1] & ~b[2 * digit] & ~low) | (~b[2 * digit + 1] & b[2 * digit] & low);
+    end
+    return magnitudes;
   endfunction
 
-  function automatic logic signed [32:0] join_halves(input logic signed [24:0] high, input logic signed [24:0] low);
-    return (33'(high) <<< 8) + 33'(low);
+  // ---- Booth rows ----
+  // One row per digit, already shifted and negated by inversion. The +1 of
+  // a negated row goes into a free low bit of the next row, and the last
+  // row's goes to the caller.
+  function automatic logic [7:0][32:0] booth_rows(input logic [15:0] a, input logic [1:0][7:0] magnitudes,
+                                                   input logic [7:0] negative);
+    logic [32:0] wide_a;
+    logic [32:0] magnitude;
+    logic [32:0] row;
+    logic        carry_in;
+    logic [7:0][32:0] rows;
+    wide_a   = 33'($signed(a));
+    carry_in = 1'b0;
+    for (int digit = 0; digit < 8; digit++) begin
+      magnitude = ({33{magnitudes[0][digit]}} & wide_a) | ({33{magnitudes[1][digit]}} & (wide_a << 1));
+      row       = (magnitude ^ {33{negative[digit]}}) << (2 * digit);
+      if (digit > 0) begin
+        row[2 * digit - 2] = carry_in;
+      end
+      rows[digit] = row;
+      carry_in    = negative[digit];
+    end
+    return rows;
   endfunction
 
-  function automatic logic signed [33:0] widen(input logic signed [32:0] term);
-    return 34'(term);
+  // ---- Carry-save tree ----
+  function automatic logic [1:0][32:0] carry_save(input logic [32:0] x, input logic [32:0] y,
+                                                   input logic [32:0] z);
+    logic [1:0][32:0] pair;
+    pair[0] = x ^ y ^ z;
+    pair[1] = ((x & y) | (x & z) | (y & z)) << 1;
+    return pair;
   endfunction
 
-  // ---- Pipeline registers ----
-  logic               operand_valid;
-  logic               operand_tail;
-  logic [15:0]        operand_a_i;
-  logic [15:0]        operand_a_q;
-  logic [15:0]        operand_b_i;
-  logic [15:0]        operand_b_q;
-  logic               operand_conj_a;
-  logic               operand_conj_b;
-  logic [3:0]         operand_acc_sel;
-  logic               operand_acc_clear;
-  logic               operand_acc_en;
+  // Seventeen rows down to a sum and a carry word in six levels.
+  function automatic logic [1:0][32:0] compress(input logic [16:0][32:0] rows);
+    logic [11:0][32:0] level_1;
+    logic [7:0][32:0]  level_2;
+    logic [5:0][32:0]  level_3;
+    logic [3:0][32:0]  level_4;
+    logic [2:0][32:0]  level_5;
+    for (int group = 0; group < 5; group++) begin
+      level_1[2 * group +: 2] = carry_save(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    end
+    level_1[11:10] = rows[16:15];
+    for (int group = 0; group < 4; group++) begin
+      level_2[2 * group +: 2] = carry_save(level_1[3 * group], level_1[3 * group + 1], level_1[3 * group + 2]);
+    end
+    for (int group = 0; group < 2; group++) begin
+      level_3[2 * group +: 2] = carry_save(level_2[3 * group], level_2[3 * group + 1], level_2[3 * group + 2]);
+    end
+    level_3[5:4] = level_2[7:6];
+    for (int group = 0; group < 2; group++) begin
+      level_4[2 * group +: 2] = carry_save(level_3[3 * group], level_3[3 * group + 1], level_3[3 * group + 2]);
+    end
+    level_5[1:0] = carry_save(level_4[0], level_4[1], level_4[2]);
+    level_5[2]   = level_4[3];
+    return carry_save(level_5[0], level_5[1], level_5[2]);
+  endfunction
 
-  logic               partial_valid;
-  logic               partial_tail;
-  logic signed [24:0] partial_rr_high;
-  logic signed [24:0] partial_rr_low;
-  logic signed [24:0] partial_qq_high;
-  logic signed [24:0] partial_qq_low;
-  logic signed [24:0] partial_rq_high;
-  logic signed [24:0] partial_rq_low;
-  logic signed [24:0] partial_qr_high;
-  logic signed [24:0] partial_qr_low;
-  logic               partial_subtract_qq;
-  logic               partial_subtract_rq;
-  logic               partial_subtract_qr;
-  logic [3:0]         partial_acc_sel;
-  logic               partial_acc_clear;
-  logic               partial_acc_en;
-  logic [19:0]        partial_low_read_i;
-  logic [19:0]        partial_low_read_q;
-  logic               partial_low_forward;
-
-  logic               product_valid;
-  logic               product_tail;
-  logic signed [32:0] product_i;
-  logic signed [32:0] product_q;
-  logic [3:0]         product_acc_sel;
-  logic               product_acc_en;
-  logic signed [33:0] product_wide_i;
-  logic signed [33:0] product_wide_q;
-  logic [19:0]        product_high_read_i;
-  logic [19:0]        product_high_read_q;
-  logic               product_high_forward;
-
-  logic               result_valid;
-  logic signed [32:0] result_prod_i;
-  logic signed [32:0] result_prod_q;
-  logic signed [39:0] result_acc_i;
-  logic signed [39:0] result_acc_q;
-
-  logic [19:0]        accumulator_low_i  [16];
-  logic [19:0]        accumulator_low_q  [16];
-  logic [19:0]        accumulator_high_i [16];
-  logic [19:0]        accumulator_high_q [16];
-  logic               accumulate_low;
-  logic               accumulate;
+  // Two signed 16x16 products, each added or subtracted, as one word pair.
+  function automatic logic [1:0][32:0] product_pair(input logic [15:0] a_first, input logic [1:0][7:0] b_first,
+                                                     input logic [7:0] negative_first,
+                                                     input logic [15:0] a_second, input logic [1:0][7:0] b_second,
+                                                     input logic [7:0] negative_second);
+    logic        last_first;
+    logic        last_second;
+    logic [32:0] last_row;
+    last_first  = negative_first[7];
+    last_second = negative_second[7];
+    last_row    = 33'({last_first & last_second, last_first ^ last_second}) << 14;
+    return compress({last_row,
+                     booth_rows(a_second, b_second, negative_second),
+                     booth_rows(a_first, b_first, negative_first)});
+  endfunction
 
   // ---- Arbitration ----
   // The combiner is never refused, so the tail requester only gets idle cycles.
@@ -131,6 +149,10 @@ module complex_mac (
   // ---- Clock gate ----
   logic mac_clk;
   logic active;
+  logic operand_valid;
+  logic partial_valid;
+  logic product_valid;
+  logic result_valid;
 
   assign active = c_req | t_req | operand_valid | partial_valid | product_valid | result_valid;
 
@@ -142,191 +164,219 @@ module complex_mac (
   );
 
   // ---- Stage 1: operands ----
+  logic            operand_tail;
+  logic [15:0]     operand_a_i;
+  logic [15:0]     operand_a_q;
+  logic [1:0][7:0] operand_b_i;
+  logic [1:0][7:0] operand_b_q;
+  logic [7:0]      operand_negative_rr;
+  logic [7:0]      operand_negative_qq;
+  logic [7:0]      operand_negative_rq;
+  logic [7:0]      operand_negative_qr;
+  logic [3:0]      operand_acc_sel;
+  logic            operand_acc_clear;
+  logic            operand_accumulate;
+
   always_ff @(posedge mac_clk or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      operand_valid <= 1'b0;
-      operand_tail  <= 1'b0;
+      operand_valid      <= 1'b0;
+      operand_tail       <= 1'b0;
+      operand_accumulate <= 1'b0;
     end else begin
-      operand_valid <= c_req | t_req;
-      operand_tail  <= take_tail;
+      operand_valid      <= c_req | t_req;
+      operand_tail       <= take_tail;
+      operand_accumulate <= take_tail & t_acc_en;
     end
   end
 
-  always_ff @(posedge mac_clk) begin
-    operand_a_i       <= c_req ? c_a_i : t_a_i;
-    operand_a_q       <= c_req ? c_a_q : t_a_q;
-    operand_b_i       <= c_req ? c_b_i : t_b_i;
-    operand_b_q       <= c_req ? c_b_q : t_b_q;
-    operand_conj_a    <= c_req & c_conj_a;
-    operand_conj_b    <= ~c_req & t_conj_b;
-    operand_acc_sel   <= t_acc_sel;
-    operand_acc_clear <= t_acc_clear;
-    operand_acc_en    <= ~c_req & t_acc_en;
-  end
-
-  // ---- Stage 2: partial products ----
-  always_ff @(posedge mac_clk or negedge rst_root_n) begin
-    if (!rst_root_n) begin
-      partial_valid <= 1'b0;
-      partial_tail  <= 1'b0;
-    end else begin
-      partial_valid <= operand_valid;
-      partial_tail  <= operand_tail;
-    end
-  end
-
-  always_ff @(posedge mac_clk) begin
-    partial_rr_high     <= multiply_high(operand_a_i, operand_b_i[15:8]);
-    partial_rr_low      <= multiply_low (operand_a_i, operand_b_i[7:0]);
-    partial_qq_high     <= multiply_high(operand_a_q, operand_b_q[15:8]);
-    partial_qq_low      <= multiply_low (operand_a_q, operand_b_q[7:0]);
-    partial_rq_high     <= multiply_high(operand_a_i, operand_b_q[15:8]);
-    partial_rq_low      <= multiply_low (operand_a_i, operand_b_q[7:0]);
-    partial_qr_high     <= multiply_high(operand_a_q, operand_b_i[15:8]);
-    partial_qr_low      <= multiply_low (operand_a_q, operand_b_i[7:0]);
-    partial_subtract_qq <= ~(operand_conj_a | operand_conj_b);
-    partial_subtract_rq <= operand_conj_b;
-    partial_subtract_qr <= operand_conj_a;
-    partial_acc_sel     <= operand_acc_sel;
-    partial_acc_clear   <= operand_acc_clear;
-    partial_acc_en      <= operand_acc_en;
-  end
-
-  // ---- Accumulator low half read ----
-  // The op one stage ahead writes its low half at this same edge, so a match
-  // on its index is flagged here and served from product_wide one cycle later.
-  always_ff @(posedge mac_clk) begin
-    partial_low_read_i  <= operand_acc_clear ? 20'd0 : accumulator_low_i[operand_acc_sel];
-    partial_low_read_q  <= operand_acc_clear ? 20'd0 : accumulator_low_q[operand_acc_sel];
-    partial_low_forward <= ~operand_acc_clear & accumulate_low & (partial_acc_sel == operand_acc_sel);
-  end
-
-  // ---- Stage 3: complex product ----
+  // The b operands are held as Booth digits. The digit signs of the three
+  // products that may be subtracted are flipped here, so the subtract
+  // flags never fan out over whole rows.
   // a*b:       re = rr - qq, im = rq + qr
   // conj(a)*b: re = rr + qq, im = rq - qr
   // a*conj(b): re = rr + qq, im = qr - rq
-  // A subtracted product enters inverted in both halves, with 2 added back,
-  // so that each part is one five-operand sum.
-  function automatic logic signed [32:0] upper(input logic signed [24:0] high, input logic subtract);
-    return subtract ? ~(33'(high) <<< 8) : (33'(high) <<< 8);
-  endfunction
+  logic [15:0] next_b_i;
+  logic [15:0] next_b_q;
+  logic        next_conj_a;
+  logic        next_conj_b;
 
-  function automatic logic signed [32:0] lower(input logic signed [24:0] low, input logic subtract);
-    return subtract ? ~33'(low) : 33'(low);
-  endfunction
+  assign next_b_i    = c_req ? c_b_i : t_b_i;
+  assign next_b_q    = c_req ? c_b_q : t_b_q;
+  assign next_conj_a = c_req & c_conj_a;
+  assign next_conj_b = ~c_req & t_conj_b;
 
-  logic signed [32:0] sum_re;
-  logic signed [32:0] sum_im;
-  logic signed [32:0] restore_re;
-  logic signed [32:0] restore_im;
-  logic        [33:0] low_operand_i;
-  logic        [33:0] low_operand_q;
-  logic signed [33:0] wide_re;
-  logic signed [33:0] wide_im;
+  always_ff @(posedge mac_clk) begin
+    operand_a_i         <= c_req ? c_a_i : t_a_i;
+    operand_a_q         <= c_req ? c_a_q : t_a_q;
+    operand_b_i         <= digit_magnitudes(next_b_i);
+    operand_b_q         <= digit_magnitudes(next_b_q);
+    operand_negative_rr <= digit_signs(next_b_i);
+    operand_negative_qq <= digit_signs(next_b_q) ^ {8{~(next_conj_a | next_conj_b)}};
+    operand_negative_rq <= digit_signs(next_b_q) ^ {8{next_conj_b}};
+    operand_negative_qr <= digit_signs(next_b_i) ^ {8{next_conj_a}};
+    operand_acc_sel     <= t_acc_sel;
+    operand_acc_clear   <= t_acc_clear;
+  end
 
-  assign restore_re = partial_subtract_qq                       ? 33'sd2 : 33'sd0;
-  assign restore_im = (partial_subtract_rq | partial_subtract_qr) ? 33'sd2 : 33'sd0;
+  // ---- Stage 2: partial products ----
+  logic                           partial_tail;
+  logic                           partial_accumulate;
+  logic                           partial_acc_clear;
+  logic [1:0][32:0]               partial_re;
+  logic [1:0][32:0]               partial_im;
+  logic [SELECT_COPIES-1:0][3:0]  partial_acc_sel;
+  logic [3:0]                     partial_acc_sel_main;
 
-  assign sum_re = upper(partial_rr_high, 1'b0)                + lower(partial_rr_low, 1'b0) +
-                  upper(partial_qq_high, partial_subtract_qq) + lower(partial_qq_low, partial_subtract_qq) +
-                  restore_re;
-  assign sum_im = upper(partial_rq_high, partial_subtract_rq) + lower(partial_rq_low, partial_subtract_rq) +
-                  upper(partial_qr_high, partial_subtract_qr) + lower(partial_qr_low, partial_subtract_qr) +
-                  restore_im;
+  always_ff @(posedge mac_clk or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      partial_valid      <= 1'b0;
+      partial_tail       <= 1'b0;
+      partial_accumulate <= 1'b0;
+    end else begin
+      partial_valid      <= operand_valid;
+      partial_tail       <= operand_tail;
+      partial_accumulate <= operand_accumulate;
+    end
+  end
 
-  // Low accumulate: the low 20 accumulator bits join the product terms as a
-  // sixth operand. Bits 33:20 of the wide sum are the carry into the high half.
-  assign low_operand_i = {14'd0, partial_low_forward ? product_wide_i[19:0] : partial_low_read_i};
-  assign low_operand_q = {14'd0, partial_low_forward ? product_wide_q[19:0] : partial_low_read_q};
+  always_ff @(posedge mac_clk) begin
+    partial_re        <= product_pair(operand_a_i, operand_b_i, operand_negative_rr,
+                                      operand_a_q, operand_b_q, operand_negative_qq);
+    partial_im        <= product_pair(operand_a_i, operand_b_q, operand_negative_rq,
+                                      operand_a_q, operand_b_i, operand_negative_qr);
+    partial_acc_clear <= operand_acc_clear;
+  end
 
-  assign wide_re = widen(upper(partial_rr_high, 1'b0))                + widen(lower(partial_rr_low, 1'b0)) +
-                   widen(upper(partial_qq_high, partial_subtract_qq)) + widen(lower(partial_qq_low, partial_subtract_qq)) +
-                   widen(restore_re)                                  + low_operand_i;
-  assign wide_im = widen(upper(partial_rq_high, partial_subtract_rq)) + widen(lower(partial_rq_low, partial_subtract_rq)) +
-                   widen(upper(partial_qr_high, partial_subtract_qr)) + widen(lower(partial_qr_low, partial_subtract_qr)) +
-                   widen(restore_im)                                  + low_operand_q;
+  // The op one stage ahead writes the bank at the edge that registers this
+  // op's read, so a read of the same accumulator takes that op's new sum
+  // instead. The match is found one stage early.
+  logic [1:0] partial_forward;
+  logic       forward_next;
 
-  assign accumulate_low = partial_valid & partial_tail & partial_acc_en;
+  assign forward_next = ~operand_acc_clear & partial_accumulate & (operand_acc_sel == partial_acc_sel_main);
+
+  for (genvar part = 0; part < 2; part++) begin : gen_forward
+    (* keep *)
+    always_ff @(posedge mac_clk) begin
+      partial_forward[part] <= forward_next;
+    end
+  end
+
+  // The bank read select drives every read mux bit, so it is held in
+  // several copies, kept apart in synthesis, to keep each fan-out small.
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : gen_select_copy
+    logic [3:0] select_copy;
+
+    (* keep *)
+    always_ff @(posedge mac_clk) begin
+      select_copy <= operand_acc_sel;
+    end
+
+    assign partial_acc_sel[copy] = select_copy;
+  end
+
+  (* keep *)
+  always_ff @(posedge mac_clk) begin
+    partial_acc_sel_main <= operand_acc_sel;
+  end
+
+  // ---- Stage 3: product and bank read ----
+  logic signed [32:0]                              product_i;
+  logic signed [32:0]                              product_q;
+  logic                                            product_tail;
+  logic [ACCUMULATOR_WIDTH-1:0]                    read_i;
+  logic [ACCUMULATOR_WIDTH-1:0]                    read_q;
+  logic [ACCUMULATOR_WIDTH-1:0]                    sum_i;
+  logic [ACCUMULATOR_WIDTH-1:0]                    sum_q;
+  logic [15:0]                                     write_select;
+  logic [15:0][ACCUMULATOR_WIDTH-1:0]              accumulator_i;
+  logic [15:0][ACCUMULATOR_WIDTH-1:0]              accumulator_q;
+  logic [ACCUMULATOR_WIDTH-1:0]                    bank_i;
+  logic [ACCUMULATOR_WIDTH-1:0]                    bank_q;
+  logic [SELECT_COPIES-1:0][ACCUMULATOR_WIDTH-1:0] read_copy_i;
+  logic [SELECT_COPIES-1:0][ACCUMULATOR_WIDTH-1:0] read_copy_q;
+
+  // Each copy of the select drives its own slice of the read muxes, and the
+  // unused bits of every copy are removed in synthesis.
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : gen_read_copy
+    assign read_copy_i[copy] = accumulator_i[partial_acc_sel[copy]];
+    assign read_copy_q[copy] = accumulator_q[partial_acc_sel[copy]];
+  end
+
+  assign bank_i = {read_copy_i[2][34:28], read_copy_i[1][27:14], read_copy_i[0][13:0]};
+  assign bank_q = {read_copy_q[2][34:28], read_copy_q[4][27:14], read_copy_q[3][13:0]};
 
   always_ff @(posedge mac_clk or negedge rst_root_n) begin
     if (!rst_root_n) begin
       product_valid <= 1'b0;
       product_tail  <= 1'b0;
+      write_select  <= '0;
     end else begin
       product_valid <= partial_valid;
       product_tail  <= partial_tail;
+      for (int k = 0; k < 16; k++) begin
+        write_select[k] <= partial_accumulate & (partial_acc_sel_main == 4'(k));
+      end
     end
   end
 
   always_ff @(posedge mac_clk) begin
-    product_i         <= sum_re;
-    product_q         <= sum_im;
-    product_acc_sel   <= partial_acc_sel;
-    product_acc_en    <= partial_acc_en;
-  end
-
-  always_ff @(posedge mac_clk) begin
-    product_wide_i <= wide_re;
-    product_wide_q <= wide_im;
-  end
-
-  // ---- Accumulator high half read ----
-  always_ff @(posedge mac_clk) begin
-    product_high_read_i  <= partial_acc_clear ? 20'd0 : accumulator_high_i[partial_acc_sel];
-    product_high_read_q  <= partial_acc_clear ? 20'd0 : accumulator_high_q[partial_acc_sel];
-    product_high_forward <= ~partial_acc_clear & accumulate & product_acc_en & (product_acc_sel == partial_acc_sel);
+    product_i <= partial_re[0] + partial_re[1];
+    product_q <= partial_im[0] + partial_im[1];
+    read_i    <= partial_forward[0] ? sum_i : (partial_acc_clear ? '0 : bank_i);
+    read_q    <= partial_forward[1] ? sum_q : (partial_acc_clear ? '0 : bank_q);
   end
 
   assign c_out_valid = product_valid & ~product_tail;
   assign c_prod_i    = product_i;
   assign c_prod_q    = product_q;
 
-  // ---- Stage 4: high accumulate ----
-  logic [19:0] high_operand_i;
-  logic [19:0] high_operand_q;
-  logic [19:0] high_sum_i;
-  logic [19:0] high_sum_q;
+  // ---- Stage 4: accumulate ----
+  logic [32:0]                  result_prod_i;
+  logic [32:0]                  result_prod_q;
+  logic [ACCUMULATOR_WIDTH-1:0] result_acc_i;
+  logic [ACCUMULATOR_WIDTH-1:0] result_acc_q;
 
-  assign accumulate     = product_valid & product_tail;
-  assign high_operand_i = product_high_forward ? result_acc_i[39:20] : product_high_read_i;
-  assign high_operand_q = product_high_forward ? result_acc_q[39:20] : product_high_read_q;
-  assign high_sum_i     = high_operand_i + {{6{product_wide_i[33]}}, product_wide_i[33:20]};
-  assign high_sum_q     = high_operand_q + {{6{product_wide_q[33]}}, product_wide_q[33:20]};
+  assign sum_i = read_i + ACCUMULATOR_WIDTH'(product_i);
+  assign sum_q = read_q + ACCUMULATOR_WIDTH'(product_q);
 
   always_ff @(posedge mac_clk or negedge rst_root_n) begin
     if (!rst_root_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= accumulate;
+      result_valid <= product_valid & product_tail;
     end
   end
 
   always_ff @(posedge mac_clk) begin
     result_prod_i <= product_i;
     result_prod_q <= product_q;
-    result_acc_i  <= {high_sum_i, product_wide_i[19:0]};
-    result_acc_q  <= {high_sum_q, product_wide_q[19:0]};
+    result_acc_i  <= sum_i;
+    result_acc_q  <= sum_q;
   end
 
   // ---- Accumulator bank ----
-  // Low halves are written from stage 3, high halves one cycle later from stage 4.
-  always_ff @(posedge mac_clk) begin
-    for (int k = 0; k < 16; k++) begin
-      if (accumulate_low && partial_acc_sel == 4'(k)) begin
-        accumulator_low_i[k] <= wide_re[19:0];
-        accumulator_low_q[k] <= wide_im[19:0];
-      end
-      if (accumulate && product_acc_en && product_acc_sel == 4'(k)) begin
-        accumulator_high_i[k] <= high_sum_i;
-        accumulator_high_q[k] <= high_sum_q;
-      end
+  // Each accumulator has its own clock gate, opened by its write select.
+  for (genvar k = 0; k < 16; k++) begin : gen_accumulator
+    logic accumulator_clk;
+
+    clock_gate u_accumulator_gate (
+      .clk     (mac_clk),
+      .enable  (write_select[k]),
+      .scan_en (scan_en),
+      .gclk    (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk) begin
+      accumulator_i[k] <= sum_i;
+      accumulator_q[k] <= sum_q;
     end
   end
 
   assign t_out_valid = result_valid;
   assign t_prod_i    = result_prod_i;
   assign t_prod_q    = result_prod_q;
-  assign t_acc_i     = result_acc_i;
-  assign t_acc_q     = result_acc_q;
+  assign t_acc_i     = 40'($signed(result_acc_i));
+  assign t_acc_q     = 40'($signed(result_acc_q));
 
 endmodule

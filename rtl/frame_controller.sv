@@ -10,6 +10,7 @@ module frame_controller #(
   input  logic        rst_root_n,
   input  logic        clk_h,
   input  logic        rst_h_n,
+  input  logic        scan_en,
   input  logic        half_phase,       // phase[0], high before a clk_h falling edge
 
   // header events
@@ -311,14 +312,28 @@ module frame_controller #(
   logic [11:0] stream_addr;
   logic        stream_gnt;
 
+  // The case reads scalars only, because Icarus does not build a process
+  // that selects bits of a vector.
+  logic coeff_ready_a;
+  logic cleared_a;
+  logic cleared_b;
+  logic restored_a;
+  logic restored_b;
+
+  assign coeff_ready_a = coeff_finished[0];
+  assign cleared_a     = spill_finished[0] & restore_finished[0];
+  assign cleared_b     = spill_finished[1] & restore_finished[1];
+  assign restored_a    = restore_finished[0];
+  assign restored_b    = restore_finished[1];
+
   always_comb begin
     case (lane_step)
       STEP_ESTIMATE_A: lane_ready = 1'b1;
       STEP_REBUILD_A:  lane_ready = 1'b1;
-      STEP_ESTIMATE_B: lane_ready = coeff_finished[0];
-      STEP_REBUILD_B:  lane_ready = spill_finished[0] & restore_finished[0];
+      STEP_ESTIMATE_B: lane_ready = coeff_ready_a;
+      STEP_REBUILD_B:  lane_ready = cleared_a;
       STEP_SECOND_A:   lane_ready = 1'b1;
-      STEP_SECOND_B:   lane_ready = spill_finished[1] & restore_finished[1];
+      STEP_SECOND_B:   lane_ready = cleared_b;
       default:         lane_ready = 1'b0;
     endcase
   end
@@ -523,8 +538,8 @@ module frame_controller #(
 
   always_comb begin
     case (send_step)
-      3'd0:    send_ready = restore_finished[0];
-      3'd1:    send_ready = restore_finished[1];
+      3'd0:    send_ready = restored_a;
+      3'd1:    send_ready = restored_b;
       3'd2:    send_ready = (lane_step == STEP_FINISHED);
       3'd3:    send_ready = 1'b1;
       default: send_ready = 1'b0;
@@ -549,6 +564,7 @@ module frame_controller #(
     .rst_root_n      (rst_root_n),
     .clk_h           (clk_h),
     .rst_h_n         (rst_h_n),
+    .scan_en         (scan_en),
     .half_phase      (half_phase),
     .start           (frame_active & send_ready),
     .kind            (send_step[1:0]),

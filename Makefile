@@ -14,13 +14,17 @@ LOGS      = $(BUILD_DIR)/logs
 SETTINGS  = flow/settings.tcl
 STAGE     = flow/open.tcl $(SETTINGS)
 SDC       = $(sort $(wildcard constraints/*.sdc))
+TIMING    = flow/timing_table.tcl
 
-.PHONY: synth floorplan place check-floorplan clean FORCE
+.PHONY: synth floorplan place clock route gds check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_5_grid.odb
 place:     $(BUILD_DIR)/3_3_place.odb check-floorplan
+clock:     $(BUILD_DIR)/4_4_shift_repair.odb
+route:     $(BUILD_DIR)/5_2_detail_route.odb
+gds:       $(BUILD_DIR)/6_final.gds
 
 # ---- Content stamps ----
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so
@@ -76,9 +80,45 @@ $(STAMPS)/repair_design.sha: $(BUILD_DIR)/3_1_global_place.odb flow/repair_desig
 $(BUILD_DIR)/3_2_repair_design.odb: $(STAMPS)/repair_design.sha
 	$(call openroad_stage,repair_design)
 
-$(STAMPS)/detail_place.sha: $(BUILD_DIR)/3_2_repair_design.odb flow/detail_place.tcl $(STAGE) $(SDC) FORCE
+$(STAMPS)/detail_place.sha: $(BUILD_DIR)/3_2_repair_design.odb flow/detail_place.tcl $(TIMING) $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/3_3_place.odb: $(STAMPS)/detail_place.sha
 	$(call openroad_stage,detail_place)
+
+# ---- Scan and clock trees ----
+$(STAMPS)/scan_chains.sha: $(BUILD_DIR)/3_3_place.odb flow/scan_chains.tcl $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/4_1_scan_chains.odb: $(STAMPS)/scan_chains.sha
+	$(call openroad_stage,scan_chains)
+
+$(STAMPS)/clock_tree.sha: $(BUILD_DIR)/4_1_scan_chains.odb flow/clock_tree.tcl $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/4_2_clock_tree.odb: $(STAMPS)/clock_tree.sha
+	$(call openroad_stage,clock_tree)
+
+$(STAMPS)/clock_repair.sha: $(BUILD_DIR)/4_2_clock_tree.odb flow/clock_repair.tcl $(TIMING) $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/4_3_clock_repair.odb: $(STAMPS)/clock_repair.sha
+	$(call openroad_stage,clock_repair)
+
+$(STAMPS)/shift_repair.sha: $(BUILD_DIR)/4_3_clock_repair.odb flow/shift_repair.tcl $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/4_4_shift_repair.odb: $(STAMPS)/shift_repair.sha
+	$(call openroad_stage,shift_repair)
+
+# ---- Routing ----
+$(STAMPS)/global_route.sha: $(BUILD_DIR)/4_4_shift_repair.odb flow/global_route.tcl $(TIMING) $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/5_1_global_route.odb: $(STAMPS)/global_route.sha
+	$(call openroad_stage,global_route)
+
+$(STAMPS)/detail_route.sha: $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.tcl $(STAGE) FORCE
+$(BUILD_DIR)/5_2_detail_route.odb: $(STAMPS)/detail_route.sha
+	$(call openroad_stage,detail_route)
+
+# ---- Final views ----
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_2_detail_route.odb flow/final.tcl $(TIMING) $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
+	$(call openroad_stage,final)
+
+$(STAMPS)/gds.sha: $(BUILD_DIR)/6_final.odb flow/stream_gds.py FORCE
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
+	@echo "klayout gds"
+	@python3 flow/stream_gds.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 
 # ---- Floorplan targets ----
 check-floorplan: $(BUILD_DIR)/3_3_place.odb
@@ -91,3 +131,4 @@ clean:
 
 # ---- Integration and own checks ----
 include ci.mk
+include checks.mk

@@ -7,7 +7,7 @@ SIGNOFF_CONFIG = signoff/bight_sync.toml
 SIGNOFF_JOBS  ?= 8
 CI_DIR         = build/ci
 
-.PHONY: ci ci-function ci-flow ci-early checks picture
+.PHONY: ci ci-function ci-flow ci-early checks own-checks picture signoff
 
 # ---- Function group ----
 # lock, design, bench, coverage and mutants need only the sources.
@@ -26,9 +26,44 @@ ci-early: ci-flow
 	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_DIR)/early.log
 
 # ---- Own checks ----
-checks:
+# Each runs even when one before it fails, and the list of failures ends the target.
+OWN_CHECKS = reset-clocks xprop scan-shift pairs-slow pairs-fast clocks-slow clocks-fast utilization
+FINAL_SPEF = $(BUILD_DIR)/6_final.spef
+
+checks: own-checks
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
+	echo "PASS own checks"
+
+own-reset-clocks:
 	bash tests/run_reset_clocks.sh
+
+own-xprop:
 	bash tests/run_xprop.sh
+
+own-scan-shift: $(BUILD_DIR)/6_final.odb
+	bash tests/run_scan_shift.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/reports/4_1_scan_chains.rpt
+
+own-pairs-slow own-pairs-fast: own-pairs-%: $(BUILD_DIR)/6_final.odb
+	$(MAKE) --no-print-directory report-pairs REPORT_STAGE=6_final SPEF=$(FINAL_SPEF) CORNER=$* MODE=func
+
+own-clocks-slow own-clocks-fast: own-clocks-%: $(BUILD_DIR)/6_final.odb
+	$(MAKE) --no-print-directory report-clocks REPORT_STAGE=6_final SPEF=$(FINAL_SPEF) CORNER=$* MODE=func
+
+own-utilization: $(BUILD_DIR)/6_final.odb
+	$(MAKE) --no-print-directory report-utilization REPORT_STAGE=6_final
+
+# ---- Full sign-off ----
+# Rebuilds the block to GDS, runs every check of the command in both modes and corners,
+# and then the project's own checks. A failing own check does not stop the others.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full | tee $(BUILD_DIR)/reports/signoff.log
+	@$(MAKE) --no-print-directory own-checks
 
 ci:
 	@passed=0; failed=0; \

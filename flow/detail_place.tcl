@@ -33,20 +33,8 @@ if {[llength $findings]} {
 # ---- Placed timing ----
 # Slow corner, with the derates and uncertainty of the functional SDC.
 estimate_parasitics -placement
-set report [open $build_dir/reports/3_3_timing.rpt w]
-puts $report [format "%-10s %10s %10s %8s" clock wns_ns tns_ns failing]
-foreach clock [all_clocks] {
-    set name  [get_name $clock]
-    set worst [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
-    set worst [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
-    set total 0.0
-    set failing [find_timing_paths -path_delay max -path_group $name -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
-    foreach path $failing {
-        set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
-    }
-    puts $report [format "%-10s %10.3f %10.3f %8d" $name $worst $total [llength $failing]]
-}
-close $report
+source flow/timing_table.tcl
+write_timing_table $build_dir/reports/3_3_timing.rpt
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $build_dir/reports/3_3_setup_paths.rpt
 report_design_area

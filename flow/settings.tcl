@@ -14,6 +14,8 @@ set cell_lef              $platform_dir/lef/sg13g2_stdcell.lef
 set sram_masters          {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 set slow_cell_lib         $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set slow_sram_suffix      slow_1p08V_125C
+set fast_cell_lib         $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_sram_suffix      fast_1p32V_m55C
 
 # ---- Synthesis ----
 # The stock script, not the area one. On this netlist the area script placed 1.5 ns worse on
@@ -79,5 +81,24 @@ set signal_layer_top      Metal5
 set clock_layer_bottom    Metal4
 set clock_layer_top       Metal5
 
+# ---- Clock tree ----
+set clock_root_buffer     sg13g2_buf_16
+set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size    8
+set clock_cluster_diameter 60
+set clock_buffer_distance 500
+
+# ---- Clock tree repair ----
+set setup_margin          0.0
+set setup_repair_tns      0
+set hold_margin           0.05
+
+# ---- Routing ----
+set route_layer_bottom    Metal2
+set route_adjustments     {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations      64
+
 # ---- Timing ----
 set func_sdc              constraints/bight_sync.func.sdc
+set shift_sdc             constraints/bight_sync.shift.sdc

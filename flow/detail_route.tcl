@@ -1,0 +1,20 @@
+# -----------------------------------------------------------------------------
+# detail_route.tcl
+# Detailed routing on Metal2 to Metal5
+# -----------------------------------------------------------------------------
+
+source flow/open.tcl
+read_db $build_dir/5_1_global_route.odb
+source $platform_dir/setRC.tcl
+
+set_thread_count $thread_count
+detailed_route \
+    -bottom_routing_layer $route_layer_bottom \
+    -top_routing_layer    $signal_layer_top \
+    -output_drc           $build_dir/reports/5_2_route_drc.rpt \
+    -droute_end_iter      $route_iterations \
+    -or_seed              42 \
+    -verbose              1
+
+check_antennas -report_file $build_dir/reports/5_2_antennas.rpt
+write_db $build_dir/5_2_detail_route.odb

@@ -1,0 +1,30 @@
+# -----------------------------------------------------------------------------
+# final.tcl
+# Final database, netlist, DEF and parasitics
+# -----------------------------------------------------------------------------
+
+source flow/open.tcl
+read_db $build_dir/5_2_detail_route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+
+global_connect
+check_placement -verbose
+
+# ---- Views ----
+# They are written ahead of extraction, which drops the router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# ---- Parasitics ----
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+
+# ---- Report ----
+source flow/timing_table.tcl
+write_timing_table $build_dir/reports/6_final_timing.rpt
+report_design_area

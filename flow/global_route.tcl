@@ -1,0 +1,38 @@
+# -----------------------------------------------------------------------------
+# global_route.tcl
+# Global routing, antenna repair and fill
+# -----------------------------------------------------------------------------
+
+source flow/open.tcl
+read_db $build_dir/4_4_shift_repair.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+
+# ---- Layers ----
+# Metal1 holds the cell rails and pins, so signals route on Metal2 to Metal5. Metal2 and
+# Metal3 carry most pin access and get the larger reductions.
+set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ---- Fill ----
+# Filler cells go in ahead of routing, which then routes around them cleanly. The kit's
+# decap cells break a Metal1 rule and are left out.
+filler_placement $fill_cells
+check_placement -verbose
+
+# ---- Routing ----
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
+
+# ---- Antennas ----
+repair_antennas -ratio_margin 30 -iterations 5
+check_placement -verbose
+
+# ---- Report ----
+estimate_parasitics -global_routing
+source flow/timing_table.tcl
+write_timing_table $build_dir/reports/5_1_timing.rpt
+
+write_db $build_dir/5_1_global_route.odb

@@ -16,7 +16,7 @@ STAGE     = flow/open.tcl $(SETTINGS)
 SDC       = $(sort $(wildcard constraints/*.sdc))
 TIMING    = flow/timing_table.tcl
 
-.PHONY: synth floorplan place clock route gds check-floorplan clean FORCE
+.PHONY: synth floorplan place clock route gds views check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -25,6 +25,7 @@ place:     $(BUILD_DIR)/3_3_place.odb check-floorplan
 clock:     $(BUILD_DIR)/4_4_shift_repair.odb
 route:     $(BUILD_DIR)/5_2_detail_route.odb
 gds:       $(BUILD_DIR)/6_final.gds
+views:     $(BUILD_DIR)/views/bight_sync_fast.lib
 
 # ---- Content stamps ----
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so
@@ -119,6 +120,17 @@ $(STAMPS)/gds.sha: $(BUILD_DIR)/6_final.odb flow/stream_gds.py FORCE
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	@echo "klayout gds"
 	@python3 flow/stream_gds.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+
+# ---- Hand-off views ----
+# GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC. The fast model is
+# written in a session of its own after the slow one.
+$(STAMPS)/views.sha: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/views.tcl $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/views/bight_sync_fast.lib: $(STAMPS)/views.sha
+	@mkdir -p $(BUILD_DIR)/views $(LOGS)
+	@echo "openroad views"
+	@VIEW_CORNER=slow $(OPENROAD) -no_init -no_splash -exit flow/views.tcl > $(LOGS)/views_slow.log 2>&1 || (tail -20 $(LOGS)/views_slow.log; exit 1)
+	@VIEW_CORNER=fast $(OPENROAD) -no_init -no_splash -exit flow/views.tcl > $(LOGS)/views_fast.log 2>&1 || (tail -20 $(LOGS)/views_fast.log; exit 1)
+	@cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/bight_sync.gds
 
 # ---- Floorplan targets ----
 check-floorplan: $(BUILD_DIR)/3_3_place.odb

@@ -6,6 +6,7 @@
 set timing_corners {slow fast}
 source flow/open.tcl
 read_db $build_dir/4_2_clock_tree.odb
+set_dont_use $repair_dont_use
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl

@@ -30,9 +30,9 @@ global_route -congestion_iterations 30 -congestion_report_file $build_dir/report
 repair_antennas -ratio_margin 30 -iterations 5
 check_placement -verbose
 
+write_db $build_dir/5_1_global_route.odb
+
 # ---- Report ----
 estimate_parasitics -global_routing
 source flow/timing_table.tcl
 write_timing_table $build_dir/reports/5_1_timing.rpt
-
-write_db $build_dir/5_1_global_route.odb

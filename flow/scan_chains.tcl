@@ -5,6 +5,7 @@
 
 source flow/open.tcl
 read_db $build_dir/3_3_place.odb
+set_dont_use $repair_dont_use
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top

@@ -28,6 +28,8 @@ set tie_high              {sg13g2_tiehi L_HI}
 set tie_low               {sg13g2_tielo L_LO}
 set pass_buffer           {sg13g2_buf_1 A X}
 
+set repair_dont_use       {sg13g2_buf_1}
+
 # ---- Floorplan ----
 set utilization_pct       52
 set aspect_width          4.0
@@ -61,6 +63,9 @@ set pin_layer_vertical    Metal4
 set pin_layer_horizontal  Metal3
 set pin_width             0.30
 set pin_depth             1.00
+set clock_region_width    60.0
+set clock_region_height   60.0
+set clock_region_paths    {clocks/* root_reset/* half_reset/* quarter_reset/* ring_reset/*}
 
 # ---- Power grid ----
 set rail_width            0.44

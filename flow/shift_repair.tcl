@@ -6,6 +6,7 @@
 set timing_corners {slow fast}
 source flow/open.tcl
 read_db $build_dir/4_3_clock_repair.odb
+set_dont_use $repair_dont_use
 set ::clock_tree_built 1
 read_sdc $shift_sdc
 source $platform_dir/setRC.tcl

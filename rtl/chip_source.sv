@@ -3,13 +3,12 @@
 // PN chip for every lane at every step
 // -----------------------------------------------------------------------------
 
-module chip_source
-  import pn_tables_pkg::*;
-#(
+module chip_source #(
   parameter int LANES = 32
 ) (
   input  logic             clk_root,
   input  logic             rst_root_n,
+  input  logic             scan_en,
 
   // pass start
   input  logic             start,
@@ -29,24 +28,47 @@ module chip_source
   output logic [LANES-1:0] window_first
 );
 
+  // ---- Package constants ----
+
+  // Copied by scope, because Icarus binds no wildcard import in a file that is
+  // read before the package.
+  localparam logic [1:0]    MODE_PN420   = pn_tables_pkg::MODE_PN420;
+  localparam logic [1:0]    MODE_PN595   = pn_tables_pkg::MODE_PN595;
+  localparam logic [1:0]    MODE_PN945   = pn_tables_pkg::MODE_PN945;
+  localparam int            HEADER_420   = pn_tables_pkg::HEADER_420;
+  localparam int            HEADER_595   = pn_tables_pkg::HEADER_595;
+  localparam int            HEADER_945   = pn_tables_pkg::HEADER_945;
+  localparam int            PERIOD_420   = pn_tables_pkg::PERIOD_420;
+  localparam int            PERIOD_945   = pn_tables_pkg::PERIOD_945;
+  localparam int            PREFIX_420   = pn_tables_pkg::PREFIX_420;
+  localparam int            PREFIX_945   = pn_tables_pkg::PREFIX_945;
+  localparam int            TAPS_SHORT   = pn_tables_pkg::TAPS_SHORT;
+  localparam int            TAPS_LONG    = pn_tables_pkg::TAPS_LONG;
+  localparam int            LINEAR_CHIPS = pn_tables_pkg::LINEAR_CHIPS;
+  localparam logic [1023:0] TABLE_420    = pn_tables_pkg::TABLE_420;
+  localparam logic [1023:0] TABLE_595    = pn_tables_pkg::TABLE_595;
+  localparam logic [1023:0] TABLE_945    = pn_tables_pkg::TABLE_945;
+
+  localparam int         SLICES     = (LANES + 7) / 8;
+  localparam logic [9:0] LANE_COUNT = 10'(LANES);
+
   // ---- Start chips ----
 
-  localparam logic [63:0] START_CYCLIC_420  = cyclic_start(MODE_PN420);
-  localparam logic [63:0] START_CYCLIC_945  = cyclic_start(MODE_PN945);
-  localparam logic [63:0] START_REBUILD_420 = rebuild_start(MODE_PN420);
-  localparam logic [63:0] START_REBUILD_595 = rebuild_start(MODE_PN595);
-  localparam logic [63:0] START_REBUILD_945 = rebuild_start(MODE_PN945);
+  localparam logic [63:0] START_CYCLIC_420  = pn_tables_pkg::cyclic_start(MODE_PN420);
+  localparam logic [63:0] START_CYCLIC_945  = pn_tables_pkg::cyclic_start(MODE_PN945);
+  localparam logic [63:0] START_REBUILD_420 = pn_tables_pkg::rebuild_start(MODE_PN420);
+  localparam logic [63:0] START_REBUILD_595 = pn_tables_pkg::rebuild_start(MODE_PN595);
+  localparam logic [63:0] START_REBUILD_945 = pn_tables_pkg::rebuild_start(MODE_PN945);
   localparam logic [63:0] START_LINEAR      = {63'd0, TABLE_595[0]};
 
   // ---- Head index ranges ----
 
   // Cyclic estimates walk p(k) = c_H[prefix + k] with k mod L, rebuilds walk
   // c_H[i] with i mod H, the linear estimate walks c_595[t] without a wrap.
-  localparam logic [9:0] LOW_420      = 10'(PREFIX_420);
-  localparam logic [9:0] LOW_945      = 10'(PREFIX_945);
-  localparam logic [9:0] HIGH_420     = 10'(PREFIX_420 + PERIOD_420 - 1);
-  localparam logic [9:0] HIGH_945     = 10'(PREFIX_945 + PERIOD_945 - 1);
-  localparam logic [9:0] LANE_COUNT   = 10'(LANES);
+  localparam int LOW_420  = PREFIX_420;
+  localparam int LOW_945  = PREFIX_945;
+  localparam int HIGH_420 = PREFIX_420 + PERIOD_420 - 1;
+  localparam int HIGH_945 = PREFIX_945 + PERIOD_945 - 1;
 
   function automatic logic [9:0] header_length(input logic [1:0] mode);
     case (mode)
@@ -67,9 +89,9 @@ module chip_source
     else if (kind[0])
       return 10'd1;
     else if (mode == MODE_PN420)
-      return LOW_420 + 10'd1;
+      return 10'(LOW_420 + 1);
     else
-      return LOW_945 + 10'd1;
+      return 10'(LOW_945 + 1);
   endfunction
 
   // Head index of step 1 of the second round.
@@ -79,57 +101,113 @@ module chip_source
     else if (kind[0])
       return 10'd1;
     else if (mode == MODE_PN420)
-      return LOW_420 + 10'(PERIOD_420 + 1) - LANE_COUNT;
+      return 10'(LOW_420 + PERIOD_420 + 1) - LANE_COUNT;
     else
-      return LOW_945 + 10'(PERIOD_945 + 1) - LANE_COUNT;
+      return 10'(LOW_945 + PERIOD_945 + 1) - LANE_COUNT;
   endfunction
 
-  // ---- Pass registers ----
+  function automatic logic [9:0] range_low(input logic [1:0] kind, input logic [1:0] mode);
+    if (kind[1] || kind[0])
+      return 10'd0;
+    else if (mode == MODE_PN420)
+      return 10'(LOW_420);
+    else
+      return 10'(LOW_945);
+  endfunction
 
-  logic       linear;
-  logic       rebuild;
-  logic [1:0] mode;
+  function automatic logic [9:0] range_high(input logic [1:0] kind, input logic [1:0] mode);
+    if (kind[1])
+      return header_length(mode) - 10'd1;
+    else if (kind[0])
+      return 10'd1023;
+    else if (mode == MODE_PN420)
+      return 10'(HIGH_420);
+    else
+      return 10'(HIGH_945);
+  endfunction
 
+  function automatic logic [9:0] range_span(input logic [1:0] kind, input logic [1:0] mode);
+    if (kind[1])
+      return header_length(mode);
+    else if (kind[0])
+      return 10'd0;
+    else if (mode == MODE_PN420)
+      return 10'(PERIOD_420);
+    else
+      return 10'(PERIOD_945);
+  endfunction
+
+  function automatic logic [9:0] range_advance(input logic [1:0] kind, input logic [1:0] mode);
+    if (kind[1])
+      return LANE_COUNT;
+    else if (kind[0])
+      return 10'd0;
+    else if (mode == MODE_PN420)
+      return 10'(PERIOD_420) - LANE_COUNT;
+    else
+      return 10'(PERIOD_945) - LANE_COUNT;
+  endfunction
+
+  // ---- Input stage ----
+
+  // The whole source runs one cycle behind the bank's step, and the lanes add
+  // one cycle later to match. The copies here and in every slice are kept,
+  // because synthesis would otherwise merge them into one die-wide flop.
+  logic       begin_pass;
+  logic [1:0] begin_kind;
+  logic [1:0] begin_mode;
+  logic       head_step;
+  logic       head_first;
+  logic       head_reload;
+
+  (* keep *)
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      linear  <= 1'b0;
-      rebuild <= 1'b0;
-      mode    <= MODE_PN420;
-    end else if (start) begin
-      linear  <= !start_kind[1] && start_kind[0];
-      rebuild <= start_kind[1];
-      mode    <= start_mode;
+      begin_pass  <= 1'b0;
+      begin_kind  <= 2'd0;
+      begin_mode  <= MODE_PN420;
+      head_step   <= 1'b0;
+      head_first  <= 1'b0;
+      head_reload <= 1'b0;
+    end else begin
+      begin_pass  <= start;
+      begin_kind  <= start_kind;
+      begin_mode  <= start_mode;
+      head_step   <= step;
+      head_first  <= step_first;
+      head_reload <= step_reload;
     end
   end
 
-  // ---- Index range of the pass ----
+  // ---- Pass registers ----
 
+  logic [1:0] mode;
   logic [9:0] index_low;
   logic [9:0] index_high;
   logic [9:0] index_span;
   logic [9:0] round_advance;
+  logic       pass_clock;
 
-  always_comb begin
-    if (rebuild) begin
-      index_low     = 10'd0;
-      index_high    = header_length(mode) - 10'd1;
-      index_span    = header_length(mode);
-      round_advance = LANE_COUNT;
-    end else if (linear) begin
-      index_low     = 10'd0;
-      index_high    = 10'd1023;
-      index_span    = 10'd0;
-      round_advance = 10'd0;
-    end else if (mode == MODE_PN420) begin
-      index_low     = LOW_420;
-      index_high    = HIGH_420;
-      index_span    = 10'(PERIOD_420);
-      round_advance = 10'(PERIOD_420) - LANE_COUNT;
+  clock_gate u_pass_gate (
+    .clk     (clk_root),
+    .enable  (begin_pass),
+    .scan_en (scan_en),
+    .gclk    (pass_clock)
+  );
+
+  always_ff @(posedge pass_clock or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      mode          <= MODE_PN420;
+      index_low     <= 10'd0;
+      index_high    <= 10'd0;
+      index_span    <= 10'd0;
+      round_advance <= 10'd0;
     end else begin
-      index_low     = LOW_945;
-      index_high    = HIGH_945;
-      index_span    = 10'(PERIOD_945);
-      round_advance = 10'(PERIOD_945) - LANE_COUNT;
+      mode          <= begin_mode;
+      index_low     <= range_low(begin_kind, begin_mode);
+      index_high    <= range_high(begin_kind, begin_mode);
+      index_span    <= range_span(begin_kind, begin_mode);
+      round_advance <= range_advance(begin_kind, begin_mode);
     end
   end
 
@@ -137,14 +215,14 @@ module chip_source
 
   // The head runs one step ahead of the chains: before step t it holds the
   // chip that enters the chain at step t, and the index already points at t+1.
-  logic       prime;
-  logic [9:0] head_index;
-  logic [9:0] next_start;
+  logic        prime;
+  logic [9:0]  head_index;
+  logic [9:0]  next_start;
   logic [10:0] next_start_sum;
-  logic       head_chip;
-  logic       head_window;
-  logic       table_chip;
-  logic       head_advance;
+  logic        head_chip;
+  logic        head_window;
+  logic        table_chip;
+  logic        head_advance;
 
   always_comb begin
     case (mode)
@@ -154,7 +232,7 @@ module chip_source
     endcase
   end
 
-  assign head_advance   = prime || (step && !step_first);
+  assign head_advance   = prime || (head_step && !head_first);
   assign next_start_sum = {1'b0, next_start} + {1'b0, round_advance};
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
@@ -164,10 +242,10 @@ module chip_source
       next_start  <= 10'd0;
       head_chip   <= 1'b0;
       head_window <= 1'b0;
-    end else if (start) begin
+    end else if (begin_pass) begin
       prime      <= 1'b1;
-      head_index <= first_index(start_kind, start_mode);
-      next_start <= second_index(start_kind, start_mode);
+      head_index <= first_index(begin_kind, begin_mode);
+      next_start <= second_index(begin_kind, begin_mode);
     end else begin
       prime <= 1'b0;
 
@@ -175,7 +253,7 @@ module chip_source
         head_chip   <= table_chip;
         head_window <= head_index < 10'(LINEAR_CHIPS);
 
-        if (step_reload)
+        if (head_reload)
           head_index <= next_start;
         else if (head_index == index_high)
           head_index <= index_low;
@@ -183,7 +261,7 @@ module chip_source
           head_index <= head_index + 10'd1;
       end
 
-      if (step && step_reload) begin
+      if (head_step && head_reload) begin
         if (next_start_sum > {1'b0, index_high})
           next_start <= 10'(next_start_sum - {1'b0, index_span});
         else
@@ -194,75 +272,148 @@ module chip_source
 
   // ---- Chains ----
 
-  // Two chains take turns. The idle one follows the active one through the
-  // preload window, so it holds the next round's first chips when it takes over.
-  logic [LANES-1:0] chain_a;
-  logic [LANES-1:0] chain_b;
-  logic [LANES-1:0] start_chips;
-  logic             active_b;
-
-  always_comb begin
-    if (rebuild) begin
-      case (mode)
-        MODE_PN420: start_chips = START_REBUILD_420[LANES-1:0];
-        MODE_PN595: start_chips = START_REBUILD_595[LANES-1:0];
-        default:    start_chips = START_REBUILD_945[LANES-1:0];
-      endcase
-    end else if (linear) begin
-      start_chips = START_LINEAR[LANES-1:0];
-    end else if (mode == MODE_PN420) begin
-      start_chips = START_CYCLIC_420[LANES-1:0];
-    end else begin
-      start_chips = START_CYCLIC_945[LANES-1:0];
-    end
-  end
-
-  function automatic logic [LANES-1:0] shifted(input logic [LANES-1:0] lanes,
-                                               input logic             head,
-                                               input logic             downward);
-    if (downward)
-      return {head, lanes[LANES-1:1]};
-    else
-      return {lanes[LANES-2:0], head};
-  endfunction
-
-  always_ff @(posedge clk_root or negedge rst_root_n) begin
-    if (!rst_root_n)
-      active_b <= 1'b0;
-    else if (step && step_first)
-      active_b <= !(linear || first_round) && !active_b;
-  end
-
+  // The active chain holds the lane chips. The preload chain follows it
+  // through the preload window, so it holds the next round's first chips when
+  // the active chain takes them over at the round's first step. The window is
+  // exactly LANES steps long, so nothing older than the window is left in it.
   // Rebuild chips run toward lane 0, estimate chips away from it.
-  always_ff @(posedge clk_root) begin
-    if (step) begin
-      if (step_first) begin
-        if (linear || first_round)
-          chain_a <= start_chips;
+  logic [LANES-1:0] active;
+  logic [LANES-1:0] preload;
+  logic [LANES-1:0] active_below;
+  logic [LANES-1:0] active_above;
+  logic [LANES-1:0] preload_below;
+  logic [LANES-1:0] preload_above;
+  logic [LANES-1:0] window_below;
+  logic [LANES-1:0] first_below;
+
+  assign active_below  = {active[LANES-2:0], head_chip};
+  assign active_above  = {head_chip, active[LANES-1:1]};
+  assign preload_below = {preload[LANES-2:0], head_chip};
+  assign preload_above = {head_chip, preload[LANES-1:1]};
+  assign window_below  = {window[LANES-2:0], head_window};
+  assign first_below   = {window_first[LANES-2:0], 1'b0};
+
+  for (genvar g = 0; g < SLICES; g++) begin : g_slice
+    localparam int FIRST = 8 * g;
+    localparam int COUNT = (g == SLICES - 1) ? LANES - FIRST : 8;
+
+    // ---- Slice controls ----
+
+    logic       slice_step;
+    logic       slice_first;
+    logic       slice_preload;
+    logic       slice_first_round;
+    logic       slice_rebuild;
+    logic       slice_linear;
+    logic [1:0] slice_mode;
+
+    (* keep *)
+    always_ff @(posedge clk_root or negedge rst_root_n) begin
+      if (!rst_root_n) begin
+        slice_step        <= 1'b0;
+        slice_first       <= 1'b0;
+        slice_preload     <= 1'b0;
+        slice_first_round <= 1'b0;
+        slice_rebuild     <= 1'b0;
+        slice_linear      <= 1'b0;
+        slice_mode        <= MODE_PN420;
       end else begin
-        if (!active_b || step_preload)
-          chain_a <= shifted(chain_a, head_chip, rebuild);
-        if (active_b || step_preload)
-          chain_b <= shifted(chain_b, head_chip, rebuild);
+        slice_step        <= step;
+        slice_first       <= step_first;
+        slice_preload     <= step_preload && !step_first;
+        slice_first_round <= first_round;
+        if (start) begin
+          slice_rebuild <= start_kind[1];
+          slice_linear  <= !start_kind[1] && start_kind[0];
+          slice_mode    <= start_mode;
+        end
       end
     end
-  end
 
-  // ---- Linear window markers ----
+    // ---- Slice clocks ----
 
-  // Lane j of a linear round adds steps j to j + N - 1 only.
-  always_ff @(posedge clk_root) begin
-    if (step) begin
-      if (step_first) begin
-        window       <= {{(LANES-1){1'b0}}, 1'b1};
-        window_first <= {{(LANES-1){1'b0}}, 1'b1};
+    logic step_clock;
+    logic preload_clock;
+
+    clock_gate u_step_gate (
+      .clk     (clk_root),
+      .enable  (slice_step),
+      .scan_en (scan_en),
+      .gclk    (step_clock)
+    );
+
+    clock_gate u_preload_gate (
+      .clk     (clk_root),
+      .enable  (slice_step && slice_preload),
+      .scan_en (scan_en),
+      .gclk    (preload_clock)
+    );
+
+    // ---- Slice start chips ----
+
+    logic [COUNT-1:0] start_chips;
+    logic             restart;
+
+    always_comb begin
+      if (slice_rebuild) begin
+        case (slice_mode)
+          MODE_PN420: start_chips = START_REBUILD_420[FIRST +: COUNT];
+          MODE_PN595: start_chips = START_REBUILD_595[FIRST +: COUNT];
+          default:    start_chips = START_REBUILD_945[FIRST +: COUNT];
+        endcase
+      end else if (slice_linear) begin
+        start_chips = START_LINEAR[FIRST +: COUNT];
+      end else if (slice_mode == MODE_PN420) begin
+        start_chips = START_CYCLIC_420[FIRST +: COUNT];
       end else begin
-        window       <= {window[LANES-2:0], head_window};
-        window_first <= {window_first[LANES-2:0], 1'b0};
+        start_chips = START_CYCLIC_945[FIRST +: COUNT];
       end
     end
+
+    assign restart = slice_linear || slice_first_round;
+
+    // ---- Slice bits ----
+
+    logic [COUNT-1:0] slice_active;
+    logic [COUNT-1:0] slice_chain;
+    logic [COUNT-1:0] slice_window;
+    logic [COUNT-1:0] slice_window_first;
+    logic [COUNT-1:0] first_lane;
+
+    assign first_lane = (g == 0) ? COUNT'(1) : '0;
+
+    always_ff @(posedge step_clock) begin
+      if (!slice_first)
+        slice_active <= slice_rebuild ? active_above[FIRST +: COUNT] : active_below[FIRST +: COUNT];
+      else if (restart)
+        slice_active <= start_chips;
+      else
+        slice_active <= slice_chain;
+    end
+
+    always_ff @(posedge preload_clock) begin
+      slice_chain <= slice_rebuild ? preload_above[FIRST +: COUNT] : preload_below[FIRST +: COUNT];
+    end
+
+    // Lane j of a linear round adds steps j to j + N - 1 only. Outside linear
+    // passes every lane adds at every step and clears at the round's first
+    // step, so window and window_first serve every pass kind.
+    always_ff @(posedge step_clock) begin
+      if (slice_first) begin
+        slice_window       <= first_lane | {COUNT{!slice_linear}};
+        slice_window_first <= first_lane | {COUNT{!slice_linear}};
+      end else begin
+        slice_window       <= window_below[FIRST +: COUNT] | {COUNT{!slice_linear}};
+        slice_window_first <= first_below[FIRST +: COUNT] & {COUNT{slice_linear}};
+      end
+    end
+
+    assign active[FIRST +: COUNT]       = slice_active;
+    assign preload[FIRST +: COUNT]      = slice_chain;
+    assign window[FIRST +: COUNT]       = slice_window;
+    assign window_first[FIRST +: COUNT] = slice_window_first;
   end
 
-  assign chip = active_b ? chain_b : chain_a;
+  assign chip = active;
 
 endmodule

@@ -3,9 +3,7 @@
 // Channel estimates and tail rebuilds on the lane array
 // -----------------------------------------------------------------------------
 
-module correlator_bank
-  import pn_tables_pkg::*;
-#(
+module correlator_bank #(
   parameter int LANES = 32
 ) (
   input  logic        clk_root,
@@ -54,33 +52,45 @@ module correlator_bank
   output logic [7:0]  estimate_rounds
 );
 
+  // ---- Package constants ----
+
+  // Copied by scope, because Icarus binds no wildcard import in a file that is
+  // read before the package.
+  localparam logic [1:0] MODE_PN945   = pn_tables_pkg::MODE_PN945;
+  localparam int         TAPS_SHORT   = pn_tables_pkg::TAPS_SHORT;
+  localparam int         TAPS_LONG    = pn_tables_pkg::TAPS_LONG;
+  localparam int         LINEAR_CHIPS = pn_tables_pkg::LINEAR_CHIPS;
+
   localparam int         GROUPS     = (LANES + 7) / 8;
   localparam logic [9:0] LANE_COUNT = 10'(LANES);
 
   // ---- Command ----
 
   logic       start;
+  logic       start_rebuild;
+  logic       start_linear;
   logic       pass_rebuild;
-  logic       pass_linear;
   logic       pass_first;
   logic       pass_branch;
-  logic [1:0] pass_mode;
+  logic       rebuild_next;
 
-  assign start = cmd_start && !busy;
+  assign start         = cmd_start && !busy;
+  assign start_rebuild = cmd_kind[1];
+  assign start_linear  = !cmd_kind[1] && cmd_kind[0];
+  assign rebuild_next  = start ? start_rebuild : pass_rebuild;
 
+  // The groups hold copies of pass_rebuild and the lane pipeline below. These
+  // are kept too, or synthesis may move the bank's loads onto a far group's copy.
+  (* keep *)
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       pass_rebuild <= 1'b0;
-      pass_linear  <= 1'b0;
       pass_first   <= 1'b0;
       pass_branch  <= 1'b0;
-      pass_mode    <= MODE_PN420;
     end else if (start) begin
-      pass_rebuild <= cmd_kind[1];
-      pass_linear  <= !cmd_kind[1] && cmd_kind[0];
+      pass_rebuild <= start_rebuild;
       pass_first   <= cmd_first;
       pass_branch  <= cmd_branch;
-      pass_mode    <= cmd_mode;
     end
   end
 
@@ -90,39 +100,77 @@ module correlator_bank
     return (mode == MODE_PN945) ? 10'(TAPS_LONG) : 10'(TAPS_SHORT);
   endfunction
 
+  logic [9:0] start_taps;
+  logic [9:0] start_valid;
+  logic [9:0] start_length;
+  logic       start_half;
+  logic [9:0] start_low;
+  logic [9:0] start_high;
+
+  assign start_taps = tap_count(cmd_mode);
+
+  always_comb begin
+    if (start_rebuild) begin
+      start_valid  = start_taps;
+      start_length = start_taps;
+      start_half   = 1'b0;
+      start_low    = 10'd1;
+      start_high   = LANE_COUNT;
+    end else if (start_linear) begin
+      start_valid  = 10'(LINEAR_CHIPS);
+      start_length = 10'(LINEAR_CHIPS) + LANE_COUNT - 10'd1;
+      start_half   = 1'b0;
+      start_low    = 10'd1023;
+      start_high   = 10'd0;
+    end else begin
+      start_valid  = start_taps - 10'd1;
+      start_length = start_taps - 10'd1;
+      start_half   = (cmd_mode == MODE_PN945);
+      start_low    = start_taps - LANE_COUNT - LANE_COUNT;
+      start_high   = start_taps - LANE_COUNT - 10'd1;
+    end
+  end
+
   logic [9:0] tap_total;
   logic [9:0] valid_taps;
-  logic [9:0] round_length;
+  logic [9:0] round_last;
+  logic [9:0] round_reload;
   logic       half_shift;
   logic [9:0] preload_low;
   logic [9:0] preload_high;
+  logic       pass_clock;
 
-  assign tap_total = tap_count(pass_mode);
+  clock_gate u_pass_gate (
+    .clk     (clk_root),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (pass_clock)
+  );
 
-  always_comb begin
-    if (pass_rebuild) begin
-      valid_taps   = tap_total;
-      round_length = tap_total;
-      half_shift   = 1'b0;
-      preload_low  = 10'd1;
-      preload_high = LANE_COUNT;
-    end else if (pass_linear) begin
-      valid_taps   = 10'(LINEAR_CHIPS);
-      round_length = 10'(LINEAR_CHIPS) + LANE_COUNT - 10'd1;
-      half_shift   = 1'b0;
-      preload_low  = 10'd1023;
-      preload_high = 10'd0;
+  always_ff @(posedge pass_clock or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      tap_total    <= 10'(TAPS_SHORT);
+      valid_taps   <= 10'(TAPS_SHORT) - 10'd1;
+      round_last   <= 10'(TAPS_SHORT) - 10'd2;
+      round_reload <= 10'(TAPS_SHORT) - 10'd3;
+      half_shift   <= 1'b0;
+      preload_low  <= 10'(TAPS_SHORT) - LANE_COUNT - LANE_COUNT;
+      preload_high <= 10'(TAPS_SHORT) - LANE_COUNT - 10'd1;
     end else begin
-      valid_taps   = tap_total - 10'd1;
-      round_length = tap_total - 10'd1;
-      half_shift   = (pass_mode == MODE_PN945);
-      preload_low  = tap_total - LANE_COUNT - LANE_COUNT;
-      preload_high = tap_total - LANE_COUNT - 10'd1;
+      tap_total    <= start_taps;
+      valid_taps   <= start_valid;
+      round_last   <= start_length - 10'd1;
+      round_reload <= start_length - 10'd2;
+      half_shift   <= start_half;
+      preload_low  <= start_low;
+      preload_high <= start_high;
     end
   end
 
   // ---- Rounds ----
 
+  // The index flags are registered from the next index, so each one equals
+  // its compare on step_index in every cycle and leaves the bank from a flop.
   logic       step;
   logic       estimate_step;
   logic       step_first;
@@ -132,6 +180,7 @@ module correlator_bank
   logic       first_round;
   logic       last_round;
   logic [9:0] step_index;
+  logic [9:0] index_next;
   logic [9:0] round_base;
   logic [9:0] capture_base;
   logic       lanes_done;
@@ -139,32 +188,50 @@ module correlator_bank
 
   assign estimate_step = busy && !pass_rebuild && !lanes_done && bc_valid;
   assign step          = pass_rebuild ? tap_pipe[1] : estimate_step;
-  assign step_first    = (step_index == 10'd0);
-  assign step_last     = (step_index == round_length - 10'd1);
-  assign step_reload   = (step_index == round_length - 10'd2);
-  assign step_preload  = (step_index >= preload_low) && (step_index <= preload_high);
-  assign first_round   = (round_base == 10'd0);
   assign last_round    = (round_base + LANE_COUNT >= tap_total);
+
+  always_comb begin
+    if (start)
+      index_next = 10'd0;
+    else if (step && step_last)
+      index_next = 10'd0;
+    else if (step)
+      index_next = step_index + 10'd1;
+    else
+      index_next = step_index;
+  end
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       step_index   <= 10'd0;
+      step_first   <= 1'b1;
+      step_last    <= 1'b0;
+      step_reload  <= 1'b0;
+      step_preload <= 1'b0;
+    end else begin
+      step_index   <= index_next;
+      step_first   <= (index_next == 10'd0);
+      step_last    <= !start && (index_next == round_last);
+      step_reload  <= !start && (index_next == round_reload);
+      step_preload <= !start && (index_next >= preload_low) && (index_next <= preload_high);
+    end
+  end
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
       round_base   <= 10'd0;
       capture_base <= 10'd0;
+      first_round  <= 1'b1;
       lanes_done   <= 1'b0;
     end else if (start) begin
-      step_index <= 10'd0;
-      round_base <= 10'd0;
-      lanes_done <= 1'b0;
-    end else if (step) begin
-      if (step_last) begin
-        step_index   <= 10'd0;
-        round_base   <= round_base + LANE_COUNT;
-        capture_base <= round_base;
-        lanes_done   <= last_round;
-      end else begin
-        step_index <= step_index + 10'd1;
-      end
+      round_base  <= 10'd0;
+      first_round <= 1'b1;
+      lanes_done  <= 1'b0;
+    end else if (step && step_last) begin
+      round_base   <= round_base + LANE_COUNT;
+      capture_base <= round_base;
+      first_round  <= 1'b0;
+      lanes_done   <= last_round;
     end
   end
 
@@ -209,19 +276,28 @@ module correlator_bank
 
   // ---- Lane pipeline ----
 
+  // The lanes add two cycles after the step. They capture the low result
+  // bits one cycle later and the high bits one cycle after that.
   logic step_delay;
   logic last_delay;
+  logic last_accumulate;
+  logic capture_low;
   logic capture_now;
 
+  (* keep *)
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      step_delay  <= 1'b0;
-      last_delay  <= 1'b0;
-      capture_now <= 1'b0;
+      step_delay      <= 1'b0;
+      last_delay      <= 1'b0;
+      last_accumulate <= 1'b0;
+      capture_low     <= 1'b0;
+      capture_now     <= 1'b0;
     end else begin
-      step_delay  <= step;
-      last_delay  <= step && step_last;
-      capture_now <= last_delay;
+      step_delay      <= step;
+      last_delay      <= step && step_last;
+      last_accumulate <= last_delay;
+      capture_low     <= last_accumulate;
+      capture_now     <= capture_low;
     end
   end
 
@@ -236,6 +312,7 @@ module correlator_bank
   ) u_chip_source (
     .clk_root     (clk_root),
     .rst_root_n   (rst_root_n),
+    .scan_en      (scan_en),
     .start        (start),
     .start_kind   (cmd_kind),
     .start_mode   (cmd_mode),
@@ -274,10 +351,8 @@ module correlator_bank
       .fb_prefetch  (fb_prefetch),
       .bc_sel       (bc_sel),
       .tap          (tap_data),
-      .rebuild      (pass_rebuild),
-      .linear       (pass_linear),
+      .rebuild      (rebuild_next),
       .step         (step),
-      .step_first   (step_first),
       .step_last    (step_last),
       .chip         (chip[FIRST +: COUNT]),
       .window       (window[FIRST +: COUNT]),
@@ -317,39 +392,68 @@ module correlator_bank
   assign capture_count     = (results_remaining > LANE_COUNT) ? 6'(LANES) : results_remaining[5:0];
   assign result_zero       = !pass_rebuild && (result_index >= valid_taps);
   assign out_take          = out_valid && (pass_rebuild ? res_ready : (!out_ranked || rank_ready));
-  assign shift             = (results_left != 6'd0) && (!out_valid || out_take);
+
+  // shift is registered, because it opens the result clocks of every group.
+  // It is raised only for a cycle in which the output register is sure to be
+  // free, so the chain moves at most every second cycle.
+  logic [5:0] left_next;
+  logic       out_valid_next;
+
+  always_comb begin
+    if (capture_now)
+      left_next = capture_count;
+    else if (shift)
+      left_next = results_left - 6'd1;
+    else
+      left_next = results_left;
+  end
+
+  assign out_valid_next = shift || (out_valid && !out_take);
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       results_left <= 6'd0;
       result_index <= 10'd0;
+      shift        <= 1'b0;
       out_valid    <= 1'b0;
-      out_ranked   <= 1'b0;
-      out_index    <= 10'd0;
     end else begin
-      if (capture_now) begin
-        results_left <= capture_count;
-        result_index <= capture_base;
-      end else if (shift) begin
-        results_left <= results_left - 6'd1;
-        result_index <= result_index + 10'd1;
-      end
+      results_left <= left_next;
+      shift        <= (left_next != 6'd0) && !out_valid_next;
 
-      if (shift) begin
-        out_valid  <= 1'b1;
-        out_ranked <= pass_first && !pass_rebuild && !result_zero;
-        out_index  <= result_index;
-      end else if (out_take) begin
+      if (capture_now)
+        result_index <= capture_base;
+      else if (shift)
+        result_index <= result_index + 10'd1;
+
+      if (shift)
+        out_valid <= 1'b1;
+      else if (out_take)
         out_valid <= 1'b0;
-      end
     end
   end
 
-  always_ff @(posedge clk_root) begin
-    if (shift) begin
-      out_i <= result_zero ? 16'd0 : saturate(chain_i[0], half_shift);
-      out_q <= result_zero ? 16'd0 : saturate(chain_q[0], half_shift);
+  logic out_clock;
+
+  clock_gate u_out_gate (
+    .clk     (clk_root),
+    .enable  (shift),
+    .scan_en (scan_en),
+    .gclk    (out_clock)
+  );
+
+  always_ff @(posedge out_clock or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      out_ranked <= 1'b0;
+      out_index  <= 10'd0;
+    end else begin
+      out_ranked <= pass_first && !pass_rebuild && !result_zero;
+      out_index  <= result_index;
     end
+  end
+
+  always_ff @(posedge out_clock) begin
+    out_i <= result_zero ? 16'd0 : saturate(chain_i[0], half_shift);
+    out_q <= result_zero ? 16'd0 : saturate(chain_q[0], half_shift);
   end
 
   assign res_valid = out_valid && pass_rebuild;
@@ -361,8 +465,8 @@ module correlator_bank
 
   logic pass_end;
 
-  assign pass_end = busy && lanes_done && !step_delay && !last_delay && !capture_now
-                    && (results_left == 6'd0) && !out_valid;
+  assign pass_end = busy && lanes_done && !step_delay && !last_delay && !last_accumulate
+                    && !capture_low && !capture_now && (results_left == 6'd0) && !out_valid;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n)

@@ -20,9 +20,9 @@ module coefficient_divider (
   // The quotient is floor(magnitude * 2^14 / divisor). The dividend's upper
   // part (magnitude >> 1) seeds the remainder, then fifteen steps bring in
   // magnitude[0] and fourteen zeros. A seed not below the divisor means a
-  // quotient of 2^15 or more, which saturates to 32767.
+  // quotient of 2^15 or more, which saturates to 32767. The divisor is not
+  // held here and must stay constant while busy.
   logic [32:0] remainder;
-  logic [31:0] divisor_hold;
   logic [14:0] quotient_bits;
   logic [3:0]  steps_left;
   logic        low_bit;
@@ -39,9 +39,9 @@ module coefficient_divider (
   logic        trial_fits;
 
   assign shifted           = {remainder, (steps_left == 4'd15) ? low_bit : 1'b0};
-  assign trial_low         = {1'b0, shifted[16:0]} - {1'b0, divisor_hold[16:0]};
-  assign trial_high_plain  = shifted[33:17] - {2'b00, divisor_hold[31:17]};
-  assign trial_high_borrow = shifted[33:17] - {2'b00, divisor_hold[31:17]} - 17'd1;
+  assign trial_low         = {1'b0, shifted[16:0]} - {1'b0, divisor[16:0]};
+  assign trial_high_plain  = shifted[33:17] - {2'b00, divisor[31:17]};
+  assign trial_high_borrow = shifted[33:17] - {2'b00, divisor[31:17]} - 17'd1;
   assign trial             = {trial_low[17] ? trial_high_borrow : trial_high_plain, trial_low[16:0]};
   assign trial_fits        = ~trial[33];
 
@@ -68,7 +68,6 @@ module coefficient_divider (
   always_ff @(posedge clk_root) begin
     if (start) begin
       remainder       <= {2'b00, magnitude[31:1]};
-      divisor_hold    <= divisor;
       low_bit         <= magnitude[0];
       saturate        <= {1'b0, magnitude[31:1]} >= divisor;
       result_negative <= negative;

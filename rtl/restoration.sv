@@ -5,6 +5,7 @@
 module restoration (
   input  logic        clk_root,
   input  logic        rst_root_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [1:0]  mode,
@@ -100,12 +101,15 @@ module restoration (
   logic [1:0]  queue_count [2];
   logic        return_stream;
   logic        read_room;
-  logic [11:0] read_base;
+  logic [11:0] next_base;
+  logic [8:0]  next_pair;
 
+  // The address of the next request is formed when the current one is
+  // granted, so the port address comes from flops.
   assign read_room = (queue_count[read_stream] + outstanding[read_stream]) < 2'd2;
-  assign read_base = read_stream ? header_index[12:1] : body_index[12:1];
+  assign next_base = read_stream ? body_index[12:1] : header_index[12:1];
+  assign next_pair = read_stream ? read_pair + 9'd1 : read_pair;
   assign p1_req    = read_active & read_room;
-  assign p1_addr   = read_base + {3'd0, read_pair};
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -113,8 +117,17 @@ module restoration (
       read_pair     <= 9'd0;
       read_stream   <= 1'b0;
       return_stream <= 1'b0;
-      outstanding   <= '{2'd0, 2'd0};
+      p1_addr       <= 12'd0;
+      for (int s = 0; s < 2; s++) begin
+        outstanding[s] <= 2'd0;
+      end
     end else begin
+      if (start & ~busy) begin
+        p1_addr       <= body_start[12:1];
+      end else if (p1_gnt & p1_req) begin
+        p1_addr       <= next_base + {3'd0, next_pair};
+      end
+
       if (start & ~busy) begin
         read_active   <= 1'b1;
         read_pair     <= 9'd0;
@@ -151,22 +164,25 @@ module restoration (
   logic        pop        [2];
   logic        push       [2];
 
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      pop[s]  = consume & queue_half[s];
-      push[s] = p1_rvalid & (return_stream == 1'(s));
-    end
-  end
+  assign pop[BODY]    = consume & queue_half[BODY];
+  assign pop[HEADER]  = consume & queue_half[HEADER];
+  assign push[BODY]   = p1_rvalid & ~return_stream;
+  assign push[HEADER] = p1_rvalid & return_stream;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      queue_count <= '{2'd0, 2'd0};
-      queue_half  <= '{1'b0, 1'b0};
+      for (int s = 0; s < 2; s++) begin
+        queue_count[s] <= 2'd0;
+        queue_half[s]  <= 1'b0;
+      end
     end else if (start & ~busy) begin
-      queue_count <= '{2'd0, 2'd0};
-      queue_half  <= '{body_start[0], header_start[0]};
+      queue_count[BODY]   <= 2'd0;
+      queue_count[HEADER] <= 2'd0;
+      queue_half[BODY]    <= body_start[0];
+      queue_half[HEADER]  <= header_start[0];
     end else if (finish) begin
-      queue_count <= '{2'd0, 2'd0};
+      queue_count[BODY]   <= 2'd0;
+      queue_count[HEADER] <= 2'd0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         queue_count[s] <= queue_count[s] + {1'b0, push[s]} - {1'b0, pop[s]};
@@ -177,19 +193,39 @@ module restoration (
     end
   end
 
-  always_ff @(posedge clk_root) begin
-    for (int s = 0; s < 2; s++) begin
-      if (pop[s]) begin
-        queue_word[s][0] <= queue_word[s][1];
-      end
-      if (push[s]) begin
-        if (queue_count[s] == (pop[s] ? 2'd1 : 2'd0)) begin
-          queue_word[s][0] <= p1_rdata;
-        end else begin
-          queue_word[s][1] <= p1_rdata;
-        end
-      end
+  for (genvar s = 0; s < 2; s++) begin : g_queue
+    logic        to_head;
+    logic        head_clk;
+    logic        tail_clk;
+    logic [55:0] head_word;
+    logic [55:0] tail_word;
+
+    assign to_head = push[s] & (queue_count[s] == (pop[s] ? 2'd1 : 2'd0));
+
+    clock_gate u_head_gate (
+      .clk     (clk_root),
+      .enable  (pop[s] | to_head),
+      .scan_en (scan_en),
+      .gclk    (head_clk)
+    );
+
+    clock_gate u_tail_gate (
+      .clk     (clk_root),
+      .enable  (push[s] & ~to_head),
+      .scan_en (scan_en),
+      .gclk    (tail_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_word <= to_head ? p1_rdata : tail_word;
     end
+
+    always_ff @(posedge tail_clk) begin
+      tail_word <= p1_rdata;
+    end
+
+    assign queue_word[s][0] = head_word;
+    assign queue_word[s][1] = tail_word;
   end
 
   // ---- Header progress ----
@@ -209,11 +245,16 @@ module restoration (
   assign header_read = (header_words == 9'd0) ? 10'd0 : {header_words, 1'b0} - {9'd0, header_index[0]};
 
   // ---- Restore ----
-  // y(n) = sat14(body + header - t(n)) per part.
-  function automatic logic [13:0] restore_part(input logic [13:0] body, input logic [13:0] header,
-                                               input logic [15:0] tail);
+  // y(n) = sat14(body + header - t(n)) per part, over two stages. The first
+  // adds the samples as the result is taken, the second subtracts the tail
+  // and saturates into the write register.
+  function automatic logic [14:0] pair_part(input logic [13:0] body, input logic [13:0] header);
+    return 15'($signed(body)) + 15'($signed(header));
+  endfunction
+
+  function automatic logic [13:0] restore_part(input logic [14:0] pair, input logic [15:0] tail);
     logic signed [17:0] total;
-    total = 18'($signed(body)) + 18'($signed(header)) - 18'($signed(tail));
+    total = 18'($signed(pair)) - 18'($signed(tail));
     if (total > 18'sd8191) begin
       return 14'h1fff;
     end else if (total < -18'sd8192) begin
@@ -228,6 +269,9 @@ module restoration (
   logic [27:0] header_sample;
   logic        samples_ready;
   logic        write_free;
+  logic        stage_valid;
+  logic        stage_free;
+  logic        stage_move;
   logic        result_used;
   logic        result_take;
   logic [12:0] target_index;
@@ -236,8 +280,10 @@ module restoration (
   assign header_sample = queue_half[HEADER] ? queue_word[HEADER][0][55:28] : queue_word[HEADER][0][27:0];
   assign samples_ready = (queue_count[BODY] != 2'd0) & (queue_count[HEADER] != 2'd0);
   assign write_free    = ~write_req | write_gnt;
+  assign stage_move    = stage_valid & write_free;
+  assign stage_free    = ~stage_valid | write_free;
   assign result_used   = res_index <= last_sample;
-  assign res_ready     = busy & ~results_done & (~result_used | (samples_ready & write_free));
+  assign res_ready     = busy & ~results_done & (~result_used | (samples_ready & stage_free));
   assign result_take   = res_valid & res_ready;
   assign consume       = result_take & result_used;
   assign target_index  = body_index + {3'd0, sample_index};
@@ -246,6 +292,7 @@ module restoration (
     if (!rst_root_n) begin
       sample_index <= 10'd0;
       results_done <= 1'b0;
+      stage_valid  <= 1'b0;
       write_req    <= 1'b0;
     end else begin
       if (start & ~busy) begin
@@ -261,6 +308,12 @@ module restoration (
       end
 
       if (consume) begin
+        stage_valid <= 1'b1;
+      end else if (stage_move) begin
+        stage_valid <= 1'b0;
+      end
+
+      if (stage_move) begin
         write_req <= 1'b1;
       end else if (write_gnt) begin
         write_req <= 1'b0;
@@ -268,21 +321,35 @@ module restoration (
     end
   end
 
-  logic [27:0] restored;
-
-  assign restored = {restore_part(body_sample[27:14], header_sample[27:14], res_q),
-                     restore_part(body_sample[13:0],  header_sample[13:0],  res_i)};
+  logic [14:0] stage_pair_i;
+  logic [14:0] stage_pair_q;
+  logic [15:0] stage_tail_i;
+  logic [15:0] stage_tail_q;
+  logic [12:0] stage_index;
+  logic [27:0] write_sample;
 
   always_ff @(posedge clk_root) begin
     if (consume) begin
-      write_addr <= target_index[12:1];
-      write_mask <= target_index[0] ? 2'b10 : 2'b01;
-      write_data <= {restored, restored};
+      stage_pair_i <= pair_part(body_sample[13:0], header_sample[13:0]);
+      stage_pair_q <= pair_part(body_sample[27:14], header_sample[27:14]);
+      stage_tail_i <= res_i;
+      stage_tail_q <= res_q;
+      stage_index  <= target_index;
     end
   end
 
+  always_ff @(posedge clk_root) begin
+    if (stage_move) begin
+      write_addr   <= stage_index[12:1];
+      write_mask   <= stage_index[0] ? 2'b10 : 2'b01;
+      write_sample <= {restore_part(stage_pair_q, stage_tail_q), restore_part(stage_pair_i, stage_tail_i)};
+    end
+  end
+
+  assign write_data = {write_sample, write_sample};
+
   // ---- Completion ----
-  assign finish = busy & results_done & ~write_req & ~read_active &
+  assign finish = busy & results_done & ~stage_valid & ~write_req & ~read_active &
                   (outstanding[BODY] == 2'd0) & (outstanding[HEADER] == 2'd0);
 
 endmodule

@@ -58,10 +58,14 @@ module spill_pass (
   localparam logic [1:0]  RANK_WAIT   = 2'd2;
   localparam logic [12:0] BODY_LENGTH = 13'd3780;
 
+  function automatic logic [31:0] absolute(input logic [32:0] value);
+    return 32'(value[32] ? -value : value);
+  endfunction
+
   // ---- Coefficient step ----
   // Rank 0 gives the main tap and P0 (its own power on the MAC). Every other
-  // rank gives u = h(d_i) * conj(h(d0)) on the MAC, then g by the dividers,
-  // which run while the next rank is read and multiplied.
+  // rank gives u = h(d_i) * conj(h(d0)) on the MAC, then g by the divider,
+  // whose Q part runs while the next rank is read and multiplied.
   typedef enum logic [2:0] {
     COEFF_IDLE,
     COEFF_RANK,
@@ -80,32 +84,47 @@ module spill_pass (
   logic [31:0]        tap_value;
   logic [8:0]         tap_delta;
   logic               tap_used;
-  logic signed [32:0] tap_product_i;
-  logic signed [32:0] tap_product_q;
+  logic [31:0]        tap_magnitude_i;
+  logic [31:0]        tap_magnitude_q;
+  logic               tap_negative_i;
+  logic               tap_negative_q;
   logic [4:0]         pushed_count;
   logic               coefficients_ready;
   logic [8:0]         max_delta;
   logic signed [10:0] rank_delta;
 
   logic               divider_start;
+  logic               divider_idle;
   logic               divider_busy;
   logic               divider_done;
+  logic [15:0]        quotient;
   logic [15:0]        quotient_i;
-  logic [15:0]        quotient_q;
   logic [8:0]         divider_delta;
-  logic [31:0]        magnitude_i;
-  logic [31:0]        magnitude_q;
+  logic               start_i;
+  logic               start_q;
+  logic               done_i;
+  logic               done_q;
+  logic               i_finished;
+  logic               divide_q;
+  logic [31:0]        magnitude;
+  logic               negative;
 
   logic               ring_push;
-  logic [41:0]        ring_push_entry;
-  logic               unused_divider_busy;
-  logic               unused_divider_done;
+  logic [40:0]        ring_push_entry;
 
   assign rank_rd_addr  = coeff_rank;
   assign rank_delta    = $signed({1'b0, rank_rd_index}) - $signed({1'b0, main_tap});
-  assign magnitude_i   = 32'(tap_product_i[32] ? -tap_product_i : tap_product_i);
-  assign magnitude_q   = 32'(tap_product_q[32] ? -tap_product_q : tap_product_q);
-  assign divider_start = (coeff_state == COEFF_HANDOFF) & tap_used & ~divider_busy & ~divider_done;
+  // One divider takes the I part and then the Q part of each rank. The
+  // rank stays in its handoff step until the Q part starts, so the Q
+  // magnitude is still held then.
+  assign divider_idle  = ~divider_busy & ~divider_done;
+  assign start_i       = (coeff_state == COEFF_HANDOFF) & tap_used & divider_idle & ~i_finished;
+  assign start_q       = (coeff_state == COEFF_HANDOFF) & i_finished;
+  assign done_i        = divider_done & ~divide_q;
+  assign done_q        = divider_done & divide_q;
+  assign divider_start = start_i | start_q;
+  assign magnitude     = i_finished ? tap_magnitude_q : tap_magnitude_i;
+  assign negative      = i_finished ? tap_negative_q : tap_negative_i;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -132,10 +151,18 @@ module spill_pass (
           if (rank_wait == RANK_WAIT) begin
             rank_wait <= 2'd0;
             if (coeff_rank == 5'd0) begin
-              main_tap    <= rank_rd_index;
-              coeff_state <= rank_rd_valid ? COEFF_MULTIPLY : COEFF_FINISH;
+              main_tap <= rank_rd_index;
+              if (rank_rd_valid) begin
+                coeff_state <= COEFF_MULTIPLY;
+              end else begin
+                coeff_state <= COEFF_FINISH;
+              end
             end else begin
-              coeff_state <= (rank_rd_valid && rank_delta > 11'sd0) ? COEFF_MULTIPLY : COEFF_HANDOFF;
+              if (rank_rd_valid && rank_delta > 11'sd0) begin
+                coeff_state <= COEFF_MULTIPLY;
+              end else begin
+                coeff_state <= COEFF_HANDOFF;
+              end
             end
           end
         end
@@ -149,8 +176,12 @@ module spill_pass (
         COEFF_PRODUCT: begin
           if (mac_out_valid) begin
             if (coeff_rank == 5'd0) begin
-              coeff_rank  <= 5'd1;
-              coeff_state <= (mac_prod_i == 33'd0) ? COEFF_FINISH : COEFF_RANK;
+              coeff_rank <= 5'd1;
+              if (mac_prod_i == 33'd0) begin
+                coeff_state <= COEFF_FINISH;
+              end else begin
+                coeff_state <= COEFF_RANK;
+              end
             end else begin
               coeff_state <= COEFF_HANDOFF;
             end
@@ -158,7 +189,7 @@ module spill_pass (
         end
 
         COEFF_HANDOFF: begin
-          if (~divider_busy & ~divider_done) begin
+          if ((~tap_used & divider_idle) | start_q) begin
             if (coeff_rank == 5'(TAPS)) begin
               coeff_state <= COEFF_DRAIN;
             end else begin
@@ -196,55 +227,70 @@ module spill_pass (
     end
 
     if (coeff_state == COEFF_PRODUCT && mac_out_valid) begin
-      tap_product_i <= mac_prod_i;
-      tap_product_q <= mac_prod_q;
+      tap_magnitude_i <= absolute(mac_prod_i);
+      tap_magnitude_q <= absolute(mac_prod_q);
+      tap_negative_i  <= mac_prod_i[32];
+      tap_negative_q  <= mac_prod_q[32];
       if (coeff_rank == 5'd0) begin
         main_power <= mac_prod_i[31:0];
       end
     end
 
-    if (divider_start) begin
+    if (start_i) begin
       divider_delta <= tap_delta;
+    end
+
+    if (done_i) begin
+      quotient_i <= quotient;
     end
   end
 
-  coefficient_divider u_divider_i (
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      i_finished <= 1'b0;
+      divide_q   <= 1'b0;
+    end else begin
+      if (done_i) begin
+        i_finished <= 1'b1;
+      end else if (start_q) begin
+        i_finished <= 1'b0;
+      end
+
+      if (start_q) begin
+        divide_q <= 1'b1;
+      end else if (done_q) begin
+        divide_q <= 1'b0;
+      end
+    end
+  end
+
+  coefficient_divider u_divider (
     .clk_root   (clk_root),
     .rst_root_n (rst_root_n),
     .start      (divider_start),
-    .magnitude  (magnitude_i),
-    .negative   (tap_product_i[32]),
+    .magnitude  (magnitude),
+    .negative   (negative),
     .divisor    (main_power),
     .busy       (divider_busy),
     .done       (divider_done),
-    .quotient   (quotient_i)
-  );
-
-  coefficient_divider u_divider_q (
-    .clk_root   (clk_root),
-    .rst_root_n (rst_root_n),
-    .start      (divider_start),
-    .magnitude  (magnitude_q),
-    .negative   (tap_product_q[32]),
-    .divisor    (main_power),
-    .busy       (unused_divider_busy),
-    .done       (unused_divider_done),
-    .quotient   (quotient_q)
+    .quotient   (quotient)
   );
 
   // ---- Coefficient ring ----
-  // Entries {g_i, g_q, delta, used} in rank order 1..31. The spill walks the
-  // ring head by rotation, so no wide read multiplexer is needed.
-  logic [41:0] ring [TAPS];
-  logic        ring_rotate;
-  logic [41:0] ring_head;
+  // Entries {g_i, g_q, delta} in rank order 1..31. The spill walks the ring
+  // head by rotation, so no wide read multiplexer is needed. An unused rank
+  // is stored with delta 0, which no block takes as live.
+  localparam int ENTRY = 41;
 
-  assign ring_push       = divider_done |
-                           ((coeff_state == COEFF_HANDOFF) & ~tap_used & ~divider_busy & ~divider_done);
-  assign ring_push_entry = divider_done ? {quotient_i, quotient_q, divider_delta, 1'b1} : 42'd0;
-  assign ring_head       = ring[0];
+  logic [TAPS*ENTRY-1:0] ring;
+  logic                  ring_rotate;
+  logic [ENTRY-1:0]      ring_head;
 
-  // The ring has its own clock gate in place of 1302 enable multiplexers.
+  assign ring_push       = done_q | ((coeff_state == COEFF_HANDOFF) & ~tap_used & divider_idle);
+  assign ring_push_entry = done_q ? {quotient_i, quotient, divider_delta} : 41'd0;
+  assign ring_head       = ring[ENTRY-1:0];
+
+  // The ring has its own clock gate in place of an enable multiplexer per bit.
   logic ring_clk;
 
   clock_gate u_ring_clock_gate (
@@ -255,10 +301,7 @@ module spill_pass (
   );
 
   always_ff @(posedge ring_clk) begin
-    for (int j = 0; j < TAPS - 1; j++) begin
-      ring[j] <= ring[j + 1];
-    end
-    ring[TAPS - 1] <= ring_push ? ring_push_entry : ring_head;
+    ring <= {ring_push ? ring_push_entry : ring_head, ring[TAPS*ENTRY-1:ENTRY]};
   end
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
@@ -270,7 +313,7 @@ module spill_pass (
       max_delta    <= 9'd0;
     end else if (ring_push) begin
       pushed_count <= pushed_count + 5'd1;
-      if (divider_done && divider_delta > max_delta) begin
+      if (done_q && divider_delta > max_delta) begin
         max_delta <= divider_delta;
       end
     end
@@ -336,6 +379,9 @@ module spill_pass (
   logic [2:0]  descriptor_write;
   logic [2:0]  descriptor_read;
   logic [2:0]  descriptor_use;
+  logic [2:0]  descriptor_count;
+  logic [3:0]  read_select;
+  logic [3:0]  use_select;
   logic        descriptor_push;
   logic        descriptor_take;
   logic        descriptor_pop;
@@ -343,34 +389,60 @@ module spill_pass (
   logic        read_available;
   logic        use_available;
 
-  assign descriptor_room = (descriptor_write - descriptor_use) != 3'(DESCRIPTORS);
+  // The heads are selected by one-hot copies of the read and use pointers,
+  // and the room test by a count, so no pointer drives a wide mux.
+  assign descriptor_room = descriptor_count != 3'(DESCRIPTORS);
   assign read_available  = descriptor_read != descriptor_write;
   assign use_available   = descriptor_use != descriptor_read;
-  assign read_head       = descriptor[descriptor_read[1:0]];
-  assign use_head        = descriptor[descriptor_use[1:0]];
+  assign read_head       = ({$bits(descriptor_t){read_select[0]}} & descriptor[0]) |
+                           ({$bits(descriptor_t){read_select[1]}} & descriptor[1]) |
+                           ({$bits(descriptor_t){read_select[2]}} & descriptor[2]) |
+                           ({$bits(descriptor_t){read_select[3]}} & descriptor[3]);
+  assign use_head        = ({$bits(descriptor_t){use_select[0]}} & descriptor[0]) |
+                           ({$bits(descriptor_t){use_select[1]}} & descriptor[1]) |
+                           ({$bits(descriptor_t){use_select[2]}} & descriptor[2]) |
+                           ({$bits(descriptor_t){use_select[3]}} & descriptor[3]);
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       descriptor_write <= 3'd0;
       descriptor_read  <= 3'd0;
       descriptor_use   <= 3'd0;
+      descriptor_count <= 3'd0;
+      read_select      <= 4'd1;
+      use_select       <= 4'd1;
     end else begin
+      descriptor_count <= descriptor_count + {2'd0, descriptor_push} - {2'd0, descriptor_pop};
       if (descriptor_push) begin
         descriptor_write <= descriptor_write + 3'd1;
       end
       if (descriptor_take) begin
         descriptor_read <= descriptor_read + 3'd1;
+        read_select     <= {read_select[2:0], read_select[3]};
       end
       if (descriptor_pop) begin
         descriptor_use <= descriptor_use + 3'd1;
+        use_select     <= {use_select[2:0], use_select[3]};
       end
     end
   end
 
-  always_ff @(posedge clk_root) begin
-    if (descriptor_push) begin
-      descriptor[descriptor_write[1:0]] <= descriptor_entry;
+  for (genvar j = 0; j < DESCRIPTORS; j++) begin : g_descriptor
+    logic        descriptor_clk;
+    descriptor_t stored_descriptor;
+
+    clock_gate u_descriptor_gate (
+      .clk     (clk_root),
+      .enable  (descriptor_push & (descriptor_write[1:0] == 2'(j))),
+      .scan_en (scan_en),
+      .gclk    (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      stored_descriptor <= descriptor_entry;
     end
+
+    assign descriptor[j] = stored_descriptor;
   end
 
   // ---- Scanner ----
@@ -391,7 +463,6 @@ module spill_pass (
   logic [15:0] ring_g_i;
   logic [15:0] ring_g_q;
   logic [8:0]  ring_delta;
-  logic        ring_used;
   logic [8:0]  block_offset;
   logic        tap_live;
   logic        tap_stays;
@@ -404,10 +475,10 @@ module spill_pass (
   logic        header_cached;
   logic        skip_spill;
 
-  assign {ring_g_i, ring_g_q, ring_delta, ring_used} = ring_head;
+  assign {ring_g_i, ring_g_q, ring_delta} = ring_head;
 
   assign block_offset  = {block, 4'd0};
-  assign tap_live      = ring_used & (ring_delta > block_offset);
+  assign tap_live      = ring_delta > block_offset;
   assign tap_stays     = {1'b0, ring_delta} > {1'b0, block_offset} + 10'd16;
   assign last_block    = {1'b0, block_offset} + 10'd16 >= {1'b0, max_delta};
   assign sample_base   = body_end + {4'd0, block_offset} - {4'd0, ring_delta};
@@ -420,33 +491,26 @@ module spill_pass (
 
   assign ring_rotate   = (scan_state == SCAN_TAPS) & (~tap_live | descriptor_room);
 
-  always_comb begin
-    descriptor_push         = 1'b0;
-    descriptor_entry.header = 1'b0;
-    descriptor_entry.first  = block_first;
-    descriptor_entry.odd    = sample_base[0];
-    descriptor_entry.cached = pass_cached;
-    descriptor_entry.keep   = sample_base[0] & tap_stays;
-    descriptor_entry.limit  = pass_limit;
-    descriptor_entry.g_i    = ring_g_i;
-    descriptor_entry.g_q    = ring_g_q;
-    descriptor_entry.word   = sample_base[12:1] + {11'd0, pass_cached};
-    descriptor_entry.block  = block;
-    if (scan_state == SCAN_TAPS) begin
-      descriptor_push = tap_live & descriptor_room;
-    end else if (scan_state == SCAN_HEADER) begin
-      descriptor_push         = descriptor_room;
-      descriptor_entry.header = 1'b1;
-      descriptor_entry.first  = 1'b0;
-      descriptor_entry.odd    = block_header[0];
-      descriptor_entry.cached = header_cached;
-      descriptor_entry.keep   = block_header[0] & ~last_block;
-      descriptor_entry.limit  = 5'd16;
-      descriptor_entry.g_i    = 16'd0;
-      descriptor_entry.g_q    = 16'd0;
-      descriptor_entry.word   = block_header[12:1] + {11'd0, header_cached};
-    end
-  end
+  logic scan_header;
+  logic pass_odd;
+  logic header_odd;
+
+  assign scan_header             = scan_state == SCAN_HEADER;
+  assign pass_odd                = sample_base[0];
+  assign header_odd              = block_header[0];
+  assign descriptor_push         = ((scan_state == SCAN_TAPS) & tap_live & descriptor_room) |
+                                   (scan_header & descriptor_room);
+  assign descriptor_entry.header = scan_header;
+  assign descriptor_entry.first  = block_first & ~scan_header;
+  assign descriptor_entry.odd    = scan_header ? header_odd : pass_odd;
+  assign descriptor_entry.cached = scan_header ? header_cached : pass_cached;
+  assign descriptor_entry.keep   = scan_header ? header_odd & ~last_block : pass_odd & tap_stays;
+  assign descriptor_entry.limit  = scan_header ? 5'd16 : pass_limit;
+  assign descriptor_entry.g_i    = scan_header ? 16'd0 : ring_g_i;
+  assign descriptor_entry.g_q    = scan_header ? 16'd0 : ring_g_q;
+  assign descriptor_entry.word   = scan_header ? block_header[12:1] + {11'd0, header_cached} :
+                                                 sample_base[12:1] + {11'd0, pass_cached};
+  assign descriptor_entry.block  = block;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -461,7 +525,11 @@ module spill_pass (
             block       <= 5'd0;
             scan_tap    <= 5'd0;
             block_first <= 1'b1;
-            scan_state  <= skip_spill ? SCAN_FINISH : SCAN_TAPS;
+            if (skip_spill) begin
+              scan_state <= SCAN_FINISH;
+            end else begin
+              scan_state <= SCAN_TAPS;
+            end
           end
         end
 
@@ -482,7 +550,11 @@ module spill_pass (
             block       <= block + 5'd1;
             scan_tap    <= 5'd0;
             block_first <= 1'b1;
-            scan_state  <= last_block ? SCAN_FINISH : SCAN_TAPS;
+            if (last_block) begin
+              scan_state <= SCAN_FINISH;
+            end else begin
+              scan_state <= SCAN_TAPS;
+            end
           end
         end
 
@@ -518,7 +590,7 @@ module spill_pass (
   // Words of one descriptor go out back to back across descriptor edges. An
   // eight-word run starts at the word that owns the next slot and wraps, so
   // every word meets its slot. A nine-word run starts at its first word.
-  localparam int WORDS = 8;
+  localparam int WORDS = 6;
 
   logic [11:0] read_base;
   logic [3:0]  read_offset;
@@ -538,14 +610,13 @@ module spill_pass (
   logic [6:0]  raise_tag;
   logic [2:0]  tag_write;
 
-  logic [6:0]  word_tag [WORDS];
-  logic [55:0] word_data [WORDS];
-  logic [2:0]  word_write;
-  logic [2:0]  word_read;
-  logic [2:0]  word_follow;
-  logic [3:0]  word_count;
-  logic        word_pop;
-  logic [6:0]  arrival_tag;
+  logic [6:0]       word_tag [WORDS];
+  logic [55:0]      word_data [WORDS];
+  logic [2:0]       word_write;
+  logic [WORDS-1:0] word_follow;
+  logic [3:0]       word_count;
+  logic             word_pop;
+  logic [6:0]       arrival_tag;
 
   assign request_free    = ~p0_req | p0_gnt;
   assign raise_next      = request_free & (word_alloc < 4'(WORDS)) & (read_left != 4'd0);
@@ -555,14 +626,18 @@ module spill_pass (
   assign start_offset    = start_wrap ? {2'd0, target_slot - read_head.word[1:0]} : 4'd0;
   assign next_offset     = read_wrap ? {1'b0, read_offset[2:0] + 3'd1} : read_offset + 4'd1;
 
-  always_comb begin
-    if (raise_start) begin
-      raise_tag = {read_head.keep & (start_offset == (start_wrap ? 4'd7 : 4'd8)), read_head.cached, read_head.odd,
-                   start_offset};
-    end else begin
-      raise_tag = {read_keep & (next_offset == read_final), read_cached, read_odd, next_offset};
-    end
-  end
+  logic [6:0] start_tag;
+  logic [6:0] next_tag;
+  logic       start_keep;
+  logic       start_cached;
+  logic       start_odd;
+
+  assign start_keep   = read_head.keep;
+  assign start_cached = read_head.cached;
+  assign start_odd    = read_head.odd;
+  assign start_tag    = {start_keep & (start_offset == (start_wrap ? 4'd7 : 4'd8)), start_cached, start_odd, start_offset};
+  assign next_tag     = {read_keep & (next_offset == read_final), read_cached, read_odd, next_offset};
+  assign raise_tag    = raise_start ? start_tag : next_tag;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -598,7 +673,7 @@ module spill_pass (
         p0_req <= 1'b0;
       end
       if (raise_start | raise_next) begin
-        tag_write <= tag_write + 3'd1;
+        tag_write <= (tag_write == 3'(WORDS - 1)) ? 3'd0 : tag_write + 3'd1;
       end
     end
   end
@@ -606,23 +681,24 @@ module spill_pass (
   // ---- Word queue ----
   // An entry is claimed when its read is raised, so a raised request is never
   // withdrawn. The tag {keep, cached, odd, offset} follows the word.
+  // word_follow marks the entry behind the head one-hot, so the head load
+  // reads the queue through an AND-OR instead of a wide counter mux.
   assign arrival_tag = word_tag[word_write];
-  assign word_follow = word_read + 3'd1;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      word_write <= 3'd0;
-      word_read  <= 3'd0;
-      word_count <= 4'd0;
-      word_alloc <= 4'd0;
+      word_write  <= 3'd0;
+      word_follow <= WORDS'(2);
+      word_count  <= 4'd0;
+      word_alloc  <= 4'd0;
     end else begin
       word_count <= word_count + {3'd0, p0_rvalid} - {3'd0, word_pop};
       word_alloc <= word_alloc + {3'd0, raise_start | raise_next} - {3'd0, word_pop};
       if (p0_rvalid) begin
-        word_write <= word_write + 3'd1;
+        word_write <= (word_write == 3'(WORDS - 1)) ? 3'd0 : word_write + 3'd1;
       end
       if (word_pop) begin
-        word_read <= word_read + 3'd1;
+        word_follow <= {word_follow[WORDS-2:0], word_follow[WORDS-1]};
       end
     end
   end
@@ -631,9 +707,44 @@ module spill_pass (
     if (raise_start | raise_next) begin
       word_tag[tag_write] <= raise_tag;
     end
-    if (p0_rvalid) begin
-      word_data[word_write] <= p0_rdata;
+  end
+
+  for (genvar j = 0; j < WORDS; j++) begin : g_word
+    logic        word_clk;
+    logic [55:0] stored_word;
+
+    clock_gate u_word_gate (
+      .clk     (clk_root),
+      .enable  (p0_rvalid & (word_write == 3'(j))),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      stored_word <= p0_rdata;
     end
+
+    assign word_data[j] = stored_word;
+  end
+
+  // ---- Entry behind the head ----
+  logic [55:0]      follow_data;
+  logic [5:0]       follow_tag;
+  logic [WORDS-1:0] follow_column_data [56];
+  logic [WORDS-1:0] follow_column_tag  [6];
+
+  for (genvar b = 0; b < 56; b++) begin : g_follow_data
+    for (genvar j = 0; j < WORDS; j++) begin : g_entry
+      assign follow_column_data[b][j] = word_data[j][b];
+    end
+    assign follow_data[b] = |(follow_column_data[b] & word_follow);
+  end
+
+  for (genvar b = 0; b < 6; b++) begin : g_follow_tag
+    for (genvar j = 0; j < WORDS; j++) begin : g_entry
+      assign follow_column_tag[b][j] = word_tag[j][b];
+    end
+    assign follow_tag[b] = |(follow_column_tag[b] & word_follow);
   end
 
   // ---- Word head ----
@@ -668,8 +779,8 @@ module spill_pass (
 
   always_ff @(posedge clk_root) begin
     if (head_load) begin
-      head_data  <= head_behind ? word_data[word_follow] : p0_rdata;
-      head_lanes <= head_behind ? word_lanes(word_tag[word_follow][5:0]) : word_lanes(arrival_tag[5:0]);
+      head_data  <= head_behind ? follow_data : p0_rdata;
+      head_lanes <= head_behind ? word_lanes(follow_tag) : word_lanes(arrival_tag[5:0]);
     end
   end
 
@@ -683,14 +794,14 @@ module spill_pass (
   // MAC user has taken the run's own cached sample.
   localparam int CACHED = 33;
 
-  logic [27:0] cache [CACHED];
-  logic [5:0]  cache_count;
-  logic [5:0]  cache_oldest;
-  logic        cache_push;
-  logic        cache_pop;
-  logic [27:0] cache_value;
-  logic        cache_fresh;
-  logic        cache_clk;
+  logic [CACHED*28-1:0] cache;
+  logic [CACHED:0]      cache_oldest;
+  logic [27:0]          cache_select;
+  logic                 cache_push;
+  logic                 cache_pop;
+  logic [27:0]          cache_value;
+  logic                 cache_fresh;
+  logic                 cache_clk;
 
   assign cache_push = p0_rvalid & arrival_tag[6];
 
@@ -702,29 +813,39 @@ module spill_pass (
   );
 
   always_ff @(posedge cache_clk) begin
-    cache[0] <= p0_rdata[55:28];
-    for (int j = 1; j < CACHED; j++) begin
-      cache[j] <= cache[j - 1];
-    end
+    cache <= {cache[(CACHED-1)*28-1:0], p0_rdata[55:28]};
   end
 
+  // The oldest entry is marked one-hot, with bit 0 for an empty list, so
+  // its read is an AND-OR over the entries instead of a counter-driven mux.
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      cache_count  <= 6'd0;
-      cache_oldest <= 6'h3f;
+      cache_oldest <= (CACHED + 1)'(1);
       cache_fresh  <= 1'b0;
     end else begin
-      cache_count  <= cache_count + {5'd0, cache_push} - {5'd0, cache_pop};
-      cache_oldest <= cache_oldest + {5'd0, cache_push} - {5'd0, cache_pop};
-      cache_fresh  <= ~cache_pop & (cache_count != 6'd0);
+      if (cache_push & ~cache_pop) begin
+        cache_oldest <= {cache_oldest[CACHED-1:0], 1'b0};
+      end else if (cache_pop & ~cache_push) begin
+        cache_oldest <= {1'b0, cache_oldest[CACHED:1]};
+      end
+      cache_fresh <= ~cache_pop & ~cache_oldest[0];
     end
   end
 
   // The oldest entry is read through a register a cycle late. A push into a
   // filled list leaves the oldest value where it was, so the copy is current
   // unless the list was empty or popped in the cycle before.
+  logic [CACHED-1:0] cache_column [28];
+
+  for (genvar b = 0; b < 28; b++) begin : g_cache_bit
+    for (genvar j = 0; j < CACHED; j++) begin : g_entry
+      assign cache_column[b][j] = cache[j*28 + b];
+    end
+    assign cache_select[b] = |(cache_column[b] & cache_oldest[CACHED:1]);
+  end
+
   always_ff @(posedge clk_root) begin
-    cache_value <= cache[cache_oldest];
+    cache_value <= cache_select;
   end
 
   // ---- MAC user ----
@@ -774,13 +895,12 @@ module spill_pass (
   assign op_k    = (use_state == USE_CACHE) ? 4'd0 : (op_high ? head_lanes.high_k : head_lanes.low_k);
   assign op_live = ({1'b0, op_k} < use_limit) & ~use_header;
 
-  always_comb begin
-    if (use_state == USE_CACHE) begin
-      op_sample = cache_value;
-    end else begin
-      op_sample = op_high ? head_data[55:28] : head_data[27:0];
-    end
-  end
+  logic [27:0] head_low;
+  logic [27:0] head_high;
+
+  assign head_low  = head_data[27:0];
+  assign head_high = head_data[55:28];
+  assign op_sample = (use_state == USE_CACHE) ? cache_value : (op_high ? head_high : head_low);
 
   assign op_request = (((use_state == USE_CACHE) & cache_fresh) | ((use_state == USE_WORDS) & (word_count != 4'd0))) &
                       (~use_header | write_room);
@@ -819,16 +939,20 @@ module spill_pass (
         low_done   <= 1'b0;
         if (use_head.header & ~head_ready) begin
           use_state <= USE_HOLD;
+        end else if (use_head.cached) begin
+          use_state <= USE_CACHE;
         end else begin
-          use_state <= use_head.cached ? USE_CACHE : USE_WORDS;
+          use_state <= USE_WORDS;
         end
       end else if (pass_end) begin
         use_state <= USE_IDLE;
       end else begin
         case (use_state)
           USE_HOLD: begin
-            if (hold_ready) begin
-              use_state <= use_cached ? USE_CACHE : USE_WORDS;
+            if (hold_ready & use_cached) begin
+              use_state <= USE_CACHE;
+            end else if (hold_ready) begin
+              use_state <= USE_WORDS;
             end
           end
 
@@ -870,18 +994,19 @@ module spill_pass (
     logic [27:0] sample;
   } offer_t;
 
-  offer_t      offer [2];
   offer_t      offer_entry;
   offer_t      offer_head;
-  logic        offer_in;
-  logic        offer_out;
+  offer_t      offer_next;
   logic [1:0]  offer_count;
+  logic        head_offer_load;
+  logic        next_offer_load;
+  logic        head_offer_clk;
+  logic        next_offer_clk;
   logic        offer_take;
   logic        coeff_multiply;
 
   assign coeff_multiply     = coeff_state == COEFF_MULTIPLY;
   assign offer_room         = offer_count != 2'd2;
-  assign offer_head         = offer[offer_out];
   assign offer_take         = mac_gnt & ~coeff_multiply & (offer_count != 2'd0);
 
   assign offer_entry.header = use_header;
@@ -895,24 +1020,38 @@ module spill_pass (
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      offer_in    <= 1'b0;
-      offer_out   <= 1'b0;
       offer_count <= 2'd0;
     end else begin
       offer_count <= offer_count + {1'b0, op_grant} - {1'b0, offer_take};
-      if (op_grant) begin
-        offer_in <= ~offer_in;
-      end
-      if (offer_take) begin
-        offer_out <= ~offer_out;
-      end
     end
   end
 
-  always_ff @(posedge clk_root) begin
-    if (op_grant) begin
-      offer[offer_in] <= offer_entry;
-    end
+  // The head entry drives the MAC operands straight from its flops. The
+  // second entry moves up when the head is taken from a full queue.
+  assign head_offer_load = (offer_take & (offer_count == 2'd2)) |
+                           (op_grant & ((offer_count == 2'd0) | ((offer_count == 2'd1) & offer_take)));
+  assign next_offer_load = op_grant & (offer_count == 2'd1) & ~offer_take;
+
+  clock_gate u_head_offer_gate (
+    .clk     (clk_root),
+    .enable  (head_offer_load),
+    .scan_en (scan_en),
+    .gclk    (head_offer_clk)
+  );
+
+  clock_gate u_next_offer_gate (
+    .clk     (clk_root),
+    .enable  (next_offer_load),
+    .scan_en (scan_en),
+    .gclk    (next_offer_clk)
+  );
+
+  always_ff @(posedge head_offer_clk) begin
+    offer_head <= (offer_count == 2'd2) ? offer_next : offer_entry;
+  end
+
+  always_ff @(posedge next_offer_clk) begin
+    offer_next <= offer_entry;
   end
 
   // ---- Write-back ----
@@ -926,6 +1065,8 @@ module spill_pass (
   logic [3:0]  readout_k [READOUT_DELAY];
   logic [27:0] readout_sample [READOUT_DELAY];
 
+  logic [11:0] result_word;
+  logic        result_cached;
   logic [11:0] result_base;
   logic        result_odd;
   logic [4:0]  result_block;
@@ -945,6 +1086,7 @@ module spill_pass (
   logic [1:0]  write_in;
   logic [1:0]  write_out;
   logic [2:0]  write_count;
+  logic        write_take;
   logic [2:0]  write_pending;
   logic        write_push;
   logic        write_claim;
@@ -977,10 +1119,17 @@ module spill_pass (
   // the block's word base may change as soon as its descriptor is taken.
   always_ff @(posedge clk_root) begin
     if (descriptor_pop & use_head.header) begin
-      result_base  <= use_head.word - {11'd0, use_head.cached};
-      result_odd   <= use_head.odd;
-      result_block <= use_head.block;
+      result_word   <= use_head.word;
+      result_cached <= use_head.cached;
+      result_odd    <= use_head.odd;
+      result_block  <= use_head.block;
     end
+  end
+
+  // The base is taken one cycle after the descriptor, well before the
+  // first accumulator read of its block returns.
+  always_ff @(posedge clk_root) begin
+    result_base <= result_word - {11'd0, result_cached};
   end
 
   // ---- Cleaned sample ----
@@ -1011,6 +1160,7 @@ module spill_pass (
   assign write_push      = result_valid & result_last & (result_mask != 2'd0);
   assign write_claim     = op_grant & use_header & op_last;
   assign write_room      = (write_count + write_pending) < 3'(WRITES);
+  assign write_take      = (write_count != 3'd0) & (~write_req | write_gnt);
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -1018,18 +1168,24 @@ module spill_pass (
       write_in      <= 2'd0;
       write_out     <= 2'd0;
       write_count   <= 3'd0;
+      write_req     <= 1'b0;
       write_pending <= 3'd0;
     end else begin
       if (result_valid) begin
         assembly_mask <= result_last ? 2'd0 : result_mask;
       end
       write_pending <= write_pending + {2'd0, write_claim} - {2'd0, result_valid & result_last};
-      write_count   <= write_count + {2'd0, write_push} - {2'd0, write_gnt};
+      write_count   <= write_count + {2'd0, write_push} - {2'd0, write_take};
       if (write_push) begin
         write_in <= write_in + 2'd1;
       end
-      if (write_gnt) begin
+      if (write_take) begin
         write_out <= write_out + 2'd1;
+      end
+      if (write_take) begin
+        write_req <= 1'b1;
+      end else if (write_gnt) begin
+        write_req <= 1'b0;
       end
     end
   end
@@ -1038,17 +1194,52 @@ module spill_pass (
     if (result_valid & ~result_last) begin
       assembly <= result_data;
     end
-    if (write_push) begin
-      write_queue_addr[write_in] <= result_base + {8'd0, result_position[4:1]};
-      write_queue_mask[write_in] <= result_mask;
-      write_queue_data[write_in] <= result_data;
-    end
   end
 
-  assign write_req  = write_count != 3'd0;
-  assign write_addr = write_queue_addr[write_out];
-  assign write_mask = write_queue_mask[write_out];
-  assign write_data = write_queue_data[write_out];
+  logic [11:0] result_addr;
+
+  assign result_addr = result_base + {8'd0, result_position[4:1]};
+
+  for (genvar j = 0; j < WRITES; j++) begin : g_write
+    logic        write_clk;
+    logic [11:0] stored_addr;
+    logic [1:0]  stored_mask;
+    logic [55:0] stored_data;
+
+    clock_gate u_write_gate (
+      .clk     (clk_root),
+      .enable  (write_push & (write_in == 2'(j))),
+      .scan_en (scan_en),
+      .gclk    (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      stored_addr <= result_addr;
+      stored_mask <= result_mask;
+      stored_data <= result_data;
+    end
+
+    assign write_queue_addr[j] = stored_addr;
+    assign write_queue_mask[j] = stored_mask;
+    assign write_queue_data[j] = stored_data;
+  end
+
+  // The port is driven from a head register, because the write port lies
+  // across the die and the queue select has a wide fan-out.
+  logic head_write_clk;
+
+  clock_gate u_head_write_gate (
+    .clk     (clk_root),
+    .enable  (write_take),
+    .scan_en (scan_en),
+    .gclk    (head_write_clk)
+  );
+
+  always_ff @(posedge head_write_clk) begin
+    write_addr <= write_queue_addr[write_out];
+    write_mask <= write_queue_mask[write_out];
+    write_data <= write_queue_data[write_out];
+  end
 
   // ---- MAC operands ----
   logic [15:0] sample_i;
@@ -1057,29 +1248,15 @@ module spill_pass (
   assign sample_i = offer_head.live ? 16'($signed(offer_head.sample[13:0])) : 16'd0;
   assign sample_q = offer_head.live ? 16'($signed(offer_head.sample[27:14])) : 16'd0;
 
-  always_comb begin
-    if (coeff_multiply) begin
-      mac_req       = 1'b1;
-      mac_a_i       = tap_value[15:0];
-      mac_a_q       = tap_value[31:16];
-      mac_b_i       = main_value[15:0];
-      mac_b_q       = main_value[31:16];
-      mac_conj_b    = 1'b1;
-      mac_acc_sel   = 4'd0;
-      mac_acc_clear = 1'b0;
-      mac_acc_en    = 1'b0;
-    end else begin
-      mac_req       = offer_count != 2'd0;
-      mac_a_i       = offer_head.g_i;
-      mac_a_q       = offer_head.g_q;
-      mac_b_i       = sample_i;
-      mac_b_q       = sample_q;
-      mac_conj_b    = 1'b0;
-      mac_acc_sel   = offer_head.k;
-      mac_acc_clear = offer_head.clear;
-      mac_acc_en    = 1'b1;
-    end
-  end
+  assign mac_req       = coeff_multiply | (offer_count != 2'd0);
+  assign mac_a_i       = coeff_multiply ? tap_value[15:0] : offer_head.g_i;
+  assign mac_a_q       = coeff_multiply ? tap_value[31:16] : offer_head.g_q;
+  assign mac_b_i       = coeff_multiply ? main_value[15:0] : sample_i;
+  assign mac_b_q       = coeff_multiply ? main_value[31:16] : sample_q;
+  assign mac_conj_b    = coeff_multiply;
+  assign mac_acc_sel   = coeff_multiply ? 4'd0 : offer_head.k;
+  assign mac_acc_clear = ~coeff_multiply & offer_head.clear;
+  assign mac_acc_en    = ~coeff_multiply;
 
   // ---- Unused fields ----
   logic unused_fields;
@@ -1101,6 +1278,6 @@ module spill_pass (
   assign spill_finish = spill_active & (scan_state == SCAN_FINISH) & (descriptor_use == descriptor_write) &
                         (use_state == USE_IDLE) & (offer_count == 2'd0) & (ops_outstanding == 4'd0) & (word_alloc == 4'd0) &
                         ~p0_req &
-                        (write_count == 3'd0) & (write_pending == 3'd0);
+                        (write_count == 3'd0) & (write_pending == 3'd0) & ~write_req;
 
 endmodule

@@ -85,6 +85,7 @@ module tail_removal (
   restoration u_restoration (
     .clk_root     (clk_root),
     .rst_root_n   (rst_root_n),
+    .scan_en      (scan_en),
     .start        (restore_start),
     .mode         (restore_mode),
     .body_start   (restore_body_start),

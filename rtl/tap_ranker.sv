@@ -26,8 +26,7 @@ module tap_ranker (
   output logic [31:0] read_value
 );
 
-  localparam int         ENTRIES     = 32;
-  localparam logic [2:0] STEP_INSERT = 3'd5;
+  localparam int ENTRIES = 32;
 
   function automatic logic [16:0] magnitude(input logic [31:0] value);
     logic [16:0] part_i;
@@ -43,17 +42,18 @@ module tap_ranker (
   logic [8:0]  candidate_index;
   logic [31:0] candidate_value;
   logic [16:0] candidate_magnitude;
-  logic [2:0]  search_step;
+  logic [4:0]  probe_bit;
+  logic [4:0]  probe_mask;
   logic [4:0]  position;
   logic [5:0]  count;
-  logic [16:0] minimum;
   logic        finishing;
 
-  // Rank order of the slots; slots are written once and never move.
-  logic [4:0]  order          [ENTRIES];
-  logic [8:0]  slot_index     [ENTRIES];
-  logic [31:0] slot_value     [ENTRIES];
-  logic [16:0] slot_magnitude [ENTRIES];
+  // Slots are written once and never move, and order gives the slot of each
+  // rank. The magnitudes are kept by rank, so a probe reads them directly.
+  logic [4:0]  order      [ENTRIES];
+  logic [8:0]  slot_index [ENTRIES];
+  logic [31:0] slot_value [ENTRIES];
+  logic [16:0] ranked     [ENTRIES];
 
   // ---- Search ----
 
@@ -63,44 +63,32 @@ module tap_ranker (
   logic        searching;
   logic        inserting;
   logic        dropped;
-  logic [4:0]  probe_bit;
   logic [4:0]  probe;
-  logic [4:0]  access_address;
-  logic [4:0]  access_slot;
   logic [16:0] access_magnitude;
   logic        probe_holds;
   logic [4:0]  new_slot;
 
   assign full      = count[5];
-  assign searching = candidate_valid && (search_step != STEP_INSERT);
-  assign inserting = candidate_valid && (search_step == STEP_INSERT);
-  assign dropped   = searching && (search_step == 3'd0) && full && (candidate_magnitude <= minimum);
+  // The probe bit walks down one place a probe and is 0 for the insert
+  // step, and the mask holds the bits below it, so a probe is one OR.
+  assign searching = candidate_valid && (probe_bit != 5'd0);
+  assign inserting = candidate_valid && (probe_bit == 5'd0);
+  assign dropped   = searching && probe_bit[4] && full && (candidate_magnitude <= ranked[ENTRIES-1]);
   assign in_ready  = !candidate_valid || inserting || dropped;
 
-  assign probe_bit = 5'd1 << (3'd4 - search_step);
-  assign probe     = position | (probe_bit - 5'd1);
+  assign probe     = position | probe_mask;
 
-  always_comb begin
-    if (searching)
-      access_address = probe;
-    else if (inserting)
-      access_address = 5'd30;
-    else
-      access_address = read_address;
-  end
-
-  assign access_slot      = order[access_address];
-  assign access_magnitude = slot_magnitude[access_slot];
+  assign access_magnitude = ranked[probe];
   assign probe_holds      = ({1'b0, probe} < count) && (access_magnitude >= candidate_magnitude);
   assign new_slot         = full ? order[ENTRIES-1] : count[4:0];
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       candidate_valid <= 1'b0;
-      search_step     <= 3'd0;
+      probe_bit       <= 5'b10000;
+      probe_mask      <= 5'b01111;
       position        <= 5'd0;
       count           <= 6'd0;
-      minimum         <= 17'd0;
       finishing       <= 1'b0;
       done            <= 1'b0;
     end else if (clear) begin
@@ -111,19 +99,18 @@ module tap_ranker (
     end else begin
       if (in_ready) begin
         candidate_valid <= in_valid;
-        search_step     <= 3'd0;
+        probe_bit       <= 5'b10000;
+        probe_mask      <= 5'b01111;
         position        <= 5'd0;
       end else if (searching) begin
-        search_step <= search_step + 3'd1;
+        probe_bit  <= probe_bit >> 1;
+        probe_mask <= probe_mask >> 1;
         if (probe_holds)
           position <= position | probe_bit;
       end
 
-      if (inserting) begin
+      if (inserting)
         count <= count + {5'd0, !full};
-        if (full || count == 6'd31)
-          minimum <= (position == 5'd31) ? candidate_magnitude : access_magnitude;
-      end
 
       if (finish)
         finishing <= 1'b1;
@@ -142,18 +129,45 @@ module tap_ranker (
     end
   end
 
-  // ---- Order ----
+  // ---- Ranks ----
+  // Each rank at or below the insert position moves down one place, and
+  // the insert position takes the candidate.
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_rank
+    logic        rank_clock;
+    logic [16:0] stored_rank;
+    logic [4:0]  stored_order;
+    logic [16:0] above;
+    logic [4:0]  above_order;
+    logic        moves;
 
-  always_ff @(posedge clk_root) begin
-    if (inserting) begin
-      order[0] <= (position == 5'd0) ? new_slot : order[0];
-      for (int k = 1; k < ENTRIES; k++) begin
-        if (5'(k) == position)
-          order[k] <= new_slot;
-        else if (5'(k) > position)
-          order[k] <= order[k-1];
-      end
+    if (k == 0) begin : g_first
+      assign above       = candidate_magnitude;
+      assign above_order = new_slot;
+      assign moves       = position == 5'd0;
+    end else if (k == ENTRIES - 1) begin : g_last
+      assign above       = ranked[k-1];
+      assign above_order = order[k-1];
+      assign moves       = 1'b1;
+    end else begin : g_next
+      assign above       = ranked[k-1];
+      assign above_order = order[k-1];
+      assign moves       = position <= 5'(k);
     end
+
+    clock_gate u_rank_gate (
+      .clk     (clk_root),
+      .enable  (inserting && moves),
+      .scan_en (scan_en),
+      .gclk    (rank_clock)
+    );
+
+    always_ff @(posedge rank_clock) begin
+      stored_rank  <= (5'(k) == position) ? candidate_magnitude : above;
+      stored_order <= (5'(k) == position) ? new_slot : above_order;
+    end
+
+    assign ranked[k] = stored_rank;
+    assign order[k]  = stored_order;
   end
 
   // ---- Slots ----
@@ -170,23 +184,28 @@ module tap_ranker (
 
     logic [8:0]  stored_index;
     logic [31:0] stored_value;
-    logic [16:0] stored_magnitude;
 
     always_ff @(posedge slot_clock) begin
-      stored_index     <= candidate_index;
-      stored_value     <= candidate_value;
-      stored_magnitude <= candidate_magnitude;
+      stored_index <= candidate_index;
+      stored_value <= candidate_value;
     end
 
-    assign slot_index[k]     = stored_index;
-    assign slot_value[k]     = stored_value;
-    assign slot_magnitude[k] = stored_magnitude;
+    assign slot_index[k] = stored_index;
+    assign slot_value[k] = stored_value;
   end
 
   // ---- Read port ----
 
-  assign read_valid = done && ({1'b0, read_address} < count);
-  assign read_index = slot_index[access_slot];
-  assign read_value = slot_value[access_slot];
+  // The outputs are registered, one cycle after the address, because the
+  // coefficient step that reads them sits in another unit.
+  logic [4:0] read_slot;
+
+  assign read_slot = order[read_address];
+
+  always_ff @(posedge clk_root) begin
+    read_valid <= done && ({1'b0, read_address} < count);
+    read_index <= slot_index[read_slot];
+    read_value <= slot_value[read_slot];
+  end
 
 endmodule

@@ -104,22 +104,35 @@ module complex_mac (
     logic [5:0][32:0]  level_3;
     logic [3:0][32:0]  level_4;
     logic [2:0][32:0]  level_5;
+    logic [1:0][32:0]  pair;
     for (int group = 0; group < 5; group++) begin
-      level_1[2 * group +: 2] = carry_save(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+      pair = carry_save(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+      level_1[2 * group]     = pair[0];
+      level_1[2 * group + 1] = pair[1];
     end
-    level_1[11:10] = rows[16:15];
+    level_1[11] = rows[16];
+    level_1[10] = rows[15];
     for (int group = 0; group < 4; group++) begin
-      level_2[2 * group +: 2] = carry_save(level_1[3 * group], level_1[3 * group + 1], level_1[3 * group + 2]);
+      pair = carry_save(level_1[3 * group], level_1[3 * group + 1], level_1[3 * group + 2]);
+      level_2[2 * group]     = pair[0];
+      level_2[2 * group + 1] = pair[1];
     end
     for (int group = 0; group < 2; group++) begin
-      level_3[2 * group +: 2] = carry_save(level_2[3 * group], level_2[3 * group + 1], level_2[3 * group + 2]);
+      pair = carry_save(level_2[3 * group], level_2[3 * group + 1], level_2[3 * group + 2]);
+      level_3[2 * group]     = pair[0];
+      level_3[2 * group + 1] = pair[1];
     end
-    level_3[5:4] = level_2[7:6];
+    level_3[5] = level_2[7];
+    level_3[4] = level_2[6];
     for (int group = 0; group < 2; group++) begin
-      level_4[2 * group +: 2] = carry_save(level_3[3 * group], level_3[3 * group + 1], level_3[3 * group + 2]);
+      pair = carry_save(level_3[3 * group], level_3[3 * group + 1], level_3[3 * group + 2]);
+      level_4[2 * group]     = pair[0];
+      level_4[2 * group + 1] = pair[1];
     end
-    level_5[1:0] = carry_save(level_4[0], level_4[1], level_4[2]);
-    level_5[2]   = level_4[3];
+    pair = carry_save(level_4[0], level_4[1], level_4[2]);
+    level_5[0] = pair[0];
+    level_5[1] = pair[1];
+    level_5[2] = level_4[3];
     return carry_save(level_5[0], level_5[1], level_5[2]);
   endfunction
 

@@ -23,7 +23,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # ---- Legalization ----
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 global_connect
 

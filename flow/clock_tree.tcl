@@ -53,18 +53,27 @@ clock_tree_synthesis \
 
 # ---- Source net ----
 # The tree builder delays the divider flops on the clk_root input to the whole root tree's
-# latency, which puts that delay into clk_h and clk_q as well. Those delay buffers go, and
-# the divided trees are matched to the root tree below instead.
+# latency, which puts that delay into clk_h and clk_q as well. The delay buffers between the
+# clk_root pin and the divider flops go, and the divided trees are matched to the root tree
+# below instead.
 set source_delays {}
 foreach inst [$block getInsts] {
-    if {[string match delaybuf_*_clk_root [$inst getName]]} {
-        lappend source_delays [$inst getName]
+    set name [string map {\\ ""} [$inst getName]]
+    if {![string match clocks/* $name] || [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [driver_of $net]] ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        if {[string match delaybuf_* [$driver getName]] && [$driver getName] ni $source_delays} {
+            lappend source_delays [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
     }
 }
 if {[llength $source_delays]} {
     remove_buffers {*}$source_delays
 }
-puts "removed [llength $source_delays] delay buffers from the clk_root input"
+puts "removed [llength $source_delays] delay buffers from the clk_root input to the dividers"
 
 # ---- Trunk rule ----
 # Every tree net that drives only other tree buffers is a trunk or branch net and gets
@@ -102,7 +111,7 @@ puts "clock trunk rule on $trunk_nets nets"
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 
 write_db $build_dir/4_2_clock_tree.odb

@@ -7,10 +7,8 @@ source flow/open.tcl
 read_db $build_dir/5_1_global_route.odb
 source $platform_dir/setRC.tcl
 
-set_thread_count $thread_count
+set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 detailed_route \
-    -bottom_routing_layer $route_layer_bottom \
-    -top_routing_layer    $signal_layer_top \
     -output_drc           $build_dir/reports/5_2_route_drc.rpt \
     -droute_end_iter      $route_iterations \
     -or_seed              42 \

@@ -8,7 +8,6 @@ read_db $build_dir/2_2_macros.odb
 
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
-set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
 # ---- Free spans ----
@@ -87,34 +86,5 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
     error "ports on no edge: [lrange $unplaced 0 9]"
 }
-
-# ---- Clock generator region ----
-# The dividers, the tree source muxes and the reset wrappers are kept beside the west clock
-# and reset pins, so that every tree starts at the pins and clk_root reaches the divider
-# flops over a short net.
-set clock_pin [[lindex [[$block findBTerm clk_root] getBPins] 0] getBBox]
-set region_y  [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
-set region_x0 [$core xMin]
-set region_x1 [expr {[$core xMin] + round($clock_region_width * $units)}]
-set region_y0 [expr {$region_y - round($clock_region_height * $units / 2)}]
-set region_y1 [expr {$region_y + round($clock_region_height * $units / 2)}]
-set region [odb::dbRegion_create $block clock_generator]
-odb::dbBox_create $region $region_x0 $region_y0 $region_x1 $region_y1
-set group [odb::dbGroup_create $region clock_generator]
-set members 0
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    foreach pattern $clock_region_paths {
-        if {[string match $pattern $name]} {
-            $group addInst $inst
-            incr members
-            break
-        }
-    }
-}
-if {$members == 0} {
-    error "no instance matches the clock generator region"
-}
-puts "clock generator region holds $members instances"
 
 write_db $build_dir/2_3_pins.odb

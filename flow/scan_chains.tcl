@@ -136,14 +136,12 @@ foreach tree {half quarter ring} {
 }
 
 # ---- Stitching ----
-# The flops take the scan enable from the net that already reaches the clock gates.
-set scan_enable_net ""
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        set scan_enable_net [[$inst findITerm SCE] getNet]
-        break
-    }
+# The flops take the scan enable from the buffer that placement put on the port.
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $port_loads] != 1 || [[[lindex $port_loads 0] getMTerm] getName] ne "A"} {
+    error "scan_en does not drive exactly one port buffer"
 }
+set scan_enable_net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
 set out_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 
 set report [open $build_dir/reports/4_1_scan_chains.rpt w]
@@ -191,11 +189,26 @@ close $report
 # ---- Legalization and repair ----
 # The scan enable now reaches every flop and needs its buffer tree. Repair leaves nets under
 # case analysis alone, so the mode pins are freed for this step.
+# The clock nets are held meanwhile, because with test_mode free the repair took the bypass
+# muxes for logic and cloned them.
 global_connect
+set clock_nets [list [[$block findBTerm clk_root] getNet] [[$block findBTerm clk_ring] getNet]]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" || ($master eq "sg13g2_mux2_2" && [string match clocks* [$inst getName]])} {
+        lappend clock_nets [[$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
+    }
+}
+foreach net $clock_nets {
+    $net setDoNotTouch 1
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+foreach net $clock_nets {
+    $net setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 

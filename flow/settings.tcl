@@ -63,9 +63,6 @@ set pin_layer_vertical    Metal4
 set pin_layer_horizontal  Metal3
 set pin_width             0.30
 set pin_depth             1.00
-set clock_region_width    60.0
-set clock_region_height   60.0
-set clock_region_paths    {clocks/* root_reset/* half_reset/* quarter_reset/* ring_reset/*}
 
 # ---- Power grid ----
 set rail_width            0.44
@@ -92,6 +89,10 @@ set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size    8
 set clock_cluster_diameter 60
 set clock_buffer_distance 500
+
+# Sites and rows that legalization may move a cell after the tree and repair. The default
+# window (500 sites, 100 rows) left clock buffers unplaced beside the header search.
+set legal_displacement    {1500 300}
 
 # ---- Clock tree repair ----
 set setup_margin          0.0

@@ -20,7 +20,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # ---- Legalization ----
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 global_connect
 

@@ -8,10 +8,11 @@ Runs
 ====
 
 Every flow run that decided something is listed below, with the RTL commit it
-used. Setup figures are clk_root at the slow corner after detailed placement,
-with 5% derates, the specification's uncertainty, ideal clocks and placement
-parasitics. Hold, global-route overflow and DRC are not measured before the
-clock tree and routing, and are marked as not run.
+used. Setup figures are clk_root at the slow corner, with 5% derates and the
+specification's uncertainty, after detailed placement with ideal clocks and
+placement parasitics unless the stage column says otherwise. Hold, global-route
+overflow and DRC are not measured before the clock tree and routing, and are
+marked as not run.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +94,28 @@ clock tree and routing, and are marked as not run.
      - not run
      - 1.58
      - r05_mac_split.rst
+   * - r06
+     - 38b83a7
+     - 28
+     - detailed routing of the r05 placement, stopped in iteration 3
+     - -3.44 after the tree, worst path repaired only
+     - not read
+     - 7,538 hold buffers at the fast corner
+     - 0
+     - 6,134 router violations after iteration 2
+     - 1.58
+     - r06_first_clock_tree.rst
+   * - r07
+     - ec8f12f
+     - 28
+     - detailed placement
+     - -1.63
+     - -205
+     - not run
+     - not run
+     - not run
+     - 1.41
+     - r07_pipelined_units.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -880,7 +880,8 @@ of spill pass B at 49,016 cycles (50,549 at 28 lanes). PN420 and PN595 leave
 The outline is 4:1, with the front end on the north long edge and the
 transform block on the south long edge. Utilization counts standard cells and
 macros over the core area, and it is 52% with the synthesized netlist. The
-main sizes follow from the macro LEF sizes and the cell estimate.
+main sizes follow from the macro LEF sizes and the synthesized cell area of
+the frozen RTL (commit ec8f12f, run r07), with synthesis buffers removed.
 
 .. list-table::
    :header-rows: 1
@@ -896,29 +897,36 @@ main sizes follow from the macro LEF sizes and the cell estimate.
      - 0.159 mm2
      - 2 x 416.64 um x 191.34 um
    * - Macro area
-     - 2.27 mm2
+     - 2.271 mm2
      -
    * - Standard cells
-     - about 0.62 mm2
-     - About 32,000 cells, estimate until the first synthesis
+     - 1.409 mm2
+     - 62,993 cells after synthesis
    * - Core area
-     - about 5.56 mm2
-     - (2.27 + 0.62) / 0.52
+     - 7.059 mm2
+     - (2.271 + 1.409) / 0.52
    * - Core outline
-     - about 4,716 um x 1,179 um
-     - 4:1
+     - 5,320.3 um x 1,326.8 um
+     - 4:1, rounded to the site and row grid
+   * - Die outline
+     - 5,340.7 um x 1,345.2 um
+     - Core with 10.08 um and 7.56 um margins
    * - Rows
-     - 312
-     - 1,179 um / 3.78 um
+     - 351
+     - 1,326.8 um / 3.78 um
    * - Macro rows
      - 2 x 336.46 um (89 rows each)
-     - One row of buffers per branch
+     - One row of frame buffers per branch
    * - Center band
-     - about 506 um (134 rows)
+     - about 654 um (173 rows)
      - Core height less both macro rows
    * - Opening in each macro row
-     - about 1,578 um
+     - about 2,182 um
      - Core width less 4 x 784.48 um
+
+The plan estimated 0.62 mm2 of cells (32,000 cells). The synthesized block is
+about twice that, within the specification's ceiling of 64,000 cells, and the
+outline grows with it.
 
 Branch A's four frame buffers form the north row and branch B's the south
 row, two at each end of a central opening. They are flush with the core edge

@@ -117,3 +117,8 @@ the root mux there, it balanced the ungated registers to the nested clock-gate
 subtrees with up to 45 delay buffers in series. The root tree then read 5.5 to
 11.4 ns at the slow corner, against 2.5 to 4.0 ns with the clock generator
 placed with its loads.
+
+RTL freeze is declared at commit ec8f12f with this run's figures: 1,408,989
+um2 of standard cells (62,993 cells after synthesis, buffers removed),
+2,271,009 um2 of macros, a core of 5,320.3 x 1,326.8 um and a die of 5,340.7
+x 1,345.2 um. The outline is held by goals in the sign-off configuration.

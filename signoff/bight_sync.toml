@@ -6,10 +6,14 @@ include = "signoff/bight_sync.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The flow's build folder; another run's folder is given with -D flow_build=PATH.
+[vars]
+flow_build = "build/bight_sync"
+
 [files]
-synth = "build/bight_sync/1_synth.v"
-odb   = "build/bight_sync/6_final.odb"
-gds   = "build/bight_sync/6_final.gds"
+synth = "$flow_build/1_synth.v"
+odb   = "$flow_build/6_final.odb"
+gds   = "$flow_build/6_final.gds"
 
 # ---- modes ----
 [[mode]]
@@ -99,3 +103,21 @@ input_ns  = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ---- Outline at RTL freeze ----
+# Core and die from 52% utilization and the 4:1 outline with the frozen RTL (run r07).
+[[goal]]
+figure = "core_width_um"
+max    = 5320.33
+
+[[goal]]
+figure = "core_height_um"
+max    = 1326.79
+
+[[goal]]
+figure = "die_width_um"
+max    = 5340.66
+
+[[goal]]
+figure = "die_height_um"
+max    = 1345.25

@@ -379,24 +379,34 @@ module bight_sync_tb;
              (frame_window_count > 0) ? frame_window_sample[frame_window_count - 1] : -1);
   endtask
 
-  // PN420 headers of -512 (1 + j) per chip on both branches, from header chip 82 on, so that
-  // the first correlation window fills exactly with the first sample. Only the first
-  // header_frames frames carry a header.
-  task automatic build_lock_stimulus(input int count, input int header_frames);
+  function automatic logic [11:0] noise_value();
+    return 12'($urandom_range(0, 2047) - 1024);
+  endfunction
+
+  // Headers of 512 (1 + j) per chip from the first chip of the m-sequence core on, so that the
+  // first correlation window fills exactly with the first sample. Only the first header_frames
+  // frames carry a header, and with both_branches at 0 branch B carries noise alone.
+  // The headers keep the reference's own chip signs. An inverted header would also peak at
+  // 510, but with every chip wrong, which hides a miscounted chip.
+  task automatic build_lock_stimulus(input int count, input int header_frames,
+                                     input int mode = MODE_PN420, input bit both_branches = 1'b1);
     logic [1022:0] chips;
+    int period;
     int position;
     int frame;
     logic [11:0] chip_value;
-    chips = m_sequence(255);
+    period = (mode == MODE_PN420) ? 255 : (mode == MODE_PN595) ? 1023 : 511;
+    chips  = m_sequence(period);
     for (int k = 0; k < count; k++) begin
-      position = (k + 82) % frame_length(MODE_PN420);
-      frame    = (k + 82) / frame_length(MODE_PN420);
-      if (position < header_length(MODE_PN420) && frame < header_frames) begin
-        chip_value  = chips[(position - 82 + 255) % 255] ? 12'sd512 : -12'sd512;
+      position = (k + core_start(mode)) % frame_length(mode);
+      frame    = (k + core_start(mode)) / frame_length(mode);
+      if (position < header_length(mode) && frame < header_frames) begin
+        chip_value  = chips[(position - core_start(mode) + period) % period] ? -12'sd512 : 12'sd512;
         stimulus[k] = {chip_value, chip_value, chip_value, chip_value};
+        if (!both_branches)
+          stimulus[k][23:0] = {noise_value(), noise_value()};
       end else begin
-        stimulus[k] = {12'($urandom_range(0, 2047) - 1024), 12'($urandom_range(0, 2047) - 1024),
-                       12'($urandom_range(0, 2047) - 1024), 12'($urandom_range(0, 2047) - 1024)};
+        stimulus[k] = {noise_value(), noise_value(), noise_value(), noise_value()};
       end
     end
     sample_count = count;
@@ -1705,6 +1715,22 @@ module bight_sync_tb;
     if (fe_lock_now)
       mismatch("fe_lock still high after the headers stopped");
     $display("lock lost around %0.1f ns, %0d acknowledges showed the set", lost_time, collisions);
+
+    // Branch A alone locked in PN595
+    build_lock_stimulus(frame_length(MODE_PN595) + 300, 2, MODE_PN595, 1'b0);
+    watchdog_ns = $realtime + (sample_count * 16.0 + 100000.0) * period_ns;
+    @(posedge clk_root);
+    #(period_ns * random_fraction());
+    core_reset(CORE_RESET_CYCLES);
+    restart_compare(1'b0);
+    cfo_ignored = 1'b1;
+    stream_case_after_release();
+    wait_ring(SNAPSHOT_CYCLES + 4);
+    expect_register_bits(REG_STATUS, 16'h01CF, 16'h0005, "branch A alone in PN595");
+    expect_register(REG_ERRORS, 16'h0000, "branch A alone in PN595");
+    expect_register(REG_FRAMES, 16'h0000, "branch A alone in PN595");
+    if (fe_lock_now)
+      mismatch("branch A alone in PN595: fe_lock is high");
   endtask
 
   // ---- Runs: forwarded clocks ----

@@ -76,8 +76,10 @@ if {[llength $source_delays]} {
 puts "removed [llength $source_delays] delay buffers from the clk_root input to the dividers"
 
 # ---- Trunk rule ----
-# Every tree net that drives only other tree buffers is a trunk or branch net and gets
-# double width and double spacing on Metal4 and Metal5. Leaf nets keep the default rule.
+# A tree net that drives only other tree buffers and spans at least the trunk length is a
+# trunk, and gets double width and double spacing on Metal4 and Metal5. Leaf and short
+# branch nets keep the default rule: with the rule on every inner net (1,259 of them) global
+# routing did not converge.
 set trunk_rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer_name {Metal4 Metal5} {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -85,6 +87,7 @@ foreach layer_name {Metal4 Metal5} {
     $layer_rule setWidth   [expr {2 * [$layer getWidth]}]
     $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
+set units [$block getDbUnitsPerMicron]
 set trunk_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -92,7 +95,12 @@ foreach net [$block getNets] {
     }
     set loads 0
     set buffers 0
+    set xs {}
+    set ys {}
     foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
         if {[$iterm isInputSignal]} {
             incr loads
             if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
@@ -100,7 +108,11 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$loads > 0 && $loads == $buffers} {
+    if {$loads == 0 || $loads != $buffers} {
+        continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    if {$span >= $clock_trunk_span} {
         $net setNonDefaultRule $trunk_rule
         incr trunk_nets
     }

@@ -11,7 +11,8 @@ source $platform_dir/setRC.tcl
 
 # ---- Layers ----
 # Metal1 holds the cell rails and pins, so signals route on Metal2 to Metal5. Metal2 and
-# Metal3 carry most pin access and get the larger reductions.
+# Metal3 carry most pin access and get the larger reductions. With 0.65 and 0.5 there the
+# repaired block did not converge in 90 extra iterations.
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -24,7 +25,10 @@ filler_placement $fill_cells
 check_placement -verbose
 
 # ---- Routing ----
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
+# The route is kept with any overflow that is left, so that its map can be read and detailed
+# routing can still try; the overflow is printed in the congestion report.
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion.rpt \
+    -allow_congestion -verbose
 
 # ---- Antennas ----
 repair_antennas -ratio_margin 30 -iterations 5

@@ -89,6 +89,7 @@ set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size    8
 set clock_cluster_diameter 60
 set clock_buffer_distance 500
+set clock_trunk_span      400.0
 
 # Sites and rows that legalization may move a cell after the tree and repair. The default
 # window (500 sites, 100 rows) left clock buffers unplaced beside the header search.
@@ -101,9 +102,9 @@ set hold_margin           0.05
 
 # ---- Routing ----
 set route_layer_bottom    Metal2
-set route_adjustments     {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments     {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_iterations      64
+set route_iterations      24
 
 # ---- Timing ----
 set func_sdc              constraints/bight_sync.func.sdc

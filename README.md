@@ -43,9 +43,9 @@ are those at which the figure was taken.
 | Clock skew, slow corner | 0.6 ns in each domain and across crossings | 2.84 ns root, 0.70 ns half, up to 2.79 ns across | run r08, `make report-clocks` |
 | Hold at slow and fast | 0 after 50 ps uncertainty | repaired in the flow with 11,880 functional and 5,953 shift-mode buffers | run r08 |
 | Static IR drop | 3% per rail | ROUTED_IR | ROUTED_SOURCE |
-| Testbench | all runs pass | 12 of 12 | `signoff run --only bench`, commit ec8f12f |
+| Testbench | all runs pass | 12 of 12 | `signoff run --only bench`, commit 2341f2f |
 | Coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | MUTANT_FIGURE | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open, five survivors no port shows), 18 of 20 | `signoff run --only mutants`, commit 2341f2f |
 | Constraints before routing | no failures | lock, constrained, exceptions and sdc pass | `signoff run --early` on the run r07 placement |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in

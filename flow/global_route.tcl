@@ -18,20 +18,26 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# ---- Fill ----
-# Filler cells go in ahead of routing, which then routes around them cleanly. The kit's
-# decap cells break a Metal1 rule and are left out.
-filler_placement $fill_cells
-check_placement -verbose
-
 # ---- Routing ----
 # The route is kept with any overflow that is left, so that its map can be read and detailed
-# routing can still try; the overflow is printed in the congestion report.
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion.rpt \
+# routing can still try; the overflow is printed in the congestion report. On the repaired r07
+# netlist 30 extra iterations did not clear it, and each round then took 30 minutes.
+global_route -congestion_iterations $congestion_passes -congestion_report_file $build_dir/reports/5_1_congestion.rpt \
     -allow_congestion -verbose
 
 # ---- Antennas ----
-repair_antennas -ratio_margin 30 -iterations 5
+# Each repair pass reroutes globally with the same congestion loop, which on the repaired
+# r07 netlist ran on past 10 minutes, so the pass count is a setting and 0 leaves the
+# antennas to the checks after detailed routing.
+if {$antenna_passes > 0} {
+    repair_antennas -ratio_margin 30 -iterations $antenna_passes
+    check_placement -verbose
+}
+
+# ---- Fill ----
+# Filler cells go in after the antenna diodes and ahead of detailed routing, which then
+# routes around them cleanly. The kit's decap cells break a Metal1 rule and are left out.
+filler_placement $fill_cells
 check_placement -verbose
 
 write_db $build_dir/5_1_global_route.odb

@@ -104,7 +104,12 @@ set hold_margin           0.05
 set route_layer_bottom    Metal2
 set route_adjustments     {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_iterations      24
+# Detailed routing stops after five iterations and antenna repair is off, which bounds a
+# full run to about two hours while the repaired netlist still overflows. Both leave
+# violations that the sign-off run lists.
+set route_iterations      5
+set congestion_passes     5
+set antenna_passes        0
 
 # ---- Timing ----
 set func_sdc              constraints/bight_sync.func.sdc

@@ -232,12 +232,28 @@ RTL was written. They are not fixed yet, and each stands in the pending list.
      - Medium
      - The specification must state the outcome. ``+test=slip`` runs with
        the spill pass off meanwhile.
-   * - The CFO of a PN420 or PN945 header is produced two samples after the
-       header's last sample, not when that sample arrives.
+   * - The CFO of a header is sent about 400 root cycles after the header's
+       last sample (about 850 in PN595), since the angle unit is bit-serial.
      - Low
-     - The specification or the RTL must change.
+     - The specification gives no latency. It must bound it, or the RTL
+       must change.
    * - The PN420 and PN945 CFO from sign products over the cyclic extension
        reads about 65 to 70% of a 400 Hz offset in the reference model.
      - Medium
      - Open. A full-precision correlation over the buffered samples would
        remove the bias.
+   * - The clock generator cannot sit beside the west pins as the floorplan
+       places it. Held there, the tree builder clones the quarter-rate mux
+       next to its far sinks, and the clone carries no generated clock (run
+       r07).
+     - Medium
+     - The clock generator is placed with its loads. The divided trees then
+       start about 2 mm into the block, and the clock report misses the
+       insertion and skew targets (runs r06 and r08).
+   * - Nested clock gates (MAC accumulators behind the MAC gate, ranker ranks,
+       spill pass queue entries) give the root tree a latency spread of
+       3.3 ns at the slow corner, which hold repair answers with about 18,000
+       buffers (run r08).
+     - High
+     - Open. The gates need a tree built and balanced level by level, or
+       fewer levels of gating.

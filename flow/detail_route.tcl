@@ -14,5 +14,6 @@ detailed_route \
     -or_seed              42 \
     -verbose              1
 
-check_antennas -report_file $build_dir/reports/5_2_antennas.rpt
+# The database is written first: the session crashed once after routing had ended.
 write_db $build_dir/5_2_detail_route.odb
+check_antennas -report_file $build_dir/reports/5_2_antennas.rpt

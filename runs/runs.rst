@@ -116,6 +116,17 @@ marked as not run.
      - not run
      - 1.41
      - r07_pipelined_units.rst
+   * - r08
+     - ec8f12f
+     - 28
+     - detailed routing of the r07 placement (6 iterations)
+     - -5.47 after hold repair, slow corner, placement parasitics
+     - not read
+     - 12,086 functional and 5,976 shift hold buffers
+     - 122 gcells after 5 passes
+     - 506 router violations
+     - 1.41
+     - r08_first_gds.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

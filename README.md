@@ -21,8 +21,9 @@ responses, and a register ring node on its own clock holds configuration and sta
 The picture shows the placed block of run r07 (macros blue, cell density grey, signal pins red).
 It is drawn by `flow/picture.py` from `make picture`.
 
-The block is not signed off. Its flow runs from synthesis to GDS, but placed clk_root timing,
-the clock trees and the hold repair are not closed, and the whole sign-off run has open items.
+The block is not signed off. Its flow is written from synthesis to GDS and has routed the frozen
+RTL, but placed clk_root timing, the clock trees, the hold repair and routing are not closed, and
+the whole sign-off run has not been made on a final database yet.
 
 ## Targets and results
 
@@ -39,10 +40,11 @@ are those at which the figure was taken.
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | run r07 |
 | clk_root setup, placed, slow corner | slack at least -0.41 ns at placement, 0 at sign-off | -1.63 ns (TNS -205 ns, 575 endpoints) | run r07, commit ec8f12f |
 | clk_h and clk_q setup, placed | 0 | +3.00 ns and +5.57 ns | run r07 |
-| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 3.9 to 7.2 ns root, 4.4 to 5.5 ns half, 3.9 to 4.4 ns quarter | run r08 before repair, `make report-clocks` |
-| Clock skew, slow corner | 0.6 ns in each domain and across crossings | 2.84 ns root, 0.70 ns half, up to 2.79 ns across | run r08, `make report-clocks` |
-| Hold at slow and fast | 0 after 50 ps uncertainty | repaired in the flow with 11,880 functional and 5,953 shift-mode buffers | run r08 |
-| Static IR drop | 3% per rail | ROUTED_IR | ROUTED_SOURCE |
+| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 4.1 to 7.4 ns root, 4.6 to 5.7 ns half, 4.1 to 4.6 ns quarter | run r08 before repair, `make report-clocks` |
+| Clock skew, slow corner | 0.6 ns in each domain and across crossings | 2.85 ns root, 0.64 ns half, up to 2.79 ns across | run r08, `make report-clocks` |
+| Hold at slow and fast | 0 after 50 ps uncertainty | repaired in the flow with 12,086 functional and 5,976 shift-mode buffers, setup then -5.47 ns | run r08 |
+| Routing | no overflow, no violations | 122 gcells of global overflow, 506 router violations after six iterations | run r08 |
+| Static IR drop | 3% per rail | not analysed yet: the sign-off run needs the final database | |
 | Testbench | all runs pass | 12 of 12 | `signoff run --only bench`, commit 2341f2f |
 | Coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open, five survivors no port shows), 18 of 20 | `signoff run --only mutants`, commit 2341f2f |
@@ -69,7 +71,9 @@ shift, four-state reset, reset-edge, clock-pair slack, clock tree, utilization) 
 
 Open: placed clk_root timing (-1.63 ns against -0.41 ns), the clock trees' insertion and skew
 (the tree builder balances the nested clock-gate subtrees poorly), the hold repair that this
-skew makes large, and the items of `signoff/pending`.
+skew makes large, global-route overflow and router violations, antenna repair, the final views,
+the full sign-off run on a final database, and the items of `signoff/pending`. The mutant bar is
+one short (25 of 30), with five survivors that no port or register shows.
 
 ## Layout of the repository
 

@@ -57,13 +57,17 @@ were already in every free site, so the fillers now go in after it.
 Detailed routing on eight threads ran its six iterations in 40.5 minutes and
 ended with 506 violations (60,549 after the first iteration, 18,701, 15,835,
 674 and 506 after the last ones that were read). The session then crashed
-after the router's post-processing, before the database was written, so the
-stage now writes its database ahead of the antenna check, and the route was
-started again.
+in the router's post-processing, before the database was written. The stage
+now writes its database ahead of the antenna check, and the route was run
+again: it repeated the same counts (60,549, 18,701, 15,835, 674 and 506) in
+42.4 minutes and crashed at the same step (``[INFO DRT-0180] Post
+processing.`` followed by signal 11). The crash is inside detailed_route, so
+no routed database, GDS or final netlist exists from this run. Likely causes to
+try first are the trunk rule on 166 clock nets and the DRC report option.
 
 What was not run in this record: antenna repair (off), timing at global route
-(the report crashed the timer after the database was written), and, at the
-time of writing, the final views, the GDS and the whole sign-off run. The
+(the report crashed the timer after the database was written), the final
+views, the GDS and the whole sign-off run. The
 function and logic groups of the sign-off command were run on this run's
 synthesized netlist: design, size, bench (16 of 16) and coverage pass, gate
 simulation passes its twelve runs on the synthesized netlist, and mutants is

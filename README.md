@@ -22,8 +22,9 @@ The picture shows the placed block of run r07 (macros blue, cell density grey, s
 It is drawn by `flow/picture.py` from `make picture`.
 
 The block is not signed off. Its flow is written from synthesis to GDS and has routed the frozen
-RTL, but placed clk_root timing, the clock trees, the hold repair and routing are not closed, and
-the whole sign-off run has not been made on a final database yet.
+RTL, but the router crashed in its post-processing before the routed database was written, so no
+GDS exists yet (run r08). Placed clk_root timing, the clock trees, the hold repair and routing are
+not closed, and the whole sign-off run has not been made on a final database.
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ are those at which the figure was taken.
 | Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 4.1 to 7.4 ns root, 4.6 to 5.7 ns half, 4.1 to 4.6 ns quarter | run r08 before repair, `make report-clocks` |
 | Clock skew, slow corner | 0.6 ns in each domain and across crossings | 2.85 ns root, 0.64 ns half, up to 2.79 ns across | run r08, `make report-clocks` |
 | Hold at slow and fast | 0 after 50 ps uncertainty | repaired in the flow with 12,086 functional and 5,976 shift-mode buffers, setup then -5.47 ns | run r08 |
-| Routing | no overflow, no violations | 122 gcells of global overflow, 506 router violations after six iterations | run r08 |
+| Routing | no overflow, no violations | 122 gcells of global overflow, 506 router violations after six iterations, then a router crash before the database was written | run r08 |
 | Static IR drop | 3% per rail | not analysed yet: the sign-off run needs the final database | |
 | Testbench | all runs pass | 12 of 12 | `signoff run --only bench`, commit 2341f2f |
 | Coverage | 90% of lines and branches | passes | `signoff run --only coverage` |

@@ -16,6 +16,7 @@ module clock_generator (
   logic       divider_run_meta;
   logic       divider_run;
   logic [1:0] count;
+  logic [1:0] phase_count;
 
   // ---- Divider reset ----
   // The divider flops have no asynchronous clear. rst_n reaches the counter only through
@@ -35,7 +36,19 @@ module clock_generator (
     end
   end
 
-  assign phase = count;
+  // ---- Root-domain phase ----
+  // The counter is clocked ahead of every tree, about 3 ns before the root registers, so
+  // the root logic takes its phase from this copy on the root tree. It loads 00 with the
+  // counter and counts down with it, so it equals count in every cycle.
+  always_ff @(posedge clk_root_tree) begin
+    if (!divider_run) begin
+      phase_count <= 2'b00;
+    end else begin
+      phase_count <= phase_count - 2'd1;
+    end
+  end
+
+  assign phase = phase_count;
 
   // ---- Tree sources ----
   // The root source passes a copy of the bypass mux to match the divided trees.

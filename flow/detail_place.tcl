@@ -11,6 +11,14 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 
 # ---- Legalization ----
 detailed_placement
+
+# ---- Setup repair ----
+# Sizing and buffering on the legal placement, at the slow corner. Synthesis leaves one-size
+# gates on wide fan-outs (the lane controller's busy flag reached 1.5 ns in one NAND), and
+# placed timing is judged after this repair.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $place_repair_tns -skip_last_gasp
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

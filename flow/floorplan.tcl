@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # floorplan.tcl
-# Core outline at the planned utilization, rows and tracks
+# Core outline at the frozen size, rows and tracks
 # -----------------------------------------------------------------------------
 
 source flow/open.tcl
@@ -20,9 +20,7 @@ read_sdc $func_sdc
 remove_buffers
 
 # ---- Outline ----
-# OpenROAD counts standard cells and macros against the core, which is 4:1.
-initialize_floorplan -site $site -utilization $utilization_pct -aspect_ratio [expr {1.0 / $aspect_width}] \
-    -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
+initialize_floorplan -site $site -die_area $die_outline -core_area $core_outline
 
 # ---- Tracks ----
 foreach layer $track_layers {

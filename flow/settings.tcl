@@ -31,10 +31,12 @@ set pass_buffer           {sg13g2_buf_1 A X}
 set repair_dont_use       {sg13g2_buf_1}
 
 # ---- Floorplan ----
+# The outline was sized at RTL freeze from 52% utilization and the 4:1 aspect (run r07), and
+# is fixed from then on, so that a later netlist cannot move the block's edges.
 set utilization_pct       52
 set aspect_width          4.0
-set core_margin_x         10.08
-set core_margin_y         7.56
+set die_outline           {0 0 5340.655 1345.245}
+set core_outline          {10.08 7.56 5330.40 1334.34}
 set site                  CoreSite
 set track_layers          {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x         0.48
@@ -78,6 +80,7 @@ set sram_strap_pitch      30.24
 
 # ---- Placement ----
 set place_density         0.62
+set place_repair_tns      100
 set signal_layer_bottom   Metal1
 set signal_layer_top      Metal5
 set clock_layer_bottom    Metal4
@@ -91,25 +94,36 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 500
 set clock_trunk_span      400.0
 
+# Clock gates drive one buffer beside them when their output spans more than this.
+set gate_drive_span       100.0
+set gate_driver           sg13g2_buf_16
+
+# Early subtrees are padded until they lie within the window below the latest register.
+# The steps are the delay cells' slow-corner delays ahead of one buffer, largest first.
+set balance_window        0.45
+set balance_passes        1
+set balance_steps         {0.6 sg13g2_dlygate4sd3_1 0.3 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd1_1}
+set balance_step_minimum  0.2
+set sram_clock_lead       0.5
+set sram_clock_buffer     sg13g2_buf_8
+
 # Sites and rows that legalization may move a cell after the tree and repair. The default
 # window (500 sites, 100 rows) left clock buffers unplaced beside the header search.
 set legal_displacement    {1500 300}
 
 # ---- Clock tree repair ----
 set setup_margin          0.0
-set setup_repair_tns      0
+set setup_repair_tns      100
 set hold_margin           0.05
 
 # ---- Routing ----
 set route_layer_bottom    Metal2
 set route_adjustments     {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# Detailed routing stops after five iterations and antenna repair is off, which bounds a
-# full run to about two hours while the repaired netlist still overflows. Both leave
-# violations that the sign-off run lists.
-set route_iterations      5
+# Detailed routing ends when clean or after this many iterations.
+set route_iterations      30
 set congestion_passes     5
-set antenna_passes        0
+set antenna_passes        3
 
 # ---- Timing ----
 set func_sdc              constraints/bight_sync.func.sdc

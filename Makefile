@@ -22,7 +22,7 @@ TIMING    = flow/timing_table.tcl
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_5_grid.odb
 place:     $(BUILD_DIR)/3_3_place.odb check-floorplan
-clock:     $(BUILD_DIR)/4_4_shift_repair.odb
+clock:     $(BUILD_DIR)/4_6_shift_repair.odb
 route:     $(BUILD_DIR)/5_2_detail_route.odb
 gds:       $(BUILD_DIR)/6_final.gds
 views:     $(BUILD_DIR)/views/bight_sync_fast.lib
@@ -94,16 +94,24 @@ $(STAMPS)/clock_tree.sha: $(BUILD_DIR)/4_1_scan_chains.odb flow/clock_tree.tcl $
 $(BUILD_DIR)/4_2_clock_tree.odb: $(STAMPS)/clock_tree.sha
 	$(call openroad_stage,clock_tree)
 
-$(STAMPS)/clock_repair.sha: $(BUILD_DIR)/4_2_clock_tree.odb flow/clock_repair.tcl $(TIMING) $(STAGE) $(SDC) FORCE
-$(BUILD_DIR)/4_3_clock_repair.odb: $(STAMPS)/clock_repair.sha
+$(STAMPS)/clock_balance.sha: $(BUILD_DIR)/4_2_clock_tree.odb flow/clock_balance.tcl $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/4_3_clock_balance.odb: $(STAMPS)/clock_balance.sha
+	$(call openroad_stage,clock_balance)
+
+$(STAMPS)/clock_repair.sha: $(BUILD_DIR)/4_3_clock_balance.odb flow/clock_repair.tcl $(TIMING) $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/4_4_clock_repair.odb: $(STAMPS)/clock_repair.sha
 	$(call openroad_stage,clock_repair)
 
-$(STAMPS)/shift_repair.sha: $(BUILD_DIR)/4_3_clock_repair.odb flow/shift_repair.tcl $(STAGE) $(SDC) FORCE
-$(BUILD_DIR)/4_4_shift_repair.odb: $(STAMPS)/shift_repair.sha
+$(STAMPS)/hold_repair.sha: $(BUILD_DIR)/4_4_clock_repair.odb flow/hold_repair.tcl $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/4_5_hold_repair.odb: $(STAMPS)/hold_repair.sha
+	$(call openroad_stage,hold_repair)
+
+$(STAMPS)/shift_repair.sha: $(BUILD_DIR)/4_5_hold_repair.odb flow/shift_repair.tcl $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/4_6_shift_repair.odb: $(STAMPS)/shift_repair.sha
 	$(call openroad_stage,shift_repair)
 
 # ---- Routing ----
-$(STAMPS)/global_route.sha: $(BUILD_DIR)/4_4_shift_repair.odb flow/global_route.tcl $(TIMING) $(STAGE) $(SDC) FORCE
+$(STAMPS)/global_route.sha: $(BUILD_DIR)/4_6_shift_repair.odb flow/global_route.tcl $(TIMING) $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/5_1_global_route.odb: $(STAMPS)/global_route.sha
 	$(call openroad_stage,global_route)
 

@@ -209,7 +209,11 @@ that edge. With the release flops this is the third clk_root rising edge after
 ``rst_n`` rises. In ``shift`` the counter is not used.
 
 Root-domain logic that needs the half-rate or quarter-rate phase (the
-broadcast select, the combiner) takes it from ``cnt`` as ``phase``. A
+broadcast select, the combiner) takes it as ``phase`` from a second two-bit
+down-counter on the root tree. It is cleared and released by the same divider
+reset, so it equals ``cnt`` in every cycle. The divider itself is clocked
+ahead of every tree, about 3 ns before the root registers at the slow corner,
+and paths from it into root logic would otherwise need that much hold delay. A
 root-domain flop that feeds a clk_h flop changes only on clk_root edges before
 which ``cnt[0]`` is 1. A root-domain flop that feeds a clk_q flop changes only
 on clk_root edges before which ``cnt`` is not 00. Paths from clk_h or clk_q to
@@ -928,6 +932,10 @@ The plan estimated 0.62 mm2 of cells (32,000 cells). The synthesized block is
 about twice that, within the specification's ceiling of 64,000 cells, and the
 outline grows with it.
 
+The outline is fixed at these figures from the freeze on. A later netlist is
+placed in the same die, and its utilization at the floorplan is reported
+against 52%.
+
 Branch A's four frame buffers form the north row and branch B's the south
 row, two at each end of a central opening. They are flush with the core edge
 with their pin edges facing the center band (north row R0, south row MX). The
@@ -1005,6 +1013,26 @@ flops that exchange data. Insertion and skew are measured at every corner,
 and the first clock-tree build is held to this table. Clock gates with a test
 enable driven by ``scan_en`` stop idle lane groups, the complex MAC and the
 combiner core. They sit at the leaf level of the root tree.
+
+The tree builder builds every tree from its source, with clusters of at most
+eight sinks because of the kit's fanout limit. It then pads the branches that
+have fewer clock gates with chains of delay buffers, but it finds no timing
+path to part of the gated sinks and overshoots by about 2.5 ns. The flow
+removes every such chain and balances the trees from measured arrivals
+instead:
+
+1. A clock buffer is placed beside each clock gate whose output spans more
+   than 100 um, because the gate cell has a single drive strength.
+2. The trees are walked from the three muxes. A subtree whose registers all
+   arrive more than 0.45 ns before the latest register of clk_root, clk_h and
+   clk_q gets delay cells ahead of its driving buffer or gate, so that one
+   chain serves the whole subtree.
+3. Each SRAM clock pin gets its own buffer and delay chain up to 0.5 ns ahead
+   of the registers. The lead is kept because the 512x32 read path (section
+   7.2) needs it, while the write and enable paths need the rest.
+
+The divider flops stay ahead of every tree. Their only loads in the root
+domain are the root-tree copy of the phase counter (section 2.3).
 
 7.4 Power grid
 --------------

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/open.tcl
-read_db $build_dir/4_4_shift_repair.odb
+read_db $build_dir/4_6_shift_repair.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
@@ -20,15 +20,26 @@ foreach {layer adjustment} $route_adjustments {
 
 # ---- Routing ----
 # The route is kept with any overflow that is left, so that its map can be read and detailed
-# routing can still try; the overflow is printed in the congestion report. On the repaired r07
-# netlist 30 extra iterations did not clear it, and each round then took 30 minutes.
+# routing can still try; the overflow is printed in the congestion report.
 global_route -congestion_iterations $congestion_passes -congestion_report_file $build_dir/reports/5_1_congestion.rpt \
     -allow_congestion -verbose
 
+# ---- Setup repair on the global route ----
+# Global-route parasitics read up to 1.7 ns worse than the placement estimate on paths that
+# met after the tree, so setup is repaired once more here. Hold buffers are held as they are,
+# since this session sees only the slow corner.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_dont_touch [get_cells -quiet hold*]
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_buffer_removal -skip_last_gasp
+unset_dont_touch [get_cells -quiet hold*]
+detailed_placement -max_displacement $legal_displacement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt -allow_congestion -verbose
+
 # ---- Antennas ----
-# Each repair pass reroutes globally with the same congestion loop, which on the repaired
-# r07 netlist ran on past 10 minutes, so the pass count is a setting and 0 leaves the
-# antennas to the checks after detailed routing.
+# Diodes go in on the global route, and each pass reroutes the nets it changed. A pass
+# count of 0 leaves the antennas to the checks after detailed routing.
 if {$antenna_passes > 0} {
     repair_antennas -ratio_margin 30 -iterations $antenna_passes
     check_placement -verbose

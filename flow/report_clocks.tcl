@@ -108,7 +108,7 @@ foreach pin [all_registers -clock_pins] {
     if {[llength $names] > 1} {
         fail sinks "$pin_name is clocked by [join $names { and }]"
     }
-    if {[string match clocks/* $pin_name]} {
+    if {[regexp {^clocks/(count|divider_run)} $pin_name]} {
         dict incr ahead $names
         continue
     }

@@ -3,9 +3,9 @@
 # Hold repair of the scan shift paths
 # -----------------------------------------------------------------------------
 
-set timing_corners {slow fast}
+set timing_corners {fast}
 source flow/open.tcl
-read_db $build_dir/4_3_clock_repair.odb
+read_db $build_dir/4_5_hold_repair.odb
 set_dont_use $repair_dont_use
 set ::clock_tree_built 1
 read_sdc $shift_sdc
@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # Functional hold was repaired in the stage before. The chains link flop outputs straight to
 # the next scan input, so shift mode at the fast corner adds its own hold misses. Buffers on
 # a scan input leave every functional path as it was.
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin
 
 # ---- Legalization ----
 detailed_placement -max_displacement $legal_displacement
@@ -25,6 +25,6 @@ check_placement -verbose
 global_connect
 
 report_design_area
-write_db $build_dir/4_4_shift_repair.odb
+write_db $build_dir/4_6_shift_repair.odb
 report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,271 @@
+# -----------------------------------------------------------------------------
+# clock_balance.tcl
+# Tree balancing by hand, trunk rule and legal placement
+# -----------------------------------------------------------------------------
+
+source flow/open.tcl
+read_db $build_dir/4_2_clock_tree.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# ---- Delay chains ----
+# The tree builder pads every branch that has fewer clock gates with chains of delay
+# buffers (up to 42 in a row at the root, 530 in all), and overshoots by about 2.5 ns,
+# because it finds no timing path to 893 of the gated sinks. All chains go, and the
+# trees are balanced below from measured arrivals instead.
+set chains {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+        lappend chains [$inst getName]
+    }
+}
+if {[llength $chains]} {
+    remove_buffers {*}$chains
+}
+puts "removed [llength $chains] delay buffers"
+
+# ---- Gate drivers ----
+# A clock gate has one strength. Where the tree builder hung a distant subtree on it, the
+# gate alone drove the long wire (0.77 to 0.90 ns on the complex MAC and combiner gates), so
+# a clock buffer now stands beside every gate whose output spans more than 100 um.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set box [$net getTermBBox]
+    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($units)}]
+    if {$span <= $gate_drive_span} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -net [sta::find_net [$net getName]] -buffer_cell $gate_driver \
+        -buffer_name gate_driver -net_name gate_driver_net -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    incr gate_buffers
+}
+puts "clock buffers beside $gate_buffers gates"
+
+# ---- Subtree padding ----
+# Every register of clk_root, clk_h and clk_q is brought within the balance window below the
+# latest of them. The trees are walked from their roots, and each subtree whose registers
+# are all early gets delay cells ahead of its driving buffer or gate, so that one chain
+# serves the whole subtree. Arrivals are measured again after each pass.
+set family {clk_root clk_h clk_q}
+
+proc measure_subtrees {} {
+    global family block
+    estimate_parasitics -placement
+    set ::subtree_min [dict create]
+    set ::subtree_max [dict create]
+    set ::latest 0.0
+    foreach pin [all_registers -clock_pins] {
+        set clocks {}
+        foreach clock [get_property $pin clocks] {
+            lappend clocks [get_name $clock]
+        }
+        if {[llength $clocks] != 1 || [lindex $clocks 0] ni $family} {
+            continue
+        }
+        if {[regexp {^clocks/(count|divider_run)} [get_full_name $pin]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set ::latest [expr {max($::latest, $arrival)}]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL"} {
+            set name [$net getName]
+            if {[dict exists $::subtree_min $name]} {
+                dict set ::subtree_min $name [expr {min([dict get $::subtree_min $name], $arrival)}]
+                dict set ::subtree_max $name [expr {max([dict get $::subtree_max $name], $arrival)}]
+            } else {
+                dict set ::subtree_min $name $arrival
+                dict set ::subtree_max $name $arrival
+            }
+            set net [tree_parent $net]
+        }
+    }
+}
+
+# The net one level up the tree, through a buffer, delay cell or clock gate.
+proc tree_parent {net} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *lgcp* $master]} {
+        return [[$inst findITerm CLK] getNet]
+    }
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        return [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+proc tree_input {net} {
+    set inst [[driver_of $net] getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
+proc pad_subtree {net shift} {
+    global balance_steps balance_step_minimum
+    if {$net eq "NULL"} {
+        return
+    }
+    set name [$net getName]
+    if {![dict exists $::subtree_min $name]} {
+        return
+    }
+    set early [expr {$::target - [dict get $::subtree_min $name] - $shift}]
+    set room  [expr {$::latest - [dict get $::subtree_max $name] - $shift}]
+    set wanted [expr {min($early, $room)}]
+    if {$wanted >= $balance_step_minimum && [tree_parent $net] ne "NULL"} {
+        set input [tree_input $net]
+        lassign [[$input getInst] getLocation] x y
+        set location [list [expr {$x / double($::units)}] [expr {$y / double($::units)}]]
+        set added 0.0
+        foreach {step cell} $balance_steps {
+            while {$wanted - $added >= $step && $step > 0.0} {
+                insert_buffer -load_pins [sta_pin $input] -buffer_cell $cell -location $location \
+                    -buffer_name balance_delay -net_name balance_net
+                set added [expr {$added + $step}]
+                incr ::padding
+            }
+        }
+        set shift [expr {$shift + $added}]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            pad_subtree [[$inst findITerm GCLK] getNet] $shift
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            pad_subtree [[$inst findITerm X] getNet] $shift
+        }
+    }
+}
+
+set padding 0
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+    measure_subtrees
+    set target [expr {$latest - $balance_window}]
+    set before $padding
+    foreach mux [list {clocks\/root_mux\/mux_cell} {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] {
+        pad_subtree [[[$block findInst $mux] findITerm X] getNet] 0.0
+    }
+    puts [format "balance pass %d: latest %.3f ns, %d delay cells added" $pass $latest [expr {$padding - $before}]]
+    if {$padding == $before} {
+        break
+    }
+}
+puts "balance cells $padding"
+
+# ---- SRAM clocks ----
+# An SRAM shares its leaf net with clock gates whose subtrees end late, so the subtree pass
+# cannot move it. The branch B response memory stood 1.2 ns ahead of branch A's and missed
+# setup on its enable by 1.0 ns, while its read path had 1.8 ns to spare. Each SRAM clock
+# pin more than one step early gets a buffer and a delay chain of its own, up to a lead of
+# sram_clock_lead over the registers, which the read path into the capture registers uses.
+measure_subtrees
+set sram_target [expr {$latest - $balance_window - $sram_clock_lead}]
+set sram_pads 0
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set wanted [expr {$sram_target - [get_property $pin arrival_max_rise]}]
+    if {$wanted < $balance_step_minimum} {
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set box [$iterm getBBox]
+    set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $sram_clock_buffer -location $location \
+        -buffer_name sram_clock -net_name sram_clock_net]
+    set input [[sta::sta_to_db_inst $buffer] findITerm A]
+    set added 0.0
+    foreach {step cell} $balance_steps {
+        while {$wanted - $added >= $step && $step > 0.0} {
+            insert_buffer -load_pins [sta_pin $input] -buffer_cell $cell -location $location \
+                -buffer_name balance_delay -net_name balance_net
+            set added [expr {$added + $step}]
+            incr padding
+        }
+    }
+    incr sram_pads
+}
+puts "SRAM clock pins padded $sram_pads"
+
+# ---- Trunk rule ----
+# A tree net that drives only other tree buffers and spans at least the trunk length is a
+# trunk, and gets double width and double spacing on Metal4 and Metal5. Leaf and short
+# branch nets keep the default rule: with the rule on every inner net (1,259 of them) global
+# routing did not converge. The rule is made by create_ndr, which gives every other routing
+# layer the default width, because the router crashed writing a trunk net's Metal2 and
+# Metal3 pieces under a rule that had only Metal4 and Metal5.
+create_ndr -name clock_trunk \
+    -width   {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1} \
+    -spacing {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+            }
+        }
+    }
+    if {$loads == 0 || $loads != $buffers} {
+        continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($units)}]
+    if {$span >= $clock_trunk_span} {
+        $net setNonDefaultRule $trunk_rule
+        incr trunk_nets
+    }
+}
+puts "clock trunk rule on $trunk_nets nets"
+
+# ---- Legalization ----
+read_sdc $func_sdc
+estimate_parasitics -placement
+detailed_placement -max_displacement $legal_displacement
+check_placement -verbose
+
+write_db $build_dir/4_3_clock_balance.odb

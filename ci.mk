@@ -7,7 +7,7 @@ SIGNOFF_CONFIG = signoff/bight_sync.toml
 SIGNOFF_JOBS  ?= 8
 CI_DIR         = build/ci
 
-.PHONY: ci ci-function ci-flow ci-early checks own-checks picture signoff
+.PHONY: ci ci-function ci-flow ci-early checks own-checks picture picture-routed signoff
 
 # ---- Function group ----
 # lock, design, bench, coverage and mutants need only the sources.
@@ -81,6 +81,10 @@ export PICTURE_STAGE
 picture: $(BUILD_DIR)/$(PICTURE_STAGE).odb
 	$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 	python3 flow/picture.py $(BUILD_DIR)/reports/$(PICTURE_STAGE).shapes $(BUILD_DIR)/reports/$(PICTURE_STAGE).png
+
+# Routed picture from the GDS, Metal2 to Metal4
+picture-routed: $(BUILD_DIR)/6_final.gds
+	python3 flow/picture_gds.py $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/reports/6_final.png 1200
 
 # ---- Timing of one unit ----
 # make unit-timing UNIT=header_search writes build/units/UNIT/UNIT.timing

@@ -215,8 +215,9 @@ argument.
 4. Open findings
 ================
 
-The findings below came from the testbench and the reference model after the
-RTL was written. They are not fixed yet, and each stands in the pending list.
+The findings below came from the testbench, the reference model and the flow
+runs after the RTL was written. Each one that is still open stands in the
+pending list.
 
 .. list-table::
    :header-rows: 1
@@ -251,9 +252,18 @@ RTL was written. They are not fixed yet, and each stands in the pending list.
        start about 2 mm into the block, and the clock report misses the
        insertion and skew targets (runs r06 and r08).
    * - Nested clock gates (MAC accumulators behind the MAC gate, ranker ranks,
-       spill pass queue entries) give the root tree a latency spread of
-       3.3 ns at the slow corner, which hold repair answers with about 18,000
-       buffers (run r08).
+       spill pass queue entries) gave the root tree a latency spread of
+       3.3 ns at the slow corner, which hold repair answered with about
+       18,000 buffers (run r08).
      - High
-     - Open. The gates need a tree built and balanced level by level, or
-       fewer levels of gating.
+     - Partly fixed in run r09. The tree builder's delay chains are removed
+       and the trees are balanced from measured arrivals, which leaves about
+       1 ns of spread in the root tree and 8,258 hold buffers. Insertion is
+       still about 6 ns against 2.7 ns, and skew misses 0.6 ns.
+   * - The divider flops are clocked ahead of every tree, and root logic read
+       the phase from them, 3 ns before the root registers (run r09). Hold
+       repair put six delay cells on the divider output, and setup then
+       failed by 4.4 ns at global route.
+     - High
+     - Fixed in the RTL. Root logic takes the phase from a second counter on
+       the root tree, released by the same divider reset.

@@ -104,6 +104,55 @@ output_ns = [0.0, 16.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
+# ---- Crossings ----
+# clk_ring is asynchronous to the three synchronous clocks. The ring bridge moves
+# configuration and status by toggle handshakes, and the resets are released through
+# their own synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring.bridge.config_seen", "ring.bridge.status_toggle", "ring.registers.config_toggle", "ring.registers.status_seen"]
+reason = "toggle handshakes of the ring bridge; each toggle passes a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring.bridge.status_errors", "ring.bridge.status_main_tap_a", "ring.bridge.status_main_tap_b", "ring.bridge.status_frames",
+          "ring.bridge.status_frame_cycles", "ring.bridge.status_flags", "ring.bridge.status_estimate_rounds",
+          "ring.bridge.status_estimate_cycles", "ring.bridge.status_cfo"]
+reason = "status words are held from the status toggle until the ring domain loads them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring.registers.config_bus"]
+reason = "the configuration word is held from the config toggle until the core loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["ring_rst_n"]
+to     = ["ring_reset.release_sync.stage1", "ring_reset.release_sync.stage2"]
+reason = "ring reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["half_reset.release_sync.stage1", "half_reset.release_sync.stage2", "quarter_reset.release_sync.stage1",
+          "quarter_reset.release_sync.stage2", "root_reset.release_sync.stage1", "root_reset.release_sync.stage2"]
+reason = "core reset, asserted asynchronously and released through one synchronizer per clock"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["clocks.divider_run_meta"]
+reason = "divider reset, taken through two clk_root flops without asynchronous clear"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["ring_reset.release_sync.stage2", "root_reset.release_sync.stage2"]
+reason = "each domain's reset reaches the other domain's side of the ring bridge through a reset synchronizer there"
+
 # ---- Outline at RTL freeze ----
 # Core and die from 52% utilization and the 4:1 outline with the frozen RTL (run r07).
 [[goal]]

@@ -72,6 +72,16 @@ load_ff = 10
 name    = "clk_q_out"
 load_ff = 10
 
+# Scan ports, which the specification leaves to the block: 40% of the period of the clock
+# that shifts each chain, counted from the mean clock arrival (0.4 x 8.2672 ns on the root
+# chains in functional mode, 16 ns on the ring chain and in shift mode).
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 3.30]
+output_ns = [0.0, 3.30]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
 # Shift mode keeps the functional port budgets, so the interfaces stay timed while scan runs.
 [[timing.port]]
 name      = "fe_*"

@@ -127,6 +127,17 @@ marked as not run.
      - 506 router violations
      - 1.41
      - r08_first_gds.rst
+   * - r09
+     - 551265a
+     - 28
+     - GDS and full sign-off run
+     - -0.22 placed; -0.60 at sign-off (slow, maximum RC)
+     - -41 at sign-off
+     - 8,258 buffers; -0.28 ns at sign-off on scan inputs
+     - 0
+     - 0 router violations, 93 antenna nets
+     - 1.41
+     - r09_balanced_trees.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

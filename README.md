@@ -16,65 +16,69 @@ bodies and responses to the transform block, and combines the returned carriers 
 by maximum-ratio combining with a block exponent. Ten SRAM macros hold the frame buffers and the
 responses, and a register ring node on its own clock holds configuration and status.
 
-![Placed layout, LANES = 28](runs/images/r07_placed.png)
+![Routed layout, Metal2 to Metal4](runs/images/r09_routed.png)
 
-The picture shows the placed block of run r07 (macros blue, cell density grey, signal pins red).
-It is drawn by `flow/picture.py` from `make picture`.
+The picture shows the routed block of run r09, Metal2 (blue), Metal3 (green) and Metal4
+(orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is drawn
+from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
-The block is not signed off. Its flow is written from synthesis to GDS and has routed the frozen
-RTL, but the router crashed in its post-processing before the routed database was written, so no
-GDS exists yet (run r08). Placed clk_root timing, the clock trees, the hold repair and routing are
-not closed, and the whole sign-off run has not been made on a final database.
+The block is not signed off. Run r09 took the RTL from synthesis to a routed, filled GDS with no
+router violations, and `signoff run` was run on it in full, in both modes at the slow, typical
+and fast corners. Setup misses by 0.60 ns, hold on scan inputs by 0.28 ns, 93 nets break the
+antenna rule, electrical limits are broken on 280 pins, the clock trees miss their insertion
+and skew targets, and the final netlist's comparison with the RTL fails while its equivalence
+with the synthesized netlist passes. Each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
-The table lists each target of the specification against the figure measured so far. Commits
-are those at which the figure was taken.
+The table lists each target of the specification against the figure measured so far, with the
+run and the RTL commit that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 61,381 | bench `+test=workload`, commit ec8f12f |
-| One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | bench `+test=workload`, commit ec8f12f |
+| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 61,381 | bench `+test=workload`, commit 551265a |
+| One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | bench `+test=workload`, commit 551265a |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
-| Cells | planned 32,000, ceiling 64,000 | 62,993 (flat, after buffer removal) | run r07, commit ec8f12f |
-| Utilization at the floorplan | 52% | 52.13% | run r07 |
-| Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | run r07 |
-| clk_root setup, placed, slow corner | slack at least -0.41 ns at placement, 0 at sign-off | -1.63 ns (TNS -205 ns, 575 endpoints) | run r07, commit ec8f12f |
-| clk_h and clk_q setup, placed | 0 | +3.00 ns and +5.57 ns | run r07 |
-| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 4.1 to 7.4 ns root, 4.6 to 5.7 ns half, 4.1 to 4.6 ns quarter | run r08 before repair, `make report-clocks` |
-| Clock skew, slow corner | 0.6 ns in each domain and across crossings | 2.85 ns root, 0.64 ns half, up to 2.79 ns across | run r08, `make report-clocks` |
-| Hold at slow and fast | 0 after 50 ps uncertainty | repaired in the flow with 12,086 functional and 5,976 shift-mode buffers, setup then -5.47 ns | run r08 |
-| Routing | no overflow, no violations | 122 gcells of global overflow, 506 router violations after six iterations, then a router crash before the database was written | run r08 |
-| Static IR drop | 3% per rail | not analysed yet: the sign-off run needs the final database | |
-| Testbench | all runs pass | 12 of 12 | `signoff run --only bench`, commit 2341f2f |
-| Coverage | 90% of lines and branches | passes | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open, five survivors no port shows), 18 of 20 | `signoff run --only mutants`, commit 2341f2f |
-| Constraints before routing | no failures | lock, constrained, exceptions and sdc pass | `signoff run --early` on the run r07 placement |
+| Cells | planned 32,000, ceiling 64,000 | 62,567 (flat, after buffer removal) | run r09, commit 551265a |
+| Utilization at the floorplan | 52% | 52.11% (64.58% routed) | run r09, `make own-utilization` |
+| Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
+| clk_root setup, placed, slow corner | at least -0.41 ns | -0.22 ns (8 endpoints) | run r09 |
+| Setup at sign-off, slow corner | 0 | -0.595 ns on 171 endpoints (func) | run r09, `signoff run` |
+| Hold at sign-off | 0 | -0.20 ns slow, -0.28 ns fast, scan inputs only | run r09, `signoff run` |
+| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 3.88 to 5.21 ns root, 3.19 to 4.86 ns half, 3.62 to 4.06 ns quarter | run r09, `make own-clocks-slow` |
+| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.90 ns root, 1.34 ns half, 1.53 ns root to half; fast: 0.55, 0.58 and 0.72 ns | run r09, `make own-clocks-slow`, `own-clocks-fast` |
+| Routing | no overflow, no violations | 0 overflow, 0 router violations after 16 iterations | run r09 |
+| Antennas | none | 93 nets | run r09, `signoff run` |
+| Static IR drop | 3% per rail | passes | run r09, `signoff run` |
+| DRC and LVS | clean | LVS passes; DRC in the record of run r09 | run r09, `signoff run` |
+| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r09, `make own-scan-shift` |
+| Testbench | all runs pass | 16 of 16 items on the RTL, gate simulation on both netlists | run r09, `signoff run` |
+| Coverage | 90% of lines and branches | passes | run r09, `signoff run` |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open, five survivors no port shows), 18 of 20 | run r09, `signoff run` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
-`runs/runs.rst`.
+`runs/runs.rst`, and the last full sign-off run's figures in `runs/signoff.csv`.
 
 ## RTL freeze
 
-The RTL is frozen at commit ec8f12f. The synthesized standard cells take 1,408,989 um2 (62,993
+The RTL was frozen at commit ec8f12f. The synthesized standard cells took 1,408,989 um2 (62,993
 cells with synthesis buffers removed) and the ten SRAM macros 2,271,009 um2, so 52% utilization
-and the 4:1 outline give a core of 5,320.3 x 1,326.8 um and a die of 5,340.7 x 1,345.2 um (run
-r07). From here on an RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit.
+and the 4:1 outline gave a core of 5,320.3 x 1,326.8 um and a die of 5,340.7 x 1,345.2 um (run
+r07). The outline is fixed at these figures in the floorplan. One change has been made since,
+with its reason in the commit: commit 551265a gives root logic a phase counter on the root tree,
+because the divider's own bits reached it 3 ns early (run r09).
 
 ## Status
 
 Closed so far: the specification, interface and integration documents, the design review, the
 bit-accurate reference model and its cases, the full-size RTL of every unit, the top-level
-testbench, the constraints of both modes, the flow from synthesis through scan stitching, clock
-trees, timing repair, routing and GDS, the floorplan check, the project's own checks (scan
-shift, four-state reset, reset-edge, clock-pair slack, clock tree, utilization) and CI.
+testbench, the constraints of both modes, the flow from synthesis to GDS with hand-balanced
+clock trees, placed timing within 5% of each period, routing without overflow or violations,
+the first full sign-off run, the floorplan check, the project's own checks and CI.
 
-Open: placed clk_root timing (-1.63 ns against -0.41 ns), the clock trees' insertion and skew
-(the tree builder balances the nested clock-gate subtrees poorly), the hold repair that this
-skew makes large, global-route overflow and router violations, antenna repair, the final views,
-the full sign-off run on a final database, and the items of `signoff/pending`. The mutant bar is
-one short (25 of 30), with five survivors that no port or register shows.
+Open: setup and hold at sign-off, antennas after detailed routing, electrical limits, the clock
+trees' insertion and skew, the final netlist's comparison with the RTL, an ECO stage on the
+routed database, and the items of `signoff/pending`.
 
 ## Layout of the repository
 

@@ -195,4 +195,7 @@ database stops at its first iteration::
 The net's own wire is orthogonal in the database; it starts with an extended
 point at the SRAM pin, and 3,226 nets carry such points (SRAM, port and some
 clock pins). Removing the wires of every net on an SRAM did not help, because
-port nets fail the same way. No ECO or post-route antenna round has run.
+port nets fail the same way. With the wires of all 3,070 such nets removed
+as well, the router read the database, but its first iterations counted
+1,431,961, 1,427,401 and 1,425,568 violations on wires that had been clean,
+so the ECO was stopped. No ECO or post-route antenna round has run.

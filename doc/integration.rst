@@ -84,6 +84,31 @@ on ``clk_h_out`` and ``clk_q_out``, so the neighbours time their interfaces
 against those pins. The north and south budgets are given at the pins, and the
 ring budgets from the mean clock arrival at the block's ring registers.
 
+The clock trees of run r09 do not meet the specification's insertion targets.
+The latencies measured at the registers with extracted parasitics are given
+below, and the neighbours on clk_root must be balanced to them until the trees
+are rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner (ns)
+     - Fast corner (ns)
+     - Target (ns)
+   * - clk_root
+     - 3.88 to 5.21
+     - 1.78 to 2.52
+     - 2.7
+   * - clk_h
+     - 3.19 to 4.86
+     - 1.46 to 2.20
+     - 3.0
+   * - clk_q
+     - 3.62 to 4.06
+     - 1.59 to 1.81
+     - 3.0
+
 Each reset is asserted asynchronously and released inside the block. The
 minimum reset lengths are given in Bight-SYNC Block Specification, section
 2.4.

@@ -16,8 +16,9 @@ set views_dir $build_dir/views
 file mkdir $views_dir
 
 # ---- Parasitics ----
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+# The final stage's extraction of the same database. Extraction alone does not annotate the
+# timer, so the SPEF is read.
+read_spef $build_dir/6_final.spef
 
 # ---- Timing model ----
 write_timing_model -library_name bight_sync_${view_corner} -cell_name $top_module \
@@ -28,6 +29,6 @@ write_timing_model -library_name bight_sync_${view_corner} -cell_name $top_modul
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/bight_sync.lef
     write_verilog $views_dir/bight_sync.v
-    write_spef $views_dir/bight_sync.spef
+    file copy -force $build_dir/6_final.spef $views_dir/bight_sync.spef
     write_sdc -no_timestamp $views_dir/bight_sync.func.sdc
 }

@@ -118,8 +118,14 @@ Sign-off
 --------
 
 ``signoff run`` in full on this database (both modes, slow, typical and fast
-corners) passed lock, design, size, placement, bench, structure, equivalence,
-grid, coverage, parasitics and corners. It failed these:
+corners, 2 hours 24 minutes on 10 jobs, most of it DRC) ended with ``SIGNOFF
+FAIL``: 22 checks passed (lock, design, size, placement, bench, structure,
+equiv, grid, coverage, parasitics, corners, macros, exceptions, clocks,
+constrained, routing, gatesim, power at 77.6 mW, ir, lvs, drc and goals),
+mutants stayed open at 25 of 30, and frozen, rebuilt, levels, faults and record
+had nothing to judge (the record's 18 figures were written to
+``runs/signoff.csv``). DRC read the SRAMs as black boxes and did not check
+density. It failed these:
 
 .. code-block:: text
 

@@ -49,8 +49,8 @@ run and the RTL commit that gave it.
 | Clock skew | 0.6 ns in each domain and across crossings | slow: 0.90 ns root, 1.34 ns half, 1.53 ns root to half; fast: 0.55, 0.58 and 0.72 ns | run r09, `make own-clocks-slow`, `own-clocks-fast` |
 | Routing | no overflow, no violations | 0 overflow, 0 router violations after 16 iterations | run r09 |
 | Antennas | none | 93 nets | run r09, `signoff run` |
-| Static IR drop | 3% per rail | passes | run r09, `signoff run` |
-| DRC and LVS | clean | LVS passes; DRC in the record of run r09 | run r09, `signoff run` |
+| Static IR drop | 3% per rail | passes, at 77.6 mW on the workload | run r09, `signoff run` |
+| DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r09, `signoff run` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r09, `make own-scan-shift` |
 | Testbench | all runs pass | 16 of 16 items on the RTL, gate simulation on both netlists | run r09, `signoff run` |
 | Coverage | 90% of lines and branches | passes | run r09, `signoff run` |
@@ -116,6 +116,6 @@ checkout, runs `signoff run signoff/bight_sync.toml` in full, and then `make own
 reset-edge and four-state Icarus checks, the scan shift simulation of the final netlist, the
 worst setup and hold slack for each clock pair at the slow and fast corners, the clock insertion
 and skew report at both corners, and utilization. `make unit-timing UNIT=name` times one unit
-alone.
+alone, and `make picture-routed` draws the routed picture from the GDS.
 
 Only SIGNOFF PASS from the `signoff` command is sign-off.

@@ -9,7 +9,10 @@ r09 Hand-balanced clock trees and the first full sign-off run
 
 Run r09 took the RTL of commit 551265a (the frozen RTL with the root-tree
 phase counter) from synthesis to a routed, filled GDS, and the whole sign-off
-command was run on it. It is the first run with a final database.
+command was run on it. It is the first run with a final database. Its stages
+were run one by one with the committed stage scripts in one build folder, some
+of them again after a script changed, rather than by one ``make`` call from a
+clean checkout.
 
 Router crash
 ------------

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # checks.mk
-# Clock pair, clock tree and utilization reports
+# Clock pair, clock tree, utilization and clock gate reports
 # -----------------------------------------------------------------------------
 
 REPORT_STAGE ?= 6_final
@@ -11,7 +11,7 @@ MODE         ?= func
 CLOCKS       ?= propagated
 REPORTS       = $(BUILD_DIR)/reports
 
-.PHONY: report-pairs report-clocks report-utilization
+.PHONY: report-pairs report-clocks report-utilization report-gate-levels
 
 # Runs one report script and prints its table, or the end of its log on a failure.
 define report_script
@@ -31,3 +31,11 @@ report-clocks:
 
 report-utilization:
 	$(call report_script,report_utilization,utilization_$(REPORT_STAGE).rpt)
+
+# Reads the RTL in RTL_DIR and fails when a clock gate is clocked by another gate.
+report-gate-levels:
+	@mkdir -p $(REPORTS) $(LOGS)
+	@echo "yosys report_gate_levels $(RTL_DIR)"
+	@$(YOSYS) -q -c flow/report_gate_levels.tcl > $(LOGS)/report_gate_levels.log 2>&1 \
+	    || (grep -v " 1  clocks\." $(REPORTS)/gate_levels.rpt; tail -5 $(LOGS)/report_gate_levels.log; exit 1)
+	@tail -3 $(REPORTS)/gate_levels.rpt

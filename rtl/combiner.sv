@@ -290,11 +290,13 @@ module combiner (
     end
   end
 
+  // The result gate runs from clk_root and takes the core enable as well,
+  // so it is not nested behind the core gate.
   logic result_clk;
 
   clock_gate u_result_gate (
-    .clk     (core_clk),
-    .enable  (phase[0] & normal_valid),
+    .clk     (clk_root),
+    .enable  (core_active & phase[0] & normal_valid),
     .scan_en (scan_en),
     .gclk    (result_clk)
   );

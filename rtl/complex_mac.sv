@@ -369,13 +369,14 @@ module complex_mac (
   end
 
   // ---- Accumulator bank ----
-  // Each accumulator has its own clock gate, opened by its write select.
+  // Each accumulator gate runs from clk_root and takes the MAC enable with its
+  // write select, so that no clock gate drives another.
   for (genvar k = 0; k < 16; k++) begin : gen_accumulator
     logic accumulator_clk;
 
     clock_gate u_accumulator_gate (
-      .clk     (mac_clk),
-      .enable  (write_select[k]),
+      .clk     (clk_root),
+      .enable  (active & write_select[k]),
       .scan_en (scan_en),
       .gclk    (accumulator_clk)
     );

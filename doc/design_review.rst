@@ -251,8 +251,8 @@ pending list.
      - The clock generator is placed with its loads. The divided trees then
        start about 2 mm into the block, and the clock report misses the
        insertion and skew targets (runs r06 and r08).
-   * - Nested clock gates (MAC accumulators behind the MAC gate, ranker ranks,
-       spill pass queue entries) gave the root tree a latency spread of
+   * - Nested clock gates (MAC accumulators behind the MAC gate, combiner
+       results behind the core gate) gave the root tree a latency spread of
        3.3 ns at the slow corner, which hold repair answered with about
        18,000 buffers (run r08).
      - High
@@ -260,6 +260,11 @@ pending list.
        and the trees are balanced from measured arrivals, which leaves about
        1 ns of spread in the root tree and 8,258 hold buffers. Insertion is
        still about 6 ns against 2.7 ns, and skew misses 0.6 ns.
+       In the RTL every gate is now clocked by the tree and takes its
+       parent's enable in an AND. ``make report-gate-levels`` counts 201
+       gates, all on level 1, where 17 were on level 2 before (run
+       record "Clock gates on one level", section 2). No tree has been built
+       on this RTL yet.
    * - The divider flops are clocked ahead of every tree, and root logic read
        the phase from them, 3 ns before the root registers (run r09). Hold
        repair put six delay cells on the divider output, and setup then

@@ -211,10 +211,11 @@ The command was the following, with ``--out`` in a folder of its own::
 ---------
 
 The combined enable adds one AND in front of each child latch, and the MAC's
-``active`` now loads 17 gate latches in place of one. ``make unit-timing``
-gives the enable paths of each unit alone at the slow corner, without wires
-and with its ports unconstrained. The worst gate enable slack is listed
-below.
+``active`` now loads 17 gate latches in place of one. Each unit was
+synthesized alone by ``make unit-timing``, and its gate enable pins were then
+timed with ``report_checks -to`` on every GATE pin, in the same session setup
+as that target (slow corner, no wires, ports unconstrained). This query is
+not part of the flow. The worst gate enable slack is listed below.
 
 .. list-table::
    :header-rows: 1

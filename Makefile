@@ -12,7 +12,7 @@ export RTL_DIR BUILD_DIR
 STAMPS    = $(BUILD_DIR)/stamps
 LOGS      = $(BUILD_DIR)/logs
 SETTINGS  = flow/settings.tcl
-STAGE     = flow/open.tcl $(SETTINGS)
+STAGE     = flow/open.tcl flow/rc.tcl $(SETTINGS)
 SDC       = $(sort $(wildcard constraints/*.sdc))
 TIMING    = flow/timing_table.tcl
 
@@ -20,7 +20,7 @@ TIMING    = flow/timing_table.tcl
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD_DIR)/1_synth.v
-floorplan: $(BUILD_DIR)/2_5_grid.odb
+floorplan: $(BUILD_DIR)/2_6_clock_source.odb
 place:     $(BUILD_DIR)/3_3_place.odb check-floorplan
 clock:     $(BUILD_DIR)/4_6_shift_repair.odb
 route:     $(BUILD_DIR)/5_2_detail_route.odb
@@ -72,8 +72,12 @@ $(STAMPS)/grid.sha: $(BUILD_DIR)/2_4_scan.odb flow/grid.tcl $(STAGE) FORCE
 $(BUILD_DIR)/2_5_grid.odb: $(STAMPS)/grid.sha
 	$(call openroad_stage,grid)
 
+$(STAMPS)/clock_source.sha: $(BUILD_DIR)/2_5_grid.odb flow/clock_source.tcl $(STAGE) FORCE
+$(BUILD_DIR)/2_6_clock_source.odb: $(STAMPS)/clock_source.sha
+	$(call openroad_stage,clock_source)
+
 # ---- Placement ----
-$(STAMPS)/global_place.sha: $(BUILD_DIR)/2_5_grid.odb flow/global_place.tcl $(STAGE) $(SDC) FORCE
+$(STAMPS)/global_place.sha: $(BUILD_DIR)/2_6_clock_source.odb flow/global_place.tcl $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/3_1_global_place.odb: $(STAMPS)/global_place.sha
 	$(call openroad_stage,global_place)
 

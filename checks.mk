@@ -11,7 +11,7 @@ MODE         ?= func
 CLOCKS       ?= propagated
 REPORTS       = $(BUILD_DIR)/reports
 
-.PHONY: report-pairs report-clocks report-utilization report-gate-levels
+.PHONY: report-pairs report-clocks report-utilization report-clock-segments report-gate-levels
 
 # Runs one report script and prints its table, or the end of its log on a failure.
 define report_script
@@ -28,6 +28,9 @@ report-pairs:
 
 report-clocks:
 	$(call report_script,report_clocks,clocks_$(REPORT_STAGE)_$(MODE)_$(CORNER).rpt)
+
+report-clock-segments:
+	$(call report_script,report_clock_segments,clock_segments_$(REPORT_STAGE)_$(CORNER).rpt)
 
 report-utilization:
 	$(call report_script,report_utilization,utilization_$(REPORT_STAGE).rpt)

@@ -4,9 +4,9 @@
 # -----------------------------------------------------------------------------
 
 source flow/open.tcl
-read_db $build_dir/2_5_grid.odb
+read_db $build_dir/2_6_clock_source.odb
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 
 # Timing-driven mode aborts on this netlist inside its rebuffering (an assertion in

@@ -7,7 +7,7 @@ source flow/open.tcl
 read_db $build_dir/3_3_place.odb
 set_dont_use $repair_dont_use
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 
 set block [ord::get_db_block]
@@ -156,7 +156,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
         error "scan chain $chain on the [lindex $trees $chain] tree is empty"
     }
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # The port gets a buffer of its own beside the pin ahead of the first flop.
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set in_buffer [odb::dbInst_create $block $out_buffer "scan_in_${chain}_buffer"]
+    set in_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+    $in_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $in_buffer setPlacementStatus PLACED
+    [$in_buffer findITerm A] connect [$in_port getNet]
+    [$in_buffer findITerm X] connect $in_net
+    set previous $in_net
     foreach flop $members {
         [$flop findITerm SCD] connect $previous
         [$flop findITerm SCE] connect $scan_enable_net
@@ -199,6 +208,7 @@ foreach inst [$block getInsts] {
         lappend clock_nets [[$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
     }
 }
+set clock_nets [lmap net $clock_nets {expr {[$net isDoNotTouch] ? [continue] : $net}}]
 foreach net $clock_nets {
     $net setDoNotTouch 1
 }

@@ -30,6 +30,10 @@ set pass_buffer           {sg13g2_buf_1 A X}
 
 set repair_dont_use       {sg13g2_buf_1}
 
+# Electrical repair keeps this share (%) of each slew and capacitance limit in reserve.
+set repair_slew_margin    20
+set repair_cap_margin     20
+
 # ---- Floorplan ----
 # The outline was sized at RTL freeze from 52% utilization and the 4:1 aspect (run r07), and
 # is fixed from then on, so that a later netlist cannot move the block's edges.
@@ -78,6 +82,10 @@ set strap_top_offset      13.60
 set sram_strap_width      2.00
 set sram_strap_pitch      30.24
 
+# ---- Clock source ----
+# Trunk buffer pitch from the west pin to the feed point at the middle of the core.
+set trunk_pitch           900.0
+
 # ---- Placement ----
 set place_density         0.62
 set place_repair_tns      100
@@ -94,8 +102,12 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 500
 set clock_trunk_span      400.0
 
+# A clock gate with more registers or a wider spread than this is copied once per cluster.
+set gate_cluster_sinks    32
+set gate_cluster_span     150.0
+
 # Clock gates drive one buffer beside them when their output spans more than this.
-set gate_drive_span       100.0
+set gate_drive_span       200.0
 set gate_driver           sg13g2_buf_16
 
 # Early subtrees are padded until they lie within the window below the latest register.
@@ -126,5 +138,8 @@ set congestion_passes     5
 set antenna_passes        3
 
 # ---- Timing ----
+# Sign-off's maximum and minimum RC against the nominal extraction (rc.tcl).
+set rc_scale_slow         1.11
+set rc_scale_fast         0.89
 set func_sdc              constraints/bight_sync.func.sdc
 set shift_sdc             constraints/bight_sync.shift.sdc

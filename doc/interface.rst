@@ -483,6 +483,12 @@ the same values.
        word (section 6.3 of that document).
    * - Restoration and spill pass writes on P2 of one branch
      - They address different words, and their order is free.
+   * - The body send's read of body sample 3,779 and the spill pass
+       write-back of header k+1 sample 0, when a timing correction of -1 puts
+       both on one buffer location
+     - The spill pass leaves that sample as received (Bight-SYNC Block
+       Specification, section 4.7). The order is free, and ``fft_out``
+       carries the sample as received.
    * - A frame start while frame work is busy
      - The start is skipped and ERRORS.overrun is set. The running frame is
        unchanged.

@@ -596,6 +596,18 @@ per sample into 16 accumulators. A tap with delta_i <= 16b is skipped in block
 b. Block b is written back only after restoration has read header samples
 16b..16b+15. CONTROL.spill_enable at 0 skips the pass.
 
+A timing correction of -1 at header k+1 gives hs_{k+1} = hs_k + H + 3779, so
+header k+1 sample 0 and body sample 3,779 are one buffer location. The pass
+then leaves that sample as received and writes header samples 1 to Dv-2 only.
+The transform needs the body as received less header k's tail, and the tail
+does not reach the end of the body, so body sample 3,779 is sent as received.
+A cleaned value in the shared location would also reach the source reads of
+later blocks, which the formula takes as received. No step of the schedule
+orders the write-back of block 0 against the body send either. The write-back
+normally comes first, but every combining burst delays it, so the value sent
+would depend on the timing of combining. The second estimate takes the sample
+as received, which matters only in PN595, whose window starts at hs.
+
 4.8 Second estimate
 -------------------
 

@@ -128,9 +128,12 @@ def spill(buffer_i, buffer_q, mode, body_start, header_start, taps):
     for start in range(0, count, SPILL_BLOCK):
         tap_blocks += sum(1 for delta, _, _ in taps if delta > start)
 
+    # A header sample that is also the last body sample keeps its received value
     header = header_start + np.arange(count)
-    buffer_i[header] = sat14(buffer_i[header] - (acc_i >> COEFFICIENT_SHIFT))
-    buffer_q[header] = sat14(buffer_q[header] - (acc_q >> COEFFICIENT_SHIFT))
+    cleaned = header >= body_start + BODY_LENGTH
+    header = header[cleaned]
+    buffer_i[header] = sat14(buffer_i[header] - (acc_i[cleaned] >> COEFFICIENT_SHIFT))
+    buffer_q[header] = sat14(buffer_q[header] - (acc_q[cleaned] >> COEFFICIENT_SHIFT))
     return tap_blocks
 
 

@@ -170,7 +170,7 @@ CASES = (
     CaseSpec(name="pn420", mode=PN420, seed=11, cfo_hz=400.0, noise=24.0, lead=53, burst_offset=200,
              carrier_count=512, channels=modest_channels, slip_frame=1, corner_carriers=True),
     CaseSpec(name="slip", mode=PN420, seed=17, cfo_hz=-600.0, noise=24.0, lead=71, burst_offset=200,
-             carrier_count=128, channels=modest_channels, slip_frame=1, slip_b=-1, spill_enable=False),
+             carrier_count=128, channels=modest_channels, slip_frame=1, slip_b=-1),
     CaseSpec(name="pn595", mode=PN595, seed=23, cfo_hz=1728.0, noise=24.0, lead=29, burst_offset=200,
              carrier_count=256, channels=modest_channels),
     CaseSpec(name="pn595_1000", mode=PN595, seed=31, cfo_hz=1000.0, noise=24.0, lead=29, burst_offset=200,

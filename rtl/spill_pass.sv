@@ -322,23 +322,26 @@ module spill_pass (
   // ---- Spill command ----
   logic [12:0] body_end;
   logic [12:0] header_index;
+  logic        header_shared;
   logic [9:0]  last_sample;
   logic        spill_active;
   logic        spill_finish;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      spill_active <= 1'b0;
-      spill_done   <= 1'b0;
-      body_end     <= 13'd0;
-      header_index <= 13'd0;
-      last_sample  <= 10'd253;
+      spill_active  <= 1'b0;
+      spill_done    <= 1'b0;
+      body_end      <= 13'd0;
+      header_index  <= 13'd0;
+      header_shared <= 1'b0;
+      last_sample   <= 10'd253;
     end else begin
       spill_done <= spill_finish;
       if (spill_start & ~spill_active) begin
-        spill_active <= 1'b1;
-        body_end     <= spill_body_start + BODY_LENGTH;
-        header_index <= spill_header_start;
+        spill_active  <= 1'b1;
+        body_end      <= spill_body_start + BODY_LENGTH;
+        header_index  <= spill_header_start;
+        header_shared <= (spill_header_start + 13'd1) == (spill_body_start + BODY_LENGTH);
         case (spill_mode)
           2'd1:    last_sample <= 10'd254;
           2'd2:    last_sample <= 10'd509;
@@ -1075,6 +1078,7 @@ module spill_pass (
   logic [4:0]  result_position;
   logic        result_half;
   logic        result_live;
+  logic        result_shared;
   logic [1:0]  result_mask;
   logic [55:0] result_data;
   logic [55:0] assembly;
@@ -1153,7 +1157,11 @@ module spill_pass (
   assign result_sample   = readout_sample[READOUT_DELAY - 1];
   assign result_position = {1'b0, readout_k[READOUT_DELAY - 1]} + {4'd0, result_odd};
   assign result_half     = result_position[0];
-  assign result_live     = {1'b0, result_block, readout_k[READOUT_DELAY - 1]} <= last_sample;
+  // A header sample 0 that is also body sample 3,779 is left as received. The
+  // body send and the later source reads of this pass may come before or
+  // after its write-back, so a cleaned copy there would depend on combining.
+  assign result_shared   = header_shared & ({result_block, readout_k[READOUT_DELAY - 1]} == 9'd0);
+  assign result_live     = ({1'b0, result_block, readout_k[READOUT_DELAY - 1]} <= last_sample) & ~result_shared;
   assign cleaned         = {clean_part(result_sample[27:14], mac_spill_q), clean_part(result_sample[13:0], mac_spill_i)};
   assign result_mask     = assembly_mask | (result_half ? {result_live, 1'b0} : {1'b0, result_live});
   assign result_data     = result_half ? {cleaned, assembly[27:0]} : {assembly[55:28], cleaned};

@@ -191,7 +191,7 @@ argument.
      - PN420 frames, channel, timing and CFO against the model
    * - slip
      - PN420 frames with timing corrections of +1 on branch A and -1 on
-       branch B at one header, with the spill pass off
+       branch B at one header, with the spill pass on
    * - pn595
      - PN595 frames, CFO at 1,728 Hz
    * - restore
@@ -226,13 +226,16 @@ pending list.
    * - Case
      - Severity
      - Status
-   * - A -1 timing slip makes body k 3,779 samples long, so its last sample
-       and header k+1 sample 0 share one buffer location. The spill pass
-       cleans that location in place, and the RTL then sends the cleaned
-       value as the last body sample while the model sends the received one.
+   * - A -1 timing slip puts body sample 3,779 and header k+1 sample 0 on one
+       buffer location. The spill pass cleaned that location in place, and the
+       RTL then sent the cleaned value as the last body sample and read it
+       back as a spill source in later blocks, while the model used the
+       received value (first difference at fft_out value 7,559).
      - Medium
-     - The specification must state the outcome. ``+test=slip`` runs with
-       the spill pass off meanwhile.
+     - Fixed in the specification, the model and the RTL. The spill pass
+       leaves the shared sample as received, so the body send and every
+       source read see one value in any order. ``+test=slip`` runs with the
+       spill pass on.
    * - The CFO of a header is sent about 400 root cycles after the header's
        last sample (about 850 in PN595), since the angle unit is bit-serial.
      - Low

@@ -7,7 +7,7 @@ source flow/open.tcl
 read_db $build_dir/4_2_clock_tree.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 set_propagated_clock [all_clocks]
 
@@ -226,15 +226,13 @@ puts "SRAM clock pins padded $sram_pads"
 
 # ---- Trunk rule ----
 # A tree net that drives only other tree buffers and spans at least the trunk length is a
-# trunk, and gets double width and double spacing on Metal4 and Metal5. Leaf and short
+# trunk, and takes the rule that clock_source made for the trunk from the pin. Leaf and short
 # branch nets keep the default rule: with the rule on every inner net (1,259 of them) global
-# routing did not converge. The rule is made by create_ndr, which gives every other routing
-# layer the default width, because the router crashed writing a trunk net's Metal2 and
-# Metal3 pieces under a rule that had only Metal4 and Metal5.
-create_ndr -name clock_trunk \
-    -width   {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1} \
-    -spacing {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
+# routing did not converge.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+    error "no clock_trunk rule; clock_source makes it"
+}
 set trunk_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {

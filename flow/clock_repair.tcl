@@ -1,19 +1,20 @@
 # -----------------------------------------------------------------------------
 # clock_repair.tcl
-# Slew and setup repair at the slow corner
+# Electrical repair at both corners and setup repair
 # -----------------------------------------------------------------------------
 
+set timing_corners {slow fast}
 source flow/open.tcl
 read_db $build_dir/4_3_clock_balance.odb
 set_dont_use $repair_dont_use
 set ::clock_tree_built 1
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 estimate_parasitics -placement
 
 # ---- Electrical repair ----
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # ---- Setup repair ----
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_last_gasp

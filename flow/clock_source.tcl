@@ -57,6 +57,14 @@ foreach pattern {clocks/divider_run_meta* clocks/divider_run$* clocks/count?0?* 
     lappend generator [lindex $found 0]
 }
 
+# The divider bits drive the muxes in the next sites, and a flop of twice the strength takes
+# about 0.1 ns off the divided trees' lag.
+foreach inst $generator {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+    }
+}
+
 set x [expr {$feed_x - 30 * $site_width}]
 foreach inst $generator {
     fix_cell $inst $x $feed_y

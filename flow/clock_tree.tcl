@@ -7,47 +7,170 @@ set timing_corners {slow fast}
 source flow/open.tcl
 read_db $build_dir/4_1_scan_chains.odb
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
-# ---- Divider outputs ----
-# The counter bits also feed root-domain logic, so placement repair buffered them. Each
-# bypass mux takes its bit straight from the flop, so no repair buffer sits in a divided
-# clock's source path.
-proc driver_of {net} {
+# ---- Generator check ----
+# Each bypass mux must take its divider bit straight from the flop beside it.
+foreach mux [list {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] {
+    set net [[[$block findInst $mux] findITerm A0] getNet]
+    set drivers {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
+            lappend drivers [[[$iterm getInst] getMaster] getName]
         }
     }
-    return ""
-}
-foreach mux [list {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] {
-    set mux_input [[$block findInst $mux] findITerm A0]
-    set net [$mux_input getNet]
-    while {[string match sg13g2_buf_* [[[driver_of $net] getMaster] getName]]} {
-        set net [[[driver_of $net] findITerm A] getNet]
+    if {[llength $drivers] != 1 || ![string match *dfrbp* [lindex $drivers 0]]} {
+        error "$mux is fed by $drivers, not by a divider flop"
     }
-    if {![string match *dfrbp* [[[driver_of $net] getMaster] getName]]} {
-        error "$mux is not fed by a divider flop"
-    }
-    $mux_input disconnect
-    $mux_input connect $net
+    $net setDoNotTouch 1
 }
 
+# ---- Clock gates at the leaf level ----
+# A gate drives its registers through one leaf level at most. A gate with more registers than
+# a cluster holds, or spread wider than the cluster span, is copied once per cluster of its
+# registers, each copy beside its cluster and fed from the tree like a leaf buffer. Without
+# the copies the tree builder hung trees of up to four levels under the large gates, and
+# balancing the other registers against them took 0.6 to 1.0 ns of padding (run r09).
+proc location_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc cluster_sinks {sinks count} {
+    set points {}
+    foreach sink $sinks {
+        lappend points [location_of $sink]
+    }
+    set centers {}
+    set sorted [lsort -real -index 0 $points]
+    for {set i 0} {$i < $count} {incr i} {
+        lappend centers [lindex $sorted [expr {int(($i + 0.5) * [llength $sorted] / $count)}]]
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set members [lrepeat $count {}]
+        set index 0
+        foreach point $points {
+            set best 0
+            set best_distance -1
+            for {set i 0} {$i < $count} {incr i} {
+                lassign [lindex $centers $i] cx cy
+                set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $i
+                    set best_distance $distance
+                }
+            }
+            lset members $best [concat [lindex $members $best] $index]
+            incr index
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            set group [lindex $members $i]
+            if {![llength $group]} {
+                continue
+            }
+            set sx 0.0
+            set sy 0.0
+            foreach member $group {
+                set sx [expr {$sx + [lindex $points $member 0]}]
+                set sy [expr {$sy + [lindex $points $member 1]}]
+            }
+            lset centers $i [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+        }
+    }
+    set groups {}
+    for {set i 0} {$i < $count} {incr i} {
+        set group [lindex $members $i]
+        if {[llength $group]} {
+            lappend groups [list [lindex $centers $i] [lmap member $group {lindex $sinks $member}]]
+        }
+    }
+    return $groups
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set copies 0
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set box [$output getTermBBox]
+    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($units)}]
+    set count [expr {max(([llength $sinks] + $gate_cluster_sinks - 1) / $gate_cluster_sinks, int(ceil($span / $gate_cluster_span)))}]
+    set count [expr {min($count, [llength $sinks])}]
+    if {$count <= 1} {
+        continue
+    }
+    set groups [cluster_sinks $sinks $count]
+    set first 1
+    foreach group $groups {
+        lassign $group center members
+        lassign $center cx cy
+        if {$first} {
+            set copy $gate
+            set net $output
+            set first 0
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] gate_copy_$copies]
+            set net [odb::dbNet_create $block gate_copy_net_$copies]
+            $net setSigType CLOCK
+            foreach iterm [$gate getITerms] {
+                set name [[$iterm getMTerm] getName]
+                if {$name ne "GCLK" && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm $name] connect [$iterm getNet]
+                }
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach member $members {
+                $member disconnect
+                $member connect $net
+            }
+            incr copies
+        }
+        $copy setLocation [expr {round($cx)}] [expr {round($cy)}]
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "clock gates [llength $gates], copies added $copies"
+detailed_placement -max_displacement $legal_displacement
+estimate_parasitics -placement
+
 # ---- Trees ----
-# The kit's fanout limit of 8 binds the clock buffers too, so leaf clusters hold 8 sinks.
-# A buffer about every 500 um keeps the trunk along the 5.4 mm center band to a few stages.
+# One tree on each bypass mux output and one below each clock gate. The trunk ahead of the
+# muxes is placed by clock_source and left alone. The kit's fanout limit of 8 binds the clock
+# buffers too, so leaf clusters hold 8 sinks. The tree builder takes the gates and SRAMs of a
+# tree as macro sinks, which get the same cluster limits.
+set tree_roots {}
+foreach mux [list {clocks\/root_mux\/mux_cell} {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] {
+    lappend tree_roots [[[$block findInst $mux] findITerm X] getNet]
+}
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        lappend tree_roots [[$inst findITerm GCLK] getNet]
+    }
+}
 clock_tree_synthesis \
+    -clk_nets                     [join [lmap net $tree_roots {$net getName}] " "] \
     -root_buf                     $clock_root_buffer \
     -buf_list                     $clock_buffers \
     -sink_clustering_enable \
     -sink_clustering_size         $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
+    -macro_clustering_size        $clock_cluster_size \
+    -macro_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers     $clock_buffer_distance \
-    -balance_levels \
     -repair_clock_nets \
     -apply_ndr                    none
 

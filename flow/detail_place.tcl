@@ -6,7 +6,7 @@
 source flow/open.tcl
 read_db $build_dir/3_2_repair_design.odb
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 
 # ---- Legalization ----

@@ -5,7 +5,7 @@
 
 source flow/open.tcl
 read_db $build_dir/5_1_global_route.odb
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 detailed_route \

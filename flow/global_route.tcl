@@ -7,7 +7,7 @@ source flow/open.tcl
 read_db $build_dir/4_6_shift_repair.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 # ---- Layers ----
 # Metal1 holds the cell rails and pins, so signals route on Metal2 to Metal5. Metal2 and
@@ -24,13 +24,18 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_iterations $congestion_passes -congestion_report_file $build_dir/reports/5_1_congestion.rpt \
     -allow_congestion -verbose
 
-# ---- Setup repair on the global route ----
+# ---- Electrical and setup repair on the global route ----
 # Global-route parasitics read up to 1.7 ns worse than the placement estimate on paths that
 # met after the tree, so setup is repaired once more here. Hold buffers are held as they are,
 # since this session sees only the slow corner.
+# Electrical repair comes first on the routed wire lengths, with the margins of placement.
+# The smallest buffer stays out, because the rebuffering built chains of 40 of them on one
+# path when it was allowed here.
+set_dont_use $repair_dont_use
 estimate_parasitics -global_routing
 global_route -start_incremental
 set_dont_touch [get_cells -quiet hold*]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_buffer_removal -skip_last_gasp
 unset_dont_touch [get_cells -quiet hold*]
 detailed_placement -max_displacement $legal_displacement

@@ -3,6 +3,7 @@
 # Port buffers, tie cells, slew, load and fanout repair
 # -----------------------------------------------------------------------------
 
+set timing_corners {slow fast}
 source flow/open.tcl
 read_db $build_dir/3_1_global_place.odb
 
@@ -10,7 +11,7 @@ read_db $build_dir/3_1_global_place.odb
 # starts from the next size up.
 set_dont_use $repair_dont_use
 read_sdc $func_sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 estimate_parasitics -placement
 
@@ -29,7 +30,10 @@ repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 
 # ---- Electrical repair ----
-repair_design
+# Both corners are loaded, because the SRAM outputs' capacitance limit binds at the fast
+# corner (64 fF). The margins leave room for the clock tree, hold buffers and routed wires,
+# which took write_data of the frame buffer packer to 377 fF against 300 fF (run r09).
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_connect
 
 report_design_area

@@ -9,7 +9,7 @@ read_db $build_dir/4_5_hold_repair.odb
 set_dont_use $repair_dont_use
 set ::clock_tree_built 1
 read_sdc $shift_sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 estimate_parasitics -placement
 

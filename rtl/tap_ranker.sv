@@ -42,8 +42,7 @@ module tap_ranker (
   logic [8:0]  candidate_index;
   logic [31:0] candidate_value;
   logic [16:0] candidate_magnitude;
-  logic [4:0]  probe_bit;
-  logic [4:0]  probe_mask;
+  logic [4:0]  probe_span;
   logic [4:0]  position;
   logic [5:0]  count;
   logic        finishing;
@@ -66,13 +65,18 @@ module tap_ranker (
   logic [4:0]  probe;
   logic [16:0] access_magnitude;
   logic        probe_holds;
+  logic [4:0]  probe_bit;
+  logic [4:0]  probe_mask;
   logic [4:0]  new_slot;
 
+  // The span holds the probe bit and every bit below it. It loses its top
+  // bit each probe and is 0 for the insert step, so a probe is one OR.
+  assign probe_bit  = probe_span & ~(probe_span >> 1);
+  assign probe_mask = probe_span >> 1;
+
   assign full      = count[5];
-  // The probe bit walks down one place a probe and is 0 for the insert
-  // step, and the mask holds the bits below it, so a probe is one OR.
-  assign searching = candidate_valid && (probe_bit != 5'd0);
-  assign inserting = candidate_valid && (probe_bit == 5'd0);
+  assign searching = candidate_valid && probe_span[0];
+  assign inserting = candidate_valid && !probe_span[0];
   assign dropped   = searching && probe_bit[4] && full && (candidate_magnitude <= ranked[ENTRIES-1]);
   assign in_ready  = !candidate_valid || inserting || dropped;
 
@@ -85,8 +89,7 @@ module tap_ranker (
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       candidate_valid <= 1'b0;
-      probe_bit       <= 5'b10000;
-      probe_mask      <= 5'b01111;
+      probe_span      <= 5'b11111;
       position        <= 5'd0;
       count           <= 6'd0;
       finishing       <= 1'b0;
@@ -99,12 +102,10 @@ module tap_ranker (
     end else begin
       if (in_ready) begin
         candidate_valid <= in_valid;
-        probe_bit       <= 5'b10000;
-        probe_mask      <= 5'b01111;
+        probe_span      <= 5'b11111;
         position        <= 5'd0;
       end else if (searching) begin
-        probe_bit  <= probe_bit >> 1;
-        probe_mask <= probe_mask >> 1;
+        probe_span <= probe_span >> 1;
         if (probe_holds)
           position <= position | probe_bit;
       end

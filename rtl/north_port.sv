@@ -31,8 +31,10 @@ module north_port (
 
   input  logic        corr_a_timing_valid,
   input  logic        corr_b_timing_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0]  corr_a_timing,
   input  logic [3:0]  corr_b_timing,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        corr_cfo_valid,
   input  logic [15:0] corr_cfo,
   input  logic        corr_lock,
@@ -71,6 +73,11 @@ module north_port (
   end
 
   // ---- Correction outputs ----
+  // A timing correction is -1, 0 or +1, so bit 3 always equals bit 2 and only
+  // three bits are registered.
+  logic [2:0] timing_a;
+  logic [2:0] timing_b;
+
   always_ff @(posedge clk_q or negedge rst_q_n) begin
     if (!rst_q_n) begin
       fe_a_timing_valid <= 1'b0;
@@ -89,19 +96,23 @@ module north_port (
 
   always_ff @(posedge clk_q or negedge rst_q_n) begin
     if (!rst_q_n) begin
-      fe_a_timing <= '0;
+      timing_a <= '0;
     end else if (corr_a_timing_valid) begin
-      fe_a_timing <= corr_a_timing;
+      timing_a <= corr_a_timing[2:0];
     end
   end
 
+  assign fe_a_timing = {timing_a[2], timing_a};
+
   always_ff @(posedge clk_q or negedge rst_q_n) begin
     if (!rst_q_n) begin
-      fe_b_timing <= '0;
+      timing_b <= '0;
     end else if (corr_b_timing_valid) begin
-      fe_b_timing <= corr_b_timing;
+      timing_b <= corr_b_timing[2:0];
     end
   end
+
+  assign fe_b_timing = {timing_b[2], timing_b};
 
   always_ff @(posedge clk_q or negedge rst_q_n) begin
     if (!rst_q_n) begin

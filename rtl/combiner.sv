@@ -210,6 +210,10 @@ module combiner (
   logic [15:0]      channel_q;
   logic [15:0]      square_i;
   logic [15:0]      square_q;
+  logic [1:0][7:0]  channel_digits_i;
+  logic [1:0][7:0]  channel_digits_q;
+  logic [14:0]      digit_rest_i;
+  logic [14:0]      digit_rest_q;
   logic [1:0][7:0]  square_digits_i;
   logic [1:0][7:0]  square_digits_q;
   logic [1:0][32:0] square_words;
@@ -218,20 +222,27 @@ module combiner (
 
   assign channel_i = issue_b ? input_hb_i : input_ha_i;
   assign channel_q = issue_b ? input_hb_q : input_ha_q;
+  assign channel_digits_i = digit_magnitudes(channel_i);
+  assign channel_digits_q = digit_magnitudes(channel_q);
+
+  // The magnitude bit of digit 0 is bit 0 of the operand, so it is taken from
+  // the operand register instead of a register of its own.
+  assign square_digits_i = {digit_rest_i, square_i[0]};
+  assign square_digits_q = {digit_rest_q, square_q[0]};
 
   always_ff @(posedge core_clk) begin
     square_i        <= channel_i;
     square_q        <= channel_q;
-    square_digits_i <= digit_magnitudes(channel_i);
-    square_digits_q <= digit_magnitudes(channel_q);
+    digit_rest_i    <= channel_digits_i[15:1];
+    digit_rest_q    <= channel_digits_q[15:1];
     square_words    <= power_pair(square_i, square_digits_i, square_q, square_digits_q);
     power_half      <= square_words[0] + square_words[1];
     power_a         <= power_half;
   end
 
   // ---- Branch sum ----
-  logic signed [33:0] product_a_i;
-  logic signed [33:0] product_a_q;
+  logic signed [32:0] product_a_i;
+  logic signed [32:0] product_a_q;
   logic signed [33:0] sum_i;
   logic signed [33:0] sum_q;
   logic [32:0]        sum_power;
@@ -245,10 +256,10 @@ module combiner (
   end
 
   always_ff @(posedge core_clk) begin
-    product_a_i <= 34'($signed(c_prod_i));
-    product_a_q <= 34'($signed(c_prod_q));
-    sum_i       <= product_a_i + 34'($signed(c_prod_i));
-    sum_q       <= product_a_q + 34'($signed(c_prod_q));
+    product_a_i <= $signed(c_prod_i);
+    product_a_q <= $signed(c_prod_q);
+    sum_i       <= 34'(product_a_i) + 34'($signed(c_prod_i));
+    sum_q       <= 34'(product_a_q) + 34'($signed(c_prod_q));
     sum_power   <= power_a + power_half;
   end
 

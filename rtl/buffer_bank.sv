@@ -43,7 +43,6 @@ module buffer_bank (
 );
 
   logic             mid;
-  logic [1:0]       slot;
   logic [1:0]       slot_next;
   logic [1:0]       match_slot;
   logic [3:0][1:0]  owner;
@@ -77,17 +76,10 @@ module buffer_bank (
 
   // ---- TDM phase ----
   // The phase drives the request match, every macro's port mux and both
-  // read muxes, so each of them has its own registered copy of it.
+  // read muxes, so each of them has its own registered copy of it. The match
+  // copy is the slot counter, and it also serves the packer.
   // owner[m] is the port that owns macro m, (m - slot) mod 4.
-  assign slot_next = slot + 2'd1;
-
-  always_ff @(posedge clk_h or negedge rst_h_n) begin
-    if (!rst_h_n) begin
-      slot <= '0;
-    end else begin
-      slot <= slot_next;
-    end
-  end
+  assign slot_next = match_slot + 2'd1;
 
   (* keep *)
   always_ff @(posedge clk_h or negedge rst_h_n) begin
@@ -100,7 +92,7 @@ module buffer_bank (
       end
     end else begin
       match_slot    <= slot_next;
-      stream_select <= slot;
+      stream_select <= match_slot;
       read_select   <= slot_next;
       for (int m = 0; m < 4; m++) begin
         owner[m] <= 2'(m) - slot_next;
@@ -174,7 +166,7 @@ module buffer_bank (
     .clk_h        (clk_h),
     .rst_h_n      (rst_h_n),
     .test_mode    (test_mode),
-    .slot         (slot),
+    .slot         (match_slot),
     .smp_valid    (smp_valid),
     .smp_i        (smp_i),
     .smp_q        (smp_q),

@@ -19,9 +19,10 @@ module buffer_packer (
 
   logic        valid_delay;
   logic        sample_new;
-  logic [27:0] sample;
+  logic [23:0] sample;
   logic [12:0] sample_index;
-  logic [27:0] even_half;
+  logic [23:0] even_half;
+  logic [47:0] write_pair;
   logic        queue_valid;
   logic [11:0] write_addr;
 
@@ -32,7 +33,7 @@ module buffer_packer (
   logic word_new;
 
   assign sample_new = smp_valid & ~valid_delay;
-  assign sample     = {{2{smp_q[11]}}, smp_q, {2{smp_i[11]}}, smp_i};
+  assign sample     = {smp_q, smp_i};
   assign word_new   = sample_new & sample_index[0];
 
   always_ff @(posedge clk_h or negedge rst_h_n) begin
@@ -80,11 +81,17 @@ module buffer_packer (
   always_ff @(posedge word_clk or negedge rst_h_n) begin
     if (!rst_h_n) begin
       write_addr <= '0;
-      write_data <= '0;
+      write_pair <= '0;
     end else begin
       write_addr <= sample_index[12:1];
-      write_data <= {sample, even_half};
+      write_pair <= {sample, even_half};
     end
+  end
+
+  // The 14-bit fields of the macro word are sign-extended here, so the queue
+  // holds only the 12 bits of each part.
+  for (genvar part = 0; part < 4; part++) begin : g_part
+    assign write_data[14 * part +: 14] = {{2{write_pair[12 * part + 11]}}, write_pair[12 * part +: 12]};
   end
 
   always_ff @(posedge clk_h or negedge rst_h_n) begin

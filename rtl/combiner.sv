@@ -210,8 +210,8 @@ module combiner (
   logic [15:0]      channel_q;
   logic [15:0]      square_i;
   logic [15:0]      square_q;
-  logic [1:0][7:0]  channel_digits_i;
-  logic [1:0][7:0]  channel_digits_q;
+  logic [15:0]      channel_digits_i;
+  logic [15:0]      channel_digits_q;
   logic [14:0]      digit_rest_i;
   logic [14:0]      digit_rest_q;
   logic [1:0][7:0]  square_digits_i;

@@ -100,44 +100,11 @@ module correlator_bank #(
     return (mode == MODE_PN945) ? 10'(TAPS_LONG) : 10'(TAPS_SHORT);
   endfunction
 
-  logic [9:0] start_taps;
-  logic [9:0] start_valid;
-  logic [9:0] start_length;
-  logic       start_half;
-  logic [9:0] start_low;
-  logic [9:0] start_high;
-
-  assign start_taps = tap_count(cmd_mode);
-
-  always_comb begin
-    if (start_rebuild) begin
-      start_valid  = start_taps;
-      start_length = start_taps;
-      start_half   = 1'b0;
-      start_low    = 10'd1;
-      start_high   = LANE_COUNT;
-    end else if (start_linear) begin
-      start_valid  = 10'(LINEAR_CHIPS);
-      start_length = 10'(LINEAR_CHIPS) + LANE_COUNT - 10'd1;
-      start_half   = 1'b0;
-      start_low    = 10'd1023;
-      start_high   = 10'd0;
-    end else begin
-      start_valid  = start_taps - 10'd1;
-      start_length = start_taps - 10'd1;
-      start_half   = (cmd_mode == MODE_PN945);
-      start_low    = start_taps - LANE_COUNT - LANE_COUNT;
-      start_high   = start_taps - LANE_COUNT - 10'd1;
-    end
-  end
-
-  logic [9:0] tap_total;
-  logic [9:0] valid_taps;
-  logic [9:0] round_last;
-  logic [9:0] round_reload;
-  logic       half_shift;
-  logic [9:0] preload_low;
-  logic [9:0] preload_high;
+  // The pass keeps only its kind and length. Every pass constant below is
+  // decoded from them, since synthesis would merge the equal bits of
+  // registered constants anyway.
+  logic       pass_linear;
+  logic       pass_long;
   logic       pass_clock;
 
   clock_gate u_pass_gate (
@@ -149,23 +116,49 @@ module correlator_bank #(
 
   always_ff @(posedge pass_clock or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      tap_total    <= 10'(TAPS_SHORT);
-      valid_taps   <= 10'(TAPS_SHORT) - 10'd1;
-      round_last   <= 10'(TAPS_SHORT) - 10'd2;
-      round_reload <= 10'(TAPS_SHORT) - 10'd3;
-      half_shift   <= 1'b0;
-      preload_low  <= 10'(TAPS_SHORT) - LANE_COUNT - LANE_COUNT;
-      preload_high <= 10'(TAPS_SHORT) - LANE_COUNT - 10'd1;
+      pass_linear <= 1'b0;
+      pass_long   <= 1'b0;
     end else begin
-      tap_total    <= start_taps;
-      valid_taps   <= start_valid;
-      round_last   <= start_length - 10'd1;
-      round_reload <= start_length - 10'd2;
-      half_shift   <= start_half;
-      preload_low  <= start_low;
-      preload_high <= start_high;
+      pass_linear <= start_linear;
+      pass_long   <= (cmd_mode == MODE_PN945);
     end
   end
+
+  logic [9:0] tap_total;
+  logic [9:0] valid_taps;
+  logic [9:0] pass_length;
+  logic [9:0] round_last;
+  logic [9:0] round_reload;
+  logic       half_shift;
+  logic [9:0] preload_low;
+  logic [9:0] preload_high;
+
+  assign tap_total = pass_long ? 10'(TAPS_LONG) : 10'(TAPS_SHORT);
+
+  always_comb begin
+    if (pass_rebuild) begin
+      valid_taps   = tap_total;
+      pass_length  = tap_total;
+      half_shift   = 1'b0;
+      preload_low  = 10'd1;
+      preload_high = LANE_COUNT;
+    end else if (pass_linear) begin
+      valid_taps   = 10'(LINEAR_CHIPS);
+      pass_length  = 10'(LINEAR_CHIPS) + LANE_COUNT - 10'd1;
+      half_shift   = 1'b0;
+      preload_low  = 10'd1023;
+      preload_high = 10'd0;
+    end else begin
+      valid_taps   = tap_total - 10'd1;
+      pass_length  = tap_total - 10'd1;
+      half_shift   = pass_long;
+      preload_low  = tap_total - LANE_COUNT - LANE_COUNT;
+      preload_high = tap_total - LANE_COUNT - 10'd1;
+    end
+  end
+
+  assign round_last   = pass_length - 10'd1;
+  assign round_reload = pass_length - 10'd2;
 
   // ---- Rounds ----
 

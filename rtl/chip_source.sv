@@ -180,7 +180,10 @@ module chip_source #(
   end
 
   // ---- Pass registers ----
+  // Only the kind and mode of the pass are stored. The index range is decoded
+  // from them, since synthesis would merge the equal bits of stored constants.
 
+  logic [1:0] kind;
   logic [1:0] mode;
   logic [9:0] index_low;
   logic [9:0] index_high;
@@ -197,19 +200,18 @@ module chip_source #(
 
   always_ff @(posedge pass_clock or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      mode          <= MODE_PN420;
-      index_low     <= 10'd0;
-      index_high    <= 10'd0;
-      index_span    <= 10'd0;
-      round_advance <= 10'd0;
+      kind <= 2'd0;
+      mode <= MODE_PN420;
     end else begin
-      mode          <= begin_mode;
-      index_low     <= range_low(begin_kind, begin_mode);
-      index_high    <= range_high(begin_kind, begin_mode);
-      index_span    <= range_span(begin_kind, begin_mode);
-      round_advance <= range_advance(begin_kind, begin_mode);
+      kind <= begin_kind;
+      mode <= begin_mode;
     end
   end
+
+  assign index_low     = range_low(kind, mode);
+  assign index_high    = range_high(kind, mode);
+  assign index_span    = range_span(kind, mode);
+  assign round_advance = range_advance(kind, mode);
 
   // ---- Head generator ----
 

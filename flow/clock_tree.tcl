@@ -26,6 +26,21 @@ foreach mux [list {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] 
     if {[llength $drivers] != 1 || ![string match *dfrbp* [lindex $drivers 0]]} {
         error "$mux is fed by $drivers, not by a divider flop"
     }
+
+    # The scan chain runs through the divider flop, whose clock is about 3 ns ahead of the
+    # trees. Its scan load gets a buffer of its own, so that hold repair can delay it
+    # without touching the divided clock.
+    set scan_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [[$block findInst $mux] getName]} {
+            lappend scan_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $scan_loads]} {
+        set location [[$block findInst $mux] getLocation]
+        insert_buffer -load_pins $scan_loads -buffer_cell sg13g2_buf_2 -buffer_name divider_scan \
+            -net_name divider_scan_net -location [list [expr {[lindex $location 0] / double($units)}] [expr {[lindex $location 1] / double($units)}]]
+    }
     $net setDoNotTouch 1
 }
 
@@ -148,7 +163,7 @@ detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 
 # ---- Trees ----
-# One tree on each bypass mux output and one below each clock gate. The trunk ahead of the
+# One tree on each bypass mux output, on the ring clock pin and below each clock gate. The trunk ahead of the
 # muxes is placed by clock_source and left alone. The kit's fanout limit of 8 binds the clock
 # buffers too, so leaf clusters hold 8 sinks. The tree builder takes the gates and SRAMs of a
 # tree as macro sinks, which get the same cluster limits.
@@ -161,6 +176,7 @@ foreach inst [$block getInsts] {
         lappend tree_roots [[$inst findITerm GCLK] getNet]
     }
 }
+lappend tree_roots [[$block findBTerm clk_ring] getNet]
 clock_tree_synthesis \
     -clk_nets                     [join [lmap net $tree_roots {$net getName}] " "] \
     -root_buf                     $clock_root_buffer \

@@ -1,77 +1,94 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
 # run_reset_clocks.sh
-# Divided clock release check on the RTL top
+# Divided clock release check on the RTL or a netlist
 # -----------------------------------------------------------------------------
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 name=reset_clocks
-work=$root/build/checks/$name
-mkdir -p "$work"
-rm -f "$work"/*
 
 fail() {
     echo "FAIL $name: $1"
     exit 1
 }
 
-# ---- Divider probe ----
-# The bench watches the divider's synchronized reset, so it needs the name of
-# the clock_generator instance in the top.
-top_file=$root/rtl/bight_sync.sv
-if [ -n "${RTL_OVERRIDE:-}" ] && [ -e "$RTL_OVERRIDE/bight_sync.sv" ]; then
-    top_file=$RTL_OVERRIDE/bight_sync.sv
+# ---- Inputs ----
+# No argument runs the RTL. A netlist runs with the kit's cell models, and an SDF file
+# annotates them with the delays of one corner.
+[ $# -le 2 ] || fail "usage: tests/run_reset_clocks.sh [NETLIST [SDF]]"
+netlist=""
+sdf=""
+case_name=rtl
+if [ $# -ge 1 ]; then
+    netlist=$(realpath -e "$1" 2> /dev/null) || fail "no netlist $1"
+    case_name=netlist
 fi
-[ -e "$top_file" ] || fail "no top bight_sync.sv"
-instance=$(sed -n -E 's/^[[:space:]]*clock_generator[[:space:]]+([A-Za-z_][A-Za-z0-9_]*)[[:space:]]*\(.*/\1/p' "$top_file" | head -n 1)
-[ -n "$instance" ] || fail "no clock_generator instance in $(basename "$top_file")"
+if [ $# -eq 2 ]; then
+    sdf=$(realpath -e "$2" 2> /dev/null) || fail "no SDF $2"
+    case_name=$(basename "$sdf" .sdf)
+fi
+work=${CHECK_DIR:-$root/build/checks}/$name/$case_name
+mkdir -p "$work"
+rm -f "$work"/*
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
-# ---- Build and run ----
-"$root/tests/checks/compile_rtl.sh" "$root/tests/checks/reset_clocks_tb.v" "$work/$name.vvp" \
-    -s reset_clocks_tb -DDIVIDER_RUN="dut.$instance.divider_run" > "$work/compile.log" 2>&1
-if [ $? -ne 0 ]; then
+# ---- Build ----
+if [ -z "$netlist" ]; then
+    "$root/tests/checks/compile_rtl.sh" "$root/tests/checks/reset_clocks_tb.v" "$work/$name.vvp" \
+        -s reset_clocks_tb > "$work/compile.log" 2>&1
+    status=$?
+else
+    # Forwarded edges may come up to 0.8 of a clk_root period after the edge, and rise and
+    # fall delays may shorten a phase by up to 0.5 ns.
+    defines=(-DEDGE_WINDOW=6.6 -DPULSE_SLACK=0.5)
+    [ -n "$sdf" ] && defines+=("-DSDF_FILE=\"$sdf\"")
+    iverilog -g2012 -gspecify -DFUNCTIONAL "${defines[@]}" -o "$work/$name.vvp" -s reset_clocks_tb \
+        "$root/tests/checks/reset_clocks_tb.v" \
+        "$netlist" \
+        -y "$kit/sg13g2_sram/verilog" -Y .v \
+        -l "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+        -l "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+        -l "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" > "$work/compile.log" 2>&1
+    status=$?
+fi
+if [ $status -ne 0 ]; then
     grep -v "ifnone with an edge-sensitive path" "$work/compile.log" | head -n 20
-    fail "Icarus build failed, see build/checks/$name/compile.log"
+    fail "Icarus build failed, see $work/compile.log"
 fi
 
-timeout 60 vvp -n "$work/$name.vvp" > "$work/simulation.log" 2>&1
+# ---- Run ----
+timeout 1800 vvp -n "$work/$name.vvp" > "$work/simulation.log" 2>&1
 status=$?
-grep -E "^(reset|pulses|MISS)" "$work/simulation.log"
+if [ -n "$sdf" ]; then
+    annotated=$(grep -c "SDF" "$work/simulation.log")
+    grep -m 5 -E "SDF (ERROR|WARNING)" "$work/simulation.log"
+    grep -q "SDF ERROR" "$work/simulation.log" && fail "$(basename "$sdf") was not annotated"
+fi
+grep -E "^(reset|pulses|delays|MISS)" "$work/simulation.log"
 [ $status -eq 0 ] || fail "simulation ended with status $status"
 result=$(grep "^RESULT" "$work/simulation.log" | tail -n 1)
 [ "$result" = "RESULT PASS" ] || fail "${result:-no result line}"
+releases=$(grep -c "^reset " "$work/simulation.log")
+[ "$releases" -eq 17 ] || fail "$releases of 17 releases reported"
 
 # ---- Generated clocks ----
-# The simulated release edge is edge 1 of both generated clocks. Their
-# definitions must start on a rising clk_root edge without inversion.
+# The bench checks the edges against {1 3 5} and {1 5 9}, so the SDC must define exactly
+# those edges, without inversion.
 sdc=$root/constraints/bight_sync.func.sdc
-sdc_note="SDC not present"
-if [ -e "$sdc" ]; then
-    joined=$(sed -e ':a' -e '/\\$/N' -e 's/\\\n/ /' -e 'ta' "$sdc" | grep -E '^[[:space:]]*create_generated_clock')
-    for clock in clk_h:2:"1 3 5" clk_q:4:"1 5 9"; do
-        clock_name=${clock%%:*}
-        divide=${clock#*:}
-        divide=${divide%%:*}
-        edges=${clock##*:}
-        line=$(printf '%s\n' "$joined" | grep -E -- "-name[[:space:]]+\{?$clock_name\}?([[:space:]]|$)" | head -n 1)
-        [ -n "$line" ] || fail "$(basename "$sdc") defines no generated clock $clock_name"
-        if printf '%s' "$line" | grep -q -- "-invert"; then
-            fail "$clock_name is inverted in $(basename "$sdc")"
-        fi
-        found=$(printf '%s' "$line" | sed -n -E 's/.*-edges[[:space:]]*[{"]([0-9 ]+)[}"].*/\1/p' | xargs)
-        if [ -z "$found" ]; then
-            found=$(printf '%s' "$line" | sed -n -E 's/.*-divide_by[[:space:]]+([0-9]+).*/\1/p')
-            [ "$found" = "$divide" ] || fail "$clock_name in $(basename "$sdc") has neither -edges {$edges} nor -divide_by $divide"
-            found="divide by $found"
-        else
-            [ "$found" = "$edges" ] || fail "$clock_name in $(basename "$sdc") has edges {$found}, expected {$edges}"
-            found="edges {$found}"
-        fi
-        echo "sdc: $clock_name $found"
-    done
-    sdc_note="SDC generated clocks agree"
-fi
+[ -e "$sdc" ] || fail "no $(basename "$sdc")"
+joined=$(sed -e ':a' -e '/\\$/N' -e 's/\\\n/ /' -e 'ta' "$sdc" | grep -E '^[[:space:]]*create_generated_clock')
+for clock in clk_h:"1 3 5" clk_q:"1 5 9"; do
+    clock_name=${clock%%:*}
+    edges=${clock#*:}
+    line=$(printf '%s\n' "$joined" | grep -E -- "-name[[:space:]]+\{?$clock_name\}?([[:space:]]|$)" | head -n 1)
+    [ -n "$line" ] || fail "$(basename "$sdc") defines no generated clock $clock_name"
+    if printf '%s' "$line" | grep -q -- "-invert"; then
+        fail "$clock_name is inverted in $(basename "$sdc")"
+    fi
+    found=$(printf '%s' "$line" | sed -n -E 's/.*-edges[[:space:]]*[{"]([0-9 ]+)[}"].*/\1/p' | xargs)
+    [ "$found" = "$edges" ] || fail "$clock_name in $(basename "$sdc") has edges {$found}, expected {$edges}"
+    echo "sdc: $clock_name edges {$found} from clk_root"
+done
 
-edge=$(grep -E "^reset 0 " "$work/simulation.log" | sed -n -E 's/.*root edge ([0-9]+),.*/\1/p')
-echo "PASS $name: divided clocks rise together on root edge $edge after 5 releases, $sdc_note"
+echo "PASS $name $case_name: clk_h_out and clk_q_out first rise together on root edge 3 in 17 releases, matching the SDC edges"

@@ -5,23 +5,29 @@
 
 `timescale 1ns/1ps
 
-// Set by the driver from the top's clock_generator instance.
-`ifndef DIVIDER_RUN
-`define DIVIDER_RUN dut.clocks.divider_run
+// EDGE_WINDOW is the latest a forwarded clock may change after a clk_root rising edge, and
+// PULSE_SLACK how much shorter than a clk_root period one of its phases may be. Both are 0
+// on the RTL, where the forwarded clocks follow clk_root by delta cycles only.
+`ifndef EDGE_WINDOW
+`define EDGE_WINDOW 0.0
+`endif
+`ifndef PULSE_SLACK
+`define PULSE_SLACK 0.01
 `endif
 
 module reset_clocks_tb;
 
-  localparam real ROOT_PERIOD   = 8.2672;
-  localparam real RING_PERIOD   = 40.0;
-  localparam int  RESET_CYCLES  = 16;
-  localparam int  RING_CYCLES   = 4;
-  localparam int  RELEASE_EDGE  = 3;
-  localparam int  STOP_EDGE     = 3;
-  localparam int  RUN_CYCLES    = 40;
-  localparam real ASSERT_OFFSET = 0.62;
-  localparam real RESET_START   = 1.0;
-  localparam int  PRINT_LIMIT   = 20;
+  localparam real ROOT_PERIOD  = 8.2672;
+  localparam real RING_PERIOD  = 40.0;
+  localparam int  RESET_CYCLES = 16;
+  localparam int  RING_CYCLES  = 4;
+  localparam int  RELEASE_EDGE = 3;
+  localparam int  STOP_EDGE    = 3;
+  localparam int  RUN_CYCLES   = 40;
+  localparam real SAMPLE_POINT = 0.9;
+  localparam real RESET_START  = 1.0;
+  localparam int  PRINT_LIMIT  = 20;
+  localparam int  EDGES_KEPT   = 3;
 
   // ---- Ports ----
   reg         clk_root   = 1'b0;
@@ -112,6 +118,10 @@ module reset_clocks_tb;
     .ring_out_data     (ring_out_data)
   );
 
+`ifdef SDF_FILE
+  initial $sdf_annotate(`SDF_FILE, dut);
+`endif
+
   // ---- Clocks ----
   always #(ROOT_PERIOD / 2.0) clk_root = ~clk_root;
 
@@ -122,62 +132,100 @@ module reset_clocks_tb;
 
   integer misses = 0;
 
+  task automatic miss(input [8*120-1:0] text);
+    begin
+      if (misses < PRINT_LIMIT) begin
+        $display("MISS %0.3f ns: %0s", $realtime, text);
+      end
+      misses = misses + 1;
+    end
+  endtask
+
   // ---- Root edge numbering ----
-  // Edge 1 is the first clk_root rising edge after rst_n rises. The divider
-  // reset is sampled before the edge, as the counter sees it.
+  // Edge 1 is the first clk_root rising edge after rst_n rises, and assert_edge counts the
+  // edges after rst_n falls.
   integer  root_edge      = 0;
   integer  assert_edge    = 0;
   realtime root_edge_time = 0.0;
   reg      released       = 1'b0;
-  integer  release_edge   = 0;
-  integer  half_first     = 0;
-  integer  quarter_first  = 0;
 
   always @(posedge clk_root) begin
     root_edge      = root_edge + 1;
     assert_edge    = assert_edge + 1;
     root_edge_time = $realtime;
-    if (released && release_edge == 0 && `DIVIDER_RUN === 1'b1) begin
-      release_edge = root_edge;
-    end
   end
 
   // ---- Forwarded clock edges ----
-  realtime half_rise_time    = -1.0;
-  realtime quarter_rise_time = -1.0;
-  reg      quarter_pending   = 1'b0;
+  // The root edge of every change after release is kept, and its distance from that edge.
+  integer  half_rise [0:EDGES_KEPT-1];
+  integer  half_fall [0:EDGES_KEPT-1];
+  integer  quarter_rise [0:EDGES_KEPT-1];
+  integer  quarter_fall [0:EDGES_KEPT-1];
+  integer  half_rises, half_falls, quarter_rises, quarter_falls;
+  realtime half_delay_min    = 1.0e9;
+  realtime half_delay_max    = 0.0;
+  realtime quarter_delay_min = 1.0e9;
+  realtime quarter_delay_max = 0.0;
 
-  always @(posedge clk_h_out) begin
-    half_rise_time = $realtime;
-    if (released && half_first == 0 && clk_h_out === 1'b1) begin
-      half_first = root_edge;
-    end
-  end
-
-  always @(posedge clk_q_out) begin
-    quarter_rise_time = $realtime;
-    quarter_pending   = 1'b1;
-    if (released && quarter_first == 0 && clk_q_out === 1'b1) begin
-      quarter_first = root_edge;
-    end
-  end
-
-  // Unknown bits are tested by reduction XOR, because Icarus 13 returns 1 from
-  // $isunknown of a concatenation.
-  always @(clk_h_out or clk_q_out) begin
-    if (($realtime != root_edge_time) && (^{clk_h_out, clk_q_out} !== 1'bx)) begin
-      if (misses < PRINT_LIMIT) begin
-        $display("MISS %0.3f ns: forwarded clock changed off a clk_root rising edge", $realtime);
+  task automatic clear_edges;
+    integer index;
+    begin
+      for (index = 0; index < EDGES_KEPT; index = index + 1) begin
+        half_rise[index]    = 0;
+        half_fall[index]    = 0;
+        quarter_rise[index] = 0;
+        quarter_fall[index] = 0;
       end
-      misses = misses + 1;
+      half_rises    = 0;
+      half_falls    = 0;
+      quarter_rises = 0;
+      quarter_falls = 0;
+    end
+  endtask
+
+  initial clear_edges;
+
+  always @(clk_h_out) begin
+    if (clk_h_out === 1'b1 || clk_h_out === 1'b0) begin
+      if ($realtime - root_edge_time > `EDGE_WINDOW) begin
+        miss("clk_h_out changed outside the window after a clk_root rising edge");
+      end
+      if ($realtime - root_edge_time < half_delay_min) half_delay_min = $realtime - root_edge_time;
+      if ($realtime - root_edge_time > half_delay_max) half_delay_max = $realtime - root_edge_time;
+      if (released && clk_h_out === 1'b1 && half_rises < EDGES_KEPT) begin
+        half_rise[half_rises] = root_edge;
+        half_rises = half_rises + 1;
+      end
+      if (released && clk_h_out === 1'b0 && half_rises > 0 && half_falls < EDGES_KEPT) begin
+        half_fall[half_falls] = root_edge;
+        half_falls = half_falls + 1;
+      end
+    end
+  end
+
+  always @(clk_q_out) begin
+    if (clk_q_out === 1'b1 || clk_q_out === 1'b0) begin
+      if ($realtime - root_edge_time > `EDGE_WINDOW) begin
+        miss("clk_q_out changed outside the window after a clk_root rising edge");
+      end
+      if ($realtime - root_edge_time < quarter_delay_min) quarter_delay_min = $realtime - root_edge_time;
+      if ($realtime - root_edge_time > quarter_delay_max) quarter_delay_max = $realtime - root_edge_time;
+      if (released && clk_q_out === 1'b1 && quarter_rises < EDGES_KEPT) begin
+        quarter_rise[quarter_rises] = root_edge;
+        quarter_rises = quarter_rises + 1;
+      end
+      if (released && clk_q_out === 1'b0 && quarter_rises > 0 && quarter_falls < EDGES_KEPT) begin
+        quarter_fall[quarter_falls] = root_edge;
+        quarter_falls = quarter_falls + 1;
+      end
     end
   end
 
   // ---- Pulse widths ----
-  realtime half_change     = -1.0;
-  realtime quarter_change  = -1.0;
-  realtime half_high_min   = 1.0e9;
-  realtime half_low_min    = 1.0e9;
+  realtime half_change      = -1.0;
+  realtime quarter_change   = -1.0;
+  realtime half_high_min    = 1.0e9;
+  realtime half_low_min     = 1.0e9;
   realtime quarter_high_min = 1.0e9;
   realtime quarter_low_min  = 1.0e9;
   reg      half_last        = 1'bx;
@@ -185,12 +233,8 @@ module reset_clocks_tb;
 
   always @(clk_h_out) begin
     if ((^{half_last, clk_h_out} !== 1'bx) && half_change >= 0.0) begin
-      if (half_last === 1'b1 && $realtime - half_change < half_high_min) begin
-        half_high_min = $realtime - half_change;
-      end
-      if (half_last === 1'b0 && $realtime - half_change < half_low_min) begin
-        half_low_min = $realtime - half_change;
-      end
+      if (half_last === 1'b1 && $realtime - half_change < half_high_min) half_high_min = $realtime - half_change;
+      if (half_last === 1'b0 && $realtime - half_change < half_low_min)  half_low_min  = $realtime - half_change;
     end
     half_change = $realtime;
     half_last   = clk_h_out;
@@ -198,40 +242,28 @@ module reset_clocks_tb;
 
   always @(clk_q_out) begin
     if ((^{quarter_last, clk_q_out} !== 1'bx) && quarter_change >= 0.0) begin
-      if (quarter_last === 1'b1 && $realtime - quarter_change < quarter_high_min) begin
-        quarter_high_min = $realtime - quarter_change;
-      end
-      if (quarter_last === 1'b0 && $realtime - quarter_change < quarter_low_min) begin
-        quarter_low_min = $realtime - quarter_change;
-      end
+      if (quarter_last === 1'b1 && $realtime - quarter_change < quarter_high_min) quarter_high_min = $realtime - quarter_change;
+      if (quarter_last === 1'b0 && $realtime - quarter_change < quarter_low_min)  quarter_low_min  = $realtime - quarter_change;
     end
     quarter_change = $realtime;
     quarter_last   = clk_q_out;
   end
 
   // ---- Waveform ----
-  // From the release edge on, clk_h is high after even edges and clk_q after
-  // edges 0 and 1 of every four, counted from the release edge. Both are low
-  // from the third edge after rst_n falls until the release edge.
+  // Levels are sampled late in each clk_root cycle, after the forwarded clocks have settled.
+  // From the first rise on, clk_h is high after even edges and clk_q after edges 0 and 1 of
+  // every four, counted from that rise. Both are low from the third edge after rst_n falls
+  // until the first rise.
   integer offset;
   reg     half_expected;
   reg     quarter_expected;
   reg     check_level;
 
-  always @(negedge clk_root) begin
-    if (quarter_pending) begin
-      quarter_pending = 1'b0;
-      if (quarter_rise_time != half_rise_time) begin
-        if (misses < PRINT_LIMIT) begin
-          $display("MISS %0.3f ns: clk_q_out rose without clk_h_out", quarter_rise_time);
-        end
-        misses = misses + 1;
-      end
-    end
-
+  always @(posedge clk_root) begin
+    #(SAMPLE_POINT * ROOT_PERIOD);
     check_level = 1'b0;
-    if (released && release_edge > 0) begin
-      offset           = root_edge - release_edge;
+    if (released && half_rises > 0) begin
+      offset           = root_edge - half_rise[0];
       half_expected    = (offset % 2) == 0;
       quarter_expected = (offset % 4) < 2;
       check_level      = 1'b1;
@@ -240,7 +272,6 @@ module reset_clocks_tb;
       quarter_expected = 1'b0;
       check_level      = 1'b1;
     end
-
     if (check_level && ({clk_h_out, clk_q_out} !== {half_expected, quarter_expected})) begin
       if (misses < PRINT_LIMIT) begin
         $display("MISS %0.3f ns: root edge %0d, clk_h_out %b clk_q_out %b, expected %b %b",
@@ -251,7 +282,8 @@ module reset_clocks_tb;
   end
 
   // ---- Reset steps ----
-  // Every core reset is held for exactly its minimum length.
+  // Every core reset is held for exactly its minimum length, so it rises at the phase of the
+  // clk_root period at which it fell.
   task automatic assert_core;
     begin
       released    = 1'b0;
@@ -260,74 +292,118 @@ module reset_clocks_tb;
     end
   endtask
 
-  task automatic release_core(input integer index, input [8*16-1:0] label);
+  // SDC edge numbers count both edges of clk_root from the first common rise, which is edge 1.
+  function automatic integer sdc_edge(input integer edge_number, input integer first);
+    sdc_edge = 2 * (edge_number - first) + 1;
+  endfunction
+
+  task automatic release_core(input integer index, input [8*40-1:0] label, input real phase);
+    integer first;
     begin
       #(RESET_CYCLES * ROOT_PERIOD);
-      root_edge     = 0;
-      release_edge  = 0;
-      half_first    = 0;
-      quarter_first = 0;
-      released      = 1'b1;
-      rst_n         = 1'b1;
+      root_edge = 0;
+      clear_edges;
+      released  = 1'b1;
+      rst_n     = 1'b1;
 
       repeat (RUN_CYCLES) @(posedge clk_root);
-      $display("reset %0d %0s: divider release on root edge %0d, first rise clk_h_out edge %0d, clk_q_out edge %0d",
-               index, label, release_edge, half_first, quarter_first);
+      first = half_rise[0];
+      $display("reset %0d %0s, rst_n at %0.2f of the period: clk_h_out rises on root edges %0d %0d %0d and falls on %0d %0d, clk_q_out rises on %0d %0d and falls on %0d; SDC edges clk_h {%0d %0d %0d} clk_q {%0d %0d %0d}",
+               index, label, phase,
+               half_rise[0], half_rise[1], half_rise[2], half_fall[0], half_fall[1],
+               quarter_rise[0], quarter_rise[1], quarter_fall[0],
+               sdc_edge(half_rise[0], first), sdc_edge(half_fall[0], first), sdc_edge(half_rise[1], first),
+               sdc_edge(quarter_rise[0], first), sdc_edge(quarter_fall[0], first), sdc_edge(quarter_rise[1], first));
 
-      if (release_edge != RELEASE_EDGE) begin
-        $display("MISS reset %0d: divider released on root edge %0d, expected %0d", index, release_edge, RELEASE_EDGE);
+      if (half_rise[0] != RELEASE_EDGE) begin
+        $display("MISS reset %0d: clk_h_out first rises on root edge %0d, expected %0d", index, half_rise[0], RELEASE_EDGE);
         misses = misses + 1;
       end
-      if (half_first != release_edge || quarter_first != release_edge) begin
-        $display("MISS reset %0d: first rises on edges %0d and %0d, divider released on edge %0d",
-                 index, half_first, quarter_first, release_edge);
+      if (quarter_rise[0] != half_rise[0]) begin
+        $display("MISS reset %0d: first rises on root edges %0d and %0d", index, half_rise[0], quarter_rise[0]);
+        misses = misses + 1;
+      end
+      if (sdc_edge(half_fall[0], first) != 3 || sdc_edge(half_rise[1], first) != 5) begin
+        $display("MISS reset %0d: clk_h_out edges do not match the SDC edges 1 3 5", index);
+        misses = misses + 1;
+      end
+      if (sdc_edge(quarter_fall[0], first) != 5 || sdc_edge(quarter_rise[1], first) != 9) begin
+        $display("MISS reset %0d: clk_q_out edges do not match the SDC edges 1 5 9", index);
         misses = misses + 1;
       end
     end
   endtask
 
-  task automatic wait_phase(input [1:0] phase);
+  // Asserts at the given phase of the clk_root period once the forwarded clocks show the
+  // counter state {clk_q, clk_h}.
+  task automatic wait_state(input [1:0] state, input real phase);
     begin
-      @(negedge clk_root);
-      while ({clk_q_out, clk_h_out} !== phase) begin
-        @(negedge clk_root);
+      @(posedge clk_root);
+      #(SAMPLE_POINT * ROOT_PERIOD);
+      while ({clk_q_out, clk_h_out} !== state) begin
+        @(posedge clk_root);
+        #(SAMPLE_POINT * ROOT_PERIOD);
       end
-      #((ASSERT_OFFSET - 0.5) * ROOT_PERIOD);
+      @(posedge clk_root);
+      #(SAMPLE_POINT * ROOT_PERIOD);
+      @(posedge clk_root);
+      #(SAMPLE_POINT * ROOT_PERIOD);
+      @(posedge clk_root);
+      #(SAMPLE_POINT * ROOT_PERIOD);
+      @(posedge clk_root);
+      #(phase * ROOT_PERIOD);
     end
   endtask
 
   // ---- Sequence ----
-  // rst_n falls after time 0, because a flop with asynchronous clear starts
-  // unknown and sees a level only through an edge in simulation.
+  // rst_n falls after time 0, because a flop with asynchronous clear starts unknown and sees a
+  // level only through an edge in simulation. Each counter state is held for one period, so
+  // the state is found four edges before the one in which rst_n falls. State 11 is the cycle
+  // in which both divided clocks rise, where a cut pulse would show as a runt.
   integer step;
+  integer state_index;
+  integer phase_index;
+  reg [1:0] states [0:3];
+  real      phases [0:3];
+  reg [8*40-1:0] label;
 
   initial begin
+    states[0] = 2'b00;
+    states[1] = 2'b11;
+    states[2] = 2'b10;
+    states[3] = 2'b01;
+    phases[0] = 0.12;
+    phases[1] = 0.37;
+    phases[2] = 0.62;
+    phases[3] = 0.87;
+
     #(RESET_START);
     assert_core;
-    release_core(0, "power-up");
+    release_core(0, "power-up", RESET_START / ROOT_PERIOD);
 
-    // Phases are cnt values {clk_q, clk_h} in counting order.
-    for (step = 0; step < 4; step = step + 1) begin
-      case (step)
-        0: wait_phase(2'b00);
-        1: wait_phase(2'b11);
-        2: wait_phase(2'b10);
-        3: wait_phase(2'b01);
-      endcase
-      assert_core;
-      case (step)
-        0: release_core(step + 1, "in cnt 00");
-        1: release_core(step + 1, "in cnt 11");
-        2: release_core(step + 1, "in cnt 10");
-        3: release_core(step + 1, "in cnt 01");
-      endcase
+    step = 1;
+    for (state_index = 0; state_index < 4; state_index = state_index + 1) begin
+      for (phase_index = 0; phase_index < 4; phase_index = phase_index + 1) begin
+        wait_state(states[state_index], phases[phase_index]);
+        assert_core;
+        case (state_index)
+          0: label = "asserted in cnt 00";
+          1: label = "asserted in cnt 11 (both rise)";
+          2: label = "asserted in cnt 10";
+          3: label = "asserted in cnt 01";
+        endcase
+        release_core(step, label, phases[phase_index]);
+        step = step + 1;
+      end
     end
 
     $display("pulses: clk_h_out high %0.3f low %0.3f ns, clk_q_out high %0.3f low %0.3f ns, clk_root period %0.3f ns",
              half_high_min, half_low_min, quarter_high_min, quarter_low_min, ROOT_PERIOD);
-    if (half_high_min < ROOT_PERIOD - 0.01 || half_low_min < ROOT_PERIOD - 0.01 ||
-        quarter_high_min < ROOT_PERIOD - 0.01 || quarter_low_min < ROOT_PERIOD - 0.01) begin
-      $display("MISS forwarded clock pulse shorter than one clk_root period");
+    $display("delays: clk_h_out %0.3f to %0.3f ns, clk_q_out %0.3f to %0.3f ns after a clk_root rising edge",
+             half_delay_min, half_delay_max, quarter_delay_min, quarter_delay_max);
+    if (half_high_min < ROOT_PERIOD - `PULSE_SLACK || half_low_min < ROOT_PERIOD - `PULSE_SLACK ||
+        quarter_high_min < ROOT_PERIOD - `PULSE_SLACK || quarter_low_min < ROOT_PERIOD - `PULSE_SLACK) begin
+      $display("MISS forwarded clock phase shorter than one clk_root period by more than %0.3f ns", `PULSE_SLACK);
       misses = misses + 1;
     end
 
@@ -349,7 +425,7 @@ module reset_clocks_tb;
 
   // ---- Watchdog ----
   initial begin
-    #(200 * RESET_CYCLES * ROOT_PERIOD);
+    #(400 * RESET_CYCLES * ROOT_PERIOD);
     $display("RESULT FAIL watchdog");
     $finish;
   end

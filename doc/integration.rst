@@ -22,32 +22,144 @@ and the open items are listed in the repository's pending list.
 ========
 
 ``make views`` builds the hand-off views from the final database into
-``build/bight_sync/views/``. They are listed below.
+``build/bight_sync/views/``. The figures in this document come from run r09,
+whose views were built by ``make views`` on that run's final database. The
+views are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 22 50
 
    * - File
+     - Target
      - Content
    * - ``bight_sync.gds``
+     - ``make gds``, ``make views``
      - Layout, with the kit's cell and SRAM layouts merged
    * - ``bight_sync.lef``
-     - Abstract with pins, obstructions of the used layers and the
-       TopMetal1 supply straps
+     - ``make views``
+     - Abstract with pins, obstructions of Metal1 to TopMetal1 over the
+       whole outline and the TopMetal1 supply pins
    * - ``bight_sync_slow.lib``, ``bight_sync_fast.lib``
+     - ``make views``
      - Timing models at 1.08 V, 125 C and at 1.32 V, -40 C, each written in
        an OpenROAD session with only its corner loaded
    * - ``bight_sync.v``
+     - ``make views``
      - Final netlist with the scan chains, clock trees and repair buffers
    * - ``bight_sync.spef``
+     - ``make views``
      - Parasitics extracted with the flow's IHP rules
    * - ``bight_sync.func.sdc``
-     - Functional constraints as the flow read them
+     - ``make views``
+     - Functional constraints, standing alone
+   * - ``runs/reports/clock_pairs.rpt``
+     - ``make clock-pair-report``
+     - Worst setup and hold slack of every pair of clk_root, clk_h and clk_q
+       at both corners, and the exceptions of the loaded constraints
+   * - ``runs/reports/reset_clocks.rpt``
+     - ``make reset-clocks-report``
+     - Root edges on which clk_h_out and clk_q_out leave reset
 
-The models cover clk_root, clk_h and clk_q through their ports and the
-forwarded clocks. The SRAM fast view of the kit is characterized at -55 C,
-while the cells' fast view is at -40 C, and the flow pairs the two.
+The SRAM fast view of the kit is characterized at -55 C, while the cells'
+fast view is at -40 C, and the flow pairs the two.
+
+2.1 Timing model
+----------------
+
+The models are written by ``write_timing_model`` without derates and then
+edited by the views stage. The tool relates checks only to clocks that have a
+port among their pins, and it relates each forwarded port to itself. The
+views stage therefore defines clk_h and clk_q on their forwarded ports as
+well, moves every north and south arc by the forwarded pin's own arrival, and
+gives ``clk_h_out`` and ``clk_q_out`` one ``rising_edge`` arc from
+``clk_root``. OpenSTA drops every arc related to an output pin, so the two
+forwarded pins are declared ``inout`` in the models. The arcs that the models
+contain are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Related pin
+     - Arcs
+   * - ``fe_*`` inputs and outputs
+     - ``clk_q_out``
+     - setup, hold, rising_edge
+   * - ``fft_*`` inputs, ``fft_out_*`` and ``eq_*`` outputs
+     - ``clk_h_out``
+     - setup, hold, rising_edge
+   * - ``clk_q_out``, ``clk_h_out``
+     - ``clk_root``
+     - rising_edge (insertion of the forwarded clock)
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``, ``rst_n``
+     - ``clk_root``
+     - setup, hold, rising_edge
+   * - ``ring_*``, ``scan_in[7]``, ``scan_out[7]``, ``ring_rst_n``
+     - ``clk_ring``
+     - setup, hold, rising_edge
+
+The forwarded pins' arrivals from ``clk_root`` in run r09 at a 10 fF load and
+without derates are given below. Each further 10 fF of load adds about
+24 ps, which the interface arcs do not follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - ``clk_q_out``
+     - 2.71
+     - 1.20
+   * - ``clk_h_out``
+     - 3.95
+     - 1.86
+
+The chip defines the divided clocks on the block's pins from its own clk_root,
+as follows. The model's arcs from ``clk_root`` then give their insertion
+delay, and the neighbors' budgets are set against these clocks.
+
+.. code-block:: tcl
+
+   create_generated_clock -name clk_h_out -source [get_ports clk_root] -edges {1 3 5} [get_pins u_sync/clk_h_out]
+   create_generated_clock -name clk_q_out -source [get_ports clk_root] -edges {1 5 9} [get_pins u_sync/clk_q_out]
+
+The models carry no derate and no common-path credit inside the block. A chip
+derate applies to the model's delay arcs, as it does to the block's cells in
+sign-off.
+
+2.2 Hand-off constraints
+------------------------
+
+``bight_sync.func.sdc`` is written by the views stage from the sign-off
+constraints, which count the ring and scan budgets from the clock arrival at a
+register near the mean of its tree. The hand-off file gives those arrivals as
+numbers, so it needs no file of a tool's installation. Late slow-corner
+arrivals are added to input maximum and output minimum delays, and early
+fast-corner arrivals to input minimum and output maximum delays, so that no
+budget is looser than sign-off's at either corner. The arrivals of run r09
+are listed below, and the file's header lists them again with their
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, late (ns)
+     - Fast, early (ns)
+   * - clk_ring
+     - 1.0045
+     - 0.4502
+   * - clk_root
+     - 4.8316
+     - 2.0323
+
+The reference register of clk_root differs between the corners
+(``tail/u_spill_pass/offer_next[0]`` slow, ``offer_next[11]`` fast). Only the
+functional mode is handed off. The shift-mode constraints are those of the
+repository, which still source the installation's helper.
 
 3. Placement in the chip
 ========================
@@ -130,3 +242,29 @@ Scan capture is not part of the block's test modes.
 The specification's static IR-drop limit of 3% belongs to this block alone,
 measured from its TopMetal1 pins. The drop of the chip's grid above those
 pins comes on top and is the chip's.
+
+7. Open items
+=============
+
+The items below were open after run r09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Abstract test
+     - ``make abstract-test`` fails on run r09. Interface groups agree with
+       the flat block to within 0.08 ns (outputs) and 0.36 to 0.52 ns
+       (inputs) at the slow corner, against a tolerance of 0.25 ns, and
+       ``fe_a_timing_valid`` differs by 13.4 ns.
+   * - LEF against GDS
+     - No comparison of the LEF pins and obstructions with the GDS has been
+       written.
+   * - Reset simulation on the netlist
+     - Icarus 13 cannot annotate the SDF that OpenSTA writes (interconnect
+       entries on escaped instance names), so the netlist cases of
+       ``make reset-clocks-report`` fail and only the RTL case has run.
+   * - Clock trees
+     - Insertion and skew miss the specification's targets (section 4).

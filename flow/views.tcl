@@ -154,6 +154,7 @@ write_timing_model -library_name bight_sync_${view_corner} -cell_name $top_modul
 # port an arc from itself. The neighbors time against the forwarded pin, so the interface
 # arcs are moved by that pin's arrival, and the forwarded pin gets one rising_edge arc from
 # clk_root: its rise and fall tables come from the self arcs of the rising and falling edge.
+# OpenSTA drops every arc related to an output pin, so the forwarded pins become inout.
 proc shift_values {line offset} {
     if {![regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
         return $line
@@ -254,6 +255,7 @@ proc rewrite_model {raw path arrivals} {
             set group [concat $group [table_lines $rising cell_rise] [table_lines $rising rise_transition]]
             set group [concat $group [table_lines $falling cell_fall] [table_lines $falling fall_transition] [list "      \}"]]
             set groups [list $group]
+            set head [lmap line $head {string map {"direction : output;" "direction : inout;"} $line}]
             incr moved
         } else {
             set shifted {}

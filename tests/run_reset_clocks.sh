@@ -40,10 +40,11 @@ if [ -z "$netlist" ]; then
     status=$?
 else
     # Forwarded edges may come up to 0.8 of a clk_root period after the edge, and rise and
-    # fall delays may shorten a phase by up to 0.5 ns.
+    # fall delays may shorten a phase by up to 0.5 ns. The SDF of one corner carries equal
+    # minimum and maximum delays and no typical one, so the maximum is chosen.
     defines=(-DEDGE_WINDOW=6.6 -DPULSE_SLACK=0.5)
     [ -n "$sdf" ] && defines+=("-DSDF_FILE=\"$sdf\"")
-    iverilog -g2012 -gspecify -DFUNCTIONAL "${defines[@]}" -o "$work/$name.vvp" -s reset_clocks_tb \
+    iverilog -g2012 -gspecify -ginterconnect -Tmax -DFUNCTIONAL "${defines[@]}" -o "$work/$name.vvp" -s reset_clocks_tb \
         "$root/tests/checks/reset_clocks_tb.v" \
         "$netlist" \
         -y "$kit/sg13g2_sram/verilog" -Y .v \
@@ -61,9 +62,8 @@ fi
 timeout 1800 vvp -n "$work/$name.vvp" > "$work/simulation.log" 2>&1
 status=$?
 if [ -n "$sdf" ]; then
-    annotated=$(grep -c "SDF" "$work/simulation.log")
-    grep -m 5 -E "SDF (ERROR|WARNING)" "$work/simulation.log"
-    grep -q "SDF ERROR" "$work/simulation.log" && fail "$(basename "$sdf") was not annotated"
+    grep -m 5 -E "SDF (ERROR|WARNING)|^Error" "$work/simulation.log"
+    grep -q -E "SDF ERROR|^Error" "$work/simulation.log" && fail "$(basename "$sdf") was not fully annotated"
 fi
 grep -E "^(reset|pulses|delays|MISS)" "$work/simulation.log"
 [ $status -eq 0 ] || fail "simulation ended with status $status"

@@ -255,10 +255,12 @@ The items below were open after run r09.
    * - Item
      - State
    * - Abstract test
-     - ``make abstract-test`` fails on run r09. Interface groups agree with
-       the flat block to within 0.08 ns (outputs) and 0.36 to 0.52 ns
-       (inputs) at the slow corner, against a tolerance of 0.25 ns, and
-       ``fe_a_timing_valid`` differs by 13.4 ns.
+     - ``make abstract-test`` on run r09 passes at the fast corner (worst
+       difference 0.22 ns setup, 0.18 ns hold) and fails at the slow corner,
+       where 358 input checks read 0.26 to 0.52 ns more slack on the abstract
+       than flat (``fe_b_valid`` worst), against a tolerance of 0.25 ns.
+       The likely cause is the model's missing derate and common-path credit
+       inside the block, which is not confirmed.
    * - LEF against GDS
      - No comparison of the LEF pins and obstructions with the GDS has been
        written.

@@ -138,6 +138,17 @@ marked as not run.
      - 0 router violations, 93 antenna nets
      - 1.41
      - r09_balanced_trees.rst
+   * - r10
+     - 551265a
+     - 28
+     - clock trees and global route, trial of the clock distribution
+     - -1.65 at global route
+     - -71 at global route
+     - -2.43 ns at global route (divider scan output, since fixed)
+     - not read
+     - not run
+     - 1.41
+     - r10_clock_distribution_trial.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

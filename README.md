@@ -29,6 +29,14 @@ antenna rule, electrical limits are broken on 280 pins, the clock trees miss the
 and skew targets, and the final netlist's comparison with the RTL fails while its equivalence
 with the synthesized netlist passes. Each miss is listed in `signoff/pending`.
 
+Since run r09 the RTL holds no register that synthesis merges or ties to a constant (the
+final netlist's comparison now passes on a synthesized netlist), every clock gate is clocked
+by the tree, and body sample 3,779 keeps its received value when it shares a location with
+header sample 0. The clock distribution is now placed by script (trunk from the west pin,
+generator at the middle of the core, gates copied per register cluster), and a trial on the
+r09 netlist (record r10) lowered insertion at the tree stage by 1.6 ns, still over the limits.
+No run has been routed on these changes yet.
+
 ## Targets and results
 
 The table lists each target of the specification against the figure measured so far, with the

@@ -104,3 +104,10 @@ max    = 67200
 figure = "estimate_cycles_16_rounds"
 value  = "16 * bench_estimate_cycles / bench_estimate_rounds"
 max    = 8200
+
+# Outline at RTL freeze: 1,408,989 um2 of standard cells and 2,271,009 um2 of SRAM
+# macros at 52% utilization give a 4:1 core of 5,320.3 x 1,326.8 um; with its margin
+# the die is 5,340.7 x 1,345.2 um
+[[goal]]
+figure = "die_area_um2"
+max    = 7184600

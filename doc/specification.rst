@@ -37,7 +37,8 @@ The units, their clocks and their functions are listed below.
    * - header_search
      - clk_root
      - Sign correlation against three PN references per branch, header lock,
-       timing correction, frequency offset (CFO) of branch A
+       timing correction, frequency offset (CFO) of branch A by despreading
+       its header
    * - frame_buffer
      - clk_h
      - Two circular buffers of four 1024x64 macros each, TDM access, half-rate
@@ -70,8 +71,10 @@ The units, their clocks and their functions are listed below.
      - all
      - Dividers, shift-mode bypass, reset release
 
-A sample accepted by north_port goes to header_search as two sign bits and to
-its branch's frame buffer as a 14-bit complex value. Header events start the
+A sample accepted by north_port goes to header_search as a 12-bit complex
+value and to its branch's frame buffer as a 14-bit complex value. The
+correlators use its two sign bits, and the CFO estimator uses the whole
+branch A sample. Header events start the
 frame work. Words leave the frame buffer through half-rate read registers at
 the center of the block and are broadcast along the block to the lane groups.
 Each group of eight lanes (the last group may be partial) has a clk_root
@@ -323,7 +326,7 @@ cycles.
      - 256
      - 255
      - 4
-     - Cyclic extension, lag 255
+     - Header windows, lag 83
    * - PN595 (1)
      - 595
      - 4,375
@@ -341,7 +344,7 @@ cycles.
      - 512
      - 511
      - 5
-     - Cyclic extension, lag 511
+     - Header windows, lag 217
 
 D lags are computed for every estimate and all D are stored. Lags at or
 beyond the sequence period (lag 255 at PN420, lag 511 at PN945) would be a
@@ -395,13 +398,11 @@ The search reference uses k = 0..254 in every mode, as chip values.
 
 Each branch has its own correlators for the three modes, on clk_root. For
 every accepted sample n (its ``wr_index``) the sign bits sI = (I < 0) and
-sQ = (Q < 0) enter a delay line that holds the last 512 pairs. Positions that
+sQ = (Q < 0) enter a delay line that holds the last 255 pairs. Positions that
 no sample has filled since reset hold (0, 0). The correlations are::
 
    s(n)    = (1 - 2*sI(n)) + j*(1 - 2*sQ(n))
-   C_m(n)  = sum_{k=0}^{254}   q_m(k) * s(n - 254 + k)
-   C1_m(n) = sum_{k=0}^{127}   q_m(k) * s(n - 254 + k)
-   C2_m(n) = sum_{k=128}^{254} q_m(k) * s(n - 254 + k)
+   C_m(n)  = sum_{k=0}^{254} q_m(k) * s(n - 254 + k)
    M_m(n)  = |Re C_m(n)| + |Im C_m(n)|
 
 Each part of C_m(n) lies in [-255, 255]. THR is the THRESHOLD register
@@ -449,37 +450,144 @@ at 0 holds both branches in SEARCH.
 The CFO is estimated on branch A after each of its header events in CONFIRM
 or LOCK, and it is sent on ``fe_cfo`` as a signed 16-bit value in units of
 2^-20 turn per sample. A positive value means that the received phase
-advances. In PN420 and PN945 the cyclic extension gives it::
+advances. The received header is despread with its own chips at the header
+start hs of the event, which puts the located main path on one phase. Two
+windows of the despread header are summed at full precision, and the phase
+step between them gives the offset::
 
-   z   = sum_{n = hs+H-post}^{hs+H-1} s(n) * conj(s(n - P))
-   phi = angle(Re z, Im z)
-   cfo = (phi * K) >>> 16
+   y(i)    = c_H[i] * x(hs + i)
+   Y_1     = sum_{i=a1}^{a2-1} y(i)
+   Y_2     = sum_{i=b1}^{b2-1} y(i)
+   theta_1 = angle(Re Y_1 >>> 1, Im Y_1 >>> 1)
+   theta_2 = angle(Re Y_2 >>> 1, Im Y_2 >>> 1)
+   phi     = signed16(theta_2 - theta_1)
+   v       = (phi * K) >>> 16
 
-   PN420: post = 83,  P = 255, K = 4112
-   PN945: post = 217, P = 511, K = 2052
+x is the 12-bit received sample, c_H the header chip value of section 4.1,
+and every part of Y_1 and Y_2 fits 21 bits. The windows and the scale
+K = round(2^20 / L), where L is the lag between the windows, are given by mode
+below.
 
-Each term has parts in {-2, 0, 2}. The sum is accumulated as the samples
-arrive, and the CFO is taken when sample hs + H - 1 arrives.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 10 10 22
 
-PN595 has no cyclic extension. A coarse value comes from the two halves of
-the search correlation at the peak pos, and it is refined by the phase between
-consecutive headers, which alone is ambiguous beyond +/-864 Hz::
+   * - Mode
+     - Window 1, [a1, a2)
+     - Window 2, [b1, b2)
+     - Lag L
+     - K
+     - Result
+   * - PN420
+     - [82, 337)
+     - [165, 420)
+     - 83
+     - 12,634
+     - cfo = v
+   * - PN595
+     - [0, 297)
+     - [298, 595)
+     - 298
+     - 3,519
+     - cfo_c = v
+   * - PN945
+     - [217, 728)
+     - [434, 945)
+     - 217
+     - 4,832
+     - cfo = v
 
-   phi_c = angle(C2(pos) * conj(C1(pos)))
-   cfo_c = phi_c >>> 3
+In PN420 and PN945 each window is exactly one period of the m-sequence and
+starts after the prefix, so an echo within the prefix adds only the
+sequence's -1 sidelobe and does not bias the phase. Every header event, hit
+or miss, gives a CFO in these modes.
+
+PN595 has no cyclic extension. Only hits give a CFO, and the coarse value
+cfo_c is refined by the phase step between consecutive headers, which alone
+is ambiguous beyond +/-864 Hz::
 
    if the previous header event of branch A was a hit in PN595:
-       phi_f = angle(C(pos) * conj(C(pos_prev)))
+       d_1   = signed16(theta_1 - theta_1_prev)
+       d_2   = signed16(theta_2 - theta_2_prev)
+       phi_f = signed16(d_1 + (signed16(d_2 - d_1) >>> 1))
        pred  = ((cfo_c * 4375) >>> 4) mod 2^16
        r     = signed16(phi_f - pred)
        cfo   = cfo_c + ((r * 240) >>> 16)
    else:
        cfo   = cfo_c
 
-C, C1 and C2 are the PN595 correlations of section 4.2, and pos_prev is the
-pos of the previous header event. Only hits give C values, so a PN595 miss
-produces no CFO. Products of complex values in this section are plain integer
-products without scaling.
+theta_1_prev and theta_2_prev are the window angles of the previous header
+event. A first event (CONFIRM to LOCK) has no previous hit.
+
+Because the header start is known only at the event, the estimator despreads
+each header at the three starts that the tracker can select (section 4.2,
+best of e-1, e, e+1) and keeps the sums of the one that the event names. A
+miss selects e. The CFO is taken once sample hs + H - 1 is accepted, and a
+header whose last sample never arrives gives no CFO.
+
+The latency is counted on clk_q_out, from the edge that captures sample
+hs + H - 1 on the north interface to the first edge at which ``fe_cfo_valid``
+is seen high. Its bound is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mode
+     - clk_q_out cycles
+     - clk_root cycles
+   * - PN420, PN945
+     - 102
+     - 408
+   * - PN595
+     - 110
+     - 440
+
+The bound is made of the despread pass of the last sample (15 clk_root
+cycles), one angle (361), the scaling multiply (16) and, in PN595, the
+refinement (35), with the crossing to clk_q at the end (up to 12). The angle
+of window 1 is taken while window 2 is still summed.
+
+The accuracy of the estimate is specified on a channel set of 200 channels,
+drawn with seeds 1 to 200 by the reference model's own check. Each channel
+has a main path of gain 1 at delay 0 and five echoes at distinct delays from
+3 to 39 samples, with exponentially decaying magnitudes (decay 20 samples),
+a total echo power of 0.3 and uniform random phases. Branch A receives three
+headers at 512 per part with two random QPSK bodies at 360 per part between
+them, a random start phase, the offset and complex Gaussian noise of 24 per
+part. The estimate of the second header event counts. At least 99% of the
+channels must give it, and in PN595 at least 99% must be within 200 Hz of the
+offset. Bias (mean error) and spread (standard deviation) over the channels
+must stay within the limits below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Mode
+     - Offset (Hz)
+     - Bias limit (Hz)
+     - Spread limit (Hz)
+   * - PN420
+     - +400
+     - 15
+     - 50
+   * - PN420
+     - -1,728
+     - 15
+     - 90
+   * - PN945
+     - +400
+     - 15
+     - 25
+   * - PN945
+     - -1,728
+     - 15
+     - 50
+   * - PN595
+     - +1,728, -1,728, +1,000
+     - 15
+     - 10
 
 The angle of (x, y), with x and y signed values of up to 20 bits, is computed
 by 14 vectoring rotations on 24-bit signed x and y, which cannot overflow. The

@@ -57,8 +57,3 @@ def angle(x, y):
 
     return wrap_signed(accumulated, 16)
 
-
-def complex_product(a_re, a_im, b_re, b_im, conjugate_b=False):
-    if conjugate_b:
-        b_im = -b_im
-    return a_re * b_re - a_im * b_im, a_re * b_im + a_im * b_re

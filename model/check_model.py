@@ -11,8 +11,9 @@ from dataclasses import replace
 import numpy as np
 
 from make_cases import CASE_BY_NAME, build_case, modest_channels
-from pn import HEADER_AMPLITUDE
-from stimulus import SYMBOL_RATE, circular_body, cfo_units
+from pn import HEADER_AMPLITUDE, PN420, PN595, PN945
+from search import cfo_sequence, detect, sign_stream
+from stimulus import SYMBOL_RATE, circular_body, cfo_units, receive, transmit
 
 # Error on the true paths and mean floor elsewhere, both relative. A linear PN595 estimate carries
 # partial-correlation sidelobes of about 1/16 of every path at every lag, and taps beyond the cyclic
@@ -50,7 +51,8 @@ def check_lock(case):
     for branch, name in enumerate("AB"):
         offset = frame_offsets(case, branch)
         previous = frame.work[branch].body_start - frame.mode.header_length - case.transmission.header_starts[-2]
-        good = offset == previous == 0
+        expected = case.spec.delay_b if branch else 0
+        good = offset == previous == expected
         passed &= good
         lines.append(f"branch {name} header start offset {offset}, previous {previous}")
     return passed, lines
@@ -159,6 +161,76 @@ def check_combine(case):
     return passed, [f"{len(case.result.eq)} carriers, worst error {worst:.2e} of the largest part"]
 
 
+# ---- Frequency offset over the channel set ----
+
+# The seeds are 1 to 200 by rule, and a miss stays a miss.
+SET_SEEDS = range(1, 201)
+SET_NOISE = 24.0
+SET_LEAD = 29
+SET_TAIL = 50
+UNIT_HZ = SYMBOL_RATE / (1 << 20)
+RESOLVED_HZ = 200.0
+RESOLVED_RATE = 0.99
+
+# Mode, offset, and the bias and spread limits in Hz
+CFO_BOUNDS = (
+    (PN420, 400.0,   15.0, 50.0),
+    (PN420, -1728.0, 15.0, 90.0),
+    (PN945, 400.0,   15.0, 25.0),
+    (PN945, -1728.0, 15.0, 50.0),
+    (PN595, 1728.0,  15.0, 10.0),
+    (PN595, -1728.0, 15.0, 10.0),
+    (PN595, 1000.0,  15.0, 10.0),
+)
+
+
+# Branch A of three headers with two bodies between them. Each value is the error of the last
+# estimate in units, or None when the second header event produced none.
+def set_errors(mode, cfo_hz):
+    errors = []
+    truth = cfo_units(cfo_hz)
+    for seed in SET_SEEDS:
+        rng = np.random.default_rng(seed)
+        channel = modest_channels(rng)[0]
+        transmission = transmit(mode, rng, SET_LEAD, 2, SET_TAIL)
+        start_phase = rng.uniform(0, 2 * np.pi)
+        samples_i, samples_q = receive(transmission.signal, channel, cfo_hz, SET_NOISE, rng, start_phase)
+        stream = sign_stream(samples_i, samples_q)
+        values = cfo_sequence(stream, detect(stream))
+        errors.append(values[1] - truth if len(values) == 2 else None)
+    return errors
+
+
+def check_cfo_set():
+    passed = True
+    lines = []
+    for mode, cfo_hz, bias_limit, spread_limit in CFO_BOUNDS:
+        errors = set_errors(mode, cfo_hz)
+        found = np.array([error for error in errors if error is not None]) * UNIT_HZ
+        bias = float(np.mean(found)) if len(found) else float("inf")
+        spread = float(np.std(found)) if len(found) else float("inf")
+        worst = float(np.max(np.abs(found))) if len(found) else float("inf")
+        if mode.cyclic:
+            counted = len(found)
+            kind = "with an estimate"
+            misses = [seed for seed, error in zip(SET_SEEDS, errors) if error is None]
+        else:
+            counted = int(np.sum(np.abs(found) <= RESOLVED_HZ))
+            kind = f"resolved within {RESOLVED_HZ:.0f} Hz"
+            misses = [seed for seed, error in zip(SET_SEEDS, errors)
+                      if error is None or abs(error * UNIT_HZ) > RESOLVED_HZ]
+        rate = counted / len(errors)
+        good = rate >= RESOLVED_RATE and abs(bias) <= bias_limit and spread <= spread_limit
+        passed &= good
+        line = (f"{mode.name} {cfo_hz:+.0f} Hz, seeds {SET_SEEDS[0]} to {SET_SEEDS[-1]}: bias {bias:.1f} Hz"
+                f" (limit {bias_limit:.0f}), spread {spread:.1f} Hz (limit {spread_limit:.0f}), worst {worst:.1f} Hz,"
+                f" {counted} of {len(errors)} {kind} ({100 * rate:.1f}%, limit {100 * RESOLVED_RATE:.0f}%)")
+        if misses:
+            line += f", missed seeds {misses}"
+        lines.append(line)
+    return passed, lines
+
+
 # PN945 offset estimate on a channel inside the cyclic prefix, which the workload channel is not
 SPECS = dict(CASE_BY_NAME)
 SPECS["pn945_cfo"] = replace(CASE_BY_NAME["workload"], name="pn945_cfo", seed=58, cfo_hz=400.0,
@@ -171,6 +243,7 @@ CHECKS = {
     "pn595_1000": (check_lock, check_estimate, check_cfo, check_combine),
     "restore":    (check_lock, check_estimate, check_restore, check_combine),
     "pn945_cfo":  (check_lock, check_estimate, check_cfo),
+    "cfo_set":    (check_cfo_set,),
 }
 
 
@@ -181,10 +254,10 @@ def main():
 
     failures = 0
     checks = 0
-    for name in arguments.names or list(SPECS):
-        case = build_case(SPECS[name])
+    for name in arguments.names or list(CHECKS):
+        case = build_case(SPECS[name]) if name in SPECS else None
         for check in CHECKS[name]:
-            passed, lines = check(case)
+            passed, lines = check(case) if case else check()
             checks += 1
             failures += not passed
             print(f"{'PASS' if passed else 'FAIL'} {name} {check.__name__}")

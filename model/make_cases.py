@@ -164,6 +164,8 @@ def build_case(spec):
     return Case(spec, transmission, channels, samples, carriers, burst_start, result)
 
 
+# The PN595 cases take seeds 1 and 2, the first seeds of the CFO channel set, and keep them
+# whatever their results.
 CASES = (
     CaseSpec(name="workload", mode=PN945, seed=6, cfo_hz=300.0, noise=24.0, lead=37, burst_offset=1000,
              carrier_count=3780, channels=workload_channels, delay_b=4),
@@ -171,9 +173,9 @@ CASES = (
              carrier_count=512, channels=modest_channels, slip_frame=1, corner_carriers=True),
     CaseSpec(name="slip", mode=PN420, seed=17, cfo_hz=-600.0, noise=24.0, lead=71, burst_offset=200,
              carrier_count=128, channels=modest_channels, slip_frame=1, slip_b=-1),
-    CaseSpec(name="pn595", mode=PN595, seed=23, cfo_hz=1728.0, noise=24.0, lead=29, burst_offset=200,
+    CaseSpec(name="pn595", mode=PN595, seed=1, cfo_hz=1728.0, noise=24.0, lead=29, burst_offset=200,
              carrier_count=256, channels=modest_channels),
-    CaseSpec(name="pn595_1000", mode=PN595, seed=31, cfo_hz=1000.0, noise=24.0, lead=29, burst_offset=200,
+    CaseSpec(name="pn595_1000", mode=PN595, seed=2, cfo_hz=1000.0, noise=24.0, lead=29, burst_offset=200,
              carrier_count=256, channels=modest_channels),
     CaseSpec(name="restore", mode=PN420, seed=42, cfo_hz=0.0, noise=24.0, lead=61, burst_offset=200,
              carrier_count=256, channels=long_channels, start_phase=0.0, end_at_header=True),

@@ -7,12 +7,12 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from arith import angle, complex_product, wrap_signed
-from pn import MODES, PN595, SEARCH_LENGTH
+from arith import angle, wrap_signed
+from pn import MODES, SEARCH_LENGTH
 
 SEARCH, CONFIRM, LOCK = "search", "confirm", "lock"
 MISS_LIMIT = 4
-SPLIT = 128
+RESIDUAL_GAIN = 240
 
 
 @dataclass
@@ -35,18 +35,17 @@ class HeaderEvent:
 class SignStream:
     sign_i: np.ndarray
     sign_q: np.ndarray
+    samples_i: np.ndarray
+    samples_q: np.ndarray
     correlation: dict = field(default_factory=dict)
-
-    def value(self, n):
-        if n < 0:
-            return 1, 1
-        return int(self.sign_i[n]), int(self.sign_q[n])
 
 
 def sign_stream(samples_i, samples_q):
-    sign_i = np.where(np.asarray(samples_i) < 0, -1, 1).astype(np.int64)
-    sign_q = np.where(np.asarray(samples_q) < 0, -1, 1).astype(np.int64)
-    stream = SignStream(sign_i, sign_q)
+    samples_i = np.asarray(samples_i, dtype=np.int64)
+    samples_q = np.asarray(samples_q, dtype=np.int64)
+    sign_i = np.where(samples_i < 0, -1, 1).astype(np.int64)
+    sign_q = np.where(samples_q < 0, -1, 1).astype(np.int64)
+    stream = SignStream(sign_i, sign_q, samples_i, samples_q)
 
     # Correlations over the delay line
     count = len(sign_i)
@@ -55,15 +54,9 @@ def sign_stream(samples_i, samples_q):
     padded_q = np.concatenate([fill, sign_q])
     for mode in MODES:
         reference = mode.search_chips
-        parts = {}
-        for name, low, high in (("full", 0, SEARCH_LENGTH), ("first", 0, SPLIT), ("second", SPLIT, SEARCH_LENGTH)):
-            segment = reference[low:high]
-            real = np.correlate(padded_i[low:], segment, "valid")[:count]
-            imag = np.correlate(padded_q[low:], segment, "valid")[:count]
-            parts[name] = (real.astype(np.int64), imag.astype(np.int64))
-        real, imag = parts["full"]
-        parts["metric"] = np.abs(real) + np.abs(imag)
-        stream.correlation[mode.code] = parts
+        real = np.correlate(padded_i, reference, "valid")[:count].astype(np.int64)
+        imag = np.correlate(padded_q, reference, "valid")[:count].astype(np.int64)
+        stream.correlation[mode.code] = {"full": (real, imag), "metric": np.abs(real) + np.abs(imag)}
     return stream
 
 
@@ -142,58 +135,54 @@ def make_event(n, mode, peak, hit, first):
 
 # ---- Frequency offset ----
 
-def cfo_from_extension(stream, event):
+def despread(stream, mode, header_start, window):
+    low, high = window
+    chips = mode.header_chips[low:high]
+    index = header_start + np.arange(low, high)
+    return int(chips @ stream.samples_i[index]), int(chips @ stream.samples_q[index])
+
+
+def window_angles(stream, event):
     mode = event.mode
-    end = event.header_start + mode.header_length
-    if end - 1 >= len(stream.sign_i):
+    if event.header_start + mode.header_length > len(stream.samples_i):
         return None
-    real = 0
-    imag = 0
-    for n in range(end - mode.cfo_window, end):
-        a_re, a_im = stream.value(n)
-        b_re, b_im = stream.value(n - mode.period)
-        product_re, product_im = complex_product(a_re, a_im, b_re, b_im, conjugate_b=True)
-        real += product_re
-        imag += product_im
-    phase = angle(real, imag)
+    first_re, first_im = despread(stream, mode, event.header_start, mode.cfo_first)
+    second_re, second_im = despread(stream, mode, event.header_start, mode.cfo_second)
+    return angle(first_re >> 1, first_im >> 1), angle(second_re >> 1, second_im >> 1)
+
+
+def window_cfo(mode, angles):
+    phase = wrap_signed(angles[1] - angles[0], 16)
     return (phase * mode.cfo_factor) >> 16
 
 
-def correlation_at(stream, mode, n, part):
-    real, imag = stream.correlation[mode.code][part]
-    return int(real[n]), int(imag[n])
-
-
-def cfo_from_headers(stream, event, previous):
-    first_re, first_im = correlation_at(stream, PN595, event.peak, "first")
-    second_re, second_im = correlation_at(stream, PN595, event.peak, "second")
-    coarse_phase = angle(*complex_product(second_re, second_im, first_re, first_im, conjugate_b=True))
-    coarse = coarse_phase >> 3
-    if previous is None:
-        return coarse
-
-    # Fine phase across one frame
-    now_re, now_im = correlation_at(stream, PN595, event.peak, "full")
-    then_re, then_im = correlation_at(stream, PN595, previous.peak, "full")
-    fine_phase = angle(*complex_product(now_re, now_im, then_re, then_im, conjugate_b=True))
-    predicted = ((coarse * PN595.frame_length) >> 4) & 0xFFFF
+# The phase step between consecutive headers is the mean of the two windows' own steps.
+def refine(mode, coarse, angles, previous):
+    step_first = wrap_signed(angles[0] - previous[0], 16)
+    step_second = wrap_signed(angles[1] - previous[1], 16)
+    spread = wrap_signed(step_second - step_first, 16)
+    fine_phase = wrap_signed(step_first + (spread >> 1), 16)
+    predicted = ((coarse * mode.frame_length) >> 4) & 0xFFFF
     residual = wrap_signed(fine_phase - predicted, 16)
-    return coarse + ((residual * 240) >> 16)
+    return coarse + ((residual * RESIDUAL_GAIN) >> 16)
 
 
 def cfo_sequence(stream, events):
     values = []
-    previous_hit = None
+    previous = None
     for event in events:
         if event.first:
-            previous_hit = None
-        if event.mode.cyclic:
-            value = cfo_from_extension(stream, event)
-        elif event.hit:
-            value = cfo_from_headers(stream, event, previous_hit)
-        else:
-            value = None
-        if value is not None:
-            values.append(value)
-        previous_hit = event if event.hit else None
+            previous = None
+        if not event.mode.cyclic and not event.hit:
+            previous = None
+            continue
+        angles = window_angles(stream, event)
+        if angles is None:
+            continue
+        value = window_cfo(event.mode, angles)
+        if not event.mode.cyclic:
+            if previous is not None:
+                value = refine(event.mode, value, angles, previous)
+            previous = angles
+        values.append(value)
     return values

@@ -526,27 +526,29 @@ miss selects e. The CFO is taken once sample hs + H - 1 is accepted, and a
 header whose last sample never arrives gives no CFO.
 
 The latency is counted on clk_q_out, from the edge that captures sample
-hs + H - 1 on the north interface to the first edge at which ``fe_cfo_valid``
-is seen high. Its bound is given below.
+hs + H - 1 on the north interface to the edge that raises ``fe_cfo_valid``.
+Its bound is given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 40 30 30
 
-   * - Mode
+   * - Estimate
      - clk_q_out cycles
      - clk_root cycles
-   * - PN420, PN945
-     - 102
-     - 408
-   * - PN595
-     - 110
-     - 440
+   * - PN420, PN945, PN595 without refinement
+     - 100
+     - 400
+   * - PN595 refined
+     - 109
+     - 436
 
-The bound is made of the despread pass of the last sample (15 clk_root
-cycles), one angle (361), the scaling multiply (16) and, in PN595, the
-refinement (35), with the crossing to clk_q at the end (up to 12). The angle
-of window 1 is taken while window 2 is still summed.
+The angle of window 1 is taken while window 2 is still summed, so the latency
+is one pass over the window sums (up to 15 clk_root cycles), one angle
+(361 cycles), the scaling multiply (16 cycles) and the hand-over to clk_q
+(4 cycles). The refinement adds two multiplies and four steps (36 cycles).
+A later start candidate adds 4 cycles, so the starts e-1, e and e+1 give
+388, 392 and 396 cycles without refinement.
 
 The accuracy of the estimate is specified on a channel set of 200 channels,
 drawn with seeds 1 to 200 by the reference model's own check. Each channel

@@ -3,25 +3,17 @@
 // Sign delay line and sliding PN correlation, one branch
 // -----------------------------------------------------------------------------
 
-module header_correlator #(
-  parameter int DEPTH    = 512,
-  parameter bit WITH_CFO = 1'b1
-) (
-  input  logic                    clk_root,
-  input  logic                    rst_root_n,
-  input  logic                    scan_en,
+module header_correlator (
+  input  logic            clk_root,
+  input  logic            rst_root_n,
+  input  logic            scan_en,
 
-  input  logic                    accept,
-  input  logic                    sign_i,
-  input  logic                    sign_q,
+  input  logic            accept,
+  input  logic            sign_i,
+  input  logic            sign_q,
 
-  output logic                    result_valid,
-  output logic [2:0][9:0]         magnitude,
-  output logic signed [8:0]       first_half_i,
-  output logic signed [8:0]       first_half_q,
-  output logic signed [8:0]       second_half_i,
-  output logic signed [8:0]       second_half_q,
-  output logic [7:0]              product
+  output logic            result_valid,
+  output logic [2:0][9:0] magnitude
 );
 
   // ---- Reference chips q(k), bit k, by mode code ----
@@ -34,7 +26,7 @@ module header_correlator #(
     256'h2fad06edac177c79a6b8d17f4b14c60332b27ed24df96a144ecbd86a9c862100;
 
   localparam int MODES    = 3;
-  localparam int PN595    = 1;
+  localparam int DEPTH    = 255;
   localparam int SEGMENT  = 128;
   localparam int SEGMENTS = (DEPTH + SEGMENT - 1) / SEGMENT;
 
@@ -85,28 +77,6 @@ module header_correlator #(
   // |255 - 2D| = 2 * fold(D) + 1
   function automatic logic [6:0] fold(input logic [7:0] mismatches);
     fold = mismatches[6:0] ^ {7{~mismatches[7]}};
-  endfunction
-
-  // s(n) * conj(s(n - P)) / 2, each part as a two-bit signed value
-  function automatic logic [3:0] half_product(input logic new_i, input logic new_q,
-                                              input logic old_i, input logic old_q);
-    logic [1:0] real_part;
-    logic [1:0] imag_part;
-    if ((new_i == old_i) && (new_q == old_q)) begin
-      real_part = 2'b01;
-    end else if ((new_i != old_i) && (new_q != old_q)) begin
-      real_part = 2'b11;
-    end else begin
-      real_part = 2'b00;
-    end
-    if ((new_q == old_i) && (new_i != old_q)) begin
-      imag_part = 2'b01;
-    end else if ((new_q != old_i) && (new_i == old_q)) begin
-      imag_part = 2'b11;
-    end else begin
-      imag_part = 2'b00;
-    end
-    half_product = {imag_part, real_part};
   endfunction
 
   // ---- Sample capture ----
@@ -260,21 +230,6 @@ module header_correlator #(
     end
   end
 
-  // ---- Lag products for the frequency estimate ----
-  // Taken in the last slot, before the next sample can shift the line.
-  if (WITH_CFO) begin : g_product
-    always_ff @(posedge clk_root or negedge rst_root_n) begin
-      if (!rst_root_n) begin
-        product <= '0;
-      end else if (selecting && (control_slot == 4'd15)) begin
-        product[3:0] <= half_product(line_i[0], line_q[0], line_i[255], line_q[255]);
-        product[7:4] <= half_product(line_i[0], line_q[0], line_i[511], line_q[511]);
-      end
-    end
-  end else begin : g_no_product
-    assign product = '0;
-  end
-
   // ---- Stage 2: chip compare and counts ----
   logic             stage2_valid;
   logic [3:0]       stage2_slot;
@@ -337,7 +292,7 @@ module header_correlator #(
     end
   end
 
-  // ---- Stage 4: magnitudes and half correlations ----
+  // ---- Stage 4: magnitudes ----
   // The magnitudes hold only in the cycle of result_valid, when the tracker
   // takes them.
   always_ff @(posedge clk_root or negedge rst_root_n) begin
@@ -350,41 +305,6 @@ module header_correlator #(
         magnitude[m] <= {9'(fold(total_i[m])) + 9'(fold(total_q[m])) + 9'd1, 1'b0};
       end
     end
-  end
-
-  // First 128 chips of PN595, for the coarse frequency estimate
-  if (WITH_CFO) begin : g_halves
-    logic [7:0] half_i;
-    logic [7:0] half_q;
-
-    always_ff @(posedge clk_root or negedge rst_root_n) begin
-      if (!rst_root_n) begin
-        half_i <= '0;
-        half_q <= '0;
-      end else if (stage2_valid && (stage2_slot == 4'd7)) begin
-        half_i <= sum_i[PN595];
-        half_q <= sum_q[PN595];
-      end
-    end
-
-    always_ff @(posedge clk_root or negedge rst_root_n) begin
-      if (!rst_root_n) begin
-        first_half_i  <= '0;
-        first_half_q  <= '0;
-        second_half_i <= '0;
-        second_half_q <= '0;
-      end else if (total_ready) begin
-        first_half_i  <= 9'sd128 - signed'({half_i, 1'b0});
-        first_half_q  <= 9'sd128 - signed'({half_q, 1'b0});
-        second_half_i <= 9'sd127 - signed'({total_i[PN595] - half_i, 1'b0});
-        second_half_q <= 9'sd127 - signed'({total_q[PN595] - half_q, 1'b0});
-      end
-    end
-  end else begin : g_no_halves
-    assign first_half_i  = '0;
-    assign first_half_q  = '0;
-    assign second_half_i = '0;
-    assign second_half_q = '0;
   end
 
 endmodule

@@ -11,10 +11,10 @@ module header_search (
 
   input  logic        smp_a_valid,
   input  logic        smp_b_valid,
-  // Only the sign bits are correlated.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] smp_a_i,
   input  logic [11:0] smp_a_q,
+  // Branch B gives only its sign bits to the correlators.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] smp_b_i,
   input  logic [11:0] smp_b_q,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -85,146 +85,114 @@ module header_search (
   end
 
   // ---- Branch A: correlation, tracking, frequency offset ----
-  logic              result_a_valid;
-  logic [2:0][9:0]   magnitude_a;
-  logic signed [8:0] first_half_i;
-  logic signed [8:0] first_half_q;
-  logic signed [8:0] second_half_i;
-  logic signed [8:0] second_half_q;
-  logic [7:0]        product_a;
+  logic            result_a_valid;
+  logic [2:0][9:0] magnitude_a;
 
-  header_correlator #(
-    .DEPTH    (512),
-    .WITH_CFO (1'b1)
-  ) correlator_a (
-    .clk_root      (clk_root),
-    .rst_root_n    (rst_root_n),
-    .scan_en       (scan_en),
-    .accept        (accept_a),
-    .sign_i        (smp_a_i[11]),
-    .sign_q        (smp_a_q[11]),
-    .result_valid  (result_a_valid),
-    .magnitude     (magnitude_a),
-    .first_half_i  (first_half_i),
-    .first_half_q  (first_half_q),
-    .second_half_i (second_half_i),
-    .second_half_q (second_half_q),
-    .product       (product_a)
+  header_correlator correlator_a (
+    .clk_root     (clk_root),
+    .rst_root_n   (rst_root_n),
+    .scan_en      (scan_en),
+    .accept       (accept_a),
+    .sign_i       (smp_a_i[11]),
+    .sign_q       (smp_a_q[11]),
+    .result_valid (result_a_valid),
+    .magnitude    (magnitude_a)
   );
 
-  logic              step_a;
-  logic [12:0]       step_a_index;
-  logic [7:0]        step_a_product;
-  logic              hit_a;
-  logic [12:0]       position_a;
-  logic              timing_a_valid;
-  logic [3:0]        timing_a;
-  logic              peak_update;
+  logic        window_a_loaded;
+  logic [12:0] window_a_first;
+  logic        hit_a;
+  logic        first_a;
+  logic [1:0]  offset_a;
+  logic        timing_a_valid;
+  logic [3:0]  timing_a;
 
   header_tracker tracker_a (
-    .clk_root        (clk_root),
-    .rst_root_n      (rst_root_n),
-    .enable          (search_enable),
-    .threshold       (threshold),
-    .result_valid    (result_a_valid),
-    .magnitude       (magnitude_a),
-    .product         (product_a),
-    .step            (step_a),
-    .step_index      (step_a_index),
-    .step_product    (step_a_product),
-    .header_event    (hdr_a_event),
-    .header_hit      (hit_a),
-    .header_start    (hdr_a_start),
-    .header_position (position_a),
-    .mode            (hdr_a_mode),
-    .locked          (lock_a),
-    .lock_lost       (lock_lost_a),
-    .timing_valid    (timing_a_valid),
-    .timing          (timing_a),
-    .peak_update     (peak_update)
+    .clk_root      (clk_root),
+    .rst_root_n    (rst_root_n),
+    .enable        (search_enable),
+    .threshold     (threshold),
+    .result_valid  (result_a_valid),
+    .magnitude     (magnitude_a),
+    .window_loaded (window_a_loaded),
+    .window_first  (window_a_first),
+    .header_event  (hdr_a_event),
+    .header_hit    (hit_a),
+    .header_first  (first_a),
+    .header_offset (offset_a),
+    .header_start  (hdr_a_start),
+    .mode          (hdr_a_mode),
+    .locked        (lock_a),
+    .lock_lost     (lock_lost_a),
+    .timing_valid  (timing_a_valid),
+    .timing        (timing_a)
   );
 
   logic        cfo_valid;
   logic [15:0] cfo;
 
   cfo_estimator estimator (
-    .clk_root        (clk_root),
-    .rst_root_n      (rst_root_n),
-    .step            (step_a),
-    .step_index      (step_a_index),
-    .step_product    (step_a_product),
-    .header_event    (hdr_a_event),
-    .header_hit      (hit_a),
-    .header_mode     (hdr_a_mode),
-    .header_position (position_a),
-    .peak_update     (peak_update),
-    .first_half_i    (first_half_i),
-    .first_half_q    (first_half_q),
-    .second_half_i   (second_half_i),
-    .second_half_q   (second_half_q),
-    .cfo_valid       (cfo_valid),
-    .cfo             (cfo)
-  );
-
-  // ---- Branch B: correlation and tracking ----
-  // Branch B gives no frequency estimate, so its line stops at the 255 chips.
-  logic              result_b_valid;
-  logic [2:0][9:0]   magnitude_b;
-  logic signed [8:0] unused_first_i;
-  logic signed [8:0] unused_first_q;
-  logic signed [8:0] unused_second_i;
-  logic signed [8:0] unused_second_q;
-  logic [7:0]        product_b;
-
-  header_correlator #(
-    .DEPTH    (255),
-    .WITH_CFO (1'b0)
-  ) correlator_b (
     .clk_root      (clk_root),
     .rst_root_n    (rst_root_n),
     .scan_en       (scan_en),
-    .accept        (accept_b),
-    .sign_i        (smp_b_i[11]),
-    .sign_q        (smp_b_q[11]),
-    .result_valid  (result_b_valid),
-    .magnitude     (magnitude_b),
-    .first_half_i  (unused_first_i),
-    .first_half_q  (unused_first_q),
-    .second_half_i (unused_second_i),
-    .second_half_q (unused_second_q),
-    .product       (product_b)
+    .accept        (accept_a),
+    .sample_index  (wr_index_a),
+    .sample_i      (smp_a_i),
+    .sample_q      (smp_a_q),
+    .window_loaded (window_a_loaded),
+    .window_first  (window_a_first),
+    .window_mode   (hdr_a_mode),
+    .header_event  (hdr_a_event),
+    .header_hit    (hit_a),
+    .header_first  (first_a),
+    .header_mode   (hdr_a_mode),
+    .header_offset (offset_a),
+    .cfo_valid     (cfo_valid),
+    .cfo           (cfo)
   );
 
-  logic              timing_b_valid;
-  logic [3:0]        timing_b;
-  logic              unused_step;
-  logic [12:0]       unused_step_index;
-  logic [7:0]        unused_step_product;
-  logic              unused_hit;
-  logic [12:0]       unused_position;
-  logic              unused_peak_update;
+  // ---- Branch B: correlation and tracking ----
+  logic            result_b_valid;
+  logic [2:0][9:0] magnitude_b;
+
+  header_correlator correlator_b (
+    .clk_root     (clk_root),
+    .rst_root_n   (rst_root_n),
+    .scan_en      (scan_en),
+    .accept       (accept_b),
+    .sign_i       (smp_b_i[11]),
+    .sign_q       (smp_b_q[11]),
+    .result_valid (result_b_valid),
+    .magnitude    (magnitude_b)
+  );
+
+  logic        timing_b_valid;
+  logic [3:0]  timing_b;
+  logic        unused_window_loaded;
+  logic [12:0] unused_window_first;
+  logic        unused_hit;
+  logic        unused_first;
+  logic [1:0]  unused_offset;
 
   header_tracker tracker_b (
-    .clk_root        (clk_root),
-    .rst_root_n      (rst_root_n),
-    .enable          (search_enable),
-    .threshold       (threshold),
-    .result_valid    (result_b_valid),
-    .magnitude       (magnitude_b),
-    .product         (product_b),
-    .step            (unused_step),
-    .step_index      (unused_step_index),
-    .step_product    (unused_step_product),
-    .header_event    (hdr_b_event),
-    .header_hit      (unused_hit),
-    .header_start    (hdr_b_start),
-    .header_position (unused_position),
-    .mode            (hdr_b_mode),
-    .locked          (lock_b),
-    .lock_lost       (lock_lost_b),
-    .timing_valid    (timing_b_valid),
-    .timing          (timing_b),
-    .peak_update     (unused_peak_update)
+    .clk_root      (clk_root),
+    .rst_root_n    (rst_root_n),
+    .enable        (search_enable),
+    .threshold     (threshold),
+    .result_valid  (result_b_valid),
+    .magnitude     (magnitude_b),
+    .window_loaded (unused_window_loaded),
+    .window_first  (unused_window_first),
+    .header_event  (hdr_b_event),
+    .header_hit    (unused_hit),
+    .header_first  (unused_first),
+    .header_offset (unused_offset),
+    .header_start  (hdr_b_start),
+    .mode          (hdr_b_mode),
+    .locked        (lock_b),
+    .lock_lost     (lock_lost_b),
+    .timing_valid  (timing_b_valid),
+    .timing        (timing_b)
   );
 
   // ---- Corrections to the north port ----

@@ -12,22 +12,20 @@ module header_tracker (
 
   input  logic              result_valid,
   input  logic [2:0][9:0]   magnitude,
-  input  logic [7:0]        product,
 
-  output logic              step,
-  output logic [12:0]       step_index,
-  output logic [7:0]        step_product,
+  output logic              window_loaded,
+  output logic [12:0]       window_first,
 
   output logic              header_event,
   output logic              header_hit,
+  output logic              header_first,
+  output logic [1:0]        header_offset,
   output logic [12:0]       header_start,
-  output logic [12:0]       header_position,
   output logic [1:0]        mode,
   output logic              locked,
   output logic              lock_lost,
   output logic              timing_valid,
-  output logic [3:0]        timing,
-  output logic              peak_update
+  output logic [3:0]        timing
 );
 
   typedef enum logic [1:0] {
@@ -56,7 +54,6 @@ module header_tracker (
 
   state_t      state;
   logic [12:0] sample_index;
-  logic [12:0] window_first;
   logic [1:0]  window_count;
   logic [9:0]  best_value;
   logic [1:0]  best_offset;
@@ -65,6 +62,8 @@ module header_tracker (
   logic        plan;
   logic        announce;
   logic        announce_hit;
+  logic        announce_first;
+  logic [1:0]  announce_offset;
   logic        announce_timing;
 
   // ---- Candidate mode, largest magnitude, ties to the lower code ----
@@ -148,22 +147,18 @@ module header_tracker (
       plan            <= 1'b0;
       announce        <= 1'b0;
       announce_hit    <= 1'b0;
+      announce_first  <= 1'b0;
+      announce_offset <= 2'd0;
       announce_timing <= 1'b0;
       lock_lost       <= 1'b0;
-      step            <= 1'b0;
-      step_index      <= 13'd0;
-      step_product    <= 8'd0;
     end else begin
       plan            <= 1'b0;
       announce        <= 1'b0;
       announce_timing <= 1'b0;
       lock_lost       <= 1'b0;
-      step            <= evaluate;
 
       if (evaluate) begin
         sample_index <= sample_index + 13'd1;
-        step_index   <= sample_index;
-        step_product <= product;
 
         if (!enable) begin
           state        <= SEARCH;
@@ -198,6 +193,8 @@ module header_tracker (
             plan            <= 1'b1;
             announce        <= 1'b1;
             announce_hit    <= 1'b1;
+            announce_first  <= (state == CONFIRM);
+            announce_offset <= final_offset;
             announce_timing <= (state == LOCK);
           end else if (state == CONFIRM) begin
             state <= SEARCH;
@@ -205,8 +202,10 @@ module header_tracker (
             position     <= window_first + 13'd1;
             miss_count   <= miss_count + 3'd1;
             plan         <= 1'b1;
-            announce     <= 1'b1;
-            announce_hit <= 1'b0;
+            announce        <= 1'b1;
+            announce_hit    <= 1'b0;
+            announce_first  <= 1'b0;
+            announce_offset <= 2'd1;
             if (miss_count == 3'd3) begin
               state     <= SEARCH;
               lock_lost <= 1'b1;
@@ -220,23 +219,27 @@ module header_tracker (
   // ---- Next window and header event ----
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      window_first    <= 13'd0;
-      header_event    <= 1'b0;
-      header_hit      <= 1'b0;
-      header_start    <= 13'd0;
-      header_position <= 13'd0;
-      timing_valid    <= 1'b0;
-      timing          <= 4'd0;
+      window_loaded <= 1'b0;
+      window_first  <= 13'd0;
+      header_event  <= 1'b0;
+      header_hit    <= 1'b0;
+      header_first  <= 1'b0;
+      header_offset <= 2'd0;
+      header_start  <= 13'd0;
+      timing_valid  <= 1'b0;
+      timing        <= 4'd0;
     end else begin
-      header_event <= announce;
-      timing_valid <= announce_timing;
+      window_loaded <= plan;
+      header_event  <= announce;
+      timing_valid  <= announce_timing;
       if (plan) begin
         window_first <= position + frame_less_one(mode);
       end
       if (announce) begin
-        header_hit      <= announce_hit;
-        header_start    <= position - peak_offset(mode);
-        header_position <= position;
+        header_hit    <= announce_hit;
+        header_first  <= announce_first;
+        header_offset <= announce_offset;
+        header_start  <= position - peak_offset(mode);
       end
       if (announce_timing) begin
         timing <= 4'(signed'({1'b0, best_offset}) - 3'sd1);
@@ -245,16 +248,5 @@ module header_tracker (
   end
 
   assign locked = (state == LOCK);
-
-  // ---- New best sample in the window ----
-  always_ff @(posedge clk_root or negedge rst_root_n) begin
-    if (!rst_root_n) begin
-      peak_update <= 1'b0;
-    end else begin
-      peak_update <= evaluate && enable && (state != SEARCH) &&
-                     (((window_count == 2'd0) && at_window_first) ||
-                      ((window_count != 2'd0) && final_from_current));
-    end
-  end
 
 endmodule

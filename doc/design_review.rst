@@ -159,9 +159,9 @@ sample by sample and found the cases below.
      - A coarse estimate from the two header halves is refined by the phase
        between consecutive headers.
      - ``+test=pn595`` at 1,728 Hz. The case for 1,000 Hz is generated
-       but has no run of its own. The reference model shows that the coarse
-       estimate resolves 1,728 Hz on only 40 to 55% of random channels, so
-       the fix is incomplete and stays open.
+       but has no run of its own. The coarse estimate of the plan resolved
+       1,728 Hz on only 40 to 55% of random channels, and finding F1 of
+       section 5 replaces it.
    * - C5
      - Asserting rst_n could clear the divider asynchronously and send a runt
        pulse on the forwarded clocks.
@@ -239,13 +239,12 @@ pending list.
    * - The CFO of a header is sent about 400 root cycles after the header's
        last sample (about 850 in PN595), since the angle unit is bit-serial.
      - Low
-     - The specification gives no latency. It must bound it, or the RTL
-       must change.
+     - Bounded in the specification, finding F3 of section 5. The
+       testbench does not check the bound yet.
    * - The PN420 and PN945 CFO from sign products over the cyclic extension
        reads about 65 to 70% of a 400 Hz offset in the reference model.
      - Medium
-     - Open. A full-precision correlation over the buffered samples would
-       remove the bias.
+     - Fixed, finding F2 of section 5.
    * - The clock generator cannot sit beside the west pins as the floorplan
        places it. Held there, the tree builder clones the quarter-rate mux
        next to its far sinks, and the clone carries no generated clock (run
@@ -275,3 +274,65 @@ pending list.
      - High
      - Fixed in the RTL. Root logic takes the phase from a second counter on
        the root tree, released by the same divider reset.
+
+5. Findings on the CFO estimator
+================================
+
+The CFO path was changed after the RTL freeze, and the changed design was
+worked through on the channel set of the specification, section 4.3 (200
+channels, seeds 1 to 200). Figures come from ``python3 model/check_model.py
+cfo_set``, run on the model before and after the change. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - PN595 at +1,728 Hz. The coarse value from two 128-chip sign
+       correlations picked the right 1,728 Hz branch on 96 of 200 channels
+       (-1,728 Hz: 100, +1,000 Hz: 137), so the refined value left the
+       receiver one ambiguity step off.
+     - High
+     - The header is despread with its own chips on the located main path
+       and summed at full precision in halves [0, 297) and [298, 595). The
+       refinement uses the window angles of consecutive hits. All 200
+       channels resolve at each offset, with a bias of -4.7 to -2.5 Hz and a
+       spread of 0.9 to 1.6 Hz.
+     - ``cfo_set`` in the model check, ``+test=pn595`` (seed 1 by rule)
+   * - F2
+     - PN420 at +400 Hz read a bias of -104.5 Hz and a spread of 222.1 Hz,
+       and PN945 -114.7 Hz and 192.1 Hz, because the sign products over the
+       cyclic extension are hard-limited.
+     - Medium
+     - Two windows of one sequence period each on the despread header, lag
+       83 (PN420) and 217 (PN945). Bias -5.1 Hz and spread 36.4 Hz (PN420),
+       -3.8 Hz and 13.7 Hz (PN945). At -1,728 Hz the spread grows to
+       71.3 Hz and 36.6 Hz, because the offset turns the echoes' sidelobes
+       within a window. The limits hold for echoes within the prefix only.
+     - ``cfo_set``, ``+test=pn420``, ``+test=slip``, ``+test=workload``,
+       ``+test=restore`` (RTL against the model)
+   * - F3
+     - No latency was specified for the CFO, and the RTL sent it about 400
+       and 850 root cycles after the last header sample.
+     - Low
+     - Bounded at 400 root cycles (436 for a refined PN595 value). Window 1
+       is angled while window 2 is summed, so one angle and one multiply
+       follow the last sample. A latency probe on the RTL in the pn420 and
+       pn595 cases read 392 and 396 cycles, and 428 for the refined value.
+     - None yet. The testbench must count the clk_q_out cycles from the
+       capture of sample hs+H-1 to the rise of fe_cfo_valid.
+   * - F4
+     - PN420 at -1,728 Hz, seed 88. A search metric of exactly 200 at a
+       partial header (sample 110) starts a CONFIRM that fails, so the lock
+       comes one frame late and the second header event has no estimate.
+     - Low
+     - None in the CFO path. It is a header search behaviour and counts
+       against the 99% rate of the channel set.
+     - ``cfo_set`` lists the seed
+

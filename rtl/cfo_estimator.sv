@@ -3,9 +3,7 @@
 // Carrier frequency offset from the despread header, branch A
 // -----------------------------------------------------------------------------
 
-module cfo_estimator
-  import pn_tables_pkg::*;
-(
+module cfo_estimator (
   input  logic        clk_root,
   input  logic        rst_root_n,
   input  logic        scan_en,
@@ -43,14 +41,17 @@ module cfo_estimator
   } job_t;
 
   // ---- Mode constants ----
-  localparam logic [1022:0] M255  = m_sequence(8);
-  localparam logic [1022:0] M511  = m_sequence(9);
-  localparam logic [1022:0] M1023 = m_sequence(10);
+  localparam logic [1:0]    MODE_PN420 = pn_tables_pkg::MODE_PN420;
+  localparam logic [1:0]    MODE_PN595 = pn_tables_pkg::MODE_PN595;
+  localparam logic [1023:0] TABLE_420  = pn_tables_pkg::TABLE_420;
+  localparam logic [1023:0] TABLE_595  = pn_tables_pkg::TABLE_595;
+  localparam logic [1023:0] TABLE_945  = pn_tables_pkg::TABLE_945;
 
-  // chip state a(n)..a(n + degree - 1) at header chip 0
-  localparam logic [9:0] SEED_420 = 10'(M255[173 +: 8]);
-  localparam logic [9:0] SEED_595 = M1023[0 +: 10];
-  localparam logic [9:0] SEED_945 = 10'(M511[294 +: 9]);
+  // The header runs along its m-sequence, so its first chips are the
+  // generator state at chip 0.
+  localparam logic [9:0] SEED_420 = 10'(TABLE_420[7:0]);
+  localparam logic [9:0] SEED_595 = TABLE_595[9:0];
+  localparam logic [9:0] SEED_945 = 10'(TABLE_945[8:0]);
 
   localparam logic signed [13:0] SCALE_420_HALF = 14'sd6317;
   localparam logic signed [13:0] SCALE_595      = 14'sd3519;

@@ -547,7 +547,7 @@ The angle of window 1 is taken while window 2 is still summed, so the latency
 is one pass over the window sums (up to 15 clk_root cycles), one angle
 (361 cycles), the scaling multiply (16 cycles) and the hand-over to clk_q
 (4 cycles). The refinement adds two multiplies and four steps (36 cycles).
-A later start candidate adds 4 cycles, so the starts e-1, e and e+1 give
+A later start adds 4 cycles, so the starts of peaks e-1, e and e+1 give
 388, 392 and 396 cycles without refinement.
 
 The accuracy of the estimate is specified on a channel set of 200 channels,

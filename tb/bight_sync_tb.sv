@@ -372,6 +372,12 @@ module bight_sync_tb;
       finish_run();
     end
     reference_search(sample_count, case_threshold);
+    reference_cfo_events(sample_count);
+    if (cfo_event_count != case_cfo_count)
+      mismatch($sformatf("case %s expects %0d CFO values, the reference search gives %0d", name, case_cfo_count, cfo_event_count));
+    for (int k = 0; k < cfo_event_count && k < case_cfo_count; k++)
+      if (cfo_event_value[k] !== case_cfo[k])
+        mismatch($sformatf("case %s expects CFO %0d as %h, the bench's reference gives %h", name, k, case_cfo[k], cfo_event_value[k]));
     $display("case %s: %0d samples, %0d carriers from sample %0d, mode %0d, %0d values out, %0d frames",
              name, sample_count, carrier_count, burst_sample, case_mode, case_fft_count, case_frames);
     $display("reference search: %0d and %0d header events, %0d frame windows, the last opening at sample %0d",
@@ -420,6 +426,7 @@ module bight_sync_tb;
   int reference_event_start [0:1][0:EVENT_DEPTH-1];
   int reference_event_mode  [0:1][0:EVENT_DEPTH-1];
   int reference_event_lock  [0:1][0:EVENT_DEPTH-1];
+  bit reference_event_hit   [0:1][0:EVENT_DEPTH-1];
   int frame_window_count = 0;
   int frame_window_sample [0:FRAME_DEPTH-1];
   int frame_body_start    [0:1][0:FRAME_DEPTH-1];
@@ -515,6 +522,7 @@ module bight_sync_tb;
                   reference_event_start[branch][events] = position - 254 - core_start(mode);
                   reference_event_mode[branch][events]  = mode;
                   reference_event_lock[branch][events]  = lock_run;
+                  reference_event_hit[branch][events]   = 1'b1;
                   events++;
                 end
               end else if (state == 1) begin
@@ -526,6 +534,7 @@ module bight_sync_tb;
                   reference_event_start[branch][events] = position - 254 - core_start(mode);
                   reference_event_mode[branch][events]  = mode;
                   reference_event_lock[branch][events]  = lock_run;
+                  reference_event_hit[branch][events]   = 1'b0;
                   events++;
                 end
                 if (misses == 4)
@@ -560,32 +569,86 @@ module bight_sync_tb;
     end
   endtask
 
-  // CFO of branch A from the cyclic extension of the header starting at sample start
-  function automatic logic [15:0] reference_cfo(input int start, input int mode);
-    int post;
-    int lag;
-    int last;
+  // ---- Frequency offset reference ----
+
+  // CFO estimates of branch A in event order: the last header sample, the value and its refinement
+  int          cfo_event_count = 0;
+  int          cfo_event_last    [0:EVENT_DEPTH-1];
+  logic [15:0] cfo_event_value   [0:EVENT_DEPTH-1];
+  bit          cfo_event_refined [0:EVENT_DEPTH-1];
+
+  // Window angles of branch A's header despread with its own chips from sample start
+  task automatic header_angles(input int start, input int mode, output logic [15:0] theta_1, output logic [15:0] theta_2);
+    logic [1022:0] chips;
+    int period;
+    int index;
     longint sum_re;
     longint sum_im;
-    int a_re;
-    int a_im;
-    int b_re;
-    int b_im;
-    post   = (mode == MODE_PN420) ? 83 : 217;
-    lag    = (mode == MODE_PN420) ? 255 : 511;
-    last   = start + header_length(mode) - 1;
-    sum_re = 0;
-    sum_im = 0;
-    for (int n = last - post + 1; n <= last; n++) begin
-      a_re = 1 - 2 * sample_sign(0, 1'b0, n);
-      a_im = 1 - 2 * sample_sign(0, 1'b1, n);
-      b_re = 1 - 2 * sample_sign(0, 1'b0, n - lag);
-      b_im = 1 - 2 * sample_sign(0, 1'b1, n - lag);
-      sum_re += a_re * b_re + a_im * b_im;
-      sum_im += a_im * b_re - a_re * b_im;
+    longint sample_re;
+    longint sample_im;
+    logic [15:0] theta;
+
+    period = (mode == MODE_PN420) ? 255 : (mode == MODE_PN595) ? 1023 : 511;
+    chips  = m_sequence(period);
+    for (int window = 1; window <= 2; window++) begin
+      sum_re = 0;
+      sum_im = 0;
+      for (int i = cfo_window_start(mode, window); i < cfo_window_start(mode, window) + cfo_window_length(mode); i++) begin
+        index = start + i;
+        if (index < 0 || index >= STIMULUS_DEPTH)
+          continue;
+        sample_re = longint'($signed(stimulus[index][47:36]));
+        sample_im = longint'($signed(stimulus[index][35:24]));
+        if (chips[(i - core_start(mode) + period) % period]) begin
+          sum_re -= sample_re;
+          sum_im -= sample_im;
+        end else begin
+          sum_re += sample_re;
+          sum_im += sample_im;
+        end
+      end
+      theta = angle(sum_re >>> 1, sum_im >>> 1);
+      if (window == 1)
+        theta_1 = theta;
+      else
+        theta_2 = theta;
     end
-    return cfo_from_sum(mode, sum_re, sum_im);
-  endfunction
+  endtask
+
+  // Every event gives an estimate in PN420 and PN945, only hits in PN595, and none without the
+  // header's last sample among the first count samples
+  task automatic reference_cfo_events(input int count);
+    logic [15:0] theta_1;
+    logic [15:0] theta_2;
+    logic [15:0] theta_1_prev;
+    logic [15:0] theta_2_prev;
+    int mode;
+    int start;
+    bit refined;
+
+    cfo_event_count = 0;
+    theta_1_prev    = '0;
+    theta_2_prev    = '0;
+    for (int j = 0; j < reference_event_count[0]; j++) begin
+      mode  = reference_event_mode[0][j];
+      start = reference_event_start[0][j];
+      header_angles(start, mode, theta_1, theta_2);
+      refined = mode == MODE_PN595 && reference_event_hit[0][j] && j > 0 && reference_event_hit[0][j - 1] &&
+                reference_event_mode[0][j - 1] == MODE_PN595 && reference_event_lock[0][j - 1] == reference_event_lock[0][j];
+      if ((mode != MODE_PN595 || reference_event_hit[0][j]) && start + header_length(mode) - 1 < count &&
+          cfo_event_count < EVENT_DEPTH) begin
+        cfo_event_last[cfo_event_count]  = start + header_length(mode) - 1;
+        cfo_event_value[cfo_event_count] = cfo_coarse(mode, theta_1, theta_2);
+        if (refined)
+          cfo_event_value[cfo_event_count] = cfo_refine(cfo_event_value[cfo_event_count], theta_1, theta_2,
+                                                        theta_1_prev, theta_2_prev);
+        cfo_event_refined[cfo_event_count] = refined;
+        cfo_event_count++;
+      end
+      theta_1_prev = theta_1;
+      theta_2_prev = theta_2;
+    end
+  endtask
 
   // ---- Expectations ----
 
@@ -641,6 +704,18 @@ module bight_sync_tb;
       timing_a_expected_count = 0;
       timing_b_expected_count = 0;
     end
+  endtask
+
+  // CFO expectations of a run from the bench's own reference
+  task automatic expect_reference_cfo(input string step);
+    string kind;
+    for (int k = 0; k < cfo_event_count; k++) begin
+      expect_cfo[k] = cfo_event_value[k];
+      kind = cfo_event_refined[k] ? "refined" : "coarse";
+      $display("%s: reference CFO %0d is %h, %s, from the header ending at sample %0d",
+               step, k, cfo_event_value[k], kind, cfo_event_last[k]);
+    end
+    cfo_expected_count = cfo_event_count;
   endtask
 
   function automatic bit outputs_complete();
@@ -1336,8 +1411,7 @@ module bight_sync_tb;
     fe_a_valid = 1'b0;
     fe_b_valid = 1'b0;
     restart_compare(1'b0);
-    expect_cfo[0]      = reference_cfo(frame_length(MODE_PN420) - 82, MODE_PN420);
-    cfo_expected_count = 1;
+    expect_reference_cfo(step);
 
     @(posedge clk_root);
     #(period_ns * random_fraction());
@@ -1383,6 +1457,8 @@ module bight_sync_tb;
   task automatic run_first_access();
     int epoch;
     build_lock_stimulus(LOCK_SAMPLES + 800, 2);
+    reference_search(LOCK_SAMPLES, LOCK_THRESHOLD);
+    reference_cfo_events(LOCK_SAMPLES);
     watchdog_ns = (2.0 * LOCK_SAMPLES * 16.0 + 200000.0) * period_ns;
 
     // Power-on reset
@@ -1441,6 +1517,8 @@ module bight_sync_tb;
     int kept;
 
     build_lock_stimulus(LOCK_SAMPLES, 2);
+    reference_search(LOCK_SAMPLES, THRESHOLD_DEFAULT);
+    reference_cfo_events(LOCK_SAMPLES);
     for (int k = 0; k < 16; k++)
       stimulus[SCRATCH_BASE + k] = random_sample();
     watchdog_ns = (LOCK_SAMPLES * 16.0 + 400000.0) * period_ns;
@@ -1530,8 +1608,7 @@ module bight_sync_tb;
 
     // Lock both branches, then a ring reset in each clk_ring cycle of the status handshake
     restart_compare(1'b0);
-    expect_cfo[0]      = reference_cfo(frame_length(MODE_PN420) - 82, MODE_PN420);
-    cfo_expected_count = 1;
+    expect_reference_cfo("lock pattern");
     samples_captured   = 0;
     drive_samples(0, LOCK_SAMPLES, reset_epoch);
     wait_outputs(4000, 200);

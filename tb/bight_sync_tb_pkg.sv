@@ -125,13 +125,64 @@ package bight_sync_tb_pkg;
     return angle_sum[15:0];
   endfunction
 
-  // CFO from a cyclic-extension sum, 2^-20 turn per sample
-  function automatic logic [15:0] cfo_from_sum(input int mode, input longint sum_re, input longint sum_im);
+  // ---- Frequency offset ----
+
+  function automatic longint signed16(input longint value);
+    return longint'($signed(value[15:0]));
+  endfunction
+
+  // Despread windows [start, start + length) of the header, and the scale K
+  function automatic int cfo_window_start(input int mode, input int window);
+    case (mode)
+      MODE_PN420: return (window == 1) ? 82 : 165;
+      MODE_PN595: return (window == 1) ? 0 : 298;
+      default:    return (window == 1) ? 217 : 434;
+    endcase
+  endfunction
+
+  function automatic int cfo_window_length(input int mode);
+    case (mode)
+      MODE_PN420: return 255;
+      MODE_PN595: return 297;
+      default:    return 511;
+    endcase
+  endfunction
+
+  // PN420 keeps K = 12,634 as given, one above round(2^20 / 83)
+  function automatic longint cfo_scale(input int mode);
+    case (mode)
+      MODE_PN420: return 12634;
+      MODE_PN595: return 3519;
+      default:    return 4832;
+    endcase
+  endfunction
+
+  // Coarse value from the window angles, 2^-20 turn per sample
+  function automatic logic [15:0] cfo_coarse(input int mode, input logic [15:0] theta_1, input logic [15:0] theta_2);
     longint phase;
     longint scaled;
-    phase  = longint'(angle(sum_re, sum_im));
-    scaled = (phase * ((mode == MODE_PN945) ? 2052 : 4112)) >>> 16;
+    phase  = signed16(longint'(theta_2) - longint'(theta_1));
+    scaled = (phase * cfo_scale(mode)) >>> 16;
     return scaled[15:0];
+  endfunction
+
+  // PN595 refinement by the phase step between consecutive headers
+  function automatic logic [15:0] cfo_refine(input logic [15:0] coarse,
+                                             input logic [15:0] theta_1, input logic [15:0] theta_2,
+                                             input logic [15:0] theta_1_prev, input logic [15:0] theta_2_prev);
+    longint step_1;
+    longint step_2;
+    longint step;
+    longint predicted;
+    longint residual;
+    longint result;
+    step_1    = signed16(longint'(theta_1) - longint'(theta_1_prev));
+    step_2    = signed16(longint'(theta_2) - longint'(theta_2_prev));
+    step      = signed16(step_1 + (signed16(step_2 - step_1) >>> 1));
+    predicted = ((signed16(longint'(coarse)) * 4375) >>> 4) & 64'hFFFF;
+    residual  = signed16(step - predicted);
+    result    = signed16(longint'(coarse)) + ((residual * 240) >>> 16);
+    return result[15:0];
   endfunction
 
   // ---- Combining ----

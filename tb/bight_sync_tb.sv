@@ -30,6 +30,10 @@ module bight_sync_tb;
   localparam int  LOCK_THRESHOLD    = 510;
   localparam int  LOCK_SAMPLES      = 4600;
 
+  // CFO latency bounds in clk_q_out cycles
+  localparam int  CFO_LATENCY         = 100;
+  localparam int  CFO_LATENCY_REFINED = 109;
+
   // The output pipelines after a buffer read and after the last accumulate have no specified
   // length, so these bench allowances in root cycles bound them.
   localparam int  OUTPUT_MARGIN     = 16;
@@ -266,6 +270,7 @@ module bight_sync_tb;
 
   logic [47:0]  stimulus       [0:STIMULUS_DEPTH-1];
   real          sample_time    [0:STIMULUS_DEPTH-1];
+  longint       sample_edge    [0:STIMULUS_DEPTH-1];
   logic [127:0] carriers       [0:CARRIER_DEPTH-1];
   logic [31:0]  case_info      [0:15];
   logic [52:0]  case_eq        [0:CARRIER_DEPTH-1];
@@ -664,6 +669,7 @@ module bight_sync_tb;
   logic [15:0] expect_cfo [0:EVENT_DEPTH-1];
   int cfo_expected_count = 0;
   int cfo_seen           = 0;
+  int cfo_latency_seen   = 0;
   bit cfo_ignored        = 1'b0;
   bit fft_ignored        = 1'b0;
   int timing_a_expected_count = 0;
@@ -681,6 +687,7 @@ module bight_sync_tb;
     eq_edges_known = 0;
     fft_seen       = 0;
     cfo_seen       = 0;
+    cfo_latency_seen = 0;
     timing_a_seen  = 0;
     timing_b_seen  = 0;
     lock_time      = -1.0;
@@ -821,8 +828,12 @@ module bight_sync_tb;
 
   // ---- Front-end driver ----
 
-  int   samples_captured = 0;
-  logic burst_go         = 1'b0;
+  int     samples_captured = 0;
+  logic   burst_go         = 1'b0;
+  longint clk_q_edges      = 0;
+
+  always @(posedge clk_q_out)
+    clk_q_edges++;
 
   // Each sample is offered for one clk_q cycle and followed by three idle cycles of noise. The
   // sample driven after edge n is captured on edge n + 1.
@@ -844,6 +855,10 @@ module bight_sync_tb;
           samples_captured = k + 1;
         end
         #(period_ns * FE_INPUT_DELAY);
+
+        // The edge count is read here, clear of the edge, to avoid racing its own update
+        if (gap == 0)
+          sample_edge[k] = clk_q_edges;
         if (reset_epoch != epoch)
           return;
         fe_a_valid = 1'b0;
@@ -925,6 +940,50 @@ module bight_sync_tb;
 
   // ---- Output checkers ----
 
+  // CFO latency from the capture of the header's last sample, per plain and refined estimate
+  int cfo_latency_count [0:1] = '{0, 0};
+  int cfo_latency_min   [0:1] = '{0, 0};
+  int cfo_latency_max   [0:1] = '{0, 0};
+
+  task automatic check_cfo_latency(input longint valid_edge);
+    int last;
+    int bound;
+    int cycles;
+    int kind;
+    if (cfo_latency_seen >= cfo_event_count) begin
+      mismatch($sformatf("CFO correction %0d has no header event in the reference search", cfo_latency_seen));
+      cfo_latency_seen++;
+      return;
+    end
+    last  = cfo_event_last[cfo_latency_seen];
+    kind  = cfo_event_refined[cfo_latency_seen];
+    bound = kind ? CFO_LATENCY_REFINED : CFO_LATENCY;
+    if (last >= samples_captured) begin
+      mismatch($sformatf("CFO correction %0d came before sample %0d, the last of its header, was captured",
+                         cfo_latency_seen, last));
+    end else begin
+      cycles = int'(valid_edge - sample_edge[last]);
+      if (cycles > bound)
+        mismatch($sformatf("CFO correction %0d came %0d clk_q_out cycles after sample %0d, over the bound of %0d",
+                           cfo_latency_seen, cycles, last, bound));
+      if (cfo_latency_count[kind] == 0 || cycles < cfo_latency_min[kind])
+        cfo_latency_min[kind] = cycles;
+      if (cfo_latency_count[kind] == 0 || cycles > cfo_latency_max[kind])
+        cfo_latency_max[kind] = cycles;
+      cfo_latency_count[kind]++;
+    end
+    cfo_latency_seen++;
+  endtask
+
+  task automatic report_cfo_latency();
+    if (cfo_latency_count[0] > 0)
+      $display("CFO latency: %0d estimates, %0d to %0d clk_q_out cycles (bound %0d)",
+               cfo_latency_count[0], cfo_latency_min[0], cfo_latency_max[0], CFO_LATENCY);
+    if (cfo_latency_count[1] > 0)
+      $display("CFO latency refined: %0d estimates, %0d to %0d clk_q_out cycles (bound %0d)",
+               cfo_latency_count[1], cfo_latency_min[1], cfo_latency_max[1], CFO_LATENCY_REFINED);
+  endtask
+
   always @(posedge clk_q_out) begin
     #(period_ns * FE_STROBE);
     if (rst_n) begin
@@ -946,6 +1005,8 @@ module bight_sync_tb;
           mismatch($sformatf("timing correction B %0d is %h, expected %h", timing_b_seen, fe_b_timing, case_timing_b[timing_b_seen]));
         timing_b_seen++;
       end
+      if (fe_cfo_valid)
+        check_cfo_latency(clk_q_edges);
       if (fe_cfo_valid && !cfo_ignored) begin
         if (cfo_seen >= cfo_expected_count)
           mismatch($sformatf("unexpected CFO correction %h", fe_cfo));
@@ -1647,6 +1708,8 @@ module bight_sync_tb;
 
     unused_address = '{8'h0E, 8'h0F, 8'h10, 8'h3F, 8'h80, 8'hFF};
     build_lock_stimulus(4 * frame_length(MODE_PN420) + 4600, 2);
+    reference_search(sample_count, THRESHOLD_DEFAULT);
+    reference_cfo_events(sample_count);
     watchdog_ns = (sample_count * 16.0 + 200000.0) * period_ns;
     power_on_reset();
     wait_ring(SNAPSHOT_CYCLES + 4);
@@ -1791,10 +1854,14 @@ module bight_sync_tb;
     expect_register_bits(REG_STATUS, 16'h0103, 16'h0000, "lock lost");
     if (fe_lock_now)
       mismatch("fe_lock still high after the headers stopped");
+    if (cfo_latency_seen != cfo_event_count)
+      mismatch($sformatf("lock lost: %0d CFO corrections for %0d header events", cfo_latency_seen, cfo_event_count));
     $display("lock lost around %0.1f ns, %0d acknowledges showed the set", lost_time, collisions);
 
     // Branch A alone locked in PN595
     build_lock_stimulus(frame_length(MODE_PN595) + 300, 2, MODE_PN595, 1'b0);
+    reference_search(sample_count, THRESHOLD_DEFAULT);
+    reference_cfo_events(sample_count);
     watchdog_ns = $realtime + (sample_count * 16.0 + 100000.0) * period_ns;
     @(posedge clk_root);
     #(period_ns * random_fraction());
@@ -1862,6 +1929,7 @@ module bight_sync_tb;
       "clocks":         run_clocks();
       default:          mismatch($sformatf("unknown run '%s'", test_name));
     endcase
+    report_cfo_latency();
     finish_run();
   end
 

@@ -464,9 +464,10 @@ step between them gives the offset::
    v       = (phi * K) >>> 16
 
 x is the 12-bit received sample, c_H the header chip value of section 4.1,
-and every part of Y_1 and Y_2 fits 21 bits. The windows and the scale
-K = round(2^20 / L), where L is the lag between the windows, are given by mode
-below.
+and every part of Y_1 and Y_2 fits 21 bits. The windows and the scale K are
+given by mode below. K is 2^20 / L rounded to an integer, where L is the lag
+between the windows. In PN420 it is rounded to an even integer (12,634, not
+12,633), because the estimator holds half of it in a 14-bit factor.
 
 .. list-table::
    :header-rows: 1

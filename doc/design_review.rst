@@ -239,8 +239,8 @@ pending list.
    * - The CFO of a header is sent about 400 root cycles after the header's
        last sample (about 850 in PN595), since the angle unit is bit-serial.
      - Low
-     - Bounded in the specification, finding F3 of section 5. The
-       testbench does not check the bound yet.
+     - Bounded in the specification, finding F3 of section 5, and checked
+       by the testbench.
    * - The PN420 and PN945 CFO from sign products over the cyclic extension
        reads about 65 to 70% of a 400 Hz offset in the reference model.
      - Medium
@@ -325,8 +325,9 @@ listed below.
        is angled while window 2 is summed, so one angle and one multiply
        follow the last sample. A latency probe on the RTL in the pn420 and
        pn595 cases read 392 and 396 cycles, and 428 for the refined value.
-     - None yet. The testbench must count the clk_q_out cycles from the
-       capture of sample hs+H-1 to the rise of fe_cfo_valid.
+     - Every testbench run that gives a CFO counts the clk_q_out cycles
+       from the capture of sample hs+H-1 to the rise of fe_cfo_valid. The
+       runs read 98 to 99 cycles, and 107 for the refined PN595 value.
    * - F4
      - PN420 at -1,728 Hz, seed 88. A search metric of exactly 200 at a
        partial header (sample 110) starts a CONFIRM that fails, so the lock

@@ -13,7 +13,7 @@ module header_correlator (
   input  logic            sign_q,
 
   output logic            result_valid,
-  output logic [2:0][9:0] magnitude
+  output logic [2:0][7:0] half_magnitude
 );
 
   // ---- Reference chips q(k), bit k, by mode code ----
@@ -292,17 +292,18 @@ module header_correlator (
     end
   end
 
-  // ---- Stage 4: magnitudes ----
-  // The magnitudes hold only in the cycle of result_valid, when the tracker
-  // takes them.
+  // ---- Stage 4: half magnitudes ----
+  // A magnitude is even and at most 510, so only its half (1 to 255) is held.
+  // The values hold only in the cycle of result_valid, when the tracker takes
+  // them.
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      result_valid <= 1'b0;
-      magnitude    <= '0;
+      result_valid   <= 1'b0;
+      half_magnitude <= '0;
     end else begin
       result_valid <= total_ready;
       for (int m = 0; m < MODES; m++) begin
-        magnitude[m] <= {9'(fold(total_i[m])) + 9'(fold(total_q[m])) + 9'd1, 1'b0};
+        half_magnitude[m] <= 8'(fold(total_i[m])) + 8'(fold(total_q[m])) + 8'd1;
       end
     end
   end

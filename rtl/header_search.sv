@@ -86,17 +86,17 @@ module header_search (
 
   // ---- Branch A: correlation, tracking, frequency offset ----
   logic            result_a_valid;
-  logic [2:0][9:0] magnitude_a;
+  logic [2:0][7:0] half_magnitude_a;
 
   header_correlator correlator_a (
-    .clk_root     (clk_root),
-    .rst_root_n   (rst_root_n),
-    .scan_en      (scan_en),
-    .accept       (accept_a),
-    .sign_i       (smp_a_i[11]),
-    .sign_q       (smp_a_q[11]),
-    .result_valid (result_a_valid),
-    .magnitude    (magnitude_a)
+    .clk_root       (clk_root),
+    .rst_root_n     (rst_root_n),
+    .scan_en        (scan_en),
+    .accept         (accept_a),
+    .sign_i         (smp_a_i[11]),
+    .sign_q         (smp_a_q[11]),
+    .result_valid   (result_a_valid),
+    .half_magnitude (half_magnitude_a)
   );
 
   logic        window_a_loaded;
@@ -108,24 +108,24 @@ module header_search (
   logic [3:0]  timing_a;
 
   header_tracker tracker_a (
-    .clk_root      (clk_root),
-    .rst_root_n    (rst_root_n),
-    .enable        (search_enable),
-    .threshold     (threshold),
-    .result_valid  (result_a_valid),
-    .magnitude     (magnitude_a),
-    .window_loaded (window_a_loaded),
-    .window_first  (window_a_first),
-    .header_event  (hdr_a_event),
-    .header_hit    (hit_a),
-    .header_first  (first_a),
-    .header_offset (offset_a),
-    .header_start  (hdr_a_start),
-    .mode          (hdr_a_mode),
-    .locked        (lock_a),
-    .lock_lost     (lock_lost_a),
-    .timing_valid  (timing_a_valid),
-    .timing        (timing_a)
+    .clk_root       (clk_root),
+    .rst_root_n     (rst_root_n),
+    .enable         (search_enable),
+    .threshold      (threshold),
+    .result_valid   (result_a_valid),
+    .half_magnitude (half_magnitude_a),
+    .window_loaded  (window_a_loaded),
+    .window_first   (window_a_first),
+    .header_event   (hdr_a_event),
+    .header_hit     (hit_a),
+    .header_first   (first_a),
+    .header_offset  (offset_a),
+    .header_start   (hdr_a_start),
+    .mode           (hdr_a_mode),
+    .locked         (lock_a),
+    .lock_lost      (lock_lost_a),
+    .timing_valid   (timing_a_valid),
+    .timing         (timing_a)
   );
 
   logic        cfo_valid;
@@ -153,17 +153,17 @@ module header_search (
 
   // ---- Branch B: correlation and tracking ----
   logic            result_b_valid;
-  logic [2:0][9:0] magnitude_b;
+  logic [2:0][7:0] half_magnitude_b;
 
   header_correlator correlator_b (
-    .clk_root     (clk_root),
-    .rst_root_n   (rst_root_n),
-    .scan_en      (scan_en),
-    .accept       (accept_b),
-    .sign_i       (smp_b_i[11]),
-    .sign_q       (smp_b_q[11]),
-    .result_valid (result_b_valid),
-    .magnitude    (magnitude_b)
+    .clk_root       (clk_root),
+    .rst_root_n     (rst_root_n),
+    .scan_en        (scan_en),
+    .accept         (accept_b),
+    .sign_i         (smp_b_i[11]),
+    .sign_q         (smp_b_q[11]),
+    .result_valid   (result_b_valid),
+    .half_magnitude (half_magnitude_b)
   );
 
   logic        timing_b_valid;
@@ -175,24 +175,24 @@ module header_search (
   logic [1:0]  unused_offset;
 
   header_tracker tracker_b (
-    .clk_root      (clk_root),
-    .rst_root_n    (rst_root_n),
-    .enable        (search_enable),
-    .threshold     (threshold),
-    .result_valid  (result_b_valid),
-    .magnitude     (magnitude_b),
-    .window_loaded (unused_window_loaded),
-    .window_first  (unused_window_first),
-    .header_event  (hdr_b_event),
-    .header_hit    (unused_hit),
-    .header_first  (unused_first),
-    .header_offset (unused_offset),
-    .header_start  (hdr_b_start),
-    .mode          (hdr_b_mode),
-    .locked        (lock_b),
-    .lock_lost     (lock_lost_b),
-    .timing_valid  (timing_b_valid),
-    .timing        (timing_b)
+    .clk_root       (clk_root),
+    .rst_root_n     (rst_root_n),
+    .enable         (search_enable),
+    .threshold      (threshold),
+    .result_valid   (result_b_valid),
+    .half_magnitude (half_magnitude_b),
+    .window_loaded  (unused_window_loaded),
+    .window_first   (unused_window_first),
+    .header_event   (hdr_b_event),
+    .header_hit     (unused_hit),
+    .header_first   (unused_first),
+    .header_offset  (unused_offset),
+    .header_start   (hdr_b_start),
+    .mode           (hdr_b_mode),
+    .locked         (lock_b),
+    .lock_lost      (lock_lost_b),
+    .timing_valid   (timing_b_valid),
+    .timing         (timing_b)
   );
 
   // ---- Corrections to the north port ----

@@ -11,7 +11,7 @@ module header_tracker (
   input  logic [8:0]        threshold,
 
   input  logic              result_valid,
-  input  logic [2:0][9:0]   magnitude,
+  input  logic [2:0][7:0]   half_magnitude,
 
   output logic              window_loaded,
   output logic [12:0]       window_first,
@@ -55,7 +55,7 @@ module header_tracker (
   state_t      state;
   logic [12:0] sample_index;
   logic [1:0]  window_count;
-  logic [9:0]  best_value;
+  logic [7:0]  best_value;
   logic [1:0]  best_offset;
   logic [2:0]  miss_count;
   logic [12:0] position;
@@ -67,16 +67,17 @@ module header_tracker (
   logic        announce_timing;
 
   // ---- Candidate mode, largest magnitude, ties to the lower code ----
-  logic [9:0] magnitude_420;
-  logic [9:0] magnitude_595;
-  logic [9:0] magnitude_945;
+  // Magnitudes arrive halved and are doubled again for the threshold compare.
+  logic [7:0] magnitude_420;
+  logic [7:0] magnitude_595;
+  logic [7:0] magnitude_945;
   logic [1:0] lead_mode;
-  logic [9:0] lead_value;
+  logic [7:0] lead_value;
   logic       lead_found;
 
-  assign magnitude_420 = magnitude[0];
-  assign magnitude_595 = magnitude[1];
-  assign magnitude_945 = magnitude[2];
+  assign magnitude_420 = half_magnitude[0];
+  assign magnitude_595 = half_magnitude[1];
+  assign magnitude_945 = half_magnitude[2];
 
   always_comb begin
     if (magnitude_595 > magnitude_420) begin
@@ -90,7 +91,7 @@ module header_tracker (
       lead_mode  = 2'd2;
       lead_value = magnitude_945;
     end
-    lead_found = (lead_value >= {1'b0, threshold});
+    lead_found = ({lead_value, 1'b0} >= threshold);
   end
 
   // ---- Compare stage ----
@@ -99,7 +100,7 @@ module header_tracker (
   logic       evaluate;
   logic [1:0] candidate_mode;
   logic       candidate_found;
-  logic [9:0] current;
+  logic [7:0] current;
   logic       at_window_first;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
@@ -107,14 +108,14 @@ module header_tracker (
       evaluate        <= 1'b0;
       candidate_mode  <= 2'd0;
       candidate_found <= 1'b0;
-      current         <= 10'd0;
+      current         <= 8'd0;
       at_window_first <= 1'b0;
     end else begin
       evaluate <= result_valid;
       if (result_valid) begin
         candidate_mode  <= lead_mode;
         candidate_found <= lead_found;
-        current         <= magnitude[mode];
+        current         <= half_magnitude[mode];
         at_window_first <= (sample_index == window_first);
       end
     end
@@ -123,7 +124,7 @@ module header_tracker (
   // ---- Window evaluation ----
   logic       window_last;
   logic       final_from_current;
-  logic [9:0] final_value;
+  logic [7:0] final_value;
   logic [1:0] final_offset;
   logic       final_hit;
 
@@ -131,7 +132,7 @@ module header_tracker (
   assign final_from_current = (current > best_value);
   assign final_value        = final_from_current ? current : best_value;
   assign final_offset       = final_from_current ? 2'd2 : best_offset;
-  assign final_hit          = (final_value >= {1'b0, threshold});
+  assign final_hit          = ({final_value, 1'b0} >= threshold);
 
   // ---- Per-sample step ----
   always_ff @(posedge clk_root or negedge rst_root_n) begin
@@ -140,7 +141,7 @@ module header_tracker (
       mode            <= 2'd0;
       sample_index    <= 13'd0;
       window_count    <= 2'd0;
-      best_value      <= 10'd0;
+      best_value      <= 8'd0;
       best_offset     <= 2'd0;
       miss_count      <= 3'd0;
       position        <= 13'd0;

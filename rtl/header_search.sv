@@ -105,7 +105,7 @@ module header_search (
   logic        first_a;
   logic [1:0]  offset_a;
   logic        timing_a_valid;
-  logic [3:0]  timing_a;
+  logic [2:0]  timing_a;
 
   header_tracker tracker_a (
     .clk_root       (clk_root),
@@ -167,7 +167,7 @@ module header_search (
   );
 
   logic        timing_b_valid;
-  logic [3:0]  timing_b;
+  logic [2:0]  timing_b;
   logic        unused_window_loaded;
   logic [12:0] unused_window_first;
   logic        unused_hit;
@@ -198,10 +198,12 @@ module header_search (
   // ---- Corrections to the north port ----
   // These flops load only on the root edge that ends phase 01, one edge before
   // clk_q rises, so each value stands for exactly one clk_q cycle.
-  logic launch;
-  logic timing_a_pending;
-  logic timing_b_pending;
-  logic cfo_pending;
+  logic       launch;
+  logic       timing_a_pending;
+  logic       timing_b_pending;
+  logic       cfo_pending;
+  logic [2:0] correction_a;
+  logic [2:0] correction_b;
 
   assign launch = (phase == 2'b01);
 
@@ -222,8 +224,8 @@ module header_search (
       corr_a_timing_valid <= 1'b0;
       corr_b_timing_valid <= 1'b0;
       corr_cfo_valid      <= 1'b0;
-      corr_a_timing       <= 4'd0;
-      corr_b_timing       <= 4'd0;
+      correction_a        <= 3'd0;
+      correction_b        <= 3'd0;
       corr_cfo            <= 16'd0;
       corr_lock           <= 1'b0;
       corr_mode           <= 2'd0;
@@ -234,15 +236,19 @@ module header_search (
       corr_lock           <= lock_a && lock_b && (hdr_a_mode == hdr_b_mode);
       corr_mode           <= hdr_a_mode;
       if (timing_a_pending) begin
-        corr_a_timing <= timing_a;
+        correction_a <= timing_a;
       end
       if (timing_b_pending) begin
-        corr_b_timing <= timing_b;
+        correction_b <= timing_b;
       end
       if (cfo_pending) begin
         corr_cfo <= cfo;
       end
     end
   end
+
+  // A correction is -1, 0 or +1, sign-extended to the port's four bits.
+  assign corr_a_timing = {correction_a[2], correction_a};
+  assign corr_b_timing = {correction_b[2], correction_b};
 
 endmodule

@@ -25,7 +25,7 @@ module header_tracker (
   output logic              locked,
   output logic              lock_lost,
   output logic              timing_valid,
-  output logic [3:0]        timing
+  output logic [2:0]        timing
 );
 
   typedef enum logic [1:0] {
@@ -228,7 +228,7 @@ module header_tracker (
       header_offset <= 2'd0;
       header_start  <= 13'd0;
       timing_valid  <= 1'b0;
-      timing        <= 4'd0;
+      timing        <= 3'd0;
     end else begin
       window_loaded <= plan;
       header_event  <= announce;
@@ -243,7 +243,7 @@ module header_tracker (
         header_start  <= position - peak_offset(mode);
       end
       if (announce_timing) begin
-        timing <= 4'(signed'({1'b0, best_offset}) - 3'sd1);
+        timing <= {1'b0, best_offset} - 3'd1;
       end
     end
   end

@@ -53,11 +53,11 @@ module cfo_estimator (
   localparam logic [9:0] SEED_595 = TABLE_595[9:0];
   localparam logic [9:0] SEED_945 = 10'(TABLE_945[8:0]);
 
-  localparam logic signed [13:0] SCALE_420_HALF = 14'sd6317;
-  localparam logic signed [13:0] SCALE_595      = 14'sd3519;
-  localparam logic signed [13:0] SCALE_945      = 14'sd4832;
-  localparam logic signed [13:0] FRAME_595      = 14'sd4375;
-  localparam logic signed [13:0] RESIDUAL_GAIN  = 14'sd240;
+  localparam logic [12:0] SCALE_420_HALF = 13'd6317;
+  localparam logic [12:0] SCALE_595      = 13'd3519;
+  localparam logic [12:0] SCALE_945      = 13'd4832;
+  localparam logic [12:0] FRAME_595      = 13'd4375;
+  localparam logic [12:0] RESIDUAL_GAIN  = 13'd240;
 
   // header start to correlation peak (254 + pre)
   function automatic logic [12:0] peak_offset(input logic [1:0] code);
@@ -362,22 +362,22 @@ module cfo_estimator (
 
   // ---- Sequential multiplier ----
   // The product builds from the top of the accumulator, which shifts right
-  // once a step, so the adder is 18 bits wide.
+  // once a step, so the adder is 18 bits wide. Bits below 4 of the product
+  // are never read and are not held. Every factor is positive and below
+  // 2^13, so the 14th step only shifts. It is kept for the product's scale
+  // and the estimate's latency.
   logic               multiply_start;
   logic signed [15:0] multiply_x;
-  logic signed [13:0] multiply_y;
+  logic [12:0]        multiply_y;
   logic               multiplying;
   logic               multiply_done;
   logic [3:0]         multiply_bit;
   logic signed [15:0] multiplicand;
-  logic [13:0]        multiplier;
-  logic signed [31:0] accumulator;
-  logic               negate;
-  logic [18:0]        partial;
+  logic [12:0]        multiplier;
+  logic signed [31:4] accumulator;
+  logic [17:0]        partial;
 
-  // The sign bit of the multiplier weighs -2^13.
-  assign negate  = (multiply_bit == 4'd13);
-  assign partial = {accumulator[31:14], negate} + {18'(multiplicand) ^ {18{negate}}, negate};
+  assign partial = accumulator[31:14] + {{2{multiplicand[15]}}, multiplicand};
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -397,9 +397,9 @@ module cfo_estimator (
         accumulator  <= '0;
       end else if (multiplying) begin
         if (multiplier[0]) begin
-          accumulator <= {partial[18], partial[18:1], accumulator[13:1]};
+          accumulator <= {partial[17], partial, accumulator[13:5]};
         end else begin
-          accumulator <= {accumulator[31], accumulator[31:1]};
+          accumulator <= {accumulator[31], accumulator[31:5]};
         end
         multiplier   <= multiplier >> 1;
         multiply_bit <= multiply_bit + 4'd1;
@@ -436,10 +436,10 @@ module cfo_estimator (
   logic [15:0]        previous_first;
   logic [15:0]        previous_second;
   logic signed [15:0] phase_step;
-  logic signed [15:0] coarse;
+  logic signed [12:0] coarse;
   logic signed [15:0] first_step;
   logic signed [15:0] second_step;
-  logic signed [15:0] spread;
+  logic signed [14:0] half_spread;
   logic signed [15:0] fine_phase;
   logic signed [15:0] residual;
   logic signed [15:0] scaled;
@@ -456,7 +456,7 @@ module cfo_estimator (
       default:    multiply_y = SCALE_945;
     endcase
     if (job == PREDICT) begin
-      multiply_x = coarse;
+      multiply_x = 16'(coarse);
       multiply_y = FRAME_595;
     end else if (job == CORRECT) begin
       multiply_x = residual;
@@ -478,7 +478,7 @@ module cfo_estimator (
       coarse          <= '0;
       first_step      <= '0;
       second_step     <= '0;
-      spread          <= '0;
+      half_spread     <= '0;
       fine_phase      <= '0;
       residual        <= '0;
       cfo_valid       <= 1'b0;
@@ -520,8 +520,10 @@ module cfo_estimator (
               cfo_valid <= 1'b1;
               cfo       <= scaled;
             end else if (previous_valid) begin
+              // A 16-bit step times a 13-bit scale fits 29 bits, so bits 15
+              // to 13 of the scaled product repeat bit 12 and are not held.
               job    <= STEP;
-              coarse <= scaled;
+              coarse <= scaled[12:0];
             end else begin
               job             <= IDLE;
               cfo_valid       <= 1'b1;
@@ -538,13 +540,13 @@ module cfo_estimator (
           second_step <= second_angle - previous_second;
         end
         SPREAD: begin
-          job    <= FINE;
-          spread <= second_step - first_step;
+          job         <= FINE;
+          half_spread <= 15'((second_step - first_step) >>> 1);
         end
         FINE: begin
           job        <= PREDICT;
           launch     <= 1'b1;
-          fine_phase <= first_step + (spread >>> 1);
+          fine_phase <= first_step + 16'(half_spread);
         end
         PREDICT: begin
           if (multiply_done) begin
@@ -557,7 +559,7 @@ module cfo_estimator (
           if (multiply_done) begin
             job             <= IDLE;
             cfo_valid       <= 1'b1;
-            cfo             <= coarse + accumulator[31:16];
+            cfo             <= 16'(coarse) + accumulator[31:16];
             previous_valid  <= 1'b1;
             previous_first  <= first_angle;
             previous_second <= second_angle;

@@ -86,17 +86,17 @@ module header_search (
 
   // ---- Branch A: correlation, tracking, frequency offset ----
   logic            result_a_valid;
-  logic [2:0][9:0] magnitude_a;
+  logic [2:0][7:0] half_magnitude_a;
 
   header_correlator correlator_a (
-    .clk_root     (clk_root),
-    .rst_root_n   (rst_root_n),
-    .scan_en      (scan_en),
-    .accept       (accept_a),
-    .sign_i       (smp_a_i[11]),
-    .sign_q       (smp_a_q[11]),
-    .result_valid (result_a_valid),
-    .magnitude    (magnitude_a)
+    .clk_root       (clk_root),
+    .rst_root_n     (rst_root_n),
+    .scan_en        (scan_en),
+    .accept         (accept_a),
+    .sign_i         (smp_a_i[11]),
+    .sign_q         (smp_a_q[11]),
+    .result_valid   (result_a_valid),
+    .half_magnitude (half_magnitude_a)
   );
 
   logic        window_a_loaded;
@@ -105,27 +105,27 @@ module header_search (
   logic        first_a;
   logic [1:0]  offset_a;
   logic        timing_a_valid;
-  logic [3:0]  timing_a;
+  logic [2:0]  timing_a;
 
   header_tracker tracker_a (
-    .clk_root      (clk_root),
-    .rst_root_n    (rst_root_n),
-    .enable        (search_enable),
-    .threshold     (threshold),
-    .result_valid  (result_a_valid),
-    .magnitude     (magnitude_a),
-    .window_loaded (window_a_loaded),
-    .window_first  (window_a_first),
-    .header_event  (hdr_a_event),
-    .header_hit    (hit_a),
-    .header_first  (first_a),
-    .header_offset (offset_a),
-    .header_start  (hdr_a_start),
-    .mode          (hdr_a_mode),
-    .locked        (lock_a),
-    .lock_lost     (lock_lost_a),
-    .timing_valid  (timing_a_valid),
-    .timing        (timing_a)
+    .clk_root       (clk_root),
+    .rst_root_n     (rst_root_n),
+    .enable         (search_enable),
+    .threshold      (threshold),
+    .result_valid   (result_a_valid),
+    .half_magnitude (half_magnitude_a),
+    .window_loaded  (window_a_loaded),
+    .window_first   (window_a_first),
+    .header_event   (hdr_a_event),
+    .header_hit     (hit_a),
+    .header_first   (first_a),
+    .header_offset  (offset_a),
+    .header_start   (hdr_a_start),
+    .mode           (hdr_a_mode),
+    .locked         (lock_a),
+    .lock_lost      (lock_lost_a),
+    .timing_valid   (timing_a_valid),
+    .timing         (timing_a)
   );
 
   logic        cfo_valid;
@@ -153,21 +153,21 @@ module header_search (
 
   // ---- Branch B: correlation and tracking ----
   logic            result_b_valid;
-  logic [2:0][9:0] magnitude_b;
+  logic [2:0][7:0] half_magnitude_b;
 
   header_correlator correlator_b (
-    .clk_root     (clk_root),
-    .rst_root_n   (rst_root_n),
-    .scan_en      (scan_en),
-    .accept       (accept_b),
-    .sign_i       (smp_b_i[11]),
-    .sign_q       (smp_b_q[11]),
-    .result_valid (result_b_valid),
-    .magnitude    (magnitude_b)
+    .clk_root       (clk_root),
+    .rst_root_n     (rst_root_n),
+    .scan_en        (scan_en),
+    .accept         (accept_b),
+    .sign_i         (smp_b_i[11]),
+    .sign_q         (smp_b_q[11]),
+    .result_valid   (result_b_valid),
+    .half_magnitude (half_magnitude_b)
   );
 
   logic        timing_b_valid;
-  logic [3:0]  timing_b;
+  logic [2:0]  timing_b;
   logic        unused_window_loaded;
   logic [12:0] unused_window_first;
   logic        unused_hit;
@@ -175,33 +175,35 @@ module header_search (
   logic [1:0]  unused_offset;
 
   header_tracker tracker_b (
-    .clk_root      (clk_root),
-    .rst_root_n    (rst_root_n),
-    .enable        (search_enable),
-    .threshold     (threshold),
-    .result_valid  (result_b_valid),
-    .magnitude     (magnitude_b),
-    .window_loaded (unused_window_loaded),
-    .window_first  (unused_window_first),
-    .header_event  (hdr_b_event),
-    .header_hit    (unused_hit),
-    .header_first  (unused_first),
-    .header_offset (unused_offset),
-    .header_start  (hdr_b_start),
-    .mode          (hdr_b_mode),
-    .locked        (lock_b),
-    .lock_lost     (lock_lost_b),
-    .timing_valid  (timing_b_valid),
-    .timing        (timing_b)
+    .clk_root       (clk_root),
+    .rst_root_n     (rst_root_n),
+    .enable         (search_enable),
+    .threshold      (threshold),
+    .result_valid   (result_b_valid),
+    .half_magnitude (half_magnitude_b),
+    .window_loaded  (unused_window_loaded),
+    .window_first   (unused_window_first),
+    .header_event   (hdr_b_event),
+    .header_hit     (unused_hit),
+    .header_first   (unused_first),
+    .header_offset  (unused_offset),
+    .header_start   (hdr_b_start),
+    .mode           (hdr_b_mode),
+    .locked         (lock_b),
+    .lock_lost      (lock_lost_b),
+    .timing_valid   (timing_b_valid),
+    .timing         (timing_b)
   );
 
   // ---- Corrections to the north port ----
   // These flops load only on the root edge that ends phase 01, one edge before
   // clk_q rises, so each value stands for exactly one clk_q cycle.
-  logic launch;
-  logic timing_a_pending;
-  logic timing_b_pending;
-  logic cfo_pending;
+  logic       launch;
+  logic       timing_a_pending;
+  logic       timing_b_pending;
+  logic       cfo_pending;
+  logic [2:0] correction_a;
+  logic [2:0] correction_b;
 
   assign launch = (phase == 2'b01);
 
@@ -222,8 +224,8 @@ module header_search (
       corr_a_timing_valid <= 1'b0;
       corr_b_timing_valid <= 1'b0;
       corr_cfo_valid      <= 1'b0;
-      corr_a_timing       <= 4'd0;
-      corr_b_timing       <= 4'd0;
+      correction_a        <= 3'd0;
+      correction_b        <= 3'd0;
       corr_cfo            <= 16'd0;
       corr_lock           <= 1'b0;
       corr_mode           <= 2'd0;
@@ -234,15 +236,19 @@ module header_search (
       corr_lock           <= lock_a && lock_b && (hdr_a_mode == hdr_b_mode);
       corr_mode           <= hdr_a_mode;
       if (timing_a_pending) begin
-        corr_a_timing <= timing_a;
+        correction_a <= timing_a;
       end
       if (timing_b_pending) begin
-        corr_b_timing <= timing_b;
+        correction_b <= timing_b;
       end
       if (cfo_pending) begin
         corr_cfo <= cfo;
       end
     end
   end
+
+  // A correction is -1, 0 or +1, sign-extended to the port's four bits.
+  assign corr_a_timing = {correction_a[2], correction_a};
+  assign corr_b_timing = {correction_b[2], correction_b};
 
 endmodule

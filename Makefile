@@ -23,7 +23,7 @@ synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_6_clock_source.odb
 place:     $(BUILD_DIR)/3_3_place.odb check-floorplan
 clock:     $(BUILD_DIR)/4_6_shift_repair.odb
-route:     $(BUILD_DIR)/5_2_detail_route.odb
+route:     $(BUILD_DIR)/5_3_eco.odb
 gds:       $(BUILD_DIR)/6_final.gds
 views:     $(BUILD_DIR)/views/bight_sync_fast.lib
 
@@ -123,8 +123,12 @@ $(STAMPS)/detail_route.sha: $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.
 $(BUILD_DIR)/5_2_detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call openroad_stage,detail_route)
 
+$(STAMPS)/eco.sha: $(BUILD_DIR)/5_2_detail_route.odb flow/eco.tcl $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
+	$(call openroad_stage,eco)
+
 # ---- Final views ----
-$(STAMPS)/final.sha: $(BUILD_DIR)/5_2_detail_route.odb flow/final.tcl $(TIMING) $(STAGE) $(SDC) FORCE
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_3_eco.odb flow/final.tcl $(TIMING) $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 	$(call openroad_stage,final)
 

@@ -8,12 +8,27 @@ read_db $build_dir/5_1_global_route.odb
 source flow/rc.tcl
 
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
-detailed_route \
+set route_args [list \
     -output_drc           $build_dir/reports/5_2_route_drc.rpt \
     -droute_end_iter      $route_iterations \
     -or_seed              42 \
-    -verbose              1
+    -verbose              1]
+detailed_route {*}$route_args
 
-# The database is written first: the session crashed once after routing had ended.
+# ---- Antennas ----
+# Diodes for the nets that the detailed route left over the ratio go in while the router
+# still holds its own wires, because a router started on a database read back stops on the
+# ends it extended into off-grid pins (DRT-1010). Fillers make room for the diodes and go
+# back afterwards.
+set antenna_round 0
+while {$antenna_round < $antenna_route_passes && [check_antennas]} {
+    incr antenna_round
+    remove_fillers
+    repair_antennas -ratio_margin 10
+    filler_placement $fill_cells
+    check_placement -verbose
+    detailed_route {*}$route_args
+}
+
 write_db $build_dir/5_2_detail_route.odb
 check_antennas -report_file $build_dir/reports/5_2_antennas.rpt

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/open.tcl
-read_db $build_dir/5_2_detail_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
@@ -22,7 +22,11 @@ write_verilog $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+
+# The table is read at sign-off's maximum RC, so that it predicts the slow corner's verdict.
+adjust_rc -res_factor $rc_scale_slow -cc_factor $rc_scale_slow -gndc_factor $rc_scale_slow
+write_spef $build_dir/6_final_max_rc.spef
+read_spef $build_dir/6_final_max_rc.spef
 
 # ---- Report ----
 source flow/timing_table.tcl

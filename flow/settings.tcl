@@ -136,6 +136,14 @@ set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 set route_iterations      30
 set congestion_passes     5
 set antenna_passes        3
+set antenna_route_passes  3
+
+# ---- ECO on the routed block ----
+# Margins of the last repair, against the extraction at sign-off's RC.
+set eco_slew_margin       10
+set eco_cap_margin        10
+set eco_setup_margin      0.02
+set eco_hold_margin       0.03
 
 # ---- Timing ----
 # Sign-off's maximum and minimum RC against the nominal extraction (rc.tcl).

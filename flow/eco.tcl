@@ -1,0 +1,109 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Timing and electrical ECO on the routed block
+# -----------------------------------------------------------------------------
+
+set timing_corners {slow fast}
+source flow/open.tcl
+read_db $build_dir/5_2_detail_route.odb
+set_dont_use $repair_dont_use
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# ---- Extracted parasitics ----
+# One nominal extraction is scaled to sign-off's maximum RC for the slow corner and its
+# minimum RC for the fast corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+adjust_rc -res_factor $rc_scale_slow -cc_factor $rc_scale_slow -gndc_factor $rc_scale_slow
+write_spef $build_dir/5_3_eco_slow.spef
+set back_to_fast [expr {$rc_scale_fast / $rc_scale_slow}]
+adjust_rc -res_factor $back_to_fast -cc_factor $back_to_fast -gndc_factor $back_to_fast
+write_spef $build_dir/5_3_eco_fast.spef
+read_spef -corner slow $build_dir/5_3_eco_slow.spef
+read_spef -corner fast $build_dir/5_3_eco_fast.spef
+
+puts "eco: before"
+report_worst_slack -max -corner slow
+report_worst_slack -min -corner slow
+report_worst_slack -min -corner fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ---- State before the edits ----
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ---- Repair ----
+# The routing layers and reductions of the global route stage apply to the incremental route.
+set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+remove_fillers
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_dont_touch [get_cells -quiet hold*]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_last_gasp
+unset_dont_touch [get_cells -quiet hold*]
+repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+
+detailed_placement -max_displacement $legal_displacement
+check_placement -verbose
+
+# ---- Nets to route again ----
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        continue
+    }
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# ---- Detailed route ----
+set route_args [list \
+    -output_drc           $build_dir/reports/5_3_route_drc.rpt \
+    -droute_end_iter      $route_iterations \
+    -or_seed              42 \
+    -verbose              1]
+detailed_route {*}$route_args
+
+set antenna_round 0
+while {$antenna_round < $antenna_route_passes && [check_antennas]} {
+    incr antenna_round
+    remove_fillers
+    repair_antennas -ratio_margin 10
+    filler_placement $fill_cells
+    check_placement -verbose
+    detailed_route {*}$route_args
+}
+
+write_db $build_dir/5_3_eco.odb
+check_antennas -report_file $build_dir/reports/5_3_antennas.rpt

@@ -28,7 +28,10 @@ ci-early: ci-flow
 # ---- Own checks ----
 # Each runs even when one before it fails, and the list of failures ends the target.
 OWN_CHECKS = reset-clocks xprop scan-shift pairs-slow pairs-fast clocks-slow clocks-fast utilization
-FINAL_SPEF = $(BUILD_DIR)/6_final.spef
+# The slow corner's reports read the maximum-RC copy of the final extraction, the fast
+# corner's the minimum-RC copy, as sign-off does.
+FINAL_SPEF_slow = $(BUILD_DIR)/6_final_max_rc.spef
+FINAL_SPEF_fast = $(BUILD_DIR)/6_final_min_rc.spef
 
 checks: own-checks
 
@@ -50,10 +53,10 @@ own-scan-shift: $(BUILD_DIR)/6_final.odb
 	bash tests/run_scan_shift.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/reports/4_1_scan_chains.rpt
 
 own-pairs-slow own-pairs-fast: own-pairs-%: $(BUILD_DIR)/6_final.odb
-	$(MAKE) --no-print-directory report-pairs REPORT_STAGE=6_final SPEF=$(FINAL_SPEF) CORNER=$* MODE=func
+	$(MAKE) --no-print-directory report-pairs REPORT_STAGE=6_final SPEF=$(FINAL_SPEF_$*) CORNER=$* MODE=func
 
 own-clocks-slow own-clocks-fast: own-clocks-%: $(BUILD_DIR)/6_final.odb
-	$(MAKE) --no-print-directory report-clocks REPORT_STAGE=6_final SPEF=$(FINAL_SPEF) CORNER=$* MODE=func
+	$(MAKE) --no-print-directory report-clocks REPORT_STAGE=6_final SPEF=$(FINAL_SPEF_$*) CORNER=$* MODE=func
 
 own-utilization: $(BUILD_DIR)/6_final.odb
 	$(MAKE) --no-print-directory report-utilization REPORT_STAGE=6_final

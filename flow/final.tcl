@@ -23,9 +23,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
-# The table is read at sign-off's maximum RC, so that it predicts the slow corner's verdict.
+# Copies at sign-off's maximum and minimum RC serve the slow and fast corners' own reports,
+# and the table is read at the maximum, so that it predicts the slow corner's verdict.
+set to_fast [expr {$rc_scale_fast / $rc_scale_slow}]
 adjust_rc -res_factor $rc_scale_slow -cc_factor $rc_scale_slow -gndc_factor $rc_scale_slow
 write_spef $build_dir/6_final_max_rc.spef
+adjust_rc -res_factor $to_fast -cc_factor $to_fast -gndc_factor $to_fast
+write_spef $build_dir/6_final_min_rc.spef
 read_spef $build_dir/6_final_max_rc.spef
 
 # ---- Report ----

@@ -47,8 +47,11 @@ global_route -start_incremental
 remove_fillers
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# Buffers on failing paths may go here, because earlier repairs left chains of rebuffers on
+# them (run r12: 1.9 ns of buffers on the worst MAC path at the global route). Hold buffers
+# are kept.
 set_dont_touch [get_cells -quiet hold*]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_dont_touch [get_cells -quiet hold*]
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
 

@@ -39,12 +39,31 @@ if [ -z "$netlist" ]; then
         -s reset_clocks_tb > "$work/compile.log" 2>&1
     status=$?
 else
+    # Icarus rejects parts of the SDF that OpenSTA writes, so it reads a rewritten copy of
+    # the SDF and of the netlist, and the rewrite lists every entry it leaves out. Icarus
+    # looks up each entry's instance by a search through the whole flat top, which would
+    # take hours for the full file, so only the fan-in cone of the two forwarded clock
+    # ports is annotated. No delay outside that cone can move an edge on those ports.
+    if [ -n "$sdf" ]; then
+        python3 "$root/tests/checks/icarus_sdf.py" "$sdf" "$netlist" "$work/icarus.sdf" "$work/netlist.v" \
+            clk_h_out clk_q_out \
+            > "$work/sdf.log" 2>&1
+        status=$?
+        cat "$work/sdf.log"
+        [ $status -eq 0 ] || fail "$(basename "$sdf") could not be rewritten for Icarus"
+        given=$(sed -n -E 's/^sdf: ([0-9]+) (INTERCONNECT|IOPATH) entries given.*/\1/p' "$work/sdf.log" | paste -sd+)
+        given=$((${given:-0}))
+        [ "$given" -gt 0 ] || fail "no delay entries given to Icarus"
+        netlist=$work/netlist.v
+    fi
+
     # Forwarded edges may come up to 0.8 of a clk_root period after the edge, and rise and
     # fall delays may shorten a phase by up to 0.5 ns. The SDF of one corner carries equal
-    # minimum and maximum delays and no typical one, so the maximum is chosen.
+    # minimum and maximum delays and no typical one, so the maximum is chosen. The SRAM
+    # models are built with their specify blocks, which the SDF annotates.
     defines=(-DEDGE_WINDOW=6.6 -DPULSE_SLACK=0.5)
-    [ -n "$sdf" ] && defines+=("-DSDF_FILE=\"$sdf\"")
-    iverilog -g2012 -gspecify -ginterconnect -Tmax -DFUNCTIONAL "${defines[@]}" -o "$work/$name.vvp" -s reset_clocks_tb \
+    [ -n "$sdf" ] && defines+=("-DSDF_FILE=\"$work/icarus.sdf\"")
+    iverilog -g2012 -gspecify -ginterconnect -Tmax "${defines[@]}" -o "$work/$name.vvp" -s reset_clocks_tb \
         "$root/tests/checks/reset_clocks_tb.v" \
         "$netlist" \
         -y "$kit/sg13g2_sram/verilog" -Y .v \
@@ -59,11 +78,18 @@ if [ $status -ne 0 ]; then
 fi
 
 # ---- Run ----
-timeout 1800 vvp -n "$work/$name.vvp" > "$work/simulation.log" 2>&1
+# Icarus reports every entry that it cannot annotate with the entry's line, and the run
+# fails on any such report.
+timeout 3600 vvp -n "$work/$name.vvp" > "$work/simulation.log" 2> "$work/simulation.err"
 status=$?
 if [ -n "$sdf" ]; then
-    grep -m 5 -E "SDF (ERROR|WARNING)|^Error" "$work/simulation.log"
-    grep -q -E "SDF ERROR|^Error" "$work/simulation.log" && fail "$(basename "$sdf") was not fully annotated"
+    messages=$(cat "$work/simulation.log" "$work/simulation.err" | grep -v "^SDF INFO" | grep -c -E "SDF|VPI|ERROR|Error")
+    rejected=$(cat "$work/simulation.log" "$work/simulation.err" | grep -o -E "SDF (ERROR|WARNING): [^:]+:[0-9]+:" | sort -u | wc -l)
+    echo "sdf: $((given - rejected)) of $given entries annotated, $rejected rejected by Icarus"
+    if [ "$messages" -gt 0 ]; then
+        cat "$work/simulation.log" "$work/simulation.err" | grep -v "^SDF INFO" | grep -m 5 -E "SDF|VPI|ERROR|Error"
+        fail "$(basename "$sdf") was not fully annotated ($messages messages)"
+    fi
 fi
 grep -E "^(reset|pulses|delays|MISS)" "$work/simulation.log"
 [ $status -eq 0 ] || fail "simulation ended with status $status"

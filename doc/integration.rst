@@ -225,6 +225,109 @@ Each reset is asserted asynchronously and released inside the block. The
 minimum reset lengths are given in Bight-SYNC Block Specification, section
 2.4.
 
+4.1 Divided clocks after reset
+------------------------------
+
+``rst_n`` reaches the divider only through two clk_root flops, and the
+down-counter loads 00 while the second of them is low. After ``rst_n`` rises,
+both counter bits rise together on the third clk_root rising edge. From there
+``clk_h_out`` rises on every second clk_root edge and ``clk_q_out`` on every
+fourth, which are edges {1 3 5} and {1 5 9} of the generated-clock definitions
+counted from that common rise. Both forwarded clocks stop low from the third
+clk_root edge after ``rst_n`` falls.
+
+``make reset-clocks-report`` checks this on the RTL and on the final netlist
+with the slow and fast SDF that ``make sdf`` writes from the routed database
+and its parasitics. The bench releases the reset at power-up and 16 more
+times. Each of those resets is asserted in one of the four counter states at
+0.12, 0.37, 0.62 or 0.87 of the clk_root period and held for its minimum of
+16 clk_root cycles. The state 11 is the cycle in which both divided clocks
+rise. The bench fails when a forwarded clock first rises on another edge than
+3, when the two first rises differ, when the later edges leave the SDC edges,
+or when a high or low phase is more than 0.5 ns shorter than a clk_root
+period.
+
+Icarus cannot read the SDF that OpenSTA writes as it stands, so
+``tests/checks/icarus_sdf.py`` rewrites a copy of the SDF and of the netlist
+as listed below. Every entry that the rewrite leaves out is counted in the
+report, and the run fails on any Icarus message about the SDF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - SDF content
+     - Rewrite and reason
+   * - Escaped names holding a dot
+     - The dot becomes ``@`` in both files, because Icarus splits a port path
+       at every dot, escaped or not.
+   * - ``COND`` entries
+     - Dropped. Icarus ignores them, and the bitwise ``&`` in the conditions
+       of some kit cells ends its parse of the whole file. The unconditional
+       ``IOPATH`` that OpenSTA writes beside them stays.
+   * - ``TIMINGCHECK`` entries
+     - Dropped, because Icarus ignores them. The bench checks no setup or
+       hold.
+   * - ``INTERCONNECT`` from a bit of a vector port with several loads
+     - All but the longest are dropped, because Icarus annotates only the
+       last of them and rejects the others.
+   * - ``INTERCONNECT`` to an antenna diode
+     - Dropped, because the diode model has no logic to attach a delay to.
+   * - Entries outside the fan-in cone of ``clk_h_out`` and ``clk_q_out``
+     - Left out, because Icarus finds each entry's instance by a search
+       through the whole flat top, and the full file would take about five
+       hours per corner. No delay outside the cone can move an edge on those
+       two ports. Scan data pins are not followed, since the bench holds
+       ``scan_en`` low.
+
+The results of run r09 are given below. The delay is the time from a
+clk_root rising edge at the pin to the change of the forwarded clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Case
+     - Releases passed
+     - ``clk_h_out`` rises (root edges)
+     - ``clk_q_out`` rises (root edges)
+     - ``clk_h_out`` delay (ns)
+     - ``clk_q_out`` delay (ns)
+   * - RTL
+     - 17 of 17
+     - 3, 5, 7
+     - 3, 7
+     - 0
+     - 0
+   * - Netlist, slow
+     - 17 of 17
+     - 3, 5, 7
+     - 3, 7
+     - 3.853 to 3.954
+     - 2.684 to 2.705
+   * - Netlist, fast
+     - 17 of 17
+     - 3, 5, 7
+     - 3, 7
+     - 1.830 to 1.883
+     - 1.199 to 1.220
+
+Icarus annotated all 120 entries of the cone at each corner (67
+``INTERCONNECT`` and 53 ``IOPATH`` entries over 42 timed instances), after 16
+``COND`` entries of the cone were dropped. The forwarded pins' arrivals in
+section 2.1 (3.95, 2.71, 1.86 and 1.20 ns) lie inside these ranges or within
+0.01 ns of them.
+
+The check was seen to fail on two bad inputs. With the clock-to-Q delay of
+``clocks/count[0]`` raised by one clk_root period in the slow SDF,
+``clk_h_out`` first rose on root edge 4, the two first rises differed, and the
+run ended in the watchdog. With that counter bit's reset value changed to 1
+in a copy of the netlist (run without SDF), ``clk_h_out`` first rose on root
+edge 4 after every release and 289 misses were reported. The rewrite itself
+fails when an instance of the cone has no delays in the SDF, as seen with the
+counter bit's cell removed from a copy. Delays outside the cone, the
+conditional delays and the timing checks are not simulated.
+
 5. Test
 =======
 
@@ -265,8 +368,8 @@ The items below were open after run r09.
      - No comparison of the LEF pins and obstructions with the GDS has been
        written.
    * - Reset simulation on the netlist
-     - Icarus 13 cannot annotate the SDF that OpenSTA writes (interconnect
-       entries on escaped instance names), so the netlist cases of
-       ``make reset-clocks-report`` fail and only the RTL case has run.
+     - The netlist cases of ``make reset-clocks-report`` pass at both corners
+       with the delays of the forwarded clocks' fan-in cone only (section
+       4.1). The full SDF has not been annotated in any simulation.
    * - Clock trees
      - Insertion and skew miss the specification's targets (section 4).

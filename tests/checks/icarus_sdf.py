@@ -19,6 +19,9 @@ NO_LOGIC_CELLS = {"sg13g2_antennanp"}
 # that use the cone hold scan_en low, so the cone does not follow the chains.
 SHIFT_ONLY_PINS = {"SCD"}
 
+DROPPED = ("dropped COND IOPATH", "dropped TIMINGCHECK", "dropped INTERCONNECT to antenna",
+           "dropped INTERCONNECT from shared vector port bit")
+
 ESCAPED_NAME = re.compile(r"\\\S+")
 INSTANCE_LINE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s")
@@ -174,8 +177,9 @@ def sdf_name(name):
     return name.replace("\\", "")
 
 
-# Icarus takes neither COND nor TIMINGCHECK entries. OpenSTA writes an unconditional IOPATH
-# next to every group of conditional ones, and that one is kept.
+# Icarus ignores COND and TIMINGCHECK entries, and a condition with the bitwise & of some
+# kit cells ends its parse of the whole file. OpenSTA writes an unconditional IOPATH next to
+# every group of conditional ones, and that one is kept.
 def rewrite_cell(block, no_logic, cone, ports, counts, port_loads, found):
     for line in block[:4]:
         match = re.match(r"^\s*\(INSTANCE\s+(\S+)\)", line)
@@ -247,7 +251,7 @@ def main():
     ports = sys.argv[5:]
     no_logic, renamed, cone, timed = rewrite_netlist(netlist_in, netlist_out, ports)
     header, cells = read_cells(sdf_in)
-    counts = Counter()
+    counts = Counter({key: 0 for key in DROPPED})
     found = set()
     with open(sdf_out, "w") as sdf:
         sdf.writelines(header)

@@ -59,11 +59,10 @@ else
 
     # Forwarded edges may come up to 0.8 of a clk_root period after the edge, and rise and
     # fall delays may shorten a phase by up to 0.5 ns. The SDF of one corner carries equal
-    # minimum and maximum delays and no typical one, so the maximum is chosen. The SRAM
-    # models are built with their specify blocks, which the SDF annotates.
+    # minimum and maximum delays and no typical one, so the maximum is chosen.
     defines=(-DEDGE_WINDOW=6.6 -DPULSE_SLACK=0.5)
     [ -n "$sdf" ] && defines+=("-DSDF_FILE=\"$work/icarus.sdf\"")
-    iverilog -g2012 -gspecify -ginterconnect -Tmax "${defines[@]}" -o "$work/$name.vvp" -s reset_clocks_tb \
+    iverilog -g2012 -gspecify -ginterconnect -Tmax -DFUNCTIONAL "${defines[@]}" -o "$work/$name.vvp" -s reset_clocks_tb \
         "$root/tests/checks/reset_clocks_tb.v" \
         "$netlist" \
         -y "$kit/sg13g2_sram/verilog" -Y .v \

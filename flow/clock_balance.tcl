@@ -224,6 +224,153 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "SRAM clock pins padded $sram_pads"
 
+# ---- Forwarded clocks ----
+# The neighbors time each interface against the forwarded clock at its pin, so the pin must
+# see the clock when the interface registers do. Driven from the generator, clk_h_out left
+# 2.3 ns ahead of the south interface registers, and hold repair put 5,305 buffers on the
+# south inputs (run r12). Each forwarded port's buffer is therefore fed by a tree buffer of
+# its own, hung on a branch net of its clock, within a span of the port, whose registers
+# arrive nearest the mean of the interface registers. The port then tracks those registers at every corner.
+measure_subtrees
+set register_arrival [dict create]
+set register_clock [dict create]
+set branch_clock [dict create]
+foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        continue
+    }
+    set clock [get_name [lindex $clocks 0]]
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set register_arrival [[$iterm getInst] getName] [get_property $pin arrival_max_rise]
+    dict set register_clock [[$iterm getInst] getName] $clock
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        dict set branch_clock [$net getName] $clock
+        set net [tree_parent $net]
+    }
+}
+
+# Registers within a few cells of the ports that match a pattern, forward from inputs and
+# backward from outputs.
+proc port_registers {pattern} {
+    global block
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {![string match $pattern [$bterm getName]] || $net eq "NULL"} {
+            continue
+        }
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set frontier [list $net]
+        for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach current $frontier {
+                foreach iterm [$current getITerms] {
+                    if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+                        lappend found [$inst getName]
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        set hop [expr {$forward ? [$other isOutputSignal] : [$other isInputSignal]}]
+                        if {$hop && [$other getNet] ne "NULL"} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    return $found
+}
+
+set forward_taps 0
+foreach {port clock inputs outputs} $forwarded_clocks {
+    set interface {}
+    foreach pattern [concat $inputs $outputs] {
+        lappend interface {*}[port_registers $pattern]
+    }
+    set total 0.0
+    set count 0
+    foreach name [lsort -unique $interface] {
+        if {[dict exists $register_clock $name] && [dict get $register_clock $name] eq $clock} {
+            set total [expr {$total + [dict get $register_arrival $name]}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no $clock registers on the interface of $port"
+    }
+    set mean [expr {$total / $count}]
+
+    # The port's own output buffer stays, and its input moves to the new tap.
+    set port_buffer [[driver_of [[$block findBTerm $port] getNet]] getInst]
+    lassign [$port_buffer getLocation] port_x port_y
+
+    set best ""
+    set best_error 0.0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $branch_clock $name] || [dict get $branch_clock $name] ne $clock} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] >= $clock_leaf_fanout} {
+            continue
+        }
+        set branch 1
+        foreach inst $loads {
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set branch 0
+            }
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {(abs($x - $port_x) + abs($y - $port_y)) / double($units)}]
+        if {!$branch || $distance > $forward_tap_span} {
+            continue
+        }
+        set error [expr {abs([dict get $subtree_min $name] - $mean)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $net
+            set best_error $error
+            set best_master [[lindex $loads 0] getMaster]
+        }
+    }
+    if {$best eq ""} {
+        error "no branch net of $clock within $forward_tap_span um of the $port buffer"
+    }
+
+    # The tap stands beside the branch buffer and drives the wire to the port buffer, so the
+    # branch's own registers see no longer wire.
+    set tap [odb::dbInst_create $block $best_master forward_tap_$port]
+    $tap setLocation {*}[[[driver_of $best] getInst] getLocation]
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block forward_tap_net_$port]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $best
+    [$tap findITerm X] connect $tap_net
+    set port_input [$port_buffer findITerm A]
+    $port_input disconnect
+    $port_input connect $tap_net
+    incr forward_taps
+    puts [format "forwarded %s from %s: interface mean %.3f ns over %d registers, branch %.3f ns off" \
+        $port [$best getName] $mean $count $best_error]
+}
+
 # ---- Trunk rule ----
 # A tree net that drives only other tree buffers and spans at least the trunk length is a
 # trunk, and takes the rule that clock_source made for the trunk from the pin. Leaf and short

@@ -118,6 +118,13 @@ set balance_steps         {0.6 sg13g2_dlygate4sd3_1 0.3 sg13g2_dlygate4sd2_1 0.2
 set balance_step_minimum  0.2
 set sram_clock_lead       0.5
 set sram_clock_buffer     sg13g2_buf_8
+# Each forwarded clock port, its tree and its interface ports. The port's tap hangs on a
+# branch of its tree within this span (um) of the port buffer. clk_q_out stands 1.3 mm east
+# of the north interface registers.
+set forwarded_clocks      {clk_h_out clk_h fft_* {fft_* eq_*}
+                           clk_q_out clk_q fe_*  fe_*}
+set forward_tap_span      1500.0
+set clock_leaf_fanout     8
 
 # Sites and rows that legalization may move a cell after the tree and repair. The default
 # window (500 sites, 100 rows) left clock buffers unplaced beside the header search.

@@ -337,3 +337,78 @@ listed below.
        against the 99% rate of the channel set.
      - ``cfo_set`` lists the seed
 
+
+6. Findings of the closure runs
+===============================
+
+Run r09 was routed and signed off in full, and its records, constraints and flow
+scripts were read against the specification's targets. The findings below came
+from that reading and from the runs that followed it (r10 to r13). Each row
+names the change and the check that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The final netlist's comparison with the RTL failed on 2,086
+       registers' next states (run r09). The RTL held registers that
+       synthesis ties to a constant or merges with another (bit 4 of the
+       tap ranker's probe equal to bit 3 of its mask, sign copies, bank
+       slot copies, constant pass bits), and the check treats a register
+       without a partner as a free input.
+     - Medium
+     - 169 register bits were removed from the RTL, function unchanged.
+     - The rtl check proves every register of a netlist synthesized from
+       the new RTL. Its run on a routed database is open.
+   * - K2
+     - clk_h_out was driven from the clock generator and left the block
+       2.3 ns ahead of the south interface registers, so every south input
+       missed hold by up to 2.31 ns and hold repair added 5,305 buffers
+       (run r12).
+     - High
+     - Each forwarded clock port is fed by a tap on its own tree at the
+       interface registers' mean arrival (stage ``clock_balance``).
+     - Input hold of the south and north ports at sign-off, run r13.
+   * - K3
+     - The tree builder's stock trees and hand padding gave clk_root 3.88 to
+       5.21 ns of insertion and 0.90 ns of skew at the slow corner (run
+       r09), against 2.7 and 0.6 ns.
+     - High
+     - Trunk from the west pin, clock generator at the middle of the core,
+       every gate on one level and copied per register cluster (runs r10
+       to r12). Insertion and skew still miss their limits.
+     - ``make own-clocks-slow`` and ``own-clocks-fast``, listed in the
+       pending list.
+   * - K4
+     - The flow's final table read -0.16 ns at the nominal extraction where
+       sign-off read -0.595 ns at its maximum RC (run r09).
+     - Medium
+     - Estimates are scaled to sign-off's maximum and minimum RC, and the
+       ECO stage and the final table read the extraction scaled the same
+       way.
+     - The final table against sign-off's slack, run r12.
+   * - K5
+     - 93 nets broke the antenna rule after detailed routing (run r09),
+       and a detailed route on a routed database read back was believed to
+       stop with DRT-1010.
+     - Medium
+     - Antenna repair and routing repeat within the first detailed route,
+       and an ECO stage repairs the routed block. A detailed route on the
+       routed r09 database read back converged to no violations in 12.5
+       minutes.
+     - The antenna check of sign-off, run r12.
+   * - K6
+     - 280 pins broke electrical limits (run r09): fanout on clock pins where
+       delay chains were removed, SRAM outputs at the fast corner and long
+       write data nets at the slow corner.
+     - Medium
+     - Electrical repair at both corners with 20% margins after placement
+       and the tree, on the global route without the smallest buffer, and
+       in the ECO stage at the extracted RC.
+     - The electrical check of sign-off, run r12.

@@ -73,4 +73,7 @@ reset-clocks-report:
 	   ! grep -q "^FAIL" runs/reports/reset_clocks.rpt
 
 abstract-test:
-	@bash tests/run_abstract.sh $(BUILD_DIR) slow; slow=$$?; bash tests/run_abstract.sh $(BUILD_DIR) fast; fast=$$?; test $$slow -eq 0 -a $$fast -eq 0
+	@bash tests/run_abstract.sh $(BUILD_DIR) layout; layout=$$?; \
+	 bash tests/run_abstract.sh $(BUILD_DIR) slow; slow=$$?; \
+	 bash tests/run_abstract.sh $(BUILD_DIR) fast; fast=$$?; \
+	 test $$layout -eq 0 -a $$slow -eq 0 -a $$fast -eq 0

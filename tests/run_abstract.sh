@@ -14,18 +14,41 @@ fail() {
 }
 
 # ---- Inputs ----
-[ $# -eq 2 ] || fail "usage: tests/run_abstract.sh BUILD_DIR CORNER"
+[ $# -eq 2 ] || fail "usage: tests/run_abstract.sh BUILD_DIR slow|fast|layout"
 build=$(realpath -e "$1" 2> /dev/null) || fail "no build folder $1"
 corner=$2
-for file in 6_final.odb 6_final.spef views/bight_sync.lef views/bight_sync_$corner.lib; do
-    [ -e "$build/$file" ] || fail "no $file in the build folder"
-done
 work=${CHECK_DIR:-$root/build/checks}/$name/$corner
 mkdir -p "$work"
 rm -f "$work"/*
+cd "$root"
+
+# ---- LEF against GDS ----
+# The comparison must first reject the abstract with clk_root moved, so that a pass below
+# cannot come from a comparison that reads nothing.
+if [ "$corner" = layout ]; then
+    for file in views/bight_sync.lef views/bight_sync.gds; do
+        [ -e "$build/$file" ] || fail "no $file in the build folder"
+    done
+    python=${PYTHON_EXE:-python3}
+    sed -f tests/cases/abstract/moved_pin.sed "$build/views/bight_sync.lef" > "$work/moved_pin.lef"
+    cmp -s "$build/views/bight_sync.lef" "$work/moved_pin.lef" && fail "moved_pin.sed found no clk_root rectangle to move"
+    timeout 900 $python tests/abstract/compare_lef_gds.py "$work/moved_pin.lef" "$build/views/bight_sync.gds" bight_sync \
+        > "$work/moved_pin.txt" 2>&1 && fail "the comparison passed the abstract with clk_root moved"
+    grep -q "^MISS pin clk_root:" "$work/moved_pin.txt" || fail "the comparison did not name the moved clk_root, see $work/moved_pin.txt"
+    timeout 900 $python tests/abstract/compare_lef_gds.py "$build/views/bight_sync.lef" "$build/views/bight_sync.gds" bight_sync \
+        > "$work/lef_gds.txt" 2>&1
+    status=$?
+    tail -n 25 "$work/lef_gds.txt"
+    [ $status -eq 0 ] || fail "the LEF differs from the GDS, see $work/lef_gds.txt"
+    echo "PASS $name layout: LEF pins, outline and obstructions match the GDS"
+    exit 0
+fi
+
+for file in 6_final.odb 6_final.spef views/bight_sync.lef views/bight_sync_$corner.lib; do
+    [ -e "$build/$file" ] || fail "no $file in the build folder"
+done
 
 # ---- Slacks ----
-cd "$root"
 for side in flat abstract; do
     SIDE=$side CORNER=$corner OUT=$work/$side.txt ODB=$build/6_final.odb SPEF=$build/6_final.spef \
         LEF=$build/views/bight_sync.lef LIBERTY=$build/views/bight_sync_$corner.lib \

@@ -124,11 +124,35 @@ if {$view_corner eq "fast"} {
     puts "hand-off SDC: $replaced delays counted from the reference arrivals of [dict keys $slow_arrivals]"
 }
 
-# ---- Forwarded clock arrival ----
-# write_timing_model times without derates, so the arrivals that move its arcs are taken
-# without them too.
+# ---- On-chip variation of the interface ----
+# write_timing_model times without derates, so its checks lack the 5% OCV that sign-off
+# applies inside the block (0.52 ns on fe_b_valid at the slow corner of build pass7). Each
+# port's slack is taken with the constraints' derates and without them, and the model's setup
+# and hold checks are moved by the difference. Output arcs are delays, which the chip derates.
+proc port_slacks {} {
+    set slacks [dict create]
+    foreach port [get_ports {fe_* fft_* eq_*}] {
+        set pin [sta::get_port_pin $port]
+        dict set slacks [get_full_name $port] [list [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+    return $slacks
+}
+
+set derated_slacks [port_slacks]
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0
+set nominal_slacks [port_slacks]
+set variation [dict create]
+dict for {port derated} $derated_slacks {
+    lassign $derated derated_setup derated_hold
+    lassign [dict get $nominal_slacks $port] nominal_setup nominal_hold
+    if {![string is double -strict $derated_setup] || ![string is double -strict $derated_hold]} {
+        error "port $port has no setup or hold slack to take its variation from"
+    }
+    dict set variation $port [list [expr {$nominal_setup - $derated_setup}] [expr {$nominal_hold - $derated_hold}]]
+}
+
+# ---- Forwarded clock arrival ----
 set forwarded {
     clk_h clocks/half_mux/mux_cell/X    clk_h_out {1 3 5}
     clk_q clocks/quarter_mux/mux_cell/X clk_q_out {1 5 9}
@@ -209,7 +233,7 @@ proc table_lines {group table} {
     return $found
 }
 
-proc rewrite_model {raw path arrivals} {
+proc rewrite_model {raw path arrivals variation} {
     set handle [open $raw]
     set lines [split [read $handle] \n]
     close $handle
@@ -266,9 +290,15 @@ proc rewrite_model {raw path arrivals} {
                     continue
                 }
                 set arrival [dict get $arrivals $related]
+                # rst_n is bounded by a maximum delay alone and keeps the nominal arc.
+                set setup_variation 0.0
+                set hold_variation 0.0
+                if {[dict exists $variation $pin]} {
+                    lassign [dict get $variation $pin] setup_variation hold_variation
+                }
                 switch [group_field $group timing_type] {
-                    setup_rising {set offset $arrival}
-                    hold_rising  {set offset [expr {-$arrival}]}
+                    setup_rising {set offset [expr {$arrival + $setup_variation}]}
+                    hold_rising  {set offset [expr {-$arrival + $hold_variation}]}
                     rising_edge  {set offset [expr {-$arrival}]}
                     default {error "model pin $pin has a [group_field $group timing_type] arc to $related"}
                 }
@@ -295,6 +325,6 @@ proc rewrite_model {raw path arrivals} {
     return $moved
 }
 
-set moved [rewrite_model $raw_model $views_dir/bight_sync_${view_corner}.lib $forward_arrival]
+set moved [rewrite_model $raw_model $views_dir/bight_sync_${view_corner}.lib $forward_arrival $variation]
 file delete $raw_model
 puts "timing model $view_corner: $moved arcs moved to the forwarded pins, arrivals $forward_arrival"

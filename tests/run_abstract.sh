@@ -58,8 +58,9 @@ for side in flat abstract; do
 done
 
 # ---- Comparison ----
-# The model is nominal inside the block and has no common-path credit between the forwarded
-# pin and the port registers, so up to 0.25 ns of difference per port is accepted.
+# The chip derates each output arc as one delay, while sign-off derates the clock and data
+# paths inside the block apart and credits their common path. Up to 0.25 ns of difference per
+# port is accepted for that (0.20 ns on output hold at the slow corner of build pass7).
 tolerance=0.25
 join <(sort "$work/flat.txt") <(sort "$work/abstract.txt") | awk -v tolerance=$tolerance '
     NF != 7 || $3 !~ /^-?[0-9.]+$/ || $4 !~ /^-?[0-9.]+$/ || $6 !~ /^-?[0-9.]+$/ || $7 !~ /^-?[0-9.]+$/ {

@@ -19,9 +19,14 @@ set views_dir $build_dir/views
 file mkdir $views_dir
 
 # ---- Parasitics ----
-# The final stage's extraction of the same database. Extraction alone does not annotate the
-# timer, so the SPEF is read.
-read_spef $build_dir/6_final.spef
+# The final stage's extraction of the same database at sign-off's RC of the corner, maximum
+# at slow and minimum at fast. Extraction alone does not annotate the timer, so the SPEF is
+# read.
+set corner_spef $build_dir/6_final_[dict get {slow max fast min} $view_corner]_rc.spef
+if {![file readable $corner_spef]} {
+    error "$corner_spef is missing: the final stage writes it"
+}
+read_spef $corner_spef
 
 # ---- Corner-free views ----
 # Written once, with the slow session.

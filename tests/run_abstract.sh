@@ -44,13 +44,19 @@ if [ "$corner" = layout ]; then
     exit 0
 fi
 
-for file in 6_final.odb 6_final.spef views/bight_sync.lef views/bight_sync_$corner.lib; do
+# The flat side reads the extraction at sign-off's RC of the corner, as the model does.
+case $corner in
+    slow) spef=6_final_max_rc.spef ;;
+    fast) spef=6_final_min_rc.spef ;;
+    *) fail "unknown part $corner" ;;
+esac
+for file in 6_final.odb $spef views/bight_sync.lef views/bight_sync_$corner.lib; do
     [ -e "$build/$file" ] || fail "no $file in the build folder"
 done
 
 # ---- Slacks ----
 for side in flat abstract; do
-    SIDE=$side CORNER=$corner OUT=$work/$side.txt ODB=$build/6_final.odb SPEF=$build/6_final.spef \
+    SIDE=$side CORNER=$corner OUT=$work/$side.txt ODB=$build/6_final.odb SPEF=$build/$spef \
         LEF=$build/views/bight_sync.lef LIBERTY=$build/views/bight_sync_$corner.lib \
         timeout 1800 openroad -no_init -no_splash -exit tests/abstract/interface_slacks.tcl \
         > "$work/$side.log" 2>&1 || fail "$side timing failed, see $work/$side.log"
@@ -60,7 +66,7 @@ done
 # ---- Comparison ----
 # The chip derates each output arc as one delay, while sign-off derates the clock and data
 # paths inside the block apart and credits their common path. Up to 0.25 ns of difference per
-# port is accepted for that (0.20 ns on output hold at the slow corner of build pass7).
+# port is accepted for that (0.21 ns on output hold at the slow corner of build pass7).
 tolerance=0.25
 join <(sort "$work/flat.txt") <(sort "$work/abstract.txt") | awk -v tolerance=$tolerance '
     NF != 7 || $3 !~ /^-?[0-9.]+$/ || $4 !~ /^-?[0-9.]+$/ || $6 !~ /^-?[0-9.]+$/ || $7 !~ /^-?[0-9.]+$/ {

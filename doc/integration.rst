@@ -126,11 +126,104 @@ delay, and the neighbors' budgets are set against these clocks.
    create_generated_clock -name clk_h_out -source [get_ports clk_root] -edges {1 3 5} [get_pins u_sync/clk_h_out]
    create_generated_clock -name clk_q_out -source [get_ports clk_root] -edges {1 5 9} [get_pins u_sync/clk_q_out]
 
-The models carry no derate and no common-path credit inside the block. A chip
-derate applies to the model's delay arcs, as it does to the block's cells in
-sign-off.
+Each model is written from the final stage's extraction at sign-off's RC of
+its corner (``6_final_max_rc.spef`` at slow, ``6_final_min_rc.spef`` at
+fast). ``write_timing_model`` times the block without derates, while sign-off
+applies 0.95 early and 1.05 late inside the block. The views stage therefore
+takes the slack of every north and south port with those derates and without
+them, and adds the difference to the port's setup and hold checks. The
+difference includes the common-path credit inside the block. On the final
+database of build pass7 it reached 0.52 ns (setup of ``fe_b_valid`` at the
+slow corner, behind ten hold delay cells). Output arcs are delays and stay
+nominal, because the chip's derate applies to them as it does to the block's
+cells in sign-off. ``rst_n`` keeps its nominal checks.
 
-2.2 Hand-off constraints
+2.2 Abstract test
+-----------------
+
+``make abstract-test`` is the chip team's acceptance test of the abstract. It
+runs the three parts listed below, and each must pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Part
+     - Check
+   * - layout
+     - Every LEF pin rectangle lies on GDS pin shapes of its layer, and the
+       net there carries a text of the pin's name and no other. The supply
+       straps are traced through Metal5 and TopVia1 to their one text. Every
+       GDS pin text has a LEF pin, SIZE equals the boundary (189/4), every GDS
+       shape on Metal1 to TopMetal1 lies under an obstruction or a pin, and
+       TopVia2 and TopMetal2 are empty.
+   * - slow, fast
+     - A test top reads the LEF and the corner's Liberty with the neighbours'
+       budgets. Every north and south port's setup and hold slack must lie
+       within 0.25 ns of the flat block's on the final database, timed with
+       the same SPEF as the model.
+
+Before the layout part compares the views, it runs on a copy of the LEF with
+``clk_root`` moved 10 um north (``tests/cases/abstract/moved_pin.sed``) and
+fails unless that copy is rejected with ``clk_root`` named.
+
+The 0.25 ns tolerance covers a modelling limit. The chip derates each output
+arc as one delay, while sign-off derates the clock and data paths inside the
+block apart and credits their common path. The results on build pass7 are
+given below. Its views were rebuilt by the views stage from its final
+database and from corner extractions written outside the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+     - Worst setup difference (ns)
+     - Worst hold difference (ns)
+   * - layout
+     - pass, 391 pins, 530 rectangles
+     -
+     -
+   * - slow
+     - pass, 299 ports
+     - 0.10 (``eq_i[6]``)
+     - 0.21 (``eq_power[8]``)
+   * - fast
+     - pass, 299 ports
+     - 0.04 (``eq_i[15]``)
+     - 0.09 (``eq_i[3]``)
+
+Before the checks were moved by the derates, the slow corner failed on 358
+input checks, up to 0.52 ns optimistic, and the fast corner passed with
+0.22 ns. The table below shows ``fe_b_valid`` before and after, both on the
+nominal extraction of build pass7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack at the slow corner (ns)
+     - Flat
+     - Abstract, nominal checks
+     - Abstract, moved checks
+   * - Setup
+     - 9.028
+     - 9.545
+     - 9.023
+   * - Hold
+     - 4.955
+     - 5.371
+     - 4.961
+
+The flat side without derates reads 9.550 and 5.364 ns, so the whole
+difference came from the derates. At the maximum RC the port reads 8.916
+and 5.059 ns flat against 8.911 and 5.065 ns on the abstract.
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, and the
+TopMetal1 obstruction also covers the VDD and VSS pins, which the chip
+reaches from TopMetal2 through TopVia2. The ring and scan ports and the shift
+mode are not compared.
+
+2.3 Hand-off constraints
 ------------------------
 
 ``bight_sync.func.sdc`` is written by the views stage from the sign-off
@@ -255,15 +348,10 @@ The items below were open after run r09.
    * - Item
      - State
    * - Abstract test
-     - ``make abstract-test`` on run r09 passes at the fast corner (worst
-       difference 0.22 ns setup, 0.18 ns hold) and fails at the slow corner,
-       where 358 input checks read 0.26 to 0.52 ns more slack on the abstract
-       than flat (``fe_b_valid`` worst), against a tolerance of 0.25 ns.
-       The likely cause is the model's missing derate and common-path credit
-       inside the block, which is not confirmed.
-   * - LEF against GDS
-     - No comparison of the LEF pins and obstructions with the GDS has been
-       written.
+     - ``make abstract-test`` passes on build pass7 (section 2.2), with its
+       corner extractions written outside the flow from that build's
+       database. The final stage does not write ``6_final_min_rc.spef`` yet,
+       so ``make views`` stops at the fast corner until it does.
    * - Reset simulation on the netlist
      - Icarus 13 cannot annotate the SDF that OpenSTA writes (interconnect
        entries on escaped instance names), so the netlist cases of

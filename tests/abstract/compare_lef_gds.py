@@ -4,7 +4,6 @@
 # -----------------------------------------------------------------------------
 
 import os
-import re
 import sys
 
 import klayout.db as db
@@ -178,7 +177,6 @@ traced_layers = sorted({layer for shapes in pins.values() for layer, rectangle i
 flat = db.Layout()
 flat.dbu = dbu
 flat_top = flat.create_cell(cell_name)
-extraction_inputs = {}
 for name in traced_layers + ["TopVia1"]:
     recursive = name in ("Metal5", "TopVia1", "TopMetal1")
     target = flat.layer(*drawing[name])

@@ -27,7 +27,7 @@ global_route -congestion_iterations $congestion_passes -congestion_report_file $
 # ---- Electrical and setup repair on the global route ----
 # Global-route parasitics read up to 1.7 ns worse than the placement estimate on paths that
 # met after the tree, so setup is repaired once more here. Hold buffers are held through the
-# setup repair, since this session sees only the slow corner. They are free during the
+# setup repair, and the slow corner's own hold misses are repaired after it. They are free during the
 # electrical repair, which must buffer the nets into them (RSZ-3006 otherwise).
 # Electrical repair comes first on the routed wire lengths, with the margins of placement.
 # The smallest buffer stays out, because the rebuffering built chains of 40 of them on one
@@ -39,6 +39,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_dont_touch [get_cells -quiet hold*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_buffer_removal -skip_last_gasp
 unset_dont_touch [get_cells -quiet hold*]
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt -allow_congestion -verbose

@@ -3,7 +3,7 @@
 # Hold repair at both corners
 # -----------------------------------------------------------------------------
 
-set timing_corners {slow fast}
+set timing_corners {fast}
 source flow/open.tcl
 read_db $build_dir/4_4_clock_repair.odb
 set_dont_use $repair_dont_use
@@ -14,11 +14,11 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 estimate_parasitics -placement
 
 # ---- Hold ----
-# Both corners are loaded, so that no hold buffer goes where it would break setup at the slow
-# corner. Repaired at the fast corner alone, hold buffers took 1.8 ns from control paths
-# that had met setup (run r09). The divided clocks then carry the slow corner's latency up
-# to the divider at the fast corner too, which makes hold repair between the root and
-# divided trees somewhat pessimistic.
+# Functional hold is repaired at the fast corner alone, as sign-off times it. With both
+# corners in one session the divided and forwarded clocks took latencies of the other
+# corner, which made 2,499 endpoints miss where the fast corner alone has 260, and hold
+# repair added 5,265 buffers (run r13). Setup at the slow corner is repaired again on the
+# global route, where the slow corner's own hold misses are repaired too.
 repair_timing -hold -hold_margin $hold_margin
 
 # ---- Legalization ----

@@ -73,10 +73,40 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# The router cannot read back the ends that it extended into off-grid SRAM and port pins
+# (DRT-1010, non-orthogonal wire, run r12), so those nets are routed again too. Reconnecting
+# one pin marks a net for the incremental global route, which gives it guides.
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_POINT_EXT} {
+            dict set touched [$net getName] $net
+            break
+        }
+    }
+}
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        set inst [$iterm getInst]
+        set inst_kept [$inst isDoNotTouch]
+        set net_kept [$net isDoNotTouch]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch $inst_kept
+        $net setDoNotTouch $net_kept
     }
 }
 puts "eco: [dict size $touched] nets routed again"

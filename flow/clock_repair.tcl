@@ -19,6 +19,10 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # ---- Setup repair ----
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_last_gasp
 
+# ---- Rebuffer chains ----
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains $rebuffer_run_limit
+
 # ---- Legalization ----
 detailed_placement -max_displacement $legal_displacement
 check_placement -verbose

@@ -31,7 +31,8 @@ global_route -congestion_iterations $congestion_passes -congestion_report_file $
 # electrical repair, which must buffer the nets into them (RSZ-3006 otherwise).
 # Electrical repair comes first on the routed wire lengths, with the margins of placement.
 # The smallest buffer stays out, because the rebuffering built chains of 40 of them on one
-# path when it was allowed here.
+# path when it was allowed here. Buffer removal stays off, because it stopped the incremental
+# router with GRT-0228 (edge usage 65535) when it was allowed here.
 set_dont_use $repair_dont_use
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -39,6 +40,11 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_dont_touch [get_cells -quiet hold*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_buffer_removal -skip_last_gasp
 unset_dont_touch [get_cells -quiet hold*]
+
+# ---- Rebuffer chains ----
+# The repair's slack hides runs of rebuffer cells, so they are removed before legalization.
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains $rebuffer_run_limit
 detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt -allow_congestion -verbose

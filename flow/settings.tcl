@@ -126,6 +126,8 @@ set legal_displacement    {1500 300}
 # ---- Clock tree repair ----
 set setup_margin          0.0
 set setup_repair_tns      100
+# Runs of this many single-load rebuffer cells or more are removed after each setup repair.
+set rebuffer_run_limit    4
 set hold_margin           0.05
 
 # ---- Routing ----

@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 estimate_parasitics -placement
 
 # ---- Electrical repair ----
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $tree_slew_margin -cap_margin $repair_cap_margin
 
 # ---- Setup repair ----
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_last_gasp

@@ -124,6 +124,10 @@ set sram_clock_buffer     sg13g2_buf_8
 set legal_displacement    {1500 300}
 
 # ---- Clock tree repair ----
+# Electrical repair after the tree holds slews to 1.0 ns, 60% inside the kit's 2.5 ns. Setup
+# repair does not buffer a net whose slew is merely slow, and on run r12 one a221oi_1 driving
+# 0.09 pF at 1.75 ns took 1.4 ns of the worst path.
+set tree_slew_margin      60
 set setup_margin          0.0
 set setup_repair_tns      100
 # Runs of this many single-load rebuffer cells or more are removed after each setup repair.

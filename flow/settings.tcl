@@ -111,11 +111,13 @@ set gate_drive_span       200.0
 set gate_driver           sg13g2_buf_16
 
 # Early subtrees are padded until they lie within the window below the latest register.
-# The steps are the delay cells' slow-corner delays ahead of one buffer, largest first.
+# The steps are the delay cells' slow-corner delays ahead of one buffer, largest first, as
+# measured in place with the scaled RC. The earlier values of 0.6, 0.3 and 0.2 ns were 0.1 to
+# 0.15 ns short per cell, so padded subtrees overshot and became the latest ones (run r12).
 set balance_window        0.45
 set balance_passes        1
-set balance_steps         {0.6 sg13g2_dlygate4sd3_1 0.3 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd1_1}
-set balance_step_minimum  0.2
+set balance_steps         {0.72 sg13g2_dlygate4sd3_1 0.43 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1}
+set balance_step_minimum  0.35
 set sram_clock_lead       0.5
 set sram_clock_buffer     sg13g2_buf_8
 

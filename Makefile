@@ -102,7 +102,7 @@ $(STAMPS)/clock_balance.sha: $(BUILD_DIR)/4_2_clock_tree.odb flow/clock_balance.
 $(BUILD_DIR)/4_3_clock_balance.odb: $(STAMPS)/clock_balance.sha
 	$(call openroad_stage,clock_balance)
 
-$(STAMPS)/clock_repair.sha: $(BUILD_DIR)/4_3_clock_balance.odb flow/clock_repair.tcl $(TIMING) $(STAGE) $(SDC) FORCE
+$(STAMPS)/clock_repair.sha: $(BUILD_DIR)/4_3_clock_balance.odb flow/clock_repair.tcl flow/rebuffer_chains.tcl $(TIMING) $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/4_4_clock_repair.odb: $(STAMPS)/clock_repair.sha
 	$(call openroad_stage,clock_repair)
 
@@ -115,7 +115,7 @@ $(BUILD_DIR)/4_6_shift_repair.odb: $(STAMPS)/shift_repair.sha
 	$(call openroad_stage,shift_repair)
 
 # ---- Routing ----
-$(STAMPS)/global_route.sha: $(BUILD_DIR)/4_6_shift_repair.odb flow/global_route.tcl $(TIMING) $(STAGE) $(SDC) FORCE
+$(STAMPS)/global_route.sha: $(BUILD_DIR)/4_6_shift_repair.odb flow/global_route.tcl flow/rebuffer_chains.tcl $(TIMING) $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/5_1_global_route.odb: $(STAMPS)/global_route.sha
 	$(call openroad_stage,global_route)
 

@@ -111,11 +111,13 @@ set gate_drive_span       200.0
 set gate_driver           sg13g2_buf_16
 
 # Early subtrees are padded until they lie within the window below the latest register.
-# The steps are the delay cells' slow-corner delays ahead of one buffer, largest first.
+# The steps are the delay cells' slow-corner delays ahead of one buffer, largest first, as
+# measured in place with the scaled RC. The earlier values of 0.6, 0.3 and 0.2 ns were 0.1 to
+# 0.15 ns short per cell, so padded subtrees overshot and became the latest ones (run r12).
 set balance_window        0.45
 set balance_passes        1
-set balance_steps         {0.6 sg13g2_dlygate4sd3_1 0.3 sg13g2_dlygate4sd2_1 0.2 sg13g2_dlygate4sd1_1}
-set balance_step_minimum  0.2
+set balance_steps         {0.72 sg13g2_dlygate4sd3_1 0.43 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1}
+set balance_step_minimum  0.35
 set sram_clock_lead       0.5
 set sram_clock_buffer     sg13g2_buf_8
 # Each forwarded clock port, its tree and its interface ports. The port's tap hangs on a
@@ -131,8 +133,14 @@ set clock_leaf_fanout     8
 set legal_displacement    {1500 300}
 
 # ---- Clock tree repair ----
+# Electrical repair after the tree holds slews to 1.0 ns, 60% inside the kit's 2.5 ns. Setup
+# repair does not buffer a net whose slew is merely slow, and on run r12 one a221oi_1 driving
+# 0.09 pF at 1.75 ns took 1.4 ns of the worst path.
+set tree_slew_margin      60
 set setup_margin          0.0
 set setup_repair_tns      100
+# Runs of this many single-load rebuffer cells or more are removed after each setup repair.
+set rebuffer_run_limit    4
 set hold_margin           0.05
 
 # ---- Routing ----

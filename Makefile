@@ -16,14 +16,15 @@ STAGE     = flow/open.tcl flow/rc.tcl $(SETTINGS)
 SDC       = $(sort $(wildcard constraints/*.sdc))
 TIMING    = flow/timing_table.tcl
 
-.PHONY: synth floorplan place clock route gds views check-floorplan clean FORCE
+.PHONY: synth floorplan place clock route eco gds views check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_6_clock_source.odb
 place:     $(BUILD_DIR)/3_3_place.odb check-floorplan
 clock:     $(BUILD_DIR)/4_6_shift_repair.odb
-route:     $(BUILD_DIR)/5_3_eco.odb
+route:     $(BUILD_DIR)/5_2_detail_route.odb
+eco:       $(BUILD_DIR)/5_3_eco.odb
 gds:       $(BUILD_DIR)/6_final.gds
 views:     $(BUILD_DIR)/views/bight_sync_fast.lib
 
@@ -123,12 +124,15 @@ $(STAMPS)/detail_route.sha: $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.
 $(BUILD_DIR)/5_2_detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call openroad_stage,detail_route)
 
+# The ECO stage stands outside the chain to the GDS: its detailed route on the database read
+# back stops with DRT-1010 on wires that the first detailed route wrote (run r12), and
+# routing those nets again left 1.39 million violations (run r14).
 $(STAMPS)/eco.sha: $(BUILD_DIR)/5_2_detail_route.odb flow/eco.tcl $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(call openroad_stage,eco)
 
 # ---- Final views ----
-$(STAMPS)/final.sha: $(BUILD_DIR)/5_3_eco.odb flow/final.tcl $(TIMING) $(STAGE) $(SDC) FORCE
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_2_detail_route.odb flow/final.tcl $(TIMING) $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 	$(call openroad_stage,final)
 

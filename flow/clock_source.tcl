@@ -31,10 +31,20 @@ proc site_point {x y} {
     return [list [expr {[$core xMin] + $column * $site_width}] [expr {[$core yMin] + $row * $row_height}]]
 }
 
+# A cell takes its row's orientation. Every cell at R0 put clock_trunk_0 on a flipped row and
+# shorted VDD to VSS on Metal1 (run r14).
 proc fix_cell {inst x y} {
+    global block
     lassign [site_point $x $y] x y
+    set orient R0
+    foreach row [$block getRows] {
+        if {[lindex [$row getOrigin] 1] == $y} {
+            set orient [$row getOrient]
+            break
+        }
+    }
+    $inst setOrient $orient
     $inst setLocation $x $y
-    $inst setOrient R0
     $inst setPlacementStatus FIRM
 }
 

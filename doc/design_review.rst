@@ -343,7 +343,7 @@ listed below.
 
 Run r09 was routed and signed off in full, and its records, constraints and flow
 scripts were read against the specification's targets. The findings below came
-from that reading and from the runs that followed it (r10 to r13). Each row
+from that reading and from the runs that followed it (r10 to r15). Each row
 names the change and the check that settles it.
 
 .. list-table::
@@ -374,7 +374,11 @@ names the change and the check that settles it.
      - High
      - Each forwarded clock port is fed by a tap on its own tree at the
        interface registers' mean arrival (stage ``clock_balance``).
-     - Input hold of the south and north ports at sign-off, run r13.
+     - Input hold of the south and north ports at sign-off passes in run
+       r14. Hold repair also timed both corners in one session, where the
+       divided and forwarded clocks take the other corner's latency, so it
+       is now run at one corner per session: 1,082 hold buffers in r14
+       against 5,316 in r12.
    * - K3
      - The tree builder's stock trees and hand padding gave clk_root 3.88 to
        5.21 ns of insertion and 0.90 ns of skew at the slow corner (run
@@ -392,17 +396,19 @@ names the change and the check that settles it.
      - Estimates are scaled to sign-off's maximum and minimum RC, and the
        ECO stage and the final table read the extraction scaled the same
        way.
-     - The final table against sign-off's slack, run r12.
+     - The final table read -0.775 ns and sign-off -0.756 ns on run r14.
    * - K5
      - 93 nets broke the antenna rule after detailed routing (run r09),
        and a detailed route on a routed database read back was believed to
        stop with DRT-1010.
      - Medium
-     - Antenna repair and routing repeat within the first detailed route,
-       and an ECO stage repairs the routed block. A detailed route on the
-       routed r09 database read back converged to no violations in 12.5
-       minutes.
-     - The antenna check of sign-off, run r12.
+     - Antenna repair and routing repeat within the first detailed route.
+       The ECO stage on the database read back still fails (DRT-1010 on the
+       router's own wires in r12, 1.39 million violations once those nets
+       were routed again in r14), so the GDS comes from the first detailed
+       route and the ECO stays outside the chain.
+     - The antenna check of sign-off passes on run r14. The ECO stage is
+       listed in the pending list.
    * - K6
      - 280 pins broke electrical limits (run r09): fanout on clock pins where
        delay chains were removed, SRAM outputs at the fast corner and long
@@ -411,4 +417,5 @@ names the change and the check that settles it.
      - Electrical repair at both corners with 20% margins after placement
        and the tree, on the global route without the smallest buffer, and
        in the ECO stage at the extracted RC.
-     - The electrical check of sign-off, run r12.
+     - The electrical check of sign-off, run r14: 65 slew, 1 load and 21
+       clock fanout pins remain, listed in the pending list.

@@ -31,7 +31,7 @@ otherwise.
      - 35735a6, pulled to b974b1a before the ECO
      - 6a3e817 (CFO, bench and register clean-up merged)
      - closing run by ``make signoff``
-     - see section 5
+     - detailed route; stopped in the ECO stage
    * - r13
      - 9bd9cd0
      - 6a3e817
@@ -41,7 +41,12 @@ otherwise.
      - cbd105f, stages to the tree reused from r13
      - 6a3e817
      - hold repair at one corner per session
-     - see section 5
+     - GDS, sign-off's timing, electrical, antenna and routing checks
+   * - r15
+     - aa8ef77
+     - 6a3e817
+     - removal of rebuffer runs, tree slew limit, measured balance steps
+     - global route
 
 1. Global route
 ---------------
@@ -111,15 +116,108 @@ global route, and the ECO times the slow corner alone. The counts follow.
 4. ECO stage and antennas
 -------------------------
 
-Within the first detailed route of run r12 the antenna loop found 67 nets
-after routing, then 10 and 1, and 0 after its third round. The ECO stage of
-run r12 first stopped on a call that the stage no longer makes, and then in
-its detailed route on DRT-1010 ("Unsupported non-orthogonal wire") at SRAM and
-port pins, on the ends that the router had extended into off-grid pins. Those
-nets now lose their wires and are marked for the incremental global route by
-reconnecting one pin, so that they get guides.
+Within the first detailed route the antenna loop found 67 nets after routing in
+run r12, then 10, 1 and 0, and 64, 6, 1 and 0 in run r14. Sign-off's antenna
+check passes on run r14.
+
+The ECO stage reads the routed database back. In run r12 its detailed route
+stopped on wires that the first detailed route had written::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3331.2, 0.84) end=(3331.68, 14.4), layer Metal4 on net eq_i[9]
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3773.485, 343.89) end=(3773.28, 344.4), layer Metal3 on net net1307
+
+The ends lie at SRAM and port pins. In run r14 the stage took 3,580 nets with
+extended ends off their wires and marked them for the incremental global
+route, and the detailed route then read 1,391,469 violations and was stopped.
+The GDS is now built from the first detailed route, the ECO stage stays as
+``make eco``, and the miss is listed as a fault of the router.
+
+A trial on the r09 database had shown no DRT-1010: a detailed route after an
+incremental global route with one net changed converged to no violations in
+12.5 minutes. That database was routed in one detailed route without antenna
+rounds.
 
 5. Results
 ----------
 
-To be completed from the runs' reports.
+The table gives the slow corner at sign-off's maximum RC. Global-route figures
+are from the stage's own table after its repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r09
+     - r12
+     - r14
+     - r15
+   * - clk_root setup at the global route (ns, TNS, endpoints)
+     - not read
+     - -1.120, -178.5, 517
+     - -1.105, -212.8, 483
+     - -0.535, -30.2, 183
+   * - hold buffers
+     - 8,258
+     - 5,316
+     - 1,082
+     - 1,457
+   * - setup at sign-off, func, slow (ns, endpoints)
+     - -0.595, 171
+     - not run
+     - -0.756, 232
+     - not run
+   * - hold at sign-off, worst corner (ns, endpoints)
+     - -0.28, up to 176
+     - not run
+     - -0.041, 38 scan inputs at the fast corner
+     - not run
+   * - antenna nets at sign-off
+     - 93
+     - 0 after routing (sign-off not run)
+     - 0
+     - not run
+   * - electrical pins at sign-off
+     - 280
+     - not run
+     - 65 slew, 1 load, 21 clock fanout
+     - not run
+   * - clk_root insertion, slow (ns)
+     - 3.88 to 5.21
+     - not run
+     - 2.47 to 3.62
+     - not run
+   * - clk_root skew, slow (ns)
+     - 0.90
+     - not run
+     - 0.87
+     - not run
+   * - routing check
+     - pass
+     - not run
+     - 1 short
+     - not run
+
+Run r14's short lies under ``clock_trunk_0``, which ``clock_source`` had put at
+R0 on a flipped row. The stage now takes each row's orientation. Its worst
+setup path launches from a gated MAC register 0.37 ns after its capture
+register, and its data path through the accumulate add takes 8.2 ns::
+
+   3.4378 ^ mac/product_i[0]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+  11.6573   data arrival time
+  11.3336 ^ mac/read_i[2]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+  -0.7559   slack (VIOLATED)
+
+Run r15 adds the removal of rebuffer runs, a 1.0 ns slew limit at the tree and
+the measured delay steps of the balance pass. Its global route reads -0.535 ns,
+against -1.105 ns for r14, and was not routed. More excerpts are in
+``runs/reports/r14_excerpts.txt`` and the routed picture in
+``runs/images/r14_routed.png``.
+
+6. Not run
+----------
+
+On run r14 sign-off's DRC, LVS, power, IR drop, gate simulation, mutants and
+the final netlist's comparison with the RTL were not run, and neither were the
+views, the abstract test and the netlist reset report. The closing
+``make signoff`` of run r12 was stopped before its sign-off run, and no run of
+this series is signed off.

@@ -149,6 +149,61 @@ marked as not run.
      - not run
      - 1.41
      - r10_clock_distribution_trial.rst
+   * - r11
+     - 108d0f5
+     - 28
+     - global route, first look at the new distribution
+     - -0.42 at global route
+     - -0.5 at global route
+     - 105 buffers
+     - 0
+     - not run
+     - 1.41
+     - r12_closure_runs.rst
+   * - r12
+     - 6a3e817
+     - 28
+     - detailed route; stopped in the ECO stage (DRT-1010)
+     - -1.12 at global route
+     - -178 at global route
+     - 5,316 buffers
+     - 0
+     - 0 router violations, 0 antenna nets after routing
+     - 1.41
+     - r12_closure_runs.rst
+   * - r13
+     - 6a3e817
+     - 28
+     - detailed route, stopped (forwarded clock taps)
+     - -1.00 at global route
+     - -147 at global route
+     - 5,276 buffers
+     - 0
+     - not run
+     - 1.41
+     - r12_closure_runs.rst
+   * - r14
+     - 6a3e817
+     - 28
+     - GDS; sign-off timing, electrical, antenna and routing checks
+     - -0.76 at sign-off (slow, maximum RC)
+     - -78 at sign-off
+     - 1,082 buffers; -0.041 ns at sign-off on 38 scan inputs
+     - 0
+     - 0 router violations, 0 antenna nets, 1 short
+     - 1.41
+     - r12_closure_runs.rst
+   * - r15
+     - 6a3e817
+     - 28
+     - global route, rebuffer runs removed
+     - -0.54 at global route
+     - -30 at global route
+     - 1,457 buffers
+     - 0
+     - not run
+     - 1.41
+     - r12_closure_runs.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -364,8 +364,7 @@ names the change and the check that settles it.
        without a partner as a free input.
      - Medium
      - 169 register bits were removed from the RTL, function unchanged.
-     - The rtl check proves every register of a netlist synthesized from
-       the new RTL. Its run on a routed database is open.
+     - The rtl check passes on the routed netlist of run r14.
    * - K2
      - clk_h_out was driven from the clock generator and left the block
        2.3 ns ahead of the south interface registers, so every south input

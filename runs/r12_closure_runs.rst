@@ -216,8 +216,10 @@ against -1.105 ns for r14, and was not routed. More excerpts are in
 6. Not run
 ----------
 
-On run r14 sign-off's DRC, LVS, power, IR drop, gate simulation, mutants and
-the final netlist's comparison with the RTL were not run, and neither were the
+On run r14 sign-off's comparison of the final netlist with the RTL, its
+equivalence with the synthesized netlist, the structure and the crossings were
+run with ``--only`` and pass. DRC, LVS, power, IR drop, gate simulation and
+mutants were not run on it, and neither were the
 views, the abstract test and the netlist reset report. The closing
 ``make signoff`` of run r12 was stopped before its sign-off run, and no run of
 this series is signed off.

@@ -16,26 +16,31 @@ bodies and responses to the transform block, and combines the returned carriers 
 by maximum-ratio combining with a block exponent. Ten SRAM macros hold the frame buffers and the
 responses, and a register ring node on its own clock holds configuration and status.
 
-![Routed layout, Metal2 to Metal4](runs/images/r09_routed.png)
+![Routed layout, Metal2 to Metal4](runs/images/r14_routed.png)
 
-The picture shows the routed block of run r09, Metal2 (blue), Metal3 (green) and Metal4
+The picture shows the routed block of run r14, Metal2 (blue), Metal3 (green) and Metal4
 (orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is drawn
 from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
-The block is not signed off. Run r09 took the RTL from synthesis to a routed, filled GDS with no
-router violations, and `signoff run` was run on it in full, in both modes at the slow, typical
-and fast corners. Setup misses by 0.60 ns, hold on scan inputs by 0.28 ns, 93 nets break the
-antenna rule, electrical limits are broken on 280 pins, the clock trees miss their insertion
-and skew targets, and the final netlist's comparison with the RTL fails while its equivalence
-with the synthesized netlist passes. Each miss is listed in `signoff/pending`.
+The block is not signed off. Run r14 took the RTL of commit 6a3e817 (the CFO estimate by
+despreading the header, with the testbench's reference and latency check) from synthesis to a
+routed, filled GDS with no router violations and no antenna nets, and `signoff run` was run
+on it for timing, electrical limits, antennas and routing only. Setup misses by 0.76 ns on
+232 endpoints of the complex MAC and the spill pass, hold by 0.04 ns on 38 scan inputs at the
+fast corner, 87 pins break electrical limits, one supply short lies under a clock trunk
+buffer (since fixed in the flow, not rerun), and the clock trees miss their insertion and
+skew limits at the slow corner while they pass at the fast corner. The final netlist's
+comparison with the RTL, its equivalence with the synthesized netlist, the structure and the
+clock-domain crossings pass on run r14. DRC, LVS, IR drop, power and gate simulation were last
+run on run r09, where they passed. Each miss is listed in `signoff/pending`, and the runs are
+recorded in `runs/r12_closure_runs.rst`.
 
-Since run r09 the RTL holds no register that synthesis merges or ties to a constant (the
-final netlist's comparison now passes on a synthesized netlist), every clock gate is clocked
-by the tree, and body sample 3,779 keeps its received value when it shares a location with
-header sample 0. The clock distribution is now placed by script (trunk from the west pin,
-generator at the middle of the core, gates copied per register cluster), and a trial on the
-r09 netlist (record r10) lowered insertion at the tree stage by 1.6 ns, still over the limits.
-No run has been routed on these changes yet.
+The ECO stage (`make eco`, `flow/eco.tcl`) repairs setup, hold and electrical limits on the
+routed database read back and routes the changed nets again. Its detailed route fails on
+wires that the first detailed route wrote (DRT-1010, run r12), which is listed as a fault of
+the router, so the GDS is built from the first detailed route, whose antenna repair runs
+within the same session. A global-route trial with the rebuffer runs removed (run r15) read
+-0.54 ns against -1.11 ns for run r14 and has not been routed.
 
 ## Targets and results
 
@@ -44,25 +49,26 @@ run and the RTL commit that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 61,381 | bench `+test=workload`, commit 551265a |
-| One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | bench `+test=workload`, commit 551265a |
+| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 61,381 | bench `+test=workload`, commit 6a3e817 |
+| One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | bench `+test=workload`, commit 6a3e817 |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
 | Cells | planned 32,000, ceiling 64,000 | 62,567 (flat, after buffer removal) | run r09, commit 551265a |
-| Utilization at the floorplan | 52% | 52.11% (64.58% routed) | run r09, `make own-utilization` |
+| Utilization at the floorplan | 52% | 52.11% (65% routed in run r14) | run r09, `make own-utilization`; run r14 final stage |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
-| clk_root setup, placed, slow corner | at least -0.41 ns | -0.22 ns (8 endpoints) | run r09 |
-| Setup at sign-off, slow corner | 0 | -0.595 ns on 171 endpoints (func) | run r09, `signoff run` |
-| Hold at sign-off | 0 | -0.20 ns slow, -0.28 ns fast, scan inputs only | run r09, `signoff run` |
-| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 3.88 to 5.21 ns root, 3.19 to 4.86 ns half, 3.62 to 4.06 ns quarter | run r09, `make own-clocks-slow` |
-| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.90 ns root, 1.34 ns half, 1.53 ns root to half; fast: 0.55, 0.58 and 0.72 ns | run r09, `make own-clocks-slow`, `own-clocks-fast` |
-| Routing | no overflow, no violations | 0 overflow, 0 router violations after 16 iterations | run r09 |
-| Antennas | none | 93 nets | run r09, `signoff run` |
+| clk_root setup, global route, slow corner at maximum RC | 0 | -1.105 ns (483 endpoints); -0.535 ns (183) with rebuffer runs removed | runs r14, r15 |
+| Setup at sign-off, slow corner | 0 | -0.756 ns on 232 endpoints (func) | run r14, `signoff run --only slack` |
+| Hold at sign-off | 0 | -0.001 ns slow (1 endpoint), -0.041 ns fast (38), scan inputs only | run r14, `signoff run --only slack` |
+| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 2.47 to 3.62 ns root, 2.48 to 3.48 ns half, 2.74 to 3.10 ns quarter | run r14, `make own-clocks-slow` |
+| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.87 ns root, 0.73 ns half, 0.76 ns root to half; fast: 0.41, 0.31 and 0.33 ns | run r14, `make own-clocks-slow`, `own-clocks-fast` |
+| Routing | no overflow, no violations, no shorts | 0 overflow, 0 router violations, 1 supply short under a trunk buffer | run r14, `signoff run --only routing` |
+| Antennas | none | 0 nets | run r14, `signoff run --only antenna` |
+| Electrical limits | none over | 65 pins over slew, 1 over load, 21 clock pins over fanout | run r14, `signoff run --only electrical` |
 | Static IR drop | 3% per rail | passes, at 77.6 mW on the workload | run r09, `signoff run` |
 | DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r09, `signoff run` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r09, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 items on the RTL, gate simulation on both netlists | run r09, `signoff run` |
-| Coverage | 90% of lines and branches | passes | run r09, `signoff run` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (four survivors no port shows), control passes | CI dry run of commit b0d7e46, `signoff run --only mutants` |
+| Testbench | all runs pass | 16 of 16 items on the RTL (gate simulation last run on r09) | CI dry run of commit aa8ef77 |
+| Coverage | 90% of lines and branches | passes | CI dry run of commit aa8ef77 |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (one survivor equivalent, four no port shows), control passes | CI dry run of commit aa8ef77, `signoff run --only mutants` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
 `runs/runs.rst`, and the last full sign-off run's figures in `runs/signoff.csv`.
@@ -79,14 +85,16 @@ because the divider's own bits reached it 3 ns early (run r09).
 ## Status
 
 Closed so far: the specification, interface and integration documents, the design review, the
-bit-accurate reference model and its cases, the full-size RTL of every unit, the top-level
-testbench, the constraints of both modes, the flow from synthesis to GDS with hand-balanced
-clock trees, placed timing within 5% of each period, routing without overflow or violations,
-the first full sign-off run, the floorplan check, the project's own checks and CI.
+bit-accurate reference model and its cases, the full-size RTL of every unit with the CFO
+estimate by despreading the header, the top-level testbench with its CFO latency check, the
+constraints of both modes, the flow from synthesis to GDS with a designed clock distribution
+and antenna repair within the detailed route, antennas at sign-off, the floorplan check, the
+reset report on RTL and on the r09 netlist with annotated delays (its forwarded clocks' cone
+only), the abstract test on the r09 views, the project's own checks and CI.
 
-Open: setup and hold at sign-off, antennas after detailed routing, electrical limits, the clock
-trees' insertion and skew, the final netlist's comparison with the RTL, an ECO stage on the
-routed database, and the items of `signoff/pending`.
+Open: setup and hold at sign-off, electrical limits, the clock trees' insertion and skew at the
+slow corner, the supply short of run r14, the ECO stage on the routed database (a fault of the
+router), the views and the release, and the items of `signoff/pending`.
 
 ## Layout of the repository
 

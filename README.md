@@ -125,7 +125,8 @@ placement with the floorplan check, and `signoff run --early` on the placed data
 with a line `N passed, N failed`.
 
 The stage targets are `make synth`, `make floorplan`, `make place`, `make clock` (scan chains,
-clock trees and timing repair), `make route`, `make gds` and `make views` (GDS, LEF, Liberty at
+clock trees and timing repair), `make route`, `make gds` (from the detailed route), `make eco` (the
+ECO stage on the routed database, outside the chain to the GDS) and `make views` (GDS, LEF, Liberty at
 the slow and fast corners, netlist, SPEF and SDC in `build/bight_sync/views/`). A stage reruns
 when the content of its inputs changes. `make signoff` rebuilds the block to GDS from a clean
 checkout, runs `signoff run signoff/bight_sync.toml` in full, and then `make own-checks`: the

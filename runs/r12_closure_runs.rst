@@ -47,6 +47,11 @@ otherwise.
      - 6a3e817
      - removal of rebuffer runs, tree slew limit, measured balance steps
      - global route
+   * - r16
+     - cd867d9
+     - 6a3e817
+     - the flow as it stands, with the trunk cells in their rows' orientation
+     - global route
 
 1. Global route
 ---------------
@@ -209,7 +214,15 @@ register, and its data path through the accumulate add takes 8.2 ns::
 
 Run r15 adds the removal of rebuffer runs, a 1.0 ns slew limit at the tree and
 the measured delay steps of the balance pass. Its global route reads -0.535 ns,
-against -1.105 ns for r14, and was not routed. More excerpts are in
+against -1.105 ns for r14, and was not routed. Run r16, from a clean clone of
+the last flow commit, reads -0.300 ns on 56 endpoints (TNS -6.3 ns) at the
+global route with no overflow and 1,460 hold buffers, and was not routed
+either::
+
+   clock       setup_wns  setup_tns  failing   hold_wns
+   clk_root       -0.300     -6.345       56      0.063
+   clk_h           2.628      0.000        0      0.040
+   clk_q           2.033      0.000        0      0.414 More excerpts are in
 ``runs/reports/r14_excerpts.txt`` and the routed picture in
 ``runs/images/r14_routed.png``.
 

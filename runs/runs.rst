@@ -204,6 +204,17 @@ marked as not run.
      - not run
      - 1.41
      - r12_closure_runs.rst
+   * - r16
+     - 6a3e817
+     - 28
+     - global route, flow of commit cd867d9
+     - -0.30 at global route
+     - -6 at global route
+     - 1,460 buffers
+     - 0
+     - not run
+     - 1.41
+     - r12_closure_runs.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -39,8 +39,9 @@ The ECO stage (`make eco`, `flow/eco.tcl`) repairs setup, hold and electrical li
 routed database read back and routes the changed nets again. Its detailed route fails on
 wires that the first detailed route wrote (DRT-1010, run r12), which is listed as a fault of
 the router, so the GDS is built from the first detailed route, whose antenna repair runs
-within the same session. A global-route trial with the rebuffer runs removed (run r15) read
--0.54 ns against -1.11 ns for run r14 and has not been routed.
+within the same session. The flow as it stands (run r16, with the rebuffer runs removed and the
+trunk cells in their rows' orientation) reads -0.30 ns on 56 endpoints at the global route,
+against -1.11 ns for run r14, and has not been routed.
 
 ## Targets and results
 
@@ -55,7 +56,7 @@ run and the RTL commit that gave it.
 | Cells | planned 32,000, ceiling 64,000 | 62,567 (flat, after buffer removal) | run r09, commit 551265a |
 | Utilization at the floorplan | 52% | 52.11% (65% routed in run r14) | run r09, `make own-utilization`; run r14 final stage |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
-| clk_root setup, global route, slow corner at maximum RC | 0 | -1.105 ns (483 endpoints); -0.535 ns (183) with rebuffer runs removed | runs r14, r15 |
+| clk_root setup, global route, slow corner at maximum RC | 0 | -1.105 ns (483 endpoints); -0.300 ns (56) with the present flow | runs r14, r16 |
 | Setup at sign-off, slow corner | 0 | -0.756 ns on 232 endpoints (func) | run r14, `signoff run --only slack` |
 | Hold at sign-off | 0 | -0.001 ns slow (1 endpoint), -0.041 ns fast (38), scan inputs only | run r14, `signoff run --only slack` |
 | Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 2.47 to 3.62 ns root, 2.48 to 3.48 ns half, 2.74 to 3.10 ns quarter | run r14, `make own-clocks-slow` |

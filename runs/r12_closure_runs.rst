@@ -1,10 +1,10 @@
 ..
    -----------------------------------------------------------------------------
    r12_closure_runs.rst
-   Closure runs r11 to r14 on the despread CFO RTL
+   Closure runs r11 to r16 on the despread CFO RTL
    -----------------------------------------------------------------------------
 
-r12 Closure runs r11 to r14
+r12 Closure runs r11 to r16
 ===========================
 
 These runs took the RTL with the despread CFO estimate through the new clock

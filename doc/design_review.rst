@@ -343,7 +343,7 @@ listed below.
 
 Run r09 was routed and signed off in full, and its records, constraints and flow
 scripts were read against the specification's targets. The findings below came
-from that reading and from the runs that followed it (r10 to r15). Each row
+from that reading and from the runs that followed it (r10 to r17). Each row
 names the change and the check that settles it.
 
 .. list-table::
@@ -418,3 +418,43 @@ names the change and the check that settles it.
        in the ECO stage at the extracted RC.
      - The electrical check of sign-off, run r14: 65 slew, 1 load and 21
        clock fanout pins remain, listed in the pending list.
+   * - K7
+     - The scan enable nets to the clock gate copies were repaired on the
+       global route, and the antenna diodes of the detailed route then
+       loaded them further. One buf_2 drives 63 pins, and 67 gate copies
+       see 3.2 ns of slew at their scan enable against 2.507 ns (run r17).
+     - Low
+     - None yet. The nets are timed only in the shift mode at 25 MHz, and
+       the driver must be resized on the routed database.
+     - The electrical check of sign-off, listed in the pending list.
+   * - K8
+     - The antenna rounds of the detailed route stop after three rounds,
+       and one clock gate input (``gate_copy_591``, Metal3, ratio 209.6
+       against 200) was left over the ratio after its third round (run
+       r17).
+     - Low
+     - None yet. The stage reports the net in ``5_2_antennas.rpt`` but
+       does not fail on it.
+     - The antenna check of sign-off, listed in the pending list.
+   * - K9
+     - The clock fanout misses were thought to come from the removal of
+       delay chains (finding K6). On runs r14 to r17 all clock pins over
+       the limit come from the tree builder, which buffers a branch only
+       every 500 um: the clk_ring root drives 32 leaf buffers and eight
+       third-level buffers of the register tree drive 16 each.
+     - Medium
+     - Not in release 1.0. The tree stage is to split every tree buffer
+       over the limit into copies of its own type, each driving a group of
+       nearby loads. Tried from the r16 database to the end of the tree
+       stages, no clock driver exceeds 8 loads, with 0.03 ns more
+       slow-corner insertion and skew. Not yet routed.
+     - The fanout check of sign-off on the next closing run.
+   * - K10
+     - The netlist reset simulation read its SDF from the nominal
+       extraction, so at the fast corner the forwarded clocks left 0.15 ns
+       later than the timing model says (run r17).
+     - Low
+     - The SDF is written from the corner's own extraction at sign-off's
+       RC, as the timing models are.
+     - ``make reset-clocks-report`` on run r17. The models' forwarded
+       arrivals lie within 0.02 ns of the simulated delays at both corners.

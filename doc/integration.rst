@@ -22,9 +22,10 @@ and the open items are listed in the repository's pending list.
 ========
 
 ``make views`` builds the hand-off views from the final database into
-``build/bight_sync/views/``. The figures in this document come from run r09,
-whose views were built by ``make views`` on that run's final database. The
-views are listed below.
+``build/bight_sync/views/``. The figures in this document come from run r17
+(commit 6377e56, ``make signoff`` from a clean checkout), whose views were
+built by ``make views`` on that run's final database. The views are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +101,7 @@ contain are listed below.
      - ``clk_ring``
      - setup, hold, rising_edge
 
-The forwarded pins' arrivals from ``clk_root`` in run r09 at a 10 fF load and
+The forwarded pins' arrivals from ``clk_root`` in run r17 at a 10 fF load and
 without derates are given below. Each further 10 fF of load adds about
 24 ps, which the interface arcs do not follow.
 
@@ -111,11 +112,11 @@ without derates are given below. Each further 10 fF of load adds about
      - Slow corner (ns)
      - Fast corner (ns)
    * - ``clk_q_out``
-     - 2.71
-     - 1.20
+     - 2.92
+     - 1.22
    * - ``clk_h_out``
-     - 3.95
-     - 1.86
+     - 3.34
+     - 1.39
 
 The chip defines the divided clocks on the block's pins from its own clk_root,
 as follows. The model's arcs from ``clk_root`` then give their insertion
@@ -169,9 +170,9 @@ fails unless that copy is rejected with ``clk_root`` named.
 
 The 0.25 ns tolerance covers a modelling limit. The chip derates each output
 arc as one delay, while sign-off derates the clock and data paths inside the
-block apart and credits their common path. The results on build pass7 are
-given below. Its views were rebuilt by the views stage from its final
-database and from corner extractions written outside the flow.
+block apart and credits their common path. The results on run r17 are given
+below, on the views that ``make views`` built from its final database and the
+final stage's corner extractions.
 
 .. list-table::
    :header-rows: 1
@@ -186,17 +187,17 @@ database and from corner extractions written outside the flow.
      -
    * - slow
      - pass, 299 ports
-     - 0.10 (``eq_i[6]``)
-     - 0.21 (``eq_power[8]``)
+     - 0.075 (``fft_out_q[15]``)
+     - 0.152 (``fft_out_q[11]``)
    * - fast
      - pass, 299 ports
-     - 0.04 (``eq_i[15]``)
-     - 0.09 (``eq_i[3]``)
+     - 0.032 (``fft_out_q[15]``)
+     - 0.063 (``eq_power[3]``)
 
-Before the checks were moved by the derates, the slow corner failed on 358
-input checks, up to 0.52 ns optimistic, and the fast corner passed with
-0.22 ns. The table below shows ``fe_b_valid`` before and after, both on the
-nominal extraction of build pass7.
+On the earlier build pass7, before the checks were moved by the derates, the
+slow corner failed on 358 input checks, up to 0.52 ns optimistic, and the
+fast corner passed with 0.22 ns. The table below shows ``fe_b_valid`` before
+and after, both on the nominal extraction of that build.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +233,7 @@ register near the mean of its tree. The hand-off file gives those arrivals as
 numbers, so it needs no file of a tool's installation. Late slow-corner
 arrivals are added to input maximum and output minimum delays, and early
 fast-corner arrivals to input minimum and output maximum delays, so that no
-budget is looser than sign-off's at either corner. The arrivals of run r09
+budget is looser than sign-off's at either corner. The arrivals of run r17
 are listed below, and the file's header lists them again with their
 registers.
 
@@ -243,14 +244,14 @@ registers.
      - Slow, late (ns)
      - Fast, early (ns)
    * - clk_ring
-     - 1.0045
-     - 0.4502
+     - 1.0074
+     - 0.3812
    * - clk_root
-     - 4.8316
-     - 2.0323
+     - 2.9509
+     - 1.1173
 
-The reference register of clk_root differs between the corners
-(``tail/u_spill_pass/offer_next[0]`` slow, ``offer_next[11]`` fast). Only the
+The reference registers are ``ring/registers/config_bus[0]`` on clk_ring and
+a register of the first correlator lane on clk_root, at both corners. Only the
 functional mode is handed off. The shift-mode constraints are those of the
 repository, which still source the installation's helper.
 
@@ -289,10 +290,11 @@ on ``clk_h_out`` and ``clk_q_out``, so the neighbours time their interfaces
 against those pins. The north and south budgets are given at the pins, and the
 ring budgets from the mean clock arrival at the block's ring registers.
 
-The clock trees of run r09 do not meet the specification's insertion targets.
-The latencies measured at the registers with extracted parasitics are given
-below, and the neighbours on clk_root must be balanced to them until the trees
-are rebuilt.
+The clock trees of run r17 do not meet the specification's insertion targets
+at the slow corner, and meet them at the fast corner. The latencies measured
+at the registers with the final extraction at sign-off's maximum and minimum
+RC (``make own-clocks-slow`` and ``own-clocks-fast``) are given below. The
+neighbours on clk_root must be balanced to them until the trees are rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -302,16 +304,16 @@ are rebuilt.
      - Fast corner (ns)
      - Target (ns)
    * - clk_root
-     - 3.88 to 5.21
-     - 1.78 to 2.52
+     - 2.09 to 3.21
+     - 0.87 to 1.36
      - 2.7
    * - clk_h
-     - 3.19 to 4.86
-     - 1.46 to 2.20
+     - 2.48 to 3.32
+     - 1.02 to 1.38
      - 3.0
    * - clk_q
-     - 3.62 to 4.06
-     - 1.59 to 1.81
+     - 2.53 to 2.89
+     - 1.07 to 1.23
      - 3.0
 
 Each reset is asserted asynchronously and released inside the block. The
@@ -373,7 +375,7 @@ report, and the run fails on any Icarus message about the SDF.
        two ports. Scan data pins are not followed, since the bench holds
        ``scan_en`` low.
 
-The results of run r09 are given below. The delay is the time from a
+The results of run r17 are given below. The delay is the time from a
 clk_root rising edge at the pin to the change of the forwarded clock.
 
 .. list-table::
@@ -396,20 +398,21 @@ clk_root rising edge at the pin to the change of the forwarded clock.
      - 17 of 17
      - 3, 5, 7
      - 3, 7
-     - 3.853 to 3.954
-     - 2.684 to 2.705
+     - 3.335 to 3.411
+     - 2.933 to 3.016
    * - Netlist, fast
      - 17 of 17
      - 3, 5, 7
      - 3, 7
-     - 1.830 to 1.883
-     - 1.199 to 1.220
+     - 1.403 to 1.433
+     - 1.242 to 1.277
 
-Icarus annotated all 120 entries of the cone at each corner (67
-``INTERCONNECT`` and 53 ``IOPATH`` entries over 42 timed instances), after 16
-``COND`` entries of the cone were dropped. The forwarded pins' arrivals in
-section 2.1 (3.95, 2.71, 1.86 and 1.20 ns) lie inside these ranges or within
-0.01 ns of them.
+Icarus annotated all 130 entries of the cone at each corner (72
+``INTERCONNECT`` and 58 ``IOPATH`` entries over 47 timed instances), after 16
+``COND`` entries of the cone were dropped. Each SDF is written from the
+corner's own extraction at sign-off's RC. The forwarded pins' arrivals in
+section 2.1 (3.34, 2.92, 1.39 and 1.22 ns) lie inside these ranges or within
+0.02 ns below them.
 
 The check was seen to fail on two bad inputs. With the clock-to-Q delay of
 ``clocks/count[0]`` raised by one clk_root period in the slow SDF,

@@ -12,7 +12,10 @@ if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} {
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
-read_spef $build_dir/6_final.spef
+
+# The corner's own extraction, as sign-off and the timing models read it. With the nominal
+# one the fast corner's forwarded clocks ran 0.15 ns later than the model (run r17).
+read_spef $build_dir/6_final_[dict get {slow max fast min} $sdf_corner]_rc.spef
 
 # Instance names hold the flattened hierarchy with slashes, so the SDF divider is a dot
 # to keep each name one escaped identifier.

@@ -30,18 +30,88 @@ proc sta_pin {iterm} {
 # ---- Delay chains ----
 # The tree builder pads every branch that has fewer clock gates with chains of delay
 # buffers (up to 42 in a row at the root, 530 in all), and overshoots by about 2.5 ns,
-# because it finds no timing path to 893 of the gated sinks. All chains go, and the
+# because it finds no timing path to 893 of the gated sinks. The chains go, and the
 # trees are balanced below from measured arrivals instead.
+proc is_delay_buffer {inst} {
+    return [string match delaybuf_* [$inst getName]]
+}
+
+# The loads that a net keeps once every delay buffer below it is gone.
+proc loads_without_chains {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_delay_buffer $inst]} {
+            lappend loads {*}[loads_without_chains [[$inst findITerm X] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# The last delay buffer of each chain that hangs on a net.
+proc chain_ends {net} {
+    set ends {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![is_delay_buffer [$iterm getInst]]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set below [chain_ends [[$inst findITerm X] getNet]]
+        lappend ends {*}[expr {[llength $below] ? $below : [list $inst]}]
+    }
+    return $ends
+}
+
+# Removing a chain joins its loads to the net above it. Where that net would then drive more
+# than clock_leaf_fanout loads, the last buffer of one chain after another stays, as a tree
+# buffer of the driver's type, until the net is within the limit. On run r09 the removal left
+# 67 clock pins over the kit's fanout limit.
+set chain_tops [dict create]
+foreach inst [$block getInsts] {
+    if {![is_delay_buffer $inst]} {
+        continue
+    }
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver ne "" && ![is_delay_buffer [$driver getInst]]} {
+        dict set chain_tops [[$driver getNet] getName] $driver
+    }
+}
+set kept {}
+dict for {name driver} $chain_tops {
+    set net [$driver getNet]
+    set count [llength [loads_without_chains $net]]
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        set master [[ord::get_db] findMaster $clock_root_buffer]
+    }
+    foreach end [chain_ends $net] {
+        if {$count <= $clock_leaf_fanout} {
+            break
+        }
+        set count [expr {$count - [llength [loads_without_chains [[$end findITerm X] getNet]]] + 1}]
+        $end swapMaster $master
+        lappend kept [$end getName]
+    }
+    if {$count > $clock_leaf_fanout} {
+        error "$name drives $count loads with its delay chains removed"
+    }
+}
+
 set chains {}
 foreach inst [$block getInsts] {
-    if {[string match delaybuf_* [$inst getName]]} {
+    if {[is_delay_buffer $inst] && [$inst getName] ni $kept} {
         lappend chains [$inst getName]
     }
 }
 if {[llength $chains]} {
     remove_buffers {*}$chains
 }
-puts "removed [llength $chains] delay buffers"
+puts "removed [llength $chains] delay buffers, kept [llength $kept] as tree buffers"
 
 # ---- Gate drivers ----
 # A clock gate has one strength. Where the tree builder hung a distant subtree on it, the

@@ -190,4 +190,87 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr                    none
 
+# ---- Tree buffer fanout ----
+# The tree builder puts a buffer on an H-tree branch only every distance_between_buffers, so
+# where the lower levels of a tree together span less than that, one buffer drives all their
+# leaf buffers. On run r16 the clk_ring root drove 32 and each third-level buffer of the
+# clk_root register tree 16, against the kit's fanout limit of 8. A buffer distance of 200 um
+# removed most of these but took the large trees from 6 or 7 levels to 12 to 14 on the r16
+# database. Each such buffer is instead split into copies of its own type beside it, each
+# driving one group of nearby loads, so that every branch keeps its number of levels.
+proc split_groups {loads count} {
+    if {$count <= 1} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [location_of $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap pair [lsort -real -index 0 [lmap iterm $loads {
+        list [lindex [location_of $iterm] $index] $iterm
+    }]] {lindex $pair 1}]
+    set first_count [expr {$count / 2}]
+    set first_size [expr {[llength $loads] * $first_count / $count}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$first_size - 1}]] $first_count] \
+        [split_groups [lrange $sorted $first_size end] [expr {$count - $first_count}]]]
+}
+
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set split_copies 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [input_loads $net]
+    if {[llength $loads] <= $clock_leaf_fanout} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        error "clock net [$net getName] drives [llength $loads] loads, and its driver is no tree buffer"
+    }
+    set parent [[$driver findITerm A] getNet]
+    set count [expr {([llength $loads] + $clock_leaf_fanout - 1) / $clock_leaf_fanout}]
+    if {[llength [input_loads $parent]] + $count - 1 > $clock_leaf_fanout} {
+        error "clock net [$parent getName] has no room for $count copies of [$driver getName]"
+    }
+    set groups [split_groups $loads $count]
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$split_copies]
+        set copy_net [odb::dbNet_create $block clock_split_net_$split_copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $parent
+        [$copy findITerm X] connect $copy_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setOrient [$driver getOrient]
+        $copy setLocation {*}[$driver getLocation]
+        $copy setPlacementStatus PLACED
+        incr split_copies
+    }
+    puts "split [$driver getName] ([llength $loads] loads) into $count buffers"
+}
+puts "tree buffers added by splitting $split_copies"
+
 write_db $build_dir/4_2_clock_tree.odb

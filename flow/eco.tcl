@@ -12,6 +12,18 @@ read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
+# ---- Router's wires kept ----
+# Extraction rewrites every routed wire as ordered paths from the driver and drops the
+# router's patches. The router misreads a pin end without extension that follows a bend
+# (DRT-1010, non-orthogonal wire, 55 nets of run r14), so each wire is kept in the net's
+# global wire and put back before the route.
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        [odb::dbWire_create $net 1] append $wire
+    }
+}
+
 # ---- Extracted parasitics ----
 # The ECO times the slow corner alone at sign-off's maximum RC. With both corners loaded the
 # divided and forwarded clocks mix the corners' latencies and hold repair chases misses that
@@ -28,9 +40,25 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ---- State before the edits ----
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
 }
 
 # ---- Repair ----
@@ -54,8 +82,23 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
 detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 
+# ---- Router's wires back ----
+foreach net [$block getNets] {
+    set kept [$net getGlobalWire]
+    if {$kept eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    [odb::dbWire_create $net] append $kept
+    odb::dbWire_destroy $kept
+}
+
 # ---- Nets to route again ----
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new, resized or moved cell, and every net whose pins changed (pin swaps,
+# removed buffers), loses its wires and is routed again.
 set touched [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} {
@@ -73,24 +116,17 @@ foreach inst [$block getInsts] {
         }
     }
 }
-
-# The router cannot read back the ends that it extended into off-grid SRAM and port pins
-# (DRT-1010, non-orthogonal wire, run r12), so those nets are routed again too. Reconnecting
-# one pin marks a net for the incremental global route, which gives it guides.
 foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name]} {
         continue
     }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_POINT_EXT} {
-            dict set touched [$net getName] $net
-            break
-        }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
     }
 }
+
+# Reconnecting one pin marks a net for the incremental global route, which gives it guides.
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

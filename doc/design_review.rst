@@ -443,11 +443,11 @@ names the change and the check that settles it.
        every 500 um: the clk_ring root drives 32 leaf buffers and eight
        third-level buffers of the register tree drive 16 each.
      - Medium
-     - Not in release 1.0. The tree stage is to split every tree buffer
-       over the limit into copies of its own type, each driving a group of
-       nearby loads. Tried from the r16 database to the end of the tree
-       stages, no clock driver exceeds 8 loads, with 0.03 ns more
-       slow-corner insertion and skew. Not yet routed.
+     - The tree stage splits every tree buffer over the limit into copies
+       of its own type, each driving a group of nearby loads (after run
+       r17). Tried from the r16 database to the end of the tree stages, no
+       clock driver exceeds 8 loads, with 0.03 ns more slow-corner
+       insertion and skew. Not yet routed.
      - The fanout check of sign-off on the next closing run.
    * - K10
      - The netlist reset simulation read its SDF from the nominal

@@ -124,12 +124,18 @@ $(STAMPS)/detail_route.sha: $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.
 $(BUILD_DIR)/5_2_detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call openroad_stage,detail_route)
 
-# The ECO stage stands outside the chain to the GDS: its detailed route on the database read
-# back stops with DRT-1010 on wires that the first detailed route wrote (run r12), and
-# routing those nets again left 1.39 million violations (run r14).
-$(STAMPS)/eco.sha: $(BUILD_DIR)/5_2_detail_route.odb flow/eco.tcl $(STAGE) $(SDC) FORCE
-$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
-	$(call openroad_stage,eco)
+# The ECO runs one corner a session, slow on the detailed route and fast on that result. It
+# stands outside the chain to the GDS until a closing run has taken it through sign-off.
+$(STAMPS)/eco_slow.sha: $(BUILD_DIR)/5_2_detail_route.odb flow/eco.tcl $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/5_3_eco_slow.odb: $(STAMPS)/eco_slow.sha
+	@mkdir -p $(LOGS)
+	@echo "openroad eco slow"
+	@ECO_CORNER=slow $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(LOGS)/eco_slow.log 2>&1 || (tail -40 $(LOGS)/eco_slow.log; exit 1)
+
+$(STAMPS)/eco_fast.sha: $(BUILD_DIR)/5_3_eco_slow.odb flow/eco.tcl $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco_fast.sha
+	@echo "openroad eco fast"
+	@ECO_CORNER=fast $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(LOGS)/eco_fast.log 2>&1 || (tail -40 $(LOGS)/eco_fast.log; exit 1)
 
 # ---- Final views ----
 $(STAMPS)/final.sha: $(BUILD_DIR)/5_2_detail_route.odb flow/final.tcl $(TIMING) $(STAGE) $(SDC) FORCE

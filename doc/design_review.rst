@@ -402,12 +402,14 @@ names the change and the check that settles it.
        stop with DRT-1010.
      - Medium
      - Antenna repair and routing repeat within the first detailed route.
-       The ECO stage on the database read back still fails (DRT-1010 on the
-       router's own wires in r12, 1.39 million violations once those nets
-       were routed again in r14), so the GDS comes from the first detailed
-       route and the ECO stays outside the chain.
-     - The antenna check of sign-off passes on run r14. The ECO stage is
-       listed in the pending list.
+       The ECO's DRT-1010 came from its own extraction, which rewrites every
+       routed wire from the driver so that a pin end after a bend reads as
+       a diagonal, and not from the read-back. The ECO now keeps the
+       router's wires through the extraction and routes again only the nets
+       whose cells or pins changed (1,619 to 0 violations on a copy of run
+       r14's database, where the old script left 1.39 million).
+     - The antenna check of sign-off passes on run r14. The ECO on run
+       r17's database (r17e) is recorded in the run r17 record.
    * - K6
      - 280 pins broke electrical limits (run r09): fanout on clock pins where
        delay chains were removed, SRAM outputs at the fast corner and long

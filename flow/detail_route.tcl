@@ -16,10 +16,9 @@ set route_args [list \
 detailed_route {*}$route_args
 
 # ---- Antennas ----
-# Diodes for the nets that the detailed route left over the ratio go in while the router
-# still holds its own wires, because a router started on a database read back stops on the
-# ends it extended into off-grid pins (DRT-1010). Fillers make room for the diodes and go
-# back afterwards.
+# Diodes for the nets that the detailed route left over the ratio go in within this session,
+# and each round routes the changed nets again. Fillers make room for the diodes and go back
+# afterwards.
 set antenna_round 0
 while {$antenna_round < $antenna_route_passes && [check_antennas]} {
     incr antenna_round

@@ -3,9 +3,14 @@
 # Timing and electrical ECO on the routed block
 # -----------------------------------------------------------------------------
 
-set timing_corners {slow}
+# One corner a session, slow first and fast second: setup and the slow corner's hold and
+# limits are repaired on the detailed route, and the fast corner's hold on that result. With
+# both corners loaded the divided and forwarded clocks mix the corners' latencies and hold
+# repair chases misses that sign-off does not see (run r13).
+set eco_corner $::env(ECO_CORNER)
+set timing_corners [list $eco_corner]
 source flow/open.tcl
-read_db $build_dir/5_2_detail_route.odb
+read_db $build_dir/[dict get {slow 5_2_detail_route fast 5_3_eco_slow} $eco_corner].odb
 set_dont_use $repair_dont_use
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -25,14 +30,13 @@ foreach net [$block getNets] {
 }
 
 # ---- Extracted parasitics ----
-# The ECO times the slow corner alone at sign-off's maximum RC. With both corners loaded the
-# divided and forwarded clocks mix the corners' latencies and hold repair chases misses that
-# sign-off does not see (run r13).
+# At sign-off's maximum RC for the slow corner and its minimum RC for the fast corner.
+set rc_factor [dict get [dict create slow $rc_scale_slow fast $rc_scale_fast] $eco_corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-adjust_rc -res_factor $rc_scale_slow -cc_factor $rc_scale_slow -gndc_factor $rc_scale_slow
-write_spef $build_dir/5_3_eco_slow.spef
-read_spef $build_dir/5_3_eco_slow.spef
+adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
+write_spef $build_dir/5_3_eco_$eco_corner.spef
+read_spef $build_dir/5_3_eco_$eco_corner.spef
 
 puts "eco: before"
 report_worst_slack -max
@@ -70,13 +74,28 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 remove_fillers
 
+# Clock nets are held: buffers that repair_design put on tree nets for fanout left them
+# unconnected after the detailed route (DRT-0206, run r17e, fast pass). The tree stage owns
+# their fanout.
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend clock_nets $net
+    }
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+foreach net $clock_nets {
+    $net setDoNotTouch 0
+}
 # Buffers on failing paths may go here, because earlier repairs left chains of rebuffers on
 # them (run r12: 1.9 ns of buffers on the worst MAC path at the global route). Hold buffers
 # are kept.
-set_dont_touch [get_cells -quiet hold*]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-unset_dont_touch [get_cells -quiet hold*]
+if {$eco_corner eq "slow"} {
+    set_dont_touch [get_cells -quiet hold*]
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    unset_dont_touch [get_cells -quiet hold*]
+}
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
 
 detailed_placement -max_displacement $legal_displacement
@@ -147,14 +166,14 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion_$eco_corner.rpt
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
 # ---- Detailed route ----
 set route_args [list \
-    -output_drc           $build_dir/reports/5_3_route_drc.rpt \
+    -output_drc           $build_dir/reports/5_3_route_drc_$eco_corner.rpt \
     -droute_end_iter      $route_iterations \
     -or_seed              42 \
     -verbose              1]
@@ -170,5 +189,5 @@ while {$antenna_round < $antenna_route_passes && [check_antennas]} {
     detailed_route {*}$route_args
 }
 
-write_db $build_dir/5_3_eco.odb
-check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
+write_db $build_dir/[dict get {slow 5_3_eco_slow fast 5_3_eco} $eco_corner].odb
+check_antennas -report_file $build_dir/reports/5_3_antennas_$eco_corner.rpt

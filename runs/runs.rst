@@ -215,6 +215,17 @@ marked as not run.
      - not run
      - 1.41
      - r12_closure_runs.rst
+   * - r17
+     - 6a3e817
+     - 28
+     - GDS and full sign-off, ``make signoff`` from a clean clone of 6377e56
+     - 0.020 at sign-off (slow, maximum RC)
+     - 0 at sign-off
+     - 1,460 buffers; -0.019 ns at sign-off on 5 scan data inputs (fast)
+     - 0
+     - 0 (sign-off DRC and router), 1 antenna net
+     - 1.41
+     - r17_closing_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

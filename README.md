@@ -16,32 +16,30 @@ bodies and responses to the transform block, and combines the returned carriers 
 by maximum-ratio combining with a block exponent. Ten SRAM macros hold the frame buffers and the
 responses, and a register ring node on its own clock holds configuration and status.
 
-![Routed layout, Metal2 to Metal4](runs/images/r14_routed.png)
+![Routed layout, Metal2 to Metal4](runs/images/r17_routed.png)
 
-The picture shows the routed block of run r14, Metal2 (blue), Metal3 (green) and Metal4
+The picture shows the routed block of run r17, Metal2 (blue), Metal3 (green) and Metal4
 (orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is drawn
 from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
-The block is not signed off. Run r14 took the RTL of commit 6a3e817 (the CFO estimate by
-despreading the header, with the testbench's reference and latency check) from synthesis to a
-routed, filled GDS with no router violations and no antenna nets, and `signoff run` was run
-on it for timing, electrical limits, antennas and routing only. Setup misses by 0.76 ns on
-232 endpoints of the complex MAC and the spill pass, hold by 0.04 ns on 38 scan inputs at the
-fast corner, 87 pins break electrical limits, one supply short lies under a clock trunk
-buffer (since fixed in the flow, not rerun), and the clock trees miss their insertion and
-skew limits at the slow corner while they pass at the fast corner. The final netlist's
-comparison with the RTL, its equivalence with the synthesized netlist, the structure and the
-clock-domain crossings pass on run r14. DRC, LVS, IR drop, power and gate simulation were last
-run on run r09, where they passed. Each miss is listed in `signoff/pending`, and the runs are
-recorded in `runs/r12_closure_runs.rst`.
+The block is not signed off. Run r17 is `make signoff` on a clean clone of commit 6377e56
+(RTL 6a3e817) with eight threads, and its verdict is SIGNOFF FAIL. Setup passes in both modes
+at every corner (worst 0.020 ns at the slow corner), and DRC, LVS, IR drop (0.19%), power,
+the testbench on RTL and netlists, coverage, equivalence, the comparison with the RTL, the
+crossings and the constraints pass. Hold misses by 0.019 ns on five scan data inputs at the
+fast corner, 132 pins break electrical limits (scan enable slew, one SRAM output load, and 20
+clock pins over the fanout limit that the tree builder left), one net breaks the antenna
+ratio, the mutant score is 25 of 30 against 26, and the clock trees miss their insertion and
+skew limits at the slow corner while they pass at the fast corner. The record check failed
+because `runs/signoff.csv` still held run r09's figures. Each miss is listed in
+`signoff/pending`, and the run is recorded in `runs/r17_closing_run.rst`.
 
-The ECO stage (`make eco`, `flow/eco.tcl`) repairs setup, hold and electrical limits on the
-routed database read back and routes the changed nets again. Its detailed route fails on
-wires that the first detailed route wrote (DRT-1010, run r12), which is listed as a fault of
-the router, so the GDS is built from the first detailed route, whose antenna repair runs
-within the same session. The flow as it stands (run r16, with the rebuffer runs removed and the
-trunk cells in their rows' orientation) reads -0.30 ns on 56 endpoints at the global route,
-against -1.11 ns for run r14, and has not been routed.
+The ECO stage (`flow/eco.tcl`) repairs the routed database at sign-off's extraction, the slow
+corner in one session and the fast corner in a second. It keeps the router's wires and routes
+again only the nets whose cells or pins changed. On a copy of run r17's routed database its
+slow pass ended with no router violation and no antenna net, and its fast pass stopped on
+clock nets that its own fanout repair had split, which the stage now leaves alone. It is not
+yet in the chain to the GDS.
 
 ## Targets and results
 
@@ -53,23 +51,25 @@ run and the RTL commit that gave it.
 | Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 61,381 | bench `+test=workload`, commit 6a3e817 |
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | bench `+test=workload`, commit 6a3e817 |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
-| Cells | planned 32,000, ceiling 64,000 | 62,567 (flat, after buffer removal) | run r09, commit 551265a |
-| Utilization at the floorplan | 52% | 52.11% (65% routed in run r14) | run r09, `make own-utilization`; run r14 final stage |
+| Cells | planned 32,000, ceiling 64,000 | 62,971 logic cells and 17,500 registers, as sign-off counts them | run r17 sign-off |
+| Utilization at the floorplan | 52% | 52.11% (64.8% routed in run r17) | run r09, `make own-utilization`; run r17 sign-off |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
-| clk_root setup, global route, slow corner at maximum RC | 0 | -1.105 ns (483 endpoints); -0.300 ns (56) with the present flow | runs r14, r16 |
-| Setup at sign-off, slow corner | 0 | -0.756 ns on 232 endpoints (func) | run r14, `signoff run --only slack` |
-| Hold at sign-off | 0 | -0.001 ns slow (1 endpoint), -0.041 ns fast (38), scan inputs only | run r14, `signoff run --only slack` |
-| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 2.47 to 3.62 ns root, 2.48 to 3.48 ns half, 2.74 to 3.10 ns quarter | run r14, `make own-clocks-slow` |
-| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.87 ns root, 0.73 ns half, 0.76 ns root to half; fast: 0.41, 0.31 and 0.33 ns | run r14, `make own-clocks-slow`, `own-clocks-fast` |
-| Routing | no overflow, no violations, no shorts | 0 overflow, 0 router violations, 1 supply short under a trunk buffer | run r14, `signoff run --only routing` |
-| Antennas | none | 0 nets | run r14, `signoff run --only antenna` |
-| Electrical limits | none over | 65 pins over slew, 1 over load, 21 clock pins over fanout | run r14, `signoff run --only electrical` |
-| Static IR drop | 3% per rail | passes, at 77.6 mW on the workload | run r09, `signoff run` |
-| DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r09, `signoff run` |
-| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r09, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 items on the RTL (gate simulation last run on r09) | CI dry run of commit aa8ef77 |
-| Coverage | 90% of lines and branches | passes | CI dry run of commit aa8ef77 |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (one survivor equivalent, four no port shows), control passes | CI dry run of commit aa8ef77, `signoff run --only mutants` |
+| clk_root setup, global route, slow corner at maximum RC | 0 | -0.300 ns (56 endpoints) | run r17 |
+| Setup at sign-off | 0 | 0.020 ns slow, 3.02 ns typical, 3.34 ns fast (func); shift passes | run r17, `make signoff` |
+| Hold at sign-off | 0 | 0.024 ns slow, -0.007 ns typical (1 endpoint), -0.019 ns fast (5 scan data inputs), both modes | run r17, `make signoff` |
+| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 2.09 to 3.21 ns root, 2.48 to 3.32 ns half, 2.53 to 2.89 ns quarter | run r17, `make own-clocks-slow` |
+| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.88 ns root, 0.57 ns half, 0.69 ns root to half, 0.71 ns half to root; fast: 0.39, 0.26 and 0.30 ns | run r17, `make own-clocks-slow`, `own-clocks-fast` |
+| Clock pairs | setup and hold met for every pair | all pass at slow; clk_root to clk_root hold -0.018 ns at fast | run r17, `runs/reports/clock_pairs.rpt` |
+| Routing | no overflow, no violations, no shorts | 0 overflow, 0 router violations, 0 shorts | run r17, `make signoff` |
+| Antennas | none | 1 net (ratio 209.6 against 200) | run r17, `make signoff` |
+| Electrical limits | none over | 111 pins over slew (scan enable), 1 over load (64.56 fF against 64), 20 clock pins over fanout | run r17, `make signoff` |
+| Static IR drop | 3% per rail | 0.19% (VSS), 0.12% (VDD), at 87.0 mW on the workload | run r17, `make signoff` |
+| DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r17, `make signoff` |
+| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r17, `make own-scan-shift` |
+| Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r17, `make signoff` |
+| Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | run r17, `make signoff` |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (one survivor equivalent, four no port shows), control passes | run r17, `make signoff` |
+| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.152 ns worst (slow hold), LEF and GDS match | run r17, `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
 `runs/runs.rst`, and the last full sign-off run's figures in `runs/signoff.csv`.
@@ -89,13 +89,14 @@ Closed so far: the specification, interface and integration documents, the desig
 bit-accurate reference model and its cases, the full-size RTL of every unit with the CFO
 estimate by despreading the header, the top-level testbench with its CFO latency check, the
 constraints of both modes, the flow from synthesis to GDS with a designed clock distribution
-and antenna repair within the detailed route, antennas at sign-off, the floorplan check, the
-reset report on RTL and on the r09 netlist with annotated delays (its forwarded clocks' cone
-only), the abstract test on the r09 views, the project's own checks and CI.
+and antenna repair within the detailed route, setup at sign-off, DRC, LVS, IR drop, the
+floorplan check, the hand-off views built by `make views` from run r17 with the abstract test
+passing on them, the clock-pair and reset reports of run r17, the project's own checks except
+the slow corner's clock report, and CI.
 
-Open: setup and hold at sign-off, electrical limits, the clock trees' insertion and skew at the
-slow corner, the supply short of run r14, the ECO stage on the routed database (a fault of the
-router), the views and the release, and the items of `signoff/pending`.
+Open: hold at the fast and typical corners, electrical limits, one antenna net, the mutant
+score, the clock trees' insertion and skew at the slow corner, the ECO stage in the chain to
+the GDS, the release, and the items of `signoff/pending`.
 
 ## Layout of the repository
 
@@ -127,7 +128,7 @@ with a line `N passed, N failed`.
 
 The stage targets are `make synth`, `make floorplan`, `make place`, `make clock` (scan chains,
 clock trees and timing repair), `make route`, `make gds` (from the detailed route), `make eco` (the
-ECO stage on the routed database, outside the chain to the GDS) and `make views` (GDS, LEF, Liberty at
+ECO stage on the routed database, outside the chain to the GDS so far) and `make views` (GDS, LEF, Liberty at
 the slow and fast corners, netlist, SPEF and SDC in `build/bight_sync/views/`). A stage reruns
 when the content of its inputs changes. `make signoff` rebuilds the block to GDS from a clean
 checkout, runs `signoff run signoff/bight_sync.toml` in full, and then `make own-checks`: the

@@ -84,7 +84,12 @@ foreach net [$block getNets] {
         lappend clock_nets $net
     }
 }
+# The mode pins are released for the repair. With them under case analysis the repair found
+# no slew miss on the scan enable nets (trial r17e), where sign-off reads 3.2 ns against
+# 2.5 ns (run r17).
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 foreach net $clock_nets {
     $net setDoNotTouch 0
 }

@@ -38,8 +38,8 @@ The ECO stage (`flow/eco.tcl`) repairs the routed database at sign-off's extract
 corner in one session and the fast corner in a second. It keeps the router's wires and routes
 again only the nets whose cells or pins changed. On a copy of run r17's routed database its
 slow pass ended with no router violation and no antenna net, and its fast pass stopped on
-clock nets that its own fanout repair had split, which the stage now leaves alone. It is not
-yet in the chain to the GDS.
+clock nets that its own fanout repair had split, which the stage now leaves alone. The GDS
+is built from the ECO's result since run r18.
 
 ## Targets and results
 
@@ -127,8 +127,8 @@ placement with the floorplan check, and `signoff run --early` on the placed data
 with a line `N passed, N failed`.
 
 The stage targets are `make synth`, `make floorplan`, `make place`, `make clock` (scan chains,
-clock trees and timing repair), `make route`, `make gds` (from the detailed route), `make eco` (the
-ECO stage on the routed database, outside the chain to the GDS so far) and `make views` (GDS, LEF, Liberty at
+clock trees and timing repair), `make route`, `make eco` (the ECO stage on the
+routed database, slow and fast corner), `make gds` (from the ECO's result) and `make views` (GDS, LEF, Liberty at
 the slow and fast corners, netlist, SPEF and SDC in `build/bight_sync/views/`). A stage reruns
 when the content of its inputs changes. `make signoff` rebuilds the block to GDS from a clean
 checkout, runs `signoff run signoff/bight_sync.toml` in full, and then `make own-checks`: the

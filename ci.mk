@@ -64,8 +64,10 @@ own-utilization: $(BUILD_DIR)/6_final.odb
 # ---- Full sign-off ----
 # Rebuilds the block to GDS, runs every check of the command in both modes and corners,
 # and then the project's own checks. A failing own check does not stop the others.
+# SIGNOFF_FLAGS takes --release and --record for a closing run.
+SIGNOFF_FLAGS ?=
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full | tee $(BUILD_DIR)/reports/signoff.log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full | tee $(BUILD_DIR)/reports/signoff.log
 	@$(MAKE) --no-print-directory own-checks
 
 ci:

@@ -38,8 +38,9 @@ The ECO stage (`flow/eco.tcl`) repairs the routed database at sign-off's extract
 corner in one session and the fast corner in a second. It keeps the router's wires and routes
 again only the nets whose cells or pins changed. On a copy of run r17's routed database its
 slow pass ended with no router violation and no antenna net, and its fast pass stopped on
-clock nets that its own fanout repair had split, which the stage now leaves alone. The GDS
-is built from the ECO's result since run r18.
+clock nets that its own fanout repair had split, which the stage now leaves alone. In run r18
+the fast pass stopped the same way with the clock nets held, so the GDS is built from the
+slow pass, and the fast pass (`make eco-fast`) stands outside the chain.
 
 ## Targets and results
 
@@ -68,7 +69,7 @@ run and the RTL commit that gave it.
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r17, `make own-scan-shift` |
 | Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r17, `make signoff` |
 | Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | run r17, `make signoff` |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (one survivor equivalent, four no port shows), control passes | run r17, `make signoff` |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (two survivors equivalent, three shown at no port in legal use), control 17 of 20 | run r17, `make signoff` |
 | Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.152 ns worst (slow hold), LEF and GDS match | run r17, `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
@@ -127,8 +128,8 @@ placement with the floorplan check, and `signoff run --early` on the placed data
 with a line `N passed, N failed`.
 
 The stage targets are `make synth`, `make floorplan`, `make place`, `make clock` (scan chains,
-clock trees and timing repair), `make route`, `make eco` (the ECO stage on the
-routed database, slow and fast corner), `make gds` (from the ECO's result) and `make views` (GDS, LEF, Liberty at
+clock trees and timing repair), `make route`, `make eco` (the ECO stage's slow pass on
+the routed database), `make eco-fast` (its fast pass, outside the chain), `make gds` (from the slow pass) and `make views` (GDS, LEF, Liberty at
 the slow and fast corners, netlist, SPEF and SDC in `build/bight_sync/views/`). A stage reruns
 when the content of its inputs changes. `make signoff` rebuilds the block to GDS from a clean
 checkout, runs `signoff run signoff/bight_sync.toml` in full (`SIGNOFF_FLAGS="--release --record"`

@@ -64,7 +64,7 @@ own-utilization: $(BUILD_DIR)/6_final.odb
 # ---- Full sign-off ----
 # Rebuilds the block to GDS, runs every check of the command in both modes and corners,
 # and then the project's own checks. A failing own check does not stop the others.
-# SIGNOFF_FLAGS takes --release and --record for a closing run.
+# SIGNOFF_FLAGS takes --record for a closing run, or --release in a run of its own after it.
 SIGNOFF_FLAGS ?=
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full | tee $(BUILD_DIR)/reports/signoff.log

@@ -132,8 +132,9 @@ clock trees and timing repair), `make route`, `make eco` (the ECO stage's slow p
 the routed database), `make eco-fast` (its fast pass, outside the chain), `make gds` (from the slow pass) and `make views` (GDS, LEF, Liberty at
 the slow and fast corners, netlist, SPEF and SDC in `build/bight_sync/views/`). A stage reruns
 when the content of its inputs changes. `make signoff` rebuilds the block to GDS from a clean
-checkout, runs `signoff run signoff/bight_sync.toml` in full (`SIGNOFF_FLAGS="--release --record"`
-applies the release bars and writes the figures to `runs/signoff.csv`), and then `make own-checks`: the
+checkout, runs `signoff run signoff/bight_sync.toml` in full (`SIGNOFF_FLAGS=--record` writes
+the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of
+its own, since a release compares the figures with that record), and then `make own-checks`: the
 reset-edge and four-state Icarus checks, the scan shift simulation of the final netlist, the
 worst setup and hold slack for each clock pair at the slow and fast corners, the clock insertion
 and skew report at both corners, and utilization. `make unit-timing UNIT=name` times one unit

@@ -39,8 +39,9 @@ corner in one session and the fast corner in a second. It keeps the router's wir
 again only the nets whose cells or pins changed. On a copy of run r17's routed database its
 slow pass ended with no router violation and no antenna net, and its fast pass stopped on
 clock nets that its own fanout repair had split, which the stage now leaves alone. In run r18
-the fast pass stopped the same way with the clock nets held, so the GDS is built from the
-slow pass, and the fast pass (`make eco-fast`) stands outside the chain.
+the slow pass left 33 clock nets open, which the fast pass's detailed route then stopped on,
+so both passes (`make eco`, `make eco-fast`) stand outside the chain and the GDS is built from
+the detailed route.
 
 ## Targets and results
 
@@ -128,8 +129,8 @@ placement with the floorplan check, and `signoff run --early` on the placed data
 with a line `N passed, N failed`.
 
 The stage targets are `make synth`, `make floorplan`, `make place`, `make clock` (scan chains,
-clock trees and timing repair), `make route`, `make eco` (the ECO stage's slow pass on
-the routed database), `make eco-fast` (its fast pass, outside the chain), `make gds` (from the slow pass) and `make views` (GDS, LEF, Liberty at
+clock trees and timing repair), `make route`, `make eco` and `make eco-fast` (the ECO
+stage's slow and fast passes on the routed database, outside the chain), `make gds` (from the detailed route) and `make views` (GDS, LEF, Liberty at
 the slow and fast corners, netlist, SPEF and SDC in `build/bight_sync/views/`). A stage reruns
 when the content of its inputs changes. `make signoff` rebuilds the block to GDS from a clean
 checkout, runs `signoff run signoff/bight_sync.toml` in full (`SIGNOFF_FLAGS=--record` writes

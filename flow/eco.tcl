@@ -82,9 +82,8 @@ foreach net [$block getNets] {
         lappend clock_nets $net
     }
 }
-# The mode pins stay under case analysis. Released, they made the repair count scan data
-# pins and buffer 122 nets for fanout, and one such buffer cost 0.85 ns of setup on the
-# routed spill pass divider (run r18).
+# The mode pins stay under case analysis. Released, they made the repair buffer 122 nets for
+# fanout, against 25 with them held (run r18, trial r18e).
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 foreach net $clock_nets {
     $net setDoNotTouch 0

@@ -427,8 +427,11 @@ names the change and the check that settles it.
        see 3.2 ns of slew at their scan enable against 2.507 ns (run r17).
      - Low
      - None yet. The nets are timed only in the shift mode at 25 MHz, and
-       the driver must be resized on the routed database.
-     - The electrical check of sign-off, listed in the pending list.
+       the driver must be resized on the routed database. The flow's
+       ``repair_design`` leaves them while ``scan_en`` is under case
+       analysis (trial r18e).
+     - The electrical check of sign-off, listed in the pending list (127
+       pins on run r18).
    * - K8
      - The antenna rounds of the detailed route stop after three rounds,
        and one clock gate input (``gate_copy_591``, Metal3, ratio 209.6
@@ -437,7 +440,8 @@ names the change and the check that settles it.
      - Low
      - None yet. The stage reports the net in ``5_2_antennas.rpt`` but
        does not fail on it.
-     - The antenna check of sign-off, listed in the pending list.
+     - The antenna check of sign-off. On run r18 the rounds found 63, 6, 2
+       and 0 nets, and the check passes.
    * - K9
      - The clock fanout misses were thought to come from the removal of
        delay chains (finding K6). On runs r14 to r17 all clock pins over
@@ -449,8 +453,9 @@ names the change and the check that settles it.
        of its own type, each driving a group of nearby loads (after run
        r17). Tried from the r16 database to the end of the tree stages, no
        clock driver exceeds 8 loads, with 0.03 ns more slow-corner
-       insertion and skew. Not yet routed.
-     - The fanout check of sign-off on the next closing run.
+       insertion and skew.
+     - The fanout check of sign-off on run r18 finds no clock pin over the
+       limit.
    * - K10
      - The netlist reset simulation read its SDF from the nominal
        extraction, so at the fast corner the forwarded clocks left 0.15 ns
@@ -460,3 +465,18 @@ names the change and the check that settles it.
        RC, as the timing models are.
      - ``make reset-clocks-report`` on run r17. The models' forwarded
        arrivals lie within 0.02 ns of the simulated delays at both corners.
+   * - K11
+     - The ECO's slow pass left 33 clock nets open and 71 clock wires under
+       the Metal4 and Metal5 minimum area, and its fast pass's detailed
+       route stopped on the same nets with DRT-0206 (run r18). None of them
+       was routed again by the pass that found them, and a slow pass that
+       routed only 87 nets again (trial r18e) left 31 of the same nets open,
+       so the wires that the stage keeps through its extraction and puts
+       back are the likely cause. The ECO's fanout buffers were also judged without parasitics
+       on their new nets and cost 0.85 ns of setup once routed.
+     - High
+     - The ECO stands outside the chain to the GDS again, and the GDS is
+       built from the detailed route. The cause of the opens is not yet
+       found.
+     - The routing and LVS checks of sign-off on the slow pass's database
+       of run r18, and trial r18e.

@@ -226,6 +226,17 @@ marked as not run.
      - 0 (sign-off DRC and router), 1 antenna net
      - 1.41
      - r17_closing_run.rst
+   * - r18
+     - 6a3e817
+     - 28
+     - GDS and full sign-off, ``make signoff`` from a clean clone of 8275fbb; the ECO in the chain left 33 clock nets open, so the GDS was built again from the detailed route (4620c92)
+     - -0.154 at sign-off (slow, maximum RC), 1 endpoint
+     - -0.154 at sign-off
+     - 1,375 buffers; -0.005 ns at sign-off on 1 endpoint (fast)
+     - 0
+     - DRC_CELL
+     - 1.41
+     - r18_closing_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -16,32 +16,34 @@ bodies and responses to the transform block, and combines the returned carriers 
 by maximum-ratio combining with a block exponent. Ten SRAM macros hold the frame buffers and the
 responses, and a register ring node on its own clock holds configuration and status.
 
-![Routed layout, Metal2 to Metal4](runs/images/r17_routed.png)
+![Routed layout, Metal2 to Metal4](runs/images/r18_routed.png)
 
-The picture shows the routed block of run r17, Metal2 (blue), Metal3 (green) and Metal4
+The picture shows the routed block of run r18, Metal2 (blue), Metal3 (green) and Metal4
 (orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is drawn
 from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
-The block is not signed off. Run r17 is `make signoff` on a clean clone of commit 6377e56
-(RTL 6a3e817) with eight threads, and its verdict is SIGNOFF FAIL. Setup passes in both modes
-at every corner (worst 0.020 ns at the slow corner), and DRC, LVS, IR drop (0.19%), power,
-the testbench on RTL and netlists, coverage, equivalence, the comparison with the RTL, the
-crossings and the constraints pass. Hold misses by 0.019 ns on five scan data inputs at the
-fast corner, 132 pins break electrical limits (scan enable slew, one SRAM output load, and 20
-clock pins over the fanout limit that the tree builder left), one net breaks the antenna
-ratio, the mutant score is 25 of 30 against 26, and the clock trees miss their insertion and
-skew limits at the slow corner while they pass at the fast corner. The record check failed
-because `runs/signoff.csv` still held run r09's figures. Each miss is listed in
-`signoff/pending`, and the run is recorded in `runs/r17_closing_run.rst`.
+The block is not signed off. Run r18 is `make signoff` on a clean clone of commit 8275fbb
+(RTL 6a3e817) with eight threads. The ECO stage, then in the chain to the GDS, left 33 clock
+nets open, so the final database was built again from the detailed route (commit 4620c92) and
+`make signoff SIGNOFF_FLAGS=--record` was run on it in the same clone. Its verdict
+had not been given when this was written, because its DRC check had not ended. Setup misses by 0.154 ns on one spill pass endpoint at the slow corner, and hold
+by 0.005 ns on one clk_q to clk_h endpoint at the fast corner. No net breaks the antenna ratio
+and no clock pin is over the fanout limit, while 127 scan enable pins are over the slew limit
+and 11 pins over the fanout limit. Routing, LVS, IR drop (0.13%), power, the testbench, coverage,
+equivalence, the crossings and the constraints pass. The antenna check failed only
+because the pending list still held a row for the antenna net of run r17, with nothing under
+it, and the row is removed. The mutant score is 25 of 30 against 26, and none of the five survivors shows at
+a port in legal use. The clock trees miss their insertion limits and the
+clk_root skew limit at the slow corner, and pass at the fast corner. Each miss is listed in
+`signoff/pending`, and the run is recorded in `runs/r18_closing_run.rst`.
 
 The ECO stage (`flow/eco.tcl`) repairs the routed database at sign-off's extraction, the slow
-corner in one session and the fast corner in a second. It keeps the router's wires and routes
-again only the nets whose cells or pins changed. On a copy of run r17's routed database its
-slow pass ended with no router violation and no antenna net, and its fast pass stopped on
-clock nets that its own fanout repair had split, which the stage now leaves alone. In run r18
-the slow pass left 33 clock nets open, which the fast pass's detailed route then stopped on,
-so both passes (`make eco`, `make eco-fast`) stand outside the chain and the GDS is built from
-the detailed route.
+corner in one session and the fast corner in a second, keeps the router's wires through the
+extraction, and routes again only the nets whose cells or pins changed. In run r18 its slow
+pass left 33 clock nets open and lost 0.85 ns of setup on its own fanout buffers, and the fast
+pass's detailed route stopped on the open nets (DRT-0206). Both passes (`make eco`,
+`make eco-fast`) therefore stand outside the chain, and the GDS is built from the detailed
+route.
 
 ## Targets and results
 
@@ -54,24 +56,24 @@ run and the RTL commit that gave it.
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | bench `+test=workload`, commit 6a3e817 |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
 | Cells | planned 32,000, ceiling 64,000 | 62,971 logic cells and 17,500 registers, as sign-off counts them | run r17 sign-off |
-| Utilization at the floorplan | 52% | 52.11% (64.8% routed in run r17) | run r09, `make own-utilization`; run r17 sign-off |
+| Utilization at the floorplan | 52% | 51.98% (64.8% on the final database) | run r18, `make own-utilization` |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
-| clk_root setup, global route, slow corner at maximum RC | 0 | -0.300 ns (56 endpoints) | run r17 |
-| Setup at sign-off | 0 | 0.020 ns slow, 3.02 ns typical, 3.34 ns fast (func); shift passes | run r17, `make signoff` |
-| Hold at sign-off | 0 | 0.024 ns slow, -0.007 ns typical (1 endpoint), -0.019 ns fast (5 scan data inputs), both modes | run r17, `make signoff` |
-| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 2.09 to 3.21 ns root, 2.48 to 3.32 ns half, 2.53 to 2.89 ns quarter | run r17, `make own-clocks-slow` |
-| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.88 ns root, 0.57 ns half, 0.69 ns root to half, 0.71 ns half to root; fast: 0.39, 0.26 and 0.30 ns | run r17, `make own-clocks-slow`, `own-clocks-fast` |
-| Clock pairs | setup and hold met for every pair | all pass at slow; clk_root to clk_root hold -0.018 ns at fast | run r17, `runs/reports/clock_pairs.rpt` |
-| Routing | no overflow, no violations, no shorts | 0 overflow, 0 router violations, 0 shorts | run r17, `make signoff` |
-| Antennas | none | 1 net (ratio 209.6 against 200) | run r17, `make signoff` |
-| Electrical limits | none over | 111 pins over slew (scan enable), 1 over load (64.56 fF against 64), 20 clock pins over fanout | run r17, `make signoff` |
-| Static IR drop | 3% per rail | 0.19% (VSS), 0.12% (VDD), at 87.0 mW on the workload | run r17, `make signoff` |
-| DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r17, `make signoff` |
-| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r17, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r17, `make signoff` |
+| clk_root setup, global route, slow corner at maximum RC | 0 | -0.208 ns (73 endpoints) | run r18 |
+| Setup at sign-off | 0 | -0.154 ns slow (1 endpoint), 2.94 ns typical, 3.27 ns fast (func); shift passes | run r18, `make signoff` |
+| Hold at sign-off | 0 | 0.101 ns slow, 0.044 ns typical, -0.005 ns fast (1 endpoint, clk_q to clk_h) in func; shift passes (0.014 ns fast) | run r18, `make signoff` |
+| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 2.09 to 3.20 ns root, 2.45 to 3.27 ns half, 2.40 to 2.76 ns quarter | run r18, `make own-clocks-slow` |
+| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.88 ns root, 0.56 ns half, 0.10 ns quarter, crossings at most 0.56 ns; fast: 0.39, 0.25 and 0.05 ns | run r18, `make own-clocks-slow`, `own-clocks-fast` |
+| Clock pairs | setup and hold met for every pair | clk_root to clk_root setup -0.103 ns at slow, clk_q to clk_h hold -0.009 ns at fast, the others pass | run r18, `runs/reports/clock_pairs.rpt` |
+| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations, sign-off routing check passes | run r18, `make signoff` |
+| Antennas | none | 0 nets | run r18, `make signoff` and `signoff run --only antenna` |
+| Electrical limits | none over | 127 pins over slew (scan enable), 0 over load, 11 over fanout (13 loads), no clock pin | run r18, `make signoff` |
+| Static IR drop | 3% per rail | 0.13% (VSS), 0.09% (VDD), at 87.1 mW on the workload | run r18, `make signoff` |
+| DRC and LVS | clean | LVS passes (SRAM macros read as black boxes); DRC had not ended when this was written | run r18, `make signoff`; DRC clean on run r17 |
+| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r18, `make own-scan-shift` |
+| Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r18, `make signoff` |
 | Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | run r17, `make signoff` |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (two survivors equivalent, three shown at no port in legal use), control 17 of 20 | run r17, `make signoff` |
-| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.152 ns worst (slow hold), LEF and GDS match | run r17, `make abstract-test` |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 (two survivors equivalent, three shown at no port in legal use), control passes | run r18, `make signoff` |
+| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.153 ns worst (slow hold), LEF and GDS match | run r18, `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
 `runs/runs.rst`, and the last full sign-off run's figures in `runs/signoff.csv`.
@@ -90,15 +92,17 @@ because the divider's own bits reached it 3 ns early (run r09).
 Closed so far: the specification, interface and integration documents, the design review, the
 bit-accurate reference model and its cases, the full-size RTL of every unit with the CFO
 estimate by despreading the header, the top-level testbench with its CFO latency check, the
-constraints of both modes, the flow from synthesis to GDS with a designed clock distribution
-and antenna repair within the detailed route, setup at sign-off, DRC, LVS, IR drop, the
-floorplan check, the hand-off views built by `make views` from run r17 with the abstract test
-passing on them, the clock-pair and reset reports of run r17, the project's own checks except
-the slow corner's clock report, and CI.
+constraints of both modes, the flow from synthesis to GDS with a designed clock distribution,
+split tree buffers and antenna repair within the detailed route, antennas, routing, LVS, IR
+drop, the floorplan check, the hand-off views built by `make views` from run r18 with the
+abstract test passing on them, the clock-pair and reset reports of run r18, the project's own
+checks except the slow corner's clock report, and CI.
 
-Open: hold at the fast and typical corners, electrical limits, one antenna net, the mutant
-score, the clock trees' insertion and skew at the slow corner, the ECO stage in the chain to
-the GDS, the release, and the items of `signoff/pending`.
+Open: setup at the slow corner and hold at the fast corner (one endpoint each), electrical
+limits, the mutant score, the clock trees' insertion and clk_root skew at the slow corner, the
+ECO stage, which leaves clock nets open and stands outside the chain to the GDS, the release
+(`signoff run --release` has not been run and no version is tagged), and the items of
+`signoff/pending`.
 
 ## Layout of the repository
 

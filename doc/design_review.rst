@@ -468,15 +468,20 @@ names the change and the check that settles it.
    * - K11
      - The ECO's slow pass left 33 clock nets open and 71 clock wires under
        the Metal4 and Metal5 minimum area, and its fast pass's detailed
-       route stopped on the same nets with DRT-0206 (run r18). None of them
-       was routed again by the pass that found them, and a slow pass that
-       routed only 87 nets again (trial r18e) left 31 of the same nets open,
-       so the wires that the stage keeps through its extraction and puts
-       back are the likely cause. The ECO's fanout buffers were also judged without parasitics
-       on their new nets and cost 0.85 ns of setup once routed.
+       route stopped on the same nets with DRT-0206 (run r18). All 27 nets
+       of that stop carry the ``clock_trunk`` non-default rule. A slow pass
+       that routed only 87 nets again (trial r18e) changed the wires of all
+       79 nets under that rule and left 31 of them open, while the wires
+       that the stage keeps through its extraction and puts back came out
+       unchanged (the DEF of the detailed route, written before and after,
+       is the same). The stage's incremental routes therefore rewrite the
+       non-default-rule nets. The ECO's fanout buffers were also judged
+       without parasitics on their new nets and cost 0.85 ns of setup once
+       routed.
      - High
      - The ECO stands outside the chain to the GDS again, and the GDS is
-       built from the detailed route. The cause of the opens is not yet
+       built from the detailed route. Which of the incremental global or
+       detailed route rewrites the non-default-rule nets is not yet
        found.
      - The routing and LVS checks of sign-off on the slow pass's database
        of run r18, and trial r18e.

@@ -82,9 +82,8 @@ So the slow pass left 33 clock nets open and 71 clock wires under the minimum
 area, and the fast pass's router stopped on the same nets. The clock nets are
 held during ``repair_design``, and a probe of the fast pass found that none of
 the failing nets was among the nets it routed again and that no cell was
-flipped in place. The open nets are therefore nets whose wires were kept
-through the extraction and put back, and the way their wires are put back is
-the likely cause. That was not proven in this run. The final table of the slow
+flipped in place. All 27 nets of the stop carry the ``clock_trunk``
+non-default rule, which 79 nets of the block carry (section 3). The final table of the slow
 pass read -0.846 ns on the same spill pass endpoint: a fanout buffer of the
 ECO drives loads up to 1 mm away, and setup repair had judged its new nets
 without parasitics (``EST-0027``, wire load models).
@@ -107,8 +106,16 @@ repair judged without parasitics.
 way, with 31 clock nets open (``clock_split_net_6``, ``clock_split_net_5`` and
 the others of the slow pass) and 66 Metal4 and Metal5 minimum-area markers on
 clock wires, although the trial routed only 87 nets again. The opens therefore
-come from the stage's handling of the wires that it does not route again, and
-not from the repair.
+do not come from the repair.
+
+The DEF of this run's detailed route was written before and after the stage's
+keeping of the wires, its extraction and the return of the kept wires, and the
+two files are the same. Between the detailed route and the trial's slow pass
+223 nets changed their wires: the 87 that were routed again, and every one of
+the 79 nets under the ``clock_trunk`` non-default rule. So the stage's
+incremental global or detailed route rewrites the non-default-rule nets,
+whether or not they were marked to be routed again, and leaves some of them
+open. Which of the two does it was not found in this run.
 
 4. Sign-off
 -----------

@@ -111,8 +111,9 @@ do not come from the repair.
 The DEF of this run's detailed route was written before and after the stage's
 keeping of the wires, its extraction and the return of the kept wires, and the
 two files are the same. Between the detailed route and the trial's slow pass
-223 nets changed their wires: the 87 that were routed again, and every one of
-the 79 nets under the ``clock_trunk`` non-default rule. So the stage's
+223 nets changed their wires. They include every one of the 79 nets under
+the ``clock_trunk`` non-default rule, besides the 87 nets that were routed
+again and the nets of its antenna rounds. So the stage's
 incremental global or detailed route rewrites the non-default-rule nets,
 whether or not they were marked to be routed again, and leaves some of them
 open. Which of the two does it was not found in this run.

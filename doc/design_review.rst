@@ -480,8 +480,9 @@ names the change and the check that settles it.
        routed.
      - High
      - The ECO stands outside the chain to the GDS again, and the GDS is
-       built from the detailed route. Which of the incremental global or
-       detailed route rewrites the non-default-rule nets is not yet
-       found.
+       built from the detailed route. An incremental global route with no
+       change leaves the DEF unchanged, so the detailed route is the likely
+       step that rewrites the non-default-rule nets. It has not been run
+       alone on an unchanged database.
      - The routing and LVS checks of sign-off on the slow pass's database
        of run r18, and trial r18e.

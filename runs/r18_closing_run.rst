@@ -113,10 +113,11 @@ keeping of the wires, its extraction and the return of the kept wires, and the
 two files are the same. Between the detailed route and the trial's slow pass
 223 nets changed their wires. They include every one of the 79 nets under
 the ``clock_trunk`` non-default rule, besides the 87 nets that were routed
-again and the nets of its antenna rounds. So the stage's
-incremental global or detailed route rewrites the non-default-rule nets,
-whether or not they were marked to be routed again, and leaves some of them
-open. Which of the two does it was not found in this run.
+again and the nets of its antenna rounds. An incremental global
+route with no change leaves the DEF the same too. So the stage's detailed
+route is the likely step that rewrites the non-default-rule nets, whether or
+not they were marked to be routed again, and leaves some of them open. A
+detailed route alone on the unchanged database was not run.
 
 4. Sign-off
 -----------

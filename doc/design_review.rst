@@ -481,8 +481,9 @@ names the change and the check that settles it.
      - High
      - The ECO stands outside the chain to the GDS again, and the GDS is
        built from the detailed route. An incremental global route with no
-       change leaves the DEF unchanged, so the detailed route is the likely
-       step that rewrites the non-default-rule nets. It has not been run
-       alone on an unchanged database.
+       change leaves the DEF unchanged, and a detailed route on the
+       unchanged database rewrites all 79 non-default-rule nets, so the
+       ECO's detailed route must be kept off those nets or give them their
+       rule's guides. Not yet done.
      - The routing and LVS checks of sign-off on the slow pass's database
        of run r18, and trial r18e.

@@ -114,10 +114,14 @@ two files are the same. Between the detailed route and the trial's slow pass
 223 nets changed their wires. They include every one of the 79 nets under
 the ``clock_trunk`` non-default rule, besides the 87 nets that were routed
 again and the nets of its antenna rounds. An incremental global
-route with no change leaves the DEF the same too. So the stage's detailed
-route is the likely step that rewrites the non-default-rule nets, whether or
-not they were marked to be routed again, and leaves some of them open. A
-detailed route alone on the unchanged database was not run.
+route with no change leaves the DEF the same too. A detailed route on the
+unchanged database, after that incremental global route, began with 61
+violations, ended clean, and changed the wires of 81 nets, every one of the
+79 non-default-rule nets among them. So the stage's detailed route rewrites
+the non-default-rule nets whether or not they were marked to be routed again,
+and in the ECO passes some of them came out open. Whether the rewrite alone,
+with no repair, leaves nets open was not checked, since that database was
+written only as DEF.
 
 4. Sign-off
 -----------

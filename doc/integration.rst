@@ -444,7 +444,7 @@ The specification's static IR-drop limit of 3% belongs to this block alone,
 measured from its TopMetal1 pins. The drop of the chip's grid above those
 pins comes on top and is the chip's. On run r18 the static drop is 0.13% on
 VSS and 0.09% on VDD (1.6 mV and 1.1 mV at 1.2 V) at 87.1 mW, the power of the
-testbench's sustained workload. The activity comes from a simulation without cell delays, so
+testbench's sustained workload, of which 42.0 mW is in the clock network. The activity comes from a simulation without cell delays, so
 glitch power is not included.
 
 7. Open items

@@ -156,14 +156,18 @@ route are given below with the failing items.
    OPEN  mutants      1 of 2 items passed
          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
               equivalent)
-   DRC          had not ended when this record was written
+   PASS  drc          3 of 3 items passed, 7122 s
+   SIGNOFF FAIL bight_sync (not signed off): 25 passed; failed: antenna;
+         open: mutants, slack, electrical
 
 The electrical fanout items repeat at every corner and in both modes, and the
 slew items in both modes. No net breaks the antenna ratio: the check failed
 only on its pending row, which still named run r17's net. With the row removed
 (commit 03675d7), ``signoff run --only antenna`` on this run's database
-passes. Static IR drop is 0.13% on VSS and 0.09% on VDD at 87.1 mW. LVS
-passes with the SRAM macros as black boxes.
+passes. Static IR drop is 0.13% on VSS and 0.09% on VDD, and the power on the
+workload is 87.1 mW, 42.0 mW of it in the clock network. DRC (7,122 s) and LVS
+pass with the SRAM macros as black boxes. The run wrote its figures to
+``runs/signoff.csv`` (``--record``).
 
 Setup. The one failing endpoint is the saturation flag of the spill pass
 divider, 0.154 ns short. The flag ``i_finished`` drives 202 fF (0.81 ns),
@@ -219,9 +223,9 @@ The clock-pair report (``runs/reports/clock_pairs.rpt``) misses clk_root to
 clk_root setup at the slow corner (-0.103 ns) and clk_q to clk_h hold at the
 fast corner (-0.009 ns), and passes every other pair. The scan shift through all eight chains
 (17,500 flops), the four-state check, the reset edges on the RTL and
-utilization (51.98% at the floorplan, 64.8% on the final database) pass. These
+utilization (51.98% at the floorplan, 64.8% on the final database) pass. They
 were run by hand on the final database while the sign-off's DRC went on, and
-``make signoff`` runs them again after its verdict.
+``make signoff`` ran them again after its verdict with the same results.
 
 6. Before and after
 -------------------

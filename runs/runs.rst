@@ -234,7 +234,7 @@ marked as not run.
      - -0.154 at sign-off
      - 1,375 buffers; -0.005 ns at sign-off on 1 endpoint (fast)
      - 0
-     - DRC_CELL
+     - 0 (sign-off DRC and router), 0 antenna nets
      - 1.41
      - r18_closing_run.rst
 

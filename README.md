@@ -26,10 +26,10 @@ The block is not signed off. Run r18 is `make signoff` on a clean clone of commi
 (RTL 6a3e817) with eight threads. The ECO stage, then in the chain to the GDS, left 33 clock
 nets open, so the final database was built again from the detailed route (commit 4620c92) and
 `make signoff SIGNOFF_FLAGS=--record` was run on it in the same clone. Its verdict
-had not been given when this was written, because its DRC check had not ended. Setup misses by 0.154 ns on one spill pass endpoint at the slow corner, and hold
+is SIGNOFF FAIL: 25 checks passed, antenna failed, and mutants, slack and electrical are open. Setup misses by 0.154 ns on one spill pass endpoint at the slow corner, and hold
 by 0.005 ns on one clk_q to clk_h endpoint at the fast corner. No net breaks the antenna ratio
 and no clock pin is over the fanout limit, while 127 scan enable pins are over the slew limit
-and 11 pins over the fanout limit. Routing, LVS, IR drop (0.13%), power, the testbench, coverage,
+and 11 pins over the fanout limit. DRC, routing, LVS, IR drop (0.13%), power (87.1 mW), the testbench, coverage,
 equivalence, the crossings and the constraints pass. The antenna check failed only
 because the pending list still held a row for the antenna net of run r17, with nothing under
 it, and the row is removed. The mutant score is 25 of 30 against 26, and none of the five survivors shows at
@@ -55,7 +55,7 @@ run and the RTL commit that gave it.
 | Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 61,381 | bench `+test=workload`, commit 6a3e817 |
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | bench `+test=workload`, commit 6a3e817 |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
-| Cells | planned 32,000, ceiling 64,000 | 62,971 logic cells and 17,500 registers, as sign-off counts them | run r17 sign-off |
+| Cells | planned 32,000, ceiling 64,000 | 62,971 logic cells and 17,500 registers, as sign-off counts them | run r18 sign-off |
 | Utilization at the floorplan | 52% | 51.98% (64.8% on the final database) | run r18, `make own-utilization` |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
 | clk_root setup, global route, slow corner at maximum RC | 0 | -0.208 ns (73 endpoints) | run r18 |
@@ -68,10 +68,10 @@ run and the RTL commit that gave it.
 | Antennas | none | 0 nets | run r18, `make signoff` and `signoff run --only antenna` |
 | Electrical limits | none over | 127 pins over slew (scan enable), 0 over load, 11 over fanout (13 loads), no clock pin | run r18, `make signoff` |
 | Static IR drop | 3% per rail | 0.13% (VSS), 0.09% (VDD), at 87.1 mW on the workload | run r18, `make signoff` |
-| DRC and LVS | clean | LVS passes (SRAM macros read as black boxes); DRC had not ended when this was written | run r18, `make signoff`; DRC clean on run r17 |
+| DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r18, `make signoff` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r18, `make own-scan-shift` |
 | Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r18, `make signoff` |
-| Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | run r17, `make signoff` |
+| Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | run r18, `make signoff` |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 (two survivors equivalent, three shown at no port in legal use), control passes | run r18, `make signoff` |
 | Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.153 ns worst (slow hold), LEF and GDS match | run r18, `make abstract-test` |
 

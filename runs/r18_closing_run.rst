@@ -15,14 +15,15 @@ was found to leave clock nets open, so the chain was moved back to the GDS of
 the detailed route (commit 4620c92) and ``make signoff SIGNOFF_FLAGS=--record``
 was run again in the same clone. The stages up to the detailed route were not
 rebuilt, since their inputs did not change. No other flow run shared the
-machine; two ECO probes of four and eight threads ran beside it on copies of
-its databases.
+machine. Beside the sign-off ran the ECO trial r18e and its routing check,
+probes of the routed wires on copies of its databases (eight threads or
+fewer), and one CI run of 16 min.
 
 1. Flow
 -------
 
-The flow reached the global route in 17 min and ended the detailed route 72
-min later. The global route reads -0.208 ns on 73 endpoints (TNS -4.39 ns) at
+The flow ended the global route after 18 min and the detailed route 72 min
+later. The global route reads -0.208 ns on 73 endpoints (TNS -4.39 ns) at
 sign-off's maximum RC, with no overflow, and 1,375 hold buffers went in (1,176
 at the fast corner, 184 in the shift mode and 15 on the global route). The
 detailed route was clean after seven iterations, and its antenna rounds found
@@ -173,8 +174,9 @@ Setup. The one failing endpoint is the saturation flag of the spill pass
 divider, 0.154 ns short. The flag ``i_finished`` drives 202 fF (0.81 ns),
 a buf_4 with 10 loads on 305 fF (0.67 ns), an inverter on 152 fF (0.42 ns) and
 three buf_2 fanout buffers (1.11 ns), so 3.0 ns of the 7.8 ns data path go to
-fanning out one control flag over loads up to 1.1 mm apart. The flow's own final table reads it at
--0.103 ns, and the global route at -0.208 ns.
+fanning out one control flag over loads up to 1.1 mm apart. The flow's own
+final table reads it at -0.103 ns, and the global route read -0.208 ns at its
+worst endpoint.
 
 Hold. The one failing endpoint is a clk_q to clk_h input of the frame buffer
 packer, 0.005 ns short at the fast corner, from ``north/smp_b_valid``.
@@ -185,8 +187,8 @@ found no slew violation on these nets while the timing report before it
 listed them. The ECO run with the mode pins released repaired them, but its
 database had open clock nets (section 2).
 
-Fanout. The 11 pins drive 13 loads each and were left by the flow's slew
-repair (``load_slew`` buffers). No clock pin is over the limit, which the
+Fanout. The 11 pins drive 13 loads each. They are outputs of ``load_slew``
+buffers, which the flow's electrical repair inserts. No clock pin is over the limit, which the
 tree stage's split of tree buffers achieved.
 
 5. Own checks

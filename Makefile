@@ -92,11 +92,11 @@ $(BUILD_DIR)/3_3_place.odb: $(STAMPS)/detail_place.sha
 	$(call openroad_stage,detail_place)
 
 # ---- Scan and clock trees ----
-$(STAMPS)/scan_chains.sha: $(BUILD_DIR)/3_3_place.odb flow/scan_chains.tcl $(STAGE) $(SDC) FORCE
+$(STAMPS)/scan_chains.sha: $(BUILD_DIR)/3_3_place.odb flow/scan_chains.tcl flow/mode_free_repair.tcl $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/4_1_scan_chains.odb: $(STAMPS)/scan_chains.sha
 	$(call openroad_stage,scan_chains)
 
-$(STAMPS)/clock_tree.sha: $(BUILD_DIR)/4_1_scan_chains.odb flow/clock_tree.tcl $(STAGE) $(SDC) FORCE
+$(STAMPS)/clock_tree.sha: $(BUILD_DIR)/4_1_scan_chains.odb flow/clock_tree.tcl flow/mode_free_repair.tcl $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/4_2_clock_tree.odb: $(STAMPS)/clock_tree.sha
 	$(call openroad_stage,clock_tree)
 

@@ -160,6 +160,15 @@ foreach gate $gates {
 }
 puts "clock gates [llength $gates], copies added $copies"
 detailed_placement -max_displacement $legal_displacement
+
+# ---- Scan enable of the copies ----
+# Each copy joins its gate's scan enable net, which then drove up to 47 pins at 3.2 ns of slew
+# in run r18. Those nets get their buffers here, and the mode pins go back under case analysis.
+source flow/mode_free_repair.tcl
+repair_design_mode_pins_free $block
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 
 # ---- Trees ----

@@ -34,6 +34,49 @@ repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 # corner (64 fF). The margins leave room for the clock tree, hold buffers and routed wires,
 # which took write_data of the frame buffer packer to 377 fF against 300 fF (run r09).
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# ---- Macro pin fanout ----
+# Repair leaves nets into the frame buffers' write mask pins with up to 13 loads against the
+# kit's fanout limit of 8 (run r18: 11 nets, load_slew15764 among them). Their macro pins are
+# split here by position into groups of eight at most, each behind a buffer at its center.
+set fanout_limit 8
+set split_nets 0
+set split_buffers 0
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set loads {}
+    set macro_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend macro_loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+            }
+        }
+    }
+    if {[llength $loads] <= $fanout_limit || [llength $macro_loads] < 2} {
+        continue
+    }
+    set macro_loads [lsort -integer -index 0 [lsort -integer -index 1 $macro_loads]]
+    set groups [expr {([llength $macro_loads] + $fanout_limit - 1) / $fanout_limit}]
+    set size [expr {([llength $macro_loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $macro_loads]} {incr first $size} {
+        set group [lrange $macro_loads $first [expr {$first + $size - 1}]]
+        set x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+        set y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+        set pins [lmap load $group {sta::find_pin "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"}]
+        set units [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] -load_pins $pins \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -buffer_name macro_fanout_$split_buffers -net_name macro_fanout_net_$split_buffers
+        incr split_buffers
+    }
+    incr split_nets
+}
+puts "macro pin fanout: $split_nets nets split over $split_buffers buffers"
 global_connect
 
 report_design_area

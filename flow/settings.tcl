@@ -141,7 +141,8 @@ set setup_margin          0.0
 set setup_repair_tns      100
 # Runs of this many single-load rebuffer cells or more are removed after each setup repair.
 set rebuffer_run_limit    4
-set hold_margin           0.05
+# Run r18 missed fast-corner hold by 0.005 ns on one clk_q to clk_h endpoint at 0.05.
+set hold_margin           0.07
 
 # ---- Routing ----
 set route_layer_bottom    Metal2

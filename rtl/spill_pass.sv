@@ -84,10 +84,10 @@ module spill_pass (
   logic [31:0]        tap_value;
   logic [8:0]         tap_delta;
   logic               tap_used;
-  logic [31:0]        tap_magnitude_i;
   logic [31:0]        tap_magnitude_q;
-  logic               tap_negative_i;
   logic               tap_negative_q;
+  logic [31:0]        divide_magnitude;
+  logic               divide_negative;
   logic [4:0]         pushed_count;
   logic               coefficients_ready;
   logic [8:0]         max_delta;
@@ -123,8 +123,8 @@ module spill_pass (
   assign done_i        = divider_done & ~divide_q;
   assign done_q        = divider_done & divide_q;
   assign divider_start = start_i | start_q;
-  assign magnitude     = i_finished ? tap_magnitude_q : tap_magnitude_i;
-  assign negative      = i_finished ? tap_negative_q : tap_negative_i;
+  assign magnitude     = divide_magnitude;
+  assign negative      = divide_negative;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -226,11 +226,15 @@ module spill_pass (
       end
     end
 
+    // Divider operand
+    // The I part is loaded with the product and the Q part when the I part is done, so the
+    // divider reads a register and not a mux on i_finished, whose fanout over the 33 operand
+    // bits missed setup by 0.154 ns in run r18.
     if (coeff_state == COEFF_PRODUCT && mac_out_valid) begin
-      tap_magnitude_i <= absolute(mac_prod_i);
-      tap_magnitude_q <= absolute(mac_prod_q);
-      tap_negative_i  <= mac_prod_i[32];
-      tap_negative_q  <= mac_prod_q[32];
+      divide_magnitude <= absolute(mac_prod_i);
+      divide_negative  <= mac_prod_i[32];
+      tap_magnitude_q  <= absolute(mac_prod_q);
+      tap_negative_q   <= mac_prod_q[32];
       if (coeff_rank == 5'd0) begin
         main_power <= mac_prod_i[31:0];
       end
@@ -241,7 +245,9 @@ module spill_pass (
     end
 
     if (done_i) begin
-      quotient_i <= quotient;
+      quotient_i       <= quotient;
+      divide_magnitude <= tap_magnitude_q;
+      divide_negative  <= tap_negative_q;
     end
   end
 

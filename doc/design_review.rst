@@ -481,9 +481,14 @@ names the change and the check that settles it.
      - High
      - The ECO stands outside the chain to the GDS again, and the GDS is
        built from the detailed route. An incremental global route with no
-       change leaves the DEF unchanged, and a detailed route on the
-       unchanged database rewrites all 79 non-default-rule nets, so the
-       ECO's detailed route must be kept off those nets or give them their
-       rule's guides. Not yet done.
+       change leaves the DEF unchanged. A detailed route on the unchanged
+       database starts from 61 Metal4 spacing violations that the first
+       route did not leave, moves the wires of 37 of the 79
+       non-default-rule nets and drops the taper of the pin vias on all 79.
+       With the rule taken off those nets for the route and put back after
+       it, the route starts from 10 violations and moves the wires of 8
+       nets, but it writes every segment of the 79 as tapered, that is at
+       the default width. Neither keeps the trunks as they were routed, so
+       the ECO is not put back in the chain. Not yet done.
      - The routing and LVS checks of sign-off on the slow pass's database
        of run r18, and trial r18e.

@@ -14,6 +14,13 @@ proc repair_design_mode_pins_free {block} {
             lappend clock_nets [[$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
         }
     }
+    # Nets that timing traces a clock through, such as the frame buffers' clock pins, are
+    # held as well: in run r19 the repair put a slew buffer on one of them.
+    foreach net [sta::find_all_clk_nets] {
+        if {$net ni $clock_nets} {
+            lappend clock_nets $net
+        }
+    }
     set clock_nets [lmap net $clock_nets {expr {[$net isDoNotTouch] ? [continue] : $net}}]
     foreach net $clock_nets {
         $net setDoNotTouch 1

@@ -39,12 +39,14 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # Repair leaves nets into the frame buffers' write mask pins with up to 13 loads against the
 # kit's fanout limit of 8 (run r18: 11 nets, load_slew15764 among them). Their macro pins are
 # split here by position into groups of eight at most, each behind a buffer at its center.
+# Clock nets into the macros are left to the tree stage.
 set fanout_limit 8
 set split_nets 0
 set split_buffers 0
 set block [ord::get_db_block]
+set clock_nets [sta::find_all_clk_nets]
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    if {[$net isSpecial] || $net in $clock_nets} {
         continue
     }
     set loads {}

@@ -117,8 +117,16 @@ foreach net [$block getNets] {
 
 # ---- Nets to route again ----
 # Every net on a new, resized or moved cell, and every net whose pins changed (pin swaps,
-# removed buffers), loses its wires and is routed again.
+# removed buffers), loses its wires and is routed again. So does every net under a
+# non-default rule: the router reads their kept wires with 61 spacing violations that the
+# first route did not leave, moves some and leaves others open (run r18: 33 clock nets).
+# Routed again from their guides they came out whole (trial r19e).
 set touched [dict create]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set touched [$net getName] $net
+    }
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} {
         continue

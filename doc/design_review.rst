@@ -488,7 +488,42 @@ names the change and the check that settles it.
        With the rule taken off those nets for the route and put back after
        it, the route starts from 10 violations and moves the wires of 8
        nets, but it writes every segment of the 79 as tapered, that is at
-       the default width. Neither keeps the trunks as they were routed, so
-       the ECO is not put back in the chain. Not yet done.
+       the default width. Neither keeps the trunks as they were routed. Trial
+       r19e routes every non-default-rule net again from its guides in both
+       passes: on run r18's database both detailed routes ended clean, no
+       net is open and hold passes at every corner, but setup lost 0.80 ns
+       to the slow pass's fanout buffers, so the ECO stays outside the
+       chain.
      - The routing and LVS checks of sign-off on the slow pass's database
-       of run r18, and trial r18e.
+       of run r18, trial r18e, and the routing and slack checks on trial
+       r19e.
+   * - K12
+     - The tree stage copies each clock gate once per cluster of registers,
+       and every copy joins its gate's scan enable net. One ``buf_2`` then
+       drove 47 pins, and 127 scan enable pins were over the slew limit at
+       3.198 ns (run r18). The repairs after the tree hold ``scan_en`` under
+       case analysis and skip those nets.
+     - Medium
+     - The tree stage repairs the copies' nets with the mode pins free,
+       holding every clock net, right after the copies are placed.
+     - Sign-off's electrical check on run r19: no pin over the slew limit.
+   * - K13
+     - Placement repair left the frame buffers' write-mask pins at 13 loads
+       on one buffer, over the kit's fanout limit of 8 (run r18, 11 pins).
+     - Low
+     - The placement repair stage splits the macro pins of every non-clock
+       net over 8 loads into groups of eight behind buffers of their own.
+       Clock nets are left to the tree stage, since a first version split a
+       frame buffer clock net and stopped the tree stage.
+     - Sign-off's electrical check on run r19: no pin over the fanout
+       limit.
+   * - K14
+     - The spill pass divider read its operand through a 33-bit mux on
+       ``i_finished``, whose fanout over loads up to 1.1 mm apart took
+       3.0 ns of the 7.8 ns path, and setup missed by 0.154 ns (run r18).
+     - Medium
+     - The operand is a register, loaded with the I part with the product
+       and with the Q part when the I part is done, so the divider reads
+       the same values on the cycles it starts.
+     - The bench (16 of 16) and the equivalence and RTL checks of run r19;
+       setup passes at sign-off.

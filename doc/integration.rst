@@ -22,10 +22,9 @@ and the open items are listed in the repository's pending list.
 ========
 
 ``make views`` builds the hand-off views from the final database into
-``build/bight_sync/views/``. The figures in this document come from run r18
-(``make signoff`` from a clean checkout of commit 8275fbb, with the final
-database built from its detailed route at commit 4620c92), whose views were
-built by ``make views`` on that run's final database. The views are listed
+``build/bight_sync/views/``. The figures in this document come from run r19
+(``make signoff`` from a clean checkout of commit 73ccbc5, release 1.0), whose
+views were built by ``make views`` on that run's final database. The views are listed
 below.
 
 .. list-table::
@@ -102,7 +101,7 @@ contain are listed below.
      - ``clk_ring``
      - setup, hold, rising_edge
 
-The forwarded pins' arrivals from ``clk_root`` in run r18 at a 10 fF load and
+The forwarded pins' arrivals from ``clk_root`` in run r19 at a 10 fF load and
 without derates are given below. Each further 10 fF of load adds about
 24 ps, which the interface arcs do not follow.
 
@@ -113,10 +112,10 @@ without derates are given below. Each further 10 fF of load adds about
      - Slow corner (ns)
      - Fast corner (ns)
    * - ``clk_q_out``
-     - 2.78
-     - 1.16
+     - 3.16
+     - 1.31
    * - ``clk_h_out``
-     - 3.32
+     - 3.34
      - 1.39
 
 The chip defines the divided clocks on the block's pins from its own clk_root,
@@ -171,7 +170,7 @@ fails unless that copy is rejected with ``clk_root`` named.
 
 The 0.25 ns tolerance covers a modelling limit. The chip derates each output
 arc as one delay, while sign-off derates the clock and data paths inside the
-block apart and credits their common path. The results on run r18 are given
+block apart and credits their common path. The results on run r19 are given
 below, on the views that ``make views`` built from its final database and the
 final stage's corner extractions.
 
@@ -188,12 +187,12 @@ final stage's corner extractions.
      -
    * - slow
      - pass, 299 ports
-     - 0.077 (``fft_out_q[15]``)
-     - 0.153 (``eq_q[8]``)
+     - 0.073 (``eq_q[14]``)
+     - 0.149 (``eq_q[7]``)
    * - fast
      - pass, 299 ports
-     - 0.033 (``fft_out_q[15]``)
-     - 0.064 (``eq_i[1]``)
+     - 0.031 (``eq_q[8]``)
+     - 0.062 (``fft_out_q[13]``)
 
 On the earlier build pass7, before the checks were moved by the derates, the
 slow corner failed on 358 input checks, up to 0.52 ns optimistic, and the
@@ -234,7 +233,7 @@ register near the mean of its tree. The hand-off file gives those arrivals as
 numbers, so it needs no file of a tool's installation. Late slow-corner
 arrivals are added to input maximum and output minimum delays, and early
 fast-corner arrivals to input minimum and output maximum delays, so that no
-budget is looser than sign-off's at either corner. The arrivals of run r18
+budget is looser than sign-off's at either corner. The arrivals of run r19
 are listed below, and the file's header lists them again with their
 registers.
 
@@ -245,15 +244,15 @@ registers.
      - Slow, late (ns)
      - Fast, early (ns)
    * - clk_ring
-     - 0.9397
-     - 0.3577
+     - 1.1048
+     - 0.4338
    * - clk_root
-     - 2.9613
-     - 1.0765
+     - 3.0518
+     - 1.1641
 
-The reference register on clk_ring is ``ring/registers/config_bus[0]`` at
-both corners. On clk_root it is a register of the spill pass at the slow
-corner and of the tap ranker at the fast corner. Only the
+The reference register on clk_ring is ``ring/ring_out_data[0]`` at both
+corners, and on clk_root a descriptor register of the spill pass at both
+corners. Only the
 functional mode is handed off. The shift-mode constraints are those of the
 repository, which still source the installation's helper.
 
@@ -292,8 +291,8 @@ on ``clk_h_out`` and ``clk_q_out``, so the neighbours time their interfaces
 against those pins. The north and south budgets are given at the pins, and the
 ring budgets from the mean clock arrival at the block's ring registers.
 
-The clock trees of run r18 do not meet the specification's insertion targets
-at the slow corner, and meet them at the fast corner. The latencies measured
+The clock trees of run r19 do not meet the specification's insertion and
+skew targets at the slow corner, and meet them at the fast corner. The latencies measured
 at the registers with the final extraction at sign-off's maximum and minimum
 RC (``make own-clocks-slow`` and ``own-clocks-fast``) are given below. The
 neighbours on clk_root must be balanced to them until the trees are rebuilt.
@@ -306,16 +305,16 @@ neighbours on clk_root must be balanced to them until the trees are rebuilt.
      - Fast corner (ns)
      - Target (ns)
    * - clk_root
-     - 2.09 to 3.20
-     - 0.87 to 1.36
+     - 2.17 to 3.26
+     - 0.91 to 1.39
      - 2.7
    * - clk_h
-     - 2.45 to 3.27
-     - 1.01 to 1.36
+     - 2.47 to 3.35
+     - 1.02 to 1.40
      - 3.0
    * - clk_q
-     - 2.40 to 2.76
-     - 1.00 to 1.16
+     - 2.77 to 3.11
+     - 1.15 to 1.30
      - 3.0
 
 Each reset is asserted asynchronously and released inside the block. The
@@ -377,7 +376,7 @@ report, and the run fails on any Icarus message about the SDF.
        two ports. Scan data pins are not followed, since the bench holds
        ``scan_en`` low.
 
-The results of run r18 are given below. The delay is the time from a
+The results of run r19 are given below. The delay is the time from a
 clk_root rising edge at the pin to the change of the forwarded clock.
 
 .. list-table::
@@ -400,21 +399,21 @@ clk_root rising edge at the pin to the change of the forwarded clock.
      - 17 of 17
      - 3, 5, 7
      - 3, 7
-     - 3.303 to 3.411
-     - 2.800 to 2.877
+     - 3.337 to 3.405
+     - 3.158 to 3.236
    * - Netlist, fast
      - 17 of 17
      - 3, 5, 7
      - 3, 7
-     - 1.399 to 1.438
-     - 1.186 to 1.223
+     - 1.407 to 1.426
+     - 1.316 to 1.345
 
-Icarus annotated all 130 entries of the cone at each corner (72
-``INTERCONNECT`` and 58 ``IOPATH`` entries over 47 timed instances), after 16
+Icarus annotated all 142 entries of the cone at each corner (78
+``INTERCONNECT`` and 64 ``IOPATH`` entries over 53 timed instances), after 16
 ``COND`` entries of the cone were dropped. Each SDF is written from the
 corner's own extraction at sign-off's RC. The forwarded pins' arrivals in
-section 2.1 (3.32, 2.78, 1.39 and 1.16 ns) lie inside these ranges or within
-0.03 ns below them.
+section 2.1 (3.34, 3.16, 1.39 and 1.31 ns) lie inside these ranges or within
+0.02 ns below them.
 
 The check was seen to fail on two bad inputs. With the clock-to-Q delay of
 ``clocks/count[0]`` raised by one clk_root period in the slow SDF,
@@ -442,15 +441,15 @@ Scan capture is not part of the block's test modes.
 
 The specification's static IR-drop limit of 3% belongs to this block alone,
 measured from its TopMetal1 pins. The drop of the chip's grid above those
-pins comes on top and is the chip's. On run r18 the static drop is 0.13% on
-VSS and 0.09% on VDD (1.6 mV and 1.1 mV at 1.2 V) at 87.1 mW, the power of the
-testbench's sustained workload, of which 42.0 mW is in the clock network. The activity comes from a simulation without cell delays, so
+pins comes on top and is the chip's. On run r19 the static drop is 0.11% on
+VSS and 0.14% on VDD (1.35 mV and 1.64 mV at 1.2 V) at 88.8 mW, the power of
+the testbench's sustained workload. The activity comes from a simulation without cell delays, so
 glitch power is not included.
 
 7. Open items
 =============
 
-The block is not signed off. The items below were open after run r18, and
+The block is not signed off. The items below were open after run r19, and
 each stands with its figure in the repository's pending list.
 
 .. list-table::
@@ -459,26 +458,26 @@ each stands with its figure in the repository's pending list.
 
    * - Item
      - State
-   * - Setup and hold
-     - Setup misses by 0.154 ns on one spill pass endpoint at the slow
-       corner, and hold by 0.005 ns on one clk_q to clk_h input of the
-       frame buffer packer at the fast corner.
-   * - Electrical limits
-     - 127 scan enable pins are over the slew limit at the slow corner,
-       and 11 pins over the fanout limit of 8. They are timed only in the
-       shift mode at 25 MHz.
+   * - Hold
+     - Hold misses by 0.048 ns on 21 endpoints at the fast corner, 0.010 ns
+       on 3 at the typical corner and 0.0014 ns on one at the slow corner.
+       The misses lie on scan data inputs of the spill pass and on frame
+       buffer data pins. Setup passes in every mode and at every corner.
    * - Clock trees
      - Insertion and skew miss the specification's targets at the slow
        corner (section 4).
    * - ECO stage
-     - The ECO on the routed database leaves clock nets open, so the GDS is
-       built from the detailed route.
+     - The ECO on the routed database routes clean and repairs hold, but its
+       fanout repair costs setup, so the GDS is built from the detailed
+       route.
    * - Mutants
-     - 25 of 30 drawn mutants are caught against 26. None of the five
-       survivors shows at a port in legal use.
+     - 24 of 30 drawn mutants are caught against 26. None of the six
+       survivors shows at a port in legal use, and one of them was proved
+       equivalent by the check in run r18.
    * - Reset simulation on the netlist
      - The netlist cases of ``make reset-clocks-report`` pass at both corners
        with the delays of the forwarded clocks' fan-in cone only (section
        4.1). The full SDF has not been annotated in any simulation.
    * - Release
-     - ``signoff run --release`` has not been run, and no release is tagged.
+     - Release 1.0 is tagged from run r19 without sign-off (Bight-SYNC
+       Release 1.0).

@@ -237,6 +237,17 @@ marked as not run.
      - 0 (sign-off DRC and router), 0 antenna nets
      - 1.41
      - r18_closing_run.rst
+   * - r19
+     - 566ec0b
+     - 28
+     - GDS and full sign-off, ``make signoff`` from a clean clone of 73ccbc5, GDS from the detailed route
+     - 0.178 in the flow's final table; setup passes at sign-off in every mode and corner
+     - 0 at sign-off
+     - 1,450 buffers; -0.048 ns at sign-off on 21 endpoints (fast)
+     - 0
+     - 0 (sign-off DRC and router), 0 antenna nets
+     - 1.40
+     - r19_closing_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -527,3 +527,17 @@ names the change and the check that settles it.
        the same values on the cycles it starts.
      - The bench (16 of 16) and the equivalence and RTL checks of run r19;
        setup passes at sign-off.
+   * - K15
+     - The ECO's electrical repair counts antenna diodes as loads, while
+       sign-off counts them as capacitance only. On run r19's routed
+       database 32 signal nets have more than 8 loads only through their
+       diodes. With the ECO in the chain (run r20) the slow pass buffered 22
+       nets for fanout, judged the new nets without parasitics, and setup
+       fell from 0.178 to -2.236 ns on 116 endpoints.
+     - High
+     - The GDS is built from the detailed route again. The ECO must keep
+       the diodes out of its fanout count, or leave fanout to the stages
+       before it, and estimate parasitics on its new nets before timing
+       repair. Not yet done.
+     - Run r20's final table, and a timing run at the fast corner on its
+       database.

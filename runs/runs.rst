@@ -248,6 +248,17 @@ marked as not run.
      - 0 (sign-off DRC and router), 0 antenna nets
      - 1.40
      - r19_closing_run.rst
+   * - r20
+     - 566ec0b
+     - 28
+     - ECO passes in the chain on run r19's detailed route (commit 038e737), final table; sign-off stopped
+     - -2.236 in the flow's final table, 116 endpoints
+     - -175 in the flow's final table
+     - 1,532 buffers; 0.0052 ns at the fast corner (func)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 1.40
+     - r20_eco_in_chain.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -42,8 +42,11 @@ corner in one session and the fast corner in a second, keeps the router's wires 
 extraction, and routes again the nets whose cells or pins changed. In run r18 its passes left
 clock nets under the trunk's non-default rule open. Routed again from their guides, those nets
 came out whole in both passes on run r18's database (trial r19e), where hold then passed at
-every corner, but setup lost 0.80 ns to the slow pass's fanout buffers. Both passes (`make eco`,
-`make eco-fast`) stand outside the chain, and the GDS is built from the detailed route.
+every corner, but setup lost 0.80 ns to the slow pass's fanout buffers. The same stage in the
+chain on run r19's database (run r20, `runs/r20_eco_in_chain.rst`) repaired the fast corner's
+hold, but its repair counted antenna diodes as fanout and setup fell to -2.236 ns. Both passes
+(`make eco`, `make eco-fast`) therefore stand outside the chain, and the GDS is built from the
+detailed route.
 
 ## Targets and results
 

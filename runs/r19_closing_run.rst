@@ -43,7 +43,7 @@ Each change answers one class of run r18's misses. They are listed below.
      - The placement repair left the frame buffers' write-mask pins at 13
        loads on one buffer. The placement repair stage now splits the macro
        pins of any non-clock net over 8 loads into groups of eight behind
-       buffers of their own (27 to 30 nets, 54 to 58 buffers).
+       buffers of their own (28 nets and 56 buffers in this run).
    * - Hold -0.005 ns at the fast corner
      - The hold margin of the flow's repairs rose from 0.05 to 0.07 ns.
 
@@ -58,8 +58,8 @@ the run started again from an empty build folder.
 2. Flow
 -------
 
-The tree stage copied 200 clock gates into 994 and its repair found 117 fanout
-and 18 slew violations on the copies' nets (293 buffers). The global route
+The tree stage copied 200 clock gates into 994, and its repair with the mode
+pins free found 117 fanout and 18 slew violations (293 buffers). The global route
 ended 17 min after the start with no overflow and reads -0.117 ns on 16
 endpoints (TNS -0.91 ns), against -0.208 ns on 73 in run r18. The hold repairs
 added 1,450 buffers (1,281 in the functional mode, 148 in the shift mode and 21

@@ -113,8 +113,9 @@ to the enable of a clock gate copy), 3.09 ns typical and 3.36 ns fast. Every
 electrical item passes (worst slew 0.40 ns against 0.60 ns, worst load 60.6 fF
 against 64 fF, worst fanout 7), so the electrical row of the pending list has
 nothing left under it and is removed. Static IR drop is 0.11% on VSS and 0.14%
-on VDD, the power on the workload is 88.8 mW, and DRC and LVS pass with the
-SRAM macros as black boxes.
+on VDD, the power on the workload is 88.8 mW, and DRC (8,898 s) and LVS pass with
+the SRAM macros as black boxes. The run wrote its figures to
+``runs/signoff.csv`` (``--record``).
 
 Hold. The worst path runs from ``g_word[1].stored_word[18]`` of the spill pass
 straight into the scan input of ``head_data[31]``, with no cell between. Its
@@ -162,8 +163,9 @@ itself, so the ECO is put back in the chain after this run.
 
 ``make signoff`` runs the project's own checks after the verdict. They were
 also run on the same database while the DRC of the sign-off went on, with
-make's ``-o`` on the final database so that nothing was rebuilt. The results
-are listed below.
+make's ``-o`` on the final database so that nothing was rebuilt. Both gave
+the same results, listed below, and ``make own-checks`` ended with ``FAIL own
+checks: clocks-slow``.
 
 .. list-table::
    :header-rows: 1

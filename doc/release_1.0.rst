@@ -15,13 +15,11 @@ Release 1.0 is the first hand-off of ``bight_sync`` to chip integration,
 tagged ``v1.0``. Its layout and figures come from run r19, ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean clone of commit 73ccbc5 (RTL 566ec0b)
 with eight threads. The block is not signed off. ``signoff run --release`` on
-that run's database and commit e943166 ends in SIGNOFF FAIL, with 27 checks
-passed and slack, mutants and record failed. The record check failed on two of
-its 20 figures (setup slack and excepted endpoints) because the release run
-compared them with run r18's figures: the closing run writes its own figures
-to ``runs/signoff.csv`` only when it ends, and its DRC was still running. The
-tagged commit differs from e943166 only in documents and run records, among
-them that file.
+that run's database and commit c31ab8b ends in SIGNOFF FAIL, with 28 checks
+passed and mutants and slack failed. An earlier release run at commit e943166, before the
+closing run had written its figures to ``runs/signoff.csv``, also failed the
+record check on two figures that it compared with run r18's. The tagged
+commit differs from c31ab8b only in documents and run records.
 
 2. Contents
 ===========

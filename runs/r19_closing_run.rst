@@ -131,9 +131,9 @@ reaches the macros 0.22 ns after the clk_root stage registers.
 Mutants. The draw is the same as in run r18. Mutant 0 (``begin_mode`` in
 ``chip_source`` without reset) was proved equivalent by the check in run r18,
 which drew mutant 30 in its place and caught it. In run r19 the check proved
-no mutant equivalent, in the closing run and in the release run alike, and
-counted it as a survivor. Both runs shared the machine with other flow runs,
-and whether that cut the proof short was not checked. The other survivors are
+no mutant equivalent, in the closing run and in both release runs alike,
+and counted it as a survivor. The runs shared the machine with other flow
+runs, and why the proof no longer concludes was not found. The other survivors are
 those of run r18.
 
 4. Trial r19e: the ECO with the non-default-rule nets routed again
@@ -263,8 +263,9 @@ The table compares the sign-off figures of runs r18 and r19.
 ----------
 
 The ECO was not run on this run's database in the chain. ``signoff run
---release`` ran on the same database at commit e943166 and ended in SIGNOFF
-FAIL (27 passed; failed: slack, mutants, record), the record failing because
-the closing run had not yet written its figures. The
+--release`` ran twice on the same database. At commit e943166 it ended in
+SIGNOFF FAIL (27 passed; failed: slack, mutants, record), the record failing
+because the closing run had not yet written its figures. At commit c31ab8b,
+with those figures, it ended in SIGNOFF FAIL (28 passed; failed: mutants, slack). The
 slow corner's clock insertion was not reworked in this run, and the hold misses
 were not repaired.

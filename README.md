@@ -33,9 +33,7 @@ load or fanout limit, and no net breaks the antenna ratio. DRC, routing, LVS, IR
 power (88.8 mW), the testbench, coverage, equivalence, the crossings and the constraints pass.
 The mutant score is 24 of 30 against 26. The clock trees miss their insertion and skew limits at
 the slow corner, and pass at the fast corner. `signoff run --release` on the same database and
-commit e943166 ends in SIGNOFF FAIL with 27 checks passed and slack, mutants and record failed.
-The record failed only because the closing run had not yet written its figures to
-`runs/signoff.csv`. Each miss is listed in `signoff/pending`, and the run is recorded in
+commit c31ab8b ends in SIGNOFF FAIL with 28 checks passed and mutants and slack failed. Each miss is listed in `signoff/pending`, and the run is recorded in
 `runs/r19_closing_run.rst`.
 
 The ECO stage (`flow/eco.tcl`) repairs the routed database at sign-off's extraction, the slow

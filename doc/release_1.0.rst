@@ -19,7 +19,8 @@ that run's database and commit c31ab8b ends in SIGNOFF FAIL, with 28 checks
 passed and mutants and slack failed. An earlier release run at commit e943166, before the
 closing run had written its figures to ``runs/signoff.csv``, also failed the
 record check on two figures that it compared with run r18's. The tagged
-commit differs from c31ab8b only in documents and run records.
+commit differs from c31ab8b only in documents, run records and the wording
+of the pending row on mutants.
 
 2. Contents
 ===========

@@ -43,7 +43,7 @@ Each change answers one class of run r18's misses. They are listed below.
      - The placement repair left the frame buffers' write-mask pins at 13
        loads on one buffer. The placement repair stage now splits the macro
        pins of any non-clock net over 8 loads into groups of eight behind
-       buffers of their own (27 to 30 nets, 54 to 58 buffers).
+       buffers of their own (28 nets and 56 buffers in this run).
    * - Hold -0.005 ns at the fast corner
      - The hold margin of the flow's repairs rose from 0.05 to 0.07 ns.
 
@@ -58,8 +58,8 @@ the run started again from an empty build folder.
 2. Flow
 -------
 
-The tree stage copied 200 clock gates into 994 and its repair found 117 fanout
-and 18 slew violations on the copies' nets (293 buffers). The global route
+The tree stage copied 200 clock gates into 994, and its repair with the mode
+pins free found 117 fanout and 18 slew violations (293 buffers). The global route
 ended 17 min after the start with no overflow and reads -0.117 ns on 16
 endpoints (TNS -0.91 ns), against -0.208 ns on 73 in run r18. The hold repairs
 added 1,450 buffers (1,281 in the functional mode, 148 in the shift mode and 21
@@ -113,8 +113,9 @@ to the enable of a clock gate copy), 3.09 ns typical and 3.36 ns fast. Every
 electrical item passes (worst slew 0.40 ns against 0.60 ns, worst load 60.6 fF
 against 64 fF, worst fanout 7), so the electrical row of the pending list has
 nothing left under it and is removed. Static IR drop is 0.11% on VSS and 0.14%
-on VDD, the power on the workload is 88.8 mW, and DRC and LVS pass with the
-SRAM macros as black boxes.
+on VDD, the power on the workload is 88.8 mW, and DRC (8,898 s) and LVS pass with
+the SRAM macros as black boxes. The run wrote its figures to
+``runs/signoff.csv`` (``--record``).
 
 Hold. The worst path runs from ``g_word[1].stored_word[18]`` of the spill pass
 straight into the scan input of ``head_data[31]``, with no cell between. Its
@@ -130,9 +131,9 @@ reaches the macros 0.22 ns after the clk_root stage registers.
 Mutants. The draw is the same as in run r18. Mutant 0 (``begin_mode`` in
 ``chip_source`` without reset) was proved equivalent by the check in run r18,
 which drew mutant 30 in its place and caught it. In run r19 the check proved
-no mutant equivalent, in the closing run and in the release run alike, and
-counted it as a survivor. Both runs shared the machine with other flow runs,
-and whether that cut the proof short was not checked. The other survivors are
+no mutant equivalent, in the closing run and in both release runs alike,
+and counted it as a survivor. The runs shared the machine with other flow
+runs, and why the proof no longer concludes was not found. The other survivors are
 those of run r18.
 
 4. Trial r19e: the ECO with the non-default-rule nets routed again
@@ -162,8 +163,9 @@ itself, so the ECO is put back in the chain after this run.
 
 ``make signoff`` runs the project's own checks after the verdict. They were
 also run on the same database while the DRC of the sign-off went on, with
-make's ``-o`` on the final database so that nothing was rebuilt. The results
-are listed below.
+make's ``-o`` on the final database so that nothing was rebuilt. Both gave
+the same results, listed below, and ``make own-checks`` ended with ``FAIL own
+checks: clocks-slow``.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +263,9 @@ The table compares the sign-off figures of runs r18 and r19.
 ----------
 
 The ECO was not run on this run's database in the chain. ``signoff run
---release`` ran on the same database at commit e943166 and ended in SIGNOFF
-FAIL (27 passed; failed: slack, mutants, record), the record failing because
-the closing run had not yet written its figures. The
+--release`` ran twice on the same database. At commit e943166 it ended in
+SIGNOFF FAIL (27 passed; failed: slack, mutants, record), the record failing
+because the closing run had not yet written its figures. At commit c31ab8b,
+with those figures, it ended in SIGNOFF FAIL (28 passed; failed: mutants, slack). The
 slow corner's clock insertion was not reworked in this run, and the hold misses
 were not repaired.

@@ -125,9 +125,7 @@ $(STAMPS)/detail_route.sha: $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.
 $(BUILD_DIR)/5_2_detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call openroad_stage,detail_route)
 
-# The ECO runs one corner a session, slow on the detailed route and fast on that result. It
-# stands outside the chain to the GDS. In run r20 its repair counted antenna diodes as fanout
-# and buffered 22 nets, judged without parasitics, and setup lost 2.2 ns.
+# The ECO runs one corner a session, slow on the detailed route and fast on that result.
 $(STAMPS)/eco_slow.sha: $(BUILD_DIR)/5_2_detail_route.odb flow/eco.tcl $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/5_3_eco_slow.odb: $(STAMPS)/eco_slow.sha
 	@mkdir -p $(LOGS)
@@ -140,7 +138,7 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco_fast.sha
 	@ECO_CORNER=fast $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(LOGS)/eco_fast.log 2>&1 || (tail -40 $(LOGS)/eco_fast.log; exit 1)
 
 # ---- Final views ----
-$(STAMPS)/final.sha: $(BUILD_DIR)/5_2_detail_route.odb flow/final.tcl $(TIMING) $(STAGE) $(SDC) FORCE
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_3_eco.odb flow/final.tcl $(TIMING) $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 	$(call openroad_stage,final)
 

@@ -82,21 +82,31 @@ foreach net [$block getNets] {
         lappend clock_nets $net
     }
 }
-# The mode pins stay under case analysis. Released, they made the repair buffer 122 nets for
-# fanout, against 25 with them held (run r18, trial r18e).
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-foreach net $clock_nets {
-    $net setDoNotTouch 0
-}
-# Buffers on failing paths may go here, because earlier repairs left chains of rebuffers on
-# them (run r12: 1.9 ns of buffers on the worst MAC path at the global route). Hold buffers
-# are kept.
+
+# No electrical repair here. Slew, capacitance and fanout are repaired up to the global
+# route, and the routed block reads none over the limits at sign-off. The repair counts
+# antenna diodes as fanout, which sign-off leaves aside, and buffers the nets that it splits
+# without parasitics (EST-0027), so in run r20 it put 28 buffers on 27 nets and setup fell
+# by 2.4 ns on the phase counter's fanout tree.
+
+# Setup is repaired by sizing and pin swaps only, for the same reason. Hold buffers are
+# judged without parasitics on their new nets; the fast pass of run r20 put 81 on that way
+# and read 0.0052 ns of hold slack after the route. Existing hold buffers are kept.
 if {$eco_corner eq "slow"} {
     set_dont_touch [get_cells -quiet hold*]
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
     unset_dont_touch [get_cells -quiet hold*]
 }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+foreach net $clock_nets {
+    $net setDoNotTouch 0
+}
+
+puts "eco: after"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 detailed_placement -max_displacement $legal_displacement
 check_placement -verbose

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/open.tcl
-read_db $build_dir/5_2_detail_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl

@@ -156,8 +156,6 @@ set antenna_route_passes  3
 
 # ---- ECO on the routed block ----
 # Margins of the last repair, against the extraction at sign-off's RC.
-set eco_slew_margin       10
-set eco_cap_margin        10
 set eco_setup_margin      0.02
 set eco_hold_margin       0.03
 

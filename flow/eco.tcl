@@ -99,6 +99,32 @@ if {$eco_corner eq "slow"} {
     unset_dont_touch [get_cells -quiet hold*]
 }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+
+# ---- Endpoints left by the hold repair ----
+# The repair stops a few picoseconds short on some endpoints, because each buffer drops the
+# extracted parasitics of the net that it splits and the net's other loads then read early
+# (run r21's fast pass: tail/u_spill_pass/cache[39] D at -0.003 ns after 80 buffers). Each
+# endpoint still under 10 ps gets one delay cell at its pin, where its setup slack at this
+# corner leaves room for the cell at the slow corner. The timing is read once, since it is
+# not updated for the split nets. The cell costs about 0.3 ns at the slow corner.
+set hold_cell       sg13g2_dlygate4sd1_1
+set hold_setup_room 5.0
+set units [$block getDbUnitsPerMicron]
+set hold_patches 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.01 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [[$path_end vertex] pin]
+    if {[get_property $pin slack_max] < $hold_setup_room} {
+        puts "eco: [get_full_name $pin] left at [format %.4f [$path_end slack]] ns of hold"
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name eco_hold_$hold_patches -net_name eco_hold_net_$hold_patches
+    incr hold_patches
+}
+puts "eco: $hold_patches delay cells at hold endpoints"
+
 foreach net $clock_nets {
     $net setDoNotTouch 0
 }

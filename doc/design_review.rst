@@ -535,9 +535,10 @@ names the change and the check that settles it.
        nets for fanout, judged the new nets without parasitics, and setup
        fell from 0.178 to -2.236 ns on 116 endpoints.
      - High
-     - The GDS is built from the detailed route again. The ECO must keep
-       the diodes out of its fanout count, or leave fanout to the stages
-       before it, and estimate parasitics on its new nets before timing
-       repair. Not yet done.
-     - Run r20's final table, and a timing run at the fast corner on its
-       database.
+     - The ECO runs no electrical repair, since the stages before it meet
+       the limits and sign-off finds none over on the routed block. Setup is
+       repaired by sizing and pin swaps only, and hold by buffers, with one
+       delay cell at each endpoint that the hold repair leaves under 10 ps.
+       Both passes are in the chain to the GDS again.
+     - Trial r21e on run r19's detailed route (fast corner hold -0.003 ns
+       on one endpoint before the delay cells) and closing run r21.

@@ -136,7 +136,7 @@ with a line `N passed, N failed`.
 
 The stage targets are `make synth`, `make floorplan`, `make place`, `make clock` (scan chains,
 clock trees and timing repair), `make route`, `make eco` and `make eco-fast` (the ECO
-stage's slow and fast passes on the routed database, outside the chain), `make gds` (from the detailed route) and `make views` (GDS, LEF, Liberty at
+stage's slow and fast passes on the routed database), `make gds` and `make views` (GDS, LEF, Liberty at
 the slow and fast corners, netlist, SPEF and SDC in `build/bight_sync/views/`). A stage reruns
 when the content of its inputs changes. `make signoff` rebuilds the block to GDS from a clean
 checkout, runs `signoff run signoff/bight_sync.toml` in full (`SIGNOFF_FLAGS=--record` writes

@@ -22,9 +22,9 @@ and the open items are listed in the repository's pending list.
 ========
 
 ``make views`` builds the hand-off views from the final database into
-``build/bight_sync/views/``. The figures in this document come from run r19
-(``make signoff`` from a clean checkout of commit 73ccbc5, release 1.0), whose
-views were built by ``make views`` on that run's final database. The views are listed
+``build/bight_sync/views/``. The figures in this document come from run r21
+(``make signoff`` from a clean checkout of commit 7aa8755), whose views were
+built by ``make views`` on that run's final database. The views are listed
 below.
 
 .. list-table::
@@ -101,7 +101,7 @@ contain are listed below.
      - ``clk_ring``
      - setup, hold, rising_edge
 
-The forwarded pins' arrivals from ``clk_root`` in run r19 at a 10 fF load and
+The forwarded pins' arrivals from ``clk_root`` in run r21 at a 10 fF load and
 without derates are given below. Each further 10 fF of load adds about
 24 ps, which the interface arcs do not follow.
 
@@ -112,11 +112,11 @@ without derates are given below. Each further 10 fF of load adds about
      - Slow corner (ns)
      - Fast corner (ns)
    * - ``clk_q_out``
-     - 3.16
-     - 1.31
+     - 3.17
+     - 1.32
    * - ``clk_h_out``
-     - 3.34
-     - 1.39
+     - 3.36
+     - 1.41
 
 The chip defines the divided clocks on the block's pins from its own clk_root,
 as follows. The model's arcs from ``clk_root`` then give their insertion
@@ -170,7 +170,7 @@ fails unless that copy is rejected with ``clk_root`` named.
 
 The 0.25 ns tolerance covers a modelling limit. The chip derates each output
 arc as one delay, while sign-off derates the clock and data paths inside the
-block apart and credits their common path. The results on run r19 are given
+block apart and credits their common path. The results on run r21 are given
 below, on the views that ``make views`` built from its final database and the
 final stage's corner extractions.
 
@@ -187,12 +187,12 @@ final stage's corner extractions.
      -
    * - slow
      - pass, 299 ports
-     - 0.073 (``eq_q[14]``)
-     - 0.149 (``eq_q[7]``)
+     - 0.074 (``eq_q[14]``)
+     - 0.150 (``eq_q[7]``)
    * - fast
      - pass, 299 ports
-     - 0.031 (``eq_q[8]``)
-     - 0.062 (``fft_out_q[13]``)
+     - 0.032 (``eq_q[8]``)
+     - 0.063 (``fft_out_q[13]``)
 
 On the earlier build pass7, before the checks were moved by the derates, the
 slow corner failed on 358 input checks, up to 0.52 ns optimistic, and the
@@ -233,7 +233,7 @@ register near the mean of its tree. The hand-off file gives those arrivals as
 numbers, so it needs no file of a tool's installation. Late slow-corner
 arrivals are added to input maximum and output minimum delays, and early
 fast-corner arrivals to input minimum and output maximum delays, so that no
-budget is looser than sign-off's at either corner. The arrivals of run r19
+budget is looser than sign-off's at either corner. The arrivals of run r21
 are listed below, and the file's header lists them again with their
 registers.
 
@@ -244,11 +244,11 @@ registers.
      - Slow, late (ns)
      - Fast, early (ns)
    * - clk_ring
-     - 1.1048
-     - 0.4338
+     - 1.0992
+     - 0.4297
    * - clk_root
-     - 3.0518
-     - 1.1641
+     - 3.0648
+     - 1.1713
 
 The reference register on clk_ring is ``ring/ring_out_data[0]`` at both
 corners, and on clk_root a descriptor register of the spill pass at both
@@ -291,7 +291,7 @@ on ``clk_h_out`` and ``clk_q_out``, so the neighbours time their interfaces
 against those pins. The north and south budgets are given at the pins, and the
 ring budgets from the mean clock arrival at the block's ring registers.
 
-The clock trees of run r19 do not meet the specification's insertion and
+The clock trees of run r21 do not meet the specification's insertion and
 skew targets at the slow corner, and meet them at the fast corner. The latencies measured
 at the registers with the final extraction at sign-off's maximum and minimum
 RC (``make own-clocks-slow`` and ``own-clocks-fast``) are given below. The
@@ -305,16 +305,16 @@ neighbours on clk_root must be balanced to them until the trees are rebuilt.
      - Fast corner (ns)
      - Target (ns)
    * - clk_root
-     - 2.17 to 3.26
-     - 0.91 to 1.39
+     - 2.19 to 3.28
+     - 0.92 to 1.40
      - 2.7
    * - clk_h
-     - 2.47 to 3.35
-     - 1.02 to 1.40
+     - 2.49 to 3.36
+     - 1.03 to 1.41
      - 3.0
    * - clk_q
-     - 2.77 to 3.11
-     - 1.15 to 1.30
+     - 2.78 to 3.13
+     - 1.16 to 1.31
      - 3.0
 
 Each reset is asserted asynchronously and released inside the block. The
@@ -376,7 +376,7 @@ report, and the run fails on any Icarus message about the SDF.
        two ports. Scan data pins are not followed, since the bench holds
        ``scan_en`` low.
 
-The results of run r19 are given below. The delay is the time from a
+The results of run r21 are given below. The delay is the time from a
 clk_root rising edge at the pin to the change of the forwarded clock.
 
 .. list-table::
@@ -399,20 +399,20 @@ clk_root rising edge at the pin to the change of the forwarded clock.
      - 17 of 17
      - 3, 5, 7
      - 3, 7
-     - 3.337 to 3.405
-     - 3.158 to 3.236
+     - 3.366 to 3.433
+     - 3.178 to 3.246
    * - Netlist, fast
      - 17 of 17
      - 3, 5, 7
      - 3, 7
-     - 1.407 to 1.426
-     - 1.316 to 1.345
+     - 1.417 to 1.436
+     - 1.322 to 1.351
 
 Icarus annotated all 142 entries of the cone at each corner (78
 ``INTERCONNECT`` and 64 ``IOPATH`` entries over 53 timed instances), after 16
 ``COND`` entries of the cone were dropped. Each SDF is written from the
 corner's own extraction at sign-off's RC. The forwarded pins' arrivals in
-section 2.1 (3.34, 3.16, 1.39 and 1.31 ns) lie inside these ranges or within
+section 2.1 (3.36, 3.17, 1.41 and 1.32 ns) lie inside these ranges or within
 0.02 ns below them.
 
 The check was seen to fail on two bad inputs. With the clock-to-Q delay of

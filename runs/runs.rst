@@ -259,6 +259,28 @@ marked as not run.
      - 0 router violations, 0 antenna nets
      - 1.40
      - r20_eco_in_chain.rst
+   * - r21e
+     - 566ec0b
+     - 28
+     - trial: ECO passes of commit f6cba54, then the fast pass of 57d199b, on run r19's detailed route; sign-off slack, electrical, routing and antenna checks
+     - 0.141 at sign-off
+     - 0 at sign-off
+     - -0.0029 ns at sign-off on 1 endpoint (fast) before the delay cells, 0.0052 ns after
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 1.40
+     - r21_closing_run.rst
+   * - r21
+     - 566ec0b
+     - 28
+     - GDS and full sign-off, ``make signoff`` from a clean clone of 7aa8755, ECO in the chain
+     - 0.169 in the flow's final table; 0.141 at sign-off (slow), setup passes in every mode and corner
+     - 0 at sign-off
+     - 1,450 buffers before the ECO, 77 in the ECO and one ECO delay cell; 0.0052 ns at sign-off (fast), hold passes in every mode and corner
+     - 0
+     - 0 (sign-off DRC and router), 0 antenna nets
+     - 1.40
+     - r21_closing_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

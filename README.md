@@ -16,36 +16,31 @@ bodies and responses to the transform block, and combines the returned carriers 
 by maximum-ratio combining with a block exponent. Ten SRAM macros hold the frame buffers and the
 responses, and a register ring node on its own clock holds configuration and status.
 
-![Routed layout, Metal2 to Metal4](runs/images/r19_routed.png)
+![Routed layout, Metal2 to Metal4](runs/images/r21_routed.png)
 
-The picture shows the routed block of run r19, Metal2 (blue), Metal3 (green) and Metal4
+The picture shows the routed block of run r21, Metal2 (blue), Metal3 (green) and Metal4
 (orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is drawn
 from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
-The block is not signed off. Release 1.0 (`doc/release_1.0.rst`, tag `v1.0`) comes from run
-r19, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 73ccbc5 (RTL 566ec0b)
-with eight threads. Its verdict is SIGNOFF FAIL: 26 checks passed, electrical failed only on a
-pending row with nothing left under it (the row is removed), and slack and mutants are open.
-Setup passes in every mode and at every corner. Hold misses at the fast corner by 0.048 ns on
-21 endpoints (scan data inputs of the spill pass and frame buffer data pins), at the typical
-corner by 0.010 ns on 3 and at the slow corner by 0.0014 ns on one. No pin is over the slew,
-load or fanout limit, and no net breaks the antenna ratio. DRC, routing, LVS, IR drop (0.14%),
-power (88.8 mW), the testbench, coverage, equivalence, the crossings and the constraints pass.
-The mutant score is 24 of 30 against 26. The clock trees miss their insertion and skew limits at
-the slow corner, and pass at the fast corner. `signoff run --release` on the same database and
-commit c31ab8b ends in SIGNOFF FAIL with 28 checks passed and mutants and slack failed. Each miss is listed in `signoff/pending`, and the run is recorded in
-`runs/r19_closing_run.rst`.
+The block is not signed off. The last closing run, r21, is `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of commit 7aa8755 (RTL 566ec0b) with eight threads, started again after the
+detailed route to take the last ECO and pending-list commits (`runs/r21_closing_run.rst`). Its verdict is SIGNOFF OPEN: 28 checks passed, and only the mutant
+score, which stands in the pending list, is open. Setup and hold pass in both modes at every
+corner (setup 0.141 ns and hold 0.128 ns at the slow corner, hold 0.0052 ns at the fast corner),
+and no pin is over the slew, load or fanout limit. DRC, LVS, routing, antennas, IR drop (0.14%),
+power (88.8 mW), the testbench, gate simulation, coverage, equivalence, the crossings and the
+constraints pass. The mutant score is 24 of 30 against 26. The clock trees miss their insertion
+and skew limits at the slow corner, and pass at the fast corner. Each miss is listed in
+`signoff/pending`. Release 1.0 (`doc/release_1.0.rst`, tag `v1.0`) comes from the earlier run
+r19, whose hold missed at the fast corner by 0.048 ns.
 
 The ECO stage (`flow/eco.tcl`) repairs the routed database at sign-off's extraction, the slow
-corner in one session and the fast corner in a second, keeps the router's wires through the
-extraction, and routes again the nets whose cells or pins changed. In run r18 its passes left
-clock nets under the trunk's non-default rule open. Routed again from their guides, those nets
-came out whole in both passes on run r18's database (trial r19e), where hold then passed at
-every corner, but setup lost 0.80 ns to the slow pass's fanout buffers. The same stage in the
-chain on run r19's database (run r20, `runs/r20_eco_in_chain.rst`) repaired the fast corner's
-hold, but its repair counted antenna diodes as fanout and setup fell to -2.236 ns. Both passes
-(`make eco`, `make eco-fast`) therefore stand outside the chain, and the GDS is built from the
-detailed route.
+corner in one session and the fast corner in a second, and the GDS is built from its result.
+It keeps the router's wires through the extraction and routes again every net whose cells or
+pins changed and every net under a non-default rule. It repairs setup by sizing and pin swaps
+and hold by buffers, and puts one delay cell at each hold endpoint that the repair leaves
+under 10 ps. It runs no electrical repair, because that repair counts antenna diodes as
+fanout and judges the nets that it splits without parasitics (run r20).
 
 ## Targets and results
 
@@ -57,25 +52,25 @@ run and the RTL commit that gave it.
 | Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 61,381 | bench `+test=workload`, commit 6a3e817 |
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | bench `+test=workload`, commit 6a3e817 |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
-| Cells | planned 32,000, ceiling 64,000 | 63,264 logic cells and 17,500 registers, as sign-off counts them | run r19 sign-off |
-| Utilization at the floorplan | 52% | 52.01% (64.83% on the final database) | run r19, `make own-utilization` |
+| Cells | planned 32,000, ceiling 64,000 | 63,264 logic cells and 17,500 registers, as sign-off counts them | run r21 sign-off |
+| Utilization at the floorplan | 52% | 52.01% (64.85% on the final database) | run r21, `make own-utilization` |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
-| clk_root setup, global route, slow corner at maximum RC | 0 | -0.117 ns (16 endpoints) | run r19 |
-| Setup at sign-off | 0 | 0.150 ns slow, 3.09 ns typical, 3.36 ns fast (func); shift passes | run r19, `make signoff` |
-| Hold at sign-off | 0 | -0.0014 ns slow (1 endpoint), -0.010 ns typical (3), -0.048 ns fast (21) in func; shift 0.036 ns slow, -0.010 ns typical (3), -0.048 ns fast (19) | run r19, `make signoff` |
-| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 2.17 to 3.26 ns root, 2.47 to 3.35 ns half, 2.77 to 3.11 ns quarter | run r19, `make own-clocks-slow` |
-| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.84 ns root, 0.61 ns half, 0.05 ns quarter, crossings up to 0.75 ns (clk_h to clk_root); fast: 0.38, 0.27 and 0.02 ns | run r19, `make own-clocks-slow`, `own-clocks-fast` |
-| Clock pairs | setup and hold met for every pair | hold at the fast corner -0.046 ns clk_root to clk_root and -0.036 ns clk_root to clk_h, the others pass | run r19, `runs/reports/clock_pairs.rpt` |
-| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations, sign-off routing check passes | run r19, `make signoff` |
-| Antennas | none | 0 nets | run r19, `make signoff` |
-| Electrical limits | none over | 0 pins over slew, load or fanout | run r19, `make signoff` |
-| Static IR drop | 3% per rail | 0.11% (VSS), 0.14% (VDD), at 88.8 mW on the workload | run r19, `make signoff` |
-| DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r19, `make signoff` |
-| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r19, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r19, `make signoff` |
-| Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | run r19, `make signoff` |
-| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (one survivor proved equivalent in run r18 and not in run r19, two more equivalent, three shown at no port in legal use), control passes | run r19, `make signoff` |
-| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.149 ns worst (slow hold), LEF and GDS match | run r19, `make abstract-test` |
+| clk_root setup, global route, slow corner at maximum RC | 0 | -0.117 ns (16 endpoints) | runs r19 and r21 (the same global route) |
+| Setup at sign-off | 0 | 0.141 ns slow, 3.09 ns typical, 3.36 ns fast (func); shift 5.62 ns slow | run r21, `make signoff` |
+| Hold at sign-off | 0 | 0.128 ns slow, 0.072 ns typical, 0.0052 ns fast (func); shift 0.146, 0.072 and 0.0052 ns | run r21, `make signoff` |
+| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 2.19 to 3.28 ns root, 2.49 to 3.36 ns half, 2.78 to 3.13 ns quarter | run r21, `make own-clocks-slow` |
+| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.85 ns root, 0.61 ns half, 0.05 ns quarter, crossings up to 0.75 ns (clk_h to clk_root); fast: 0.38, 0.27 and 0.02 ns | run r21, `make own-clocks-slow`, `own-clocks-fast` |
+| Clock pairs | setup and hold met for every pair | met for every pair at both corners, worst hold 0.006 ns (fast, clk_root to clk_h) | run r21, `runs/reports/clock_pairs.rpt` |
+| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations, sign-off routing check passes | run r21, `make signoff` |
+| Antennas | none | 0 nets | run r21, `make signoff` |
+| Electrical limits | none over | 0 pins over slew, load or fanout | run r21, `make signoff` |
+| Static IR drop | 3% per rail | 0.11% (VSS), 0.14% (VDD), at 88.8 mW on the workload | run r21, `make signoff` |
+| DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r21, `make signoff` |
+| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r21, `make own-scan-shift` |
+| Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r21, `make signoff` |
+| Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | run r21, `make signoff` |
+| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (one survivor proved equivalent in run r18 and not since, two more equivalent, three shown at no port in legal use), control 17 of 20 | run r21, `make signoff` |
+| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.150 ns worst (slow hold), LEF and GDS match | run r21, `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
 `runs/runs.rst`, and the last full sign-off run's figures in `runs/signoff.csv`.
@@ -95,16 +90,14 @@ Closed so far: the specification, interface and integration documents, the desig
 bit-accurate reference model and its cases, the full-size RTL of every unit with the CFO
 estimate by despreading the header, the top-level testbench with its CFO latency check, the
 constraints of both modes, the flow from synthesis to GDS with a designed clock distribution,
-split tree buffers and antenna repair within the detailed route, setup in every mode and
-corner, the electrical limits, antennas, routing, LVS, IR drop, the floorplan check, the
-hand-off views built by `make views` from run r19 with the abstract test passing on them, the
-clock-pair and reset reports of run r19, the project's own checks except the slow corner's
-clock report, release 1.0 and CI.
+split tree buffers, antenna repair within the detailed route and the ECO stage in the chain,
+setup and hold in every mode and corner, the electrical limits, antennas, routing, LVS, IR drop,
+the floorplan check, the hand-off views built by `make views` from run r21 with the abstract
+test passing on them, the clock-pair and reset reports of run r21, the project's own checks
+except the slow corner's clock report, release 1.0 and CI.
 
-Open: hold at the fast and typical corners (21 and 3 endpoints) and on one slow-corner
-endpoint, the mutant score, the clock trees' insertion and skew at the slow corner, the ECO
-stage, which now routes clean but stands outside the chain to the GDS, and the items of
-`signoff/pending`.
+Open: the mutant score, the clock trees' insertion and skew at the slow corner, and the items
+of `signoff/pending`.
 
 ## Layout of the repository
 

@@ -10,12 +10,14 @@ r21 Closing run
 Run r21 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with an
 empty build folder and eight threads, pinned to eight cores. It puts both ECO
 passes back in the chain to the GDS, with the fix of design review K15. The
-clone started at commit f6cba54 and ran to the detailed route. It was then
-stopped and moved to commit 57d199b (the ECO's delay cells, below) and to
-commit 7aa8755 (pending list and documents), and ``make signoff`` was started
-again. The content stamps kept every stage up to the detailed route, whose
-inputs none of those commits change, so the run equals one ``make signoff``
-on commit 7aa8755. The synthesized netlist and every database up to the
+clone started at commit f6cba54 and was stopped in the ECO's slow pass, after
+the detailed route. ``make signoff`` was started again at commit 57d199b (the
+ECO's delay cells, below), which ran the ECO passes, the final stage and the
+GDS, and was stopped in the first minute of the sign-off to take commit
+7aa8755 (pending list and documents) and started a third time. The content
+stamps kept every stage whose inputs had not changed, and none of those
+commits changes an input of the stages up to the detailed route, so the run
+equals one ``make signoff`` on commit 7aa8755. The synthesized netlist and every database up to the
 detailed route are byte for byte those of run r19 (MD5 compared for
 ``1_synth.v``, ``3_3_place.odb``, ``4_6_shift_repair.odb``,
 ``5_1_global_route.odb`` and ``5_2_detail_route.odb``). Trial r21e ran the ECO
@@ -53,9 +55,11 @@ check on that database failed on that one endpoint alone:
 
 The path runs straight from one register's Q to the next register's D with
 0.007 ns of wire, and the capture clock arrives 0.31 ns later than the launch
-clock. A buffer that the repair puts in drops the extracted parasitics of the
-net that it splits, so the other loads of that net read early and the repair
-sees a new miss. Commit 57d199b therefore puts one delay cell
+clock. In a probe on the trial's final database, one buffer put in by hand
+before a frame buffer data pin raised that pin's hold slack from 0.006 to
+0.029 ns, while the block's worst hold fell from about -0.003 to -0.01 ns, because
+the split net loses its extracted parasitics and its other loads then read
+early. The repair meets the same effect at each buffer. Commit 57d199b therefore puts one delay cell
 (``sg13g2_dlygate4sd1_1``) at the pin of each endpoint that the repair leaves
 under 10 ps, where the endpoint's setup slack at the repaired corner is at
 least 5 ns, and reads the timing for this only once. The fast pass of the same
@@ -223,5 +227,5 @@ The table compares the sign-off figures of runs r19 and r21.
 ``signoff run --release`` was not run on this database, and release 1.0
 stays on run r19. The slow corner's clock insertion was not reworked in this
 run, so ``own-clocks-slow`` still fails, and the mutant survivors have no new
-test. The run's make was started twice in the same clone, as described at the
+test. The run's make was started three times in the same clone, as described at the
 top, and its own checks ran after the verdict in the same clone.

@@ -8,7 +8,10 @@ read_db $build_dir/4_2_clock_tree.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source flow/rc.tcl
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -142,9 +145,14 @@ puts "clock buffers beside $gate_buffers gates"
 # serves the whole subtree. Arrivals are measured again after each pass.
 set family {clk_root clk_h clk_q}
 
+# Arrivals are measured on a global route of the whole block. On the placement estimate the
+# trees of run r21 read 0.3 to 0.7 ns away from their routed figures, and on a global route
+# within 0.1 ns.
 proc measure_subtrees {} {
-    global family block
-    estimate_parasitics -placement
+    global family block legal_displacement congestion_passes
+    detailed_placement -max_displacement $legal_displacement
+    global_route -congestion_iterations $congestion_passes -allow_congestion
+    estimate_parasitics -global_routing
     set ::subtree_min [dict create]
     set ::subtree_max [dict create]
     set ::latest 0.0

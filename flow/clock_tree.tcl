@@ -45,65 +45,85 @@ foreach mux [list {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] 
 }
 
 # ---- Clock gates at the leaf level ----
-# A gate drives its registers through one leaf level at most. A gate with more registers than
-# a cluster holds, or spread wider than the cluster span, is copied once per cluster of its
-# registers, each copy beside its cluster and fed from the tree like a leaf buffer. Without
-# the copies the tree builder hung trees of up to four levels under the large gates, and
-# balancing the other registers against them took 0.6 to 1.0 ns of padding (run r09).
+# Every gate drives its registers directly, in place of a leaf buffer. A gate with more
+# registers than gate_cluster_sinks, or spread wider than gate_cluster_span, is copied once
+# per compact group of its registers, each copy at its group's centroid. With groups of 32
+# the tree builder hung two buffer levels under each copy, and those registers arrived
+# 0.65 ns after the others at the slow corner (run r21).
 proc location_of {iterm} {
     set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    }
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-proc cluster_sinks {sinks count} {
-    set points {}
-    foreach sink $sinks {
-        lappend points [location_of $sink]
+proc split_groups {loads count} {
+    if {$count <= 1} {
+        return [list $loads]
     }
-    set centers {}
-    set sorted [lsort -real -index 0 $points]
-    for {set i 0} {$i < $count} {incr i} {
-        lappend centers [lindex $sorted [expr {int(($i + 0.5) * [llength $sorted] / $count)}]]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [location_of $iterm] x y
+        lappend xs $x
+        lappend ys $y
     }
-    for {set pass 0} {$pass < 10} {incr pass} {
-        set members [lrepeat $count {}]
-        set index 0
-        foreach point $points {
-            set best 0
-            set best_distance -1
-            for {set i 0} {$i < $count} {incr i} {
-                lassign [lindex $centers $i] cx cy
-                set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
-                if {$best_distance < 0 || $distance < $best_distance} {
-                    set best $i
-                    set best_distance $distance
-                }
-            }
-            lset members $best [concat [lindex $members $best] $index]
-            incr index
-        }
-        for {set i 0} {$i < $count} {incr i} {
-            set group [lindex $members $i]
-            if {![llength $group]} {
-                continue
-            }
-            set sx 0.0
-            set sy 0.0
-            foreach member $group {
-                set sx [expr {$sx + [lindex $points $member 0]}]
-                set sy [expr {$sy + [lindex $points $member 1]}]
-            }
-            lset centers $i [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-        }
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap pair [lsort -real -index 0 [lmap iterm $loads {
+        list [lindex [location_of $iterm] $index] $iterm
+    }]] {lindex $pair 1}]
+    set first_count [expr {$count / 2}]
+    set first_size [expr {[llength $loads] * $first_count / $count}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$first_size - 1}]] $first_count] \
+        [split_groups [lrange $sorted $first_size end] [expr {$count - $first_count}]]]
+}
+
+# Largest side (um) of the box around a list of pins, and their centroid (dbu).
+proc extent_of {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [location_of $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::units)}]
+}
+
+proc centroid_of {iterms} {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+        lassign [location_of $iterm] x y
+        set sx [expr {$sx + $x / [llength $iterms]}]
+        set sy [expr {$sy + $y / [llength $iterms]}]
+    }
+    return [list $sx $sy]
+}
+
+# Halves a group along its longer side until it holds at most limit loads within span (um).
+proc compact_groups {loads limit span} {
+    if {[llength $loads] < 2 || ([llength $loads] <= $limit && [extent_of $loads] <= $span)} {
+        return [list $loads]
     }
     set groups {}
-    for {set i 0} {$i < $count} {incr i} {
-        set group [lindex $members $i]
-        if {[llength $group]} {
-            lappend groups [list [lindex $centers $i] [lmap member $group {lindex $sinks $member}]]
-        }
+    foreach half [split_groups $loads 2] {
+        lappend groups {*}[compact_groups $half $limit $span]
     }
     return $groups
+}
+
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
 }
 
 set gates {}
@@ -121,18 +141,13 @@ foreach gate $gates {
             lappend sinks $iterm
         }
     }
-    set box [$output getTermBBox]
-    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($units)}]
-    set count [expr {max(([llength $sinks] + $gate_cluster_sinks - 1) / $gate_cluster_sinks, int(ceil($span / $gate_cluster_span)))}]
-    set count [expr {min($count, [llength $sinks])}]
-    if {$count <= 1} {
+    set groups [compact_groups $sinks $gate_cluster_sinks $gate_cluster_span]
+    if {[llength $groups] <= 1} {
         continue
     }
-    set groups [cluster_sinks $sinks $count]
     set first 1
-    foreach group $groups {
-        lassign $group center members
-        lassign $center cx cy
+    foreach members $groups {
+        lassign [centroid_of $members] cx cy
         if {$first} {
             set copy $gate
             set net $output
@@ -172,22 +187,113 @@ detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 
 # ---- Trees ----
-# One tree on each bypass mux output, on the ring clock pin and below each clock gate. The trunk ahead of the
-# muxes is placed by clock_source and left alone. The kit's fanout limit of 8 binds the clock
-# buffers too, so leaf clusters hold 8 sinks. The tree builder takes the gates and SRAMs of a
-# tree as macro sinks, which get the same cluster limits.
-set tree_roots {}
-foreach mux [list {clocks\/root_mux\/mux_cell} {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] {
-    lappend tree_roots [[[$block findInst $mux] findITerm X] getNet]
+# The three synchronous trees are built here from their bypass muxes. The registers of a tree
+# are halved along the longer side of their box until each group holds at most 8 within the
+# cluster diameter, and each group gets a leaf buffer at its centroid. Clock gates and SRAM
+# clock pins stand at the level of the leaf buffers, so a gated register sees one gate where
+# another sees one leaf buffer. The levels above split that level by equal counts into groups
+# of 8, 64, 512 and so on, so every branch of a tree has the same number of levels, the
+# fewest that the kit's fanout limit of 8 allows. The stock tree builder gave the root tree
+# seven levels above its gate copies and two more below each (run r21).
+proc place_at {inst point} {
+    lassign $point x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
 }
-foreach inst [$block getInsts] {
-    if {[string match *lgcp* [[$inst getMaster] getName]]} {
-        lappend tree_roots [[$inst findITerm GCLK] getNet]
+
+# A tree buffer on the driver net, at the centroid of the loads that it takes over.
+proc add_tree_buffer {prefix driver loads master_name} {
+    global block
+    set index [incr ::tree_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType CLOCK
+    foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    [$buffer findITerm A] connect $driver
+    [$buffer findITerm X] connect $net
+    foreach load $loads {
+        if {[$load getNet] ne "NULL"} {
+            $load disconnect
+        }
+        $load connect $net
+    }
+    place_at $buffer [centroid_of $loads]
+    return $buffer
+}
+
+# A branch wider than clock_branch_span is halved first, so the root tree takes one buffer
+# for each half of the block. As a star of seven arms from the middle, five of its arms took
+# a repeater from the long wire repair and two did not.
+proc build_branch {prefix net nodes} {
+    global clock_leaf_fanout clock_root_buffer
+    if {[llength $nodes] <= $clock_leaf_fanout} {
+        foreach node $nodes {
+            if {[$node getNet] ne "NULL"} {
+                $node disconnect
+            }
+            $node connect $net
+        }
+        return
+    }
+    set capacity 1
+    while {$capacity * $clock_leaf_fanout < [llength $nodes]} {
+        set capacity [expr {$capacity * $clock_leaf_fanout}]
+    }
+    set count [expr {([llength $nodes] + $capacity - 1) / $capacity}]
+    if {[extent_of $nodes] > $::clock_branch_span} {
+        set count 2
+    }
+    foreach group [split_groups $nodes $count] {
+        set buffer [add_tree_buffer $prefix $net {} $clock_root_buffer]
+        place_at $buffer [centroid_of $group]
+        build_branch $prefix [[$buffer findITerm X] getNet] $group
     }
 }
-lappend tree_roots [[$block findBTerm clk_ring] getNet]
+
+proc build_tree {prefix source} {
+    global clock_leaf_fanout clock_cluster_diameter clock_leaf_buffer clock_root_buffer
+    set registers {}
+    set nodes {}
+    foreach iterm [input_loads $source] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match *lgcp* [$master getName]]} {
+            lappend nodes $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    set leaves [compact_groups $registers $clock_leaf_fanout $clock_cluster_diameter]
+    foreach group $leaves {
+        lappend nodes [[add_tree_buffer ${prefix}_leaf $source $group $clock_leaf_buffer] findITerm A]
+    }
+
+    # The mux drives one buffer beside it, and that buffer the top of the tree.
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set root [add_tree_buffer $prefix $source {} $clock_root_buffer]
+    lassign [$driver getLocation] x y
+    $root setLocation $x [expr {$y - [[$driver getMaster] getHeight]}]
+    build_branch $prefix [[$root findITerm X] getNet] $nodes
+    puts [format "%s: %d registers under %d leaf buffers, %d gates and SRAM clock pins" \
+        $prefix [llength $registers] [llength $leaves] [expr {[llength $nodes] - [llength $leaves]}]]
+}
+
+set tree_buffers 0
+foreach {prefix mux} [list root_tree {clocks\/root_mux\/mux_cell} half_tree {clocks\/half_mux\/mux_cell} \
+                           quarter_tree {clocks\/quarter_mux\/mux_cell}] {
+    build_tree $prefix [[[$block findInst $mux] findITerm X] getNet]
+}
+puts "tree buffers $tree_buffers"
+
+# The ring clock is asynchronous to the family and keeps the stock tree builder.
 clock_tree_synthesis \
-    -clk_nets                     [join [lmap net $tree_roots {$net getName}] " "] \
+    -clk_nets                     [[[$block findBTerm clk_ring] getNet] getName] \
     -root_buf                     $clock_root_buffer \
     -buf_list                     $clock_buffers \
     -sink_clustering_enable \
@@ -207,37 +313,6 @@ clock_tree_synthesis \
 # removed most of these but took the large trees from 6 or 7 levels to 12 to 14 on the r16
 # database. Each such buffer is instead split into copies of its own type beside it, each
 # driving one group of nearby loads, so that every branch keeps its number of levels.
-proc split_groups {loads count} {
-    if {$count <= 1} {
-        return [list $loads]
-    }
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        lassign [location_of $iterm] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lmap pair [lsort -real -index 0 [lmap iterm $loads {
-        list [lindex [location_of $iterm] $index] $iterm
-    }]] {lindex $pair 1}]
-    set first_count [expr {$count / 2}]
-    set first_size [expr {[llength $loads] * $first_count / $count}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$first_size - 1}]] $first_count] \
-        [split_groups [lrange $sorted $first_size end] [expr {$count - $first_count}]]]
-}
-
-proc input_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
 
 set split_copies 0
 foreach net [$block getNets] {

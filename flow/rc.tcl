@@ -40,4 +40,11 @@ foreach corner $timing_corners {
         }
         $command {*}$corner_option {*}$scaled
     }
+
+    # Clock nets route on Metal4 and Metal5, and the kit's clock wire value has about four
+    # times Metal5's resistance. With it the trees of run r21 read up to 0.7 ns later before
+    # routing than after, and balancing padded against those figures. Metal5's scaled values
+    # put that run's latest register within 0.06 ns of its routed figure.
+    set_wire_rc -clock {*}$corner_option -layer $clock_layer_top
 }
+

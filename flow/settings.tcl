@@ -102,9 +102,16 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 500
 set clock_trunk_span      400.0
 
-# A clock gate with more registers or a wider spread than this is copied once per cluster.
-set gate_cluster_sinks    32
-set gate_cluster_span     150.0
+# A clock gate with more registers or a wider spread (um) than this is copied once per group.
+# A copy's gate cell is the kit's only strength, and with 8 registers it took 0.52 ns.
+set gate_cluster_sinks    6
+set gate_cluster_span     60.0
+
+# The synchronous trees are built by script. A branch wider than this (um) is halved first,
+# and leaf buffers are smaller than the tree buffers above them, which then drive half the
+# input load.
+set clock_branch_span     3000.0
+set clock_leaf_buffer     sg13g2_buf_8
 
 # Clock gates drive one buffer beside them when their output spans more than this.
 set gate_drive_span       200.0

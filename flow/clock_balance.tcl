@@ -138,6 +138,44 @@ foreach inst [$block getInsts] {
 }
 puts "clock buffers beside $gate_buffers gates"
 
+# ---- Trunk rule ----
+# A tree net that drives only other tree buffers and spans at least the trunk length is a
+# trunk, and takes the rule that clock_source made for the trunk from the pin. The rule goes
+# on before arrivals are measured, since its lower resistance took up to 0.28 ns off the
+# quarter-rate tree. Leaf and short
+# branch nets keep the default rule: with the rule on every inner net (1,259 of them) global
+# routing did not converge.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+    error "no clock_trunk rule; clock_source makes it"
+}
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+            }
+        }
+    }
+    if {$loads == 0 || $loads != $buffers} {
+        continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($units)}]
+    if {$span >= $clock_trunk_span} {
+        $net setNonDefaultRule $trunk_rule
+        incr trunk_nets
+    }
+}
+puts "clock trunk rule on $trunk_nets nets"
+
 # ---- Subtree padding ----
 # Every register of clk_root, clk_h and clk_q is brought within the balance window below the
 # latest of them. The trees are walked from their roots, and each subtree whose registers
@@ -448,42 +486,6 @@ foreach {port clock inputs outputs} $forwarded_clocks {
     puts [format "forwarded %s from %s: interface mean %.3f ns over %d registers, branch %.3f ns off" \
         $port [$best getName] $mean $count $best_error]
 }
-
-# ---- Trunk rule ----
-# A tree net that drives only other tree buffers and spans at least the trunk length is a
-# trunk, and takes the rule that clock_source made for the trunk from the pin. Leaf and short
-# branch nets keep the default rule: with the rule on every inner net (1,259 of them) global
-# routing did not converge.
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-if {$trunk_rule eq "NULL"} {
-    error "no clock_trunk rule; clock_source makes it"
-}
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set loads 0
-    set buffers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-                incr buffers
-            }
-        }
-    }
-    if {$loads == 0 || $loads != $buffers} {
-        continue
-    }
-    set box [$net getTermBBox]
-    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($units)}]
-    if {$span >= $clock_trunk_span} {
-        $net setNonDefaultRule $trunk_rule
-        incr trunk_nets
-    }
-}
-puts "clock trunk rule on $trunk_nets nets"
 
 # ---- Legalization ----
 read_sdc $func_sdc

@@ -493,4 +493,9 @@ estimate_parasitics -placement
 detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 
+# The measuring routes are dropped, so that no stale guide reaches the global route stage.
+foreach net [$block getNets] {
+    $net clearGuides
+}
+
 write_db $build_dir/4_3_clock_balance.odb

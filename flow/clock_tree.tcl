@@ -259,6 +259,13 @@ proc build_tree {prefix source} {
     set nodes {}
     foreach iterm [input_loads $source] {
         set master [[$iterm getInst] getMaster]
+
+        # A forwarded clock's port buffer stays on the mux output until clock_balance moves it
+        # to a tap of its own. In a leaf group it left that leaf buffer without loads, and
+        # detailed routing stopped on the dangling net (DRT-0222).
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            continue
+        }
         if {[$master isBlock] || [string match *lgcp* [$master getName]]} {
             lappend nodes $iterm
         } else {

@@ -188,6 +188,7 @@ set family {clk_root clk_h clk_q}
 # within 0.1 ns.
 proc measure_subtrees {} {
     global family block legal_displacement congestion_passes
+    estimate_parasitics -placement
     detailed_placement -max_displacement $legal_displacement
     global_route -congestion_iterations $congestion_passes -allow_congestion
     estimate_parasitics -global_routing
@@ -288,58 +289,6 @@ proc pad_subtree {net shift} {
     }
 }
 
-set padding 0
-for {set pass 1} {$pass <= $balance_passes} {incr pass} {
-    measure_subtrees
-    set target [expr {$latest - $balance_window}]
-    set before $padding
-    foreach mux [list {clocks\/root_mux\/mux_cell} {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] {
-        pad_subtree [[[$block findInst $mux] findITerm X] getNet] 0.0
-    }
-    puts [format "balance pass %d: latest %.3f ns, %d delay cells added" $pass $latest [expr {$padding - $before}]]
-    if {$padding == $before} {
-        break
-    }
-}
-puts "balance cells $padding"
-
-# ---- SRAM clocks ----
-# An SRAM shares its leaf net with clock gates whose subtrees end late, so the subtree pass
-# cannot move it. The branch B response memory stood 1.2 ns ahead of branch A's and missed
-# setup on its enable by 1.0 ns, while its read path had 1.8 ns to spare. Each SRAM clock
-# pin more than one step early gets a buffer and a delay chain of its own, up to a lead of
-# sram_clock_lead over the registers, which the read path into the capture registers uses.
-measure_subtrees
-set sram_target [expr {$latest - $balance_window - $sram_clock_lead}]
-set sram_pads 0
-foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-        continue
-    }
-    set wanted [expr {$sram_target - [get_property $pin arrival_max_rise]}]
-    if {$wanted < $balance_step_minimum} {
-        continue
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    set box [$iterm getBBox]
-    set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
-    set buffer [insert_buffer -load_pins $pin -buffer_cell $sram_clock_buffer -location $location \
-        -buffer_name sram_clock -net_name sram_clock_net]
-    set input [[sta::sta_to_db_inst $buffer] findITerm A]
-    set added 0.0
-    foreach {step cell} $balance_steps {
-        while {$wanted - $added >= $step && $step > 0.0} {
-            insert_buffer -load_pins [sta_pin $input] -buffer_cell $cell -location $location \
-                -buffer_name balance_delay -net_name balance_net
-            set added [expr {$added + $step}]
-            incr padding
-        }
-    }
-    incr sram_pads
-}
-puts "SRAM clock pins padded $sram_pads"
-
 # ---- Forwarded clocks ----
 # The neighbors time each interface against the forwarded clock at its pin, so the pin must
 # see the clock when the interface registers do. Driven from the generator, clk_h_out left
@@ -347,6 +296,8 @@ puts "SRAM clock pins padded $sram_pads"
 # south inputs (run r12). Each forwarded port's buffer is therefore fed by a tree buffer of
 # its own, hung on a branch net of its clock, within a span of the port, whose registers
 # arrive nearest the mean of the interface registers. The port then tracks those registers at every corner.
+# The taps go in ahead of the padding, because a port buffer left on its mux output loaded
+# the divided tree's source with the wire to the edge, and the padding then followed it.
 measure_subtrees
 set register_arrival [dict create]
 set register_clock [dict create]
@@ -486,6 +437,59 @@ foreach {port clock inputs outputs} $forwarded_clocks {
     puts [format "forwarded %s from %s: interface mean %.3f ns over %d registers, branch %.3f ns off" \
         $port [$best getName] $mean $count $best_error]
 }
+
+# ---- Padding ----
+set padding 0
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+    measure_subtrees
+    set target [expr {$latest - $balance_window}]
+    set before $padding
+    foreach mux [list {clocks\/root_mux\/mux_cell} {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] {
+        pad_subtree [[[$block findInst $mux] findITerm X] getNet] 0.0
+    }
+    puts [format "balance pass %d: latest %.3f ns, %d delay cells added" $pass $latest [expr {$padding - $before}]]
+    if {$padding == $before} {
+        break
+    }
+}
+puts "balance cells $padding"
+
+# ---- SRAM clocks ----
+# An SRAM shares its leaf net with clock gates whose subtrees end late, so the subtree pass
+# cannot move it. The branch B response memory stood 1.2 ns ahead of branch A's and missed
+# setup on its enable by 1.0 ns, while its read path had 1.8 ns to spare. Each SRAM clock
+# pin more than one step early gets a buffer and a delay chain of its own, up to a lead of
+# sram_clock_lead over the registers, which the read path into the capture registers uses.
+measure_subtrees
+set sram_target [expr {$latest - $balance_window - $sram_clock_lead}]
+set sram_pads 0
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set wanted [expr {$sram_target - [get_property $pin arrival_max_rise]}]
+    if {$wanted < $balance_step_minimum} {
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set box [$iterm getBBox]
+    set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $sram_clock_buffer -location $location \
+        -buffer_name sram_clock -net_name sram_clock_net]
+    set input [[sta::sta_to_db_inst $buffer] findITerm A]
+    set added 0.0
+    foreach {step cell} $balance_steps {
+        while {$wanted - $added >= $step && $step > 0.0} {
+            insert_buffer -load_pins [sta_pin $input] -buffer_cell $cell -location $location \
+                -buffer_name balance_delay -net_name balance_net
+            set added [expr {$added + $step}]
+            incr padding
+        }
+    }
+    incr sram_pads
+}
+puts "SRAM clock pins padded $sram_pads"
 
 # ---- Legalization ----
 read_sdc $func_sdc

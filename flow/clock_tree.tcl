@@ -264,6 +264,7 @@ proc build_tree {prefix source} {
         # to a tap of its own. In a leaf group it left that leaf buffer without loads, and
         # detailed routing stopped on the dangling net (DRT-0222).
         if {[string match sg13g2_buf_* [$master getName]]} {
+            lappend ::port_buffers $iterm $source
             continue
         }
         if {[$master isBlock] || [string match *lgcp* [$master getName]]} {
@@ -292,13 +293,20 @@ proc build_tree {prefix source} {
 }
 
 set tree_buffers 0
+set port_buffers {}
 foreach {prefix mux} [list root_tree {clocks\/root_mux\/mux_cell} half_tree {clocks\/half_mux\/mux_cell} \
                            quarter_tree {clocks\/quarter_mux\/mux_cell}] {
     build_tree $prefix [[[$block findInst $mux] findITerm X] getNet]
 }
 puts "tree buffers $tree_buffers"
 
-# The ring clock is asynchronous to the family and keeps the stock tree builder.
+# The ring clock is asynchronous to the family and keeps the stock tree builder. Its long wire
+# repair works on every clock net, so the port buffers are taken off the mux outputs meanwhile.
+# Left on, they took repeaters that stayed on the muxes once the buffers had moved to their
+# taps, and the half-rate mux then took 0.54 ns.
+foreach {iterm source} $port_buffers {
+    $iterm disconnect
+}
 clock_tree_synthesis \
     -clk_nets                     [[[$block findBTerm clk_ring] getNet] getName] \
     -root_buf                     $clock_root_buffer \
@@ -311,6 +319,9 @@ clock_tree_synthesis \
     -distance_between_buffers     $clock_buffer_distance \
     -repair_clock_nets \
     -apply_ndr                    none
+foreach {iterm source} $port_buffers {
+    $iterm connect $source
+}
 
 # ---- Tree buffer fanout ----
 # The tree builder puts a buffer on an H-tree branch only every distance_between_buffers, so

@@ -16,7 +16,7 @@ STAGE     = flow/open.tcl flow/rc.tcl $(SETTINGS)
 SDC       = $(sort $(wildcard constraints/*.sdc))
 TIMING    = flow/timing_table.tcl
 
-.PHONY: synth floorplan place clock route eco eco-fast gds views check-floorplan clean FORCE
+.PHONY: synth floorplan place clock route eco eco-fast eco-shift gds views check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -25,7 +25,8 @@ place:     $(BUILD_DIR)/3_3_place.odb check-floorplan
 clock:     $(BUILD_DIR)/4_6_shift_repair.odb
 route:     $(BUILD_DIR)/5_2_detail_route.odb
 eco:       $(BUILD_DIR)/5_3_eco_slow.odb
-eco-fast:  $(BUILD_DIR)/5_3_eco.odb
+eco-fast:  $(BUILD_DIR)/5_3_eco_fast.odb
+eco-shift: $(BUILD_DIR)/5_3_eco.odb
 gds:       $(BUILD_DIR)/6_final.gds
 views:     $(BUILD_DIR)/views/bight_sync_fast.lib
 
@@ -125,7 +126,8 @@ $(STAMPS)/detail_route.sha: $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.
 $(BUILD_DIR)/5_2_detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call openroad_stage,detail_route)
 
-# The ECO runs one corner a session, slow on the detailed route and fast on that result.
+# The ECO runs one corner a session, slow on the detailed route, fast on that result, and
+# the fast corner again in shift mode.
 $(STAMPS)/eco_slow.sha: $(BUILD_DIR)/5_2_detail_route.odb flow/eco.tcl $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/5_3_eco_slow.odb: $(STAMPS)/eco_slow.sha
 	@mkdir -p $(LOGS)
@@ -133,9 +135,14 @@ $(BUILD_DIR)/5_3_eco_slow.odb: $(STAMPS)/eco_slow.sha
 	@ECO_CORNER=slow $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(LOGS)/eco_slow.log 2>&1 || (tail -40 $(LOGS)/eco_slow.log; exit 1)
 
 $(STAMPS)/eco_fast.sha: $(BUILD_DIR)/5_3_eco_slow.odb flow/eco.tcl $(STAGE) $(SDC) FORCE
-$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco_fast.sha
+$(BUILD_DIR)/5_3_eco_fast.odb: $(STAMPS)/eco_fast.sha
 	@echo "openroad eco fast"
 	@ECO_CORNER=fast $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(LOGS)/eco_fast.log 2>&1 || (tail -40 $(LOGS)/eco_fast.log; exit 1)
+
+$(STAMPS)/eco_shift.sha: $(BUILD_DIR)/5_3_eco_fast.odb flow/eco.tcl $(STAGE) $(SDC) FORCE
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco_shift.sha
+	@echo "openroad eco shift"
+	@ECO_CORNER=fast ECO_MODE=shift $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(LOGS)/eco_shift.log 2>&1 || (tail -40 $(LOGS)/eco_shift.log; exit 1)
 
 # ---- Final views ----
 $(STAMPS)/final.sha: $(BUILD_DIR)/5_3_eco.odb flow/final.tcl $(TIMING) $(STAGE) $(SDC) FORCE

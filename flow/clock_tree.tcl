@@ -46,10 +46,10 @@ foreach mux [list {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] 
 
 # ---- Clock gates at the leaf level ----
 # Every gate drives its registers directly, in place of a leaf buffer. A gate with more
-# registers than gate_cluster_sinks, or spread wider than gate_cluster_span, is copied once
-# per compact group of its registers, each copy at its group's centroid. With groups of 32
-# the tree builder hung two buffer levels under each copy, and those registers arrived
-# 0.65 ns after the others at the slow corner (run r21).
+# registers than gate_cluster_sinks, or with a box of more than gate_cluster_span in half
+# perimeter, is copied once per compact group of its registers, each copy at its group's
+# centroid. With groups of 32 the tree builder hung two buffer levels under each copy, and
+# those registers arrived 0.65 ns after the others at the slow corner (run r21).
 proc location_of {iterm} {
     set box [[$iterm getInst] getBBox]
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -80,7 +80,8 @@ proc split_groups {loads count} {
         [split_groups [lrange $sorted $first_size end] [expr {$count - $first_count}]]]
 }
 
-# Largest side (um) of the box around a list of pins, and their centroid (dbu).
+# Largest side and half perimeter (um) of the box around a list of pins, and their centroid
+# (dbu).
 proc extent_of {iterms} {
     set xs {}
     set ys {}
@@ -90,6 +91,18 @@ proc extent_of {iterms} {
         lappend ys $y
     }
     return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::units)}]
+}
+
+proc perimeter_of {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [location_of $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::units)}]
 }
 
@@ -104,14 +117,15 @@ proc centroid_of {iterms} {
     return [list $sx $sy]
 }
 
-# Halves a group along its longer side until it holds at most limit loads within span (um).
-proc compact_groups {loads limit span} {
-    if {[llength $loads] < 2 || ([llength $loads] <= $limit && [extent_of $loads] <= $span)} {
+# Halves a group along its longer side until it holds at most limit loads within span (um),
+# measured by the given proc.
+proc compact_groups {loads limit span {measure extent_of}} {
+    if {[llength $loads] < 2 || ([llength $loads] <= $limit && [$measure $loads] <= $span)} {
         return [list $loads]
     }
     set groups {}
     foreach half [split_groups $loads 2] {
-        lappend groups {*}[compact_groups $half $limit $span]
+        lappend groups {*}[compact_groups $half $limit $span $measure]
     }
     return $groups
 }
@@ -141,7 +155,7 @@ foreach gate $gates {
             lappend sinks $iterm
         }
     }
-    set groups [compact_groups $sinks $gate_cluster_sinks $gate_cluster_span]
+    set groups [compact_groups $sinks $gate_cluster_sinks $gate_cluster_span perimeter_of]
     if {[llength $groups] <= 1} {
         continue
     }

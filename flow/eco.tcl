@@ -7,13 +7,20 @@
 # limits are repaired on the detailed route, and the fast corner's hold on that result. With
 # both corners loaded the divided and forwarded clocks mix the corners' latencies and hold
 # repair chases misses that sign-off does not see (run r13).
+#
+# A third session repairs the fast corner's hold in scan shift mode. The dividers are
+# bypassed there, so clk_h and clk_q lose the divider flop's delay against clk_root, and
+# run r22 missed shift-mode hold at the fast corner by 0.009 ns on 8 clk_h to clk_root
+# endpoints that met in functional mode.
 set eco_corner $::env(ECO_CORNER)
+set eco_mode   [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set eco_pass   [expr {$eco_mode eq "shift" ? "shift" : $eco_corner}]
 set timing_corners [list $eco_corner]
 source flow/open.tcl
-read_db $build_dir/[dict get {slow 5_2_detail_route fast 5_3_eco_slow} $eco_corner].odb
+read_db $build_dir/[dict get {slow 5_2_detail_route fast 5_3_eco_slow shift 5_3_eco_fast} $eco_pass].odb
 set_dont_use $repair_dont_use
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc [dict get [list func $func_sdc shift $shift_sdc] $eco_mode]
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
@@ -35,8 +42,8 @@ set rc_factor [dict get [dict create slow $rc_scale_slow fast $rc_scale_fast] $e
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
-write_spef $build_dir/5_3_eco_$eco_corner.spef
-read_spef $build_dir/5_3_eco_$eco_corner.spef
+write_spef $build_dir/5_3_eco_$eco_pass.spef
+read_spef $build_dir/5_3_eco_$eco_pass.spef
 
 puts "eco: before"
 report_worst_slack -max
@@ -98,7 +105,8 @@ if {$eco_corner eq "slow"} {
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
     unset_dont_touch [get_cells -quiet hold*]
 }
-repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+repair_timing -hold -hold_margin [dict get [list func $eco_hold_margin shift $eco_shift_hold_margin] $eco_mode] \
+    -skip_buffer_removal
 
 # ---- Endpoints left by the hold repair ----
 # The repair stops a few picoseconds short on some endpoints, because each buffer drops the
@@ -111,7 +119,12 @@ set hold_cell       sg13g2_dlygate4sd1_1
 set hold_setup_room 5.0
 set units [$block getDbUnitsPerMicron]
 set hold_patches 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 0.01 -group_path_count 1000 -endpoint_path_count 1] {
+set patch_ends {}
+if {$eco_mode eq "func"} {
+    # Shift mode's setup slack at 40 ns says nothing of the functional paths through a pin.
+    set patch_ends [find_timing_paths -path_delay min -slack_max 0.01 -group_path_count 1000 -endpoint_path_count 1]
+}
+foreach path_end $patch_ends {
     set pin [[$path_end vertex] pin]
     if {[get_property $pin slack_max] < $hold_setup_room} {
         puts "eco: [get_full_name $pin] left at [format %.4f [$path_end slack]] ns of hold"
@@ -210,14 +223,14 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion_$eco_corner.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion_$eco_pass.rpt
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
 # ---- Detailed route ----
 set route_args [list \
-    -output_drc           $build_dir/reports/5_3_route_drc_$eco_corner.rpt \
+    -output_drc           $build_dir/reports/5_3_route_drc_$eco_pass.rpt \
     -droute_end_iter      $route_iterations \
     -or_seed              42 \
     -verbose              1]
@@ -233,5 +246,5 @@ while {$antenna_round < $antenna_route_passes && [check_antennas]} {
     detailed_route {*}$route_args
 }
 
-write_db $build_dir/[dict get {slow 5_3_eco_slow fast 5_3_eco} $eco_corner].odb
-check_antennas -report_file $build_dir/reports/5_3_antennas_$eco_corner.rpt
+write_db $build_dir/[dict get {slow 5_3_eco_slow fast 5_3_eco_fast shift 5_3_eco} $eco_pass].odb
+check_antennas -report_file $build_dir/reports/5_3_antennas_$eco_pass.rpt

@@ -102,8 +102,10 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 500
 set clock_trunk_span      400.0
 
-# A clock gate with more registers or a wider spread (um) than this is copied once per group.
-# A copy's gate cell is the kit's only strength, and with 8 registers it took 0.52 ns.
+# A clock gate with more registers, or a larger half perimeter (um), than this is copied
+# once per group. The gate cell has a single strength: with 8 registers it took 0.52 ns, and
+# in run r22 the 31 copies whose registers spanned 86 to 110 um drove their clock pins at
+# 157 to 188 ps at the typical corner, over sign-off's 150 ps.
 set gate_cluster_sinks    6
 set gate_cluster_span     60.0
 
@@ -165,6 +167,9 @@ set antenna_route_passes  3
 # Margins of the last repair, against the extraction at sign-off's RC.
 set eco_setup_margin      0.02
 set eco_hold_margin       0.03
+# The shift-mode pass ended at 0.03 ns by its own figures and sign-off then read -0.0016 ns
+# on one clk_h to clk_root endpoint (trial r22s), so that pass keeps a larger reserve.
+set eco_shift_hold_margin 0.07
 
 # ---- Timing ----
 # Sign-off's maximum and minimum RC against the nominal extraction (rc.tcl).

@@ -258,15 +258,13 @@ pending list.
        3.3 ns at the slow corner, which hold repair answered with about
        18,000 buffers (run r08).
      - High
-     - Partly fixed in run r09. The tree builder's delay chains are removed
-       and the trees are balanced from measured arrivals, which leaves about
-       1 ns of spread in the root tree and 8,258 hold buffers. Insertion is
-       still about 6 ns against 2.7 ns, and skew misses 0.6 ns.
-       In the RTL every gate is now clocked by the tree and takes its
+     - Fixed. In the RTL every gate is clocked by the tree and takes its
        parent's enable in an AND. ``make report-gate-levels`` counts 201
-       gates, all on level 1, where 17 were on level 2 before (run
-       record "Clock gates on one level", section 2). No tree has been built
-       on this RTL yet.
+       gates, all on level 1, where 17 were on level 2 before (run record
+       "Clock gates on one level", section 2). Since run r22 the trees are
+       built by the flow with every gate copy at the leaf level (finding
+       K16), the root tree spreads 0.43 ns at the slow corner, and the final
+       netlist holds 305 hold buffers.
    * - The divider flops are clocked ahead of every tree, and root logic read
        the phase from them, 3 ns before the root registers (run r09). Hold
        repair put six delay cells on the divider output, and setup then
@@ -542,3 +540,46 @@ names the change and the check that settles it.
        Both passes are in the chain to the GDS again.
      - Trial r21e on run r19's detailed route (fast corner hold -0.003 ns
        on one endpoint before the delay cells) and closing run r21.
+   * - K16
+     - The clock trees of run r21 missed the insertion limits at the slow
+       corner (clk_root 2.186 to 3.276 ns, clk_h 2.485 to 3.362 ns). The
+       stock tree builder put seven buffer levels above the clock gate
+       copies and two more below each copy, and the balancing chose its
+       delay cells on placement estimates that use the kit's clock wire
+       value, about four times Metal5's resistance. Those read the trees 0.3
+       to 0.7 ns later than after routing, and the cells put on the latest
+       branches added 0.38 and 0.77 ns.
+     - High
+     - The synchronous trees are built by the flow from their muxes with
+       equal-count groups of at most eight, so that every branch has the same
+       number of levels, and each clock gate copy drives at most six
+       registers in place of a leaf buffer. Clock wires are estimated with
+       Metal5's values, and the balancing measures arrivals on a global
+       route.
+     - The project's clock report on trial t22's global route and on the
+       final database of closing run r22 (clk_root 1.934 to 2.580 ns,
+       clk_h 2.004 to 2.638 ns, clk_q 1.828 to 2.075 ns, crossings within
+       0.465 ns).
+   * - K17
+     - In shift mode the dividers are bypassed, so clk_h and clk_q lose the
+       divider flop's 0.46 ns against clk_root. With the trees of run r22,
+       clk_h to clk_root paths that met hold in functional mode missed it in
+       shift mode at the fast corner, by up to 0.009 ns on 8 endpoints, and
+       the ECO repaired hold in functional mode only.
+     - Medium
+     - A third ECO pass repairs the fast corner's hold in shift mode on the
+       result of the fast pass, with a reserve of 0.07 ns.
+     - Trials r22s and r22s2 on run r22's database (sign-off's slack
+       check); the next closing run.
+   * - K18
+     - A clock gate copy drives its registers directly, and the gate cell
+       has one strength. In run r22 the 31 copies whose registers spanned 86
+       to 110 um in half perimeter drove 153 clock pins at up to 188 ps at
+       the typical corner, against sign-off's 150 ps.
+     - Medium
+     - The tree stage keeps each copy's registers within 60 um of half
+       perimeter as well as six registers, which took the copies from
+       4,790 to 6,032.
+     - Trial t22b on the global route (12 gate-driven clock pins over
+       150 ps on that estimate, against 549 for run r22's trees on the same
+       estimate and 153 after routing); the next closing run.

@@ -22,8 +22,8 @@ and the open items are listed in the repository's pending list.
 ========
 
 ``make views`` builds the hand-off views from the final database into
-``build/bight_sync/views/``. The figures in this document come from run r21
-(``make signoff`` from a clean checkout of commit 7aa8755), whose views were
+``build/bight_sync/views/``. The figures in this document come from run r22
+(``make signoff`` from a clean checkout of commit 81bf883), whose views were
 built by ``make views`` on that run's final database. The views are listed
 below.
 
@@ -101,7 +101,7 @@ contain are listed below.
      - ``clk_ring``
      - setup, hold, rising_edge
 
-The forwarded pins' arrivals from ``clk_root`` in run r21 at a 10 fF load and
+The forwarded pins' arrivals from ``clk_root`` in run r22 at a 10 fF load and
 without derates are given below. Each further 10 fF of load adds about
 24 ps, which the interface arcs do not follow.
 
@@ -112,11 +112,11 @@ without derates are given below. Each further 10 fF of load adds about
      - Slow corner (ns)
      - Fast corner (ns)
    * - ``clk_q_out``
-     - 3.17
-     - 1.32
+     - 1.94
+     - 0.80
    * - ``clk_h_out``
-     - 3.36
-     - 1.41
+     - 2.46
+     - 1.00
 
 The chip defines the divided clocks on the block's pins from its own clk_root,
 as follows. The model's arcs from ``clk_root`` then give their insertion
@@ -170,7 +170,7 @@ fails unless that copy is rejected with ``clk_root`` named.
 
 The 0.25 ns tolerance covers a modelling limit. The chip derates each output
 arc as one delay, while sign-off derates the clock and data paths inside the
-block apart and credits their common path. The results on run r21 are given
+block apart and credits their common path. The results on run r22 are given
 below, on the views that ``make views`` built from its final database and the
 final stage's corner extractions.
 
@@ -187,12 +187,12 @@ final stage's corner extractions.
      -
    * - slow
      - pass, 299 ports
-     - 0.074 (``eq_q[14]``)
-     - 0.150 (``eq_q[7]``)
+     - 0.060 (``fft_out_q[1]``)
+     - 0.108 (``fft_out_kind[0]``)
    * - fast
      - pass, 299 ports
-     - 0.032 (``eq_q[8]``)
-     - 0.063 (``fft_out_q[13]``)
+     - 0.024 (``fft_out_q[2]``)
+     - 0.043 (``fft_out_kind[0]``)
 
 On the earlier build pass7, before the checks were moved by the derates, the
 slow corner failed on 358 input checks, up to 0.52 ns optimistic, and the
@@ -233,7 +233,7 @@ register near the mean of its tree. The hand-off file gives those arrivals as
 numbers, so it needs no file of a tool's installation. Late slow-corner
 arrivals are added to input maximum and output minimum delays, and early
 fast-corner arrivals to input minimum and output maximum delays, so that no
-budget is looser than sign-off's at either corner. The arrivals of run r21
+budget is looser than sign-off's at either corner. The arrivals of run r22
 are listed below, and the file's header lists them again with their
 registers.
 
@@ -244,15 +244,14 @@ registers.
      - Slow, late (ns)
      - Fast, early (ns)
    * - clk_ring
-     - 1.0992
-     - 0.4297
+     - 1.0903
+     - 0.4255
    * - clk_root
-     - 3.0648
-     - 1.1713
+     - 2.4097
+     - 0.9316
 
 The reference register on clk_ring is ``ring/ring_out_data[0]`` at both
-corners, and on clk_root a descriptor register of the spill pass at both
-corners. Only the
+corners, and on clk_root a register of the spill pass at both corners. Only the
 functional mode is handed off. The shift-mode constraints are those of the
 repository, which still source the installation's helper.
 
@@ -291,11 +290,11 @@ on ``clk_h_out`` and ``clk_q_out``, so the neighbours time their interfaces
 against those pins. The north and south budgets are given at the pins, and the
 ring budgets from the mean clock arrival at the block's ring registers.
 
-The clock trees of run r21 do not meet the specification's insertion and
-skew targets at the slow corner, and meet them at the fast corner. The latencies measured
-at the registers with the final extraction at sign-off's maximum and minimum
-RC (``make own-clocks-slow`` and ``own-clocks-fast``) are given below. The
-neighbours on clk_root must be balanced to them until the trees are rebuilt.
+The clock trees of run r22 meet the specification's insertion and skew
+targets at both corners. The latencies measured at the registers with the
+final extraction at sign-off's maximum and minimum RC (``make
+own-clocks-slow`` and ``own-clocks-fast``) are given below. The neighbours on
+clk_root are balanced to them.
 
 .. list-table::
    :header-rows: 1
@@ -305,16 +304,16 @@ neighbours on clk_root must be balanced to them until the trees are rebuilt.
      - Fast corner (ns)
      - Target (ns)
    * - clk_root
-     - 2.19 to 3.28
-     - 0.92 to 1.40
+     - 1.93 to 2.58
+     - 0.80 to 1.10
      - 2.7
    * - clk_h
-     - 2.49 to 3.36
-     - 1.03 to 1.41
+     - 2.00 to 2.64
+     - 0.82 to 1.09
      - 3.0
    * - clk_q
-     - 2.78 to 3.13
-     - 1.16 to 1.31
+     - 1.83 to 2.08
+     - 0.77 to 0.89
      - 3.0
 
 Each reset is asserted asynchronously and released inside the block. The
@@ -376,7 +375,7 @@ report, and the run fails on any Icarus message about the SDF.
        two ports. Scan data pins are not followed, since the bench holds
        ``scan_en`` low.
 
-The results of run r21 are given below. The delay is the time from a
+The results of run r22 are given below. The delay is the time from a
 clk_root rising edge at the pin to the change of the forwarded clock.
 
 .. list-table::
@@ -399,21 +398,21 @@ clk_root rising edge at the pin to the change of the forwarded clock.
      - 17 of 17
      - 3, 5, 7
      - 3, 7
-     - 3.366 to 3.433
-     - 3.178 to 3.246
+     - 2.428 to 2.446
+     - 1.913 to 1.961
    * - Netlist, fast
      - 17 of 17
      - 3, 5, 7
      - 3, 7
-     - 1.417 to 1.436
-     - 1.322 to 1.351
+     - 1.006 to 1.026
+     - 0.787 to 0.817
 
-Icarus annotated all 142 entries of the cone at each corner (78
-``INTERCONNECT`` and 64 ``IOPATH`` entries over 53 timed instances), after 16
-``COND`` entries of the cone were dropped. Each SDF is written from the
+Icarus annotated all 134 entries of the cone at each corner (74
+``INTERCONNECT`` and 60 ``IOPATH`` entries over the 49 of 53 instances that
+have delays), after 16 ``COND`` entries of the cone were dropped. Each SDF is written from the
 corner's own extraction at sign-off's RC. The forwarded pins' arrivals in
-section 2.1 (3.36, 3.17, 1.41 and 1.32 ns) lie inside these ranges or within
-0.02 ns below them.
+section 2.1 (2.46, 1.94, 1.00 and 0.80 ns) lie within 0.03 ns of these
+ranges.
 
 The check was seen to fail on two bad inputs. With the clock-to-Q delay of
 ``clocks/count[0]`` raised by one clk_root period in the slow SDF,
@@ -441,15 +440,15 @@ Scan capture is not part of the block's test modes.
 
 The specification's static IR-drop limit of 3% belongs to this block alone,
 measured from its TopMetal1 pins. The drop of the chip's grid above those
-pins comes on top and is the chip's. On run r19 the static drop is 0.11% on
-VSS and 0.14% on VDD (1.35 mV and 1.64 mV at 1.2 V) at 88.8 mW, the power of
-the testbench's sustained workload. The activity comes from a simulation without cell delays, so
-glitch power is not included.
+pins comes on top and is the chip's. On run r22 the static drop is 0.08% on
+each rail at 96.2 mW, the power of the testbench's sustained workload. The
+activity comes from a simulation without cell delays, so glitch power is not
+included.
 
 7. Open items
 =============
 
-The block is not signed off. The items below were open after run r19, and
+The block is not signed off. The items below were open after run r22, and
 each stands with its figure in the repository's pending list.
 
 .. list-table::
@@ -458,18 +457,17 @@ each stands with its figure in the repository's pending list.
 
    * - Item
      - State
-   * - Hold
-     - Hold misses by 0.048 ns on 21 endpoints at the fast corner, 0.010 ns
-       on 3 at the typical corner and 0.0014 ns on one at the slow corner.
-       The misses lie on scan data inputs of the spill pass and on frame
-       buffer data pins. Setup passes in every mode and at every corner.
-   * - Clock trees
-     - Insertion and skew miss the specification's targets at the slow
-       corner (section 4).
-   * - ECO stage
-     - The ECO on the routed database routes clean and repairs hold, but its
-       fanout repair costs setup, so the GDS is built from the detailed
-       route.
+   * - Hold in shift mode
+     - Hold misses by 0.009 ns on 8 clk_h to clk_root endpoints in scan shift
+       mode at the fast corner. Functional mode meets hold at every corner,
+       and setup passes in every mode and at every corner. The ECO's
+       shift-mode pass met hold on run r22's database in a trial and has not
+       been through a closing run.
+   * - Clock slew
+     - 153 clock pins under 31 clock gate copies read up to 188 ps at the
+       typical corner against 150 ps. The tree stage now holds each copy's
+       registers closer together, which has been tried up to the global
+       route only.
    * - Mutants
      - 24 of 30 drawn mutants are caught against 26. None of the six
        survivors shows at a port in legal use, and one of them was proved

@@ -1104,56 +1104,97 @@ kit's SRAM models.
 7.3 Clock tree
 --------------
 
-The three synchronous trees start together at clock_generator beside the west
-pins. The root tree's source passes a copy of the bypass mux, so the half and
-quarter trees run one flop clock-to-output (0.35 to 0.45 ns at the slow
-corner) behind it, and the offset vanishes in shift mode. Their smaller sink
-counts take fewer levels, which brings them within 0.3 ns of the root tree at
-the crossing flops. Trunks run east along the center band on Metal4 and Metal5
-with double width and double spacing. The slow-corner budget to the farthest
-root flop is given below.
+The clock enters on the west edge. A trunk of three ``sg13g2_buf_16`` at
+900 um pitch carries it along the center band on Metal4 and Metal5, with
+double width and double spacing, to the feed point at the middle of the
+core. clock_generator is placed there: the two divider flops and the three
+bypass muxes side by side. The root tree's source passes a copy of the bypass
+mux, so the half and quarter trees start one divider flop delay (about 0.5 ns
+at the slow corner) after the root tree, and the offset vanishes in shift
+mode.
+
+Each synchronous tree is built by the flow from its mux output, as follows.
+
+1. The registers of the tree are halved along the longer side of their box
+   until every group holds at most eight within 60 um. Each group is driven
+   by an ``sg13g2_buf_8`` leaf buffer at its centroid.
+2. Every clock gate drives its registers directly, at most six within 60 um.
+   A gate with more registers is copied once per group, and each copy is
+   placed at its group's centroid. Gates and SRAM clock pins stand at the
+   level of the leaf buffers, so a gated register passes one gate where
+   another passes one leaf buffer.
+3. The leaf level is split by equal counts into groups of 8, 64, 512 and so
+   on, with one ``sg13g2_buf_16`` at the centroid of each group. A branch
+   wider than 3 mm is halved first. Every branch of a tree then has the same
+   number of levels, the fewest that the kit's fanout limit of 8 allows.
+4. The mux drives one buffer beside it, which drives the top of the tree.
+
+The ring tree is asynchronous to the others and is built by the stock tree
+builder. The levels of the three synchronous trees are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Leaf level
+     - Buffer levels above it
+   * - clk_root
+     - 783 leaf buffers over 3,340 registers, 4,722 gates and SRAM pins
+     - 5 (root, half of the block, three group levels)
+   * - clk_h
+     - 221 leaf buffers over 637 registers, 78 gates and SRAM pins
+     - 4 (root, half of the block, two group levels)
+   * - clk_q
+     - 31 leaf buffers over 80 registers
+     - 2 (root, one group level)
+
+The trees are balanced on a global route. A subtree whose registers all
+arrive more than 0.45 ns before the latest register of clk_root, clk_h and
+clk_q gets delay cells ahead of its driving buffer, and an SRAM clock pin
+may lead the registers by up to 0.5 ns, because the 512x32 read path
+(section 7.2) needs it. Each forwarded clock's port buffer is fed by a tap
+on a branch of its tree, chosen so that the pin sees the clock when the
+interface registers do.
+
+The slow-corner budget of the latest clk_root register (a gated register) is
+given below with the figures of closing run r22, measured on the final
+extraction at sign-off's maximum RC with the late derate
+(``runs/reports/r22_clock_segments_slow.rpt``). Each figure includes the
+wire that the stage drives.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Delay (ns)
-   * - Port buffer
-     - 0.2
+     - Budget (ns)
+     - Run r22 (ns)
+   * - Port and trunk to the feed point, three ``buf_16`` over 2.7 mm
+     - 0.65
+     - 0.62
    * - Bypass mux copy
-     - 0.35
-   * - Trunk, 4.7 mm, buf_16 about every millimetre
-     - 0.8
-   * - Tap buffer, two leaf levels and the leaf clock gate
-     - 1.0
+     - 0.30
+     - 0.27
+   * - Root buffer and the buffer of one half of the block
+     - 0.55
+     - 0.58
+   * - Three group levels
+     - 0.85
+     - 0.84
+   * - Clock gate copy with its registers
+     - 0.30
+     - 0.27
    * - clk_root insertion
-     - about 2.35 (limit 2.7)
-   * - clk_h and clk_q insertion, with the divider flop
-     - about 2.75 (limit 3.0)
+     - 2.65 (limit 2.7)
+     - 2.58
+   * - clk_h insertion, with the divider flop (0.46 ns), a root, a half and
+       two group levels, and the two repeaters of the wire repair to the
+       western frame buffer
+     - 3.0 (limit)
+     - 2.64
 
 Skew is at most 0.6 ns within each domain and between root, half and quarter
-flops that exchange data. Insertion and skew are measured at every corner,
-and the first clock-tree build is held to this table. Clock gates with a test
-enable driven by ``scan_en`` stop idle lane groups, the complex MAC and the
-combiner core. They sit at the leaf level of the root tree.
-
-The tree builder builds every tree from its source, with clusters of at most
-eight sinks because of the kit's fanout limit. It then pads the branches that
-have fewer clock gates with chains of delay buffers, but it finds no timing
-path to part of the gated sinks and overshoots by about 2.5 ns. The flow
-removes every such chain and balances the trees from measured arrivals
-instead:
-
-1. A clock buffer is placed beside each clock gate whose output spans more
-   than 100 um, because the gate cell has a single drive strength.
-2. The trees are walked from the three muxes. A subtree whose registers all
-   arrive more than 0.45 ns before the latest register of clk_root, clk_h and
-   clk_q gets delay cells ahead of its driving buffer or gate, so that one
-   chain serves the whole subtree.
-3. Each SRAM clock pin gets its own buffer and delay chain up to 0.5 ns ahead
-   of the registers. The lead is kept because the 512x32 read path (section
-   7.2) needs it, while the write and enable paths need the rest.
-
+registers that exchange data. Clock gates with a test enable driven by
+``scan_en`` stop idle lane groups, the complex MAC and the combiner core.
 The divider flops stay ahead of every tree. Their only loads in the root
 domain are the root-tree copy of the phase counter (section 2.3).
 

@@ -281,6 +281,39 @@ marked as not run.
      - 0 (sign-off DRC and router), 0 antenna nets
      - 1.40
      - r21_closing_run.rst
+   * - t22
+     - 566ec0b
+     - 28
+     - trial: tree stages of commits 3de6b33 to 81bf883 on run r21's placement, judged on the global route (clock report on a global-route extraction)
+     - -0.209 on the global route
+     - -0.211 on the global route
+     - 159 buffers before routing; clk_root 2.014 to 2.590 ns, clk_h 2.077 to 2.744 ns, clk_q 1.910 to 2.166 ns on the global route
+     - 0
+     - not run
+     - 1.40
+     - r22_closing_run.rst
+   * - r22
+     - 566ec0b
+     - 28
+     - GDS and full sign-off, ``make signoff`` from a clean clone of 81bf883, clock trees built by script
+     - 0.106 in the flow's final table; 0.083 at sign-off (slow), setup passes in every mode and corner
+     - 0 at sign-off
+     - 305 buffers in the final netlist; 0.023 ns at sign-off (fast, func); -0.009 ns in shift mode at the fast corner on 8 endpoints
+     - 0
+     - 0 (sign-off DRC and router), 0 antenna nets
+     - 1.40
+     - r22_closing_run.rst
+   * - r22s2
+     - 566ec0b
+     - 28
+     - trial: the ECO's shift-mode pass (commit f2bddb2, 0.07 ns reserve) and the final stage on run r22's ECO result; sign-off slack check
+     - 0.131 in the flow's final table; 0.108 at sign-off
+     - 0 at sign-off
+     - 472 buffers; 0.0126 ns at sign-off, hold passes in every mode and corner (r22s with a 0.03 ns reserve: -0.0016 ns on 1 endpoint)
+     - 0
+     - 0 router violations, 0 antenna nets (DRC not run)
+     - 1.40
+     - r22_closing_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -223,7 +223,11 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion_$eco_pass.rpt
+# The incremental route may leave some overflow among the routed wires, which the detailed
+# route then clears. Without -allow_congestion the shift pass of run r23 stopped here with
+# GRT-0116 on 797 nets.
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion_$eco_pass.rpt \
+    -allow_congestion
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -147,7 +147,23 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Unchanged cells are locked while the new and resized ones are legalized. Left free, the
+# legalizer moved neighbors of the shift pass's 112 hold buffers in run r23, 797 nets went to
+# the incremental route, and their guides were too congested for the detailed route
+# (DRT-0352).
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement -max_displacement $legal_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ---- Router's wires back ----

@@ -164,8 +164,11 @@ set antenna_passes        3
 set antenna_route_passes  3
 
 # ---- ECO on the routed block ----
-# Margins of the last repair, against the extraction at sign-off's RC.
-set eco_setup_margin      0.02
+# Margins of the last repair, against the extraction at sign-off's RC. The fast pass routes
+# nets again after the slow one, and the slow corner's setup fell from 0.026 to -0.032 ns by
+# the flow's figures in run r23 (-0.053 ns at sign-off). From 0.119 ns it fell to 0.033 ns
+# (trial e23, 0.016 ns at sign-off).
+set eco_setup_margin      0.12
 set eco_hold_margin       0.03
 # The shift-mode pass ended at 0.03 ns by its own figures and sign-off then read -0.0016 ns
 # on one clk_h to clk_root endpoint (trial r22s), so that pass keeps a larger reserve.

@@ -170,9 +170,11 @@ set antenna_route_passes  3
 # (trial e23, 0.016 ns at sign-off).
 set eco_setup_margin      0.12
 set eco_hold_margin       0.03
-# The shift-mode pass ended at 0.03 ns by its own figures and sign-off then read -0.0016 ns
-# on one clk_h to clk_root endpoint (trial r22s), so that pass keeps a larger reserve.
-set eco_shift_hold_margin 0.07
+# The shift-mode pass repairs the middle of the block, where the routes are full. With a 0.07 ns
+# reserve it put in 112 buffers there and its routes failed (run r23). With 0.03 ns and the
+# unchanged cells locked it put in 17 and sign-off's hold passed at 0.019 ns (trial e23s),
+# though on run r22's database 0.03 ns had left one endpoint at -0.0016 ns (trial r22s).
+set eco_shift_hold_margin 0.03
 
 # ---- Timing ----
 # Sign-off's maximum and minimum RC against the nominal extraction (rc.tcl).

@@ -205,8 +205,8 @@ estimate_parasitics -placement
 # are halved along the longer side of their box until each group holds at most 8 within the
 # cluster diameter, and each group gets a leaf buffer at its centroid. Clock gates and SRAM
 # clock pins stand at the level of the leaf buffers, so a gated register sees one gate where
-# another sees one leaf buffer. The levels above split that level by equal counts into groups
-# of 8, 64, 512 and so on, so every branch of a tree has the same number of levels, the
+# another sees one leaf buffer. The levels above split that level into groups of at most 8,
+# 64, 512 and so on, so every branch of a tree has the same number of levels, the
 # fewest that the kit's fanout limit of 8 allows. The stock tree builder gave the root tree
 # seven levels above its gate copies and two more below each (run r21).
 proc place_at {inst point} {
@@ -238,6 +238,66 @@ proc add_tree_buffer {prefix driver loads master_name} {
     return $buffer
 }
 
+# Splits a branch's nodes into count groups of at most capacity nodes each. Each cut lies
+# within an eighth of the equal-count cut, on the side and at the place where the larger of
+# the two boxes has the smallest half perimeter, their sum breaking ties, so that a cut
+# follows a gap between clusters. Cut at the equal count, two groups of run r23 straddled
+# such gaps, and their registers arrived 0.15 ns after any other column of the core.
+proc split_branch {nodes count capacity} {
+    if {$count <= 1} {
+        return [list $nodes]
+    }
+    set total [llength $nodes]
+    set first_count [expr {$count / 2}]
+    set second_count [expr {$count - $first_count}]
+    set even [expr {$total * $first_count / $count}]
+    set slack [expr {$total / 8}]
+    set low [expr {max($even - $slack, $total - $second_count * $capacity, $first_count)}]
+    set high [expr {min($even + $slack, $first_count * $capacity, $total - $second_count)}]
+    if {$low > $high} {
+        set low $even
+        set high $even
+    }
+    set best_cost -1
+    foreach axis {0 1} {
+        set sorted [lsort -real -index 0 [lmap node $nodes {
+            list [lindex [location_of $node] $axis] $node [location_of $node]
+        }]]
+        set before [box_sweep $sorted]
+        set after [lreverse [box_sweep [lreverse $sorted]]]
+        for {set size $low} {$size <= $high} {incr size} {
+            set first [lindex $before [expr {$size - 1}]]
+            set second [lindex $after $size]
+            set cost [expr {max($first, $second) * 4.0 + $first + $second}]
+            if {$best_cost < 0 || $cost < $best_cost} {
+                set best_cost $cost
+                set best [list $sorted $size]
+            }
+        }
+    }
+    lassign $best sorted size
+    set ordered [lmap entry $sorted {lindex $entry 1}]
+    return [concat [split_branch [lrange $ordered 0 [expr {$size - 1}]] $first_count $capacity] \
+        [split_branch [lrange $ordered $size end] $second_count $capacity]]
+}
+
+# Half perimeter of the box around the first 1, 2, ... entries of a list of {key node {x y}}.
+proc box_sweep {entries} {
+    set perimeters {}
+    lassign [lindex [lindex $entries 0] 2] x_min y_min
+    set x_max $x_min
+    set y_max $y_min
+    foreach entry $entries {
+        lassign [lindex $entry 2] x y
+        set x_min [expr {min($x_min, $x)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set y_max [expr {max($y_max, $y)}]
+        lappend perimeters [expr {$x_max - $x_min + $y_max - $y_min}]
+    }
+    return $perimeters
+}
+
 # A branch wider than clock_branch_span is halved first, so the root tree takes one buffer
 # for each half of the block. As a star of seven arms from the middle, five of its arms took
 # a repeater from the long wire repair and two did not.
@@ -258,9 +318,12 @@ proc build_branch {prefix net nodes} {
     }
     set count [expr {([llength $nodes] + $capacity - 1) / $capacity}]
     if {[extent_of $nodes] > $::clock_branch_span} {
+        if {$count > 2} {
+            set capacity [llength $nodes]
+        }
         set count 2
     }
-    foreach group [split_groups $nodes $count] {
+    foreach group [split_branch $nodes $count $capacity] {
         set buffer [add_tree_buffer $prefix $net {} $clock_root_buffer]
         place_at $buffer [centroid_of $group]
         build_branch $prefix [[$buffer findITerm X] getNet] $group

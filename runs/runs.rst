@@ -314,6 +314,61 @@ marked as not run.
      - 0 router violations, 0 antenna nets (DRC not run)
      - 1.40
      - r22_closing_run.rst
+   * - r23
+     - 566ec0b
+     - 28
+     - ECO's shift-mode pass, ``make signoff`` from a clean clone of c601b48 (restarted at 3a2063e); stopped on GRT-0116, then DRT-0352
+     - -0.055 on the global route; 0.026 after the ECO's slow pass (maximum RC)
+     - -0.057 on the global route
+     - 295 buffers before the ECO, 20 in its fast pass; clk_root 1.948 to 2.742 ns after routing (limit 2.7)
+     - 0
+     - 0 router violations after the detailed route, 0 antenna nets
+     - 1.40
+     - r23_closing_run.rst
+   * - r23p
+     - 566ec0b
+     - 28
+     - trial: final stage, GDS and full sign-off on run r23's ECO fast pass result, without the shift-mode pass
+     - -0.032 in the flow's final table; -0.053 at sign-off (slow, 75 gate enables)
+     - -0.589 in the flow's final table
+     - 0.0112 ns at sign-off (fast, func); -0.0059 ns in shift mode at the fast corner on 8 endpoints
+     - 0
+     - 0 (sign-off DRC and router), 0 antenna nets
+     - 1.40
+     - r23_closing_run.rst
+   * - s23
+     - 566ec0b
+     - 28
+     - trial: the shift-mode pass with unchanged cells locked on run r23's fast pass result; stopped on DRT-0352 after the antenna repair
+     - not run
+     - not run
+     - 112 buffers, 0.047 ns by the pass's figures
+     - 282 nets routed again with overflow
+     - 0 router violations before the antenna repair
+     - 1.40
+     - r23_closing_run.rst
+   * - e23
+     - 566ec0b
+     - 28
+     - trial: ECO slow and fast passes with cells locked and a 0.12 ns setup margin (commit e379b11) on run r23's route, final stage, sign-off slack check
+     - 0.119 after the slow pass, 0.033 in the final table; 0.016 at sign-off
+     - 0 at sign-off
+     - 20 buffers in the fast pass; -0.0059 ns in shift mode at the fast corner on 9 endpoints
+     - 0
+     - 0 router violations, 0 antenna nets (DRC not run)
+     - 1.40
+     - r23_closing_run.rst
+   * - e23s
+     - 566ec0b
+     - 28
+     - trial: the shift-mode pass with a 0.03 ns reserve (commit f461dd1) on trial e23's fast pass, final stage, sign-off slack check
+     - 0.033 in the final table; 0.016 at sign-off
+     - 0 at sign-off
+     - 17 buffers; 0.019 ns at sign-off, hold passes in every mode and corner
+     - 0
+     - 0 router violations, 0 antenna nets (DRC not run)
+     - 1.40
+     - r23_closing_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -570,7 +570,9 @@ names the change and the check that settles it.
      - A third ECO pass repairs the fast corner's hold in shift mode on the
        result of the fast pass, with a reserve of 0.07 ns.
      - Trials r22s and r22s2 on run r22's database (sign-off's slack
-       check); the next closing run.
+       check). Closing run r23 stopped in this pass (finding K20). Without
+       it, trial r23p missed by 0.0059 ns on 8 endpoints, and with a 0.03 ns
+       reserve trial e23s passed (0.019 ns). The next closing run.
    * - K18
      - A clock gate copy drives its registers directly, and the gate cell
        has one strength. In run r22 the 31 copies whose registers spanned 86
@@ -582,4 +584,45 @@ names the change and the check that settles it.
        4,790 to 6,032.
      - Trial t22b on the global route (12 gate-driven clock pins over
        150 ps on that estimate, against 549 for run r22's trees on the same
-       estimate and 153 after routing); the next closing run.
+       estimate and 153 after routing). Sign-off's clock check passed 28 of
+       28 on trial r23p, the routed trees of run r23.
+   * - K19
+     - With the copies of finding K18, clk_root reached 2.742 ns at the
+       slow corner after routing in run r23, against 2.7 ns (2.676 ns on the
+       global route). The tree stage cuts each level at equal counts, and
+       some cuts fell across gaps between clusters: one level-4 buffer sat
+       at the north edge with three of its loads 330 um south, and one
+       level-5 buffer drove a leaf buffer 300 um from its other seven loads.
+       Those two groups were 0.15 ns later than any other column of the core.
+     - High
+     - Each level is cut within an eighth of the equal count, where the
+       larger of the two boxes has the smallest half perimeter. On the
+       global route of the same placement clk_root then reads 2.008 to
+       2.567 ns (skew 0.341 ns) and clk_h 2.078 to 2.731 ns.
+     - Trial t23g (runs/r23_closing_run.rst, section 5); the project's
+       clock report of the next closing run.
+   * - K20
+     - The ECO's shift-mode pass put 112 hold buffers in the middle of the
+       block, where the clock generator, the trunk nets and the 58 nets under
+       the trunk rule (routed again in every pass) meet. Legalization moved
+       their neighbors, the incremental global route of 797 nets stopped on
+       congestion (GRT-0116), and with overflow allowed the detailed route
+       refused the guides (DRT-0352). With the unchanged cells locked, 282
+       nets were routed clean, and the route after the antenna repair
+       stopped on DRT-0352 again.
+     - High
+     - Unchanged cells are locked while the ECO legalizes, and the
+       shift-mode pass keeps a reserve of 0.03 ns, so it put in 17 buffers
+       and 93 nets were routed again, clean.
+     - Closing run r23, trials s23 and e23s (sign-off's slack check passed
+       in both modes at every corner); the next closing run.
+   * - K21
+     - The ECO's fast pass routes its nets again after the slow pass, and
+       the nets under the trunk rule with them, so the clocks and wires of
+       the slow pass's repair change. In run r23 the slow corner's setup
+       fell from 0.026 to -0.032 ns by the flow's figures (-0.053 ns at
+       sign-off, 75 clock gate enables).
+     - Medium
+     - The ECO's setup margin is 0.12 ns. From 0.119 ns the fast pass took
+       setup to 0.033 ns, and sign-off read 0.016 ns.
+     - Trial e23; the next closing run.

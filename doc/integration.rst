@@ -139,6 +139,41 @@ slow corner, behind ten hold delay cells). Output arcs are delays and stay
 nominal, because the chip's derate applies to them as it does to the block's
 cells in sign-off. ``rst_n`` keeps its nominal checks.
 
+The models are written with the constraints' driving cell (``sg13g2_buf_4``)
+on every input, and ``write_timing_model`` counts that cell into the arcs of
+its input. For the forwarded pins and the outputs this cancels, because every
+arc is moved by the forwarded pin's arrival, which carries the same
+``clk_root`` driver. Models written from run r22's final database with the
+driving cells left out moved the input checks by 19 to 28 ps, and the
+abstract test below then matched the flat block less closely on the inputs,
+as shown in the next table (mean of abstract minus flat slack over the
+179 north and south inputs). The outputs and the worst differences were
+unchanged. The models therefore keep the driving cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model
+     - Mean setup difference (ns)
+     - Mean hold difference (ns)
+   * - slow
+     - with driving cells
+     - -0.009
+     - 0.004
+   * - slow
+     - without driving cells
+     - 0.012
+     - -0.016
+   * - fast
+     - with driving cells
+     - -0.003
+     - 0.002
+   * - fast
+     - without driving cells
+     - 0.003
+     - -0.004
+
 2.2 Abstract test
 -----------------
 
@@ -448,8 +483,9 @@ included.
 7. Open items
 =============
 
-The block is not signed off. The items below were open after run r22, and
-each stands with its figure in the repository's pending list.
+The block is not signed off. The items below were open after closing run r23,
+which stopped in the ECO's shift-mode pass, and its trials. The mutant score
+stands with its figure in the repository's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -457,17 +493,16 @@ each stands with its figure in the repository's pending list.
 
    * - Item
      - State
-   * - Hold in shift mode
-     - Hold misses by 0.009 ns on 8 clk_h to clk_root endpoints in scan shift
-       mode at the fast corner. Functional mode meets hold at every corner,
-       and setup passes in every mode and at every corner. The ECO's
-       shift-mode pass met hold on run r22's database in a trial and has not
-       been through a closing run.
-   * - Clock slew
-     - 153 clock pins under 31 clock gate copies read up to 188 ps at the
-       typical corner against 150 ps. The tree stage now holds each copy's
-       registers closer together, which has been tried up to the global
-       route only.
+   * - Closing run
+     - No closing run has reached the sign-off with the current flow. The
+       ECO with locked cells and its 0.03 ns shift-mode reserve passed
+       sign-off's slack check in both modes at every corner on run r23's
+       route (trial e23s), and DRC was not run on that result.
+   * - Clock insertion
+     - On trial e23s's final database clk_root reaches 2.699 ns against
+       2.7 ns at the slow corner. The tree stage now cuts its levels by box
+       size, which took the root tree to 2.567 ns on a global route of the
+       same placement and has not been routed in detail.
    * - Mutants
      - 24 of 30 drawn mutants are caught against 26. None of the six
        survivors shows at a port in legal use, and one of them was proved

@@ -1118,15 +1118,19 @@ Each synchronous tree is built by the flow from its mux output, as follows.
 1. The registers of the tree are halved along the longer side of their box
    until every group holds at most eight within 60 um. Each group is driven
    by an ``sg13g2_buf_8`` leaf buffer at its centroid.
-2. Every clock gate drives its registers directly, at most six within 60 um.
+2. Every clock gate drives its registers directly, at most six within 60 um
+   of half perimeter.
    A gate with more registers is copied once per group, and each copy is
    placed at its group's centroid. Gates and SRAM clock pins stand at the
    level of the leaf buffers, so a gated register passes one gate where
    another passes one leaf buffer.
-3. The leaf level is split by equal counts into groups of 8, 64, 512 and so
-   on, with one ``sg13g2_buf_16`` at the centroid of each group. A branch
-   wider than 3 mm is halved first. Every branch of a tree then has the same
-   number of levels, the fewest that the kit's fanout limit of 8 allows.
+3. The leaf level is split into groups of at most 8, 64, 512 and so on, with
+   one ``sg13g2_buf_16`` at the centroid of each group. Each cut lies within
+   an eighth of the equal-count cut, where the larger of the two boxes has the
+   smallest half perimeter, so that cuts follow the gaps between clusters. A
+   branch wider than 3 mm is halved first. Every branch of a tree then has
+   the same number of levels, the fewest that the kit's fanout limit of 8
+   allows.
 4. The mux drives one buffer beside it, which drives the top of the tree.
 
 The ring tree is asynchronous to the others and is built by the stock tree
@@ -1139,10 +1143,10 @@ builder. The levels of the three synchronous trees are given below.
      - Leaf level
      - Buffer levels above it
    * - clk_root
-     - 783 leaf buffers over 3,340 registers, 4,722 gates and SRAM pins
+     - 783 leaf buffers over 3,340 registers, 5,950 gates and SRAM pins
      - 5 (root, half of the block, three group levels)
    * - clk_h
-     - 221 leaf buffers over 637 registers, 78 gates and SRAM pins
+     - 221 leaf buffers over 637 registers, 92 gates and SRAM pins
      - 4 (root, half of the block, two group levels)
    * - clk_q
      - 31 leaf buffers over 80 registers
@@ -1157,10 +1161,12 @@ on a branch of its tree, chosen so that the pin sees the clock when the
 interface registers do.
 
 The slow-corner budget of the latest clk_root register (a gated register) is
-given below with the figures of closing run r22, measured on the final
-extraction at sign-off's maximum RC with the late derate
-(``runs/reports/r22_clock_segments_slow.rpt``). Each figure includes the
-wire that the stage drives.
+given below with the figures of closing runs r22 and r23, measured at
+sign-off's maximum RC with the late derate, on the final extraction of run
+r22 (``runs/reports/r22_clock_segments_slow.rpt``) and on the detailed route
+of run r23 before its ECO (``runs/reports/r23_clock_segments_slow.rpt``). Run
+r23 cut the levels at equal counts. Each figure includes the wire that the
+stage drives.
 
 .. list-table::
    :header-rows: 1
@@ -1168,28 +1174,36 @@ wire that the stage drives.
    * - Stage
      - Budget (ns)
      - Run r22 (ns)
+     - Run r23 (ns)
    * - Port and trunk to the feed point, three ``buf_16`` over 2.7 mm
      - 0.65
      - 0.62
+     - 0.61
    * - Bypass mux copy
      - 0.30
+     - 0.27
      - 0.27
    * - Root buffer and the buffer of one half of the block
      - 0.55
      - 0.58
+     - 0.60
    * - Three group levels
      - 0.85
      - 0.84
+     - 0.96
    * - Clock gate copy with its registers
      - 0.30
      - 0.27
+     - 0.30
    * - clk_root insertion
      - 2.65 (limit 2.7)
      - 2.58
+     - 2.74
    * - clk_h insertion, with the divider flop (0.46 ns), a root, a half and
        two group levels, and the two repeaters of the wire repair to the
        western frame buffer
      - 3.0 (limit)
+     - 2.64
      - 2.64
 
 Skew is at most 0.6 ns within each domain and between root, half and quarter

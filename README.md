@@ -53,16 +53,17 @@ database, against 2.7 ns, on two groups where the tree stage's equal-count cuts 
 gaps between clusters. Commit f5d5f76 cuts each level where the larger box is smallest, and
 on a global route of the same placement clk_root then reads 2.008 to 2.567 ns (2.036 to 2.676
 ns with run r23's trees) and clk_h 2.078 to 2.731 ns (trial t23g). No closing run has used
-commits e379b11 to f5d5f76 yet. The mutant score is 24 of 30 against 26. Each miss is listed in `signoff/pending`. Release 1.0
-(`doc/release_1.0.rst`, tag `v1.0`) comes from the earlier run r19.
+commits e379b11 to f5d5f76 yet. The mutant score is 24 of 30 against 26, listed with its cause
+in `signoff/pending`. Release 1.0 (`doc/release_1.0.rst`, tag `v1.0`) comes from the earlier run
+r19.
 
 The ECO stage (`flow/eco.tcl`) repairs the routed database at sign-off's extraction, the slow
 corner in one session, the fast corner in a second and the fast corner's scan shift mode in a
 third, and the GDS is built from its result. It keeps the router's wires through the
 extraction, locks the unchanged cells while the new and resized ones are legalized, and routes
-again every net whose cells or pins changed and every net under a non-default rule. It repairs setup by sizing and pin swaps
-and hold by buffers, and puts one delay cell at each hold endpoint that the repair leaves
-under 10 ps. It runs no electrical repair, because that repair counts antenna diodes as
+again every net whose cells or pins changed and every net under a non-default rule. It
+repairs setup by sizing and pin swaps and hold by buffers, and puts one delay cell at each
+hold endpoint that the repair leaves under 10 ps. It runs no electrical repair, because that repair counts antenna diodes as
 fanout and judges the nets that it splits without parasitics (run r20).
 
 ## Targets and results

@@ -149,6 +149,9 @@ $(STAMPS)/final.sha: $(BUILD_DIR)/5_3_eco.odb flow/final.tcl $(TIMING) $(STAGE) 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 	$(call openroad_stage,final)
 
+# The final stage writes its corner copies of the extraction beside the database.
+$(BUILD_DIR)/6_final_max_rc.spef $(BUILD_DIR)/6_final_min_rc.spef: $(BUILD_DIR)/6_final.odb ;
+
 $(STAMPS)/gds.sha: $(BUILD_DIR)/6_final.odb flow/stream_gds.py FORCE
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 	@echo "klayout gds"
@@ -157,7 +160,8 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha
 # ---- Hand-off views ----
 # GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC. The fast model is
 # written in a session of its own after the slow one.
-$(STAMPS)/views.sha: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/views.tcl $(STAGE) $(SDC) FORCE
+$(STAMPS)/views.sha: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final_max_rc.spef \
+                    $(BUILD_DIR)/6_final_min_rc.spef flow/views.tcl $(STAGE) $(SDC) FORCE
 $(BUILD_DIR)/views/bight_sync_fast.lib: $(STAMPS)/views.sha
 	@mkdir -p $(BUILD_DIR)/views $(LOGS)
 	@echo "openroad views"

@@ -25,10 +25,11 @@ write_spef $build_dir/6_final.spef
 
 # Copies at sign-off's maximum and minimum RC serve the slow and fast corners' own reports,
 # and the table is read at the maximum, so that it predicts the slow corner's verdict.
-set to_fast [expr {$rc_scale_fast / $rc_scale_slow}]
+# adjust_rc scales the extracted values and not the last adjusted ones, so each factor is
+# given against the nominal extraction (run r24 wrote the minimum at 0.80 with a ratio).
 adjust_rc -res_factor $rc_scale_slow -cc_factor $rc_scale_slow -gndc_factor $rc_scale_slow
 write_spef $build_dir/6_final_max_rc.spef
-adjust_rc -res_factor $to_fast -cc_factor $to_fast -gndc_factor $to_fast
+adjust_rc -res_factor $rc_scale_fast -cc_factor $rc_scale_fast -gndc_factor $rc_scale_fast
 write_spef $build_dir/6_final_min_rc.spef
 read_spef $build_dir/6_final_max_rc.spef
 

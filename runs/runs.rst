@@ -369,6 +369,17 @@ marked as not run.
      - 0 router violations, 0 antenna nets (DRC not run)
      - 1.40
      - r23_closing_run.rst
+   * - r24
+     - 566ec0b
+     - 28
+     - GDS and full sign-off run, ``make signoff`` from a clean clone of c659fec
+     - -0.004 on the global route; 0.037 in the flow's final table; 0.025 at sign-off (slow, maximum RC)
+     - -0.006 on the global route; 0 in the final table and at sign-off
+     - 377 buffers before the ECO, 11 in it; 0.021 ns at sign-off (fast, func), 0.0007 ns in shift mode at the fast corner
+     - 0
+     - 0 (sign-off DRC and router), 0 antenna nets; SIGNOFF OPEN, 28 passed, mutants open
+     - 1.40
+     - r24_closing_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

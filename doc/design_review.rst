@@ -341,7 +341,7 @@ listed below.
 
 Run r09 was routed and signed off in full, and its records, constraints and flow
 scripts were read against the specification's targets. The findings below came
-from that reading and from the runs that followed it (r10 to r17). Each row
+from that reading and from the runs that followed it (r10 to r24). Each row
 names the change and the check that settles it.
 
 .. list-table::
@@ -572,7 +572,8 @@ names the change and the check that settles it.
      - Trials r22s and r22s2 on run r22's database (sign-off's slack
        check). Closing run r23 stopped in this pass (finding K20). Without
        it, trial r23p missed by 0.0059 ns on 8 endpoints, and with a 0.03 ns
-       reserve trial e23s passed (0.019 ns). The next closing run.
+       reserve trial e23s passed (0.019 ns). Closing run r24: sign-off's
+       shift-mode hold at the fast corner 0.0007 ns.
    * - K18
      - A clock gate copy drives its registers directly, and the gate cell
        has one strength. In run r22 the 31 copies whose registers spanned 86
@@ -599,8 +600,10 @@ names the change and the check that settles it.
        larger of the two boxes has the smallest half perimeter. On the
        global route of the same placement clk_root then reads 2.008 to
        2.567 ns (skew 0.341 ns) and clk_h 2.078 to 2.731 ns.
-     - Trial t23g (runs/r23_closing_run.rst, section 5); the project's
-       clock report of the next closing run.
+     - Trial t23g (runs/r23_closing_run.rst, section 5). Closing run r24,
+       the project's clock report on the final database: clk_root 1.890
+       to 2.567 ns, clk_h 1.996 to 2.790 ns (skew 0.578 ns), crossings
+       within 0.453 ns.
    * - K20
      - The ECO's shift-mode pass put 112 hold buffers in the middle of the
        block, where the clock generator, the trunk nets and the 58 nets under
@@ -615,7 +618,9 @@ names the change and the check that settles it.
        shift-mode pass keeps a reserve of 0.03 ns, so it put in 17 buffers
        and 93 nets were routed again, clean.
      - Closing run r23, trials s23 and e23s (sign-off's slack check passed
-       in both modes at every corner); the next closing run.
+       in both modes at every corner). Closing run r24: the three passes
+       put in 1, 4 and 6 buffers and routed 128, 64 and 112 nets again,
+       with no router violation.
    * - K21
      - The ECO's fast pass routes its nets again after the slow pass, and
        the nets under the trunk rule with them, so the clocks and wires of
@@ -625,4 +630,33 @@ names the change and the check that settles it.
      - Medium
      - The ECO's setup margin is 0.12 ns. From 0.119 ns the fast pass took
        setup to 0.033 ns, and sign-off read 0.016 ns.
-     - Trial e23; the next closing run.
+     - Trial e23. Closing run r24: 0.13 ns after the slow pass, 0.037 ns
+       in the final table, 0.025 ns at sign-off.
+   * - K22
+     - The final stage wrote its fast-corner copy of the extraction with the
+       ratio of the fast to the slow factor, but ``adjust_rc`` scales the
+       extracted values and not the last adjusted ones. The copy of run r24
+       was at 0.80 of the nominal RC instead of 0.89, and the own fast
+       reports, the fast timing model and the fast SDF were read from it.
+       On run r24's worst shift-mode hold path it read 0.04 ns, where
+       sign-off read 0.0007 ns.
+     - Medium
+     - The fast factor is given against the nominal extraction, and the
+       views stage reruns when either copy changes.
+     - Run r24's final stage run again on its ECO database with the fix
+       (database and netlist unchanged), own checks, views and the abstract
+       test run again (runs/r24_closing_run.rst, section 5).
+   * - K23
+     - The flow scales resistance and capacitance together by 1.11 and
+       0.89, while sign-off scales only the capacitance, by 1.12 and 0.88.
+       At the fast corner the flow's wires are therefore faster than
+       sign-off's, most on the long clock paths into a capture register. On
+       run r24's final database the worst shift-mode hold path reads
+       0.02 ns with the flow's fast copy and 0.00 ns with sign-off's
+       extraction (sign-off: 0.0007 ns), so the ECO's 0.03 ns reserve in
+       shift mode was nearly all spent by this difference.
+     - Medium
+     - None yet. The ECO and the estimates should take sign-off's factors
+       (resistance at nominal, capacitance at 1.12 and 0.88), which moves
+       every stage and needs a closing run of its own.
+     - Run r24 (runs/r24_closing_run.rst, section 4).

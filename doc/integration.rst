@@ -22,10 +22,12 @@ and the open items are listed in the repository's pending list.
 ========
 
 ``make views`` builds the hand-off views from the final database into
-``build/bight_sync/views/``. The figures in this document come from run r22
-(``make signoff`` from a clean checkout of commit 81bf883), whose views were
-built by ``make views`` on that run's final database. The views are listed
-below.
+``build/bight_sync/views/``. The figures in this document come from run r24
+(``make signoff`` from a clean checkout of commit c659fec). Its views were
+built by ``make views`` on a copy of that run's final database after the final
+stage was run again with commit 7f54877, which corrects the fast corner's copy
+of the extraction and leaves the database and netlist unchanged. The views
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +103,7 @@ contain are listed below.
      - ``clk_ring``
      - setup, hold, rising_edge
 
-The forwarded pins' arrivals from ``clk_root`` in run r22 at a 10 fF load and
+The forwarded pins' arrivals from ``clk_root`` in run r24 at a 10 fF load and
 without derates are given below. Each further 10 fF of load adds about
 24 ps, which the interface arcs do not follow.
 
@@ -112,11 +114,11 @@ without derates are given below. Each further 10 fF of load adds about
      - Slow corner (ns)
      - Fast corner (ns)
    * - ``clk_q_out``
-     - 1.94
-     - 0.80
+     - 1.97
+     - 0.85
    * - ``clk_h_out``
-     - 2.46
-     - 1.00
+     - 2.22
+     - 0.95
 
 The chip defines the divided clocks on the block's pins from its own clk_root,
 as follows. The model's arcs from ``clk_root`` then give their insertion
@@ -127,9 +129,10 @@ delay, and the neighbors' budgets are set against these clocks.
    create_generated_clock -name clk_h_out -source [get_ports clk_root] -edges {1 3 5} [get_pins u_sync/clk_h_out]
    create_generated_clock -name clk_q_out -source [get_ports clk_root] -edges {1 5 9} [get_pins u_sync/clk_q_out]
 
-Each model is written from the final stage's extraction at sign-off's RC of
+Each model is written from the final stage's extraction at the flow's RC of
 its corner (``6_final_max_rc.spef`` at slow, ``6_final_min_rc.spef`` at
-fast). ``write_timing_model`` times the block without derates, while sign-off
+fast), which scales resistance and capacitance by 1.11 and 0.89 where
+sign-off scales the capacitance alone by 1.12 and 0.88. ``write_timing_model`` times the block without derates, while sign-off
 applies 0.95 early and 1.05 late inside the block. The views stage therefore
 takes the slack of every north and south port with those derates and without
 them, and adds the difference to the port's setup and hold checks. The
@@ -205,7 +208,7 @@ fails unless that copy is rejected with ``clk_root`` named.
 
 The 0.25 ns tolerance covers a modelling limit. The chip derates each output
 arc as one delay, while sign-off derates the clock and data paths inside the
-block apart and credits their common path. The results on run r22 are given
+block apart and credits their common path. The results on run r24 are given
 below, on the views that ``make views`` built from its final database and the
 final stage's corner extractions.
 
@@ -222,12 +225,12 @@ final stage's corner extractions.
      -
    * - slow
      - pass, 299 ports
-     - 0.060 (``fft_out_q[1]``)
-     - 0.108 (``fft_out_kind[0]``)
+     - 0.036 (``fft_out_i[11]``)
+     - 0.084 (``fft_out_kind[1]``)
    * - fast
      - pass, 299 ports
-     - 0.024 (``fft_out_q[2]``)
-     - 0.043 (``fft_out_kind[0]``)
+     - 0.016 (``fft_out_i[14]``)
+     - 0.035 (``fft_out_kind[1]``)
 
 On the earlier build pass7, before the checks were moved by the derates, the
 slow corner failed on 358 input checks, up to 0.52 ns optimistic, and the
@@ -268,7 +271,7 @@ register near the mean of its tree. The hand-off file gives those arrivals as
 numbers, so it needs no file of a tool's installation. Late slow-corner
 arrivals are added to input maximum and output minimum delays, and early
 fast-corner arrivals to input minimum and output maximum delays, so that no
-budget is looser than sign-off's at either corner. The arrivals of run r22
+budget is looser than sign-off's at either corner. The arrivals of run r24
 are listed below, and the file's header lists them again with their
 registers.
 
@@ -279,14 +282,15 @@ registers.
      - Slow, late (ns)
      - Fast, early (ns)
    * - clk_ring
-     - 1.0903
-     - 0.4255
+     - 1.1335
+     - 0.4821
    * - clk_root
-     - 2.4097
-     - 0.9316
+     - 2.3730
+     - 1.0047
 
 The reference register on clk_ring is ``ring/ring_out_data[0]`` at both
-corners, and on clk_root a register of the spill pass at both corners. Only the
+corners. On clk_root it is a register of the spill pass at the slow corner
+and a write staging register of branch A's frame buffer at the fast corner. Only the
 functional mode is handed off. The shift-mode constraints are those of the
 repository, which still source the installation's helper.
 
@@ -325,10 +329,10 @@ on ``clk_h_out`` and ``clk_q_out``, so the neighbours time their interfaces
 against those pins. The north and south budgets are given at the pins, and the
 ring budgets from the mean clock arrival at the block's ring registers.
 
-The clock trees of run r22 meet the specification's insertion and skew
+The clock trees of run r24 meet the specification's insertion and skew
 targets at both corners. The latencies measured at the registers with the
-final extraction at sign-off's maximum and minimum RC (``make
-own-clocks-slow`` and ``own-clocks-fast``) are given below. The neighbours on
+final extraction at the flow's maximum and minimum RC (``make
+own-clocks-slow`` and ``own-clocks-fast``, section 2.1) are given below. The neighbours on
 clk_root are balanced to them.
 
 .. list-table::
@@ -339,16 +343,16 @@ clk_root are balanced to them.
      - Fast corner (ns)
      - Target (ns)
    * - clk_root
-     - 1.93 to 2.58
-     - 0.80 to 1.10
+     - 1.89 to 2.57
+     - 0.84 to 1.16
      - 2.7
    * - clk_h
-     - 2.00 to 2.64
-     - 0.82 to 1.09
+     - 2.00 to 2.79
+     - 0.85 to 1.23
      - 3.0
    * - clk_q
-     - 1.83 to 2.08
-     - 0.77 to 0.89
+     - 1.86 to 2.13
+     - 0.83 to 0.96
      - 3.0
 
 Each reset is asserted asynchronously and released inside the block. The
@@ -410,7 +414,7 @@ report, and the run fails on any Icarus message about the SDF.
        two ports. Scan data pins are not followed, since the bench holds
        ``scan_en`` low.
 
-The results of run r22 are given below. The delay is the time from a
+The results of run r24 are given below. The delay is the time from a
 clk_root rising edge at the pin to the change of the forwarded clock.
 
 .. list-table::
@@ -433,20 +437,20 @@ clk_root rising edge at the pin to the change of the forwarded clock.
      - 17 of 17
      - 3, 5, 7
      - 3, 7
-     - 2.428 to 2.446
-     - 1.913 to 1.961
+     - 2.198 to 2.217
+     - 1.946 to 2.006
    * - Netlist, fast
      - 17 of 17
      - 3, 5, 7
      - 3, 7
-     - 1.006 to 1.026
-     - 0.787 to 0.817
+     - 0.938 to 0.956
+     - 0.860 to 0.889
 
-Icarus annotated all 134 entries of the cone at each corner (74
-``INTERCONNECT`` and 60 ``IOPATH`` entries over the 49 of 53 instances that
+Icarus annotated all 132 entries of the cone at each corner (73
+``INTERCONNECT`` and 59 ``IOPATH`` entries over the 48 of 52 instances that
 have delays), after 16 ``COND`` entries of the cone were dropped. Each SDF is written from the
 corner's own extraction at sign-off's RC. The forwarded pins' arrivals in
-section 2.1 (2.46, 1.94, 1.00 and 0.80 ns) lie within 0.03 ns of these
+section 2.1 (2.22, 1.97, 0.95 and 0.85 ns) lie within 0.03 ns of these
 ranges.
 
 The check was seen to fail on two bad inputs. With the clock-to-Q delay of
@@ -475,17 +479,18 @@ Scan capture is not part of the block's test modes.
 
 The specification's static IR-drop limit of 3% belongs to this block alone,
 measured from its TopMetal1 pins. The drop of the chip's grid above those
-pins comes on top and is the chip's. On run r22 the static drop is 0.08% on
-each rail at 96.2 mW, the power of the testbench's sustained workload. The
+pins comes on top and is the chip's. On run r24 the static drop is 0.07% on
+VDD and 0.11% on VSS at 102.3 mW, the power of the testbench's sustained
+workload. The
 activity comes from a simulation without cell delays, so glitch power is not
 included.
 
 7. Open items
 =============
 
-The block is not signed off. The items below were open after closing run r23,
-which stopped in the ECO's shift-mode pass, and its trials. The mutant score
-stands with its figure in the repository's pending list.
+The block is not signed off. Closing run r24 passed every check of the
+sign-off except the mutant score, which stands with its figure in the
+repository's pending list, and the items below remain open.
 
 .. list-table::
    :header-rows: 1
@@ -493,24 +498,19 @@ stands with its figure in the repository's pending list.
 
    * - Item
      - State
-   * - Closing run
-     - No closing run has reached the sign-off with the current flow. The
-       ECO with locked cells and its 0.03 ns shift-mode reserve passed
-       sign-off's slack check in both modes at every corner on run r23's
-       route (trial e23s), and DRC was not run on that result.
-   * - Clock insertion
-     - On trial e23s's final database clk_root reaches 2.699 ns against
-       2.7 ns at the slow corner. The tree stage now cuts its levels by box
-       size, which took the root tree to 2.567 ns on a global route of the
-       same placement and has not been routed in detail.
    * - Mutants
      - 24 of 30 drawn mutants are caught against 26. None of the six
        survivors shows at a port in legal use, and one of them was proved
        equivalent by the check in run r18.
+   * - Thin margins
+     - Shift-mode hold at the fast corner passes at sign-off by 0.0007 ns,
+       and the half-rate tree's skew is 0.578 ns against 0.6 ns. The flow's
+       fast-corner parasitics are faster than sign-off's (Bight-SYNC Design
+       Review, finding K23).
    * - Reset simulation on the netlist
      - The netlist cases of ``make reset-clocks-report`` pass at both corners
        with the delays of the forwarded clocks' fan-in cone only (section
        4.1). The full SDF has not been annotated in any simulation.
    * - Release
      - Release 1.0 is tagged from run r19 without sign-off (Bight-SYNC
-       Release 1.0).
+       Release 1.0). No release has been made from run r24.

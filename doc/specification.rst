@@ -1161,23 +1161,23 @@ on a branch of its tree, chosen so that the pin sees the clock when the
 interface registers do.
 
 The slow-corner budget of the latest clk_root register (a gated register) is
-given below with the figures of closing runs r22 and r23, measured at
-sign-off's maximum RC with the late derate, on the final extraction of run
-r22 (``runs/reports/r22_clock_segments_slow.rpt``) and on the detailed route
-of run r23 before its ECO (``runs/reports/r23_clock_segments_slow.rpt``). Run
-r23 cut the levels at equal counts. Each figure includes the wire that the
-stage drives.
+given below with the figures of closing runs r23 and r24, measured at
+sign-off's maximum RC with the late derate, on the detailed route of run r23
+before its ECO (``runs/reports/r23_clock_segments_slow.rpt``) and on the final
+extraction of run r24 (``runs/reports/r24_clock_segments_slow.rpt``). Run r23
+cut the levels at equal counts and run r24 where the larger box is smallest.
+Each figure includes the wire that the stage drives.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Budget (ns)
-     - Run r22 (ns)
      - Run r23 (ns)
+     - Run r24 (ns)
    * - Port and trunk to the feed point, three ``buf_16`` over 2.7 mm
      - 0.65
-     - 0.62
+     - 0.61
      - 0.61
    * - Bypass mux copy
      - 0.30
@@ -1185,26 +1185,32 @@ stage drives.
      - 0.27
    * - Root buffer and the buffer of one half of the block
      - 0.55
-     - 0.58
      - 0.60
+     - 0.61
    * - Three group levels
      - 0.85
-     - 0.84
      - 0.96
+     - 0.79
    * - Clock gate copy with its registers
      - 0.30
-     - 0.27
      - 0.30
+     - 0.29
    * - clk_root insertion
      - 2.65 (limit 2.7)
-     - 2.58
      - 2.74
+     - 2.57
    * - clk_h insertion, with the divider flop (0.46 ns), a root, a half and
-       two group levels, and the two repeaters of the wire repair to the
-       western frame buffer
+       two group levels, and the repeater of the wire repair to the western
+       frame buffers
      - 3.0 (limit)
      - 2.64
-     - 2.64
+     - 2.79
+
+In run r24 the latest clk_h registers are the two stages of the half-rate
+reset synchronizer. Their leaf buffer hangs on the branch of the two inner
+western frame buffers, 950 um east of that branch's buffer, and the wire
+repair's repeater and that wire add 0.32 ns. The next latest clk_h sink
+arrives at 2.73 ns.
 
 Skew is at most 0.6 ns within each domain and between root, half and quarter
 registers that exchange data. Clock gates with a test enable driven by

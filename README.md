@@ -16,55 +16,43 @@ bodies and responses to the transform block, and combines the returned carriers 
 by maximum-ratio combining with a block exponent. Ten SRAM macros hold the frame buffers and the
 responses, and a register ring node on its own clock holds configuration and status.
 
-![Routed layout, Metal2 to Metal4](runs/images/r23p_routed.png)
+![Routed layout, Metal2 to Metal4](runs/images/r24_routed.png)
 
-The picture shows the routed block of trial r23p (run r23's routed database after the ECO's
-slow and fast passes), Metal2 (blue), Metal3 (green) and Metal4 (orange), with the eight frame
-buffer SRAMs in the corners of the two macro rows. It is drawn from the GDS by
-`flow/picture_gds.py` (`make picture-routed`).
+The picture shows the routed block of closing run r24, Metal2 (blue), Metal3 (green) and
+Metal4 (orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is
+drawn from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
-The block is not signed off. The last closing run, r23 (`make signoff SIGNOFF_FLAGS=--record` on
-a clean clone of commit c601b48, RTL 566ec0b, eight threads), stopped in the ECO's scan shift
-mode pass, whose 112 hold buffers crowded the middle of the block so that the incremental
-global route (GRT-0116) and then the detailed route (DRT-0352) gave up
-(`runs/r23_closing_run.rst`). The last closing run that reached the sign-off is r22 (SIGNOFF
-FAIL, 26 passed, `runs/r22_closing_run.rst`).
+The block is not signed off, since only SIGNOFF PASS is sign-off. The last closing run, r24
+(`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit c659fec, RTL 566ec0b, eight
+threads), ended in SIGNOFF OPEN with 28 checks passed and only the mutant score open, which is
+listed with its cause in `signoff/pending` (`runs/r24_closing_run.rst`). Setup and hold pass in
+both modes at every corner, as do DRC, LVS, the clock checks, the electrical limits, IR drop,
+the testbench, gate simulation, coverage and equivalence. The project's own checks passed on a
+copy of the run's database: reset edges, the four-state check, the scan flush, the clock
+insertion and skew report and the clock pairs at both corners, and utilization. Commit 7f54877
+then corrected the fast corner's copy of the final extraction, which the own fast reports and
+the fast views read, and those were run again on the same database.
 
-Trial r23p ran the final stage and the whole sign-off on run r23's database after the ECO's
-slow and fast passes. Its verdict is SIGNOFF FAIL, 27 passed, with slack and record failed and the
-mutant score open. The record check compares the figures with run r22's in `runs/signoff.csv`,
-and the new trees moved three of them (power 103.4 against 96.2 mW, cell area and timed
-endpoints). Clock-pin slew now passes (136.8 ps at worst, the fix of run r22's miss), as do
-DRC, LVS, routing, antennas, IR drop, the electrical limits, the testbench, gate simulation,
-coverage, equivalence, the crossings and the constraints. Setup missed by 0.053 ns on 75 clock
-gate enables, because the fast pass's routing took the slow corner's setup from 0.026 to
--0.032 ns by the flow's figures. Commit e379b11 locks the unchanged cells while the ECO
-legalizes and raises the ECO's setup margin to 0.12 ns, and on the same database (trial e23)
-sign-off's setup then passed at 0.016 ns. Shift-mode hold at the fast corner missed by
-0.0059 ns on 9 endpoints without the shift-mode pass. Commit f461dd1 runs that pass with a
-reserve of 0.03 ns instead of 0.07 ns, and on trial e23's result it put in 17 buffers, routed
-clean, and sign-off's slack check passed in both modes at every corner (trial e23s, setup
-0.016 ns, hold 0.019 ns). On that database clk_root reaches 2.699 ns, every clock pair meets
-setup and hold at both corners, and DRC was not run.
+The run's weakest figures are listed here because they leave little room for a later change.
+Shift-mode hold at the fast corner passes at sign-off by 0.0007 ns, on a clk_h to clk_root path
+into the spill pass, where the ECO's shift-mode pass had left 0.03 ns by its own figures. The
+flow scales resistance and capacitance together by 0.89 at the fast corner, while sign-off scales
+only the capacitance, by 0.88, so the flow's clock wires are faster than sign-off's (design
+review K23). The half-rate tree's skew is 0.578 ns against 0.6 ns, because the
+half-rate reset synchronizer's leaf buffer hangs 950 um east of its branch buffer, on the branch
+of the two inner western frame buffers (2.790 ns, the next latest clk_h sink 2.732 ns). Both
+are described in `runs/r24_closing_run.rst`.
 
-The clock trees of run r23 left no margin on the insertion limit. clk_root reached 2.742 ns at
-the slow corner on the detailed route before the ECO and 2.697 ns on trial r23p's final
-database, against 2.7 ns, on two groups where the tree stage's equal-count cuts fell across
-gaps between clusters. Commit f5d5f76 cuts each level where the larger box is smallest, and
-on a global route of the same placement clk_root then reads 2.008 to 2.567 ns (2.036 to 2.676
-ns with run r23's trees) and clk_h 2.078 to 2.731 ns (trial t23g). No closing run has used
-commits e379b11 to f5d5f76 yet. The mutant score is 24 of 30 against 26, listed with its cause
-in `signoff/pending`. Release 1.0 (`doc/release_1.0.rst`, tag `v1.0`) comes from the earlier run
-r19.
-
-The ECO stage (`flow/eco.tcl`) repairs the routed database at sign-off's extraction, the slow
-corner in one session, the fast corner in a second and the fast corner's scan shift mode in a
-third, and the GDS is built from its result. It keeps the router's wires through the
-extraction, locks the unchanged cells while the new and resized ones are legalized, and routes
-again every net whose cells or pins changed and every net under a non-default rule. It
-repairs setup by sizing and pin swaps and hold by buffers, and puts one delay cell at each
-hold endpoint that the repair leaves under 10 ps. It runs no electrical repair, because that repair counts antenna diodes as
-fanout and judges the nets that it splits without parasitics (run r20).
+The ECO stage (`flow/eco.tcl`) repairs the routed database on its own extraction, scaled by
+1.11 at the slow corner and 0.89 at the fast corner to stand for sign-off's maximum and minimum
+RC. It runs the slow corner in one session, the fast corner in a second and the fast corner's
+scan shift mode in a third, and the GDS is built from its result. It keeps the router's wires
+through the extraction, locks the unchanged cells while the new and resized ones are legalized,
+and routes again every net whose cells or pins changed and every net under a non-default rule.
+It repairs setup by sizing and pin swaps and hold by buffers, and puts one delay cell at each
+hold endpoint that the repair leaves under 10 ps. It runs no electrical repair, because that
+repair counts antenna diodes as fanout and judges the nets that it splits without parasitics
+(run r20).
 
 ## Targets and results
 
@@ -76,25 +64,25 @@ run and the RTL commit that gave it.
 | Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 61,381 | bench `+test=workload`, commit 6a3e817 |
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | bench `+test=workload`, commit 6a3e817 |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
-| Cells | planned 32,000, ceiling 64,000 | 63,264 logic cells and 17,500 registers, as sign-off counts them | trial r23p, `signoff run` |
-| Utilization at the floorplan | 52% | 52.01% (64.46% on the final database) | trial r23p, `make own-utilization` |
+| Cells | planned 32,000, ceiling 64,000 | 63,264 logic cells and 17,500 registers, as sign-off counts them | run r24, `signoff run` |
+| Utilization at the floorplan | 52% | 52.01% (64.46% on the final database) | run r24, `make own-utilization` |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
-| clk_root setup, global route, slow corner at maximum RC | 0 | -0.055 ns (2 endpoints); -0.004 ns with the cuts of commit f5d5f76 (trial t23g) | run r23 |
-| Setup at sign-off | 0 | 0.016 ns slow, 2.98 ns typical, 3.31 ns fast (func); shift 5.61 ns slow (trial r23p without commit e379b11: -0.053 ns on 75 gate enables) | trial e23s, sign-off slack check |
-| Hold at sign-off | 0 | 0.139 ns slow, 0.084 ns typical, 0.023 ns fast (func); shift 0.195, 0.084 and 0.019 ns (trial r23p without the shift-mode pass: -0.0059 ns fast on 8 endpoints) | trial e23s, sign-off slack check |
-| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.94 to 2.70 ns root (2.699), 1.99 to 2.65 ns half, 1.85 to 2.10 ns quarter; 2.742 ns root on run r23's detailed route before the ECO; 2.008 to 2.567 ns root on the global route with commit f5d5f76 | trial e23s and run r23, project clock report; trial t23g |
-| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.55 ns root, 0.44 ns half, 0.06 ns quarter, crossings up to 0.46 ns (clk_q to clk_h); fast: 0.25, 0.19 and 0.03 ns (trial r23p) | trial e23s, project clock report; trial r23p, `make own-clocks-fast` |
-| Clock pairs | setup and hold met for every pair | met for every pair at both corners in functional mode, worst setup 0.033 ns (slow, clk_root to clk_root), worst hold 0.019 ns (fast, clk_root to clk_h) | trial e23s, project pair report |
-| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations, sign-off routing check passes | trial r23p, `signoff run` |
-| Antennas | none | 0 nets | trial r23p, `signoff run` |
-| Electrical limits | none over | 0 pins over slew, load or fanout; clock-pin slew within 150 ps at the typical corner | trial r23p, `signoff run` |
-| Static IR drop | 3% per rail | 0.09% on each rail, at 103.4 mW on the workload | trial r23p, `signoff run` |
-| DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | trial r23p, `signoff run` |
-| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | trial r23p, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | trial r23p, `signoff run` |
-| Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | trial r23p, `signoff run` |
-| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (one survivor proved equivalent in run r18 and not since, two more equivalent, three shown at no port in legal use), control 17 of 20 | trial r23p, `signoff run` |
-| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.108 ns worst (slow hold), LEF and GDS match | run r22, `make abstract-test` |
+| clk_root setup, global route, slow corner at maximum RC | 0 | -0.004 ns (2 endpoints), repaired by the ECO | run r24 |
+| Setup at sign-off | 0 | 0.025 ns slow, 2.98 ns typical, 3.30 ns fast (func); shift 5.86 ns slow | run r24, sign-off slack check |
+| Hold at sign-off | 0 | 0.068 ns slow, 0.075 ns typical, 0.021 ns fast (func); shift 0.166, 0.082 and 0.0007 ns | run r24, sign-off slack check |
+| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.89 to 2.57 ns root, 2.00 to 2.79 ns half, 1.86 to 2.13 ns quarter | run r24, `make own-clocks-slow` |
+| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.47 ns root, 0.58 ns half, 0.07 ns quarter, crossings up to 0.45 ns (clk_root to clk_h); fast: 0.23, 0.29 and 0.04 ns | run r24, `make own-clocks-slow` and `own-clocks-fast` (fast after commit 7f54877) |
+| Clock pairs | setup and hold met for every pair | met for every pair at both corners in functional mode, worst setup 0.037 ns (slow, clk_root to clk_root), worst hold 0.031 ns (fast, clk_h to clk_h) | run r24, `make own-pairs-slow` and `own-pairs-fast` (fast after commit 7f54877) |
+| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations, sign-off routing check passes | run r24, `signoff run` |
+| Antennas | none | 0 nets | run r24, `signoff run` |
+| Electrical limits | none over | 0 pins over slew, load or fanout; clock-pin slew within 150 ps at the typical corner | run r24, `signoff run` |
+| Static IR drop | 3% per rail | 0.07% (VDD) and 0.11% (VSS), at 102.3 mW on the workload | run r24, `signoff run` |
+| DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r24, `signoff run` |
+| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r24, `make own-scan-shift` |
+| Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r24, `signoff run` |
+| Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | run r24, `signoff run` |
+| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (one survivor proved equivalent in run r18 and not since, two more equivalent, three shown at no port in legal use), control 17 of 20 | run r24, `signoff run` |
+| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.084 ns worst (slow hold), LEF and GDS match | run r24, `make abstract-test` after commit 7f54877 |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
 `runs/runs.rst`, and the last full sign-off run's figures in `runs/signoff.csv`.
@@ -114,14 +102,16 @@ Closed so far: the specification, interface and integration documents, the desig
 bit-accurate reference model and its cases, the full-size RTL of every unit with the CFO
 estimate by despreading the header, the top-level testbench with its CFO latency check, the
 constraints of both modes, the flow from synthesis to GDS with clock trees built by the flow's
-own script, antenna repair within the detailed route and the ECO stage in the chain, the
-electrical limits and clock-pin slew, antennas, routing, LVS, IR drop, the floorplan check, the
-hand-off views built by `make views` from run r22 with the abstract test passing on them, the
-clock-pair and reset reports of run r22, release 1.0 and CI.
+own script, antenna repair within the detailed route and the ECO stage in the chain, setup and
+hold in both modes at every corner, the clock insertion and skew targets, the clock pairs, the
+electrical limits and clock-pin slew, antennas, routing, DRC, LVS, IR drop, the floorplan check,
+the hand-off views built by `make views` from run r24 with the abstract test passing on them,
+the clock-pair and reset reports of run r24, release 1.0 and CI.
 
-Open: a closing run of the current flow to the sign-off (setup, hold in both modes and the clock
-insertion were met on run r23's route only in trials, clk_root by 0.001 ns), and the mutant
-score, which is listed in `signoff/pending`.
+Open: the mutant score, which is listed with its cause in `signoff/pending`, and the flow's
+fast-corner parasitics, which differ from sign-off's (design review K23) and would need a
+closing run of their own to change. Release 1.0 comes from the earlier run r19, and no release
+has been made from run r24.
 
 ## Layout of the repository
 

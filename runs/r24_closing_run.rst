@@ -21,7 +21,8 @@ r22 and r23.
 The run ended in SIGNOFF OPEN with 28 checks passed and only the mutant
 score open, which stands in ``signoff/pending``. Setup and hold pass in both
 modes at every corner, and DRC, LVS, the clock checks and the electrical
-limits pass. The project's own checks passed on a copy of the run's database.
+limits pass. The project's own checks, which ``make signoff`` runs after the
+sign-off, passed, and ``make signoff`` exited with 0.
 The block is still not signed off, since only SIGNOFF PASS is sign-off.
 
 1. Flow
@@ -191,8 +192,8 @@ was at 0.80 of the nominal RC and read the path at 0.04 ns (section 5).
 5. Own checks, views and reports
 --------------------------------
 
-``make own-checks`` ran on a copy of the run's build folder (the same
-database, GDS and SPEF) and ended with ``PASS own checks``: the reset edges
+``make own-checks`` ended with ``PASS own checks`` in the run itself and on a
+copy of the run's build folder (the same database, GDS and SPEF): the reset edges
 (17 of 17 releases), the four-state check, the scan flush of all eight
 chains, the clock report at both corners, the clock pair reports and
 utilization (52.01% at the floorplan, 64.46% on the final database).

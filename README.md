@@ -27,8 +27,8 @@ The block is not signed off, since only SIGNOFF PASS is sign-off. The last closi
 threads), ended in SIGNOFF OPEN with 28 checks passed and only the mutant score open, which is
 listed with its cause in `signoff/pending` (`runs/r24_closing_run.rst`). Setup and hold pass in
 both modes at every corner, as do DRC, LVS, the clock checks, the electrical limits, IR drop,
-the testbench, gate simulation, coverage and equivalence. The project's own checks passed on a
-copy of the run's database: reset edges, the four-state check, the scan flush, the clock
+the testbench, gate simulation, coverage and equivalence. The project's own checks passed at the
+end of the run and on a copy of its database: reset edges, the four-state check, the scan flush, the clock
 insertion and skew report and the clock pairs at both corners, and utilization. Commit 7f54877
 then corrected the fast corner's copy of the final extraction, which the own fast reports and
 the fast views read, and those were run again on the same database.

@@ -44,6 +44,39 @@ foreach mux [list {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] 
     $net setDoNotTouch 1
 }
 
+# ---- Bypass delay ----
+# The divided trees are balanced against the root tree with the divider flop's clock to
+# output in their path (0.14 ns fast, 0.31 ns slow). In shift mode the bypass skips the flop,
+# so clk_h and clk_q reached their registers that much before clk_root, and run r24's worst
+# shift-mode hold was a clk_h to clk_root crossing at 0.0007 ns. A delay cell of slightly less
+# delay at both corners (0.12 and 0.28 ns) on each bypass input keeps the functional
+# alignment in shift mode. It is added after placement, which then stays that of run r24.
+set trunk_net [[[$block findInst {clocks\/root_mux\/mux_cell}] findITerm A1] getNet]
+foreach mux [list {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] name {half quarter} {
+    set mux_inst [$block findInst $mux]
+    set bypass_pin [$mux_inst findITerm A1]
+    if {[$bypass_pin getNet] ne $trunk_net} {
+        error "$mux takes its bypass input from [[$bypass_pin getNet] getName], not from the trunk"
+    }
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $bypass_delay_cell] bypass_delay_$name]
+    set net [odb::dbNet_create $block bypass_delay_net_$name]
+    $net setSigType CLOCK
+    $trunk_net setDoNotTouch 0
+    [$delay findITerm A] connect $trunk_net
+    [$delay findITerm X] connect $net
+    foreach supply {VDD VSS} {
+        [$delay findITerm $supply] connect [$block findNet $supply]
+    }
+    $bypass_pin disconnect
+    $bypass_pin connect $net
+    $trunk_net setDoNotTouch 1
+    lassign [$mux_inst getLocation] x y
+    $delay setLocation $x [expr {$y + [[$mux_inst getMaster] getHeight]}]
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+
 # ---- Clock gates at the leaf level ----
 # Every gate drives its registers directly, in place of a leaf buffer. A gate with more
 # registers than gate_cluster_sinks, or with a box of more than gate_cluster_span in half
@@ -330,6 +363,73 @@ proc build_branch {prefix net nodes} {
     }
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc distance_to {iterm inst} {
+    lassign [location_of $iterm] x y
+    set box [$inst getBBox]
+    return [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2.0) + abs($y - ([$box yMin] + [$box yMax]) / 2.0)) \
+        / double($::units)}]
+}
+
+# The cuts keep every group within the fanout limit, so a node can fall into a group far from
+# it. In run r24 the half-rate reset synchronizer's leaf buffer (x = 1,988 um) shared a buffer
+# with the clock pins of the two inner western frame buffers, 950 um away, and its registers
+# were the latest of clk_h by 0.06 ns. A node farther than clock_node_reach from its buffer
+# moves to the nearest buffer of the same level that lies within half that distance, where
+# that buffer has room or its parent has room for the copy that the fanout split then adds.
+# Each buffer that lost or gained a node is placed again at the centroid of its loads.
+proc move_far_nodes {nodes} {
+    global clock_leaf_fanout clock_node_reach
+    set buffers [dict create]
+    foreach node $nodes {
+        dict set buffers [driver_of [$node getNet]] 1
+    }
+    set buffers [dict keys $buffers]
+    set changed [dict create]
+    foreach node $nodes {
+        set own [driver_of [$node getNet]]
+        set distance [distance_to $node $own]
+        if {$distance <= $clock_node_reach || [llength [input_loads [$node getNet]]] < 2} {
+            continue
+        }
+        set best ""
+        set best_distance [expr {$distance / 2.0}]
+        foreach buffer $buffers {
+            set candidate [distance_to $node $buffer]
+            if {$buffer eq $own || $candidate >= $best_distance} {
+                continue
+            }
+            set loads [expr {[llength [input_loads [[$buffer findITerm X] getNet]]] + 1}]
+            set copies [expr {($loads + $clock_leaf_fanout - 1) / $clock_leaf_fanout}]
+            set siblings [llength [input_loads [[$buffer findITerm A] getNet]]]
+            if {$siblings + $copies - 1 <= $clock_leaf_fanout} {
+                set best $buffer
+                set best_distance $candidate
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        puts [format "%s moves from %s (%.0f um) to %s (%.0f um)" [[$node getInst] getName] \
+            [$own getName] $distance [$best getName] $best_distance]
+        $node disconnect
+        $node connect [[$best findITerm X] getNet]
+        dict set changed $own 1
+        dict set changed $best 1
+    }
+    foreach buffer [dict keys $changed] {
+        place_at $buffer [centroid_of [input_loads [[$buffer findITerm X] getNet]]]
+    }
+}
+
 proc build_tree {prefix source} {
     global clock_leaf_fanout clock_cluster_diameter clock_leaf_buffer clock_root_buffer
     set registers {}
@@ -365,6 +465,7 @@ proc build_tree {prefix source} {
     lassign [$driver getLocation] x y
     $root setLocation $x [expr {$y - [[$driver getMaster] getHeight]}]
     build_branch $prefix [[$root findITerm X] getNet] $nodes
+    move_far_nodes $nodes
     puts [format "%s: %d registers under %d leaf buffers, %d gates and SRAM clock pins" \
         $prefix [llength $registers] [llength $leaves] [expr {[llength $nodes] - [llength $leaves]}]]
 }

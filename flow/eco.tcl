@@ -37,17 +37,18 @@ foreach net [$block getNets] {
 }
 
 # ---- Extracted parasitics ----
-# At sign-off's maximum RC for the slow corner and its minimum RC for the fast corner.
-set rc_factor [dict get [dict create slow $rc_scale_slow fast $rc_scale_fast] $eco_corner]
+# Sign-off's capacitance of the corner, with nominal resistance.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
-write_spef $build_dir/5_3_eco_$eco_pass.spef
+write_spef $build_dir/5_3_eco_$eco_pass.nominal.spef
+write_corner_spef $build_dir/5_3_eco_$eco_pass.nominal.spef $build_dir/5_3_eco_$eco_pass.spef \
+    [set cap_scale_$eco_corner]
+file delete $build_dir/5_3_eco_$eco_pass.nominal.spef
 read_spef $build_dir/5_3_eco_$eco_pass.spef
 
 puts "eco: before"
-report_worst_slack -max
-report_worst_slack -min
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ---- State before the edits ----
@@ -143,8 +144,8 @@ foreach net $clock_nets {
 }
 
 puts "eco: after"
-report_worst_slack -max
-report_worst_slack -min
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Unchanged cells are locked while the new and resized ones are legalized. Left free, the

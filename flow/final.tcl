@@ -23,14 +23,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
-# Copies at sign-off's maximum and minimum RC serve the slow and fast corners' own reports,
-# and the table is read at the maximum, so that it predicts the slow corner's verdict.
-# adjust_rc scales the extracted values and not the last adjusted ones, so each factor is
-# given against the nominal extraction (run r24 wrote the minimum at 0.80 with a ratio).
-adjust_rc -res_factor $rc_scale_slow -cc_factor $rc_scale_slow -gndc_factor $rc_scale_slow
-write_spef $build_dir/6_final_max_rc.spef
-adjust_rc -res_factor $rc_scale_fast -cc_factor $rc_scale_fast -gndc_factor $rc_scale_fast
-write_spef $build_dir/6_final_min_rc.spef
+# Copies at sign-off's capacitance of the slow and fast corners serve their own reports, and
+# the table is read at the slow one, so that it predicts the slow corner's verdict. Up to run
+# r24 the copies scaled resistance with capacitance (finding K23).
+write_corner_spef $build_dir/6_final.spef $build_dir/6_final_max_rc.spef $cap_scale_slow
+write_corner_spef $build_dir/6_final.spef $build_dir/6_final_min_rc.spef $cap_scale_fast
 read_spef $build_dir/6_final_max_rc.spef
 
 # ---- Report ----

@@ -24,3 +24,19 @@ foreach corner $timing_corners {
         read_liberty {*}$corner_option $sram_dir/lib/${master}_[set ${corner}_sram_suffix].lib
     }
 }
+
+# ---- Corner copies of an extraction ----
+# Sign-off keeps the nominal extraction's resistance and scales every capacitance of a corner
+# through the SPEF's capacitance unit. The copies are written the same way, so that the flow
+# and sign-off time the same parasitics.
+proc write_corner_spef {nominal copy scale} {
+    set file [open $nominal]
+    set text [read $file]
+    close $file
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
+        error "$nominal has no capacitance unit of 1 PF"
+    }
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+}

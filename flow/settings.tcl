@@ -114,6 +114,11 @@ set gate_cluster_span     60.0
 # input load.
 set clock_branch_span     3000.0
 set clock_leaf_buffer     sg13g2_buf_8
+# Stands for the divider flop on the half and quarter bypass inputs in shift mode.
+set bypass_delay_cell     sg13g2_dlygate4sd1_1
+# A leaf buffer, clock gate or SRAM clock pin farther than this (um) from its buffer moves to
+# a nearer buffer of the same level.
+set clock_node_reach      300.0
 
 # Clock gates drive one buffer beside them when their output spans more than this.
 set gate_drive_span       200.0
@@ -177,8 +182,12 @@ set eco_hold_margin       0.03
 set eco_shift_hold_margin 0.03
 
 # ---- Timing ----
-# Sign-off's maximum and minimum RC against the nominal extraction (rc.tcl).
+# Wire estimates before routing scale the kit's layer resistance and capacitance together
+# (rc.tcl). After routing the flow takes sign-off's model: the nominal extraction with
+# resistance unchanged and capacitance scaled for each corner (eco.tcl, final.tcl).
 set rc_scale_slow         1.11
 set rc_scale_fast         0.89
+set cap_scale_slow        1.12
+set cap_scale_fast        0.88
 set func_sdc              constraints/bight_sync.func.sdc
 set shift_sdc             constraints/bight_sync.shift.sdc

@@ -38,6 +38,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_dont_touch [get_cells -quiet hold*]
+
+# The repair can stop on one endpoint of a deep arithmetic cone. In run r25 it left
+# mac/product_i[32] at -0.458 ns after 369 moves (run r24, from the same -0.906 ns, reached
+# 0.003). A second call starts afresh from the repaired state and closed it with two buffers
+# and one pin swap (trial t26).
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_buffer_removal
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_buffer_removal -skip_last_gasp
 unset_dont_touch [get_cells -quiet hold*]
 

@@ -647,16 +647,89 @@ names the change and the check that settles it.
        (database and netlist unchanged), own checks, views and the abstract
        test run again (runs/r24_closing_run.rst, section 5).
    * - K23
-     - The flow scales resistance and capacitance together by 1.11 and
-       0.89, while sign-off scales only the capacitance, by 1.12 and 0.88.
-       At the fast corner the flow's wires are therefore faster than
-       sign-off's, most on the long clock paths into a capture register. On
-       run r24's final database the worst shift-mode hold path reads
-       0.02 ns with the flow's fast copy and 0.00 ns with sign-off's
-       extraction (sign-off: 0.0007 ns), so the ECO's 0.03 ns reserve in
-       shift mode was nearly all spent by this difference.
+     - The flow scaled resistance and capacitance together by 1.11 and
+       0.89, while sign-off keeps the nominal extraction's resistance and
+       scales every capacitance by 1.12 and 0.88. At the fast corner the
+       flow's wires were therefore faster than sign-off's, most on the long
+       clock paths into a capture register. On run r24's final database the
+       flow read setup at the slow corner 0.012 ns above sign-off and hold at
+       the fast corner 0.010 ns (functional) and 0.016 ns (shift) above it,
+       so the ECO's 0.03 ns reserve in shift mode was nearly all spent by
+       the difference (sign-off: 0.0007 ns).
      - Medium
-     - None yet. The ECO and the estimates should take sign-off's factors
-       (resistance at nominal, capacitance at 1.12 and 0.88), which moves
-       every stage and needs a closing run of its own.
-     - Run r24 (runs/r24_closing_run.rst, section 4).
+     - The ECO passes and the final stage write their corner copies as
+       sign-off does, nominal extraction with the SPEF's capacitance unit at
+       1.12 or 0.88. The copies are then the same as sign-off's, and the two
+       timers agree to 0.1 ps at the ten worst endpoints of every check,
+       mode and corner. The estimates before routing keep 1.11 and 0.89
+       (specification, section 7.7).
+     - Run r24's database with the new copies (runs/reports/r24_correlation.rpt).
+       Closing run r26: the same agreement (runs/reports/r26_correlation.rpt),
+       setup 0.080 ns at the slow corner in the flow's final table and at
+       sign-off.
+   * - K24
+     - The half and quarter trees are balanced against the root tree with
+       the divider flop's clock to output in their path. In shift mode the
+       bypass skips the flop, so clk_h and clk_q reached their registers
+       0.14 ns (fast) to 0.31 ns (slow) before clk_root. Run r24's worst
+       shift-mode hold at the fast corner was a clk_h to clk_root crossing,
+       buffer/bank_a/p0_rdata[10] to the spill pass's stored_word[10], with
+       the launch at 0.745 ns and the capture at 1.135 ns through a gated
+       branch of the root tree, and a data path of 0.32 ns (0.0007 ns).
+     - Medium
+     - Each bypass input takes one sg13g2_dlygate4sd1_1 (0.12 ns fast,
+       0.28 ns slow) in place of the divider flop, so shift mode keeps the
+       functional alignment of the trees. The cell is placed beside its mux
+       after placement.
+     - Closing run r26: the shift-mode repair before routing put in 1 hold
+       buffer (run r24: 82). The launch of the same path arrives at
+       0.831 ns and its capture at 1.114 ns, and the path reads 0.1215 ns.
+       Sign-off's worst shift-mode hold at the fast corner is 0.032 ns, the
+       ECO's reserve.
+   * - K25
+     - The tree's count-balanced cuts put a lone group with a branch far from
+       it. In run r24 the half-rate reset synchronizer's leaf buffer
+       (x = 1,988 um) hung on the branch of the two inner western frame
+       buffers, 950 um east of its buffer, and three leaf buffers of the
+       combiner's delay line hung 780 to 810 um from the eastern frame
+       buffers' branch. The synchronizer's registers were the latest of clk_h
+       (2.790 ns, skew 0.578 ns against 0.6 ns).
+     - Medium
+     - A node more than 300 um from its buffer moves to the nearest buffer of
+       the same level within half that distance, where there is room, and
+       the buffers that changed are placed again (specification, section
+       7.3). On run r24's placement five leaf buffers moved, the
+       synchronizer's from 1,177 um to 159 um (trial t25b).
+     - Closing run r26, the project's clock report at the slow corner on the
+       final extraction: clk_h 1.978 to 2.497 ns (skew 0.305 ns, run r24:
+       0.578 ns), clk_root skew 0.416 ns (0.470), crossings within 0.373 ns
+       (0.453).
+   * - K26
+     - The global route stage's setup repair can stop on one endpoint of a
+       deep arithmetic cone. In run r25, whose placement equals run r24's,
+       it started from the same -0.905 ns and stopped after 369 moves with
+       mac/product_i[32] at -0.458 ns (RSZ-0062), where run r24's repair
+       had reached 0.003 ns. A path of 24 gates and a long wire with the
+       launch clock 0.29 ns after the capture clock leaves the ECO's sizing
+       too little to recover.
+     - High
+     - A second repair call starts afresh from the repaired state. On run
+       r25's database it closed the endpoint with two buffers and one pin
+       swap, and the global route's table read -0.015 ns on 4 endpoints
+       (trial t26). Run r25 was stopped in its detailed route.
+     - Trial t26 and closing run r26.
+   * - K27
+     - Port budgets take their reference register, one near the mean clock
+       arrival of the port registers, when the SDC is read. The ECO, the
+       final stage and the views read the SDC before the extraction, so the
+       register was chosen on unannotated arrivals. On run r26's final
+       database the functional mode's scan port paths at the fast corner
+       read 0.076 ns apart from sign-off's, all other endpoints agreeing.
+     - Low
+     - The views, the final stage's table and the correlation report read
+       the SDC after the parasitics, and then agree with sign-off on every
+       endpoint. The ECO still reads it first, because a change there moves
+       the database and needs a closing run of its own. Its port paths have
+       3.2 ns of setup and 0.03 ns of hold or more at the fast corner.
+     - Run r26's database, views and correlation report run again with the
+       fix (runs/r26_closing_run.rst, section 6).

@@ -1110,8 +1110,11 @@ double width and double spacing, to the feed point at the middle of the
 core. clock_generator is placed there: the two divider flops and the three
 bypass muxes side by side. The root tree's source passes a copy of the bypass
 mux, so the half and quarter trees start one divider flop delay (about 0.5 ns
-at the slow corner) after the root tree, and the offset vanishes in shift
-mode.
+at the slow corner) after the root tree. The half and quarter trees are
+balanced with that delay in their path. In shift mode the bypass skips the
+divider flop, so each bypass input takes one ``sg13g2_dlygate4sd1_1`` in its
+place (0.12 ns fast and 0.28 ns slow, against the flop's 0.14 and 0.31 ns),
+and the trees keep the functional mode's alignment.
 
 Each synchronous tree is built by the flow from its mux output, as follows.
 
@@ -1131,7 +1134,14 @@ Each synchronous tree is built by the flow from its mux output, as follows.
    branch wider than 3 mm is halved first. Every branch of a tree then has
    the same number of levels, the fewest that the kit's fanout limit of 8
    allows.
-4. The mux drives one buffer beside it, which drives the top of the tree.
+4. A leaf buffer, clock gate or SRAM clock pin more than 300 um from its
+   buffer moves to the nearest buffer of the same level that lies within half
+   that distance, where that buffer, or its parent for one more copy, has
+   room. The count-balanced cuts of step 3 can otherwise put a lone group with
+   a branch far from it. Each buffer that changed is placed again at the
+   centroid of its loads, and a buffer left with more than eight loads is
+   split into copies beside it.
+5. The mux drives one buffer beside it, which drives the top of the tree.
 
 The ring tree is asynchronous to the others and is built by the stock tree
 builder. The levels of the three synchronous trees are given below.
@@ -1264,3 +1274,67 @@ synthesis as the one that brings the cell count nearest to 32,000. The first
 synthesis gave far more than 32,000 cells at every lane count in the range, so
 the block uses 28 lanes. The figures of section 5.3 are given at 32 lanes for
 comparison with the plan, and the table there gives the 28-lane case.
+
+7.7 Parasitics and repair reserves
+----------------------------------
+
+Sign-off extracts the routed block once with the kit's nominal rules and cut
+resistances. It times the slow corner with every capacitance scaled by 1.12
+and the fast corner with every capacitance scaled by 0.88, and keeps the
+nominal resistance. The flow's ECO passes and its final stage write their
+corner copies the same way, through the capacitance unit of the nominal
+SPEF, so the flow and sign-off time the same parasitics. On run r24's final
+database the two timers agree to 0.1 ps at the ten worst endpoints of every
+check, mode and corner (``runs/reports/r24_correlation.rpt``, ``make
+correlation-report``). The copies of run r24, which scaled resistance with
+capacitance by 1.11 and 0.89, read the slow corner's setup 0.012 ns above
+sign-off, and the fast corner's hold 0.010 ns (functional) and 0.016 ns
+(shift) above it.
+
+Before routing, the stages estimate each wire from the kit's layer values
+scaled by 1.11 at the slow corner and 0.89 at the fast corner, resistance and
+capacitance alike, with the clock nets at Metal5's values. Against sign-off's
+model that is 11% more resistance and 1% less capacitance at the slow corner,
+and 11% less resistance and 1% more capacitance at the fast corner. The
+estimates steer placement, the trees and the repairs before routing, and the
+margins of those repairs allow for them. Every figure that is compared with
+sign-off's is taken after extraction.
+
+The ECO's reserves cover what the flow does not see while it repairs. A
+resized cell or a new hold buffer is timed without the wires of the nets
+that it changes, and each later pass routes its nets again, the nets under
+the trunk rule included (finding K21). The reserves are derived from the
+loss between each pass's own figure after its repair and sign-off's figure
+on the final database, less the part that the parasitic model caused, as
+given below.
+
+The table below gives the two closing runs at the new and the old model.
+Run r24's passes printed their figures to 10 ps, and run r26's to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reserve
+     - Run r24: pass, sign-off, model part (ns)
+     - Run r26: pass, sign-off (ns)
+     - Loss from the route (ns)
+   * - Setup at the slow corner, 0.12 ns
+     - 0.13, 0.025, 0.012
+     - 0.1217, 0.0800
+     - 0.09 and 0.042
+   * - Hold at the fast corner, 0.03 ns
+     - 0.03, 0.021, 0.010
+     - 0.0323, 0.0323
+     - about 0 and 0
+   * - Shift-mode hold at the fast corner, 0.03 ns
+     - 0.03, 0.0007, 0.016
+     - 0.0322, 0.0322
+     - 0.013 and 0
+
+The setup reserve is the larger route loss, 0.09 ns, with 0.03 ns left for
+sign-off, so it stays at 0.12 ns. The hold reserves lose at most 0.013 ns to
+the route, and a hold repair can stop 3 ps short on the nets that it splits
+(run r21), so 0.03 ns leaves at least 0.014 ns at sign-off. The hold margin of 0.07 ns before routing is spent by
+the change from the estimates to the extraction: the fast pass of the ECO
+found 0.02 ns (run r24) and 0.0049 ns (run r26) of hold left after the
+detailed route and the slow pass.

@@ -5,8 +5,6 @@
 
 source flow/open.tcl
 read_db $build_dir/5_3_eco.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 
 global_connect
@@ -29,6 +27,10 @@ write_spef $build_dir/6_final.spef
 write_corner_spef $build_dir/6_final.spef $build_dir/6_final_max_rc.spef $cap_scale_slow
 write_corner_spef $build_dir/6_final.spef $build_dir/6_final_min_rc.spef $cap_scale_fast
 read_spef $build_dir/6_final_max_rc.spef
+
+# After the parasitics, so that the port budgets take sign-off's reference registers.
+set ::clock_tree_built 1
+read_sdc $func_sdc
 
 # ---- Report ----
 source flow/timing_table.tcl

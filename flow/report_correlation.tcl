@@ -9,8 +9,11 @@ set timing_corners [list $corner]
 source flow/open.tcl
 read_db $::env(ODB)
 set ::clock_tree_built 1
-read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+
+# Parasitics ahead of the SDC, as sign-off loads them, because the port budgets are set from
+# the mean clock arrival at the port registers when the SDC is read.
 read_spef $::env(SPEF)
+read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 
 # ---- Sign-off's endpoint slacks ----
 # Rows of its timing facts: slack, max or min, check, output flag, slack, endpoint, startpoint.

@@ -11,8 +11,6 @@ if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} {
     set_thread_count $::env(THREADS)
 }
 read_db $build_dir/6_final.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 
 set views_dir $build_dir/views
@@ -27,6 +25,12 @@ if {![file readable $corner_spef]} {
     error "$corner_spef is missing: the final stage writes it"
 }
 read_spef $corner_spef
+
+# The SDC comes after the parasitics, as sign-off loads it, because each port budget takes
+# its reference register from the clock arrivals when the SDC is read. Read ahead of them,
+# the fast session of run r26 chose a register 0.076 ns from sign-off's.
+set ::clock_tree_built 1
+read_sdc $func_sdc
 
 # ---- Corner-free views ----
 # Written once, with the slow session.

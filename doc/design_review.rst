@@ -703,7 +703,10 @@ names the change and the check that settles it.
      - Closing run r26, the project's clock report at the slow corner on the
        final extraction: clk_h 1.978 to 2.497 ns (skew 0.305 ns, run r24:
        0.578 ns), clk_root skew 0.416 ns (0.470), crossings within 0.373 ns
-       (0.453).
+       (0.453). Weakness left: the moves and the new placement are done in
+       one pass, and the buffer of the one delay-line leaf that stayed moved
+       east with the frame buffers' pins, to 1,043 um from it; that leaf
+       holds the latest clk_h register (2.497 ns).
    * - K26
      - The global route stage's setup repair can stop on one endpoint of a
        deep arithmetic cone. In run r25, whose placement equals run r24's,

@@ -161,7 +161,7 @@ database, ``make views``, ``make abstract-test``, ``make clock-pair-report``,
 ``make sdf``, ``make reset-clocks-report`` and ``make correlation-report``
 were run on a copy of the build folder, and all passed. The release run ran
 every check again with the release bars. CI (``.ci/run`` with an empty
-``HOME``) passed on commit b445140 with 2 of 2 steps. DRC ran only inside
+``HOME``) passed with 2 of 2 steps on commits b445140 and f238964. DRC ran only inside
 the sign-off, with the SRAMs as black boxes and no density check, and the
 release run left out the kit's extra rules.
 

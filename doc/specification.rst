@@ -1220,7 +1220,11 @@ In run r24 the latest clk_h registers are the two stages of the half-rate
 reset synchronizer. Their leaf buffer hangs on the branch of the two inner
 western frame buffers, 950 um east of that branch's buffer, and the wire
 repair's repeater and that wire add 0.32 ns. The next latest clk_h sink
-arrives at 2.73 ns.
+arrives at 2.73 ns. In closing run r26, with the far-node moves of step 4,
+clk_root reads 1.88 to 2.50 ns, its latest register a write staging register
+of branch A's frame buffer, and clk_h 1.98 to 2.50 ns, its latest register on
+a leaf of the combiner's delay line
+(``runs/reports/r26_clock_segments_slow.rpt``).
 
 Skew is at most 0.6 ns within each domain and between root, half and quarter
 registers that exchange data. Clock gates with a test enable driven by

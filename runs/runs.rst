@@ -380,6 +380,61 @@ marked as not run.
      - 0 (sign-off DRC and router), 0 antenna nets; SIGNOFF OPEN, 28 passed, mutants open
      - 1.40
      - r24_closing_run.rst
+   * - t25
+     - 566ec0b
+     - 28
+     - trial: flow to the global route with the bypass delay cells fixed before placement (commit f4e73f7's settings)
+     - -0.146 on the global route (21 endpoints)
+     - -0.313 on the global route
+     - not read
+     - 0
+     - not run
+     - 1.40
+     - r26_closing_run.rst
+   * - t25b
+     - 566ec0b
+     - 28
+     - trial: tree stage alone on run r24's scan-chain database with the far-node moves
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.40
+     - r26_closing_run.rst
+   * - r25
+     - 566ec0b
+     - 28
+     - stopped in the detailed route, ``make signoff`` from a clean clone of f4e73f7
+     - -0.472 on the global route (6 endpoints, repair stopped at -0.458 on mac/product_i[32])
+     - -0.516 on the global route
+     - 175 buffers before routing
+     - 0
+     - not run
+     - 1.40
+     - r26_closing_run.rst
+   * - t26
+     - 566ec0b
+     - 28
+     - trial: global route stage with a second setup repair on run r25's database
+     - -0.015 on the global route (4 endpoints)
+     - -0.033 on the global route
+     - 8 buffers in the stage
+     - 0
+     - not run
+     - 1.40
+     - r26_closing_run.rst
+   * - r26
+     - 566ec0b
+     - 28
+     - GDS and full sign-off run, ``make signoff`` from a clean clone of b445140
+     - -0.015 on the global route; 0.080 in the flow's final table and at sign-off (slow)
+     - -0.033 on the global route; 0 in the final table and at sign-off
+     - 175 buffers before the ECO, 8 in it; 0.032 ns at sign-off (fast, func and shift)
+     - 0
+     - 0 (sign-off DRC and router), 0 antenna nets; SIGNOFF OPEN, 28 passed, mutants open; release run SIGNOFF FAIL (mutants, record)
+     - 1.40
+     - r26_closing_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -517,6 +517,6 @@ repository's pending list, and the items below remain open.
        with the delays of the forwarded clocks' fan-in cone only (section
        4.1). The full SDF has not been annotated in any simulation.
    * - Release
-     - Release 1.1 is tagged from run r26 without sign-off (Bight-SYNC
+     - Release 1.1 was made from run r26 without sign-off (Bight-SYNC
        Release 1.1). Its release run failed the mutant score and the record
        check, which it made against run r24's record.

@@ -12,13 +12,13 @@ Bight-SYNC Release 1.0
 ==========
 
 Release 1.0 is the first hand-off of ``bight_sync`` to chip integration,
-tagged ``v1.0``. Its layout and figures come from run r19, ``make signoff
+made from commit 7a6d60c, which holds this note. Its layout and figures come from run r19, ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean clone of commit 73ccbc5 (RTL 566ec0b)
 with eight threads. The block is not signed off. ``signoff run --release`` on
 that run's database and commit c31ab8b ends in SIGNOFF FAIL, with 28 checks
 passed and mutants and slack failed. An earlier release run at commit e943166, before the
 closing run had written its figures to ``runs/signoff.csv``, also failed the
-record check on two figures that it compared with run r18's. The tagged
+record check on two figures that it compared with run r18's. The release
 commit differs from c31ab8b only in documents, run records and the wording
 of the pending row on mutants.
 
@@ -28,7 +28,7 @@ of the pending row on mutants.
 The repository holds the RTL, the testbench, the constraints by mode, the flow
 scripts, the sign-off configuration and the documents listed below. The
 hand-off views are build products and are not committed. They are rebuilt
-from the tagged commit by ``make signoff`` and ``make views``.
+from the release commit by ``make signoff`` and ``make views``.
 
 .. list-table::
    :header-rows: 1

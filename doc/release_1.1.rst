@@ -12,7 +12,7 @@ Bight-SYNC Release 1.1
 ==========
 
 Release 1.1 is the second hand-off of ``bight_sync`` to chip integration,
-tagged ``v1.1``. Its layout and figures come from closing run r26, ``make
+made from commit 0fde66f, which holds this note. Its layout and figures come from closing run r26, ``make
 signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit b445140 (RTL
 566ec0b) with an empty build folder and eight threads. The block is not
 signed off. The closing run ended in SIGNOFF OPEN, with 28 checks passed and
@@ -21,12 +21,12 @@ run from a second clone of b445140 while the closing run's sign-off was still
 going, ended in SIGNOFF FAIL with 28 checks passed and two failed: the mutant
 score (24 of 30 against 26) and the record check, which compared the figures
 with the record of run r24 because run r26 had not yet written its own, and
-found 514 excepted endpoints against 518. The tagged commit differs from
+found 514 excepted endpoints against 518. The release commit differs from
 b445140 in documents, run records and reports, and in the views, the final
 stage's timing table and the correlation report, which read the SDC after
 the parasitics (design review K27). The final stage writes the database
 before it reads the SDC, so the change should leave the database as it is,
-but the tagged commit was not rebuilt.
+but the release commit was not rebuilt.
 
 2. Changes since release 1.0
 ============================
@@ -71,7 +71,7 @@ The RTL is unchanged since release 1.0 (566ec0b).
 ===========
 
 The hand-off views are build products and are not committed. They are
-rebuilt from the tagged commit by ``make signoff`` and ``make views``.
+rebuilt from the release commit by ``make signoff`` and ``make views``.
 
 .. list-table::
    :header-rows: 1

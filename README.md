@@ -31,8 +31,8 @@ the testbench, gate simulation, coverage and equivalence. The project's own chec
 with 0. `signoff run --release` on the
 same database, in a run of its own started before the closing run had written its record, ended
 in SIGNOFF FAIL with 28 checks passed: the mutant score, and the record check, which compared
-the figures with run r24's record and found 514 excepted endpoints against 518. Release 1.1 is
-tagged from this run (`doc/release_1.1.rst`).
+the figures with run r24's record and found 514 excepted endpoints against 518. Release 1.1 was
+made from this run (`doc/release_1.1.rst`); the releases are listed below by commit.
 
 The run's weakest figures are setup at the slow corner, 0.080 ns on the enables of the complex
 MAC's accumulator clock gates, and hold at the fast corner, 0.032 ns in both modes, which is the
@@ -85,6 +85,16 @@ run and the RTL commit that gave it.
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
 `runs/runs.rst`, and the last full sign-off run's figures in `runs/signoff.csv`.
+
+## Releases
+
+Each release is named by the commit that holds its release note. Git tags of these commits are
+not kept in the repository as handed on, so the commits below are the reference.
+
+| Release | Commit | Closing run, built from | Closing run verdict | Release run verdict | Note |
+|---|---|---|---|---|---|
+| 1.0 | 7a6d60c | r19, commit 73ccbc5 | SIGNOFF FAIL, 26 passed (electrical failed, slack and mutants open) | SIGNOFF FAIL, 28 passed (slack, mutants), on commit c31ab8b | `doc/release_1.0.rst` |
+| 1.1 | 0fde66f | r26, commit b445140 | SIGNOFF OPEN, 28 passed (mutants open) | SIGNOFF FAIL, 28 passed (mutants, record compared with run r24's), on commit b445140 | `doc/release_1.1.rst` |
 
 ## RTL freeze
 

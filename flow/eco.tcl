@@ -19,8 +19,6 @@ set timing_corners [list $eco_corner]
 source flow/open.tcl
 read_db $build_dir/[dict get {slow 5_2_detail_route fast 5_3_eco_slow shift 5_3_eco_fast} $eco_pass].odb
 set_dont_use $repair_dont_use
-set ::clock_tree_built 1
-read_sdc [dict get [list func $func_sdc shift $shift_sdc] $eco_mode]
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
@@ -45,6 +43,12 @@ write_corner_spef $build_dir/5_3_eco_$eco_pass.nominal.spef $build_dir/5_3_eco_$
     [set cap_scale_$eco_corner]
 file delete $build_dir/5_3_eco_$eco_pass.nominal.spef
 read_spef $build_dir/5_3_eco_$eco_pass.spef
+
+# After the parasitics, so that the port budgets take sign-off's reference registers. Read
+# before the extraction, they took a scan port's reference from unannotated arrivals, and
+# run r26's scan port paths at the fast corner read 0.076 ns apart from sign-off's.
+set ::clock_tree_built 1
+read_sdc [dict get [list func $func_sdc shift $shift_sdc] $eco_mode]
 
 puts "eco: before"
 report_worst_slack -max -digits 4

@@ -28,11 +28,15 @@ set spef   [input_value SPEF ""]
 set corner [input_value CORNER slow]
 set mode   [input_value MODE func]
 set out    [input_value OUT $build_dir/reports/clocks_${mode}_${corner}.rpt]
+# Without a SPEF the wires are estimated from the placement, or from a global route of the
+# database where PARASITICS is global_routing.
+set parasitics [input_value PARASITICS placement]
 
 file mkdir [file dirname $out]
 set report [open $out w]
 set sdc constraints/bight_sync.$mode.sdc
-foreach {name value allowed} [list CORNER $corner {slow fast} MODE $mode {func shift}] {
+foreach {name value allowed} [list CORNER $corner {slow fast} MODE $mode {func shift} \
+                                   PARASITICS $parasitics {placement global_routing}] {
     if {$value ni $allowed} {
         fail input "$name is $value, not one of $allowed"
     }
@@ -149,7 +153,7 @@ foreach name $family {
     }
 }
 
-set header "[file tail $odb]  mode $mode  corner $corner  parasitics [expr {$spef eq {} ? {placement estimate} : [file tail $spef]}]"
+set header "[file tail $odb]  mode $mode  corner $corner  parasitics [expr {$spef eq {} ? "$parasitics estimate" : [file tail $spef]}]"
 set columns [format "%-9s %6s %9s %12s %10s %9s %8s %9s  %s" clock sinks leaf_max earliest_ns latest_ns limit_ns skew_ns limit_ns result]
 
 if {!$tree_built} {
@@ -180,6 +184,15 @@ if {!$tree_built} {
 set_propagated_clock [all_clocks]
 if {$spef ne ""} {
     read_spef $spef
+} elseif {$parasitics eq "global_routing"} {
+    set timing_corners [list $corner]
+    source flow/rc.tcl
+    set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $congestion_passes -allow_congestion
+    estimate_parasitics -global_routing
 } else {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement

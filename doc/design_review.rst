@@ -733,6 +733,130 @@ names the change and the check that settles it.
        the SDC after the parasitics, and then agree with sign-off on every
        endpoint. The ECO still reads it first, because a change there moves
        the database and needs a closing run of its own. Its port paths have
-       3.2 ns of setup and 0.03 ns of hold or more at the fast corner.
+       3.2 ns of setup and 0.03 ns of hold or more at the fast corner. The
+       ECO now reads the SDC after its extraction as well.
      - Run r26's database, views and correlation report run again with the
-       fix (runs/r26_closing_run.rst, section 6).
+       fix (runs/r26_closing_run.rst, section 6). The ECO's change is
+       settled by the closing run of release 1.2 (open).
+   * - K28
+     - The gate copies of finding K18, each driving at most six registers,
+       keep the whole tree above them switching on every root cycle, while
+       the registers behind them are idle most of the time. Workload power
+       rose from 87.1 mW (run r18) and 88.8 mW (run r21) to 96.2 mW with
+       4,790 copies (run r22) and about 102 mW with 6,032 copies (runs r23
+       to r26), against the specification's 87.0 mW. On run r26's final
+       database the 852 ``buf_16`` of the root tree's last group level draw
+       24.4 mW, the copies 12.9 mW and the 783 ``buf_8`` leaf buffers
+       10.0 mW (runs/r26_power.rst).
+     - High
+     - The last group level and the ungated leaf buffers are sized to their
+       load, ``buf_4`` in both (specification, sections 7.3 and 7.8).
+       Gating subtrees in place of leaves removed two thirds of the copies
+       but added a root level and read clk_root at 2.805 ns on the global
+       route (trial t27b), so it is not taken.
+     - The closing run of release 1.2, sign-off's power check (open).
+   * - K29
+     - The enables of the gate copies reach them through two buffer trees.
+       On run r26 the ten worst setup paths at sign-off run from
+       combine/issue_b to copies of the complex MAC's gates (0.080 to
+       0.100 ns), with about 6.8 ns of the 8.27 ns period in the enable's
+       fanout trees. Every copy added for skew lengthens them.
+     - Medium
+     - None in release 1.2: the sizing keeps the copies and their enables
+       as in run r26. Fewer copies, or an enable registered near its gates,
+       would shorten the paths.
+     - The closing run of release 1.2, sign-off's setup check (open).
+   * - K30
+     - The release run of release 1.1 started during run r26's sign-off,
+       before run r26 had written its record, and compared the record with
+       run r24's, so it failed on a record that was not the release's.
+     - Low
+     - The release run starts only after the closing run's record is
+       committed, from a clone of that commit, on the closing run's
+       database (README, section on releases).
+     - The release run of release 1.2 (open).
+   * - K31
+     - Releases 1.0 and 1.1 were named by git tags, which do not reach the
+       landed repository, and the README and the release note of 1.1 said
+       that it was tagged.
+     - Low
+     - The README's Releases table names each release by its commit, run
+       and verdicts, and each release note names its commit.
+     - README and release notes 1.0 and 1.1 as committed.
+
+7. Findings on the power plan
+=============================
+
+The power plan of the specification, sections 7.3 and 7.8, was read once
+against the statement of work before its first run, by a reader who had not
+written it, from the specification, the tree and balance scripts, run r26's
+power breakdown and records, and the kit's Liberty tables. Trials t27, t27b
+and t28 had been run on run r26's placement before that reading. The reading
+stopped at three serious and two minor findings. Each row below names the
+fix taken into the plan and the run that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The first plan made every last-level buffer with eight nodes or fewer
+       a ``buf_4``, however far apart the nodes lay. In trial t28 eight
+       frame-buffer SRAM clock pins stood 729 to 730 um from the buffer that
+       they share, about 1,460 um of wire and 200 to 250 fF. A ``buf_4``
+       gives 0.214 ns of slew at 200 fF at the typical corner against the
+       150 ps limit, and no later stage repairs a clock net's slew.
+     - High
+     - The last-level buffer is sized after the far-node moves and the
+       fanout split, by its pins and the spanning tree of its wire: a
+       ``buf_4`` within 100 fF, the ``buf_16`` above it and on every net
+       with an SRAM clock pin.
+     - The closing run of release 1.2, sign-off's electrical check (open).
+   * - P2
+     - The plan's 0.09 ns for a ``buf_4`` on the last level is short. At the
+       slow corner it is 0.267 and 0.314 ns at 80 and 120 fF against 0.162
+       and 0.174 ns for a ``buf_16``, and its slower edge adds 0.02 to
+       0.05 ns to the gate copy below it. From trial t28's 2.606 ns the
+       global route comes to about 2.71 ns, and the crossings to about
+       0.54 ns from 0.441 ns.
+     - High
+     - The budget is given over the load spread (specification, section
+       7.8), the load bound of P1 keeps the heavy groups at ``buf_16``, and
+       a run is taken on past the global route only at 2.68 ns or less on
+       clk_root and 0.5 ns or less at the crossings.
+     - The closing run's global route and the project's clock report on its
+       final database (open).
+   * - P3
+     - Finding K29 says that the sizing leaves the gate-copy enable paths as
+       in run r26. Their launch passes a copy of combine/u_clock_gate and
+       their capture does not, so the slower edge and the derate on the
+       larger unshared delay take about 0.04 ns of run r26's 0.080 ns.
+     - High
+     - None before the run: the global route's setup repair and the ECO
+       take these paths first. An enable registered near its gates is the
+       fix if they miss.
+     - The closing run, sign-off's setup check at the slow corner (open).
+   * - P4
+     - The forwarded clock's tap took the master of the first load on its
+       branch, which the plan makes a ``buf_4`` on clk_q. As a ``buf_4``
+       the tap would drive the 1.3 mm to the clk_q port buffer in about
+       0.42 ns at the slow corner against 0.20 ns, after the north
+       interface's registers.
+     - Medium
+     - The tap is always a ``buf_16``.
+     - The closing run, sign-off's port budget check (open).
+   * - P5
+     - The plan's 2.6 mW margin is the flow's, and the limit is sign-off's.
+       Sign-off read 0.4 mW more on run r26, so the margin is 2.2 mW. The
+       specification's 87.0 mW is not among the locked limits, so
+       sign-off's power check passes at any figure.
+     - Medium
+     - The margin is stated as 2.2 mW. The limit is held by the project:
+       until sign-off's figure is at most 87.0 mW a power row stands in the
+       pending list with its figure.
+     - The closing run's power figure (open).

@@ -1120,7 +1120,8 @@ Each synchronous tree is built by the flow from its mux output, as follows.
 
 1. The registers of the tree are halved along the longer side of their box
    until every group holds at most eight within 60 um. Each group is driven
-   by an ``sg13g2_buf_8`` leaf buffer at its centroid.
+   by an ``sg13g2_buf_4`` leaf buffer at its centroid (``buf_8`` up to run
+   r26, section 7.8).
 2. Every clock gate drives its registers directly, at most six within 60 um
    of half perimeter.
    A gate with more registers is copied once per group, and each copy is
@@ -1140,8 +1141,19 @@ Each synchronous tree is built by the flow from its mux output, as follows.
    room. The count-balanced cuts of step 3 can otherwise put a lone group with
    a branch far from it. Each buffer that changed is placed again at the
    centroid of its loads, and a buffer left with more than eight loads is
-   split into copies beside it.
+   split into copies beside it. A buffer placed again can leave another of
+   its nodes far from it, so the step repeats until no node moves, at most
+   eight times, and the flow stops if nodes still move. Every node that
+   stays more than 300 um from its buffer is listed in the tree stage's log
+   with its distance. Up to run r26 the step ran once, and it left
+   half_tree_leaf_1934 1,043 um from its buffer.
 5. The mux drives one buffer beside it, which drives the top of the tree.
+6. A buffer of the last group level whose load stays within 100 fF at the
+   slow corner becomes an ``sg13g2_buf_4`` (section 7.8). The load is the
+   sum of its pins' capacitance and 0.205 fF/um (Metal3 at maximum RC) over
+   the rectilinear spanning tree of the buffer and its loads. A buffer that
+   drives an SRAM clock pin keeps the ``buf_16``. Up to run r26 every group
+   level was ``buf_16``.
 
 The ring tree is asynchronous to the others and is built by the stock tree
 builder. The levels of the three synchronous trees are given below.
@@ -1342,3 +1354,116 @@ the route, and a hold repair can stop 3 ps short on the nets that it splits
 the change from the estimates to the extraction: the fast pass of the ECO
 found 0.02 ns (run r24) and 0.0049 ns (run r26) of hold left after the
 detailed route and the slow pass.
+
+7.8 Power
+---------
+
+The block's power is specified on the testbench's workload run, a PN945 frame
+with a full burst of combining, 1.923 ms long, at the typical corner in
+functional mode. The specification's limit is 87.0 mW as sign-off reports
+it. The flow estimates the same figure with ``make power-report``. It
+simulates the workload on the database's own netlist without delays, counts
+the toggles and the high time of every net, annotates every pin with them,
+and reads the wires from the final extraction or, before routing, from a
+global route of its own. Each clock net's switching power is shared out by
+capacitance: the wire goes with the cell that drives it, and each pin with
+the cell that it belongs to. A register's internal power is split by taking
+its data pins to no toggles, and what stays is charged to its clock pin. On
+the final database of closing run r26 the estimate reads 101.8 mW against
+sign-off's 102.2 mW (``runs/reports/r26_power_6_final.rpt``).
+
+The breakdown of run r26 by group is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Run r26 (mW)
+   * - Tree buffers and the wires that they drive
+     - 36.8
+   * - Clock gates and their copies, with their clock pins and output wires
+     - 17.8
+   * - Register clock pins
+     - 23.8
+   * - Register data and logic
+     - 16.9
+   * - SRAM macros
+     - 6.5
+   * - Leakage
+     - 0.04
+   * - Total (sign-off 102.2)
+     - 101.8
+
+The clock network, the first three groups, draws 78.4 mW. Most of it runs on
+every root cycle whatever the enables do. The 852 ``buf_16`` of the root
+tree's last group level drive the gate copies and leaf buffers and take
+24.4 mW, 14.9 mW of it their own internal power. The 5,948 copies of the
+root tree's gates take 12.9 mW, and the 783 ``buf_8`` leaf buffers of the
+ungated root registers 10.0 mW. The gated registers are idle most of the
+time. Of the 13,269 registers behind the 200 gates, 9,677 sit behind an
+enable with a duty under 0.05 on the workload, and 6,152 behind one under
+0.01.
+
+The plan sizes the two lowest tree levels by their load instead of the
+trunk's strength. A last-level group buffer drives at most eight gate copies,
+leaf buffers or SRAM clock pins, and it becomes a ``buf_4`` where its pins
+and wire stay within 100 fF at the slow corner and no SRAM clock pin hangs
+on it (section 7.3). A leaf buffer drives at most eight registers within
+60 um (about 40 to 50 fF) and is a ``buf_4``. At 200 fF a ``buf_4`` gives
+0.21 ns of slew at the typical corner against the 150 ps limit of a clock
+pin, hence the load bound. The savings below are derived from the kit's
+internal energy per transition (0.019, 0.039 and 0.078 pJ for ``buf_4``,
+``buf_8`` and ``buf_16``) and input capacitance of each buffer, at
+120.96 MHz and 1.2 V, for the case where every last-level buffer takes the
+``buf_4``. Each one that keeps its ``buf_16`` gives back about 16 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Derivation
+     - Saving (mW)
+   * - Last group level ``buf_16`` to ``buf_4`` (root 852)
+     - internal energy 0.25 of ``buf_16``: 0.75 x 14.9; input 13.3 fF less
+       each, 2.3 uW a buffer on its parent's net
+     - 11.2 + 2.0
+   * - Ungated leaf buffers ``buf_8`` to ``buf_4`` (root 783)
+     - internal energy 0.49 of ``buf_8``: 0.51 x 6.9; input 4.9 fF less
+       each, 0.85 uW a buffer
+     - 3.5 + 0.7
+   * - Total
+     -
+     - about 17.4
+
+The budget that follows is about 84.4 mW by the flow's estimate. Sign-off
+read 0.4 mW more than the estimate on run r26, so the margin to the limit is
+about 2.2 mW. The estimate does not annotate 9,565 of 353,145 pins, and on a
+global route it has not been compared with an extraction, so each trial is
+read against run r26's own estimate on a global route.
+
+A ``buf_4`` adds 0.10 to 0.14 ns to its level at the slow corner against a
+``buf_16`` (0.267 against 0.162 ns at 80 fF, 0.314 against 0.174 ns at
+120 fF), and its slower edge adds 0.02 to 0.05 ns to the gate copy below it.
+A leaf ``buf_4`` adds about 0.05 ns against a ``buf_8``. Every branch passes
+one last-level buffer, so the level's delay moves most registers together,
+but its spread over 30 to 100 fF (about 0.09 ns) adds to the skew. The leaf
+change delays only the ungated registers, which arrive about 0.1 ns ahead of
+the gated ones. From trial t28's global route (clk_root 2.606 ns, with
+``buf_8`` on the last level) the plan comes to about 2.7 ns on the global
+route and, with run r26's 0.09 ns from the global route to the routed
+figure, about 2.62 ns routed, against 2.7 ns. A trial is taken on only at
+2.68 ns or less on the global route, with crossings at 0.5 ns or less.
+The launch of the enable paths of finding K29 passes a gate copy and its
+capture does not, so those paths lose about 0.04 ns of run r26's 0.080 ns.
+
+Two other changes were judged at the global route and are not taken.
+Gates placed over their own leaf buffers stop the leaves with the gate and
+removed two thirds of the copies, but the gated registers of a gate lie
+scattered (3.1 registers a leaf within 60 um), so 2,536 gates, copies and
+group buffers stood at one level and the root tree needed one more level:
+clk_root read 2.805 ns at the slow corner on the global route against
+run r26's 2.594 ns (trial t27b). Clock gates in the RTL for registers that
+load at the sample rate or more rarely would cut the register clock pins of
+the header search (5.7 mW) and the spill pass (5.5 mW), but they change the
+netlist that the closing runs were signed off with, and the sizing above
+meets the limit without them.

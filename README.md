@@ -75,6 +75,7 @@ run and the RTL commit that gave it.
 | Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations, sign-off routing check passes | run r26, `signoff run` |
 | Antennas | none | 0 nets | run r26, `signoff run` |
 | Electrical limits | none over | 0 pins over slew, load or fanout; clock-pin slew within 150 ps at the typical corner (136.1 ps) | run r26, `signoff run` |
+| Workload power, typical corner, functional mode | at most 87.0 mW | 102.2 mW, 57.0 mW of it in cells that drive a clock (missed, release 1.2 works on it) | run r26, `signoff run` (power check); flow estimate 101.8 mW by `make power-report` |
 | Static IR drop | 3% per rail | 0.07% (VDD) and 0.11% (VSS), at 102.2 mW on the workload | run r26, `signoff run` |
 | DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r26, `signoff run` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r26, `make own-scan-shift` |
@@ -90,6 +91,8 @@ Every open item, with its figure and cause, is listed in `signoff/pending`. The 
 
 Each release is named by the commit that holds its release note. Git tags of these commits are
 not kept in the repository as handed on, so the commits below are the reference.
+A release run (`signoff run --release`) starts only after its closing run's record is committed,
+from a clone of the commit that holds that record, on the closing run's database.
 
 | Release | Commit | Closing run, built from | Closing run verdict | Release run verdict | Note |
 |---|---|---|---|---|---|
@@ -164,6 +167,10 @@ reset-edge and four-state Icarus checks, the scan shift simulation of the final 
 worst setup and hold slack for each clock pair at the slow and fast corners, the clock insertion
 and skew report at both corners, and utilization. `make unit-timing UNIT=name` times one unit
 alone, `make picture-routed` draws the routed picture from the GDS, and `make correlation-report
-RUN=rNN` sets the flow's timing of the final database beside the sign-off's.
+RUN=rNN` sets the flow's timing of the final database beside the sign-off's. `make power-report
+POWER_STAGE=6_final RUN=rNN` estimates the workload power of a database by group, unit and clock
+gate: it runs the testbench's workload on the database's flattened netlist in Verilator, which
+takes about 25 minutes and up to 30 GB of memory, so run one at a time. With
+`POWER_STAGE=5_1_global_route` it reads the wires from a global route instead of the extraction.
 
 Only SIGNOFF PASS from the `signoff` command is sign-off.

@@ -414,7 +414,6 @@ foreach {port clock inputs outputs} $forwarded_clocks {
         if {$best eq "" || $error < $best_error} {
             set best $net
             set best_error $error
-            set best_master [[lindex $loads 0] getMaster]
         }
     }
     if {$best eq ""} {
@@ -422,8 +421,9 @@ foreach {port clock inputs outputs} $forwarded_clocks {
     }
 
     # The tap stands beside the branch buffer and drives the wire to the port buffer, so the
-    # branch's own registers see no longer wire.
-    set tap [odb::dbInst_create $block $best_master forward_tap_$port]
+    # branch's own registers see no longer wire. It takes the trunk's buffer, since a buf_4 of
+    # the last group level would drive the 1.3 mm to the clk_q port buffer in 0.42 ns.
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] forward_tap_$port]
     $tap setLocation {*}[[[driver_of $best] getInst] getLocation]
     $tap setPlacementStatus PLACED
     set tap_net [odb::dbNet_create $block forward_tap_net_$port]

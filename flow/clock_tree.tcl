@@ -385,9 +385,35 @@ proc distance_to {iterm inst} {
 # were the latest of clk_h by 0.06 ns. A node farther than clock_node_reach from its buffer
 # moves to the nearest buffer of the same level that lies within half that distance, where
 # that buffer has room or its parent has room for the copy that the fanout split then adds.
-# Each buffer that lost or gained a node is placed again at the centroid of its loads.
+# Each buffer that lost or gained a node is placed again at the centroid of its loads, which
+# can leave another node far from it, so the passes repeat until no node moves. In run r26 a
+# single pass left half_tree_leaf_1934 1,043 um from its re-centred buffer. A node that no
+# pass can move is listed with its distance.
 proc move_far_nodes {nodes} {
+    global clock_move_passes clock_node_reach
+    for {set pass 1} {$pass <= $clock_move_passes} {incr pass} {
+        set moved [move_far_pass $nodes]
+        puts "far-node pass $pass: $moved moved"
+        if {$moved == 0} {
+            break
+        }
+    }
+    if {$moved} {
+        error "far nodes still move after $clock_move_passes passes"
+    }
+    foreach node $nodes {
+        set own [driver_of [$node getNet]]
+        set distance [distance_to $node $own]
+        if {$distance > $clock_node_reach} {
+            puts [format "far node stays: %s %.0f um from %s, alone on it or with no nearer buffer that has room" \
+                [[$node getInst] getName] $distance [$own getName]]
+        }
+    }
+}
+
+proc move_far_pass {nodes} {
     global clock_leaf_fanout clock_node_reach
+    set moved 0
     set buffers [dict create]
     foreach node $nodes {
         dict set buffers [driver_of [$node getNet]] 1
@@ -424,10 +450,12 @@ proc move_far_nodes {nodes} {
         $node connect [[$best findITerm X] getNet]
         dict set changed $own 1
         dict set changed $best 1
+        incr moved
     }
     foreach buffer [dict keys $changed] {
         place_at $buffer [centroid_of [input_loads [[$buffer findITerm X] getNet]]]
     }
+    return $moved
 }
 
 proc build_tree {prefix source} {
@@ -466,12 +494,16 @@ proc build_tree {prefix source} {
     $root setLocation $x [expr {$y - [[$driver getMaster] getHeight]}]
     build_branch $prefix [[$root findITerm X] getNet] $nodes
     move_far_nodes $nodes
+    foreach node $nodes {
+        dict set ::leaf_level_nodes $node 1
+    }
     puts [format "%s: %d registers under %d leaf buffers, %d gates and SRAM clock pins" \
         $prefix [llength $registers] [llength $leaves] [expr {[llength $nodes] - [llength $leaves]}]]
 }
 
 set tree_buffers 0
 set port_buffers {}
+set leaf_level_nodes [dict create]
 foreach {prefix mux} [list root_tree {clocks\/root_mux\/mux_cell} half_tree {clocks\/half_mux\/mux_cell} \
                            quarter_tree {clocks\/quarter_mux\/mux_cell}] {
     build_tree $prefix [[[$block findInst $mux] findITerm X] getNet]
@@ -552,5 +584,100 @@ foreach net [$block getNets] {
     puts "split [$driver getName] ([llength $loads] loads) into $count buffers"
 }
 puts "tree buffers added by splitting $split_copies"
+
+# ---- Last group level ----
+# A buffer of the last group level drives leaf buffers, gate copies and SRAM clock pins. As
+# buf_16 these 852 buffers drew 24.4 mW of run r26's 101.8 mW, most of it their own internal
+# power. Where a group's load, its pins and the spanning tree of its wire, stays within
+# clock_group_load, the buffer becomes a clock_group_buffer. A spread group or one with an
+# SRAM clock pin keeps its buffer, because a buf_4 at 200 fF gives 0.21 ns of slew at the
+# typical corner against the 150 ps limit of a clock pin.
+proc pin_capacitance {iterm} {
+    set name "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $::pin_capacitances $name]} {
+        set largest 0.0
+        foreach pin [get_lib_pins -quiet */$name] {
+            set largest [expr {max($largest, [get_property $pin capacitance])}]
+        }
+        if {$largest == 0.0} {
+            error "no capacitance for clock pin $name"
+        }
+        dict set ::pin_capacitances $name $largest
+    }
+    return [dict get $::pin_capacitances $name]
+}
+
+proc spanning_length {points} {
+    set reached [list [lindex $points 0]]
+    set left [lrange $points 1 end]
+    set length 0.0
+    while {[llength $left]} {
+        set best -1
+        set best_distance 0.0
+        set index 0
+        foreach point $left {
+            lassign $point x y
+            foreach other $reached {
+                lassign $other u v
+                set distance [expr {abs($x - $u) + abs($y - $v)}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
+        set length [expr {$length + $best_distance}]
+        lappend reached [lindex $left $best]
+        set left [lreplace $left $best $best]
+    }
+    return $length
+}
+
+set pin_capacitances [dict create]
+set group_master [[ord::get_db] findMaster $clock_group_buffer]
+set group_sized 0
+set group_kept 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [input_loads $net]
+    if {![llength $loads]} {
+        continue
+    }
+    set level 1
+    set macro 0
+    foreach load $loads {
+        if {![dict exists $leaf_level_nodes $load]} {
+            set level 0
+        } elseif {[[[$load getInst] getMaster] isBlock]} {
+            set macro 1
+        }
+    }
+    set driver [driver_of $net]
+    if {!$level || $driver eq "" || [[$driver getMaster] getName] ne $clock_root_buffer} {
+        continue
+    }
+    if {$macro} {
+        incr group_kept
+        continue
+    }
+    set box [$driver getBBox]
+    set points [list [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+    set load 0.0
+    foreach iterm $loads {
+        lappend points [location_of $iterm]
+        set load [expr {$load + [pin_capacitance $iterm]}]
+    }
+    set load [expr {$load + [spanning_length $points] / $units * $clock_wire_capacitance}]
+    if {$load > $clock_group_load} {
+        incr group_kept
+        continue
+    }
+    $driver swapMaster $group_master
+    incr group_sized
+}
+puts "last group level: $group_sized buffers sized to $clock_group_buffer, $group_kept kept"
 
 write_db $build_dir/4_2_clock_tree.odb

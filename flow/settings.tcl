@@ -109,16 +109,22 @@ set clock_trunk_span      400.0
 set gate_cluster_sinks    6
 set gate_cluster_span     60.0
 
-# The synchronous trees are built by script. A branch wider than this (um) is halved first,
-# and leaf buffers are smaller than the tree buffers above them, which then drive half the
-# input load.
+# The synchronous trees are built by script. A branch wider than this (um) is halved first.
+# Leaf buffers drive at most eight registers within the cluster diameter (40 to 50 fF at the
+# slow corner), and a buffer of the last group level whose pins and wire stay within the
+# group load (pF) takes the group buffer. As buf_8 and buf_16 these two levels drew 10.0 and
+# 24.4 mW of run r26's 101.8 mW. The wire capacitance (pF/um) is Metal3's at maximum RC.
 set clock_branch_span     3000.0
-set clock_leaf_buffer     sg13g2_buf_8
+set clock_leaf_buffer     sg13g2_buf_4
+set clock_group_buffer    sg13g2_buf_4
+set clock_group_load      0.100
+set clock_wire_capacitance 0.000205
 # Stands for the divider flop on the half and quarter bypass inputs in shift mode.
 set bypass_delay_cell     sg13g2_dlygate4sd1_1
 # A leaf buffer, clock gate or SRAM clock pin farther than this (um) from its buffer moves to
 # a nearer buffer of the same level.
 set clock_node_reach      300.0
+set clock_move_passes     8
 
 # Clock gates drive one buffer beside them when their output spans more than this.
 set gate_drive_span       200.0

@@ -1236,7 +1236,11 @@ arrives at 2.73 ns. In closing run r26, with the far-node moves of step 4,
 clk_root reads 1.88 to 2.50 ns, its latest register a write staging register
 of branch A's frame buffer, and clk_h 1.98 to 2.50 ns, its latest register on
 a leaf of the combiner's delay line
-(``runs/reports/r26_clock_segments_slow.rpt``).
+(``runs/reports/r26_clock_segments_slow.rpt``). In closing run r27, with the
+last group level and the leaves sized to their load, clk_root reads 1.868 to
+2.555 ns (skew 0.483 ns), clk_h 1.981 to 2.552 ns and clk_q 1.838 to
+2.209 ns, and the crossings reach 0.467 ns (clk_q to clk_h), by the project's
+clock report on the final extraction at the slow corner.
 
 Skew is at most 0.6 ns within each domain and between root, half and quarter
 registers that exchange data. Clock gates with a test enable driven by

@@ -706,7 +706,12 @@ names the change and the check that settles it.
        (0.453). Weakness left: the moves and the new placement are done in
        one pass, and the buffer of the one delay-line leaf that stayed moved
        east with the frame buffers' pins, to 1,043 um from it; that leaf
-       holds the latest clk_h register (2.497 ns).
+       holds the latest clk_h register (2.497 ns). The move now repeats
+       until no node moves. In closing run r27 it took three passes on
+       clk_h, and the nodes that stay over 300 um are listed in the tree
+       stage's log: the eight frame-buffer SRAM clock pins at 729 to 730 um
+       from the buffer that each macro pair shares, two gate copies at 355
+       and 363 um and three leaf buffers at 338 to 351 um.
    * - K26
      - The global route stage's setup repair can stop on one endpoint of a
        deep arithmetic cone. In run r25, whose placement equals run r24's,
@@ -736,8 +741,11 @@ names the change and the check that settles it.
        3.2 ns of setup and 0.03 ns of hold or more at the fast corner. The
        ECO now reads the SDC after its extraction as well.
      - Run r26's database, views and correlation report run again with the
-       fix (runs/r26_closing_run.rst, section 6). The ECO's change is
-       settled by the closing run of release 1.2 (open).
+       fix (runs/r26_closing_run.rst, section 6). Closing run r27 ran the
+       ECO with the SDC after its extraction, and the flow's final table
+       equals sign-off's at every check, mode and corner
+       (runs/reports/r27_correlation.rpt). The ECO's own port figures were
+       not compared endpoint by endpoint.
    * - K28
      - The gate copies of finding K18, each driving at most six registers,
        keep the whole tree above them switching on every root cycle, while
@@ -754,7 +762,9 @@ names the change and the check that settles it.
        Gating subtrees in place of leaves removed two thirds of the copies
        but added a root level and read clk_root at 2.805 ns on the global
        route (trial t27b), so it is not taken.
-     - The closing run of release 1.2, sign-off's power check (open).
+     - Closing run r27: 84.1 mW at sign-off, 83.7 mW by the flow's
+       estimate, with the tree buffers at 19.0 mW against 36.8 mW
+       (runs/r27_closing_run.rst, section 5).
    * - K29
      - The enables of the gate copies reach them through two buffer trees.
        On run r26 the ten worst setup paths at sign-off run from
@@ -765,7 +775,9 @@ names the change and the check that settles it.
      - None in release 1.2: the sizing keeps the copies and their enables
        as in run r26. Fewer copies, or an enable registered near its gates,
        would shorten the paths.
-     - The closing run of release 1.2, sign-off's setup check (open).
+     - Closing run r27: setup 0.084 ns at sign-off at the slow corner,
+       its worst endpoint the enable of gate_copy_3868, launched by the
+       phase counter. The enable paths keep their fanout trees.
    * - K30
      - The release run of release 1.1 started during run r26's sign-off,
        before run r26 had written its record, and compared the record with
@@ -816,7 +828,9 @@ fix taken into the plan and the run that settles it.
        fanout split, by its pins and the spanning tree of its wire: a
        ``buf_4`` within 100 fF, the ``buf_16`` above it and on every net
        with an SRAM clock pin.
-     - The closing run of release 1.2, sign-off's electrical check (open).
+     - Closing run r27: 860 of 898 last-level buffers sized, 38 kept, and
+       sign-off's electrical check passed 19 of 19 items, clock-pin slew
+       included.
    * - P2
      - The plan's 0.09 ns for a ``buf_4`` on the last level is short. At the
        slow corner it is 0.267 and 0.314 ns at 80 and 120 fF against 0.162
@@ -829,8 +843,12 @@ fix taken into the plan and the run that settles it.
        7.8), the load bound of P1 keeps the heavy groups at ``buf_16``, and
        a run is taken on past the global route only at 2.68 ns or less on
        clk_root and 0.5 ns or less at the crossings.
-     - The closing run's global route and the project's clock report on its
-       final database (open).
+     - Closing run r27. On its global route clk_root read 2.656 ns and the
+       worst crossing 0.517 ns, 0.017 ns over the bound, and the run was
+       taken on because the crossings of run r26 fell by 0.04 ns from the
+       global route to the routed figure. On the final extraction clk_root
+       reads 1.868 to 2.555 ns and the crossings reach 0.467 ns at the slow
+       corner (runs/r27_closing_run.rst).
    * - P3
      - Finding K29 says that the sizing leaves the gate-copy enable paths as
        in run r26. Their launch passes a copy of combine/u_clock_gate and
@@ -840,7 +858,10 @@ fix taken into the plan and the run that settles it.
      - None before the run: the global route's setup repair and the ECO
        take these paths first. An enable registered near its gates is the
        fix if they miss.
-     - The closing run, sign-off's setup check at the slow corner (open).
+     - Closing run r27: the ECO's slow pass started from -0.2024 ns on
+       gate_copy_4670/GATE (run r26: -0.0723 ns) and reached 0.1328 ns, and
+       sign-off's setup at the slow corner is 0.084 ns (run r26: 0.080 ns),
+       its worst endpoint a gate copy's enable.
    * - P4
      - The forwarded clock's tap took the master of the first load on its
        branch, which the plan makes a ``buf_4`` on clk_q. As a ``buf_4``
@@ -849,7 +870,9 @@ fix taken into the plan and the run that settles it.
        interface's registers.
      - Medium
      - The tap is always a ``buf_16``.
-     - The closing run, sign-off's port budget check (open).
+     - Closing run r27: ``clk_q_out`` arrives at 1.90 ns and ``clk_h_out``
+       at 2.30 ns at the slow corner (run r26: 1.92 and 2.27 ns), and
+       sign-off's clock and slack checks pass.
    * - P5
      - The plan's 2.6 mW margin is the flow's, and the limit is sign-off's.
        Sign-off read 0.4 mW more on run r26, so the margin is 2.2 mW. The
@@ -859,4 +882,5 @@ fix taken into the plan and the run that settles it.
      - The margin is stated as 2.2 mW. The limit is held by the project:
        until sign-off's figure is at most 87.0 mW a power row stands in the
        pending list with its figure.
-     - The closing run's power figure (open).
+     - Closing run r27: 84.1 mW at sign-off, 83.7 mW by the flow's
+       estimate, so the row was taken out of the pending list.

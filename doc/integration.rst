@@ -23,10 +23,9 @@ and the open items are listed in the repository's pending list.
 
 ``make views`` builds the hand-off views from the final database into
 ``build/bight_sync/views/``. The figures in this document come from closing
-run r26 (``make signoff`` from a clean checkout of commit b445140). Its views
-were built by ``make views`` of commit f238964, which reads the SDC after the
-parasitics, on a copy of that run's final database. The views are listed
-below.
+run r27 (``make signoff`` from a clean checkout of commit c41b126). Its views
+were built by ``make views`` of the same commit on a copy of that run's build
+folder. The views are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +101,7 @@ contain are listed below.
      - ``clk_ring``
      - setup, hold, rising_edge
 
-The forwarded pins' arrivals from ``clk_root`` in run r26 at a 10 fF load and
+The forwarded pins' arrivals from ``clk_root`` in run r27 at a 10 fF load and
 without derates are given below. Each further 10 fF of load adds about
 24 ps, which the interface arcs do not follow.
 
@@ -113,11 +112,11 @@ without derates are given below. Each further 10 fF of load adds about
      - Slow corner (ns)
      - Fast corner (ns)
    * - ``clk_q_out``
-     - 1.92
+     - 1.90
      - 0.85
    * - ``clk_h_out``
-     - 2.27
-     - 1.01
+     - 2.30
+     - 1.02
 
 The chip defines the divided clocks on the block's pins from its own clk_root,
 as follows. The model's arcs from ``clk_root`` then give their insertion
@@ -207,7 +206,7 @@ fails unless that copy is rejected with ``clk_root`` named.
 
 The 0.25 ns tolerance covers a modelling limit. The chip derates each output
 arc as one delay, while sign-off derates the clock and data paths inside the
-block apart and credits their common path. The results on run r26 are given
+block apart and credits their common path. The results on run r27 are given
 below, on the views that ``make views`` built from its final database and the
 final stage's corner extractions.
 
@@ -224,11 +223,11 @@ final stage's corner extractions.
      -
    * - slow
      - pass, 299 ports
-     - 0.047 (``fft_out_i[11]``)
-     - 0.095 (``fft_out_kind[1]``)
+     - 0.051 (``fft_out_i[14]``)
+     - 0.099 (``fft_out_kind[1]``)
    * - fast
      - pass, 299 ports
-     - 0.022 (``fft_out_i[14]``)
+     - 0.023 (``fft_out_i[13]``)
      - 0.042 (``fft_out_kind[1]``)
 
 On the earlier build pass7, before the checks were moved by the derates, the
@@ -270,7 +269,7 @@ register near the mean of its tree. The hand-off file gives those arrivals as
 numbers, so it needs no file of a tool's installation. Late slow-corner
 arrivals are added to input maximum and output minimum delays, and early
 fast-corner arrivals to input minimum and output maximum delays, so that no
-budget is looser than sign-off's at either corner. The arrivals of run r26
+budget is looser than sign-off's at either corner. The arrivals of run r27
 are listed below, and the file's header lists them again with their
 registers.
 
@@ -281,17 +280,16 @@ registers.
      - Slow, late (ns)
      - Fast, early (ns)
    * - clk_ring
-     - 1.0806
-     - 0.4700
+     - 1.0677
+     - 0.4604
    * - clk_root
-     - 2.2733
-     - 0.9541
+     - 2.3394
+     - 0.9743
 
-The reference register on clk_ring is ``ring/registers/threshold[8]`` at the
-slow corner and the first stage of the ring reset synchronizer at the fast
-corner. On clk_root it is a correlator lane register at the slow corner and
-``ring/bridge/frames[5]``, on the root side of the ring bridge, at the fast
-corner. Only the
+The reference register on clk_ring is ``ring/registers/copy_frames[14]`` at
+the slow corner and the second stage of the ring reset synchronizer at the
+fast corner. On clk_root it is a read register of the response store at both
+corners. Only the
 functional mode is handed off. The shift-mode constraints are those of the
 repository, which still source the installation's helper.
 
@@ -330,7 +328,7 @@ on ``clk_h_out`` and ``clk_q_out``, so the neighbours time their interfaces
 against those pins. The north and south budgets are given at the pins, and the
 ring budgets from the mean clock arrival at the block's ring registers.
 
-The clock trees of run r26 meet the specification's insertion and skew
+The clock trees of run r27 meet the specification's insertion and skew
 targets at both corners. The latencies measured at the registers with the
 final extraction at the flow's maximum and minimum RC (``make
 own-clocks-slow`` and ``own-clocks-fast``, section 2.1) are given below. The neighbours on
@@ -344,16 +342,16 @@ clk_root are balanced to them.
      - Fast corner (ns)
      - Target (ns)
    * - clk_root
-     - 1.88 to 2.50
-     - 0.87 to 1.18
+     - 1.87 to 2.56
+     - 0.89 to 1.19
      - 2.7
    * - clk_h
-     - 1.98 to 2.50
-     - 0.86 to 1.14
+     - 1.98 to 2.55
+     - 0.89 to 1.15
      - 3.0
    * - clk_q
-     - 1.84 to 2.10
-     - 0.85 to 0.99
+     - 1.84 to 2.21
+     - 0.85 to 1.03
      - 3.0
 
 Each reset is asserted asynchronously and released inside the block. The
@@ -415,7 +413,7 @@ report, and the run fails on any Icarus message about the SDF.
        two ports. Scan data pins are not followed, since the bench holds
        ``scan_en`` low.
 
-The results of run r26 are given below. The delay is the time from a
+The results of run r27 are given below. The delay is the time from a
 clk_root rising edge at the pin to the change of the forwarded clock.
 
 .. list-table::
@@ -438,20 +436,20 @@ clk_root rising edge at the pin to the change of the forwarded clock.
      - 17 of 17
      - 3, 5, 7
      - 3, 7
-     - 2.272 to 2.301
-     - 1.920 to 1.960
+     - 2.289 to 2.297
+     - 1.888 to 1.957
    * - Netlist, fast
      - 17 of 17
      - 3, 5, 7
      - 3, 7
-     - 1.011 to 1.029
-     - 0.844 to 0.873
+     - 1.025 to 1.026
+     - 0.839 to 0.878
 
 Icarus annotated all 138 entries of the cone at each corner (76
 ``INTERCONNECT`` and 62 ``IOPATH`` entries over the 51 of 55 instances that
 have delays), after 16 ``COND`` entries of the cone were dropped. Each SDF is written from the
 corner's own extraction at sign-off's RC. The forwarded pins' arrivals in
-section 2.1 (2.27, 1.92, 1.01 and 0.85 ns) lie within 0.03 ns of these
+section 2.1 (2.30, 1.90, 1.02 and 0.85 ns) lie within 0.03 ns of these
 ranges.
 
 The check was seen to fail on two bad inputs. With the clock-to-Q delay of
@@ -480,16 +478,18 @@ Scan capture is not part of the block's test modes.
 
 The specification's static IR-drop limit of 3% belongs to this block alone,
 measured from its TopMetal1 pins. The drop of the chip's grid above those
-pins comes on top and is the chip's. On run r26 the static drop is 0.07% on
-VDD and 0.11% on VSS at 102.2 mW, the power of the testbench's sustained
-workload. The
+pins comes on top and is the chip's. On run r27 the static drop is 0.06% on
+VDD and 0.10% on VSS at 84.1 mW, the power of the testbench's sustained
+workload at the typical corner in functional mode (run r26: 102.2 mW), of
+which the clock network takes about 60 mW by the flow's estimate. The
 activity comes from a simulation without cell delays, so glitch power is not
-included.
+included. The timing models carry no power tables, so the chip's power
+analysis takes this figure or runs on the block's netlist and SPEF.
 
 7. Open items
 =============
 
-The block is not signed off. Closing run r26 passed every check of the
+The block is not signed off. Closing run r27 passed every check of the
 sign-off except the mutant score, which stands with its figure in the
 repository's pending list, and the items below remain open.
 
@@ -504,19 +504,14 @@ repository's pending list, and the items below remain open.
        survivors shows at a port in legal use, and one of them was proved
        equivalent by the check in run r18.
    * - Thinnest margins
-     - Setup at the slow corner passes by 0.080 ns on the enables of the
-       complex MAC's accumulator clock gates, and hold at the fast corner by
-       0.032 ns in both modes, the ECO's reserve.
-   * - Port budgets in the ECO
-     - The ECO reads the SDC before its extraction, so its port budgets
-       may take another reference register than sign-off's (Bight-SYNC
-       Design Review, finding K27). The views read the SDC after the
-       parasitics.
+     - Setup at the slow corner passes by 0.084 ns on a clock gate copy's
+       enable, and hold at the fast corner by 0.030 ns in functional mode
+       and 0.024 ns in shift mode, on a clk_h to clk_root path into the
+       complex MAC.
    * - Reset simulation on the netlist
      - The netlist cases of ``make reset-clocks-report`` pass at both corners
        with the delays of the forwarded clocks' fan-in cone only (section
        4.1). The full SDF has not been annotated in any simulation.
    * - Release
-     - Release 1.1 was made from run r26 without sign-off (Bight-SYNC
-       Release 1.1). Its release run failed the mutant score and the record
-       check, which it made against run r24's record.
+     - Release 1.2 was made from run r27 without sign-off (Bight-SYNC
+       Release 1.2). Its release run has not been run yet.

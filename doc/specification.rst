@@ -1469,5 +1469,12 @@ clk_root read 2.805 ns at the slow corner on the global route against
 run r26's 2.594 ns (trial t27b). Clock gates in the RTL for registers that
 load at the sample rate or more rarely would cut the register clock pins of
 the header search (5.7 mW) and the spill pass (5.5 mW), but they change the
-netlist that the closing runs were signed off with, and the sizing above
+netlist that the closing runs were built from, and the sizing above
 meets the limit without them.
+
+Closing run r27 is the first run of the plan. Its workload power is 84.1 mW
+at sign-off and 83.7 mW by the flow's estimate, whose tree buffers draw
+19.0 mW against run r26's 36.8 mW (``runs/reports/r27_power_6_final.rpt``).
+Of the 898 last-level buffers, 860 took the ``buf_4`` and 38 kept the
+``buf_16``, and the saving is 18.1 mW by the estimate against the 17.4 mW
+derived above. The margin to the limit is 2.9 mW.

@@ -435,6 +435,61 @@ marked as not run.
      - 0 (sign-off DRC and router), 0 antenna nets; SIGNOFF OPEN, 28 passed, mutants open; release run SIGNOFF FAIL (mutants, record)
      - 1.40
      - r26_closing_run.rst
+   * - t27
+     - 566ec0b
+     - 28
+     - trial: tree stage to the global route on run r26's scan-chain database, gates driving leaf buffers of their own
+     - 0.010 on the global route
+     - not read
+     - not read
+     - 0
+     - not run
+     - 1.40
+     - r27_closing_run.rst
+   * - t27b
+     - 566ec0b
+     - 28
+     - trial: as t27 with buf_8 gate leaves, at most three a copy
+     - 0.003 on the global route
+     - not read
+     - not read
+     - 0
+     - not run
+     - 1.40
+     - r27_closing_run.rst
+   * - t28
+     - 566ec0b
+     - 28
+     - trial: as r26 with the last group level buf_8, leaves buf_4 and the far-node move to a fixed point
+     - 0.002 on the global route
+     - not read
+     - 232 buffers before routing
+     - 0
+     - not run
+     - 1.40
+     - r27_closing_run.rst
+   * - t28b
+     - 566ec0b
+     - 28
+     - trial: as t28 with the last group level buf_4; stopped in clock balancing when the machine was shut down
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 1.40
+     - r27_closing_run.rst
+   * - r27
+     - 566ec0b
+     - 28
+     - GDS and full sign-off run, ``make signoff`` from a clean clone of c41b126, trees sized to their load
+     - -0.001 on the global route; 0.084 in the flow's final table and at sign-off (slow)
+     - -0.001 on the global route; 0 in the final table and at sign-off
+     - 188 buffers before the ECO, 5 in it; 0.030 ns (func) and 0.024 ns (shift) at sign-off (fast)
+     - 0
+     - 0 (sign-off DRC and router), 0 antenna nets; SIGNOFF OPEN, 28 passed, mutants open
+     - 1.40
+     - r27_closing_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

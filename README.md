@@ -16,31 +16,31 @@ bodies and responses to the transform block, and combines the returned carriers 
 by maximum-ratio combining with a block exponent. Ten SRAM macros hold the frame buffers and the
 responses, and a register ring node on its own clock holds configuration and status.
 
-![Routed layout, Metal2 to Metal4](runs/images/r26_routed.png)
+![Routed layout, Metal2 to Metal4](runs/images/r27_routed.png)
 
-The picture shows the routed block of closing run r26, Metal2 (blue), Metal3 (green) and
+The picture shows the routed block of closing run r27, Metal2 (blue), Metal3 (green) and
 Metal4 (orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is
 drawn from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
-The block is not signed off, since only SIGNOFF PASS is sign-off. The last closing run, r26
-(`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit b445140, RTL 566ec0b, eight
-threads), ended in SIGNOFF OPEN with 28 checks passed and only the mutant score open, which is
-listed with its cause in `signoff/pending` (`runs/r26_closing_run.rst`). Setup and hold pass in
-both modes at every corner, as do DRC, LVS, the clock checks, the electrical limits, IR drop,
-the testbench, gate simulation, coverage and equivalence. The project's own checks passed at the end of the run, and `make signoff` exited
-with 0. `signoff run --release` on the
-same database, in a run of its own started before the closing run had written its record, ended
-in SIGNOFF FAIL with 28 checks passed: the mutant score, and the record check, which compared
-the figures with run r24's record and found 514 excepted endpoints against 518. Release 1.1 was
-made from this run (`doc/release_1.1.rst`); the releases are listed below by commit.
+The block is not signed off, since only SIGNOFF PASS is sign-off. The last closing run, r27
+(`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit c41b126, RTL 566ec0b, eight
+threads), ended in SIGNOFF OPEN with 28 checks passed and only the mutant score open, which is listed with its cause in `signoff/pending` (`runs/r27_closing_run.rst`). Setup and hold pass in both modes at
+every corner, as do DRC, LVS, the clock checks, the electrical limits, IR drop, the testbench,
+gate simulation, coverage and equivalence. The project's own checks passed at the end of the
+run. The release run of this run's record (`signoff run --release` from a clone of the commit
+that holds it) has not been run yet. Release 1.2 is made from this run (`doc/release_1.2.rst`);
+the releases are listed below by commit.
 
-The run's weakest figures are setup at the slow corner, 0.080 ns on the enables of the complex
-MAC's accumulator clock gates, and hold at the fast corner, 0.032 ns in both modes, which is the
-ECO's reserve. The half-rate tree's latest register (2.497 ns, skew 0.305 ns) hangs on a leaf
-buffer 1,043 um from its branch buffer, which the tree stage's one-pass move of far nodes left
-behind (design review K25). The flow now times the routed block with sign-off's parasitics, and on this run's
-database the flow's worst slack equals sign-off's at every check, mode and corner
-(`runs/reports/r26_correlation.rpt`).
+Run r27 sizes the two lowest levels of the clock trees to their load, and the workload power
+fell from 102.2 mW (run r26) to 84.1 mW at sign-off, within the specification's 87.0 mW
+(`runs/r27_closing_run.rst`, section 5). Its weakest figures are setup at the slow corner,
+0.084 ns on a clock gate copy's enable, and hold at the fast corner, 0.030 ns in functional mode
+and 0.024 ns in shift mode, under the ECO's reserve of 0.03 ns on one endpoint whose repair
+did not hold through the pass's routing (`runs/r27_closing_run.rst`, section 4). The tree
+stage's far-node move now repeats to a fixed point and lists the nodes that stay, the farthest
+the frame-buffer SRAM clock pins 730 um from the buffer that each macro pair shares. On this
+run's database the flow's worst slack equals sign-off's at every check, mode and corner
+(`runs/reports/r27_correlation.rpt`).
 
 The ECO stage (`flow/eco.tcl`) repairs the routed database on its own extraction, with the
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner and the resistance at
@@ -60,29 +60,29 @@ run and the RTL commit that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 61,381 | run r26, sign-off bench `+test=workload` |
-| One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r26, sign-off bench `+test=workload` |
+| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 61,381 | run r27, sign-off bench `+test=workload` |
+| One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r27, sign-off bench `+test=workload` |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
-| Cells | planned 32,000, ceiling 64,000 | 63,264 logic cells and 17,500 registers, as sign-off counts them (736 below the ceiling) | run r26, `signoff run` |
-| Utilization at the floorplan | 52% | 52.01% (64.40% on the final database) | run r26, `make own-utilization` |
+| Cells | planned 32,000, ceiling 64,000 | 63,264 logic cells and 17,500 registers, as sign-off counts them (736 below the ceiling) | run r27, `signoff run` |
+| Utilization at the floorplan | 52% | 52.01% (63.90% on the final database) | run r27, `make own-utilization` |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
-| clk_root setup, global route, slow corner | 0 | -0.015 ns (4 endpoints), repaired by the ECO | run r26 |
-| Setup at sign-off | 0 | 0.080 ns slow, 2.99 ns typical, 3.31 ns fast (func); shift 5.76 ns slow | run r26, sign-off slack check |
-| Hold at sign-off | 0 | 0.088 ns slow, 0.068 ns typical, 0.032 ns fast (func); shift 0.088, 0.068 and 0.032 ns | run r26, sign-off slack check |
-| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.88 to 2.50 ns root, 1.98 to 2.50 ns half, 1.84 to 2.10 ns quarter | run r26, `make own-clocks-slow` |
-| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.42 ns root, 0.31 ns half, 0.07 ns quarter, crossings up to 0.37 ns (clk_q to clk_h); fast: 0.22, 0.18 and 0.05 ns | run r26, `make own-clocks-slow` and `own-clocks-fast` |
-| Clock pairs | setup and hold met for every pair | met for every pair at both corners in functional mode, worst setup 0.080 ns (slow, clk_root to clk_root), worst hold 0.032 ns (fast, clk_root to clk_root) | run r26, `make clock-pair-report` |
-| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations, sign-off routing check passes | run r26, `signoff run` |
-| Antennas | none | 0 nets | run r26, `signoff run` |
-| Electrical limits | none over | 0 pins over slew, load or fanout; clock-pin slew within 150 ps at the typical corner (136.1 ps) | run r26, `signoff run` |
-| Workload power, typical corner, functional mode | at most 87.0 mW | 102.2 mW, 57.0 mW of it in cells that drive a clock (missed, release 1.2 works on it) | run r26, `signoff run` (power check); flow estimate 101.8 mW by `make power-report` |
-| Static IR drop | 3% per rail | 0.07% (VDD) and 0.11% (VSS), at 102.2 mW on the workload | run r26, `signoff run` |
-| DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r26, `signoff run` |
-| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r26, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r26, `signoff run` |
-| Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | run r26, `signoff run` |
-| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (one survivor proved equivalent in run r18 and not since, two more equivalent, three shown at no port in legal use), control 17 of 20 | run r26, `signoff run` |
-| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.095 ns worst (slow hold), LEF and GDS match | run r26, `make abstract-test` of commit f238964 |
+| clk_root setup, global route, slow corner | 0 | -0.001 ns (1 endpoint), repaired by the ECO | run r27 |
+| Setup at sign-off | 0 | 0.084 ns slow, 2.96 ns typical, 3.29 ns fast (func); shift 5.91 ns slow | run r27, sign-off slack check |
+| Hold at sign-off | 0 | 0.162 ns slow, 0.087 ns typical, 0.030 ns fast (func); shift 0.162, 0.087 and 0.024 ns | run r27, sign-off slack check |
+| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.87 to 2.56 ns root, 1.98 to 2.55 ns half, 1.84 to 2.21 ns quarter | run r27, `make own-clocks-slow` |
+| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.48 ns root, 0.36 ns half, 0.17 ns quarter, crossings up to 0.47 ns (clk_q to clk_h); fast: 0.21, 0.17 and 0.08 ns, crossings up to 0.18 ns | run r27, `make own-clocks-slow` and `own-clocks-fast` |
+| Clock pairs | setup and hold met for every pair | met for every pair at both corners in functional mode, worst setup 0.084 ns (slow, clk_root to clk_root), worst hold 0.030 ns (fast, clk_root to clk_root) | run r27, `make clock-pair-report` |
+| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations, sign-off routing check passes | run r27, `signoff run` |
+| Antennas | none | 0 nets | run r27, `signoff run` |
+| Electrical limits | none over | 0 pins over slew, load or fanout; clock-pin slew within 150 ps at the typical corner (136.2 ps) | run r27, `signoff run` |
+| Workload power, typical corner, functional mode | at most 87.0 mW | 84.1 mW, 39.0 mW of it in cells that drive a clock (run r26: 102.2 and 57.0 mW) | run r27, `signoff run` (power check); flow estimate 83.7 mW by `make power-report` (`runs/r27_closing_run.rst`) |
+| Static IR drop | 3% per rail | 0.06% (VDD) and 0.10% (VSS), at 84.1 mW on the workload | run r27, `signoff run` |
+| DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r27, `signoff run` |
+| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r27, `make own-scan-shift` |
+| Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r27, `signoff run` |
+| Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | run r27, `signoff run` |
+| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (one survivor proved equivalent in run r18 and not since, two more equivalent, three shown at no port in legal use), control 17 of 20, the same draw and survivors as run r26 | run r27, `signoff run` |
+| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.099 ns worst (slow hold), LEF and GDS match | run r27, `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
 `runs/runs.rst`, and the last full sign-off run's figures in `runs/signoff.csv`.
@@ -118,14 +118,13 @@ own script, antenna repair within the detailed route and the ECO stage in the ch
 hold in both modes at every corner, the clock insertion and skew targets, the clock pairs, the
 electrical limits and clock-pin slew, antennas, routing, DRC, LVS, IR drop, the floorplan check,
 the flow's timing at sign-off's parasitics with its correlation report, the hand-off views built
-by `make views` from run r26 with the abstract test passing on them, the clock-pair and reset
-reports of run r26, releases 1.0 and 1.1, and CI.
+by `make views` from run r27 with the abstract test passing on them, the clock-pair and reset
+reports of run r27, the workload power within 87.0 mW with its breakdown by group, unit and
+clock gate (`make power-report`), releases 1.0 to 1.2, and CI.
 
-Open: the mutant score, which is listed with its cause in `signoff/pending`; the ECO's port
-budgets, which take their reference registers before the extraction is read (design review
-K27, a change that needs a closing run of its own); and the release bars, which run r26's
-release run failed on the mutant score and on a record that it compared with run r24's. The
-block is not signed off.
+Open: the mutant score, which is listed with its cause in `signoff/pending`; the release run
+of release 1.2; and the shift-mode hold of 0.024 ns at the fast corner, under the ECO's
+reserve, whose cause was not found. The block is not signed off.
 
 ## Layout of the repository
 

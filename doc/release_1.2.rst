@@ -203,8 +203,10 @@ its load than a ``buf_16``'s.
 
 The closing run rebuilt the block from an empty build folder, ran every
 check of the sign-off in both modes at the slow, typical and fast corners
-and then the project's own checks (reset edges, four-state, scan flush of the
-eight chains, clock insertion and skew, clock pairs, utilization). From its
+and then began the project's own checks, which had not finished when this
+note was written. The same own checks (reset edges, four-state, scan flush
+of the eight chains, clock insertion and skew, clock pairs, utilization)
+passed on a copy of its build folder. From its
 database, ``make views``, ``make abstract-test``, ``make clock-pair-report``,
 ``make sdf``, ``make reset-clocks-report``, ``make correlation-report``, the
 own checks and the power estimate were run on a copy of the build folder, and

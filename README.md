@@ -26,8 +26,9 @@ The block is not signed off, since only SIGNOFF PASS is sign-off. The last closi
 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit c41b126, RTL 566ec0b, eight
 threads), ended in SIGNOFF OPEN with 28 checks passed and only the mutant score open, which is listed with its cause in `signoff/pending` (`runs/r27_closing_run.rst`). Setup and hold pass in both modes at
 every corner, as do DRC, LVS, the clock checks, the electrical limits, IR drop, the testbench,
-gate simulation, coverage and equivalence. The project's own checks passed at the end of the
-run. The release run of this run's record (`signoff run --release` from a clone of the commit
+gate simulation, coverage and equivalence. The project's own checks passed on a copy of the
+run's build folder; those at the end of `make signoff` itself had not finished when this was
+written. The release run of this run's record (`signoff run --release` from a clone of the commit
 that holds it) has not been run yet. Release 1.2 is made from this run (`doc/release_1.2.rst`);
 the releases are listed below by commit.
 

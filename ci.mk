@@ -7,23 +7,35 @@ SIGNOFF_CONFIG = signoff/bight_sync.toml
 SIGNOFF_JOBS  ?= 8
 CI_DIR         = build/ci
 
+# A comma inside a call argument
+, := ,
+
+# Recipes that pipe sign-off into tee need bash's pipefail, so that a crash, a bad argument
+# or a killed run keeps its exit status.
+SHELL := /bin/bash
+
+# ---- Sign-off run ----
+# $(1) arguments, $(2) log. Fails on a non-zero exit and on a log with no verdict of
+# PASS, OPEN or PARTIAL.
+define signoff_run
+	@mkdir -p $(dir $(2))
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) $(1) | tee $(2)
+	@grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\) " $(2) || { echo "no sign-off verdict of PASS, OPEN or PARTIAL in $(2)"; exit 1; }
+endef
+
 .PHONY: ci ci-function ci-flow ci-early checks own-checks picture picture-routed signoff
 
 # ---- Function group ----
 # lock, design, bench, coverage and mutants need only the sources.
 ci-function:
-	@mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function | tee $(CI_DIR)/function.log
-	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_DIR)/function.log
+	$(call signoff_run,--only lock$(,)design$(,)bench$(,)coverage$(,)mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function,$(CI_DIR)/function.log)
 
 # ---- Flow through placement ----
 ci-flow: place
 
 # ---- Early sign-off on the placed database ----
 ci-early: ci-flow
-	@mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early | tee $(CI_DIR)/early.log
-	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(CI_DIR)/early.log
+	$(call signoff_run,--early $(BUILD_DIR)/3_3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early,$(CI_DIR)/early.log)
 
 # ---- Own checks ----
 # Each runs even when one before it fails, and the list of failures ends the target.
@@ -67,8 +79,14 @@ own-utilization: $(BUILD_DIR)/6_final.odb
 # SIGNOFF_FLAGS takes --record for a closing run, or --release in a run of its own after it.
 SIGNOFF_FLAGS ?=
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full | tee $(BUILD_DIR)/reports/signoff.log
-	@$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-command
+signoff-command:
+	$(call signoff_run,-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full,$(BUILD_DIR)/reports/signoff.log)
 
 ci:
 	@passed=0; failed=0; \

@@ -154,7 +154,9 @@ scripts) where they lie.
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run
 signoff/bight_sync.toml --only lock,design,bench,coverage,mutants`, the flow through detailed
 placement with the floorplan check, and `signoff run --early` on the placed database, and ends
-with a line `N passed, N failed`.
+with a line `N passed, N failed`. A sign-off step fails on the command's own exit status and on a
+log without a verdict line of SIGNOFF PASS, OPEN or PARTIAL, so a crash, a bad argument or a
+killed run is a failure.
 
 The stage targets are `make synth`, `make floorplan`, `make place`, `make clock` (scan chains,
 clock trees and timing repair), `make route`, `make eco`, `make eco-fast` and `make eco-shift`
@@ -163,7 +165,7 @@ the slow and fast corners, netlist, SPEF and SDC in `build/bight_sync/views/`). 
 when the content of its inputs changes. `make signoff` rebuilds the block to GDS from a clean
 checkout, runs `signoff run signoff/bight_sync.toml` in full (`SIGNOFF_FLAGS=--record` writes
 the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of
-its own, since a release compares the figures with that record), and then `make own-checks`: the
+its own, since a release compares the figures with that record), and then `make own-checks`, and fails if either fails: the
 reset-edge and four-state Icarus checks, the scan shift simulation of the final netlist, the
 worst setup and hold slack for each clock pair at the slow and fast corners, the clock insertion
 and skew report at both corners, and utilization. `make unit-timing UNIT=name` times one unit

@@ -407,7 +407,9 @@ no sample has filled since reset hold (0, 0). The correlations are::
 
 Each part of C_m(n) lies in [-255, 255]. THR is the THRESHOLD register
 (reset value 200). Each branch runs the state machine below, in which every
-index is taken modulo 8192 and "best" is the first n with the largest M.
+index is taken modulo 8192, M(n) is M_m(n) of the recorded mode and "best" is
+the first n with the largest M. P is the period of the mode's m-sequence, 255
+in PN420 and 511 in PN945.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +424,16 @@ index is taken modulo 8192 and "best" is the first n with the largest M.
        goes to the lower mode code. Record pos = n and the mode, go to
        CONFIRM.
    * - CONFIRM
+     - pos + P, in PN420 only
+     - If SEARCH would choose the recorded mode at this sample and its M is
+       larger than M(pos), set pos to it. CONFIRM then starts again from the
+       new pos.
+   * -
+     - pos + F - P, in PN420 and PN945
+     - If SEARCH would choose the recorded mode at this sample, and in PN420
+       its M is also larger than M(pos), set pos to it. CONFIRM then starts
+       again from the new pos.
+   * -
      - pos + F + 1
      - Take the best n in {pos+F-1, pos+F, pos+F+1} for M of the mode. If its
        M >= THR, set pos to it, go to LOCK and emit a header event. Else go to
@@ -434,6 +446,13 @@ index is taken modulo 8192 and "best" is the first n with the largest M.
        miss = 4 report lock lost and go to SEARCH. Every evaluation, hit or
        miss, emits a header event.
 
+One step of the table is taken for each accepted sample, with the THRESHOLD
+and CONTROL.enable in use at that moment, so SEARCH resumes with the sample
+after the one at which CONFIRM failed or the lock was lost. The step's outcome
+leaves on ``fe_a_timing``, ``fe_b_timing``, ``fe_lock`` and ``fe_mode``, and
+reaches the status, within 8 clk_q_out cycles of the edge that captures the
+sample.
+
 A header event carries the mode and the header start, and it occurs at sample
 pos + 1::
 
@@ -443,6 +462,19 @@ The header is complete once sample hs + H - 1 is written. The timing
 correction is sent on ``fe_a_timing`` or ``fe_b_timing`` as a 4-bit
 two's-complement value in {-1, 0, 1} samples, with its valid. CONTROL.enable
 at 0 holds both branches in SEARCH.
+
+The PN420 and PN945 headers end with the first 83 and 217 chips of the
+reference again, so M has a lower peak P samples after the true one (near 166
+and 434 on a clean channel). The PN420 prefix repeats the last 82 chips of the
+reference, which gives a similar peak P samples before the true one. A search
+that starts between two peaks can stop on a partial peak first. The look at
+pos + F - P then meets the true peak of the next header, and the look at
+pos + P the true peak of the same PN420 header. A move at pos + F - P delays
+the first header event by one frame. At a true peak the PN945 look falls on a
+body, but both PN420 looks fall on partial peaks, which can reach THR, so the
+comparison with M(pos) keeps pos in place. PN945 does without it, because the
+carrier phase can turn far enough between the two peaks to put the partial one
+above the true one.
 
 4.3 Frequency offset
 --------------------

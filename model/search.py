@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from arith import angle, wrap_signed
-from pn import MODES, SEARCH_LENGTH
+from pn import MODES, PN420, SEARCH_LENGTH
 
 SEARCH, CONFIRM, LOCK = "search", "confirm", "lock"
 MISS_LIMIT = 4
@@ -67,6 +67,26 @@ def best_of_three(metric, center):
     return candidates[values.index(peak)], peak
 
 
+# Largest M at or above THR, ties to the lower code
+def search_mode(stream, n, threshold):
+    best = None
+    for candidate in MODES:
+        value = int(stream.correlation[candidate.code]["metric"][n])
+        if value >= threshold and (best is None or value > best[0]):
+            best = (value, candidate)
+    return None if best is None else best[1]
+
+
+# The PN420 prefix repeats the last 82 chips of the reference, so in PN420 a
+# sample one period away from a true peak can pass THR as well and must also
+# beat M(pos).
+def moves(stream, mode, peak, n, threshold):
+    if search_mode(stream, n, threshold) is not mode:
+        return False
+    metric = stream.correlation[mode.code]["metric"]
+    return mode is not PN420 or int(metric[n]) > int(metric[peak])
+
+
 def detect(stream, threshold=200, enable=True):
     events = []
     state = SEARCH
@@ -82,13 +102,9 @@ def detect(stream, threshold=200, enable=True):
 
         # Search
         if state == SEARCH:
-            best = None
-            for candidate in MODES:
-                value = int(stream.correlation[candidate.code]["metric"][n])
-                if value >= threshold and (best is None or value > best[0]):
-                    best = (value, candidate)
-            if best is not None:
-                mode = best[1]
+            found = search_mode(stream, n, threshold)
+            if found is not None:
+                mode = found
                 peak = n
                 state = CONFIRM
             continue
@@ -96,9 +112,15 @@ def detect(stream, threshold=200, enable=True):
         metric = stream.correlation[mode.code]["metric"]
         expected = peak + mode.frame_length
 
-        # Confirm
+        # Confirm, with looks one period away
         if state == CONFIRM:
-            if n == expected + 1:
+            if mode is PN420 and n == peak + mode.period:
+                if moves(stream, mode, peak, n, threshold):
+                    peak = n
+            elif mode.period and n == expected - mode.period:
+                if moves(stream, mode, peak, n, threshold):
+                    peak = n
+            elif n == expected + 1:
                 best, value = best_of_three(metric, expected)
                 if value >= threshold:
                     peak = best

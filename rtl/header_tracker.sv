@@ -52,6 +52,16 @@ module header_tracker (
     endcase
   endfunction
 
+  // look-ahead of PN420, and peak to look-back sample (frame less the period)
+  localparam logic [12:0] PERIOD_420 = 13'(pn_tables_pkg::PERIOD_420);
+
+  function automatic logic [12:0] look_back_distance(input logic [1:0] code);
+    case (code)
+      2'd0:    look_back_distance = 13'd3945;
+      default: look_back_distance = 13'd4214;
+    endcase
+  endfunction
+
   state_t      state;
   logic [12:0] sample_index;
   logic [1:0]  window_count;
@@ -60,6 +70,9 @@ module header_tracker (
   logic [2:0]  miss_count;
   logic [12:0] position;
   logic        plan;
+  logic        ahead;
+  logic        reviewing;
+  logic        advance;
   logic        announce;
   logic        announce_hit;
   logic        announce_first;
@@ -97,11 +110,15 @@ module header_tracker (
   // ---- Compare stage ----
   // The magnitudes are compared one cycle ahead of the state update. A result
   // arrives at most every 16 cycles, so mode and window_first have settled.
+  // In SEARCH, current holds the magnitude of the candidate mode.
   logic       evaluate;
   logic [1:0] candidate_mode;
   logic       candidate_found;
   logic [7:0] current;
   logic       at_window_first;
+  logic [1:0] current_mode;
+
+  assign current_mode = (state == SEARCH) ? lead_mode : mode;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -115,7 +132,7 @@ module header_tracker (
       if (result_valid) begin
         candidate_mode  <= lead_mode;
         candidate_found <= lead_found;
-        current         <= half_magnitude[mode];
+        current         <= half_magnitude[current_mode];
         at_window_first <= (sample_index == window_first);
       end
     end
@@ -134,6 +151,19 @@ module header_tracker (
   assign final_offset       = final_from_current ? 2'd2 : best_offset;
   assign final_hit          = ({final_value, 1'b0} >= threshold);
 
+  // ---- Looks one period away ----
+  // PN420 and PN945 headers repeat part of the reference one period after the
+  // true peak, and the PN420 prefix one period before it. In PN420 a look must
+  // also beat M(pos), which best_value holds until the window.
+  logic periodic;
+  logic prefix_repeats;
+  logic look_moves;
+
+  assign periodic       = (candidate_mode != 2'd1);
+  assign prefix_repeats = (mode == 2'd0);
+  assign look_moves     = candidate_found && (candidate_mode == mode) &&
+                          (final_from_current || !prefix_repeats);
+
   // ---- Per-sample step ----
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -146,6 +176,9 @@ module header_tracker (
       miss_count      <= 3'd0;
       position        <= 13'd0;
       plan            <= 1'b0;
+      ahead           <= 1'b0;
+      reviewing       <= 1'b0;
+      advance         <= 1'b0;
       announce        <= 1'b0;
       announce_hit    <= 1'b0;
       announce_first  <= 1'b0;
@@ -154,6 +187,7 @@ module header_tracker (
       lock_lost       <= 1'b0;
     end else begin
       plan            <= 1'b0;
+      advance         <= 1'b0;
       announce        <= 1'b0;
       announce_timing <= 1'b0;
       lock_lost       <= 1'b0;
@@ -166,10 +200,26 @@ module header_tracker (
           window_count <= 2'd0;
         end else if (state == SEARCH) begin
           if (candidate_found) begin
-            state    <= CONFIRM;
-            mode     <= candidate_mode;
-            position <= sample_index;
-            plan     <= 1'b1;
+            state      <= CONFIRM;
+            mode       <= candidate_mode;
+            position   <= sample_index;
+            plan       <= 1'b1;
+            ahead      <= (candidate_mode == 2'd0);
+            reviewing  <= periodic;
+            best_value <= current;
+          end
+        end else if (reviewing) begin
+          if (at_window_first) begin
+            if (look_moves) begin
+              position   <= sample_index;
+              plan       <= 1'b1;
+              ahead      <= prefix_repeats;
+              best_value <= current;
+            end else begin
+              ahead     <= 1'b0;
+              reviewing <= ahead;
+              advance   <= 1'b1;
+            end
           end
         end else if (window_count == 2'd0) begin
           if (at_window_first) begin
@@ -218,6 +268,25 @@ module header_tracker (
   end
 
   // ---- Next window and header event ----
+  // After a plan, window_first names the window for the CFO estimator, then
+  // each look sample in turn, and at last the window again.
+  logic        load_window;
+  logic [12:0] window_distance;
+
+  assign load_window = plan || advance || (window_loaded && reviewing);
+
+  always_comb begin
+    if (plan) begin
+      window_distance = frame_less_one(mode);
+    end else if (ahead) begin
+      window_distance = PERIOD_420;
+    end else if (reviewing) begin
+      window_distance = look_back_distance(mode);
+    end else begin
+      window_distance = frame_less_one(mode);
+    end
+  end
+
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       window_loaded <= 1'b0;
@@ -233,8 +302,8 @@ module header_tracker (
       window_loaded <= plan;
       header_event  <= announce;
       timing_valid  <= announce_timing;
-      if (plan) begin
-        window_first <= position + frame_less_one(mode);
+      if (load_window) begin
+        window_first <= position + window_distance;
       end
       if (announce) begin
         header_hit    <= announce_hit;

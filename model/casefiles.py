@@ -79,6 +79,30 @@ def expected_files(result, sample_count, carrier_count, burst_start, threshold, 
     }
 
 
+# ---- Transmitted frames ----
+
+CHANNEL_SCALE = 1 << 14
+
+
+def complex_word(value):
+    return (to_unsigned(int(round(value.real)), 16) << 16) | to_unsigned(int(round(value.imag)), 16)
+
+
+def write_truth(case_dir, mode_code, cfo, header_starts, bodies=None, channels=None):
+    body_count = len(bodies) if bodies is not None else 0
+    path_counts = [len(channel.delays) for channel in channels] if channels is not None else [0, 0]
+    words = [mode_code, to_unsigned(cfo, 32), len(header_starts), body_count] + path_counts
+    words += [to_unsigned(start, 32) for start in header_starts]
+    write_hex(os.path.join(case_dir, "transmit.hex"), words, 32)
+    if bodies is not None:
+        write_hex(os.path.join(case_dir, "bodies.hex"), [complex_word(value) for body in bodies for value in body], 32)
+    if channels is not None:
+        for name, channel in zip(("channel_a.hex", "channel_b.hex"), channels):
+            taps = [(int(delay) << 32) | complex_word(gain * CHANNEL_SCALE)
+                    for delay, gain in zip(channel.delays, channel.gains)]
+            write_hex(os.path.join(case_dir, name), taps, 48)
+
+
 def write_expected(case_dir, files):
     for name, (values, bits) in files.items():
         write_hex(os.path.join(case_dir, name), values, bits)

@@ -12,9 +12,9 @@ from dataclasses import dataclass
 import numpy as np
 
 from block import Config, run_block
-from casefiles import expected_files, write_expected, write_stimulus
+from casefiles import expected_files, write_expected, write_stimulus, write_truth
 from pn import PN420, PN595, PN945
-from stimulus import exponential_channel, receive, sparse_channel, transmit
+from stimulus import Channel, cfo_units, exponential_channel, receive, sparse_channel, transmit
 
 CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CARRIER_LIMIT = 32767
@@ -40,6 +40,11 @@ class CaseSpec:
     corner_carriers: bool = False
     start_phase: float = None
     frames: int = 2
+    header_gain: complex = 1.0
+    skip: int = 0
+    end_header: int = None
+    truth: bool = False
+    bodies: bool = False
 
 
 @dataclass
@@ -68,6 +73,10 @@ def workload_channels(rng):
 
 def modest_channels(rng):
     return [exponential_channel(40, 6, 20, 0.3, rng) for _ in range(2)]
+
+
+def clean_and_echo_channels(rng):
+    return [Channel(np.array([0]), np.array([1.0 + 0j])), exponential_channel(40, 6, 20, 0.3, rng)]
 
 
 def long_channels(rng):
@@ -132,7 +141,7 @@ def build_case(spec):
     channels = spec.channels(rng)
     channels[1].delays = channels[1].delays + spec.delay_b
     tail = spec.burst_offset + 8
-    transmission = transmit(spec.mode, rng, spec.lead, spec.frames, tail, spec.slip_frame)
+    transmission = transmit(spec.mode, rng, spec.lead, spec.frames, tail, spec.slip_frame, spec.header_gain)
     start_phase = rng.uniform(0, 2 * np.pi)
     if spec.start_phase is not None:
         start_phase = spec.start_phase
@@ -150,7 +159,14 @@ def build_case(spec):
     # Input ends on the sample that opens the burst. With end_at_header it ends two
     # samples after the last header sample, which must open a buffer word. The word
     # after it is then never complete, and the CFO still gets the two samples that
-    # its window lags behind the tracker.
+    # its window lags behind the tracker. With end_header it ends a few samples after
+    # that header, whether or not frame work has started.
+    samples = samples[spec.skip:]
+    if spec.end_header is not None:
+        end = transmission.header_starts[spec.end_header] - spec.skip + spec.mode.header_length + 8
+        samples = samples[:end]
+        result = run_block(samples, carriers, config)
+        return Case(spec, transmission, channels, samples, carriers, end - 1, result)
     first_pass = run_block(samples, config=config)
     if not first_pass.frames:
         raise RuntimeError(f"{spec.name}: no frame work in the stimulus")
@@ -179,6 +195,12 @@ CASES = (
              carrier_count=256, channels=modest_channels),
     CaseSpec(name="restore", mode=PN420, seed=42, cfo_hz=0.0, noise=24.0, lead=61, burst_offset=200,
              carrier_count=256, channels=long_channels, start_phase=0.0, end_at_header=True),
+    CaseSpec(name="pn595_paths", mode=PN595, seed=31, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=clean_and_echo_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True),
+    CaseSpec(name="pn945_search", mode=PN945, seed=37, cfo_hz=400.0, noise=24.0, lead=0, burst_offset=0,
+             carrier_count=0, channels=modest_channels, frames=3, header_gain=1 + 1j, skip=600, end_header=2,
+             truth=True),
 )
 CASE_BY_NAME = {spec.name: spec for spec in CASES}
 
@@ -188,6 +210,12 @@ def write_case(case, root):
     write_stimulus(case_dir, case.samples, case.carriers)
     write_expected(case_dir, expected_files(case.result, len(case.samples), len(case.carriers), case.burst_start,
                                             case.spec.threshold, case.spec.spill_enable))
+    if case.spec.truth:
+        spec = case.spec
+        starts = [start - spec.skip for start in case.transmission.header_starts]
+        bodies = case.transmission.bodies[:spec.frames] if spec.bodies else None
+        channels = case.channels if spec.bodies else None
+        write_truth(case_dir, spec.mode.code, round(cfo_units(spec.cfo_hz)), starts, bodies, channels)
     return case_dir
 
 

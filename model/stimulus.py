@@ -36,8 +36,8 @@ class Transmission:
     bodies: list
 
 
-def transmit(mode, rng, lead, frames, tail, slip_frame=None):
-    header = mode.header_chips.astype(complex) * HEADER_AMPLITUDE
+def transmit(mode, rng, lead, frames, tail, slip_frame=None, header_gain=1.0):
+    header = mode.header_chips.astype(complex) * HEADER_AMPLITUDE * header_gain
     pieces = [np.zeros(lead, dtype=complex)]
     header_starts = []
     bodies = []

@@ -677,6 +677,7 @@ module bight_sync_tb;
   int timing_a_seen = 0;
   int timing_b_seen = 0;
   bit case_compare  = 1'b0;
+  bit truth_active  = 1'b0;
   real lock_time    = -1.0;
   logic fe_lock_now = 1'b0;
   logic [1:0] fe_mode_now = 2'd0;
@@ -1005,7 +1006,7 @@ module bight_sync_tb;
           mismatch($sformatf("timing correction B %0d is %h, expected %h", timing_b_seen, fe_b_timing, case_timing_b[timing_b_seen]));
         timing_b_seen++;
       end
-      if (fe_cfo_valid)
+      if (fe_cfo_valid && !truth_active)
         check_cfo_latency(clk_q_edges);
       if (fe_cfo_valid && !cfo_ignored) begin
         if (cfo_seen >= cfo_expected_count)
@@ -1191,6 +1192,425 @@ module bight_sync_tb;
     end
   endtask
 
+  // ---- Send schedule ----
+
+  // Every fft_out value in the order sent, for checks that follow the blocks actually seen
+  int          sent_count = 0;
+  logic [34:0] sent_value [0:FFT_DEPTH-1];
+  real         sent_time  [0:FFT_DEPTH-1];
+
+  always @(posedge clk_h_out) begin
+    #(period_ns * FFT_STROBE);
+    if (rst_n && fft_out_valid && sent_count < FFT_DEPTH) begin
+      sent_value[sent_count] = {fft_out_kind, fft_out_first, fft_out_i, fft_out_q};
+      sent_time[sent_count]  = $realtime;
+      sent_count++;
+    end
+  end
+
+  // Index of the first value after the block that starts at value first
+  function automatic int block_end(input int first);
+    int last;
+    last = first + 1;
+    while (last < sent_count && !sent_value[last][32])
+      last++;
+    return last;
+  endfunction
+
+  // Last frame window of the reference search that opened before the given time
+  function automatic int window_before(input real time_ns);
+    int frame;
+    frame = -1;
+    for (int f = 0; f < frame_window_count; f++)
+      if (frame_window_sample[f] < samples_captured && sample_time[frame_window_sample[f]] < time_ns)
+        frame = f;
+    return frame;
+  endfunction
+
+  // None of first estimate B, rebuild B and restoration B uses the complex MAC, so body B
+  // follows body A, or the end of rebuild B on the lanes, whatever the combining load. The
+  // margin covers the fill of four lane passes, the results of the last round and the buffer
+  // read pipeline.
+  localparam int SCHEDULE_MARGIN = 1024;
+
+  task automatic check_send_schedule(input string step);
+    logic [15:0] lanes;
+    int lane_count;
+    int body_a;
+    int frame;
+    int lane_cycles;
+    int after_window;
+    int after_body_a;
+    real window_time;
+    real limit;
+
+    read_register(REG_LANES, lanes);
+    lane_count = (lanes >= 28 && lanes <= 40) ? int'(lanes) : 32;
+    body_a = -1;
+    for (int k = 0; k < sent_count; k++) begin
+      if (!sent_value[k][32])
+        continue;
+      if (sent_value[k][34:33] == 2'd0) begin
+        body_a = k;
+        continue;
+      end
+      if (sent_value[k][34:33] != 2'd1)
+        continue;
+      if (body_a < 0 || block_end(body_a) != k) begin
+        mismatch($sformatf("%s: body B at fft_out value %0d does not follow a body A", step, k));
+        continue;
+      end
+      frame = window_before(sent_time[body_a]);
+      if (frame < 0)
+        continue;
+      window_time  = sample_time[frame_window_sample[frame]];
+      lane_cycles  = 2 * estimate_cycles(case_mode, lane_count) + 2 * rebuild_cycles(case_mode, lane_count);
+      after_window = int'((sent_time[k] - window_time) / period_ns);
+      after_body_a = int'((sent_time[k] - sent_time[k - 1]) / period_ns);
+      limit = window_time + (lane_cycles + SCHEDULE_MARGIN) * period_ns;
+      if (sent_time[k - 1] + OUTPUT_MARGIN * period_ns > limit)
+        limit = sent_time[k - 1] + OUTPUT_MARGIN * period_ns;
+      $display("%s: body B starts %0d root cycles after the frame window and %0d after the end of body A, lanes %0d cycles",
+               step, after_window, after_body_a, lane_cycles);
+      if (sent_time[k] > limit)
+        mismatch($sformatf("%s: body B starts %0d root cycles after the frame window and %0d after the end of body A, later than both body A and the %0d cycles of first estimates and rebuilds on the lanes",
+                           step, after_window, after_body_a, lane_cycles));
+      body_a = -1;
+    end
+  endtask
+
+  // ---- Transmitted frames ----
+
+  // transmit.hex: mode, offset, header count, body count, path counts of A and B, header starts
+  localparam int  TRUTH_WORDS      = 6;
+  localparam int  TRUTH_HEADERS    = 16;
+  localparam int  TRUTH_BODIES     = 4;
+  localparam int  TRUTH_PATHS      = 64;
+  localparam real CHANNEL_SCALE    = 16384.0;
+  localparam real RESPONSE_SCALE   = 8192.0;
+  localparam real SEND_LIMIT_DB    = 20.0;
+
+  // 200 Hz in units of 2^-20 turn per sample
+  localparam int  CFO_TOLERANCE    = 28;
+
+  logic [31:0] truth_words  [0:TRUTH_WORDS+TRUTH_HEADERS-1];
+  logic [31:0] truth_bodies [0:TRUTH_BODIES*BODY_LENGTH-1];
+  logic [47:0] truth_path_a [0:TRUTH_PATHS-1];
+  logic [47:0] truth_path_b [0:TRUTH_PATHS-1];
+  int truth_mode         = 0;
+  int truth_cfo          = 0;
+  int truth_header_count = 0;
+  int truth_body_count   = 0;
+  int truth_path_count [0:1];
+  int truth_header [0:TRUTH_HEADERS-1];
+
+  int          truth_cfo_count = 0;
+  logic [15:0] truth_cfo_value [0:EVENT_DEPTH-1];
+  longint      truth_cfo_edge  [0:EVENT_DEPTH-1];
+
+  always @(posedge clk_q_out) begin
+    #(period_ns * FE_STROBE);
+    if (rst_n && truth_active && fe_cfo_valid && truth_cfo_count < EVENT_DEPTH) begin
+      truth_cfo_value[truth_cfo_count] = fe_cfo;
+      truth_cfo_edge[truth_cfo_count]  = clk_q_edges;
+      truth_cfo_count++;
+    end
+  end
+
+  task automatic load_truth(input string name);
+    string folder;
+    bit present;
+    folder = {"tests/cases/", name, "/"};
+    read_case_file(folder, "info.hex", 1, present);
+    read_case_file(folder, "transmit.hex", 1, present);
+    if (failures > 0)
+      finish_run();
+    $readmemh({folder, "info.hex"}, case_info);
+    $readmemh({folder, "transmit.hex"}, truth_words);
+    sample_count       = case_info[0];
+    truth_mode         = truth_words[0];
+    truth_cfo          = $signed(truth_words[1]);
+    truth_header_count = truth_words[2];
+    truth_body_count   = truth_words[3];
+    truth_path_count[0] = truth_words[4];
+    truth_path_count[1] = truth_words[5];
+    if (sample_count > SCRATCH_BASE || truth_header_count > TRUTH_HEADERS || truth_body_count > TRUTH_BODIES ||
+        truth_path_count[0] > TRUTH_PATHS || truth_path_count[1] > TRUTH_PATHS) begin
+      mismatch($sformatf("case %s is larger than the bench's buffers", name));
+      finish_run();
+    end
+    for (int j = 0; j < truth_header_count; j++)
+      truth_header[j] = $signed(truth_words[TRUTH_WORDS + j]);
+
+    read_case_file(folder, "input.hex", sample_count, present);
+    if (present && sample_count > 0)
+      $readmemh({folder, "input.hex"}, stimulus);
+    read_case_file(folder, "bodies.hex", truth_body_count, present);
+    if (present && truth_body_count > 0)
+      $readmemh({folder, "bodies.hex"}, truth_bodies);
+    read_case_file(folder, "channel_a.hex", truth_path_count[0], present);
+    if (present && truth_path_count[0] > 0)
+      $readmemh({folder, "channel_a.hex"}, truth_path_a);
+    read_case_file(folder, "channel_b.hex", truth_path_count[1], present);
+    if (present && truth_path_count[1] > 0)
+      $readmemh({folder, "channel_b.hex"}, truth_path_b);
+    if (failures > 0)
+      finish_run();
+    carrier_count = 0;
+    burst_sample  = -1;
+    $display("case %s: %0d samples, mode %0d, %0d transmitted headers from sample %0d, %0d bodies, %0d and %0d paths",
+             name, sample_count, truth_mode, truth_header_count, truth_header[0], truth_body_count,
+             truth_path_count[0], truth_path_count[1]);
+  endtask
+
+  function automatic logic [47:0] truth_path(input int branch, input int p);
+    return branch ? truth_path_b[p] : truth_path_a[p];
+  endfunction
+
+  function automatic real power_db(input real signal, input real error);
+    if (error <= 0.0)
+      return 999.0;
+    return 10.0 * $log10(signal / error);
+  endfunction
+
+  // Last transmitted header whose last sample was captured before the given time
+  function automatic int header_before(input real time_ns);
+    int last;
+    int header;
+    header = -1;
+    for (int j = 0; j < truth_header_count; j++) begin
+      last = truth_header[j] + header_length(truth_mode) - 1;
+      if (last >= 0 && last < samples_captured && sample_time[last] < time_ns)
+        header = j;
+    end
+    return header;
+  endfunction
+
+  // Every CFO must come from a transmitted header of branch A within the latency bound and
+  // lie within 200 Hz of the offset
+  task automatic check_truth_cfo(input string step);
+    int bound;
+    int last;
+    int cycles;
+    int nearest;
+    int error;
+    bound = (truth_mode == MODE_PN595) ? CFO_LATENCY_REFINED : CFO_LATENCY;
+    if (truth_cfo_count == 0)
+      mismatch($sformatf("%s: no CFO correction", step));
+    for (int k = 0; k < truth_cfo_count; k++) begin
+      nearest = -1;
+      for (int j = 0; j < truth_header_count; j++) begin
+        last = truth_header[j] + header_length(truth_mode) - 1;
+        if (last >= 0 && last < samples_captured && sample_edge[last] < truth_cfo_edge[k])
+          nearest = j;
+      end
+      cycles = -1;
+      if (nearest >= 0)
+        cycles = int'(truth_cfo_edge[k] - sample_edge[truth_header[nearest] + header_length(truth_mode) - 1]);
+      error = int'(signed16(longint'(truth_cfo_value[k]))) - truth_cfo;
+      $display("%s: CFO correction %0d is %0d, offset %0d, %0d clk_q_out cycles after transmitted header %0d",
+               step, k, error + truth_cfo, truth_cfo, cycles, nearest);
+      if (nearest < 0 || cycles > bound)
+        mismatch($sformatf("%s: CFO correction %0d came %0d clk_q_out cycles after the last sample of transmitted header %0d, over the bound of %0d, so its header was not a transmitted one",
+                           step, k, cycles, nearest, bound));
+      if (error > CFO_TOLERANCE || error < -CFO_TOLERANCE)
+        mismatch($sformatf("%s: CFO correction %0d is %0d, more than %0d from the offset %0d",
+                           step, k, error + truth_cfo, CFO_TOLERANCE, truth_cfo));
+    end
+  endtask
+
+  // Body sent against the transmitted body through the branch's channel (a cyclic convolution),
+  // and against the body as received
+  task automatic check_truth_body(input string step, input int first, input int header);
+    int branch;
+    int body;
+    int received;
+    int delay;
+    longint sample_i;
+    longint sample_q;
+    real gain_i;
+    real gain_q;
+    real sent_i;
+    real sent_q;
+    real body_i [0:BODY_LENGTH-1];
+    real body_q [0:BODY_LENGTH-1];
+    real signal;
+    real error_sent;
+    real error_received;
+    real sent_db;
+    real received_db;
+
+    branch = sent_value[first][33];
+    body   = header - 1;
+    if (body < 0 || body >= truth_body_count) begin
+      mismatch($sformatf("%s: body %s at fft_out value %0d follows transmitted header %0d, which ends no transmitted body",
+                         step, branch ? "B" : "A", first, header));
+      return;
+    end
+    for (int n = 0; n < BODY_LENGTH; n++) begin
+      body_i[n] = 0.0;
+      body_q[n] = 0.0;
+    end
+    for (int p = 0; p < truth_path_count[branch]; p++) begin
+      delay  = truth_path(branch, p)[47:32];
+      gain_i = real'($signed(truth_path(branch, p)[31:16])) / CHANNEL_SCALE;
+      gain_q = real'($signed(truth_path(branch, p)[15:0])) / CHANNEL_SCALE;
+      for (int n = 0; n < BODY_LENGTH; n++) begin
+        sample_i = longint'($signed(truth_bodies[body * BODY_LENGTH + (n - delay + BODY_LENGTH) % BODY_LENGTH][31:16]));
+        sample_q = longint'($signed(truth_bodies[body * BODY_LENGTH + (n - delay + BODY_LENGTH) % BODY_LENGTH][15:0]));
+        body_i[n] += gain_i * sample_i - gain_q * sample_q;
+        body_q[n] += gain_i * sample_q + gain_q * sample_i;
+      end
+    end
+
+    signal = 0.0;
+    error_sent = 0.0;
+    error_received = 0.0;
+    for (int n = 0; n < BODY_LENGTH; n++) begin
+      sent_i   = real'($signed(sent_value[first + n][31:16]));
+      sent_q   = real'($signed(sent_value[first + n][15:0]));
+      received = truth_header[body] + header_length(truth_mode) + n;
+      sample_i = longint'($signed(branch ? stimulus[received][23:12] : stimulus[received][47:36]));
+      sample_q = longint'($signed(branch ? stimulus[received][11:0] : stimulus[received][35:24]));
+      signal         += body_i[n] * body_i[n] + body_q[n] * body_q[n];
+      error_sent     += (sent_i - body_i[n]) ** 2 + (sent_q - body_q[n]) ** 2;
+      error_received += (sample_i - body_i[n]) ** 2 + (sample_q - body_q[n]) ** 2;
+    end
+    sent_db     = power_db(signal, error_sent);
+    received_db = power_db(signal, error_received);
+    $display("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through %0d paths, received %0.1f dB",
+             step, branch ? "B" : "A", body, sent_db, truth_path_count[branch], received_db);
+    if (sent_db < SEND_LIMIT_DB)
+      mismatch($sformatf("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through the channel, limit %0.0f dB",
+                         step, branch ? "B" : "A", body, sent_db, SEND_LIMIT_DB));
+    if (truth_path_count[branch] > 1 && error_sent >= error_received)
+      mismatch($sformatf("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through the channel, no closer than the body as received (%0.1f dB)",
+                         step, branch ? "B" : "A", body, sent_db, received_db));
+  endtask
+
+  // Response sent against the channel at 8192 (1 + j) per unit gain, for a branch of one path
+  task automatic check_truth_response(input string step, input int first, input int header);
+    int branch;
+    int delay;
+    real gain_i;
+    real gain_q;
+    real channel_i [0:511];
+    real channel_q [0:511];
+    real sent_i;
+    real sent_q;
+    real signal;
+    real error;
+    real sent_db;
+
+    branch = sent_value[first][33];
+    if (truth_path_count[branch] != 1)
+      return;
+    for (int d = 0; d < estimate_lags(truth_mode); d++) begin
+      channel_i[d] = 0.0;
+      channel_q[d] = 0.0;
+    end
+    delay  = truth_path(branch, 0)[47:32];
+    gain_i = real'($signed(truth_path(branch, 0)[31:16])) / CHANNEL_SCALE;
+    gain_q = real'($signed(truth_path(branch, 0)[15:0])) / CHANNEL_SCALE;
+    channel_i[delay] = RESPONSE_SCALE * (gain_i - gain_q);
+    channel_q[delay] = RESPONSE_SCALE * (gain_i + gain_q);
+    signal = 0.0;
+    error  = 0.0;
+    for (int d = 0; d < estimate_lags(truth_mode); d++) begin
+      sent_i  = real'($signed(sent_value[first + d][31:16]));
+      sent_q  = real'($signed(sent_value[first + d][15:0]));
+      signal += channel_i[d] * channel_i[d] + channel_q[d] * channel_q[d];
+      error  += (sent_i - channel_i[d]) ** 2 + (sent_q - channel_q[d]) ** 2;
+    end
+    sent_db = power_db(signal, error);
+    $display("%s: response %s after transmitted header %0d is %0.1f dB from the channel, h(%0d) = (%0d, %0d)",
+             step, branch ? "B" : "A", header, sent_db, delay,
+             $signed(sent_value[first + delay][31:16]), $signed(sent_value[first + delay][15:0]));
+    if (sent_db < SEND_LIMIT_DB)
+      mismatch($sformatf("%s: response %s after transmitted header %0d is %0.1f dB from the channel, limit %0.0f dB",
+                         step, branch ? "B" : "A", header, sent_db, SEND_LIMIT_DB));
+  endtask
+
+  task automatic check_truth_blocks(input string step);
+    int kind;
+    int last;
+    int length;
+    int header;
+    int complete;
+    int frame_blocks;
+    complete = 0;
+    frame_blocks = 0;
+    for (int k = 0; k < sent_count; k = last) begin
+      last = block_end(k);
+      if (!sent_value[k][32])
+        continue;
+      kind   = sent_value[k][34:33];
+      length = (kind < 2) ? BODY_LENGTH : estimate_lags(truth_mode);
+      header = header_before(sent_time[k]);
+      if (last - k != length) begin
+        mismatch($sformatf("%s: block of kind %0d at fft_out value %0d has %0d values, expected %0d",
+                           step, kind, k, last - k, length));
+        continue;
+      end
+      if (kind < 2)
+        check_truth_body(step, k, header);
+      else
+        check_truth_response(step, k, header);
+      frame_blocks = (kind == frame_blocks) ? frame_blocks + 1 : 0;
+      if (frame_blocks == 4) begin
+        complete++;
+        frame_blocks = 0;
+      end
+    end
+    if (complete == 0)
+      mismatch($sformatf("%s: no complete frame of body A, body B, response A and response B", step));
+  endtask
+
+  // Case traffic from a core reset, checked against the transmitted frames. Timing corrections
+  // must all be 0, and no carrier is sent.
+  task automatic run_truth_phase(input string name);
+    int cycles;
+    int limit;
+    string step;
+    step = {name, " against the transmitted frames"};
+    load_truth(name);
+    watchdog_ns = $realtime + (sample_count * 16.0 + 150000.0) * period_ns;
+    @(posedge clk_root);
+    #(period_ns * random_fraction());
+    core_reset(CORE_RESET_CYCLES);
+    restart_compare(1'b0);
+    for (int k = 0; k < EVENT_DEPTH; k++) begin
+      case_timing_a[k] = 4'h0;
+      case_timing_b[k] = 4'h0;
+    end
+    timing_a_expected_count = EVENT_DEPTH;
+    timing_b_expected_count = EVENT_DEPTH;
+    cfo_ignored     = 1'b1;
+    fft_ignored     = 1'b1;
+    truth_active    = 1'b1;
+    truth_cfo_count = 0;
+    sent_count      = 0;
+    stream_case_after_release();
+
+    // Bodies need their frame sent, the search only the CFO of the last header
+    limit  = (truth_body_count > 0) ? 67200 + 4000 : 4 * CFO_LATENCY_REFINED + 200;
+    cycles = 0;
+    while (cycles < limit && !(truth_body_count > 0 && sent_count >= 2 * BODY_LENGTH + 2 * estimate_lags(truth_mode))) begin
+      @(posedge clk_root);
+      cycles++;
+    end
+    wait_root(200);
+
+    check_truth_cfo(step);
+    if (truth_body_count > 0)
+      check_truth_blocks(step);
+    wait_ring(SNAPSHOT_CYCLES + 4);
+    expect_register_bits(REG_STATUS, 16'h01BF, 16'(3 | (truth_mode << 2) | (truth_mode << 4)), step);
+    if (!fe_lock_now || fe_mode_now != truth_mode[1:0])
+      mismatch($sformatf("%s: fe_lock %b, fe_mode %0d at the end", step, fe_lock_now, fe_mode_now));
+    truth_active = 1'b0;
+  endtask
+
   // ---- Runs: header cases ----
 
   task automatic run_case(input string name, input bit figures);
@@ -1219,6 +1639,7 @@ module bight_sync_tb;
     check_counts(name);
     check_case_registers(name, FRAMES_EXACT);
     check_body_reads();
+    check_send_schedule(name);
 
     if (case_frames > 0) begin
       read_frame_cycles(low, high);
@@ -1917,8 +2338,14 @@ module bight_sync_tb;
     case (test_name)
       "workload":       run_case("workload", 1'b1);
       "pn420":          run_case("pn420", 1'b0);
-      "slip":           run_case("slip", 1'b0);
-      "pn595":          run_case("pn595", 1'b0);
+      "slip": begin
+        run_case("slip", 1'b0);
+        run_truth_phase("pn945_search");
+      end
+      "pn595": begin
+        run_case("pn595", 1'b0);
+        run_truth_phase("pn595_paths");
+      end
       "restore":        run_case("restore", 1'b0);
       "reset_core":     run_reset_core();
       "reset_ring":     run_reset_ring();

@@ -55,6 +55,11 @@ package bight_sync_tb_pkg;
     endcase
   endfunction
 
+  // Lane occupancy of one tail rebuild, D cycles a round
+  function automatic int rebuild_cycles(input int mode, input int lanes);
+    return estimate_rounds(mode, lanes) * estimate_lags(mode);
+  endfunction
+
   // ---- PN sequences ----
 
   // Bit n of an m-sequence of period 255, 511 or 1023, in bit n of the result

@@ -1442,7 +1442,7 @@ module bight_sync_tb;
 
     branch = sent_value[first][33];
     body   = header - 1;
-    if (body < 0 || body >= truth_body_count) begin
+    if (body < 0 || body >= truth_body_count || truth_header[body] < 0) begin
       mismatch($sformatf("%s: body %s at fft_out value %0d follows transmitted header %0d, which ends no transmitted body",
                          step, branch ? "B" : "A", first, header));
       return;

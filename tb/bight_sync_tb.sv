@@ -1091,6 +1091,247 @@ module bight_sync_tb;
     return int'({high, low});
   endfunction
 
+  // ---- Status at the ports ----
+
+  // FRAMES and CFO as the ports show them, each value with the time it first appeared there.
+  // A core reset returns both to 0.
+  localparam int HISTORY_DEPTH = 64;
+  localparam int STATUS_FRAMES = 0;
+  localparam int STATUS_CFO    = 1;
+  localparam int FIGURE_BURST  = 64;
+
+  // Frames are counted at the last value of response B, which has 256 taps in PN420 and PN595
+  localparam int RESPONSE_LENGTH = 256;
+
+  // A snapshot that arrives on edge 19 after a ring release can meet a read on that edge, and
+  // their order is free, so reads up to that edge may still return 0.
+  localparam int SNAPSHOT_EDGE = 3 + SNAPSHOT_CYCLES;
+
+  // The registers can lead or trail the ports by a few root cycles
+  localparam real PORT_MARGIN_NS = 2.0 * RING_PERIOD_NS;
+
+  logic [15:0] status_history_value [0:1][0:HISTORY_DEPTH-1];
+  real         status_history_time  [0:1][0:HISTORY_DEPTH-1];
+  int          status_history_count [0:1] = '{0, 0};
+  int          frames_sent     = 0;
+  int          response_values = 0;
+  int          cfo_values_sent = 0;
+
+  task automatic note_status(input int kind, input logic [15:0] value);
+    int count;
+    count = status_history_count[kind];
+    if (count > 0 && status_history_value[kind][(count - 1) % HISTORY_DEPTH] == value)
+      return;
+    status_history_value[kind][count % HISTORY_DEPTH] = value;
+    status_history_time[kind][count % HISTORY_DEPTH]  = $realtime;
+    status_history_count[kind] = count + 1;
+  endtask
+
+  function automatic logic [15:0] status_now(input int kind);
+    int count;
+    count = status_history_count[kind];
+    return (count == 0) ? 16'h0000 : status_history_value[kind][(count - 1) % HISTORY_DEPTH];
+  endfunction
+
+  // A value is fresh when the ports showed it at some time within the snapshot age before the read
+  function automatic bit status_fresh(input int kind, input logic [15:0] value, input real read_time);
+    int count;
+    int oldest;
+    real held_until;
+    count = status_history_count[kind];
+    if (count == 0)
+      return value == 16'h0000;
+    oldest     = (count > HISTORY_DEPTH) ? count - HISTORY_DEPTH : 0;
+    held_until = $realtime;
+    for (int j = count - 1; j >= oldest; j--) begin
+      if (status_history_value[kind][j % HISTORY_DEPTH] == value &&
+          status_history_time[kind][j % HISTORY_DEPTH] <= read_time + PORT_MARGIN_NS &&
+          held_until >= read_time - SNAPSHOT_CYCLES * RING_PERIOD_NS - PORT_MARGIN_NS)
+        return 1'b1;
+      held_until = status_history_time[kind][j % HISTORY_DEPTH];
+    end
+    return 1'b0;
+  endfunction
+
+  always @(negedge rst_n) begin
+    frames_sent     = 0;
+    response_values = 0;
+    note_status(STATUS_FRAMES, 16'h0000);
+    note_status(STATUS_CFO, 16'h0000);
+  end
+
+  always @(posedge clk_h_out) begin
+    #(period_ns * FFT_STROBE);
+    if (rst_n && fft_out_valid && fft_out_kind == 2'd3) begin
+      response_values = fft_out_first ? 1 : response_values + 1;
+      if (response_values == RESPONSE_LENGTH) begin
+        frames_sent++;
+        note_status(STATUS_FRAMES, 16'(frames_sent));
+      end
+    end
+  end
+
+  always @(posedge clk_q_out) begin
+    #(period_ns * FE_STROBE);
+    if (rst_n && fe_cfo_valid) begin
+      cfo_values_sent++;
+      note_status(STATUS_CFO, fe_cfo);
+    end
+  end
+
+  // ---- Status and configuration checks ----
+
+  // ESTIMATE_CYCLES and ESTIMATE_ROUNDS read back to back. Every read gives 0 before the first
+  // estimate has ended and the figures of one whole PN420 estimate after it.
+  task automatic read_estimate_figures(input string step, input int bursts, input bit ended, input logic [15:0] lanes);
+    logic [15:0] expected [0:1];
+    logic [15:0] value;
+    bit figures_seen;
+    int zeros;
+    int wrong;
+    string name;
+    string rule;
+    string first_wrong;
+
+    expected[0]  = 16'(estimate_cycles(MODE_PN420, lanes));
+    expected[1]  = 16'(estimate_rounds(MODE_PN420, lanes));
+    figures_seen = ended;
+    zeros        = 0;
+    wrong        = 0;
+    for (int i = 0; i < FIGURE_BURST; i++) begin
+      ring.burst_word[i]  = ring_packet(2'd0, NODE_ID, (i % 2 == 0) ? REG_ESTIMATE_CYCLES : REG_ESTIMATE_ROUNDS, 16'h0000);
+      ring.burst_valid[i] = 1'b1;
+    end
+
+    for (int burst = 0; burst < bursts; burst++) begin
+      ring.send_burst(FIGURE_BURST);
+      for (int i = 0; i < FIGURE_BURST; i++) begin
+        value = ring.answer_word[i][15:0];
+        if (value === expected[i % 2])
+          figures_seen = 1'b1;
+        else if (value === 16'h0000 && !figures_seen)
+          zeros++;
+        else if (wrong++ == 0) begin
+          name        = (i % 2 == 0) ? "ESTIMATE_CYCLES" : "ESTIMATE_ROUNDS";
+          rule        = figures_seen ? "" : "0 or ";
+          first_wrong = $sformatf("%s reads %h in read %0d, expected %s%h", name, value, burst * FIGURE_BURST + i,
+                                  rule, expected[i % 2]);
+        end
+      end
+    end
+
+    if (wrong > 0)
+      mismatch($sformatf("%s: %0d of %0d reads of the estimate figures are wrong, the first: %s", step, wrong,
+                         bursts * FIGURE_BURST, first_wrong));
+    if (!ended && zeros == 0)
+      mismatch($sformatf("%s: no read of the estimate figures fell inside the first estimate", step));
+    $display("%s: %0d reads of the estimate figures, %0d of them 0", step, bursts * FIGURE_BURST, zeros);
+  endtask
+
+  // Releases the ring reset and reads FRAMES and CFO alternately on edges 1 to 28 after the
+  // rise. Reads before the first snapshot may return 0, and every other read must be fresh.
+  task automatic ring_release_with_status_reads(input string step);
+    localparam int READS = 28;
+    real first_edge;
+    real read_time;
+    logic [15:0] value;
+    int kind;
+    int fresh_edge;
+    int stale;
+    string name;
+
+    for (int i = 0; i < READS; i++) begin
+      ring.burst_word[i]  = ring_packet(2'd0, NODE_ID, (i % 2 == 0) ? REG_FRAMES : REG_CFO, 16'h0000);
+      ring.burst_valid[i] = 1'b1;
+    end
+    @(posedge clk_ring);
+    first_edge = $realtime + RING_PERIOD_NS;
+    #(16.0);
+    ring_rst_n = 1'b1;
+    ring.send_burst(READS, 1'b1);
+
+    // Word i is sampled on edge i + 1, and the port accepts from edge 3
+    fresh_edge = 0;
+    stale      = 0;
+    for (int i = 2; i < READS; i++) begin
+      kind      = (i % 2 == 0) ? STATUS_FRAMES : STATUS_CFO;
+      value     = ring.answer_word[i][15:0];
+      read_time = first_edge + i * RING_PERIOD_NS;
+      if (!ring.answer_valid[i])
+        continue;
+      if (value == 16'h0000 && fresh_edge == 0 && i + 1 <= SNAPSHOT_EDGE)
+        continue;
+      if (status_fresh(kind, value, read_time)) begin
+        if (value != 16'h0000 && fresh_edge == 0)
+          fresh_edge = i + 1;
+      end else begin
+        name = (kind == STATUS_FRAMES) ? "FRAMES" : "CFO";
+        if (stale == 0)
+          mismatch($sformatf("%s: %s read on edge %0d after the ring release gives %h, neither 0 before the first snapshot nor a value of the last %0d clk_ring cycles (ports %h)",
+                             step, name, i + 1, value, SNAPSHOT_CYCLES, status_now(kind)));
+        stale++;
+      end
+    end
+    $display("%s: FRAMES %h and CFO %h at the ports, %0d stale reads, first fresh read on edge %0d after the release",
+             step, status_now(STATUS_FRAMES), status_now(STATUS_CFO), stale, fresh_edge);
+  endtask
+
+  // Ring reset from the capture of the last sample of a header until its CFO estimate has left
+  // on fe_cfo and is older than the snapshot limit
+  task automatic ring_reset_over_cfo(input string step, input int index);
+    int sent;
+    int waited;
+
+    wait (samples_captured > cfo_event_last[index]);
+    #(RING_PERIOD_NS * random_fraction());
+    sent       = cfo_values_sent;
+    ring_rst_n = 1'b0;
+    waited     = 0;
+    while (cfo_values_sent == sent && waited < 4 * CFO_LATENCY) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (cfo_values_sent == sent)
+      mismatch($sformatf("%s: no CFO estimate within %0d clk_ring cycles", step, waited));
+    wait_ring(SNAPSHOT_CYCLES + 8);
+    ring_release_with_status_reads(step);
+  endtask
+
+  // Ring reset over the end of a frame, so that FRAMES counts on while the ring is in reset
+  task automatic ring_reset_over_frame_end(input string step);
+    localparam int FRAME_LIMIT = 8000;
+    int frames;
+    int waited;
+
+    @(posedge clk_ring);
+    #(RING_PERIOD_NS * random_fraction());
+    frames     = frames_sent;
+    ring_rst_n = 1'b0;
+    waited     = 0;
+    while (frames_sent == frames && waited < FRAME_LIMIT) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (frames_sent == frames)
+      mismatch($sformatf("%s: no frame ended within %0d clk_ring cycles", step, waited));
+    wait_ring(SNAPSHOT_CYCLES + 8);
+    ring_release_with_status_reads(step);
+  endtask
+
+  // Estimate figures in the first two frames after reset, with ring resets over a CFO estimate
+  // and over the end of the second frame
+  task automatic check_status_in_frames(input logic [15:0] lanes);
+    if (frame_window_count < 2 || cfo_event_count < 3) begin
+      mismatch("status in frames: the stimulus gives fewer than two frames or three CFO estimates");
+      return;
+    end
+    wait (samples_captured > frame_window_sample[0]);
+    read_estimate_figures("first frame", 12, 1'b0, lanes);
+    ring_reset_over_cfo("ring reset over a CFO estimate", 2);
+    read_estimate_figures("second frame", 4, 1'b1, lanes);
+    ring_reset_over_frame_end("ring reset over the end of the second frame");
+  endtask
+
   // ---- Case checks ----
 
   localparam int FRAMES_EXACT    = 0;
@@ -1826,6 +2067,7 @@ module bight_sync_tb;
         wait_ring(SNAPSHOT_CYCLES + 4);
         expect_register_bits(REG_STATUS, 16'h01FF, 16'h0003, "before lock loss");
         expect_register(REG_ERRORS, 16'h0000, "before lock loss");
+        check_status_in_frames(lanes);
         wait (samples_captured > lost_sample - 40);
         for (int i = 0; i < 64; i++) begin
           ring.burst_word[i]  = ring_packet(2'd1, NODE_ID, REG_ERRORS, 16'h0002);

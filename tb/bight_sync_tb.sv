@@ -1116,6 +1116,7 @@ module bight_sync_tb;
   int          frames_sent     = 0;
   int          response_values = 0;
   int          cfo_values_sent = 0;
+  logic [23:0] branch_b_samples [0:8191];
 
   task automatic note_status(input int kind, input logic [15:0] value);
     int count;
@@ -1330,6 +1331,47 @@ module bight_sync_tb;
     ring_reset_over_cfo("ring reset over a CFO estimate", 2);
     read_estimate_figures("second frame", 4, 1'b1, lanes);
     ring_reset_over_frame_end("ring reset over the end of the second frame");
+  endtask
+
+  // Branch A locks in PN420 and branch B in PN945. The stimulus ends before either branch has a
+  // header k+1, so no frame start compares the modes.
+  task automatic check_mode_mismatch();
+    int count;
+
+    count = 254 + frame_length(MODE_PN945) + 40;
+    build_lock_stimulus(count, 2, MODE_PN945);
+    for (int k = 0; k < count; k++)
+      branch_b_samples[k] = stimulus[k][23:0];
+    build_lock_stimulus(count, 2, MODE_PN420);
+    for (int k = 0; k < count; k++)
+      stimulus[k][23:0] = branch_b_samples[k];
+    reference_search(count, THRESHOLD_DEFAULT);
+    reference_cfo_events(count);
+    if (reference_event_count[0] != 1 || reference_event_count[1] != 1 || frame_window_count != 0)
+      mismatch("mode mismatch: the reference search does not lock each branch once");
+    watchdog_ns = $realtime + (count * 16.0 + 100000.0) * period_ns;
+
+    @(posedge clk_root);
+    #(period_ns * random_fraction());
+    core_reset(CORE_RESET_CYCLES);
+    restart_compare(1'b0);
+    expect_reference_cfo("mode mismatch");
+    stream_case_after_release();
+    wait_outputs(4000, 200);
+    check_counts("mode mismatch");
+    wait_ring(SNAPSHOT_CYCLES + 4);
+    expect_register_bits(REG_STATUS, 16'h01FF, 16'h00A3, "A locked in PN420 and B in PN945");
+    if (fe_lock_now)
+      mismatch("A locked in PN420 and B in PN945: fe_lock is high");
+
+    // Both branches back to SEARCH. The state machines step on samples, so a few are driven.
+    write_config(REG_CONTROL, 16'h0006, "mode mismatch");
+    for (int k = 0; k < 8; k++)
+      stimulus[SCRATCH_BASE + k] = random_sample();
+    drive_samples(SCRATCH_BASE, 8, reset_epoch);
+    wait_ring(SNAPSHOT_CYCLES + 4);
+    expect_register_bits(REG_STATUS, 16'h01C3, 16'h0000, "mode mismatch, then enable at 0");
+    write_config(REG_CONTROL, CONTROL_DEFAULT, "mode mismatch");
   endtask
 
   // ---- Case checks ----
@@ -2117,6 +2159,9 @@ module bight_sync_tb;
     expect_register(REG_FRAMES, 16'h0000, "branch A alone in PN595");
     if (fe_lock_now)
       mismatch("branch A alone in PN595: fe_lock is high");
+
+    // Branches locked in different modes
+    check_mode_mismatch();
   endtask
 
   // ---- Runs: forwarded clocks ----

@@ -1374,6 +1374,44 @@ module bight_sync_tb;
     write_config(REG_CONTROL, CONTROL_DEFAULT, "mode mismatch");
   endtask
 
+  // Ring reset in each root cycle around a CONTROL launch. The old and the new value both
+  // disable combining while the reset value enables it, so a carrier combined during the reset
+  // shows a configuration that was never written.
+  task automatic ring_reset_after_launch();
+    localparam logic [15:0] CONTROL_OLD = 16'h0005;
+    localparam logic [15:0] CONTROL_NEW = 16'h0001;
+    logic valid;
+    logic [31:0] answer;
+    int eq_before;
+    real offset_ns;
+
+    for (int offset = 0; offset < 16; offset++) begin
+      write_config(REG_CONTROL, CONTROL_OLD, "launch setup");
+      for (int k = 0; k < 6; k++)
+        carriers[PROBE_BASE + k] = random_carrier();
+      eq_before = eq_seen;
+      offset_ns = 16.0 + period_ns * (offset + random_fraction());
+      fork
+        ring.request(ring_packet(2'd1, NODE_ID, REG_CONTROL, CONTROL_NEW), valid, answer);
+        begin
+          @(posedge clk_ring);
+          #(offset_ns);
+          ring_rst_n = 1'b0;
+          drive_carriers(PROBE_BASE, 6, CARRIER_IGNORED, reset_epoch);
+          repeat (EQ_LATENCY + 4) @(posedge clk_h_out);
+          if (eq_seen != eq_before)
+            mismatch($sformatf("ring reset %0.1f ns after the CONTROL launch edge: %0d carriers combined in the ring reset, so the core runs on a configuration never written",
+                               offset_ns - RING_PERIOD_NS, eq_seen - eq_before));
+          wait_ring(RING_RESET_CYCLES);
+          ring_rst_n = 1'b1;
+        end
+      join
+      wait_ring(CONFIG_CYCLES + 1);
+      probe_combiner(2, 1'b1);
+    end
+    write_config(REG_CONTROL, CONTROL_DEFAULT, "after the launch sweep");
+  endtask
+
   // ---- Case checks ----
 
   localparam int FRAMES_EXACT    = 0;
@@ -1949,6 +1987,9 @@ module bight_sync_tb;
       write_config(REG_CONTROL, CONTROL_DEFAULT, "after ring reset in a handshake");
       probe_combiner(2, 1'b1);
     end
+
+    // Ring reset in each root cycle around a configuration launch
+    ring_reset_after_launch();
 
     // Lock both branches, then a ring reset in each clk_ring cycle of the status handshake
     restart_compare(1'b0);

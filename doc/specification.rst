@@ -330,7 +330,8 @@ cycles.
    * - PN595 (1)
      - 595
      - 4,375
-     - Linear over N = 256 samples, W0 = hs
+     - Linear over N = 256 samples, W0 = hs, with the tap floor of
+       section 4.5
      - 256 + LANES - 1
      - 256
      - 256
@@ -503,7 +504,8 @@ starts after the prefix, so an echo within the prefix adds only the
 sequence's -1 sidelobe and does not bias the phase. Every header event, hit
 or miss, gives a CFO in these modes.
 
-PN595 has no cyclic extension. Only hits give a CFO, and the coarse value
+PN595 has no cyclic extension. Only hits, the CONFIRM-to-LOCK event included,
+give a CFO, and the coarse value
 cfo_c is refined by the phase step between consecutive headers, which alone
 is ambiguous beyond +/-864 Hz::
 
@@ -642,6 +644,14 @@ again only one clk_h cycle later, so each cyclic round has exactly one cycle
 with no broadcast sample. The lanes count only broadcast cycles, so an
 estimate still occupies them for rounds x L cycles.
 
+The cyclic estimates see the m-sequence over whole periods, and a path adds
+only the sequence's -1 sidelobe at the other lags. The linear estimate sees a
+part of m1023, whose 256-chip correlation with its own shift by d = 1..255
+reaches 36 against 256 at d = 0 (rms 14). A lone path therefore leaves a
+sidelobe of up to 0.14 of its tap at every other lag, and the 255 sidelobes
+together hold 0.76 of the path's power. The tap floor of section 4.5 clears
+them wherever a PN595 estimate is used.
+
 4.5 Ranking and spill coefficients
 ----------------------------------
 
@@ -658,8 +668,37 @@ main path's phase and gain drop out of the spill pass::
        u_im = Qi*I0 - Ii*Q0
        g_i  = sign(u) * floor(|u| * 2^14 / P0)   for each part, clamped to [-32767, 32767]
 
-Ranked taps with delta_i <= 0 take no part. If P0 is 0 there is no spill pass
-in that frame. The MAIN_TAP register of the branch shows d0.
+Ranked taps with delta_i <= 0 take no part. If P0 of a branch is 0, that
+branch has no spill pass in that frame. The MAIN_TAP register of the branch
+shows d0.
+
+The tap floor F of a branch is set by its first estimate::
+
+   F = mag(d0) >>> 2     in PN595
+   F = 0                 in PN420 and PN945
+
+A tap with mag(d) < F is taken as zero in the rebuild (section 4.6) and in
+the response sent (section 4.8), and in PN595 the ranked list keeps only the
+ranks with mag(d) >= F. Ranks below the floor take no part in the spill pass,
+like ranks with delta_i <= 0. The list is sorted by mag, so the ranks that are
+kept always start at rank 0. F = 0 keeps every tap, so the floor does not
+change PN420 and PN945.
+
+A quarter of the main tap clears the largest sidelobe of a lone path
+(section 4.4, 36/256 = 0.14) by 5.0 dB, and it is a plain shift. The
+sidelobes of a lone path are its own tap times a real factor, so their mag
+ratio to the main tap is exactly that factor. The floor has the following
+limits in PN595.
+
+* An echo with mag(d) below F is not resolved. It stays in the restored body
+  as an error of about its own power relative to the body, because header
+  and body samples carry nearly the same power. mag depends on the phase of a
+  tap, so echoes between 0.18 and 0.35 of the main path's amplitude are
+  resolved or not by their phase.
+* A resolved path keeps the sidelobes of the other paths, up to 0.14 of each.
+  With several strong echoes the restored body and the response come to
+  about 20 dB from the ideal and no closer.
+* Sidelobes of several paths that add up to F or more are kept as taps.
 
 4.6 Tail rebuild and restoration
 --------------------------------
@@ -667,13 +706,16 @@ in that frame. The MAIN_TAP register of the branch shows d0.
 After the first estimate of a branch the lanes rebuild the header signal that
 overlaps the start of body k and the start of header k+1::
 
-   R(n) = sum_{d=0}^{D-1} h(d) * c_H[(n - d) mod H]      n = 0..D-1
+   R(n) = sum_{d=0}^{D-1} h_F(d) * c_H[(n - d) mod H]    n = 0..D-1
    t(n) = sat16(R(n) >>> 4)
+
+   h_F(d) = h(d)   if mag(d) >= F,   else 0
 
 For d <= n the chip is header k+1's own chip n - d, and for d > n it is header
 k's chip H + n - d. t(n) is thus header k+1's own signal at its sample n plus
-header k's tail in body sample n. Round r of the rebuild broadcasts h(d),
-d = 0..D-1 (D cycles), and lane j computes n = r*LANES + j with the chip
+header k's tail in body sample n. h is the first estimate and F its floor
+(section 4.5). Round r of the rebuild broadcasts h_F(d), d = 0..D-1 (D
+cycles), and lane j computes n = r*LANES + j with the chip
 c_H[(r*LANES + j - d) mod H].
 
 Restoration adds header k+1 as received to the start of the body and subtracts
@@ -723,8 +765,10 @@ as received, which matters only in PN595, whose window starts at hs.
 -------------------
 
 The second estimate is the computation of section 4.4 on the cleaned header
-k+1. It overwrites the branch's response memory, it is not ranked, and it is
-the response sent to the transform.
+k+1. Each tap whose mag(d) is below the floor F of the branch's first
+estimate (section 4.5) is stored as 0, which clears the second estimate's own
+sidelobes in PN595. The result overwrites the branch's response memory, it is
+not ranked, and it is the response sent to the transform.
 
 4.9 Combining
 -------------
@@ -867,6 +911,11 @@ the next pass and is not counted. estimate_rounds is the number of rounds of
 that estimate. The specification's limits are frame_cycles of at most 67,200
 with one full combining burst inside the frame, and
 16 x estimate_cycles / estimate_rounds of at most 8,200.
+
+The figures of an estimate are taken together when its last result has been
+written, and they hold until the next estimate ends. Both are 0 after reset
+until the first estimate ends, and a read during an estimate returns the
+figures of the one before it.
 
 6. Frame buffer
 ===============

@@ -10,19 +10,21 @@ from dataclasses import replace
 
 import numpy as np
 
-from make_cases import CASE_BY_NAME, build_case, modest_channels
+from make_cases import CASE_BY_NAME, CaseSpec, build_case, modest_channels
 from pn import HEADER_AMPLITUDE, PN420, PN595, PN945
 from search import cfo_sequence, detect, sign_stream
-from stimulus import SYMBOL_RATE, circular_body, cfo_units, receive, transmit
+from stimulus import SYMBOL_RATE, Channel, circular_body, cfo_units, receive, transmit
 
-# Error on the true paths and mean floor elsewhere, both relative. A linear PN595 estimate carries
-# partial-correlation sidelobes of about 1/16 of every path at every lag, and taps beyond the cyclic
-# prefix of a PN945 header are read from a partial window, so those cases get wider limits.
+# Error on the true paths and mean floor elsewhere, both relative. A PN595 estimate keeps the
+# sidelobes that the other paths leave on each resolved path, and taps beyond the cyclic prefix of a
+# PN945 header are read from a partial window, so those cases get wider limits. In PN595 the error
+# counts only the paths that the tap floor kept, and every path of at least twice the floor must be
+# among them.
 ESTIMATE_LIMITS = {
     "workload":   (0.20, 0.04),
     "pn420":      (0.05, 0.02),
-    "pn595":      (0.25, 0.10),
-    "pn595_1000": (0.25, 0.10),
+    "pn595":      (0.12, 0.02),
+    "pn595_1000": (0.12, 0.02),
     "restore":    (0.08, 0.02),
     "pn945_cfo":  (0.05, 0.02),
 }
@@ -80,6 +82,22 @@ def estimate_scale(mode):
     return HEADER_AMPLITUDE * length / (1 << mode.shift)
 
 
+def l1(values):
+    return np.abs(values.real) + np.abs(values.imag)
+
+
+# Strong paths are judged on the expected taps turned to the phase of the measured main tap, because
+# mag depends on the phase.
+def resolved_paths(mode, measured, expected, main):
+    paths = np.flatnonzero(expected)
+    if mode.floor_shift is None:
+        return paths, True
+    turned = expected * measured[main] / expected[main]
+    strong = paths[l1(turned[paths]) >= 2 * l1(turned[main]) / (1 << mode.floor_shift)]
+    kept = paths[measured[paths] != 0]
+    return kept, set(strong.tolist()) <= set(kept.tolist())
+
+
 def check_estimate(case):
     lines = []
     passed = True
@@ -89,16 +107,18 @@ def check_estimate(case):
         work = case.result.frames[0].work[branch]
         measured = work.second_estimate[0] + 1j * work.second_estimate[1]
         expected = expected_response(case, branch)
-        paths = np.flatnonzero(expected)
-        others = np.setdiff1d(np.arange(mode.valid_taps), paths)
+        paths, strong_kept = resolved_paths(mode, measured, expected, work.main_tap)
+        unresolved = len(np.flatnonzero(expected)) - len(paths)
+        others = np.setdiff1d(np.arange(mode.valid_taps), np.flatnonzero(expected))
         gain, error = fit(measured[paths], expected[paths])
         scale = abs(gain) / estimate_scale(mode)
         floor = np.sqrt(np.mean(np.abs(measured[others]) ** 2)) / np.max(np.abs(measured))
         found = len(set(paths.tolist()) & set(work.ranked))
-        good = error < path_limit and floor < floor_limit and abs(scale - 1) < SCALE_TOLERANCE
+        good = error < path_limit and floor < floor_limit and abs(scale - 1) < SCALE_TOLERANCE and strong_kept
         passed &= good
-        lines.append(f"branch {name} error on {len(paths)} paths {error:.4f}, floor elsewhere {floor:.4f} of the main tap,"
-                     f" scale {scale:.4f}, main tap {work.main_tap}, ranked on paths {found} of {min(len(paths), 32)}")
+        lines.append(f"branch {name} error on {len(paths)} paths {error:.4f} ({unresolved} below the tap floor),"
+                     f" floor elsewhere {floor:.4f} of the main tap, scale {scale:.4f}, main tap {work.main_tap},"
+                     f" ranked on paths {found} of {min(len(paths), 32)}")
     return passed, lines
 
 
@@ -136,6 +156,68 @@ def check_restore(case):
         passed &= good
         lines.append(f"branch {name} restored samples 0..{span - 1} error {error:.4f} (as received {raw_error:.4f}),"
                      f" whole body {whole_error:.4f}, gain {abs(gain):.4f}")
+    return passed, lines
+
+
+# ---- Noiseless channels ----
+
+# One clean path, and echoes within every estimate window (lags up to 82) that the PN595 tap floor
+# keeps. Each error is relative to the transmitted body, the channel or the cyclic convolution of the
+# two, and it is taken without a fitted gain, so a wrong scale counts too.
+NOISELESS_LIMIT = 0.1
+NOISELESS_CHANNELS = (
+    ("one path",   (0,),           (1.0,)),
+    ("two paths",  (0, 9),         (1.0, 0.5 * np.exp(2.0j))),
+    ("four paths", (0, 3, 17, 60), (1.0, 0.45j, 0.4 * np.exp(2.9j), 0.3)),
+)
+NOISELESS_LEADS = {"PN420": 53, "PN595": 29, "PN945": 37}
+
+
+def relative_error(measured, reference):
+    return np.linalg.norm(measured - reference) / np.linalg.norm(reference)
+
+
+def decibels(ratio):
+    return f"{20 * np.log10(ratio):.1f} dB" if ratio else "0"
+
+
+def noiseless_case(mode, label, delays, gains):
+    def channels(rng):
+        return [Channel(np.array(delays), np.array(gains, dtype=complex)) for _ in range(2)]
+    spec = CaseSpec(name=f"{mode.name} {label}", mode=mode, seed=5, cfo_hz=0.0, noise=0.0,
+                    lead=NOISELESS_LEADS[mode.name], burst_offset=10, carrier_count=0, channels=channels,
+                    start_phase=0.0)
+    return build_case(spec)
+
+
+def check_noiseless():
+    lines = []
+    passed = True
+    for mode in (PN420, PN595, PN945):
+        for label, delays, gains in NOISELESS_CHANNELS:
+            case = noiseless_case(mode, label, delays, gains)
+            work = case.result.frames[0].work[0]
+            body = case.transmission.bodies[-2]
+            restored = work.body[0] + 1j * work.body[1]
+            if len(delays) == 1:
+                response = work.second_estimate[0] + 1j * work.second_estimate[1]
+                expected = expected_response(case, 0) * estimate_scale(mode)
+                body_error = relative_error(restored, body)
+                response_error = relative_error(response, expected)
+                good = body_error < NOISELESS_LIMIT and response_error < NOISELESS_LIMIT
+                lines.append(f"{mode.name} {label}: error of the body sent {decibels(body_error)},"
+                             f" of the response {decibels(response_error)}")
+            else:
+                span = mode.valid_taps - 1
+                reference = circular_body(body, case.channels[0])[:span]
+                raw_index = work.body_start + np.arange(span)
+                raw = case.samples[raw_index, 0] + 1j * case.samples[raw_index, 1]
+                error = relative_error(restored[:span], reference)
+                raw_error = relative_error(raw, reference)
+                good = error < NOISELESS_LIMIT and error < raw_error
+                lines.append(f"{mode.name} {label}: error of restored samples 0..{span - 1}"
+                             f" {decibels(error)} (as received {decibels(raw_error)})")
+            passed &= good
     return passed, lines
 
 
@@ -244,6 +326,7 @@ CHECKS = {
     "restore":    (check_lock, check_estimate, check_restore, check_combine),
     "pn945_cfo":  (check_lock, check_estimate, check_cfo),
     "cfo_set":    (check_cfo_set,),
+    "noiseless":  (check_noiseless,),
 }
 
 

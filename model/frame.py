@@ -24,6 +24,7 @@ class BranchWork:
     header_start: int
     first_estimate: tuple = None
     ranked: list = field(default_factory=list)
+    floor: int = 0
     main_tap: int = 0
     coefficients: list = field(default_factory=list)
     tail: tuple = None
@@ -54,13 +55,31 @@ def estimate(buffer_i, buffer_q, mode, header_start):
     return taps_i, taps_q
 
 
-# ---- Ranking and coefficients ----
+# ---- Ranking and tap floor ----
+
+def magnitudes(taps_i, taps_q):
+    return np.abs(taps_i) + np.abs(taps_q)
+
 
 def rank(taps_i, taps_q, mode):
-    magnitude = np.abs(taps_i[:mode.valid_taps]) + np.abs(taps_q[:mode.valid_taps])
+    magnitude = magnitudes(taps_i[:mode.valid_taps], taps_q[:mode.valid_taps])
     order = sorted(range(mode.valid_taps), key=lambda d: (-int(magnitude[d]), d))
     return order[:RANKED_TAPS]
 
+
+# A floor of 0 keeps every tap, which is the rule of the cyclic modes.
+def tap_floor(taps_i, taps_q, main, mode):
+    if mode.floor_shift is None:
+        return 0
+    return int(abs(taps_i[main]) + abs(taps_q[main])) >> mode.floor_shift
+
+
+def above_floor(taps_i, taps_q, floor):
+    keep = magnitudes(taps_i, taps_q) >= floor
+    return np.where(keep, taps_i, 0), np.where(keep, taps_q, 0)
+
+
+# ---- Spill coefficients ----
 
 def scaled_ratio(value, power):
     magnitude = (abs(value) << COEFFICIENT_SHIFT) // power
@@ -142,13 +161,17 @@ def spill(buffer_i, buffer_q, mode, body_start, header_start, taps):
 def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_enable=True):
     work = BranchWork(mode=mode, body_start=previous_start + mode.header_length, header_start=header_start)
 
-    # First estimate and ranking
+    # First estimate, ranking and floor
     work.first_estimate = estimate(buffer_i, buffer_q, mode, header_start)
-    work.ranked = rank(*work.first_estimate, mode)
+    ranked = rank(*work.first_estimate, mode)
+    work.floor = tap_floor(*work.first_estimate, ranked[0], mode)
+    kept = above_floor(*work.first_estimate, work.floor)
+    magnitude = magnitudes(*work.first_estimate)
+    work.ranked = [d for d in ranked if magnitude[d] >= work.floor]
     work.main_tap, work.coefficients = coefficients(*work.first_estimate, work.ranked)
 
     # Tail rebuild and restoration
-    work.tail = rebuild(*work.first_estimate, mode)
+    work.tail = rebuild(*kept, mode)
     restore(buffer_i, buffer_q, mode, work.body_start, header_start, work.tail)
     body = work.body_start + np.arange(BODY_LENGTH)
     work.body = (buffer_i[body].copy(), buffer_q[body].copy())
@@ -157,5 +180,5 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
     if spill_enable and work.coefficients is not None:
         work.spill_tap_blocks = spill(
             buffer_i, buffer_q, mode, work.body_start, header_start, work.coefficients)
-    work.second_estimate = estimate(buffer_i, buffer_q, mode, header_start)
+    work.second_estimate = above_floor(*estimate(buffer_i, buffer_q, mode, header_start), work.floor)
     return work

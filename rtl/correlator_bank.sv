@@ -177,10 +177,10 @@ module correlator_bank #(
   logic [9:0] round_base;
   logic [9:0] capture_base;
   logic       lanes_done;
-  logic [1:0] tap_pipe;
+  logic [2:0] tap_pipe;
 
   assign estimate_step = busy && !pass_rebuild && !lanes_done && bc_valid;
-  assign step          = pass_rebuild ? tap_pipe[1] : estimate_step;
+  assign step          = pass_rebuild ? tap_pipe[2] : estimate_step;
   assign last_round    = (round_base + LANE_COUNT >= tap_total);
 
   always_comb begin
@@ -233,22 +233,23 @@ module correlator_bank #(
   // Taps go out from d = D - 1 down to 0, so the chips of the next round
   // pass through the chains early in the current one. The last read of a
   // round waits until the previous round's results have all left the lanes.
+  // Reads also wait for the ranked list, whose main tap sets the tap floor.
   logic       read_active;
   logic       read_issue;
   logic [9:0] read_address;
   logic [9:0] read_base;
   logic [5:0] results_left;
 
-  assign read_issue = read_active && !(read_address == 10'd0 && results_left != 6'd0);
+  assign read_issue = read_active && rank_done && !(read_address == 10'd0 && results_left != 6'd0);
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       read_active  <= 1'b0;
       read_address <= 10'd0;
       read_base    <= 10'd0;
-      tap_pipe     <= 2'b00;
+      tap_pipe     <= 3'b000;
     end else begin
-      tap_pipe <= {tap_pipe[0], read_issue};
+      tap_pipe <= {tap_pipe[1:0], read_issue};
 
       if (start) begin
         read_active  <= cmd_kind[1];
@@ -322,6 +323,7 @@ module correlator_bank #(
   // ---- Lane groups ----
 
   logic [31:0] tap_data;
+  logic [31:0] tap_kept;
   logic        shift;
   logic [21:0] chain_i [GROUPS+1];
   logic [21:0] chain_q [GROUPS+1];
@@ -343,7 +345,7 @@ module correlator_bank #(
       .fb_word      (fb_word),
       .fb_prefetch  (fb_prefetch),
       .bc_sel       (bc_sel),
-      .tap          (tap_data),
+      .tap          (tap_kept),
       .rebuild      (rebuild_next),
       .step         (step),
       .step_last    (step_last),
@@ -472,19 +474,106 @@ module correlator_bank #(
 
   // ---- Figures ----
 
+  // The counts run in place, and the registers that the ring reads take them
+  // only when an estimate has ended.
+  logic [15:0] cycle_count;
+  logic [7:0]  round_count;
+  logic        figures_clock;
+
   always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      cycle_count <= 16'd0;
+      round_count <= 8'd0;
+    end else if (start && !cmd_kind[1]) begin
+      cycle_count <= 16'd0;
+      round_count <= 8'd0;
+    end else if (estimate_step) begin
+      cycle_count <= cycle_count + 16'd1;
+      if (step_last)
+        round_count <= round_count + 8'd1;
+    end
+  end
+
+  clock_gate u_figures_gate (
+    .clk     (clk_root),
+    .enable  (pass_end && !pass_rebuild),
+    .scan_en (scan_en),
+    .gclk    (figures_clock)
+  );
+
+  always_ff @(posedge figures_clock or negedge rst_root_n) begin
     if (!rst_root_n) begin
       estimate_cycles <= 16'd0;
       estimate_rounds <= 8'd0;
-    end else if (start && !cmd_kind[1]) begin
-      estimate_cycles <= 16'd0;
-      estimate_rounds <= 8'd0;
-    end else if (estimate_step) begin
-      estimate_cycles <= estimate_cycles + 16'd1;
-      if (step_last)
-        estimate_rounds <= estimate_rounds + 8'd1;
+    end else begin
+      estimate_cycles <= cycle_count;
+      estimate_rounds <= round_count;
     end
   end
+
+  // ---- Tap floor ----
+
+  // Each branch keeps the floor of its own first estimate, because the
+  // second estimate of A runs after estimate B has replaced the ranked list.
+  // The ranker's magnitude serves the tap reads of a rebuild as well as the
+  // results of an estimate, since a pass has only one of them.
+  logic        ranked_branch;
+  logic [14:0] rank_floor;
+  logic [14:0] branch_floor [2];
+  logic [31:0] floor_word;
+  logic [16:0] floor_magnitude;
+  logic        above_floor;
+  logic [31:0] result_kept;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n)
+      ranked_branch <= 1'b0;
+    else if (start && !cmd_kind[1] && cmd_first)
+      ranked_branch <= cmd_branch;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_floor
+    logic        floor_clock;
+    logic [14:0] stored_floor;
+
+    clock_gate u_floor_gate (
+      .clk     (clk_root),
+      .enable  (rank_done && (ranked_branch == 1'(b))),
+      .scan_en (scan_en),
+      .gclk    (floor_clock)
+    );
+
+    always_ff @(posedge floor_clock or negedge rst_root_n) begin
+      if (!rst_root_n)
+        stored_floor <= 15'd0;
+      else
+        stored_floor <= rank_floor;
+    end
+
+    assign branch_floor[b] = stored_floor;
+  end
+
+  assign floor_word  = pass_rebuild ? tap_data : {out_q, out_i};
+  assign above_floor = floor_magnitude >= {2'b00, branch_floor[pass_branch]};
+
+  // The rebuild takes its taps from this register and not from the memory
+  // read register, so the floor compare does not lengthen the broadcast path.
+  logic tap_clock;
+
+  clock_gate u_tap_gate (
+    .clk     (clk_root),
+    .enable  (tap_pipe[1]),
+    .scan_en (scan_en),
+    .gclk    (tap_clock)
+  );
+
+  always_ff @(posedge tap_clock) begin
+    tap_kept <= above_floor ? tap_data : 32'd0;
+  end
+
+  // First estimates are stored whole, since their floor is known only after
+  // the last tap has been ranked.
+  assign result_kept = (above_floor || pass_first) ? {out_q, out_i} : 32'd0;
 
   // ---- Response memories ----
 
@@ -495,7 +584,7 @@ module correlator_bank #(
     .write_enable  (out_take && !pass_rebuild),
     .write_branch  (pass_branch),
     .write_address (out_index[8:0]),
-    .write_data    ({out_q, out_i}),
+    .write_data    (result_kept),
     .tap_enable    (read_issue),
     .tap_branch    (pass_branch),
     .tap_address   (read_address[8:0]),
@@ -515,12 +604,15 @@ module correlator_bank #(
     .rst_root_n   (rst_root_n),
     .scan_en      (scan_en),
     .clear        (start && !cmd_kind[1] && cmd_first),
+    .clear_floor  (cmd_kind[0]),
     .finish       (pass_end && !pass_rebuild && pass_first),
     .done         (rank_done),
+    .floor        (rank_floor),
     .in_valid     (out_valid && out_ranked),
     .in_ready     (rank_ready),
     .in_index     (out_index[8:0]),
-    .in_value     ({out_q, out_i}),
+    .in_value     (floor_word),
+    .in_magnitude (floor_magnitude),
     .read_address (rank_rd_addr),
     .read_valid   (rank_rd_valid),
     .read_index   (rank_index),

@@ -690,11 +690,10 @@ sidelobes of a lone path are its own tap times a real factor, so their mag
 ratio to the main tap is exactly that factor. The floor has the following
 limits in PN595.
 
-* An echo with mag(d) below F is not resolved. It stays in the restored body
-  as an error of about its own power relative to the body, because header
-  and body samples carry nearly the same power. mag depends on the phase of a
-  tap, so echoes between 0.18 and 0.35 of the main path's amplitude are
-  resolved or not by their phase.
+* An echo with mag(d) below F is not resolved, so the part of headers k and
+  k+1 that it carries stays in the restored body and it is missing from the
+  response. mag depends on the phase of a tap, so echoes between 0.18 and
+  0.35 of the main path's amplitude are resolved or not by their phase.
 * A resolved path keeps the sidelobes of the other paths, up to 0.14 of each.
   With several strong echoes the restored body and the response come to
   about 20 dB from the ideal and no closer.

@@ -223,6 +223,7 @@ module frame_controller #(
   logic             lanes_finish;
 
   assign both_accepted = &accepted;
+  assign stat_mismatch = (&lock_in) & (hdr_a_mode != hdr_b_mode);
   assign frame_start   = decide & ~frame_active & (&lock_in) & (mode_next[0] == mode_next[1]);
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
@@ -231,16 +232,11 @@ module frame_controller #(
       frame_mode      <= '0;
       body_start      <= '0;
       header_start    <= '0;
-      stat_mismatch   <= 1'b0;
       stat_overrun    <= 1'b0;
       stat_frame_done <= 1'b0;
     end else begin
       stat_overrun    <= decide & frame_active;
       stat_frame_done <= frame_finish;
-
-      if (decide && !frame_active && (&lock_in)) begin
-        stat_mismatch <= (mode_next[0] != mode_next[1]);
-      end
 
       if (frame_start) begin
         frame_active <= 1'b1;

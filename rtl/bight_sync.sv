@@ -417,14 +417,17 @@ module bight_sync #(
 
   // ---- Frame control ----
   logic        restore_start;
+  logic        restore_branch;
   logic [1:0]  restore_mode;
   logic [12:0] restore_body_start;
   logic [12:0] restore_header_start;
   logic        restore_done;
   logic        coeff_start;
+  logic        coeff_copied;
   logic        coeff_done;
   logic [9:0]  main_tap;
   logic        spill_start;
+  logic        spill_branch;
   logic [1:0]  spill_mode;
   logic [12:0] spill_body_start;
   logic [12:0] spill_header_start;
@@ -440,6 +443,7 @@ module bight_sync #(
   logic        tr_p1_rvalid;
   logic [55:0] tr_p1_rdata;
   logic        tr_p2_req;
+  logic        tr_p2_branch;
   logic [11:0] tr_p2_addr;
   logic [1:0]  tr_p2_wmask;
   logic [55:0] tr_p2_wdata;
@@ -481,14 +485,17 @@ module bight_sync #(
     .resp_rd_addr         (resp_rd_addr),
     .resp_rd_data         (resp_rd_data),
     .restore_start        (restore_start),
+    .restore_branch       (restore_branch),
     .restore_mode         (restore_mode),
     .restore_body_start   (restore_body_start),
     .restore_header_start (restore_header_start),
     .restore_done         (restore_done),
     .coeff_start          (coeff_start),
+    .coeff_copied         (coeff_copied),
     .coeff_done           (coeff_done),
     .main_tap             (main_tap),
     .spill_start          (spill_start),
+    .spill_branch         (spill_branch),
     .spill_mode           (spill_mode),
     .spill_body_start     (spill_body_start),
     .spill_header_start   (spill_header_start),
@@ -504,6 +511,7 @@ module bight_sync #(
     .tr_p1_rvalid         (tr_p1_rvalid),
     .tr_p1_rdata          (tr_p1_rdata),
     .tr_p2_req            (tr_p2_req),
+    .tr_p2_branch         (tr_p2_branch),
     .tr_p2_addr           (tr_p2_addr),
     .tr_p2_wmask          (tr_p2_wmask),
     .tr_p2_wdata          (tr_p2_wdata),
@@ -585,14 +593,17 @@ module bight_sync #(
     .phase                (phase),
     .cfg_spill_enable     (cfg_spill_enable),
     .restore_start        (restore_start),
+    .restore_branch       (restore_branch),
     .restore_mode         (restore_mode),
     .restore_body_start   (restore_body_start),
     .restore_header_start (restore_header_start),
     .restore_done         (restore_done),
     .coeff_start          (coeff_start),
+    .coeff_copied         (coeff_copied),
     .coeff_done           (coeff_done),
     .main_tap             (main_tap),
     .spill_start          (spill_start),
+    .spill_branch         (spill_branch),
     .spill_mode           (spill_mode),
     .spill_body_start     (spill_body_start),
     .spill_header_start   (spill_header_start),
@@ -617,6 +628,7 @@ module bight_sync #(
     .p1_rdata             (tr_p1_rdata),
     .p1_addr              (tr_p1_addr),
     .p2_req               (tr_p2_req),
+    .p2_branch            (tr_p2_branch),
     .p2_gnt               (tr_p2_gnt),
     .p2_addr              (tr_p2_addr),
     .p2_wmask             (tr_p2_wmask),

@@ -45,14 +45,17 @@ module frame_controller #(
 
   // tail removal commands
   output logic        restore_start,
+  output logic        restore_branch,
   output logic [1:0]  restore_mode,
   output logic [12:0] restore_body_start,
   output logic [12:0] restore_header_start,
   input  logic        restore_done,
   output logic        coeff_start,
+  input  logic        coeff_copied,
   input  logic        coeff_done,
   input  logic [9:0]  main_tap,
   output logic        spill_start,
+  output logic        spill_branch,
   output logic [1:0]  spill_mode,
   output logic [12:0] spill_body_start,
   output logic [12:0] spill_header_start,
@@ -70,6 +73,7 @@ module frame_controller #(
   output logic        tr_p1_rvalid,
   output logic [55:0] tr_p1_rdata,
   input  logic        tr_p2_req,
+  input  logic        tr_p2_branch,
   input  logic [11:0] tr_p2_addr,
   input  logic [1:0]  tr_p2_wmask,
   input  logic [55:0] tr_p2_wdata,
@@ -279,9 +283,8 @@ module frame_controller #(
   end
 
   // ---- Lane schedule ----
-  // Restoration B starts only after spill A, because tail_removal writes both through
-  // one P2 port that carries no branch. Estimate B replaces the ranked list, so it waits
-  // for coefficients A.
+  // Estimate B replaces the ranked list, so it waits until coefficients A have copied
+  // it. Rebuild B waits for restoration A, because there is one restoration unit.
   logic [2:0]  lane_step;
   logic        lane_running;
   logic        lane_seen_busy;
@@ -294,9 +297,9 @@ module frame_controller #(
   logic [1:0]  restore_finished;
   logic [1:0]  coeff_started;
   logic [1:0]  coeff_finished;
+  logic        ranks_copied;
   logic [1:0]  spill_started;
   logic [1:0]  spill_finished;
-  logic        tail_branch;
   logic        stream_active;
   logic        stream_start;
   logic        stream_branch;
@@ -310,13 +313,11 @@ module frame_controller #(
 
   // The case reads scalars only, because Icarus does not build a process
   // that selects bits of a vector.
-  logic coeff_ready_a;
   logic cleared_a;
   logic cleared_b;
   logic restored_a;
   logic restored_b;
 
-  assign coeff_ready_a = coeff_finished[0];
   assign cleared_a     = spill_finished[0] & restore_finished[0];
   assign cleared_b     = spill_finished[1] & restore_finished[1];
   assign restored_a    = restore_finished[0];
@@ -326,9 +327,9 @@ module frame_controller #(
     case (lane_step)
       STEP_ESTIMATE_A: lane_ready = 1'b1;
       STEP_REBUILD_A:  lane_ready = 1'b1;
-      STEP_ESTIMATE_B: lane_ready = coeff_ready_a;
-      STEP_REBUILD_B:  lane_ready = cleared_a;
-      STEP_SECOND_A:   lane_ready = 1'b1;
+      STEP_ESTIMATE_B: lane_ready = ranks_copied;
+      STEP_REBUILD_B:  lane_ready = restored_a;
+      STEP_SECOND_A:   lane_ready = cleared_a;
       STEP_SECOND_B:   lane_ready = cleared_b;
       default:         lane_ready = 1'b0;
     endcase
@@ -428,18 +429,22 @@ module frame_controller #(
   logic coeff_issue;
   logic spill_issue;
   logic coeff_branch;
-  logic spill_branch;
+  logic spill_next;
   logic restore_issue;
   logic coeff_capture;
 
   assign restore_issue = lane_issue & (lane_step == STEP_REBUILD_A || lane_step == STEP_REBUILD_B);
   assign coeff_branch  = coeff_started[0];
-  assign spill_branch  = spill_started[0];
+  assign spill_next    = spill_started[0];
   assign coeff_issue   = frame_active & rank_done & ~coeff_started[1] &
                          (coeff_branch ? (spill_finished[0] & (lane_step > STEP_ESTIMATE_B))
                                        : (~coeff_started[0] & (lane_step > STEP_ESTIMATE_A)));
-  assign spill_issue   = frame_active & ~spill_started[1] & coeff_finished[spill_branch] &
-                         restore_started[spill_branch];
+  assign spill_issue   = frame_active & ~spill_started[1] & coeff_finished[spill_next] &
+                         restore_started[spill_next];
+
+  // branch of the latest restoration and spill pass
+  assign restore_branch = restore_started[1];
+  assign spill_branch   = spill_started[1];
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -447,9 +452,9 @@ module frame_controller #(
       restore_finished     <= '0;
       coeff_started        <= '0;
       coeff_finished       <= '0;
+      ranks_copied         <= 1'b0;
       spill_started        <= '0;
       spill_finished       <= '0;
-      tail_branch          <= 1'b0;
       restore_start        <= 1'b0;
       restore_mode         <= '0;
       restore_body_start   <= '0;
@@ -473,13 +478,12 @@ module frame_controller #(
         restore_finished <= '0;
         coeff_started    <= '0;
         coeff_finished   <= '0;
+        ranks_copied     <= 1'b0;
         spill_started    <= '0;
         spill_finished   <= '0;
-        tail_branch      <= 1'b0;
       end else begin
         if (restore_issue) begin
           restore_started[lane_branch] <= 1'b1;
-          tail_branch                  <= lane_branch;
         end
         if (restore_done) begin
           restore_finished[restore_started[1]] <= 1'b1;
@@ -487,11 +491,14 @@ module frame_controller #(
         if (coeff_issue) begin
           coeff_started[coeff_branch] <= 1'b1;
         end
+        if (coeff_copied) begin
+          ranks_copied <= 1'b1;
+        end
         if (coeff_done) begin
           coeff_finished[coeff_started[1]] <= 1'b1;
         end
         if (spill_issue) begin
-          spill_started[spill_branch] <= 1'b1;
+          spill_started[spill_next] <= 1'b1;
         end
         if (spill_done) begin
           spill_finished[spill_started[1]] <= 1'b1;
@@ -506,8 +513,8 @@ module frame_controller #(
 
       if (spill_issue) begin
         spill_mode         <= frame_mode;
-        spill_body_start   <= body_start[spill_branch];
-        spill_header_start <= header_start[spill_branch];
+        spill_body_start   <= body_start[spill_next];
+        spill_header_start <= header_start[spill_next];
       end
 
       // main tap of the run just finished
@@ -589,45 +596,51 @@ module frame_controller #(
   // ---- Port routing ----
   // The stream owns P0 and the body send owns P1 of their branch while they run. The
   // schedule keeps tail_removal off those ports then, and its requests simply wait.
+  // Spill reads follow the spill branch, restoration reads the restoration branch, and
+  // every P2 write carries its own branch.
   logic [1:0] stream_owns;
   logic [1:0] send_owns;
-  logic [1:0] tail_owns;
+  logic [1:0] spill_owns;
+  logic [1:0] restore_owns;
+  logic [1:0] write_owns;
 
   assign stream_owns = {stream_active & stream_branch, stream_active & ~stream_branch};
   assign send_owns   = {~send_idle & ~send_kind[1] & send_kind[0],
                         ~send_idle & ~send_kind[1] & ~send_kind[0]};
-  assign tail_owns   = {tail_branch, ~tail_branch};
+  assign spill_owns   = {spill_branch, ~spill_branch};
+  assign restore_owns = {restore_branch, ~restore_branch};
+  assign write_owns   = {tr_p2_branch, ~tr_p2_branch};
 
-  assign a_p0_req    = stream_owns[0] ? stream_req : tail_owns[0] & tr_p0_req;
+  assign a_p0_req    = stream_owns[0] ? stream_req : spill_owns[0] & tr_p0_req;
   assign a_p0_addr   = stream_owns[0] ? stream_addr : tr_p0_addr;
-  assign b_p0_req    = stream_owns[1] ? stream_req : tail_owns[1] & tr_p0_req;
+  assign b_p0_req    = stream_owns[1] ? stream_req : spill_owns[1] & tr_p0_req;
   assign b_p0_addr   = stream_owns[1] ? stream_addr : tr_p0_addr;
   assign stream_gnt  = |(stream_owns & {b_p0_gnt, a_p0_gnt});
 
-  assign a_p1_req    = send_owns[0] ? send_req : tail_owns[0] & tr_p1_req;
+  assign a_p1_req    = send_owns[0] ? send_req : restore_owns[0] & tr_p1_req;
   assign a_p1_addr   = send_owns[0] ? send_addr : tr_p1_addr;
-  assign b_p1_req    = send_owns[1] ? send_req : tail_owns[1] & tr_p1_req;
+  assign b_p1_req    = send_owns[1] ? send_req : restore_owns[1] & tr_p1_req;
   assign b_p1_addr   = send_owns[1] ? send_addr : tr_p1_addr;
   assign send_gnt    = send_kind[0] ? (b_p1_gnt & send_owns[1]) : (a_p1_gnt & send_owns[0]);
   assign send_rvalid = send_kind[0] ? (b_p1_rvalid & send_owns[1]) : (a_p1_rvalid & send_owns[0]);
   assign send_rdata  = send_kind[0] ? b_p1_rdata : a_p1_rdata;
 
-  assign a_p2_req    = tail_owns[0] & tr_p2_req;
+  assign a_p2_req    = write_owns[0] & tr_p2_req;
   assign a_p2_addr   = tr_p2_addr;
   assign a_p2_wmask  = tr_p2_wmask;
   assign a_p2_wdata  = tr_p2_wdata;
-  assign b_p2_req    = tail_owns[1] & tr_p2_req;
+  assign b_p2_req    = write_owns[1] & tr_p2_req;
   assign b_p2_addr   = tr_p2_addr;
   assign b_p2_wmask  = tr_p2_wmask;
   assign b_p2_wdata  = tr_p2_wdata;
 
-  assign tr_p0_gnt    = tail_branch ? (b_p0_gnt & ~stream_owns[1]) : (a_p0_gnt & ~stream_owns[0]);
-  assign tr_p0_rvalid = tail_branch ? (b_p0_rvalid & ~stream_owns[1]) : (a_p0_rvalid & ~stream_owns[0]);
-  assign tr_p0_rdata  = tail_branch ? b_p0_rdata : a_p0_rdata;
-  assign tr_p1_gnt    = tail_branch ? (b_p1_gnt & ~send_owns[1]) : (a_p1_gnt & ~send_owns[0]);
-  assign tr_p1_rvalid = tail_branch ? (b_p1_rvalid & ~send_owns[1]) : (a_p1_rvalid & ~send_owns[0]);
-  assign tr_p1_rdata  = tail_branch ? b_p1_rdata : a_p1_rdata;
-  assign tr_p2_gnt    = tail_branch ? b_p2_gnt : a_p2_gnt;
+  assign tr_p0_gnt    = spill_branch ? (b_p0_gnt & ~stream_owns[1]) : (a_p0_gnt & ~stream_owns[0]);
+  assign tr_p0_rvalid = spill_branch ? (b_p0_rvalid & ~stream_owns[1]) : (a_p0_rvalid & ~stream_owns[0]);
+  assign tr_p0_rdata  = spill_branch ? b_p0_rdata : a_p0_rdata;
+  assign tr_p1_gnt    = restore_branch ? (b_p1_gnt & ~send_owns[1]) : (a_p1_gnt & ~send_owns[0]);
+  assign tr_p1_rvalid = restore_branch ? (b_p1_rvalid & ~send_owns[1]) : (a_p1_rvalid & ~send_owns[0]);
+  assign tr_p1_rdata  = restore_branch ? b_p1_rdata : a_p1_rdata;
+  assign tr_p2_gnt    = tr_p2_branch ? b_p2_gnt : a_p2_gnt;
 
   assign stat_busy = frame_active;
 

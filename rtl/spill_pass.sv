@@ -10,6 +10,7 @@ module spill_pass (
   input  logic        cfg_spill_enable,
 
   input  logic        coeff_start,
+  output logic        coeff_copied,
   output logic        coeff_done,
   output logic [9:0]  main_tap,
 
@@ -63,11 +64,15 @@ module spill_pass (
   endfunction
 
   // ---- Coefficient step ----
-  // Rank 0 gives the main tap and P0 (its own power on the MAC). Every other
-  // rank gives u = h(d_i) * conj(h(d0)) on the MAC, then g by the divider,
-  // whose Q part runs while the next rank is read and multiplied.
+  // The ranked list is copied first, rank 0 into main_tap and main_value and
+  // ranks 1 to 31 into the coefficient ring as {h, delta}, so that the next
+  // estimate can replace the list while combining holds the MAC. Rank 0 then
+  // gives P0 (its own power on the MAC). Every other rank gives
+  // u = h(d_i) * conj(h(d0)) on the MAC, then g by the divider, whose Q part
+  // runs while the next rank is multiplied. Each g replaces its h in the ring.
   typedef enum logic [2:0] {
     COEFF_IDLE,
+    COEFF_COPY,
     COEFF_RANK,
     COEFF_MULTIPLY,
     COEFF_PRODUCT,
@@ -84,6 +89,9 @@ module spill_pass (
   logic [31:0]        tap_value;
   logic [8:0]         tap_delta;
   logic               tap_used;
+  logic               copy_read;
+  logic               copy_push;
+  logic [8:0]         copy_delta;
   logic [31:0]        tap_magnitude_q;
   logic               tap_negative_q;
   logic [31:0]        divide_magnitude;
@@ -114,6 +122,10 @@ module spill_pass (
 
   assign rank_rd_addr  = coeff_rank;
   assign rank_delta    = $signed({1'b0, rank_rd_index}) - $signed({1'b0, main_tap});
+  assign copy_read     = (coeff_state == COEFF_COPY) & (rank_wait == RANK_WAIT);
+  assign copy_push     = copy_read & (coeff_rank != 5'd0);
+  assign copy_delta    = (copy_push && rank_rd_valid && rank_delta > 11'sd0) ? rank_delta[8:0] : 9'd0;
+
   // One divider takes the I part and then the Q part of each rank. The
   // rank stays in its handoff step until the Q part starts, so the Q
   // magnitude is still held then.
@@ -131,39 +143,47 @@ module spill_pass (
       coeff_state        <= COEFF_IDLE;
       coeff_rank         <= 5'd0;
       rank_wait          <= 2'd0;
+      coeff_copied       <= 1'b0;
       coeff_done         <= 1'b0;
       coefficients_ready <= 1'b0;
       main_tap           <= 10'd0;
     end else begin
-      coeff_done <= 1'b0;
+      coeff_copied <= 1'b0;
+      coeff_done   <= 1'b0;
       case (coeff_state)
         COEFF_IDLE: begin
           if (coeff_start) begin
             coeff_rank         <= 5'd0;
             rank_wait          <= 2'd0;
             coefficients_ready <= 1'b0;
-            coeff_state        <= COEFF_RANK;
+            coeff_state        <= COEFF_COPY;
+          end
+        end
+
+        COEFF_COPY: begin
+          rank_wait <= rank_wait + 2'd1;
+          if (copy_read) begin
+            rank_wait  <= 2'd0;
+            coeff_rank <= coeff_rank + 5'd1;
+            if (coeff_rank == 5'd0) begin
+              main_tap <= rank_rd_index;
+              if (!rank_rd_valid) begin
+                coeff_copied <= 1'b1;
+                coeff_state  <= COEFF_FINISH;
+              end
+            end else if (coeff_rank == 5'(TAPS)) begin
+              coeff_rank   <= 5'd0;
+              coeff_copied <= 1'b1;
+              coeff_state  <= COEFF_MULTIPLY;
+            end
           end
         end
 
         COEFF_RANK: begin
-          rank_wait <= rank_wait + 2'd1;
-          if (rank_wait == RANK_WAIT) begin
-            rank_wait <= 2'd0;
-            if (coeff_rank == 5'd0) begin
-              main_tap <= rank_rd_index;
-              if (rank_rd_valid) begin
-                coeff_state <= COEFF_MULTIPLY;
-              end else begin
-                coeff_state <= COEFF_FINISH;
-              end
-            end else begin
-              if (rank_rd_valid && rank_delta > 11'sd0) begin
-                coeff_state <= COEFF_MULTIPLY;
-              end else begin
-                coeff_state <= COEFF_HANDOFF;
-              end
-            end
+          if (tap_used) begin
+            coeff_state <= COEFF_MULTIPLY;
+          end else begin
+            coeff_state <= COEFF_HANDOFF;
           end
         end
 
@@ -216,14 +236,8 @@ module spill_pass (
   end
 
   always_ff @(posedge clk_root) begin
-    if (coeff_state == COEFF_RANK && rank_wait == RANK_WAIT) begin
-      tap_value <= rank_rd_value;
-      tap_delta <= rank_delta[8:0];
-      tap_used  <= rank_rd_valid && rank_delta > 11'sd0;
-      if (coeff_rank == 5'd0) begin
-        main_value <= rank_rd_value;
-        tap_used   <= 1'b1;
-      end
+    if (copy_read && coeff_rank == 5'd0) begin
+      main_value <= rank_rd_value;
     end
 
     // Divider operand
@@ -285,16 +299,28 @@ module spill_pass (
   // ---- Coefficient ring ----
   // Entries {g_i, g_q, delta} in rank order 1..31. The spill walks the ring
   // head by rotation, so no wide read multiplexer is needed. An unused rank
-  // is stored with delta 0, which no block takes as live.
+  // is stored with delta 0, which no block takes as live, and its g fields
+  // hold whatever the rank port shows.
   localparam int ENTRY = 41;
 
   logic [TAPS*ENTRY-1:0] ring;
   logic                  ring_rotate;
   logic [ENTRY-1:0]      ring_head;
 
-  assign ring_push       = done_q | ((coeff_state == COEFF_HANDOFF) & ~tap_used & divider_idle);
-  assign ring_push_entry = done_q ? {quotient_i, quotient, divider_delta} : 41'd0;
+  assign ring_push       = done_q | ((coeff_state == COEFF_HANDOFF) & ~tap_used & divider_idle) | copy_push;
   assign ring_head       = ring[ENTRY-1:0];
+
+  assign ring_push_entry = done_q ? {quotient_i, quotient, divider_delta} : {rank_rd_value, copy_delta};
+
+  // Rank i's g is pushed when its Q part is done, which can come after rank
+  // i + 1 has started. While that Q part runs, rank i's h is still the head,
+  // so the current rank is the second entry.
+  logic [ENTRY-1:0] ring_rank;
+
+  assign ring_rank = divide_q ? ring[2*ENTRY-1:ENTRY] : ring_head;
+  assign tap_value = ring_rank[ENTRY-1:9];
+  assign tap_delta = ring_rank[8:0];
+  assign tap_used  = tap_delta != 9'd0;
 
   // The ring has its own clock gate in place of an enable multiplexer per bit.
   logic ring_clk;
@@ -317,6 +343,8 @@ module spill_pass (
     end else if (coeff_start && coeff_state == COEFF_IDLE) begin
       pushed_count <= 5'd0;
       max_delta    <= 9'd0;
+    end else if (coeff_copied) begin
+      pushed_count <= 5'd0;
     end else if (ring_push) begin
       pushed_count <= pushed_count + 5'd1;
       if (done_q && divider_delta > max_delta) begin
@@ -1013,8 +1041,10 @@ module spill_pass (
   logic        next_offer_clk;
   logic        offer_take;
   logic        coeff_multiply;
+  logic        main_step;
 
   assign coeff_multiply     = coeff_state == COEFF_MULTIPLY;
+  assign main_step          = coeff_rank == 5'd0;
   assign offer_room         = offer_count != 2'd2;
   assign offer_take         = mac_gnt & ~coeff_multiply & (offer_count != 2'd0);
 
@@ -1263,8 +1293,8 @@ module spill_pass (
   assign sample_q = offer_head.live ? 16'($signed(offer_head.sample[27:14])) : 16'd0;
 
   assign mac_req       = coeff_multiply | (offer_count != 2'd0);
-  assign mac_a_i       = coeff_multiply ? tap_value[15:0] : offer_head.g_i;
-  assign mac_a_q       = coeff_multiply ? tap_value[31:16] : offer_head.g_q;
+  assign mac_a_i       = coeff_multiply ? (main_step ? main_value[15:0] : tap_value[15:0]) : offer_head.g_i;
+  assign mac_a_q       = coeff_multiply ? (main_step ? main_value[31:16] : tap_value[31:16]) : offer_head.g_q;
   assign mac_b_i       = coeff_multiply ? main_value[15:0] : sample_i;
   assign mac_b_q       = coeff_multiply ? main_value[31:16] : sample_q;
   assign mac_conj_b    = coeff_multiply;

@@ -10,15 +10,18 @@ module tail_removal (
   input  logic        cfg_spill_enable,
 
   input  logic        restore_start,
+  input  logic        restore_branch,
   input  logic [1:0]  restore_mode,
   input  logic [12:0] restore_body_start,
   input  logic [12:0] restore_header_start,
   output logic        restore_done,
 
   input  logic        coeff_start,
+  output logic        coeff_copied,
   output logic        coeff_done,
   output logic [9:0]  main_tap,
   input  logic        spill_start,
+  input  logic        spill_branch,
   input  logic [1:0]  spill_mode,
   input  logic [12:0] spill_body_start,
   input  logic [12:0] spill_header_start,
@@ -46,6 +49,7 @@ module tail_removal (
   input  logic [55:0] p1_rdata,
   output logic [11:0] p1_addr,
   output logic        p2_req,
+  output logic        p2_branch,
   input  logic        p2_gnt,
   output logic [11:0] p2_addr,
   output logic [1:0]  p2_wmask,
@@ -162,6 +166,7 @@ module tail_removal (
     .half_phase         (phase[0]),
     .cfg_spill_enable   (cfg_spill_enable),
     .coeff_start        (coeff_start),
+    .coeff_copied       (coeff_copied),
     .coeff_done         (coeff_done),
     .main_tap           (main_tap),
     .spill_start        (spill_start),
@@ -203,13 +208,14 @@ module tail_removal (
 
   // ---- Write port ----
   // Restoration writes go first. An owner is held from request to grant so
-  // that the address stays stable.
+  // that the branch and address stay stable.
   logic p2_locked;
   logic p2_locked_spill;
   logic p2_spill;
 
   assign p2_spill          = p2_locked ? p2_locked_spill : ~restore_write_req;
   assign p2_req            = p2_spill ? spill_write_req  : restore_write_req;
+  assign p2_branch         = p2_spill ? spill_branch     : restore_branch;
   assign p2_addr           = p2_spill ? spill_write_addr : restore_write_addr;
   assign p2_wmask          = p2_spill ? spill_write_mask : restore_write_mask;
   assign p2_wdata          = p2_spill ? spill_write_data : restore_write_data;

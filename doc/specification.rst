@@ -754,25 +754,70 @@ CONTROL.combine_enable at 0 ignores ``fft_in`` and sends nothing.
 A header k+1 of a branch is the header of a header event whose branch already
 had a header event in the same lock. Work on frame k starts when both branches
 are locked in the same mode and header k+1 is complete in both. If the two
-branches are locked in different modes, no work starts and STATUS.mismatch is
-set. A start that arrives while frame work is busy is skipped and sets
-ERRORS.overrun. Frame work is busy from its start until the last response
-value has been sent.
+branches are locked in different modes, no work starts. A start that arrives
+while frame work is busy is skipped and sets ERRORS.overrun. Frame work is busy
+from its start until the last response value has been sent.
+
+STATUS.mismatch is formed from the same lock states and header tracker modes
+as the STATUS lock and mode fields. Every STATUS read therefore shows mismatch
+as 1 exactly when both lock bits are 1 and the two mode fields differ, whether
+or not a header k+1 is complete and whether or not frame work is busy.
 
 5.2 Order of work
 -----------------
 
-One frame controller runs the lanes and the complex MAC in the order below.
-Each step starts as soon as its resource is free and its inputs are ready.
+One frame controller runs the lanes, the restoration unit, the complex MAC and
+the sends in the order below. Each step starts as soon as its resource is free
+and its inputs are ready, and it waits for nothing else.
 
 * Lanes: first estimate A, rebuild A, first estimate B, rebuild B, second
-  estimate A (after spill pass A), second estimate B (after spill pass B).
-* Complex MAC: coefficients A and spill pass A (after ranking A), then
-  coefficients B and spill pass B. Combining pre-empts the MAC at any time.
-* Restoration of each branch follows its rebuild one round of results at a time, and
-  the spill pass of a block waits for the restoration of that block.
-* Sends: body A after restoration A, body B after restoration B and body A,
-  then response A and response B after both second estimates.
+  estimate A, second estimate B.
+* Restoration: A, then B.
+* Complex MAC: coefficients A and spill pass A, then coefficients B and spill
+  pass B. Combining pre-empts the MAC at any time.
+* Sends: body A, body B, response A, response B.
+
+The inputs that each step waits for, besides the previous step on its own
+resource, are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Waits for
+   * - First estimate B
+     - The copy of ranked list A by coefficients A
+   * - Rebuild B
+     - Restoration A finished
+   * - Second estimate A
+     - Spill pass A and restoration A finished
+   * - Second estimate B
+     - Spill pass B and restoration B finished
+   * - Restoration of a branch
+     - Starts with the rebuild of that branch and takes its results one round
+       at a time
+   * - Coefficients A
+     - Ranking A finished
+   * - Spill pass of a branch
+     - Coefficients of that branch finished and restoration of that branch
+       started. Block b is written back only after that restoration has read
+       header samples 16b..16b+15.
+   * - Coefficients B
+     - Spill pass A finished and ranking B finished
+   * - Body A, body B
+     - Restoration of that branch finished
+   * - Response A
+     - Both second estimates finished
+
+A coefficient run first copies the ranked list into the spill pass, in 32
+reads of 3 cycles that use no MAC cycle, and only then starts its products.
+The first estimate B replaces the ranked list, so it waits for that copy and
+not for the products. No lane step before the second estimates, no
+restoration and no body send waits for the complex MAC. A combining burst
+therefore delays spill pass A and the work after it, while rebuild B,
+restoration B and body B go on. Restoration B can then run at the same time as
+spill pass A (section 6.2).
 
 5.3 Cycle figures
 -----------------
@@ -821,8 +866,10 @@ pass A with a full combining burst, spill pass B and the second estimate B::
 This is 10,008 cycles (15%) below the budget of one PN420 frame, 67,200
 cycles, and the remainder covers the coefficient runs, pipeline fill and the
 word alignment of the spill reads on P0. The lanes alone are busy for
-4 x 8,176 + 2 x 8,192 = 49,088 cycles. PN420 and PN595 frames have 256 lags
-and 16 spill blocks, and their critical paths are 28,280 and 28,792 cycles.
+4 x 8,176 + 2 x 8,192 = 49,088 cycles. Before the second estimates the lanes
+wait for no MAC work, so a frame takes the longer of the two paths. PN420 and
+PN595 frames have 256 lags and 16 spill blocks, and their critical paths are
+28,280 and 28,792 cycles.
 
 The lane count changes only the lane work, as follows.
 
@@ -948,9 +995,7 @@ waits in a two-entry queue for its slot, at most 3 cycles. A macro's read data
 passes a four-way bank mux and is registered in the port's half-rate read
 register at the next clk_h edge.
 
-The passes use the ports as below. Passes of the same branch that share a port
-never overlap in time, except restoration and the spill pass on P2, which
-write different words (the start of body k and the start of header k+1).
+The passes use the ports as below.
 
 .. list-table::
    :header-rows: 1
@@ -986,6 +1031,26 @@ write different words (the start of body k and the start of header k+1).
      -
      -
      - 1 word per 16 clk_h
+
+Passes of the same branch that share a port never overlap in time, except
+restoration and the spill pass on P2, which write different words (the start
+of body k and the start of header k+1). Passes of different branches use
+different buffers and can overlap, as restoration B and spill pass A do. The
+spill pass reads on P0 of its own branch and the restoration on P1 of its own
+branch.
+
+tail_removal reaches P2 of both buffers through one write path, which carries
+the branch of each write with its word address, half mask and data. A write
+reaches only the buffer of its branch. The restoration and the spill pass
+share the path by the following rule:
+
+1. In a clk_root cycle in which the path holds no write and both have a write
+   waiting, the restoration write is taken.
+2. A write that has been taken holds the path, with its branch, address, mask
+   and data unchanged, until its buffer grants it in the TDM slot of its word.
+
+The two writers never address the same word, so the order between them does
+not change any value.
 
 6.3 Overwrite margin
 --------------------

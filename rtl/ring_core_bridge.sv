@@ -92,6 +92,7 @@ module ring_core_bridge (
   logic [2:0]  errors_pending;
   logic        status_level;
   logic        publish;
+  logic        refresh;
 
   assign error_pulses = {stat_lock_lost_b, stat_lock_lost_a, stat_overrun};
 
@@ -103,6 +104,7 @@ module ring_core_bridge (
   );
 
   assign publish = (status_level == status_toggle);
+  assign refresh = publish || !ring_running;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -110,7 +112,7 @@ module ring_core_bridge (
       errors_pending <= 3'b000;
     end else begin
       frames <= frames + 16'(stat_frame_done);
-      if (publish) begin
+      if (refresh) begin
         errors_pending <= 3'b000;
       end else begin
         errors_pending <= errors_pending | error_pulses;
@@ -121,9 +123,21 @@ module ring_core_bridge (
   // ---- Status snapshot ----
   // A new snapshot is taken once the ring has copied the last one, so the bus
   // is stable while the ring samples it.
+  // While the ring is in reset the bus follows the core without a toggle, so
+  // that the first copy after the reset is recent, and events are dropped
+  // because the ring reset clears ERRORS. The bus stops within three clk_root
+  // cycles of the ring's release, two clk_ring cycles before the ring can
+  // first copy it.
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      status_toggle          <= 1'b0;
+      status_toggle <= 1'b0;
+    end else if (publish) begin
+      status_toggle <= ~status_toggle;
+    end
+  end
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
       status_flags           <= '0;
       status_errors          <= '0;
       status_frames          <= '0;
@@ -133,8 +147,7 @@ module ring_core_bridge (
       status_estimate_rounds <= '0;
       status_main_tap_a      <= '0;
       status_main_tap_b      <= '0;
-    end else if (publish) begin
-      status_toggle          <= ~status_toggle;
+    end else if (refresh) begin
       status_flags           <= {stat_mismatch, stat_busy, stat_mode_b, stat_mode_a, stat_lock_b, stat_lock_a};
       status_errors          <= errors_pending | error_pulses;
       status_frames          <= frames;

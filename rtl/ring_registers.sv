@@ -206,17 +206,21 @@ module ring_registers (
   // values is queued by either reset, so the core settles to what a read
   // returns.
   logic config_level;
+  logic config_level_n;
   logic config_dirty;
   logic config_launch;
   logic config_write;
 
+  // The acknowledge crosses inverted, so that it reads as outstanding while
+  // the ring is in reset and no launch can happen then.
   sync_cell config_ack_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_n),
-    .d     (config_seen),
-    .q     (config_level)
+    .d     (~config_seen),
+    .q     (config_level_n)
   );
 
+  assign config_level  = ~config_level_n;
   assign config_write  = write && ((address == CONTROL) || (address == THRESHOLD));
   assign config_launch = config_dirty && (config_level == config_toggle);
 
@@ -224,13 +228,20 @@ module ring_registers (
     if (!rst_ring_n) begin
       config_dirty  <= 1'b1;
       config_toggle <= 1'b0;
-      config_bus    <= {THRESHOLD_RESET, CONTROL_RESET};
     end else begin
       config_dirty <= config_write || core_in_reset || (config_dirty && !config_launch);
       if (config_launch) begin
         config_toggle <= ~config_toggle;
-        config_bus    <= {threshold, control};
       end
+    end
+  end
+
+  // config_bus has no reset. A ring reset just after a launch would otherwise
+  // change it under the core's load, which the ring reset stops through a
+  // different flop, so the core could take a value that was never written.
+  always_ff @(posedge clk_ring) begin
+    if (config_launch) begin
+      config_bus <= {threshold, control};
     end
   end
 

@@ -422,7 +422,12 @@ STATUS lock bits are 1 while the branch is in LOCK, and a mode field is
 meaningful while its lock bit is 1. Frame busy is 1 while frame work is busy
 (Bight-SYNC Block Specification, section 5.1), and mismatch is 1 while both
 branches are locked in different modes. ERRORS bits are set by the events of
-sections 4.2 and 5.1 of that document and cleared by writing 1. A frame is
+sections 4.2 and 5.1 of that document and cleared by writing 1. An event sets
+its bit within 14 clk_ring cycles of the clk_q_out edge that captures the
+sample at which it occurs (sample e + 1 for lock lost, and for overrun the last
+sample of header k+1 in the later branch). A ring reset clears ERRORS. Every
+event whose sample is captured on or after the first accepting edge after the
+ring reset sets its bit, and an earlier one may be lost. A frame is
 completed, and FRAMES counts it, when its last response value has been sent.
 The figures in 0x08 to 0x0B are defined in section 5.4 of that document.
 
@@ -434,18 +439,22 @@ the core through a toggle handshake with two-stage synchronizers, and the core
 applies a written value within 8 clk_ring cycles of its write acknowledge.
 After either reset ends, the core takes the current CONTROL and THRESHOLD
 values within 8 clk_ring cycles, so the configuration in use always settles to
-the value that a read returns. While the ring is in reset the core keeps its
-last configuration.
+the value that a read returns. Until then the configuration in use may be the
+reset values or any value that CONTROL and THRESHOLD held before or during the
+reset. While the ring is in reset the core keeps its last configuration.
 
 The core publishes its status to the ring domain continuously as a snapshot
 with a toggle handshake, and a read returns the last snapshot, at most 16
-clk_ring cycles old. FRAME_CYCLES_LO and FRAME_CYCLES_HI are not latched
-together. Software reads HI, LO and HI again, and repeats when the two HI
-values differ.
+clk_ring cycles old. After a ring reset, status registers read 0 until the
+first snapshot, which arrives within 16 clk_ring cycles of the first accepting
+edge. STATUS bit 8 shows a core reset throughout. FRAME_CYCLES_LO and
+FRAME_CYCLES_HI are not latched together. Software reads HI, LO and HI again,
+and repeats when the two HI values differ.
 
 A changed configuration field takes effect as follows. enable at 0 sends both
 branches to SEARCH without setting the lock-lost bits, and a frame already
-started runs to its end. THRESHOLD applies from the next comparison.
+started runs to its end. Whether a header event already emitted still gives
+its CFO is free. THRESHOLD applies from the next comparison.
 spill_enable is read when a spill pass starts. combine_enable applies to each
 carrier as it is sampled.
 
@@ -505,8 +514,11 @@ the same values.
        core keeps its last configuration until the ring reset ends and then
        takes the reset values.
    * - Either reset in any cycle of a transfer between clk_ring and the core
-     - The receiving side holds the complete old or the complete new value,
-       never a mix.
+     - Apart from the values that the reset itself gives (the rows above and
+       section 3.2), the receiving side holds the complete old or the complete
+       new value, never a mix. A ring reset just after a CONTROL or THRESHOLD
+       write leaves the core with the configuration from before the write or
+       with the written one.
    * - A transfer at a port in the first cycle after a reset ends
      - The first accepting edge of Bight-SYNC Block Specification, section
        2.4, applies. A transfer before that edge is ignored, and one on it is

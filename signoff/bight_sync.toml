@@ -128,12 +128,12 @@ scheme = "qualified"
 from   = ["ring.bridge.status_errors", "ring.bridge.status_main_tap_a", "ring.bridge.status_main_tap_b", "ring.bridge.status_frames",
           "ring.bridge.status_frame_cycles", "ring.bridge.status_flags", "ring.bridge.status_estimate_rounds",
           "ring.bridge.status_estimate_cycles", "ring.bridge.status_cfo"]
-reason = "status words are held from the status toggle until the ring domain loads them on the synchronized toggle"
+reason = "status words are held from the status toggle until the ring domain loads them on the synchronized toggle. While the ring is in reset they follow the core, and they stop within three clk_root cycles of its release, two clk_ring cycles before the ring first loads them"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["ring.registers.config_bus"]
-reason = "the configuration word is held from the config toggle until the core loads it on the synchronized toggle"
+reason = "the configuration word is held from the config toggle until the core loads it on the synchronized toggle. It has no reset, and no launch happens while the ring is in reset, so a ring reset cannot change it under a load"
 
 [[crossing]]
 scheme = "reset"

@@ -418,8 +418,8 @@ nothing and is acknowledged with the value that a read would return.
      - 0x0000
      - [9:0] main tap d0 of branch B
 
-STATUS lock bits are 1 while the branch is in LOCK, and a mode field is
-meaningful while its lock bit is 1. Frame busy is 1 while frame work is busy
+STATUS lock bits are 1 while the branch is in LOCK, and a mode field shows
+the branch's header mode while its lock bit is 1 and reads 0 otherwise. Frame busy is 1 while frame work is busy
 (Bight-SYNC Block Specification, section 5.1), and mismatch is 1 while both
 branches are locked in different modes. ERRORS bits are set by the events of
 sections 4.2 and 5.1 of that document and cleared by writing 1. An event sets

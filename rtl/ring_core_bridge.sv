@@ -148,7 +148,7 @@ module ring_core_bridge (
       status_main_tap_a      <= '0;
       status_main_tap_b      <= '0;
     end else if (refresh) begin
-      status_flags           <= {stat_mismatch, stat_busy, stat_mode_b, stat_mode_a, stat_lock_b, stat_lock_a};
+      status_flags           <= {stat_mismatch, stat_busy, stat_mode_b & {2{stat_lock_b}}, stat_mode_a & {2{stat_lock_a}}, stat_lock_b, stat_lock_a};
       status_errors          <= errors_pending | error_pulses;
       status_frames          <= frames;
       status_cfo             <= stat_cfo;

@@ -1137,11 +1137,45 @@ not change any value.
 
 At PN945 body k and header k+1 occupy 4,725 of the 8,192 samples, so 3,467
 further samples, 55,472 clk_root cycles, arrive after the frame start before
-the next write reaches the first sample of body k. Body k is therefore fully
-read (restoration, spill reads and the body send) within 55,472 cycles of the
-frame start. At the bounds of section 5.3 the last read of body k is the end
-of spill pass B at 49,016 cycles (50,549 at 28 lanes). PN420 and PN595 leave
-3,992 and 3,817 samples of margin.
+the next write reaches the first sample of body k. PN420 and PN595 leave
+3,992 and 3,817 samples (63,872 and 61,072 cycles). Body k of each branch is
+fully read (restoration, spill reads and the body send) before its margin
+ends. The frame start is set by the later branch, so the earlier branch loses
+as many samples of margin as its header k+1 leads.
+
+The last read of body k is the end of its branch's spill pass. At the bounds
+of section 5.3 and 28 lanes, the worst of 28 to 40, spill pass B ends at the
+cycles below, and spill pass A ends one spill pass earlier. The bounds leave
+out the coefficient runs and pipeline fill, so 1,200 cycles are added for
+them (the measured frame of run r27 lay 1,123 cycles above its bound). Branch
+B's margin is the smaller, and the spare cycles give the lead in samples of 16
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Margin (cycles)
+     - End of spill pass B, with 1,200
+     - Spare cycles
+     - Largest lead N (samples)
+   * - PN420
+     - 63,872
+     - 27,950
+     - 35,922
+     - 2,245
+   * - PN595
+     - 61,072
+     - 28,230
+     - 32,842
+     - 2,052
+   * - PN945
+     - 55,472
+     - 51,749
+     - 3,723
+     - 232
+
+Header k+1 of one branch may lead the other's by at most N samples.
 
 7. Physical design
 ==================

@@ -186,14 +186,19 @@ argument.
      - PN945 frames with 32 isolated strongest taps and one full combining
        burst inside the frame, branch B four samples behind branch A,
        reporting frame_cycles, estimate_cycles, estimate_rounds and the lane
-       count
+       count, and in every case run body B judged to start right after body A
+       or once the lanes have done both branches' first estimates and rebuilds
    * - pn420
      - PN420 frames, channel, timing and CFO against the model
    * - slip
      - PN420 frames with timing corrections of +1 on branch A and -1 on
-       branch B at one header, with the spill pass on
+       branch B at one header, with the spill pass on, then a PN945 stream
+       whose first sample is chip 600 of a header, judged by the CFO latency
+       and value against the transmitted headers
    * - pn595
-     - PN595 frames, CFO at 1,728 Hz
+     - PN595 frames, CFO at 1,728 Hz, then one clean path on branch A and a
+       noiseless five-echo channel on branch B, with bodies and responses
+       judged in dB against the transmitted frames
    * - restore
      - Channel longer than the spill window, tail removal and restoration,
        with the input ending two samples after the last header sample
@@ -204,11 +209,16 @@ argument.
    * - reset_both
      - Both resets together from a random state, at their minimum lengths
    * - reset_crossing
-     - Each reset in every cycle of a transfer between clk_ring and the core
+     - Each reset in every cycle of a transfer between clk_ring and the core,
+       and sixteen ring resets stepped one root cycle apart around a CONTROL
+       launch, with combining probed during each
    * - first_access
      - A transfer at every port in the first cycle after each reset ends
    * - ring
-     - Every register, ring forwarding and the ERRORS set-wins case
+     - Every register, ring forwarding and the ERRORS set-wins case, the
+       estimate figures read back to back in the first two frames, reads on
+       every edge after two ring resets, and STATUS with branch A locked in
+       PN420 and branch B in PN945
    * - clocks
      - Divider sequence, common rising edges after reset, no runt pulses
 

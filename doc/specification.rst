@@ -754,11 +754,22 @@ the rebuilt signal. This removes header k's tail and header k+1's own signal,
 and it adds back the body's spill into header k+1, so the body becomes cyclic
 as the transform requires::
 
-   y(n) = sat14(x(hs_k + H + n) + x(hs_{k+1} + n) - t(n))     n = 0..Dv-2
+   y(n) = sat14(x(hs_k + H + n) + x(hs_{k+1} + n) - t(n))     n = 0..S
    x(hs_k + H + n) = y(n)
 
-Restoration uses the first estimate and must read each header sample before
-the spill pass changes it.
+   S      = min(Dv - 2, d_last)
+   d_last = the largest d < D with mag(d) >= F
+
+Body samples n = S+1..Dv-2 are left as received. Beyond the last path of the
+channel the body as received is already its cyclic convolution with the
+channel, and header k+1 less its own rebuilt signal is zero, so restoring
+these samples could only add the error of the estimate. F = 0 in PN420 and
+PN945 gives d_last = D - 1, so S = Dv - 2 there. In PN595 the main tap is
+always kept, so d_last >= d0. The rebuild finds d_last in its first round,
+before any result reaches the restoration.
+
+Restoration uses the first estimate and reads header samples 0..Dv-2 whatever
+S is, and it must read each header sample before the spill pass changes it.
 
 4.7 Spill pass
 --------------

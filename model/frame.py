@@ -25,6 +25,7 @@ class BranchWork:
     first_estimate: tuple = None
     ranked: list = field(default_factory=list)
     floor: int = 0
+    last_lag: int = 0
     main_tap: int = 0
     coefficients: list = field(default_factory=list)
     tail: tuple = None
@@ -118,8 +119,14 @@ def rebuild(taps_i, taps_q, mode):
     return tail_i, tail_q
 
 
-def restore(buffer_i, buffer_q, mode, body_start, header_start, tail):
-    count = mode.valid_taps - 1
+# Samples past the last kept lag are left as received. Beyond the channel's last path the body is
+# already cyclic, so restoring them could only add the estimate's error.
+def last_kept(taps_i, taps_q, floor):
+    return int(np.flatnonzero(magnitudes(taps_i, taps_q) >= floor)[-1])
+
+
+def restore(buffer_i, buffer_q, mode, body_start, header_start, tail, last_lag):
+    count = min(mode.valid_taps - 1, last_lag + 1)
     body = body_start + np.arange(count)
     header = header_start + np.arange(count)
     restored_i = sat14(buffer_i[body] + buffer_i[header] - tail[0][:count])
@@ -172,7 +179,8 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
 
     # Tail rebuild and restoration
     work.tail = rebuild(*kept, mode)
-    restore(buffer_i, buffer_q, mode, work.body_start, header_start, work.tail)
+    work.last_lag = last_kept(*work.first_estimate, work.floor)
+    restore(buffer_i, buffer_q, mode, work.body_start, header_start, work.tail, work.last_lag)
     body = work.body_start + np.arange(BODY_LENGTH)
     work.body = (buffer_i[body].copy(), buffer_q[body].copy())
 

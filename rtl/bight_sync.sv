@@ -368,6 +368,7 @@ module bight_sync #(
   logic [9:0]  res_index;
   logic [15:0] res_i;
   logic [15:0] res_q;
+  logic [9:0]  res_last_lag;
   logic        resp_rd_en;
   logic        resp_rd_branch;
   logic [8:0]  resp_rd_addr;
@@ -402,6 +403,7 @@ module bight_sync #(
     .res_index       (res_index),
     .res_i           (res_i),
     .res_q           (res_q),
+    .res_last_lag    (res_last_lag),
     .resp_rd_en      (resp_rd_en),
     .resp_rd_branch  (resp_rd_branch),
     .resp_rd_addr    (resp_rd_addr),
@@ -613,6 +615,7 @@ module bight_sync #(
     .res_index            (res_index),
     .res_i                (res_i),
     .res_q                (res_q),
+    .res_last_lag         (res_last_lag),
     .rank_rd_addr         (rank_rd_addr),
     .rank_rd_valid        (rank_rd_valid),
     .rank_rd_index        (rank_rd_index),

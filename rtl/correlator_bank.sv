@@ -33,6 +33,7 @@ module correlator_bank #(
   output logic [9:0]  res_index,
   output logic [15:0] res_i,
   output logic [15:0] res_q,
+  output logic [9:0]  res_last_lag,
 
   // response send
   input  logic        resp_rd_en,
@@ -569,6 +570,28 @@ module correlator_bank #(
 
   always_ff @(posedge tap_clock) begin
     tap_kept <= above_floor ? tap_data : 32'd0;
+  end
+
+  // ---- Last kept lag ----
+
+  // A rebuild reads its taps from D - 1 down, so the first tap above the
+  // floor is the last kept lag. The main tap is always kept, so the count
+  // settles within the first round and before its results leave the lanes.
+  logic lag_found;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      lag_found    <= 1'b0;
+      res_last_lag <= 10'd0;
+    end else if (start && start_rebuild) begin
+      lag_found    <= 1'b0;
+      res_last_lag <= tap_count(cmd_mode) - 10'd1;
+    end else if (tap_pipe[1] && !lag_found) begin
+      if (above_floor)
+        lag_found <= 1'b1;
+      else
+        res_last_lag <= res_last_lag - 10'd1;
+    end
   end
 
   // First estimates are stored whole, since their floor is known only after

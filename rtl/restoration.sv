@@ -20,6 +20,7 @@ module restoration (
   input  logic [9:0]  res_index,
   input  logic [15:0] res_i,
   input  logic [15:0] res_q,
+  input  logic [9:0]  res_last_lag,
 
   output logic        p1_req,
   input  logic        p1_gnt,
@@ -38,8 +39,9 @@ module restoration (
   localparam int HEADER = 1;
 
   // ---- Mode limits ----
-  // Samples n = 0 .. last_sample are restored. The rebuild sends D results,
-  // and every one is taken, the ones past last_sample being dropped.
+  // Samples n = 0 .. last_sample are read, and those up to the last kept lag
+  // of the rebuild are also written. The rebuild sends D results, and every
+  // one is taken, the ones past last_sample being dropped.
   logic [9:0] last_sample;
   logic [9:0] last_result;
   logic [8:0] pair_count;
@@ -274,19 +276,23 @@ module restoration (
   logic        stage_move;
   logic        result_used;
   logic        result_take;
+  logic        result_written;
+  logic        write_take;
   logic [12:0] target_index;
 
-  assign body_sample   = queue_half[BODY]   ? queue_word[BODY][0][55:28]   : queue_word[BODY][0][27:0];
-  assign header_sample = queue_half[HEADER] ? queue_word[HEADER][0][55:28] : queue_word[HEADER][0][27:0];
-  assign samples_ready = (queue_count[BODY] != 2'd0) & (queue_count[HEADER] != 2'd0);
-  assign write_free    = ~write_req | write_gnt;
-  assign stage_move    = stage_valid & write_free;
-  assign stage_free    = ~stage_valid | write_free;
-  assign result_used   = res_index <= last_sample;
-  assign res_ready     = busy & ~results_done & (~result_used | (samples_ready & stage_free));
-  assign result_take   = res_valid & res_ready;
-  assign consume       = result_take & result_used;
-  assign target_index  = body_index + {3'd0, sample_index};
+  assign body_sample    = queue_half[BODY]   ? queue_word[BODY][0][55:28]   : queue_word[BODY][0][27:0];
+  assign header_sample  = queue_half[HEADER] ? queue_word[HEADER][0][55:28] : queue_word[HEADER][0][27:0];
+  assign samples_ready  = (queue_count[BODY] != 2'd0) & (queue_count[HEADER] != 2'd0);
+  assign write_free     = ~write_req | write_gnt;
+  assign stage_move     = stage_valid & write_free;
+  assign stage_free     = ~stage_valid | write_free;
+  assign result_used    = res_index <= last_sample;
+  assign result_written = res_index <= res_last_lag;
+  assign res_ready      = busy & ~results_done & (~result_used | (samples_ready & stage_free));
+  assign result_take    = res_valid & res_ready;
+  assign consume        = result_take & result_used;
+  assign write_take     = consume & result_written;
+  assign target_index   = body_index + {3'd0, sample_index};
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -307,7 +313,7 @@ module restoration (
         end
       end
 
-      if (consume) begin
+      if (write_take) begin
         stage_valid <= 1'b1;
       end else if (stage_move) begin
         stage_valid <= 1'b0;
@@ -329,7 +335,7 @@ module restoration (
   logic [27:0] write_sample;
 
   always_ff @(posedge clk_root) begin
-    if (consume) begin
+    if (write_take) begin
       stage_pair_i <= pair_part(body_sample[13:0], header_sample[13:0]);
       stage_pair_q <= pair_part(body_sample[27:14], header_sample[27:14]);
       stage_tail_i <= res_i;

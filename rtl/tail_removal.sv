@@ -32,6 +32,7 @@ module tail_removal (
   input  logic [9:0]  res_index,
   input  logic [15:0] res_i,
   input  logic [15:0] res_q,
+  input  logic [9:0]  res_last_lag,
 
   output logic [4:0]  rank_rd_addr,
   input  logic        rank_rd_valid,
@@ -102,6 +103,7 @@ module tail_removal (
     .res_index    (res_index),
     .res_i        (res_i),
     .res_q        (res_q),
+    .res_last_lag (res_last_lag),
     .p1_req       (p1_req),
     .p1_gnt       (p1_gnt),
     .p1_rvalid    (p1_rvalid),

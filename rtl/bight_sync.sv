@@ -368,7 +368,7 @@ module bight_sync #(
   logic [9:0]  res_index;
   logic [15:0] res_i;
   logic [15:0] res_q;
-  logic [9:0]  res_last_lag;
+  logic [8:0]  res_last_lag;
   logic        resp_rd_en;
   logic        resp_rd_branch;
   logic [8:0]  resp_rd_addr;

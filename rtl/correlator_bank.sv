@@ -33,7 +33,7 @@ module correlator_bank #(
   output logic [9:0]  res_index,
   output logic [15:0] res_i,
   output logic [15:0] res_q,
-  output logic [9:0]  res_last_lag,
+  output logic [8:0]  res_last_lag,
 
   // response send
   input  logic        resp_rd_en,
@@ -582,15 +582,15 @@ module correlator_bank #(
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       lag_found    <= 1'b0;
-      res_last_lag <= 10'd0;
+      res_last_lag <= 9'd0;
     end else if (start && start_rebuild) begin
       lag_found    <= 1'b0;
-      res_last_lag <= tap_count(cmd_mode) - 10'd1;
+      res_last_lag <= 9'(tap_count(cmd_mode) - 10'd1);
     end else if (tap_pipe[1] && !lag_found) begin
       if (above_floor)
         lag_found <= 1'b1;
       else
-        res_last_lag <= res_last_lag - 10'd1;
+        res_last_lag <= res_last_lag - 9'd1;
     end
   end
 

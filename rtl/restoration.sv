@@ -20,7 +20,7 @@ module restoration (
   input  logic [9:0]  res_index,
   input  logic [15:0] res_i,
   input  logic [15:0] res_q,
-  input  logic [9:0]  res_last_lag,
+  input  logic [8:0]  res_last_lag,
 
   output logic        p1_req,
   input  logic        p1_gnt,
@@ -287,7 +287,7 @@ module restoration (
   assign stage_move     = stage_valid & write_free;
   assign stage_free     = ~stage_valid | write_free;
   assign result_used    = res_index <= last_sample;
-  assign result_written = res_index <= res_last_lag;
+  assign result_written = res_index <= {1'b0, res_last_lag};
   assign res_ready      = busy & ~results_done & (~result_used | (samples_ready & stage_free));
   assign result_take    = res_valid & res_ready;
   assign consume        = result_take & result_used;

@@ -32,7 +32,7 @@ module tail_removal (
   input  logic [9:0]  res_index,
   input  logic [15:0] res_i,
   input  logic [15:0] res_q,
-  input  logic [9:0]  res_last_lag,
+  input  logic [8:0]  res_last_lag,
 
   output logic [4:0]  rank_rd_addr,
   input  logic        rank_rd_valid,

@@ -722,13 +722,14 @@ sidelobes of a lone path are its own tap times a real factor, so their mag
 ratio to the main tap is exactly that factor. The floor has the following
 limits in PN595.
 
-* An echo with mag(d) below F is not resolved, so the part of headers k and
-  k+1 that it carries stays in the restored body and it is missing from the
-  response. mag depends on the phase of a tap, so echoes between 0.18 and
-  0.35 of the main path's amplitude are resolved or not by their phase.
-* A resolved path keeps the sidelobes of the other paths, up to 0.14 of each.
-  With several strong echoes the restored body and the response come to
-  about 20 dB from the ideal and no closer.
+* An echo with mag(d) below F is not resolved, so it is missing from the
+  response, and the part of headers k and k+1 that it carries stays in the
+  restored samples 0..S of section 4.6. mag depends on the phase of a tap,
+  so echoes between 0.18 and 0.35 of the main path's amplitude are resolved
+  or not by their phase.
+* A resolved path keeps the sidelobes of the other paths, up to 0.14 of each,
+  so with several strong echoes the response comes to about 20 dB from the
+  channel and no closer.
 * Sidelobes of several paths that add up to F or more are kept as taps.
 
 4.6 Tail rebuild and restoration

@@ -324,6 +324,8 @@ module correlator_bank #(
   // ---- Lane groups ----
 
   logic [31:0] tap_data;
+  logic [31:0] tap_word;
+  logic        tap_above;
   logic [31:0] tap_kept;
   logic        shift;
   logic [21:0] chain_i [GROUPS+1];
@@ -557,8 +559,9 @@ module correlator_bank #(
   assign floor_word  = pass_rebuild ? tap_data : {out_q, out_i};
   assign above_floor = floor_magnitude >= {2'b00, branch_floor[pass_branch]};
 
-  // The rebuild takes its taps from this register and not from the memory
-  // read register, so the floor compare does not lengthen the broadcast path.
+  // The tap word and its floor decision are registered apart and the clear is
+  // applied after them. The memory read, the magnitude and the compare fill a
+  // clk_root cycle, and the broadcast from these registers has slack to spare.
   logic tap_clock;
 
   clock_gate u_tap_gate (
@@ -569,8 +572,11 @@ module correlator_bank #(
   );
 
   always_ff @(posedge tap_clock) begin
-    tap_kept <= above_floor ? tap_data : 32'd0;
+    tap_word  <= tap_data;
+    tap_above <= above_floor;
   end
+
+  assign tap_kept = tap_word & {32{tap_above}};
 
   // ---- Last kept lag ----
 

@@ -224,7 +224,9 @@ release.
 - 24 of 30 drawn mutants are caught against a bar of 26. The draw and the
   survivors are those of release 1.1, and the survivors are given with their
   reasons in the pending list.
-- The release run has not been run on this record.
+- The release run has not been run on this record. Run r27's build folder,
+  which held the database, was lost with its machine before the run, and no
+  rebuild of commit c41b126 was made.
 - Shift-mode hold at the fast corner is 0.024 ns, under the ECO's reserve,
   and why the ECO's repair of that endpoint did not hold was not found.
 - The power figure comes from a simulation without cell delays, so glitch
@@ -233,3 +235,39 @@ release.
 
 The neighbours must be balanced to the measured clock latencies of Bight-SYNC
 Integration Notes, section 4.
+
+8. Errata
+=========
+
+The defects below were found in the RTL of this release after it was made.
+Each is mended in the specification, the reference model and the RTL of the
+next layout run, and the testbench has a check that fails on this release's
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Defect
+     - Effect in release 1.2
+   * - PN595 channel estimate
+     - The linear estimate carries the partial-correlation sidelobes of
+       m1023 at every lag, so restoration writes them into body samples 0 to
+       254 (a body 9.2 dB from the transmitted one on a clean path) and the
+       response carries them.
+   * - PN945 and PN420 search
+     - A search that starts after a header's peak locks on the repeated part
+       of the header, 511 (PN945) or 255 (PN420) samples late, and stays
+       there.
+   * - Body B behind spill pass A
+     - Rebuild B, restoration B and body B wait for spill pass A, so a
+       combining burst delays body B and a long one lets the buffer
+       overwrite it before it is sent.
+   * - STATUS.mismatch and the estimate figures
+     - mismatch changes only at a frame start, and ESTIMATE_CYCLES and
+       ESTIMATE_ROUNDS show running counts during an estimate.
+   * - Ring reset
+     - Reads after a ring reset can return the snapshot from before it, and
+       a ring reset just after a configuration launch can load a
+       configuration that was never written.
+

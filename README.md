@@ -99,7 +99,7 @@ from a clone of the commit that holds that record, on the closing run's database
 |---|---|---|---|---|---|
 | 1.0 | 7a6d60c | r19, commit 73ccbc5 | SIGNOFF FAIL, 26 passed (electrical failed, slack and mutants open) | SIGNOFF FAIL, 28 passed (slack, mutants), on commit c31ab8b | `doc/release_1.0.rst` |
 | 1.1 | 0fde66f | r26, commit b445140 | SIGNOFF OPEN, 28 passed (mutants open) | SIGNOFF FAIL, 28 passed (mutants, record compared with run r24's), on commit b445140 | `doc/release_1.1.rst` |
-| 1.2 | d9407b2 | r27, commit c41b126 | SIGNOFF OPEN, 28 passed (mutants open) | not run yet; to run from a clone of d9407b2, which holds the record | `doc/release_1.2.rst` |
+| 1.2 | d9407b2 | r27, commit c41b126 | SIGNOFF OPEN, 28 passed (mutants open) | not run: run r27's database was lost with its machine before the release run, and a rebuild of c41b126 (about 2.8 h of flow and 3.5 h of sign-off) was not made, since that RTL has the defects of `doc/release_1.2.rst`, section 8 | `doc/release_1.2.rst` |
 
 ## RTL freeze
 

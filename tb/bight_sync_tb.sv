@@ -462,10 +462,12 @@ module bight_sync_tb;
     int position;
     int misses;
     int lock_run;
-    int best;
     int best_age;
     int expected;
     int events;
+    int chosen;
+    int period;
+    int position_metric;
 
     chips = m_sequence(255);
     reference[MODE_PN420] = chips[254:0];
@@ -486,6 +488,7 @@ module bight_sync_tb;
       misses   = 0;
       lock_run = 0;
       events   = 0;
+      position_metric = 0;
 
       for (int n = 0; n < count; n++) begin
         window_i = {sample_sign(branch, 1'b0, n), window_i[254:1]};
@@ -497,22 +500,38 @@ module bight_sync_tb;
                          magnitude(255 - 2 * $countones(reference[m] ^ window_q));
         end
 
+        // Mode that SEARCH would choose at this sample
+        chosen = -1;
+        for (int m = 0; m < 3; m++)
+          if (metric[m][0] >= threshold && (chosen < 0 || metric[m][0] > metric[chosen][0]))
+            chosen = m;
+
         // Search, confirm, lock
+        period   = (mode == MODE_PN420) ? 255 : (mode == MODE_PN945) ? 511 : 0;
+        expected = position + frame_length(mode);
         case (state)
           0: begin
-            best = -1;
-            for (int m = 0; m < 3; m++)
-              if (metric[m][0] >= threshold && (best < 0 || metric[m][0] > metric[best][0]))
-                best = m;
-            if (best >= 0) begin
-              mode     = best;
+            if (chosen >= 0) begin
+              mode     = chosen;
               position = n;
+              position_metric = metric[chosen][0];
               state    = 1;
             end
           end
           default: begin
-            expected = position + frame_length(mode);
-            if (n == expected + 1) begin
+            // Confirm looks at pos + P and pos + F - P. PN945 moves without the comparison with
+            // M(pos) because the carrier phase can lift its partial peak above the true one.
+            if (state == 1 && mode == MODE_PN420 && n == position + period) begin
+              if (chosen == mode && metric[mode][0] > position_metric) begin
+                position = n;
+                position_metric = metric[mode][0];
+              end
+            end else if (state == 1 && period > 0 && n == expected - period) begin
+              if (chosen == mode && (mode == MODE_PN945 || metric[mode][0] > position_metric)) begin
+                position = n;
+                position_metric = metric[mode][0];
+              end
+            end else if (n == expected + 1) begin
               best_age = 2;
               for (int age = 1; age >= 0; age--)
                 if (metric[mode][age] > metric[mode][best_age])

@@ -376,6 +376,16 @@ module bight_sync_tb;
       mismatch($sformatf("case %s gives the threshold %0d", name, case_threshold));
       finish_run();
     end
+    cross_check_cfo(name);
+    $display("case %s: %0d samples, %0d carriers from sample %0d, mode %0d, %0d values out, %0d frames",
+             name, sample_count, carrier_count, burst_sample, case_mode, case_fft_count, case_frames);
+    $display("reference search: %0d and %0d header events, %0d frame windows, the last opening at sample %0d",
+             reference_event_count[0], reference_event_count[1], frame_window_count,
+             (frame_window_count > 0) ? frame_window_sample[frame_window_count - 1] : -1);
+  endtask
+
+  // The case's CFO values against the bench's own search and CFO reference
+  task automatic cross_check_cfo(input string name);
     reference_search(sample_count, case_threshold);
     reference_cfo_events(sample_count);
     if (cfo_event_count != case_cfo_count)
@@ -383,11 +393,6 @@ module bight_sync_tb;
     for (int k = 0; k < cfo_event_count && k < case_cfo_count; k++)
       if (cfo_event_value[k] !== case_cfo[k])
         mismatch($sformatf("case %s expects CFO %0d as %h, the bench's reference gives %h", name, k, case_cfo[k], cfo_event_value[k]));
-    $display("case %s: %0d samples, %0d carriers from sample %0d, mode %0d, %0d values out, %0d frames",
-             name, sample_count, carrier_count, burst_sample, case_mode, case_fft_count, case_frames);
-    $display("reference search: %0d and %0d header events, %0d frame windows, the last opening at sample %0d",
-             reference_event_count[0], reference_event_count[1], frame_window_count,
-             (frame_window_count > 0) ? frame_window_sample[frame_window_count - 1] : -1);
   endtask
 
   function automatic logic [11:0] noise_value();
@@ -1668,6 +1673,8 @@ module bight_sync_tb;
     $readmemh({folder, "info.hex"}, case_info);
     $readmemh({folder, "transmit.hex"}, truth_words);
     sample_count       = case_info[0];
+    case_cfo_count     = case_info[4];
+    case_threshold     = case_info[12];
     truth_mode         = truth_words[0];
     truth_cfo          = $signed(truth_words[1]);
     truth_header_count = truth_words[2];
@@ -1675,7 +1682,7 @@ module bight_sync_tb;
     truth_path_count[0] = truth_words[4];
     truth_path_count[1] = truth_words[5];
     if (sample_count > SCRATCH_BASE || truth_header_count > TRUTH_HEADERS || truth_body_count > TRUTH_BODIES ||
-        truth_path_count[0] > TRUTH_PATHS || truth_path_count[1] > TRUTH_PATHS) begin
+        truth_path_count[0] > TRUTH_PATHS || truth_path_count[1] > TRUTH_PATHS || case_cfo_count > EVENT_DEPTH) begin
       mismatch($sformatf("case %s is larger than the bench's buffers", name));
       finish_run();
     end
@@ -1694,8 +1701,12 @@ module bight_sync_tb;
     read_case_file(folder, "channel_b.hex", truth_path_count[1], present);
     if (present && truth_path_count[1] > 0)
       $readmemh({folder, "channel_b.hex"}, truth_path_b);
+    read_case_file(folder, "expect_cfo.hex", case_cfo_count, present);
+    if (present && case_cfo_count > 0)
+      $readmemh({folder, "expect_cfo.hex"}, case_cfo);
     if (failures > 0)
       finish_run();
+    cross_check_cfo(name);
     carrier_count = 0;
     burst_sample  = -1;
     $display("case %s: %0d samples, mode %0d, %0d transmitted headers from sample %0d, %0d bodies, %0d and %0d paths",

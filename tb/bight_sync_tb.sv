@@ -1395,7 +1395,9 @@ module bight_sync_tb;
       stimulus[SCRATCH_BASE + k] = random_sample();
     drive_samples(SCRATCH_BASE, 8, reset_epoch);
     wait_ring(SNAPSHOT_CYCLES + 4);
-    expect_register_bits(REG_STATUS, 16'h01C3, 16'h0000, "mode mismatch, then enable at 0");
+
+    // Mode fields of an unlocked branch read 0
+    expect_register_bits(REG_STATUS, 16'h01FF, 16'h0000, "mode mismatch, then enable at 0");
     write_config(REG_CONTROL, CONTROL_DEFAULT, "mode mismatch");
   endtask
 

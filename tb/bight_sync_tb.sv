@@ -376,6 +376,16 @@ module bight_sync_tb;
       mismatch($sformatf("case %s gives the threshold %0d", name, case_threshold));
       finish_run();
     end
+    cross_check_cfo(name);
+    $display("case %s: %0d samples, %0d carriers from sample %0d, mode %0d, %0d values out, %0d frames",
+             name, sample_count, carrier_count, burst_sample, case_mode, case_fft_count, case_frames);
+    $display("reference search: %0d and %0d header events, %0d frame windows, the last opening at sample %0d",
+             reference_event_count[0], reference_event_count[1], frame_window_count,
+             (frame_window_count > 0) ? frame_window_sample[frame_window_count - 1] : -1);
+  endtask
+
+  // The case's CFO values against the bench's own search and CFO reference
+  task automatic cross_check_cfo(input string name);
     reference_search(sample_count, case_threshold);
     reference_cfo_events(sample_count);
     if (cfo_event_count != case_cfo_count)
@@ -383,11 +393,6 @@ module bight_sync_tb;
     for (int k = 0; k < cfo_event_count && k < case_cfo_count; k++)
       if (cfo_event_value[k] !== case_cfo[k])
         mismatch($sformatf("case %s expects CFO %0d as %h, the bench's reference gives %h", name, k, case_cfo[k], cfo_event_value[k]));
-    $display("case %s: %0d samples, %0d carriers from sample %0d, mode %0d, %0d values out, %0d frames",
-             name, sample_count, carrier_count, burst_sample, case_mode, case_fft_count, case_frames);
-    $display("reference search: %0d and %0d header events, %0d frame windows, the last opening at sample %0d",
-             reference_event_count[0], reference_event_count[1], frame_window_count,
-             (frame_window_count > 0) ? frame_window_sample[frame_window_count - 1] : -1);
   endtask
 
   function automatic logic [11:0] noise_value();
@@ -462,10 +467,12 @@ module bight_sync_tb;
     int position;
     int misses;
     int lock_run;
-    int best;
     int best_age;
     int expected;
     int events;
+    int chosen;
+    int period;
+    int position_metric;
 
     chips = m_sequence(255);
     reference[MODE_PN420] = chips[254:0];
@@ -486,6 +493,7 @@ module bight_sync_tb;
       misses   = 0;
       lock_run = 0;
       events   = 0;
+      position_metric = 0;
 
       for (int n = 0; n < count; n++) begin
         window_i = {sample_sign(branch, 1'b0, n), window_i[254:1]};
@@ -497,22 +505,38 @@ module bight_sync_tb;
                          magnitude(255 - 2 * $countones(reference[m] ^ window_q));
         end
 
+        // Mode that SEARCH would choose at this sample
+        chosen = -1;
+        for (int m = 0; m < 3; m++)
+          if (metric[m][0] >= threshold && (chosen < 0 || metric[m][0] > metric[chosen][0]))
+            chosen = m;
+
         // Search, confirm, lock
+        period   = (mode == MODE_PN420) ? 255 : (mode == MODE_PN945) ? 511 : 0;
+        expected = position + frame_length(mode);
         case (state)
           0: begin
-            best = -1;
-            for (int m = 0; m < 3; m++)
-              if (metric[m][0] >= threshold && (best < 0 || metric[m][0] > metric[best][0]))
-                best = m;
-            if (best >= 0) begin
-              mode     = best;
+            if (chosen >= 0) begin
+              mode     = chosen;
               position = n;
+              position_metric = metric[chosen][0];
               state    = 1;
             end
           end
           default: begin
-            expected = position + frame_length(mode);
-            if (n == expected + 1) begin
+            // Confirm looks at pos + P and pos + F - P. PN945 moves without the comparison with
+            // M(pos) because the carrier phase can lift its partial peak above the true one.
+            if (state == 1 && mode == MODE_PN420 && n == position + period) begin
+              if (chosen == mode && metric[mode][0] > position_metric) begin
+                position = n;
+                position_metric = metric[mode][0];
+              end
+            end else if (state == 1 && period > 0 && n == expected - period) begin
+              if (chosen == mode && (mode == MODE_PN945 || metric[mode][0] > position_metric)) begin
+                position = n;
+                position_metric = metric[mode][0];
+              end
+            end else if (n == expected + 1) begin
               best_age = 2;
               for (int age = 1; age >= 0; age--)
                 if (metric[mode][age] > metric[mode][best_age])
@@ -1371,7 +1395,9 @@ module bight_sync_tb;
       stimulus[SCRATCH_BASE + k] = random_sample();
     drive_samples(SCRATCH_BASE, 8, reset_epoch);
     wait_ring(SNAPSHOT_CYCLES + 4);
-    expect_register_bits(REG_STATUS, 16'h01C3, 16'h0000, "mode mismatch, then enable at 0");
+
+    // Mode fields of an unlocked branch read 0
+    expect_register_bits(REG_STATUS, 16'h01FF, 16'h0000, "mode mismatch, then enable at 0");
     write_config(REG_CONTROL, CONTROL_DEFAULT, "mode mismatch");
   endtask
 
@@ -1649,6 +1675,8 @@ module bight_sync_tb;
     $readmemh({folder, "info.hex"}, case_info);
     $readmemh({folder, "transmit.hex"}, truth_words);
     sample_count       = case_info[0];
+    case_cfo_count     = case_info[4];
+    case_threshold     = case_info[12];
     truth_mode         = truth_words[0];
     truth_cfo          = $signed(truth_words[1]);
     truth_header_count = truth_words[2];
@@ -1656,7 +1684,7 @@ module bight_sync_tb;
     truth_path_count[0] = truth_words[4];
     truth_path_count[1] = truth_words[5];
     if (sample_count > SCRATCH_BASE || truth_header_count > TRUTH_HEADERS || truth_body_count > TRUTH_BODIES ||
-        truth_path_count[0] > TRUTH_PATHS || truth_path_count[1] > TRUTH_PATHS) begin
+        truth_path_count[0] > TRUTH_PATHS || truth_path_count[1] > TRUTH_PATHS || case_cfo_count > EVENT_DEPTH) begin
       mismatch($sformatf("case %s is larger than the bench's buffers", name));
       finish_run();
     end
@@ -1675,8 +1703,12 @@ module bight_sync_tb;
     read_case_file(folder, "channel_b.hex", truth_path_count[1], present);
     if (present && truth_path_count[1] > 0)
       $readmemh({folder, "channel_b.hex"}, truth_path_b);
+    read_case_file(folder, "expect_cfo.hex", case_cfo_count, present);
+    if (present && case_cfo_count > 0)
+      $readmemh({folder, "expect_cfo.hex"}, case_cfo);
     if (failures > 0)
       finish_run();
+    cross_check_cfo(name);
     carrier_count = 0;
     burst_sample  = -1;
     $display("case %s: %0d samples, mode %0d, %0d transmitted headers from sample %0d, %0d bodies, %0d and %0d paths",

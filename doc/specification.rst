@@ -724,9 +724,10 @@ limits in PN595.
 
 * An echo with mag(d) below F is not resolved, so it is missing from the
   response, and the part of headers k and k+1 that it carries stays in the
-  restored samples 0..S of section 4.6. mag depends on the phase of a tap,
-  so echoes between 0.18 and 0.35 of the main path's amplitude are resolved
-  or not by their phase.
+  restored samples 0..S of section 4.6. mag depends on the phase of a tap
+  within a factor of 1.41, and the other paths' sidelobes move a tap by up
+  to 0.14 of each path, so echoes between about 0.18 and 0.5 of the main
+  path's amplitude are resolved or not by their phase and the other paths.
 * A resolved path keeps the sidelobes of the other paths, up to 0.14 of each,
   so with several strong echoes the response comes to about 20 dB from the
   channel and no closer.
@@ -944,19 +945,34 @@ main tap and 32 blocks its bound is 16 x 31 x 32 + 16 x 32 = 16,384 cycles.
      - ``fft_out``
      - 2,048
 
-The critical path runs through the complex MAC. It is the first estimate A,
+Two paths can set the frame length. The MAC path is the first estimate A,
 the first rebuild round of A (which releases the first spill blocks), spill
 pass A with a full combining burst, spill pass B and the second estimate B::
 
    8,176 + 512 + 16,384 + 7,560 + 16,384 + 8,176 = 57,192 cycles
 
-This is 10,008 cycles (15%) below the budget of one PN420 frame, 67,200
-cycles, and the remainder covers the coefficient runs, pipeline fill and the
-word alignment of the spill reads on P0. The lanes alone are busy for
-4 x 8,176 + 2 x 8,192 = 49,088 cycles. Before the second estimates the lanes
-wait for no MAC work, so a frame takes the longer of the two paths. PN420 and
-PN595 frames have 256 lags and 16 spill blocks, and their critical paths are
-28,280 and 28,792 cycles.
+The lane path runs the lanes through the first estimates and rebuilds of both
+branches before spill pass B can start, and the burst then falls in spill
+pass B::
+
+   max(8,176 + 512 + 16,384,  2 x 8,176 + 8,192) + 16,384 + 7,560 + 8,176
+
+which is also 57,192 cycles at 32 lanes, and the longer of the two at 28
+lanes (62,799 against 60,258). The lanes alone are busy for
+4 x 8,176 + 2 x 8,192 = 49,088 cycles.
+
+Restoration and the spill pass share P2, and a restoration write goes first
+(section 6.2). Each of the at most Dv/2 restoration writes (255 at PN945) can
+hold a spill write back by 4 clk_h cycles, so a spill pass that overlaps a
+restoration takes up to 2,040 cycles more than its bound. The bounds above
+also leave out the coefficient runs and pipeline fill, which took 1,123
+cycles in run r27's workload frame, and 1,200 cycles are allowed for them.
+At 28 lanes the lane path with restoration B's writes in spill pass B gives
+62,799 + 2,040 + 1,200 = 66,039 cycles, 1,161 cycles within the budget of one
+PN420 frame, 67,200 cycles. At 32 lanes either path, with the writes of one
+restoration in each spill pass, gives 57,192 + 2 x 2,040 + 1,200 = 62,472.
+PN420 and PN595 frames have 256 lags and 16 spill blocks, and their MAC
+paths are 28,280 and 28,792 cycles at 32 lanes.
 
 The lane count changes only the lane work, as follows.
 
@@ -973,7 +989,7 @@ The lane count changes only the lane work, as follows.
      - 19
      - 9,709
      - 9,728
-     - 60,258
+     - 62,799 (lane path)
      - 58,292
    * - 32
      - 16
@@ -1150,42 +1166,50 @@ not change any value.
 At PN945 body k and header k+1 occupy 4,725 of the 8,192 samples, so 3,467
 further samples, 55,472 clk_root cycles, arrive after the frame start before
 the next write reaches the first sample of body k. PN420 and PN595 leave
-3,992 and 3,817 samples (63,872 and 61,072 cycles). Body k of each branch is
-fully read (restoration, spill reads and the body send) before its margin
-ends. The frame start is set by the later branch, so the earlier branch loses
-as many samples of margin as its header k+1 leads.
+3,992 and 3,817 samples (63,872 and 61,072 cycles). Body sample s is
+overwritten 16 s cycles after sample 0, so the reads that bind are those of
+the first body samples: restoration's, which end with the branch's rebuild,
+and the body send, which reads sample s 2 s cycles after its start. The spill
+pass reads only body samples 3,270 to 3,779, which are overwritten 52,320
+cycles after sample 0. The frame start is set by the later branch, so the
+earlier branch loses as many samples of margin as its header k+1 leads.
 
-The last read of body k is the end of its branch's spill pass. At the bounds
-of section 5.3 and 28 lanes, the worst of 28 to 40, spill pass B ends at the
-cycles below, and spill pass A ends one spill pass earlier. The bounds leave
-out the coefficient runs and pipeline fill, so 1,200 cycles are added for
-them (the measured frame of run r27 lay 1,123 cycles above its bound). Branch
-B's margin is the smaller, and the spare cycles give the lead in samples of 16
-cycles.
+Body B is sent after restoration B, which ends with rebuild B once the lanes
+have run both first estimates and rebuilds (section 5.3), and body A ends
+before that. With the 1,200 cycles of section 5.3 for the coefficient runs
+and pipeline fill, the send of body B starts within the cycles below at 28
+lanes, the worst of 28 to 40. Body A's send starts one estimate and one
+rebuild earlier, so branch B's margin is the smaller. The lead is further
+kept below half a frame, so that the headers k+1 of the two branches pair
+without doubt.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Margin (cycles)
-     - End of spill pass B, with 1,200
-     - Spare cycles
+     - Body B send start, with 1,200
+     - Spare (samples)
+     - Half frame (samples)
      - Largest lead N (samples)
    * - PN420
      - 63,872
-     - 27,950
-     - 35,922
-     - 2,245
+     - 11,420
+     - 3,278
+     - 2,100
+     - 2,099
    * - PN595
      - 61,072
-     - 28,230
-     - 32,842
-     - 2,052
+     - 11,980
+     - 3,068
+     - 2,187
+     - 2,187
    * - PN945
      - 55,472
-     - 51,749
-     - 3,723
-     - 232
+     - 40,074
+     - 962
+     - 2,362
+     - 962
 
 Header k+1 of one branch may lead the other's by at most N samples.
 

@@ -894,3 +894,79 @@ fix taken into the plan and the run that settles it.
        pending list with its figure.
      - Closing run r27: 84.1 mW at sign-off, 83.7 mW by the flow's
        estimate, so the row was taken out of the pending list.
+
+8. Findings on the mends of the search, PN595 estimate and schedule
+===================================================================
+
+Three changes of the architecture were read once against the statement of
+work by a reader who had not made them, from the specification and the
+reference model: the PN595 tap floor (sections 4.4 to 4.8), the search
+look-back (section 4.2) and the frame schedule in which rebuild B,
+restoration B and body B no longer wait for spill pass A (sections 5.2, 5.3
+and 6.2). The restoration span of section 4.6 was added after that reading
+and was not part of it. The reading recomputed the sidelobe figure, the
+floor's margin, the peak values of the search and the cycle figures, and
+reported the six findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - PN945 with the first sample 600 samples into a header and a timing
+       slip of +1 or -1 in the first body. SEARCH stops on the partial peak,
+       the look-back at pos + F - P falls one sample beside the true peak
+       (M = 14 against 510), and CONFIRM locks on the partial peak of the
+       next header, 511 samples late, in 40 of 40 seeds.
+     - High
+     - Each look takes the best of the three samples around its sample, as
+       CONFIRM's own evaluation does (section 4.2).
+     - Testbench run slip, whose PN945 phase starts at chip 600 with slips
+       of +1 and -1 in the first body.
+   * - M2
+     - At 28 lanes with the burst in spill pass B, spill pass B starts when
+       ranking B ends (29,146 cycles), after spill pass A, and the frame
+       comes to 62,799 cycles, not the 60,258 of the MAC path.
+     - Medium
+     - Section 5.3 gives both paths and the 28-lane row the lane path.
+     - Workload run, frame_cycles.
+   * - M3
+     - PN595 with the five-echo channel of 0.3 echo power: two to four
+       paths fall under the floor and their share of header k+1 stays in
+       all 255 restored samples, so restoration made body samples 0 to 254
+       worse than as received in 38 of 40 channels.
+     - Medium
+     - Restoration in PN595 ends at the last kept lag (section 4.6), so the
+       body beyond the channel stays as received. The five-echo channel with
+       noise was not worked again after that change.
+     - Testbench run pn595, noiseless five-echo channel on branch B.
+   * - M4
+     - A main path 1 at 35 degrees and an echo of 0.40 at 190 degrees and
+       lag 28. The main path's own sidelobe at lag 28 takes the echo under
+       the floor, although section 4.5 implied that every echo above 0.35 is
+       resolved.
+     - Low
+     - Section 4.5 gives the range as about 0.18 to 0.5 of the main path.
+     - None; a statement of the floor's limit.
+   * - M5
+     - A restoration write that goes first on P2 can hold a spill write back
+       by 4 clk_h cycles, so 255 restoration writes add up to 2,040 cycles
+       to a spill pass, which section 5.3 did not count.
+     - Low
+     - Section 5.3 adds the term, 66,039 cycles at 28 lanes against 67,200.
+     - Workload run, frame_cycles.
+   * - M6
+     - Branch B completes header k+1 1,039 samples before branch A at
+       28 lanes, and its body's first sample is overwritten before body B is
+       sent. No limit on the lead between the branches was given.
+     - Low
+     - Section 6.3 derives the largest lead (962 samples at PN945, half a
+       frame in PN420 and PN595), counted from the binding reads of the
+       first body samples.
+     - None in the testbench; the workload's branches lie four samples
+       apart.

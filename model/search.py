@@ -77,14 +77,19 @@ def search_mode(stream, n, threshold):
     return None if best is None else best[1]
 
 
-# The PN420 prefix repeats the last 82 chips of the reference, so in PN420 a
-# sample one period away from a true peak can pass THR as well and must also
-# beat M(pos).
-def moves(stream, mode, peak, n, threshold):
-    if search_mode(stream, n, threshold) is not mode:
-        return False
+# A look takes the best of the three samples around its own sample, as the
+# window at pos + F + 1 does, and moves pos there if SEARCH would choose the
+# recorded mode at that best sample. The PN420 prefix repeats the last 82 chips
+# of the reference, so in PN420 a peak one period away can pass THR as well and
+# the best sample must also beat M(pos).
+def look(stream, mode, peak, center, threshold):
     metric = stream.correlation[mode.code]["metric"]
-    return mode is not PN420 or int(metric[n]) > int(metric[peak])
+    best, value = best_of_three(metric, center)
+    if search_mode(stream, best, threshold) is not mode:
+        return peak
+    if mode is PN420 and value <= int(metric[peak]):
+        return peak
+    return best
 
 
 def detect(stream, threshold=200, enable=True):
@@ -114,12 +119,10 @@ def detect(stream, threshold=200, enable=True):
 
         # Confirm, with looks one period away
         if state == CONFIRM:
-            if mode is PN420 and n == peak + mode.period:
-                if moves(stream, mode, peak, n, threshold):
-                    peak = n
-            elif mode.period and n == expected - mode.period:
-                if moves(stream, mode, peak, n, threshold):
-                    peak = n
+            if mode is PN420 and n == peak + mode.period + 1:
+                peak = look(stream, mode, peak, n - 1, threshold)
+            elif mode.period and n == expected - mode.period + 1:
+                peak = look(stream, mode, peak, n - 1, threshold)
             elif n == expected + 1:
                 best, value = best_of_three(metric, expected)
                 if value >= threshold:

@@ -52,13 +52,13 @@ module header_tracker (
     endcase
   endfunction
 
-  // look-ahead of PN420, and peak to look-back sample (frame less the period)
-  localparam logic [12:0] PERIOD_420 = 13'(pn_tables_pkg::PERIOD_420);
+  // peak to the first sample of each look window, one before the look sample
+  localparam logic [12:0] AHEAD_DISTANCE = 13'(pn_tables_pkg::PERIOD_420 - 1);
 
   function automatic logic [12:0] look_back_distance(input logic [1:0] code);
     case (code)
-      2'd0:    look_back_distance = 13'd3945;
-      default: look_back_distance = 13'd4214;
+      2'd0:    look_back_distance = 13'd3944;
+      default: look_back_distance = 13'd4213;
     endcase
   endfunction
 
@@ -67,6 +67,8 @@ module header_tracker (
   logic [1:0]  window_count;
   logic [7:0]  best_value;
   logic [1:0]  best_offset;
+  logic        best_match;
+  logic [7:0]  peak_value;
   logic [2:0]  miss_count;
   logic [12:0] position;
   logic        plan;
@@ -117,6 +119,7 @@ module header_tracker (
   logic [7:0] current;
   logic       at_window_first;
   logic [1:0] current_mode;
+  logic       current_match;
 
   assign current_mode = (state == SEARCH) ? lead_mode : mode;
 
@@ -138,31 +141,35 @@ module header_tracker (
     end
   end
 
+  assign current_match = candidate_found && (candidate_mode == mode);
+
   // ---- Window evaluation ----
   logic       window_last;
   logic       final_from_current;
   logic [7:0] final_value;
   logic [1:0] final_offset;
+  logic       final_match;
   logic       final_hit;
 
   assign window_last        = (window_count == 2'd2);
   assign final_from_current = (current > best_value);
   assign final_value        = final_from_current ? current : best_value;
   assign final_offset       = final_from_current ? 2'd2 : best_offset;
+  assign final_match        = final_from_current ? current_match : best_match;
   assign final_hit          = ({final_value, 1'b0} >= threshold);
 
   // ---- Looks one period away ----
   // PN420 and PN945 headers repeat part of the reference one period after the
-  // true peak, and the PN420 prefix one period before it. In PN420 a look must
-  // also beat M(pos), which best_value holds until the window.
+  // true peak, and the PN420 prefix one period before it. A look is a window
+  // of three samples like the final one. In PN420 its best sample must also
+  // beat M(pos), which peak_value takes from best_value at every plan.
   logic periodic;
   logic prefix_repeats;
   logic look_moves;
 
   assign periodic       = (candidate_mode != 2'd1);
   assign prefix_repeats = (mode == 2'd0);
-  assign look_moves     = candidate_found && (candidate_mode == mode) &&
-                          (final_from_current || !prefix_repeats);
+  assign look_moves     = final_match && (!prefix_repeats || (final_value > peak_value));
 
   // ---- Per-sample step ----
   always_ff @(posedge clk_root or negedge rst_root_n) begin
@@ -173,6 +180,8 @@ module header_tracker (
       window_count    <= 2'd0;
       best_value      <= 8'd0;
       best_offset     <= 2'd0;
+      best_match      <= 1'b0;
+      peak_value      <= 8'd0;
       miss_count      <= 3'd0;
       position        <= 13'd0;
       plan            <= 1'b0;
@@ -192,6 +201,10 @@ module header_tracker (
       announce_timing <= 1'b0;
       lock_lost       <= 1'b0;
 
+      if (plan) begin
+        peak_value <= best_value;
+      end
+
       if (evaluate) begin
         sample_index <= sample_index + 13'd1;
 
@@ -208,30 +221,31 @@ module header_tracker (
             reviewing  <= periodic;
             best_value <= current;
           end
-        end else if (reviewing) begin
-          if (at_window_first) begin
-            if (look_moves) begin
-              position   <= sample_index;
-              plan       <= 1'b1;
-              ahead      <= prefix_repeats;
-              best_value <= current;
-            end else begin
-              ahead     <= 1'b0;
-              reviewing <= ahead;
-              advance   <= 1'b1;
-            end
-          end
         end else if (window_count == 2'd0) begin
           if (at_window_first) begin
             window_count <= 2'd1;
             best_value   <= current;
             best_offset  <= 2'd0;
+            best_match   <= current_match;
           end
         end else if (!window_last) begin
           window_count <= 2'd2;
           if (final_from_current) begin
             best_value  <= current;
             best_offset <= 2'd1;
+            best_match  <= current_match;
+          end
+        end else if (reviewing) begin
+          window_count <= 2'd0;
+          if (look_moves) begin
+            position   <= window_first + 13'(final_offset);
+            best_value <= final_value;
+            plan       <= 1'b1;
+            ahead      <= prefix_repeats;
+          end else begin
+            ahead     <= 1'b0;
+            reviewing <= ahead;
+            advance   <= 1'b1;
           end
         end else begin
           window_count <= 2'd0;
@@ -279,7 +293,7 @@ module header_tracker (
     if (plan) begin
       window_distance = frame_less_one(mode);
     end else if (ahead) begin
-      window_distance = PERIOD_420;
+      window_distance = AHEAD_DISTANCE;
     end else if (reviewing) begin
       window_distance = look_back_distance(mode);
     end else begin

@@ -410,7 +410,8 @@ Each part of C_m(n) lies in [-255, 255]. THR is the THRESHOLD register
 (reset value 200). Each branch runs the state machine below, in which every
 index is taken modulo 8192, M(n) is M_m(n) of the recorded mode and "best" is
 the first n with the largest M. P is the period of the mode's m-sequence, 255
-in PN420 and 511 in PN945.
+in PN420 and 511 in PN945. A look at sample x is evaluated at x + 1 and takes
+the best n in {x-1, x, x+1}.
 
 .. list-table::
    :header-rows: 1
@@ -425,15 +426,15 @@ in PN420 and 511 in PN945.
        goes to the lower mode code. Record pos = n and the mode, go to
        CONFIRM.
    * - CONFIRM
-     - pos + P, in PN420 only
-     - If SEARCH would choose the recorded mode at this sample and its M is
-       larger than M(pos), set pos to it. CONFIRM then starts again from the
-       new pos.
+     - pos + P + 1, in PN420 only
+     - Look at x = pos + P. If SEARCH would choose the recorded mode at the
+       best n and M(n) is larger than M(pos), set pos = n. CONFIRM then
+       starts again from the new pos.
    * -
-     - pos + F - P, in PN420 and PN945
-     - If SEARCH would choose the recorded mode at this sample, and in PN420
-       its M is also larger than M(pos), set pos to it. CONFIRM then starts
-       again from the new pos.
+     - pos + F - P + 1, in PN420 and PN945
+     - Look at x = pos + F - P. If SEARCH would choose the recorded mode at
+       the best n, and in PN420 M(n) is also larger than M(pos), set pos = n.
+       CONFIRM then starts again from the new pos.
    * -
      - pos + F + 1
      - Take the best n in {pos+F-1, pos+F, pos+F+1} for M of the mode. If its
@@ -470,12 +471,15 @@ and 434 on a clean channel). The PN420 prefix repeats the last 82 chips of the
 reference, which gives a similar peak P samples before the true one. A search
 that starts between two peaks can stop on a partial peak first. The look at
 pos + F - P then meets the true peak of the next header, and the look at
-pos + P the true peak of the same PN420 header. A move at pos + F - P delays
-the first header event by one frame. At a true peak the PN945 look falls on a
-body, but both PN420 looks fall on partial peaks, which can reach THR, so the
-comparison with M(pos) keeps pos in place. PN945 does without it, because the
-carrier phase can turn far enough between the two peaks to put the partial one
-above the true one.
+pos + P the true peak of the same PN420 header. A look takes three samples
+because a timing slip of one sample in the body before the next header would
+otherwise put the true peak beside x, and the search would then lock on the
+partial peak of that header, P samples late, and keep it. A move at
+pos + F - P delays the first header event by one frame. At a true peak the
+PN945 look falls on a body, but both PN420 looks fall on partial peaks, which
+can reach THR, so the comparison with M(pos) keeps pos in place. PN945 does
+without it, because the carrier phase can turn far enough between the two
+peaks to put the partial one above the true one.
 
 4.3 Frequency offset
 --------------------

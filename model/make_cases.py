@@ -200,7 +200,7 @@ CASES = (
              truth=True, bodies=True),
     CaseSpec(name="pn945_search", mode=PN945, seed=37, cfo_hz=400.0, noise=24.0, lead=0, burst_offset=0,
              carrier_count=0, channels=modest_channels, frames=3, header_gain=1 + 1j, skip=600, end_header=2,
-             truth=True),
+             slip_frame=0, slip_b=-1, truth=True),
 )
 CASE_BY_NAME = {spec.name: spec for spec in CASES}
 

@@ -470,7 +470,7 @@ module bight_sync_tb;
     int best_age;
     int expected;
     int events;
-    int chosen;
+    int chosen [0:2];
     int period;
     int position_metric;
 
@@ -505,42 +505,47 @@ module bight_sync_tb;
                          magnitude(255 - 2 * $countones(reference[m] ^ window_q));
         end
 
-        // Mode that SEARCH would choose at this sample
-        chosen = -1;
-        for (int m = 0; m < 3; m++)
-          if (metric[m][0] >= threshold && (chosen < 0 || metric[m][0] > metric[chosen][0]))
-            chosen = m;
+        // Mode that SEARCH would choose at each of the last three samples
+        for (int age = 0; age < 3; age++) begin
+          chosen[age] = -1;
+          for (int m = 0; m < 3; m++)
+            if (metric[m][age] >= threshold && (chosen[age] < 0 || metric[m][age] > metric[chosen[age]][age]))
+              chosen[age] = m;
+        end
+
+        // Best of the recorded mode among samples n - 2 to n, the first of equals
+        best_age = 2;
+        for (int age = 1; age >= 0; age--)
+          if (metric[mode][age] > metric[mode][best_age])
+            best_age = age;
 
         // Search, confirm, lock
         period   = (mode == MODE_PN420) ? 255 : (mode == MODE_PN945) ? 511 : 0;
         expected = position + frame_length(mode);
         case (state)
           0: begin
-            if (chosen >= 0) begin
-              mode     = chosen;
+            if (chosen[0] >= 0) begin
+              mode     = chosen[0];
               position = n;
-              position_metric = metric[chosen][0];
+              position_metric = metric[mode][0];
               state    = 1;
             end
           end
           default: begin
-            // Confirm looks at pos + P and pos + F - P. PN945 moves without the comparison with
-            // M(pos) because the carrier phase can lift its partial peak above the true one.
-            if (state == 1 && mode == MODE_PN420 && n == position + period) begin
-              if (chosen == mode && metric[mode][0] > position_metric) begin
-                position = n;
-                position_metric = metric[mode][0];
+            // Confirm looks around pos + P and pos + F - P, each decided one sample later. PN945
+            // moves without the comparison with M(pos) because the carrier phase can lift its
+            // partial peak above the true one.
+            if (state == 1 && mode == MODE_PN420 && n == position + period + 1) begin
+              if (chosen[best_age] == mode && metric[mode][best_age] > position_metric) begin
+                position = n - best_age;
+                position_metric = metric[mode][best_age];
               end
-            end else if (state == 1 && period > 0 && n == expected - period) begin
-              if (chosen == mode && (mode == MODE_PN945 || metric[mode][0] > position_metric)) begin
-                position = n;
-                position_metric = metric[mode][0];
+            end else if (state == 1 && period > 0 && n == expected - period + 1) begin
+              if (chosen[best_age] == mode && (mode == MODE_PN945 || metric[mode][best_age] > position_metric)) begin
+                position = n - best_age;
+                position_metric = metric[mode][best_age];
               end
             end else if (n == expected + 1) begin
-              best_age = 2;
-              for (int age = 1; age >= 0; age--)
-                if (metric[mode][age] > metric[mode][best_age])
-                  best_age = age;
               if (metric[mode][best_age] >= threshold) begin
                 position = n - best_age;
                 if (state == 1)
@@ -1640,6 +1645,11 @@ module bight_sync_tb;
   // 200 Hz in units of 2^-20 turn per sample
   localparam int  CFO_TOLERANCE    = 28;
 
+  // A STATUS snapshot can be 16 clk_ring cycles old and a search step takes up to 8 clk_q_out
+  // cycles, together less than 8 samples. The peak of branch B can lie 2 samples from that of A.
+  localparam int  LOCK_READ_SAMPLES = 8;
+  localparam int  LOCK_SPREAD       = 4;
+
   logic [31:0] truth_words  [0:TRUTH_WORDS+TRUTH_HEADERS-1];
   logic [31:0] truth_bodies [0:TRUTH_BODIES*BODY_LENGTH-1];
   logic [47:0] truth_path_a [0:TRUTH_PATHS-1];
@@ -1919,6 +1929,56 @@ module bight_sync_tb;
       mismatch($sformatf("%s: no complete frame of body A, body B, response A and response B", step));
   endtask
 
+  // First lock of each branch in STATUS, as a span of captured samples. The span opens a
+  // snapshot age before the last read that showed the lock clear and closes at the end of the
+  // read that showed it set.
+  bit truth_watch = 1'b0;
+  int truth_lock_low  [0:1];
+  int truth_lock_high [0:1];
+
+  task automatic watch_truth_locks();
+    logic [15:0] status;
+    int previous;
+    int started;
+    truth_lock_low  = '{-1, -1};
+    truth_lock_high = '{-1, -1};
+    wait_ring(SNAPSHOT_CYCLES + 4);
+    previous = samples_captured;
+    while (truth_watch) begin
+      started = samples_captured;
+      read_register(REG_STATUS, status);
+      if (!status[8])
+        for (int branch = 0; branch < 2; branch++)
+          if (status[branch] && truth_lock_high[branch] < 0) begin
+            truth_lock_low[branch]  = previous - LOCK_READ_SAMPLES;
+            truth_lock_high[branch] = samples_captured;
+          end
+      previous = started;
+    end
+  endtask
+
+  // A branch locks at most two samples after the true peak of a transmitted header. The headers
+  // are those of branch A, whose peaks can lie a few samples from those of branch B.
+  task automatic check_truth_locks(input string step);
+    int peak;
+    int header;
+    for (int branch = 0; branch < 2; branch++) begin
+      header = -1;
+      for (int j = 0; j < truth_header_count; j++) begin
+        peak = truth_header[j] + 254 + core_start(truth_mode);
+        if (peak + LOCK_SPREAD >= truth_lock_low[branch] && peak - LOCK_SPREAD <= truth_lock_high[branch])
+          header = j;
+      end
+      $display("%s: branch %s locked between samples %0d and %0d, transmitted header %0d",
+               step, branch ? "B" : "A", truth_lock_low[branch], truth_lock_high[branch], header);
+      if (truth_lock_high[branch] < 0)
+        mismatch($sformatf("%s: branch %s never showed a lock", step, branch ? "B" : "A"));
+      else if (header < 0)
+        mismatch($sformatf("%s: branch %s locked between samples %0d and %0d, at no peak of a transmitted header",
+                           step, branch ? "B" : "A", truth_lock_low[branch], truth_lock_high[branch]));
+    end
+  endtask
+
   // Case traffic from a core reset, checked against the transmitted frames. Timing corrections
   // must all be 0, and no carrier is sent.
   task automatic run_truth_phase(input string name);
@@ -1943,17 +2003,25 @@ module bight_sync_tb;
     truth_active    = 1'b1;
     truth_cfo_count = 0;
     sent_count      = 0;
-    stream_case_after_release();
+    truth_watch     = 1'b1;
+    fork
+      watch_truth_locks();
+      begin
+        stream_case_after_release();
 
-    // Bodies need their frame sent, the search only the CFO of the last header
-    limit  = (truth_body_count > 0) ? 67200 + 4000 : 4 * CFO_LATENCY_REFINED + 200;
-    cycles = 0;
-    while (cycles < limit && !(truth_body_count > 0 && sent_count >= 2 * BODY_LENGTH + 2 * estimate_lags(truth_mode))) begin
-      @(posedge clk_root);
-      cycles++;
-    end
-    wait_root(200);
+        // Bodies need their frame sent, the search only the CFO of the last header
+        limit  = (truth_body_count > 0) ? 67200 + 4000 : 4 * CFO_LATENCY_REFINED + 200;
+        cycles = 0;
+        while (cycles < limit && !(truth_body_count > 0 && sent_count >= 2 * BODY_LENGTH + 2 * estimate_lags(truth_mode))) begin
+          @(posedge clk_root);
+          cycles++;
+        end
+        wait_root(200);
+        truth_watch = 1'b0;
+      end
+    join
 
+    check_truth_locks(step);
     check_truth_cfo(step);
     if (truth_body_count > 0)
       check_truth_blocks(step);

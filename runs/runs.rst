@@ -490,6 +490,28 @@ marked as not run.
      - 0 (sign-off DRC and router), 0 antenna nets; SIGNOFF OPEN, 28 passed, mutants open
      - 1.40
      - r27_closing_run.rst
+   * - t29
+     - caf124d
+     - 28
+     - trial: flow to the global route on the mended RTL before the restoration span, stopped at the global route when the tap path was pipelined
+     - -0.824 (32 endpoints, lanes/tap_kept)
+     - -23.090
+     - not read
+     - not read
+     - not run
+     - 1.41
+     - r28_layout_run.rst
+   * - t30
+     - 6c33851
+     - 28
+     - trial: flow of the same RTL with the tap word and floor decision registered apart, stopped in the tree stage when the search looks changed
+     - -0.586 (34 endpoints)
+     - -5.556
+     - not read
+     - not run
+     - not run
+     - 1.41
+     - r28_layout_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -542,6 +542,46 @@ foreach {iterm source} $port_buffers {
 # database. Each such buffer is instead split into copies of its own type beside it, each
 # driving one group of nearby loads, so that every branch keeps its number of levels.
 
+# Where the parent net is already full, the excess loads go to the nearest sibling buffers of
+# the same level that have room, so that no level is added. Run r28b's tree had one such net.
+proc share_with_siblings {driver parent loads fanout} {
+    set siblings {}
+    foreach iterm [input_loads $parent] {
+        set sibling [$iterm getInst]
+        if {$sibling ne $driver && [string match sg13g2_buf_* [[$sibling getMaster] getName]]} {
+            lappend siblings $sibling
+        }
+    }
+    while {[llength $loads] > $fanout} {
+        set best ""
+        set best_distance 0
+        set best_load ""
+        foreach load $loads {
+            lassign [[$load getInst] getLocation] load_x load_y
+            foreach sibling $siblings {
+                set sibling_net [[$sibling findITerm X] getNet]
+                if {[llength [input_loads $sibling_net]] >= $fanout} {
+                    continue
+                }
+                lassign [$sibling getLocation] sibling_x sibling_y
+                set distance [expr {abs($load_x - $sibling_x) + abs($load_y - $sibling_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $sibling
+                    set best_distance $distance
+                    set best_load $load
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "clock net [$parent getName] has no room for the loads of [$driver getName]"
+        }
+        $best_load disconnect
+        $best_load connect [[$best findITerm X] getNet]
+        set loads [lsearch -all -inline -not -exact $loads $best_load]
+    }
+    return $loads
+}
+
 set split_copies 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -563,7 +603,9 @@ foreach net [$block getNets] {
     set parent [[$driver findITerm A] getNet]
     set count [expr {([llength $loads] + $clock_leaf_fanout - 1) / $clock_leaf_fanout}]
     if {[llength [input_loads $parent]] + $count - 1 > $clock_leaf_fanout} {
-        error "clock net [$parent getName] has no room for $count copies of [$driver getName]"
+        set loads [share_with_siblings $driver $parent $loads $clock_leaf_fanout]
+        puts "moved loads of [$driver getName] to sibling buffers on the full net [$parent getName]"
+        continue
     }
     set groups [split_groups $loads $count]
     foreach group [lrange $groups 1 end] {

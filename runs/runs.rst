@@ -494,7 +494,7 @@ marked as not run.
      - caf124d
      - 28
      - trial: flow to the global route on the mended RTL before the restoration span, stopped at the global route when the tap path was pipelined
-     - -0.824 (32 endpoints, lanes/tap_kept)
+     - -0.824 (47 endpoints, worst lanes/tap_kept)
      - -23.090
      - not read
      - not read

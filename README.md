@@ -116,17 +116,17 @@ Closed so far: the specification, interface and integration documents, the desig
 bit-accurate reference model and its cases, the full-size RTL of every unit with the CFO
 estimate by despreading the header, the top-level testbench with its CFO latency check, the
 constraints of both modes, the flow from synthesis to GDS with clock trees built by the flow's
-own script, antenna repair within the detailed route and the ECO stage in the chain, setup and
-hold in both modes at every corner, the clock insertion and skew targets, the clock pairs, the
-electrical limits and clock-pin slew, antennas, routing, DRC, LVS, IR drop, the floorplan check,
-the flow's timing at sign-off's parasitics with its correlation report, the hand-off views built
-by `make views` from run r27 with the abstract test passing on them, the clock-pair and reset
-reports of run r27, the workload power within 87.0 mW with its breakdown by group, unit and
-clock gate (`make power-report`), releases 1.0 to 1.2, and CI.
+own script, antenna repair within the detailed route and the ECO stage in the chain, the
+floorplan check, the hand-off views and abstract test of run r27, the workload power within
+87.0 mW with its breakdown by group, unit and clock gate (`make power-report`), releases 1.0 to
+1.2, and CI. The defects found in the RTL of release 1.2 (`doc/release_1.2.rst`, section 8) are
+mended in the specification, the model and the RTL, each with a testbench check that fails on
+the RTL before the mend, and run r28 lays the mended RTL out (`runs/r28_layout_run.rst`).
 
-Open: the mutant score, which is listed with its cause in `signoff/pending`; the release run
-of release 1.2; and the shift-mode hold of 0.024 ns at the fast corner, under the ECO's
-reserve, whose cause was not found. The block is not signed off.
+Open: the mutant score, which is listed with its cause in `signoff/pending`; the sign-off
+checks of run r28 that did not run (see the table above); the hand-off views, abstract test and
+power breakdown of run r28; the release run of release 1.2, whose database was lost; and the
+PN595 tap floor's limits (block specification, section 4.5). The block is not signed off.
 
 ## Layout of the repository
 

@@ -505,10 +505,6 @@ repository's pending list, and the items below remain open.
 
    * - Item
      - State
-   * - Mutants
-     - 24 of 30 drawn mutants are caught against 26. None of the six
-       survivors shows at a port in legal use, and one of them was proved
-       equivalent by the check in run r18.
    * - Thinnest margins
      - Setup at the slow corner passes by 0.084 ns on a clock gate copy's
        enable, and hold at the fast corner by 0.030 ns in functional mode
@@ -520,4 +516,6 @@ repository's pending list, and the items below remain open.
        4.1). The full SDF has not been annotated in any simulation.
    * - Release
      - Release 1.2 was made from run r27 without sign-off (Bight-SYNC
-       Release 1.2). Its release run has not been run yet.
+       Release 1.2). Its release run was not run, because run r27's
+       database was lost with its machine, and its RTL has the defects of
+       that note's section 8, which the RTL of run r28 mends.

@@ -73,3 +73,102 @@ that level with room, and the rerun moved 3 loads so. Its placement read
 Because run r28's ECO closed setup without the change, the RTL went back to
 run r28's, and the trial's result is not used. The change of the tree stage
 stays, since run r28's tree does not reach it.
+
+4. Sign-off
+-----------
+
+The GDS was written at 21:12, 2 h 9 min after the synthesis started. The
+sign-off command then ran from a clone of commit a362ef3, whose RTL equals
+commit 94ab3e4's, on run r28's build folder, in two runs side by side:
+``signoff run --only`` with every check but ``drc`` and ``--record``, with
+eight jobs on eight cores, and ``signoff run --only drc`` with four jobs on
+four cores. The first ended at 22:11 with this verdict::
+
+   FAIL  electrical   15 of 19 items passed, 476 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+         buffer/bank_b/gen_macro[2].memory/macro/A_DOUT[5] 71.61 fF (at most 64)
+   FAIL  slack        35 of 36 items passed, 485 s
+         fail setup/func/slow_1p08V_125C: -0.0287 ns (at least 0),
+         lanes/u_response_store/tap_branch_delay[1]$_DFF_P_/Q to
+         lanes/res_last_lag[3]$_DFFE_PN0P_/D; 1 of 42525 endpoints miss
+   SIGNOFF FAIL bight_sync (not signed off): 26 passed; failed: slack,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record;
+   not run: drc
+
+The electrical check fails the same pin at the typical corner (65.36 fF)
+and in shift mode. The flow's final table reads the same setup figure,
+-0.029 ns on one endpoint. Both misses stand in the pending list with their
+causes. The DRC run had finished three of its six extra rule sets (0
+errors in each log read) when this record was written, and its result is
+not known here. The table below gives sign-off's worst slack by mode and
+corner, against run r27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Run r27 setup / hold (ns)
+   * - func, slow
+     - -0.0287
+     - 0.1801
+     - 0.0838 / 0.1622
+   * - func, typical
+     - 3.0231
+     - 0.1198
+     - 2.9566 / 0.0865
+   * - func, fast
+     - 3.4725
+     - 0.0424
+     - 3.2900 / 0.0305
+   * - shift, slow
+     - 5.8250
+     - 0.2376
+     - 5.9125 / 0.1622
+   * - shift, typical
+     - 6.7961
+     - 0.1197
+     - 6.8772 / 0.0865
+   * - shift, fast
+     - 7.3459
+     - 0.0335
+     - 7.4271 / 0.0236
+
+Power on the workload is 85.25 mW (clock_power_mw 39.56), within 87.0 mW,
+and the static IR drop 0.09% (1.05 mV). The clock-pin slew is 134.8 ps at
+the typical corner. The bench passed 16 of 16 runs and gate simulation 24 of
+24 items, coverage reads 99.2% of lines and 98.6% of branches, and the
+mutant check caught 26 of 30 (mutants 0 and 3 proved equivalent and
+replaced, survivors 8, 14, 25 and 27) and 18 of 20 in control logic, which
+meets both bars. The size check counts 64,366 logic cells and 17,585
+registers, 1,102 cells more than run r27 and 366 over the 64,000 that the
+limits file names as the ceiling (the command's bar is 96,000). The
+workload's frame takes 58,597 cycles (run r27: 61,381).
+
+5. Own checks
+-------------
+
+``make own-checks`` ran in run r28's clone on four cores shared with the DRC
+run. The scan shift simulation stopped at its 900 s time-out there, and it
+passed when run again alone (``make own-scan-shift``: 8 chains flushed). The
+reset-edge, four-state, clock-pair, clock and utilization checks passed. The
+clock report at the slow corner gives clk_root 1.924 to 2.631 ns (skew
+0.490), clk_h 1.997 to 2.660 ns (0.447) and clk_q 2.029 to 2.472 ns
+(0.222), with crossings up to 0.367 ns (clk_h to clk_root). At the fast
+corner the skews are 0.246, 0.238 and 0.120 ns and the crossings reach
+0.183 ns. clk_root's latest arrival leaves 0.069 ns to the 2.7 ns limit.
+
+6. Not run, and weak points
+---------------------------
+
+- DRC had not ended when this was written, so the run has no DRC verdict.
+- The hand-off views, the abstract test, the correlation report and the
+  power breakdown were not made from this run.
+- The setup miss is on a path that the ECO's own estimate put at 0.130 ns
+  before it routed 81 nets again, so the ECO's reserve of 0.12 ns did not
+  cover the new wires on this path.
+- The SRAM output over its load limit was not seen by any stage of the
+  flow, which runs no electrical repair after routing.
+- Frame-buffer SRAM clock pins stay up to 1,136 um from their buffer, 400 um
+  more than in run r27, and clk_root's latest arrival is 0.076 ns later.

@@ -512,6 +512,28 @@ marked as not run.
      - not run
      - 1.41
      - r28_layout_run.rst
+   * - t31
+     - d8ee040
+     - 28
+     - trial: the last-kept-lag count on the registered floor decision, build folder r28b, stopped in the detailed route when run r28's ECO closed without it
+     - -0.041 at placement; -0.061 on the global route (18 endpoints)
+     - -0.421 on the global route
+     - 0.134 on the global route
+     - 0
+     - not run
+     - 1.41
+     - r28_layout_run.rst
+   * - r28
+     - 94ab3e4
+     - 28
+     - GDS, ``make gds`` from a clean clone of 94ab3e4; sign-off from a clone of a362ef3 (same RTL), DRC apart
+     - -0.227 on the global route (19 endpoints); -0.029 in the flow's final table and at sign-off (slow, 1 endpoint)
+     - -1.118 on the global route; -0.029 in the final table
+     - 150 buffers in the tree stage, 27 on the global route; 0.042 ns in the final table (fast)
+     - 0
+     - 0 router violations; LVS clean, DRC not ended in its own run; SIGNOFF FAIL, 26 passed, slack and electrical failed (both pending)
+     - 1.41
+     - r28_layout_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

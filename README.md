@@ -16,32 +16,31 @@ bodies and responses to the transform block, and combines the returned carriers 
 by maximum-ratio combining with a block exponent. Ten SRAM macros hold the frame buffers and the
 responses, and a register ring node on its own clock holds configuration and status.
 
-![Routed layout, Metal2 to Metal4](runs/images/r27_routed.png)
+![Routed layout, Metal2 to Metal4](runs/images/r28_routed.png)
 
-The picture shows the routed block of closing run r27, Metal2 (blue), Metal3 (green) and
+The picture shows the routed block of layout run r28, Metal2 (blue), Metal3 (green) and
 Metal4 (orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is
 drawn from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
-The block is not signed off, since only SIGNOFF PASS is sign-off. The last closing run, r27
-(`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit c41b126, RTL 566ec0b, eight
-threads), ended in SIGNOFF OPEN with 28 checks passed and only the mutant score open, which is listed with its cause in `signoff/pending` (`runs/r27_closing_run.rst`). Setup and hold pass in both modes at
-every corner, as do DRC, LVS, the clock checks, the electrical limits, IR drop, the testbench,
-gate simulation, coverage and equivalence. The project's own checks passed on a copy of the
-run's build folder; those at the end of `make signoff` itself had not finished when this was
-written. The release run of this run's record (`signoff run --release` from a clone of the commit
-that holds it) has not been run yet. Release 1.2 is made from this run (`doc/release_1.2.rst`);
-the releases are listed below by commit.
-
-Run r27 sizes the two lowest levels of the clock trees to their load, and the workload power
-fell from 102.2 mW (run r26) to 84.1 mW at sign-off, within the specification's 87.0 mW
-(`runs/r27_closing_run.rst`, section 5). Its weakest figures are setup at the slow corner,
-0.084 ns on a clock gate copy's enable, and hold at the fast corner, 0.030 ns in functional mode
-and 0.024 ns in shift mode, under the ECO's reserve of 0.03 ns on one endpoint whose repair
-did not hold through the pass's routing (`runs/r27_closing_run.rst`, section 4). The tree
-stage's far-node move now repeats to a fixed point and lists the nodes that stay, the farthest
-the frame-buffer SRAM clock pins 730 um from the buffer that each macro pair shares. On this
-run's database the flow's worst slack equals sign-off's at every check, mode and corner
-(`runs/reports/r27_correlation.rpt`).
+The block is not signed off, since only SIGNOFF PASS is sign-off. The RTL was changed after
+release 1.2 to mend the defects listed in `doc/release_1.2.rst`, section 8: the PN595 estimate
+(a tap floor and a restoration span), the header search after a header's peak (looks of three
+samples in CONFIRM), body B waiting for spill pass A, the status registers and the ring node
+across a ring reset. Each mend has a testbench check that fails on the RTL before it. Run r28
+(`make gds` on a clean clone of commit 94ab3e4, eight threads) laid this RTL out, and the
+sign-off command ran on its database from a clone of commit a362ef3, whose RTL is the same
+(`runs/r28_layout_run.rst`). The run ended in
+SIGNOFF FAIL with 26 checks passed and two failed, both now listed with their figures and causes
+in `signoff/pending`: setup at the slow corner in functional mode misses by 0.029 ns on one
+endpoint, the count of the last kept lag behind the PN595 floor compare, and one SRAM output pin
+loads 71.6 fF against its 64 fF limit. DRC ran in a run of its own and had not ended when this
+was written (`runs/r28_layout_run.rst`, section 4). Hold passes in both modes at every corner,
+as do LVS, the clock checks, IR drop, the workload power (85.3 mW against 87.0 mW), the
+testbench, gate simulation, coverage, mutants (26 of 30 and 18 of 20, which meet their bars) and
+equivalence. The RTL change that mends the setup miss is commit d8ee040,
+taken back because run r28 was laid out without it, and the next layout run takes it again. The
+hand-off views, the abstract test and the power breakdown were not made from run r28. Release
+1.2 came from closing run r27 (`doc/release_1.2.rst`), whose RTL has the defects above.
 
 The ECO stage (`flow/eco.tcl`) repairs the routed database on its own extraction, with the
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner and the resistance at
@@ -61,29 +60,29 @@ run and the RTL commit that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 61,381 | run r27, sign-off bench `+test=workload` |
-| One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r27, sign-off bench `+test=workload` |
+| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 58,597 | run r28, sign-off bench `+test=workload` |
+| One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r28, sign-off bench `+test=workload` |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
-| Cells | planned 32,000, ceiling 64,000 | 63,264 logic cells and 17,500 registers, as sign-off counts them (736 below the ceiling) | run r27, `signoff run` |
-| Utilization at the floorplan | 52% | 52.01% (63.90% on the final database) | run r27, `make own-utilization` |
+| Cells | planned 32,000, ceiling 64,000 | 64,366 logic cells and 17,585 registers, as sign-off counts them, 366 over the ceiling that the limits file names (the command's size bar is 96,000 and passes) | run r28, `signoff run` |
+| Utilization at the floorplan | 52% | 52.20% (64.31% on the final database) | run r28, `make own-utilization` |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
-| clk_root setup, global route, slow corner | 0 | -0.001 ns (1 endpoint), repaired by the ECO | run r27 |
-| Setup at sign-off | 0 | 0.084 ns slow, 2.96 ns typical, 3.29 ns fast (func); shift 5.91 ns slow | run r27, sign-off slack check |
-| Hold at sign-off | 0 | 0.162 ns slow, 0.087 ns typical, 0.030 ns fast (func); shift 0.162, 0.087 and 0.024 ns | run r27, sign-off slack check |
-| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.87 to 2.56 ns root, 1.98 to 2.55 ns half, 1.84 to 2.21 ns quarter | run r27, `make own-clocks-slow` |
-| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.48 ns root, 0.36 ns half, 0.17 ns quarter, crossings up to 0.47 ns (clk_q to clk_h); fast: 0.21, 0.17 and 0.08 ns, crossings up to 0.18 ns | run r27, `make own-clocks-slow` and `own-clocks-fast` |
-| Clock pairs | setup and hold met for every pair | met for every pair at both corners in functional mode, worst setup 0.084 ns (slow, clk_root to clk_root), worst hold 0.030 ns (fast, clk_root to clk_root) | run r27, `make clock-pair-report` |
-| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations, sign-off routing check passes | run r27, `signoff run` |
-| Antennas | none | 0 nets | run r27, `signoff run` |
-| Electrical limits | none over | 0 pins over slew, load or fanout; clock-pin slew within 150 ps at the typical corner (136.2 ps) | run r27, `signoff run` |
-| Workload power, typical corner, functional mode | at most 87.0 mW | 84.1 mW, 39.0 mW of it in cells that drive a clock (run r26: 102.2 and 57.0 mW) | run r27, `signoff run` (power check); flow estimate 83.7 mW by `make power-report` (`runs/r27_closing_run.rst`) |
-| Static IR drop | 3% per rail | 0.06% (VDD) and 0.10% (VSS), at 84.1 mW on the workload | run r27, `signoff run` |
-| DRC and LVS | clean | both pass (SRAM macros read as black boxes, density not checked by the command) | run r27, `signoff run` |
-| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r27, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r27, `signoff run` |
-| Coverage | 90% of lines and branches | 99.0% lines, 98.3% branches | run r27, `signoff run` |
-| Mutants | 26 of 30, 14 of 20 control | 24 of 30 (one survivor proved equivalent in run r18 and not since, two more equivalent, three shown at no port in legal use), control 17 of 20, the same draw and survivors as run r26 | run r27, `signoff run` |
-| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.099 ns worst (slow hold), LEF and GDS match | run r27, `make abstract-test` |
+| clk_root setup, global route, slow corner | 0 | -0.227 ns (19 endpoints); the ECO's slow pass read -0.131 and then 0.130 ns before it routed 81 nets again | run r28 |
+| Setup at sign-off | 0 | **-0.029 ns slow (1 endpoint, pending)**, 3.02 ns typical, 3.47 ns fast (func); shift 5.82, 6.80 and 7.35 ns | run r28, sign-off slack check |
+| Hold at sign-off | 0 | 0.180 ns slow, 0.120 ns typical, 0.042 ns fast (func); shift 0.238, 0.120 and 0.033 ns | run r28, sign-off slack check |
+| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.92 to 2.63 ns root, 2.00 to 2.66 ns half, 2.03 to 2.47 ns quarter | run r28, `make own-clocks-slow` |
+| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.49 ns root, 0.45 ns half, 0.22 ns quarter, crossings up to 0.37 ns (clk_h to clk_root); fast: 0.25, 0.24 and 0.12 ns, crossings up to 0.18 ns | run r28, `make own-clocks-slow` and `own-clocks-fast` |
+| Clock pairs | setup and hold met for every pair | all met but clk_root to clk_root setup at the slow corner (-0.029 ns); worst hold 0.042 ns (fast, clk_root to clk_root) | run r28, `make own-pairs-slow` and `own-pairs-fast` |
+| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations, sign-off routing check passes | run r28, `signoff run` |
+| Antennas | none | sign-off antenna check passes | run r28, `signoff run` |
+| Electrical limits | none over | **1 pin over capacitance (SRAM output A_DOUT[5], 71.6 fF at the slow corner against 64 fF, pending)**; clock-pin slew 134.8 ps at the typical corner within 150 ps | run r28, `signoff run` |
+| Workload power, typical corner, functional mode | at most 87.0 mW | 85.3 mW, 39.6 mW of it in cells that drive a clock (run r27: 84.1 and 39.0 mW) | run r28, `signoff run` (power check) |
+| Static IR drop | 3% per rail | 0.09% (1.05 mV) at 85.3 mW on the workload | run r28, `signoff run` |
+| DRC and LVS | clean | LVS passes (SRAM macros read as black boxes); DRC had not ended in its own run when this was written (run r27: clean) | run r28, `signoff run` |
+| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r28, `make own-scan-shift` |
+| Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r28, `signoff run` |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | run r28, `signoff run` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (mutants 0 and 3 proved equivalent and replaced; survivors 8, 14, 25 and 27), control 18 of 20 | run r28, `signoff run` |
+| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | not made from run r28; run r27: 0.099 ns worst (slow hold), LEF and GDS match | run r27, `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
 `runs/runs.rst`, and the last full sign-off run's figures in `runs/signoff.csv`.
@@ -123,8 +122,8 @@ floorplan check, the hand-off views and abstract test of run r27, the workload p
 mended in the specification, the model and the RTL, each with a testbench check that fails on
 the RTL before the mend, and run r28 lays the mended RTL out (`runs/r28_layout_run.rst`).
 
-Open: the mutant score, which is listed with its cause in `signoff/pending`; the sign-off
-checks of run r28 that did not run (see the table above); the hand-off views, abstract test and
+Open: run r28's setup miss and SRAM output load, which are listed with their causes in
+`signoff/pending`; its DRC, which had not ended; the hand-off views, abstract test and
 power breakdown of run r28; the release run of release 1.2, whose database was lost; and the
 PN595 tap floor's limits (block specification, section 4.5). The block is not signed off.
 

@@ -31,7 +31,9 @@ before they are sent (Bight-SYNC Block Specification, section 6.3).
 ``build/bight_sync/views/``. The figures in this document come from closing
 run r27 (``make signoff`` from a clean checkout of commit c41b126). Its views
 were built by ``make views`` of the same commit on a copy of that run's build
-folder. The views are listed below.
+folder. Run r27's RTL has the defects of Bight-SYNC Release 1.2, section 8,
+and no views have been built yet from layout run r28, which mends them. The
+views are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -495,9 +497,11 @@ analysis takes this figure or runs on the block's netlist and SPEF.
 7. Open items
 =============
 
-The block is not signed off. Closing run r27 passed every check of the
-sign-off except the mutant score, which stands with its figure in the
-repository's pending list, and the items below remain open.
+The block is not signed off. Layout run r28 of the mended RTL passed every
+check of the sign-off that ran but setup at the slow corner (-0.029 ns on
+one endpoint) and one SRAM output load, which stand with their figures in
+the repository's pending list, and its DRC had not ended. The items below
+remain open.
 
 .. list-table::
    :header-rows: 1
@@ -506,10 +510,10 @@ repository's pending list, and the items below remain open.
    * - Item
      - State
    * - Thinnest margins
-     - Setup at the slow corner passes by 0.084 ns on a clock gate copy's
-       enable, and hold at the fast corner by 0.030 ns in functional mode
-       and 0.024 ns in shift mode, on a clk_h to clk_root path into the
-       complex MAC.
+     - On run r28, setup at the slow corner misses by 0.029 ns on the
+       last-kept-lag count, and hold at the fast corner passes by 0.042 ns
+       in functional mode and 0.033 ns in shift mode. clk_root's latest
+       arrival at the slow corner is 2.631 ns against 2.7 ns.
    * - Reset simulation on the netlist
      - The netlist cases of ``make reset-clocks-report`` pass at both corners
        with the delays of the forwarded clocks' fan-in cone only (section

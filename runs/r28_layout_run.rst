@@ -98,9 +98,9 @@ four cores. The first ended at 22:11 with this verdict::
 The electrical check fails the same pin at the typical corner (65.36 fF)
 and in shift mode. The flow's final table reads the same setup figure,
 -0.029 ns on one endpoint. Both misses stand in the pending list with their
-causes. The DRC run had finished three of its six extra rule sets (0
-errors in each log read) when this record was written, and its result is
-not known here. The table below gives sign-off's worst slack by mode and
+causes. When this record was written the DRC run had finished four of its
+six extra rule sets and the well rules, each log ending with 0 errors, and
+the front-end rules were still running, so its verdict is not known here. The table below gives sign-off's worst slack by mode and
 corner, against run r27.
 
 .. list-table::

@@ -172,3 +172,13 @@ corner the skews are 0.246, 0.238 and 0.120 ns and the crossings reach
   flow, which runs no electrical repair after routing.
 - Frame-buffer SRAM clock pins stay up to 1,136 um from their buffer, 400 um
   more than in run r27, and clk_root's latest arrival is 0.076 ns later.
+- The testbench runs took 80 s in all in the sign-off run (about 50 s on a
+  quiet machine), against the command's note of 40 s.
+- The configuration race across a ring reset cannot be reached in
+  zero-delay simulation, so the testbench checks it at the ports only, and
+  that check passes on the RTL before the mend too.
+- No testbench run moves pos by a PN420 look, and with THRESHOLD near 0 the
+  looks can keep moving pos so that CONFIRM does not end; the model and the
+  RTL agree on both.
+- While the ring is in reset the status bus follows the core, and it stands
+  still for the ring's first copy only by two clk_ring cycles of margin.

@@ -163,8 +163,10 @@ corner the skews are 0.246, 0.238 and 0.120 ns and the crossings reach
 ---------------------------
 
 - DRC had not ended when this was written, so the run has no DRC verdict.
-- The hand-off views, the abstract test, the correlation report and the
-  power breakdown were not made from this run.
+- The correlation report and the power breakdown were not made from this
+  run. ``make views`` built its hand-off views after the sign-off, and
+  ``make abstract-test`` passed on them (worst interface difference
+  0.110 ns, slow hold on fft_out_q[14]; LEF and GDS match).
 - The setup miss is on a path that the ECO's own estimate put at 0.130 ns
   before it routed 81 nets again, so the ECO's reserve of 0.12 ns did not
   cover the new wires on this path.

@@ -38,8 +38,8 @@ was written (`runs/r28_layout_run.rst`, section 4). Hold passes in both modes at
 as do LVS, the clock checks, IR drop, the workload power (85.3 mW against 87.0 mW), the
 testbench, gate simulation, coverage, mutants (26 of 30 and 18 of 20, which meet their bars) and
 equivalence. The RTL change that mends the setup miss is commit d8ee040,
-taken back because run r28 was laid out without it, and the next layout run takes it again. The
-hand-off views, the abstract test and the power breakdown were not made from run r28. Release
+taken back because run r28 was laid out without it, and the next layout run takes it again. Its
+hand-off views were built and pass the abstract test, and its power breakdown was not made. Release
 1.2 came from closing run r27 (`doc/release_1.2.rst`), whose RTL has the defects above.
 
 The ECO stage (`flow/eco.tcl`) repairs the routed database on its own extraction, with the
@@ -82,7 +82,7 @@ run and the RTL commit that gave it.
 | Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r28, `signoff run` |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | run r28, `signoff run` |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30 (mutants 0 and 3 proved equivalent and replaced; survivors 8, 14, 25 and 27), control 18 of 20 | run r28, `signoff run` |
-| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | not made from run r28; run r27: 0.099 ns worst (slow hold), LEF and GDS match | run r27, `make abstract-test` |
+| Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.110 ns worst (slow hold, fft_out_q[14]), LEF and GDS match | run r28, `make views` and `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
 `runs/runs.rst`, and the last full sign-off run's figures in `runs/signoff.csv`.
@@ -123,8 +123,7 @@ mended in the specification, the model and the RTL, each with a testbench check 
 the RTL before the mend, and run r28 lays the mended RTL out (`runs/r28_layout_run.rst`).
 
 Open: run r28's setup miss and SRAM output load, which are listed with their causes in
-`signoff/pending`; its DRC, which had not ended; the hand-off views, abstract test and
-power breakdown of run r28; the release run of release 1.2, whose database was lost; and the
+`signoff/pending`; its DRC, which had not ended; the power breakdown of run r28; the release run of release 1.2, whose database was lost; and the
 PN595 tap floor's limits (block specification, section 4.5). The block is not signed off.
 
 ## Layout of the repository

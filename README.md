@@ -105,9 +105,11 @@ from a clone of the commit that holds that record, on the closing run's database
 The RTL was frozen at commit ec8f12f. The synthesized standard cells took 1,408,989 um2 (62,993
 cells with synthesis buffers removed) and the ten SRAM macros 2,271,009 um2, so 52% utilization
 and the 4:1 outline gave a core of 5,320.3 x 1,326.8 um and a die of 5,340.7 x 1,345.2 um (run
-r07). The outline is fixed at these figures in the floorplan. One change has been made since,
-with its reason in the commit: commit 551265a gives root logic a phase counter on the root tree,
-because the divider's own bits reached it 3 ns early (run r09).
+r07). The outline is fixed at these figures in the floorplan. Commit 551265a gave root logic a
+phase counter on the root tree, because the divider's own bits reached it 3 ns early (run r09),
+and the commits after 2445a2d mend the defects of release 1.2 (`doc/release_1.2.rst`, section
+8), each with its reason in the commit. The outline was kept, and utilization at the floorplan
+came to 52.20% with the mended RTL (run r28).
 
 ## Status
 
@@ -116,7 +118,7 @@ bit-accurate reference model and its cases, the full-size RTL of every unit with
 estimate by despreading the header, the top-level testbench with its CFO latency check, the
 constraints of both modes, the flow from synthesis to GDS with clock trees built by the flow's
 own script, antenna repair within the detailed route and the ECO stage in the chain, the
-floorplan check, the hand-off views and abstract test of run r27, the workload power within
+floorplan check, the hand-off views and abstract test of runs r27 and r28, the workload power within
 87.0 mW with its breakdown by group, unit and clock gate (`make power-report`), releases 1.0 to
 1.2, and CI. The defects found in the RTL of release 1.2 (`doc/release_1.2.rst`, section 8) are
 mended in the specification, the model and the RTL, each with a testbench check that fails on

@@ -583,6 +583,8 @@ module correlator_bank #(
   // A rebuild reads its taps from D - 1 down, so the first tap above the
   // floor is the last kept lag. The main tap is always kept, so the count
   // settles within the first round and before its results leave the lanes.
+  // The count takes the registered floor decision, because the compare and
+  // the decrement in one cycle missed clk_root on the global route.
   logic lag_found;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
@@ -592,8 +594,8 @@ module correlator_bank #(
     end else if (start && start_rebuild) begin
       lag_found    <= 1'b0;
       res_last_lag <= 9'(tap_count(cmd_mode) - 10'd1);
-    end else if (tap_pipe[1] && !lag_found) begin
-      if (above_floor)
+    end else if (tap_pipe[2] && !lag_found) begin
+      if (tap_above)
         lag_found <= 1'b1;
       else
         res_last_lag <= res_last_lag - 9'd1;

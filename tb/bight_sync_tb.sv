@@ -1730,6 +1730,50 @@ module bight_sync_tb;
     return branch ? truth_path_b[p] : truth_path_a[p];
   endfunction
 
+  // An echo at lag 254 on branch B. PN595 ranks every lag, and this tap is strong enough to be
+  // ranked, so the ranking of first estimate B is still busy with it while lag 255, the last
+  // result, waits. A lane pass that ended on its last result instead of after it would hand that
+  // result to the rebuild. The echo stays below the tap floor, so it is not resolved and costs
+  // the body only its own part of the header tail.
+  // Branch A is the transmitted signal itself (one path of gain 1 at delay 0, no noise or
+  // offset), so the echo is a delayed copy of it, and it joins the paths that branch B is judged by.
+  localparam int                 LATE_ECHO_DELAY  = 254;
+  localparam logic signed [15:0] LATE_ECHO_GAIN_I = 16'sd2458;
+  localparam logic signed [15:0] LATE_ECHO_GAIN_Q = 16'sd0;
+
+  task automatic add_late_echo(input string step);
+    longint source_i;
+    longint source_q;
+    longint value_i;
+    longint value_q;
+    int clipped;
+
+    if (truth_path_count[0] != 1 || truth_path_a[0] !== 48'h0000_4000_0000 || truth_cfo != 0 ||
+        truth_path_count[1] >= TRUTH_PATHS) begin
+      mismatch($sformatf("%s: branch A is not the transmitted signal, so no echo can be added to branch B", step));
+      return;
+    end
+    truth_path_b[truth_path_count[1]] = {16'(LATE_ECHO_DELAY), LATE_ECHO_GAIN_I, LATE_ECHO_GAIN_Q};
+    truth_path_count[1]++;
+
+    // Gains are in units of 2^-14, and each sum is rounded and clipped like a received sample
+    clipped = 0;
+    for (int n = LATE_ECHO_DELAY; n < sample_count; n++) begin
+      source_i = longint'($signed(stimulus[n - LATE_ECHO_DELAY][47:36]));
+      source_q = longint'($signed(stimulus[n - LATE_ECHO_DELAY][35:24]));
+      value_i  = longint'($signed(stimulus[n][23:12])) +
+                 ((LATE_ECHO_GAIN_I * source_i - LATE_ECHO_GAIN_Q * source_q + 8192) >>> 14);
+      value_q  = longint'($signed(stimulus[n][11:0])) +
+                 ((LATE_ECHO_GAIN_I * source_q + LATE_ECHO_GAIN_Q * source_i + 8192) >>> 14);
+      if (value_i > 2047 || value_i < -2048 || value_q > 2047 || value_q < -2048)
+        clipped++;
+      value_i = (value_i > 2047) ? 2047 : (value_i < -2048) ? -2048 : value_i;
+      value_q = (value_q > 2047) ? 2047 : (value_q < -2048) ? -2048 : value_q;
+      stimulus[n][23:0] = {12'(value_i), 12'(value_q)};
+    end
+    $display("%s: echo at lag %0d added to branch B, %0d samples clipped", step, LATE_ECHO_DELAY, clipped);
+  endtask
+
   function automatic real power_db(input real signal, input real error);
     if (error <= 0.0)
       return 999.0;
@@ -1981,12 +2025,14 @@ module bight_sync_tb;
 
   // Case traffic from a core reset, checked against the transmitted frames. Timing corrections
   // must all be 0, and no carrier is sent.
-  task automatic run_truth_phase(input string name);
+  task automatic run_truth_phase(input string name, input bit late_echo = 1'b0);
     int cycles;
     int limit;
     string step;
     step = {name, " against the transmitted frames"};
     load_truth(name);
+    if (late_echo)
+      add_late_echo(step);
     watchdog_ns = $realtime + (sample_count * 16.0 + 150000.0) * period_ns;
     @(posedge clk_root);
     #(period_ns * random_fraction());
@@ -2772,7 +2818,7 @@ module bight_sync_tb;
       end
       "pn595": begin
         run_case("pn595", 1'b0);
-        run_truth_phase("pn595_paths");
+        run_truth_phase("pn595_paths", 1'b1);
       end
       "restore":        run_case("restore", 1'b0);
       "reset_core":     run_reset_core();

@@ -805,6 +805,18 @@ names the change and the check that settles it.
      - The README's Releases table names each release by its commit, run
        and verdicts, and each release note names its commit.
      - README and release notes 1.0 and 1.1 as committed.
+   * - K32
+     - The repair at the global route holds capacitance to 20% under the
+       limits on estimated wires, and one routed SRAM output of run r28
+       (buffer/bank_b/gen_macro[2].memory/macro/A_DOUT[5], one load) came
+       out at 71.6 fF against 64 fF at the slow corner. The ECO ran no
+       electrical repair, so sign-off failed on that pin in both modes.
+     - Medium
+     - The ECO's slow pass reads the capacitance violators on its own
+       extraction and puts one buffer beside each such driver, which takes
+       all its loads. The general repair stays out of the ECO (K15).
+     - Trial e28 on run r28's detailed route (the pin buffered, none over
+       after the pass) and layout run r29.
 
 7. Findings on the power plan
 =============================

@@ -95,11 +95,53 @@ foreach net [$block getNets] {
     }
 }
 
-# No electrical repair here. Slew, capacitance and fanout are repaired up to the global
-# route, and the routed block reads none over the limits at sign-off. The repair counts
-# antenna diodes as fanout, which sign-off leaves aside, and buffers the nets that it splits
-# without parasitics (EST-0027), so in run r20 it put 28 buffers on 27 nets and setup fell
-# by 2.4 ns on the phase counter's fanout tree.
+# No general electrical repair here. The repair counts antenna diodes as fanout, which
+# sign-off leaves aside, and buffers the nets that it splits without parasitics (EST-0027),
+# so in run r20 it put 28 buffers on 27 nets and setup fell by 2.4 ns on the phase counter's
+# fanout tree.
+#
+# A routed wire can still come out longer than its estimate at the global route, as one
+# frame-buffer SRAM output did in run r28 (71.6 fF against 64 fF). In the slow pass every
+# driver still over its capacitance limit on the extracted wires gets one buffer beside it,
+# which takes all its loads. The setup repair below then sees the new stage.
+set cap_patches 0
+if {$eco_corner eq "slow" && $eco_mode eq "func"} {
+    set cap_report $build_dir/reports/5_3_capacitance_slow.rpt
+    report_check_types -max_capacitance -violators -no_line_splits > $cap_report
+    set cap_pins {}
+    set stream [open $cap_report]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend cap_pins $name
+        }
+    }
+    close $stream
+    foreach name $cap_pins {
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} {
+            puts "eco: capacitance at port $name left to sign-off"
+            continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+        if {[llength [$net getBTerms]] > 0} {
+            puts "eco: capacitance of [$net getName] left, since it drives a port"
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        insert_buffer -buffer_cell $eco_cap_buffer -load_pins [get_pins $loads] \
+            -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+            -buffer_name eco_cap_$cap_patches -net_name eco_cap_net_$cap_patches
+        puts "eco: $name takes a buffer before its [llength $loads] loads"
+        incr cap_patches
+    }
+}
+puts "eco: $cap_patches buffers at drivers over their capacitance limit"
 
 # Setup is repaired by sizing and pin swaps only, for the same reason. Hold buffers are
 # judged without parasitics on their new nets; the fast pass of run r20 put 81 on that way

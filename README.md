@@ -49,9 +49,10 @@ and the fast corner's scan shift mode in a third, and the GDS is built from its 
 the router's wires through the extraction, locks the unchanged cells while the new and resized
 ones are legalized, and routes again every net whose cells or pins changed and every net under a
 non-default rule. It repairs setup by sizing and pin swaps and hold by buffers, and puts one
-delay cell at each hold endpoint that the repair leaves under 10 ps. It runs no electrical
-repair, because that repair counts antenna diodes as fanout and judges the nets that it splits
-without parasitics (run r20). Its reserves are derived in the specification, section 7.7.
+delay cell at each hold endpoint that the repair leaves under 10 ps. It runs no general
+electrical repair, because that repair counts antenna diodes as fanout and judges the nets that
+it splits without parasitics (run r20). Its slow pass only buffers each driver that is still
+over its capacitance limit on the extracted wires (run r28). Its reserves are derived in the specification, section 7.7.
 
 ## Targets and results
 

@@ -104,7 +104,8 @@ foreach net [$block getNets] {
 # frame-buffer SRAM output did in run r28 (71.6 fF against 64 fF). In the slow pass every
 # driver still over its capacitance limit on the extracted wires gets one buffer beside it,
 # which takes all its loads. The setup repair below then sees the new stage.
-set cap_patches 0
+set eco_cap_buffer sg13g2_buf_4
+set cap_patches    0
 if {$eco_corner eq "slow" && $eco_mode eq "func"} {
     set cap_report $build_dir/reports/5_3_capacitance_slow.rpt
     report_check_types -max_capacitance -violators -no_line_splits > $cap_report

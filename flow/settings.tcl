@@ -186,8 +186,6 @@ set eco_hold_margin       0.03
 # unchanged cells locked it put in 17 and sign-off's hold passed at 0.019 ns (trial e23s),
 # though on run r22's database 0.03 ns had left one endpoint at -0.0016 ns (trial r22s).
 set eco_shift_hold_margin 0.03
-# A driver over its capacitance limit on the routed wires gets this buffer beside it.
-set eco_cap_buffer        sg13g2_buf_4
 
 # ---- Timing ----
 # Wire estimates before routing scale the kit's layer resistance and capacitance together

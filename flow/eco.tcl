@@ -42,6 +42,15 @@ write_spef $build_dir/5_3_eco_$eco_pass.nominal.spef
 write_corner_spef $build_dir/5_3_eco_$eco_pass.nominal.spef $build_dir/5_3_eco_$eco_pass.spef \
     [set cap_scale_$eco_corner]
 file delete $build_dir/5_3_eco_$eco_pass.nominal.spef
+
+# A net that the setup repair changes loses its extracted parasitics, and with no estimate
+# behind it reads as a wire-load net of almost no load. Run r29's slow pass read 0.092 ns on
+# the divider path after its sizing, and its own routed wires then gave -0.521 ns, though the
+# path's long net had gained only 16 fF. In the slow pass such nets are estimated from the
+# placement instead, and the extraction stands for every other net.
+if {$eco_corner eq "slow"} {
+    estimate_parasitics -placement
+}
 read_spef $build_dir/5_3_eco_$eco_pass.spef
 
 # After the parasitics, so that the port budgets take sign-off's reference registers. Read
@@ -100,53 +109,76 @@ foreach net [$block getNets] {
 # so in run r20 it put 28 buffers on 27 nets and setup fell by 2.4 ns on the phase counter's
 # fanout tree.
 #
-# A routed wire can still come out longer than its estimate at the global route, as one
-# frame-buffer SRAM output did in run r28 (71.6 fF against 64 fF). In the slow pass every
-# driver still over its capacitance limit on the extracted wires gets one buffer beside it,
-# which takes all its loads. The setup repair below then sees the new stage.
-set eco_cap_buffer sg13g2_buf_4
-set cap_patches    0
+# A routed wire can still come out longer than its estimate at the global route. One
+# frame-buffer SRAM output of run r28 loaded 71.6 fF against 64 fF, and in run r29 an xor2_1
+# of the divider drove 140 fF at a slew of 2.3 ns on the worst path. In the slow pass every
+# driver still over its capacitance limit, and every driver slower than the limit below on a
+# path under the setup margin, gets one buffer beside it that takes all its loads. The setup
+# repair below then sees the new stage. Clock nets, ports and drivers of buf_4 size or more
+# are left alone.
+set eco_patch_buffer  sg13g2_buf_4
+set eco_patch_slew    0.8
+set patch_drivers     {}
 if {$eco_corner eq "slow" && $eco_mode eq "func"} {
     set cap_report $build_dir/reports/5_3_capacitance_slow.rpt
     report_check_types -max_capacitance -violators -no_line_splits > $cap_report
-    set cap_pins {}
     set stream [open $cap_report]
     foreach line [split [read $stream] "\n"] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-            lappend cap_pins $name
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
         }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "eco: capacitance at $name, a port or an unread name, is left to sign-off"
+            continue
+        }
+        lappend patch_drivers $pin
     }
     close $stream
-    foreach name $cap_pins {
-        set driver [get_pins -quiet $name]
-        if {$driver eq ""} {
-            puts "eco: capacitance at port $name left to sign-off"
-            continue
-        }
-        set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
-        if {[llength [$net getBTerms]] > 0} {
-            puts "eco: capacitance of [$net getName] left, since it drives a port"
-            continue
-        }
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts "eco: [llength $patch_drivers] drivers over their capacitance limit"
+
+    set slow_drivers 0
+    foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+            -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $eco_patch_slew} {
+                continue
+            }
+            if {[lsearch -exact $patch_drivers $pin] < 0} {
+                lappend patch_drivers $pin
+                incr slow_drivers
             }
         }
-        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-        insert_buffer -buffer_cell $eco_cap_buffer -load_pins [get_pins $loads] \
-            -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
-            -buffer_name eco_cap_$cap_patches -net_name eco_cap_net_$cap_patches
-        puts "eco: $name takes a buffer before its [llength $loads] loads"
-        incr cap_patches
     }
+    puts "eco: $slow_drivers drivers over $eco_patch_slew ns of slew on paths under the setup margin"
 }
-puts "eco: $cap_patches buffers at drivers over their capacitance limit"
 
-# Setup is repaired by sizing and pin swaps only, for the same reason. Hold buffers are
-# judged without parasitics on their new nets; the fast pass of run r20 put 81 on that way
-# and read 0.0052 ns of hold slack after the route. Existing hold buffers are kept.
+set units [$block getDbUnitsPerMicron]
+set patches 0
+foreach driver $patch_drivers {
+    set name [get_full_name $driver]
+    set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+    set master [[[sta::sta_to_db_pin $driver] getInst] getMaster]
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0 ||
+            [regexp {^sg13g2_(buf|inv)_(4|8|16)$} [$master getName]]} {
+        puts "eco: $name ([$master getName], net [$net getName]) is left to sign-off"
+        continue
+    }
+    # Loads are taken from the net itself, since a name with escaped brackets is not found.
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    insert_buffer -buffer_cell $eco_patch_buffer -load_pins $loads \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name eco_patch_$patches -net_name eco_patch_net_$patches
+    puts "eco: $name ([$master getName]) takes a buffer before its [llength $loads] loads"
+    incr patches
+}
+puts "eco: $patches buffers beside drivers"
+
+# Setup is repaired by sizing and pin swaps only, for the same reason. Hold buffers of the
+# fast and shift passes are judged without parasitics on their new nets; the fast pass of run
+# r20 put 81 on that way and read 0.0052 ns of hold slack after the route. Existing hold
+# buffers are kept.
 if {$eco_corner eq "slow"} {
     set_dont_touch [get_cells -quiet hold*]
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
@@ -165,7 +197,6 @@ repair_timing -hold -hold_margin [dict get [list func $eco_hold_margin shift $ec
 # not updated for the split nets. The cell costs about 0.3 ns at the slow corner.
 set hold_cell       sg13g2_dlygate4sd1_1
 set hold_setup_room 5.0
-set units [$block getDbUnitsPerMicron]
 set hold_patches 0
 set patch_ends {}
 if {$eco_mode eq "func"} {

@@ -534,6 +534,28 @@ marked as not run.
      - 0 router violations; LVS clean, DRC not ended in its own run; SIGNOFF FAIL, 26 passed, slack and electrical failed (both pending)
      - 1.41
      - r28_layout_run.rst
+   * - r29
+     - 03137f8
+     - 28
+     - ECO slow pass, ``make gds`` from a clean clone of 03137f8 (the ECO script of 19a42d7); stopped in the ECO's fast pass
+     - -0.041 at placement (8 endpoints); -0.061 on the global route (18 endpoints); -0.5655 on the detailed route; -0.521 after the ECO's slow pass (the pass itself read 0.0916)
+     - -0.421 on the global route
+     - 0.134 on the global route; 0.1461 in the ECO's slow pass
+     - 0
+     - 0 router violations; not run
+     - 1.41
+     - r29_layout_run.rst
+   * - e29
+     - 03137f8
+     - 28
+     - trial: ECO slow pass of commit 761cfcc on run r29's detailed route, build folder r29e
+     - -0.043 after 10 driver buffers, 0.121 after sizing (the pass's own figures)
+     - 0.0 after sizing
+     - 0.1461
+     - not read
+     - not run
+     - 1.41
+     - r29_layout_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -817,6 +817,19 @@ names the change and the check that settles it.
        all its loads. The general repair stays out of the ECO (K15).
      - Trial e28 on run r28's detailed route (the pin buffered, none over
        after the pass) and layout run r29.
+   * - K33
+     - The ECO's setup repair drops the extracted parasitics of each net
+       that it changes, and with no estimate behind them those nets read as
+       wire-load nets. In run r29 the slow pass read 0.092 ns after sizing on
+       the coefficient divider, whose xor2_1 drove 140 fF at 2.3 ns of slew,
+       and its routed result read -0.521 ns, though the new wires added only
+       16 fF.
+     - High
+     - The slow pass estimates changed nets from the placement, and puts one
+       buffer beside every driver slower than 0.8 ns on a path under the
+       setup margin, as for the capacitance patch (K32).
+     - Trial e29 and layout run r30: 0.033 ns after the slow pass's routes,
+       0.031 ns at sign-off.
 
 7. Findings on the power plan
 =============================

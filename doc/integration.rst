@@ -498,11 +498,11 @@ analysis takes this figure or runs on the block's netlist and SPEF.
 7. Open items
 =============
 
-The block is not signed off. Layout run r28 of the mended RTL passed every
-check of the sign-off that ran but setup at the slow corner (-0.029 ns on
-one endpoint) and one SRAM output load, which stand with their figures in
-the repository's pending list, and its DRC had not ended. The items below
-remain open.
+The block is not signed off. Layout run r30 of the mended RTL meets setup,
+hold and the electrical limits at sign-off in both modes at every corner.
+Its DRC, and the checks of its sign-off run that had not ended when this
+was written, are open, as is a full sign-off run of it. Its hand-off views
+have not been built. The items below remain open.
 
 .. list-table::
    :header-rows: 1
@@ -511,10 +511,11 @@ remain open.
    * - Item
      - State
    * - Thinnest margins
-     - On run r28, setup at the slow corner misses by 0.029 ns on the
-       last-kept-lag count, and hold at the fast corner passes by 0.042 ns
-       in functional mode and 0.033 ns in shift mode. clk_root's latest
-       arrival at the slow corner is 2.631 ns against 2.7 ns.
+     - On run r30, setup at the slow corner passes by 0.031 ns on the
+       enables of the complex MAC's clock gates, and hold at the fast corner
+       by 0.031 ns in both modes. On run r28, clk_root's latest arrival at
+       the slow corner is 2.631 ns against 2.7 ns; run r30's clock report
+       had not ended when this was written.
    * - Reset simulation on the netlist
      - The netlist cases of ``make reset-clocks-report`` pass at both corners
        with the delays of the forwarded clocks' fan-in cone only (section

@@ -162,7 +162,9 @@ corner the skews are 0.246, 0.238 and 0.120 ns and the crossings reach
 6. Not run, and weak points
 ---------------------------
 
-- DRC had not ended when this was written, so the run has no DRC verdict.
+- DRC had not ended when this was written. A second DRC run of its own
+  (``signoff run --only drc``, four jobs, from 23:23 the next night) passed
+  in 14,959 s with the SRAM macros as black boxes and density not checked.
 - The correlation report and the power breakdown were not made from this
   run. ``make views`` built its hand-off views after the sign-off, and
   ``make abstract-test`` passed on them (worst interface difference

@@ -531,7 +531,7 @@ marked as not run.
      - -1.118 on the global route; -0.029 in the final table
      - 150 buffers in the tree stage, 27 on the global route; 0.042 ns in the final table (fast)
      - 0
-     - 0 router violations; LVS clean, DRC not ended in its own run; SIGNOFF FAIL, 26 passed, slack and electrical failed (both pending)
+     - 0 router violations; LVS clean; DRC clean in a second run of its own (14,959 s); SIGNOFF FAIL, 26 passed, slack and electrical failed (both pending)
      - 1.41
      - r28_layout_run.rst
    * - r29
@@ -556,6 +556,17 @@ marked as not run.
      - not run
      - 1.41
      - r29_layout_run.rst
+   * - r30
+     - 03137f8
+     - 28
+     - GDS, ``make gds`` in a clean clone of 761cfcc on run r29's stages up to the detailed route; sign-off of every check but DRC from that clone
+     - 0.121 after the ECO's slow pass (its own figure), 0.033 once extracted; 0.031 in the final table and at sign-off (slow)
+     - 0.000 in the final table
+     - 0.0313 at the fast corner after the ECO's fast and shift passes and at sign-off
+     - 0
+     - 0 router violations after every ECO pass; DRC started apart, not ended when recorded
+     - 1.41
+     - r30_layout_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

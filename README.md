@@ -16,43 +16,30 @@ bodies and responses to the transform block, and combines the returned carriers 
 by maximum-ratio combining with a block exponent. Ten SRAM macros hold the frame buffers and the
 responses, and a register ring node on its own clock holds configuration and status.
 
-![Routed layout, Metal2 to Metal4](runs/images/r28_routed.png)
+![Routed layout, Metal2 to Metal4](runs/images/r30_routed.png)
 
-The picture shows the routed block of layout run r28, Metal2 (blue), Metal3 (green) and
+The picture shows the routed block of layout run r30, Metal2 (blue), Metal3 (green) and
 Metal4 (orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is
 drawn from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
-The block is not signed off, since only SIGNOFF PASS is sign-off. The RTL was changed after
-release 1.2 to mend the defects listed in `doc/release_1.2.rst`, section 8: the PN595 estimate
-(a tap floor and a restoration span), the header search after a header's peak (looks of three
-samples in CONFIRM), body B waiting for spill pass A, the status registers and the ring node
-across a ring reset. Each mend has a testbench check that fails on the RTL before it. Run r28
-(`make gds` on a clean clone of commit 94ab3e4, eight threads) laid this RTL out, and the
-sign-off command ran on its database from a clone of commit a362ef3, whose RTL is the same
-(`runs/r28_layout_run.rst`). The run ended in
-SIGNOFF FAIL with 26 checks passed and two failed, both now listed with their figures and causes
-in `signoff/pending`: setup at the slow corner in functional mode misses by 0.029 ns on one
-endpoint, the count of the last kept lag behind the PN595 floor compare, and one SRAM output pin
-loads 71.6 fF against its 64 fF limit. DRC ran in a run of its own and had not ended when this
-was written (`runs/r28_layout_run.rst`, section 4). Hold passes in both modes at every corner,
-as do LVS, the clock checks, IR drop, the workload power (85.3 mW against 87.0 mW), the
-testbench, gate simulation, coverage, mutants (26 of 30 and 18 of 20, which meet their bars) and
-equivalence. The RTL change that mends the setup miss is commit d8ee040,
-taken back because run r28 was laid out without it, and the next layout run takes it again. Its
-hand-off views were built and pass the abstract test, and its power breakdown was not made. Release
-1.2 came from closing run r27 (`doc/release_1.2.rst`), whose RTL has the defects above.
-
-The ECO stage (`flow/eco.tcl`) repairs the routed database on its own extraction, with the
-capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner and the resistance at
-nominal, as sign-off does. It runs the slow corner in one session, the fast corner in a second
-and the fast corner's scan shift mode in a third, and the GDS is built from its result. It keeps
-the router's wires through the extraction, locks the unchanged cells while the new and resized
-ones are legalized, and routes again every net whose cells or pins changed and every net under a
-non-default rule. It repairs setup by sizing and pin swaps and hold by buffers, and puts one
-delay cell at each hold endpoint that the repair leaves under 10 ps. It runs no general
-electrical repair, because that repair counts antenna diodes as fanout and judges the nets that
-it splits without parasitics (run r20). Its slow pass only buffers each driver that is still
-over its capacitance limit on the extracted wires (run r28). Its reserves are derived in the specification, section 7.7.
+The block is not signed off, since only SIGNOFF PASS is sign-off and run r30 has no DRC verdict
+yet. The RTL was changed after release 1.2 to mend the defects listed in `doc/release_1.2.rst`,
+section 8: the PN595 estimate (a tap floor and a restoration span), the header search after a
+header's peak (looks of three samples in CONFIRM), body B waiting for spill pass A, the status
+registers and the ring node across a ring reset. Each mend has a testbench check that fails on
+the RTL before it. Run r28 laid that RTL out and missed setup by 0.029 ns on the count of the
+last kept lag, with one SRAM output over its load limit. Commit 03137f8 moves that count onto
+the registered floor decision, and run r29 laid it out (`runs/r29_layout_run.rst`). Its ECO
+showed that the sizing judged the nets it changed as wire-load nets, so the ECO's slow pass now
+buffers slow and overloaded drivers and estimates changed nets from the placement. Run r30
+(`make gds` in a clean clone of commit 761cfcc on run r29's stages up to the detailed route,
+`runs/r30_layout_run.rst`) met setup and hold in the flow's final table. The sign-off command
+ran on it from that clone with every check but DRC. Setup, hold and every electrical limit pass
+in both modes at every corner (setup 0.031 ns at the slow corner, hold 0.031 ns at the fast
+corner). The two rows that `signoff/pending` held for run r28's misses are removed, and the run
+reports them as rows with nothing under them. The run record gives the state of the other
+checks when it was written. DRC was not run on run r30. Release 1.2 came from closing run r27
+(`doc/release_1.2.rst`), whose RTL has the defects above.
 
 ## Targets and results
 
@@ -67,22 +54,22 @@ run and the RTL commit that gave it.
 | Cells | planned 32,000, ceiling 64,000 | 64,366 logic cells and 17,585 registers, as sign-off counts them, 366 over the ceiling that the limits file names (the command's size bar is 96,000 and passes) | run r28, `signoff run` |
 | Utilization at the floorplan | 52% | 52.20% (64.31% on the final database) | run r28, `make own-utilization` |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
-| clk_root setup, global route, slow corner | 0 | -0.227 ns (19 endpoints); the ECO's slow pass read -0.131 and then 0.130 ns before it routed 81 nets again | run r28 |
-| Setup at sign-off | 0 | **-0.029 ns slow (1 endpoint, pending)**, 3.02 ns typical, 3.47 ns fast (func); shift 5.82, 6.80 and 7.35 ns | run r28, sign-off slack check |
-| Hold at sign-off | 0 | 0.180 ns slow, 0.120 ns typical, 0.042 ns fast (func); shift 0.238, 0.120 and 0.033 ns | run r28, sign-off slack check |
+| clk_root setup, global route, slow corner | 0 | -0.061 ns (18 endpoints), no overflow; the ECO's slow pass read -0.566 ns on the detailed route, -0.043 ns after its 10 driver buffers and 0.121 ns after sizing, and 0.033 ns once its routes were extracted | runs r29 and r30 |
+| Setup at sign-off | 0 | 0.031 ns slow, 2.92 ns typical, 3.25 ns fast (func); shift 5.86, 6.82 and 7.37 ns | run r30, sign-off slack check |
+| Hold at sign-off | 0 | 0.155 ns slow, 0.085 ns typical, 0.031 ns fast (func); shift 0.220, 0.103 and 0.031 ns | run r30, sign-off slack check |
 | Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.92 to 2.63 ns root, 2.00 to 2.66 ns half, 2.03 to 2.47 ns quarter | run r28, `make own-clocks-slow` |
 | Clock skew | 0.6 ns in each domain and across crossings | slow: 0.49 ns root, 0.45 ns half, 0.22 ns quarter, crossings up to 0.37 ns (clk_h to clk_root); fast: 0.25, 0.24 and 0.12 ns, crossings up to 0.18 ns | run r28, `make own-clocks-slow` and `own-clocks-fast` |
 | Clock pairs | setup and hold met for every pair | all met but clk_root to clk_root setup at the slow corner (-0.029 ns); worst hold 0.042 ns (fast, clk_root to clk_root) | run r28, `make own-pairs-slow` and `own-pairs-fast` |
-| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations, sign-off routing check passes | run r28, `signoff run` |
-| Antennas | none | sign-off antenna check passes | run r28, `signoff run` |
-| Electrical limits | none over | **1 pin over capacitance (SRAM output A_DOUT[5], 71.6 fF at the slow corner against 64 fF, pending)**; clock-pin slew 134.8 ps at the typical corner within 150 ps | run r28, `signoff run` |
+| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations after every ECO pass; sign-off routing check passes on run r28 (run r30's had not ended when this was written) | runs r29, r30 and r28 |
+| Antennas | none | sign-off antenna check passes | run r30, `signoff run` |
+| Electrical limits | none over | none over in either mode at any corner; clock-pin slew 134.8 ps at the typical corner within 150 ps (run r28) | run r30, `signoff run` |
 | Workload power, typical corner, functional mode | at most 87.0 mW | 85.3 mW, 39.6 mW of it in cells that drive a clock (run r27: 84.1 and 39.0 mW) | run r28, `signoff run` (power check) |
 | Static IR drop | 3% per rail | 0.09% (1.05 mV) at 85.3 mW on the workload | run r28, `signoff run` |
-| DRC and LVS | clean | LVS passes (SRAM macros read as black boxes); DRC had not ended in its own run when this was written (run r27: clean) | run r28, `signoff run` |
+| DRC and LVS | clean | DRC passes on run r28 (in a run of its own, 14,959 s, density not checked) and LVS passes on run r28 (SRAM macros read as black boxes); neither was run on run r30 when this was written | run r28, `signoff run --only drc` and `signoff run` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r28, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 on the RTL, 24 of 24 gate simulation items | run r28, `signoff run` |
+| Testbench | all runs pass | 16 of 16 on the RTL (run r30); 24 of 24 gate simulation items (run r28) | runs r30 and r28, `signoff run` |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | run r28, `signoff run` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (mutants 0 and 3 proved equivalent and replaced; survivors 8, 14, 25 and 27), control 18 of 20 | run r28, `signoff run` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 8, 14, 25 and 27), control 19 of 20 (survivor 93); none of the five can reach a port (`runs/r30_layout_run.rst`, section 3) | CI dry run on commit ce579b0 (same RTL and testbench as run r30), `signoff run --only` |
 | Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.110 ns worst (slow hold, fft_out_q[14]), LEF and GDS match | run r28, `make views` and `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
@@ -123,11 +110,13 @@ floorplan check, the hand-off views and abstract test of runs r27 and r28, the w
 87.0 mW with its breakdown by group, unit and clock gate (`make power-report`), releases 1.0 to
 1.2, and CI. The defects found in the RTL of release 1.2 (`doc/release_1.2.rst`, section 8) are
 mended in the specification, the model and the RTL, each with a testbench check that fails on
-the RTL before the mend, and run r28 lays the mended RTL out (`runs/r28_layout_run.rst`).
+the RTL before the mend. Run r30 lays the mended RTL out with setup, hold and the electrical
+limits met at sign-off (`runs/r30_layout_run.rst`).
 
-Open: run r28's setup miss and SRAM output load, which are listed with their causes in
-`signoff/pending`; its DRC, which had not ended; the power breakdown of run r28; the release run of release 1.2, whose database was lost; and the
-PN595 tap floor's limits (block specification, section 4.5). The block is not signed off.
+Open: DRC of run r30, LVS and the checks of run r30 that had not ended when this was written, its own
+checks, views and abstract test, and a full sign-off run of it; the power breakdown of runs r28
+and r30; the release run of release 1.2, whose database was lost; and the PN595 tap floor's
+limits (block specification, section 4.5). The block is not signed off.
 
 ## Layout of the repository
 

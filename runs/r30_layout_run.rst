@@ -155,12 +155,30 @@ asserted in the second half of a writing cycle.
 sign-off and the DRC run. The reset-edge and four-state checks passed. The
 scan shift simulation counted 17,585 scan flops, all on chains, and then
 stopped at its 900 s time-out, as in run r28 under load, so it fails here
-and must be run again alone. The clock-pair, clock and utilization reports
-had not ended when this was written, and the hand-off views and the
-abstract test were not run.
+and must be run again alone. The clock-pair reports pass at both corners (worst
+setup 0.031 ns at the slow corner and worst hold 0.031 ns at the fast
+corner, both clk_root to clk_root). The clock report at the slow corner
+fails one limit::
+
+   clock      sinks  leaf_max  earliest_ns  latest_ns  limit_ns  skew_ns  limit_ns  result
+   clk_root   16528         7        1.901      2.551     2.700    0.444     0.600  pass
+   clk_h        813         5        2.019      2.566     3.000    0.330     0.600  pass
+   clk_q         80         5        1.738      2.137     3.000    0.212     0.600  pass
+   clk_q     clk_h         126     0.632     0.600  FAIL
+   clk_q     clk_h     worst north/smp_b_q[2]/CLK -> buffer/bank_b/packer/write_pair[38]/CLK
+
+The quarter tree arrives about 0.3 ns earlier than in run r28 (2.029 to
+2.472 ns), and the skew across the clk_q to clk_h crossing reaches 0.632 ns
+against the specification's 0.6 ns. The paths themselves meet setup and
+hold at both corners. The miss stands in ``signoff/pending``. The fast
+corner's clock report and the utilization report had not ended when this
+was written, and the hand-off views and the abstract test were not run.
 
 5. Not run, and weak points
 ---------------------------
+
+- The clk_q to clk_h skew at the slow corner misses the specification by
+  0.032 ns (section 4).
 
 - DRC was started on run r30 in a run of its own at 04:45 and had not ended
   when this was written. Run r28's DRC, in a run of its own, passed in

@@ -57,9 +57,9 @@ run and the RTL commit that gave it.
 | clk_root setup, global route, slow corner | 0 | -0.061 ns (18 endpoints), no overflow; the ECO's slow pass read -0.566 ns on the detailed route, -0.043 ns after its 10 driver buffers and 0.121 ns after sizing, and 0.033 ns once its routes were extracted | runs r29 and r30 |
 | Setup at sign-off | 0 | 0.031 ns slow, 2.92 ns typical, 3.25 ns fast (func); shift 5.86, 6.82 and 7.37 ns | run r30, sign-off slack check |
 | Hold at sign-off | 0 | 0.155 ns slow, 0.085 ns typical, 0.031 ns fast (func); shift 0.220, 0.103 and 0.031 ns | run r30, sign-off slack check |
-| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.92 to 2.63 ns root, 2.00 to 2.66 ns half, 2.03 to 2.47 ns quarter | run r28, `make own-clocks-slow` |
-| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.49 ns root, 0.45 ns half, 0.22 ns quarter, crossings up to 0.37 ns (clk_h to clk_root); fast: 0.25, 0.24 and 0.12 ns, crossings up to 0.18 ns | run r28, `make own-clocks-slow` and `own-clocks-fast` |
-| Clock pairs | setup and hold met for every pair | all met but clk_root to clk_root setup at the slow corner (-0.029 ns); worst hold 0.042 ns (fast, clk_root to clk_root) | run r28, `make own-pairs-slow` and `own-pairs-fast` |
+| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.90 to 2.55 ns root, 2.02 to 2.57 ns half, 1.74 to 2.14 ns quarter | run r30, `make own-clocks-slow` |
+| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.44 ns root, 0.33 ns half, 0.21 ns quarter; crossings up to 0.50 ns but **clk_q to clk_h 0.632 ns (pending)**; fast not read on run r30 (run r28: 0.25, 0.24 and 0.12 ns, crossings up to 0.18 ns) | run r30, `make own-clocks-slow` |
+| Clock pairs | setup and hold met for every pair | met for every pair at both corners; worst setup 0.031 ns (slow, clk_root to clk_root), worst hold 0.031 ns (fast, clk_root to clk_root) | run r30, `make own-pairs-slow` and `own-pairs-fast` |
 | Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations after every ECO pass; sign-off routing check passes on run r28 (run r30's had not ended when this was written) | runs r29, r30 and r28 |
 | Antennas | none | sign-off antenna check passes | run r30, `signoff run` |
 | Electrical limits | none over | none over in either mode at any corner; clock-pin slew 134.8 ps at the typical corner within 150 ps (run r28) | run r30, `signoff run` |
@@ -113,7 +113,7 @@ mended in the specification, the model and the RTL, each with a testbench check 
 the RTL before the mend. Run r30 lays the mended RTL out with setup, hold and the electrical
 limits met at sign-off (`runs/r30_layout_run.rst`).
 
-Open: DRC of run r30, LVS and the checks of run r30 that had not ended when this was written, its own
+Open: the clk_q to clk_h skew of run r30 at the slow corner (0.632 ns against 0.6 ns, in `signoff/pending`), DRC of run r30, LVS and the checks of run r30 that had not ended when this was written, its own
 checks, views and abstract test, and a full sign-off run of it; the power breakdown of runs r28
 and r30; the release run of release 1.2, whose database was lost; and the PN595 tap floor's
 limits (block specification, section 4.5). The block is not signed off.

@@ -170,9 +170,11 @@ fails one limit::
 The quarter tree arrives about 0.3 ns earlier than in run r28 (2.029 to
 2.472 ns), and the skew across the clk_q to clk_h crossing reaches 0.632 ns
 against the specification's 0.6 ns. The paths themselves meet setup and
-hold at both corners. The miss stands in ``signoff/pending``. The fast
-corner's clock report and the utilization report had not ended when this
-was written, and the hand-off views and the abstract test were not run.
+hold at both corners. The miss stands in ``signoff/pending``. At the fast
+corner every limit passes (skews 0.204, 0.167 and 0.102 ns, crossings up to
+0.259 ns), and utilization at the floorplan is 52.23% (51 to 53% allowed).
+The scan shift simulation was started again on two cores once the other own
+checks had ended. The hand-off views and the abstract test were not run.
 
 5. Not run, and weak points
 ---------------------------

@@ -52,13 +52,13 @@ run and the RTL commit that gave it.
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r28, sign-off bench `+test=workload` |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
 | Cells | planned 32,000, ceiling 64,000 | 64,366 logic cells and 17,585 registers, as sign-off counts them, 366 over the ceiling that the limits file names (the command's size bar is 96,000 and passes) | run r28, `signoff run` |
-| Utilization at the floorplan | 52% | 52.20% (64.31% on the final database) | run r28, `make own-utilization` |
+| Utilization at the floorplan | 52% | 52.23% (64% on the final database) | run r30, `make own-utilization` |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
 | clk_root setup, global route, slow corner | 0 | -0.061 ns (18 endpoints), no overflow; the ECO's slow pass read -0.566 ns on the detailed route, -0.043 ns after its 10 driver buffers and 0.121 ns after sizing, and 0.033 ns once its routes were extracted | runs r29 and r30 |
 | Setup at sign-off | 0 | 0.031 ns slow, 2.92 ns typical, 3.25 ns fast (func); shift 5.86, 6.82 and 7.37 ns | run r30, sign-off slack check |
 | Hold at sign-off | 0 | 0.155 ns slow, 0.085 ns typical, 0.031 ns fast (func); shift 0.220, 0.103 and 0.031 ns | run r30, sign-off slack check |
 | Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.90 to 2.55 ns root, 2.02 to 2.57 ns half, 1.74 to 2.14 ns quarter | run r30, `make own-clocks-slow` |
-| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.44 ns root, 0.33 ns half, 0.21 ns quarter; crossings up to 0.50 ns but **clk_q to clk_h 0.632 ns (pending)**; fast not read on run r30 (run r28: 0.25, 0.24 and 0.12 ns, crossings up to 0.18 ns) | run r30, `make own-clocks-slow` |
+| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.44 ns root, 0.33 ns half, 0.21 ns quarter; crossings up to 0.50 ns but **clk_q to clk_h 0.632 ns (pending)**; fast: 0.20, 0.17 and 0.10 ns, crossings up to 0.26 ns | run r30, `make own-clocks-slow` and `own-clocks-fast` |
 | Clock pairs | setup and hold met for every pair | met for every pair at both corners; worst setup 0.031 ns (slow, clk_root to clk_root), worst hold 0.031 ns (fast, clk_root to clk_root) | run r30, `make own-pairs-slow` and `own-pairs-fast` |
 | Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations after every ECO pass; sign-off routing check passes on run r28 (run r30's had not ended when this was written) | runs r29, r30 and r28 |
 | Antennas | none | sign-off antenna check passes | run r30, `signoff run` |

@@ -499,7 +499,10 @@ analysis takes this figure or runs on the block's netlist and SPEF.
 =============
 
 The block is not signed off. Layout run r30 of the mended RTL meets setup,
-hold and the electrical limits at sign-off in both modes at every corner.
+hold and the electrical limits at sign-off in both modes at every corner,
+and misses the clock-pin slew limit on six pins by up to 3.4 ps at the
+typical corner and the clk_q to clk_h skew limit by 0.032 ns at the slow
+corner.
 Its DRC, and the checks of its sign-off run that had not ended when this
 was written, are open, as is a full sign-off run of it. Its hand-off views
 have not been built. The items below remain open.

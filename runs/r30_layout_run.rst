@@ -99,10 +99,20 @@ and corner, with the endpoint, against run r28.
      - 0.0313
      - 7.3459 / 0.0335
 
-When this was written the design, size, placement, structure, bench (16 of
-16), antenna, crossings, equivalence, coverage, grid, parasitics and corners
-checks had passed too, and routing, power, IR drop, LVS, macros, the clock
-and constraint checks, the RTL comparison, mutants and gate simulation were
+The clock check fails the clock-pin slew limit at the typical corner::
+
+   FAIL  clocks       26 of 28 items passed, 1552 s
+         fail slew/func/typ_1p20V_25C: 153.42 ps (at most 150),
+         buffer/bank_b/stage_wdata[22]$_DFF_PN0_/CLK; 6 of 17585 pins over
+         fail slew/shift/typ_1p20V_25C: the same pins
+
+Run r28's tree met that limit at 134.8 ps. The tree of runs r29 and r30 was
+built on a new placement, and the leaf at bank B's write stage drives pins
+farther apart than before. The miss stands in ``signoff/pending``. When this
+was written the design, size, placement, structure, bench (16 of 16),
+antenna, crossings, equivalence, coverage, grid, parasitics, corners,
+exceptions, constrained and sdc checks had passed too, and routing, power,
+IR drop, LVS, macros, the RTL comparison, mutants and gate simulation were
 still running. Their results, and the figures that ``--record`` writes to
 ``runs/signoff.csv``, are not part of this record.
 
@@ -180,7 +190,8 @@ checks had ended. The hand-off views and the abstract test were not run.
 ---------------------------
 
 - The clk_q to clk_h skew at the slow corner misses the specification by
-  0.032 ns (section 4).
+  0.032 ns (section 4), and six clock pins miss the slew limit by up to
+  3.4 ps at the typical corner (section 2).
 
 - DRC was started on run r30 in a run of its own at 04:45 and had not ended
   when this was written. Run r28's DRC, in a run of its own, passed in

@@ -36,9 +36,12 @@ buffers slow and overloaded drivers and estimates changed nets from the placemen
 `runs/r30_layout_run.rst`) met setup and hold in the flow's final table. The sign-off command
 ran on it from that clone with every check but DRC. Setup, hold and every electrical limit pass
 in both modes at every corner (setup 0.031 ns at the slow corner, hold 0.031 ns at the fast
-corner). The two rows that `signoff/pending` held for run r28's misses are removed, and the run
-reports them as rows with nothing under them. The run record gives the state of the other
-checks when it was written. DRC was not run on run r30. Release 1.2 came from closing run r27
+corner). The clock check misses the clock-pin slew limit on six pins by up to 3.4 ps at the
+typical corner, and the project's clock report misses the clk_q to clk_h skew at the slow corner
+by 0.032 ns, and both are listed in `signoff/pending`. The two rows that `signoff/pending` held
+for run r28's misses are removed, and the run reports them as rows with nothing under them. The
+run record gives the state of the other checks when it was written. DRC of run r30 was started
+in a run of its own and had not ended. Release 1.2 came from closing run r27
 (`doc/release_1.2.rst`), whose RTL has the defects above.
 
 ## Targets and results
@@ -62,7 +65,7 @@ run and the RTL commit that gave it.
 | Clock pairs | setup and hold met for every pair | met for every pair at both corners; worst setup 0.031 ns (slow, clk_root to clk_root), worst hold 0.031 ns (fast, clk_root to clk_root) | run r30, `make own-pairs-slow` and `own-pairs-fast` |
 | Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations after every ECO pass; sign-off routing check passes on run r28 (run r30's had not ended when this was written) | runs r29, r30 and r28 |
 | Antennas | none | sign-off antenna check passes | run r30, `signoff run` |
-| Electrical limits | none over | none over in either mode at any corner; clock-pin slew 134.8 ps at the typical corner within 150 ps (run r28) | run r30, `signoff run` |
+| Electrical limits | none over | none over in either mode at any corner; **clock-pin slew 153.4 ps at the typical corner on six pins against 150 ps (pending)** (run r28: 134.8 ps) | run r30, `signoff run` |
 | Workload power, typical corner, functional mode | at most 87.0 mW | 85.3 mW, 39.6 mW of it in cells that drive a clock (run r27: 84.1 and 39.0 mW) | run r28, `signoff run` (power check) |
 | Static IR drop | 3% per rail | 0.09% (1.05 mV) at 85.3 mW on the workload | run r28, `signoff run` |
 | DRC and LVS | clean | DRC passes on run r28 (in a run of its own, 14,959 s, density not checked) and LVS passes on run r28 (SRAM macros read as black boxes); neither was run on run r30 when this was written | run r28, `signoff run --only drc` and `signoff run` |
@@ -113,7 +116,7 @@ mended in the specification, the model and the RTL, each with a testbench check 
 the RTL before the mend. Run r30 lays the mended RTL out with setup, hold and the electrical
 limits met at sign-off (`runs/r30_layout_run.rst`).
 
-Open: the clk_q to clk_h skew of run r30 at the slow corner (0.632 ns against 0.6 ns, in `signoff/pending`), DRC of run r30, LVS and the checks of run r30 that had not ended when this was written, its own
+Open: the clk_q to clk_h skew of run r30 at the slow corner (0.632 ns against 0.6 ns) and its clock-pin slew at the typical corner (153.4 ps against 150 ps), both in `signoff/pending`, DRC of run r30, LVS and the checks of run r30 that had not ended when this was written, its own
 checks, views and abstract test, and a full sign-off run of it; the power breakdown of runs r28
 and r30; the release run of release 1.2, whose database was lost; and the PN595 tap floor's
 limits (block specification, section 4.5). The block is not signed off.

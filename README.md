@@ -66,9 +66,9 @@ run and the RTL commit that gave it.
 | Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations after every ECO pass; sign-off routing check passes on run r28 (run r30's had not ended when this was written) | runs r29, r30 and r28 |
 | Antennas | none | sign-off antenna check passes | run r30, `signoff run` |
 | Electrical limits | none over | none over in either mode at any corner; **clock-pin slew 153.4 ps at the typical corner on six pins against 150 ps (pending)** (run r28: 134.8 ps) | run r30, `signoff run` |
-| Workload power, typical corner, functional mode | at most 87.0 mW | 85.3 mW, 39.6 mW of it in cells that drive a clock (run r27: 84.1 and 39.0 mW) | run r28, `signoff run` (power check) |
+| Workload power, typical corner, functional mode | at most 87.0 mW | 85.3 mW, 39.6 mW of it in cells that drive a clock (run r27: 84.1 and 39.0 mW); run r30's power check passes, its figure not read when this was written | run r28, `signoff run` (power check) |
 | Static IR drop | 3% per rail | 0.09% (1.05 mV) at 85.3 mW on the workload | run r28, `signoff run` |
-| DRC and LVS | clean | DRC passes on run r28 (in a run of its own, 14,959 s, density not checked) and LVS passes on run r28 (SRAM macros read as black boxes); neither was run on run r30 when this was written | run r28, `signoff run --only drc` and `signoff run` |
+| DRC and LVS | clean | LVS passes on run r30 (SRAM macros read as black boxes); DRC passes on run r28 (in a run of its own, 14,959 s, density not checked), and run r30's DRC had not ended when this was written | runs r30 and r28, `signoff run` and `signoff run --only drc` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r28, `make own-scan-shift` |
 | Testbench | all runs pass | 16 of 16 on the RTL (run r30); 24 of 24 gate simulation items (run r28) | runs r30 and r28, `signoff run` |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | run r28, `signoff run` |
@@ -116,7 +116,7 @@ mended in the specification, the model and the RTL, each with a testbench check 
 the RTL before the mend. Run r30 lays the mended RTL out with setup, hold and the electrical
 limits met at sign-off (`runs/r30_layout_run.rst`).
 
-Open: the clk_q to clk_h skew of run r30 at the slow corner (0.632 ns against 0.6 ns) and its clock-pin slew at the typical corner (153.4 ps against 150 ps), both in `signoff/pending`, DRC of run r30, LVS and the checks of run r30 that had not ended when this was written, its own
+Open: the clk_q to clk_h skew of run r30 at the slow corner (0.632 ns against 0.6 ns) and its clock-pin slew at the typical corner (153.4 ps against 150 ps), both in `signoff/pending`, DRC of run r30, the checks of run r30 that had not ended when this was written, its own
 checks, views and abstract test, and a full sign-off run of it; the power breakdown of runs r28
 and r30; the release run of release 1.2, whose database was lost; and the PN595 tap floor's
 limits (block specification, section 4.5). The block is not signed off.

@@ -116,8 +116,8 @@ mended in the specification, the model and the RTL, each with a testbench check 
 the RTL before the mend. Run r30 lays the mended RTL out with setup, hold and the electrical
 limits met at sign-off (`runs/r30_layout_run.rst`).
 
-Open: the clk_q to clk_h skew of run r30 at the slow corner (0.632 ns against 0.6 ns) and its clock-pin slew at the typical corner (153.4 ps against 150 ps), both in `signoff/pending`, DRC of run r30, the checks of run r30 that had not ended when this was written, its own
-checks, views and abstract test, and a full sign-off run of it; the power breakdown of runs r28
+Open: the clk_q to clk_h skew of run r30 at the slow corner (0.632 ns against 0.6 ns) and its clock-pin slew at the typical corner (153.4 ps against 150 ps), both in `signoff/pending`, DRC of run r30, the checks of run r30 that had not ended when this was written, its scan shift
+simulation run alone, its views and abstract test, and a full sign-off run of it; the power breakdown of runs r28
 and r30; the release run of release 1.2, whose database was lost; and the PN595 tap floor's
 limits (block specification, section 4.5). The block is not signed off.
 

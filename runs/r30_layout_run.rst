@@ -111,9 +111,9 @@ built on a new placement, and the leaf at bank B's write stage drives pins
 farther apart than before. The miss stands in ``signoff/pending``. When this
 was written the design, size, placement, structure, bench (16 of 16),
 antenna, crossings, equivalence, coverage, grid, parasitics, corners,
-exceptions, constrained, sdc, power (within 87.0 mW, figure not read) and
-LVS (SRAM macros as black boxes) checks had passed too, and routing, IR
-drop, macros, the RTL comparison, mutants and gate simulation were still
+exceptions, constrained, sdc, power (within 87.0 mW, figure not read),
+LVS (SRAM macros as black boxes), routing, macros and RTL comparison checks
+had passed too, and IR drop, mutants and gate simulation were still
 running. Their results, and the figures that ``--record`` writes to
 ``runs/signoff.csv``, are not part of this record.
 

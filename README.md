@@ -63,7 +63,7 @@ run and the RTL commit that gave it.
 | Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.90 to 2.55 ns root, 2.02 to 2.57 ns half, 1.74 to 2.14 ns quarter | run r30, `make own-clocks-slow` |
 | Clock skew | 0.6 ns in each domain and across crossings | slow: 0.44 ns root, 0.33 ns half, 0.21 ns quarter; crossings up to 0.50 ns but **clk_q to clk_h 0.632 ns (pending)**; fast: 0.20, 0.17 and 0.10 ns, crossings up to 0.26 ns | run r30, `make own-clocks-slow` and `own-clocks-fast` |
 | Clock pairs | setup and hold met for every pair | met for every pair at both corners; worst setup 0.031 ns (slow, clk_root to clk_root), worst hold 0.031 ns (fast, clk_root to clk_root) | run r30, `make own-pairs-slow` and `own-pairs-fast` |
-| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations after every ECO pass; sign-off routing check passes on run r28 (run r30's had not ended when this was written) | runs r29, r30 and r28 |
+| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations after every ECO pass, sign-off routing check passes | runs r29 and r30, `signoff run` |
 | Antennas | none | sign-off antenna check passes | run r30, `signoff run` |
 | Electrical limits | none over | none over in either mode at any corner; **clock-pin slew 153.4 ps at the typical corner on six pins against 150 ps (pending)** (run r28: 134.8 ps) | run r30, `signoff run` |
 | Workload power, typical corner, functional mode | at most 87.0 mW | 85.3 mW, 39.6 mW of it in cells that drive a clock (run r27: 84.1 and 39.0 mW); run r30's power check passes, its figure not read when this was written | run r28, `signoff run` (power check) |

@@ -112,8 +112,8 @@ farther apart than before. The miss stands in ``signoff/pending``. When this
 was written the design, size, placement, structure, bench (16 of 16),
 antenna, crossings, equivalence, coverage, grid, parasitics, corners,
 exceptions, constrained, sdc, power (within 87.0 mW, figure not read),
-LVS (SRAM macros as black boxes), routing, macros and RTL comparison checks
-had passed too, and IR drop, mutants and gate simulation were still
+LVS (SRAM macros as black boxes), routing, macros, RTL comparison and IR
+drop checks had passed too, and mutants and gate simulation were still
 running. Their results, and the figures that ``--record`` writes to
 ``runs/signoff.csv``, are not part of this record.
 
@@ -184,8 +184,10 @@ against the specification's 0.6 ns. The paths themselves meet setup and
 hold at both corners. The miss stands in ``signoff/pending``. At the fast
 corner every limit passes (skews 0.204, 0.167 and 0.102 ns, crossings up to
 0.259 ns), and utilization at the floorplan is 52.23% (51 to 53% allowed).
-The scan shift simulation was started again on two cores once the other own
-checks had ended. The hand-off views and the abstract test were not run.
+The scan shift simulation, run again on two cores once the other own
+checks had ended and beside the sign-off and DRC runs, stopped at its
+time-out again, so it stands in ``signoff/pending`` until it runs on a quiet
+machine. The hand-off views and the abstract test were not run.
 
 5. Not run, and weak points
 ---------------------------

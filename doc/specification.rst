@@ -330,8 +330,8 @@ cycles.
    * - PN595 (1)
      - 595
      - 4,375
-     - Linear over N = 256 samples, W0 = hs, with the tap floor of
-       section 4.5
+     - Linear over N = 256 samples, W0 = hs, with the sidelobe
+       cancellation of section 4.4
      - 256 + LANES - 1
      - 256
      - 256
@@ -685,15 +685,40 @@ only the sequence's -1 sidelobe at the other lags. The linear estimate sees a
 part of m1023, whose 256-chip correlation with its own shift by d = 1..255
 reaches 36 against 256 at d = 0 (rms 14). A lone path therefore leaves a
 sidelobe of up to 0.14 of its tap at every other lag, and the 255 sidelobes
-together hold 0.76 of the path's power. The tap floor of section 4.5 clears
-them wherever a PN595 estimate is used.
+together hold 0.76 of the path's power. These sidelobes are fixed by the
+sequence, so every PN595 estimate removes them after it is written, one path
+at a time, strongest first::
+
+   A(j) = sum_{k=max(0,-j)}^{N-1} c_595[k + j] * c_595[k]      -255 <= j <= 255
+
+   c = h,  picked = none,  stop = 0
+   repeat at most 16 times:
+       p = the lag d < Dv, not picked, with the largest mag(c(d)), ties to the lower d
+       if no lag is picked yet:  stop = mag(c(p)) >>> 6
+       end if mag(c(p)) = 0 or mag(c(p)) < stop
+       c(d) = sat16(c(d) - ((A(d - p) * c(p)) >>> 8))    for every d < Dv other than p, each part
+       p is picked
+
+mag is the tap magnitude of section 4.5. A(d - p) is the correlation that a
+path at lag p leaves at lag d, in units of 1/256 of its tap. A(0) = 256, and
+the other values lie between -26 and 36. A pick takes c(p) as it stands,
+and later picks change c(p) by their own sidelobes. The result c replaces h
+in the response memory, and it is the estimate that sections 4.5 to 4.8 use.
+A lone path whose received samples are exactly X times the chips has
+h(p) = 16 X, so its sidelobes cancel exactly and every other tap ends at 0.
+
+The cancellation has the following limits. A path whose mag is under 1/64 of
+the main tap is not picked and keeps its sidelobes, as does every path beyond
+the 16th pick. For lags below a path's delay the estimate also correlates body
+k through that path, which is no sidelobe and stays. PN420 and PN945 have no
+cancellation.
 
 4.5 Ranking and spill coefficients
 ----------------------------------
 
-tap_ranker lists the 32 strongest taps of each first estimate while it is
-written. The spill coefficients are taken relative to the main tap, so the
-main path's phase and gain drop out of the spill pass::
+tap_ranker lists the 32 strongest taps of each first estimate, after the
+sidelobe cancellation in PN595. The spill coefficients are taken relative to
+the main tap, so the main path's phase and gain drop out of the spill pass::
 
    mag(d) = |I(d)| + |Q(d)|                 for d < Dv
    rank 0..31 = the 32 largest mag(d), ties to the lower d
@@ -708,51 +733,20 @@ Ranked taps with delta_i <= 0 take no part. If P0 of a branch is 0, that
 branch has no spill pass in that frame. The MAIN_TAP register of the branch
 shows d0.
 
-The tap floor F of a branch is set by its first estimate::
-
-   F = mag(d0) >>> 2     in PN595
-   F = 0                 in PN420 and PN945
-
-A tap with mag(d) < F is taken as zero in the rebuild (section 4.6) and in
-the response sent (section 4.8), and in PN595 the ranked list keeps only the
-ranks with mag(d) >= F. Ranks below the floor take no part in the spill pass,
-like ranks with delta_i <= 0. The list is sorted by mag, so the ranks that are
-kept always start at rank 0. F = 0 keeps every tap, so the floor does not
-change PN420 and PN945.
-
-A quarter of the main tap clears the largest sidelobe of a lone path
-(section 4.4, 36/256 = 0.14) by 5.0 dB, and it is a plain shift. The
-sidelobes of a lone path are its own tap times a real factor, so their mag
-ratio to the main tap is exactly that factor. The floor has the following
-limits in PN595.
-
-* An echo with mag(d) below F is not resolved, so it is missing from the
-  response, and the part of headers k and k+1 that it carries stays in the
-  restored samples 0..S of section 4.6. mag depends on the phase of a tap
-  within a factor of 1.41, and the other paths' sidelobes move a tap by up
-  to 0.14 of each path, so echoes between about 0.18 and 0.5 of the main
-  path's amplitude are resolved or not by their phase and the other paths.
-* A resolved path keeps the sidelobes of the other paths, up to 0.14 of each,
-  so with several strong echoes the response comes to about 20 dB from the
-  channel and no closer.
-* Sidelobes of several paths that add up to F or more are kept as taps.
-
 4.6 Tail rebuild and restoration
 --------------------------------
 
 After the first estimate of a branch the lanes rebuild the header signal that
 overlaps the start of body k and the start of header k+1::
 
-   R(n) = sum_{d=0}^{D-1} h_F(d) * c_H[(n - d) mod H]    n = 0..D-1
+   R(n) = sum_{d=0}^{D-1} h(d) * c_H[(n - d) mod H]    n = 0..D-1
    t(n) = sat16(R(n) >>> 4)
-
-   h_F(d) = h(d)   if mag(d) >= F,   else 0
 
 For d <= n the chip is header k+1's own chip n - d, and for d > n it is header
 k's chip H + n - d. t(n) is thus header k+1's own signal at its sample n plus
-header k's tail in body sample n. h is the first estimate and F its floor
-(section 4.5). Round r of the rebuild broadcasts h_F(d), d = 0..D-1 (D
-cycles), and lane j computes n = r*LANES + j with the chip
+header k's tail in body sample n. h is the first estimate, after its
+sidelobe cancellation in PN595. Round r of the rebuild broadcasts h(d),
+d = 0..D-1 (D cycles), and lane j computes n = r*LANES + j with the chip
 c_H[(r*LANES + j - d) mod H].
 
 Restoration adds header k+1 as received to the start of the body and subtracts
@@ -764,15 +758,14 @@ as the transform requires::
    x(hs_k + H + n) = y(n)
 
    S      = min(Dv - 2, d_last)
-   d_last = the largest d < D with mag(d) >= F
+   d_last = the largest lag picked by the first estimate's cancellation in PN595
+            (0 if none), and D - 1 in PN420 and PN945
 
 Body samples n = S+1..Dv-2 are left as received. Beyond the last path of the
 channel the body as received is already its cyclic convolution with the
 channel, and header k+1 less its own rebuilt signal is zero, so restoring
-these samples could only add the error of the estimate. F = 0 in PN420 and
-PN945 gives d_last = D - 1, so S = Dv - 2 there. In PN595 the main tap is
-always kept, so d_last >= d0. The rebuild finds d_last in its first round,
-before any result reaches the restoration.
+these samples could only add the error of the estimate. d_last is known when
+the cancellation ends, before the rebuild starts.
 
 Restoration uses the first estimate and reads header samples 0..Dv-2 whatever
 S is, and it must read each header sample before the spill pass changes it.
@@ -813,10 +806,9 @@ as received, which matters only in PN595, whose window starts at hs.
 -------------------
 
 The second estimate is the computation of section 4.4 on the cleaned header
-k+1. Each tap whose mag(d) is below the floor F of the branch's first
-estimate (section 4.5) is stored as 0, which clears the second estimate's own
-sidelobes in PN595. The result overwrites the branch's response memory, it is
-not ranked, and it is the response sent to the transform.
+k+1, with a sidelobe cancellation of its own in PN595. The result overwrites
+the branch's response memory, it is not ranked, and it is the response sent
+to the transform.
 
 4.9 Combining
 -------------

@@ -15,11 +15,9 @@ from pn import HEADER_AMPLITUDE, PN420, PN595, PN945
 from search import cfo_sequence, detect, sign_stream
 from stimulus import SYMBOL_RATE, Channel, circular_body, cfo_units, receive, transmit
 
-# Error on the true paths and mean floor elsewhere, both relative. A PN595 estimate keeps the
-# sidelobes that the other paths leave on each resolved path, and taps beyond the cyclic prefix of a
-# PN945 header are read from a partial window, so those cases get wider limits. In PN595 the error
-# counts only the paths that the tap floor kept, and every path of at least twice the floor must be
-# among them.
+# Error on the true paths and mean floor elsewhere, both relative. Taps beyond the cyclic prefix of a
+# PN945 header are read from a partial window, and the workload's 32 echoes exceed the 16 sidelobe
+# picks of a PN595 estimate, so those cases get wider limits.
 ESTIMATE_LIMITS = {
     "workload":   (0.20, 0.04),
     "pn420":      (0.05, 0.02),
@@ -86,18 +84,6 @@ def l1(values):
     return np.abs(values.real) + np.abs(values.imag)
 
 
-# Strong paths are judged on the expected taps turned to the phase of the measured main tap, because
-# mag depends on the phase.
-def resolved_paths(mode, measured, expected, main):
-    paths = np.flatnonzero(expected)
-    if mode.floor_shift is None:
-        return paths, True
-    turned = expected * measured[main] / expected[main]
-    strong = paths[l1(turned[paths]) >= 2 * l1(turned[main]) / (1 << mode.floor_shift)]
-    kept = paths[measured[paths] != 0]
-    return kept, set(strong.tolist()) <= set(kept.tolist())
-
-
 def check_estimate(case):
     lines = []
     passed = True
@@ -107,16 +93,15 @@ def check_estimate(case):
         work = case.result.frames[0].work[branch]
         measured = work.second_estimate[0] + 1j * work.second_estimate[1]
         expected = expected_response(case, branch)
-        paths, strong_kept = resolved_paths(mode, measured, expected, work.main_tap)
-        unresolved = len(np.flatnonzero(expected)) - len(paths)
+        paths = np.flatnonzero(expected)
         others = np.setdiff1d(np.arange(mode.valid_taps), np.flatnonzero(expected))
         gain, error = fit(measured[paths], expected[paths])
         scale = abs(gain) / estimate_scale(mode)
         floor = np.sqrt(np.mean(np.abs(measured[others]) ** 2)) / np.max(np.abs(measured))
         found = len(set(paths.tolist()) & set(work.ranked))
-        good = error < path_limit and floor < floor_limit and abs(scale - 1) < SCALE_TOLERANCE and strong_kept
+        good = error < path_limit and floor < floor_limit and abs(scale - 1) < SCALE_TOLERANCE
         passed &= good
-        lines.append(f"branch {name} error on {len(paths)} paths {error:.4f} ({unresolved} below the tap floor),"
+        lines.append(f"branch {name} error on {len(paths)} paths {error:.4f},"
                      f" floor elsewhere {floor:.4f} of the main tap, scale {scale:.4f}, main tap {work.main_tap},"
                      f" ranked on paths {found} of {min(len(paths), 32)}")
     return passed, lines
@@ -161,8 +146,7 @@ def check_restore(case):
 
 # ---- Noiseless channels ----
 
-# One clean path, and echoes within every estimate window (lags up to 82) that the PN595 tap floor
-# keeps. Each error is relative to the transmitted body, the channel or the cyclic convolution of the
+# One clean path, and echoes within every estimate window (lags up to 82). Each error is relative to the transmitted body, the channel or the cyclic convolution of the
 # two, and it is taken without a fitted gain, so a wrong scale counts too.
 NOISELESS_LIMIT = 0.1
 NOISELESS_CHANNELS = (

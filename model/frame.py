@@ -15,6 +15,9 @@ REBUILD_SHIFT = 4
 COEFFICIENT_SHIFT = 14
 COEFFICIENT_LIMIT = 32767
 SPILL_BLOCK = 16
+SIDELOBE_PICKS = 16
+SIDELOBE_STOP_SHIFT = 6
+SIDELOBE_SHIFT = 8
 
 
 @dataclass
@@ -24,8 +27,9 @@ class BranchWork:
     header_start: int
     first_estimate: tuple = None
     ranked: list = field(default_factory=list)
-    floor: int = 0
+    picks: list = field(default_factory=list)
     last_lag: int = 0
+    second_picks: list = field(default_factory=list)
     main_tap: int = 0
     coefficients: list = field(default_factory=list)
     tail: tuple = None
@@ -56,7 +60,7 @@ def estimate(buffer_i, buffer_q, mode, header_start):
     return taps_i, taps_q
 
 
-# ---- Ranking and tap floor ----
+# ---- Ranking ----
 
 def magnitudes(taps_i, taps_q):
     return np.abs(taps_i) + np.abs(taps_q)
@@ -68,16 +72,46 @@ def rank(taps_i, taps_q, mode):
     return order[:RANKED_TAPS]
 
 
-# A floor of 0 keeps every tap, which is the rule of the cyclic modes.
-def tap_floor(taps_i, taps_q, main, mode):
-    if mode.floor_shift is None:
-        return 0
-    return int(abs(taps_i[main]) + abs(taps_q[main])) >> mode.floor_shift
+# ---- Sidelobe cancellation ----
+
+def sidelobe_table(mode):
+    chips = mode.header_chips
+    length = mode.linear_length
+    table = {}
+    for offset in range(-(length - 1), length):
+        first = max(0, -offset)
+        table[offset] = int(np.dot(chips[first + offset:length + offset], chips[first:length]))
+    return table
 
 
-def above_floor(taps_i, taps_q, floor):
-    keep = magnitudes(taps_i, taps_q) >= floor
-    return np.where(keep, taps_i, 0), np.where(keep, taps_q, 0)
+# The cyclic estimates have no sidelobes to cancel beyond the sequence's -1.
+def cancel_sidelobes(taps_i, taps_q, mode):
+    taps_i = taps_i.copy()
+    taps_q = taps_q.copy()
+    if mode.cyclic:
+        return taps_i, taps_q, []
+
+    table = sidelobe_table(mode)
+    lags = np.arange(mode.valid_taps)
+    picks = []
+    stop = 0
+    for _ in range(SIDELOBE_PICKS):
+        magnitude = magnitudes(taps_i[:mode.valid_taps], taps_q[:mode.valid_taps])
+        magnitude[picks] = -1
+        pick = int(np.argmax(magnitude))
+        if not picks:
+            stop = int(magnitude[pick]) >> SIDELOBE_STOP_SHIFT
+        if magnitude[pick] <= 0 or magnitude[pick] < stop:
+            break
+
+        factor = np.array([table[d - pick] for d in lags], dtype=np.int64)
+        factor[pick] = 0
+        side_i = (factor * int(taps_i[pick])) >> SIDELOBE_SHIFT
+        side_q = (factor * int(taps_q[pick])) >> SIDELOBE_SHIFT
+        taps_i[:mode.valid_taps] = sat16(taps_i[:mode.valid_taps] - side_i)
+        taps_q[:mode.valid_taps] = sat16(taps_q[:mode.valid_taps] - side_q)
+        picks.append(pick)
+    return taps_i, taps_q, picks
 
 
 # ---- Spill coefficients ----
@@ -119,10 +153,12 @@ def rebuild(taps_i, taps_q, mode):
     return tail_i, tail_q
 
 
-# Samples past the last kept lag are left as received. Beyond the channel's last path the body is
+# Samples past the last picked lag are left as received. Beyond the channel's last path the body is
 # already cyclic, so restoring them could only add the estimate's error.
-def last_kept(taps_i, taps_q, floor):
-    return int(np.flatnonzero(magnitudes(taps_i, taps_q) >= floor)[-1])
+def last_picked(picks, mode):
+    if mode.cyclic:
+        return mode.lags - 1
+    return max(picks, default=0)
 
 
 def restore(buffer_i, buffer_q, mode, body_start, header_start, tail, last_lag):
@@ -168,18 +204,16 @@ def spill(buffer_i, buffer_q, mode, body_start, header_start, taps):
 def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_enable=True):
     work = BranchWork(mode=mode, body_start=previous_start + mode.header_length, header_start=header_start)
 
-    # First estimate, ranking and floor
-    work.first_estimate = estimate(buffer_i, buffer_q, mode, header_start)
-    ranked = rank(*work.first_estimate, mode)
-    work.floor = tap_floor(*work.first_estimate, ranked[0], mode)
-    kept = above_floor(*work.first_estimate, work.floor)
-    magnitude = magnitudes(*work.first_estimate)
-    work.ranked = [d for d in ranked if magnitude[d] >= work.floor]
+    # First estimate, sidelobes and ranking
+    first_i, first_q = estimate(buffer_i, buffer_q, mode, header_start)
+    *work.first_estimate, work.picks = cancel_sidelobes(first_i, first_q, mode)
+    work.first_estimate = tuple(work.first_estimate)
+    work.ranked = rank(*work.first_estimate, mode)
     work.main_tap, work.coefficients = coefficients(*work.first_estimate, work.ranked)
 
     # Tail rebuild and restoration
-    work.tail = rebuild(*kept, mode)
-    work.last_lag = last_kept(*work.first_estimate, work.floor)
+    work.tail = rebuild(*work.first_estimate, mode)
+    work.last_lag = last_picked(work.picks, mode)
     restore(buffer_i, buffer_q, mode, work.body_start, header_start, work.tail, work.last_lag)
     body = work.body_start + np.arange(BODY_LENGTH)
     work.body = (buffer_i[body].copy(), buffer_q[body].copy())
@@ -188,5 +222,7 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
     if spill_enable and work.coefficients is not None:
         work.spill_tap_blocks = spill(
             buffer_i, buffer_q, mode, work.body_start, header_start, work.coefficients)
-    work.second_estimate = above_floor(*estimate(buffer_i, buffer_q, mode, header_start), work.floor)
+    second_i, second_q = estimate(buffer_i, buffer_q, mode, header_start)
+    *work.second_estimate, work.second_picks = cancel_sidelobes(second_i, second_q, mode)
+    work.second_estimate = tuple(work.second_estimate)
     return work

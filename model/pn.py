@@ -50,7 +50,6 @@ class Mode:
     valid_taps: int
     shift: int
     linear_length: int
-    floor_shift: int
     search_sequence: np.ndarray
     header_bits: np.ndarray
 
@@ -85,17 +84,17 @@ def cyclic_header(sequence, length, core_start):
 
 PN420 = Mode(code=0, name="PN420", header_length=420, frame_length=420 + BODY_LENGTH,
              core_start=82, period=255, cfo_first=(82, 337), cfo_second=(165, 420), cfo_factor=12634, cyclic=True,
-             lags=256, valid_taps=255, shift=4, linear_length=0, floor_shift=None,
+             lags=256, valid_taps=255, shift=4, linear_length=0,
              search_sequence=M255, header_bits=cyclic_header(M255, 420, 82))
 
 PN595 = Mode(code=1, name="PN595", header_length=595, frame_length=595 + BODY_LENGTH,
              core_start=0, period=0, cfo_first=(0, 297), cfo_second=(298, 595), cfo_factor=3519, cyclic=False,
-             lags=256, valid_taps=256, shift=4, linear_length=256, floor_shift=2,
+             lags=256, valid_taps=256, shift=4, linear_length=256,
              search_sequence=M1023, header_bits=M1023[:595].copy())
 
 PN945 = Mode(code=2, name="PN945", header_length=945, frame_length=945 + BODY_LENGTH,
              core_start=217, period=511, cfo_first=(217, 728), cfo_second=(434, 945), cfo_factor=4832, cyclic=True,
-             lags=512, valid_taps=511, shift=5, linear_length=0, floor_shift=None,
+             lags=512, valid_taps=511, shift=5, linear_length=0,
              search_sequence=M511, header_bits=cyclic_header(M511, 945, 217))
 
 MODES = (PN420, PN595, PN945)

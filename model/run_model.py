@@ -44,7 +44,7 @@ def main():
     for frame in result.frames:
         work_a, work_b = frame.work
         print(f"frame at sample {frame.start_sample} {frame.mode.name} main taps {work_a.main_tap} {work_b.main_tap}"
-              f" tap floors {work_a.floor} {work_b.floor}"
+              f" sidelobe picks {len(work_a.picks)} {len(work_b.picks)}"
               f" spill tap blocks {work_a.spill_tap_blocks} {work_b.spill_tap_blocks}"
               f" estimate rounds {frame.mode.estimate_rounds(arguments.lanes)}"
               f" estimate cycles {frame.mode.estimate_cycles(arguments.lanes)}")

@@ -2,6 +2,7 @@
   "top": "bight_sync",
   "files": [
     "rtl/pn_tables_pkg.sv",
+    "rtl/sidelobe_pkg.sv",
     "rtl/bight_sync.sv",
     "rtl/block_normalizer.sv",
     "rtl/buffer_bank.sv",
@@ -32,6 +33,7 @@
     "rtl/ring_core_bridge.sv",
     "rtl/ring_node.sv",
     "rtl/ring_registers.sv",
+    "rtl/sidelobe_canceller.sv",
     "rtl/spill_pass.sv",
     "rtl/sram_1024x64.sv",
     "rtl/sram_512x32.sv",

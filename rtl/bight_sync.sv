@@ -378,43 +378,53 @@ module bight_sync #(
   logic [9:0]  rank_rd_index;
   logic [31:0] rank_rd_value;
   logic        rank_done;
+  logic        cancel_start;
+  logic        cancel_branch;
+  logic        cancel_first;
+  logic [1:0]  cancel_rank_allow;
+  logic [1:0]  cancel_done;
 
   // The stream never selects the prefetch halves. Under the buffer's slot rotation a
   // held first word saves no cycle on a 511-chip round, so the input is tied off.
   correlator_bank #(
     .LANES (LANES)
   ) lanes (
-    .clk_root        (clk_root_tree),
-    .rst_root_n      (rst_root_n),
-    .scan_en         (scan_en),
-    .phase           (phase),
-    .cmd_start       (cmd_start),
-    .cmd_kind        (cmd_kind),
-    .cmd_mode        (cmd_mode),
-    .cmd_branch      (cmd_branch),
-    .cmd_first       (cmd_first),
-    .busy            (lane_busy),
-    .fb_word         (fb_word),
-    .fb_prefetch     (56'd0),
-    .bc_valid        (bc_valid),
-    .bc_sel          (bc_sel),
-    .res_valid       (res_valid),
-    .res_ready       (res_ready),
-    .res_index       (res_index),
-    .res_i           (res_i),
-    .res_q           (res_q),
-    .res_last_lag    (res_last_lag),
-    .resp_rd_en      (resp_rd_en),
-    .resp_rd_branch  (resp_rd_branch),
-    .resp_rd_addr    (resp_rd_addr),
-    .resp_rd_data    (resp_rd_data),
-    .rank_rd_addr    (rank_rd_addr),
-    .rank_rd_valid   (rank_rd_valid),
-    .rank_rd_index   (rank_rd_index),
-    .rank_rd_value   (rank_rd_value),
-    .rank_done       (rank_done),
-    .estimate_cycles (estimate_cycles),
-    .estimate_rounds (estimate_rounds)
+    .clk_root          (clk_root_tree),
+    .rst_root_n        (rst_root_n),
+    .scan_en           (scan_en),
+    .phase             (phase),
+    .cmd_start         (cmd_start),
+    .cmd_kind          (cmd_kind),
+    .cmd_mode          (cmd_mode),
+    .cmd_branch        (cmd_branch),
+    .cmd_first         (cmd_first),
+    .busy              (lane_busy),
+    .fb_word           (fb_word),
+    .fb_prefetch       (56'd0),
+    .bc_valid          (bc_valid),
+    .bc_sel            (bc_sel),
+    .res_valid         (res_valid),
+    .res_ready         (res_ready),
+    .res_index         (res_index),
+    .res_i             (res_i),
+    .res_q             (res_q),
+    .res_last_lag      (res_last_lag),
+    .cancel_start      (cancel_start),
+    .cancel_branch     (cancel_branch),
+    .cancel_first      (cancel_first),
+    .cancel_rank_allow (cancel_rank_allow),
+    .cancel_done       (cancel_done),
+    .resp_rd_en        (resp_rd_en),
+    .resp_rd_branch    (resp_rd_branch),
+    .resp_rd_addr      (resp_rd_addr),
+    .resp_rd_data      (resp_rd_data),
+    .rank_rd_addr      (rank_rd_addr),
+    .rank_rd_valid     (rank_rd_valid),
+    .rank_rd_index     (rank_rd_index),
+    .rank_rd_value     (rank_rd_value),
+    .rank_done         (rank_done),
+    .estimate_cycles   (estimate_cycles),
+    .estimate_rounds   (estimate_rounds)
   );
 
   // ---- Frame control ----
@@ -479,6 +489,11 @@ module bight_sync #(
     .cmd_first            (cmd_first),
     .lane_busy            (lane_busy),
     .rank_done            (rank_done),
+    .cancel_start         (cancel_start),
+    .cancel_branch        (cancel_branch),
+    .cancel_first         (cancel_first),
+    .cancel_rank_allow    (cancel_rank_allow),
+    .cancel_done          (cancel_done),
     .bc_valid             (bc_valid),
     .bc_sel               (bc_sel),
     .broadcast_branch     (broadcast_branch),

@@ -35,6 +35,13 @@ module correlator_bank #(
   output logic [15:0] res_q,
   output logic [8:0]  res_last_lag,
 
+  // sidelobe cancellation
+  input  logic        cancel_start,
+  input  logic        cancel_branch,
+  input  logic        cancel_first,
+  input  logic [1:0]  cancel_rank_allow,
+  output logic [1:0]  cancel_done,
+
   // response send
   input  logic        resp_rd_en,
   input  logic        resp_rd_branch,
@@ -57,6 +64,7 @@ module correlator_bank #(
 
   // Copied by scope, because Icarus binds no wildcard import in a file that is
   // read before the package.
+  localparam logic [1:0] MODE_PN595   = pn_tables_pkg::MODE_PN595;
   localparam logic [1:0] MODE_PN945   = pn_tables_pkg::MODE_PN945;
   localparam int         TAPS_SHORT   = pn_tables_pkg::TAPS_SHORT;
   localparam int         TAPS_LONG    = pn_tables_pkg::TAPS_LONG;
@@ -234,18 +242,22 @@ module correlator_bank #(
   // Taps go out from d = D - 1 down to 0, so the chips of the next round
   // pass through the chains early in the current one. The last read of a
   // round waits until the previous round's results have all left the lanes.
-  // Reads also wait for the ranked list, whose main tap sets the tap floor.
+  // A cyclic rebuild reads its first tap only once the ranking of its
+  // estimate has ended, which holds PN420 and PN945 to their measured cycle
+  // figures. A PN595 rebuild must not wait, because ranking B can run then.
   logic       read_active;
+  logic       read_ranked;
   logic       read_issue;
   logic [9:0] read_address;
   logic [9:0] read_base;
   logic [5:0] results_left;
 
-  assign read_issue = read_active && rank_done && !(read_address == 10'd0 && results_left != 6'd0);
+  assign read_issue = read_active && (rank_done || !read_ranked) && !(read_address == 10'd0 && results_left != 6'd0);
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       read_active  <= 1'b0;
+      read_ranked  <= 1'b0;
       read_address <= 10'd0;
       read_base    <= 10'd0;
       tap_pipe     <= 3'b000;
@@ -254,6 +266,7 @@ module correlator_bank #(
 
       if (start) begin
         read_active  <= cmd_kind[1];
+        read_ranked  <= cmd_mode != MODE_PN595;
         read_address <= tap_count(cmd_mode) - 10'd1;
         read_base    <= 10'd0;
       end else if (read_issue) begin
@@ -325,8 +338,6 @@ module correlator_bank #(
 
   logic [31:0] tap_data;
   logic [31:0] tap_word;
-  logic        tap_above;
-  logic [31:0] tap_kept;
   logic        shift;
   logic [21:0] chain_i [GROUPS+1];
   logic [21:0] chain_q [GROUPS+1];
@@ -348,7 +359,7 @@ module correlator_bank #(
       .fb_word      (fb_word),
       .fb_prefetch  (fb_prefetch),
       .bc_sel       (bc_sel),
-      .tap          (tap_kept),
+      .tap          (tap_word),
       .rebuild      (rebuild_next),
       .step         (step),
       .step_last    (step_last),
@@ -444,7 +455,7 @@ module correlator_bank #(
       out_ranked <= 1'b0;
       out_index  <= 10'd0;
     end else begin
-      out_ranked <= pass_first && !pass_rebuild && !result_zero;
+      out_ranked <= pass_first && !pass_rebuild && !pass_linear && !result_zero;
       out_index  <= result_index;
     end
   end
@@ -514,54 +525,10 @@ module correlator_bank #(
     end
   end
 
-  // ---- Tap floor ----
+  // ---- Rebuild taps ----
 
-  // Each branch keeps the floor of its own first estimate, because the
-  // second estimate of A runs after estimate B has replaced the ranked list.
-  // The ranker's magnitude serves the tap reads of a rebuild as well as the
-  // results of an estimate, since a pass has only one of them.
-  logic        ranked_branch;
-  logic [14:0] rank_floor;
-  logic [14:0] branch_floor [2];
-  logic [31:0] floor_word;
-  logic [16:0] floor_magnitude;
-  logic        above_floor;
-  logic [31:0] result_kept;
-
-  always_ff @(posedge clk_root or negedge rst_root_n) begin
-    if (!rst_root_n)
-      ranked_branch <= 1'b0;
-    else if (start && !cmd_kind[1] && cmd_first)
-      ranked_branch <= cmd_branch;
-  end
-
-  for (genvar b = 0; b < 2; b++) begin : g_floor
-    logic        floor_clock;
-    logic [14:0] stored_floor;
-
-    clock_gate u_floor_gate (
-      .clk     (clk_root),
-      .enable  (rank_done && (ranked_branch == 1'(b))),
-      .scan_en (scan_en),
-      .gclk    (floor_clock)
-    );
-
-    always_ff @(posedge floor_clock or negedge rst_root_n) begin
-      if (!rst_root_n)
-        stored_floor <= 15'd0;
-      else
-        stored_floor <= rank_floor;
-    end
-
-    assign branch_floor[b] = stored_floor;
-  end
-
-  assign floor_word  = pass_rebuild ? tap_data : {out_q, out_i};
-  assign above_floor = floor_magnitude >= {2'b00, branch_floor[pass_branch]};
-
-  // The tap word and its floor decision are registered apart and the clear is
-  // applied after them. The memory read, the magnitude and the compare fill a
-  // clk_root cycle, and the broadcast from these registers has slack to spare.
+  // The tap word is registered once more before its broadcast, which runs
+  // from the response memories at the center along the block to every group.
   logic tap_clock;
 
   clock_gate u_tap_gate (
@@ -572,78 +539,112 @@ module correlator_bank #(
   );
 
   always_ff @(posedge tap_clock) begin
-    tap_word  <= tap_data;
-    tap_above <= above_floor;
+    tap_word <= tap_data;
   end
 
-  assign tap_kept = tap_word & {32{tap_above}};
+  // ---- Restored span ----
 
-  // ---- Last kept lag ----
-
-  // A rebuild reads its taps from D - 1 down, so the first tap above the
-  // floor is the last kept lag. The main tap is always kept, so the count
-  // settles within the first round and before its results leave the lanes.
-  // The count takes the registered floor decision, because the compare and
-  // the decrement in one cycle missed clk_root on the global route.
-  logic lag_found;
+  // A PN595 rebuild restores the body up to the last lag picked by the
+  // cancellation of its first estimate, the cyclic modes up to D - 1.
+  logic [1:0][7:0] cancel_last_lag;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
-    if (!rst_root_n) begin
-      lag_found    <= 1'b0;
+    if (!rst_root_n)
       res_last_lag <= 9'd0;
-    end else if (start && start_rebuild) begin
-      lag_found    <= 1'b0;
-      res_last_lag <= 9'(tap_count(cmd_mode) - 10'd1);
-    end else if (tap_pipe[2] && !lag_found) begin
-      if (tap_above)
-        lag_found <= 1'b1;
-      else
-        res_last_lag <= res_last_lag - 9'd1;
-    end
+    else if (start && start_rebuild)
+      res_last_lag <= (cmd_mode == MODE_PN595) ? {1'b0, cancel_last_lag[cmd_branch]}
+                                               : 9'(tap_count(cmd_mode) - 10'd1);
   end
 
-  // First estimates are stored whole, since their floor is known only after
-  // the last tap has been ranked.
-  assign result_kept = (above_floor || pass_first) ? {out_q, out_i} : 32'd0;
+  // ---- Sidelobe cancellation ----
+
+  logic [1:0]       cancel_enable;
+  logic [1:0]       cancel_write;
+  logic [1:0][8:0]  cancel_address;
+  logic [31:0]      cancel_write_data;
+  logic [1:0][31:0] cancel_read_data;
+  logic             cancel_rank_clear;
+  logic             cancel_rank_finish;
+  logic             cancel_rank_valid;
+  logic [8:0]       cancel_rank_index;
+  logic [31:0]      cancel_rank_value;
+
+  sidelobe_canceller u_canceller (
+    .clk_root       (clk_root),
+    .rst_root_n     (rst_root_n),
+    .scan_en        (scan_en),
+    .start          (cancel_start),
+    .start_branch   (cancel_branch),
+    .start_first    (cancel_first),
+    .rank_allow     (cancel_rank_allow),
+    .done           (cancel_done),
+    .last_lag       (cancel_last_lag),
+    .mem_enable     (cancel_enable),
+    .mem_write      (cancel_write),
+    .mem_address    (cancel_address),
+    .mem_write_data (cancel_write_data),
+    .mem_read_data  (cancel_read_data),
+    .rank_clear     (cancel_rank_clear),
+    .rank_finish    (cancel_rank_finish),
+    .rank_valid     (cancel_rank_valid),
+    .rank_ready     (rank_ready),
+    .rank_index     (cancel_rank_index),
+    .rank_value     (cancel_rank_value)
+  );
 
   // ---- Response memories ----
 
   // The bank has no test_mode pin, so the macros' test disable is held low here.
   response_store u_response_store (
-    .clk_root      (clk_root),
-    .test_mode     (1'b0),
-    .write_enable  (out_take && !pass_rebuild),
-    .write_branch  (pass_branch),
-    .write_address (out_index[8:0]),
-    .write_data    (result_kept),
-    .tap_enable    (read_issue),
-    .tap_branch    (pass_branch),
-    .tap_address   (read_address[8:0]),
-    .tap_data      (tap_data),
-    .send_enable   (resp_rd_en),
-    .send_branch   (resp_rd_branch),
-    .send_address  (resp_rd_addr),
-    .send_data     (resp_rd_data)
+    .clk_root       (clk_root),
+    .test_mode      (1'b0),
+    .write_enable   (out_take && !pass_rebuild),
+    .write_branch   (pass_branch),
+    .write_address  (out_index[8:0]),
+    .write_data     ({out_q, out_i}),
+    .tap_enable     (read_issue),
+    .tap_branch     (pass_branch),
+    .tap_address    (read_address[8:0]),
+    .tap_data       (tap_data),
+    .send_enable    (resp_rd_en),
+    .send_branch    (resp_rd_branch),
+    .send_address   (resp_rd_addr),
+    .send_data      (resp_rd_data),
+    .cancel_enable  (cancel_enable),
+    .cancel_write   (cancel_write),
+    .cancel_address (cancel_address),
+    .cancel_data    (cancel_write_data),
+    .cancel_read    (cancel_read_data)
   );
 
   // ---- Ranking ----
 
-  logic [8:0] rank_index;
+  // Cyclic first estimates are ranked as the lanes write them, PN595 first
+  // estimates by the canceller once their sidelobes are gone.
+  logic [8:0]  rank_index;
+  logic        rank_clear;
+  logic        rank_finish;
+  logic        rank_in_valid;
+  logic [8:0]  rank_in_index;
+  logic [31:0] rank_in_value;
+
+  assign rank_clear    = (start && (cmd_kind == 2'd0) && cmd_first) || cancel_rank_clear;
+  assign rank_finish   = (pass_end && !pass_rebuild && !pass_linear && pass_first) || cancel_rank_finish;
+  assign rank_in_valid = (out_valid && out_ranked) || cancel_rank_valid;
+  assign rank_in_index = cancel_rank_valid ? cancel_rank_index : out_index[8:0];
+  assign rank_in_value = cancel_rank_valid ? cancel_rank_value : {out_q, out_i};
 
   tap_ranker u_tap_ranker (
     .clk_root     (clk_root),
     .rst_root_n   (rst_root_n),
     .scan_en      (scan_en),
-    .clear        (start && !cmd_kind[1] && cmd_first),
-    .clear_floor  (cmd_kind[0]),
-    .finish       (pass_end && !pass_rebuild && pass_first),
+    .clear        (rank_clear),
+    .finish       (rank_finish),
     .done         (rank_done),
-    .floor        (rank_floor),
-    .in_valid     (out_valid && out_ranked),
+    .in_valid     (rank_in_valid),
     .in_ready     (rank_ready),
-    .in_index     (out_index[8:0]),
-    .in_value     (floor_word),
-    .in_magnitude (floor_magnitude),
+    .in_index     (rank_in_index),
+    .in_value     (rank_in_value),
     .read_address (rank_rd_addr),
     .read_valid   (rank_rd_valid),
     .read_index   (rank_index),

@@ -35,6 +35,11 @@ module frame_controller #(
   output logic        cmd_first,
   input  logic        lane_busy,
   input  logic        rank_done,
+  output logic        cancel_start,
+  output logic        cancel_branch,
+  output logic        cancel_first,
+  output logic [1:0]  cancel_rank_allow,
+  input  logic [1:0]  cancel_done,
   output logic        bc_valid,
   output logic [1:0]  bc_sel,
   output logic        broadcast_branch,
@@ -224,7 +229,7 @@ module frame_controller #(
   logic [5:0]       lead_cycles;
   logic [16:0]      frame_cycles;
   logic             frame_finish;
-  logic             lanes_finish;
+  logic             work_finish;
 
   assign both_accepted = &accepted;
   assign stat_mismatch = (&lock_in) & (hdr_a_mode != hdr_b_mode);
@@ -257,7 +262,8 @@ module frame_controller #(
 
   // ---- Frame cycles ----
   // Counted from the edge that accepts the later branch's last header sample to the end
-  // of the last second estimate, including the write of its last taps.
+  // of the last second estimate, including the write of its last taps. In PN595 the count
+  // runs to the end of the second cancellation that finishes last.
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       lead_cycles       <= '0;
@@ -276,16 +282,20 @@ module frame_controller #(
         frame_cycles <= frame_cycles + 17'd1;
       end
 
-      if (lanes_finish) begin
+      if (work_finish) begin
         stat_frame_cycles <= 32'(frame_cycles);
       end
     end
   end
 
   // ---- Lane schedule ----
-  // Estimate B replaces the ranked list, so it waits until coefficients A have copied
-  // it. Rebuild B waits for restoration A, because there is one restoration unit.
+  // A cyclic estimate B replaces the ranked list, so it waits until coefficients A have
+  // copied it. PN595 estimates are ranked by the canceller, so estimate B follows estimate A
+  // at once and runs while A is cancelled, and each rebuild waits for its cancellation.
+  // Rebuild B waits for restoration A, because there is one restoration unit.
+  logic        pn595;
   logic [2:0]  lane_step;
+  logic [2:0]  lane_next;
   logic        lane_running;
   logic        lane_seen_busy;
   logic        lane_ready;
@@ -317,29 +327,91 @@ module frame_controller #(
   logic cleared_b;
   logic restored_a;
   logic restored_b;
+  logic estimated_a;
+  logic estimated_b;
+  logic final_a;
+  logic final_b;
+  logic list_free;
 
-  assign cleared_a     = spill_finished[0] & restore_finished[0];
-  assign cleared_b     = spill_finished[1] & restore_finished[1];
-  assign restored_a    = restore_finished[0];
-  assign restored_b    = restore_finished[1];
+  // The first estimate of a branch is final once its cancellation has ended in PN595,
+  // and as soon as it is written in the cyclic modes.
+  logic [1:0] first_cancelled;
+  logic [1:0] second_cancelled;
+  logic [1:0] second_now;
+
+  assign pn595       = frame_mode == MODE_PN595;
+  assign cleared_a   = spill_finished[0] & restore_finished[0];
+  assign cleared_b   = spill_finished[1] & restore_finished[1];
+  assign restored_a  = restore_finished[0];
+  assign restored_b  = restore_finished[1];
+  assign final_a     = ~pn595 | first_cancelled[0];
+  assign final_b     = ~pn595 | first_cancelled[1];
+  assign estimated_a = pn595 ? first_cancelled[0] : (lane_step > STEP_ESTIMATE_A);
+  assign estimated_b = pn595 ? first_cancelled[1] : (lane_step > STEP_ESTIMATE_B);
+  assign list_free   = pn595 | ranks_copied;
 
   always_comb begin
     case (lane_step)
       STEP_ESTIMATE_A: lane_ready = 1'b1;
-      STEP_REBUILD_A:  lane_ready = 1'b1;
-      STEP_ESTIMATE_B: lane_ready = ranks_copied;
-      STEP_REBUILD_B:  lane_ready = restored_a;
+      STEP_REBUILD_A:  lane_ready = final_a;
+      STEP_ESTIMATE_B: lane_ready = list_free;
+      STEP_REBUILD_B:  lane_ready = restored_a & final_b;
       STEP_SECOND_A:   lane_ready = cleared_a;
       STEP_SECOND_B:   lane_ready = cleared_b;
       default:         lane_ready = 1'b0;
     endcase
   end
 
+  // PN595 runs both first estimates before the rebuilds.
+  always_comb begin
+    lane_next = lane_step + 3'd1;
+    if (pn595) begin
+      case (lane_step)
+        STEP_ESTIMATE_A: lane_next = STEP_ESTIMATE_B;
+        STEP_ESTIMATE_B: lane_next = STEP_REBUILD_A;
+        STEP_REBUILD_A:  lane_next = STEP_REBUILD_B;
+        default:         lane_next = lane_step + 3'd1;
+      endcase
+    end
+  end
+
   assign lane_estimate = ~lane_step[0] | lane_step[2];
   assign lane_branch   = lane_step[2] ? lane_step[0] : lane_step[1];
   assign lane_issue    = frame_active & ~lane_running & lane_ready & ~lane_busy & ~stream_active;
   assign lane_done     = lane_running & lane_seen_busy & ~lane_busy & ~stream_active;
-  assign lanes_finish  = lane_done & (lane_step == STEP_SECOND_B);
+
+  // ---- Sidelobe cancellation ----
+  // A PN595 estimate is cancelled as soon as the lanes have written it. Ranking B
+  // replaces ranked list A, so it waits until coefficients A have copied that list.
+  assign second_now        = cancel_done & first_cancelled;
+  assign cancel_rank_allow = {ranks_copied, 1'b1};
+  assign work_finish       = pn595 ? ((second_now[0] | second_cancelled[0]) &
+                                      (second_now[1] | second_cancelled[1]) & (|second_now))
+                                   : (lane_done & (lane_step == STEP_SECOND_B));
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      cancel_start     <= 1'b0;
+      cancel_branch    <= 1'b0;
+      cancel_first     <= 1'b0;
+      first_cancelled  <= '0;
+      second_cancelled <= '0;
+    end else begin
+      cancel_start <= lane_done & lane_estimate & pn595;
+      if (lane_done) begin
+        cancel_branch <= lane_branch;
+        cancel_first  <= ~lane_step[2];
+      end
+
+      if (frame_start) begin
+        first_cancelled  <= '0;
+        second_cancelled <= '0;
+      end else begin
+        first_cancelled  <= first_cancelled | cancel_done;
+        second_cancelled <= second_cancelled | second_now;
+      end
+    end
+  end
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -364,7 +436,7 @@ module frame_controller #(
       if (frame_start) begin
         lane_step <= STEP_ESTIMATE_A;
       end else if (lane_done) begin
-        lane_step <= lane_step + 3'd1;
+        lane_step <= lane_next;
       end
 
       if (lane_issue) begin
@@ -437,8 +509,8 @@ module frame_controller #(
   assign coeff_branch  = coeff_started[0];
   assign spill_next    = spill_started[0];
   assign coeff_issue   = frame_active & rank_done & ~coeff_started[1] &
-                         (coeff_branch ? (spill_finished[0] & (lane_step > STEP_ESTIMATE_B))
-                                       : (~coeff_started[0] & (lane_step > STEP_ESTIMATE_A)));
+                         (coeff_branch ? (spill_finished[0] & estimated_b)
+                                       : (~coeff_started[0] & estimated_a));
   assign spill_issue   = frame_active & ~spill_started[1] & coeff_finished[spill_next] &
                          restore_started[spill_next];
 
@@ -543,7 +615,7 @@ module frame_controller #(
     case (send_step)
       3'd0:    send_ready = restored_a;
       3'd1:    send_ready = restored_b;
-      3'd2:    send_ready = (lane_step == STEP_FINISHED);
+      3'd2:    send_ready = (lane_step == STEP_FINISHED) & (~pn595 | (&second_cancelled));
       3'd3:    send_ready = 1'b1;
       default: send_ready = 1'b0;
     endcase

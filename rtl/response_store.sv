@@ -23,7 +23,14 @@ module response_store (
   input  logic        send_enable,
   input  logic        send_branch,
   input  logic [8:0]  send_address,
-  output logic [31:0] send_data
+  output logic [31:0] send_data,
+
+  // sidelobe cancellation, one port per memory
+  input  logic [1:0]       cancel_enable,
+  input  logic [1:0]       cancel_write,
+  input  logic [1:0][8:0]  cancel_address,
+  input  logic [31:0]      cancel_data,
+  output logic [1:0][31:0] cancel_read
 );
 
   // ---- Macros ----
@@ -34,18 +41,22 @@ module response_store (
     logic        write_here;
     logic        tap_here;
     logic        send_here;
+    logic        cancel_here;
     logic [8:0]  address;
     logic [31:0] macro_data;
 
-    assign write_here = write_enable && (write_branch == 1'(b));
-    assign tap_here   = tap_enable && (tap_branch == 1'(b));
-    assign send_here  = send_enable && (send_branch == 1'(b));
+    assign write_here  = write_enable && (write_branch == 1'(b));
+    assign tap_here    = tap_enable && (tap_branch == 1'(b));
+    assign send_here   = send_enable && (send_branch == 1'(b));
+    assign cancel_here = cancel_enable[b];
 
     always_comb begin
       if (write_here)
         address = write_address;
       else if (tap_here)
         address = tap_address;
+      else if (cancel_here)
+        address = cancel_address[b];
       else
         address = send_address;
     end
@@ -53,10 +64,10 @@ module response_store (
     sram_512x32 u_memory (
       .clk       (clk_root),
       .test_mode (test_mode),
-      .enable    (write_here || tap_here || send_here),
-      .write     (write_here),
+      .enable    (write_here || tap_here || send_here || cancel_here),
+      .write     (write_here || cancel_write[b]),
       .addr      (address),
-      .wdata     (write_data),
+      .wdata     (cancel_write[b] ? cancel_data : write_data),
       .wmask     ({32{1'b1}}),
       .rdata     (macro_data)
     );
@@ -66,6 +77,8 @@ module response_store (
     always_ff @(posedge clk_root) begin
       read_data[b] <= macro_data;
     end
+
+    assign cancel_read[b] = read_data[b];
   end
 
   // ---- Read data select ----

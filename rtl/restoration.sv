@@ -39,9 +39,9 @@ module restoration (
   localparam int HEADER = 1;
 
   // ---- Mode limits ----
-  // Samples n = 0 .. last_sample are read, and those up to the last kept lag
-  // of the rebuild are also written. The rebuild sends D results, and every
-  // one is taken, the ones past last_sample being dropped.
+  // Samples n = 0 .. last_sample are read, and those up to res_last_lag are
+  // also written (the last picked lag in PN595). The rebuild sends D results,
+  // and every one is taken, the ones past last_sample being dropped.
   logic [9:0] last_sample;
   logic [9:0] last_result;
   logic [8:0] pair_count;

@@ -10,17 +10,14 @@ module tap_ranker (
 
   // list control
   input  logic        clear,
-  input  logic        clear_floor,
   input  logic        finish,
   output logic        done,
-  output logic [14:0] floor,
 
   // taps in ascending index order
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [8:0]  in_index,
   input  logic [31:0] in_value,
-  output logic [16:0] in_magnitude,
 
   // ranked list
   input  logic [4:0]  read_address,
@@ -49,8 +46,6 @@ module tap_ranker (
   logic [4:0]  position;
   logic [5:0]  count;
   logic        finishing;
-  logic        floor_list;
-  logic        trimming;
 
   // Slots are written once and never move, and order gives the slot of each
   // rank. The magnitudes are kept by rank, so a probe reads them directly.
@@ -65,7 +60,6 @@ module tap_ranker (
   // candidate, one probe per cycle; a later tap loses every tie.
   logic        full;
   logic        searching;
-  logic        settled;
   logic        inserting;
   logic        dropped;
   logic [4:0]  probe;
@@ -82,26 +76,15 @@ module tap_ranker (
 
   assign full      = count[5];
   assign searching = candidate_valid && probe_span[0];
-  assign settled   = candidate_valid && !probe_span[0];
-  assign inserting = settled && !trimming;
+  assign inserting = candidate_valid && !probe_span[0];
   assign dropped   = searching && probe_bit[4] && full && (candidate_magnitude <= ranked[ENTRIES-1]);
-  assign in_ready  = !candidate_valid || settled || dropped;
+  assign in_ready  = !candidate_valid || inserting || dropped;
 
   assign probe     = position | probe_mask;
 
   assign access_magnitude = ranked[probe];
   assign probe_holds      = ({1'b0, probe} < count) && (access_magnitude >= candidate_magnitude);
   assign new_slot         = full ? order[ENTRIES-1] : count[4:0];
-
-  // ---- Tap floor ----
-
-  // A floor list is searched once more after its last tap, with the floor as
-  // the candidate. The search ends at the number of ranks at or above the
-  // floor, which becomes the count, so the ranks below it are never read.
-  logic trim_start;
-
-  assign floor      = floor_list ? ranked[0][16:2] : 15'd0;
-  assign trim_start = finishing && !candidate_valid && floor_list && !trimming;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -110,19 +93,15 @@ module tap_ranker (
       position        <= 5'd0;
       count           <= 6'd0;
       finishing       <= 1'b0;
-      floor_list      <= 1'b0;
-      trimming        <= 1'b0;
       done            <= 1'b0;
     end else if (clear) begin
       candidate_valid <= 1'b0;
       count           <= 6'd0;
       finishing       <= 1'b0;
-      floor_list      <= clear_floor;
-      trimming        <= 1'b0;
       done            <= 1'b0;
     end else begin
       if (in_ready) begin
-        candidate_valid <= in_valid || trim_start;
+        candidate_valid <= in_valid;
         probe_span      <= 5'b11111;
         position        <= 5'd0;
       end else if (searching) begin
@@ -133,30 +112,21 @@ module tap_ranker (
 
       if (inserting)
         count <= count + {5'd0, !full};
-      else if (settled)
-        count <= {1'b0, position};
-
-      if (trim_start)
-        trimming <= 1'b1;
 
       if (finish)
         finishing <= 1'b1;
-      else if (finishing && !candidate_valid && !trim_start) begin
+      else if (finishing && !candidate_valid) begin
         finishing <= 1'b0;
         done      <= 1'b1;
       end
     end
   end
 
-  assign in_magnitude = magnitude(in_value);
-
   always_ff @(posedge clk_root) begin
     if (in_ready && in_valid) begin
       candidate_index     <= in_index;
       candidate_value     <= in_value;
-      candidate_magnitude <= in_magnitude;
-    end else if (trim_start) begin
-      candidate_magnitude <= {2'b00, floor};
+      candidate_magnitude <= magnitude(in_value);
     end
   end
 

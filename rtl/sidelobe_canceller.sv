@@ -1,0 +1,479 @@
+// -----------------------------------------------------------------------------
+// sidelobe_canceller.sv
+// PN595 sidelobe cancellation in both response memories
+// -----------------------------------------------------------------------------
+
+module sidelobe_canceller (
+  input  logic             clk_root,
+  input  logic             rst_root_n,
+  input  logic             scan_en,
+
+  // command
+  input  logic             start,
+  input  logic             start_branch,
+  input  logic             start_first,
+  input  logic [1:0]       rank_allow,
+  output logic [1:0]       done,
+  output logic [1:0][7:0]  last_lag,
+
+  // response memories
+  output logic [1:0]       mem_enable,
+  output logic [1:0]       mem_write,
+  output logic [1:0][8:0]  mem_address,
+  output logic [31:0]      mem_write_data,
+  input  logic [1:0][31:0] mem_read_data,
+
+  // ranked list
+  output logic             rank_clear,
+  output logic             rank_finish,
+  output logic             rank_valid,
+  input  logic             rank_ready,
+  output logic [8:0]       rank_index,
+  output logic [31:0]      rank_value
+);
+
+  localparam int         PICKS      = 16;
+  localparam int         STOP_SHIFT = 6;
+  localparam int         SHIFT      = 8;
+  localparam logic [7:0] LAST_LAG   = 8'd255;
+
+  localparam logic [1:0] PASS_SEARCH = 2'd0;
+  localparam logic [1:0] PASS_APPLY  = 2'd1;
+  localparam logic [1:0] PASS_RANK   = 2'd2;
+
+  localparam logic [1:0] STATE_IDLE      = 2'd0;
+  localparam logic [1:0] STATE_ISSUE     = 2'd1;
+  localparam logic [1:0] STATE_DRAIN     = 2'd2;
+  localparam logic [1:0] STATE_RANK_WAIT = 2'd3;
+
+  function automatic logic [15:0] saturate(input logic signed [16:0] value);
+    if (value > 17'sd32767)
+      return 16'h7fff;
+    else if (value < -17'sd32768)
+      return 16'h8000;
+    else
+      return value[15:0];
+  endfunction
+
+  function automatic logic [15:0] cancel_part(input logic [15:0] value, input logic signed [22:0] product);
+    logic signed [14:0] sidelobe;
+    sidelobe = 15'(product >>> SHIFT);
+    return saturate(17'($signed(value)) - 17'(sidelobe));
+  endfunction
+
+  function automatic logic [16:0] magnitude(input logic [31:0] value);
+    logic [16:0] part_i;
+    logic [16:0] part_q;
+    part_i = value[15] ? 17'd0 - {value[15], value[15:0]}  : {1'b0, value[15:0]};
+    part_q = value[31] ? 17'd0 - {value[31], value[31:16]} : {1'b0, value[31:16]};
+    return part_i + part_q;
+  endfunction
+
+  // ---- Slots ----
+
+  // The two branches take turns: branch b reads its memory in the cycles
+  // where slot equals b and writes it five cycles later, in the other
+  // branch's slot, so each single-port macro sees a read and a write every
+  // two cycles and the pipeline below runs full with both branches busy.
+  logic slot;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n)
+      slot <= 1'b0;
+    else
+      slot <= !slot;
+  end
+
+  // ---- Pipeline ----
+
+  logic                    s1_valid;
+  logic                    s1_branch;
+  logic                    s1_apply;
+  logic                    s1_rank;
+  logic                    s1_picked;
+  logic [7:0]              s1_lag;
+  logic [8:0]              s1_offset;
+
+  logic                    s2_valid;
+  logic                    s2_branch;
+  logic                    s2_apply;
+  logic                    s2_rank;
+  logic                    s2_picked;
+  logic [7:0]              s2_lag;
+  logic signed [6:0]       s2_factor;
+  logic [31:0]             s2_pick;
+
+  logic                    s3_valid;
+  logic                    s3_branch;
+  logic                    s3_apply;
+  logic                    s3_candidate;
+  logic [7:0]              s3_lag;
+  logic signed [22:0]      s3_product_i;
+  logic signed [22:0]      s3_product_q;
+  logic [31:0]             s3_value;
+
+  logic                    s4_valid;
+  logic                    s4_branch;
+  logic                    s4_apply;
+  logic                    s4_candidate;
+  logic [7:0]              s4_lag;
+  logic [31:0]             s4_value;
+
+  logic                    s5_write;
+  logic                    s5_candidate;
+  logic                    s5_branch;
+  logic [7:0]              s5_lag;
+  logic [31:0]             s5_value;
+  logic [16:0]             s5_magnitude;
+
+  // per-branch state seen by the pipeline
+  logic [1:0]              issue;
+  logic [1:0]              issue_apply;
+  logic [1:0]              issue_rank;
+  logic [1:0]              issue_picked;
+  logic [1:0][7:0]         issue_lag;
+  logic [1:0][8:0]         issue_offset;
+  logic [1:0][31:0]        pick_value;
+  logic [1:0]              ranking;
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      s1_valid     <= 1'b0;
+      s2_valid     <= 1'b0;
+      s3_valid     <= 1'b0;
+      s4_valid     <= 1'b0;
+      s5_write     <= 1'b0;
+      s5_candidate <= 1'b0;
+    end else begin
+      s1_valid     <= |issue;
+      s2_valid     <= s1_valid;
+      s3_valid     <= s2_valid;
+      s4_valid     <= s3_valid;
+      s5_write     <= s4_valid && s4_apply;
+      s5_candidate <= s4_valid && s4_candidate;
+    end
+  end
+
+  // Read and table offset
+  always_ff @(posedge clk_root) begin
+    s1_branch <= slot;
+    s1_apply  <= issue_apply[slot];
+    s1_rank   <= issue_rank[slot];
+    s1_picked <= issue_picked[slot];
+    s1_lag    <= issue_lag[slot];
+    s1_offset <= issue_offset[slot];
+  end
+
+  // Multiplier operands, while the macro reads
+  always_ff @(posedge clk_root) begin
+    s2_branch <= s1_branch;
+    s2_apply  <= s1_apply;
+    s2_rank   <= s1_rank;
+    s2_picked <= s1_picked;
+    s2_lag    <= s1_lag;
+    s2_factor <= s1_apply ? sidelobe_pkg::sidelobe(s1_offset) : 7'sd0;
+    s2_pick   <= pick_value[s1_branch];
+  end
+
+  // Products, beside the registered read data
+  always_ff @(posedge clk_root) begin
+    s3_branch    <= s2_branch;
+    s3_apply     <= s2_apply;
+    s3_candidate <= !s2_rank && !s2_picked;
+    s3_lag       <= s2_lag;
+    s3_product_i <= s2_factor * $signed(s2_pick[15:0]);
+    s3_product_q <= s2_factor * $signed(s2_pick[31:16]);
+    s3_value     <= mem_read_data[s2_branch];
+  end
+
+  // Cancelled tap
+  always_ff @(posedge clk_root) begin
+    s4_branch    <= s3_branch;
+    s4_apply     <= s3_apply;
+    s4_candidate <= s3_candidate;
+    s4_lag       <= s3_lag;
+    s4_value     <= {cancel_part(s3_value[31:16], s3_product_q), cancel_part(s3_value[15:0], s3_product_i)};
+  end
+
+  // Write-back and magnitude
+  always_ff @(posedge clk_root) begin
+    s5_branch <= s4_branch;
+    s5_lag    <= s4_lag;
+    s5_value  <= s4_value;
+  end
+
+  assign s5_magnitude = magnitude(s5_value);
+
+  // ---- Memory ports ----
+
+  // A pick is read back from the memory at the decision, two cycles before
+  // the next pass needs it, so no copy of the best tap's value is kept.
+  logic [1:0]      fetch;
+  logic [1:0][7:0] fetch_lag;
+
+  for (genvar b = 0; b < 2; b++) begin : g_port
+    logic write_here;
+
+    assign write_here     = s5_write && (s5_branch == 1'(b));
+    assign mem_enable[b]  = issue[b] || fetch[b] || write_here;
+    assign mem_write[b]   = write_here;
+    assign mem_address[b] = write_here ? {1'b0, s5_lag} :
+                            fetch[b]   ? {1'b0, fetch_lag[b]} : {1'b0, issue_lag[b]};
+  end
+
+  assign mem_write_data = s5_value;
+
+  // ---- Rank queue ----
+
+  // A rank pass reads only while the queue has room for every read in
+  // flight, so a stall of the ranker never loses a tap. Taps enter the
+  // queue straight from the read register, which keeps two entries enough
+  // for one read every two cycles.
+  logic [1:0]  rank_credit;
+  logic [1:0]  rank_count;
+  logic        rank_push;
+  logic        rank_pop;
+  logic        push_slot;
+  logic [39:0] push_entry;
+  logic [39:0] rank_entry [2];
+
+  assign rank_push  = s2_valid && s2_rank;
+  assign rank_pop   = rank_valid && rank_ready;
+  assign push_slot  = (rank_count == 2'd2) || (rank_count == 2'd1 && !rank_pop);
+  assign push_entry = {s2_lag, mem_read_data[s2_branch]};
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      rank_credit <= 2'd0;
+      rank_count  <= 2'd0;
+    end else begin
+      rank_credit <= rank_credit + {1'b0, |(issue & issue_rank)} - {1'b0, rank_pop};
+      rank_count  <= rank_count + {1'b0, rank_push} - {1'b0, rank_pop};
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_queue
+    logic entry_clock;
+    logic shift_in;
+    logic push_here;
+
+    assign shift_in  = (k == 0) && rank_pop;
+    assign push_here = rank_push && (push_slot == 1'(k));
+
+    clock_gate u_entry_gate (
+      .clk     (clk_root),
+      .enable  (push_here || shift_in),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    logic [39:0] stored;
+
+    always_ff @(posedge entry_clock) begin
+      stored <= push_here ? push_entry : rank_entry[1];
+    end
+
+    assign rank_entry[k] = stored;
+  end
+
+  assign rank_valid = rank_count != 2'd0;
+  assign rank_index = {1'b0, rank_entry[0][39:32]};
+  assign rank_value = rank_entry[0][31:0];
+
+  // ---- Branch control ----
+
+  logic [1:0] rank_start;
+  logic [1:0] rank_end;
+
+  assign rank_clear  = |rank_start;
+  assign rank_finish = |rank_end;
+
+  for (genvar b = 0; b < 2; b++) begin : g_branch
+    logic        own_slot;
+    logic        begin_here;
+    logic        first;
+    logic [1:0]  state;
+    logic [1:0]  pass;
+    logic [7:0]  address;
+    logic [1:0]  wait_slots;
+    logic [4:0]  pick_count;
+    logic [7:0]  pick_lag;
+    logic [31:0] pick_word;
+    logic [1:0]  pick_load;
+    logic [10:0] stop;
+    logic [16:0] best_magnitude;
+    logic [7:0]  best_lag;
+    logic        best_update;
+    logic        go_on;
+    logic        decide;
+    logic        take_pick;
+    logic        finished;
+    logic [7:0]  lag_held;
+    logic        rank_room;
+    logic        best_clock;
+    logic        pick_clock;
+    logic [PICKS-1:0]      picked_valid;
+    logic [PICKS-1:0][7:0] picked_lag;
+    logic [PICKS-1:0]      picked_hit;
+
+    assign own_slot   = slot == 1'(b);
+    assign begin_here = (state == STATE_IDLE) && start && (start_branch == 1'(b));
+    assign rank_room  = (pass != PASS_RANK) || (rank_credit != 2'd2);
+    assign issue[b]   = own_slot && (state == STATE_ISSUE) && rank_room;
+
+    assign issue_apply[b]  = pass == PASS_APPLY;
+    assign issue_rank[b]   = pass == PASS_RANK;
+    assign issue_lag[b]    = address;
+    assign issue_offset[b] = {1'b0, address} - {1'b0, pick_lag};
+    assign pick_value[b]   = pick_word;
+    assign ranking[b]      = (pass == PASS_RANK) && (state != STATE_IDLE);
+    assign fetch[b]        = take_pick;
+    assign fetch_lag[b]    = best_lag;
+
+    for (genvar k = 0; k < PICKS; k++) begin : g_pick
+      logic       entry_clock;
+      logic [7:0] stored;
+
+      clock_gate u_entry_gate (
+        .clk     (clk_root),
+        .enable  (take_pick && (pick_count[3:0] == 4'(k))),
+        .scan_en (scan_en),
+        .gclk    (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        stored <= best_lag;
+      end
+
+      assign picked_lag[k] = stored;
+      assign picked_hit[k] = picked_valid[k] && (picked_lag[k] == address);
+    end
+
+    assign issue_picked[b] = |picked_hit;
+
+    // The search pass only measures, and every apply pass finds the next
+    // pick among the taps that it writes. Taps arrive in ascending lag
+    // order, so a tie keeps the lower lag.
+    assign best_update = s5_candidate && (s5_branch == 1'(b)) && (s5_magnitude > best_magnitude);
+    assign go_on       = (pick_count != 5'(PICKS)) && (best_magnitude != 17'd0) &&
+                         ((pass == PASS_SEARCH) || (best_magnitude >= {6'd0, stop}));
+    assign decide      = own_slot && (state == STATE_DRAIN) && (wait_slots == 2'd0);
+    assign take_pick   = decide && (pass != PASS_RANK) && go_on;
+
+    assign rank_start[b] = own_slot && (state == STATE_RANK_WAIT) && rank_allow[b] && !ranking[1-b];
+    assign rank_end[b]   = decide && (pass == PASS_RANK) && (rank_credit == 2'd0);
+
+    always_ff @(posedge clk_root or negedge rst_root_n) begin
+      if (!rst_root_n) begin
+        state        <= STATE_IDLE;
+        pass         <= PASS_SEARCH;
+        first        <= 1'b0;
+        address      <= 8'd0;
+        wait_slots   <= 2'd0;
+        pick_count   <= 5'd0;
+        pick_lag     <= 8'd0;
+        pick_load    <= 2'd0;
+        stop         <= 11'd0;
+        picked_valid <= '0;
+        lag_held     <= 8'd0;
+        finished     <= 1'b0;
+      end else begin
+        finished  <= 1'b0;
+        pick_load <= {pick_load[0], take_pick};
+
+        case (state)
+          STATE_IDLE: begin
+            if (begin_here) begin
+              state        <= STATE_ISSUE;
+              pass         <= PASS_SEARCH;
+              first        <= start_first;
+              address      <= 8'd0;
+              pick_count   <= 5'd0;
+              picked_valid <= '0;
+              if (start_first)
+                lag_held <= 8'd0;
+            end
+          end
+
+          STATE_ISSUE: begin
+            if (issue[b]) begin
+              address <= address + 8'd1;
+              if (address == LAST_LAG) begin
+                state      <= STATE_DRAIN;
+                wait_slots <= 2'd2;
+              end
+            end
+          end
+
+          STATE_DRAIN: begin
+            // The last tap of a pass reaches the best-tap registers five
+            // cycles after its read, so the decision waits three own slots.
+            if (own_slot && wait_slots != 2'd0) begin
+              wait_slots <= wait_slots - 2'd1;
+            end else if (rank_end[b]) begin
+              finished <= 1'b1;
+              state    <= STATE_IDLE;
+            end else if (take_pick) begin
+              state      <= STATE_ISSUE;
+              pass       <= PASS_APPLY;
+              address    <= 8'd0;
+              pick_count <= pick_count + 5'd1;
+              pick_lag   <= best_lag;
+              picked_valid[pick_count[3:0]] <= 1'b1;
+              if (pass == PASS_SEARCH)
+                stop <= best_magnitude[16:STOP_SHIFT];
+              if (first && best_lag > lag_held)
+                lag_held <= best_lag;
+            end else if (decide && pass != PASS_RANK) begin
+              if (first) begin
+                state <= STATE_RANK_WAIT;
+              end else begin
+                finished <= 1'b1;
+                state    <= STATE_IDLE;
+              end
+            end
+          end
+
+          default: begin
+            if (rank_start[b]) begin
+              state   <= STATE_ISSUE;
+              pass    <= PASS_RANK;
+              address <= 8'd0;
+            end
+          end
+        endcase
+      end
+    end
+
+    // ---- Best tap ----
+
+    // Cleared at every start and every pick, loaded by a larger tap
+    clock_gate u_best_gate (
+      .clk     (clk_root),
+      .enable  (best_update || take_pick || begin_here),
+      .scan_en (scan_en),
+      .gclk    (best_clock)
+    );
+
+    always_ff @(posedge best_clock) begin
+      best_magnitude <= best_update ? s5_magnitude : 17'd0;
+      best_lag       <= s5_lag;
+    end
+
+    // The value of a pick, read back at the decision
+    clock_gate u_pick_gate (
+      .clk     (clk_root),
+      .enable  (pick_load[1]),
+      .scan_en (scan_en),
+      .gclk    (pick_clock)
+    );
+
+    always_ff @(posedge pick_clock) begin
+      pick_word <= mem_read_data[b];
+    end
+
+    assign done[b]     = finished;
+    assign last_lag[b] = lag_held;
+  end
+
+endmodule

@@ -51,6 +51,10 @@ The units, their clocks and their functions are listed below.
      - clk_root
      - Two 512x32 response memories (one per branch), list of the 32 strongest
        taps
+   * - sidelobe_canceller
+     - clk_root
+     - PN595 sidelobe cancellation in both response memories, one context per
+       branch
    * - tail_removal
      - clk_root
      - Restoration of the cyclic tail, spill coefficients, spill pass
@@ -81,8 +85,10 @@ Each group of eight lanes (the last group may be partial) has a clk_root
 broadcast register that takes one sample of the word, so these registers are
 the half-to-root crossing flops. The lanes write each estimate into the
 branch's response memory, and tap_ranker lists the strongest taps while the
-first estimate is written. The lanes also rebuild the header's tail from the
-first estimate. tail_removal uses the rebuilt tail to restore the body in the
+first estimate is written. In PN595 sidelobe_canceller instead removes the
+sidelobes of each estimate in the memory and then hands the first estimate to
+tap_ranker. The lanes also rebuild the header's tail from the first
+estimate. tail_removal uses the rebuilt tail to restore the body in the
 buffer and uses the complex MAC to subtract the body's spill from the next
 header. The second estimate runs on the cleaned header. Bodies and second
 estimates leave on ``fft_out``. Carriers return on ``fft_in``, cross into
@@ -850,19 +856,31 @@ or not a header k+1 is complete and whether or not frame work is busy.
 5.2 Order of work
 -----------------
 
-One frame controller runs the lanes, the restoration unit, the complex MAC and
-the sends in the order below. Each step starts as soon as its resource is free
-and its inputs are ready, and it waits for nothing else.
+One frame controller runs the lanes, the sidelobe canceller, the restoration
+unit, the complex MAC and the sends in the order below. Each step starts as
+soon as its resource is free and its inputs are ready, and it waits for
+nothing else.
 
-* Lanes: first estimate A, rebuild A, first estimate B, rebuild B, second
-  estimate A, second estimate B.
+* Lanes in PN420 and PN945: first estimate A, rebuild A, first estimate B,
+  rebuild B, second estimate A, second estimate B.
+* Lanes in PN595: first estimate A, first estimate B, rebuild A, rebuild B,
+  second estimate A, second estimate B.
+* Sidelobe canceller (PN595 only): each branch cancels its first estimate,
+  then its second estimate. A first cancellation ends with a ranking pass.
 * Restoration: A, then B.
 * Complex MAC: coefficients A and spill pass A, then coefficients B and spill
   pass B. Combining pre-empts the MAC at any time.
 * Sends: body A, body B, response A, response B.
 
+The canceller holds one context per branch and serves both response memories
+on alternate clk_root cycles, so the cancellations of A and B run at the same
+time. Each context reads a tap in its own cycle and writes it back five
+cycles later, in the other context's cycle. The first estimate B is written
+to memory B while memory A is cancelled.
+
 The inputs that each step waits for, besides the previous step on its own
-resource, are listed in the table below.
+resource, are listed in the table below. A cancellation of the first
+estimate is called the first cancellation of its branch.
 
 .. list-table::
    :header-rows: 1
@@ -871,9 +889,16 @@ resource, are listed in the table below.
    * - Step
      - Waits for
    * - First estimate B
+     - PN420 and PN945: the copy of ranked list A by coefficients A.
+       PN595: nothing
+   * - Cancellation of an estimate
+     - The lanes have written that estimate
+   * - Ranking pass B
      - The copy of ranked list A by coefficients A
+   * - Rebuild A
+     - PN595: first cancellation A finished
    * - Rebuild B
-     - Restoration A finished
+     - Restoration A finished, and in PN595 first cancellation B finished
    * - Second estimate A
      - Spill pass A and restoration A finished
    * - Second estimate B
@@ -882,7 +907,7 @@ resource, are listed in the table below.
      - Starts with the rebuild of that branch and takes its results one round
        at a time
    * - Coefficients A
-     - Ranking A finished
+     - Ranking A finished, which in PN595 is the end of first cancellation A
    * - Spill pass of a branch
      - Coefficients of that branch finished and restoration of that branch
        started. Block b is written back only after that restoration has read
@@ -892,12 +917,15 @@ resource, are listed in the table below.
    * - Body A, body B
      - Restoration of that branch finished
    * - Response A
-     - Both second estimates finished
+     - Both second estimates finished, and in PN595 both second
+       cancellations finished
 
 A coefficient run first copies the ranked list into the spill pass, in 32
 reads of 3 cycles that use no MAC cycle, and only then starts its products.
-The first estimate B replaces the ranked list, so it waits for that copy and
-not for the products. No lane step before the second estimates, no
+The ranking of the next first estimate replaces the ranked list, so it waits
+for that copy and not for the products. In PN420 and PN945 that ranking runs
+while estimate B is written, and in PN595 it is the ranking pass of first
+cancellation B. No lane step before the second estimates, no cancellation, no
 restoration and no body send waits for the complex MAC. A combining burst
 therefore delays spill pass A and the work after it, while rebuild B,
 restoration B and body B go on. Restoration B can then run at the same time as
@@ -967,8 +995,9 @@ At 28 lanes the lane path with restoration B's writes in spill pass B gives
 62,799 + 2,040 + 1,200 = 66,039 cycles, 1,161 cycles within the budget of one
 PN420 frame, 67,200 cycles. At 32 lanes either path, with the writes of one
 restoration in each spill pass, gives 57,192 + 2 x 2,040 + 1,200 = 62,472.
-PN420 and PN595 frames have 256 lags and 16 spill blocks, and their MAC
-paths are 28,280 and 28,792 cycles at 32 lanes.
+PN420 frames have 256 lags and 16 spill blocks, and their MAC path is 28,280
+cycles at 32 lanes. PN595 frames have the same spill bound, 16 x 31 x 16 +
+16 x 16 = 8,192 cycles, and the cancellation below.
 
 The lane count changes only the lane work, as follows.
 
@@ -1000,13 +1029,44 @@ The lane count changes only the lane work, as follows.
      - 54,126
      - 39,884
 
+The sidelobe canceller sets the PN595 frame. A context reads one tap every
+two cycles, so a pass issues its 256 reads over 512 cycles. The last tap of a
+pass reaches the best-tap registers five cycles after its read, the next pick
+is decided in the context's following cycle, and the next pass reads its
+first tap two cycles later. Every pass therefore takes 518 cycles, which is
+the cost of one pick. A cancellation with n picks makes a search pass and n
+apply passes, (n + 1) x 518 cycles, and at most 17 x 518 = 8,806 cycles with
+16 picks. The ranking pass that ends a first cancellation hands the 256 taps
+to tap_ranker, which takes a tap in one cycle when it ranks below the 32nd
+and in six when it is inserted, so the pass takes at most 256 x 6 = 1,536
+cycles and 1,550 with its start and drain. A first cancellation thus takes at
+most C1 = 10,356 cycles and a second one C2 = 8,806. A coefficient run of 31
+ranks takes 1,163 cycles, and K = 1,200 is allowed for it.
+
+The PN595 frame is set by the MAC path. It runs from first estimate A through
+first cancellation A, coefficients A, spill pass A with the writes of
+restoration A and a full combining burst, coefficients B, spill pass B, and
+second estimate B with its cancellation::
+
+   E + C1 + K + (8,192 + 1,024 + 7,560) + K + 8,192 + E + C2
+
+The 1,024 cycles are the hold of the at most 128 restoration writes of PN595.
+E is the estimate, 2,830 cycles at 28 lanes and 2,296 at 32. Ranking B ends
+by 2 E + C1, before spill pass A can end, so the cancellation of B never
+delays coefficients B, and moving the burst to spill pass B gives the same
+sum. With 200 cycles allowed for pipeline fill (an estimate adds 36), the
+worst PN595 frame is 52,190 + 200 = 52,390 cycles at 28 lanes, 14,810 cycles
+within the budget of 67,200, and 51,322 cycles at 32 lanes.
+
 5.4 Measured figures
 --------------------
 
 The block measures its own throughput and shows it in registers.
 frame_cycles counts clk_root cycles from the edge that accepts the last sample
 of header k+1 (of the later branch) to the end of the last accumulate of the
-last second estimate. estimate_cycles is the lane occupancy of one estimate,
+last second estimate. In PN595 it counts to the end of the second
+cancellation that finishes last, whose last write completes the responses.
+estimate_cycles is the lane occupancy of one estimate,
 the number of cycles in which a broadcast sample enters the lanes, from the
 first to the last accumulate. The write of the last round's results overlaps
 the next pass and is not counted. estimate_rounds is the number of rounds of
@@ -1170,12 +1230,16 @@ pass reads only body samples 3,270 to 3,779, which are overwritten 52,320
 cycles after sample 0. The frame start is set by the later branch, so the
 earlier branch loses as many samples of margin as its header k+1 leads.
 
-Body B is sent after restoration B, which ends with rebuild B once the lanes
-have run both first estimates and rebuilds (section 5.3), and body A ends
-before that. With the 1,200 cycles of section 5.3 for the coefficient runs
-and pipeline fill, the send of body B starts within the cycles below at 28
-lanes, the worst of 28 to 40. Body A's send starts one estimate and one
-rebuild earlier, so branch B's margin is the smaller. The lead is further
+In PN420 and PN945 body B is sent after restoration B, which ends with
+rebuild B once the lanes have run both first estimates and rebuilds (section
+5.3), and body A ends before that. In PN595 rebuild A waits for first
+cancellation A, and restoration B ends before the send of body A does, so
+body B follows body A at E + C1 + 2,560 + 7,560 cycles after the frame start
+(E and C1 of section 5.3, 2,560 for rebuild A). With the 1,200 cycles of
+section 5.3 for the coefficient runs and pipeline fill, the send of body B
+starts within the cycles below at 28 lanes, the worst of 28 to 40. Body A's
+send starts at least one rebuild earlier, so branch B's margin is the
+smaller. The lead is further
 kept below half a frame, so that the headers k+1 of the two branches pair
 without doubt.
 
@@ -1196,8 +1260,8 @@ without doubt.
      - 2,099
    * - PN595
      - 61,072
-     - 11,980
-     - 3,068
+     - 24,506
+     - 2,285
      - 2,187
      - 2,187
    * - PN945

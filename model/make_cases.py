@@ -90,6 +90,13 @@ def long_channels(rng):
     return [branch_a, branch_b]
 
 
+# One echo per branch, close to the main path on branch A and farther from it on branch B
+def sidelobe_channels(rng):
+    echo_phase = np.exp(1j * np.pi / 4)
+    return [Channel(np.array([0, 5]), np.array([1.0 + 0j, 0.30 * echo_phase])),
+            Channel(np.array([0, 45]), np.array([1.0 + 0j, 0.25 * echo_phase]))]
+
+
 # ---- Carriers ----
 
 def random_carriers(rng, count):
@@ -197,6 +204,9 @@ CASES = (
              carrier_count=256, channels=long_channels, start_phase=0.0, end_at_header=True),
     CaseSpec(name="pn595_paths", mode=PN595, seed=31, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
              carrier_count=0, channels=clean_and_echo_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True),
+    CaseSpec(name="pn595_sidelobes", mode=PN595, seed=53, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=sidelobe_channels, start_phase=0.0, header_gain=1 + 1j,
              truth=True, bodies=True),
     CaseSpec(name="pn945_search", mode=PN945, seed=37, cfo_hz=400.0, noise=24.0, lead=0, burst_offset=0,
              carrier_count=0, channels=modest_channels, frames=3, header_gain=1 + 1j, skip=600, end_header=2,

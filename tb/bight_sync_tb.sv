@@ -82,6 +82,7 @@ module bight_sync_tb;
   real   watchdog_ns   = 2.0e6;
   string test_name     = "";
   int    failures      = 0;
+  int    phase_reports = 0;
   string first_failure = "";
 
   // ---- Clocks, resets and ports ----
@@ -210,9 +211,10 @@ module bight_sync_tb;
 
   task automatic mismatch(input string reason);
     failures++;
+    phase_reports++;
     if (failures == 1)
       first_failure = reason;
-    if (failures <= REPORT_LIMIT)
+    if (phase_reports <= REPORT_LIMIT)
       $display("MISMATCH at %0.1f ns: %s", $realtime, reason);
   endtask
 
@@ -315,9 +317,12 @@ module bight_sync_tb;
       mismatch($sformatf("case file %s%s is missing", folder, name));
   endtask
 
+  // A missing file ends the run, and a mismatch of an earlier phase does not
   task automatic load_case(input string name);
     string folder;
     bit present;
+    int earlier_failures;
+    earlier_failures = failures;
     folder = {"tests/cases/", name, "/"};
     read_case_file(folder, "info.hex", 1, present);
     if (!present)
@@ -369,7 +374,7 @@ module bight_sync_tb;
     read_case_file(folder, "expect_timing_b.hex", case_timing_b_count, present);
     if (present && case_timing_b_count > 0)
       $readmemh({folder, "expect_timing_b.hex"}, case_timing_b);
-    if (failures > 0)
+    if (failures > earlier_failures)
       finish_run();
 
     if (case_threshold < 1 || case_threshold > 511) begin
@@ -1642,6 +1647,11 @@ module bight_sync_tb;
   localparam real RESPONSE_SCALE   = 8192.0;
   localparam real SEND_LIMIT_DB    = 20.0;
 
+  // Paths of at least 0.1 of the main path's amplitude must stand at their lags within 0.05 of
+  // the main tap
+  localparam real PATH_RESOLVED    = 0.1;
+  localparam real PATH_TOLERANCE   = 0.05;
+
   // 200 Hz in units of 2^-20 turn per sample
   localparam int  CFO_TOLERANCE    = 28;
 
@@ -1677,10 +1687,12 @@ module bight_sync_tb;
   task automatic load_truth(input string name);
     string folder;
     bit present;
+    int earlier_failures;
+    earlier_failures = failures;
     folder = {"tests/cases/", name, "/"};
     read_case_file(folder, "info.hex", 1, present);
     read_case_file(folder, "transmit.hex", 1, present);
-    if (failures > 0)
+    if (failures > earlier_failures)
       finish_run();
     $readmemh({folder, "info.hex"}, case_info);
     $readmemh({folder, "transmit.hex"}, truth_words);
@@ -1716,7 +1728,7 @@ module bight_sync_tb;
     read_case_file(folder, "expect_cfo.hex", case_cfo_count, present);
     if (present && case_cfo_count > 0)
       $readmemh({folder, "expect_cfo.hex"}, case_cfo);
-    if (failures > 0)
+    if (failures > earlier_failures)
       finish_run();
     cross_check_cfo(name);
     carrier_count = 0;
@@ -1730,11 +1742,10 @@ module bight_sync_tb;
     return branch ? truth_path_b[p] : truth_path_a[p];
   endfunction
 
-  // An echo at lag 254 on branch B. PN595 ranks every lag, and this tap is strong enough to be
-  // ranked, so the ranking of first estimate B is still busy with it while lag 255, the last
-  // result, waits. A lane pass that ended on its last result instead of after it would hand that
-  // result to the rebuild. The echo stays below the tap floor, so it is not resolved and costs
-  // the body only its own part of the header tail.
+  // An echo at lag 254 on branch B puts a ranked tap next to lag 255, the last result of a lane
+  // pass, to catch a pass that hands that result on before it ends. At 0.15 of the main path the
+  // echo is picked by the sidelobe cancellation, so it is resolved in the response and restoration
+  // B runs to lag 254, its longest.
   // Branch A is the transmitted signal itself (one path of gain 1 at delay 0, no noise or
   // offset), so the echo is a delayed copy of it, and it joins the paths that branch B is judged by.
   localparam int                 LATE_ECHO_DELAY  = 254;
@@ -1828,7 +1839,7 @@ module bight_sync_tb;
 
   // Body sent against the transmitted body through the branch's channel (a cyclic convolution),
   // and against the body as received
-  task automatic check_truth_body(input string step, input int first, input int header);
+  task automatic check_truth_body(input string step, input int first, input int header, input real gain_db);
     int branch;
     int body;
     int received;
@@ -1885,17 +1896,20 @@ module bight_sync_tb;
     end
     sent_db     = power_db(signal, error_sent);
     received_db = power_db(signal, error_received);
-    $display("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through %0d paths, received %0.1f dB",
-             step, branch ? "B" : "A", body, sent_db, truth_path_count[branch], received_db);
+    $display("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through %0d paths, received %0.1f dB, gain %0.1f dB",
+             step, branch ? "B" : "A", body, sent_db, truth_path_count[branch], received_db, sent_db - received_db);
     if (sent_db < SEND_LIMIT_DB)
       mismatch($sformatf("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through the channel, limit %0.0f dB",
                          step, branch ? "B" : "A", body, sent_db, SEND_LIMIT_DB));
-    if (truth_path_count[branch] > 1 && error_sent >= error_received)
+    if (truth_path_count[branch] > 1 && gain_db > 0.0 && sent_db - received_db < gain_db)
+      mismatch($sformatf("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through the channel, %0.1f dB closer than the body as received, limit %0.0f dB",
+                         step, branch ? "B" : "A", body, sent_db, sent_db - received_db, gain_db));
+    else if (truth_path_count[branch] > 1 && error_sent >= error_received)
       mismatch($sformatf("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through the channel, no closer than the body as received (%0.1f dB)",
                          step, branch ? "B" : "A", body, sent_db, received_db));
   endtask
 
-  // Response sent against the channel at 8192 (1 + j) per unit gain, for a branch of one path
+  // Response sent against the channel at 8192 (1 + j) per unit gain, every path at its lag
   task automatic check_truth_response(input string step, input int first, input int header);
     int branch;
     int delay;
@@ -1908,19 +1922,32 @@ module bight_sync_tb;
     real signal;
     real error;
     real sent_db;
+    real main_magnitude;
+    real path_magnitude;
+    real path_error;
 
     branch = sent_value[first][33];
-    if (truth_path_count[branch] != 1)
+    if (truth_path_count[branch] == 0) begin
+      mismatch($sformatf("%s: response %s after transmitted header %0d has no channel to be judged by",
+                         step, branch ? "B" : "A", header));
       return;
+    end
     for (int d = 0; d < estimate_lags(truth_mode); d++) begin
       channel_i[d] = 0.0;
       channel_q[d] = 0.0;
     end
-    delay  = truth_path(branch, 0)[47:32];
-    gain_i = real'($signed(truth_path(branch, 0)[31:16])) / CHANNEL_SCALE;
-    gain_q = real'($signed(truth_path(branch, 0)[15:0])) / CHANNEL_SCALE;
-    channel_i[delay] = RESPONSE_SCALE * (gain_i - gain_q);
-    channel_q[delay] = RESPONSE_SCALE * (gain_i + gain_q);
+    main_magnitude = 0.0;
+    for (int p = 0; p < truth_path_count[branch]; p++) begin
+      delay  = truth_path(branch, p)[47:32];
+      gain_i = real'($signed(truth_path(branch, p)[31:16])) / CHANNEL_SCALE;
+      gain_q = real'($signed(truth_path(branch, p)[15:0])) / CHANNEL_SCALE;
+      channel_i[delay] += RESPONSE_SCALE * (gain_i - gain_q);
+      channel_q[delay] += RESPONSE_SCALE * (gain_i + gain_q);
+      path_magnitude = RESPONSE_SCALE * $sqrt(2.0 * (gain_i * gain_i + gain_q * gain_q));
+      if (path_magnitude > main_magnitude)
+        main_magnitude = path_magnitude;
+    end
+
     signal = 0.0;
     error  = 0.0;
     for (int d = 0; d < estimate_lags(truth_mode); d++) begin
@@ -1930,15 +1957,36 @@ module bight_sync_tb;
       error  += (sent_i - channel_i[d]) ** 2 + (sent_q - channel_q[d]) ** 2;
     end
     sent_db = power_db(signal, error);
-    $display("%s: response %s after transmitted header %0d is %0.1f dB from the channel, h(%0d) = (%0d, %0d)",
-             step, branch ? "B" : "A", header, sent_db, delay,
-             $signed(sent_value[first + delay][31:16]), $signed(sent_value[first + delay][15:0]));
+    $display("%s: response %s after transmitted header %0d is %0.1f dB from the channel of %0d paths",
+             step, branch ? "B" : "A", header, sent_db, truth_path_count[branch]);
     if (sent_db < SEND_LIMIT_DB)
       mismatch($sformatf("%s: response %s after transmitted header %0d is %0.1f dB from the channel, limit %0.0f dB",
                          step, branch ? "B" : "A", header, sent_db, SEND_LIMIT_DB));
+
+    // Resolved paths
+    for (int p = 0; p < truth_path_count[branch]; p++) begin
+      delay  = truth_path(branch, p)[47:32];
+      gain_i = real'($signed(truth_path(branch, p)[31:16])) / CHANNEL_SCALE;
+      gain_q = real'($signed(truth_path(branch, p)[15:0])) / CHANNEL_SCALE;
+      path_magnitude = RESPONSE_SCALE * $sqrt(2.0 * (gain_i * gain_i + gain_q * gain_q));
+      if (path_magnitude < PATH_RESOLVED * main_magnitude)
+        continue;
+      sent_i     = real'($signed(sent_value[first + delay][31:16]));
+      sent_q     = real'($signed(sent_value[first + delay][15:0]));
+      path_error = $sqrt((sent_i - channel_i[delay]) ** 2 + (sent_q - channel_q[delay]) ** 2) / main_magnitude;
+      $display("%s: response %s h(%0d) = (%0d, %0d) against (%0.0f, %0.0f), off by %0.4f of the main tap (%0.1f dB)",
+               step, branch ? "B" : "A", delay, $signed(sent_value[first + delay][31:16]),
+               $signed(sent_value[first + delay][15:0]), channel_i[delay], channel_q[delay], path_error,
+               power_db(1.0, path_error * path_error));
+      if (path_error > PATH_TOLERANCE)
+        mismatch($sformatf("%s: response %s h(%0d) = (%0d, %0d) is %0.4f of the main tap from the path (%0.0f, %0.0f), limit %0.2f",
+                           step, branch ? "B" : "A", delay, $signed(sent_value[first + delay][31:16]),
+                           $signed(sent_value[first + delay][15:0]), path_error, channel_i[delay], channel_q[delay],
+                           PATH_TOLERANCE));
+    end
   endtask
 
-  task automatic check_truth_blocks(input string step);
+  task automatic check_truth_blocks(input string step, input real body_gain_db);
     int kind;
     int last;
     int length;
@@ -1960,7 +2008,7 @@ module bight_sync_tb;
         continue;
       end
       if (kind < 2)
-        check_truth_body(step, k, header);
+        check_truth_body(step, k, header, body_gain_db);
       else
         check_truth_response(step, k, header);
       frame_blocks = (kind == frame_blocks) ? frame_blocks + 1 : 0;
@@ -2024,12 +2072,16 @@ module bight_sync_tb;
   endtask
 
   // Case traffic from a core reset, checked against the transmitted frames. Timing corrections
-  // must all be 0, and no carrier is sent.
-  task automatic run_truth_phase(input string name, input bit late_echo = 1'b0);
+  // must all be 0, and no carrier is sent. A body of several paths must come closer to the
+  // channel's body than the body as received, by body_gain_db where that is given.
+  task automatic run_truth_phase(input string name, input bit late_echo = 1'b0, input real body_gain_db = 0.0);
     int cycles;
     int limit;
     string step;
     step = {name, " against the transmitted frames"};
+
+    // The phase prints its own first mismatches after those of the phase before
+    phase_reports = 0;
     load_truth(name);
     if (late_echo)
       add_late_echo(step);
@@ -2070,7 +2122,7 @@ module bight_sync_tb;
     check_truth_locks(step);
     check_truth_cfo(step);
     if (truth_body_count > 0)
-      check_truth_blocks(step);
+      check_truth_blocks(step, body_gain_db);
     wait_ring(SNAPSHOT_CYCLES + 4);
     expect_register_bits(REG_STATUS, 16'h01BF, 16'(3 | (truth_mode << 2) | (truth_mode << 4)), step);
     if (!fe_lock_now || fe_mode_now != truth_mode[1:0])

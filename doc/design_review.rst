@@ -995,3 +995,122 @@ reported the six findings below.
        first body samples.
      - None in the testbench; the workload's branches lie four samples
        apart.
+
+9. Findings on the PN595 sidelobe cancellation
+==============================================
+
+The sidelobe cancellation that replaced the PN595 tap floor (sections 4.4 to
+4.6 and 4.8) was read once against the statement of work by a reader who had
+not made it, from the specification and the reference model, with the
+cancellation's first form: one stop at 1/64 of the main tap and no clearing of
+the taps that were not picked. The reading worked the cases below through the
+model, at noise 24 per part where a noise level is named, against the tap
+floor on the same samples. The fixes were then made in the specification and
+the model, and the figures after them come from the same cases (20 channels
+each) run on the model as committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - Main path 1 at lag 0 and an echo of 0.5 at lag 120. Below lag 120 the
+       first estimate correlates body k through the echo, up to 4% of the
+       main tap's mag against the stop of 1/64, so 14 of 16 picks fell on
+       lags without a path. Response 22.4 dB from the channel against 33.0
+       dB with the floor, and restored samples 0 to 254 worse than with the
+       floor.
+     - High
+     - The first estimate stops at 1/16 of the main tap, and every tap that
+       is not picked is cleared. Response 39.5 dB (median, random echo
+       phase, noise 24) against 33.0 dB with the floor.
+     - Model cases of the reading. No testbench run has an echo past lag
+       45 with the cancellation.
+   * - S2
+     - Two paths of equal strength at lags 0 and 200. mag favours the
+       rotated path, so the main tap fell on lag 200 in 36 of 40 channels,
+       the spill pass had no taps, and the second estimate kept body k.
+       Response 8.0 dB against 19.4 dB with the floor.
+     - High
+     - None in this change. Clearing the taps that are not picked gives
+       13.0 dB (median) against 22.3 dB with the floor on the same 20
+       channels. Choosing the earliest strong pick as the main tap would
+       change the spill pass and the MAIN_TAP register, and is left open.
+       Section 4.4 lists the limit.
+     - None.
+   * - S3
+     - A weaker first path (0.5 at lag 0, 1.0 at lag 20). The search locks
+       on the later path, the earlier one lies before lag 0, and its
+       sidelobes cannot be cancelled. All 16 picks went to them. Response
+       6.6 dB against 26.7 dB with the floor.
+     - High
+     - The stop of 1/16 and the clearing of the taps that are not picked
+       limit the picks to sidelobes above 1/16 of the main tap. This case
+       was not run again after the fix. Section 4.4 lists the limit.
+     - None.
+   * - S4
+     - A lone path with noise 24: the 255 taps that hold only noise put the
+       response 23.3 dB from the channel, against 49.8 dB with the floor.
+     - Medium
+     - Taps that are not picked are cleared. 52.2 dB (median).
+     - Model cases of the reading.
+   * - S5
+     - frame_cycles ended at the last accumulate of the last second
+       estimate, before its cancellation.
+     - Low
+     - frame_cycles ends with the last cancellation (section 5.4).
+     - Workload and PN595 runs, frame_cycles.
+   * - S6
+     - Two equal paths at lags 0 and 28 leave residues of up to 2.4% of a
+       path after their picks, which took 11 more picks at lags 3 to 248,
+       so S was 248 instead of 28.
+     - Low
+     - The first estimate's stop of 1/16 lies above these residues.
+       Section 4.4 states the limit.
+     - None.
+   * - S7
+     - A channel of 40 paths over 200 lags: the 16 picks end at a median
+       lag of 88, and the tails of the paths beyond stay in the body.
+     - Low
+     - None. Restoring those samples from an estimate without those paths
+       would be worse (13.1 dB against 19.4 dB). Section 4.6 states it.
+     - None.
+
+The reading also recomputed the figures that it found sound: A(j) from -26
+to 36 and 0.763 of a path's power in its sidelobes, a product of at most 22
+bits, no saturation in 300 channels with a main path near full scale, the
+exact cancellation of a lone path at lag 0 for every gain tried, and a frame
+of about 57,000 cycles at 28 lanes with 16 picks on every estimate and the
+allowances of section 5.3.
+
+With the fixes, ``python3 model/check_model.py echo_set`` runs 200 channels of
+section 4.3's draw (main path 1, five echoes at 3 to 39, decay 20, echo power
+0.3, seeds 1 to 200) without noise through the model and judges branch A's
+response sent against the channel and its restored body, whole, against its
+cyclic convolution with the channel. The same check on the tap floor's
+arithmetic, over seeds 1 to 40, fails on all three counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tap floor (seeds 1 to 40)
+     - Cancellation (seeds 1 to 200)
+     - Limit
+   * - Response from the channel, median (worst)
+     - 12.2 dB (8.0 dB)
+     - 41.5 dB (34.5 dB)
+     - 20 dB in the median
+   * - Restored body, gain over the body as received, median (worst)
+     - 5.6 dB (0.7 dB)
+     - 29.1 dB (7.4 dB)
+     - 10 dB in the median
+   * - Channels with every path of 0.1 or more at its lag
+     - 0 of 40
+     - 200 of 200
+     - every channel

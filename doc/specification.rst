@@ -694,10 +694,13 @@ at a time, strongest first::
    c = h,  picked = none,  stop = 0
    repeat at most 16 times:
        p = the lag d < Dv, not picked, with the largest mag(c(d)), ties to the lower d
-       if no lag is picked yet:  stop = mag(c(p)) >>> 6
+       if no lag is picked yet:  stop = mag(c(p)) >>> e
        end if mag(c(p)) = 0 or mag(c(p)) < stop
        c(d) = sat16(c(d) - ((A(d - p) * c(p)) >>> 8))    for every d < Dv other than p, each part
        p is picked
+   c(d) = 0                                               for every d that is not picked
+
+   e = 4 for the first estimate,  e = 5 for the second estimate (section 4.8)
 
 mag is the tap magnitude of section 4.5. A(d - p) is the correlation that a
 path at lag p leaves at lag d, in units of 1/256 of its tap. A(0) = 256, and
@@ -707,11 +710,28 @@ in the response memory, and it is the estimate that sections 4.5 to 4.8 use.
 A lone path whose received samples are exactly X times the chips has
 h(p) = 16 X, so its sidelobes cancel exactly and every other tap ends at 0.
 
-The cancellation has the following limits. A path whose mag is under 1/64 of
-the main tap is not picked and keeps its sidelobes, as does every path beyond
-the 16th pick. For lags below a path's delay the estimate also correlates body
-k through that path, which is no sidelobe and stays. PN420 and PN945 have no
-cancellation.
+A tap that is not picked holds only the sidelobes of weaker paths, noise and,
+at lags below a path's delay, the correlation of body k through that path, so
+it is cleared. The first estimate reads body k through every path, and the
+stop of 1/16 of the main tap keeps that correlation from being picked. The
+spill pass removes most of it from header k+1, so the second estimate stops at
+1/32. mag depends on the phase within a factor of 1.41, so every path of at
+least 0.1 of the main path's amplitude stays above both stops when the other
+paths' sidelobes are cancelled. PN420 and PN945 have no cancellation.
+
+The cancellation has the following limits in PN595.
+
+* A path under the stop is cleared, and so is every path beyond the 16th pick.
+* A pick takes the sidelobes of the paths not yet picked, so with several
+  strong paths their values are off by up to about 2%, and the residue of
+  two strong paths can take further picks at lags without a path.
+* A path that arrives before the estimate's lag 0 (a weaker first path when
+  the search locks on a later one) leaves sidelobes that cannot be cancelled,
+  and they take picks where they reach the stop.
+* With two paths of about equal strength the main tap can fall on the later
+  one. The earlier path then takes no part in the spill pass (section 4.5),
+  body k stays in header k+1, and its correlation reaches the second
+  estimate's picks.
 
 4.5 Ranking and spill coefficients
 ----------------------------------
@@ -764,8 +784,9 @@ as the transform requires::
 Body samples n = S+1..Dv-2 are left as received. Beyond the last path of the
 channel the body as received is already its cyclic convolution with the
 channel, and header k+1 less its own rebuilt signal is zero, so restoring
-these samples could only add the error of the estimate. d_last is known when
-the cancellation ends, before the rebuild starts.
+these samples could only add the error of the estimate. A path that was not
+picked (section 4.4) leaves its part of headers k and k+1 in the body. d_last
+is known when the cancellation ends, before the rebuild starts.
 
 Restoration uses the first estimate and reads header samples 0..Dv-2 whatever
 S is, and it must read each header sample before the spill pass changes it.

@@ -297,6 +297,61 @@ def check_cfo_set():
     return passed, lines
 
 
+# ---- PN595 echo set ----
+
+# Section 4.3's channel draw without noise, seeds 1 to 200 by rule. Each response is judged against
+# the channel without a fitted gain, and each restored body whole against its cyclic convolution.
+ECHO_SEEDS = range(1, 201)
+ECHO_RESPONSE_DB = 20.0
+ECHO_RESTORE_GAIN_DB = 10.0
+ECHO_PATH_SHARE = 0.1
+ECHO_PATH_TOLERANCE = 0.05
+
+
+def echo_case(seed):
+    spec = CaseSpec(name=f"PN595 echo set seed {seed}", mode=PN595, seed=seed, cfo_hz=0.0, noise=0.0,
+                    lead=NOISELESS_LEADS["PN595"], burst_offset=10, carrier_count=0, channels=modest_channels,
+                    start_phase=0.0)
+    return build_case(spec)
+
+
+def check_echo_set():
+    responses = []
+    gains = []
+    missing = []
+    for seed in ECHO_SEEDS:
+        case = echo_case(seed)
+        work = case.result.frames[0].work[0]
+        expected = expected_response(case, 0) * estimate_scale(PN595)
+        response = work.second_estimate[0] + 1j * work.second_estimate[1]
+        responses.append(-20 * np.log10(relative_error(response, expected)))
+
+        main = np.max(np.abs(expected))
+        paths = np.flatnonzero(np.abs(expected) >= ECHO_PATH_SHARE * main)
+        if np.any(np.abs(response[paths] - expected[paths]) > ECHO_PATH_TOLERANCE * main):
+            missing.append(seed)
+
+        body = case.transmission.bodies[-2]
+        reference = circular_body(body, case.channels[0])
+        restored = work.body[0] + 1j * work.body[1]
+        raw_index = work.body_start + np.arange(len(body))
+        raw = case.samples[raw_index, 0] + 1j * case.samples[raw_index, 1]
+        gains.append(20 * np.log10(relative_error(raw, reference) / relative_error(restored, reference)))
+
+    response_median = float(np.median(responses))
+    gain_median = float(np.median(gains))
+    passed = response_median >= ECHO_RESPONSE_DB and gain_median >= ECHO_RESTORE_GAIN_DB and not missing
+    lines = [f"PN595, seeds {ECHO_SEEDS[0]} to {ECHO_SEEDS[-1]}, branch A: response {response_median:.1f} dB from the"
+             f" channel in the median (worst {min(responses):.1f} dB, limit {ECHO_RESPONSE_DB:.0f} dB),"
+             f" restored body {gain_median:.1f} dB closer to its cyclic convolution than as received in the median"
+             f" (worst {min(gains):.1f} dB, limit {ECHO_RESTORE_GAIN_DB:.0f} dB),"
+             f" {len(ECHO_SEEDS) - len(missing)} of {len(ECHO_SEEDS)} with every path of {ECHO_PATH_SHARE} or more"
+             f" at its lag within {ECHO_PATH_TOLERANCE} of the main tap"]
+    if missing:
+        lines.append(f"seeds with a path missing: {missing}")
+    return passed, lines
+
+
 # PN945 offset estimate on a channel inside the cyclic prefix, which the workload channel is not
 SPECS = dict(CASE_BY_NAME)
 SPECS["pn945_cfo"] = replace(CASE_BY_NAME["workload"], name="pn945_cfo", seed=58, cfo_hz=400.0,
@@ -311,6 +366,7 @@ CHECKS = {
     "pn945_cfo":  (check_lock, check_estimate, check_cfo),
     "cfo_set":    (check_cfo_set,),
     "noiseless":  (check_noiseless,),
+    "echo_set":   (check_echo_set,),
 }
 
 

@@ -16,7 +16,8 @@ COEFFICIENT_SHIFT = 14
 COEFFICIENT_LIMIT = 32767
 SPILL_BLOCK = 16
 SIDELOBE_PICKS = 16
-SIDELOBE_STOP_SHIFT = 6
+FIRST_STOP_SHIFT = 4
+SECOND_STOP_SHIFT = 5
 SIDELOBE_SHIFT = 8
 
 
@@ -84,8 +85,9 @@ def sidelobe_table(mode):
     return table
 
 
-# The cyclic estimates have no sidelobes to cancel beyond the sequence's -1.
-def cancel_sidelobes(taps_i, taps_q, mode):
+# The cyclic estimates have no sidelobes to cancel beyond the sequence's -1. Taps that are not
+# picked hold only the sidelobes of weaker paths, body k and noise, so they are cleared.
+def cancel_sidelobes(taps_i, taps_q, mode, stop_shift):
     taps_i = taps_i.copy()
     taps_q = taps_q.copy()
     if mode.cyclic:
@@ -100,7 +102,7 @@ def cancel_sidelobes(taps_i, taps_q, mode):
         magnitude[picks] = -1
         pick = int(np.argmax(magnitude))
         if not picks:
-            stop = int(magnitude[pick]) >> SIDELOBE_STOP_SHIFT
+            stop = int(magnitude[pick]) >> stop_shift
         if magnitude[pick] <= 0 or magnitude[pick] < stop:
             break
 
@@ -111,7 +113,10 @@ def cancel_sidelobes(taps_i, taps_q, mode):
         taps_i[:mode.valid_taps] = sat16(taps_i[:mode.valid_taps] - side_i)
         taps_q[:mode.valid_taps] = sat16(taps_q[:mode.valid_taps] - side_q)
         picks.append(pick)
-    return taps_i, taps_q, picks
+
+    kept = np.zeros(mode.lags, dtype=bool)
+    kept[picks] = True
+    return np.where(kept, taps_i, 0), np.where(kept, taps_q, 0), picks
 
 
 # ---- Spill coefficients ----
@@ -206,7 +211,7 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
 
     # First estimate, sidelobes and ranking
     first_i, first_q = estimate(buffer_i, buffer_q, mode, header_start)
-    *work.first_estimate, work.picks = cancel_sidelobes(first_i, first_q, mode)
+    *work.first_estimate, work.picks = cancel_sidelobes(first_i, first_q, mode, FIRST_STOP_SHIFT)
     work.first_estimate = tuple(work.first_estimate)
     work.ranked = rank(*work.first_estimate, mode)
     work.main_tap, work.coefficients = coefficients(*work.first_estimate, work.ranked)
@@ -223,6 +228,6 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
         work.spill_tap_blocks = spill(
             buffer_i, buffer_q, mode, work.body_start, header_start, work.coefficients)
     second_i, second_q = estimate(buffer_i, buffer_q, mode, header_start)
-    *work.second_estimate, work.second_picks = cancel_sidelobes(second_i, second_q, mode)
+    *work.second_estimate, work.second_picks = cancel_sidelobes(second_i, second_q, mode, SECOND_STOP_SHIFT)
     work.second_estimate = tuple(work.second_estimate)
     return work

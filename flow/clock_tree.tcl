@@ -79,10 +79,11 @@ foreach mux [list {clocks\/half_mux\/mux_cell} {clocks\/quarter_mux\/mux_cell}] 
 
 # ---- Clock gates at the leaf level ----
 # Every gate drives its registers directly, in place of a leaf buffer. A gate with more
-# registers than gate_cluster_sinks, or with a box of more than gate_cluster_span in half
-# perimeter, is copied once per compact group of its registers, each copy at its group's
-# centroid. With groups of 32 the tree builder hung two buffer levels under each copy, and
-# those registers arrived 0.65 ns after the others at the slow corner (run r21).
+# registers than gate_cluster_sinks, with a box of more than gate_cluster_span in half
+# perimeter, or with more load than gate_cluster_load, is copied once per compact group of
+# its registers, each copy at its group's centroid. With groups of 32 the tree builder hung
+# two buffer levels under each copy, and those registers arrived 0.65 ns after the others at
+# the slow corner (run r21).
 proc location_of {iterm} {
     set box [[$iterm getInst] getBBox]
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -150,17 +151,78 @@ proc centroid_of {iterms} {
     return [list $sx $sy]
 }
 
-# Halves a group along its longer side until it holds at most limit loads within span (um),
-# measured by the given proc.
-proc compact_groups {loads limit span {measure extent_of}} {
-    if {[llength $loads] < 2 || ([llength $loads] <= $limit && [$measure $loads] <= $span)} {
+# Halves a group along its longer side until it holds at most limit loads and every measure
+# of the bounds, a list of proc names and their limits, stays within its limit.
+proc compact_groups {loads limit bounds} {
+    set fits [expr {[llength $loads] <= $limit}]
+    foreach {measure bound} $bounds {
+        if {$fits && [$measure $loads] > $bound} {
+            set fits 0
+        }
+    }
+    if {[llength $loads] < 2 || $fits} {
         return [list $loads]
     }
     set groups {}
     foreach half [split_groups $loads 2] {
-        lappend groups {*}[compact_groups $half $limit $span $measure]
+        lappend groups {*}[compact_groups $half $limit $bounds]
     }
     return $groups
+}
+
+# Clock pin capacitance and spanning-tree wire of a group, driven from its centroid (pF).
+proc pin_capacitance {iterm} {
+    set name "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $::pin_capacitances $name]} {
+        set largest 0.0
+        foreach pin [get_lib_pins -quiet */$name] {
+            set largest [expr {max($largest, [get_property $pin capacitance])}]
+        }
+        if {$largest == 0.0} {
+            error "no capacitance for clock pin $name"
+        }
+        dict set ::pin_capacitances $name $largest
+    }
+    return [dict get $::pin_capacitances $name]
+}
+
+proc spanning_length {points} {
+    set reached [list [lindex $points 0]]
+    set left [lrange $points 1 end]
+    set length 0.0
+    while {[llength $left]} {
+        set best -1
+        set best_distance 0.0
+        set index 0
+        foreach point $left {
+            lassign $point x y
+            foreach other $reached {
+                lassign $other u v
+                set distance [expr {abs($x - $u) + abs($y - $v)}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
+        set length [expr {$length + $best_distance}]
+        lappend reached [lindex $left $best]
+        set left [lreplace $left $best $best]
+    }
+    return $length
+}
+
+set pin_capacitances [dict create]
+
+proc group_load {iterms} {
+    set points [list [centroid_of $iterms]]
+    set load 0.0
+    foreach iterm $iterms {
+        lappend points [location_of $iterm]
+        set load [expr {$load + [pin_capacitance $iterm]}]
+    }
+    return [expr {$load + [spanning_length $points] / $::units * $::clock_wire_capacitance}]
 }
 
 proc input_loads {net} {
@@ -172,6 +234,13 @@ proc input_loads {net} {
     }
     return $loads
 }
+
+# A group also stays within this load (pF), its clock pins and the spanning tree of its wire
+# from the centroid, because the gate has a single strength. In run r30 gate_copy_147 drove six
+# write stage registers of bank B at 36 fF by this measure, and they read 153 ps of slew at
+# the typical corner on the extraction, over sign-off's 150 ps. At 30 fF the gate's typical
+# table gives 131 ps, which leaves the rest for the routed wire.
+set gate_cluster_load 0.030
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -188,7 +257,8 @@ foreach gate $gates {
             lappend sinks $iterm
         }
     }
-    set groups [compact_groups $sinks $gate_cluster_sinks $gate_cluster_span perimeter_of]
+    set groups [compact_groups $sinks $gate_cluster_sinks \
+        [list perimeter_of $gate_cluster_span group_load $gate_cluster_load]]
     if {[llength $groups] <= 1} {
         continue
     }
@@ -478,7 +548,7 @@ proc build_tree {prefix source} {
             lappend registers $iterm
         }
     }
-    set leaves [compact_groups $registers $clock_leaf_fanout $clock_cluster_diameter]
+    set leaves [compact_groups $registers $clock_leaf_fanout [list extent_of $clock_cluster_diameter]]
     foreach group $leaves {
         lappend nodes [[add_tree_buffer ${prefix}_leaf $source $group $clock_leaf_buffer] findITerm A]
     }
@@ -634,49 +704,6 @@ puts "tree buffers added by splitting $split_copies"
 # clock_group_load, the buffer becomes a clock_group_buffer. A spread group or one with an
 # SRAM clock pin keeps its buffer, because a buf_4 at 200 fF gives 0.21 ns of slew at the
 # typical corner against the 150 ps limit of a clock pin.
-proc pin_capacitance {iterm} {
-    set name "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-    if {![dict exists $::pin_capacitances $name]} {
-        set largest 0.0
-        foreach pin [get_lib_pins -quiet */$name] {
-            set largest [expr {max($largest, [get_property $pin capacitance])}]
-        }
-        if {$largest == 0.0} {
-            error "no capacitance for clock pin $name"
-        }
-        dict set ::pin_capacitances $name $largest
-    }
-    return [dict get $::pin_capacitances $name]
-}
-
-proc spanning_length {points} {
-    set reached [list [lindex $points 0]]
-    set left [lrange $points 1 end]
-    set length 0.0
-    while {[llength $left]} {
-        set best -1
-        set best_distance 0.0
-        set index 0
-        foreach point $left {
-            lassign $point x y
-            foreach other $reached {
-                lassign $other u v
-                set distance [expr {abs($x - $u) + abs($y - $v)}]
-                if {$best < 0 || $distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
-                }
-            }
-            incr index
-        }
-        set length [expr {$length + $best_distance}]
-        lappend reached [lindex $left $best]
-        set left [lreplace $left $best $best]
-    }
-    return $length
-}
-
-set pin_capacitances [dict create]
 set group_master [[ord::get_db] findMaster $clock_group_buffer]
 set group_sized 0
 set group_kept 0

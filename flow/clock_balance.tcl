@@ -194,6 +194,7 @@ proc measure_subtrees {} {
     estimate_parasitics -global_routing
     set ::subtree_min [dict create]
     set ::subtree_max [dict create]
+    set ::sink_arrivals [dict create]
     set ::latest 0.0
     foreach pin [all_registers -clock_pins] {
         set clocks {}
@@ -208,6 +209,7 @@ proc measure_subtrees {} {
         }
         set arrival [get_property $pin arrival_max_rise]
         set ::latest [expr {max($::latest, $arrival)}]
+        dict set ::sink_arrivals [get_full_name [$pin instance]] [list [lindex $clocks 0] $arrival]
         set net [[sta::sta_to_db_pin $pin] getNet]
         while {$net ne "NULL"} {
             set name [$net getName]
@@ -490,6 +492,144 @@ foreach pin [all_registers -clock_pins] {
     incr sram_pads
 }
 puts "SRAM clock pins padded $sram_pads"
+
+# ---- Crossings ----
+# The padding compares each subtree with the latest register of the whole family, so a small
+# tree can lie within the window of that register and still arrive early against the
+# registers that it exchanges data with. In run r30 the quarter tree took no delay, and its
+# crossing into the half-rate packer read 0.632 ns on the extraction, over the
+# specification's 0.6 ns. Where the worst crossing of a tree exceeds the balance window, the
+# tree's mux output takes the chain of one or two delay cells that makes that worst crossing
+# smallest, while the tree's latest register stays within its insertion limit. A whole tree
+# moves, so its own skew and its forwarded port keep their alignment. The smallest tree goes
+# first, so that a larger one moves only for a crossing that the smaller ones cannot mend.
+set insertion_limits {clk_root 2.7 clk_h 3.0 clk_q 3.0}
+set tree_muxes [list clk_q {clocks\/quarter_mux\/mux_cell} clk_h {clocks\/half_mux\/mux_cell} \
+                     clk_root {clocks\/root_mux\/mux_cell}]
+measure_subtrees
+
+# Smallest and largest skew, capture less launch arrival, of each ordered pair of trees.
+set crossing_skews [dict create]
+foreach launch $family {
+    foreach capture $family {
+        if {$launch eq $capture} {
+            continue
+        }
+        set endpoints {}
+        foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+            lappend endpoints [$path pin]
+        }
+        foreach endpoint [lsort -unique $endpoints] {
+            set capture_name [get_full_name [$endpoint instance]]
+            if {![dict exists $sink_arrivals $capture_name]} {
+                continue
+            }
+            lassign [dict get $sink_arrivals $capture_name] capture_clock capture_time
+            if {$capture_clock ne $capture} {
+                continue
+            }
+            foreach start [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs enabled] {
+                set launch_name [get_full_name [$start instance]]
+                if {![dict exists $sink_arrivals $launch_name]} {
+                    continue
+                }
+                lassign [dict get $sink_arrivals $launch_name] launch_clock launch_time
+                if {$launch_clock ne $launch} {
+                    continue
+                }
+                set skew [expr {$capture_time - $launch_time}]
+                set key [list $launch $capture]
+                if {[dict exists $crossing_skews $key]} {
+                    lassign [dict get $crossing_skews $key] low high
+                    set skew_range [list [expr {min($low, $skew)}] [expr {max($high, $skew)}]]
+                } else {
+                    set skew_range [list $skew $skew]
+                }
+                dict set crossing_skews $key $skew_range
+            }
+        }
+    }
+}
+
+# Worst crossing skew of a tree once every tree has moved by its shift.
+proc worst_crossing {tree shifts} {
+    set worst 0.0
+    dict for {key skew_range} $::crossing_skews {
+        lassign $key launch capture
+        if {$tree ni $key} {
+            continue
+        }
+        set moved [expr {[dict get $shifts $capture] - [dict get $shifts $launch]}]
+        foreach skew $skew_range {
+            set worst [expr {max($worst, abs($skew + $moved))}]
+        }
+    }
+    return $worst
+}
+
+set chains [list {}]
+foreach {step cell} $balance_steps {
+    lappend chains [list $step $cell]
+    foreach {other_step other_cell} $balance_steps {
+        if {$other_step <= $step} {
+            lappend chains [list $step $cell $other_step $other_cell]
+        }
+    }
+}
+set shifts [dict create]
+foreach tree $family {
+    dict set shifts $tree 0.0
+}
+set crossing_pads 0
+foreach {tree mux} $tree_muxes {
+    set source [[[$block findInst $mux] findITerm X] getNet]
+    set worst [worst_crossing $tree $shifts]
+    if {$worst <= $balance_window} {
+        continue
+    }
+    set tree_latest [dict get $subtree_max [$source getName]]
+    set best {}
+    set best_worst $worst
+    foreach chain $chains {
+        set delay 0.0
+        foreach {step cell} $chain {
+            set delay [expr {$delay + $step}]
+        }
+        if {$tree_latest + $delay > [dict get $insertion_limits $tree]} {
+            continue
+        }
+        set trial [dict replace $shifts $tree $delay]
+        if {[worst_crossing $tree $trial] < $best_worst} {
+            set best $chain
+            set best_worst [worst_crossing $tree $trial]
+        }
+    }
+    if {![llength $best]} {
+        puts [format "crossings of %s: worst %.3f ns, no chain within the insertion limit improves it" $tree $worst]
+        continue
+    }
+    lassign [[$block findInst $mux] getLocation] x y
+    set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    set delay 0.0
+    foreach {step cell} $best {
+        set loads {}
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [sta_pin $iterm]
+            }
+        }
+        insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
+            -buffer_name balance_delay -net_name balance_net
+        set delay [expr {$delay + $step}]
+        incr padding
+        incr crossing_pads
+    }
+    dict set shifts $tree $delay
+    puts [format "crossings of %s: worst %.3f ns, %.3f ns after %s at its mux" $tree $worst $best_worst \
+        [join [lmap {step cell} $best {set cell}] {, }]]
+}
+puts "crossing delay cells $crossing_pads"
 
 # ---- Legalization ----
 read_sdc $func_sdc

@@ -1355,7 +1355,11 @@ Each synchronous tree is built by the flow from its mux output, as follows.
    by an ``sg13g2_buf_4`` leaf buffer at its centroid (``buf_8`` up to run
    r26, section 7.8).
 2. Every clock gate drives its registers directly, at most six within 60 um
-   of half perimeter.
+   of half perimeter and within 30 fF of load. The load is the sum of the
+   clock pins and 0.205 fF/um over the rectilinear spanning tree of the
+   group's centroid and its pins. The gate has a single strength, and at
+   30 fF its typical table gives 131 ps of slew, under the 150 ps limit of a
+   clock pin with room for the routed wire.
    A gate with more registers is copied once per group, and each copy is
    placed at its group's centroid. Gates and SRAM clock pins stand at the
    level of the leaf buffers, so a gated register passes one gate where
@@ -1413,6 +1417,17 @@ may lead the registers by up to 0.5 ns, because the 512x32 read path
 (section 7.2) needs it. Each forwarded clock's port buffer is fed by a tap
 on a branch of its tree, chosen so that the pin sees the clock when the
 interface registers do.
+
+The crossings are balanced last, on the same route. For each pair of trees
+the skew of every register path between them is measured, capture less
+launch arrival. Where the worst crossing of a tree exceeds 0.45 ns, the
+tree's mux output takes the chain of one or two delay cells that makes that
+worst crossing smallest while the tree's latest register stays within its
+insertion limit. The quarter tree is treated first and the root tree last,
+so that a larger tree moves only for a crossing that the smaller ones
+cannot mend. The subtree padding alone left the quarter tree of run r30
+within 0.45 ns of the latest register, and its crossing into the half-rate
+packer read 0.632 ns on the extraction.
 
 The slow-corner budget of the latest clk_root register (a gated register) is
 given below with the figures of closing runs r23 and r24, measured at

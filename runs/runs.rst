@@ -567,6 +567,17 @@ marked as not run.
      - 0 router violations after every ECO pass; DRC started apart, not ended when recorded
      - 1.41
      - r30_layout_run.rst
+   * - t32
+     - 03137f8
+     - 28
+     - trial: tree stages of commits 7b681eb and fc79d0b on run r30's placement, judged on the hold repair's database (clock report on a global route, slew at the typical corner on the placement estimate)
+     - -0.036 at the tree stage (placement estimate, 10 endpoints)
+     - -0.093 at the tree stage
+     - 0.070 at the tree stage (fast); clk_q 2.152 to 2.614 ns, worst crossing 0.331 ns on the global route (slow)
+     - not run
+     - not run
+     - 1.41
+     - t32_clock_tree_trial.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -32,14 +32,16 @@ module sidelobe_canceller (
   output logic [31:0]      rank_value
 );
 
-  localparam int         PICKS      = 16;
-  localparam int         STOP_SHIFT = 6;
-  localparam int         SHIFT      = 8;
-  localparam logic [7:0] LAST_LAG   = 8'd255;
+  localparam int         PICKS             = 16;
+  localparam int         FIRST_STOP_SHIFT  = 4;
+  localparam int         SECOND_STOP_SHIFT = 5;
+  localparam int         SHIFT             = 8;
+  localparam logic [7:0] LAST_LAG          = 8'd255;
 
   localparam logic [1:0] PASS_SEARCH = 2'd0;
   localparam logic [1:0] PASS_APPLY  = 2'd1;
   localparam logic [1:0] PASS_RANK   = 2'd2;
+  localparam logic [1:0] PASS_CLEAR  = 2'd3;
 
   localparam logic [1:0] STATE_IDLE      = 2'd0;
   localparam logic [1:0] STATE_ISSUE     = 2'd1;
@@ -90,6 +92,7 @@ module sidelobe_canceller (
   logic                    s1_branch;
   logic                    s1_apply;
   logic                    s1_rank;
+  logic                    s1_clear;
   logic                    s1_picked;
   logic [7:0]              s1_lag;
   logic [8:0]              s1_offset;
@@ -98,6 +101,7 @@ module sidelobe_canceller (
   logic                    s2_branch;
   logic                    s2_apply;
   logic                    s2_rank;
+  logic                    s2_clear;
   logic                    s2_picked;
   logic [7:0]              s2_lag;
   logic signed [6:0]       s2_factor;
@@ -105,7 +109,8 @@ module sidelobe_canceller (
 
   logic                    s3_valid;
   logic                    s3_branch;
-  logic                    s3_apply;
+  logic                    s3_write;
+  logic                    s3_clear;
   logic                    s3_candidate;
   logic [7:0]              s3_lag;
   logic signed [22:0]      s3_product_i;
@@ -114,7 +119,7 @@ module sidelobe_canceller (
 
   logic                    s4_valid;
   logic                    s4_branch;
-  logic                    s4_apply;
+  logic                    s4_write;
   logic                    s4_candidate;
   logic [7:0]              s4_lag;
   logic [31:0]             s4_value;
@@ -130,6 +135,7 @@ module sidelobe_canceller (
   logic [1:0]              issue;
   logic [1:0]              issue_apply;
   logic [1:0]              issue_rank;
+  logic [1:0]              issue_clear;
   logic [1:0]              issue_picked;
   logic [1:0][7:0]         issue_lag;
   logic [1:0][8:0]         issue_offset;
@@ -149,7 +155,7 @@ module sidelobe_canceller (
       s2_valid     <= s1_valid;
       s3_valid     <= s2_valid;
       s4_valid     <= s3_valid;
-      s5_write     <= s4_valid && s4_apply;
+      s5_write     <= s4_valid && s4_write;
       s5_candidate <= s4_valid && s4_candidate;
     end
   end
@@ -159,6 +165,7 @@ module sidelobe_canceller (
     s1_branch <= slot;
     s1_apply  <= issue_apply[slot];
     s1_rank   <= issue_rank[slot];
+    s1_clear  <= issue_clear[slot];
     s1_picked <= issue_picked[slot];
     s1_lag    <= issue_lag[slot];
     s1_offset <= issue_offset[slot];
@@ -169,6 +176,7 @@ module sidelobe_canceller (
     s2_branch <= s1_branch;
     s2_apply  <= s1_apply;
     s2_rank   <= s1_rank;
+    s2_clear  <= s1_clear;
     s2_picked <= s1_picked;
     s2_lag    <= s1_lag;
     s2_factor <= s1_apply ? sidelobe_pkg::sidelobe(s1_offset) : 7'sd0;
@@ -178,21 +186,25 @@ module sidelobe_canceller (
   // Products, beside the registered read data
   always_ff @(posedge clk_root) begin
     s3_branch    <= s2_branch;
-    s3_apply     <= s2_apply;
-    s3_candidate <= !s2_rank && !s2_picked;
+    s3_write     <= s2_apply || (s2_clear && !s2_picked);
+    s3_clear     <= s2_clear && !s2_picked;
+    s3_candidate <= !s2_clear && !s2_picked;
     s3_lag       <= s2_lag;
     s3_product_i <= s2_factor * $signed(s2_pick[15:0]);
     s3_product_q <= s2_factor * $signed(s2_pick[31:16]);
     s3_value     <= mem_read_data[s2_branch];
   end
 
-  // Cancelled tap
+  // Cancelled or cleared tap
   always_ff @(posedge clk_root) begin
     s4_branch    <= s3_branch;
-    s4_apply     <= s3_apply;
+    s4_write     <= s3_write;
     s4_candidate <= s3_candidate;
     s4_lag       <= s3_lag;
-    s4_value     <= {cancel_part(s3_value[31:16], s3_product_q), cancel_part(s3_value[15:0], s3_product_i)};
+    if (s3_clear)
+      s4_value <= 32'd0;
+    else
+      s4_value <= {cancel_part(s3_value[31:16], s3_product_q), cancel_part(s3_value[15:0], s3_product_i)};
   end
 
   // Write-back and magnitude
@@ -240,7 +252,8 @@ module sidelobe_canceller (
   assign rank_push  = s2_valid && s2_rank;
   assign rank_pop   = rank_valid && rank_ready;
   assign push_slot  = (rank_count == 2'd2) || (rank_count == 2'd1 && !rank_pop);
-  assign push_entry = {s2_lag, mem_read_data[s2_branch]};
+  // An unpicked tap is ranked as the 0 that the pass writes back over it.
+  assign push_entry = {s2_lag, s2_picked ? mem_read_data[s2_branch] : 32'd0};
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
@@ -300,10 +313,11 @@ module sidelobe_canceller (
     logic [7:0]  pick_lag;
     logic [31:0] pick_word;
     logic [1:0]  pick_load;
-    logic [10:0] stop;
+    logic [12:0] stop;
     logic [16:0] best_magnitude;
     logic [7:0]  best_lag;
     logic        best_update;
+    logic        searching;
     logic        go_on;
     logic        decide;
     logic        take_pick;
@@ -323,6 +337,12 @@ module sidelobe_canceller (
 
     assign issue_apply[b]  = pass == PASS_APPLY;
     assign issue_rank[b]   = pass == PASS_RANK;
+
+    // Taps that are not picked are written as 0 by the ranking pass, by the
+    // apply pass of the 16th pick, or else by a clear pass after the last
+    // pick of a second estimate. A 16th pick thus costs no extra pass.
+    assign issue_clear[b]  = (pass == PASS_RANK) || (pass == PASS_CLEAR) ||
+                             ((pass == PASS_APPLY) && (pick_count == 5'(PICKS)));
     assign issue_lag[b]    = address;
     assign issue_offset[b] = {1'b0, address} - {1'b0, pick_lag};
     assign pick_value[b]   = pick_word;
@@ -355,10 +375,11 @@ module sidelobe_canceller (
     // pick among the taps that it writes. Taps arrive in ascending lag
     // order, so a tie keeps the lower lag.
     assign best_update = s5_candidate && (s5_branch == 1'(b)) && (s5_magnitude > best_magnitude);
+    assign searching   = (pass == PASS_SEARCH) || (pass == PASS_APPLY);
     assign go_on       = (pick_count != 5'(PICKS)) && (best_magnitude != 17'd0) &&
-                         ((pass == PASS_SEARCH) || (best_magnitude >= {6'd0, stop}));
+                         ((pass == PASS_SEARCH) || (best_magnitude >= {4'd0, stop}));
     assign decide      = own_slot && (state == STATE_DRAIN) && (wait_slots == 2'd0);
-    assign take_pick   = decide && (pass != PASS_RANK) && go_on;
+    assign take_pick   = decide && searching && go_on;
 
     assign rank_start[b] = own_slot && (state == STATE_RANK_WAIT) && rank_allow[b] && !ranking[1-b];
     assign rank_end[b]   = decide && (pass == PASS_RANK) && (rank_credit == 2'd0);
@@ -373,7 +394,7 @@ module sidelobe_canceller (
         pick_count   <= 5'd0;
         pick_lag     <= 8'd0;
         pick_load    <= 2'd0;
-        stop         <= 11'd0;
+        stop         <= 13'd0;
         picked_valid <= '0;
         lag_held     <= 8'd0;
         finished     <= 1'b0;
@@ -421,16 +442,23 @@ module sidelobe_canceller (
               pick_lag   <= best_lag;
               picked_valid[pick_count[3:0]] <= 1'b1;
               if (pass == PASS_SEARCH)
-                stop <= best_magnitude[16:STOP_SHIFT];
+                stop <= first ? 13'(best_magnitude >> FIRST_STOP_SHIFT) : 13'(best_magnitude >> SECOND_STOP_SHIFT);
               if (first && best_lag > lag_held)
                 lag_held <= best_lag;
-            end else if (decide && pass != PASS_RANK) begin
+            end else if (decide && searching) begin
               if (first) begin
                 state <= STATE_RANK_WAIT;
-              end else begin
+              end else if (pick_count == 5'(PICKS)) begin
                 finished <= 1'b1;
                 state    <= STATE_IDLE;
+              end else begin
+                state   <= STATE_ISSUE;
+                pass    <= PASS_CLEAR;
+                address <= 8'd0;
               end
+            end else if (decide && pass == PASS_CLEAR) begin
+              finished <= 1'b1;
+              state    <= STATE_IDLE;
             end
           end
 

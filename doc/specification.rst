@@ -887,7 +887,10 @@ nothing else.
 * Lanes in PN595: first estimate A, first estimate B, rebuild A, rebuild B,
   second estimate A, second estimate B.
 * Sidelobe canceller (PN595 only): each branch cancels its first estimate,
-  then its second estimate. A first cancellation ends with a ranking pass.
+  then its second estimate. A first cancellation ends with a ranking pass,
+  which also clears the taps that were not picked. A second cancellation
+  clears them in the apply pass of its 16th pick, or else in a clear pass
+  after its last pick.
 * Restoration: A, then B.
 * Complex MAC: coefficients A and spill pass A, then coefficients B and spill
   pass B. Combining pre-empts the MAC at any time.
@@ -1050,19 +1053,23 @@ The lane count changes only the lane work, as follows.
      - 54,126
      - 39,884
 
-The sidelobe canceller sets the PN595 frame. A context reads one tap every
-two cycles, so a pass issues its 256 reads over 512 cycles. The last tap of a
-pass reaches the best-tap registers five cycles after its read, the next pick
-is decided in the context's following cycle, and the next pass reads its
-first tap two cycles later. Every pass therefore takes 518 cycles, which is
-the cost of one pick. A cancellation with n picks makes a search pass and n
-apply passes, (n + 1) x 518 cycles, and at most 17 x 518 = 8,806 cycles with
-16 picks. The ranking pass that ends a first cancellation hands the 256 taps
-to tap_ranker, which takes a tap in one cycle when it ranks below the 32nd
-and in six when it is inserted, so the pass takes at most 256 x 6 = 1,536
-cycles and 1,550 with its start and drain. A first cancellation thus takes at
-most C1 = 10,356 cycles and a second one C2 = 8,806. A coefficient run of 31
-ranks takes 1,163 cycles, and K = 1,200 is allowed for it.
+The sidelobe canceller sets the PN595 frame. A context reads one tap every two
+cycles, so a pass issues its 256 reads over 512 cycles. The last tap of a pass
+reaches the best-tap registers five cycles after its read, the next pick is
+decided in the context's following cycle, and the next pass reads its first
+tap two cycles later. Every pass therefore takes 518 cycles, which is the cost
+of one pick. A cancellation with n picks makes a search pass and n apply
+passes, (n + 1) x 518 cycles. The ranking pass that ends a first cancellation
+hands the 256 taps to tap_ranker, a tap that was not picked as 0, and writes
+that 0 back to the tap. tap_ranker takes a tap in one cycle when it ranks
+below the 32nd and in six when it is inserted, so the pass takes at most
+256 x 6 = 1,536 cycles and 1,550 with its start and drain. The apply pass of a
+16th pick writes 0 to the taps that were not picked, so a second cancellation
+with 16 picks needs no further pass. With fewer picks it ends with a clear
+pass, which writes the same 0s in another 518 cycles. A first cancellation
+thus takes at most C1 = 10,356 cycles and a second one C2 = 17 x 518 = 8,806
+cycles, with 15 or 16 picks. A coefficient run of 31 ranks takes 1,163 cycles,
+and K = 1,200 is allowed for it.
 
 The PN595 frame is set by the MAC path. It runs from first estimate A through
 first cancellation A, coefficients A, spill pass A with the writes of

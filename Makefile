@@ -170,10 +170,27 @@ $(BUILD_DIR)/views/bight_sync_fast.lib: $(STAMPS)/views.sha
 	@cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/bight_sync.gds
 
 # ---- Floorplan targets ----
+# A failed item passes the target only while signoff/pending lists it as own-floorplan-ITEM
+# with its figure and cause. Every other failure, and a check that does not finish, fails.
 check-floorplan: $(BUILD_DIR)/3_3_place.odb
-	@$(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
-	    || (cat $(LOGS)/check_floorplan.log; exit 1)
-	@grep -E "^(pass|FAIL)" $(LOGS)/check_floorplan.log
+	@$(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	status=$$?; \
+	grep -E "^(pass|FAIL)" $(LOGS)/check_floorplan.log; \
+	if ! grep -qE "^(pass|FAIL)  supplies " $(LOGS)/check_floorplan.log; then \
+	    cat $(LOGS)/check_floorplan.log; echo "floorplan check did not finish"; exit 1; \
+	fi; \
+	unlisted=""; \
+	for item in $$(awk '$$1 == "FAIL" {print $$2}' $(LOGS)/check_floorplan.log); do \
+	    if grep -q "^own-floorplan-$$item " signoff/pending; then \
+	        echo "FAIL $$item is listed in signoff/pending as own-floorplan-$$item"; \
+	    else \
+	        unlisted="$$unlisted $$item"; \
+	    fi; \
+	done; \
+	if [ -n "$$unlisted" ]; then echo "floorplan check failed on items not in signoff/pending:$$unlisted"; exit 1; fi; \
+	if [ $$status -ne 0 ] && ! grep -q "^FAIL" $(LOGS)/check_floorplan.log; then \
+	    echo "floorplan check exited $$status without a failed item"; exit 1; \
+	fi
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1007,7 +1007,10 @@ the taps that were not picked. The reading worked the cases below through the
 model, at noise 24 per part where a noise level is named, against the tap
 floor on the same samples. The fixes were then made in the specification and
 the model, and the figures after them come from the same cases (20 channels
-each) run on the model as committed.
+each) run on the model as committed. The canceller's place in the schedule
+(sections 5.2 to 5.4) was written after the reading and was not part of it,
+apart from the reading's own bound of the frame. Finding S8 comes from the
+block's synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -1080,6 +1083,19 @@ each) run on the model as committed.
      - None. Restoring those samples from an estimate without those paths
        would be worse (13.1 dB against 19.4 dB). Section 4.6 states it.
      - None.
+   * - S8
+     - The canceller (sidelobe_canceller, two contexts, 16 picks each) maps
+       to 5,409 cells and 88,453 um2 in the block's synthesis, and the block
+       grows by 79,553 um2 net of the floor's logic. At the frozen outline,
+       whose die area is a locked limit, utilization at the floorplan comes
+       to 53.24% against the statement of work's 52% (the floorplan check
+       allows 0.5).
+     - Medium
+     - None in this change. A canceller with one context and one multiplier
+       used on alternate cycles would save an estimated 25,000 to
+       35,000 um2, which is not enough alone. The miss is listed in
+       signoff/pending with its figure.
+     - Floorplan check.
 
 The reading also recomputed the figures that it found sound: A(j) from -26
 to 36 and 0.763 of a path's power in its sidelobes, a product of at most 22

@@ -85,7 +85,7 @@
       "+test=pn420",
       "+test=slip",
       "+test=pn595",
-      "+test=pn595_sidelobes",
+      
       "+test=restore",
       "+test=reset_core",
       "+test=reset_ring",

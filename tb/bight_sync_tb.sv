@@ -1652,7 +1652,7 @@ module bight_sync_tb;
   localparam real PATH_RESOLVED    = 0.1;
   localparam real PATH_TOLERANCE   = 0.05;
 
-  // Restored body against the body as received, pn595_sidelobes run
+  // Restored body against the body as received, pn595_sidelobes phase of the pn595 run
   localparam real SIDELOBE_BODY_GAIN_DB = 10.0;
 
   // 200 Hz in units of 2^-20 turn per sample
@@ -2874,9 +2874,6 @@ module bight_sync_tb;
       "pn595": begin
         run_case("pn595", 1'b0);
         run_truth_phase("pn595_paths", 1'b1);
-      end
-      "pn595_sidelobes": begin
-        run_case("pn595_sidelobes", 1'b0);
         run_truth_phase("pn595_sidelobes", 1'b0, SIDELOBE_BODY_GAIN_DB);
       end
       "restore":        run_case("restore", 1'b0);

@@ -21,6 +21,8 @@ set fast_sram_suffix      fast_1p32V_m55C
 # The stock script, not the area one. On this netlist the area script placed 1.5 ns worse on
 # clk_root, with 6% less cell area and 6% more instances.
 set abc_script            speed
+# Units whose single-cycle arithmetic ABC maps better alone than in the flat run
+set separate_units        {complex_mac* sidelobe_canceller*}
 # The clock gates belong to their wrappers and the delay cells to hold repair.
 set dont_use_cells        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
                           sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

@@ -58,9 +58,16 @@ tee -o $build_dir/reports/1_synth_units.rpt stat -hierarchy -top $top_module {*}
 design -load coarse
 
 # ---- Flat netlist ----
+# The complex MAC and the sidelobe canceller are mapped in ABC runs of their own and flattened
+# afterwards. In the flat run of commit 5572ae8 ABC deepened the MAC's accumulate adder from
+# 5.75 to 7.31 ns and left the canceller's products 0.67 ns short, without wires, while each
+# unit mapped alone reaches 4.2 ns and holds 1.08 ns of slack.
 scratchpad -set flatten.separator /
+setattr -mod -set keep_hierarchy 1 {*}$separate_units
 synth -top $top_module -flatten -run coarse:fine
 map_cells
+setattr -mod -unset keep_hierarchy {*}$separate_units
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

@@ -570,7 +570,7 @@ marked as not run.
    * - t32
      - 03137f8
      - 28
-     - trial: tree stages of commits 7b681eb and fc79d0b on run r30's placement, judged on the hold repair's database (clock report on a global route, slew at the typical corner on the placement estimate)
+     - trial: tree stages of commits e906726 and 4d9817a on run r30's placement, judged on the hold repair's database (clock report on a global route, slew at the typical corner on the placement estimate)
      - -0.036 at the tree stage (placement estimate, 10 endpoints)
      - -0.093 at the tree stage
      - 0.070 at the tree stage (fast); clk_q 2.152 to 2.614 ns, worst crossing 0.331 ns on the global route (slow)

@@ -7,7 +7,7 @@
 t32 Clock tree trial
 ====================
 
-Trial t32 reruns the tree stages of run r30 with commits 7b681eb and fc79d0b,
+Trial t32 reruns the tree stages of run r30 with commits e906726 and 4d9817a,
 in a build folder that holds run r30's checkpoints and input stamps. Make
 found the inputs of every stage up to the scan chains unchanged and ran
 ``make clock`` from the tree stage, on four cores. It is judged on the hold
@@ -42,12 +42,12 @@ on that path, because the half tree's last group level and gate copies read
 --------
 
 A clock gate's group is now also held to 30 fF of pins and spanning wire
-from its centroid (commit 7b681eb). The placement made 72 more copies than
+from its centroid (commit e906726). The placement made 72 more copies than
 run r30's (5,954).
 
 The balance stage now measures every crossing between the trees after the
 SRAM pass, and a tree whose worst crossing exceeds the 0.45 ns window takes
-one or two delay cells at its mux output (commit fc79d0b)::
+one or two delay cells at its mux output (commit 4d9817a)::
 
    crossings of clk_q: worst 0.493 ns, 0.377 ns after sg13g2_dlygate4sd1_1 at its mux
    crossing delay cells 1

@@ -1089,7 +1089,8 @@ block's synthesis.
        grows by 79,553 um2 net of the floor's logic. At the frozen outline,
        whose die area is a locked limit, utilization at the floorplan comes
        to 53.24% against the statement of work's 52% (the floorplan check
-       allows 0.5).
+       allows 0.5), and to 53.42% once the MAC and the canceller are mapped
+       apart (run r32).
      - Medium
      - None in this change. A canceller with one context and one multiplier
        used on alternate cycles would save an estimated 25,000 to

@@ -578,6 +578,17 @@ marked as not run.
      - not run
      - 1.41
      - t32_clock_tree_trial.rst
+   * - r31
+     - 5572ae8
+     - 28
+     - global route, ``make gds`` in a clean clone, stopped at the start of the detailed route
+     - -0.217 at placement (3 endpoints); -0.809 at the global route (234 endpoints)
+     - -0.399 at placement; -49.855 at the global route
+     - 0.269 at the global route (slow)
+     - 0
+     - not run
+     - 1.49 (53.24% utilization)
+     - r31_layout_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

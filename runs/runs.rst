@@ -589,6 +589,17 @@ marked as not run.
      - not run
      - 1.49 (53.24% utilization)
      - r31_layout_run.rst
+   * - r32
+     - 5572ae8, flow fbc9dad
+     - 28
+     - detailed route started, ``make gds`` in a clean clone; not ended when recorded
+     - -0.044 at placement (2 endpoints); -0.118 at the global route (31 endpoints)
+     - -0.044 at placement; -1.211 at the global route
+     - 0.288 at the global route (slow)
+     - 0
+     - not run
+     - 1.50 (53.42% utilization)
+     - r32_layout_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -22,40 +22,26 @@ The picture shows the routed block of layout run r30, Metal2 (blue), Metal3 (gre
 Metal4 (orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is
 drawn from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
-The block is not signed off, since only SIGNOFF PASS is sign-off and run r30 has no DRC verdict
-yet. The RTL was changed after release 1.2 to mend the defects listed in `doc/release_1.2.rst`,
-section 8: the PN595 estimate (a tap floor and a restoration span), the header search after a
-header's peak (looks of three samples in CONFIRM), body B waiting for spill pass A, the status
-registers and the ring node across a ring reset. Each mend has a testbench check that fails on
-the RTL before it. Run r28 laid that RTL out and missed setup by 0.029 ns on the count of the
-last kept lag, with one SRAM output over its load limit. Commit 03137f8 moves that count onto
-the registered floor decision, and run r29 laid it out (`runs/r29_layout_run.rst`). Its ECO
-showed that the sizing judged the nets it changed as wire-load nets, so the ECO's slow pass now
-buffers slow and overloaded drivers and estimates changed nets from the placement. Run r30
-(`make gds` in a clean clone of commit 761cfcc on run r29's stages up to the detailed route,
-`runs/r30_layout_run.rst`) met setup and hold in the flow's final table. The sign-off command
-ran on it from that clone with every check but DRC. Setup, hold and every electrical limit pass
-in both modes at every corner (setup 0.031 ns at the slow corner, hold 0.031 ns at the fast
-corner). The clock check misses the clock-pin slew limit on six pins by up to 3.4 ps at the
-typical corner, and the project's clock report misses the clk_q to clk_h skew at the slow corner
-by 0.032 ns, and both are listed in `signoff/pending`. The two rows that `signoff/pending` held
-for run r28's misses are removed, and the run reports them as rows with nothing under them. The
-run record gives the state of the other checks when it was written. DRC of run r30 was started
-in a run of its own and had not ended. Release 1.2 came from closing run r27
-(`doc/release_1.2.rst`), whose RTL has the defects above.
+The block is not signed off. The current RTL estimates the PN595 channel with a sidelobe
+cancellation (block specification, section 4.4) in place of the tap floor of earlier releases,
+and the testbench passes on it. Run r30 is the last layout to GDS and the last sign-off, and its
+RTL (commit 03137f8) still has the tap floor. Run r32 lays out the current RTL and had reached
+the state given under Status when this was written. Every open item is listed in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 The table lists each target of the specification against the figure measured so far, with the
-run and the RTL commit that gave it.
+run and the RTL commit that gave it. Layout and sign-off figures of run r30 are those of the tap
+floor RTL (commit 03137f8).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 58,597 | run r28, sign-off bench `+test=workload` |
-| One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r28, sign-off bench `+test=workload` |
+| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 58,597; PN595 run 26,852 | run r31 function sign-off (commit 5572ae8), bench `+test=workload` and `+test=pn595` |
+| One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r31 function sign-off (commit 5572ae8), bench `+test=workload` |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
 | Cells | planned 32,000, ceiling 64,000 | 64,366 logic cells and 17,585 registers, as sign-off counts them, 366 over the ceiling that the limits file names (the command's size bar is 96,000 and passes) | run r28, `signoff run` |
-| Utilization at the floorplan | 52% | 52.23% (64% on the final database) | run r30, `make own-utilization` |
+| Utilization at the floorplan | 52% | **53.42% (pending)** with the sidelobe canceller; 52.23% in run r30 (tap floor RTL) | run r32, floorplan check |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
 | clk_root setup, global route, slow corner | 0 | -0.061 ns (18 endpoints), no overflow; the ECO's slow pass read -0.566 ns on the detailed route, -0.043 ns after its 10 driver buffers and 0.121 ns after sizing, and 0.033 ns once its routes were extracted | runs r29 and r30 |
 | Setup at sign-off | 0 | 0.031 ns slow, 2.92 ns typical, 3.25 ns fast (func); shift 5.86, 6.82 and 7.37 ns | run r30, sign-off slack check |
@@ -70,9 +56,9 @@ run and the RTL commit that gave it.
 | Static IR drop | 3% per rail | 0.09% (1.05 mV) at 85.3 mW on the workload | run r28, `signoff run` |
 | DRC and LVS | clean | LVS passes on run r30 (SRAM macros read as black boxes); DRC passes on run r28 (in a run of its own, 14,959 s, density not checked), and run r30's DRC had not ended when this was written | runs r30 and r28, `signoff run` and `signoff run --only drc` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r28, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 on the RTL (run r30); 24 of 24 gate simulation items (run r28) | runs r30 and r28, `signoff run` |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | run r28, `signoff run` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 8, 14, 25 and 27), control 19 of 20 (survivor 93); none of the five can reach a port (`runs/r30_layout_run.rst`, section 3) | CI dry run on commit ce579b0 (same RTL and testbench as run r30), `signoff run --only` |
+| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs; 24 of 24 gate simulation items on run r28 | `signoff run --only design,bench` on commit 5242f1d; run r28 |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | run r31 function sign-off, commit 5572ae8 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 15, 26 and 28), control 17 of 20 (survivors 90, 91 and 94); survivor 91 is open (`runs/r32_layout_run.rst`, section 2) | CI dry run on commit 86e027a, `signoff run --only` |
 | Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.110 ns worst (slow hold, fft_out_q[14]), LEF and GDS match | run r28, `make views` and `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
@@ -100,26 +86,32 @@ r07). The outline is fixed at these figures in the floorplan. Commit 551265a gav
 phase counter on the root tree, because the divider's own bits reached it 3 ns early (run r09),
 and the commits after 2445a2d mend the defects of release 1.2 (`doc/release_1.2.rst`, section
 8), each with its reason in the commit. The outline was kept, and utilization at the floorplan
-came to 52.20% with the mended RTL (run r28).
+came to 52.20% with the mended RTL (run r28). The PN595 sidelobe canceller (commits 34ffcd1 to
+672f721) adds about 88,000 um2 of cells, and utilization at the floorplan is 53.42% at the same
+outline (run r32), which `signoff/pending` lists.
 
 ## Status
 
 Closed so far: the specification, interface and integration documents, the design review, the
-bit-accurate reference model and its cases, the full-size RTL of every unit with the CFO
-estimate by despreading the header, the top-level testbench with its CFO latency check, the
-constraints of both modes, the flow from synthesis to GDS with clock trees built by the flow's
-own script, antenna repair within the detailed route and the ECO stage in the chain, the
-floorplan check, the hand-off views and abstract test of runs r27 and r28, the workload power within
-87.0 mW with its breakdown by group, unit and clock gate (`make power-report`), releases 1.0 to
-1.2, and CI. The defects found in the RTL of release 1.2 (`doc/release_1.2.rst`, section 8) are
-mended in the specification, the model and the RTL, each with a testbench check that fails on
-the RTL before the mend. Run r30 lays the mended RTL out with setup, hold and the electrical
-limits met at sign-off (`runs/r30_layout_run.rst`).
+bit-accurate reference model and its cases, the full-size RTL of every unit, the top-level
+testbench, the constraints of both modes, the flow from synthesis to GDS with its own clock
+trees and the ECO stage in the chain, the floorplan check, releases 1.0 to 1.2, and CI. The PN595
+estimate cancels the sidelobes of its strongest paths (block specification, section 4.4), and the
+testbench's pn595 run judges both branches' responses and restored bodies against the channel
+(16 of 16 bench items pass).
 
-Open: the clk_q to clk_h skew of run r30 at the slow corner (0.632 ns against 0.6 ns) and its clock-pin slew at the typical corner (153.4 ps against 150 ps), both in `signoff/pending`, DRC of run r30, the checks of run r30 that had not ended when this was written, its scan shift
-simulation run alone, its views and abstract test, and a full sign-off run of it; the power breakdown of runs r28
-and r30; the release run of release 1.2, whose database was lost; and the PN595 tap floor's
-limits (block specification, section 4.5). The block is not signed off.
+Run r32 (`make gds` in a clean clone of commit fbc9dad, `runs/r32_layout_run.rst`) lays out the
+current RTL. Placement read -0.044 ns and the global route -0.118 ns on 31 endpoints with no
+overflow, and the detailed route was running when this was written.
+
+Open: the detailed route, ECO, GDS and full sign-off of run r32, DRC included; utilization at
+the floorplan, 53.42% against 52%; mutant 91; run r30's clock misses (clk_q to clk_h skew 0.632
+ns against 0.6 ns, clock-pin slew 153.4 ps against 150 ps), which the tree changes of trial t32
+address before routing, and its scan shift simulation run alone; the views and abstract test of
+the current RTL; the release run of release 1.2, whose database was lost. The limits of the
+sidelobe cancellation are given in section 4.4 of the block specification, and two of them
+(paths of equal strength, a weaker first path) are open findings of the design review,
+section 9. The block is not signed off.
 
 ## Layout of the repository
 

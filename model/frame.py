@@ -15,10 +15,12 @@ REBUILD_SHIFT = 4
 COEFFICIENT_SHIFT = 14
 COEFFICIENT_LIMIT = 32767
 SPILL_BLOCK = 16
-SIDELOBE_PICKS = 16
+SIDELOBE_PICKS = 20
 FIRST_STOP_SHIFT = 4
 SECOND_STOP_SHIFT = 5
 SIDELOBE_SHIFT = 8
+EARLY_STOP_SHIFT = 3
+CHIP_SOURCE = 1024
 
 
 @dataclass
@@ -61,6 +63,15 @@ def estimate(buffer_i, buffer_q, mode, header_start):
     return taps_i, taps_q
 
 
+# The lags before 0 of a PN595 estimate, -early_lags..-1 in order
+def early_estimate(buffer_i, buffer_q, mode, header_start):
+    lags = np.arange(-mode.early_lags, 0)
+    offsets = header_start + lags[:, None] + np.arange(mode.linear_length)[None, :]
+    acc_i = buffer_i[offsets] @ mode.estimate_chips
+    acc_q = buffer_q[offsets] @ mode.estimate_chips
+    return sat16(acc_i >> mode.shift), sat16(acc_q >> mode.shift)
+
+
 # ---- Ranking ----
 
 def magnitudes(taps_i, taps_q):
@@ -79,44 +90,54 @@ def sidelobe_table(mode):
     chips = mode.header_chips
     length = mode.linear_length
     table = {}
-    for offset in range(-(length - 1), length):
+    for offset in range(-(length - 1), length + mode.early_lags):
         first = max(0, -offset)
         table[offset] = int(np.dot(chips[first + offset:length + offset], chips[first:length]))
     return table
 
 
-# The cyclic estimates have no sidelobes to cancel beyond the sequence's -1. Taps that are not
-# picked hold only the sidelobes of weaker paths, body k and noise, so they are cleared.
-def cancel_sidelobes(taps_i, taps_q, mode, stop_shift):
-    taps_i = taps_i.copy()
-    taps_q = taps_q.copy()
+# Lags run from -early_lags to valid_taps - 1. The early lags hold paths that arrive before lag 0,
+# whose sidelobes reach lags 0 and later, and they are cleared after the last pick. They also see body k
+# through the main path, so they are picked only above a higher stop. A tap that is neither picked nor
+# at the stop holds only sidelobes of weaker paths, body k and noise.
+def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift):
     if mode.cyclic:
-        return taps_i, taps_q, []
+        return taps_i.copy(), taps_q.copy(), []
 
+    early_count = mode.early_lags
+    lags = np.arange(-early_count, mode.valid_taps)
+    values_i = np.concatenate([early[0], taps_i[:mode.valid_taps]])
+    values_q = np.concatenate([early[1], taps_q[:mode.valid_taps]])
     table = sidelobe_table(mode)
-    lags = np.arange(mode.valid_taps)
-    picks = []
+    picked = np.zeros(len(lags), dtype=bool)
     stop = 0
+    early_stop = 0
     for _ in range(SIDELOBE_PICKS):
-        magnitude = magnitudes(taps_i[:mode.valid_taps], taps_q[:mode.valid_taps])
-        magnitude[picks] = -1
-        pick = int(np.argmax(magnitude))
-        if not picks:
-            stop = int(magnitude[pick]) >> stop_shift
-        if magnitude[pick] <= 0 or magnitude[pick] < stop:
+        magnitude = magnitudes(values_i, values_q)
+        magnitude[:early_count] = np.where(magnitude[:early_count] >= early_stop, magnitude[:early_count], 0)
+        magnitude[picked] = -1
+        index = int(np.argmax(magnitude))
+        if not picked.any():
+            stop = int(magnitude[index]) >> stop_shift
+            early_stop = int(magnitude[index]) >> EARLY_STOP_SHIFT
+        if magnitude[index] <= 0 or magnitude[index] < stop:
             break
 
-        factor = np.array([table[d - pick] for d in lags], dtype=np.int64)
-        factor[pick] = 0
-        side_i = (factor * int(taps_i[pick])) >> SIDELOBE_SHIFT
-        side_q = (factor * int(taps_q[pick])) >> SIDELOBE_SHIFT
-        taps_i[:mode.valid_taps] = sat16(taps_i[:mode.valid_taps] - side_i)
-        taps_q[:mode.valid_taps] = sat16(taps_q[:mode.valid_taps] - side_q)
-        picks.append(pick)
+        pick = int(lags[index])
+        factor = np.array([table.get(d - pick, 0) for d in lags], dtype=np.int64)
+        factor[index] = 0
+        values_i = sat16(values_i - ((factor * int(values_i[index])) >> SIDELOBE_SHIFT))
+        values_q = sat16(values_q - ((factor * int(values_q[index])) >> SIDELOBE_SHIFT))
+        picked[index] = True
 
-    kept = np.zeros(mode.lags, dtype=bool)
-    kept[picks] = True
-    return np.where(kept, taps_i, 0), np.where(kept, taps_q, 0), picks
+    magnitude = magnitudes(values_i, values_q)
+    kept = picked | ((magnitude > 0) & (magnitude >= stop))
+    kept[:early_count] = False
+    result_i = np.zeros(mode.lags, dtype=np.int64)
+    result_q = np.zeros(mode.lags, dtype=np.int64)
+    result_i[:mode.valid_taps] = np.where(kept, values_i, 0)[early_count:]
+    result_q[:mode.valid_taps] = np.where(kept, values_q, 0)[early_count:]
+    return result_i, result_q, [int(d) for d in lags[kept]]
 
 
 # ---- Spill coefficients ----
@@ -127,13 +148,17 @@ def scaled_ratio(value, power):
     return -magnitude if value < 0 else magnitude
 
 
-def coefficients(taps_i, taps_q, ranked):
+# PN420 and PN945 take the ranked taps after the main tap, relative to it. PN595 takes every ranked
+# tap as it stands, with its lag, for the rebuild of the header's own signal.
+def coefficients(taps_i, taps_q, ranked, mode):
     main = ranked[0]
     main_i = int(taps_i[main])
     main_q = int(taps_q[main])
     power = main_i * main_i + main_q * main_q
     if power == 0:
         return main, None
+    if not mode.cyclic:
+        return main, [(d, int(taps_i[d]), int(taps_q[d])) for d in ranked]
 
     result = []
     for d in ranked:
@@ -178,8 +203,7 @@ def restore(buffer_i, buffer_q, mode, body_start, header_start, tail, last_lag):
 
 # ---- Spill pass ----
 
-def spill(buffer_i, buffer_q, mode, body_start, header_start, taps):
-    count = mode.valid_taps - 1
+def spill_sums(buffer_i, buffer_q, mode, body_start, count, taps):
     acc_i = np.zeros(count, dtype=np.int64)
     acc_q = np.zeros(count, dtype=np.int64)
     for delta, gain_i, gain_q in taps:
@@ -189,18 +213,44 @@ def spill(buffer_i, buffer_q, mode, body_start, header_start, taps):
         x_q = buffer_q[source]
         acc_i[n] += gain_i * x_i - gain_q * x_q
         acc_q[n] += gain_i * x_q + gain_q * x_i
+    blocks = range(0, count, SPILL_BLOCK)
+    tap_blocks = sum(1 for start in blocks for delta, _, _ in taps if delta > start)
+    return acc_i, acc_q, tap_blocks
 
-    # Tap blocks in schedule order
-    tap_blocks = 0
-    for start in range(0, count, SPILL_BLOCK):
-        tap_blocks += sum(1 for delta, _, _ in taps if delta > start)
+
+# Header k+1's own signal from the ranked taps. The body k part of the received header is replaced
+# whatever the echo gains, where a source of body k as received would leave the echo of each echo.
+def own_sums(mode, count, taps):
+    acc_i = np.zeros(count, dtype=np.int64)
+    acc_q = np.zeros(count, dtype=np.int64)
+    for lag, tap_i, tap_q in taps:
+        n = np.arange(lag, count)
+        chip = CHIP_SOURCE * mode.header_chips[n - lag]
+        acc_i[n] += tap_i * chip
+        acc_q[n] += tap_q * chip
+    blocks = range(0, count, SPILL_BLOCK)
+    tap_blocks = sum(1 for start in blocks for lag, _, _ in taps if lag < start + SPILL_BLOCK)
+    return acc_i, acc_q, tap_blocks
+
+
+def spill(buffer_i, buffer_q, mode, body_start, header_start, taps, last_lag):
+    if mode.cyclic:
+        count = mode.valid_taps - 1
+        acc_i, acc_q, tap_blocks = spill_sums(buffer_i, buffer_q, mode, body_start, count, taps)
+    else:
+        count = last_lag
+        acc_i, acc_q, tap_blocks = own_sums(mode, count, taps)
 
     # A header sample that is also the last body sample keeps its received value
     header = header_start + np.arange(count)
     cleaned = header >= body_start + BODY_LENGTH
     header = header[cleaned]
-    buffer_i[header] = sat14(buffer_i[header] - (acc_i[cleaned] >> COEFFICIENT_SHIFT))
-    buffer_q[header] = sat14(buffer_q[header] - (acc_q[cleaned] >> COEFFICIENT_SHIFT))
+    if mode.cyclic:
+        buffer_i[header] = sat14(buffer_i[header] - (acc_i[cleaned] >> COEFFICIENT_SHIFT))
+        buffer_q[header] = sat14(buffer_q[header] - (acc_q[cleaned] >> COEFFICIENT_SHIFT))
+    else:
+        buffer_i[header] = sat14(acc_i[cleaned] >> COEFFICIENT_SHIFT)
+        buffer_q[header] = sat14(acc_q[cleaned] >> COEFFICIENT_SHIFT)
     return tap_blocks
 
 
@@ -211,10 +261,11 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
 
     # First estimate, sidelobes and ranking
     first_i, first_q = estimate(buffer_i, buffer_q, mode, header_start)
-    *work.first_estimate, work.picks = cancel_sidelobes(first_i, first_q, mode, FIRST_STOP_SHIFT)
+    early = early_estimate(buffer_i, buffer_q, mode, header_start) if not mode.cyclic else None
+    *work.first_estimate, work.picks = cancel_sidelobes(first_i, first_q, early, mode, FIRST_STOP_SHIFT)
     work.first_estimate = tuple(work.first_estimate)
     work.ranked = rank(*work.first_estimate, mode)
-    work.main_tap, work.coefficients = coefficients(*work.first_estimate, work.ranked)
+    work.main_tap, work.coefficients = coefficients(*work.first_estimate, work.ranked, mode)
 
     # Tail rebuild and restoration
     work.tail = rebuild(*work.first_estimate, mode)
@@ -226,8 +277,10 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
     # Spill pass and second estimate
     if spill_enable and work.coefficients is not None:
         work.spill_tap_blocks = spill(
-            buffer_i, buffer_q, mode, work.body_start, header_start, work.coefficients)
+            buffer_i, buffer_q, mode, work.body_start, header_start, work.coefficients, work.last_lag)
     second_i, second_q = estimate(buffer_i, buffer_q, mode, header_start)
-    *work.second_estimate, work.second_picks = cancel_sidelobes(second_i, second_q, mode, SECOND_STOP_SHIFT)
+    early = early_estimate(buffer_i, buffer_q, mode, header_start) if not mode.cyclic else None
+    *work.second_estimate, work.second_picks = cancel_sidelobes(
+        second_i, second_q, early, mode, SECOND_STOP_SHIFT)
     work.second_estimate = tuple(work.second_estimate)
     return work

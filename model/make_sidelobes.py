@@ -10,7 +10,7 @@ from frame import sidelobe_table
 from pn import PN595
 
 TABLE_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "sidelobe_pkg.sv")
-ENTRIES = 512
+ENTRIES = 1024
 BITS = 7
 ROW = 8
 
@@ -36,9 +36,10 @@ def package_text(values):
         "",
         "package sidelobe_pkg;",
         "",
-        "  // Entry j mod 512 holds A(j) for j = -255..255. A(0) is held as 0, so a",
-        "  // pick leaves its own tap unchanged, and entry 256 is unused. Each row",
-        "  // lists eight entries from the highest index down.",
+        "  // Entry j mod 1024 holds A(j) for j = -255..303, the offsets between the",
+        "  // lags -48..255 of a PN595 estimate. A(0) is held as 0, so a pick leaves",
+        "  // its own tap unchanged. A(j) is 0 below -255, and entries 304 to 768",
+        "  // are unused. Each row lists eight entries from the highest index down.",
         f"  localparam logic [{ENTRIES * BITS - 1}:0] SIDELOBES = {{",
     ]
     for row in range(ENTRIES - ROW, -1, -ROW):
@@ -49,7 +50,7 @@ def package_text(values):
     lines += [
         "  };",
         "",
-        f"  function automatic logic signed [{BITS - 1}:0] sidelobe(input logic [8:0] offset);",
+        f"  function automatic logic signed [{BITS - 1}:0] sidelobe(input logic [9:0] offset);",
         f"    return SIDELOBES[offset * {BITS} +: {BITS}];",
         "  endfunction",
         "",

@@ -8,42 +8,107 @@
 
 package sidelobe_pkg;
 
-  // Entry j mod 512 holds A(j) for j = -255..255. A(0) is held as 0, so a
-  // pick leaves its own tap unchanged, and entry 256 is unused. Each row
-  // lists eight entries from the highest index down.
-  localparam logic [3583:0] SIDELOBES = {
-     7'sd19,  7'sd16,  7'sd21,  7'sd2 , -7'sd1 ,  7'sd16,  7'sd33, -7'sd2 ,  // 511 to 504
-    -7'sd7 ,  7'sd28,  7'sd9 ,  7'sd10, -7'sd3 ,  7'sd36, -7'sd17,  7'sd4 ,  // 503 to 496
-    -7'sd5 , -7'sd16, -7'sd23,  7'sd26,  7'sd5 , -7'sd4 ,  7'sd7 ,  7'sd8 ,  // 495 to 488
-    -7'sd9 , -7'sd8 ,  7'sd5 ,  7'sd34, -7'sd7 , -7'sd4 , -7'sd17, -7'sd6 ,  // 487 to 480
-    -7'sd17, -7'sd10,  7'sd13,  7'sd0 ,  7'sd5 ,  7'sd4 ,  7'sd3 ,  7'sd22,  // 479 to 472
-     7'sd5 ,  7'sd0 , -7'sd5 , -7'sd24,  7'sd9 ,  7'sd4 , -7'sd11,  7'sd8 ,  // 471 to 464
-    -7'sd1 , -7'sd20,  7'sd17,  7'sd2 , -7'sd3 , -7'sd12,  7'sd3 ,  7'sd26,  // 463 to 456
-     7'sd1 , -7'sd4 , -7'sd19, -7'sd8 ,  7'sd15,  7'sd4 ,  7'sd29, -7'sd14,  // 455 to 448
-    -7'sd1 ,  7'sd2 ,  7'sd15,  7'sd2 ,  7'sd15,  7'sd0 , -7'sd13,  7'sd0 ,  // 447 to 440
-     7'sd7 , -7'sd10,  7'sd27,  7'sd28,  7'sd29,  7'sd28,  7'sd1 ,  7'sd8 ,  // 439 to 432
-     7'sd9 , -7'sd16, -7'sd3 ,  7'sd8 , -7'sd11,  7'sd8 , -7'sd3 , -7'sd2 ,  // 431 to 424
-     7'sd1 , -7'sd12,  7'sd3 , -7'sd18, -7'sd11, -7'sd22, -7'sd17, -7'sd8 ,  // 423 to 416
-    -7'sd15,  7'sd8 , -7'sd21,  7'sd4 ,  7'sd5 ,  7'sd8 ,  7'sd5 , -7'sd8 ,  // 415 to 408
-    -7'sd15,  7'sd4 , -7'sd5 , -7'sd14,  7'sd3 , -7'sd16, -7'sd17,  7'sd24,  // 407 to 400
-     7'sd15,  7'sd28, -7'sd15,  7'sd6 ,  7'sd5 , -7'sd6 , -7'sd9 ,  7'sd0 ,  // 399 to 392
-    -7'sd11, -7'sd14,  7'sd17,  7'sd24, -7'sd7 ,  7'sd22, -7'sd9 , -7'sd2 ,  // 391 to 384
-     7'sd9 ,  7'sd14, -7'sd1 ,  7'sd4 ,  7'sd7 ,  7'sd6 , -7'sd13, -7'sd8 ,  // 383 to 376
-    -7'sd3 ,  7'sd6 , -7'sd5 ,  7'sd6 , -7'sd5 , -7'sd4 , -7'sd15,  7'sd8 ,  // 375 to 368
-     7'sd5 , -7'sd8 , -7'sd3 , -7'sd10,  7'sd5 , -7'sd12,  7'sd7 ,  7'sd28,  // 367 to 360
-     7'sd19,  7'sd28, -7'sd1 , -7'sd8 , -7'sd3 ,  7'sd0 ,  7'sd11,  7'sd0 ,  // 359 to 352
-     7'sd5 , -7'sd6 , -7'sd13, -7'sd2 ,  7'sd9 ,  7'sd0 , -7'sd5 , -7'sd6 ,  // 351 to 344
-     7'sd3 , -7'sd16, -7'sd13,  7'sd0 , -7'sd1 , -7'sd4 , -7'sd1 ,  7'sd4 ,  // 343 to 336
-    -7'sd9 , -7'sd8 ,  7'sd23,  7'sd0 ,  7'sd9 ,  7'sd2 , -7'sd3 , -7'sd12,  // 335 to 328
-    -7'sd7 ,  7'sd8 ,  7'sd5 , -7'sd2 ,  7'sd29,  7'sd10, -7'sd3 ,  7'sd6 ,  // 327 to 320
-     7'sd27, -7'sd4 ,  7'sd5 ,  7'sd4 , -7'sd1 , -7'sd12,  7'sd7 ,  7'sd14,  // 319 to 312
-     7'sd5 ,  7'sd4 ,  7'sd3 , -7'sd6 , -7'sd5 ,  7'sd0 ,  7'sd13, -7'sd8 ,  // 311 to 304
-     7'sd11,  7'sd4 , -7'sd5 , -7'sd4 ,  7'sd1 ,  7'sd4 ,  7'sd3 ,  7'sd2 ,  // 303 to 296
-     7'sd1 , -7'sd8 , -7'sd1 ,  7'sd0 ,  7'sd7 , -7'sd6 , -7'sd3 , -7'sd6 ,  // 295 to 288
-    -7'sd7 , -7'sd8 , -7'sd5 , -7'sd2 ,  7'sd3 ,  7'sd4 ,  7'sd1 , -7'sd4 ,  // 287 to 280
-    -7'sd3 , -7'sd4 , -7'sd1 , -7'sd6 , -7'sd5 , -7'sd8 , -7'sd7 , -7'sd4 ,  // 279 to 272
-    -7'sd3 , -7'sd4 , -7'sd5 , -7'sd6 , -7'sd5 , -7'sd8 , -7'sd5 , -7'sd6 ,  // 271 to 264
-    -7'sd5 , -7'sd4 , -7'sd3 , -7'sd2 , -7'sd1 ,  7'sd0 ,  7'sd1 ,  7'sd0 ,  // 263 to 256
+  // Entry j mod 1024 holds A(j) for j = -255..303, the offsets between the
+  // lags -48..255 of a PN595 estimate. A(0) is held as 0, so a pick leaves
+  // its own tap unchanged. A(j) is 0 below -255, and entries 304 to 768
+  // are unused. Each row lists eight entries from the highest index down.
+  localparam logic [7167:0] SIDELOBES = {
+     7'sd19,  7'sd16,  7'sd21,  7'sd2 , -7'sd1 ,  7'sd16,  7'sd33, -7'sd2 ,  // 1023 to 1016
+    -7'sd7 ,  7'sd28,  7'sd9 ,  7'sd10, -7'sd3 ,  7'sd36, -7'sd17,  7'sd4 ,  // 1015 to 1008
+    -7'sd5 , -7'sd16, -7'sd23,  7'sd26,  7'sd5 , -7'sd4 ,  7'sd7 ,  7'sd8 ,  // 1007 to 1000
+    -7'sd9 , -7'sd8 ,  7'sd5 ,  7'sd34, -7'sd7 , -7'sd4 , -7'sd17, -7'sd6 ,  // 999 to 992
+    -7'sd17, -7'sd10,  7'sd13,  7'sd0 ,  7'sd5 ,  7'sd4 ,  7'sd3 ,  7'sd22,  // 991 to 984
+     7'sd5 ,  7'sd0 , -7'sd5 , -7'sd24,  7'sd9 ,  7'sd4 , -7'sd11,  7'sd8 ,  // 983 to 976
+    -7'sd1 , -7'sd20,  7'sd17,  7'sd2 , -7'sd3 , -7'sd12,  7'sd3 ,  7'sd26,  // 975 to 968
+     7'sd1 , -7'sd4 , -7'sd19, -7'sd8 ,  7'sd15,  7'sd4 ,  7'sd29, -7'sd14,  // 967 to 960
+    -7'sd1 ,  7'sd2 ,  7'sd15,  7'sd2 ,  7'sd15,  7'sd0 , -7'sd13,  7'sd0 ,  // 959 to 952
+     7'sd7 , -7'sd10,  7'sd27,  7'sd28,  7'sd29,  7'sd28,  7'sd1 ,  7'sd8 ,  // 951 to 944
+     7'sd9 , -7'sd16, -7'sd3 ,  7'sd8 , -7'sd11,  7'sd8 , -7'sd3 , -7'sd2 ,  // 943 to 936
+     7'sd1 , -7'sd12,  7'sd3 , -7'sd18, -7'sd11, -7'sd22, -7'sd17, -7'sd8 ,  // 935 to 928
+    -7'sd15,  7'sd8 , -7'sd21,  7'sd4 ,  7'sd5 ,  7'sd8 ,  7'sd5 , -7'sd8 ,  // 927 to 920
+    -7'sd15,  7'sd4 , -7'sd5 , -7'sd14,  7'sd3 , -7'sd16, -7'sd17,  7'sd24,  // 919 to 912
+     7'sd15,  7'sd28, -7'sd15,  7'sd6 ,  7'sd5 , -7'sd6 , -7'sd9 ,  7'sd0 ,  // 911 to 904
+    -7'sd11, -7'sd14,  7'sd17,  7'sd24, -7'sd7 ,  7'sd22, -7'sd9 , -7'sd2 ,  // 903 to 896
+     7'sd9 ,  7'sd14, -7'sd1 ,  7'sd4 ,  7'sd7 ,  7'sd6 , -7'sd13, -7'sd8 ,  // 895 to 888
+    -7'sd3 ,  7'sd6 , -7'sd5 ,  7'sd6 , -7'sd5 , -7'sd4 , -7'sd15,  7'sd8 ,  // 887 to 880
+     7'sd5 , -7'sd8 , -7'sd3 , -7'sd10,  7'sd5 , -7'sd12,  7'sd7 ,  7'sd28,  // 879 to 872
+     7'sd19,  7'sd28, -7'sd1 , -7'sd8 , -7'sd3 ,  7'sd0 ,  7'sd11,  7'sd0 ,  // 871 to 864
+     7'sd5 , -7'sd6 , -7'sd13, -7'sd2 ,  7'sd9 ,  7'sd0 , -7'sd5 , -7'sd6 ,  // 863 to 856
+     7'sd3 , -7'sd16, -7'sd13,  7'sd0 , -7'sd1 , -7'sd4 , -7'sd1 ,  7'sd4 ,  // 855 to 848
+    -7'sd9 , -7'sd8 ,  7'sd23,  7'sd0 ,  7'sd9 ,  7'sd2 , -7'sd3 , -7'sd12,  // 847 to 840
+    -7'sd7 ,  7'sd8 ,  7'sd5 , -7'sd2 ,  7'sd29,  7'sd10, -7'sd3 ,  7'sd6 ,  // 839 to 832
+     7'sd27, -7'sd4 ,  7'sd5 ,  7'sd4 , -7'sd1 , -7'sd12,  7'sd7 ,  7'sd14,  // 831 to 824
+     7'sd5 ,  7'sd4 ,  7'sd3 , -7'sd6 , -7'sd5 ,  7'sd0 ,  7'sd13, -7'sd8 ,  // 823 to 816
+     7'sd11,  7'sd4 , -7'sd5 , -7'sd4 ,  7'sd1 ,  7'sd4 ,  7'sd3 ,  7'sd2 ,  // 815 to 808
+     7'sd1 , -7'sd8 , -7'sd1 ,  7'sd0 ,  7'sd7 , -7'sd6 , -7'sd3 , -7'sd6 ,  // 807 to 800
+    -7'sd7 , -7'sd8 , -7'sd5 , -7'sd2 ,  7'sd3 ,  7'sd4 ,  7'sd1 , -7'sd4 ,  // 799 to 792
+    -7'sd3 , -7'sd4 , -7'sd1 , -7'sd6 , -7'sd5 , -7'sd8 , -7'sd7 , -7'sd4 ,  // 791 to 784
+    -7'sd3 , -7'sd4 , -7'sd5 , -7'sd6 , -7'sd5 , -7'sd8 , -7'sd5 , -7'sd6 ,  // 783 to 776
+    -7'sd5 , -7'sd4 , -7'sd3 , -7'sd2 , -7'sd1 ,  7'sd0 ,  7'sd1 ,  7'sd0 ,  // 775 to 768
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 767 to 760
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 759 to 752
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 751 to 744
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 743 to 736
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 735 to 728
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 727 to 720
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 719 to 712
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 711 to 704
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 703 to 696
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 695 to 688
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 687 to 680
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 679 to 672
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 671 to 664
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 663 to 656
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 655 to 648
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 647 to 640
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 639 to 632
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 631 to 624
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 623 to 616
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 615 to 608
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 607 to 600
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 599 to 592
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 591 to 584
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 583 to 576
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 575 to 568
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 567 to 560
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 559 to 552
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 551 to 544
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 543 to 536
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 535 to 528
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 527 to 520
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 519 to 512
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 511 to 504
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 503 to 496
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 495 to 488
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 487 to 480
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 479 to 472
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 471 to 464
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 463 to 456
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 455 to 448
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 447 to 440
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 439 to 432
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 431 to 424
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 423 to 416
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 415 to 408
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 407 to 400
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 399 to 392
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 391 to 384
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 383 to 376
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 375 to 368
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 367 to 360
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 359 to 352
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 351 to 344
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 343 to 336
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 335 to 328
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 327 to 320
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 319 to 312
+     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 311 to 304
+    -7'sd4 ,  7'sd0 ,  7'sd34, -7'sd24,  7'sd10,  7'sd12,  7'sd12,  7'sd0 ,  // 303 to 296
+    -7'sd14,  7'sd34, -7'sd18, -7'sd12,  7'sd10,  7'sd8 , -7'sd8 ,  7'sd8 ,  // 295 to 288
+     7'sd30, -7'sd14, -7'sd16,  7'sd34, -7'sd6 , -7'sd2 , -7'sd26,  7'sd4 ,  // 287 to 280
+     7'sd0 ,  7'sd8 , -7'sd8 , -7'sd8 , -7'sd2 ,  7'sd0 ,  7'sd8 ,  7'sd14,  // 279 to 272
+    -7'sd4 , -7'sd18,  7'sd8 , -7'sd10, -7'sd8 , -7'sd2 , -7'sd2 ,  7'sd6 ,  // 271 to 264
+    -7'sd16, -7'sd18, -7'sd12,  7'sd4 , -7'sd8 ,  7'sd16, -7'sd6 ,  7'sd4 ,  // 263 to 256
     -7'sd20, -7'sd2 ,  7'sd2 ,  7'sd16,  7'sd8 , -7'sd12, -7'sd2 ,  7'sd22,  // 255 to 248
     -7'sd8 ,  7'sd12,  7'sd4 , -7'sd8 , -7'sd24, -7'sd22, -7'sd26, -7'sd6 ,  // 247 to 240
     -7'sd10,  7'sd18,  7'sd28,  7'sd12, -7'sd8 ,  7'sd10,  7'sd2 ,  7'sd0 ,  // 239 to 232
@@ -78,7 +143,7 @@ package sidelobe_pkg;
      7'sd28,  7'sd14, -7'sd2 ,  7'sd2 ,  7'sd22,  7'sd14,  7'sd20,  7'sd0   // 7 to 0
   };
 
-  function automatic logic signed [6:0] sidelobe(input logic [8:0] offset);
+  function automatic logic signed [6:0] sidelobe(input logic [9:0] offset);
     return SIDELOBES[offset * 7 +: 7];
   endfunction
 

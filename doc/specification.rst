@@ -336,8 +336,8 @@ cycles.
    * - PN595 (1)
      - 595
      - 4,375
-     - Linear over N = 256 samples, W0 = hs, with the sidelobe
-       cancellation of section 4.4
+     - Linear over N = 256 samples, W0 = hs, with 48 early lags and
+       the sidelobe cancellation of section 4.4
      - 256 + LANES - 1
      - 256
      - 256
@@ -669,22 +669,24 @@ and the shift of section 3::
    cyclic:  acc(d) = sum_{t=0}^{L-1} x(W0 + t) * p((t - d) mod L),   p(k) = c_H[pre + k]
    linear:  acc(d) = sum_{k=0}^{N-1} x(W0 + d + k) * c_595[k]
 
-   h(d) = sat16(acc(d) >>> shift)   for 0 <= d < Dv
+   h(d) = sat16(acc(d) >>> shift)   for -E <= d < Dv
    h(d) = 0                          for Dv <= d < D
 
-c_595 is the PN595 header table c_H. h(d) is stored at address d of the branch's 512x32 response memory as
-{Q[15:0], I[15:0]}, with I in bits 15:0.
+c_595 is the PN595 header table c_H. E is the number of early lags, 48 in
+PN595 and 0 in PN420 and PN945. h(d) is stored at address d mod 512 of the
+branch's 512x32 response memory as {Q[15:0], I[15:0]}, with I in bits 15:0,
+so the early lags -48..-1 of a PN595 estimate take addresses 464 to 511.
 
-The lanes compute an estimate in rounds = ceil(D / LANES) rounds, and round r
-computes lag d = r*LANES + j on lane j (only d < D). A cyclic round broadcasts
-x(W0 + t), t = 0..L-1, one sample a clk_root cycle, and lane j uses the chip
-p((t - r*LANES - j) mod L). A linear round broadcasts x(W0 + r*LANES + t),
-t = 0..N+LANES-2, and lane j uses c_595[t - j] when 0 <= t - j < N and 0
-otherwise. Every cyclic round reads the same window. A 511-sample round covers
-256 words, and the TDM slot rule lets one port fetch the window's first word
-again only one clk_h cycle later, so each cyclic round has exactly one cycle
-with no broadcast sample. The lanes count only broadcast cycles, so an
-estimate still occupies them for rounds x L cycles.
+The lanes compute an estimate in rounds = ceil((D + E) / LANES) rounds, and
+round r computes lag d = r*LANES + j - E on lane j (only d < D). A cyclic
+round broadcasts x(W0 + t), t = 0..L-1, one sample a clk_root cycle, and lane
+j uses the chip p((t - r*LANES - j) mod L). A linear round broadcasts
+x(W0 - E + r*LANES + t), t = 0..N+LANES-2, and lane j uses c_595[t - j] when
+0 <= t - j < N and 0 otherwise. Every cyclic round reads the same window. A
+511-sample round covers 256 words, and the TDM slot rule lets one port fetch
+the window's first word again only one clk_h cycle later, so each cyclic
+round has exactly one cycle with no broadcast sample. The lanes count only
+broadcast cycles, so an estimate still occupies them for rounds x L cycles.
 
 The cyclic estimates see the m-sequence over whole periods, and a path adds
 only the sequence's -1 sidelobe at the other lags. The linear estimate sees a
@@ -693,58 +695,69 @@ reaches 36 against 256 at d = 0 (rms 14). A lone path therefore leaves a
 sidelobe of up to 0.14 of its tap at every other lag, and the 255 sidelobes
 together hold 0.76 of the path's power. These sidelobes are fixed by the
 sequence, so every PN595 estimate removes them after it is written, one path
-at a time, strongest first::
+at a time, strongest first, over the lags d = -48..255 in this order::
 
-   A(j) = sum_{k=max(0,-j)}^{N-1} c_595[k + j] * c_595[k]      -255 <= j <= 255
+   A(j) = sum_{k=max(0,-j)}^{N-1} c_595[k + j] * c_595[k]      -255 <= j <= 303
+   A(j) = 0                                                      j < -255
 
-   c = h,  picked = none,  stop = 0
-   repeat at most 16 times:
-       p = the lag d < Dv, not picked, with the largest mag(c(d)), ties to the lower d
-       if no lag is picked yet:  stop = mag(c(p)) >>> e
+   c = h,  picked = none,  stop = 0,  early = 0
+   repeat at most 20 times:
+       p = the lag d, not picked, with the largest mag(c(d)), ties to the lower d,
+           where a lag d < 0 takes part only if mag(c(d)) >= early
+       if no lag is picked yet:  stop = mag(c(p)) >>> e,  early = mag(c(p)) >>> 3
        end if mag(c(p)) = 0 or mag(c(p)) < stop
-       c(d) = sat16(c(d) - ((A(d - p) * c(p)) >>> 8))    for every d < Dv other than p, each part
+       c(d) = sat16(c(d) - ((A(d - p) * c(p)) >>> 8))    for every d other than p, each part
        p is picked
-   c(d) = 0                                               for every d that is not picked
+   c(d) = 0    for every d < 0
+   c(d) = 0    for every d >= 0 that is not picked and has mag(c(d)) = 0 or mag(c(d)) < stop
 
    e = 4 for the first estimate,  e = 5 for the second estimate (section 4.8)
 
 mag is the tap magnitude of section 4.5. A(d - p) is the correlation that a
 path at lag p leaves at lag d, in units of 1/256 of its tap. A(0) = 256, and
 the other values lie between -26 and 36. A pick takes c(p) as it stands,
-and later picks change c(p) by their own sidelobes. The result c replaces h
-in the response memory, and it is the estimate that sections 4.5 to 4.8 use.
-A lone path whose received samples are exactly X times the chips has
-h(p) = 16 X, so its sidelobes cancel exactly and every other tap ends at 0.
+and later picks change c(p) by their own sidelobes. The result c at lags
+0..255 replaces h in the response memory, and it is the estimate that
+sections 4.5 to 4.8 use. A lone path whose received samples are exactly X
+times the chips has h(p) = 16 X, so its sidelobes cancel exactly and every
+other tap ends at 0.
+
+The early lags hold a path that arrives before lag 0, such as a weaker first
+path when the search locks on a later one. Its sidelobes reach every lag from
+0 on, so it is picked and cancelled like any other path and then cleared,
+because it lies outside the response. An early lag also correlates body k
+through the main path, up to 48 body samples, so it takes part only at 1/8 of
+the main tap or more.
 
 A tap that is not picked holds only the sidelobes of weaker paths, noise and,
 at lags below a path's delay, the correlation of body k through that path, so
-it is cleared. The first estimate reads body k through every path, and the
-stop of 1/16 of the main tap keeps that correlation from being picked. The
-spill pass removes most of it from header k+1, so the second estimate stops at
-1/32. mag depends on the phase within a factor of 1.41, so every path of at
-least 0.1 of the main path's amplitude stays above both stops when the other
-paths' sidelobes are cancelled. PN420 and PN945 have no cancellation.
+it is cleared unless it would itself have been picked. That happens only when
+the 20 picks run out, and it keeps every later path above the stop. The first
+estimate reads body k through every path, and the stop of 1/16 of the main
+tap keeps that correlation from being picked. The spill pass replaces the
+part of header k+1 that body k reaches (section 4.7), so the second estimate
+stops at 1/32. mag depends on the phase within a factor of 1.41, so every
+path of at least 0.1 of the main path's amplitude stays above both stops when
+the other paths' sidelobes are cancelled. PN420 and PN945 have no
+cancellation.
 
 The cancellation has the following limits in PN595.
 
-* A path under the stop is cleared, and so is every path beyond the 16th pick.
-* A pick takes the sidelobes of the paths not yet picked, so with several
-  strong paths their values are off by up to about 2%, and the residue of
-  two strong paths can take further picks at lags without a path.
-* A path that arrives before the estimate's lag 0 (a weaker first path when
-  the search locks on a later one) leaves sidelobes that cannot be cancelled,
-  and they take picks where they reach the stop.
-* With two paths of about equal strength the main tap can fall on the later
-  one. The earlier path then takes no part in the spill pass (section 4.5),
-  body k stays in header k+1, and its correlation reaches the second
-  estimate's picks.
+* A path earlier than lag -48 leaves sidelobes that are not cancelled, and
+  they are picked where they reach the stop.
+* Paths beyond the 20th pick keep one another's sidelobes, so a channel with
+  more paths than picks can leave false taps at the stop.
+* A tap of the first estimate that is wrong in value or placed by body k
+  (section 4.7) carries into the second estimate in proportion to the header
+  samples that the spill pass writes under it.
 
 4.5 Ranking and spill coefficients
 ----------------------------------
 
 tap_ranker lists the 32 strongest taps of each first estimate, after the
-sidelobe cancellation in PN595. The spill coefficients are taken relative to
-the main tap, so the main path's phase and gain drop out of the spill pass::
+sidelobe cancellation in PN595. In PN420 and PN945 the spill coefficients
+are taken relative to the main tap, so the main path's phase and gain drop
+out of the spill pass::
 
    mag(d) = |I(d)| + |Q(d)|                 for d < Dv
    rank 0..31 = the 32 largest mag(d), ties to the lower d
@@ -755,9 +768,10 @@ the main tap, so the main path's phase and gain drop out of the spill pass::
        u_im = Qi*I0 - Ii*Q0
        g_i  = sign(u) * floor(|u| * 2^14 / P0)   for each part, clamped to [-32767, 32767]
 
-Ranked taps with delta_i <= 0 take no part. If P0 of a branch is 0, that
-branch has no spill pass in that frame. The MAIN_TAP register of the branch
-shows d0.
+Ranked taps with delta_i <= 0 take no part. In PN595 the coefficients are the
+32 ranked taps as they stand, h(d_i) with its lag d_i, and every one takes
+part (section 4.7). If P0 of a branch is 0, that branch has no spill pass in
+that frame. The MAIN_TAP register of the branch shows d0.
 
 4.6 Tail rebuild and restoration
 --------------------------------
@@ -784,14 +798,14 @@ as the transform requires::
    x(hs_k + H + n) = y(n)
 
    S      = min(Dv - 2, d_last)
-   d_last = the largest lag picked by the first estimate's cancellation in PN595
-            (0 if none), and D - 1 in PN420 and PN945
+   d_last = the largest lag d >= 0 with a nonzero tap after the first estimate's
+            cancellation in PN595 (0 if none), and D - 1 in PN420 and PN945
 
 Body samples n = S+1..Dv-2 are left as received. Beyond the last path of the
 channel the body as received is already its cyclic convolution with the
 channel, and header k+1 less its own rebuilt signal is zero, so restoring
-these samples could only add the error of the estimate. A path that was not
-picked (section 4.4) leaves its part of headers k and k+1 in the body. d_last
+these samples could only add the error of the estimate. A path that was
+cleared (section 4.4) leaves its part of headers k and k+1 in the body. d_last
 is known when the cancellation ends, before the rebuild starts.
 
 Restoration uses the first estimate and reads header samples 0..Dv-2 whatever
@@ -800,8 +814,9 @@ S is, and it must read each header sample before the spill pass changes it.
 4.7 Spill pass
 --------------
 
-The spill pass subtracts the end of body k, seen through the ranked taps, from
-the start of header k+1, so that the second estimate sees a clean header::
+In PN420 and PN945 the spill pass subtracts the end of body k, seen through
+the ranked taps, from the start of header k+1, so that the second estimate
+sees a clean header::
 
    s(n) = (sum over ranked i with delta_i > n of
            g_i * x(hs_k + H + 3780 + n - delta_i)) >>> 14           n = 0..Dv-2
@@ -816,6 +831,25 @@ shorter). Within a block it runs tap by tap in rank order, with one MAC cycle
 per sample into 16 accumulators. A tap with delta_i <= 16b is skipped in block
 b. Block b is written back only after restoration has read header samples
 16b..16b+15. CONTROL.spill_enable at 0 skips the pass.
+
+The source of that formula is body k as received, which carries every path.
+With an echo of gain g it leaves g^2 times the spill in the header, the echo
+of the echo, and for g near 1 the header is no cleaner than before. PN595
+therefore writes header k+1's own signal, rebuilt from the ranked taps, over
+the samples that body k reaches, so that body k's part is replaced whatever
+the echoes' gains::
+
+   o(n) = (sum over ranked i with d_i <= n of
+           h(d_i) * 1024 * c_595[n - d_i]) >>> 14                 n = 0..d_last-1
+   x(hs_{k+1} + n) = sat14(o(n))
+
+The products and the sum are exact, as above, and d_last is that of section
+4.6. The pass runs in the same blocks, limited to n < d_last, with the MAC's
+second operand a chip of +-1024 in place of a body sample, so it reads no body
+sample. A tap with d_i > 16b + 15 is skipped in block b, and a sample n < d_i
+of a block gets nothing from tap i. Samples from d_last on are left as
+received, because body k does not reach them when the response holds every
+path.
 
 A timing correction of -1 at header k+1 gives hs_{k+1} = hs_k + H + 3779, so
 header k+1 sample 0 and body sample 3,779 are one buffer location. The pass
@@ -833,7 +867,8 @@ as received, which matters only in PN595, whose window starts at hs.
 -------------------
 
 The second estimate is the computation of section 4.4 on the cleaned header
-k+1, with a sidelobe cancellation of its own in PN595. The result overwrites
+k+1, with a sidelobe cancellation of its own in PN595. Its early lags read
+body k's last 48 samples as received. The result overwrites
 the branch's response memory, it is not ranked, and it is the response sent
 to the transform.
 
@@ -888,9 +923,9 @@ nothing else.
   second estimate A, second estimate B.
 * Sidelobe canceller (PN595 only): each branch cancels its first estimate,
   then its second estimate. A first cancellation ends with a ranking pass,
-  which also clears the taps that were not picked. A second cancellation
-  clears them in the apply pass of its 16th pick, or else in a clear pass
-  after its last pick.
+  which also writes the 0s of section 4.4. A second cancellation writes them
+  in the apply pass of its 20th pick, or else in a clear pass after its last
+  pick.
 * Restoration: A, then B.
 * Complex MAC: coefficients A and spill pass A, then coefficients B and spill
   pass B. Combining pre-empts the MAC at any time.
@@ -1020,8 +1055,8 @@ At 28 lanes the lane path with restoration B's writes in spill pass B gives
 PN420 frame, 67,200 cycles. At 32 lanes either path, with the writes of one
 restoration in each spill pass, gives 57,192 + 2 x 2,040 + 1,200 = 62,472.
 PN420 frames have 256 lags and 16 spill blocks, and their MAC path is 28,280
-cycles at 32 lanes. PN595 frames have the same spill bound, 16 x 31 x 16 +
-16 x 16 = 8,192 cycles, and the cancellation below.
+cycles at 32 lanes. PN595 frames run all 32 ranked taps over at most 16
+blocks, 16 x 32 x 16 + 16 x 16 = 8,448 cycles, and the cancellation below.
 
 The lane count changes only the lane work, as follows.
 
@@ -1054,37 +1089,39 @@ The lane count changes only the lane work, as follows.
      - 39,884
 
 The sidelobe canceller sets the PN595 frame. A context reads one tap every two
-cycles, so a pass issues its 256 reads over 512 cycles. The last tap of a pass
-reaches the best-tap registers five cycles after its read, the next pick is
-decided in the context's following cycle, and the next pass reads its first
-tap two cycles later. Every pass therefore takes 518 cycles, which is the cost
-of one pick. A cancellation with n picks makes a search pass and n apply
-passes, (n + 1) x 518 cycles. The ranking pass that ends a first cancellation
-hands the 256 taps to tap_ranker, a tap that was not picked as 0, and writes
-that 0 back to the tap. tap_ranker takes a tap in one cycle when it ranks
-below the 32nd and in six when it is inserted, so the pass takes at most
-256 x 6 = 1,536 cycles and 1,550 with its start and drain. The apply pass of a
-16th pick writes 0 to the taps that were not picked, so a second cancellation
-with 16 picks needs no further pass. With fewer picks it ends with a clear
-pass, which writes the same 0s in another 518 cycles. A first cancellation
-thus takes at most C1 = 10,356 cycles and a second one C2 = 17 x 518 = 8,806
-cycles, with 15 or 16 picks. A coefficient run of 31 ranks takes 1,163 cycles,
-and K = 1,200 is allowed for it.
+cycles, so a pass issues its 304 reads (lags -48..255) over 608 cycles. The
+last tap of a pass reaches the best-tap registers five cycles after its read,
+the next pick is decided in the context's following cycle, and the next pass
+reads its first tap two cycles later. Every pass therefore takes 614 cycles,
+which is the cost of one pick. A cancellation with n picks makes a search
+pass and n apply passes, (n + 1) x 614 cycles. The ranking pass that ends a
+first cancellation writes 0 to the early lags, hands the 256 taps of lags
+0..255 to tap_ranker, a cleared tap as 0, and writes that 0 back to the tap.
+tap_ranker takes a tap in one cycle when it ranks below the 32nd and in six
+when it is inserted, so the pass takes at most 48 x 2 + 256 x 6 = 1,632
+cycles and 1,646 with its start and drain. The apply pass of a 20th pick
+writes the 0s of section 4.4, so a second cancellation with 20 picks needs no
+further pass. With fewer picks it ends with a clear pass, which writes the
+same 0s in another 614 cycles. A first cancellation thus takes at most
+C1 = 21 x 614 + 1,646 = 14,540 cycles and a second one C2 = 21 x 614 =
+12,894 cycles, with 19 or 20 picks. A coefficient run takes at most 1,163
+cycles, and K = 1,200 is allowed for it.
 
 The PN595 frame is set by the MAC path. It runs from first estimate A through
 first cancellation A, coefficients A, spill pass A with the writes of
 restoration A and a full combining burst, coefficients B, spill pass B, and
 second estimate B with its cancellation::
 
-   E + C1 + K + (8,192 + 1,024 + 7,560) + K + 8,192 + E + C2
+   E + C1 + K + (8,448 + 1,024 + 7,560) + K + 8,448 + E + C2
 
 The 1,024 cycles are the hold of the at most 128 restoration writes of PN595.
-E is the estimate, 2,830 cycles at 28 lanes and 2,296 at 32. Ranking B ends
-by 2 E + C1, before spill pass A can end, so the cancellation of B never
-delays coefficients B, and moving the burst to spill pass B gives the same
-sum. With 200 cycles allowed for pipeline fill (an estimate adds 36), the
-worst PN595 frame is 52,190 + 200 = 52,390 cycles at 28 lanes, 14,810 cycles
-within the budget of 67,200, and 51,322 cycles at 32 lanes.
+E is the estimate of 304 lags, 11 rounds of 283 cycles (3,113) at 28 lanes
+and 10 rounds of 287 (2,870) at 32. Ranking B ends by 2 E + C1, before spill
+pass A can end, so the cancellation of B never delays coefficients B, and
+moving the burst to spill pass B gives the same sum. With 200 cycles allowed
+for pipeline fill (an estimate adds 36), the worst PN595 frame is
+61,540 + 200 = 61,740 cycles at 28 lanes, 5,460 cycles within the budget of
+67,200, and 61,254 cycles at 32 lanes.
 
 5.4 Measured figures
 --------------------
@@ -1255,7 +1292,8 @@ overwritten 16 s cycles after sample 0, so the reads that bind are those of
 the first body samples: restoration's, which end with the branch's rebuild,
 and the body send, which reads sample s 2 s cycles after its start. The spill
 pass reads only body samples 3,270 to 3,779, which are overwritten 52,320
-cycles after sample 0. The frame start is set by the later branch, so the
+cycles after sample 0, and the early lags of a PN595 estimate read only body
+samples 3,732 to 3,779. The frame start is set by the later branch, so the
 earlier branch loses as many samples of margin as its header k+1 leads.
 
 In PN420 and PN945 body B is sent after restoration B, which ends with
@@ -1288,10 +1326,10 @@ without doubt.
      - 2,099
    * - PN595
      - 61,072
-     - 24,506
-     - 2,285
+     - 28,973
+     - 2,006
      - 2,187
-     - 2,187
+     - 2,006
    * - PN945
      - 55,472
      - 40,074

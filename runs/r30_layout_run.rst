@@ -196,9 +196,14 @@ machine. The hand-off views and the abstract test were not run.
   0.032 ns (section 4), and six clock pins miss the slew limit by up to
   3.4 ps at the typical corner (section 2).
 
-- DRC was started on run r30 in a run of its own at 04:45 and had not ended
-  when this was written. Run r28's DRC, in a run of its own, passed in
-  14,959 s with the SRAM macros as black boxes and density not checked.
+- DRC ran on run r30 in a run of its own (``signoff run --only drc -j 2``
+  from run r30's clone, beside other runs) and passed in 23,449 s, 3 of 3
+  items and 0 violations, with the SRAM macros as black boxes and density not
+  checked::
+
+     PASS  drc          3 of 3 items passed, 23449 s
+             note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+             note: density was not checked
 - The ECO's fast and shift passes judge their hold buffers without
   parasitics on the new nets, as before.
 - The slow pass's driver buffers are placed beside the driver. A long wire

@@ -564,7 +564,7 @@ marked as not run.
      - 0.000 in the final table
      - 0.0313 at the fast corner after the ECO's fast and shift passes and at sign-off
      - 0
-     - 0 router violations after every ECO pass; DRC started apart, not ended when recorded
+     - 0 router violations after every ECO pass; DRC 0 (own run, 23,449 s, density not checked)
      - 1.41
      - r30_layout_run.rst
    * - t32

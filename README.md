@@ -54,7 +54,7 @@ floor RTL (commit 03137f8).
 | Electrical limits | none over | none over in either mode at any corner; **clock-pin slew 153.4 ps at the typical corner on six pins against 150 ps (pending)** (run r28: 134.8 ps) | run r30, `signoff run` |
 | Workload power, typical corner, functional mode | at most 87.0 mW | 85.3 mW, 39.6 mW of it in cells that drive a clock (run r27: 84.1 and 39.0 mW); run r30's power check passes, its figure not read when this was written | run r28, `signoff run` (power check) |
 | Static IR drop | 3% per rail | 0.09% (1.05 mV) at 85.3 mW on the workload | run r28, `signoff run` |
-| DRC and LVS | clean | LVS passes on run r30 (SRAM macros read as black boxes); DRC passes on run r28 (in a run of its own, 14,959 s, density not checked), and run r30's DRC had not ended when this was written | runs r30 and r28, `signoff run` and `signoff run --only drc` |
+| DRC and LVS | clean | LVS and DRC pass on run r30 (SRAM macros read as black boxes; DRC in a run of its own, 23,449 s, density not checked) | run r30, `signoff run` and `signoff run --only drc` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r28, `make own-scan-shift` |
 | Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs; 24 of 24 gate simulation items on run r28 | `signoff run --only design,bench` on commit 5242f1d; run r28 |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | run r31 function sign-off, commit 5572ae8 |

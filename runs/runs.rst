@@ -592,12 +592,12 @@ marked as not run.
    * - r32
      - 5572ae8, flow fbc9dad
      - 28
-     - detailed route started, ``make gds`` in a clean clone; not ended when recorded
-     - -0.044 at placement (2 endpoints); -0.118 at the global route (31 endpoints)
-     - -0.044 at placement; -1.211 at the global route
-     - 0.288 at the global route (slow)
+     - GDS, ``make gds`` in a clean clone; sign-off layout checks but DRC and LVS
+     - -0.044 at placement (2 endpoints); -0.118 at the global route (31 endpoints); 0.127 after the ECO's slow pass (its own figure), -0.340 once extracted and at sign-off (24 clock-gate enables)
+     - -0.044 at placement; -1.211 at the global route; -2.839 in the final table
+     - 0.288 at the global route (slow); 0.030 after the ECO's fast pass; 0.004 at sign-off
      - 0
-     - not run
+     - 0 router violations; DRC not run
      - 1.50 (53.42% utilization)
      - r32_layout_run.rst
 

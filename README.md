@@ -46,12 +46,12 @@ floor RTL (commit 03137f8).
 | clk_root setup, global route, slow corner | 0 | -0.061 ns (18 endpoints), no overflow; the ECO's slow pass read -0.566 ns on the detailed route, -0.043 ns after its 10 driver buffers and 0.121 ns after sizing, and 0.033 ns once its routes were extracted | runs r29 and r30 |
 | Setup at sign-off | 0 | 0.031 ns slow, 2.92 ns typical, 3.25 ns fast (func); shift 5.86, 6.82 and 7.37 ns | run r30, sign-off slack check |
 | Hold at sign-off | 0 | 0.155 ns slow, 0.085 ns typical, 0.031 ns fast (func); shift 0.220, 0.103 and 0.031 ns | run r30, sign-off slack check |
-| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.90 to 2.55 ns root, 2.02 to 2.57 ns half, 1.74 to 2.14 ns quarter | run r30, `make own-clocks-slow` |
-| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.44 ns root, 0.33 ns half, 0.21 ns quarter; crossings up to 0.50 ns but **clk_q to clk_h 0.632 ns (pending)**; fast: 0.20, 0.17 and 0.10 ns, crossings up to 0.26 ns | run r30, `make own-clocks-slow` and `own-clocks-fast` |
+| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.96 to 2.64 ns root, 1.98 to 2.56 ns half, 2.04 to 2.36 ns quarter | run r32, `make own-clocks-slow` |
+| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.47 ns root, 0.36 ns half, 0.09 ns quarter; crossings up to 0.44 ns (clk_q to clk_h 0.208 ns, 0.632 ns in run r30); fast corner not read on run r32 (run r30: 0.20, 0.17 and 0.10 ns, crossings up to 0.26 ns) | run r32, `make own-clocks-slow`; run r30, `own-clocks-fast` |
 | Clock pairs | setup and hold met for every pair | met for every pair at both corners; worst setup 0.031 ns (slow, clk_root to clk_root), worst hold 0.031 ns (fast, clk_root to clk_root) | run r30, `make own-pairs-slow` and `own-pairs-fast` |
 | Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations after every ECO pass, sign-off routing check passes | runs r29 and r30, `signoff run` |
 | Antennas | none | sign-off antenna check passes | run r30, `signoff run` |
-| Electrical limits | none over | none over in either mode at any corner; **clock-pin slew 153.4 ps at the typical corner on six pins against 150 ps (pending)** (run r28: 134.8 ps) | run r30, `signoff run` |
+| Electrical limits | none over | none over in either mode at any corner, clock-pin slew included (153.4 ps in run r30) | run r32, `signoff run --only electrical` |
 | Workload power, typical corner, functional mode | at most 87.0 mW | 85.3 mW, 39.6 mW of it in cells that drive a clock (run r27: 84.1 and 39.0 mW); run r30's power check passes, its figure not read when this was written | run r28, `signoff run` (power check) |
 | Static IR drop | 3% per rail | 0.09% (1.05 mV) at 85.3 mW on the workload | run r28, `signoff run` |
 | DRC and LVS | clean | LVS and DRC pass on run r30 (SRAM macros read as black boxes; DRC in a run of its own, 23,449 s, density not checked) | run r30, `signoff run` and `signoff run --only drc` |

@@ -69,6 +69,7 @@ module correlator_bank #(
   localparam int         TAPS_SHORT   = pn_tables_pkg::TAPS_SHORT;
   localparam int         TAPS_LONG    = pn_tables_pkg::TAPS_LONG;
   localparam int         LINEAR_CHIPS = pn_tables_pkg::LINEAR_CHIPS;
+  localparam int         EARLY_LAGS   = pn_tables_pkg::EARLY_LAGS;
 
   localparam int         GROUPS     = (LANES + 7) / 8;
   localparam logic [9:0] LANE_COUNT = 10'(LANES);
@@ -134,6 +135,7 @@ module correlator_bank #(
   end
 
   logic [9:0] tap_total;
+  logic [9:0] lag_total;
   logic [9:0] valid_taps;
   logic [9:0] pass_length;
   logic [9:0] round_last;
@@ -142,7 +144,10 @@ module correlator_bank #(
   logic [9:0] preload_low;
   logic [9:0] preload_high;
 
+  // A linear estimate also computes the early lags -48..-1, so its lanes
+  // see lag index e = d + 48 and its rounds cover 304 lags.
   assign tap_total = pass_long ? 10'(TAPS_LONG) : 10'(TAPS_SHORT);
+  assign lag_total = pass_linear ? 10'(TAPS_SHORT + EARLY_LAGS) : tap_total;
 
   always_comb begin
     if (pass_rebuild) begin
@@ -152,7 +157,7 @@ module correlator_bank #(
       preload_low  = 10'd1;
       preload_high = LANE_COUNT;
     end else if (pass_linear) begin
-      valid_taps   = 10'(LINEAR_CHIPS);
+      valid_taps   = lag_total;
       pass_length  = 10'(LINEAR_CHIPS) + LANE_COUNT - 10'd1;
       half_shift   = 1'b0;
       preload_low  = 10'd1023;
@@ -190,7 +195,7 @@ module correlator_bank #(
 
   assign estimate_step = busy && !pass_rebuild && !lanes_done && bc_valid;
   assign step          = pass_rebuild ? tap_pipe[2] : estimate_step;
-  assign last_round    = (round_base + LANE_COUNT >= tap_total);
+  assign last_round    = (round_base + LANE_COUNT >= lag_total);
 
   always_comb begin
     if (start)
@@ -397,7 +402,7 @@ module correlator_bank #(
   logic        result_zero;
   logic        rank_ready;
 
-  assign results_remaining = tap_total - capture_base;
+  assign results_remaining = lag_total - capture_base;
   assign capture_count     = (results_remaining > LANE_COUNT) ? 6'(LANES) : results_remaining[5:0];
   assign result_zero       = !pass_rebuild && (result_index >= valid_taps);
   assign out_take          = out_valid && (pass_rebuild ? res_ready : (!out_ranked || rank_ready));
@@ -441,6 +446,8 @@ module correlator_bank #(
     end
   end
 
+  // A linear estimate writes lag d = e - 48 at address d mod 512, which puts
+  // the early lags at 464 to 511 and leaves lags 0..255 where they were.
   logic out_clock;
 
   clock_gate u_out_gate (
@@ -456,7 +463,7 @@ module correlator_bank #(
       out_index  <= 10'd0;
     end else begin
       out_ranked <= pass_first && !pass_rebuild && !pass_linear && !result_zero;
-      out_index  <= result_index;
+      out_index  <= pass_linear ? result_index - 10'(EARLY_LAGS) : result_index;
     end
   end
 

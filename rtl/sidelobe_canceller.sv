@@ -32,11 +32,16 @@ module sidelobe_canceller (
   output logic [31:0]      rank_value
 );
 
-  localparam int         PICKS             = 16;
+  // Lags run from -48 to 255 as 9-bit two's complement, which is also the
+  // memory address, so the early lags sit at 464 to 511.
+  localparam int         PICKS             = 20;
   localparam int         FIRST_STOP_SHIFT  = 4;
   localparam int         SECOND_STOP_SHIFT = 5;
+  localparam int         EARLY_STOP_SHIFT  = 3;
   localparam int         SHIFT             = 8;
-  localparam logic [7:0] LAST_LAG          = 8'd255;
+  localparam int         QUEUE             = 3;
+  localparam logic [8:0] FIRST_LAG         = 9'(-pn_tables_pkg::EARLY_LAGS);
+  localparam logic [8:0] LAST_LAG          = 9'd255;
 
   localparam logic [1:0] PASS_SEARCH = 2'd0;
   localparam logic [1:0] PASS_APPLY  = 2'd1;
@@ -94,8 +99,8 @@ module sidelobe_canceller (
   logic                    s1_rank;
   logic                    s1_clear;
   logic                    s1_picked;
-  logic [7:0]              s1_lag;
-  logic [8:0]              s1_offset;
+  logic [8:0]              s1_lag;
+  logic [9:0]              s1_offset;
 
   logic                    s2_valid;
   logic                    s2_branch;
@@ -103,31 +108,38 @@ module sidelobe_canceller (
   logic                    s2_rank;
   logic                    s2_clear;
   logic                    s2_picked;
-  logic [7:0]              s2_lag;
+  logic [8:0]              s2_lag;
   logic signed [6:0]       s2_factor;
   logic [31:0]             s2_pick;
 
   logic                    s3_valid;
   logic                    s3_branch;
-  logic                    s3_write;
+  logic                    s3_apply;
+  logic                    s3_rank;
   logic                    s3_clear;
+  logic                    s3_picked;
   logic                    s3_candidate;
-  logic [7:0]              s3_lag;
+  logic [8:0]              s3_lag;
   logic signed [22:0]      s3_product_i;
   logic signed [22:0]      s3_product_q;
   logic [31:0]             s3_value;
+  logic                    s3_kept;
+  logic                    s3_drop;
 
   logic                    s4_valid;
   logic                    s4_branch;
   logic                    s4_write;
+  logic                    s4_rank;
+  logic                    s4_kept;
   logic                    s4_candidate;
-  logic [7:0]              s4_lag;
+  logic [8:0]              s4_lag;
   logic [31:0]             s4_value;
+  logic [16:0]             s4_magnitude;
 
   logic                    s5_write;
   logic                    s5_candidate;
   logic                    s5_branch;
-  logic [7:0]              s5_lag;
+  logic [8:0]              s5_lag;
   logic [31:0]             s5_value;
   logic [16:0]             s5_magnitude;
 
@@ -137,9 +149,12 @@ module sidelobe_canceller (
   logic [1:0]              issue_rank;
   logic [1:0]              issue_clear;
   logic [1:0]              issue_picked;
-  logic [1:0][7:0]         issue_lag;
-  logic [1:0][8:0]         issue_offset;
+  logic [1:0]              issue_push;
+  logic [1:0][8:0]         issue_lag;
+  logic [1:0][9:0]         issue_offset;
   logic [1:0][31:0]        pick_value;
+  logic [1:0][12:0]        stop_level;
+  logic [1:0][13:0]        early_level;
   logic [1:0]              ranking;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
@@ -156,7 +171,8 @@ module sidelobe_canceller (
       s3_valid     <= s2_valid;
       s4_valid     <= s3_valid;
       s5_write     <= s4_valid && s4_write;
-      s5_candidate <= s4_valid && s4_candidate;
+      s5_candidate <= s4_valid && s4_candidate &&
+                      (!s4_lag[8] || s4_magnitude >= {3'd0, early_level[s4_branch]});
     end
   end
 
@@ -186,8 +202,10 @@ module sidelobe_canceller (
   // Products, beside the registered read data
   always_ff @(posedge clk_root) begin
     s3_branch    <= s2_branch;
-    s3_write     <= s2_apply || (s2_clear && !s2_picked);
-    s3_clear     <= s2_clear && !s2_picked;
+    s3_apply     <= s2_apply;
+    s3_rank      <= s2_rank;
+    s3_clear     <= s2_clear;
+    s3_picked    <= s2_picked;
     s3_candidate <= !s2_clear && !s2_picked;
     s3_lag       <= s2_lag;
     s3_product_i <= s2_factor * $signed(s2_pick[15:0]);
@@ -195,33 +213,43 @@ module sidelobe_canceller (
     s3_value     <= mem_read_data[s2_branch];
   end
 
+  // A clear keeps the picks and every other tap at the stop, and never an
+  // early lag. The magnitude is taken beside the subtraction, not after it,
+  // because a clear pass cancels nothing.
+  assign s3_kept = !s3_lag[8] && (s3_picked ||
+                   ((s3_value != 32'd0) && (magnitude(s3_value) >= {4'd0, stop_level[s3_branch]})));
+  assign s3_drop = s3_clear && !s3_kept;
+
   // Cancelled or cleared tap
   always_ff @(posedge clk_root) begin
     s4_branch    <= s3_branch;
-    s4_write     <= s3_write;
+    s4_write     <= s3_apply || s3_drop;
+    s4_rank      <= s3_rank;
+    s4_kept      <= s3_kept;
     s4_candidate <= s3_candidate;
     s4_lag       <= s3_lag;
-    if (s3_clear)
+    if (s3_drop)
       s4_value <= 32'd0;
     else
       s4_value <= {cancel_part(s3_value[31:16], s3_product_q), cancel_part(s3_value[15:0], s3_product_i)};
   end
 
+  assign s4_magnitude = magnitude(s4_value);
+
   // Write-back and magnitude
   always_ff @(posedge clk_root) begin
-    s5_branch <= s4_branch;
-    s5_lag    <= s4_lag;
-    s5_value  <= s4_value;
+    s5_branch    <= s4_branch;
+    s5_lag       <= s4_lag;
+    s5_value     <= s4_value;
+    s5_magnitude <= s4_magnitude;
   end
-
-  assign s5_magnitude = magnitude(s5_value);
 
   // ---- Memory ports ----
 
   // A pick is read back from the memory at the decision, two cycles before
   // the next pass needs it, so no copy of the best tap's value is kept.
   logic [1:0]      fetch;
-  logic [1:0][7:0] fetch_lag;
+  logic [1:0][8:0] fetch_lag;
 
   for (genvar b = 0; b < 2; b++) begin : g_port
     logic write_here;
@@ -229,49 +257,49 @@ module sidelobe_canceller (
     assign write_here     = s5_write && (s5_branch == 1'(b));
     assign mem_enable[b]  = issue[b] || fetch[b] || write_here;
     assign mem_write[b]   = write_here;
-    assign mem_address[b] = write_here ? {1'b0, s5_lag} :
-                            fetch[b]   ? {1'b0, fetch_lag[b]} : {1'b0, issue_lag[b]};
+    assign mem_address[b] = write_here ? s5_lag : fetch[b] ? fetch_lag[b] : issue_lag[b];
   end
 
   assign mem_write_data = s5_value;
 
   // ---- Rank queue ----
 
-  // A rank pass reads only while the queue has room for every read in
-  // flight, so a stall of the ranker never loses a tap. Taps enter the
-  // queue straight from the read register, which keeps two entries enough
-  // for one read every two cycles.
+  // A rank pass reads a tap of lag 0 or later only while the queue has room
+  // for every such read in flight, so a stall of the ranker never loses a
+  // tap. Taps enter the queue as the clear leaves them, four cycles after
+  // their read, so three entries keep one read every two cycles.
   logic [1:0]  rank_credit;
   logic [1:0]  rank_count;
   logic        rank_push;
   logic        rank_pop;
-  logic        push_slot;
+  logic [1:0]  push_slot;
   logic [39:0] push_entry;
-  logic [39:0] rank_entry [2];
+  logic [39:0] rank_entry [QUEUE];
 
-  assign rank_push  = s2_valid && s2_rank;
+  assign rank_push  = s4_valid && s4_rank && !s4_lag[8];
   assign rank_pop   = rank_valid && rank_ready;
-  assign push_slot  = (rank_count == 2'd2) || (rank_count == 2'd1 && !rank_pop);
-  // An unpicked tap is ranked as the 0 that the pass writes back over it.
-  assign push_entry = {s2_lag, s2_picked ? mem_read_data[s2_branch] : 32'd0};
+  assign push_slot  = rank_count - {1'b0, rank_pop};
+  assign push_entry = {s4_lag[7:0], s4_value};
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       rank_credit <= 2'd0;
       rank_count  <= 2'd0;
     end else begin
-      rank_credit <= rank_credit + {1'b0, |(issue & issue_rank)} - {1'b0, rank_pop};
+      rank_credit <= rank_credit + {1'b0, |(issue & issue_push)} - {1'b0, rank_pop};
       rank_count  <= rank_count + {1'b0, rank_push} - {1'b0, rank_pop};
     end
   end
 
-  for (genvar k = 0; k < 2; k++) begin : g_queue
+  for (genvar k = 0; k < QUEUE; k++) begin : g_queue
+    localparam int NEXT = (k == QUEUE - 1) ? k : k + 1;
+
     logic entry_clock;
     logic shift_in;
     logic push_here;
 
-    assign shift_in  = (k == 0) && rank_pop;
-    assign push_here = rank_push && (push_slot == 1'(k));
+    assign shift_in  = (k != QUEUE - 1) && rank_pop;
+    assign push_here = rank_push && (push_slot == 2'(k));
 
     clock_gate u_entry_gate (
       .clk     (clk_root),
@@ -283,7 +311,7 @@ module sidelobe_canceller (
     logic [39:0] stored;
 
     always_ff @(posedge entry_clock) begin
-      stored <= push_here ? push_entry : rank_entry[1];
+      stored <= push_here ? push_entry : rank_entry[NEXT];
     end
 
     assign rank_entry[k] = stored;
@@ -307,15 +335,16 @@ module sidelobe_canceller (
     logic        first;
     logic [1:0]  state;
     logic [1:0]  pass;
-    logic [7:0]  address;
+    logic [8:0]  address;
     logic [1:0]  wait_slots;
     logic [4:0]  pick_count;
-    logic [7:0]  pick_lag;
+    logic [8:0]  pick_lag;
     logic [31:0] pick_word;
     logic [1:0]  pick_load;
     logic [12:0] stop;
+    logic [13:0] early_stop;
     logic [16:0] best_magnitude;
-    logic [7:0]  best_lag;
+    logic [8:0]  best_lag;
     logic        best_update;
     logic        searching;
     logic        go_on;
@@ -327,36 +356,37 @@ module sidelobe_canceller (
     logic        best_clock;
     logic        pick_clock;
     logic [PICKS-1:0]      picked_valid;
-    logic [PICKS-1:0][7:0] picked_lag;
+    logic [PICKS-1:0][8:0] picked_lag;
     logic [PICKS-1:0]      picked_hit;
 
     assign own_slot   = slot == 1'(b);
     assign begin_here = (state == STATE_IDLE) && start && (start_branch == 1'(b));
-    assign rank_room  = (pass != PASS_RANK) || (rank_credit != 2'd2);
+    assign rank_room  = (pass != PASS_RANK) || (rank_credit != 2'(QUEUE));
     assign issue[b]   = own_slot && (state == STATE_ISSUE) && rank_room;
 
     assign issue_apply[b]  = pass == PASS_APPLY;
     assign issue_rank[b]   = pass == PASS_RANK;
+    assign issue_push[b]   = (pass == PASS_RANK) && !address[8];
 
-    // Taps that are not picked are written as 0 by the ranking pass, by the
-    // apply pass of the 16th pick, or else by a clear pass after the last
-    // pick of a second estimate. A 16th pick thus costs no extra pass.
-    assign issue_clear[b]  = (pass == PASS_RANK) || (pass == PASS_CLEAR) ||
-                             ((pass == PASS_APPLY) && (pick_count == 5'(PICKS)));
+    // The clear after the last pick is the ranking pass of a first estimate
+    // and a pass of its own in a second estimate.
+    assign issue_clear[b]  = (pass == PASS_RANK) || (pass == PASS_CLEAR);
     assign issue_lag[b]    = address;
-    assign issue_offset[b] = {1'b0, address} - {1'b0, pick_lag};
+    assign issue_offset[b] = {address[8], address} - {pick_lag[8], pick_lag};
     assign pick_value[b]   = pick_word;
+    assign stop_level[b]   = stop;
+    assign early_level[b]  = early_stop;
     assign ranking[b]      = (pass == PASS_RANK) && (state != STATE_IDLE);
     assign fetch[b]        = take_pick;
     assign fetch_lag[b]    = best_lag;
 
     for (genvar k = 0; k < PICKS; k++) begin : g_pick
       logic       entry_clock;
-      logic [7:0] stored;
+      logic [8:0] stored;
 
       clock_gate u_entry_gate (
         .clk     (clk_root),
-        .enable  (take_pick && (pick_count[3:0] == 4'(k))),
+        .enable  (take_pick && (pick_count == 5'(k))),
         .scan_en (scan_en),
         .gclk    (entry_clock)
       );
@@ -373,7 +403,8 @@ module sidelobe_canceller (
 
     // The search pass only measures, and every apply pass finds the next
     // pick among the taps that it writes. Taps arrive in ascending lag
-    // order, so a tie keeps the lower lag.
+    // order, so a tie keeps the lower lag. An early lag below the early
+    // stop never reaches this compare.
     assign best_update = s5_candidate && (s5_branch == 1'(b)) && (s5_magnitude > best_magnitude);
     assign searching   = (pass == PASS_SEARCH) || (pass == PASS_APPLY);
     assign go_on       = (pick_count != 5'(PICKS)) && (best_magnitude != 17'd0) &&
@@ -389,12 +420,13 @@ module sidelobe_canceller (
         state        <= STATE_IDLE;
         pass         <= PASS_SEARCH;
         first        <= 1'b0;
-        address      <= 8'd0;
+        address      <= FIRST_LAG;
         wait_slots   <= 2'd0;
         pick_count   <= 5'd0;
-        pick_lag     <= 8'd0;
+        pick_lag     <= 9'd0;
         pick_load    <= 2'd0;
         stop         <= 13'd0;
+        early_stop   <= 14'd0;
         picked_valid <= '0;
         lag_held     <= 8'd0;
         finished     <= 1'b0;
@@ -408,8 +440,9 @@ module sidelobe_canceller (
               state        <= STATE_ISSUE;
               pass         <= PASS_SEARCH;
               first        <= start_first;
-              address      <= 8'd0;
+              address      <= FIRST_LAG;
               pick_count   <= 5'd0;
+              early_stop   <= 14'd0;
               picked_valid <= '0;
               if (start_first)
                 lag_held <= 8'd0;
@@ -418,7 +451,7 @@ module sidelobe_canceller (
 
           STATE_ISSUE: begin
             if (issue[b]) begin
-              address <= address + 8'd1;
+              address <= address + 9'd1;
               if (address == LAST_LAG) begin
                 state      <= STATE_DRAIN;
                 wait_slots <= 2'd2;
@@ -437,24 +470,21 @@ module sidelobe_canceller (
             end else if (take_pick) begin
               state      <= STATE_ISSUE;
               pass       <= PASS_APPLY;
-              address    <= 8'd0;
+              address    <= FIRST_LAG;
               pick_count <= pick_count + 5'd1;
               pick_lag   <= best_lag;
-              picked_valid[pick_count[3:0]] <= 1'b1;
-              if (pass == PASS_SEARCH)
-                stop <= first ? 13'(best_magnitude >> FIRST_STOP_SHIFT) : 13'(best_magnitude >> SECOND_STOP_SHIFT);
-              if (first && best_lag > lag_held)
-                lag_held <= best_lag;
+              picked_valid[pick_count] <= 1'b1;
+              if (pass == PASS_SEARCH) begin
+                stop       <= first ? 13'(best_magnitude >> FIRST_STOP_SHIFT) : 13'(best_magnitude >> SECOND_STOP_SHIFT);
+                early_stop <= 14'(best_magnitude >> EARLY_STOP_SHIFT);
+              end
             end else if (decide && searching) begin
               if (first) begin
                 state <= STATE_RANK_WAIT;
-              end else if (pick_count == 5'(PICKS)) begin
-                finished <= 1'b1;
-                state    <= STATE_IDLE;
               end else begin
                 state   <= STATE_ISSUE;
                 pass    <= PASS_CLEAR;
-                address <= 8'd0;
+                address <= FIRST_LAG;
               end
             end else if (decide && pass == PASS_CLEAR) begin
               finished <= 1'b1;
@@ -466,10 +496,15 @@ module sidelobe_canceller (
             if (rank_start[b]) begin
               state   <= STATE_ISSUE;
               pass    <= PASS_RANK;
-              address <= 8'd0;
+              address <= FIRST_LAG;
             end
           end
         endcase
+
+        // The last lag of 0 or later that a first estimate keeps. The
+        // ranking pass reads in ascending lag order, so the last one wins.
+        if (s4_valid && s4_rank && (s4_branch == 1'(b)) && !s4_lag[8] && s4_kept)
+          lag_held <= s4_lag[7:0];
       end
     end
 

@@ -42,9 +42,14 @@ package bight_sync_tb_pkg;
     return (mode == MODE_PN945) ? 512 : 256;
   endfunction
 
+  // Lags before 0 that a PN595 estimate also computes
+  function automatic int early_lags(input int mode);
+    return (mode == MODE_PN595) ? 48 : 0;
+  endfunction
+
   // Lane occupancy of one estimate at the given lane count
   function automatic int estimate_rounds(input int mode, input int lanes);
-    return (estimate_lags(mode) + lanes - 1) / lanes;
+    return (early_lags(mode) + estimate_lags(mode) + lanes - 1) / lanes;
   endfunction
 
   function automatic int estimate_cycles(input int mode, input int lanes);
@@ -57,7 +62,7 @@ package bight_sync_tb_pkg;
 
   // Lane occupancy of one tail rebuild, D cycles a round
   function automatic int rebuild_cycles(input int mode, input int lanes);
-    return estimate_rounds(mode, lanes) * estimate_lags(mode);
+    return ((estimate_lags(mode) + lanes - 1) / lanes) * estimate_lags(mode);
   endfunction
 
   // ---- PN sequences ----

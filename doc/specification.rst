@@ -924,8 +924,7 @@ nothing else.
 * Sidelobe canceller (PN595 only): each branch cancels its first estimate,
   then its second estimate. A first cancellation ends with a ranking pass,
   which also writes the 0s of section 4.4. A second cancellation writes them
-  in the apply pass of its 20th pick, or else in a clear pass after its last
-  pick.
+  in a clear pass after its last pick.
 * Restoration: A, then B.
 * Complex MAC: coefficients A and spill pass A, then coefficients B and spill
   pass B. Combining pre-empts the MAC at any time.
@@ -1099,12 +1098,11 @@ first cancellation writes 0 to the early lags, hands the 256 taps of lags
 0..255 to tap_ranker, a cleared tap as 0, and writes that 0 back to the tap.
 tap_ranker takes a tap in one cycle when it ranks below the 32nd and in six
 when it is inserted, so the pass takes at most 48 x 2 + 256 x 6 = 1,632
-cycles and 1,646 with its start and drain. The apply pass of a 20th pick
-writes the 0s of section 4.4, so a second cancellation with 20 picks needs no
-further pass. With fewer picks it ends with a clear pass, which writes the
-same 0s in another 614 cycles. A first cancellation thus takes at most
-C1 = 21 x 614 + 1,646 = 14,540 cycles and a second one C2 = 21 x 614 =
-12,894 cycles, with 19 or 20 picks. A coefficient run takes at most 1,163
+cycles and 1,646 with its start and drain. A second cancellation ends with a
+clear pass, which writes the same 0s in another 614 cycles, because the keep
+rule of section 4.4 reads each tap's final value. A first cancellation thus
+takes at most C1 = 21 x 614 + 1,646 = 14,540 cycles and a second one
+C2 = 22 x 614 = 13,508 cycles, both with 20 picks. A coefficient run takes at most 1,163
 cycles, and K = 1,200 is allowed for it.
 
 The PN595 frame is set by the MAC path. It runs from first estimate A through
@@ -1120,8 +1118,8 @@ and 10 rounds of 287 (2,870) at 32. Ranking B ends by 2 E + C1, before spill
 pass A can end, so the cancellation of B never delays coefficients B, and
 moving the burst to spill pass B gives the same sum. With 200 cycles allowed
 for pipeline fill (an estimate adds 36), the worst PN595 frame is
-61,540 + 200 = 61,740 cycles at 28 lanes, 5,460 cycles within the budget of
-67,200, and 61,254 cycles at 32 lanes.
+62,154 + 200 = 62,354 cycles at 28 lanes, 4,846 cycles within the budget of
+67,200, and 61,868 cycles at 32 lanes.
 
 5.4 Measured figures
 --------------------

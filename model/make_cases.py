@@ -45,6 +45,7 @@ class CaseSpec:
     end_header: int = None
     truth: bool = False
     bodies: bool = False
+    lock_delay: int = 0
 
 
 @dataclass
@@ -97,6 +98,32 @@ def sidelobe_channels(rng):
             Channel(np.array([0, 45]), np.array([1.0 + 0j, 0.25 * echo_phase]))]
 
 
+# A main path of gain 1 and echoes of one magnitude, echo i turned by 67 i degrees
+def echo_train(delays, magnitude):
+    turns = np.deg2rad((67 * np.arange(len(delays))) % 360)
+    return Channel(np.concatenate([[0], delays]), np.concatenate([[1.0 + 0j], magnitude * np.exp(1j * turns)]))
+
+
+# Sixteen close echoes on branch A and twenty spread ones on branch B, more paths than 16 picks take
+def dense_channels(rng):
+    return [echo_train(np.arange(3, 34, 2), 0.12), echo_train(np.arange(5, 234, 12), 0.15)]
+
+
+# Two paths of equal strength per branch. On branch B the earlier path is turned by 45 degrees, so
+# the main tap falls on the later one.
+def strong_channels(rng):
+    turn = np.exp(1j * np.pi / 4)
+    return [Channel(np.array([0, 200]), np.array([1.0 + 0j, turn])),
+            Channel(np.array([0, 120]), np.array([turn, 1.0 + 0j]))]
+
+
+# A weaker path ahead of the main one. The search locks on the main path, so the weaker one lies
+# before the estimate's lag 0.
+def early_channels(rng):
+    return [Channel(np.array([0, 20]), np.array([0.5 + 0j, 1.0 + 0j])),
+            Channel(np.array([0, 40]), np.array([0.3 + 0j, 1.0 + 0j]))]
+
+
 # ---- Carriers ----
 
 def random_carriers(rng, count):
@@ -147,7 +174,8 @@ def build_case(spec):
     rng = np.random.default_rng(spec.seed)
     channels = spec.channels(rng)
     channels[1].delays = channels[1].delays + spec.delay_b
-    tail = spec.burst_offset + 8
+    # A lock on a later path moves the frame start by its delay, so the tail grows with it
+    tail = spec.burst_offset + 8 + spec.lock_delay
     transmission = transmit(spec.mode, rng, spec.lead, spec.frames, tail, spec.slip_frame, spec.header_gain)
     start_phase = rng.uniform(0, 2 * np.pi)
     if spec.start_phase is not None:
@@ -208,6 +236,15 @@ CASES = (
     CaseSpec(name="pn595_sidelobes", mode=PN595, seed=53, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
              carrier_count=0, channels=sidelobe_channels, start_phase=0.0, header_gain=1 + 1j,
              truth=True, bodies=True),
+    CaseSpec(name="pn595_dense", mode=PN595, seed=59, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=dense_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True),
+    CaseSpec(name="pn595_strong", mode=PN595, seed=61, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=strong_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True),
+    CaseSpec(name="pn595_early", mode=PN595, seed=67, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=early_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True, lock_delay=40),
     CaseSpec(name="pn945_search", mode=PN945, seed=37, cfo_hz=400.0, noise=24.0, lead=0, burst_offset=0,
              carrier_count=0, channels=modest_channels, frames=3, header_gain=1 + 1j, skip=600, end_header=2,
              slip_frame=0, slip_b=-1, truth=True),

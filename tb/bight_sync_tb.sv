@@ -1652,8 +1652,14 @@ module bight_sync_tb;
   localparam real PATH_RESOLVED    = 0.1;
   localparam real PATH_TOLERANCE   = 0.05;
 
-  // Restored body against the body as received, pn595_sidelobes phase of the pn595 run
+  // Restored body against the body as received, in the PN595 phases whose paths all lie within
+  // the valid lags
   localparam real SIDELOBE_BODY_GAIN_DB = 10.0;
+
+  // The body sent must show a header start on a path of at least this share of the strongest
+  // path's amplitude, since the search peaks on the strongest path of every case channel
+  localparam real LOCK_PATH        = 0.9;
+  localparam int  FALSE_TAP_REPORT = 8;
 
   // 200 Hz in units of 2^-20 turn per sample
   localparam int  CFO_TOLERANCE    = 28;
@@ -1673,6 +1679,9 @@ module bight_sync_tb;
   int truth_body_count   = 0;
   int truth_path_count [0:1];
   int truth_header [0:TRUTH_HEADERS-1];
+
+  // Header start that the block used on each branch, in samples after the transmitted one
+  int header_offset [0:1];
 
   int          truth_cfo_count = 0;
   logic [15:0] truth_cfo_value [0:EVENT_DEPTH-1];
@@ -1715,6 +1724,7 @@ module bight_sync_tb;
     end
     for (int j = 0; j < truth_header_count; j++)
       truth_header[j] = $signed(truth_words[TRUTH_WORDS + j]);
+    header_offset = '{0, 0};
 
     read_case_file(folder, "input.hex", sample_count, present);
     if (present && sample_count > 0)
@@ -1743,6 +1753,49 @@ module bight_sync_tb;
 
   function automatic logic [47:0] truth_path(input int branch, input int p);
     return branch ? truth_path_b[p] : truth_path_a[p];
+  endfunction
+
+  // Path amplitude in the response's units, 8192 (1 + j) per unit gain
+  function automatic real path_magnitude(input int branch, input int p);
+    real gain_i;
+    real gain_q;
+    gain_i = real'($signed(truth_path(branch, p)[31:16])) / CHANNEL_SCALE;
+    gain_q = real'($signed(truth_path(branch, p)[15:0])) / CHANNEL_SCALE;
+    return RESPONSE_SCALE * $sqrt(2.0 * (gain_i * gain_i + gain_q * gain_q));
+  endfunction
+
+  function automatic real strongest_path(input int branch);
+    real strongest;
+    strongest = 0.0;
+    for (int p = 0; p < truth_path_count[branch]; p++)
+      if (path_magnitude(branch, p) > strongest)
+        strongest = path_magnitude(branch, p);
+    return strongest;
+  endfunction
+
+  // Start of transmitted header j as the block's search takes it on the branch
+  function automatic int received_header(input int branch, input int j);
+    return truth_header[j] + header_offset[branch];
+  endfunction
+
+  // Lag of a path in the branch's estimate, and whether a lag is one of the valid lags 0 to Dv-1
+  function automatic int path_lag(input int branch, input int p);
+    return int'(truth_path(branch, p)[47:32]) - header_offset[branch];
+  endfunction
+
+  function automatic bit lag_valid(input int lag);
+    int valid;
+    valid = (truth_mode == MODE_PN595) ? estimate_lags(truth_mode) : estimate_lags(truth_mode) - 1;
+    return lag >= 0 && lag < valid;
+  endfunction
+
+  function automatic int paths_outside(input int branch);
+    int count;
+    count = 0;
+    for (int p = 0; p < truth_path_count[branch]; p++)
+      if (!lag_valid(path_lag(branch, p)))
+        count++;
+    return count;
   endfunction
 
   // An echo at lag 254 on branch B puts a ranked tap next to lag 255, the last result of a lane
@@ -1794,13 +1847,13 @@ module bight_sync_tb;
     return 10.0 * $log10(signal / error);
   endfunction
 
-  // Last transmitted header whose last sample was captured before the given time
-  function automatic int header_before(input real time_ns);
+  // Last transmitted header whose last sample on the branch was captured before the given time
+  function automatic int header_before(input real time_ns, input int branch);
     int last;
     int header;
     header = -1;
     for (int j = 0; j < truth_header_count; j++) begin
-      last = truth_header[j] + header_length(truth_mode) - 1;
+      last = received_header(branch, j) + header_length(truth_mode) - 1;
       if (last >= 0 && last < samples_captured && sample_time[last] < time_ns)
         header = j;
     end
@@ -1821,13 +1874,13 @@ module bight_sync_tb;
     for (int k = 0; k < truth_cfo_count; k++) begin
       nearest = -1;
       for (int j = 0; j < truth_header_count; j++) begin
-        last = truth_header[j] + header_length(truth_mode) - 1;
+        last = received_header(0, j) + header_length(truth_mode) - 1;
         if (last >= 0 && last < samples_captured && sample_edge[last] < truth_cfo_edge[k])
           nearest = j;
       end
       cycles = -1;
       if (nearest >= 0)
-        cycles = int'(truth_cfo_edge[k] - sample_edge[truth_header[nearest] + header_length(truth_mode) - 1]);
+        cycles = int'(truth_cfo_edge[k] - sample_edge[received_header(0, nearest) + header_length(truth_mode) - 1]);
       error = int'(signed16(longint'(truth_cfo_value[k]))) - truth_cfo;
       $display("%s: CFO correction %0d is %0d, offset %0d, %0d clk_q_out cycles after transmitted header %0d",
                step, k, error + truth_cfo, truth_cfo, cycles, nearest);
@@ -1840,13 +1893,16 @@ module bight_sync_tb;
     end
   endtask
 
-  // Body sent against the transmitted body through the branch's channel (a cyclic convolution),
-  // and against the body as received
+  // Body sent against the transmitted body through the branch's channel (a cyclic convolution
+  // over the paths' lags), and against the body as received. A path outside the valid lags takes
+  // no part in restoration and leaves its part of both headers in the body (section 4.6), so
+  // with such a path the body need not come closer than the body as received.
   task automatic check_truth_body(input string step, input int first, input int header, input real gain_db);
     int branch;
     int body;
     int received;
-    int delay;
+    int lag;
+    int outside;
     longint sample_i;
     longint sample_q;
     real gain_i;
@@ -1873,12 +1929,12 @@ module bight_sync_tb;
       body_q[n] = 0.0;
     end
     for (int p = 0; p < truth_path_count[branch]; p++) begin
-      delay  = truth_path(branch, p)[47:32];
+      lag    = path_lag(branch, p);
       gain_i = real'($signed(truth_path(branch, p)[31:16])) / CHANNEL_SCALE;
       gain_q = real'($signed(truth_path(branch, p)[15:0])) / CHANNEL_SCALE;
       for (int n = 0; n < BODY_LENGTH; n++) begin
-        sample_i = longint'($signed(truth_bodies[body * BODY_LENGTH + (n - delay + BODY_LENGTH) % BODY_LENGTH][31:16]));
-        sample_q = longint'($signed(truth_bodies[body * BODY_LENGTH + (n - delay + BODY_LENGTH) % BODY_LENGTH][15:0]));
+        sample_i = longint'($signed(truth_bodies[body * BODY_LENGTH + (n - lag + BODY_LENGTH) % BODY_LENGTH][31:16]));
+        sample_q = longint'($signed(truth_bodies[body * BODY_LENGTH + (n - lag + BODY_LENGTH) % BODY_LENGTH][15:0]));
         body_i[n] += gain_i * sample_i - gain_q * sample_q;
         body_q[n] += gain_i * sample_q + gain_q * sample_i;
       end
@@ -1890,7 +1946,7 @@ module bight_sync_tb;
     for (int n = 0; n < BODY_LENGTH; n++) begin
       sent_i   = real'($signed(sent_value[first + n][31:16]));
       sent_q   = real'($signed(sent_value[first + n][15:0]));
-      received = truth_header[body] + header_length(truth_mode) + n;
+      received = received_header(branch, body) + header_length(truth_mode) + n;
       sample_i = longint'($signed(branch ? stimulus[received][23:12] : stimulus[received][47:36]));
       sample_q = longint'($signed(branch ? stimulus[received][11:0] : stimulus[received][35:24]));
       signal         += body_i[n] * body_i[n] + body_q[n] * body_q[n];
@@ -1899,34 +1955,46 @@ module bight_sync_tb;
     end
     sent_db     = power_db(signal, error_sent);
     received_db = power_db(signal, error_received);
-    $display("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through %0d paths, received %0.1f dB, gain %0.1f dB",
-             step, branch ? "B" : "A", body, sent_db, truth_path_count[branch], received_db, sent_db - received_db);
+    outside     = paths_outside(branch);
+    $display("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through %0d paths (%0d outside the valid lags), received %0.1f dB, gain %0.1f dB",
+             step, branch ? "B" : "A", body, sent_db, truth_path_count[branch], outside, received_db,
+             sent_db - received_db);
     if (sent_db < SEND_LIMIT_DB)
       mismatch($sformatf("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through the channel, limit %0.0f dB",
                          step, branch ? "B" : "A", body, sent_db, SEND_LIMIT_DB));
-    if (truth_path_count[branch] > 1 && gain_db > 0.0 && sent_db - received_db < gain_db)
+    if (truth_path_count[branch] == 1 || outside > 0)
+      return;
+    if (gain_db > 0.0 && sent_db - received_db < gain_db)
       mismatch($sformatf("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through the channel, %0.1f dB closer than the body as received, limit %0.0f dB",
                          step, branch ? "B" : "A", body, sent_db, sent_db - received_db, gain_db));
-    else if (truth_path_count[branch] > 1 && error_sent >= error_received)
+    else if (error_sent >= error_received)
       mismatch($sformatf("%s: body %s of transmitted frame %0d is %0.1f dB from the transmitted body through the channel, no closer than the body as received (%0.1f dB)",
                          step, branch ? "B" : "A", body, sent_db, received_db));
   endtask
 
-  // Response sent against the channel at 8192 (1 + j) per unit gain, every path at its lag
-  task automatic check_truth_response(input string step, input int first, input int header);
+  // Response sent against the channel at 8192 (1 + j) per unit gain, every path at its lag from
+  // the header start that the block used. Only the valid lags are judged, so a path before lag 0
+  // is left out. With only_path_lags every tap at a lag without a path must be 0.
+  task automatic check_truth_response(input string step, input int first, input int header, input bit only_path_lags);
     int branch;
-    int delay;
+    int lag;
+    int lags;
+    int judged;
+    int resolvable;
+    int missing;
+    int false_taps;
+    string false_lags;
     real gain_i;
     real gain_q;
     real channel_i [0:511];
     real channel_q [0:511];
+    bit  path_at   [0:511];
     real sent_i;
     real sent_q;
     real signal;
     real error;
     real sent_db;
     real main_magnitude;
-    real path_magnitude;
     real path_error;
 
     branch = sent_value[first][33];
@@ -1935,61 +2003,143 @@ module bight_sync_tb;
                          step, branch ? "B" : "A", header));
       return;
     end
-    for (int d = 0; d < estimate_lags(truth_mode); d++) begin
+    lags = estimate_lags(truth_mode);
+    for (int d = 0; d < lags; d++) begin
       channel_i[d] = 0.0;
       channel_q[d] = 0.0;
+      path_at[d]   = 1'b0;
     end
-    main_magnitude = 0.0;
+    judged = 0;
     for (int p = 0; p < truth_path_count[branch]; p++) begin
-      delay  = truth_path(branch, p)[47:32];
+      lag = path_lag(branch, p);
+      if (!lag_valid(lag))
+        continue;
       gain_i = real'($signed(truth_path(branch, p)[31:16])) / CHANNEL_SCALE;
       gain_q = real'($signed(truth_path(branch, p)[15:0])) / CHANNEL_SCALE;
-      channel_i[delay] += RESPONSE_SCALE * (gain_i - gain_q);
-      channel_q[delay] += RESPONSE_SCALE * (gain_i + gain_q);
-      path_magnitude = RESPONSE_SCALE * $sqrt(2.0 * (gain_i * gain_i + gain_q * gain_q));
-      if (path_magnitude > main_magnitude)
-        main_magnitude = path_magnitude;
+      channel_i[lag] += RESPONSE_SCALE * (gain_i - gain_q);
+      channel_q[lag] += RESPONSE_SCALE * (gain_i + gain_q);
+      path_at[lag] = 1'b1;
+      judged++;
     end
+    main_magnitude = strongest_path(branch);
 
-    signal = 0.0;
-    error  = 0.0;
-    for (int d = 0; d < estimate_lags(truth_mode); d++) begin
+    signal     = 0.0;
+    error      = 0.0;
+    false_taps = 0;
+    false_lags = "";
+    for (int d = 0; d < lags; d++) begin
       sent_i  = real'($signed(sent_value[first + d][31:16]));
       sent_q  = real'($signed(sent_value[first + d][15:0]));
       signal += channel_i[d] * channel_i[d] + channel_q[d] * channel_q[d];
       error  += (sent_i - channel_i[d]) ** 2 + (sent_q - channel_q[d]) ** 2;
+      if (!path_at[d] && sent_value[first + d][31:0] != 32'd0) begin
+        false_taps++;
+        if (false_taps == 1)
+          false_lags = ", at lags";
+        if (false_taps <= FALSE_TAP_REPORT)
+          false_lags = {false_lags, $sformatf(" %0d", d)};
+      end
     end
     sent_db = power_db(signal, error);
-    $display("%s: response %s after transmitted header %0d is %0.1f dB from the channel of %0d paths",
-             step, branch ? "B" : "A", header, sent_db, truth_path_count[branch]);
+    $display("%s: response %s after transmitted header %0d is %0.1f dB from the channel of %0d paths, %0d of them in the valid lags from a header start %0d samples after the transmitted one",
+             step, branch ? "B" : "A", header, sent_db, truth_path_count[branch], judged, header_offset[branch]);
     if (sent_db < SEND_LIMIT_DB)
       mismatch($sformatf("%s: response %s after transmitted header %0d is %0.1f dB from the channel, limit %0.0f dB",
                          step, branch ? "B" : "A", header, sent_db, SEND_LIMIT_DB));
 
     // Resolved paths
+    resolvable = 0;
+    missing    = 0;
     for (int p = 0; p < truth_path_count[branch]; p++) begin
-      delay  = truth_path(branch, p)[47:32];
-      gain_i = real'($signed(truth_path(branch, p)[31:16])) / CHANNEL_SCALE;
-      gain_q = real'($signed(truth_path(branch, p)[15:0])) / CHANNEL_SCALE;
-      path_magnitude = RESPONSE_SCALE * $sqrt(2.0 * (gain_i * gain_i + gain_q * gain_q));
-      if (path_magnitude < PATH_RESOLVED * main_magnitude)
+      lag = path_lag(branch, p);
+      if (!lag_valid(lag) || path_magnitude(branch, p) < PATH_RESOLVED * main_magnitude)
         continue;
-      sent_i     = real'($signed(sent_value[first + delay][31:16]));
-      sent_q     = real'($signed(sent_value[first + delay][15:0]));
-      path_error = $sqrt((sent_i - channel_i[delay]) ** 2 + (sent_q - channel_q[delay]) ** 2) / main_magnitude;
+      resolvable++;
+      sent_i     = real'($signed(sent_value[first + lag][31:16]));
+      sent_q     = real'($signed(sent_value[first + lag][15:0]));
+      path_error = $sqrt((sent_i - channel_i[lag]) ** 2 + (sent_q - channel_q[lag]) ** 2) / main_magnitude;
       $display("%s: response %s h(%0d) = (%0d, %0d) against (%0.0f, %0.0f), off by %0.4f of the main tap (%0.1f dB)",
-               step, branch ? "B" : "A", delay, $signed(sent_value[first + delay][31:16]),
-               $signed(sent_value[first + delay][15:0]), channel_i[delay], channel_q[delay], path_error,
+               step, branch ? "B" : "A", lag, $signed(sent_value[first + lag][31:16]),
+               $signed(sent_value[first + lag][15:0]), channel_i[lag], channel_q[lag], path_error,
                power_db(1.0, path_error * path_error));
-      if (path_error > PATH_TOLERANCE)
+      if (path_error > PATH_TOLERANCE) begin
+        missing++;
         mismatch($sformatf("%s: response %s h(%0d) = (%0d, %0d) is %0.4f of the main tap from the path (%0.0f, %0.0f), limit %0.2f",
-                           step, branch ? "B" : "A", delay, $signed(sent_value[first + delay][31:16]),
-                           $signed(sent_value[first + delay][15:0]), path_error, channel_i[delay], channel_q[delay],
+                           step, branch ? "B" : "A", lag, $signed(sent_value[first + lag][31:16]),
+                           $signed(sent_value[first + lag][15:0]), path_error, channel_i[lag], channel_q[lag],
                            PATH_TOLERANCE));
+      end
+    end
+
+    // Taps at lags without a path
+    $display("%s: response %s has %0d of %0d resolvable paths missing and %0d nonzero taps at lags without a path%s",
+             step, branch ? "B" : "A", missing, resolvable, false_taps, false_lags);
+    if (only_path_lags && false_taps > 0)
+      mismatch($sformatf("%s: response %s after transmitted header %0d has %0d nonzero taps at lags without a path%s",
+                         step, branch ? "B" : "A", header, false_taps, false_lags));
+  endtask
+
+  // Body samples from Dv-1 on are sent as received (section 4.6), so the first body of each branch
+  // shows the header start that the block used. It must be that of a transmitted header on one of
+  // the branch's paths, and the path must be about as strong as the strongest.
+  task automatic find_header_offsets(input string step);
+    int first;
+    int base;
+    int delay;
+    int path;
+    int header;
+    bit same;
+
+    for (int branch = 0; branch < 2; branch++) begin
+      first = -1;
+      for (int k = 0; k < sent_count && first < 0; k++)
+        if (sent_value[k][32] && sent_value[k][34:33] == branch && block_end(k) - k == BODY_LENGTH)
+          first = k;
+      if (first < 0) begin
+        mismatch($sformatf("%s: no complete body %s, so its header start is not known", step, branch ? "B" : "A"));
+        continue;
+      end
+
+      // Transmitted header and path whose received samples the body repeats
+      path   = -1;
+      header = -1;
+      for (int j = 0; j < truth_header_count && path < 0; j++)
+        for (int p = 0; p < truth_path_count[branch] && path < 0; p++) begin
+          delay = truth_path(branch, p)[47:32];
+          base  = truth_header[j] + delay + header_length(truth_mode);
+          if (base < 0 || base + BODY_LENGTH > samples_captured)
+            continue;
+          same = 1'b1;
+          for (int n = estimate_lags(truth_mode) - 1; n < BODY_LENGTH && same; n++)
+            if (branch)
+              same = int'($signed(sent_value[first + n][31:16])) == int'($signed(stimulus[base + n][23:12])) &&
+                     int'($signed(sent_value[first + n][15:0])) == int'($signed(stimulus[base + n][11:0]));
+            else
+              same = int'($signed(sent_value[first + n][31:16])) == int'($signed(stimulus[base + n][47:36])) &&
+                     int'($signed(sent_value[first + n][15:0])) == int'($signed(stimulus[base + n][35:24]));
+          if (same) begin
+            path   = p;
+            header = j;
+            header_offset[branch] = delay;
+          end
+        end
+
+      if (path < 0) begin
+        mismatch($sformatf("%s: body %s at fft_out value %0d does not repeat the samples received after any transmitted header on any of the branch's paths",
+                           step, branch ? "B" : "A", first));
+        continue;
+      end
+      $display("%s: body %s follows transmitted header %0d on path %0d, a header start %0d samples after the transmitted one, at %0.2f of the strongest path",
+               step, branch ? "B" : "A", header, path, header_offset[branch],
+               path_magnitude(branch, path) / strongest_path(branch));
+      if (path_magnitude(branch, path) < LOCK_PATH * strongest_path(branch))
+        mismatch($sformatf("%s: body %s follows transmitted header %0d on path %0d, which is %0.2f of the strongest path, limit %0.2f",
+                           step, branch ? "B" : "A", header, path, path_magnitude(branch, path) / strongest_path(branch),
+                           LOCK_PATH));
     end
   endtask
 
-  task automatic check_truth_blocks(input string step, input real body_gain_db);
+  task automatic check_truth_blocks(input string step, input real body_gain_db, input bit only_path_lags);
     int kind;
     int last;
     int length;
@@ -2004,7 +2154,7 @@ module bight_sync_tb;
         continue;
       kind   = sent_value[k][34:33];
       length = (kind < 2) ? BODY_LENGTH : estimate_lags(truth_mode);
-      header = header_before(sent_time[k]);
+      header = header_before(sent_time[k], kind % 2);
       if (last - k != length) begin
         mismatch($sformatf("%s: block of kind %0d at fft_out value %0d has %0d values, expected %0d",
                            step, kind, k, last - k, length));
@@ -2013,7 +2163,7 @@ module bight_sync_tb;
       if (kind < 2)
         check_truth_body(step, k, header, body_gain_db);
       else
-        check_truth_response(step, k, header);
+        check_truth_response(step, k, header, only_path_lags);
       frame_blocks = (kind == frame_blocks) ? frame_blocks + 1 : 0;
       if (frame_blocks == 4) begin
         complete++;
@@ -2052,15 +2202,16 @@ module bight_sync_tb;
     end
   endtask
 
-  // A branch locks at most two samples after the true peak of a transmitted header. The headers
-  // are those of branch A, whose peaks can lie a few samples from those of branch B.
+  // A branch locks at most two samples after the true peak of a transmitted header, on the path
+  // whose header start its bodies show. Without bodies the headers are those of branch A, whose
+  // peaks can lie a few samples from those of branch B.
   task automatic check_truth_locks(input string step);
     int peak;
     int header;
     for (int branch = 0; branch < 2; branch++) begin
       header = -1;
       for (int j = 0; j < truth_header_count; j++) begin
-        peak = truth_header[j] + 254 + core_start(truth_mode);
+        peak = received_header(branch, j) + 254 + core_start(truth_mode);
         if (peak + LOCK_SPREAD >= truth_lock_low[branch] && peak - LOCK_SPREAD <= truth_lock_high[branch])
           header = j;
       end
@@ -2076,8 +2227,10 @@ module bight_sync_tb;
 
   // Case traffic from a core reset, checked against the transmitted frames. Timing corrections
   // must all be 0, and no carrier is sent. A body of several paths must come closer to the
-  // channel's body than the body as received, by body_gain_db where that is given.
-  task automatic run_truth_phase(input string name, input bit late_echo = 1'b0, input real body_gain_db = 0.0);
+  // channel's body than the body as received, by body_gain_db where that is given. With
+  // only_path_lags a response may hold no tap at a lag without a path.
+  task automatic run_truth_phase(input string name, input bit late_echo = 1'b0, input real body_gain_db = 0.0,
+                                 input bit only_path_lags = 1'b0);
     int cycles;
     int limit;
     string step;
@@ -2122,10 +2275,12 @@ module bight_sync_tb;
       end
     join
 
+    if (truth_body_count > 0)
+      find_header_offsets(step);
     check_truth_locks(step);
     check_truth_cfo(step);
     if (truth_body_count > 0)
-      check_truth_blocks(step, body_gain_db);
+      check_truth_blocks(step, body_gain_db, only_path_lags);
     wait_ring(SNAPSHOT_CYCLES + 4);
     expect_register_bits(REG_STATUS, 16'h01BF, 16'(3 | (truth_mode << 2) | (truth_mode << 4)), step);
     if (!fe_lock_now || fe_mode_now != truth_mode[1:0])
@@ -2875,8 +3030,13 @@ module bight_sync_tb;
         run_case("pn595", 1'b0);
         run_truth_phase("pn595_paths", 1'b1);
         run_truth_phase("pn595_sidelobes", 1'b0, SIDELOBE_BODY_GAIN_DB);
+        run_truth_phase("pn595_dense", 1'b0, SIDELOBE_BODY_GAIN_DB);
       end
-      "restore":        run_case("restore", 1'b0);
+      "restore": begin
+        run_case("restore", 1'b0);
+        run_truth_phase("pn595_strong", 1'b0, SIDELOBE_BODY_GAIN_DB);
+        run_truth_phase("pn595_early", 1'b0, 0.0, 1'b1);
+      end
       "reset_core":     run_reset_core();
       "reset_ring":     run_reset_ring();
       "reset_both":     run_reset_both();

@@ -352,6 +352,37 @@ def check_echo_set():
     return passed, lines
 
 
+# ---- PN595 path cases ----
+
+# Dense, strong and early paths, judged like the echo set against the paths within the window. A
+# path before the window must leave no tap where the window has no path.
+PATH_CASES = ("pn595_dense", "pn595_strong", "pn595_early")
+PATH_NO_FALSE_TAPS = ("pn595_early",)
+
+
+def check_path_cases():
+    lines = []
+    passed = True
+    for name in PATH_CASES:
+        case = build_case(CASE_BY_NAME[name])
+        for branch, label in enumerate("AB"):
+            work = case.result.frames[0].work[branch]
+            expected = expected_response(case, branch) * estimate_scale(PN595) * case.spec.header_gain
+            response = work.second_estimate[0] + 1j * work.second_estimate[1]
+            decibel = -20 * np.log10(relative_error(response, expected))
+            main = np.max(np.abs(expected))
+            paths = np.flatnonzero(np.abs(expected) >= ECHO_PATH_SHARE * main)
+            missing = [int(d) for d in paths if abs(response[d] - expected[d]) > ECHO_PATH_TOLERANCE * main]
+            false = [int(d) for d in np.flatnonzero(response) if expected[d] == 0]
+            good = decibel >= ECHO_RESPONSE_DB and not missing
+            if name in PATH_NO_FALSE_TAPS:
+                good &= not false
+            passed &= good
+            lines.append(f"{name} branch {label}: response {decibel:.1f} dB from the channel, missing paths"
+                         f" {missing or 'none'}, {len(false)} taps at lags without a path")
+    return passed, lines
+
+
 # PN945 offset estimate on a channel inside the cyclic prefix, which the workload channel is not
 SPECS = dict(CASE_BY_NAME)
 SPECS["pn945_cfo"] = replace(CASE_BY_NAME["workload"], name="pn945_cfo", seed=58, cfo_hz=400.0,
@@ -367,6 +398,7 @@ CHECKS = {
     "cfo_set":    (check_cfo_set,),
     "noiseless":  (check_noiseless,),
     "echo_set":   (check_echo_set,),
+    "path_cases": (check_path_cases,),
 }
 
 

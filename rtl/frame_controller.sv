@@ -585,8 +585,12 @@ module frame_controller #(
         restore_header_start <= header_start[lane_branch];
       end
 
+      // The coefficient step reads the mode too, because PN595 keeps the taps as they are
+      if (coeff_issue || spill_issue) begin
+        spill_mode <= frame_mode;
+      end
+
       if (spill_issue) begin
-        spill_mode         <= frame_mode;
         spill_body_start   <= body_start[spill_next];
         spill_header_start <= header_start[spill_next];
       end

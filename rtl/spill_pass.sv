@@ -18,6 +18,7 @@ module spill_pass (
   input  logic [1:0]  spill_mode,
   input  logic [12:0] spill_body_start,
   input  logic [12:0] spill_header_start,
+  input  logic [7:0]  spill_last_lag,
   output logic        spill_done,
   input  logic [9:0]  header_read,
 
@@ -58,6 +59,12 @@ module spill_pass (
   localparam int          TAPS        = 31;
   localparam logic [1:0]  RANK_WAIT   = 2'd2;
   localparam logic [12:0] BODY_LENGTH = 13'd3780;
+  localparam logic [1:0]  MODE_PN595  = pn_tables_pkg::MODE_PN595;
+  localparam logic [8:0]  NO_LAG      = 9'h1ff;
+
+  // Copied by scope, because Icarus binds no wildcard import in a file that is
+  // read before the package
+  localparam logic [1023:0] TABLE_595 = pn_tables_pkg::TABLE_595;
 
   function automatic logic [31:0] absolute(input logic [32:0] value);
     return 32'(value[32] ? -value : value);
@@ -70,6 +77,8 @@ module spill_pass (
   // gives P0 (its own power on the MAC). Every other rank gives
   // u = h(d_i) * conj(h(d0)) on the MAC, then g by the divider, whose Q part
   // runs while the next rank is multiplied. Each g replaces its h in the ring.
+  // PN595 keeps every h with its lag, and an unused rank gets NO_LAG, which
+  // no block reaches. The step ends there once P0 is known.
   typedef enum logic [2:0] {
     COEFF_IDLE,
     COEFF_COPY,
@@ -119,12 +128,19 @@ module spill_pass (
 
   logic               ring_push;
   logic [40:0]        ring_push_entry;
+  logic               own_signal;
+  logic               start_own;
+  logic               spill_active;
 
   assign rank_rd_addr  = coeff_rank;
   assign rank_delta    = $signed({1'b0, rank_rd_index}) - $signed({1'b0, main_tap});
   assign copy_read     = (coeff_state == COEFF_COPY) & (rank_wait == RANK_WAIT);
   assign copy_push     = copy_read & (coeff_rank != 5'd0);
-  assign copy_delta    = (copy_push && rank_rd_valid && rank_delta > 11'sd0) ? rank_delta[8:0] : 9'd0;
+  assign copy_delta    = own_signal ? (rank_rd_valid ? {1'b0, rank_rd_index[7:0]} : NO_LAG) :
+                         ((copy_push && rank_rd_valid && rank_delta > 11'sd0) ? rank_delta[8:0] : 9'd0);
+
+  // PN595 rebuilds the header's own signal. The mode comes with both starts.
+  assign start_own = spill_mode == MODE_PN595;
 
   // One divider takes the I part and then the Q part of each rank. The
   // rank stays in its handoff step until the Q part starts, so the Q
@@ -199,6 +215,10 @@ module spill_pass (
               coeff_rank <= 5'd1;
               if (mac_prod_i == 33'd0) begin
                 coeff_state <= COEFF_FINISH;
+              end else if (own_signal) begin
+                coefficients_ready <= 1'b1;
+                coeff_done         <= 1'b1;
+                coeff_state        <= COEFF_IDLE;
               end else begin
                 coeff_state <= COEFF_RANK;
               end
@@ -297,10 +317,11 @@ module spill_pass (
   );
 
   // ---- Coefficient ring ----
-  // Entries {g_i, g_q, delta} in rank order 1..31. The spill walks the ring
-  // head by rotation, so no wide read multiplexer is needed. An unused rank
-  // is stored with delta 0, which no block takes as live, and its g fields
-  // hold whatever the rank port shows.
+  // Entries {g_i, g_q, delta} in rank order 1..31, or {h_i, h_q, lag} in
+  // PN595. The spill walks the ring head by rotation, so no wide read
+  // multiplexer is needed. An unused rank is stored with delta 0, which no
+  // block takes as live, and its g fields hold whatever the rank port shows.
+  // PN595 also needs rank 0, which the scanner takes from main_value.
   localparam int ENTRY = 41;
 
   logic [TAPS*ENTRY-1:0] ring;
@@ -310,7 +331,8 @@ module spill_pass (
   assign ring_push       = done_q | ((coeff_state == COEFF_HANDOFF) & ~tap_used & divider_idle) | copy_push;
   assign ring_head       = ring[ENTRY-1:0];
 
-  assign ring_push_entry = done_q ? {quotient_i, quotient, divider_delta} : {rank_rd_value, copy_delta};
+  assign ring_push_entry = done_q ? {quotient_i, quotient, divider_delta} :
+                                    {rank_rd_value[15:0], rank_rd_value[31:16], copy_delta};
 
   // Rank i's g is pushed when its Q part is done, which can come after rank
   // i + 1 has started. While that Q part runs, rank i's h is still the head,
@@ -318,7 +340,7 @@ module spill_pass (
   logic [ENTRY-1:0] ring_rank;
 
   assign ring_rank = divide_q ? ring[2*ENTRY-1:ENTRY] : ring_head;
-  assign tap_value = ring_rank[ENTRY-1:9];
+  assign tap_value = {ring_rank[24:9], ring_rank[ENTRY-1:25]};
   assign tap_delta = ring_rank[8:0];
   assign tap_used  = tap_delta != 9'd0;
 
@@ -336,6 +358,7 @@ module spill_pass (
     ring <= {ring_push ? ring_push_entry : ring_head, ring[TAPS*ENTRY-1:ENTRY]};
   end
 
+  // In PN595 max_delta is loaded with d_last, where the rebuilt span ends
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       pushed_count <= 5'd0;
@@ -343,6 +366,8 @@ module spill_pass (
     end else if (coeff_start && coeff_state == COEFF_IDLE) begin
       pushed_count <= 5'd0;
       max_delta    <= 9'd0;
+    end else if (spill_start && !spill_active && start_own) begin
+      max_delta <= {1'b0, spill_last_lag};
     end else if (coeff_copied) begin
       pushed_count <= 5'd0;
     end else if (ring_push) begin
@@ -358,7 +383,6 @@ module spill_pass (
   logic [12:0] header_index;
   logic        header_shared;
   logic [9:0]  last_sample;
-  logic        spill_active;
   logic        spill_finish;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
@@ -373,17 +397,25 @@ module spill_pass (
       spill_done <= spill_finish;
       if (spill_start & ~spill_active) begin
         spill_active  <= 1'b1;
-        body_end      <= spill_body_start + BODY_LENGTH;
+        body_end      <= start_own ? 13'd0 : spill_body_start + BODY_LENGTH;
         header_index  <= spill_header_start;
         header_shared <= (spill_header_start + 13'd1) == (spill_body_start + BODY_LENGTH);
         case (spill_mode)
-          2'd1:    last_sample <= 10'd254;
+          2'd1:    last_sample <= {2'd0, spill_last_lag} - 10'd1;
           2'd2:    last_sample <= 10'd509;
           default: last_sample <= 10'd253;
         endcase
       end else if (spill_finish) begin
         spill_active <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      own_signal <= 1'b0;
+    end else if ((coeff_start & (coeff_state == COEFF_IDLE)) | (spill_start & ~spill_active)) begin
+      own_signal <= start_own;
     end
   end
 
@@ -484,7 +516,11 @@ module spill_pass (
 
   // ---- Scanner ----
   // Block b: every live tap (delta > 16b) in rank order, then the block's
-  // write-back. Dead taps cost one ring step each.
+  // write-back. Dead taps cost one ring step each. In PN595 a tap is live
+  // once d_i <= 16b + 15, rank 0 follows the ring as a 32nd step, and the
+  // chip index 16b - d_i of the pass's first sample travels as its word and
+  // odd fields. A PN595 block before the first lag has no live tap, so a
+  // pass of zero gain clears the accumulators ahead of its write-back.
   typedef enum logic [1:0] {
     SCAN_IDLE,
     SCAN_TAPS,
@@ -500,6 +536,11 @@ module spill_pass (
   logic [15:0] ring_g_i;
   logic [15:0] ring_g_q;
   logic [8:0]  ring_delta;
+  logic        main_turn;
+  logic        scan_advance;
+  logic [15:0] scan_g_i;
+  logic [15:0] scan_g_q;
+  logic [8:0]  scan_delta;
   logic [8:0]  block_offset;
   logic        tap_live;
   logic        tap_stays;
@@ -514,19 +555,26 @@ module spill_pass (
 
   assign {ring_g_i, ring_g_q, ring_delta} = ring_head;
 
-  assign block_offset  = {block, 4'd0};
-  assign tap_live      = ring_delta > block_offset;
-  assign tap_stays     = {1'b0, ring_delta} > {1'b0, block_offset} + 10'd16;
-  assign last_block    = {1'b0, block_offset} + 10'd16 >= {1'b0, max_delta};
-  assign sample_base   = body_end + {4'd0, block_offset} - {4'd0, ring_delta};
-  assign live_samples  = ring_delta - block_offset;
-  assign pass_limit    = (live_samples >= 9'd16) ? 5'd16 : live_samples[4:0];
-  assign pass_cached   = sample_base[0] & (block != 5'd0);
-  assign block_header  = header_index + {4'd0, block_offset};
-  assign header_cached = block_header[0] & (block != 5'd0);
-  assign skip_spill    = ~cfg_spill_enable | ~coefficients_ready | (max_delta == 9'd0);
+  assign main_turn  = own_signal & (scan_tap == 5'(TAPS));
+  assign scan_g_i   = main_turn ? main_value[15:0] : ring_g_i;
+  assign scan_g_q   = main_turn ? main_value[31:16] : ring_g_q;
+  assign scan_delta = main_turn ? {1'b0, main_tap[7:0]} : ring_delta;
 
-  assign ring_rotate   = (scan_state == SCAN_TAPS) & (~tap_live | descriptor_room);
+  assign block_offset  = {block, 4'd0};
+  assign tap_live      = own_signal ? (scan_delta[8:4] <= block) : (scan_delta > block_offset);
+  assign tap_stays     = {1'b0, scan_delta} > {1'b0, block_offset} + 10'd16;
+  assign last_block    = {1'b0, block_offset} + 10'd16 >= {1'b0, max_delta};
+  assign sample_base   = body_end + {4'd0, block_offset} - {4'd0, scan_delta};
+  assign live_samples  = scan_delta - block_offset;
+  assign pass_limit    = (live_samples >= 9'd16) ? 5'd16 : live_samples[4:0];
+  assign pass_cached   = sample_base[0] & (block != 5'd0) & ~own_signal;
+  assign block_header  = header_index + {4'd0, block_offset};
+  assign header_cached = block_header[0] & (block != 5'd0) & ~own_signal;
+  assign skip_spill    = ~cfg_spill_enable | ~coefficients_ready |
+                         (start_own ? (spill_last_lag == 8'd0) : (max_delta == 9'd0));
+
+  assign scan_advance  = (scan_state == SCAN_TAPS) & (~tap_live | descriptor_room);
+  assign ring_rotate   = scan_advance & ~main_turn;
 
   logic scan_header;
   logic pass_odd;
@@ -537,14 +585,14 @@ module spill_pass (
   assign header_odd              = block_header[0];
   assign descriptor_push         = ((scan_state == SCAN_TAPS) & tap_live & descriptor_room) |
                                    (scan_header & descriptor_room);
-  assign descriptor_entry.header = scan_header;
-  assign descriptor_entry.first  = block_first & ~scan_header;
+  assign descriptor_entry.header = scan_header & ~block_first;
+  assign descriptor_entry.first  = block_first;
   assign descriptor_entry.odd    = scan_header ? header_odd : pass_odd;
   assign descriptor_entry.cached = scan_header ? header_cached : pass_cached;
   assign descriptor_entry.keep   = scan_header ? header_odd & ~last_block : pass_odd & tap_stays;
   assign descriptor_entry.limit  = scan_header ? 5'd16 : pass_limit;
-  assign descriptor_entry.g_i    = scan_header ? 16'd0 : ring_g_i;
-  assign descriptor_entry.g_q    = scan_header ? 16'd0 : ring_g_q;
+  assign descriptor_entry.g_i    = scan_header ? 16'd0 : scan_g_i;
+  assign descriptor_entry.g_q    = scan_header ? 16'd0 : scan_g_q;
   assign descriptor_entry.word   = scan_header ? block_header[12:1] + {11'd0, header_cached} :
                                                  sample_base[12:1] + {11'd0, pass_cached};
   assign descriptor_entry.block  = block;
@@ -571,19 +619,21 @@ module spill_pass (
         end
 
         SCAN_TAPS: begin
-          if (ring_rotate) begin
+          if (scan_advance) begin
             scan_tap <= scan_tap + 5'd1;
             if (tap_live) begin
               block_first <= 1'b0;
             end
-            if (scan_tap == 5'(TAPS - 1)) begin
+            if (scan_tap == (own_signal ? 5'(TAPS) : 5'(TAPS - 1))) begin
               scan_state <= SCAN_HEADER;
             end
           end
         end
 
         SCAN_HEADER: begin
-          if (descriptor_room) begin
+          if (descriptor_room & block_first) begin
+            block_first <= 1'b0;
+          end else if (descriptor_room) begin
             block       <= block + 5'd1;
             scan_tap    <= 5'd0;
             block_first <= 1'b1;
@@ -627,6 +677,7 @@ module spill_pass (
   // Words of one descriptor go out back to back across descriptor edges. An
   // eight-word run starts at the word that owns the next slot and wraps, so
   // every word meets its slot. A nine-word run starts at its first word.
+  // PN595 reads no word, so its descriptors pass straight to the MAC user.
   localparam int WORDS = 6;
 
   logic [11:0] read_base;
@@ -657,8 +708,9 @@ module spill_pass (
 
   assign request_free    = ~p0_req | p0_gnt;
   assign raise_next      = request_free & (word_alloc < 4'(WORDS)) & (read_left != 4'd0);
-  assign raise_start     = request_free & (word_alloc < 4'(WORDS)) & (read_left == 4'd0) & read_available;
-  assign descriptor_take = raise_start;
+  assign raise_start     = request_free & (word_alloc < 4'(WORDS)) & (read_left == 4'd0) & read_available &
+                           ~own_signal;
+  assign descriptor_take = raise_start | (own_signal & read_available);
   assign start_wrap      = ~read_head.odd | read_head.cached;
   assign start_offset    = start_wrap ? {2'd0, target_slot - read_head.word[1:0]} : 4'd0;
   assign next_offset     = read_wrap ? {1'b0, read_offset[2:0] + 3'd1} : read_offset + 4'd1;
@@ -889,6 +941,11 @@ module spill_pass (
   // A pass issues 16 products into accumulators 0..15, zero past the tap's
   // live samples. A write-back reads each accumulator with a zero product
   // against its header sample. Order within a pass follows the words.
+  // A PN595 pass issues k = 0..15 from counters, with the chip
+  // c_595[16b + k - d_i] times -1024 for its source, zero while that index is
+  // negative. The chips are negated, so an accumulator holds -S, and the
+  // write-back op adds -1 against a header sample of -1 in place of a read.
+  // The usual header - (acc >>> 14) then gives S >>> 14 exactly.
   typedef enum logic [1:0] {
     USE_IDLE,
     USE_HOLD,
@@ -906,6 +963,10 @@ module spill_pass (
   logic [4:0]  use_block;
   logic [3:0]  use_words;
   logic        low_done;
+  logic        use_odd;
+  logic [3:0]  use_k;
+  logic [8:0]  use_index;
+  logic [13:0] chip_sample;
 
   logic        op_high;
   logic        op_last;
@@ -928,23 +989,29 @@ module spill_pass (
   endfunction
 
   assign op_high = low_done | ~head_lanes.low_valid;
-  assign op_last = (use_state == USE_CACHE) | op_high | ~head_lanes.high_valid;
-  assign op_k    = (use_state == USE_CACHE) ? 4'd0 : (op_high ? head_lanes.high_k : head_lanes.low_k);
-  assign op_live = ({1'b0, op_k} < use_limit) & ~use_header;
+  assign op_last = own_signal ? ((use_k[0] ^ use_odd) | (use_k == 4'd15)) :
+                                ((use_state == USE_CACHE) | op_high | ~head_lanes.high_valid);
+  assign op_k    = own_signal ? use_k :
+                   ((use_state == USE_CACHE) ? 4'd0 : (op_high ? head_lanes.high_k : head_lanes.low_k));
+  assign op_live = own_signal ? (use_header | ~use_index[8]) : (({1'b0, op_k} < use_limit) & ~use_header);
+
+  assign chip_sample = TABLE_595[{2'd0, use_index[7:0]}] ? 14'sd1024 : -14'sd1024;
 
   logic [27:0] head_low;
   logic [27:0] head_high;
 
   assign head_low  = head_data[27:0];
   assign head_high = head_data[55:28];
-  assign op_sample = (use_state == USE_CACHE) ? cache_value : (op_high ? head_high : head_low);
+  assign op_sample = own_signal ? {{14{use_header}}, chip_sample | {14{use_header}}} :
+                      ((use_state == USE_CACHE) ? cache_value : (op_high ? head_high : head_low));
 
-  assign op_request = (((use_state == USE_CACHE) & cache_fresh) | ((use_state == USE_WORDS) & (word_count != 4'd0))) &
+  assign op_request = (((use_state == USE_CACHE) & cache_fresh) |
+                       ((use_state == USE_WORDS) & ((word_count != 4'd0) | own_signal))) &
                       (~use_header | write_room);
   assign use_gnt    = mac_req & mac_gnt;
   assign op_grant   = op_request & offer_room;
-  assign word_pop   = op_grant & (use_state == USE_WORDS) & op_last;
-  assign pass_end   = word_pop & (use_words == 4'd1);
+  assign word_pop   = op_grant & (use_state == USE_WORDS) & op_last & ~own_signal;
+  assign pass_end   = own_signal ? (op_grant & (use_k == 4'd15)) : (word_pop & (use_words == 4'd1));
   assign head_ready = header_read >= block_need(use_head.block, last_sample);
   assign hold_ready = header_read >= block_need(use_block, last_sample);
 
@@ -963,8 +1030,18 @@ module spill_pass (
       use_block  <= 5'd0;
       use_words  <= 4'd0;
       low_done   <= 1'b0;
+      use_odd    <= 1'b0;
+      use_k      <= 4'd0;
+      use_index  <= 9'd0;
     end else begin
+      if (op_grant) begin
+        use_k     <= use_k + 4'd1;
+        use_index <= use_index + 9'd1;
+      end
       if (descriptor_pop) begin
+        use_odd    <= use_head.odd;
+        use_k      <= 4'd0;
+        use_index  <= {use_head.word[7:0], use_head.odd};
         use_header <= use_head.header;
         use_first  <= use_head.first;
         use_cached <= use_head.cached;
@@ -1053,7 +1130,7 @@ module spill_pass (
   assign offer_entry.clear  = use_first & ~use_header;
   assign offer_entry.live   = op_live;
   assign offer_entry.k      = op_k;
-  assign offer_entry.g_i    = use_header ? 16'd0 : use_g_i;
+  assign offer_entry.g_i    = use_header ? {15'd0, own_signal} : use_g_i;
   assign offer_entry.g_q    = use_header ? 16'd0 : use_g_q;
   assign offer_entry.sample = op_sample;
 

@@ -90,7 +90,8 @@ sidelobes of each estimate in the memory and then hands the first estimate to
 tap_ranker. The lanes also rebuild the header's tail from the first
 estimate. tail_removal uses the rebuilt tail to restore the body in the
 buffer and uses the complex MAC to subtract the body's spill from the next
-header. The second estimate runs on the cleaned header. Bodies and second
+header, or in PN595 to write the header's own signal over the samples that
+the body reaches. The second estimate runs on the cleaned header. Bodies and second
 estimates leave on ``fft_out``. Carriers return on ``fft_in``, cross into
 clk_root for the complex MAC and leave on ``eq_*``.
 

@@ -383,6 +383,45 @@ def check_path_cases():
     return passed, lines
 
 
+# ---- PN595 far echo ----
+
+# One echo of half the main path's amplitude late in the window, header and body at equal power
+FAR_ECHO_LAGS = (200, 230, 255)
+FAR_ECHO_TURNS = (0, 45, 90, 135)
+FAR_ECHO_GAIN = 0.5
+
+
+def far_echo_case(lag, turn):
+    gains = (1.0, FAR_ECHO_GAIN * np.exp(1j * np.deg2rad(turn)))
+
+    def channels(rng):
+        return [Channel(np.array([0, lag]), np.array(gains, dtype=complex)) for _ in range(2)]
+    spec = CaseSpec(name=f"PN595 far echo {lag} {turn}", mode=PN595, seed=5, cfo_hz=0.0, noise=0.0,
+                    lead=NOISELESS_LEADS["PN595"], burst_offset=10, carrier_count=0, channels=channels,
+                    start_phase=0.0)
+    return build_case(spec)
+
+
+def check_far_echo():
+    lines = []
+    passed = True
+    for lag in FAR_ECHO_LAGS:
+        figures = []
+        for turn in FAR_ECHO_TURNS:
+            case = far_echo_case(lag, turn)
+            work = case.result.frames[0].work[0]
+            expected = expected_response(case, 0) * estimate_scale(PN595)
+            response = work.second_estimate[0] + 1j * work.second_estimate[1]
+            decibel = -20 * np.log10(relative_error(response, expected))
+            main = np.max(np.abs(expected))
+            paths = np.flatnonzero(np.abs(expected) >= ECHO_PATH_SHARE * main)
+            missing = any(abs(response[d] - expected[d]) > ECHO_PATH_TOLERANCE * main for d in paths)
+            passed &= decibel >= ECHO_RESPONSE_DB and not missing
+            figures.append(f"{turn} deg {decibel:.1f} dB{' (path missing)' if missing else ''}")
+        lines.append(f"echo {FAR_ECHO_GAIN} at lag {lag}: " + ", ".join(figures))
+    return passed, lines
+
+
 # PN945 offset estimate on a channel inside the cyclic prefix, which the workload channel is not
 SPECS = dict(CASE_BY_NAME)
 SPECS["pn945_cfo"] = replace(CASE_BY_NAME["workload"], name="pn945_cfo", seed=58, cfo_hz=400.0,
@@ -399,6 +438,7 @@ CHECKS = {
     "noiseless":  (check_noiseless,),
     "echo_set":   (check_echo_set,),
     "path_cases": (check_path_cases,),
+    "far_echo":   (check_far_echo,),
 }
 
 

@@ -21,6 +21,7 @@ SECOND_STOP_SHIFT = 5
 SIDELOBE_SHIFT = 8
 EARLY_STOP_SHIFT = 3
 CHIP_SOURCE = 1024
+OWN_SIGNAL_SHARE = (5, 16)
 
 
 @dataclass
@@ -39,6 +40,7 @@ class BranchWork:
     body: tuple = None
     second_estimate: tuple = None
     spill_tap_blocks: int = 0
+    own_signal: bool = False
 
 
 # ---- Estimate ----
@@ -148,16 +150,26 @@ def scaled_ratio(value, power):
     return -magnitude if value < 0 else magnitude
 
 
-# PN420 and PN945 take the ranked taps after the main tap, relative to it. PN595 takes every ranked
-# tap as it stands, with its lag, for the rebuild of the header's own signal.
-def coefficients(taps_i, taps_q, ranked, mode):
+# A PN595 frame rebuilds the header's own signal once the echoes of the ranked list hold 5/16 of the
+# main tap's power. Below that, the echo of each echo that a body k source leaves is the smaller error.
+def own_signal(taps_i, taps_q, ranked, mode):
+    if mode.cyclic:
+        return False
+    power = [int(taps_i[d]) ** 2 + int(taps_q[d]) ** 2 for d in ranked]
+    share, scale = OWN_SIGNAL_SHARE
+    return scale * sum(power[1:]) >= share * power[0]
+
+
+# The relative coefficients take the ranked taps after the main tap. The own signal takes every
+# ranked tap as it stands, with its lag.
+def coefficients(taps_i, taps_q, ranked, own):
     main = ranked[0]
     main_i = int(taps_i[main])
     main_q = int(taps_q[main])
     power = main_i * main_i + main_q * main_q
     if power == 0:
         return main, None
-    if not mode.cyclic:
+    if own:
         return main, [(d, int(taps_i[d]), int(taps_q[d])) for d in ranked]
 
     result = []
@@ -233,8 +245,8 @@ def own_sums(mode, count, taps):
     return acc_i, acc_q, tap_blocks
 
 
-def spill(buffer_i, buffer_q, mode, body_start, header_start, taps, last_lag):
-    if mode.cyclic:
+def spill(buffer_i, buffer_q, mode, body_start, header_start, taps, last_lag, own):
+    if not own:
         count = mode.valid_taps - 1
         acc_i, acc_q, tap_blocks = spill_sums(buffer_i, buffer_q, mode, body_start, count, taps)
     else:
@@ -245,7 +257,7 @@ def spill(buffer_i, buffer_q, mode, body_start, header_start, taps, last_lag):
     header = header_start + np.arange(count)
     cleaned = header >= body_start + BODY_LENGTH
     header = header[cleaned]
-    if mode.cyclic:
+    if not own:
         buffer_i[header] = sat14(buffer_i[header] - (acc_i[cleaned] >> COEFFICIENT_SHIFT))
         buffer_q[header] = sat14(buffer_q[header] - (acc_q[cleaned] >> COEFFICIENT_SHIFT))
     else:
@@ -265,7 +277,8 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
     *work.first_estimate, work.picks = cancel_sidelobes(first_i, first_q, early, mode, FIRST_STOP_SHIFT)
     work.first_estimate = tuple(work.first_estimate)
     work.ranked = rank(*work.first_estimate, mode)
-    work.main_tap, work.coefficients = coefficients(*work.first_estimate, work.ranked, mode)
+    work.own_signal = own_signal(*work.first_estimate, work.ranked, mode)
+    work.main_tap, work.coefficients = coefficients(*work.first_estimate, work.ranked, work.own_signal)
 
     # Tail rebuild and restoration
     work.tail = rebuild(*work.first_estimate, mode)
@@ -277,7 +290,8 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
     # Spill pass and second estimate
     if spill_enable and work.coefficients is not None:
         work.spill_tap_blocks = spill(
-            buffer_i, buffer_q, mode, work.body_start, header_start, work.coefficients, work.last_lag)
+            buffer_i, buffer_q, mode, work.body_start, header_start, work.coefficients, work.last_lag,
+            work.own_signal)
     second_i, second_q = estimate(buffer_i, buffer_q, mode, header_start)
     early = early_estimate(buffer_i, buffer_q, mode, header_start) if not mode.cyclic else None
     *work.second_estimate, work.second_picks = cancel_sidelobes(

@@ -726,31 +726,37 @@ other tap ends at 0.
 The early lags hold a path that arrives before lag 0, such as a weaker first
 path when the search locks on a later one. Its sidelobes reach every lag from
 0 on, so it is picked and cancelled like any other path and then cleared,
-because it lies outside the response. An early lag also correlates body k
-through the main path, up to 48 body samples, so it takes part only at 1/8 of
-the main tap or more.
+because it lies outside the response. An early lag also correlates body k,
+through every path, over up to 48 samples more than that path's lag, so it
+takes part only at 1/8 of the main tap or more.
 
 A tap that is not picked holds only the sidelobes of weaker paths, noise and,
 at lags below a path's delay, the correlation of body k through that path, so
 it is cleared unless it would itself have been picked. That happens only when
 the 20 picks run out, and it keeps every later path above the stop. The first
 estimate reads body k through every path, and the stop of 1/16 of the main
-tap keeps that correlation from being picked. The spill pass replaces the
-part of header k+1 that body k reaches (section 4.7), so the second estimate
-stops at 1/32. mag depends on the phase within a factor of 1.41, so every
+tap keeps that correlation from being picked. The spill pass removes body
+k's part of header k+1 or writes the header's own signal over it (section
+4.7), so the second estimate stops at 1/32. mag depends on the phase within a factor of 1.41, so every
 path of at least 0.1 of the main path's amplitude stays above both stops when
 the other paths' sidelobes are cancelled. PN420 and PN945 have no
 cancellation.
 
 The cancellation has the following limits in PN595.
 
-* A path earlier than lag -48 leaves sidelobes that are not cancelled, and
-  they are picked where they reach the stop.
+* A path earlier than lag -48 leaves sidelobes that are not cancelled. They
+  are picked where they reach the stop, and after the 20th pick every other
+  tap above the stop is kept, so such a path of 0.5 at lag -49 leaves about
+  35 false taps.
 * Paths beyond the 20th pick keep one another's sidelobes, so a channel with
-  more paths than picks can leave false taps at the stop.
+  more paths than picks can leave false taps at the stop. The own signal of
+  section 4.7 holds only the 32 ranked taps, so a path beyond the 32nd is
+  written out of the header samples below d_last.
 * A tap of the first estimate that is wrong in value or placed by body k
-  (section 4.7) carries into the second estimate in proportion to the header
-  samples that the spill pass writes under it.
+  carries into the second estimate in proportion to the header samples that
+  the own signal of section 4.7 writes under it. With header and body at
+  equal power, one echo of 0.6 or more beyond lag 200 leaves the response
+  under 20 dB from the channel with either form of the spill pass.
 
 4.5 Ranking and spill coefficients
 ----------------------------------
@@ -769,9 +775,9 @@ out of the spill pass::
        u_im = Qi*I0 - Ii*Q0
        g_i  = sign(u) * floor(|u| * 2^14 / P0)   for each part, clamped to [-32767, 32767]
 
-Ranked taps with delta_i <= 0 take no part. In PN595 the coefficients are the
-32 ranked taps as they stand, h(d_i) with its lag d_i, and every one takes
-part (section 4.7). If P0 of a branch is 0, that branch has no spill pass in
+Ranked taps with delta_i <= 0 take no part. A PN595 frame that rebuilds the
+header's own signal (section 4.7) takes instead the 32 ranked taps as they
+stand, h(d_i) with its lag d_i, and every one takes part. If P0 of a branch is 0, that branch has no spill pass in
 that frame. The MAIN_TAP register of the branch shows d0.
 
 4.6 Tail rebuild and restoration
@@ -835,10 +841,18 @@ b. Block b is written back only after restoration has read header samples
 
 The source of that formula is body k as received, which carries every path.
 With an echo of gain g it leaves g^2 times the spill in the header, the echo
-of the echo, and for g near 1 the header is no cleaner than before. PN595
-therefore writes header k+1's own signal, rebuilt from the ranked taps, over
-the samples that body k reaches, so that body k's part is replaced whatever
-the echoes' gains::
+of the echo, and for g near 1 the header is no cleaner than before. A PN595
+frame whose ranked echoes are strong therefore writes header k+1's own
+signal, rebuilt from the ranked taps, over the samples that body k reaches,
+so that body k's part is replaced whatever the echoes' gains. Each branch
+chooses from its ranked list, after the first cancellation::
+
+   p_i = I_i^2 + Q_i^2    for ranks i = 0..31,  (I_i, Q_i) = h(d_i)
+   own signal if 16 x (p_1 + ... + p_31) >= 5 x p_0, else the formula above
+
+The own signal copies the first estimate's error into the header, about
+d_last / 256 of it, while the formula above leaves the echo of each echo, so
+each form is used where its error is the smaller. The own signal is::
 
    o(n) = (sum over ranked i with d_i <= n of
            h(d_i) * 1024 * c_595[n - d_i]) >>> 14                 n = 0..d_last-1
@@ -869,7 +883,7 @@ as received, which matters only in PN595, whose window starts at hs.
 
 The second estimate is the computation of section 4.4 on the cleaned header
 k+1, with a sidelobe cancellation of its own in PN595. Its early lags read
-body k's last 48 samples as received. The result overwrites
+the 48 samples before hs_{k+1} as received. The result overwrites
 the branch's response memory, it is not ranked, and it is the response sent
 to the transform.
 
@@ -1103,24 +1117,26 @@ cycles and 1,646 with its start and drain. A second cancellation ends with a
 clear pass, which writes the same 0s in another 614 cycles, because the keep
 rule of section 4.4 reads each tap's final value. A first cancellation thus
 takes at most C1 = 21 x 614 + 1,646 = 14,540 cycles and a second one
-C2 = 22 x 614 = 13,508 cycles, both with 20 picks. A coefficient run takes at most 1,163
-cycles, and K = 1,200 is allowed for it.
+C2 = 22 x 614 = 13,508 cycles, both with 20 picks. A coefficient run with
+its power sum (section 4.7) is allowed K = 1,250 cycles.
 
 The PN595 frame is set by the MAC path. It runs from first estimate A through
 first cancellation A, coefficients A, spill pass A with the writes of
-restoration A and a full combining burst, coefficients B, spill pass B, and
-second estimate B with its cancellation::
+restorations A and B and a full combining burst, coefficients B, spill pass
+B, and second estimate B with its cancellation::
 
-   E + C1 + K + (8,448 + 1,024 + 7,560) + K + 8,448 + E + C2
+   E + C1 + K + (8,448 + 2 x 1,024 + 7,560) + K + 8,448 + E + C2
 
-The 1,024 cycles are the hold of the at most 128 restoration writes of PN595.
-E is the estimate of 304 lags, 11 rounds of 283 cycles (3,113) at 28 lanes
-and 10 rounds of 287 (2,870) at 32. Ranking B ends by 2 E + C1, before spill
-pass A can end, so the cancellation of B never delays coefficients B, and
-moving the burst to spill pass B gives the same sum. With 200 cycles allowed
-for pipeline fill (an estimate adds 36), the worst PN595 frame is
-62,154 + 200 = 62,354 cycles at 28 lanes, 4,846 cycles within the budget of
-67,200, and 61,868 cycles at 32 lanes.
+Each 1,024 cycles are the hold of the at most 128 writes of one PN595
+restoration. Restoration B runs after rebuild B, which falls inside spill
+pass A. E is the estimate of 304 lags, ceil(304 / LANES) rounds of
+256 + LANES - 1 cycles: 3,113 at 28 lanes, 3,135 at 30 and 2,870 at 32.
+Ranking B ends by 2 E + C1, before spill pass A can end, so the cancellation
+of B never delays coefficients B, and moving the burst to spill pass B gives
+the same sum. With 200 cycles allowed for pipeline fill (an estimate adds
+36), the worst PN595 frame is 63,322 + 200 = 63,522 cycles at 30 lanes, the
+worst of 28 to 40, 3,678 cycles within the budget of 67,200. It is 63,478
+cycles at 28 lanes and 62,992 at 32.
 
 5.4 Measured figures
 --------------------
@@ -1291,8 +1307,8 @@ overwritten 16 s cycles after sample 0, so the reads that bind are those of
 the first body samples: restoration's, which end with the branch's rebuild,
 and the body send, which reads sample s 2 s cycles after its start. The spill
 pass reads only body samples 3,270 to 3,779, which are overwritten 52,320
-cycles after sample 0, and the early lags of a PN595 estimate read only body
-samples 3,732 to 3,779. The frame start is set by the later branch, so the
+cycles after sample 0, and the early lags of a PN595 estimate read only the
+48 samples before hs_{k+1}. The frame start is set by the later branch, so the
 earlier branch loses as many samples of margin as its header k+1 leads.
 
 In PN420 and PN945 body B is sent after restoration B, which ends with

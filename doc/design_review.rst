@@ -1040,22 +1040,20 @@ block's synthesis.
        the spill pass had no taps, and the second estimate kept body k.
        Response 8.0 dB against 19.4 dB with the floor.
      - High
-     - None in this change. Clearing the taps that are not picked gives
-       13.0 dB (median) against 22.3 dB with the floor on the same 20
-       channels. Choosing the earliest strong pick as the main tap would
-       change the spill pass and the MAIN_TAP register, and is left open.
-       Section 4.4 lists the limit.
-     - None.
+     - Mended by the own signal of section 4.7 (section 10 of this
+       review), which takes every ranked tap, those before the main tap
+       too.
+     - Testbench case pn595_strong, branch B, and model check
+       ``path_cases``.
    * - S3
      - A weaker first path (0.5 at lag 0, 1.0 at lag 20). The search locks
        on the later path, the earlier one lies before lag 0, and its
        sidelobes cannot be cancelled. All 16 picks went to them. Response
        6.6 dB against 26.7 dB with the floor.
      - High
-     - The stop of 1/16 and the clearing of the taps that are not picked
-       limit the picks to sidelobes above 1/16 of the main tap. This case
-       was not run again after the fix. Section 4.4 lists the limit.
-     - None.
+     - Mended by the 48 early lags of section 4.4 (section 10 of this
+       review), which cancel a path up to 48 lags before lag 0.
+     - Testbench case pn595_early and model check ``path_cases``.
    * - S4
      - A lone path with noise 24: the 255 taps that hold only noise put the
        response 23.3 dB from the channel, against 49.8 dB with the floor.
@@ -1080,9 +1078,9 @@ block's synthesis.
      - A channel of 40 paths over 200 lags: the 16 picks end at a median
        lag of 88, and the tails of the paths beyond stay in the body.
      - Low
-     - None. Restoring those samples from an estimate without those paths
-       would be worse (13.1 dB against 19.4 dB). Section 4.6 states it.
-     - None.
+     - Narrowed by 20 picks and the keep rule of section 4.4. Section 4.4
+       lists what remains beyond the 20th pick and the 32nd rank.
+     - Testbench case pn595_dense, 17 and 21 paths.
    * - S8
      - The canceller (sidelobe_canceller, two contexts, 16 picks each) maps
        to 5,409 cells and 88,453 um2 in the block's synthesis, and the block
@@ -1131,3 +1129,88 @@ arithmetic, over seeds 1 to 40, fails on all three counts.
      - 0 of 40
      - 200 of 200
      - every channel
+
+10. Findings on the early lags, 20 picks and the own signal
+===========================================================
+
+The change of sections 4.4 to 4.8 that adds 48 early lags, 20 picks with the
+keep rule and the own signal of section 4.7 was read once, from the
+specification and the reference model, by a reader who had not made it. The
+reading worked the cases below through the model, noiseless unless stated,
+with header and body at equal power where no header gain is named, against
+the arithmetic of the previous release of these sections on the same
+samples. It did not read the RTL or run the testbench. The own signal was
+then used in every PN595 frame, and the choice of section 4.7 between it and
+the relative formula followed from finding S9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S9
+     - One echo of 0.5 at lag 230 or 255, four phases and six seeds. The
+       own signal copied the first estimate's error on lag 0 (0.060 of the
+       main tap for an echo of 0.7 at lag 230) into the second estimate at
+       about 230/256 of its size, and 6 of 24 responses at lag 230 and 14 of
+       24 at lag 255 fell under 20 dB (worst 17.9 dB), against none with the
+       previous arithmetic.
+     - High
+     - Each branch chooses the own signal only when its ranked echoes hold
+       5/16 of the main tap's power (section 4.7). The model check reads
+       23.3 dB or more on every phase at lags 200, 230 and 255. Echoes of
+       0.6 or more beyond lag 200 miss 20 dB with either form, and section
+       4.4 lists it.
+     - Model check ``far_echo``, which fails on the own signal alone
+       (19.4 dB).
+   * - S10
+     - 34 echoes of 0.12 every 7 lags: 12.0 to 12.7 dB, 7 to 10 paths
+       missing. With 40 picks 2 or 3 paths still miss, because the own
+       signal holds only the 32 ranked taps.
+     - Medium
+     - None. Every further pick costs 1,228 cycles of the frame. Section
+       4.4 lists both bounds.
+     - None.
+   * - S11
+     - A path before lag -48 (gain 0.5 at lag -49): 35 taps at lags
+       without a path, 10.8 dB, against 15 with the previous arithmetic,
+       because after the 20th pick the keep rule keeps the sidelobes above
+       the stop.
+     - Medium
+     - None. A keep threshold of twice the stop left 25 false taps for a
+       path of 0.8 and lost paths of the 22-echo case. Section 4.4 lists
+       the limit.
+     - None.
+   * - S12
+     - The frame bound of section 5.3 left out restoration B's writes,
+       which fall inside spill pass A, and 30 lanes, not 28, gives the
+       longest PN595 frame.
+     - Low
+     - Section 5.3 adds the second 1,024 cycles: 63,522 cycles at 30 lanes.
+     - PN595 runs, frame_cycles (not the worst frame).
+   * - S13
+     - A frequency offset of 1,728 Hz with noise 24 (section 4.3's channel,
+       40 seeds): false taps median 13 and up to 27, against 10 before,
+       response median 18.0 dB with a fitted gain against 18.5 dB.
+     - Low
+     - None. The front end corrects the offset before the estimate that
+       matters.
+     - None.
+   * - S14
+     - Sections 4.8 and 6.3 named body samples 3,732 to 3,779 as the early
+       lags' reads, which a timing correction shifts by one.
+     - Low
+     - The text names the 48 samples before hs_{k+1}.
+     - None.
+
+The reading found sound, by the same model: PN420 and PN945 outputs equal
+to the previous arithmetic on 15 cases; one clean path exact for five gains
+and two phases; early paths at lags -20 to -48 of gain 0.13 to 0.8 with no
+false tap; equal paths at lags 0 and 1 to 60 and three equal paths, 39 to
+53 dB; noise 24 without offset 39.5 dB in the median; and every cycle figure
+of sections 5.3 and 6.3 but S12.
+

@@ -1118,7 +1118,8 @@ clear pass, which writes the same 0s in another 614 cycles, because the keep
 rule of section 4.4 reads each tap's final value. A first cancellation thus
 takes at most C1 = 21 x 614 + 1,646 = 14,540 cycles and a second one
 C2 = 22 x 614 = 13,508 cycles, both with 20 picks. A coefficient run with
-its power sum (section 4.7) is allowed K = 1,250 cycles.
+its power sum (section 4.7) takes at most 1,196 cycles, and K = 1,250 is
+allowed for it.
 
 The PN595 frame is set by the MAC path. It runs from first estimate A through
 first cancellation A, coefficients A, spill pass A with the writes of

@@ -72,16 +72,21 @@ module spill_pass (
 
   // ---- Coefficient step ----
   // The ranked list is copied first, rank 0 into main_tap and main_value and
-  // ranks 1 to 31 into the coefficient ring as {h, delta}, so that the next
-  // estimate can replace the list while combining holds the MAC. Rank 0 then
-  // gives P0 (its own power on the MAC). Every other rank gives
-  // u = h(d_i) * conj(h(d0)) on the MAC, then g by the divider, whose Q part
-  // runs while the next rank is multiplied. Each g replaces its h in the ring.
-  // PN595 keeps every h with its lag, and an unused rank gets NO_LAG, which
-  // no block reaches. The step ends there once P0 is known.
-  typedef enum logic [2:0] {
+  // ranks 1 to 31 into the coefficient ring as {h, lag}, so that the next
+  // estimate can replace the list while combining holds the MAC. An unused
+  // rank gets NO_LAG, which no block reaches. The power step then puts rank 0
+  // on the MAC for P0 and, in PN595, ranks 1 to 31 for their powers, one a
+  // cycle as the ring turns once. The own signal is chosen when
+  // 16 x sum - 5 x P0 is not negative, and the step ends there. Otherwise
+  // every rank after the main tap gives u = h(d_i) * conj(h(d0)) on the MAC,
+  // then g by the divider, whose Q part runs while the next rank is
+  // multiplied. Each g replaces its h in the ring with delta = d_i - d0.
+  typedef enum logic [3:0] {
     COEFF_IDLE,
     COEFF_COPY,
+    COEFF_POWER,
+    COEFF_SUM,
+    COEFF_CHOOSE,
     COEFF_RANK,
     COEFF_MULTIPLY,
     COEFF_PRODUCT,
@@ -108,7 +113,16 @@ module spill_pass (
   logic [4:0]         pushed_count;
   logic               coefficients_ready;
   logic [8:0]         max_delta;
-  logic signed [10:0] rank_delta;
+  logic [8:0]         tap_lag;
+  logic               last_power;
+  logic               power_main;
+  logic               balance_step;
+  logic               balance_subtract;
+  logic [40:0]        balance_addend;
+  logic [40:0]        balance;
+  logic               own_choice;
+  logic               power_rotate;
+  logic [3:0]         ops_outstanding;
 
   logic               divider_start;
   logic               divider_idle;
@@ -133,14 +147,18 @@ module spill_pass (
   logic               spill_active;
 
   assign rank_rd_addr  = coeff_rank;
-  assign rank_delta    = $signed({1'b0, rank_rd_index}) - $signed({1'b0, main_tap});
   assign copy_read     = (coeff_state == COEFF_COPY) & (rank_wait == RANK_WAIT);
   assign copy_push     = copy_read & (coeff_rank != 5'd0);
-  assign copy_delta    = own_signal ? (rank_rd_valid ? {1'b0, rank_rd_index[7:0]} : NO_LAG) :
-                         ((copy_push && rank_rd_valid && rank_delta > 11'sd0) ? rank_delta[8:0] : 9'd0);
+  assign copy_delta    = copy_push ? (rank_rd_valid ? rank_rd_index[8:0] : NO_LAG) : 9'd0;
 
-  // PN595 rebuilds the header's own signal. The mode comes with both starts.
-  assign start_own = spill_mode == MODE_PN595;
+  // Only PN595 may rebuild the header's own signal. The mode comes with the
+  // coefficient start.
+  assign start_own  = spill_mode == MODE_PN595;
+  assign last_power = (coeff_state == COEFF_POWER) & mac_gnt & (coeff_rank == (own_signal ? 5'(TAPS) : 5'd0));
+  assign own_choice = own_signal & ~balance[40];
+
+  // The power step turns the ring once, one rank a granted product
+  assign power_rotate = (coeff_state == COEFF_POWER) & mac_gnt & (coeff_rank != 5'd0);
 
   // One divider takes the I part and then the Q part of each rank. The
   // rank stays in its handoff step until the Q part starts, so the Q
@@ -190,8 +208,36 @@ module spill_pass (
             end else if (coeff_rank == 5'(TAPS)) begin
               coeff_rank   <= 5'd0;
               coeff_copied <= 1'b1;
-              coeff_state  <= COEFF_MULTIPLY;
+              coeff_state  <= COEFF_POWER;
             end
+          end
+        end
+
+        COEFF_POWER: begin
+          if (mac_gnt) begin
+            coeff_rank <= coeff_rank + 5'd1;
+          end
+          if (last_power) begin
+            coeff_state <= COEFF_SUM;
+          end
+        end
+
+        COEFF_SUM: begin
+          if (ops_outstanding == 4'd0) begin
+            coeff_state <= COEFF_CHOOSE;
+          end
+        end
+
+        COEFF_CHOOSE: begin
+          coeff_rank <= 5'd1;
+          if (main_power == 32'd0) begin
+            coeff_state <= COEFF_FINISH;
+          end else if (own_choice) begin
+            coefficients_ready <= 1'b1;
+            coeff_done         <= 1'b1;
+            coeff_state        <= COEFF_IDLE;
+          end else begin
+            coeff_state <= COEFF_RANK;
           end
         end
 
@@ -211,20 +257,7 @@ module spill_pass (
 
         COEFF_PRODUCT: begin
           if (mac_out_valid) begin
-            if (coeff_rank == 5'd0) begin
-              coeff_rank <= 5'd1;
-              if (mac_prod_i == 33'd0) begin
-                coeff_state <= COEFF_FINISH;
-              end else if (own_signal) begin
-                coefficients_ready <= 1'b1;
-                coeff_done         <= 1'b1;
-                coeff_state        <= COEFF_IDLE;
-              end else begin
-                coeff_state <= COEFF_RANK;
-              end
-            end else begin
-              coeff_state <= COEFF_HANDOFF;
-            end
+            coeff_state <= COEFF_HANDOFF;
           end
         end
 
@@ -269,9 +302,6 @@ module spill_pass (
       divide_negative  <= mac_prod_i[32];
       tap_magnitude_q  <= absolute(mac_prod_q);
       tap_negative_q   <= mac_prod_q[32];
-      if (coeff_rank == 5'd0) begin
-        main_power <= mac_prod_i[31:0];
-      end
     end
 
     if (start_i) begin
@@ -304,6 +334,41 @@ module spill_pass (
     end
   end
 
+  // ---- Power sum ----
+  // The balance starts at -4 x P0, adds 16 x power_i for each later rank
+  // and takes P0 once more after the last, so its sign gives the form and no
+  // compare is needed. 16 x 31 x 2^31 needs 41 signed bits.
+  logic sum_final;
+
+  assign sum_final        = (coeff_state == COEFF_SUM) & (ops_outstanding == 4'd0);
+  assign balance_step     = (((coeff_state == COEFF_POWER) | (coeff_state == COEFF_SUM)) & mac_out_valid) | sum_final;
+  assign balance_subtract = power_main | sum_final;
+  assign balance_addend   = sum_final  ? {9'd0, main_power} :
+                            power_main ? {7'd0, mac_prod_i[31:0], 2'd0} :
+                                         {5'd0, mac_prod_i[31:0], 4'd0};
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      power_main <= 1'b0;
+    end else if (coeff_start && coeff_state == COEFF_IDLE) begin
+      power_main <= 1'b1;
+    end else if (balance_step) begin
+      power_main <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (coeff_start && coeff_state == COEFF_IDLE) begin
+      balance <= 41'd0;
+    end else if (balance_step) begin
+      balance <= balance + (balance_addend ^ {41{balance_subtract}}) + 41'(balance_subtract);
+    end
+
+    if (balance_step && power_main) begin
+      main_power <= mac_prod_i[31:0];
+    end
+  end
+
   coefficient_divider u_divider (
     .clk_root   (clk_root),
     .rst_root_n (rst_root_n),
@@ -317,11 +382,13 @@ module spill_pass (
   );
 
   // ---- Coefficient ring ----
-  // Entries {g_i, g_q, delta} in rank order 1..31, or {h_i, h_q, lag} in
-  // PN595. The spill walks the ring head by rotation, so no wide read
-  // multiplexer is needed. An unused rank is stored with delta 0, which no
-  // block takes as live, and its g fields hold whatever the rank port shows.
-  // PN595 also needs rank 0, which the scanner takes from main_value.
+  // Entries {h_i, h_q, lag} in rank order 1..31 after the copy, and
+  // {g_i, g_q, delta} after the relative coefficients. The spill walks the
+  // ring head by rotation, so no wide read multiplexer is needed. A rank
+  // that takes no part in the relative spill is stored with delta 0, which
+  // no block takes as live, and its g fields hold whatever the rank port
+  // shows. The own signal also needs rank 0, which the scanner takes from
+  // main_value.
   localparam int ENTRY = 41;
 
   logic [TAPS*ENTRY-1:0] ring;
@@ -341,8 +408,9 @@ module spill_pass (
 
   assign ring_rank = divide_q ? ring[2*ENTRY-1:ENTRY] : ring_head;
   assign tap_value = {ring_rank[24:9], ring_rank[ENTRY-1:25]};
-  assign tap_delta = ring_rank[8:0];
-  assign tap_used  = tap_delta != 9'd0;
+  assign tap_lag   = ring_rank[8:0];
+  assign tap_delta = tap_lag - main_tap[8:0];
+  assign tap_used  = (tap_lag != NO_LAG) & (tap_lag > main_tap[8:0]);
 
   // The ring has its own clock gate in place of an enable multiplexer per bit.
   logic ring_clk;
@@ -358,7 +426,7 @@ module spill_pass (
     ring <= {ring_push ? ring_push_entry : ring_head, ring[TAPS*ENTRY-1:ENTRY]};
   end
 
-  // In PN595 max_delta is loaded with d_last, where the rebuilt span ends
+  // For the own signal max_delta is loaded with d_last, where the rebuilt span ends
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       pushed_count <= 5'd0;
@@ -366,7 +434,7 @@ module spill_pass (
     end else if (coeff_start && coeff_state == COEFF_IDLE) begin
       pushed_count <= 5'd0;
       max_delta    <= 9'd0;
-    end else if (spill_start && !spill_active && start_own) begin
+    end else if (spill_start && !spill_active && own_signal) begin
       max_delta <= {1'b0, spill_last_lag};
     end else if (coeff_copied) begin
       pushed_count <= 5'd0;
@@ -397,11 +465,11 @@ module spill_pass (
       spill_done <= spill_finish;
       if (spill_start & ~spill_active) begin
         spill_active  <= 1'b1;
-        body_end      <= start_own ? 13'd0 : spill_body_start + BODY_LENGTH;
+        body_end      <= own_signal ? 13'd0 : spill_body_start + BODY_LENGTH;
         header_index  <= spill_header_start;
         header_shared <= (spill_header_start + 13'd1) == (spill_body_start + BODY_LENGTH);
         case (spill_mode)
-          2'd1:    last_sample <= {2'd0, spill_last_lag} - 10'd1;
+          2'd1:    last_sample <= own_signal ? {2'd0, spill_last_lag} - 10'd1 : 10'd254;
           2'd2:    last_sample <= 10'd509;
           default: last_sample <= 10'd253;
         endcase
@@ -411,11 +479,14 @@ module spill_pass (
     end
   end
 
+  // The form holds from the coefficient step to the end of its spill pass
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       own_signal <= 1'b0;
-    end else if ((coeff_start & (coeff_state == COEFF_IDLE)) | (spill_start & ~spill_active)) begin
+    end else if (coeff_start & (coeff_state == COEFF_IDLE)) begin
       own_signal <= start_own;
+    end else if (coeff_state == COEFF_CHOOSE) begin
+      own_signal <= own_choice;
     end
   end
 
@@ -571,10 +642,10 @@ module spill_pass (
   assign block_header  = header_index + {4'd0, block_offset};
   assign header_cached = block_header[0] & (block != 5'd0) & ~own_signal;
   assign skip_spill    = ~cfg_spill_enable | ~coefficients_ready |
-                         (start_own ? (spill_last_lag == 8'd0) : (max_delta == 9'd0));
+                         (own_signal ? (spill_last_lag == 8'd0) : (max_delta == 9'd0));
 
   assign scan_advance  = (scan_state == SCAN_TAPS) & (~tap_live | descriptor_room);
-  assign ring_rotate   = scan_advance & ~main_turn;
+  assign ring_rotate   = (scan_advance & ~main_turn) | power_rotate;
 
   logic scan_header;
   logic pass_odd;
@@ -1119,8 +1190,10 @@ module spill_pass (
   logic        offer_take;
   logic        coeff_multiply;
   logic        main_step;
+  logic        power_step;
 
-  assign coeff_multiply     = coeff_state == COEFF_MULTIPLY;
+  assign coeff_multiply     = (coeff_state == COEFF_MULTIPLY) | (coeff_state == COEFF_POWER);
+  assign power_step         = (coeff_state == COEFF_POWER) & ~main_step;
   assign main_step          = coeff_rank == 5'd0;
   assign offer_room         = offer_count != 2'd2;
   assign offer_take         = mac_gnt & ~coeff_multiply & (offer_count != 2'd0);
@@ -1372,8 +1445,8 @@ module spill_pass (
   assign mac_req       = coeff_multiply | (offer_count != 2'd0);
   assign mac_a_i       = coeff_multiply ? (main_step ? main_value[15:0] : tap_value[15:0]) : offer_head.g_i;
   assign mac_a_q       = coeff_multiply ? (main_step ? main_value[31:16] : tap_value[31:16]) : offer_head.g_q;
-  assign mac_b_i       = coeff_multiply ? main_value[15:0] : sample_i;
-  assign mac_b_q       = coeff_multiply ? main_value[31:16] : sample_q;
+  assign mac_b_i       = coeff_multiply ? (power_step ? tap_value[15:0] : main_value[15:0]) : sample_i;
+  assign mac_b_q       = coeff_multiply ? (power_step ? tap_value[31:16] : main_value[31:16]) : sample_q;
   assign mac_conj_b    = coeff_multiply;
   assign mac_acc_sel   = coeff_multiply ? 4'd0 : offer_head.k;
   assign mac_acc_clear = ~coeff_multiply & offer_head.clear;
@@ -1386,8 +1459,6 @@ module spill_pass (
                          (|read_head.g_q) | (|read_head.block);
 
   // ---- Completion ----
-  logic [3:0] ops_outstanding;
-
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       ops_outstanding <= 4'd0;

@@ -3034,6 +3034,9 @@ module bight_sync_tb;
       end
       "restore": begin
         run_case("restore", 1'b0);
+
+        // Both branches take the PN595 own signal, compared with the model bit for bit
+        run_case("pn595_strong", 1'b0);
         run_truth_phase("pn595_strong", 1'b0, SIDELOBE_BODY_GAIN_DB);
         run_truth_phase("pn595_early", 1'b0, 0.0, 1'b1);
       end

@@ -23,25 +23,27 @@ Metal4 (orange), with the eight frame buffer SRAMs in the corners of the two mac
 drawn from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
 The block is not signed off. The current RTL estimates the PN595 channel with a sidelobe
-cancellation (block specification, section 4.4) in place of the tap floor of earlier releases,
-and the testbench passes on it. Run r30 is the last layout to GDS and the last sign-off, and its
-RTL (commit 03137f8) still has the tap floor. Run r32 lays out the current RTL and had reached
-the state given under Status when this was written. Every open item is listed in
-`signoff/pending` with its figure and cause.
+cancellation over 48 early lags and up to 20 picks, and chooses per branch between the
+relative spill pass and a rebuild of the header's own signal (block specification, sections
+4.4 and 4.7). The testbench passes on it. Run r30 is the last full sign-off and still has the
+tap floor of earlier releases. Runs r32 and r33 lay out earlier states of the cancellation and
+serve to judge the flow; the layout and sign-off of the current RTL have not been run. Every
+open item is listed in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 The table lists each target of the specification against the figure measured so far, with the
 run and the RTL commit that gave it. Layout and sign-off figures of run r30 are those of the tap
-floor RTL (commit 03137f8).
+floor RTL (commit 03137f8), and those of runs r32 and r33 of earlier states of the sidelobe
+cancellation (commits 5572ae8 and 9ce6582).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 58,597; PN595 run 26,852 | run r31 function sign-off (commit 5572ae8), bench `+test=workload` and `+test=pn595` |
+| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 58,597; PN595 run 30,830 (bound 63,522 at 30 lanes, block specification, section 5.3) | bench `+test=workload` and `+test=pn595`, `signoff run --only design,bench` on commit 3ae8104 |
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r31 function sign-off (commit 5572ae8), bench `+test=workload` |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
 | Cells | planned 32,000, ceiling 64,000 | 64,366 logic cells and 17,585 registers, as sign-off counts them, 366 over the ceiling that the limits file names (the command's size bar is 96,000 and passes) | run r28, `signoff run` |
-| Utilization at the floorplan | 52% | **53.42% (pending)** with the sidelobe canceller; 52.23% in run r30 (tap floor RTL) | run r32, floorplan check |
+| Utilization at the floorplan | 52% | **53.84% (pending)** with the early lags, 20 picks and the own signal; 53.42% in run r32, 52.23% in run r30 (tap floor RTL) | run r33, floorplan check |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
 | clk_root setup, global route, slow corner | 0 | -0.061 ns (18 endpoints), no overflow; the ECO's slow pass read -0.566 ns on the detailed route, -0.043 ns after its 10 driver buffers and 0.121 ns after sizing, and 0.033 ns once its routes were extracted | runs r29 and r30 |
 | Setup at sign-off | 0 | 0.031 ns slow, 2.92 ns typical, 3.25 ns fast (func); shift 5.86, 6.82 and 7.37 ns | run r30, sign-off slack check |
@@ -56,7 +58,7 @@ floor RTL (commit 03137f8).
 | Static IR drop | 3% per rail | 0.09% (1.05 mV) at 85.3 mW on the workload | run r28, `signoff run` |
 | DRC and LVS | clean | LVS and DRC pass on run r30 (SRAM macros read as black boxes; DRC in a run of its own, 23,449 s, density not checked) | run r30, `signoff run` and `signoff run --only drc` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r28, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs; 24 of 24 gate simulation items on run r28 | `signoff run --only design,bench` on commit 5242f1d; run r28 |
+| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (111 s in all); 24 of 24 gate simulation items on run r28 | `signoff run --only design,bench` on commit 3ae8104; run r28 |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | run r31 function sign-off, commit 5572ae8 |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 15, 26 and 28), control 17 of 20 (survivors 90, 91 and 94); survivor 91 is open (`runs/r32_layout_run.rst`, section 2) | CI dry run on commit 86e027a, `signoff run --only` |
 | Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.110 ns worst (slow hold, fft_out_q[14]), LEF and GDS match | run r28, `make views` and `make abstract-test` |
@@ -86,9 +88,9 @@ r07). The outline is fixed at these figures in the floorplan. Commit 551265a gav
 phase counter on the root tree, because the divider's own bits reached it 3 ns early (run r09),
 and the commits after 2445a2d mend the defects of release 1.2 (`doc/release_1.2.rst`, section
 8), each with its reason in the commit. The outline was kept, and utilization at the floorplan
-came to 52.20% with the mended RTL (run r28). The PN595 sidelobe canceller (commits 34ffcd1 to
-672f721) adds about 88,000 um2 of cells, and utilization at the floorplan is 53.42% at the same
-outline (run r32), which `signoff/pending` lists.
+came to 52.20% with the mended RTL (run r28). The PN595 sidelobe canceller, with its early lags
+and 20 picks, takes about 106,000 um2 of cells, and utilization at the floorplan is 53.84% at the
+same outline (run r33), which `signoff/pending` lists.
 
 ## Status
 
@@ -96,22 +98,22 @@ Closed so far: the specification, interface and integration documents, the desig
 bit-accurate reference model and its cases, the full-size RTL of every unit, the top-level
 testbench, the constraints of both modes, the flow from synthesis to GDS with its own clock
 trees and the ECO stage in the chain, the floorplan check, releases 1.0 to 1.2, and CI. The PN595
-estimate cancels the sidelobes of its strongest paths (block specification, section 4.4), and the
-testbench's pn595 run judges both branches' responses and restored bodies against the channel
-(16 of 16 bench items pass).
+estimate cancels the sidelobes of up to 20 paths, from 48 lags before lag 0 on, and its spill
+pass rebuilds the header's own signal where the echoes are strong (block specification, sections
+4.4 and 4.7). The testbench judges the PN595 responses of single echoes, dense, strong and early
+paths against the channel (16 of 16 bench items pass), and the model checks `path_cases`,
+`far_echo` and `echo_set` judge the same arithmetic over more channels.
 
-Run r32 (`make gds` in a clean clone of commit fbc9dad, `runs/r32_layout_run.rst`) lays out the
-current RTL. Placement read -0.044 ns and the global route -0.118 ns on 31 endpoints with no
-overflow, and the detailed route was running when this was written.
+Run r33 (`make gds` in a clean clone of commit 9ce6582, `runs/r33_layout_run.rst`) lays out the
+cancellation before the per-branch choice of the spill form: 53.84% utilization, -0.054 ns on
+the global route with no overflow, 0 violations after the detailed route. Run r32's routed
+database met the clock-pin slew and the clk_q to clk_h skew that run r30 missed.
 
-Open: the detailed route, ECO, GDS and full sign-off of run r32, DRC included; utilization at
-the floorplan, 53.42% against 52%; mutant 91; run r30's clock misses (clk_q to clk_h skew 0.632
-ns against 0.6 ns, clock-pin slew 153.4 ps against 150 ps), which the tree changes of trial t32
-address before routing, and its scan shift simulation run alone; the views and abstract test of
-the current RTL; the release run of release 1.2, whose database was lost. The limits of the
-sidelobe cancellation are given in section 4.4 of the block specification, and two of them
-(paths of equal strength, a weaker first path) are open findings of the design review,
-section 9. The block is not signed off.
+Open: the layout and full sign-off of the current RTL, DRC included; utilization at the
+floorplan, 53.84% against 52%; scan shift of a final netlist on a quiet machine; the views and
+abstract test of the current RTL; the release run of release 1.2, whose database was lost. The
+limits of the PN595 estimate are listed in section 4.4 of the block specification and in the
+design review, sections 9 and 10. The block is not signed off.
 
 ## Layout of the repository
 

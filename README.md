@@ -43,7 +43,7 @@ cancellation (commits 5572ae8 and 9ce6582).
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r31 function sign-off (commit 5572ae8), bench `+test=workload` |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
 | Cells | planned 32,000, ceiling 64,000 | 64,366 logic cells and 17,585 registers, as sign-off counts them, 366 over the ceiling that the limits file names (the command's size bar is 96,000 and passes) | run r28, `signoff run` |
-| Utilization at the floorplan | 52% | **53.84% (pending)** with the early lags, 20 picks and the own signal; 53.42% in run r32, 52.23% in run r30 (tap floor RTL) | run r33, floorplan check |
+| Utilization at the floorplan | 52% | **53.90% (pending)** with the early lags, 20 picks and the per-branch spill form; 53.84% in run r33 (own signal alone), 53.42% in run r32, 52.23% in run r30 (tap floor RTL) | CI dry run on commit c5ad5e1 and run r33, floorplan check |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
 | clk_root setup, global route, slow corner | 0 | -0.061 ns (18 endpoints), no overflow; the ECO's slow pass read -0.566 ns on the detailed route, -0.043 ns after its 10 driver buffers and 0.121 ns after sizing, and 0.033 ns once its routes were extracted | runs r29 and r30 |
 | Setup at sign-off | 0 | 0.031 ns slow, 2.92 ns typical, 3.25 ns fast (func); shift 5.86, 6.82 and 7.37 ns | run r30, sign-off slack check |
@@ -59,8 +59,8 @@ cancellation (commits 5572ae8 and 9ce6582).
 | DRC and LVS | clean | LVS and DRC pass on run r30 (SRAM macros read as black boxes; DRC in a run of its own, 23,449 s, density not checked) | run r30, `signoff run` and `signoff run --only drc` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r28, `make own-scan-shift` |
 | Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (111 s in all); 24 of 24 gate simulation items on run r28 | `signoff run --only design,bench` on commit 3ae8104; run r28 |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.6% branches | run r31 function sign-off, commit 5572ae8 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 15, 26 and 28), control 17 of 20 (survivors 90, 91 and 94); survivor 91 is open (`runs/r32_layout_run.rst`, section 2) | CI dry run on commit 86e027a, `signoff run --only` |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.4% branches | CI dry run on commit c5ad5e1 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 15, 26 and 28; mutant 0 proved equivalent), control 15 of 20 (survivors 90, 91, 95, 101 and 102); two runs on commit 9ce6582 read 24 of 30, with mutant 0 undecided within the check's proof limit (`runs/r33_layout_run.rst`, section 2) | `signoff run --only mutants` on commit 3ae8104 and CI dry run on commit c5ad5e1 |
 | Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.110 ns worst (slow hold, fft_out_q[14]), LEF and GDS match | run r28, `make views` and `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
@@ -89,8 +89,8 @@ phase counter on the root tree, because the divider's own bits reached it 3 ns e
 and the commits after 2445a2d mend the defects of release 1.2 (`doc/release_1.2.rst`, section
 8), each with its reason in the commit. The outline was kept, and utilization at the floorplan
 came to 52.20% with the mended RTL (run r28). The PN595 sidelobe canceller, with its early lags
-and 20 picks, takes about 106,000 um2 of cells, and utilization at the floorplan is 53.84% at the
-same outline (run r33), which `signoff/pending` lists.
+and 20 picks, takes about 106,000 um2 of cells, and utilization at the floorplan is 53.90% at the
+same outline, which `signoff/pending` lists.
 
 ## Status
 
@@ -110,7 +110,7 @@ the global route with no overflow, 0 violations after the detailed route. Run r3
 database met the clock-pin slew and the clk_q to clk_h skew that run r30 missed.
 
 Open: the layout and full sign-off of the current RTL, DRC included; utilization at the
-floorplan, 53.84% against 52%; scan shift of a final netlist on a quiet machine; the views and
+floorplan, 53.90% against 52%; scan shift of a final netlist on a quiet machine; the views and
 abstract test of the current RTL; the release run of release 1.2, whose database was lost. The
 limits of the PN595 estimate are listed in section 4.4 of the block specification and in the
 design review, sections 9 and 10. The block is not signed off.

@@ -117,6 +117,12 @@ def strong_channels(rng):
             Channel(np.array([0, 120]), np.array([turn, 1.0 + 0j]))]
 
 
+# Echoes one and two chips behind the main path, the first lags that the ranking pass queues
+def close_channels(rng):
+    return [Channel(np.array([0, 2]), np.array([1.0 + 0j, 0.5j])),
+            Channel(np.array([0, 1]), np.array([1.0 + 0j, -0.5 + 0j]))]
+
+
 # A weaker path ahead of the main one. The search locks on the main path, so the weaker one lies
 # before the estimate's lag 0.
 def early_channels(rng):
@@ -228,6 +234,8 @@ CASES = (
              carrier_count=256, channels=modest_channels),
     CaseSpec(name="pn595_1000", mode=PN595, seed=2, cfo_hz=1000.0, noise=24.0, lead=29, burst_offset=200,
              carrier_count=256, channels=modest_channels),
+    CaseSpec(name="pn595_close", mode=PN595, seed=71, cfo_hz=1728.0, noise=24.0, lead=29, burst_offset=200,
+             carrier_count=256, channels=close_channels),
     CaseSpec(name="restore", mode=PN420, seed=42, cfo_hz=0.0, noise=24.0, lead=61, burst_offset=200,
              carrier_count=256, channels=long_channels, start_phase=0.0, end_at_header=True),
     CaseSpec(name="pn595_paths", mode=PN595, seed=31, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,

@@ -3028,6 +3028,9 @@ module bight_sync_tb;
       end
       "pn595": begin
         run_case("pn595", 1'b0);
+
+        // Echoes at lags 1 and 2 reach the ranker while its queue holds a tap
+        run_case("pn595_close", 1'b0);
         run_truth_phase("pn595_paths", 1'b1);
         run_truth_phase("pn595_sidelobes", 1'b0, SIDELOBE_BODY_GAIN_DB);
         run_truth_phase("pn595_dense", 1'b0, SIDELOBE_BODY_GAIN_DB);

@@ -600,6 +600,17 @@ marked as not run.
      - 0 router violations; DRC not run
      - 1.50 (53.42% utilization)
      - r32_layout_run.rst
+   * - r33
+     - 9ce6582
+     - 28
+     - GDS, ``make gds`` in a clean clone (RTL without the per-branch spill form)
+     - -0.415 at placement (12 endpoints); -0.054 at the global route (31 endpoints); -0.481 on the detailed route; 0.146 after the ECO's slow pass (its own figure), -0.144 once extracted (35 clock-gate enables)
+     - -0.653 at placement; -0.808 at the global route; -2.065 in the final table
+     - 0.261 at the global route (slow); 0.0305 after the ECO's fast pass, 0.0303 after its shift pass
+     - 0
+     - 0 router violations after every ECO pass; DRC not run
+     - 1.53 (53.84% utilization)
+     - r33_layout_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

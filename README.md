@@ -16,9 +16,9 @@ bodies and responses to the transform block, and combines the returned carriers 
 by maximum-ratio combining with a block exponent. Ten SRAM macros hold the frame buffers and the
 responses, and a register ring node on its own clock holds configuration and status.
 
-![Routed layout, Metal2 to Metal4](runs/images/r30_routed.png)
+![Routed layout, Metal2 to Metal4](runs/images/r33_routed.png)
 
-The picture shows the routed block of layout run r30, Metal2 (blue), Metal3 (green) and
+The picture shows the routed block of layout run r33, Metal2 (blue), Metal3 (green) and
 Metal4 (orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is
 drawn from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
@@ -106,8 +106,9 @@ paths against the channel (16 of 16 bench items pass), and the model checks `pat
 
 Run r33 (`make gds` in a clean clone of commit 9ce6582, `runs/r33_layout_run.rst`) lays out the
 cancellation before the per-branch choice of the spill form: 53.84% utilization, -0.054 ns on
-the global route with no overflow, 0 violations after the detailed route. Run r32's routed
-database met the clock-pin slew and the clk_q to clk_h skew that run r30 missed.
+the global route with no overflow, 0 router violations, and -0.144 ns once extracted after the
+ECO, all on enables of clock gate copies fed by the root logic's half-rate phase. Run r32's
+routed database met the clock-pin slew and the clk_q to clk_h skew that run r30 missed.
 
 Open: the layout and full sign-off of the current RTL, DRC included; utilization at the
 floorplan, 53.90% against 52%; scan shift of a final netlist on a quiet machine; the views and

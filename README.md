@@ -58,7 +58,7 @@ cancellation (commits 5572ae8 and 9ce6582).
 | Static IR drop | 3% per rail | 0.09% (1.05 mV) at 85.3 mW on the workload | run r28, `signoff run` |
 | DRC and LVS | clean | LVS and DRC pass on run r30 (SRAM macros read as black boxes; DRC in a run of its own, 23,449 s, density not checked) | run r30, `signoff run` and `signoff run --only drc` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r28, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (111 s in all); 24 of 24 gate simulation items on run r28 | `signoff run --only design,bench` on commit 3ae8104; run r28 |
+| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (100 s in all); 24 of 24 gate simulation items on run r28 | CI dry run on commit ac46f95; run r28 |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.4% branches | CI dry run on commit c5ad5e1 |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 15, 26 and 28; mutant 0 proved equivalent), control 16 of 20 (survivors 90, 91, 95 and 101); two runs on commit 9ce6582 read 24 of 30, with mutant 0 undecided within the check's proof limit (`runs/r33_layout_run.rst`, section 2) | CI dry run on commit ac46f95 |
 | Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.110 ns worst (slow hold, fft_out_q[14]), LEF and GDS match | run r28, `make views` and `make abstract-test` |

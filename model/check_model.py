@@ -354,10 +354,10 @@ def check_echo_set():
 
 # ---- PN595 path cases ----
 
-# Dense, strong and early paths, judged like the echo set against the paths within the window. A
+# Dense, strong, early, many and far early paths, judged like the echo set against the paths within the window. A
 # path before the window must leave no tap where the window has no path.
-PATH_CASES = ("pn595_dense", "pn595_strong", "pn595_early")
-PATH_NO_FALSE_TAPS = ("pn595_early",)
+PATH_CASES = ("pn595_dense", "pn595_strong", "pn595_early", "pn595_many", "pn595_far")
+PATH_NO_FALSE_TAPS = ("pn595_early", "pn595_far")
 
 
 def check_path_cases():

@@ -15,13 +15,20 @@ REBUILD_SHIFT = 4
 COEFFICIENT_SHIFT = 14
 COEFFICIENT_LIMIT = 32767
 SPILL_BLOCK = 16
-SIDELOBE_PICKS = 20
+SIDELOBE_PASSES = 10
+SIDELOBE_BATCH = 4
+BATCH_SHIFT = 2
+NARROW_EARLY_LAGS = 48
+WIDE_STOP_SHIFT = 2
+WIDE_APPLY_PASSES = 2
+EARLY_OWN_TAPS = 1
 FIRST_STOP_SHIFT = 4
 SECOND_STOP_SHIFT = 5
 SIDELOBE_SHIFT = 8
 EARLY_STOP_SHIFT = 3
 CHIP_SOURCE = 1024
-OWN_SIGNAL_SHARE = (5, 16)
+OWN_SIGNAL_SHIFT = 9
+OWN_TRUNCATE = 16
 
 
 @dataclass
@@ -34,6 +41,7 @@ class BranchWork:
     picks: list = field(default_factory=list)
     last_lag: int = 0
     second_picks: list = field(default_factory=list)
+    early_picks: list = field(default_factory=list)
     main_tap: int = 0
     coefficients: list = field(default_factory=list)
     tail: tuple = None
@@ -94,43 +102,67 @@ def sidelobe_table(mode):
     table = {}
     for offset in range(-(length - 1), length + mode.early_lags):
         first = max(0, -offset)
-        table[offset] = int(np.dot(chips[first + offset:length + offset], chips[first:length]))
+        last = min(length, mode.header_length - offset)
+        table[offset] = int(np.dot(chips[first + offset:last + offset], chips[first:last]))
     return table
 
 
 # Lags run from -early_lags to valid_taps - 1. The early lags hold paths that arrive before lag 0,
-# whose sidelobes reach lags 0 and later, and they are cleared after the last pick. They also see body k
-# through the main path, so they are picked only above a higher stop. A tap that is neither picked nor
-# at the stop holds only sidelobes of weaker paths, body k and noise.
+# whose sidelobes reach lags 0 and later, and they are cleared after the last pass. They also see body k
+# through every path, so they are picked only above a higher stop. A tap that is neither picked nor at
+# the stop holds only sidelobes of weaker paths, body k and noise.
+#
+# Each apply pass cancels a batch of up to SIDELOBE_BATCH picks with their values as the previous pass
+# left them, and takes the next batch from the taps that it writes: the largest unpicked taps at the
+# stop or above and within a quarter of the largest of them. The first batch is the main tap alone. The
+# search pass and the first WIDE_APPLY_PASSES apply passes cover every lag, and the later ones only the
+# lags from -NARROW_EARLY_LAGS on, so a path before that takes part only in the first batches.
 def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift):
     if mode.cyclic:
-        return taps_i.copy(), taps_q.copy(), []
+        return taps_i.copy(), taps_q.copy(), [], []
 
-    early_count = mode.early_lags
+    early_count = len(early[0])
+    narrow_start = early_count - NARROW_EARLY_LAGS
     lags = np.arange(-early_count, mode.valid_taps)
     values_i = np.concatenate([early[0], taps_i[:mode.valid_taps]])
     values_q = np.concatenate([early[1], taps_q[:mode.valid_taps]])
     table = sidelobe_table(mode)
     picked = np.zeros(len(lags), dtype=bool)
-    stop = 0
-    early_stop = 0
-    for _ in range(SIDELOBE_PICKS):
-        magnitude = magnitudes(values_i, values_q)
-        magnitude[:early_count] = np.where(magnitude[:early_count] >= early_stop, magnitude[:early_count], 0)
-        magnitude[picked] = -1
-        index = int(np.argmax(magnitude))
-        if not picked.any():
-            stop = int(magnitude[index]) >> stop_shift
-            early_stop = int(magnitude[index]) >> EARLY_STOP_SHIFT
-        if magnitude[index] <= 0 or magnitude[index] < stop:
-            break
+    early_picks = []
 
-        pick = int(lags[index])
-        factor = np.array([table.get(d - pick, 0) for d in lags], dtype=np.int64)
-        factor[index] = 0
-        values_i = sat16(values_i - ((factor * int(values_i[index])) >> SIDELOBE_SHIFT))
-        values_q = sat16(values_q - ((factor * int(values_q[index])) >> SIDELOBE_SHIFT))
-        picked[index] = True
+    magnitude = magnitudes(values_i, values_q)
+    index = int(np.argmax(magnitude))
+    top = int(magnitude[index])
+    stop = top >> stop_shift
+    early_stop = top >> EARLY_STOP_SHIFT
+    wide_stop = top >> WIDE_STOP_SHIFT
+    batch = [index] if top > 0 else []
+    for apply_pass in range(SIDELOBE_PASSES):
+        if not batch:
+            break
+        start = 0 if apply_pass < WIDE_APPLY_PASSES else narrow_start
+        cancel_i = np.zeros(len(lags), dtype=np.int64)
+        cancel_q = np.zeros(len(lags), dtype=np.int64)
+        for index in batch:
+            pick = int(lags[index])
+            factor = np.array([table.get(d - pick, 0) for d in lags], dtype=np.int64)
+            factor[index] = 0
+            factor[:start] = 0
+            cancel_i += (factor * int(values_i[index])) >> SIDELOBE_SHIFT
+            cancel_q += (factor * int(values_q[index])) >> SIDELOBE_SHIFT
+            if pick < 0 and len(early_picks) < EARLY_OWN_TAPS:
+                early_picks.append((pick, int(values_i[index]), int(values_q[index])))
+        values_i = sat16(values_i - cancel_i)
+        values_q = sat16(values_q - cancel_q)
+        picked[batch] = True
+
+        magnitude = magnitudes(values_i, values_q)
+        eligible = ~picked & (magnitude > 0) & (magnitude >= stop)
+        eligible[:early_count] &= magnitude[:early_count] >= early_stop
+        eligible[:narrow_start] &= magnitude[:narrow_start] >= wide_stop
+        eligible[:start] = False
+        order = sorted(np.flatnonzero(eligible), key=lambda k: (-int(magnitude[k]), k))[:SIDELOBE_BATCH]
+        batch = [int(k) for k in order if magnitude[k] >= int(magnitude[order[0]]) >> BATCH_SHIFT]
 
     magnitude = magnitudes(values_i, values_q)
     kept = picked | ((magnitude > 0) & (magnitude >= stop))
@@ -139,7 +171,7 @@ def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift):
     result_q = np.zeros(mode.lags, dtype=np.int64)
     result_i[:mode.valid_taps] = np.where(kept, values_i, 0)[early_count:]
     result_q[:mode.valid_taps] = np.where(kept, values_q, 0)[early_count:]
-    return result_i, result_q, [int(d) for d in lags[kept]]
+    return result_i, result_q, [int(d) for d in lags[kept]], early_picks
 
 
 # ---- Spill coefficients ----
@@ -156,13 +188,16 @@ def own_signal(taps_i, taps_q, ranked, mode):
     if mode.cyclic:
         return False
     power = [int(taps_i[d]) ** 2 + int(taps_q[d]) ** 2 for d in ranked]
-    share, scale = OWN_SIGNAL_SHARE
-    return scale * sum(power[1:]) >= share * power[0]
+    echo_power = sum(power[1:])
+    echo_moment = sum(p * d for p, d in zip(power[1:], ranked[1:]))
+    spread = (power[0] >> OWN_TRUNCATE) * (echo_moment >> OWN_TRUNCATE)
+    strength = ((echo_power >> OWN_TRUNCATE) ** 2) << OWN_SIGNAL_SHIFT
+    return spread < strength
 
 
 # The relative coefficients take the ranked taps after the main tap. The own signal takes every
 # ranked tap as it stands, with its lag.
-def coefficients(taps_i, taps_q, ranked, own):
+def coefficients(taps_i, taps_q, ranked, own, early_picks=()):
     main = ranked[0]
     main_i = int(taps_i[main])
     main_q = int(taps_q[main])
@@ -170,7 +205,7 @@ def coefficients(taps_i, taps_q, ranked, own):
     if power == 0:
         return main, None
     if own:
-        return main, [(d, int(taps_i[d]), int(taps_q[d])) for d in ranked]
+        return main, [(d, int(taps_i[d]), int(taps_q[d])) for d in ranked] + list(early_picks)
 
     result = []
     for d in ranked:
@@ -236,7 +271,7 @@ def own_sums(mode, count, taps):
     acc_i = np.zeros(count, dtype=np.int64)
     acc_q = np.zeros(count, dtype=np.int64)
     for lag, tap_i, tap_q in taps:
-        n = np.arange(lag, count)
+        n = np.arange(max(lag, 0), count)
         chip = CHIP_SOURCE * mode.header_chips[n - lag]
         acc_i[n] += tap_i * chip
         acc_q[n] += tap_q * chip
@@ -274,11 +309,13 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
     # First estimate, sidelobes and ranking
     first_i, first_q = estimate(buffer_i, buffer_q, mode, header_start)
     early = early_estimate(buffer_i, buffer_q, mode, header_start) if not mode.cyclic else None
-    *work.first_estimate, work.picks = cancel_sidelobes(first_i, first_q, early, mode, FIRST_STOP_SHIFT)
+    *work.first_estimate, work.picks, work.early_picks = cancel_sidelobes(
+        first_i, first_q, early, mode, FIRST_STOP_SHIFT)
     work.first_estimate = tuple(work.first_estimate)
     work.ranked = rank(*work.first_estimate, mode)
     work.own_signal = own_signal(*work.first_estimate, work.ranked, mode)
-    work.main_tap, work.coefficients = coefficients(*work.first_estimate, work.ranked, work.own_signal)
+    work.main_tap, work.coefficients = coefficients(
+        *work.first_estimate, work.ranked, work.own_signal, work.early_picks)
 
     # Tail rebuild and restoration
     work.tail = rebuild(*work.first_estimate, mode)
@@ -294,7 +331,7 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
             work.own_signal)
     second_i, second_q = estimate(buffer_i, buffer_q, mode, header_start)
     early = early_estimate(buffer_i, buffer_q, mode, header_start) if not mode.cyclic else None
-    *work.second_estimate, work.second_picks = cancel_sidelobes(
-        second_i, second_q, early, mode, SECOND_STOP_SHIFT)
+    *work.second_estimate, work.second_picks, _ = cancel_sidelobes(
+        second_i, second_q, early, mode, FIRST_STOP_SHIFT if work.early_picks else SECOND_STOP_SHIFT)
     work.second_estimate = tuple(work.second_estimate)
     return work

@@ -130,6 +130,18 @@ def early_channels(rng):
             Channel(np.array([0, 40]), np.array([0.3 + 0j, 1.0 + 0j]))]
 
 
+# Thirty echoes of 0.1 per branch, close on branch A and spread on branch B, more paths than a
+# cancellation of one pick a pass can take
+def many_channels(rng):
+    return [echo_train(np.arange(3, 62, 2), 0.1), echo_train(np.arange(5, 238, 8), 0.1)]
+
+
+# A weaker path 60 and 100 samples ahead of the main one, beyond the narrow early lags
+def far_early_channels(rng):
+    return [Channel(np.array([0, 60]), np.array([0.5 + 0j, 1.0 + 0j])),
+            Channel(np.array([0, 100]), np.array([0.3 + 0j, 1.0 + 0j]))]
+
+
 # ---- Carriers ----
 
 def random_carriers(rng, count):
@@ -253,6 +265,12 @@ CASES = (
     CaseSpec(name="pn595_early", mode=PN595, seed=67, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
              carrier_count=0, channels=early_channels, start_phase=0.0, header_gain=1 + 1j,
              truth=True, bodies=True, lock_delay=40),
+    CaseSpec(name="pn595_many", mode=PN595, seed=73, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=many_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True),
+    CaseSpec(name="pn595_far", mode=PN595, seed=79, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=far_early_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True, lock_delay=100, frames=3),
     CaseSpec(name="pn945_search", mode=PN945, seed=37, cfo_hz=400.0, noise=24.0, lead=0, burst_offset=0,
              carrier_count=0, channels=modest_channels, frames=3, header_gain=1 + 1j, skip=600, end_header=2,
              slip_frame=0, slip_b=-1, truth=True),

@@ -36,9 +36,9 @@ def package_text(values):
         "",
         "package sidelobe_pkg;",
         "",
-        "  // Entry j mod 1024 holds A(j) for j = -255..303, the offsets between the",
-        "  // lags -48..255 of a PN595 estimate. A(0) is held as 0, so a pick leaves",
-        "  // its own tap unchanged. A(j) is 0 below -255, and entries 304 to 768",
+        "  // Entry j mod 1024 holds A(j) for j = -255..510, the offsets between the",
+        "  // lags -255..255 of a PN595 estimate. A(0) is held as 0, so a pick leaves",
+        "  // its own tap unchanged. A(j) is 0 below -255, and entries 511 to 768",
         "  // are unused. Each row lists eight entries from the highest index down.",
         f"  localparam logic [{ENTRIES * BITS - 1}:0] SIDELOBES = {{",
     ]

@@ -91,7 +91,7 @@ PN420 = Mode(code=0, name="PN420", header_length=420, frame_length=420 + BODY_LE
 PN595 = Mode(code=1, name="PN595", header_length=595, frame_length=595 + BODY_LENGTH,
              core_start=0, period=0, cfo_first=(0, 297), cfo_second=(298, 595), cfo_factor=3519, cyclic=False,
              lags=256, valid_taps=256, shift=4, linear_length=256,
-             search_sequence=M1023, header_bits=M1023[:595].copy(), early_lags=48)
+             search_sequence=M1023, header_bits=M1023[:595].copy(), early_lags=255)
 
 PN945 = Mode(code=2, name="PN945", header_length=945, frame_length=945 + BODY_LENGTH,
              core_start=217, period=511, cfo_first=(217, 728), cfo_second=(434, 945), cfo_factor=4832, cyclic=True,

@@ -24,7 +24,7 @@ package pn_tables_pkg;
   localparam int TAPS_SHORT   = 256;
   localparam int TAPS_LONG    = 512;
   localparam int LINEAR_CHIPS = 256;
-  localparam int EARLY_LAGS   = 48;
+  localparam int EARLY_LAGS   = 255;
 
   // ---- m-sequences ----
 

@@ -8,9 +8,9 @@
 
 package sidelobe_pkg;
 
-  // Entry j mod 1024 holds A(j) for j = -255..303, the offsets between the
-  // lags -48..255 of a PN595 estimate. A(0) is held as 0, so a pick leaves
-  // its own tap unchanged. A(j) is 0 below -255, and entries 304 to 768
+  // Entry j mod 1024 holds A(j) for j = -255..510, the offsets between the
+  // lags -255..255 of a PN595 estimate. A(0) is held as 0, so a pick leaves
+  // its own tap unchanged. A(j) is 0 below -255, and entries 511 to 768
   // are unused. Each row lists eight entries from the highest index down.
   localparam logic [7167:0] SIDELOBES = {
      7'sd19,  7'sd16,  7'sd21,  7'sd2 , -7'sd1 ,  7'sd16,  7'sd33, -7'sd2 ,  // 1023 to 1016
@@ -77,32 +77,32 @@ package sidelobe_pkg;
      7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 535 to 528
      7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 527 to 520
      7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 519 to 512
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 511 to 504
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 503 to 496
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 495 to 488
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 487 to 480
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 479 to 472
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 471 to 464
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 463 to 456
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 455 to 448
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 447 to 440
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 439 to 432
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 431 to 424
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 423 to 416
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 415 to 408
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 407 to 400
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 399 to 392
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 391 to 384
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 383 to 376
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 375 to 368
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 367 to 360
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 359 to 352
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 351 to 344
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 343 to 336
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 335 to 328
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 327 to 320
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 319 to 312
-     7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  7'sd0 ,  // 311 to 304
+     7'sd0 ,  7'sd1 ,  7'sd14,  7'sd25, -7'sd12,  7'sd7 , -7'sd12, -7'sd9 ,  // 511 to 504
+     7'sd10, -7'sd5 ,  7'sd8 , -7'sd1 , -7'sd2 ,  7'sd7 , -7'sd8 , -7'sd13,  // 503 to 496
+    -7'sd12, -7'sd3 ,  7'sd2 , -7'sd9 , -7'sd12,  7'sd7 ,  7'sd6 ,  7'sd1 ,  // 495 to 488
+    -7'sd2 , -7'sd3 ,  7'sd4 , -7'sd9 , -7'sd10, -7'sd7 , -7'sd2 ,  7'sd21,  // 487 to 480
+     7'sd8 ,  7'sd1 ,  7'sd4 , -7'sd17,  7'sd2 ,  7'sd19,  7'sd22, -7'sd11,  // 479 to 472
+     7'sd2 ,  7'sd5 , -7'sd10,  7'sd5 ,  7'sd2 ,  7'sd1 ,  7'sd4 , -7'sd19,  // 471 to 464
+    -7'sd14, -7'sd11,  7'sd0 ,  7'sd9 , -7'sd8 , -7'sd3 , -7'sd2 , -7'sd13,  // 463 to 456
+    -7'sd10, -7'sd23, -7'sd12, -7'sd13,  7'sd2 ,  7'sd15, -7'sd4 , -7'sd17,  // 455 to 448
+    -7'sd10,  7'sd5 ,  7'sd4 , -7'sd11, -7'sd14,  7'sd1 , -7'sd18, -7'sd17,  // 447 to 440
+     7'sd24,  7'sd9 ,  7'sd22,  7'sd3 , -7'sd6 ,  7'sd5 , -7'sd14,  7'sd3 ,  // 439 to 432
+     7'sd22, -7'sd15, -7'sd2 , -7'sd1 , -7'sd2 , -7'sd3 ,  7'sd4 , -7'sd13,  // 431 to 424
+     7'sd8 ,  7'sd11, -7'sd6 ,  7'sd3 , -7'sd20,  7'sd9 ,  7'sd10, -7'sd19,  // 423 to 416
+    -7'sd12, -7'sd1 , -7'sd2 ,  7'sd9 ,  7'sd10, -7'sd7 , -7'sd22, -7'sd7 ,  // 415 to 408
+    -7'sd10, -7'sd7 ,  7'sd4 ,  7'sd7 , -7'sd16,  7'sd21, -7'sd6 ,  7'sd15,  // 407 to 400
+     7'sd14,  7'sd1 ,  7'sd8 , -7'sd7 , -7'sd8 ,  7'sd3 , -7'sd10,  7'sd15,  // 399 to 392
+     7'sd0 , -7'sd17, -7'sd4 , -7'sd11, -7'sd22,  7'sd29,  7'sd16,  7'sd3 ,  // 391 to 384
+    -7'sd6 , -7'sd23, -7'sd4 ,  7'sd9 , -7'sd8 ,  7'sd25,  7'sd2 ,  7'sd3 ,  // 383 to 376
+    -7'sd14,  7'sd1 , -7'sd22, -7'sd5 , -7'sd18, -7'sd9 , -7'sd22, -7'sd9 ,  // 375 to 368
+    -7'sd12,  7'sd5 , -7'sd16,  7'sd5 , -7'sd8 ,  7'sd11, -7'sd2 ,  7'sd25,  // 367 to 360
+     7'sd12,  7'sd21,  7'sd10,  7'sd13, -7'sd24,  7'sd3 , -7'sd14, -7'sd7 ,  // 359 to 352
+     7'sd12,  7'sd23,  7'sd18, -7'sd1 , -7'sd2 , -7'sd23,  7'sd2 ,  7'sd11,  // 351 to 344
+    -7'sd20, -7'sd9 , -7'sd26, -7'sd25, -7'sd4 , -7'sd8 , -7'sd2 , -7'sd6 ,  // 343 to 336
+    -7'sd2 ,  7'sd0 ,  7'sd12, -7'sd2 , -7'sd24, -7'sd6 ,  7'sd8 , -7'sd14,  // 335 to 328
+     7'sd6 , -7'sd24,  7'sd14,  7'sd20, -7'sd2 ,  7'sd18,  7'sd14,  7'sd10,  // 327 to 320
+     7'sd4 ,  7'sd2 ,  7'sd10,  7'sd2 ,  7'sd34,  7'sd20,  7'sd6 , -7'sd22,  // 319 to 312
+     7'sd16, -7'sd14,  7'sd0 ,  7'sd24,  7'sd6 ,  7'sd20,  7'sd12,  7'sd28,  // 311 to 304
     -7'sd4 ,  7'sd0 ,  7'sd34, -7'sd24,  7'sd10,  7'sd12,  7'sd12,  7'sd0 ,  // 303 to 296
     -7'sd14,  7'sd34, -7'sd18, -7'sd12,  7'sd10,  7'sd8 , -7'sd8 ,  7'sd8 ,  // 295 to 288
      7'sd30, -7'sd14, -7'sd16,  7'sd34, -7'sd6 , -7'sd2 , -7'sd26,  7'sd4 ,  // 287 to 280

@@ -1051,8 +1051,8 @@ block's synthesis.
        sidelobes cannot be cancelled. All 16 picks went to them. Response
        6.6 dB against 26.7 dB with the floor.
      - High
-     - Mended by the 48 early lags of section 4.4 (section 10 of this
-       review), which cancel a path up to 48 lags before lag 0.
+     - Mended by the early lags of section 4.4 (sections 10 and 11 of this
+       review), which cancel a path up to 255 lags before lag 0.
      - Testbench case pn595_early and model check ``path_cases``.
    * - S4
      - A lone path with noise 24: the 255 taps that hold only noise put the
@@ -1078,9 +1078,10 @@ block's synthesis.
      - A channel of 40 paths over 200 lags: the 16 picks end at a median
        lag of 88, and the tails of the paths beyond stay in the body.
      - Low
-     - Narrowed by 20 picks and the keep rule of section 4.4. Section 4.4
-       lists what remains beyond the 20th pick and the 32nd rank.
-     - Testbench case pn595_dense, 17 and 21 paths.
+     - Narrowed by the batches of section 4.4 (section 11 of this review).
+       Section 4.4 lists what remains.
+     - Testbench cases pn595_dense (17 and 21 paths) and pn595_many (31
+       paths on each branch).
    * - S8
      - The canceller (sidelobe_canceller, two contexts, 16 picks each) maps
        to 5,409 cells and 88,453 um2 in the block's synthesis, and the block
@@ -1172,19 +1173,19 @@ the relative formula followed from finding S9.
        missing. With 40 picks 2 or 3 paths still miss, because the own
        signal holds only the 32 ranked taps.
      - Medium
-     - None. Every further pick costs 1,228 cycles of the frame. Section
-       4.4 lists both bounds.
-     - None.
+     - Narrowed by the batches of up to four picks a pass (section 11 of
+       this review). Section 4.4 lists what remains.
+     - Testbench case pn595_many.
    * - S11
      - A path before lag -48 (gain 0.5 at lag -49): 35 taps at lags
        without a path, 10.8 dB, against 15 with the previous arithmetic,
        because after the 20th pick the keep rule keeps the sidelobes above
        the stop.
      - Medium
-     - None. A keep threshold of twice the stop left 25 false taps for a
-       path of 0.8 and lost paths of the 22-echo case. Section 4.4 lists
-       the limit.
-     - None.
+     - Mended by the wide early lags of section 4.4 (section 11 of this
+       review). A keep threshold of twice the stop had left 25 false taps
+       for a path of 0.8 and lost paths of the 22-echo case.
+     - Testbench case pn595_far and model check ``path_cases``.
    * - S12
      - The frame bound of section 5.3 left out restoration B's writes,
        which fall inside spill pass A, and 30 lanes, not 28, gives the
@@ -1204,7 +1205,8 @@ the relative formula followed from finding S9.
      - Sections 4.8 and 6.3 named body samples 3,732 to 3,779 as the early
        lags' reads, which a timing correction shifts by one.
      - Low
-     - The text names the 48 samples before hs_{k+1}.
+     - The text names the samples before hs_{k+1} (255 of them since
+       section 11 of this review).
      - None.
 
 The reading found sound, by the same model: PN420 and PN945 outputs equal
@@ -1214,3 +1216,116 @@ false tap; equal paths at lags 0 and 1 to 60 and three equal paths, 39 to
 53 dB; noise 24 without offset 39.5 dB in the median; and every cycle figure
 of sections 5.3 and 6.3 but S12.
 
+
+11. Findings on the batched cancellation and the wide early lags
+=================================================================
+
+The change of sections 4.4 to 4.8, 5.3 and 6.3 that extends the PN595
+estimate to lags -255..255, cancels sidelobes in batches of up to four picks
+a pass, adds the first early pick to the own signal and chooses the spill form
+by echo power against its power-weighted lag was read once, from the
+specification and the reference model, by a reader who had not made it. The
+reading worked the cases below through the model, noiseless unless stated,
+at equal header and body power where stated (the testbench cases put the
+header 3 dB above the body), and compared with the model of the previous
+change on the same samples. It did not read the RTL or run the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S15
+     - An early path of 0.7 at lag -200 or -255, or 0.5 at -255, with the
+       main path at 0 and equal power: beyond its 595 chips the early path
+       carries body k+1 into lags 340 + p and later, and the responses are
+       18.9, 15.5 and 23.8 dB from the channel with 2 to 10 taps at lags
+       without a path. With body k+1 set to zero they are 56.0 and 59.0 dB.
+     - High
+     - None in this change. Requiring 1/8 of the main tap at lags
+       d >= 340 + p after an early pick at p, in both cancellations, gave
+       47.4 to 59.1 dB with no false tap on the model, together with S16's
+       fix. Section 4.4 lists the limit.
+     - None yet. pn595_far has the header 3 dB above the body and passes.
+   * - S16
+     - Two paths of 1.0 at lags 0 and 120, noise 24, equal power, seeds 1 to
+       60: 42 of 118 branches pick an early lag without a path, which joins
+       the own signal and holds the second stop at 1/16. Five branches fall
+       below 20 dB (worst 17.7 dB), against none before.
+     - Medium
+     - None in this change. Letting an early lag join a batch only as its
+       largest member gave a worst of 21.4 dB on the model. Section 4.4
+       lists the limit.
+     - None yet.
+   * - S17
+     - A batch takes a tap that only the sidelobes of other members lift
+       above the floor: 0.3 at -150, 1.0 at 0, 0.3j at 30 and 0.2 at 105,
+       equal power, takes lag 219 without a path, keeps it, and d_last
+       becomes 219 (31.0 dB). With noise 24 and 1,728 Hz one branch fell from
+       29.2 to 21.2 dB.
+     - Medium
+     - None. Applying the stop to picks at the end cost 3 of 20 random
+       30-echo branches. Section 4.4 lists the limit.
+     - None.
+   * - S18
+     - 30 echoes of 0.1 at lags 5, 13, ..., 237 turned by 90 i degrees at
+       equal power: 12.2 dB with 47 false taps (12.9 dB before); the own
+       signal alone gives 18.3 dB. 30 echoes at random lags lose a path in
+       2 of 20 branches. A path that the first estimate misses is erased
+       from header k+1 by the own signal.
+     - High
+     - None found. Section 4.4 states the path counts that the change
+       meets and those it does not.
+     - Testbench case pn595_many (67 i degrees, header 3 dB above the
+       body).
+   * - S19
+     - An early path below 1/4 of the main tap's mag: 0.3 at -255 with the
+       main path turned by 45 degrees gives 19.9 dB and 6 false taps,
+       outside the figures first given in section 4.4.
+     - Medium
+     - Section 4.4 corrected. Raising the second stop when such a tap exists
+       broke the echo set (worst 21.1 dB).
+     - None.
+   * - S20
+     - Noise 24 and 1,728 Hz, section 4.3's channels, seeds 1 to 150: the
+       median is 17.1 to 17.5 dB with a fitted gain and the worst 14.6 to
+       13.4 dB, and every branch takes the own signal (15 of 300 before).
+       The noiseless echo set's worst falls from 34.5 to 27.2 dB.
+     - Low
+     - None. No limit is broken.
+     - Model check ``echo_set``.
+   * - S21
+     - Section 5.3 gave no coefficient-run allowance K and no PN595 frame
+       figure, and claimed that ranking B always ends before spill pass A.
+     - Low
+     - Section 5.3 gives K = 1,550 and 59,322 cycles at 28 lanes.
+     - PN595 runs, frame_cycles (not the worst frame).
+   * - S22
+     - Section 4.4 cleared every lag below 0, while the passes clear only
+       lags -48..-1.
+     - Low
+     - Section 4.4 corrected. Nothing reads the lags below -48.
+     - None.
+   * - S23
+     - The spill choice truncates each side by 16 bits. Case pn595_many's
+       branch B at 1/16 of the header amplitude takes the formula where the
+       exact comparison takes the own signal, and any P0 below 65,536 makes
+       the spread 0.
+     - Low
+     - None in this change. A shift taken from the bit length of P0 would
+       keep the comparison at every level.
+     - None.
+
+The reading found sound: the cycle figures of sections 5.3 and 6.3 as
+corrected (E of 5,377 cycles at 28 lanes, wide and narrow passes of 1,028 and
+614 cycles, C1 of 9,642 and C2 of 8,610, body B's send from 25,339 cycles and
+2,233 samples of spare at 28 lanes, so the largest PN595 lead is 2,187
+samples); the sidelobe table against its formula for j = -255..510 (values
+-26 to 36); PN420 and PN945 outputs bit-identical to the previous model on
+five cases; early paths of 0.15 to 0.25 at lags -48 and -49 (44 to 78 dB, no
+false tap); no saturation short of clipped input; and the model checks
+``path_cases``, ``far_echo``, ``noiseless`` and ``echo_set``.

@@ -20,7 +20,7 @@ and the open items are listed in the repository's pending list.
 
 The front end must deliver the two branches so that header k+1 of one
 branch completes at most 962 samples before the other's in PN945, and at
-most 2,099 and 2,006 samples before it in PN420 and PN595. A larger lead
+most 2,099 and 2,187 samples before it in PN420 and PN595. A larger lead
 lets the buffer overwrite the first samples of the leading branch's body
 before they are sent (Bight-SYNC Block Specification, section 6.3).
 

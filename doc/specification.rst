@@ -337,7 +337,7 @@ cycles.
    * - PN595 (1)
      - 595
      - 4,375
-     - Linear over N = 256 samples, W0 = hs, with 48 early lags and
+     - Linear over N = 256 samples, W0 = hs, with 255 early lags and
        the sidelobe cancellation of section 4.4
      - 256 + LANES - 1
      - 256
@@ -673,10 +673,11 @@ and the shift of section 3::
    h(d) = sat16(acc(d) >>> shift)   for -E <= d < Dv
    h(d) = 0                          for Dv <= d < D
 
-c_595 is the PN595 header table c_H. E is the number of early lags, 48 in
+c_595 is the PN595 header table c_H. E is the number of early lags, 255 in
 PN595 and 0 in PN420 and PN945. h(d) is stored at address d mod 512 of the
 branch's 512x32 response memory as {Q[15:0], I[15:0]}, with I in bits 15:0,
-so the early lags -48..-1 of a PN595 estimate take addresses 464 to 511.
+so the early lags -255..-1 of a PN595 estimate take addresses 257 to 511 and
+address 256 is not written.
 
 The lanes compute an estimate in rounds = ceil((D + E) / LANES) rounds, and
 round r computes lag d = r*LANES + j - E on lane j (only d < D). A cyclic
@@ -695,63 +696,111 @@ part of m1023, whose 256-chip correlation with its own shift by d = 1..255
 reaches 36 against 256 at d = 0 (rms 14). A lone path therefore leaves a
 sidelobe of up to 0.14 of its tap at every other lag, and the 255 sidelobes
 together hold 0.76 of the path's power. These sidelobes are fixed by the
-sequence, so every PN595 estimate removes them after it is written, one path
-at a time, strongest first, over the lags d = -48..255 in this order::
+sequence, so every PN595 estimate removes them after it is written, in passes
+over the response memory that each cancel a batch of up to four paths::
 
-   A(j) = sum_{k=max(0,-j)}^{N-1} c_595[k + j] * c_595[k]      -255 <= j <= 303
-   A(j) = 0                                                      j < -255
+   A(j) = sum_{k=k0}^{k1} c_595[k + j] * c_595[k]     k0 = max(0, -j),  k1 = min(N, 595 - j) - 1
+   A(j) = 0                                             j < -255
 
-   c = h,  picked = none,  stop = 0,  early = 0
-   repeat at most 20 times:
-       p = the lag d, not picked, with the largest mag(c(d)), ties to the lower d,
-           where a lag d < 0 takes part only if mag(c(d)) >= early
-       if no lag is picked yet:  stop = mag(c(p)) >>> e,  early = mag(c(p)) >>> 3
-       end if mag(c(p)) = 0 or mag(c(p)) < stop
-       c(d) = sat16(c(d) - ((A(d - p) * c(p)) >>> 8))    for every d other than p, each part
-       p is picked
-   c(d) = 0    for every d < 0
+   c = h,  picked = none
+   search pass over d = -255..255:
+       p = the lag with the largest mag(c(d)), ties to the lower d
+       top = mag(c(p)),  end if top = 0
+       stop = top >>> e,  early = top >>> 3,  wide = top >>> 2
+       batch = {p}
+   apply passes n = 1..10, while the batch is not empty:
+       range = d = -255..255 for n <= 2, d = -48..255 for n >= 3
+       v(q) = c(q) for each q in the batch, as the previous pass left it
+       c(d) = sat16(c(d) - sum_{q in batch} ((A(d - q) * v(q)) >>> 8))   every d in range, d not in batch, each part
+       picked = picked + batch
+       candidates = the d in range, not picked, with mag(c(d)) > 0 and mag(c(d)) >= stop,
+                    where d < 0 also needs mag(c(d)) >= early and d < -48 also mag(c(d)) >= wide
+       T = the 4 candidates with the largest mag(c(d)), ties to the lower d
+       batch = the members of T with mag(c(d)) >= (largest mag in T) >>> 2
+   c(d) = 0    for d = -48..-1
    c(d) = 0    for every d >= 0 that is not picked and has mag(c(d)) = 0 or mag(c(d)) < stop
 
-   e = 4 for the first estimate,  e = 5 for the second estimate (section 4.8)
+   e = 4 for the first estimate
+   e = 5 for the second estimate, and 4 if the first cancellation of the frame picked a lag d < 0
 
-mag is the tap magnitude of section 4.5. A(d - p) is the correlation that a
-path at lag p leaves at lag d, in units of 1/256 of its tap. A(0) = 256, and
-the other values lie between -26 and 36. A pick takes c(p) as it stands,
-and later picks change c(p) by their own sidelobes. The result c at lags
-0..255 replaces h in the response memory, and it is the estimate that
-sections 4.5 to 4.8 use. A lone path whose received samples are exactly X
-times the chips has h(p) = 16 X, so its sidelobes cancel exactly and every
-other tap ends at 0.
+mag is the tap magnitude of section 4.5. A(d - q) is the correlation that a
+path at lag q leaves at lag d, in units of 1/256 of its tap. A(0) = 256, and
+the other values lie between -26 and 36. The products are exact, each is
+shifted on its own, and the sum of a batch is subtracted with one
+saturation. A pick takes c(q) as it stands, later batches change c(q) by
+their own sidelobes, and the lags below -48 are no longer written once the
+second apply pass ends. The result c at lags 0..255 replaces h in the response
+memory, and it is the estimate that sections 4.5 to 4.8 use. A lone path whose
+received samples are exactly X times the chips has h(p) = 16 X, so its
+sidelobes cancel exactly and every other tap ends at 0.
+
+The first batch is the main tap alone, because its sidelobes reach 0.14 of it
+and can exceed a weaker path. Later batches take up to four paths within a
+factor of 4 of the strongest remaining, whose sidelobes on one another are
+then at most 0.56 of the weaker path's magnitude, and the pass after a batch
+cancels what remains of them. A batch value carries the sidelobes of paths
+not yet picked, which the next passes remove from the other lags by the same
+means. A mag within 1/4 of the largest also keeps a batch from taking the
+sidelobe peaks of a much stronger path in the same pass.
 
 The early lags hold a path that arrives before lag 0, such as a weaker first
 path when the search locks on a later one. Its sidelobes reach every lag from
 0 on, so it is picked and cancelled like any other path and then cleared,
-because it lies outside the response. An early lag also correlates body k,
-through every path, over up to 48 samples more than that path's lag, so it
-takes part only at 1/8 of the main tap or more.
+because it lies outside the response. With a channel spread of at most 256
+lags such a path lies at lag -255 or later. An early lag also correlates body
+k, through every path, over up to 255 samples more than that path's lag, so
+an early lag takes part at 1/8 of the main tap or more, and one below -48 at
+1/4 or more. Lags below -48 keep their last values in the memory, where
+nothing reads them, since the response sent holds lags 0..255 only. The first early pick of a first cancellation (its lag and batch value)
+joins the own signal of section 4.7, so that header k+1 keeps the early path
+where the own signal is written. The early path's chips reach the end of the
+estimate window only as far as the 595 chips of the header, and beyond them
+the path carries body k+1, which no pass removes, so a second estimate after a
+first cancellation with an early pick stops at 1/16 like the first.
 
 A tap that is not picked holds only the sidelobes of weaker paths, noise and,
 at lags below a path's delay, the correlation of body k through that path, so
-it is cleared unless it would itself have been picked. That happens only when
-the 20 picks run out, and it keeps every later path above the stop. The first
-estimate reads body k through every path, and the stop of 1/16 of the main
-tap keeps that correlation from being picked. The spill pass removes body
-k's part of header k+1 or writes the header's own signal over it (section
-4.7), so the second estimate stops at 1/32. mag depends on the phase within a factor of 1.41, so every
-path of at least 0.1 of the main path's amplitude stays above both stops when
-the other paths' sidelobes are cancelled. PN420 and PN945 have no
-cancellation.
+it is cleared unless it would itself have been picked, which happens when the
+apply passes end with a batch left. The first estimate reads body k through
+every path, and the stop of 1/16 of the main tap keeps that correlation from
+being picked. The spill pass removes body k's part of header k+1 or writes the
+header's own signal over it (section 4.7), so the second estimate stops at
+1/32. mag depends on the phase within a factor of 1.41, so a path of 0.1 of
+the main path's amplitude is at least 0.0707 of the main tap's mag against
+the stop of 0.0625. PN420 and PN945 have no cancellation.
 
-The cancellation has the following limits in PN595.
+The cancellation has the following limits in PN595. Each was found on the
+reference model with noiseless channels.
 
-* A path earlier than lag -48 leaves sidelobes that are not cancelled. They
-  are picked where they reach the stop, and after the 20th pick every other
-  tap above the stop is kept, so such a path of 0.5 at lag -49 leaves about
-  35 false taps.
-* Paths beyond the 20th pick keep one another's sidelobes, so a channel with
-  more paths than picks can leave false taps at the stop. The own signal of
-  section 4.7 holds only the 32 ranked taps, so a path beyond the 32nd is
-  written out of the header samples below d_last.
+* Ten apply passes take at most 37 picks. The 30 echoes of 0.1 of model case
+  pn595_many take 9. Of eight model channels of 20 and 31 echoes of 0.1 at
+  random lags, three leave a path missing, because a path's margin above the
+  stop of the first estimate (0.0707 against 0.0625 of the main tap's mag at
+  the worst phase) is smaller than body k's correlation through the other
+  paths. Channels of 45 such paths leave 7 to 10 paths missing. Branch B's
+  lags of pn595_many turned by 90 i degrees at equal header and body power
+  give 12.2 dB with 47 taps at lags without a path. The own
+  signal of section 4.7 holds only the 32 ranked taps, so a path beyond the
+  32nd is written out of the header samples below d_last.
+* A path before lag -48 whose mag is below 1/4 of the main tap's (an
+  amplitude between 0.18 and 0.35 of the main path, by phase) is not
+  cancelled. In three of 25 model channels with one such path and up to three
+  echoes it left one to three taps at lags without a path, with responses
+  22.1 to 32.5 dB from the channel, and a path of 0.3 at lag -255 with the
+  main path turned by 45 degrees leaves six taps and 19.9 dB at equal header
+  and body power. Only the first early pick joins the own signal.
+* Beyond its 595 chips an early path at lag p carries body k+1 into the
+  estimate window, at lags d >= 340 + p, which no pass removes. With header
+  and body at equal power a path of 0.7 at lag -200 leaves four taps at lags
+  234 to 254 (18.9 dB from the channel), and one at -255 ten taps (15.5 dB).
+  With the header 3 dB above the body, as in the testbench case pn595_far,
+  the same paths leave none.
+* Body k's correlation at the early lags can reach the wide stop. Two paths
+  of 1.0 at lags 0 and 120 with noise 24 and equal power picked an early lag
+  without a path in 42 of 118 branches, and five of them ended below 20 dB
+  (worst 17.7 dB). A batch can also take a tap that only the sidelobes of
+  three larger members lift above the wide stop or the stop, which is then
+  kept as a pick.
 * A tap of the first estimate that is wrong in value or placed by body k
   carries into the second estimate in proportion to the header samples that
   the own signal of section 4.7 writes under it. With header and body at
@@ -777,8 +826,10 @@ out of the spill pass::
 
 Ranked taps with delta_i <= 0 take no part. A PN595 frame that rebuilds the
 header's own signal (section 4.7) takes instead the 32 ranked taps as they
-stand, h(d_i) with its lag d_i, and every one takes part. If P0 of a branch is 0, that branch has no spill pass in
-that frame. The MAIN_TAP register of the branch shows d0.
+stand, h(d_i) with its lag d_i, and every one takes part, followed by the
+first early pick of section 4.4 if the first cancellation made one. If P0 of
+a branch is 0, that branch has no spill pass in that frame. The MAIN_TAP
+register of the branch shows d0.
 
 4.6 Tail rebuild and restoration
 --------------------------------
@@ -847,22 +898,34 @@ signal, rebuilt from the ranked taps, over the samples that body k reaches,
 so that body k's part is replaced whatever the echoes' gains. Each branch
 chooses from its ranked list, after the first cancellation::
 
-   p_i = I_i^2 + Q_i^2    for ranks i = 0..31,  (I_i, Q_i) = h(d_i)
-   own signal if 16 x (p_1 + ... + p_31) >= 5 x p_0, else the formula above
+   p_i      = I_i^2 + Q_i^2      for ranks i = 0..31,  (I_i, Q_i) = h(d_i)
+   power    = p_1 + ... + p_31
+   moment   = p_1 x d_1 + ... + p_31 x d_31
+   spread   = (p_0 >> 16) x (moment >> 16)
+   strength = (power >> 16)^2 << 9
+   own signal if spread < strength, else the formula above
 
-The own signal copies the first estimate's error into the header, about
-d_last / 256 of it, while the formula above leaves the echo of each echo, so
-each form is used where its error is the smaller. The own signal is::
+The formula above leaves the echo of each echo, which grows with the square of
+the echo power, while the own signal copies the first estimate's error into
+the header, which grows with the echoes' lags, since body k reaches an echo's
+tap over as many samples as its lag. The rule compares the two, so each form
+is used where its error is the smaller: one echo of 0.5 beyond lag 200 takes
+the formula, and 30 echoes of 0.1 take the own signal. The own signal is::
 
    o(n) = (sum over ranked i with d_i <= n of
-           h(d_i) * 1024 * c_595[n - d_i]) >>> 14                 n = 0..d_last-1
+           h(d_i) * 1024 * c_595[n - d_i]
+           + h(p) * 1024 * c_595[n - p]) >>> 14                   n = 0..d_last-1
    x(hs_{k+1} + n) = sat14(o(n))
+
+where p < 0 is the first early pick, and its term is left out when the first
+cancellation made no early pick.
 
 The products and the sum are exact, as above, and d_last is that of section
 4.6. The pass runs in the same blocks, limited to n < d_last, with the MAC's
 second operand a chip of +-1024 in place of a body sample, so it reads no body
 sample. A tap with d_i > 16b + 15 is skipped in block b, and a sample n < d_i
-of a block gets nothing from tap i. Samples from d_last on are left as
+of a block gets nothing from tap i. The early pick takes part in every block.
+Samples from d_last on are left as
 received, because body k does not reach them when the response holds every
 path.
 
@@ -883,7 +946,7 @@ as received, which matters only in PN595, whose window starts at hs.
 
 The second estimate is the computation of section 4.4 on the cleaned header
 k+1, with a sidelobe cancellation of its own in PN595. Its early lags read
-the 48 samples before hs_{k+1} as received. The result overwrites
+the 255 samples before hs_{k+1} as received. The result overwrites
 the branch's response memory, it is not ranked, and it is the response sent
 to the transform.
 
@@ -995,6 +1058,8 @@ estimate is called the first cancellation of its branch.
 
 A coefficient run first copies the ranked list into the spill pass, in 32
 reads of 3 cycles that use no MAC cycle, and only then starts its products.
+The early pick of section 4.4 is not copied. The canceller holds it until the
+branch's next first cancellation starts, which comes after the spill pass.
 The ranking of the next first estimate replaces the ranked list, so it waits
 for that copy and not for the products. In PN420 and PN945 that ranking runs
 while estimate B is written, and in PN595 it is the ranking pass of first
@@ -1103,41 +1168,44 @@ The lane count changes only the lane work, as follows.
      - 39,884
 
 The sidelobe canceller sets the PN595 frame. A context reads one tap every two
-cycles, so a pass issues its 304 reads (lags -48..255) over 608 cycles. The
-last tap of a pass reaches the best-tap registers five cycles after its read,
-the next pick is decided in the context's following cycle, and the next pass
-reads its first tap two cycles later. Every pass therefore takes 614 cycles,
-which is the cost of one pick. A cancellation with n picks makes a search
-pass and n apply passes, (n + 1) x 614 cycles. The ranking pass that ends a
-first cancellation writes 0 to the early lags, hands the 256 taps of lags
-0..255 to tap_ranker, a cleared tap as 0, and writes that 0 back to the tap.
-tap_ranker takes a tap in one cycle when it ranks below the 32nd and in six
-when it is inserted, so the pass takes at most 48 x 2 + 256 x 6 = 1,632
+cycles, so a wide pass issues its 511 reads (lags -255..255) over 1,022 cycles
+and a narrow pass its 304 reads (lags -48..255) over 608. The last tap of a
+pass reaches the batch registers five cycles after its read, the next batch
+is decided in the context's following cycle, and the next pass reads its
+first tap two cycles later. Every wide pass therefore takes 1,028 cycles and
+every narrow pass 614. A cancellation makes a search pass, at most two wide
+apply passes and at most eight narrow ones. The ranking pass that ends a
+first cancellation writes 0 to the early lags -48..-1, hands the 256 taps of
+lags 0..255 to tap_ranker, a cleared tap as 0, and writes that 0 back to the
+tap. tap_ranker takes a tap in one cycle when it ranks below the 32nd and in
+six when it is inserted, so the pass takes at most 48 x 2 + 256 x 6 = 1,632
 cycles and 1,646 with its start and drain. A second cancellation ends with a
 clear pass, which writes the same 0s in another 614 cycles, because the keep
 rule of section 4.4 reads each tap's final value. A first cancellation thus
-takes at most C1 = 21 x 614 + 1,646 = 14,540 cycles and a second one
-C2 = 22 x 614 = 13,508 cycles, both with 20 picks. A coefficient run with
-its power sum (section 4.7) takes at most 1,196 cycles, and K = 1,250 is
-allowed for it.
+takes at most C1 = 3 x 1,028 + 8 x 614 + 1,646 = 9,642 cycles and a second
+one C2 = 3 x 1,028 + 9 x 614 = 8,610 cycles. A coefficient run with its
+choice of section 4.7 takes at most 1,521 cycles, and K = 1,550 is allowed
+for it.
 
-The PN595 frame is set by the MAC path. It runs from first estimate A through
-first cancellation A, coefficients A, spill pass A with the writes of
-restorations A and B and a full combining burst, coefficients B, spill pass
-B, and second estimate B with its cancellation::
+A PN595 spill pass runs at most 33 taps (32 ranked and the early pick) over at
+most 16 blocks, 16 x 33 x 16 + 16 x 16 = 8,704 cycles. The PN595 frame is set
+by the MAC path. It runs from first estimate A through first cancellation A,
+coefficients A, spill pass A with the writes of restorations A and B and a
+full combining burst, coefficients B, spill pass B, and second estimate B
+with its cancellation::
 
-   E + C1 + K + (8,448 + 2 x 1,024 + 7,560) + K + 8,448 + E + C2
+   E + C1 + K + (8,704 + 2 x 1,024 + 7,560) + K + 8,704 + E + C2
 
 Each 1,024 cycles are the hold of the at most 128 writes of one PN595
 restoration. Restoration B runs after rebuild B, which falls inside spill
-pass A. E is the estimate of 304 lags, ceil(304 / LANES) rounds of
-256 + LANES - 1 cycles: 3,113 at 28 lanes, 3,135 at 30 and 2,870 at 32.
-Ranking B ends by 2 E + C1, before spill pass A can end, so the cancellation
-of B never delays coefficients B, and moving the burst to spill pass B gives
-the same sum. With 200 cycles allowed for pipeline fill (an estimate adds
-36), the worst PN595 frame is 63,322 + 200 = 63,522 cycles at 30 lanes, the
-worst of 28 to 40, 3,678 cycles within the budget of 67,200. It is 63,478
-cycles at 28 lanes and 62,992 at 32.
+pass A. E is the estimate of 511 lags, ceil(511 / LANES) rounds of
+256 + LANES - 1 cycles: 5,377 at 28 lanes, 5,130 at 30, 4,592 at 32 and
+3,835 at 40, the largest at 28 lanes. Ranking B ends by 2 E + C1, which is
+earlier than coefficients B can start on this path, and moving the burst to
+spill pass B gives the same sum. With 200 cycles
+allowed for pipeline fill, the worst PN595 frame is 59,322 cycles at 28
+lanes, the worst of 28 to 40, 7,878 cycles within the budget of 67,200. It is
+58,828 cycles at 30 lanes, 57,752 at 32 and 56,238 at 40.
 
 5.4 Measured figures
 --------------------
@@ -1309,28 +1377,28 @@ the first body samples: restoration's, which end with the branch's rebuild,
 and the body send, which reads sample s 2 s cycles after its start. The spill
 pass reads only body samples 3,270 to 3,779, which are overwritten 52,320
 cycles after sample 0, and the early lags of a PN595 estimate read only the
-48 samples before hs_{k+1}. The frame start is set by the later branch, so the
+255 samples before hs_{k+1}. The frame start is set by the later branch, so the
 earlier branch loses as many samples of margin as its header k+1 leads.
 
 In PN420 and PN945 body B is sent after restoration B, which ends with
 rebuild B once the lanes have run both first estimates and rebuilds (section
-5.3), and body A ends before that. In PN595 rebuild A waits for first
-cancellation A, and restoration B ends before the send of body A does, so
-body B follows body A at E + C1 + 2,560 + 7,560 cycles after the frame start
-(E and C1 of section 5.3, 2,560 for rebuild A). With the 1,200 cycles of
-section 5.3 for the coefficient runs and pipeline fill, the send of body B
-starts within the cycles below at 28 lanes, the worst of 28 to 40. Body A's
-send starts at least one rebuild earlier, so branch B's margin is the
-smaller. The lead is further
-kept below half a frame, so that the headers k+1 of the two branches pair
-without doubt.
+5.3), and body A ends before that. The send of body B then starts within the
+cycles below with the 1,200 cycles of section 5.3 for the coefficient runs
+and pipeline fill. In PN595 rebuild A waits for first cancellation A, and
+restoration B ends before the send of body A does, so body B follows body A
+at E + C1 + 2,560 + 7,560 cycles after the frame start (E and C1 of section
+5.3, 2,560 for rebuild A). No coefficient run lies on that path, so 200
+cycles are allowed for pipeline fill. The figures are those of 28 lanes, the
+worst of 28 to 40. Body A's send starts at least one rebuild earlier, so
+branch B's margin is the smaller. The lead is further kept below half a
+frame, so that the headers k+1 of the two branches pair without doubt.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Margin (cycles)
-     - Body B send start, with 1,200
+     - Body B send start
      - Spare (samples)
      - Half frame (samples)
      - Largest lead N (samples)
@@ -1342,10 +1410,10 @@ without doubt.
      - 2,099
    * - PN595
      - 61,072
-     - 28,973
-     - 2,006
+     - 25,339
+     - 2,233
      - 2,187
-     - 2,006
+     - 2,187
    * - PN945
      - 55,472
      - 40,074

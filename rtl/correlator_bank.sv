@@ -144,8 +144,9 @@ module correlator_bank #(
   logic [9:0] preload_low;
   logic [9:0] preload_high;
 
-  // A linear estimate also computes the early lags -48..-1, so its lanes
-  // see lag index e = d + 48 and its rounds cover 304 lags.
+  // A linear estimate also computes the early lags -EARLY_LAGS..-1, so its
+  // lanes see lag index e = d + EARLY_LAGS, up to 510, and its rounds cover
+  // 511 lags.
   assign tap_total = pass_long ? 10'(TAPS_LONG) : 10'(TAPS_SHORT);
   assign lag_total = pass_linear ? 10'(TAPS_SHORT + EARLY_LAGS) : tap_total;
 
@@ -446,8 +447,9 @@ module correlator_bank #(
     end
   end
 
-  // A linear estimate writes lag d = e - 48 at address d mod 512, which puts
-  // the early lags at 464 to 511 and leaves lags 0..255 where they were.
+  // A linear estimate writes lag d = e - EARLY_LAGS at address d mod 512,
+  // which puts the early lags at 257 to 511 and lags 0..255 at their own
+  // addresses. Address 256 is not written.
   logic out_clock;
 
   clock_gate u_out_gate (

@@ -136,12 +136,14 @@ module frame_controller #(
 );
 
   // ---- Mode constants ----
-  localparam logic [1:0] MODE_PN420 = 2'd0;
-  localparam logic [1:0] MODE_PN595 = 2'd1;
-  localparam logic [1:0] MODE_PN945 = 2'd2;
-  localparam logic [7:0] ROUNDS_256 = 8'((256 + LANES - 1) / LANES);
-  localparam logic [7:0] ROUNDS_304 = 8'((304 + LANES - 1) / LANES);
-  localparam logic [7:0] ROUNDS_512 = 8'((512 + LANES - 1) / LANES);
+  localparam int          EARLY_LAGS    = pn_tables_pkg::EARLY_LAGS;
+  localparam logic [1:0]  MODE_PN420    = 2'd0;
+  localparam logic [1:0]  MODE_PN595    = 2'd1;
+  localparam logic [1:0]  MODE_PN945    = 2'd2;
+  localparam logic [7:0]  ROUNDS_256    = 8'((256 + LANES - 1) / LANES);
+  localparam logic [7:0]  ROUNDS_LINEAR = 8'((256 + EARLY_LAGS + LANES - 1) / LANES);
+  localparam logic [7:0]  ROUNDS_512    = 8'((512 + LANES - 1) / LANES);
+  localparam logic [12:0] EARLY_SPAN    = 13'(EARLY_LAGS);
 
   localparam logic [2:0] STEP_ESTIMATE_A = 3'd0;
   localparam logic [2:0] STEP_REBUILD_A  = 3'd1;
@@ -463,12 +465,12 @@ module frame_controller #(
             round_step   <= 13'd0;
             round_count  <= ROUNDS_256;
           end
-          // lags -48..255, from 48 samples before the header
+          // lags -EARLY_LAGS..255, from EARLY_LAGS samples before the header
           MODE_PN595: begin
-            window_start <= header_start[lane_branch] - 13'd48;
+            window_start <= header_start[lane_branch] - EARLY_SPAN;
             round_length <= 10'(256 + LANES - 1);
             round_step   <= 13'(LANES);
-            round_count  <= ROUNDS_304;
+            round_count  <= ROUNDS_LINEAR;
           end
           default: begin
             window_start <= header_start[lane_branch] + 13'd217;

@@ -383,6 +383,9 @@ module bight_sync #(
   logic        cancel_first;
   logic [1:0]  cancel_rank_allow;
   logic [1:0]  cancel_done;
+  logic [1:0]       early_valid;
+  logic [1:0][8:0]  early_lag;
+  logic [1:0][31:0] early_value;
 
   // The stream never selects the prefetch halves. Under the buffer's slot rotation a
   // held first word saves no cycle on a 511-chip round, so the input is tied off.
@@ -414,6 +417,9 @@ module bight_sync #(
     .cancel_first      (cancel_first),
     .cancel_rank_allow (cancel_rank_allow),
     .cancel_done       (cancel_done),
+    .early_valid       (early_valid),
+    .early_lag         (early_lag),
+    .early_value       (early_value),
     .resp_rd_en        (resp_rd_en),
     .resp_rd_branch    (resp_rd_branch),
     .resp_rd_addr      (resp_rd_addr),
@@ -625,6 +631,9 @@ module bight_sync #(
     .spill_body_start     (spill_body_start),
     .spill_header_start   (spill_header_start),
     .spill_done           (spill_done),
+    .early_valid          (early_valid),
+    .early_lag            (early_lag),
+    .early_value          (early_value),
     .res_valid            (res_valid),
     .res_ready            (res_ready),
     .res_index            (res_index),

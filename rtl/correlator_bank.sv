@@ -41,6 +41,9 @@ module correlator_bank #(
   input  logic        cancel_first,
   input  logic [1:0]  cancel_rank_allow,
   output logic [1:0]  cancel_done,
+  output logic [1:0]       early_valid,
+  output logic [1:0][8:0]  early_lag,
+  output logic [1:0][31:0] early_value,
 
   // response send
   input  logic        resp_rd_en,
@@ -598,7 +601,10 @@ module correlator_bank #(
     .rank_valid     (cancel_rank_valid),
     .rank_ready     (rank_ready),
     .rank_index     (cancel_rank_index),
-    .rank_value     (cancel_rank_value)
+    .rank_value     (cancel_rank_value),
+    .early_valid    (early_valid),
+    .early_lag      (early_lag),
+    .early_value    (early_value)
   );
 
   // ---- Response memories ----

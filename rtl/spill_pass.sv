@@ -22,6 +22,10 @@ module spill_pass (
   output logic        spill_done,
   input  logic [9:0]  header_read,
 
+  input  logic        early_valid,
+  input  logic [8:0]  early_lag,
+  input  logic [31:0] early_value,
+
   output logic [4:0]  rank_rd_addr,
   input  logic        rank_rd_valid,
   input  logic [9:0]  rank_rd_index,
@@ -75,9 +79,10 @@ module spill_pass (
   // ranks 1 to 31 into the coefficient ring as {h, lag}, so that the next
   // estimate can replace the list while combining holds the MAC. An unused
   // rank gets NO_LAG, which no block reaches. The power step then puts rank 0
-  // on the MAC for P0 and, in PN595, ranks 1 to 31 for their powers, one a
-  // cycle as the ring turns once. The own signal is chosen when
-  // 16 x sum - 5 x P0 is not negative, and the step ends there. Otherwise
+  // on the MAC for P0 and, in PN595, ranks 1 to 31 for the echo power, one a
+  // cycle as the ring turns once. Eight more turns give the echo moment, one
+  // lag bit each from bit 7 down, and the weigh step then decides the form.
+  // An own signal ends the step there. Otherwise
   // every rank after the main tap gives u = h(d_i) * conj(h(d0)) on the MAC,
   // then g by the divider, whose Q part runs while the next rank is
   // multiplied. Each g replaces its h in the ring with delta = d_i - d0.
@@ -86,6 +91,7 @@ module spill_pass (
     COEFF_COPY,
     COEFF_POWER,
     COEFF_SUM,
+    COEFF_WEIGH,
     COEFF_CHOOSE,
     COEFF_RANK,
     COEFF_MULTIPLY,
@@ -116,10 +122,12 @@ module spill_pass (
   logic [8:0]         tap_lag;
   logic               last_power;
   logic               power_main;
-  logic               balance_step;
-  logic               balance_subtract;
-  logic [40:0]        balance_addend;
-  logic [40:0]        balance;
+  logic               lag_pass;
+  logic [2:0]         lag_bit;
+  logic               last_pass;
+  logic               lag_skip;
+  logic [5:0]         weigh_step;
+  logic [56:0]        balance;
   logic               own_choice;
   logic               power_rotate;
   logic [3:0]         ops_outstanding;
@@ -155,9 +163,10 @@ module spill_pass (
   // coefficient start.
   assign start_own  = spill_mode == MODE_PN595;
   assign last_power = (coeff_state == COEFF_POWER) & mac_gnt & (coeff_rank == (own_signal ? 5'(TAPS) : 5'd0));
-  assign own_choice = own_signal & ~balance[40];
+  assign last_pass  = ~own_signal | (lag_pass & (lag_bit == 3'd0));
+  assign own_choice = own_signal & balance[56];
 
-  // The power step turns the ring once, one rank a granted product
+  // Each power pass turns the ring once, one rank a granted product
   assign power_rotate = (coeff_state == COEFF_POWER) & mac_gnt & (coeff_rank != 5'd0);
 
   // One divider takes the I part and then the Q part of each rank. The
@@ -224,6 +233,19 @@ module spill_pass (
 
         COEFF_SUM: begin
           if (ops_outstanding == 4'd0) begin
+            if (!last_pass) begin
+              coeff_rank  <= 5'd1;
+              coeff_state <= COEFF_POWER;
+            end else if (own_signal) begin
+              coeff_state <= COEFF_WEIGH;
+            end else begin
+              coeff_state <= COEFF_CHOOSE;
+            end
+          end
+        end
+
+        COEFF_WEIGH: begin
+          if (weigh_step == 6'd0) begin
             coeff_state <= COEFF_CHOOSE;
           end
         end
@@ -334,38 +356,86 @@ module spill_pass (
     end
   end
 
-  // ---- Power sum ----
-  // The balance starts at -4 x P0, adds 16 x power_i for each later rank
-  // and takes P0 once more after the last, so its sign gives the form and no
-  // compare is needed. 16 x 31 x 2^31 needs 41 signed bits.
-  logic sum_final;
+  // ---- Echo sums ----
+  // PN595 takes the own signal when spread < strength, with
+  //   spread   = (P0 >> 16) * (echo_moment >> 16)
+  //   strength = ((echo_power >> 16) ^ 2) << 9
+  //   echo_power = sum p_i,  echo_moment = sum p_i * d_i,  ranks 1 to 31
+  // Each lag pass doubles the moment and adds p_i of the ranks whose lag
+  // has that bit. A rank without the bit is multiplied by 0, so the MAC
+  // latency needs no tag.
+  logic [35:0] echo_power;
+  logic [43:0] echo_moment;
+  logic        power_result;
+  logic        pass_start;
 
-  assign sum_final        = (coeff_state == COEFF_SUM) & (ops_outstanding == 4'd0);
-  assign balance_step     = (((coeff_state == COEFF_POWER) | (coeff_state == COEFF_SUM)) & mac_out_valid) | sum_final;
-  assign balance_subtract = power_main | sum_final;
-  assign balance_addend   = sum_final  ? {9'd0, main_power} :
-                            power_main ? {7'd0, mac_prod_i[31:0], 2'd0} :
-                                         {5'd0, mac_prod_i[31:0], 4'd0};
+  assign power_result = ((coeff_state == COEFF_POWER) | (coeff_state == COEFF_SUM)) & mac_out_valid;
+  assign pass_start   = (coeff_state == COEFF_SUM) & (ops_outstanding == 4'd0) & ~last_pass;
+  assign lag_skip     = lag_pass & ~tap_lag[{1'b0, lag_bit}];
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       power_main <= 1'b0;
+      lag_pass   <= 1'b0;
+      lag_bit    <= 3'd0;
     end else if (coeff_start && coeff_state == COEFF_IDLE) begin
       power_main <= 1'b1;
-    end else if (balance_step) begin
-      power_main <= 1'b0;
+      lag_pass   <= 1'b0;
+      lag_bit    <= 3'd7;
+    end else begin
+      if (power_result) begin
+        power_main <= 1'b0;
+      end
+      if (pass_start) begin
+        lag_pass <= 1'b1;
+        lag_bit  <= lag_bit - {2'd0, lag_pass};
+      end
     end
   end
 
   always_ff @(posedge clk_root) begin
     if (coeff_start && coeff_state == COEFF_IDLE) begin
-      balance <= 41'd0;
-    end else if (balance_step) begin
-      balance <= balance + (balance_addend ^ {41{balance_subtract}}) + 41'(balance_subtract);
+      echo_power  <= 36'd0;
+      echo_moment <= 44'd0;
+    end else if (pass_start) begin
+      echo_moment <= {echo_moment[42:0], 1'b0};
+    end else if (power_result && !power_main && lag_pass) begin
+      echo_moment <= echo_moment + {12'd0, mac_prod_i[31:0]};
+    end else if (power_result && !power_main) begin
+      echo_power <= echo_power + {4'd0, mac_prod_i[31:0]};
     end
 
-    if (balance_step && power_main) begin
+    if (power_result && power_main) begin
       main_power <= mac_prod_i[31:0];
+    end
+  end
+
+  // ---- Weigh step ----
+  // Horner's rule, one bit a cycle from the top, runs over the 20 bits of
+  // echo_power >> 16 with that value subtracted, then over the 16 bits of
+  // P0 >> 16 with the moment added. The 16 later doublings scale the first
+  // part by 2^16, so the moment enters at 2^7 to keep the 2^9 of strength:
+  //   balance = 2^7 * spread - 2^16 * (echo_power >> 16)^2
+  // has the sign of spread - strength, and reaches 2^56 in magnitude.
+  logic [35:0] weigh_bits;
+  logic        weigh_bit;
+  logic        weigh_power;
+  logic [56:0] weigh_addend;
+
+  assign weigh_bits   = {echo_power[35:16], main_power[31:16]};
+  assign weigh_bit    = weigh_bits[weigh_step];
+  assign weigh_power  = weigh_step >= 6'd16;
+  assign weigh_addend = ~weigh_bit   ? 57'd0 :
+                        weigh_power ? -{37'd0, echo_power[35:16]} :
+                                      {22'd0, echo_moment[43:16], 7'd0};
+
+  always_ff @(posedge clk_root) begin
+    if (coeff_start && coeff_state == COEFF_IDLE) begin
+      weigh_step <= 6'd35;
+      balance    <= 57'd0;
+    end else if (coeff_state == COEFF_WEIGH) begin
+      weigh_step <= weigh_step - 6'd1;
+      balance    <= {balance[55:0], 1'b0} + weigh_addend;
     end
   end
 
@@ -590,8 +660,10 @@ module spill_pass (
   // write-back. Dead taps cost one ring step each. In PN595 a tap is live
   // once d_i <= 16b + 15, rank 0 follows the ring as a 32nd step, and the
   // chip index 16b - d_i of the pass's first sample travels as its word and
-  // odd fields. A PN595 block before the first lag has no live tap, so a
-  // pass of zero gain clears the accumulators ahead of its write-back.
+  // odd fields. The early pick, when the canceller holds one, is a 33rd step
+  // and is live in every block, with chip index 16b - p up to 495. A PN595
+  // block before the first lag has no live tap, so a pass of zero gain
+  // clears the accumulators ahead of its write-back.
   typedef enum logic [1:0] {
     SCAN_IDLE,
     SCAN_TAPS,
@@ -601,13 +673,17 @@ module spill_pass (
 
   scan_state_t scan_state;
   logic [4:0]  block;
-  logic [4:0]  scan_tap;
+  logic [5:0]  scan_tap;
   logic        block_first;
 
   logic [15:0] ring_g_i;
   logic [15:0] ring_g_q;
   logic [8:0]  ring_delta;
   logic        main_turn;
+  logic        early_turn;
+  logic        early_used;
+  logic [5:0]  last_turn;
+  logic [12:0] scan_offset;
   logic        scan_advance;
   logic [15:0] scan_g_i;
   logic [15:0] scan_g_q;
@@ -626,16 +702,21 @@ module spill_pass (
 
   assign {ring_g_i, ring_g_q, ring_delta} = ring_head;
 
-  assign main_turn  = own_signal & (scan_tap == 5'(TAPS));
-  assign scan_g_i   = main_turn ? main_value[15:0] : ring_g_i;
-  assign scan_g_q   = main_turn ? main_value[31:16] : ring_g_q;
-  assign scan_delta = main_turn ? {1'b0, main_tap[7:0]} : ring_delta;
+  // The early lag is negative (-255..-1), so it enters the index sign-extended
+  assign early_used  = own_signal & early_valid;
+  assign main_turn   = own_signal & (scan_tap == 6'(TAPS));
+  assign early_turn  = own_signal & (scan_tap == 6'(TAPS + 1));
+  assign last_turn   = own_signal ? (early_used ? 6'(TAPS + 1) : 6'(TAPS)) : 6'(TAPS - 1);
+  assign scan_g_i    = early_turn ? early_value[15:0] : (main_turn ? main_value[15:0] : ring_g_i);
+  assign scan_g_q    = early_turn ? early_value[31:16] : (main_turn ? main_value[31:16] : ring_g_q);
+  assign scan_delta  = main_turn ? {1'b0, main_tap[7:0]} : ring_delta;
+  assign scan_offset = early_turn ? {{4{early_lag[8]}}, early_lag} : {4'd0, scan_delta};
 
   assign block_offset  = {block, 4'd0};
-  assign tap_live      = own_signal ? (scan_delta[8:4] <= block) : (scan_delta > block_offset);
+  assign tap_live      = early_turn | (own_signal ? (scan_delta[8:4] <= block) : (scan_delta > block_offset));
   assign tap_stays     = {1'b0, scan_delta} > {1'b0, block_offset} + 10'd16;
   assign last_block    = {1'b0, block_offset} + 10'd16 >= {1'b0, max_delta};
-  assign sample_base   = body_end + {4'd0, block_offset} - {4'd0, scan_delta};
+  assign sample_base   = body_end + {4'd0, block_offset} - scan_offset;
   assign live_samples  = scan_delta - block_offset;
   assign pass_limit    = (live_samples >= 9'd16) ? 5'd16 : live_samples[4:0];
   assign pass_cached   = sample_base[0] & (block != 5'd0) & ~own_signal;
@@ -645,7 +726,7 @@ module spill_pass (
                          (own_signal ? (spill_last_lag == 8'd0) : (max_delta == 9'd0));
 
   assign scan_advance  = (scan_state == SCAN_TAPS) & (~tap_live | descriptor_room);
-  assign ring_rotate   = (scan_advance & ~main_turn) | power_rotate;
+  assign ring_rotate   = (scan_advance & ~main_turn & ~early_turn) | power_rotate;
 
   logic scan_header;
   logic pass_odd;
@@ -672,14 +753,14 @@ module spill_pass (
     if (!rst_root_n) begin
       scan_state  <= SCAN_IDLE;
       block       <= 5'd0;
-      scan_tap    <= 5'd0;
+      scan_tap    <= 6'd0;
       block_first <= 1'b1;
     end else begin
       case (scan_state)
         SCAN_IDLE: begin
           if (spill_start & ~spill_active) begin
             block       <= 5'd0;
-            scan_tap    <= 5'd0;
+            scan_tap    <= 6'd0;
             block_first <= 1'b1;
             if (skip_spill) begin
               scan_state <= SCAN_FINISH;
@@ -691,11 +772,11 @@ module spill_pass (
 
         SCAN_TAPS: begin
           if (scan_advance) begin
-            scan_tap <= scan_tap + 5'd1;
+            scan_tap <= scan_tap + 6'd1;
             if (tap_live) begin
               block_first <= 1'b0;
             end
-            if (scan_tap == (own_signal ? 5'(TAPS) : 5'(TAPS - 1))) begin
+            if (scan_tap == last_turn) begin
               scan_state <= SCAN_HEADER;
             end
           end
@@ -706,7 +787,7 @@ module spill_pass (
             block_first <= 1'b0;
           end else if (descriptor_room) begin
             block       <= block + 5'd1;
-            scan_tap    <= 5'd0;
+            scan_tap    <= 6'd0;
             block_first <= 1'b1;
             if (last_block) begin
               scan_state <= SCAN_FINISH;
@@ -1014,9 +1095,10 @@ module spill_pass (
   // against its header sample. Order within a pass follows the words.
   // A PN595 pass issues k = 0..15 from counters, with the chip
   // c_595[16b + k - d_i] times -1024 for its source, zero while that index is
-  // negative. The chips are negated, so an accumulator holds -S, and the
-  // write-back op adds -1 against a header sample of -1 in place of a read.
-  // The usual header - (acc >>> 14) then gives S >>> 14 exactly.
+  // negative. The index runs from -255 to 510 in ten signed bits. The chips
+  // are negated, so an accumulator holds -S, and the write-back op adds -1
+  // against a header sample of -1 in place of a read. The usual
+  // header - (acc >>> 14) then gives S >>> 14 exactly.
   typedef enum logic [1:0] {
     USE_IDLE,
     USE_HOLD,
@@ -1036,7 +1118,7 @@ module spill_pass (
   logic        low_done;
   logic        use_odd;
   logic [3:0]  use_k;
-  logic [8:0]  use_index;
+  logic [9:0]  use_index;
   logic [13:0] chip_sample;
 
   logic        op_high;
@@ -1064,9 +1146,9 @@ module spill_pass (
                                 ((use_state == USE_CACHE) | op_high | ~head_lanes.high_valid);
   assign op_k    = own_signal ? use_k :
                    ((use_state == USE_CACHE) ? 4'd0 : (op_high ? head_lanes.high_k : head_lanes.low_k));
-  assign op_live = own_signal ? (use_header | ~use_index[8]) : (({1'b0, op_k} < use_limit) & ~use_header);
+  assign op_live = own_signal ? (use_header | ~use_index[9]) : (({1'b0, op_k} < use_limit) & ~use_header);
 
-  assign chip_sample = TABLE_595[{2'd0, use_index[7:0]}] ? 14'sd1024 : -14'sd1024;
+  assign chip_sample = TABLE_595[{1'b0, use_index[8:0]}] ? 14'sd1024 : -14'sd1024;
 
   logic [27:0] head_low;
   logic [27:0] head_high;
@@ -1103,16 +1185,16 @@ module spill_pass (
       low_done   <= 1'b0;
       use_odd    <= 1'b0;
       use_k      <= 4'd0;
-      use_index  <= 9'd0;
+      use_index  <= 10'd0;
     end else begin
       if (op_grant) begin
         use_k     <= use_k + 4'd1;
-        use_index <= use_index + 9'd1;
+        use_index <= use_index + 10'd1;
       end
       if (descriptor_pop) begin
         use_odd    <= use_head.odd;
         use_k      <= 4'd0;
-        use_index  <= {use_head.word[7:0], use_head.odd};
+        use_index  <= {use_head.word[8:0], use_head.odd};
         use_header <= use_head.header;
         use_first  <= use_head.first;
         use_cached <= use_head.cached;
@@ -1438,6 +1520,9 @@ module spill_pass (
   // ---- MAC operands ----
   logic [15:0] sample_i;
   logic [15:0] sample_q;
+  logic [31:0] power_value;
+
+  assign power_value = lag_skip ? 32'd0 : tap_value;
 
   assign sample_i = offer_head.live ? 16'($signed(offer_head.sample[13:0])) : 16'd0;
   assign sample_q = offer_head.live ? 16'($signed(offer_head.sample[27:14])) : 16'd0;
@@ -1445,8 +1530,8 @@ module spill_pass (
   assign mac_req       = coeff_multiply | (offer_count != 2'd0);
   assign mac_a_i       = coeff_multiply ? (main_step ? main_value[15:0] : tap_value[15:0]) : offer_head.g_i;
   assign mac_a_q       = coeff_multiply ? (main_step ? main_value[31:16] : tap_value[31:16]) : offer_head.g_q;
-  assign mac_b_i       = coeff_multiply ? (power_step ? tap_value[15:0] : main_value[15:0]) : sample_i;
-  assign mac_b_q       = coeff_multiply ? (power_step ? tap_value[31:16] : main_value[31:16]) : sample_q;
+  assign mac_b_i       = coeff_multiply ? (power_step ? power_value[15:0] : main_value[15:0]) : sample_i;
+  assign mac_b_q       = coeff_multiply ? (power_step ? power_value[31:16] : main_value[31:16]) : sample_q;
   assign mac_conj_b    = coeff_multiply;
   assign mac_acc_sel   = coeff_multiply ? 4'd0 : offer_head.k;
   assign mac_acc_clear = ~coeff_multiply & offer_head.clear;

@@ -27,6 +27,10 @@ module tail_removal (
   input  logic [12:0] spill_header_start,
   output logic        spill_done,
 
+  input  logic [1:0]       early_valid,
+  input  logic [1:0][8:0]  early_lag,
+  input  logic [1:0][31:0] early_value,
+
   input  logic        res_valid,
   output logic        res_ready,
   input  logic [9:0]  res_index,
@@ -170,6 +174,18 @@ module tail_removal (
 
   assign spill_last_lag = (spill_branch == restore_branch) ? res_last_lag[7:0] : branch_last_lag[spill_branch];
 
+  // ---- Early pick of the spill branch ----
+  // The canceller holds each branch's pick until that branch's next first
+  // cancellation, which comes only in the next frame, so it is steady for
+  // the whole spill pass.
+  logic        spill_early_valid;
+  logic [8:0]  spill_early_lag;
+  logic [31:0] spill_early_value;
+
+  assign spill_early_valid = early_valid[spill_branch];
+  assign spill_early_lag   = early_lag[spill_branch];
+  assign spill_early_value = early_value[spill_branch];
+
   // ---- Spill pass ----
   logic        spill_write_req;
   logic        spill_write_gnt;
@@ -194,6 +210,9 @@ module tail_removal (
     .spill_last_lag     (spill_last_lag),
     .spill_done         (spill_done),
     .header_read        (spill_header_read),
+    .early_valid        (spill_early_valid),
+    .early_lag          (spill_early_lag),
+    .early_value        (spill_early_value),
     .rank_rd_addr       (rank_rd_addr),
     .rank_rd_valid      (rank_rd_valid),
     .rank_rd_index      (rank_rd_index),

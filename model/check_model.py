@@ -37,9 +37,10 @@ def fit(measured, reference):
     return gain, error
 
 
+# The stimulus starts skip samples into the transmission
 def frame_offsets(case, branch):
     frame = case.result.frames[0]
-    return frame.header_starts[branch] - case.transmission.header_starts[-1]
+    return frame.header_starts[branch] + case.spec.skip - case.transmission.header_starts[-1]
 
 
 # ---- Lock ----
@@ -354,9 +355,9 @@ def check_echo_set():
 
 # ---- PN595 path cases ----
 
-# Dense, strong, early, many and far early paths, judged like the echo set against the paths within the window. A
-# path before the window must leave no tap where the window has no path.
-PATH_CASES = ("pn595_dense", "pn595_strong", "pn595_early", "pn595_many", "pn595_far")
+# Dense, strong, early, many and far early paths, and late echoes behind a half-frame lead, judged like the echo
+# set against the paths within the window. A path before the window must leave no tap where the window has no path.
+PATH_CASES = ("pn595_dense", "pn595_strong", "pn595_early", "pn595_many", "pn595_far", "pn595_lead")
 PATH_NO_FALSE_TAPS = ("pn595_early", "pn595_far")
 
 

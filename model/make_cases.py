@@ -142,6 +142,18 @@ def far_early_channels(rng):
             Channel(np.array([0, 100]), np.array([0.3 + 0j, 1.0 + 0j]))]
 
 
+# Branch A has a main path and 31 echoes at delays 225 to 255, the echo at 255 - k of 0.12 - 0.002 k at
+# a drawn phase. Branch B has one clean path. Branch A's paths stand 2,187 samples later, half a PN595
+# frame, so every header of branch B completes that much earlier than branch A's.
+def lead_channels(rng):
+    lead = 2187
+    k = np.arange(31)
+    delays = np.concatenate([[0], 255 - k]) + lead
+    magnitudes = np.concatenate([[1.0], 0.12 - 0.002 * k])
+    phases = np.concatenate([[0.0], rng.uniform(0, 2 * np.pi, len(k))])
+    return [sparse_channel(delays, magnitudes, rng, phases), Channel(np.array([0]), np.array([1.0 + 0j]))]
+
+
 # ---- Carriers ----
 
 def random_carriers(rng, count):
@@ -271,6 +283,10 @@ CASES = (
     CaseSpec(name="pn595_far", mode=PN595, seed=79, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
              carrier_count=0, channels=far_early_channels, start_phase=0.0, header_gain=1 + 1j,
              truth=True, bodies=True, lock_delay=100, frames=3),
+    # The skip opens the stimulus 300 body samples before branch B's first whole header
+    CaseSpec(name="pn595_lead", mode=PN595, seed=83, cfo_hz=0.0, noise=4.0, lead=0, burst_offset=8,
+             carrier_count=0, channels=lead_channels, start_phase=0.0, header_gain=1 + 1j, frames=3,
+             skip=4075, lock_delay=2187),
     CaseSpec(name="pn945_search", mode=PN945, seed=37, cfo_hz=400.0, noise=24.0, lead=0, burst_offset=0,
              carrier_count=0, channels=modest_channels, frames=3, header_gain=1 + 1j, skip=600, end_header=2,
              slip_frame=0, slip_b=-1, truth=True),

@@ -973,6 +973,46 @@ module bight_sync_tb;
     stream_case();
   endtask
 
+  // Noise samples follow the stimulus up to LOOK_MARGIN samples before the next header look of
+  // either branch, so that no header event changes. A body sent after the input overwrote its
+  // words then differs from the model's.
+  localparam int LOOK_MARGIN = 4;
+
+  task automatic append_noise(input string step);
+    int events [0:1];
+    int last;
+    int mode;
+    int look;
+    int end_sample;
+
+    end_sample = SCRATCH_BASE;
+    for (int branch = 0; branch < 2; branch++) begin
+      events[branch] = reference_event_count[branch];
+      if (events[branch] == 0)
+        continue;
+      last = events[branch] - 1;
+      mode = reference_event_mode[branch][last];
+      look = reference_event_start[branch][last] + 254 + core_start(mode) + frame_length(mode) + 1;
+      if (look - LOOK_MARGIN < end_sample)
+        end_sample = look - LOOK_MARGIN;
+    end
+    if (end_sample <= sample_count) begin
+      mismatch($sformatf("%s: the next header look follows the stimulus too closely for noise", step));
+      return;
+    end
+
+    for (int k = sample_count; k < end_sample; k++)
+      stimulus[k] = random_sample();
+    reference_search(end_sample, case_threshold);
+    reference_cfo_events(end_sample);
+    if (reference_event_count[0] != events[0] || reference_event_count[1] != events[1])
+      mismatch($sformatf("%s: the noise after the stimulus changes the header events from %0d and %0d to %0d and %0d",
+                         step, events[0], events[1], reference_event_count[0], reference_event_count[1]));
+    $display("%s: %0d noise samples follow the stimulus, up to sample %0d", step, end_sample - sample_count,
+             end_sample - 1);
+    sample_count = end_sample;
+  endtask
+
   // ---- Output checkers ----
 
   // CFO latency from the capture of the header's last sample, per plain and refined estimate
@@ -1524,11 +1564,23 @@ module bight_sync_tb;
     end
   endtask
 
+  // Capture time of a sample. A case's stimulus ends before any body word is overwritten, so a
+  // sample after it is given the time at which it would arrive if the input went on at one sample
+  // every four clk_q_out cycles.
+  function automatic real arrival_time(input int index);
+    if (index < samples_captured)
+      return sample_time[index];
+    return sample_time[samples_captured - 1] + (index - samples_captured + 1) * 16.0 * period_ns;
+  endfunction
+
   // Body reads before overwrite
   task automatic check_body_reads();
     int frame;
     int branch;
     int overwriter;
+    int late;
+    if (samples_captured == 0)
+      return;
     for (int k = 0; k < fft_seen && k < FFT_DEPTH; k++) begin
       if (case_fft[k][34:33] > 2'd1 || !case_fft[k][32])
         continue;
@@ -1541,8 +1593,14 @@ module bight_sync_tb;
         continue;
       for (int n = 0; n < BODY_LENGTH && k + n < fft_seen; n++) begin
         overwriter = frame_body_start[branch][frame] + n + BUFFER_SAMPLES;
-        if (overwriter < samples_captured && fft_time[k + n] > sample_time[overwriter] + OUTPUT_MARGIN * period_ns) begin
-          mismatch($sformatf("body %0d value %0d left after its buffer word was overwritten", branch, n));
+        if (fft_time[k + n] > arrival_time(overwriter) + OUTPUT_MARGIN * period_ns) begin
+          late = int'((fft_time[k + n] - arrival_time(overwriter)) / period_ns);
+          if (overwriter < samples_captured)
+            mismatch($sformatf("body %s value %0d left %0d root cycles after sample %0d overwrote its buffer word",
+                               branch ? "B" : "A", n, late, overwriter));
+          else
+            mismatch($sformatf("body %s value %0d left %0d root cycles after sample %0d would overwrite its buffer word, had the input gone on after the stimulus",
+                               branch ? "B" : "A", n, late, overwriter));
           break;
         end
       end
@@ -1972,6 +2030,53 @@ module bight_sync_tb;
                          step, branch ? "B" : "A", body, sent_db, received_db));
   endtask
 
+  // A PN595 restoration ends at the last lag with a tap (section 4.6), so past the channel's last
+  // path within the valid lags the body is sent as received up to sample Dv-2. A sample changed
+  // there shows restoration run to a lag without a path.
+  task automatic check_restored_span(input string step, input int first, input int header);
+    int branch;
+    int body;
+    int last_path;
+    int lag;
+    int received;
+    int changed;
+    string changed_samples;
+    bit same;
+
+    branch = sent_value[first][33];
+    body   = header - 1;
+    if (truth_mode != MODE_PN595 || body < 0)
+      return;
+    last_path = 0;
+    for (int p = 0; p < truth_path_count[branch]; p++) begin
+      lag = path_lag(branch, p);
+      if (lag_valid(lag) && lag > last_path)
+        last_path = lag;
+    end
+
+    changed = 0;
+    changed_samples = "";
+    for (int n = last_path + 1; n <= estimate_lags(truth_mode) - 2; n++) begin
+      received = received_header(branch, body) + header_length(truth_mode) + n;
+      if (branch)
+        same = int'($signed(sent_value[first + n][31:16])) == int'($signed(stimulus[received][23:12])) &&
+               int'($signed(sent_value[first + n][15:0])) == int'($signed(stimulus[received][11:0]));
+      else
+        same = int'($signed(sent_value[first + n][31:16])) == int'($signed(stimulus[received][47:36])) &&
+               int'($signed(sent_value[first + n][15:0])) == int'($signed(stimulus[received][35:24]));
+      if (!same) begin
+        changed++;
+        if (changed <= FALSE_TAP_REPORT)
+          changed_samples = {changed_samples, $sformatf(" %0d", n)};
+      end
+    end
+    $display("%s: body %s of transmitted frame %0d has %0d changed samples past the last path at lag %0d",
+             step, branch ? "B" : "A", body, changed, last_path);
+    if (changed > 0)
+      mismatch($sformatf("%s: body %s of transmitted frame %0d is restored past the last path at lag %0d, %0d samples differ from the body as received, at samples%s",
+                         step, branch ? "B" : "A", body, last_path, changed, changed_samples));
+  endtask
+
   // Response sent against the channel at 8192 (1 + j) per unit gain, every path at its lag from
   // the header start that the block used. Only the valid lags are judged, so a path before lag 0
   // is left out. With only_path_lags every tap at a lag without a path must be 0.
@@ -2160,9 +2265,10 @@ module bight_sync_tb;
                            step, kind, k, last - k, length));
         continue;
       end
-      if (kind < 2)
+      if (kind < 2) begin
         check_truth_body(step, k, header, body_gain_db);
-      else
+        check_restored_span(step, k, header);
+      end else
         check_truth_response(step, k, header, only_path_lags);
       frame_blocks = (kind == frame_blocks) ? frame_blocks + 1 : 0;
       if (frame_blocks == 4) begin
@@ -2290,7 +2396,7 @@ module bight_sync_tb;
 
   // ---- Runs: header cases ----
 
-  task automatic run_case(input string name, input bit figures);
+  task automatic run_case(input string name, input bit figures, input bit noise_after = 1'b0);
     logic [15:0] low;
     logic [15:0] high;
     logic [15:0] estimate;
@@ -2298,10 +2404,14 @@ module bight_sync_tb;
     logic [15:0] lanes;
     int port_cycles;
 
+    phase_reports = 0;
     load_case(name);
-    watchdog_ns = (sample_count * 16.0 + 250000.0) * period_ns;
+    if (noise_after)
+      append_noise(name);
+    watchdog_ns = $realtime + (sample_count * 16.0 + 250000.0) * period_ns;
     power_on_reset();
     restart_compare(1'b1);
+    sent_count = 0;
 
     // Case configuration, applied before the first sample
     if (case_threshold != THRESHOLD_DEFAULT || case_control != CONTROL_DEFAULT)
@@ -2333,6 +2443,19 @@ module bight_sync_tb;
       $display("FIGURE estimate_rounds %0d", rounds);
       $display("FIGURE lanes %0d", lanes);
     end
+  endtask
+
+  // A case with transmitted frames, compared with the model bit for bit and then judged against
+  // the transmitted frames from the same outputs
+  task automatic run_case_against_truth(input string name, input real body_gain_db, input bit only_path_lags);
+    string step;
+    step = {name, " against the transmitted frames"};
+    run_case(name, 1'b0);
+
+    phase_reports = 0;
+    load_truth(name);
+    find_header_offsets(step);
+    check_truth_blocks(step, body_gain_db, only_path_lags);
   endtask
 
   // ---- Runs: resets in traffic ----
@@ -3034,6 +3157,10 @@ module bight_sync_tb;
         run_truth_phase("pn595_paths", 1'b1);
         run_truth_phase("pn595_sidelobes", 1'b0, SIDELOBE_BODY_GAIN_DB);
         run_truth_phase("pn595_dense", 1'b0, SIDELOBE_BODY_GAIN_DB);
+        run_case_against_truth("pn595_many", SIDELOBE_BODY_GAIN_DB, 1'b0);
+
+        // Branch B's headers lead by half a frame, so body B is sent close to its overwrite
+        run_case("pn595_lead", 1'b0, 1'b1);
       end
       "restore": begin
         run_case("restore", 1'b0);
@@ -3042,6 +3169,7 @@ module bight_sync_tb;
         run_case("pn595_strong", 1'b0);
         run_truth_phase("pn595_strong", 1'b0, SIDELOBE_BODY_GAIN_DB);
         run_truth_phase("pn595_early", 1'b0, 0.0, 1'b1);
+        run_case_against_truth("pn595_far", 0.0, 1'b1);
       end
       "reset_core":     run_reset_core();
       "reset_ring":     run_reset_ring();

@@ -44,7 +44,7 @@ package bight_sync_tb_pkg;
 
   // Lags before 0 that a PN595 estimate also computes
   function automatic int early_lags(input int mode);
-    return (mode == MODE_PN595) ? 48 : 0;
+    return (mode == MODE_PN595) ? 255 : 0;
   endfunction
 
   // Lane occupancy of one estimate at the given lane count

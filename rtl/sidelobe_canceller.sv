@@ -16,6 +16,11 @@ module sidelobe_canceller (
   output logic [1:0]       done,
   output logic [1:0][7:0]  last_lag,
 
+  // first early pick
+  output logic [1:0]       early_valid,
+  output logic [1:0][8:0]  early_lag,
+  output logic [1:0][31:0] early_value,
+
   // response memories
   output logic [1:0]       mem_enable,
   output logic [1:0]       mem_write,
@@ -32,16 +37,24 @@ module sidelobe_canceller (
   output logic [31:0]      rank_value
 );
 
-  // Lags run from -48 to 255 as 9-bit two's complement, which is also the
-  // memory address, so the early lags sit at 464 to 511.
-  localparam int         PICKS             = 20;
+  // Lags run from -255 to 255 as 9-bit two's complement, which is also the
+  // memory address. Address 256 is no lag, so it marks an empty pick.
+  localparam int         BATCH             = 4;
+  localparam int         APPLY_PASSES      = 10;
+  localparam int         WIDE_PASSES       = 2;
+  localparam int         GROUPS            = APPLY_PASSES - 1;
   localparam int         FIRST_STOP_SHIFT  = 4;
   localparam int         SECOND_STOP_SHIFT = 5;
   localparam int         EARLY_STOP_SHIFT  = 3;
+  localparam int         WIDE_STOP_SHIFT   = 2;
+  localparam int         BATCH_SHIFT       = 2;
+  localparam int         NARROW_EARLY_LAGS = 48;
   localparam int         SHIFT             = 8;
   localparam int         QUEUE             = 3;
-  localparam logic [8:0] FIRST_LAG         = 9'(-pn_tables_pkg::EARLY_LAGS);
+  localparam logic [8:0] WIDE_FIRST_LAG    = 9'(-pn_tables_pkg::EARLY_LAGS);
+  localparam logic [8:0] NARROW_FIRST_LAG  = 9'(-NARROW_EARLY_LAGS);
   localparam logic [8:0] LAST_LAG          = 9'd255;
+  localparam logic [8:0] NO_LAG            = 9'h100;
 
   localparam logic [1:0] PASS_SEARCH = 2'd0;
   localparam logic [1:0] PASS_APPLY  = 2'd1;
@@ -53,19 +66,17 @@ module sidelobe_canceller (
   localparam logic [1:0] STATE_DRAIN     = 2'd2;
   localparam logic [1:0] STATE_RANK_WAIT = 2'd3;
 
-  function automatic logic [15:0] saturate(input logic signed [16:0] value);
-    if (value > 17'sd32767)
+  function automatic logic [15:0] saturate(input logic signed [17:0] value);
+    if (value > 18'sd32767)
       return 16'h7fff;
-    else if (value < -17'sd32768)
+    else if (value < -18'sd32768)
       return 16'h8000;
     else
       return value[15:0];
   endfunction
 
-  function automatic logic [15:0] cancel_part(input logic [15:0] value, input logic signed [22:0] product);
-    logic signed [14:0] sidelobe;
-    sidelobe = 15'(product >>> SHIFT);
-    return saturate(17'($signed(value)) - 17'(sidelobe));
+  function automatic logic [15:0] cancel_part(input logic [15:0] value, input logic signed [16:0] sidelobe);
+    return saturate(18'($signed(value)) - 18'(sidelobe));
   endfunction
 
   function automatic logic [16:0] magnitude(input logic [31:0] value);
@@ -98,30 +109,32 @@ module sidelobe_canceller (
   logic                    s1_apply;
   logic                    s1_rank;
   logic                    s1_clear;
+  logic                    s1_track;
   logic                    s1_picked;
   logic [8:0]              s1_lag;
-  logic [9:0]              s1_offset;
+  logic signed [6:0]       s1_factor [BATCH];
 
   logic                    s2_valid;
   logic                    s2_branch;
   logic                    s2_apply;
   logic                    s2_rank;
   logic                    s2_clear;
+  logic                    s2_track;
   logic                    s2_picked;
   logic [8:0]              s2_lag;
-  logic signed [6:0]       s2_factor;
-  logic [31:0]             s2_pick;
+  logic signed [14:0]      s2_term_i [BATCH];
+  logic signed [14:0]      s2_term_q [BATCH];
 
   logic                    s3_valid;
   logic                    s3_branch;
   logic                    s3_apply;
   logic                    s3_rank;
   logic                    s3_clear;
+  logic                    s3_track;
   logic                    s3_picked;
-  logic                    s3_candidate;
   logic [8:0]              s3_lag;
-  logic signed [22:0]      s3_product_i;
-  logic signed [22:0]      s3_product_q;
+  logic signed [16:0]      s3_sum_i;
+  logic signed [16:0]      s3_sum_q;
   logic [31:0]             s3_value;
   logic                    s3_kept;
   logic                    s3_drop;
@@ -131,86 +144,143 @@ module sidelobe_canceller (
   logic                    s4_write;
   logic                    s4_rank;
   logic                    s4_kept;
-  logic                    s4_candidate;
+  logic                    s4_track;
   logic [8:0]              s4_lag;
   logic [31:0]             s4_value;
-  logic [16:0]             s4_magnitude;
 
   logic                    s5_write;
-  logic                    s5_candidate;
+  logic                    s5_track;
   logic                    s5_branch;
+  logic                    s5_far;
   logic [8:0]              s5_lag;
   logic [31:0]             s5_value;
   logic [16:0]             s5_magnitude;
 
   // per-branch state seen by the pipeline
+  logic [1:0]              active;
   logic [1:0]              issue;
   logic [1:0]              issue_apply;
   logic [1:0]              issue_rank;
   logic [1:0]              issue_clear;
+  logic [1:0]              issue_track;
   logic [1:0]              issue_picked;
   logic [1:0]              issue_push;
   logic [1:0][8:0]         issue_lag;
-  logic [1:0][9:0]         issue_offset;
-  logic [1:0][31:0]        pick_value;
   logic [1:0][12:0]        stop_level;
-  logic [1:0][13:0]        early_level;
   logic [1:0]              ranking;
+  logic [1:0]              load;
+  logic [1:0][BATCH-1:0][9:0]  load_offset;
+  logic [1:0][BATCH-1:0][31:0] load_value;
 
-  always_ff @(posedge clk_root or negedge rst_root_n) begin
+  // ---- Batch context ----
+
+  // The batch's table offsets and values swap between two register sets
+  // every cycle while a branch is active, so the table and the products read
+  // registers with no branch select in front. The slot set serves the read
+  // of the current slot and the other set the products of stage 1, which a
+  // decision loads.
+  logic                         context_clock;
+  logic [BATCH-1:0][9:0]        slot_offset;
+  logic [BATCH-1:0][9:0]        other_offset;
+  logic [BATCH-1:0][31:0]       slot_value;
+  logic [BATCH-1:0][31:0]       other_value;
+
+  clock_gate u_context_gate (
+    .clk     (clk_root),
+    .enable  (|active),
+    .scan_en (scan_en),
+    .gclk    (context_clock)
+  );
+
+  always_ff @(posedge context_clock or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      s1_valid     <= 1'b0;
-      s2_valid     <= 1'b0;
-      s3_valid     <= 1'b0;
-      s4_valid     <= 1'b0;
-      s5_write     <= 1'b0;
-      s5_candidate <= 1'b0;
+      slot_offset  <= '0;
+      other_offset <= '0;
+      slot_value   <= '0;
+      other_value  <= '0;
     end else begin
-      s1_valid     <= |issue;
-      s2_valid     <= s1_valid;
-      s3_valid     <= s2_valid;
-      s4_valid     <= s3_valid;
-      s5_write     <= s4_valid && s4_write;
-      s5_candidate <= s4_valid && s4_candidate &&
-                      (!s4_lag[8] || s4_magnitude >= {3'd0, early_level[s4_branch]});
+      slot_offset <= other_offset;
+      slot_value  <= other_value;
+      if (load[slot]) begin
+        other_offset <= load_offset[slot];
+        other_value  <= load_value[slot];
+      end else begin
+        for (int k = 0; k < BATCH; k++)
+          other_offset[k] <= slot_offset[k] + 10'(|issue);
+        other_value <= slot_value;
+      end
     end
   end
 
-  // Read and table offset
+  // ---- Stages ----
+
+  always_ff @(posedge clk_root or negedge rst_root_n) begin
+    if (!rst_root_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      s5_write <= 1'b0;
+      s5_track <= 1'b0;
+    end else begin
+      s1_valid <= |issue;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+      s5_write <= s4_valid && s4_write;
+      s5_track <= s4_valid && s4_track;
+    end
+  end
+
+  // Read and table factors
   always_ff @(posedge clk_root) begin
     s1_branch <= slot;
     s1_apply  <= issue_apply[slot];
     s1_rank   <= issue_rank[slot];
     s1_clear  <= issue_clear[slot];
+    s1_track  <= issue_track[slot];
     s1_picked <= issue_picked[slot];
     s1_lag    <= issue_lag[slot];
-    s1_offset <= issue_offset[slot];
+    for (int k = 0; k < BATCH; k++)
+      s1_factor[k] <= issue_apply[slot] ? sidelobe_pkg::sidelobe(slot_offset[k]) : 7'sd0;
   end
 
-  // Multiplier operands, while the macro reads
+  // Products, each shifted on its own, while the macro reads
+  for (genvar k = 0; k < BATCH; k++) begin : g_product
+    logic signed [22:0] product_i;
+    logic signed [22:0] product_q;
+
+    assign product_i = s1_factor[k] * $signed(other_value[k][15:0]);
+    assign product_q = s1_factor[k] * $signed(other_value[k][31:16]);
+
+    always_ff @(posedge clk_root) begin
+      s2_term_i[k] <= 15'(product_i >>> SHIFT);
+      s2_term_q[k] <= 15'(product_q >>> SHIFT);
+    end
+  end
+
   always_ff @(posedge clk_root) begin
     s2_branch <= s1_branch;
     s2_apply  <= s1_apply;
     s2_rank   <= s1_rank;
     s2_clear  <= s1_clear;
+    s2_track  <= s1_track;
     s2_picked <= s1_picked;
     s2_lag    <= s1_lag;
-    s2_factor <= s1_apply ? sidelobe_pkg::sidelobe(s1_offset) : 7'sd0;
-    s2_pick   <= pick_value[s1_branch];
   end
 
-  // Products, beside the registered read data
+  // Sidelobe sums, beside the registered read data
   always_ff @(posedge clk_root) begin
-    s3_branch    <= s2_branch;
-    s3_apply     <= s2_apply;
-    s3_rank      <= s2_rank;
-    s3_clear     <= s2_clear;
-    s3_picked    <= s2_picked;
-    s3_candidate <= !s2_clear && !s2_picked;
-    s3_lag       <= s2_lag;
-    s3_product_i <= s2_factor * $signed(s2_pick[15:0]);
-    s3_product_q <= s2_factor * $signed(s2_pick[31:16]);
-    s3_value     <= mem_read_data[s2_branch];
+    s3_branch <= s2_branch;
+    s3_apply  <= s2_apply;
+    s3_rank   <= s2_rank;
+    s3_clear  <= s2_clear;
+    s3_track  <= s2_track;
+    s3_picked <= s2_picked;
+    s3_lag    <= s2_lag;
+    s3_sum_i  <= (17'(s2_term_i[0]) + 17'(s2_term_i[1])) + (17'(s2_term_i[2]) + 17'(s2_term_i[3]));
+    s3_sum_q  <= (17'(s2_term_q[0]) + 17'(s2_term_q[1])) + (17'(s2_term_q[2]) + 17'(s2_term_q[3]));
+    s3_value  <= mem_read_data[s2_branch];
   end
 
   // A clear keeps the picks and every other tap at the stop, and never an
@@ -222,42 +292,36 @@ module sidelobe_canceller (
 
   // Cancelled or cleared tap
   always_ff @(posedge clk_root) begin
-    s4_branch    <= s3_branch;
-    s4_write     <= s3_apply || s3_drop;
-    s4_rank      <= s3_rank;
-    s4_kept      <= s3_kept;
-    s4_candidate <= s3_candidate;
-    s4_lag       <= s3_lag;
+    s4_branch <= s3_branch;
+    s4_write  <= s3_apply || s3_drop;
+    s4_rank   <= s3_rank;
+    s4_kept   <= s3_kept;
+    s4_track  <= s3_track && !s3_picked;
+    s4_lag    <= s3_lag;
     if (s3_drop)
       s4_value <= 32'd0;
     else
-      s4_value <= {cancel_part(s3_value[31:16], s3_product_q), cancel_part(s3_value[15:0], s3_product_i)};
+      s4_value <= {cancel_part(s3_value[31:16], s3_sum_q), cancel_part(s3_value[15:0], s3_sum_i)};
   end
-
-  assign s4_magnitude = magnitude(s4_value);
 
   // Write-back and magnitude
   always_ff @(posedge clk_root) begin
     s5_branch    <= s4_branch;
+    s5_far       <= s4_lag[8] && (s4_lag < NARROW_FIRST_LAG);
     s5_lag       <= s4_lag;
     s5_value     <= s4_value;
-    s5_magnitude <= s4_magnitude;
+    s5_magnitude <= magnitude(s4_value);
   end
 
   // ---- Memory ports ----
-
-  // A pick is read back from the memory at the decision, two cycles before
-  // the next pass needs it, so no copy of the best tap's value is kept.
-  logic [1:0]      fetch;
-  logic [1:0][8:0] fetch_lag;
 
   for (genvar b = 0; b < 2; b++) begin : g_port
     logic write_here;
 
     assign write_here     = s5_write && (s5_branch == 1'(b));
-    assign mem_enable[b]  = issue[b] || fetch[b] || write_here;
+    assign mem_enable[b]  = issue[b] || write_here;
     assign mem_write[b]   = write_here;
-    assign mem_address[b] = write_here ? s5_lag : fetch[b] ? fetch_lag[b] : issue_lag[b];
+    assign mem_address[b] = write_here ? s5_lag : issue_lag[b];
   end
 
   assign mem_write_data = s5_value;
@@ -335,115 +399,195 @@ module sidelobe_canceller (
     logic        first;
     logic [1:0]  state;
     logic [1:0]  pass;
+    logic [3:0]  apply_count;
     logic [8:0]  address;
     logic [1:0]  wait_slots;
-    logic [4:0]  pick_count;
-    logic [8:0]  pick_lag;
-    logic [31:0] pick_word;
-    logic [1:0]  pick_load;
+    logic [16:0] top;
+    logic        fine_stop;
     logic [12:0] stop;
     logic [13:0] early_stop;
-    logic [16:0] best_magnitude;
-    logic [8:0]  best_lag;
-    logic        best_update;
+    logic [14:0] wide_stop;
+    logic        offer;
     logic        searching;
     logic        go_on;
     logic        decide;
-    logic        take_pick;
+    logic        take_batch;
     logic        finished;
     logic [7:0]  lag_held;
     logic        rank_room;
-    logic        best_clock;
-    logic        pick_clock;
-    logic [PICKS-1:0]      picked_valid;
-    logic [PICKS-1:0][8:0] picked_lag;
-    logic [PICKS-1:0]      picked_hit;
+    logic        batch_clock;
+    logic        early_clock;
+    logic        early_take;
+    logic [8:0]  next_first_lag;
+
+    logic [BATCH-1:0][8:0]  tracked_lag;
+    logic [BATCH-1:0][31:0] tracked_value;
+    logic [BATCH-1:0][16:0] tracked_magnitude;
+    logic [BATCH-1:0]       member;
+    logic [BATCH-1:0]       early_member;
+    logic [BATCH-1:0][8:0]  batch_lag;
+    logic [BATCH-1:0]       batch_hit;
+    logic [GROUPS-1:0]      group_hit;
+    logic [8:0]             early_pick_lag;
+    logic [31:0]            early_pick_value;
+    logic                   early_held;
+    logic [8:0]             early_held_lag;
+    logic [31:0]            early_held_value;
 
     assign own_slot   = slot == 1'(b);
     assign begin_here = (state == STATE_IDLE) && start && (start_branch == 1'(b));
     assign rank_room  = (pass != PASS_RANK) || (rank_credit != 2'(QUEUE));
     assign issue[b]   = own_slot && (state == STATE_ISSUE) && rank_room;
+    assign active[b]  = state != STATE_IDLE;
 
     assign issue_apply[b]  = pass == PASS_APPLY;
     assign issue_rank[b]   = pass == PASS_RANK;
+    assign issue_track[b]  = (pass == PASS_SEARCH) || (pass == PASS_APPLY);
     assign issue_push[b]   = (pass == PASS_RANK) && !address[8];
 
-    // The clear after the last pick is the ranking pass of a first estimate
+    // The clear after the last batch is the ranking pass of a first estimate
     // and a pass of its own in a second estimate.
     assign issue_clear[b]  = (pass == PASS_RANK) || (pass == PASS_CLEAR);
     assign issue_lag[b]    = address;
-    assign issue_offset[b] = {address[8], address} - {pick_lag[8], pick_lag};
-    assign pick_value[b]   = pick_word;
-    assign stop_level[b]   = stop;
-    assign early_level[b]  = early_stop;
     assign ranking[b]      = (pass == PASS_RANK) && (state != STATE_IDLE);
-    assign fetch[b]        = take_pick;
-    assign fetch_lag[b]    = best_lag;
 
-    for (genvar k = 0; k < PICKS; k++) begin : g_pick
-      logic       entry_clock;
-      logic [8:0] stored;
+    // Stops
+    assign stop          = fine_stop ? 13'(top >> SECOND_STOP_SHIFT) : 13'(top >> FIRST_STOP_SHIFT);
+    assign early_stop    = 14'(top >> EARLY_STOP_SHIFT);
+    assign wide_stop     = 15'(top >> WIDE_STOP_SHIFT);
+    assign stop_level[b] = stop;
 
-      clock_gate u_entry_gate (
-        .clk     (clk_root),
-        .enable  (take_pick && (pick_count == 5'(k))),
-        .scan_en (scan_en),
-        .gclk    (entry_clock)
-      );
+    // ---- Picked lags ----
 
-      always_ff @(posedge entry_clock) begin
-        stored <= best_lag;
-      end
-
-      assign picked_lag[k] = stored;
-      assign picked_hit[k] = picked_valid[k] && (picked_lag[k] == address);
+    // The current batch stays in batch_lag, and each earlier batch is copied
+    // to its own group of the list at the decision that replaces it. Group 0
+    // holds the single pick of the search pass.
+    for (genvar k = 0; k < BATCH; k++) begin : g_batch_hit
+      assign batch_hit[k] = batch_lag[k] == address;
     end
 
-    assign issue_picked[b] = |picked_hit;
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      localparam int SIZE = (g == 0) ? 1 : BATCH;
 
-    // The search pass only measures, and every apply pass finds the next
-    // pick among the taps that it writes. Taps arrive in ascending lag
-    // order, so a tie keeps the lower lag. An early lag below the early
-    // stop never reaches this compare.
-    assign best_update = s5_candidate && (s5_branch == 1'(b)) && (s5_magnitude > best_magnitude);
-    assign searching   = (pass == PASS_SEARCH) || (pass == PASS_APPLY);
-    assign go_on       = (pick_count != 5'(PICKS)) && (best_magnitude != 17'd0) &&
-                         ((pass == PASS_SEARCH) || (best_magnitude >= {4'd0, stop}));
-    assign decide      = own_slot && (state == STATE_DRAIN) && (wait_slots == 2'd0);
-    assign take_pick   = decide && searching && go_on;
+      logic                 group_clock;
+      logic [SIZE-1:0][8:0] stored;
+      logic [SIZE-1:0]      match;
+
+      clock_gate u_group_gate (
+        .clk     (clk_root),
+        .enable  (take_batch && (pass == PASS_APPLY) && (apply_count == 4'(g + 1))),
+        .scan_en (scan_en),
+        .gclk    (group_clock)
+      );
+
+      always_ff @(posedge group_clock) begin
+        stored <= batch_lag[SIZE-1:0];
+      end
+
+      for (genvar k = 0; k < SIZE; k++) begin : g_entry
+        assign match[k] = stored[k] == address;
+      end
+
+      assign group_hit[g] = (apply_count > 4'(g + 1)) && |match;
+    end
+
+    assign issue_picked[b] = |batch_hit || |group_hit;
+
+    // ---- Next batch ----
+
+    // The search pass and every apply pass offer the taps that they read,
+    // less the picks. Taps before lag 0 need the early stop, and taps before
+    // lag -48 also the wide stop.
+    assign offer = s5_track && (s5_branch == 1'(b)) && (s5_magnitude != 17'd0) &&
+                   (s5_magnitude >= {4'd0, stop}) &&
+                   (!s5_lag[8] || (s5_magnitude >= {3'd0, early_stop})) &&
+                   (!s5_far || (s5_magnitude >= {2'd0, wide_stop}));
+
+    pick_tracker u_tracker (
+      .clk_root        (clk_root),
+      .scan_en         (scan_en),
+      .clear           (begin_here || take_batch),
+      .offer           (offer),
+      .offer_lag       (s5_lag),
+      .offer_value     (s5_value),
+      .offer_magnitude (s5_magnitude),
+      .lag             (tracked_lag),
+      .value           (tracked_value),
+      .magnitude       (tracked_magnitude)
+    );
+
+    // The search pass hands on its largest tap alone, and an apply pass every
+    // tracked tap within a quarter of the largest. Those form a head of the
+    // tracker, which is sorted.
+    assign member[0] = tracked_magnitude[0] != 17'd0;
+
+    for (genvar k = 1; k < BATCH; k++) begin : g_member
+      assign member[k] = (pass == PASS_APPLY) && (tracked_magnitude[k] != 17'd0) &&
+                         (tracked_magnitude[k] >= (tracked_magnitude[0] >> BATCH_SHIFT));
+    end
+
+    assign next_first_lag = (apply_count < 4'(WIDE_PASSES)) ? WIDE_FIRST_LAG : NARROW_FIRST_LAG;
+
+    for (genvar k = 0; k < BATCH; k++) begin : g_load
+      assign load_offset[b][k]  = {next_first_lag[8], next_first_lag} - {tracked_lag[k][8], tracked_lag[k]};
+      assign load_value[b][k]   = member[k] ? tracked_value[k] : 32'd0;
+      assign early_member[k]    = member[k] && tracked_lag[k][8];
+    end
+
+    assign searching  = (pass == PASS_SEARCH) || (pass == PASS_APPLY);
+    assign go_on      = (tracked_magnitude[0] != 17'd0) &&
+                        ((pass == PASS_SEARCH) || (apply_count != 4'(APPLY_PASSES)));
+    assign decide     = own_slot && (state == STATE_DRAIN) && (wait_slots == 2'd0);
+    assign take_batch = decide && searching && go_on;
+    assign load[b]    = take_batch;
 
     assign rank_start[b] = own_slot && (state == STATE_RANK_WAIT) && rank_allow[b] && !ranking[1-b];
     assign rank_end[b]   = decide && (pass == PASS_RANK) && (rank_credit == 2'd0);
 
+    // Batch lags
+    clock_gate u_batch_gate (
+      .clk     (clk_root),
+      .enable  (begin_here || take_batch),
+      .scan_en (scan_en),
+      .gclk    (batch_clock)
+    );
+
+    always_ff @(posedge batch_clock or negedge rst_root_n) begin
+      if (!rst_root_n) begin
+        batch_lag <= {BATCH{NO_LAG}};
+      end else begin
+        for (int k = 0; k < BATCH; k++)
+          batch_lag[k] <= (member[k] && !begin_here) ? tracked_lag[k] : NO_LAG;
+      end
+    end
+
+    // ---- Sequence ----
+
     always_ff @(posedge clk_root or negedge rst_root_n) begin
       if (!rst_root_n) begin
-        state        <= STATE_IDLE;
-        pass         <= PASS_SEARCH;
-        first        <= 1'b0;
-        address      <= FIRST_LAG;
-        wait_slots   <= 2'd0;
-        pick_count   <= 5'd0;
-        pick_lag     <= 9'd0;
-        pick_load    <= 2'd0;
-        stop         <= 13'd0;
-        early_stop   <= 14'd0;
-        picked_valid <= '0;
-        lag_held     <= 8'd0;
-        finished     <= 1'b0;
+        state       <= STATE_IDLE;
+        pass        <= PASS_SEARCH;
+        first       <= 1'b0;
+        address     <= WIDE_FIRST_LAG;
+        wait_slots  <= 2'd0;
+        apply_count <= 4'd0;
+        top         <= 17'd0;
+        fine_stop   <= 1'b0;
+        lag_held    <= 8'd0;
+        finished    <= 1'b0;
       end else begin
-        finished  <= 1'b0;
-        pick_load <= {pick_load[0], take_pick};
+        finished <= 1'b0;
 
         case (state)
           STATE_IDLE: begin
             if (begin_here) begin
-              state        <= STATE_ISSUE;
-              pass         <= PASS_SEARCH;
-              first        <= start_first;
-              address      <= FIRST_LAG;
-              pick_count   <= 5'd0;
-              early_stop   <= 14'd0;
-              picked_valid <= '0;
+              state       <= STATE_ISSUE;
+              pass        <= PASS_SEARCH;
+              first       <= start_first;
+              address     <= WIDE_FIRST_LAG;
+              apply_count <= 4'd0;
+              top         <= 17'd0;
+              fine_stop   <= !start_first && !early_held;
               if (start_first)
                 lag_held <= 8'd0;
             end
@@ -460,31 +604,27 @@ module sidelobe_canceller (
           end
 
           STATE_DRAIN: begin
-            // The last tap of a pass reaches the best-tap registers five
-            // cycles after its read, so the decision waits three own slots.
+            // The last tap of a pass reaches the tracker five cycles after
+            // its read, so the decision waits three own slots.
             if (own_slot && wait_slots != 2'd0) begin
               wait_slots <= wait_slots - 2'd1;
             end else if (rank_end[b]) begin
               finished <= 1'b1;
               state    <= STATE_IDLE;
-            end else if (take_pick) begin
-              state      <= STATE_ISSUE;
-              pass       <= PASS_APPLY;
-              address    <= FIRST_LAG;
-              pick_count <= pick_count + 5'd1;
-              pick_lag   <= best_lag;
-              picked_valid[pick_count] <= 1'b1;
-              if (pass == PASS_SEARCH) begin
-                stop       <= first ? 13'(best_magnitude >> FIRST_STOP_SHIFT) : 13'(best_magnitude >> SECOND_STOP_SHIFT);
-                early_stop <= 14'(best_magnitude >> EARLY_STOP_SHIFT);
-              end
+            end else if (take_batch) begin
+              state       <= STATE_ISSUE;
+              pass        <= PASS_APPLY;
+              address     <= next_first_lag;
+              apply_count <= apply_count + 4'd1;
+              if (pass == PASS_SEARCH)
+                top <= tracked_magnitude[0];
             end else if (decide && searching) begin
               if (first) begin
                 state <= STATE_RANK_WAIT;
               end else begin
                 state   <= STATE_ISSUE;
                 pass    <= PASS_CLEAR;
-                address <= FIRST_LAG;
+                address <= NARROW_FIRST_LAG;
               end
             end else if (decide && pass == PASS_CLEAR) begin
               finished <= 1'b1;
@@ -496,7 +636,7 @@ module sidelobe_canceller (
             if (rank_start[b]) begin
               state   <= STATE_ISSUE;
               pass    <= PASS_RANK;
-              address <= FIRST_LAG;
+              address <= NARROW_FIRST_LAG;
             end
           end
         endcase
@@ -508,33 +648,52 @@ module sidelobe_canceller (
       end
     end
 
-    // ---- Best tap ----
+    // ---- Early pick ----
 
-    // Cleared at every start and every pick, loaded by a larger tap
-    clock_gate u_best_gate (
-      .clk     (clk_root),
-      .enable  (best_update || take_pick || begin_here),
-      .scan_en (scan_en),
-      .gclk    (best_clock)
-    );
-
-    always_ff @(posedge best_clock) begin
-      best_magnitude <= best_update ? s5_magnitude : 17'd0;
-      best_lag       <= s5_lag;
+    // The first pick before lag 0 of a first estimate, in batch order, as it
+    // was applied. It also keeps the next second estimate at the first stop.
+    always_comb begin
+      early_pick_lag   = tracked_lag[BATCH-1];
+      early_pick_value = tracked_value[BATCH-1];
+      for (int k = BATCH - 2; k >= 0; k--) begin
+        if (early_member[k]) begin
+          early_pick_lag   = tracked_lag[k];
+          early_pick_value = tracked_value[k];
+        end
+      end
     end
 
-    // The value of a pick, read back at the decision
-    clock_gate u_pick_gate (
-      .clk     (clk_root),
-      .enable  (pick_load[1]),
-      .scan_en (scan_en),
-      .gclk    (pick_clock)
-    );
+    assign early_take = take_batch && first && !early_held && |early_member;
 
-    always_ff @(posedge pick_clock) begin
-      pick_word <= mem_read_data[b];
+    always_ff @(posedge clk_root or negedge rst_root_n) begin
+      if (!rst_root_n)
+        early_held <= 1'b0;
+      else if (begin_here && start_first)
+        early_held <= 1'b0;
+      else if (early_take)
+        early_held <= 1'b1;
     end
 
+    clock_gate u_early_gate (
+      .clk     (clk_root),
+      .enable  (early_take),
+      .scan_en (scan_en),
+      .gclk    (early_clock)
+    );
+
+    always_ff @(posedge early_clock or negedge rst_root_n) begin
+      if (!rst_root_n) begin
+        early_held_lag   <= 9'd0;
+        early_held_value <= 32'd0;
+      end else begin
+        early_held_lag   <= early_pick_lag;
+        early_held_value <= early_pick_value;
+      end
+    end
+
+    assign early_valid[b] = early_held;
+    assign early_lag[b]   = early_held_lag;
+    assign early_value[b] = early_held_value;
     assign done[b]     = finished;
     assign last_lag[b] = lag_held;
   end

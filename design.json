@@ -27,6 +27,7 @@
     "rtl/header_tracker.sv",
     "rtl/lane_group.sv",
     "rtl/north_port.sv",
+    "rtl/pick_tracker.sv",
     "rtl/reset_sync.sv",
     "rtl/response_store.sv",
     "rtl/restoration.sv",

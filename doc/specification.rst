@@ -711,7 +711,7 @@ over the response memory that each cancel a batch of up to four paths::
    apply passes n = 1..10, while the batch is not empty:
        range = d = -255..255 for n <= 2, d = -48..255 for n >= 3
        v(q) = c(q) for each q in the batch, as the previous pass left it
-       c(d) = sat16(c(d) - sum_{q in batch} ((A(d - q) * v(q)) >>> 8))   every d in range, d not in batch, each part
+       c(d) = sat16(c(d) - sum_{q in batch, q != d} ((A(d - q) * v(q)) >>> 8))   every d in range, each part
        picked = picked + batch
        candidates = the d in range, not picked, with mag(c(d)) > 0 and mag(c(d)) >= stop,
                     where d < 0 also needs mag(c(d)) >= early and d < -48 also mag(c(d)) >= wide
@@ -727,8 +727,9 @@ mag is the tap magnitude of section 4.5. A(d - q) is the correlation that a
 path at lag q leaves at lag d, in units of 1/256 of its tap. A(0) = 256, and
 the other values lie between -26 and 36. The products are exact, each is
 shifted on its own, and the sum of a batch is subtracted with one
-saturation. A pick takes c(q) as it stands, later batches change c(q) by
-their own sidelobes, and the lags below -48 are no longer written once the
+saturation. A pick takes c(q) as it stands and leaves its own tap unchanged,
+while the other members of its batch and later batches change c(q) by their
+own sidelobes, and the lags below -48 are no longer written once the
 second apply pass ends. The result c at lags 0..255 replaces h in the response
 memory, and it is the estimate that sections 4.5 to 4.8 use. A lone path whose
 received samples are exactly X times the chips has h(p) = 16 X, so its

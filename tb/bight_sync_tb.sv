@@ -1657,7 +1657,6 @@ module bight_sync_tb;
     int after_window;
     int after_body_a;
     real window_time;
-    real limit;
 
     read_register(REG_LANES, lanes);
     lane_count = (lanes >= 28 && lanes <= 40) ? int'(lanes) : 32;
@@ -1682,12 +1681,12 @@ module bight_sync_tb;
       lane_cycles  = 2 * estimate_cycles(case_mode, lane_count) + 2 * rebuild_cycles(case_mode, lane_count);
       after_window = int'((sent_time[k] - window_time) / period_ns);
       after_body_a = int'((sent_time[k] - sent_time[k - 1]) / period_ns);
-      limit = window_time + (lane_cycles + SCHEDULE_MARGIN) * period_ns;
-      if (sent_time[k - 1] + OUTPUT_MARGIN * period_ns > limit)
-        limit = sent_time[k - 1] + OUTPUT_MARGIN * period_ns;
       $display("%s: body B starts %0d root cycles after the frame window and %0d after the end of body A, lanes %0d cycles",
                step, after_window, after_body_a, lane_cycles);
-      if (sent_time[k] > limit)
+
+      // Whole root cycles, since the simulated clock edges fall on the
+      // picosecond grid and a gap of exactly 16 cycles reads a few ps long
+      if (after_body_a > OUTPUT_MARGIN && after_window > lane_cycles + SCHEDULE_MARGIN)
         mismatch($sformatf("%s: body B starts %0d root cycles after the frame window and %0d after the end of body A, later than both body A and the %0d cycles of first estimates and rebuilds on the lanes",
                            step, after_window, after_body_a, lane_cycles));
       body_a = -1;

@@ -1320,6 +1320,42 @@ change on the same samples. It did not read the RTL or run the testbench.
        keep the comparison at every level.
      - None.
 
+Two more findings came after the reading. S24 comes from the block's
+synthesis and S25 from the testbench case of the largest lead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S24
+     - The canceller with four table lookups and eight products a cycle,
+       the batch values in registers and a list of 33 picked lags per
+       branch maps to 20,673 cells and 287,677 um2 at the typical corner,
+       against 6,527 cells and 107,812 um2 with 20 single picks, and
+       utilization at the floorplan rises to 56.44% against the statement
+       of work's 52%.
+     - Medium
+     - None in this change. Batches of two picks, or two lookups a cycle
+       with passes twice as long, would halve the products and tables but
+       not fit the PN595 lead of section 6.3 with 37 picks. The miss is
+       listed in signoff/pending with its figure.
+     - Floorplan check.
+   * - S25
+     - A branch A header one frame earlier than in the case of the largest
+       lead: the frame controller paired it with branch B's next header,
+       2,188 samples apart, while the model drops a pending header more
+       than half a frame from the other branch's and pairs them otherwise.
+     - Low
+     - None. Section 6.3 keeps the lead below half a frame, so the pairing
+       beyond it is outside the specification. The case was built within
+       it.
+     - None.
+
 The reading found sound: the cycle figures of sections 5.3 and 6.3 as
 corrected (E of 5,377 cycles at 28 lanes, wide and narrow passes of 1,028 and
 614 cycles, C1 of 9,642 and C2 of 8,610, body B's send from 25,339 cycles and

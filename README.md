@@ -22,13 +22,13 @@ The picture shows the routed block of layout run r33, Metal2 (blue), Metal3 (gre
 Metal4 (orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is
 drawn from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
-The block is not signed off. The current RTL estimates the PN595 channel with a sidelobe
-cancellation over 48 early lags and up to 20 picks, and chooses per branch between the
-relative spill pass and a rebuild of the header's own signal (block specification, sections
-4.4 and 4.7). The testbench passes on it. Run r30 is the last full sign-off and still has the
-tap floor of earlier releases. Runs r32 and r33 lay out earlier states of the cancellation and
-serve to judge the flow; the layout and sign-off of the current RTL have not been run. Every
-open item is listed in `signoff/pending` with its figure and cause.
+The block is not signed off. The current RTL estimates the PN595 channel over lags -255 to
+255 and cancels its sidelobes in batches of up to four paths a pass, and chooses per branch
+between the relative spill pass and a rebuild of the header's own signal (block specification,
+sections 4.4 and 4.7). The testbench passes on it. The current RTL has not been laid out: the
+last finished layout is run r33, of commit 9ce6582 (48 early lags and 20 picks), and the last
+full sign-off is run r30, of the tap floor RTL at commit 03137f8. Every open item is listed in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -39,11 +39,11 @@ cancellation (commits 5572ae8 and 9ce6582).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 58,597; PN595 run 30,830 (bound 63,522 at 30 lanes, block specification, section 5.3) | bench `+test=workload` and `+test=pn595`, `signoff run --only design,bench` on commit 3ae8104 |
+| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 58,597; PN595 cases 31,830 to 40,508 without combining (bound 59,322 at 28 lanes with a burst, block specification, section 5.3) | bench `+test=workload`, `+test=pn595` and `+test=restore`, `signoff run --only design,bench` on the current RTL |
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r31 function sign-off (commit 5572ae8), bench `+test=workload` |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
 | Cells | planned 32,000, ceiling 64,000 | 64,366 logic cells and 17,585 registers, as sign-off counts them, 366 over the ceiling that the limits file names (the command's size bar is 96,000 and passes) | run r28, `signoff run` |
-| Utilization at the floorplan | 52% | **53.90% (pending)** with the early lags, 20 picks and the per-branch spill form; 53.84% in run r33 (own signal alone), 53.42% in run r32, 52.23% in run r30 (tap floor RTL) | CI dry run on commit c5ad5e1 and run r33, floorplan check |
+| Utilization at the floorplan | 52% | **56.44% (pending)** with the batched cancellation; 53.90% with 48 early lags and 20 picks (commit c5ad5e1), 53.84% in run r33, 52.23% in run r30 (tap floor RTL) | CI dry run on commit 55152b3, floorplan check |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
 | clk_root setup, global route, slow corner | 0 | -0.061 ns (18 endpoints), no overflow; the ECO's slow pass read -0.566 ns on the detailed route, -0.043 ns after its 10 driver buffers and 0.121 ns after sizing, and 0.033 ns once its routes were extracted | runs r29 and r30 |
 | Setup at sign-off | 0 | 0.031 ns slow, 2.92 ns typical, 3.25 ns fast (func); shift 5.86, 6.82 and 7.37 ns | run r30, sign-off slack check |
@@ -58,9 +58,9 @@ cancellation (commits 5572ae8 and 9ce6582).
 | Static IR drop | 3% per rail | 0.09% (1.05 mV) at 85.3 mW on the workload | run r28, `signoff run` |
 | DRC and LVS | clean | LVS and DRC pass on run r30 (SRAM macros read as black boxes; DRC in a run of its own, 23,449 s, density not checked) | run r30, `signoff run` and `signoff run --only drc` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r28, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (100 s in all); 24 of 24 gate simulation items on run r28 | CI dry run on commit ac46f95; run r28 |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.4% branches | CI dry run on commit c5ad5e1 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 15, 26 and 28; mutant 0 proved equivalent), control 16 of 20 (survivors 90, 91, 95 and 101); two runs on commit 9ce6582 read 24 of 30, with mutant 0 undecided within the check's proof limit (`runs/r33_layout_run.rst`, section 2) | CI dry run on commit ac46f95 |
+| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (100 s in all); 24 of 24 gate simulation items on run r28 | CI dry run on commit 55152b3; run r28 |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | CI dry run on commit 55152b3 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 16, 27 and 29; two proved equivalent), control 17 of 20 (survivors 90, 94 and 100, the last in the spill choice's power step, not yet met by a test) | CI dry run on commit 55152b3 |
 | Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.110 ns worst (slow hold, fft_out_q[14]), LEF and GDS match | run r28, `make views` and `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
@@ -88,9 +88,9 @@ r07). The outline is fixed at these figures in the floorplan. Commit 551265a gav
 phase counter on the root tree, because the divider's own bits reached it 3 ns early (run r09),
 and the commits after 2445a2d mend the defects of release 1.2 (`doc/release_1.2.rst`, section
 8), each with its reason in the commit. The outline was kept, and utilization at the floorplan
-came to 52.20% with the mended RTL (run r28). The PN595 sidelobe canceller, with its early lags
-and 20 picks, takes about 106,000 um2 of cells, and utilization at the floorplan is 53.90% at the
-same outline, which `signoff/pending` lists.
+came to 52.20% with the mended RTL (run r28). The PN595 sidelobe canceller, with its batches of
+four picks over lags -255 to 255, takes about 288,000 um2 of cells (typical corner), and
+utilization at the floorplan is 56.44% at the same outline, which `signoff/pending` lists.
 
 ## Status
 
@@ -98,11 +98,14 @@ Closed so far: the specification, interface and integration documents, the desig
 bit-accurate reference model and its cases, the full-size RTL of every unit, the top-level
 testbench, the constraints of both modes, the flow from synthesis to GDS with its own clock
 trees and the ECO stage in the chain, the floorplan check, releases 1.0 to 1.2, and CI. The PN595
-estimate cancels the sidelobes of up to 20 paths, from 48 lags before lag 0 on, and its spill
-pass rebuilds the header's own signal where the echoes are strong (block specification, sections
-4.4 and 4.7). The testbench judges the PN595 responses of single echoes, dense, strong and early
-paths against the channel (16 of 16 bench items pass), and the model checks `path_cases`,
-`far_echo` and `echo_set` judge the same arithmetic over more channels.
+estimate covers lags -255 to 255, cancels sidelobes in batches of up to four paths a pass (at
+most 37 picks), adds a path found before lag 0 to the header's own signal, and chooses the spill
+form by echo power against its power-weighted lag (block specification, sections 4.4 and 4.7).
+The testbench judges the PN595 responses of single echoes, dense, strong, early and far early
+paths and 30 echoes of 0.1 against the channel, and sends body B before the buffer overwrites
+it with the headers of the two branches half a frame apart (16 of 16 bench items pass). The
+model checks `path_cases`, `far_echo` and `echo_set` judge the same arithmetic over more
+channels.
 
 Run r33 (`make gds` in a clean clone of commit 9ce6582, `runs/r33_layout_run.rst`) lays out the
 cancellation before the per-branch choice of the spill form: 53.84% utilization, -0.054 ns on
@@ -110,11 +113,16 @@ the global route with no overflow, 0 router violations, and -0.144 ns once extra
 ECO, all on enables of clock gate copies fed by the root logic's half-rate phase. Run r32's
 routed database met the clock-pin slew and the clk_q to clk_h skew that run r30 missed.
 
-Open: the layout and full sign-off of the current RTL, DRC included; utilization at the
-floorplan, 53.90% against 52%; scan shift of a final netlist on a quiet machine; the views and
-abstract test of the current RTL; the release run of release 1.2, whose database was lost. The
-limits of the PN595 estimate are listed in section 4.4 of the block specification and in the
-design review, sections 9 and 10. The block is not signed off.
+Open: the layout and full sign-off of the current RTL, DRC included, and the fix of run r33's
+gate-enable timing before it; utilization at the floorplan, 56.44% against 52%; scan shift of a
+final netlist on a quiet machine; the views and abstract test of the current RTL; the release
+run of release 1.2, whose database was lost. The PN595 estimate does not yet meet its aims in
+every case. A channel of more than about 20 random paths of 0.1 can lose a path, and 30 echoes
+at turns of 90 degrees at equal header and body power give 12.2 dB. An early path beyond lag
+-200 at equal header and body power, an early path below a quarter of the main tap, and body
+k's correlation at the early lags can leave taps at lags without a path. These are listed in
+section 4.4 of the block specification and in the design review, section 11 (S15 to S23). The
+block is not signed off.
 
 ## Layout of the repository
 

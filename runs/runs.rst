@@ -611,6 +611,17 @@ marked as not run.
      - 0 router violations after every ECO pass; DRC not run
      - 1.53 (53.84% utilization)
      - r33_layout_run.rst
+   * - r34
+     - a6b67c0 (ECO of 29622a6)
+     - 28
+     - GDS, ``make gds`` in a clean clone, sign-off
+     - -1.433 at placement (19 endpoints); -0.365 at the global route (59 endpoints); -0.509 on the detailed route; -0.028 on the extraction after the slow pass's first round, 0.123 after its second; 0.116 in the final table and at sign-off
+     - -2.366 at placement; -2.986 at the global route; 0.000 in the final table
+     - 0.237 at the global route (slow); at sign-off 0.031 ns fast in functional mode and 0.031 ns fast in shift mode
+     - 0
+     - 0 router violations after every ECO round; DRC in a run of its own
+     - 1.71 (56.44% utilization)
+     - r34_layout_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

@@ -14,6 +14,6 @@ bight_sync,max_delays_ns,8.2672
 bight_sync,period_ns,8.2672
 bight_sync,power_mw,85.2521
 bight_sync,setup_slack_ns,-0.0287
-bight_sync,synth_cells,109710
+bight_sync,synth_cells,127240
 bight_sync,timed_endpoints,89434
 bight_sync,wire_length_um,8.59276e+06

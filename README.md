@@ -16,51 +16,50 @@ bodies and responses to the transform block, and combines the returned carriers 
 by maximum-ratio combining with a block exponent. Ten SRAM macros hold the frame buffers and the
 responses, and a register ring node on its own clock holds configuration and status.
 
-![Routed layout, Metal2 to Metal4](runs/images/r33_routed.png)
+![Routed layout, Metal2 to Metal4](runs/images/r34_routed.png)
 
-The picture shows the routed block of layout run r33, Metal2 (blue), Metal3 (green) and
+The picture shows the routed block of layout run r34, Metal2 (blue), Metal3 (green) and
 Metal4 (orange), with the eight frame buffer SRAMs in the corners of the two macro rows. It is
 drawn from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
 The block is not signed off. The current RTL estimates the PN595 channel over lags -255 to
 255 and cancels its sidelobes in batches of up to four paths a pass, and chooses per branch
 between the relative spill pass and a rebuild of the header's own signal (block specification,
-sections 4.4 and 4.7). The testbench passes on it. The current RTL has not been laid out: the
-last finished layout is run r33, of commit 9ce6582 (48 early lags and 20 picks), and the last
-full sign-off is run r30, of the tap floor RTL at commit 03137f8. Every open item is listed in
-`signoff/pending` with its figure and cause.
+sections 4.4 and 4.7). The testbench passes on it. Layout run r34 is the current RTL's layout
+(commit a6b67c0, with the ECO of commit 29622a6), and its sign-off, every check but DRC in one
+run and DRC in a run of its own, is described in `runs/r34_layout_run.rst`. Every open item is
+listed in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 The table lists each target of the specification against the figure measured so far, with the
-run and the RTL commit that gave it. Layout and sign-off figures of run r30 are those of the tap
-floor RTL (commit 03137f8), and those of runs r32 and r33 of earlier states of the sidelobe
-cancellation (commits 5572ae8 and 9ce6582).
+run and the RTL commit that gave it. Run r34 is the layout of the current RTL (commit a6b67c0).
+Figures of runs r28 to r32 are those of earlier RTL, and are marked where they stand.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 58,597; PN595 cases 31,830 to 40,508 without combining (bound 59,322 at 28 lanes with a burst, block specification, section 5.3) | bench `+test=workload`, `+test=pn595` and `+test=restore`, `signoff run --only design,bench` on the current RTL |
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r31 function sign-off (commit 5572ae8), bench `+test=workload` |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
-| Cells | planned 32,000, ceiling 64,000 | 64,366 logic cells and 17,585 registers, as sign-off counts them, 366 over the ceiling that the limits file names (the command's size bar is 96,000 and passes) | run r28, `signoff run` |
-| Utilization at the floorplan | 52% | **56.44% (pending)** with the batched cancellation; 53.90% with 48 early lags and 20 picks (commit c5ad5e1), 53.84% in run r33, 52.23% in run r30 (tap floor RTL) | CI dry run on commit 55152b3, floorplan check |
+| Cells | planned 32,000, ceiling 64,000 | 84,389 logic cells and 19,889 registers, as sign-off counts them, 20,389 over the ceiling that the limits file names (the command's size bar is 96,000 and passes); 127,240 cells in the synthesized netlist | run r34, `signoff run --only size` |
+| Utilization at the floorplan | 52% | **56.44% (pending)** | run r34, floorplan check |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
-| clk_root setup, global route, slow corner | 0 | -0.061 ns (18 endpoints), no overflow; the ECO's slow pass read -0.566 ns on the detailed route, -0.043 ns after its 10 driver buffers and 0.121 ns after sizing, and 0.033 ns once its routes were extracted | runs r29 and r30 |
-| Setup at sign-off | 0 | 0.031 ns slow, 2.92 ns typical, 3.25 ns fast (func); shift 5.86, 6.82 and 7.37 ns | run r30, sign-off slack check |
-| Hold at sign-off | 0 | 0.155 ns slow, 0.085 ns typical, 0.031 ns fast (func); shift 0.220, 0.103 and 0.031 ns | run r30, sign-off slack check |
+| clk_root setup, global route, slow corner | 0 | -0.365 ns (59 endpoints), no overflow; the ECO's slow pass read -0.509 ns on the detailed route, -0.028 ns on the extraction after its first round and 0.123 ns after its second | run r34 |
+| Setup at sign-off | 0 | 0.116 ns slow, 2.88 ns typical, 3.23 ns fast (func); shift 5.81, 6.80 and 7.37 ns | run r34, sign-off slack check |
+| Hold at sign-off | 0 | 0.154 ns slow, 0.082 ns typical, 0.031 ns fast (func); shift 0.202, 0.089 and 0.031 ns | run r34, sign-off slack check |
 | Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.96 to 2.64 ns root, 1.98 to 2.56 ns half, 2.04 to 2.36 ns quarter | run r32, `make own-clocks-slow` |
 | Clock skew | 0.6 ns in each domain and across crossings | slow: 0.47 ns root, 0.36 ns half, 0.09 ns quarter; crossings up to 0.44 ns (clk_q to clk_h 0.208 ns, 0.632 ns in run r30); fast corner not read on run r32 (run r30: 0.20, 0.17 and 0.10 ns, crossings up to 0.26 ns) | run r32, `make own-clocks-slow`; run r30, `own-clocks-fast` |
 | Clock pairs | setup and hold met for every pair | met for every pair at both corners; worst setup 0.031 ns (slow, clk_root to clk_root), worst hold 0.031 ns (fast, clk_root to clk_root) | run r30, `make own-pairs-slow` and `own-pairs-fast` |
-| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations after every ECO pass, sign-off routing check passes | runs r29 and r30, `signoff run` |
-| Antennas | none | sign-off antenna check passes | run r30, `signoff run` |
-| Electrical limits | none over | none over in either mode at any corner, clock-pin slew included (153.4 ps in run r30) | run r32, `signoff run --only electrical` |
-| Workload power, typical corner, functional mode | at most 87.0 mW | 85.3 mW, 39.6 mW of it in cells that drive a clock (run r27: 84.1 and 39.0 mW); run r30's power check passes, its figure not read when this was written | run r28, `signoff run` (power check) |
-| Static IR drop | 3% per rail | 0.09% (1.05 mV) at 85.3 mW on the workload | run r28, `signoff run` |
-| DRC and LVS | clean | LVS and DRC pass on run r30 (SRAM macros read as black boxes; DRC in a run of its own, 23,449 s, density not checked) | run r30, `signoff run` and `signoff run --only drc` |
+| Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations after every ECO round, sign-off routing check passes | run r34, `signoff run` |
+| Antennas | none | sign-off antenna check passes | run r34, `signoff run` |
+| Electrical limits | none over | none over in either mode at any corner, clock-pin slew included | run r34, `signoff run` |
+| Workload power, typical corner, functional mode | at most 87.0 mW | **92.72 mW (pending)**, 28.7 mW of it in the clock trees and 13.3 mW in the clock gate copies | run r34, `signoff run` (power check) |
+| Static IR drop | 3% per rail | 0.08% on VDD (0.91 mV) and 0.10% on VSS (1.16 mV) at 92.72 mW on the workload | run r34, `signoff run` |
+| DRC and LVS | clean | LVS passes on run r34 (SRAM macros read as black boxes); DRC of run r34 in a run of its own, not finished when this was written (run r30's passed, density not checked) | run r34, `signoff run`; run r30, `signoff run --only drc` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r28, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (100 s in all); 24 of 24 gate simulation items on run r28 | CI dry run on commit 55152b3; run r28 |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | CI dry run on commit 55152b3 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 16, 27 and 29; two proved equivalent), control 17 of 20 (survivors 90, 94 and 100, the last in the spill choice's power step, not yet met by a test) | CI dry run on commit 55152b3 |
+| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (98 s in all); gate simulation of run r34 not finished when this was written (24 of 24 items on run r28) | run r34, `signoff run` |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | run r34, `signoff run` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 16, 27 and 29; two proved equivalent), control 17 of 20 (survivors 90, 94 and 100, the last in the spill choice's power step, not yet met by a test) | run r34, `signoff run` |
 | Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.110 ns worst (slow hold, fft_out_q[14]), LEF and GDS match | run r28, `make views` and `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
@@ -107,16 +106,16 @@ it with the headers of the two branches half a frame apart (16 of 16 bench items
 model checks `path_cases`, `far_echo` and `echo_set` judge the same arithmetic over more
 channels.
 
-Run r33 (`make gds` in a clean clone of commit 9ce6582, `runs/r33_layout_run.rst`) lays out the
-cancellation before the per-branch choice of the spill form: 53.84% utilization, -0.054 ns on
-the global route with no overflow, 0 router violations, and -0.144 ns once extracted after the
-ECO, all on enables of clock gate copies fed by the root logic's half-rate phase. Run r32's
-routed database met the clock-pin slew and the clk_q to clk_h skew that run r30 missed.
+Run r34 (`runs/r34_layout_run.rst`) lays out the current RTL: 56.44% utilization, -0.365 ns on
+the global route with no overflow, 0 router violations, and an ECO in rounds that times each
+pass on the extraction of its own route. Sign-off's slack check passes in both modes at every
+corner (setup 0.116 ns slow, hold 0.031 ns fast), and so do its layout, LVS, electrical and
+clock checks.
 
-Open: the layout and full sign-off of the current RTL, DRC included, and the fix of run r33's
-gate-enable timing before it; utilization at the floorplan, 56.44% against 52%; scan shift of a
-final netlist on a quiet machine; the views and abstract test of the current RTL; the release
-run of release 1.2, whose database was lost. The PN595 estimate does not yet meet its aims in
+Open: DRC and the gate simulation of run r34's final netlist, not finished when this was
+written; workload power, 92.72 mW against 87.0 mW; utilization at the floorplan, 56.44% against
+52%; scan shift of a final netlist on a quiet machine; the views and abstract test of the
+current RTL; the release run of release 1.2, whose database was lost. The PN595 estimate does not yet meet its aims in
 every case. A channel of more than about 20 random paths of 0.1 can lose a path, and 30 echoes
 at turns of 90 degrees at equal header and body power give 12.2 dB. An early path beyond lag
 -200 at equal header and body power, an early path below a quarter of the main tap, and body

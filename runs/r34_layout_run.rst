@@ -127,7 +127,7 @@ run read::
    PASS  size         2 of 2 items passed, 21 s
    figures: ... synth_cells=1.2724e+05
 
-and the layout and timing run, when this was written::
+and the layout and timing run (77 min)::
 
    PASS  structure    6 of 6      PASS  equiv        6 of 6
    PASS  placement    3 of 3      PASS  grid         7 of 7
@@ -138,7 +138,18 @@ and the layout and timing run, when this was written::
    PASS  clocks      28 of 28     PASS  sdc         21 of 21
    PASS  lvs         11 of 11     PASS  rtl          6 of 6
    PASS  macros      11 of 11     PASS  ir           2 of 2
-   PASS  routing      6 of 6
+   PASS  routing      6 of 6      PASS  gatesim     24 of 24
+   ERROR goals        5 of 7 items passed
+         error bench_frame_cycles: this run measured no figure bench_frame_cycles
+   SIGNOFF FAIL bight_sync (not signed off): 21 passed; failed: goals
+
+The goals check failed only because this run left out the bench, whose
+figures two goals read. The function run measured them (58,597 frame
+cycles, 9,709 estimate cycles in 19 rounds) but did not run the goals
+check. The record of the two runs renews ``runs/signoff.csv``::
+
+   synth_cells=1.2724e+05 cell_area_um2=2.6588e+06 power_mw=92.721
+   setup_slack_ns=0.11633 hold_slack_ns=0.030766 wire_length_um=1.0007e+07
 
 The table below gives sign-off's worst slack by mode and corner.
 
@@ -177,7 +188,7 @@ and 0.10% on VSS.
 5. Not run
 ----------
 
-The gate simulation of the final netlist, the levels, goals, faults and
-record checks of the second run, and the DRC run had not finished when this
-was written. The project's own checks (clock pairs, clock tree, scan shift,
-utilization report) and the hand-off views were not run on this database.
+The DRC run had not finished when this was written. No single run of the
+sign-off command holds every check, so the goals check has not passed on
+this database. The project's own checks (clock pairs, clock tree, scan
+shift, utilization report) and the hand-off views were not run on it.

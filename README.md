@@ -57,7 +57,7 @@ Figures of runs r28 to r32 are those of earlier RTL, and are marked where they s
 | Static IR drop | 3% per rail | 0.08% on VDD (0.91 mV) and 0.10% on VSS (1.16 mV) at 92.72 mW on the workload | run r34, `signoff run` |
 | DRC and LVS | clean | LVS passes on run r34 (SRAM macros read as black boxes); DRC of run r34 in a run of its own, not finished when this was written (run r30's passed, density not checked) | run r34, `signoff run`; run r30, `signoff run --only drc` |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r28, `make own-scan-shift` |
-| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (98 s in all); gate simulation of run r34 not finished when this was written (24 of 24 items on run r28) | run r34, `signoff run` |
+| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (98 s in all); 24 of 24 gate simulation items | run r34, `signoff run` |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | run r34, `signoff run` |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 16, 27 and 29; two proved equivalent), control 17 of 20 (survivors 90, 94 and 100, the last in the spill choice's power step, not yet met by a test) | run r34, `signoff run` |
 | Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.110 ns worst (slow hold, fft_out_q[14]), LEF and GDS match | run r28, `make views` and `make abstract-test` |
@@ -112,8 +112,8 @@ pass on the extraction of its own route. Sign-off's slack check passes in both m
 corner (setup 0.116 ns slow, hold 0.031 ns fast), and so do its layout, LVS, electrical and
 clock checks.
 
-Open: DRC and the gate simulation of run r34's final netlist, not finished when this was
-written; workload power, 92.72 mW against 87.0 mW; utilization at the floorplan, 56.44% against
+Open: DRC of run r34, not finished when this was written, and a sign-off run that holds
+every check with the goals; workload power, 92.72 mW against 87.0 mW; utilization at the floorplan, 56.44% against
 52%; scan shift of a final netlist on a quiet machine; the views and abstract test of the
 current RTL; the release run of release 1.2, whose database was lost. The PN595 estimate does not yet meet its aims in
 every case. A channel of more than about 20 random paths of 0.1 can lose a path, and 30 echoes

@@ -19,16 +19,12 @@ SIDELOBE_PASSES = 10
 SIDELOBE_BATCH = 4
 BATCH_SHIFT = 2
 NARROW_EARLY_LAGS = 48
-WIDE_STOP_SHIFT = 2
 WIDE_APPLY_PASSES = 2
-EARLY_OWN_TAPS = 1
 FIRST_STOP_SHIFT = 4
 SECOND_STOP_SHIFT = 5
 SIDELOBE_SHIFT = 8
 EARLY_STOP_SHIFT = 3
 CHIP_SOURCE = 1024
-OWN_SIGNAL_SHIFT = 9
-OWN_TRUNCATE = 16
 
 
 @dataclass
@@ -73,12 +69,13 @@ def estimate(buffer_i, buffer_q, mode, header_start):
     return taps_i, taps_q
 
 
-# The lags before 0 of a PN595 estimate, -early_lags..-1 in order
+# The lags before 0 of a PN595 estimate, -early_lags..-1 in order. They correlate the header's last
+# chips, so a path after the lag carries no body k into them.
 def early_estimate(buffer_i, buffer_q, mode, header_start):
     lags = np.arange(-mode.early_lags, 0)
-    offsets = header_start + lags[:, None] + np.arange(mode.linear_length)[None, :]
-    acc_i = buffer_i[offsets] @ mode.estimate_chips
-    acc_q = buffer_q[offsets] @ mode.estimate_chips
+    offsets = header_start + mode.end_chip + lags[:, None] + np.arange(mode.linear_length)[None, :]
+    acc_i = buffer_i[offsets] @ mode.end_chips
+    acc_q = buffer_q[offsets] @ mode.end_chips
     return sat16(acc_i >> mode.shift), sat16(acc_q >> mode.shift)
 
 
@@ -86,6 +83,13 @@ def early_estimate(buffer_i, buffer_q, mode, header_start):
 
 def magnitudes(taps_i, taps_q):
     return np.abs(taps_i) + np.abs(taps_q)
+
+
+# The cancellation's magnitude varies with the phase by a factor of 1.12 at most
+def cancel_magnitudes(taps_i, taps_q):
+    part_i = np.abs(taps_i)
+    part_q = np.abs(taps_q)
+    return np.maximum(part_i, part_q) + (np.minimum(part_i, part_q) >> 1)
 
 
 def rank(taps_i, taps_q, mode):
@@ -107,17 +111,32 @@ def sidelobe_table(mode):
     return table
 
 
+# The same for the early lags, whose window holds the header's last chips
+def early_sidelobe_table(mode):
+    chips = mode.header_chips
+    start = mode.end_chip
+    table = {}
+    for offset in range(-(mode.early_lags + mode.valid_taps - 1), mode.early_lags):
+        first = max(start, -offset)
+        last = min(mode.header_length, mode.header_length - offset)
+        table[offset] = int(np.dot(chips[first + offset:last + offset], chips[first:last]))
+    return table
+
+
 # Lags run from -early_lags to valid_taps - 1. The early lags hold paths that arrive before lag 0,
-# whose sidelobes reach lags 0 and later, and they are cleared after the last pass. They also see body k
-# through every path, so they are picked only above a higher stop. A tap that is neither picked nor at
-# the stop holds only sidelobes of weaker paths, body k and noise.
+# whose sidelobes reach lags 0 and later, and they are cleared after the last pass. They are picked only
+# above a higher stop, because a path's chips start there in the middle of the window. A tap that is
+# neither picked nor at the stop holds only sidelobes of weaker paths, body k and noise.
 #
 # Each apply pass cancels a batch of up to SIDELOBE_BATCH picks with their values as the previous pass
 # left them, and takes the next batch from the taps that it writes: the largest unpicked taps at the
 # stop or above and within a quarter of the largest of them. The first batch is the main tap alone. The
 # search pass and the first WIDE_APPLY_PASSES apply passes cover every lag, and the later ones only the
-# lags from -NARROW_EARLY_LAGS on, so a path before that takes part only in the first batches.
-def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift):
+# lags from -NARROW_EARLY_LAGS on.
+#
+# The first early pick of a first cancellation bounds the channel: a lag more than valid_taps - 1 after
+# it is not picked or kept from then on, in this cancellation and in the second one (held).
+def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift, first=True, held=()):
     if mode.cyclic:
         return taps_i.copy(), taps_q.copy(), [], []
 
@@ -127,15 +146,15 @@ def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift):
     values_i = np.concatenate([early[0], taps_i[:mode.valid_taps]])
     values_q = np.concatenate([early[1], taps_q[:mode.valid_taps]])
     table = sidelobe_table(mode)
+    early_table = early_sidelobe_table(mode)
     picked = np.zeros(len(lags), dtype=bool)
-    early_picks = []
+    early_picks = list(held)
 
-    magnitude = magnitudes(values_i, values_q)
+    magnitude = cancel_magnitudes(values_i, values_q)
     index = int(np.argmax(magnitude))
     top = int(magnitude[index])
     stop = top >> stop_shift
     early_stop = top >> EARLY_STOP_SHIFT
-    wide_stop = top >> WIDE_STOP_SHIFT
     batch = [index] if top > 0 else []
     for apply_pass in range(SIDELOBE_PASSES):
         if not batch:
@@ -145,33 +164,34 @@ def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift):
         cancel_q = np.zeros(len(lags), dtype=np.int64)
         for index in batch:
             pick = int(lags[index])
-            factor = np.array([table.get(d - pick, 0) for d in lags], dtype=np.int64)
+            factor = np.array([(early_table if d < 0 else table).get(d - pick, 0) for d in lags], dtype=np.int64)
             factor[index] = 0
             factor[:start] = 0
             cancel_i += (factor * int(values_i[index])) >> SIDELOBE_SHIFT
             cancel_q += (factor * int(values_q[index])) >> SIDELOBE_SHIFT
-            if pick < 0 and len(early_picks) < EARLY_OWN_TAPS:
+            if first and pick < 0 and not early_picks:
                 early_picks.append((pick, int(values_i[index]), int(values_q[index])))
         values_i = sat16(values_i - cancel_i)
         values_q = sat16(values_q - cancel_q)
         picked[batch] = True
 
-        magnitude = magnitudes(values_i, values_q)
-        eligible = ~picked & (magnitude > 0) & (magnitude >= stop)
+        magnitude = cancel_magnitudes(values_i, values_q)
+        inside = lags <= early_picks[0][0] + mode.valid_taps - 1 if early_picks else True
+        eligible = ~picked & (magnitude > 0) & (magnitude >= stop) & inside
         eligible[:early_count] &= magnitude[:early_count] >= early_stop
-        eligible[:narrow_start] &= magnitude[:narrow_start] >= wide_stop
         eligible[:start] = False
         order = sorted(np.flatnonzero(eligible), key=lambda k: (-int(magnitude[k]), k))[:SIDELOBE_BATCH]
         batch = [int(k) for k in order if magnitude[k] >= int(magnitude[order[0]]) >> BATCH_SHIFT]
 
-    magnitude = magnitudes(values_i, values_q)
-    kept = picked | ((magnitude > 0) & (magnitude >= stop))
+    magnitude = cancel_magnitudes(values_i, values_q)
+    inside = lags <= early_picks[0][0] + mode.valid_taps - 1 if early_picks else True
+    kept = picked | ((magnitude > 0) & (magnitude >= stop) & inside)
     kept[:early_count] = False
     result_i = np.zeros(mode.lags, dtype=np.int64)
     result_q = np.zeros(mode.lags, dtype=np.int64)
     result_i[:mode.valid_taps] = np.where(kept, values_i, 0)[early_count:]
     result_q[:mode.valid_taps] = np.where(kept, values_q, 0)[early_count:]
-    return result_i, result_q, [int(d) for d in lags[kept]], early_picks
+    return result_i, result_q, [int(d) for d in lags[kept]], early_picks[:1] if first else []
 
 
 # ---- Spill coefficients ----
@@ -182,17 +202,10 @@ def scaled_ratio(value, power):
     return -magnitude if value < 0 else magnitude
 
 
-# A PN595 frame rebuilds the header's own signal once the echoes of the ranked list hold 5/16 of the
-# main tap's power. Below that, the echo of each echo that a body k source leaves is the smaller error.
-def own_signal(taps_i, taps_q, ranked, mode):
-    if mode.cyclic:
-        return False
-    power = [int(taps_i[d]) ** 2 + int(taps_q[d]) ** 2 for d in ranked]
-    echo_power = sum(power[1:])
-    echo_moment = sum(p * d for p, d in zip(power[1:], ranked[1:]))
-    spread = (power[0] >> OWN_TRUNCATE) * (echo_moment >> OWN_TRUNCATE)
-    strength = ((echo_power >> OWN_TRUNCATE) ** 2) << OWN_SIGNAL_SHIFT
-    return spread < strength
+# Every PN595 frame rebuilds the header's own signal. A source of body k as received would leave the
+# echo of each echo, which the second estimate's stop does not keep out once there are many echoes.
+def own_signal(mode):
+    return not mode.cyclic
 
 
 # The relative coefficients take the ranked taps after the main tap. The own signal takes every
@@ -313,7 +326,7 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
         first_i, first_q, early, mode, FIRST_STOP_SHIFT)
     work.first_estimate = tuple(work.first_estimate)
     work.ranked = rank(*work.first_estimate, mode)
-    work.own_signal = own_signal(*work.first_estimate, work.ranked, mode)
+    work.own_signal = own_signal(mode)
     work.main_tap, work.coefficients = coefficients(
         *work.first_estimate, work.ranked, work.own_signal, work.early_picks)
 
@@ -332,6 +345,6 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
     second_i, second_q = estimate(buffer_i, buffer_q, mode, header_start)
     early = early_estimate(buffer_i, buffer_q, mode, header_start) if not mode.cyclic else None
     *work.second_estimate, work.second_picks, _ = cancel_sidelobes(
-        second_i, second_q, early, mode, FIRST_STOP_SHIFT if work.early_picks else SECOND_STOP_SHIFT)
+        second_i, second_q, early, mode, SECOND_STOP_SHIFT, first=False, held=work.early_picks)
     work.second_estimate = tuple(work.second_estimate)
     return work

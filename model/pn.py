@@ -68,8 +68,18 @@ class Mode:
             return self.header_chips[self.core_start:self.core_start + self.period]
         return self.header_chips[:self.linear_length]
 
+    # First chip of the window of the early lags, which ends with the header
+    @property
+    def end_chip(self):
+        return self.header_length - self.linear_length
+
+    @property
+    def end_chips(self):
+        return self.header_chips[self.end_chip:self.header_length]
+
+    # The early lags take rounds of their own, since their window starts 339 chips later
     def estimate_rounds(self, lanes):
-        return -(-(self.lags + self.early_lags) // lanes)
+        return -(-self.early_lags // lanes) - (-self.lags // lanes)
 
     def estimate_cycles(self, lanes):
         rounds = self.estimate_rounds(lanes)

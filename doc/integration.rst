@@ -487,10 +487,10 @@ Scan capture is not part of the block's test modes.
 
 The specification's static IR-drop limit of 3% belongs to this block alone,
 measured from its TopMetal1 pins. The drop of the chip's grid above those
-pins comes on top and is the chip's. On run r27 the static drop is 0.06% on
-VDD and 0.10% on VSS at 84.1 mW, the power of the testbench's sustained
-workload at the typical corner in functional mode (run r26: 102.2 mW), of
-which the clock network takes about 60 mW by the flow's estimate. The
+pins comes on top and is the chip's. On run r34 the static drop is 0.08% on
+VDD and 0.10% on VSS at 92.72 mW, the power of the testbench's sustained
+workload at the typical corner in functional mode, of which the clock trees
+take 28.7 mW and the clock gate copies 13.3 mW. The
 activity comes from a simulation without cell delays, so glitch power is not
 included. The timing models carry no power tables, so the chip's power
 analysis takes this figure or runs on the block's netlist and SPEF.

@@ -7,7 +7,7 @@ Bight-SYNC Block Specification
 
 Bight-SYNC is the frame synchronizer and diversity combiner of a dual-antenna
 DTMB receiver. It is one flat hardened block, ``bight_sync``, in IHP SG13G2
-with about 32,000 standard cells and ten single-port SRAM macros, and its core
+with about 84,000 logic cells (32,000 planned) and ten single-port SRAM macros, and its core
 runs at 120.96 MHz. The front end on the north edge delivers two antenna
 branches (A and B) as complex samples at 7.56 Msymbol/s. The block finds the PN
 frame header of each branch and returns timing and frequency corrections to the
@@ -1478,8 +1478,8 @@ the frozen RTL (commit ec8f12f, run r07), with synthesis buffers removed.
      - Core width less 4 x 784.48 um
 
 The plan estimated 0.62 mm2 of cells (32,000 cells). The synthesized block is
-about twice that, within the specification's ceiling of 64,000 cells, and the
-outline grows with it.
+84,389 logic cells (run r34), over the ceiling of 64,000 cells that the limits
+file names.
 
 The outline is fixed at these figures from the freeze on. A later netlist is
 placed in the same die, and its utilization at the floorplan is reported
@@ -1910,12 +1910,12 @@ clk_root read 2.805 ns at the slow corner on the global route against
 run r26's 2.594 ns (trial t27b). Clock gates in the RTL for registers that
 load at the sample rate or more rarely would cut the register clock pins of
 the header search (5.7 mW) and the spill pass (5.5 mW), but they change the
-netlist that the closing runs were built from, and the sizing above
-meets the limit without them.
+netlist that the closing runs were built from, and they were not taken.
 
 Closing run r27 is the first run of the plan. Its workload power is 84.1 mW
 at sign-off and 83.7 mW by the flow's estimate, whose tree buffers draw
 19.0 mW against run r26's 36.8 mW (``runs/reports/r27_power_6_final.rpt``).
 Of the 898 last-level buffers, 860 took the ``buf_4`` and 38 kept the
 ``buf_16``, and the saving is 18.1 mW by the estimate against the 17.4 mW
-derived above. The margin to the limit is 2.9 mW.
+derived above. The current RTL draws 92.72 mW (run r34), over the limit;
+signoff/pending lists the miss with its cause.

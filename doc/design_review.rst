@@ -1246,21 +1246,21 @@ change on the same samples. It did not read the RTL or run the testbench.
        18.9, 15.5 and 23.8 dB from the channel with 2 to 10 taps at lags
        without a path. With body k+1 set to zero they are 56.0 and 59.0 dB.
      - High
-     - None in this change. Requiring 1/8 of the main tap at lags
-       d >= 340 + p after an early pick at p, in both cancellations, gave
-       47.4 to 59.1 dB with no false tap on the model, together with S16's
-       fix. Section 4.4 lists the limit.
-     - None yet. pn595_far has the header 3 dB above the body and passes.
+     - Fixed by the change of section 12: after a first early pick at p,
+       no lag after p + 255 is picked or kept unless picked before, in both
+       cancellations, since a channel of 256 lags has no path there.
+     - Testbench case pn595_level (0.7 and 0.5 at lag -255, equal power).
    * - S16
      - Two paths of 1.0 at lags 0 and 120, noise 24, equal power, seeds 1 to
        60: 42 of 118 branches pick an early lag without a path, which joins
        the own signal and holds the second stop at 1/16. Five branches fall
        below 20 dB (worst 17.7 dB), against none before.
      - Medium
-     - None in this change. Letting an early lag join a batch only as its
-       largest member gave a worst of 21.4 dB on the model. Section 4.4
-       lists the limit.
-     - None yet.
+     - Fixed by the change of section 12: the early lags correlate the
+       header's last 256 chips, which body k reaches only from paths 340
+       lags later. The same case picks no early lag in 60 bodies, worst
+       25.2 dB.
+     - Section 4.4's limits.
    * - S17
      - A batch takes a tap that only the sidelobes of other members lift
        above the floor: 0.3 at -150, 1.0 at 0, 0.3j at 30 and 0.2 at 105,
@@ -1278,18 +1278,19 @@ change on the same samples. It did not read the RTL or run the testbench.
        2 of 20 branches. A path that the first estimate misses is erased
        from header k+1 by the own signal.
      - High
-     - None found. Section 4.4 states the path counts that the change
-       meets and those it does not.
-     - Testbench case pn595_many (67 i degrees, header 3 dB above the
-       body).
+     - Fixed in part by the change of section 12: the cancellation's
+       magnitude varies by 1.12 with the phase, and every PN595 frame
+       writes the own signal. Section 4.4 lists what is still missed.
+     - Testbench cases pn595_many and pn595_echoes.
    * - S19
      - An early path below 1/4 of the main tap's mag: 0.3 at -255 with the
        main path turned by 45 degrees gives 19.9 dB and 6 false taps,
        outside the figures first given in section 4.4.
      - Medium
-     - Section 4.4 corrected. Raising the second stop when such a tap exists
-       broke the echo set (worst 21.1 dB).
-     - None.
+     - Fixed by the change of section 12: lags before 0 take part at 1/8
+       of the main tap over the whole range, and their window holds no
+       body k.
+     - Testbench case pn595_weak (0.25 at lag -150).
    * - S20
      - Noise 24 and 1,728 Hz, section 4.3's channels, seeds 1 to 150: the
        median is 17.1 to 17.5 dB with a fitted gain and the worst 14.6 to
@@ -1302,7 +1303,7 @@ change on the same samples. It did not read the RTL or run the testbench.
      - Section 5.3 gave no coefficient-run allowance K and no PN595 frame
        figure, and claimed that ranking B always ends before spill pass A.
      - Low
-     - Section 5.3 gives K = 1,550 and 59,322 cycles at 28 lanes.
+     - Section 5.3 gives K = 1,550 and the PN595 frame at 28 lanes.
      - PN595 runs, frame_cycles (not the worst frame).
    * - S22
      - Section 4.4 cleared every lag below 0, while the passes clear only
@@ -1316,8 +1317,7 @@ change on the same samples. It did not read the RTL or run the testbench.
        exact comparison takes the own signal, and any P0 below 65,536 makes
        the spread 0.
      - Low
-     - None in this change. A shift taken from the bit length of P0 would
-       keep the comparison at every level.
+     - Removed with the choice by the change of section 12.
      - None.
 
 Two more findings came after the reading. S24 comes from the block's
@@ -1356,12 +1356,20 @@ synthesis and S25 from the testbench case of the largest lead.
        it.
      - None.
 
-The reading found sound: the cycle figures of sections 5.3 and 6.3 as
-corrected (E of 5,377 cycles at 28 lanes, wide and narrow passes of 1,028 and
-614 cycles, C1 of 9,642 and C2 of 8,610, body B's send from 25,339 cycles and
-2,233 samples of spare at 28 lanes, so the largest PN595 lead is 2,187
-samples); the sidelobe table against its formula for j = -255..510 (values
+The reading found sound: the cycle figures of sections 5.3 and 6.3 as then
+corrected (wide and narrow passes of 1,028 and 614 cycles, C1 of 9,642 and C2
+of 8,610, and the largest PN595 lead of 2,187 samples); the sidelobe table against its formula for j = -255..510 (values
 -26 to 36); PN420 and PN945 outputs bit-identical to the previous model on
 five cases; early paths of 0.15 to 0.25 at lags -48 and -49 (44 to 78 dB, no
 false tap); no saturation short of clipped input; and the model checks
 ``path_cases``, ``far_echo``, ``noiseless`` and ``echo_set``.
+
+12. Findings on the early lags over the header's end and the channel bound
+==========================================================================
+
+The change of sections 3, 4.4, 4.5, 4.7, 4.8, 5.3 and 6.3 takes the PN595
+early lags from the header's last 256 chips with a sidelobe table of their
+own, ranks and stops the cancellation on max(|I|, |Q|) + min(|I|, |Q|) / 2,
+lets lags before 0 take part at 1/8 of the main tap over the whole range,
+bounds the channel to 256 lags after the first early pick, keeps the second
+stop at 1/32 in every frame and writes the own signal in every PN595 frame.

@@ -337,8 +337,9 @@ cycles.
    * - PN595 (1)
      - 595
      - 4,375
-     - Linear over N = 256 samples, W0 = hs, with 255 early lags and
-       the sidelobe cancellation of section 4.4
+     - Linear over N = 256 samples, W0 = hs, with 255 early lags over
+       the header's last 256 chips and the sidelobe cancellation of
+       section 4.4
      - 256 + LANES - 1
      - 256
      - 256
@@ -668,27 +669,36 @@ estimate runs on header k+1 as it stands in the buffer, with W0, L, N, D, Dv
 and the shift of section 3::
 
    cyclic:  acc(d) = sum_{t=0}^{L-1} x(W0 + t) * p((t - d) mod L),   p(k) = c_H[pre + k]
-   linear:  acc(d) = sum_{k=0}^{N-1} x(W0 + d + k) * c_595[k]
+   linear:  acc(d) = sum_{k=0}^{N-1} x(W0 + d + k) * c_595[k]               0 <= d < D
+            acc(d) = sum_{k=0}^{N-1} x(W0 + B + d + k) * c_595[B + k]       -E <= d < 0,  B = 595 - N = 339
 
    h(d) = sat16(acc(d) >>> shift)   for -E <= d < Dv
    h(d) = 0                          for Dv <= d < D
 
 c_595 is the PN595 header table c_H. E is the number of early lags, 255 in
-PN595 and 0 in PN420 and PN945. h(d) is stored at address d mod 512 of the
-branch's 512x32 response memory as {Q[15:0], I[15:0]}, with I in bits 15:0,
-so the early lags -255..-1 of a PN595 estimate take addresses 257 to 511 and
-address 256 is not written.
+PN595 and 0 in PN420 and PN945. The early lags correlate the last N chips of
+the header, so a path before lag 0 fills its window with its own chips, and a
+later path carries body k into an early lag d only from lag d + 340 on, which
+lies beyond the spread of 256 lags of a channel that has a path at d. h(d) is
+stored at address d mod 512 of the branch's 512x32 response memory as
+{Q[15:0], I[15:0]}, with I in bits 15:0, so the early lags -255..-1 of a PN595
+estimate take addresses 257 to 511 and address 256 is not written.
 
-The lanes compute an estimate in rounds = ceil((D + E) / LANES) rounds, and
-round r computes lag d = r*LANES + j - E on lane j (only d < D). A cyclic
-round broadcasts x(W0 + t), t = 0..L-1, one sample a clk_root cycle, and lane
-j uses the chip p((t - r*LANES - j) mod L). A linear round broadcasts
-x(W0 - E + r*LANES + t), t = 0..N+LANES-2, and lane j uses c_595[t - j] when
-0 <= t - j < N and 0 otherwise. Every cyclic round reads the same window. A
-511-sample round covers 256 words, and the TDM slot rule lets one port fetch
-the window's first word again only one clk_h cycle later, so each cyclic
-round has exactly one cycle with no broadcast sample. The lanes count only
-broadcast cycles, so an estimate still occupies them for rounds x L cycles.
+A cyclic estimate takes ceil(D / LANES) rounds, and round r computes lag
+d = r*LANES + j on lane j (only d < D). A cyclic round broadcasts
+x(W0 + t), t = 0..L-1, one sample a clk_root cycle, and lane j uses the chip
+p((t - r*LANES - j) mod L). A linear estimate takes ceil(E / LANES) early
+rounds and then ceil(D / LANES) rounds of lags 0 and later, 20 rounds at 28
+lanes, 16 at 32 and 14 at 40. Early round r computes d = r*LANES + j - E on
+lane j (only d < 0), broadcasts x(W0 + B - E + r*LANES + t),
+t = 0..N+LANES-2, and lane j uses c_595[B + t - j] when 0 <= t - j < N and 0
+otherwise. Round r of the lags from 0 computes d = r*LANES + j (only d < D),
+broadcasts x(W0 + r*LANES + t) and uses c_595[t - j] in the same way. Every
+cyclic round reads the same window. A 511-sample round covers 256 words, and
+the TDM slot rule lets one port fetch the window's first word again only one
+clk_h cycle later, so each cyclic round has exactly one cycle with no
+broadcast sample. The lanes count only broadcast cycles, so an estimate still
+occupies them for rounds x L cycles.
 
 The cyclic estimates see the m-sequence over whole periods, and a path adds
 only the sequence's -1 sidelobe at the other lags. The linear estimate sees a
@@ -699,41 +709,48 @@ together hold 0.76 of the path's power. These sidelobes are fixed by the
 sequence, so every PN595 estimate removes them after it is written, in passes
 over the response memory that each cancel a batch of up to four paths::
 
-   A(j) = sum_{k=k0}^{k1} c_595[k + j] * c_595[k]     k0 = max(0, -j),  k1 = min(N, 595 - j) - 1
-   A(j) = 0                                             j < -255
+   A(j)  = sum_{k=k0}^{k1} c_595[k + j] * c_595[k]    k0 = max(0, -j),  k1 = min(N, 595 - j) - 1
+   Ae(j) = sum_{k=k0}^{k1} c_595[k + j] * c_595[k]    k0 = max(B, -j),  k1 = min(595, 595 - j) - 1
+   S(d, q) = Ae(d - q) for d < 0,  A(d - q) for d >= 0,  and A(j) = 0 for j < -255
+   mag(v) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)
 
    c = h,  picked = none
+   bound = p + 255 in a second cancellation whose first cancellation made an early pick p, else none
    search pass over d = -255..255:
-       p = the lag with the largest mag(c(d)), ties to the lower d
-       top = mag(c(p)),  end if top = 0
-       stop = top >>> e,  early = top >>> 3,  wide = top >>> 2
-       batch = {p}
+       p0 = the lag with the largest mag(c(d)), ties to the lower d
+       top = mag(c(p0)),  end if top = 0
+       stop = top >>> e,  early = top >>> 3
+       batch = {p0}
    apply passes n = 1..10, while the batch is not empty:
        range = d = -255..255 for n <= 2, d = -48..255 for n >= 3
        v(q) = c(q) for each q in the batch, as the previous pass left it
-       c(d) = sat16(c(d) - sum_{q in batch, q != d} ((A(d - q) * v(q)) >>> 8))   every d in range, each part
+       c(d) = sat16(c(d) - sum_{q in batch, q != d} ((S(d, q) * v(q)) >>> 8))   every d in range, each part
        picked = picked + batch
-       candidates = the d in range, not picked, with mag(c(d)) > 0 and mag(c(d)) >= stop,
-                    where d < 0 also needs mag(c(d)) >= early and d < -48 also mag(c(d)) >= wide
+       in a first cancellation, at its first batch with a member q < 0:
+           p = the largest such member (the first in batch order),  bound = p + 255
+       candidates = the d in range, not picked, with mag(c(d)) > 0, mag(c(d)) >= stop and d <= bound,
+                    where d < 0 also needs mag(c(d)) >= early
        T = the 4 candidates with the largest mag(c(d)), ties to the lower d
        batch = the members of T with mag(c(d)) >= (largest mag in T) >>> 2
    c(d) = 0    for d = -48..-1
-   c(d) = 0    for every d >= 0 that is not picked and has mag(c(d)) = 0 or mag(c(d)) < stop
+   c(d) = 0    for every d >= 0 that is not picked and has mag(c(d)) = 0, mag(c(d)) < stop or d > bound
 
-   e = 4 for the first estimate
-   e = 5 for the second estimate, and 4 if the first cancellation of the frame picked a lag d < 0
+   e = 4 for the first estimate and 5 for the second
 
-mag is the tap magnitude of section 4.5. A(d - q) is the correlation that a
-path at lag q leaves at lag d, in units of 1/256 of its tap. A(0) = 256, and
-the other values lie between -26 and 36. The products are exact, each is
-shifted on its own, and the sum of a batch is subtracted with one
-saturation. A pick takes c(q) as it stands and leaves its own tap unchanged,
-while the other members of its batch and later batches change c(q) by their
-own sidelobes, and the lags below -48 are no longer written once the
-second apply pass ends. The result c at lags 0..255 replaces h in the response
-memory, and it is the estimate that sections 4.5 to 4.8 use. A lone path whose
-received samples are exactly X times the chips has h(p) = 16 X, so its
-sidelobes cancel exactly and every other tap ends at 0.
+mag here is the cancellation's own magnitude, which varies with the phase
+within a factor of 1.12, against 1.41 for the |I| + |Q| of the ranking in
+section 4.5. A(d - q) and Ae(d - q) are the correlation that a path at lag q
+leaves at lag d, in units of 1/256 of its tap, Ae for the early lags' window.
+A(0) = Ae(0) = 256, and the other values lie between -26 and 36 (A) and
+between -34 and 36 (Ae). The products
+are exact, each is shifted on its own, and the sum of a batch is subtracted
+with one saturation. A pick takes c(q) as it stands and leaves its own tap
+unchanged, while the other members of its batch and later batches change c(q)
+by their own sidelobes, and the lags below -48 are no longer written once the
+second apply pass ends. The result c at lags 0..255 replaces h in the
+response memory, and it is the estimate that sections 4.5 to 4.8 use. A lone
+path whose received samples are exactly X times the chips has h(p) = 16 X, so
+its sidelobes cancel exactly and every other tap ends at 0.
 
 The first batch is the main tap alone, because its sidelobes reach 0.14 of it
 and can exceed a weaker path. Later batches take up to four paths within a
@@ -747,66 +764,53 @@ sidelobe peaks of a much stronger path in the same pass.
 The early lags hold a path that arrives before lag 0, such as a weaker first
 path when the search locks on a later one. Its sidelobes reach every lag from
 0 on, so it is picked and cancelled like any other path and then cleared,
-because it lies outside the response. With a channel spread of at most 256
-lags such a path lies at lag -255 or later. An early lag also correlates body
-k, through every path, over up to 255 samples more than that path's lag, so
-an early lag takes part at 1/8 of the main tap or more, and one below -48 at
-1/4 or more. Lags below -48 keep their last values in the memory, where
-nothing reads them, since the response sent holds lags 0..255 only. The first early pick of a first cancellation (its lag and batch value)
-joins the own signal of section 4.7, so that header k+1 keeps the early path
-where the own signal is written. The early path's chips reach the end of the
-estimate window only as far as the 595 chips of the header, and beyond them
-the path carries body k+1, which no pass removes, so a second estimate after a
-first cancellation with an early pick stops at 1/16 like the first.
+because it lies outside the response. An early lag takes part at 1/8 of the
+main tap or more. A weaker path before lag 0 leaves sidelobes of at most
+36/256 of its tap at lags 0..255, at most 0.022 of the main tap's mag and so
+under the second estimate's stop of 1/32. Lags below -48 keep their last values in the memory,
+where nothing reads them, since the response sent holds lags 0..255 only.
+
+With a channel spread of at most 256 lags, an early path at lag p puts every
+other path at lag p + 255 or earlier. Beyond its 595 chips the early path
+carries body k+1 into the lags from 340 + p on, which no pass removes, so
+once a first cancellation has picked p, no lag after p + 255 is picked or
+kept unless it was picked before, in that cancellation and in the branch's
+second one. The first early pick of a first cancellation (its lag and batch
+value) also joins the own signal of section 4.7, so that header k+1 keeps the
+early path.
 
 A tap that is not picked holds only the sidelobes of weaker paths, noise and,
 at lags below a path's delay, the correlation of body k through that path, so
 it is cleared unless it would itself have been picked, which happens when the
 apply passes end with a batch left. The first estimate reads body k through
-every path, and the stop of 1/16 of the main tap keeps that correlation from
-being picked. The spill pass removes body k's part of header k+1 or writes the
-header's own signal over it (section 4.7), so the second estimate stops at
-1/32. mag depends on the phase within a factor of 1.41, so a path of 0.1 of
-the main path's amplitude is at least 0.0707 of the main tap's mag against
-the stop of 0.0625. PN420 and PN945 have no cancellation.
+every path, and the stop of 1/16 of the main tap keeps most of that
+correlation from being picked. A path of 0.1 of the main path's amplitude
+has a mag of at least 0.089 of the main tap's. The spill pass writes the
+header's own signal over body k's part of header k+1 (section 4.7), so the
+second estimate stops at 1/32. PN420 and PN945 have no cancellation.
 
 The cancellation has the following limits in PN595. Each was found on the
-reference model with noiseless channels.
+reference model with noiseless channels and one random body a channel unless
+stated.
 
-* Ten apply passes take at most 37 picks. The 30 echoes of 0.1 of model case
-  pn595_many take 9. Of eight model channels of 20 and 31 echoes of 0.1 at
-  random lags, three leave a path missing, because a path's margin above the
-  stop of the first estimate (0.0707 against 0.0625 of the main tap's mag at
-  the worst phase) is smaller than body k's correlation through the other
-  paths. Channels of 45 such paths leave 7 to 10 paths missing. Branch B's
-  lags of pn595_many turned by 90 i degrees at equal header and body power
-  give 12.2 dB with 47 taps at lags without a path. The own
-  signal of section 4.7 holds only the 32 ranked taps, so a path beyond the
-  32nd is written out of the header samples below d_last.
-* A path before lag -48 whose mag is below 1/4 of the main tap's (an
-  amplitude between 0.18 and 0.35 of the main path, by phase) is not
-  cancelled. In three of 25 model channels with one such path and up to three
-  echoes it left one to three taps at lags without a path, with responses
-  22.1 to 32.5 dB from the channel, and a path of 0.3 at lag -255 with the
-  main path turned by 45 degrees leaves six taps and 19.9 dB at equal header
-  and body power. Only the first early pick joins the own signal.
-* Beyond its 595 chips an early path at lag p carries body k+1 into the
-  estimate window, at lags d >= 340 + p, which no pass removes. With header
-  and body at equal power a path of 0.7 at lag -200 leaves four taps at lags
-  234 to 254 (18.9 dB from the channel), and one at -255 ten taps (15.5 dB).
-  With the header 3 dB above the body, as in the testbench case pn595_far,
-  the same paths leave none.
-* Body k's correlation at the early lags can reach the wide stop. Two paths
-  of 1.0 at lags 0 and 120 with noise 24 and equal power picked an early lag
-  without a path in 42 of 118 branches, and five of them ended below 20 dB
-  (worst 17.7 dB). A batch can also take a tap that only the sidelobes of
-  three larger members lift above the wide stop or the stop, which is then
-  kept as a pick.
-* A tap of the first estimate that is wrong in value or placed by body k
-  carries into the second estimate in proportion to the header samples that
-  the own signal of section 4.7 writes under it. With header and body at
-  equal power, one echo of 0.6 or more beyond lag 200 leaves the response
-  under 20 dB from the channel with either form of the spill pass.
+* Ten apply passes take at most 37 picks, and the own signal of section 4.7
+  holds only the 32 ranked taps and the early pick, so a path beyond the 32nd
+  is written out of the header samples below d_last. Of 40 channels of 40
+  echoes of 0.1 at random lags, every one leaves 2 to 9 paths missing (12.0
+  dB at worst), and of 40 channels of 45 such echoes, 5 to 11.
+* A tap of the first estimate that is wrong in value carries into the second
+  estimate in proportion to the header samples that the own signal writes
+  under it. Of 40 channels of 31 echoes of 0.1 at random lags, one leaves the
+  echo at lag 35 outside half its size (its first estimate 0.045 of the main
+  tap off, through body k), with the response 20.8 dB from the channel. With
+  header and body at equal power, an echo of 0.6 at lag 200, 230 or 255 at
+  four turns leaves the response under 20 dB in 4 of 12 cases (18.8 dB at
+  worst), and echoes of 0.8 and 1.0 in every case (13.0 and 10.5 dB at
+  worst).
+* At lags below a strong path, body k's correlation through that path passes
+  the stops. Two paths of 1.0 at lags 0 and 120, at equal header and body
+  power with noise of 24 a part, leave on average 1.5 taps at lags without a
+  path over 60 bodies, with every response 25.2 dB or more from the channel.
 
 4.5 Ranking and spill coefficients
 ----------------------------------
@@ -825,8 +829,8 @@ out of the spill pass::
        u_im = Qi*I0 - Ii*Q0
        g_i  = sign(u) * floor(|u| * 2^14 / P0)   for each part, clamped to [-32767, 32767]
 
-Ranked taps with delta_i <= 0 take no part. A PN595 frame that rebuilds the
-header's own signal (section 4.7) takes instead the 32 ranked taps as they
+Ranked taps with delta_i <= 0 take no part. A PN595 frame, which rebuilds
+the header's own signal (section 4.7), takes instead the 32 ranked taps as they
 stand, h(d_i) with its lag d_i, and every one takes part, followed by the
 first early pick of section 4.4 if the first cancellation made one. If P0 of
 a branch is 0, that branch has no spill pass in that frame. The MAIN_TAP
@@ -893,25 +897,13 @@ b. Block b is written back only after restoration has read header samples
 
 The source of that formula is body k as received, which carries every path.
 With an echo of gain g it leaves g^2 times the spill in the header, the echo
-of the echo, and for g near 1 the header is no cleaner than before. A PN595
-frame whose ranked echoes are strong therefore writes header k+1's own
-signal, rebuilt from the ranked taps, over the samples that body k reaches,
-so that body k's part is replaced whatever the echoes' gains. Each branch
-chooses from its ranked list, after the first cancellation::
-
-   p_i      = I_i^2 + Q_i^2      for ranks i = 0..31,  (I_i, Q_i) = h(d_i)
-   power    = p_1 + ... + p_31
-   moment   = p_1 x d_1 + ... + p_31 x d_31
-   spread   = (p_0 >> 16) x (moment >> 16)
-   strength = (power >> 16)^2 << 9
-   own signal if spread < strength, else the formula above
-
-The formula above leaves the echo of each echo, which grows with the square of
-the echo power, while the own signal copies the first estimate's error into
-the header, which grows with the echoes' lags, since body k reaches an echo's
-tap over as many samples as its lag. The rule compares the two, so each form
-is used where its error is the smaller: one echo of 0.5 beyond lag 200 takes
-the formula, and 30 echoes of 0.1 take the own signal. The own signal is::
+of the echo, and for g near 1 the header is no cleaner than before. With many
+echoes the echoes of echoes add, and with 30 echoes of 0.1 they pass the
+second estimate's stop of 1/32 as taps at lags without a path. Every PN595
+frame therefore writes header k+1's own signal, rebuilt from the ranked taps,
+over the samples that body k reaches, so that body k's part is replaced
+whatever the echoes' gains. The own signal copies the first estimate's error
+into the header instead (section 4.4). The own signal is::
 
    o(n) = (sum over ranked i with d_i <= n of
            h(d_i) * 1024 * c_595[n - d_i]
@@ -947,7 +939,7 @@ as received, which matters only in PN595, whose window starts at hs.
 
 The second estimate is the computation of section 4.4 on the cleaned header
 k+1, with a sidelobe cancellation of its own in PN595. Its early lags read
-the 255 samples before hs_{k+1} as received. The result overwrites
+header samples 84 to 593, of which those below d_last hold the own signal. The result overwrites
 the branch's response memory, it is not ranked, and it is the response sent
 to the transform.
 
@@ -1184,8 +1176,8 @@ cycles and 1,646 with its start and drain. A second cancellation ends with a
 clear pass, which writes the same 0s in another 614 cycles, because the keep
 rule of section 4.4 reads each tap's final value. A first cancellation thus
 takes at most C1 = 3 x 1,028 + 8 x 614 + 1,646 = 9,642 cycles and a second
-one C2 = 3 x 1,028 + 9 x 614 = 8,610 cycles. A coefficient run with its
-choice of section 4.7 takes at most 1,521 cycles, and K = 1,550 is allowed
+one C2 = 3 x 1,028 + 9 x 614 = 8,610 cycles. A PN595 coefficient run copies
+the ranked list and forms P0 (section 4.7), and K = 1,550 cycles are allowed
 for it.
 
 A PN595 spill pass runs at most 33 taps (32 ranked and the early pick) over at
@@ -1199,14 +1191,14 @@ with its cancellation::
 
 Each 1,024 cycles are the hold of the at most 128 writes of one PN595
 restoration. Restoration B runs after rebuild B, which falls inside spill
-pass A. E is the estimate of 511 lags, ceil(511 / LANES) rounds of
-256 + LANES - 1 cycles: 5,377 at 28 lanes, 5,130 at 30, 4,592 at 32 and
-3,835 at 40, the largest at 28 lanes. Ranking B ends by 2 E + C1, which is
+pass A. E is the estimate of 511 lags, ceil(255 / LANES) + ceil(256 / LANES)
+rounds of 256 + LANES - 1 cycles: 5,660 at 28 lanes, 5,130 at 30, 4,592 at
+32 and 4,130 at 40, the largest at 28 lanes. Ranking B ends by 2 E + C1, which is
 earlier than coefficients B can start on this path, and moving the burst to
 spill pass B gives the same sum. With 200 cycles
-allowed for pipeline fill, the worst PN595 frame is 59,322 cycles at 28
-lanes, the worst of 28 to 40, 7,878 cycles within the budget of 67,200. It is
-58,828 cycles at 30 lanes, 57,752 at 32 and 56,238 at 40.
+allowed for pipeline fill, the worst PN595 frame is 59,888 cycles at 28
+lanes, the worst of 28 to 40, 7,312 cycles within the budget of 67,200. It is
+58,828 cycles at 30 lanes, 57,752 at 32 and 56,828 at 40.
 
 5.4 Measured figures
 --------------------
@@ -1377,8 +1369,8 @@ overwritten 16 s cycles after sample 0, so the reads that bind are those of
 the first body samples: restoration's, which end with the branch's rebuild,
 and the body send, which reads sample s 2 s cycles after its start. The spill
 pass reads only body samples 3,270 to 3,779, which are overwritten 52,320
-cycles after sample 0, and the early lags of a PN595 estimate read only the
-255 samples before hs_{k+1}. The frame start is set by the later branch, so the
+cycles after sample 0, and the early lags of a PN595 estimate read only
+samples of header k+1. The frame start is set by the later branch, so the
 earlier branch loses as many samples of margin as its header k+1 leads.
 
 In PN420 and PN945 body B is sent after restoration B, which ends with
@@ -1411,8 +1403,8 @@ frame, so that the headers k+1 of the two branches pair without doubt.
      - 2,099
    * - PN595
      - 61,072
-     - 25,339
-     - 2,233
+     - 25,622
+     - 2,215
      - 2,187
      - 2,187
    * - PN945

@@ -13,6 +13,8 @@ module buffer_stream (
   input  logic [9:0]  round_length,
   input  logic [12:0] round_step,
   input  logic [7:0]  rounds,
+  input  logic [7:0]  jump_rounds,
+  input  logic [12:0] jump_start,
   output logic        active,
 
   // buffer read port P0
@@ -32,6 +34,9 @@ module buffer_stream (
   logic [9:0]  length;
   logic [12:0] step;
   logic [7:0]  rounds_left;
+  logic [7:0]  jump_left;
+  logic [12:0] jump_window;
+  logic        jump;
   logic [11:0] word;
   logic        word_first;
   logic        word_last;
@@ -44,8 +49,10 @@ module buffer_stream (
   // ---- Round window ----
   // A round of odd length leaves one half of its first or last word unused, which costs
   // one root cycle a round. The word stream itself stays sequential at one word per clk_h.
+  // The window moves to jump_start after jump_rounds rounds, and never when that count is 0.
+  assign jump       = (jump_left == 8'd1);
   assign round_last = round_first + 13'(length) - 13'd1;
-  assign round_next = round_first + step;
+  assign round_next = jump ? jump_window : round_first + step;
   assign word_last  = (word == round_last[12:1]);
   assign use_low    = ~(word_first & round_first[0]);
   assign use_high   = ~(word_last & ~round_last[0]);
@@ -61,6 +68,8 @@ module buffer_stream (
       length      <= '0;
       step        <= '0;
       rounds_left <= '0;
+      jump_left   <= '0;
+      jump_window <= '0;
       word        <= '0;
       word_first  <= 1'b0;
     end else if (start) begin
@@ -69,6 +78,8 @@ module buffer_stream (
       length      <= round_length;
       step        <= round_step;
       rounds_left <= rounds;
+      jump_left   <= jump_rounds;
+      jump_window <= jump_start;
       word        <= window_start[12:1];
       word_first  <= 1'b1;
     end else if (gnt) begin
@@ -78,6 +89,8 @@ module buffer_stream (
         round_first <= round_next;
         word        <= round_next[12:1];
         word_first  <= 1'b1;
+        if (jump_left != 8'd0)
+          jump_left <= jump_left - 8'd1;
       end else begin
         word       <= word + 12'd1;
         word_first <= 1'b0;

@@ -21,6 +21,8 @@ module chip_source #(
   input  logic             step_reload,
   input  logic             step_preload,
   input  logic             first_round,
+  input  logic             early_round,
+  input  logic             early_last,
 
   // per lane
   output logic [LANES-1:0] chip,
@@ -45,6 +47,7 @@ module chip_source #(
   localparam int            TAPS_SHORT   = pn_tables_pkg::TAPS_SHORT;
   localparam int            TAPS_LONG    = pn_tables_pkg::TAPS_LONG;
   localparam int            LINEAR_CHIPS = pn_tables_pkg::LINEAR_CHIPS;
+  localparam int            END_CHIP     = pn_tables_pkg::END_CHIP;
   localparam logic [1023:0] TABLE_420    = pn_tables_pkg::TABLE_420;
   localparam logic [1023:0] TABLE_595    = pn_tables_pkg::TABLE_595;
   localparam logic [1023:0] TABLE_945    = pn_tables_pkg::TABLE_945;
@@ -60,11 +63,13 @@ module chip_source #(
   localparam logic [63:0] START_REBUILD_595 = pn_tables_pkg::rebuild_start(MODE_PN595);
   localparam logic [63:0] START_REBUILD_945 = pn_tables_pkg::rebuild_start(MODE_PN945);
   localparam logic [63:0] START_LINEAR      = {63'd0, TABLE_595[0]};
+  localparam logic [63:0] START_EARLY       = {63'd0, TABLE_595[END_CHIP]};
 
   // ---- Head index ranges ----
 
   // Cyclic estimates walk p(k) = c_H[prefix + k] with k mod L, rebuilds walk
-  // c_H[i] with i mod H, the linear estimate walks c_595[t] without a wrap.
+  // c_H[i] with i mod H, the linear estimate walks c_595[END_CHIP + t] in its
+  // early rounds and c_595[t] in its main rounds, without a wrap.
   localparam int LOW_420  = PREFIX_420;
   localparam int LOW_945  = PREFIX_945;
   localparam int HIGH_420 = PREFIX_420 + PERIOD_420 - 1;
@@ -87,7 +92,7 @@ module chip_source #(
     if (kind[1])
       return header_length(mode) + LANE_COUNT + 10'd1 - tap_count(mode);
     else if (kind[0])
-      return 10'd1;
+      return 10'(END_CHIP + 1);
     else if (mode == MODE_PN420)
       return 10'(LOW_420 + 1);
     else
@@ -99,7 +104,7 @@ module chip_source #(
     if (kind[1])
       return first_index(kind, mode) + LANE_COUNT;
     else if (kind[0])
-      return 10'd1;
+      return 10'(END_CHIP + 1);
     else if (mode == MODE_PN420)
       return 10'(LOW_420 + PERIOD_420 + 1) - LANE_COUNT;
     else
@@ -159,23 +164,29 @@ module chip_source #(
   logic       head_step;
   logic       head_first;
   logic       head_reload;
+  logic       head_early;
+  logic       head_early_last;
 
   (* keep *)
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      begin_pass  <= 1'b0;
-      begin_kind  <= 2'd0;
-      begin_mode  <= MODE_PN420;
-      head_step   <= 1'b0;
-      head_first  <= 1'b0;
-      head_reload <= 1'b0;
+      begin_pass      <= 1'b0;
+      begin_kind      <= 2'd0;
+      begin_mode      <= MODE_PN420;
+      head_step       <= 1'b0;
+      head_first      <= 1'b0;
+      head_reload     <= 1'b0;
+      head_early      <= 1'b0;
+      head_early_last <= 1'b0;
     end else begin
-      begin_pass  <= start;
-      begin_kind  <= start_kind;
-      begin_mode  <= start_mode;
-      head_step   <= step;
-      head_first  <= step_first;
-      head_reload <= step_reload;
+      begin_pass      <= start;
+      begin_kind      <= start_kind;
+      begin_mode      <= start_mode;
+      head_step       <= step;
+      head_first      <= step_first;
+      head_reload     <= step_reload;
+      head_early      <= early_round;
+      head_early_last <= early_last;
     end
   end
 
@@ -224,6 +235,7 @@ module chip_source #(
   logic        head_chip;
   logic        head_window;
   logic        table_chip;
+  logic        table_window;
   logic        head_advance;
 
   always_comb begin
@@ -233,6 +245,11 @@ module chip_source #(
       default:    table_chip = TABLE_945[head_index];
     endcase
   end
+
+  // An early round walks indices from END_CHIP and a main round stays below
+  // LINEAR_CHIPS + LANES, so one decode gives the window of both.
+  assign table_window = (head_index < 10'(LINEAR_CHIPS)) ||
+                        (head_index >= 10'(END_CHIP) && head_index < 10'(HEADER_595));
 
   assign head_advance   = prime || (head_step && !head_first);
   assign next_start_sum = {1'b0, next_start} + {1'b0, round_advance};
@@ -253,7 +270,7 @@ module chip_source #(
 
       if (head_advance) begin
         head_chip   <= table_chip;
-        head_window <= head_index < 10'(LINEAR_CHIPS);
+        head_window <= table_window;
 
         if (head_reload)
           head_index <= next_start;
@@ -263,7 +280,10 @@ module chip_source #(
           head_index <= head_index + 10'd1;
       end
 
-      if (head_step && head_reload) begin
+      // The last early round reloads the head with the main rounds' start.
+      if (head_early_last) begin
+        next_start <= 10'd1;
+      end else if (head_step && head_reload) begin
         if (next_start_sum > {1'b0, index_high})
           next_start <= 10'(next_start_sum - {1'b0, index_span});
         else
@@ -364,7 +384,7 @@ module chip_source #(
           default:    start_chips = START_REBUILD_945[FIRST +: COUNT];
         endcase
       end else if (slice_linear) begin
-        start_chips = START_LINEAR[FIRST +: COUNT];
+        start_chips = head_early ? START_EARLY[FIRST +: COUNT] : START_LINEAR[FIRST +: COUNT];
       end else if (slice_mode == MODE_PN420) begin
         start_chips = START_CYCLIC_420[FIRST +: COUNT];
       end else begin

@@ -148,8 +148,7 @@ module correlator_bank #(
   logic [9:0] preload_high;
 
   // A linear estimate also computes the early lags -EARLY_LAGS..-1, so its
-  // lanes see lag index e = d + EARLY_LAGS, up to 510, and its rounds cover
-  // 511 lags.
+  // lanes see lag index e = d + EARLY_LAGS, up to 510.
   assign tap_total = pass_long ? 10'(TAPS_LONG) : 10'(TAPS_SHORT);
   assign lag_total = pass_linear ? 10'(TAPS_SHORT + EARLY_LAGS) : tap_total;
 
@@ -182,6 +181,10 @@ module correlator_bank #(
 
   // The index flags are registered from the next index, so each one equals
   // its compare on step_index in every cycle and leaves the bank from a flop.
+  // The early rounds of a linear estimate come first, from e = 0, on the
+  // header's last LINEAR_CHIPS chips. Their last round, flagged by early_last,
+  // drops its lanes from e = EARLY_LAGS on, since those lanes still read the
+  // early window, and the main rounds go on from e = EARLY_LAGS.
   logic       step;
   logic       estimate_step;
   logic       step_first;
@@ -190,16 +193,23 @@ module correlator_bank #(
   logic       step_preload;
   logic       first_round;
   logic       last_round;
+  logic       early_round;
+  logic       early_last;
   logic [9:0] step_index;
   logic [9:0] index_next;
   logic [9:0] round_base;
+  logic [9:0] round_end;
+  logic [9:0] round_left;
   logic [9:0] capture_base;
+  logic [5:0] capture_count;
   logic       lanes_done;
   logic [2:0] tap_pipe;
 
   assign estimate_step = busy && !pass_rebuild && !lanes_done && bc_valid;
   assign step          = pass_rebuild ? tap_pipe[2] : estimate_step;
   assign last_round    = (round_base + LANE_COUNT >= lag_total);
+  assign round_end     = early_round ? 10'(EARLY_LAGS) : lag_total;
+  assign round_left    = round_end - round_base;
 
   always_comb begin
     if (start)
@@ -230,19 +240,27 @@ module correlator_bank #(
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      round_base   <= 10'd0;
-      capture_base <= 10'd0;
-      first_round  <= 1'b1;
-      lanes_done   <= 1'b0;
+      round_base    <= 10'd0;
+      capture_base  <= 10'd0;
+      capture_count <= 6'd0;
+      first_round   <= 1'b1;
+      early_round   <= 1'b0;
+      early_last    <= 1'b0;
+      lanes_done    <= 1'b0;
     end else if (start) begin
       round_base  <= 10'd0;
       first_round <= 1'b1;
+      early_round <= start_linear;
+      early_last  <= 1'b0;
       lanes_done  <= 1'b0;
     end else if (step && step_last) begin
-      round_base   <= round_base + LANE_COUNT;
-      capture_base <= round_base;
-      first_round  <= 1'b0;
-      lanes_done   <= last_round;
+      round_base    <= early_last ? 10'(EARLY_LAGS) : round_base + LANE_COUNT;
+      capture_base  <= round_base;
+      capture_count <= (round_left > LANE_COUNT) ? 6'(LANES) : round_left[5:0];
+      first_round   <= 1'b0;
+      early_round   <= early_round && !early_last;
+      early_last    <= early_round && !early_last && (round_base >= 10'(EARLY_LAGS - 2 * LANES));
+      lanes_done    <= last_round;
     end
   end
 
@@ -338,6 +356,8 @@ module correlator_bank #(
     .step_reload  (step_reload),
     .step_preload (step_preload),
     .first_round  (first_round),
+    .early_round  (early_round),
+    .early_last   (early_last),
     .chip         (chip),
     .window       (window),
     .window_first (window_first)
@@ -401,15 +421,11 @@ module correlator_bank #(
   logic [15:0] out_i;
   logic [15:0] out_q;
   logic [9:0]  result_index;
-  logic [9:0]  results_remaining;
-  logic [5:0]  capture_count;
   logic        result_zero;
   logic        rank_ready;
 
-  assign results_remaining = lag_total - capture_base;
-  assign capture_count     = (results_remaining > LANE_COUNT) ? 6'(LANES) : results_remaining[5:0];
-  assign result_zero       = !pass_rebuild && (result_index >= valid_taps);
-  assign out_take          = out_valid && (pass_rebuild ? res_ready : (!out_ranked || rank_ready));
+  assign result_zero = !pass_rebuild && (result_index >= valid_taps);
+  assign out_take    = out_valid && (pass_rebuild ? res_ready : (!out_ranked || rank_ready));
 
   // shift is registered, because it opens the result clocks of every group.
   // It is raised only for a cycle in which the output register is sure to be

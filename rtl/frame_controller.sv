@@ -137,13 +137,15 @@ module frame_controller #(
 
   // ---- Mode constants ----
   localparam int          EARLY_LAGS    = pn_tables_pkg::EARLY_LAGS;
+  localparam int          END_CHIP      = pn_tables_pkg::END_CHIP;
   localparam logic [1:0]  MODE_PN420    = 2'd0;
   localparam logic [1:0]  MODE_PN595    = 2'd1;
   localparam logic [1:0]  MODE_PN945    = 2'd2;
   localparam logic [7:0]  ROUNDS_256    = 8'((256 + LANES - 1) / LANES);
-  localparam logic [7:0]  ROUNDS_LINEAR = 8'((256 + EARLY_LAGS + LANES - 1) / LANES);
+  localparam logic [7:0]  ROUNDS_EARLY  = 8'((EARLY_LAGS + LANES - 1) / LANES);
+  localparam logic [7:0]  ROUNDS_LINEAR = ROUNDS_EARLY + ROUNDS_256;
   localparam logic [7:0]  ROUNDS_512    = 8'((512 + LANES - 1) / LANES);
-  localparam logic [12:0] EARLY_SPAN    = 13'(EARLY_LAGS);
+  localparam logic [12:0] EARLY_OFFSET  = 13'(END_CHIP - EARLY_LAGS);
 
   localparam logic [2:0] STEP_ESTIMATE_A = 3'd0;
   localparam logic [2:0] STEP_REBUILD_A  = 3'd1;
@@ -320,6 +322,7 @@ module frame_controller #(
   logic [9:0]  round_length;
   logic [12:0] round_step;
   logic [7:0]  round_count;
+  logic [7:0]  jump_rounds;
   logic        stream_req;
   logic [11:0] stream_addr;
   logic        stream_gnt;
@@ -432,6 +435,7 @@ module frame_controller #(
       round_length   <= '0;
       round_step     <= '0;
       round_count    <= '0;
+      jump_rounds    <= '0;
     end else begin
       cmd_start    <= lane_issue;
       stream_start <= lane_issue & lane_estimate;
@@ -464,19 +468,22 @@ module frame_controller #(
             round_length <= 10'd255;
             round_step   <= 13'd0;
             round_count  <= ROUNDS_256;
+            jump_rounds  <= 8'd0;
           end
-          // lags -EARLY_LAGS..255, from EARLY_LAGS samples before the header
+          // early lags on the header's last 256 chips, then lags 0..255 from its start
           MODE_PN595: begin
-            window_start <= header_start[lane_branch] - EARLY_SPAN;
+            window_start <= header_start[lane_branch] + EARLY_OFFSET;
             round_length <= 10'(256 + LANES - 1);
             round_step   <= 13'(LANES);
             round_count  <= ROUNDS_LINEAR;
+            jump_rounds  <= ROUNDS_EARLY;
           end
           default: begin
             window_start <= header_start[lane_branch] + 13'd217;
             round_length <= 10'd511;
             round_step   <= 13'd0;
             round_count  <= ROUNDS_512;
+            jump_rounds  <= 8'd0;
           end
         endcase
       end
@@ -491,6 +498,8 @@ module frame_controller #(
     .round_length (round_length),
     .round_step   (round_step),
     .rounds       (round_count),
+    .jump_rounds  (jump_rounds),
+    .jump_start   (header_start[stream_branch]),
     .active       (stream_active),
     .req          (stream_req),
     .addr         (stream_addr),

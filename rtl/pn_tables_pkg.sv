@@ -26,6 +26,9 @@ package pn_tables_pkg;
   localparam int LINEAR_CHIPS = 256;
   localparam int EARLY_LAGS   = 255;
 
+  // early lags' window, ending with the header
+  localparam int END_CHIP = HEADER_595 - LINEAR_CHIPS;
+
   // ---- m-sequences ----
 
   // Bit n of the result is a(n), for n below the period.

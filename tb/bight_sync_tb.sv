@@ -1736,6 +1736,7 @@ module bight_sync_tb;
   int truth_body_count   = 0;
   int truth_path_count [0:1];
   int truth_header [0:TRUTH_HEADERS-1];
+  logic [1022:0] truth_chips;
 
   // Header start that the block used on each branch, in samples after the transmitted one
   int header_offset [0:1];
@@ -1781,6 +1782,7 @@ module bight_sync_tb;
     end
     for (int j = 0; j < truth_header_count; j++)
       truth_header[j] = $signed(truth_words[TRUTH_WORDS + j]);
+    truth_chips   = m_sequence(sequence_period(truth_mode));
     header_offset = '{0, 0};
 
     read_case_file(folder, "input.hex", sample_count, present);
@@ -1950,18 +1952,59 @@ module bight_sync_tb;
     end
   endtask
 
-  // Body sent against the transmitted body through the branch's channel (a cyclic convolution
-  // over the paths' lags), and against the body as received. A path outside the valid lags takes
-  // no part in restoration and leaves its part of both headers in the body (section 4.6), so
-  // with such a path the body need not come closer than the body as received.
+  // Transmitted value at a sample index of the stimulus, 0 where no stored header or body lies
+  function automatic void transmitted_value(input int index, output real value_i, output real value_q);
+    int position;
+    int period;
+    value_i = 0.0;
+    value_q = 0.0;
+    period  = sequence_period(truth_mode);
+    for (int j = 0; j < truth_header_count; j++) begin
+      position = index - truth_header[j];
+      if (position >= 0 && position < header_length(truth_mode)) begin
+        value_i = truth_chips[(position - core_start(truth_mode) + period) % period] ? -512.0 : 512.0;
+        value_q = value_i;
+      end else if (position >= header_length(truth_mode) && position < frame_length(truth_mode) &&
+                   j < truth_body_count) begin
+        value_i = real'($signed(truth_bodies[j * BODY_LENGTH + position - header_length(truth_mode)][31:16]));
+        value_q = real'($signed(truth_bodies[j * BODY_LENGTH + position - header_length(truth_mode)][15:0]));
+      end
+    end
+  endfunction
+
+  // Last body sample that restoration writes, S of section 4.6
+  function automatic int restored_end(input int branch);
+    int last_path;
+    int lag;
+    if (truth_mode != MODE_PN595)
+      return estimate_lags(truth_mode) - 3;
+    last_path = 0;
+    for (int p = 0; p < truth_path_count[branch]; p++) begin
+      lag = path_lag(branch, p);
+      if (lag_valid(lag) && lag > last_path)
+        last_path = lag;
+    end
+    return (last_path < estimate_lags(truth_mode) - 2) ? last_path : estimate_lags(truth_mode) - 2;
+  endfunction
+
+  // Body sent against the transmitted body through the branch's channel, and against the body as
+  // received. Paths within the valid lags give a cyclic convolution. A path outside them takes no
+  // part in restoration and leaves its part of both headers in the body (section 4.6), so its part
+  // is taken as received, and restoration adds its part of header k+1 to samples 0 to S. With such
+  // a path the body need not come closer than the body as received.
   task automatic check_truth_body(input string step, input int first, input int header, input real gain_db);
     int branch;
     int body;
     int received;
     int lag;
     int outside;
+    int restored;
     longint sample_i;
     longint sample_q;
+    real source_i;
+    real source_q;
+    real added_i;
+    real added_q;
     real gain_i;
     real gain_q;
     real sent_i;
@@ -1985,15 +2028,25 @@ module bight_sync_tb;
       body_i[n] = 0.0;
       body_q[n] = 0.0;
     end
+    restored = restored_end(branch);
     for (int p = 0; p < truth_path_count[branch]; p++) begin
       lag    = path_lag(branch, p);
       gain_i = real'($signed(truth_path(branch, p)[31:16])) / CHANNEL_SCALE;
       gain_q = real'($signed(truth_path(branch, p)[15:0])) / CHANNEL_SCALE;
       for (int n = 0; n < BODY_LENGTH; n++) begin
-        sample_i = longint'($signed(truth_bodies[body * BODY_LENGTH + (n - lag + BODY_LENGTH) % BODY_LENGTH][31:16]));
-        sample_q = longint'($signed(truth_bodies[body * BODY_LENGTH + (n - lag + BODY_LENGTH) % BODY_LENGTH][15:0]));
-        body_i[n] += gain_i * sample_i - gain_q * sample_q;
-        body_q[n] += gain_i * sample_q + gain_q * sample_i;
+        if (lag_valid(lag)) begin
+          source_i = real'($signed(truth_bodies[body * BODY_LENGTH + (n - lag + BODY_LENGTH) % BODY_LENGTH][31:16]));
+          source_q = real'($signed(truth_bodies[body * BODY_LENGTH + (n - lag + BODY_LENGTH) % BODY_LENGTH][15:0]));
+        end else begin
+          transmitted_value(truth_header[body] + header_length(truth_mode) + n - lag, source_i, source_q);
+          if (n <= restored) begin
+            transmitted_value(truth_header[header] + n - lag, added_i, added_q);
+            source_i += added_i;
+            source_q += added_q;
+          end
+        end
+        body_i[n] += gain_i * source_i - gain_q * source_q;
+        body_q[n] += gain_i * source_q + gain_q * source_i;
       end
     end
 

@@ -67,6 +67,15 @@ package bight_sync_tb_pkg;
 
   // ---- PN sequences ----
 
+  // Period of the m-sequence that a header is cut from
+  function automatic int sequence_period(input int mode);
+    case (mode)
+      MODE_PN420: return 255;
+      MODE_PN595: return 1023;
+      default:    return 511;
+    endcase
+  endfunction
+
   // Bit n of an m-sequence of period 255, 511 or 1023, in bit n of the result
   function automatic logic [1022:0] m_sequence(input int period);
     logic [1022:0] bits;

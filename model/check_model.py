@@ -355,10 +355,12 @@ def check_echo_set():
 
 # ---- PN595 path cases ----
 
-# Dense, strong, early, many and far early paths, and late echoes behind a half-frame lead, judged like the echo
-# set against the paths within the window. A path before the window must leave no tap where the window has no path.
-PATH_CASES = ("pn595_dense", "pn595_strong", "pn595_early", "pn595_many", "pn595_far", "pn595_lead")
-PATH_NO_FALSE_TAPS = ("pn595_early", "pn595_far")
+# Dense, strong, early, many, scattered and far early paths, and late echoes behind a half-frame lead, judged like
+# the echo set against the paths within the window. A path before the window must leave no tap where the window
+# has no path.
+PATH_CASES = ("pn595_dense", "pn595_strong", "pn595_early", "pn595_many", "pn595_far", "pn595_lead",
+              "pn595_echoes", "pn595_weak", "pn595_level", "pn595_train")
+PATH_NO_FALSE_TAPS = ("pn595_early", "pn595_far", "pn595_weak", "pn595_level")
 
 
 def check_path_cases():

@@ -14,7 +14,7 @@ import numpy as np
 from block import Config, run_block
 from casefiles import expected_files, write_expected, write_stimulus, write_truth
 from pn import PN420, PN595, PN945
-from stimulus import Channel, cfo_units, exponential_channel, receive, sparse_channel, transmit
+from stimulus import BODY_AMPLITUDE, Channel, cfo_units, exponential_channel, receive, sparse_channel, transmit
 
 CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CARRIER_LIMIT = 32767
@@ -46,6 +46,7 @@ class CaseSpec:
     truth: bool = False
     bodies: bool = False
     lock_delay: int = 0
+    body_amplitude: float = BODY_AMPLITUDE
 
 
 @dataclass
@@ -142,6 +143,47 @@ def far_early_channels(rng):
             Channel(np.array([0, 100]), np.array([0.3 + 0j, 1.0 + 0j]))]
 
 
+# Thirty-one echoes of 0.1 per branch at scattered lags, as (delay, phase in degrees)
+SCATTERED_ECHOES = (
+    ((16, 302), (22, 219), (35, 105), (49, 98), (52, 328), (53, 45), (54, 39), (60, 124), (62, 106),
+     (78, 185), (93, 116), (97, 261), (105, 317), (107, 269), (112, 273), (119, 155), (121, 354),
+     (124, 323), (137, 166), (138, 351), (141, 68), (162, 32), (167, 16), (175, 146), (183, 98),
+     (192, 263), (209, 346), (229, 154), (237, 2), (251, 216), (253, 293)),
+    ((7, 36), (15, 64), (35, 31), (36, 176), (39, 210), (59, 273), (60, 53), (70, 188), (75, 269),
+     (77, 200), (95, 277), (97, 86), (98, 336), (99, 261), (108, 318), (150, 210), (154, 347),
+     (171, 212), (172, 287), (194, 272), (205, 323), (207, 157), (212, 179), (213, 200), (219, 111),
+     (234, 232), (235, 277), (236, 92), (237, 121), (243, 171), (245, 139)),
+)
+
+
+def echo_channels(rng):
+    channels = []
+    for echoes in SCATTERED_ECHOES:
+        delays, phases = np.array(echoes).T
+        gains = 0.1 * np.exp(1j * np.deg2rad(phases))
+        channels.append(Channel(np.concatenate([[0], delays]), np.concatenate([[1.0 + 0j], gains])))
+    return channels
+
+
+# A weaker path 150 samples ahead of the main one, and on branch B a later echo as well
+def weak_early_channels(rng):
+    echo = 0.3 * np.exp(1j * np.deg2rad(60))
+    return [Channel(np.array([0, 150]), np.array([0.25 + 0j, 1.0 + 0j])),
+            Channel(np.array([0, 150, 170]), np.array([0.25 + 0j, 1.0 + 0j, echo]))]
+
+
+# A weaker path 255 samples ahead of the main one, the longest spread that the estimate holds. The case
+# sends its bodies at the header's power.
+def level_channels(rng):
+    return [Channel(np.array([0, 255]), np.array([0.7 + 0j, 1.0 + 0j])),
+            Channel(np.array([0, 255]), np.array([0.5 + 0j, 1.0 + 0j]))]
+
+
+# Branch B of pn595_many on both branches
+def train_channels(rng):
+    return [echo_train(np.arange(5, 238, 8), 0.1) for _ in range(2)]
+
+
 # Branch A has a main path and 31 echoes at delays 225 to 255, the echo at 255 - k of 0.12 - 0.002 k at
 # a drawn phase. Branch B has one clean path. Branch A's paths stand 2,187 samples later, half a PN595
 # frame, so every header of branch B completes that much earlier than branch A's.
@@ -206,7 +248,8 @@ def build_case(spec):
     channels[1].delays = channels[1].delays + spec.delay_b
     # A lock on a later path moves the frame start by its delay, so the tail grows with it
     tail = spec.burst_offset + 8 + spec.lock_delay
-    transmission = transmit(spec.mode, rng, spec.lead, spec.frames, tail, spec.slip_frame, spec.header_gain)
+    transmission = transmit(spec.mode, rng, spec.lead, spec.frames, tail, spec.slip_frame, spec.header_gain,
+                            spec.body_amplitude)
     start_phase = rng.uniform(0, 2 * np.pi)
     if spec.start_phase is not None:
         start_phase = spec.start_phase
@@ -283,6 +326,20 @@ CASES = (
     CaseSpec(name="pn595_far", mode=PN595, seed=79, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
              carrier_count=0, channels=far_early_channels, start_phase=0.0, header_gain=1 + 1j,
              truth=True, bodies=True, lock_delay=100, frames=3),
+    # Each of the next four cases takes the first seed from 101 up whose bodies fail the path check on
+    # a branch with the PN595 estimate of commit cb231d9 and pass it on both with the current one.
+    CaseSpec(name="pn595_echoes", mode=PN595, seed=102, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=echo_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True),
+    CaseSpec(name="pn595_weak", mode=PN595, seed=101, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=weak_early_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True, lock_delay=150, frames=3),
+    CaseSpec(name="pn595_level", mode=PN595, seed=102, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=level_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True, lock_delay=255, frames=3, body_amplitude=512),
+    CaseSpec(name="pn595_train", mode=PN595, seed=102, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=train_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True),
     # The skip opens the stimulus 300 body samples before branch B's first whole header
     CaseSpec(name="pn595_lead", mode=PN595, seed=83, cfo_hz=0.0, noise=4.0, lead=0, burst_offset=8,
              carrier_count=0, channels=lead_channels, start_phase=0.0, header_gain=1 + 1j, frames=3,

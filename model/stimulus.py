@@ -36,7 +36,7 @@ class Transmission:
     bodies: list
 
 
-def transmit(mode, rng, lead, frames, tail, slip_frame=None, header_gain=1.0):
+def transmit(mode, rng, lead, frames, tail, slip_frame=None, header_gain=1.0, body_amplitude=BODY_AMPLITUDE):
     header = mode.header_chips.astype(complex) * HEADER_AMPLITUDE * header_gain
     pieces = [np.zeros(lead, dtype=complex)]
     header_starts = []
@@ -51,7 +51,7 @@ def transmit(mode, rng, lead, frames, tail, slip_frame=None, header_gain=1.0):
         length = BODY_LENGTH + (1 if frame == slip_frame else 0)
         if frame == frames:
             length = tail
-        body = BODY_AMPLITUDE * (rng.choice([-1, 1], length) + 1j * rng.choice([-1, 1], length))
+        body = body_amplitude * (rng.choice([-1, 1], length) + 1j * rng.choice([-1, 1], length))
         bodies.append(body)
         pieces.append(body)
         position += length

@@ -3211,6 +3211,10 @@ module bight_sync_tb;
         run_truth_phase("pn595_dense", 1'b0, SIDELOBE_BODY_GAIN_DB);
         run_case_against_truth("pn595_many", SIDELOBE_BODY_GAIN_DB, 1'b0);
 
+        // Many echoes of 0.1
+        run_case_against_truth("pn595_echoes", SIDELOBE_BODY_GAIN_DB, 1'b0);
+        run_case_against_truth("pn595_train", SIDELOBE_BODY_GAIN_DB, 1'b0);
+
         // Branch B's headers lead by half a frame, so body B is sent close to its overwrite
         run_case("pn595_lead", 1'b0, 1'b1);
       end
@@ -3222,6 +3226,10 @@ module bight_sync_tb;
         run_truth_phase("pn595_strong", 1'b0, SIDELOBE_BODY_GAIN_DB);
         run_truth_phase("pn595_early", 1'b0, 0.0, 1'b1);
         run_case_against_truth("pn595_far", 0.0, 1'b1);
+
+        // Weaker paths 150 and 255 samples early
+        run_case_against_truth("pn595_weak", 0.0, 1'b1);
+        run_case_against_truth("pn595_level", 0.0, 1'b1);
       end
       "reset_core":     run_reset_core();
       "reset_ring":     run_reset_ring();

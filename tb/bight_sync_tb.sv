@@ -1705,9 +1705,11 @@ module bight_sync_tb;
   localparam real SEND_LIMIT_DB    = 20.0;
 
   // Paths of at least 0.1 of the main path's amplitude must stand at their lags within 0.05 of
-  // the main tap
+  // the main tap. A gain rounded to 2^-14 per part moves a path's amplitude by up to half a unit
+  // of the response, so the share is met within that much to judge every path of exactly 0.1.
   localparam real PATH_RESOLVED    = 0.1;
   localparam real PATH_TOLERANCE   = 0.05;
+  localparam real GAIN_ROUNDING    = RESPONSE_SCALE / CHANNEL_SCALE;
 
   // Restored body against the body as received, in the PN595 phases whose paths all lie within
   // the valid lags
@@ -2209,7 +2211,7 @@ module bight_sync_tb;
     missing    = 0;
     for (int p = 0; p < truth_path_count[branch]; p++) begin
       lag = path_lag(branch, p);
-      if (!lag_valid(lag) || path_magnitude(branch, p) < PATH_RESOLVED * main_magnitude)
+      if (!lag_valid(lag) || path_magnitude(branch, p) < PATH_RESOLVED * main_magnitude - GAIN_ROUNDING)
         continue;
       resolvable++;
       sent_i     = real'($signed(sent_value[first + lag][31:16]));

@@ -46,7 +46,6 @@ module sidelobe_canceller (
   localparam int         FIRST_STOP_SHIFT  = 4;
   localparam int         SECOND_STOP_SHIFT = 5;
   localparam int         EARLY_STOP_SHIFT  = 3;
-  localparam int         WIDE_STOP_SHIFT   = 2;
   localparam int         BATCH_SHIFT       = 2;
   localparam int         NARROW_EARLY_LAGS = 48;
   localparam int         SHIFT             = 8;
@@ -79,12 +78,24 @@ module sidelobe_canceller (
     return saturate(18'($signed(value)) - 18'(sidelobe));
   endfunction
 
+  // The larger part plus half the smaller varies less with the phase than
+  // |I| + |Q|, which the ranker keeps. Both sums are formed beside the
+  // comparison, which then only selects.
   function automatic logic [16:0] magnitude(input logic [31:0] value);
     logic [16:0] part_i;
     logic [16:0] part_q;
+    logic [16:0] sum_i;
+    logic [16:0] sum_q;
     part_i = value[15] ? 17'd0 - {value[15], value[15:0]}  : {1'b0, value[15:0]};
     part_q = value[31] ? 17'd0 - {value[31], value[31:16]} : {1'b0, value[31:16]};
-    return part_i + part_q;
+    sum_i  = part_i + (part_q >> 1);
+    sum_q  = part_q + (part_i >> 1);
+    return (part_i >= part_q) ? sum_i : sum_q;
+  endfunction
+
+  // A lag more than 255 after the first early pick lies outside the channel
+  function automatic logic beyond(input logic [8:0] lag, input logic bounded, input logic [7:0] early);
+    return bounded && !lag[8] && (lag[7:0] >= early);
   endfunction
 
   // ---- Slots ----
@@ -151,7 +162,6 @@ module sidelobe_canceller (
   logic                    s5_write;
   logic                    s5_track;
   logic                    s5_branch;
-  logic                    s5_far;
   logic [8:0]              s5_lag;
   logic [31:0]             s5_value;
   logic [16:0]             s5_magnitude;
@@ -241,8 +251,17 @@ module sidelobe_canceller (
     s1_track  <= issue_track[slot];
     s1_picked <= issue_picked[slot];
     s1_lag    <= issue_lag[slot];
-    for (int k = 0; k < BATCH; k++)
-      s1_factor[k] <= issue_apply[slot] ? sidelobe_pkg::sidelobe(slot_offset[k]) : 7'sd0;
+
+    // A target lag before 0 correlates the header's last chips, so it takes
+    // the early table. Bit 8 of the lag is its sign.
+    for (int k = 0; k < BATCH; k++) begin
+      if (!issue_apply[slot])
+        s1_factor[k] <= 7'sd0;
+      else if (issue_lag[slot][8])
+        s1_factor[k] <= sidelobe_pkg::early_sidelobe(slot_offset[k]);
+      else
+        s1_factor[k] <= sidelobe_pkg::sidelobe(slot_offset[k]);
+    end
   end
 
   // Products, each shifted on its own, while the macro reads
@@ -283,11 +302,12 @@ module sidelobe_canceller (
     s3_value  <= mem_read_data[s2_branch];
   end
 
-  // A clear keeps the picks and every other tap at the stop, and never an
-  // early lag. The magnitude is taken beside the subtraction, not after it,
-  // because a clear pass cancels nothing.
+  // A clear keeps the picks and every other tap at the stop within the
+  // channel, and never an early lag. The magnitude is taken beside the
+  // subtraction, not after it, because a clear pass cancels nothing.
   assign s3_kept = !s3_lag[8] && (s3_picked ||
-                   ((s3_value != 32'd0) && (magnitude(s3_value) >= {4'd0, stop_level[s3_branch]})));
+                   ((s3_value != 32'd0) && (magnitude(s3_value) >= {4'd0, stop_level[s3_branch]}) &&
+                    !beyond(s3_lag, early_valid[s3_branch], early_lag[s3_branch][7:0])));
   assign s3_drop = s3_clear && !s3_kept;
 
   // Cancelled or cleared tap
@@ -307,7 +327,6 @@ module sidelobe_canceller (
   // Write-back and magnitude
   always_ff @(posedge clk_root) begin
     s5_branch    <= s4_branch;
-    s5_far       <= s4_lag[8] && (s4_lag < NARROW_FIRST_LAG);
     s5_lag       <= s4_lag;
     s5_value     <= s4_value;
     s5_magnitude <= magnitude(s4_value);
@@ -403,10 +422,8 @@ module sidelobe_canceller (
     logic [8:0]  address;
     logic [1:0]  wait_slots;
     logic [16:0] top;
-    logic        fine_stop;
     logic [12:0] stop;
     logic [13:0] early_stop;
-    logic [14:0] wide_stop;
     logic        offer;
     logic        searching;
     logic        go_on;
@@ -452,9 +469,8 @@ module sidelobe_canceller (
     assign ranking[b]      = (pass == PASS_RANK) && (state != STATE_IDLE);
 
     // Stops
-    assign stop          = fine_stop ? 13'(top >> SECOND_STOP_SHIFT) : 13'(top >> FIRST_STOP_SHIFT);
+    assign stop          = first ? 13'(top >> FIRST_STOP_SHIFT) : 13'(top >> SECOND_STOP_SHIFT);
     assign early_stop    = 14'(top >> EARLY_STOP_SHIFT);
-    assign wide_stop     = 15'(top >> WIDE_STOP_SHIFT);
     assign stop_level[b] = stop;
 
     // ---- Picked lags ----
@@ -496,12 +512,13 @@ module sidelobe_canceller (
     // ---- Next batch ----
 
     // The search pass and every apply pass offer the taps that they read,
-    // less the picks. Taps before lag 0 need the early stop, and taps before
-    // lag -48 also the wide stop.
+    // less the picks. Taps before lag 0 need the early stop. The search pass
+    // ignores the channel bound, because the main tap is its largest tap
+    // anywhere.
     assign offer = s5_track && (s5_branch == 1'(b)) && (s5_magnitude != 17'd0) &&
                    (s5_magnitude >= {4'd0, stop}) &&
                    (!s5_lag[8] || (s5_magnitude >= {3'd0, early_stop})) &&
-                   (!s5_far || (s5_magnitude >= {2'd0, wide_stop}));
+                   !beyond(s5_lag, early_held && (pass == PASS_APPLY), early_held_lag[7:0]);
 
     pick_tracker u_tracker (
       .clk_root        (clk_root),
@@ -572,7 +589,6 @@ module sidelobe_canceller (
         wait_slots  <= 2'd0;
         apply_count <= 4'd0;
         top         <= 17'd0;
-        fine_stop   <= 1'b0;
         lag_held    <= 8'd0;
         finished    <= 1'b0;
       end else begin
@@ -587,7 +603,6 @@ module sidelobe_canceller (
               address     <= WIDE_FIRST_LAG;
               apply_count <= 4'd0;
               top         <= 17'd0;
-              fine_stop   <= !start_first && !early_held;
               if (start_first)
                 lag_held <= 8'd0;
             end
@@ -651,7 +666,8 @@ module sidelobe_canceller (
     // ---- Early pick ----
 
     // The first pick before lag 0 of a first estimate, in batch order, as it
-    // was applied. It also keeps the next second estimate at the first stop.
+    // was applied. It bounds the channel from the pass that applies it to the
+    // end of the branch's next second estimate.
     always_comb begin
       early_pick_lag   = tracked_lag[BATCH-1];
       early_pick_value = tracked_value[BATCH-1];

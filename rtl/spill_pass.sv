@@ -79,19 +79,16 @@ module spill_pass (
   // ranks 1 to 31 into the coefficient ring as {h, lag}, so that the next
   // estimate can replace the list while combining holds the MAC. An unused
   // rank gets NO_LAG, which no block reaches. The power step then puts rank 0
-  // on the MAC for P0 and, in PN595, ranks 1 to 31 for the echo power, one a
-  // cycle as the ring turns once. Eight more turns give the echo moment, one
-  // lag bit each from bit 7 down, and the weigh step then decides the form.
-  // An own signal ends the step there. Otherwise
-  // every rank after the main tap gives u = h(d_i) * conj(h(d0)) on the MAC,
-  // then g by the divider, whose Q part runs while the next rank is
-  // multiplied. Each g replaces its h in the ring with delta = d_i - d0.
+  // on the MAC for P0. PN595 writes the own signal from the copied list, so
+  // its step ends there. Otherwise every rank after the main tap gives
+  // u = h(d_i) * conj(h(d0)) on the MAC, then g by the divider, whose Q part
+  // runs while the next rank is multiplied. Each g replaces its h in the ring
+  // with delta = d_i - d0.
   typedef enum logic [3:0] {
     COEFF_IDLE,
     COEFF_COPY,
     COEFF_POWER,
-    COEFF_SUM,
-    COEFF_WEIGH,
+    COEFF_POWER_WAIT,
     COEFF_CHOOSE,
     COEFF_RANK,
     COEFF_MULTIPLY,
@@ -120,16 +117,6 @@ module spill_pass (
   logic               coefficients_ready;
   logic [8:0]         max_delta;
   logic [8:0]         tap_lag;
-  logic               last_power;
-  logic               power_main;
-  logic               lag_pass;
-  logic [2:0]         lag_bit;
-  logic               last_pass;
-  logic               lag_skip;
-  logic [5:0]         weigh_step;
-  logic [56:0]        balance;
-  logic               own_choice;
-  logic               power_rotate;
   logic [3:0]         ops_outstanding;
 
   logic               divider_start;
@@ -159,15 +146,9 @@ module spill_pass (
   assign copy_push     = copy_read & (coeff_rank != 5'd0);
   assign copy_delta    = copy_push ? (rank_rd_valid ? rank_rd_index[8:0] : NO_LAG) : 9'd0;
 
-  // Only PN595 may rebuild the header's own signal. The mode comes with the
-  // coefficient start.
-  assign start_own  = spill_mode == MODE_PN595;
-  assign last_power = (coeff_state == COEFF_POWER) & mac_gnt & (coeff_rank == (own_signal ? 5'(TAPS) : 5'd0));
-  assign last_pass  = ~own_signal | (lag_pass & (lag_bit == 3'd0));
-  assign own_choice = own_signal & balance[56];
-
-  // Each power pass turns the ring once, one rank a granted product
-  assign power_rotate = (coeff_state == COEFF_POWER) & mac_gnt & (coeff_rank != 5'd0);
+  // Every PN595 frame rebuilds the header's own signal. The mode comes with
+  // the coefficient start.
+  assign start_own = spill_mode == MODE_PN595;
 
   // One divider takes the I part and then the Q part of each rank. The
   // rank stays in its handoff step until the Q part starts, so the Q
@@ -224,28 +205,12 @@ module spill_pass (
 
         COEFF_POWER: begin
           if (mac_gnt) begin
-            coeff_rank <= coeff_rank + 5'd1;
-          end
-          if (last_power) begin
-            coeff_state <= COEFF_SUM;
+            coeff_state <= COEFF_POWER_WAIT;
           end
         end
 
-        COEFF_SUM: begin
+        COEFF_POWER_WAIT: begin
           if (ops_outstanding == 4'd0) begin
-            if (!last_pass) begin
-              coeff_rank  <= 5'd1;
-              coeff_state <= COEFF_POWER;
-            end else if (own_signal) begin
-              coeff_state <= COEFF_WEIGH;
-            end else begin
-              coeff_state <= COEFF_CHOOSE;
-            end
-          end
-        end
-
-        COEFF_WEIGH: begin
-          if (weigh_step == 6'd0) begin
             coeff_state <= COEFF_CHOOSE;
           end
         end
@@ -254,7 +219,7 @@ module spill_pass (
           coeff_rank <= 5'd1;
           if (main_power == 32'd0) begin
             coeff_state <= COEFF_FINISH;
-          end else if (own_choice) begin
+          end else if (own_signal) begin
             coefficients_ready <= 1'b1;
             coeff_done         <= 1'b1;
             coeff_state        <= COEFF_IDLE;
@@ -356,86 +321,14 @@ module spill_pass (
     end
   end
 
-  // ---- Echo sums ----
-  // PN595 takes the own signal when spread < strength, with
-  //   spread   = (P0 >> 16) * (echo_moment >> 16)
-  //   strength = ((echo_power >> 16) ^ 2) << 9
-  //   echo_power = sum p_i,  echo_moment = sum p_i * d_i,  ranks 1 to 31
-  // Each lag pass doubles the moment and adds p_i of the ranks whose lag
-  // has that bit. A rank without the bit is multiplied by 0, so the MAC
-  // latency needs no tag.
-  logic [35:0] echo_power;
-  logic [43:0] echo_moment;
-  logic        power_result;
-  logic        pass_start;
+  // ---- Main tap power ----
+  logic power_result;
 
-  assign power_result = ((coeff_state == COEFF_POWER) | (coeff_state == COEFF_SUM)) & mac_out_valid;
-  assign pass_start   = (coeff_state == COEFF_SUM) & (ops_outstanding == 4'd0) & ~last_pass;
-  assign lag_skip     = lag_pass & ~tap_lag[{1'b0, lag_bit}];
-
-  always_ff @(posedge clk_root or negedge rst_root_n) begin
-    if (!rst_root_n) begin
-      power_main <= 1'b0;
-      lag_pass   <= 1'b0;
-      lag_bit    <= 3'd0;
-    end else if (coeff_start && coeff_state == COEFF_IDLE) begin
-      power_main <= 1'b1;
-      lag_pass   <= 1'b0;
-      lag_bit    <= 3'd7;
-    end else begin
-      if (power_result) begin
-        power_main <= 1'b0;
-      end
-      if (pass_start) begin
-        lag_pass <= 1'b1;
-        lag_bit  <= lag_bit - {2'd0, lag_pass};
-      end
-    end
-  end
+  assign power_result = ((coeff_state == COEFF_POWER) | (coeff_state == COEFF_POWER_WAIT)) & mac_out_valid;
 
   always_ff @(posedge clk_root) begin
-    if (coeff_start && coeff_state == COEFF_IDLE) begin
-      echo_power  <= 36'd0;
-      echo_moment <= 44'd0;
-    end else if (pass_start) begin
-      echo_moment <= {echo_moment[42:0], 1'b0};
-    end else if (power_result && !power_main && lag_pass) begin
-      echo_moment <= echo_moment + {12'd0, mac_prod_i[31:0]};
-    end else if (power_result && !power_main) begin
-      echo_power <= echo_power + {4'd0, mac_prod_i[31:0]};
-    end
-
-    if (power_result && power_main) begin
+    if (power_result) begin
       main_power <= mac_prod_i[31:0];
-    end
-  end
-
-  // ---- Weigh step ----
-  // Horner's rule, one bit a cycle from the top, runs over the 20 bits of
-  // echo_power >> 16 with that value subtracted, then over the 16 bits of
-  // P0 >> 16 with the moment added. The 16 later doublings scale the first
-  // part by 2^16, so the moment enters at 2^7 to keep the 2^9 of strength:
-  //   balance = 2^7 * spread - 2^16 * (echo_power >> 16)^2
-  // has the sign of spread - strength, and reaches 2^56 in magnitude.
-  logic [35:0] weigh_bits;
-  logic        weigh_bit;
-  logic        weigh_power;
-  logic [56:0] weigh_addend;
-
-  assign weigh_bits   = {echo_power[35:16], main_power[31:16]};
-  assign weigh_bit    = weigh_bits[weigh_step];
-  assign weigh_power  = weigh_step >= 6'd16;
-  assign weigh_addend = ~weigh_bit   ? 57'd0 :
-                        weigh_power ? -{37'd0, echo_power[35:16]} :
-                                      {22'd0, echo_moment[43:16], 7'd0};
-
-  always_ff @(posedge clk_root) begin
-    if (coeff_start && coeff_state == COEFF_IDLE) begin
-      weigh_step <= 6'd35;
-      balance    <= 57'd0;
-    end else if (coeff_state == COEFF_WEIGH) begin
-      weigh_step <= weigh_step - 6'd1;
-      balance    <= {balance[55:0], 1'b0} + weigh_addend;
     end
   end
 
@@ -555,8 +448,6 @@ module spill_pass (
       own_signal <= 1'b0;
     end else if (coeff_start & (coeff_state == COEFF_IDLE)) begin
       own_signal <= start_own;
-    end else if (coeff_state == COEFF_CHOOSE) begin
-      own_signal <= own_choice;
     end
   end
 
@@ -726,7 +617,7 @@ module spill_pass (
                          (own_signal ? (spill_last_lag == 8'd0) : (max_delta == 9'd0));
 
   assign scan_advance  = (scan_state == SCAN_TAPS) & (~tap_live | descriptor_room);
-  assign ring_rotate   = (scan_advance & ~main_turn & ~early_turn) | power_rotate;
+  assign ring_rotate   = scan_advance & ~main_turn & ~early_turn;
 
   logic scan_header;
   logic pass_odd;
@@ -1272,11 +1163,9 @@ module spill_pass (
   logic        offer_take;
   logic        coeff_multiply;
   logic        main_step;
-  logic        power_step;
 
   assign coeff_multiply     = (coeff_state == COEFF_MULTIPLY) | (coeff_state == COEFF_POWER);
-  assign power_step         = (coeff_state == COEFF_POWER) & ~main_step;
-  assign main_step          = coeff_rank == 5'd0;
+  assign main_step          = coeff_state == COEFF_POWER;
   assign offer_room         = offer_count != 2'd2;
   assign offer_take         = mac_gnt & ~coeff_multiply & (offer_count != 2'd0);
 
@@ -1520,9 +1409,6 @@ module spill_pass (
   // ---- MAC operands ----
   logic [15:0] sample_i;
   logic [15:0] sample_q;
-  logic [31:0] power_value;
-
-  assign power_value = lag_skip ? 32'd0 : tap_value;
 
   assign sample_i = offer_head.live ? 16'($signed(offer_head.sample[13:0])) : 16'd0;
   assign sample_q = offer_head.live ? 16'($signed(offer_head.sample[27:14])) : 16'd0;
@@ -1530,8 +1416,8 @@ module spill_pass (
   assign mac_req       = coeff_multiply | (offer_count != 2'd0);
   assign mac_a_i       = coeff_multiply ? (main_step ? main_value[15:0] : tap_value[15:0]) : offer_head.g_i;
   assign mac_a_q       = coeff_multiply ? (main_step ? main_value[31:16] : tap_value[31:16]) : offer_head.g_q;
-  assign mac_b_i       = coeff_multiply ? (power_step ? power_value[15:0] : main_value[15:0]) : sample_i;
-  assign mac_b_q       = coeff_multiply ? (power_step ? power_value[31:16] : main_value[31:16]) : sample_q;
+  assign mac_b_i       = coeff_multiply ? main_value[15:0] : sample_i;
+  assign mac_b_q       = coeff_multiply ? main_value[31:16] : sample_q;
   assign mac_conj_b    = coeff_multiply;
   assign mac_acc_sel   = coeff_multiply ? 4'd0 : offer_head.k;
   assign mac_acc_clear = ~coeff_multiply & offer_head.clear;

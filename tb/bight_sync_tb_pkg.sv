@@ -47,9 +47,10 @@ package bight_sync_tb_pkg;
     return (mode == MODE_PN595) ? 255 : 0;
   endfunction
 
-  // Lane occupancy of one estimate at the given lane count
+  // Lane occupancy of one estimate at the given lane count. The early lags take rounds of
+  // their own.
   function automatic int estimate_rounds(input int mode, input int lanes);
-    return (early_lags(mode) + estimate_lags(mode) + lanes - 1) / lanes;
+    return (early_lags(mode) + lanes - 1) / lanes + (estimate_lags(mode) + lanes - 1) / lanes;
   endfunction
 
   function automatic int estimate_cycles(input int mode, input int lanes);

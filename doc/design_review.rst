@@ -1373,3 +1373,79 @@ own, ranks and stops the cancellation on max(|I|, |Q|) + min(|I|, |Q|) / 2,
 lets lags before 0 take part at 1/8 of the main tap over the whole range,
 bounds the channel to 256 lags after the first early pick, keeps the second
 stop at 1/32 in every frame and writes the own signal in every PN595 frame.
+The change was read once, from the specification and the reference model, by
+a reader who had not made it. The reading recomputed the cycle figures,
+checked the table Ae against its formula and worked the cases below through
+the model against the model of the previous change on the same samples,
+noiseless unless stated, with the header 3 dB above the body unless equal
+power is named. It did not read the RTL or run the testbench. The fixes were
+then made in the specification, the model and the RTL, and the figures after
+them come from the model as committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S26
+     - A main path of 1.0 at lag 0 and echoes of 0.6 at 215, 235 and 255:
+       20 of 120 branches pick lag -1 or -239 without a path, and the
+       channel bound then deletes the echo at 255 or all three (2.8 to
+       6.4 dB). Lag -1 is lifted by the echoes' sidelobes while in their
+       batch, and lags up to q - 340 carry body k through a path at q.
+     - High
+     - An early lag joins a batch only as its largest member, and is no
+       candidate once a lag 340 or more after it is picked. On 40 bodies
+       at both powers no early lag is picked and no path is lost.
+     - Section 4.4's limits (the same channel still falls under 20 dB).
+   * - S27
+     - The bound at p + 255 cuts lags that body k+1 does not reach: a path
+       of 0.125 at -255 with echoes 1 and 2 lags after the main path gives
+       8.7 dB with both echoes deleted (spread 257).
+     - Medium
+     - Bound at p + 339, the last lag that body k+1 does not reach.
+     - Testbench cases pn595_weak and pn595_level.
+   * - S28
+     - The cancellation's mag max + min/2 lets more of body k's correlation
+       below strong paths pass the stop: an echo of 0.9 at lag 230 fails 20
+       of 40 branches against 6, and 5 echoes of 0.4 at equal power 57
+       against 36.
+     - Medium
+     - None. |I| + |Q| or a higher first stop recover these channels but
+       lose paths of 0.1 again (31 echoes fail 28 to 41 of 80 branches
+       against 2). Section 4.4 lists the trade.
+     - Section 4.4's limits.
+   * - S29
+     - With 1,728 Hz and noise 24, an early path of 0.3 or 0.5 at -30 and
+       two echoes: the second estimate at 1/32 keeps a median of 5 to 9 taps
+       at lags without a path (20.1 dB median with a fitted gain, was
+       38.6 dB).
+     - Low
+     - The second estimate stops at 1/16 after a first early pick, as
+       before the change.
+     - Testbench case pn595_weak.
+   * - S30
+     - A path of 0.10 to 0.135 before lag 0 with two echoes leaves one tap
+       at a lag without a path in 47 of 416 branches (28.1 to 37 dB),
+       against 10 before, by the mechanism of S17.
+     - Low
+     - None. Section 4.4 lists the mechanism.
+     - None.
+   * - S31
+     - Section 4.4's limit figures were incomplete: 30 echoes of 0.1 turned
+       by 90 i degrees and 31 random echoes at equal power also fail.
+     - Low
+     - Section 4.4 gives both with their figures.
+     - None.
+
+The reading found sound: E of 5,660, 5,130, 4,592 and 4,130 cycles at 28,
+30, 32 and 40 lanes and the PN595 frame of 59,888 cycles at 28 lanes; body
+B's send from 25,622 cycles with 2,215 samples of spare; the table Ae
+against its formula for j = -510..254 (values -34 to 36); the early lags'
+reads of header samples 84 to 593; that body k reaches an early lag d only
+through paths at d + 340 or later; PN420 and PN945 outputs bit-identical to
+the previous model on five cases and 47 random ones; and the model checks.

@@ -715,7 +715,7 @@ over the response memory that each cancel a batch of up to four paths::
    mag(v) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)
 
    c = h,  picked = none
-   bound = p + 255 in a second cancellation whose first cancellation made an early pick p, else none
+   bound = p + 339 in a second cancellation whose first cancellation made an early pick p, else none
    search pass over d = -255..255:
        p0 = the lag with the largest mag(c(d)), ties to the lower d
        top = mag(c(p0)),  end if top = 0
@@ -727,15 +727,17 @@ over the response memory that each cancel a batch of up to four paths::
        c(d) = sat16(c(d) - sum_{q in batch, q != d} ((S(d, q) * v(q)) >>> 8))   every d in range, each part
        picked = picked + batch
        in a first cancellation, at its first batch with a member q < 0:
-           p = the largest such member (the first in batch order),  bound = p + 255
+           p = that member,  bound = p + 339
        candidates = the d in range, not picked, with mag(c(d)) > 0, mag(c(d)) >= stop and d <= bound,
-                    where d < 0 also needs mag(c(d)) >= early
+                    where d < 0 also needs mag(c(d)) >= early and every picked lag below d + 340
        T = the 4 candidates with the largest mag(c(d)), ties to the lower d
-       batch = the members of T with mag(c(d)) >= (largest mag in T) >>> 2
+       batch = the members of T with mag(c(d)) >= (largest mag in T) >>> 2,
+               where a member d < 0 must be the largest in T
    c(d) = 0    for d = -48..-1
    c(d) = 0    for every d >= 0 that is not picked and has mag(c(d)) = 0, mag(c(d)) < stop or d > bound
 
-   e = 4 for the first estimate and 5 for the second
+   e = 4 for the first estimate
+   e = 5 for the second estimate, and 4 if the first cancellation of the frame made an early pick
 
 mag here is the cancellation's own magnitude, which varies with the phase
 within a factor of 1.12, against 1.41 for the |I| + |Q| of the ranking in
@@ -765,17 +767,21 @@ The early lags hold a path that arrives before lag 0, such as a weaker first
 path when the search locks on a later one. Its sidelobes reach every lag from
 0 on, so it is picked and cancelled like any other path and then cleared,
 because it lies outside the response. An early lag takes part at 1/8 of the
-main tap or more. A weaker path before lag 0 leaves sidelobes of at most
+main tap or more, and only as the largest member of its batch, because the
+sidelobes of its batch mates can lift an early lag without a path above that
+stop. Body k reaches an early lag d through a path at d + 340 or later, so an
+early lag is no candidate once such a lag has been picked. A weaker path before lag 0 leaves sidelobes of at most
 36/256 of its tap at lags 0..255, at most 0.022 of the main tap's mag and so
 under the second estimate's stop of 1/32. Lags below -48 keep their last values in the memory,
 where nothing reads them, since the response sent holds lags 0..255 only.
 
-With a channel spread of at most 256 lags, an early path at lag p puts every
-other path at lag p + 255 or earlier. Beyond its 595 chips the early path
-carries body k+1 into the lags from 340 + p on, which no pass removes, so
-once a first cancellation has picked p, no lag after p + 255 is picked or
-kept unless it was picked before, in that cancellation and in the branch's
-second one. The first early pick of a first cancellation (its lag and batch
+Beyond its 595 chips an early path at lag p carries body k+1 into the lags
+from p + 340 on, which no pass removes, so once a first cancellation has
+picked p, no lag after p + 339 is picked or kept unless it was picked
+before, in that cancellation and in the branch's second one. With a channel
+spread of at most 256 lags no path lies there. The second estimate of such a
+frame also stops at 1/16, because with a frequency offset the early path's
+part of the own signal leaves taps between the two stops. The first early pick of a first cancellation (its lag and batch
 value) also joins the own signal of section 4.7, so that header k+1 keeps the
 early path.
 
@@ -791,7 +797,7 @@ second estimate stops at 1/32. PN420 and PN945 have no cancellation.
 
 The cancellation has the following limits in PN595. Each was found on the
 reference model with noiseless channels and one random body a channel unless
-stated.
+stated, with the header 3 dB above the body unless equal power is named.
 
 * Ten apply passes take at most 37 picks, and the own signal of section 4.7
   holds only the 32 ranked taps and the early pick, so a path beyond the 32nd
@@ -802,15 +808,26 @@ stated.
   estimate in proportion to the header samples that the own signal writes
   under it. Of 40 channels of 31 echoes of 0.1 at random lags, one leaves the
   echo at lag 35 outside half its size (its first estimate 0.045 of the main
-  tap off, through body k), with the response 20.8 dB from the channel. With
-  header and body at equal power, an echo of 0.6 at lag 200, 230 or 255 at
-  four turns leaves the response under 20 dB in 4 of 12 cases (18.8 dB at
-  worst), and echoes of 0.8 and 1.0 in every case (13.0 and 10.5 dB at
-  worst).
+  tap off, through body k), with the response 20.8 dB from the channel. The
+  30 echoes of 0.1 at lags 5, 13, ..., 237 turned by 90 i degrees leave the
+  response under 20 dB on 8 of 50 bodies, 4 of them with a path missing
+  (11.4 dB at worst), and 31 echoes of 0.1 at random lags at equal power on
+  8 of 40 channels, 6 with a path missing (17.8 dB at worst).
+* Strong echoes late in the window. With header and body at equal power, an
+  echo of 0.6 at lag 200, 230 or 255 at four turns leaves the response under
+  20 dB in 4 of 12 cases (18.8 dB at worst), and echoes of 0.8 and 1.0 in
+  every case (13.0 and 10.5 dB at worst). Three echoes of 0.6 at lags 215,
+  235 and 255 at random turns leave it under 20 dB on 32 of 40 bodies
+  (13.6 dB at worst) and at equal power on all 40 (9.3 dB), with no path
+  missing. The cancellation's mag lets more of body k's correlation below
+  strong paths pass the stop than |I| + |Q| did, which kept paths of 0.1 at
+  the worst phase under the stop of 1/16.
 * At lags below a strong path, body k's correlation through that path passes
   the stops. Two paths of 1.0 at lags 0 and 120, at equal header and body
   power with noise of 24 a part, leave on average 1.5 taps at lags without a
   path over 60 bodies, with every response 25.2 dB or more from the channel.
+  A batch can also take a tap that only the sidelobes of its larger members
+  lift above the stop, which is then kept as a pick.
 
 4.5 Ranking and spill coefficients
 ----------------------------------

@@ -24,6 +24,7 @@ FIRST_STOP_SHIFT = 4
 SECOND_STOP_SHIFT = 5
 SIDELOBE_SHIFT = 8
 EARLY_STOP_SHIFT = 3
+BOUND_LAGS = 339
 CHIP_SOURCE = 1024
 
 
@@ -134,8 +135,10 @@ def early_sidelobe_table(mode):
 # search pass and the first WIDE_APPLY_PASSES apply passes cover every lag, and the later ones only the
 # lags from -NARROW_EARLY_LAGS on.
 #
-# The first early pick of a first cancellation bounds the channel: a lag more than valid_taps - 1 after
-# it is not picked or kept from then on, in this cancellation and in the second one (held).
+# An early lag joins a batch only as its largest member, and is no candidate once a lag BOUND_LAGS + 1 or
+# more after it is picked, since body k reaches it through that path. The first early pick p of a first
+# cancellation bounds the channel: from p + BOUND_LAGS + 1 on the window holds body k+1, so no later lag
+# is picked or kept from then on, in this cancellation and in the second one (held).
 def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift, first=True, held=()):
     if mode.cyclic:
         return taps_i.copy(), taps_q.copy(), [], []
@@ -176,15 +179,17 @@ def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift, first=True, held=(
         picked[batch] = True
 
         magnitude = cancel_magnitudes(values_i, values_q)
-        inside = lags <= early_picks[0][0] + mode.valid_taps - 1 if early_picks else True
+        inside = lags <= early_picks[0][0] + BOUND_LAGS if early_picks else True
         eligible = ~picked & (magnitude > 0) & (magnitude >= stop) & inside
         eligible[:early_count] &= magnitude[:early_count] >= early_stop
+        eligible[:early_count] &= lags[:early_count] + BOUND_LAGS >= int(lags[picked].max())
         eligible[:start] = False
         order = sorted(np.flatnonzero(eligible), key=lambda k: (-int(magnitude[k]), k))[:SIDELOBE_BATCH]
-        batch = [int(k) for k in order if magnitude[k] >= int(magnitude[order[0]]) >> BATCH_SHIFT]
+        batch = [int(k) for n, k in enumerate(order)
+                 if magnitude[k] >= int(magnitude[order[0]]) >> BATCH_SHIFT and (n == 0 or lags[k] >= 0)]
 
     magnitude = cancel_magnitudes(values_i, values_q)
-    inside = lags <= early_picks[0][0] + mode.valid_taps - 1 if early_picks else True
+    inside = lags <= early_picks[0][0] + BOUND_LAGS if early_picks else True
     kept = picked | ((magnitude > 0) & (magnitude >= stop) & inside)
     kept[:early_count] = False
     result_i = np.zeros(mode.lags, dtype=np.int64)
@@ -345,6 +350,7 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
     second_i, second_q = estimate(buffer_i, buffer_q, mode, header_start)
     early = early_estimate(buffer_i, buffer_q, mode, header_start) if not mode.cyclic else None
     *work.second_estimate, work.second_picks, _ = cancel_sidelobes(
-        second_i, second_q, early, mode, SECOND_STOP_SHIFT, first=False, held=work.early_picks)
+        second_i, second_q, early, mode, FIRST_STOP_SHIFT if work.early_picks else SECOND_STOP_SHIFT,
+        first=False, held=work.early_picks)
     work.second_estimate = tuple(work.second_estimate)
     return work

@@ -93,9 +93,10 @@ module sidelobe_canceller (
     return (part_i >= part_q) ? sum_i : sum_q;
   endfunction
 
-  // A lag more than 255 after the first early pick lies outside the channel
+  // From 340 lags after the first early pick p the window holds body k+1
+  // through that path. The low byte of p is p + 256.
   function automatic logic beyond(input logic [8:0] lag, input logic bounded, input logic [7:0] early);
-    return bounded && !lag[8] && (lag[7:0] >= early);
+    return bounded && !lag[8] && ({1'b0, lag[7:0]} >= ({1'b0, early} + 9'd84));
   endfunction
 
   // ---- Slots ----
@@ -163,6 +164,7 @@ module sidelobe_canceller (
   logic                    s5_track;
   logic                    s5_branch;
   logic [8:0]              s5_lag;
+  logic signed [9:0]       s5_reach;
   logic [31:0]             s5_value;
   logic [16:0]             s5_magnitude;
 
@@ -328,6 +330,7 @@ module sidelobe_canceller (
   always_ff @(posedge clk_root) begin
     s5_branch    <= s4_branch;
     s5_lag       <= s4_lag;
+    s5_reach     <= $signed({s4_lag[8], s4_lag}) + 10'sd339;
     s5_value     <= s4_value;
     s5_magnitude <= magnitude(s4_value);
   end
@@ -425,6 +428,9 @@ module sidelobe_canceller (
     logic [12:0] stop;
     logic [13:0] early_stop;
     logic        offer;
+    logic        early_reach;
+    logic [8:0]  last_pick;
+    logic [8:0]  next_last_pick;
     logic        searching;
     logic        go_on;
     logic        decide;
@@ -469,7 +475,7 @@ module sidelobe_canceller (
     assign ranking[b]      = (pass == PASS_RANK) && (state != STATE_IDLE);
 
     // Stops
-    assign stop          = first ? 13'(top >> FIRST_STOP_SHIFT) : 13'(top >> SECOND_STOP_SHIFT);
+    assign stop          = (first || early_held) ? 13'(top >> FIRST_STOP_SHIFT) : 13'(top >> SECOND_STOP_SHIFT);
     assign early_stop    = 14'(top >> EARLY_STOP_SHIFT);
     assign stop_level[b] = stop;
 
@@ -512,12 +518,15 @@ module sidelobe_canceller (
     // ---- Next batch ----
 
     // The search pass and every apply pass offer the taps that they read,
-    // less the picks. Taps before lag 0 need the early stop. The search pass
-    // ignores the channel bound, because the main tap is its largest tap
-    // anywhere.
+    // less the picks. Taps before lag 0 need the early stop, and in an apply
+    // pass no pick 340 lags or more after them, since body k reaches them
+    // through such a path. The search pass ignores these rules and the
+    // channel bound, because the main tap is its largest tap anywhere.
+    assign early_reach = !s5_lag[8] || (pass != PASS_APPLY) ||
+                         (s5_reach >= $signed({last_pick[8], last_pick}));
     assign offer = s5_track && (s5_branch == 1'(b)) && (s5_magnitude != 17'd0) &&
                    (s5_magnitude >= {4'd0, stop}) &&
-                   (!s5_lag[8] || (s5_magnitude >= {3'd0, early_stop})) &&
+                   (!s5_lag[8] || (s5_magnitude >= {3'd0, early_stop})) && early_reach &&
                    !beyond(s5_lag, early_held && (pass == PASS_APPLY), early_held_lag[7:0]);
 
     pick_tracker u_tracker (
@@ -535,12 +544,31 @@ module sidelobe_canceller (
 
     // The search pass hands on its largest tap alone, and an apply pass every
     // tracked tap within a quarter of the largest. Those form a head of the
-    // tracker, which is sorted.
+    // tracker, which is sorted. A lag before 0 joins only as the largest,
+    // because the sidelobes of its batch mates can lift it.
     assign member[0] = tracked_magnitude[0] != 17'd0;
 
     for (genvar k = 1; k < BATCH; k++) begin : g_member
-      assign member[k] = (pass == PASS_APPLY) && (tracked_magnitude[k] != 17'd0) &&
+      assign member[k] = (pass == PASS_APPLY) && (tracked_magnitude[k] != 17'd0) && !tracked_lag[k][8] &&
                          (tracked_magnitude[k] >= (tracked_magnitude[0] >> BATCH_SHIFT));
+    end
+
+    // Last picked lag
+    always_comb begin
+      next_last_pick = last_pick;
+      for (int k = 0; k < BATCH; k++) begin
+        if (member[k] && ($signed(tracked_lag[k]) > $signed(next_last_pick)))
+          next_last_pick = tracked_lag[k];
+      end
+    end
+
+    always_ff @(posedge clk_root or negedge rst_root_n) begin
+      if (!rst_root_n)
+        last_pick <= NO_LAG;
+      else if (begin_here)
+        last_pick <= NO_LAG;
+      else if (take_batch)
+        last_pick <= next_last_pick;
     end
 
     assign next_first_lag = (apply_count < 4'(WIDE_PASSES)) ? WIDE_FIRST_LAG : NARROW_FIRST_LAG;
@@ -667,7 +695,8 @@ module sidelobe_canceller (
 
     // The first pick before lag 0 of a first estimate, in batch order, as it
     // was applied. It bounds the channel from the pass that applies it to the
-    // end of the branch's next second estimate.
+    // end of the branch's next second estimate, and keeps that second
+    // estimate at the first stop.
     always_comb begin
       early_pick_lag   = tracked_lag[BATCH-1];
       early_pick_value = tracked_value[BATCH-1];

@@ -179,6 +179,16 @@ def level_channels(rng):
             Channel(np.array([0, 255]), np.array([0.5 + 0j, 1.0 + 0j]))]
 
 
+# Forty-five echoes of 0.1 per branch at drawn lags and phases, more paths than ten apply passes pick
+def crowded_channels(rng):
+    channels = []
+    for _ in range(2):
+        delays = np.sort(rng.choice(np.arange(1, 256), 45, replace=False))
+        gains = 0.1 * np.exp(1j * rng.uniform(0, 2 * np.pi, 45))
+        channels.append(Channel(np.concatenate([[0], delays]), np.concatenate([[1.0 + 0j], gains])))
+    return channels
+
+
 # Branch B of pn595_many on both branches
 def train_channels(rng):
     return [echo_train(np.arange(5, 238, 8), 0.1) for _ in range(2)]
@@ -340,6 +350,9 @@ CASES = (
     CaseSpec(name="pn595_train", mode=PN595, seed=102, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
              carrier_count=0, channels=train_channels, start_phase=0.0, header_gain=1 + 1j,
              truth=True, bodies=True),
+    # The first seed from 101 up that keeps unpicked taps in both cancellations of both branches
+    CaseSpec(name="pn595_crowded", mode=PN595, seed=101, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=crowded_channels, start_phase=0.0, header_gain=1 + 1j),
     # The skip opens the stimulus 300 body samples before branch B's first whole header
     CaseSpec(name="pn595_lead", mode=PN595, seed=83, cfo_hz=0.0, noise=4.0, lead=0, burst_offset=8,
              carrier_count=0, channels=lead_channels, start_phase=0.0, header_gain=1 + 1j, frames=3,

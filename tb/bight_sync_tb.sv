@@ -3217,6 +3217,9 @@ module bight_sync_tb;
         run_case_against_truth("pn595_echoes", SIDELOBE_BODY_GAIN_DB, 1'b0);
         run_case_against_truth("pn595_train", SIDELOBE_BODY_GAIN_DB, 1'b0);
 
+        // More echoes than the apply passes pick
+        run_case("pn595_crowded", 1'b0);
+
         // Branch B's headers lead by half a frame, so body B is sent close to its overwrite
         run_case("pn595_lead", 1'b0, 1'b1);
       end

@@ -1926,5 +1926,5 @@ at sign-off and 83.7 mW by the flow's estimate, whose tree buffers draw
 19.0 mW against run r26's 36.8 mW (``runs/reports/r27_power_6_final.rpt``).
 Of the 898 last-level buffers, 860 took the ``buf_4`` and 38 kept the
 ``buf_16``, and the saving is 18.1 mW by the estimate against the 17.4 mW
-derived above. The current RTL draws 92.72 mW (run r34), over the limit;
+derived above. The RTL of run r34 draws 92.72 mW, over the limit;
 signoff/pending lists the miss with its cause.

@@ -622,6 +622,17 @@ marked as not run.
      - 0 router violations after every ECO round; DRC in a run of its own
      - 1.71 (56.44% utilization)
      - r34_layout_run.rst
+   * - r35
+     - 4ff9768
+     - 28
+     - ECO, ``make gds`` in a clean clone, stopped in the fast ECO pass
+     - -1.847 at placement (16 endpoints); -2.047 at the global route (78 endpoints); -1.133 on the extraction after the slow pass's third round
+     - not read
+     - not read
+     - 0
+     - not read
+     - 1.74 (56.77% utilization)
+     - r35_layout_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

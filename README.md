@@ -23,43 +23,45 @@ Metal4 (orange), with the eight frame buffer SRAMs in the corners of the two mac
 drawn from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
 The block is not signed off. The current RTL estimates the PN595 channel over lags -255 to
-255 and cancels its sidelobes in batches of up to four paths a pass, and chooses per branch
-between the relative spill pass and a rebuild of the header's own signal (block specification,
-sections 4.4 and 4.7). The testbench passes on it. Layout run r34 is the current RTL's layout
-(commit a6b67c0, with the ECO of commit 29622a6), and its sign-off, every check but DRC in one
-run and DRC in a run of its own, is described in `runs/r34_layout_run.rst`. Every open item is
+255 and cancels its sidelobes in batches of up to four paths a pass, and writes the header's own
+signal in every PN595 frame (block specification, sections 4.4 and 4.7). The testbench passes
+on it. Run r34 is the layout of the RTL at commit a6b67c0 (with the ECO of commit 29622a6), and
+the current RTL has not been laid out. A whole `make signoff` of a clean checkout of commit
+cb231d9 on run r34's database gave SIGNOFF PASS (`runs/r35_layout_run.rst`). Run r35, a layout
+of the current RTL, was stopped in its ECO stage with -1.133 ns of setup left. Every open item is
 listed in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 The table lists each target of the specification against the figure measured so far, with the
-run and the RTL commit that gave it. Run r34 is the layout of the current RTL (commit a6b67c0).
+run and the RTL commit that gave it. Run r34 is the layout of the RTL at commit a6b67c0, and the
+current RTL has not been laid out.
 Figures of runs r28 to r32 are those of earlier RTL, and are marked where they stand.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 58,597; PN595 cases 31,830 to 40,508 without combining (bound 59,322 at 28 lanes with a burst, block specification, section 5.3) | bench `+test=workload`, `+test=pn595` and `+test=restore`, `signoff run --only design,bench` on the current RTL |
+| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 58,597; PN595 cases 32,942 to 42,888 without combining (bound 59,888 at 28 lanes with a burst, block specification, section 5.3) | bench `+test=workload`, `+test=pn595` and `+test=restore`; PN595 figures from `signoff run --only design,bench` on commit 664ec5e |
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r31 function sign-off (commit 5572ae8), bench `+test=workload` |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
 | Cells | planned 32,000, ceiling 64,000 | 84,389 logic cells and 19,889 registers, as sign-off counts them, 20,389 over the ceiling that the limits file names (the command's size bar is 96,000 and passes); 127,240 cells in the synthesized netlist | run r34, `signoff run --only size` |
-| Utilization at the floorplan | 52% | **56.44% (pending)** | run r34, floorplan check |
+| Utilization at the floorplan | 52% | **56.77% (pending)** on the current RTL (56.44% on run r34's) | run r35 (commit 4ff9768), floorplan check |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
 | clk_root setup, global route, slow corner | 0 | -0.365 ns (59 endpoints), no overflow; the ECO's slow pass read -0.509 ns on the detailed route, -0.028 ns on the extraction after its first round and 0.123 ns after its second | run r34 |
 | Setup at sign-off | 0 | 0.116 ns slow, 2.88 ns typical, 3.23 ns fast (func); shift 5.81, 6.80 and 7.37 ns | run r34, sign-off slack check |
 | Hold at sign-off | 0 | 0.154 ns slow, 0.082 ns typical, 0.031 ns fast (func); shift 0.202, 0.089 and 0.031 ns | run r34, sign-off slack check |
-| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | 1.96 to 2.64 ns root, 1.98 to 2.56 ns half, 2.04 to 2.36 ns quarter | run r32, `make own-clocks-slow` |
-| Clock skew | 0.6 ns in each domain and across crossings | slow: 0.47 ns root, 0.36 ns half, 0.09 ns quarter; crossings up to 0.44 ns (clk_q to clk_h 0.208 ns, 0.632 ns in run r30); fast corner not read on run r32 (run r30: 0.20, 0.17 and 0.10 ns, crossings up to 0.26 ns) | run r32, `make own-clocks-slow`; run r30, `own-clocks-fast` |
+| Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | **2.099 to 2.967 ns root (pending)**, skew 0.632 ns; the divided clocks pass | run r34, `make signoff` of commit cb231d9, own clock report |
+| Clock skew | 0.6 ns in each domain and across crossings | **0.632 ns root at the slow corner (pending)**; the fast corner and the divided clocks pass | run r34, `make signoff` of commit cb231d9, own clock report |
 | Clock pairs | setup and hold met for every pair | met for every pair at both corners; worst setup 0.031 ns (slow, clk_root to clk_root), worst hold 0.031 ns (fast, clk_root to clk_root) | run r30, `make own-pairs-slow` and `own-pairs-fast` |
 | Routing | no overflow, no violations, no opens or shorts | 0 overflow, 0 router violations after every ECO round, sign-off routing check passes | run r34, `signoff run` |
 | Antennas | none | sign-off antenna check passes | run r34, `signoff run` |
 | Electrical limits | none over | none over in either mode at any corner, clock-pin slew included | run r34, `signoff run` |
 | Workload power, typical corner, functional mode | at most 87.0 mW | **92.72 mW (pending)**, 28.7 mW of it in the clock trees and 13.3 mW in the clock gate copies | run r34, `signoff run` (power check) |
 | Static IR drop | 3% per rail | 0.08% on VDD (0.91 mV) and 0.10% on VSS (1.16 mV) at 92.72 mW on the workload | run r34, `signoff run` |
-| DRC and LVS | clean | LVS passes on run r34 (SRAM macros read as black boxes); DRC of run r34 in a run of its own, not finished when this was written (run r30's passed, density not checked) | run r34, `signoff run`; run r30, `signoff run --only drc` |
-| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r28, `make own-scan-shift` |
+| DRC and LVS | clean | DRC passes (3 of 3 items, extra rules included) and LVS passes (SRAM macros read as black boxes) | run r34, `make signoff` of commit cb231d9 |
+| Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r34, `make signoff` of commit cb231d9 |
 | Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (98 s in all); 24 of 24 gate simulation items | run r34, `signoff run` |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | run r34, `signoff run` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 16, 27 and 29; two proved equivalent), control 17 of 20 (survivors 90, 94 and 100, the last in the spill choice's power step, not yet met by a test) | run r34, `signoff run` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 16, 27 and 29; two proved equivalent), control 17 of 20 (survivors 90, 94 and 100); these figures are those of run r34's RTL (commit a6b67c0) | run r34, `signoff run` |
 | Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.110 ns worst (slow hold, fft_out_q[14]), LEF and GDS match | run r28, `make views` and `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
@@ -88,8 +90,9 @@ phase counter on the root tree, because the divider's own bits reached it 3 ns e
 and the commits after 2445a2d mend the defects of release 1.2 (`doc/release_1.2.rst`, section
 8), each with its reason in the commit. The outline was kept, and utilization at the floorplan
 came to 52.20% with the mended RTL (run r28). The PN595 sidelobe canceller, with its batches of
-four picks over lags -255 to 255, takes about 288,000 um2 of cells (typical corner), and
-utilization at the floorplan is 56.44% at the same outline, which `signoff/pending` lists.
+four picks over lags -255 to 255 and its two sidelobe tables, takes about 322,000 um2 of cells
+(typical corner, run r35), and utilization at the floorplan is 56.77% at the same outline,
+which `signoff/pending` lists.
 
 ## Status
 
@@ -98,30 +101,30 @@ bit-accurate reference model and its cases, the full-size RTL of every unit, the
 testbench, the constraints of both modes, the flow from synthesis to GDS with its own clock
 trees and the ECO stage in the chain, the floorplan check, releases 1.0 to 1.2, and CI. The PN595
 estimate covers lags -255 to 255, cancels sidelobes in batches of up to four paths a pass (at
-most 37 picks), adds a path found before lag 0 to the header's own signal, and chooses the spill
-form by echo power against its power-weighted lag (block specification, sections 4.4 and 4.7).
+most 37 picks), adds a path found before lag 0 to the header's own signal, and writes the
+header's own signal in every PN595 frame (block specification, sections 4.4 and 4.7).
 The testbench judges the PN595 responses of single echoes, dense, strong, early and far early
 paths and 30 echoes of 0.1 against the channel, and sends body B before the buffer overwrites
 it with the headers of the two branches half a frame apart (16 of 16 bench items pass). The
 model checks `path_cases`, `far_echo` and `echo_set` judge the same arithmetic over more
 channels.
 
-Run r34 (`runs/r34_layout_run.rst`) lays out the current RTL: 56.44% utilization, -0.365 ns on
+Run r34 (`runs/r34_layout_run.rst`) lays out the RTL at commit a6b67c0: 56.44% utilization, -0.365 ns on
 the global route with no overflow, 0 router violations, and an ECO in rounds that times each
 pass on the extraction of its own route. Sign-off's slack check passes in both modes at every
 corner (setup 0.116 ns slow, hold 0.031 ns fast), and so do its layout, LVS, electrical and
 clock checks.
 
-Open: DRC of run r34, not finished when this was written, and a sign-off run that holds
-every check with the goals; workload power, 92.72 mW against 87.0 mW; utilization at the floorplan, 56.44% against
-52%; scan shift of a final netlist on a quiet machine; the views and abstract test of the
-current RTL; the release run of release 1.2, whose database was lost. The PN595 estimate does not yet meet its aims in
-every case. A channel of more than about 20 random paths of 0.1 can lose a path, and 30 echoes
-at turns of 90 degrees at equal header and body power give 12.2 dB. An early path beyond lag
--200 at equal header and body power, an early path below a quarter of the main tap, and body
-k's correlation at the early lags can leave taps at lags without a path. These are listed in
-section 4.4 of the block specification and in the design review, section 11 (S15 to S23). The
-block is not signed off.
+Open: the layout and sign-off of the current RTL, whose run r35 stopped with -1.133 ns of
+setup; workload power, 92.72 mW against 87.0 mW; utilization at the floorplan, 56.77% against
+52%; clk_root insertion and skew at the slow corner on run r34; the views and abstract test of
+the current RTL; the release run of release 1.2, whose database was lost. The PN595 estimate
+does not yet meet its aims in every case. A channel of more than 32 paths of 0.1 loses the
+paths beyond the own signal's 32 ranked taps. A tap of the first estimate that is wrong in
+value is carried into the second estimate by the own signal. Strong echoes late in the window
+leave the response under 20 dB. Body k's correlation at lags below a strong path passes the
+stops as taps at lags without a path. These are listed in section 4.4 of the block
+specification and in the design review, section 12. The block is not signed off.
 
 ## Layout of the repository
 

@@ -21,11 +21,13 @@ BATCH_SHIFT = 2
 NARROW_EARLY_LAGS = 48
 WIDE_APPLY_PASSES = 2
 FIRST_STOP_SHIFT = 4
-SECOND_STOP_SHIFT = 5
+LOW_STOP_SHIFT = 5
+FIRST_PICKS = 32
 SIDELOBE_SHIFT = 8
 EARLY_STOP_SHIFT = 3
 BOUND_LAGS = 339
 CHIP_SOURCE = 1024
+CLEAN_START = 255
 
 
 @dataclass
@@ -40,6 +42,8 @@ class BranchWork:
     second_picks: list = field(default_factory=list)
     early_picks: list = field(default_factory=list)
     main_tap: int = 0
+    top: int = 0
+    clean_start: int = 0
     coefficients: list = field(default_factory=list)
     tail: tuple = None
     body: tuple = None
@@ -78,6 +82,29 @@ def early_estimate(buffer_i, buffer_q, mode, header_start):
     acc_i = buffer_i[offsets] @ mode.end_chips
     acc_q = buffer_q[offsets] @ mode.end_chips
     return sat16(acc_i >> mode.shift), sat16(acc_q >> mode.shift)
+
+
+# The second PN595 estimate correlates one window of header k+1 from its clean start B, which body k
+# does not reach, and the spill pass has left there only what the first estimate did not explain. Lag d
+# takes the chips from B - d, so no lag's window reaches body k or k+1, and the correction's sidelobes
+# are those of the first estimate's error alone. Lags after B are not formed.
+def correction_estimate(buffer_i, buffer_q, mode, header_start, clean_start):
+    lags = np.arange(min(mode.valid_taps, clean_start + 1))
+    window = header_start + clean_start + np.arange(mode.linear_length)
+    table = mode.header_chips[clean_start - lags[:, None] + np.arange(mode.linear_length)[None, :]]
+    acc_i = table @ buffer_i[window]
+    acc_q = table @ buffer_q[window]
+    delta_i = np.zeros(mode.valid_taps, dtype=np.int64)
+    delta_q = np.zeros(mode.valid_taps, dtype=np.int64)
+    delta_i[lags] = sat16(acc_i >> mode.shift)
+    delta_q[lags] = sat16(acc_q >> mode.shift)
+    return delta_i, delta_q
+
+
+# The first estimate's clean start: body k reaches header k+1 only below lag 255, or below p + 256 after
+# an early pick p, whose channel ends there.
+def clean_start(early_picks):
+    return early_picks[0][0] + CLEAN_START + 1 if early_picks else CLEAN_START
 
 
 # ---- Ranking ----
@@ -136,12 +163,16 @@ def early_sidelobe_table(mode):
 # lags from -NARROW_EARLY_LAGS on.
 #
 # An early lag joins a batch only as its largest member, and is no candidate once a lag BOUND_LAGS + 1 or
-# more after it is picked, since body k reaches it through that path. The first early pick p of a first
-# cancellation bounds the channel: from p + BOUND_LAGS + 1 on the window holds body k+1, so no later lag
-# is picked or kept from then on, in this cancellation and in the second one (held).
-def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift, first=True, held=()):
+# more after it is picked, since body k reaches it through that path. The first early pick p bounds the
+# channel: from p + BOUND_LAGS + 1 on the window holds body k+1, so no later lag is picked from then on.
+#
+# At most FIRST_PICKS lags from 0 on are picked, so that the ranked taps hold every tap that the
+# cancellation keeps. When a pass leaves no candidate at the stop of 1/16, one pass with an empty batch
+# offers the taps again at 1/32, because the sidelobes of many weak paths on one another can hold them
+# all under the first stop. Only the picks are kept.
+def cancel_sidelobes(taps_i, taps_q, early, mode):
     if mode.cyclic:
-        return taps_i.copy(), taps_q.copy(), [], []
+        return taps_i.copy(), taps_q.copy(), [], [], 0
 
     early_count = len(early[0])
     narrow_start = early_count - NARROW_EARLY_LAGS
@@ -151,17 +182,20 @@ def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift, first=True, held=(
     table = sidelobe_table(mode)
     early_table = early_sidelobe_table(mode)
     picked = np.zeros(len(lags), dtype=bool)
-    early_picks = list(held)
+    early_picks = []
 
     magnitude = cancel_magnitudes(values_i, values_q)
     index = int(np.argmax(magnitude))
     top = int(magnitude[index])
-    stop = top >> stop_shift
+    stop = top >> FIRST_STOP_SHIFT
     early_stop = top >> EARLY_STOP_SHIFT
     batch = [index] if top > 0 else []
+    lowered = False
+    dropped = False
     for apply_pass in range(SIDELOBE_PASSES):
-        if not batch:
+        if not batch and not lowered:
             break
+        lowered = False
         start = 0 if apply_pass < WIDE_APPLY_PASSES else narrow_start
         cancel_i = np.zeros(len(lags), dtype=np.int64)
         cancel_q = np.zeros(len(lags), dtype=np.int64)
@@ -172,7 +206,7 @@ def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift, first=True, held=(
             factor[:start] = 0
             cancel_i += (factor * int(values_i[index])) >> SIDELOBE_SHIFT
             cancel_q += (factor * int(values_q[index])) >> SIDELOBE_SHIFT
-            if first and pick < 0 and not early_picks:
+            if pick < 0 and not early_picks:
                 early_picks.append((pick, int(values_i[index]), int(values_q[index])))
         values_i = sat16(values_i - cancel_i)
         values_q = sat16(values_q - cancel_q)
@@ -185,18 +219,43 @@ def cancel_sidelobes(taps_i, taps_q, early, mode, stop_shift, first=True, held=(
         eligible[:early_count] &= lags[:early_count] + BOUND_LAGS >= int(lags[picked].max())
         eligible[:start] = False
         order = sorted(np.flatnonzero(eligible), key=lambda k: (-int(magnitude[k]), k))[:SIDELOBE_BATCH]
+        if not order and not dropped:
+            stop = top >> LOW_STOP_SHIFT
+            batch = []
+            lowered = True
+            dropped = True
+            continue
         batch = [int(k) for n, k in enumerate(order)
                  if magnitude[k] >= int(magnitude[order[0]]) >> BATCH_SHIFT and (n == 0 or lags[k] >= 0)]
+        room = FIRST_PICKS - int(picked[early_count:].sum())
+        batch = [k for k in batch if lags[k] < 0] + [k for k in batch if lags[k] >= 0][:room]
 
-    magnitude = cancel_magnitudes(values_i, values_q)
-    inside = lags <= early_picks[0][0] + BOUND_LAGS if early_picks else True
-    kept = picked | ((magnitude > 0) & (magnitude >= stop) & inside)
+    kept = picked.copy()
     kept[:early_count] = False
     result_i = np.zeros(mode.lags, dtype=np.int64)
     result_q = np.zeros(mode.lags, dtype=np.int64)
     result_i[:mode.valid_taps] = np.where(kept, values_i, 0)[early_count:]
     result_q[:mode.valid_taps] = np.where(kept, values_q, 0)[early_count:]
-    return result_i, result_q, [int(d) for d in lags[kept]], early_picks[:1] if first else []
+    return result_i, result_q, [int(d) for d in lags[kept]], early_picks, top
+
+
+# The second PN595 estimate adds its correction to the first. A tap is kept at 1/32 of the first
+# cancellation's top, and from the clean start B on, beyond the channel, none is.
+def merge_correction(first_i, first_q, delta_i, delta_q, mode, top, start, bounded):
+    if mode.cyclic:
+        return delta_i.copy(), delta_q.copy()
+    lags = np.arange(mode.valid_taps)
+    value_i = sat16(first_i[:mode.valid_taps] + delta_i)
+    value_q = sat16(first_q[:mode.valid_taps] + delta_q)
+    magnitude = cancel_magnitudes(value_i, value_q)
+    kept = (magnitude > 0) & (magnitude >= top >> LOW_STOP_SHIFT)
+    if bounded:
+        kept &= lags < start
+    result_i = np.zeros(mode.lags, dtype=np.int64)
+    result_q = np.zeros(mode.lags, dtype=np.int64)
+    result_i[:mode.valid_taps] = np.where(kept, value_i, 0)
+    result_q[:mode.valid_taps] = np.where(kept, value_q, 0)
+    return result_i, result_q
 
 
 # ---- Spill coefficients ----
@@ -207,8 +266,9 @@ def scaled_ratio(value, power):
     return -magnitude if value < 0 else magnitude
 
 
-# Every PN595 frame rebuilds the header's own signal. A source of body k as received would leave the
-# echo of each echo, which the second estimate's stop does not keep out once there are many echoes.
+# Every PN595 frame subtracts the header's own signal from the clean part of header k+1. A source of
+# body k as received would leave the echo of each echo, which the second estimate's stop does not keep
+# out once there are many echoes.
 def own_signal(mode):
     return not mode.cyclic
 
@@ -283,39 +343,37 @@ def spill_sums(buffer_i, buffer_q, mode, body_start, count, taps):
     return acc_i, acc_q, tap_blocks
 
 
-# Header k+1's own signal from the ranked taps. The body k part of the received header is replaced
-# whatever the echo gains, where a source of body k as received would leave the echo of each echo.
-def own_sums(mode, count, taps):
+# Header k+1's own signal from the ranked taps, over the linear length from the clean start B. Every tap
+# that the first cancellation keeps is ranked, so what remains there is the first estimate's error.
+def own_sums(mode, start, taps):
+    count = mode.linear_length
+    samples = start + np.arange(count)
     acc_i = np.zeros(count, dtype=np.int64)
     acc_q = np.zeros(count, dtype=np.int64)
     for lag, tap_i, tap_q in taps:
-        n = np.arange(max(lag, 0), count)
-        chip = CHIP_SOURCE * mode.header_chips[n - lag]
-        acc_i[n] += tap_i * chip
-        acc_q[n] += tap_q * chip
-    blocks = range(0, count, SPILL_BLOCK)
-    tap_blocks = sum(1 for start in blocks for lag, _, _ in taps if lag < start + SPILL_BLOCK)
+        live = samples >= lag
+        chip = CHIP_SOURCE * mode.header_chips[samples[live] - lag]
+        acc_i[live] += tap_i * chip
+        acc_q[live] += tap_q * chip
+    blocks = range(start, start + count, SPILL_BLOCK)
+    tap_blocks = sum(1 for first in blocks for lag, _, _ in taps if lag < first + SPILL_BLOCK)
     return acc_i, acc_q, tap_blocks
 
 
-def spill(buffer_i, buffer_q, mode, body_start, header_start, taps, last_lag, own):
+def spill(buffer_i, buffer_q, mode, body_start, header_start, taps, start, own):
     if not own:
         count = mode.valid_taps - 1
         acc_i, acc_q, tap_blocks = spill_sums(buffer_i, buffer_q, mode, body_start, count, taps)
+        header = header_start + np.arange(count)
     else:
-        count = last_lag
-        acc_i, acc_q, tap_blocks = own_sums(mode, count, taps)
+        acc_i, acc_q, tap_blocks = own_sums(mode, start, taps)
+        header = header_start + start + np.arange(mode.linear_length)
 
     # A header sample that is also the last body sample keeps its received value
-    header = header_start + np.arange(count)
     cleaned = header >= body_start + BODY_LENGTH
     header = header[cleaned]
-    if not own:
-        buffer_i[header] = sat14(buffer_i[header] - (acc_i[cleaned] >> COEFFICIENT_SHIFT))
-        buffer_q[header] = sat14(buffer_q[header] - (acc_q[cleaned] >> COEFFICIENT_SHIFT))
-    else:
-        buffer_i[header] = sat14(acc_i[cleaned] >> COEFFICIENT_SHIFT)
-        buffer_q[header] = sat14(acc_q[cleaned] >> COEFFICIENT_SHIFT)
+    buffer_i[header] = sat14(buffer_i[header] - (acc_i[cleaned] >> COEFFICIENT_SHIFT))
+    buffer_q[header] = sat14(buffer_q[header] - (acc_q[cleaned] >> COEFFICIENT_SHIFT))
     return tap_blocks
 
 
@@ -327,9 +385,10 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
     # First estimate, sidelobes and ranking
     first_i, first_q = estimate(buffer_i, buffer_q, mode, header_start)
     early = early_estimate(buffer_i, buffer_q, mode, header_start) if not mode.cyclic else None
-    *work.first_estimate, work.picks, work.early_picks = cancel_sidelobes(
-        first_i, first_q, early, mode, FIRST_STOP_SHIFT)
+    *work.first_estimate, work.picks, work.early_picks, work.top = cancel_sidelobes(
+        first_i, first_q, early, mode)
     work.first_estimate = tuple(work.first_estimate)
+    work.clean_start = clean_start(work.early_picks)
     work.ranked = rank(*work.first_estimate, mode)
     work.own_signal = own_signal(mode)
     work.main_tap, work.coefficients = coefficients(
@@ -345,12 +404,15 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
     # Spill pass and second estimate
     if spill_enable and work.coefficients is not None:
         work.spill_tap_blocks = spill(
-            buffer_i, buffer_q, mode, work.body_start, header_start, work.coefficients, work.last_lag,
+            buffer_i, buffer_q, mode, work.body_start, header_start, work.coefficients, work.clean_start,
             work.own_signal)
-    second_i, second_q = estimate(buffer_i, buffer_q, mode, header_start)
-    early = early_estimate(buffer_i, buffer_q, mode, header_start) if not mode.cyclic else None
-    *work.second_estimate, work.second_picks, _ = cancel_sidelobes(
-        second_i, second_q, early, mode, FIRST_STOP_SHIFT if work.early_picks else SECOND_STOP_SHIFT,
-        first=False, held=work.early_picks)
-    work.second_estimate = tuple(work.second_estimate)
+    if mode.cyclic:
+        work.second_estimate = estimate(buffer_i, buffer_q, mode, header_start)
+    else:
+        delta = correction_estimate(buffer_i, buffer_q, mode, header_start, work.clean_start)
+        if not spill_enable:
+            delta = (np.zeros_like(delta[0]), np.zeros_like(delta[1]))
+        work.second_estimate = merge_correction(
+            *work.first_estimate, *delta, mode, work.top, work.clean_start, bool(work.early_picks))
+    work.second_picks = [int(d) for d in np.flatnonzero(work.second_estimate[0] | work.second_estimate[1])]
     return work

@@ -86,12 +86,13 @@ broadcast register that takes one sample of the word, so these registers are
 the half-to-root crossing flops. The lanes write each estimate into the
 branch's response memory, and tap_ranker lists the strongest taps while the
 first estimate is written. In PN595 sidelobe_canceller instead removes the
-sidelobes of each estimate in the memory and then hands the first estimate to
+sidelobes of the first estimate in the memory and then hands it to
 tap_ranker. The lanes also rebuild the header's tail from the first
 estimate. tail_removal uses the rebuilt tail to restore the body in the
 buffer and uses the complex MAC to subtract the body's spill from the next
-header, or in PN595 to write the header's own signal over the samples that
-the body reaches. The second estimate runs on the cleaned header. Bodies and second
+header, or in PN595 to subtract the header's own signal from the part of the
+header that the body does not reach. The second estimate runs on the cleaned
+header, and in PN595 the canceller adds it to the first as a correction. Bodies and second
 estimates leave on ``fft_out``. Carriers return on ``fft_in``, cross into
 clk_root for the complex MAC and leave on ``eq_*``.
 
@@ -706,7 +707,7 @@ part of m1023, whose 256-chip correlation with its own shift by d = 1..255
 reaches 36 against 256 at d = 0 (rms 14). A lone path therefore leaves a
 sidelobe of up to 0.14 of its tap at every other lag, and the 255 sidelobes
 together hold 0.76 of the path's power. These sidelobes are fixed by the
-sequence, so every PN595 estimate removes them after it is written, in passes
+sequence, so every PN595 first estimate removes them after it is written, in passes
 over the response memory that each cancel a batch of up to four paths::
 
    A(j)  = sum_{k=k0}^{k1} c_595[k + j] * c_595[k]    k0 = max(0, -j),  k1 = min(N, 595 - j) - 1
@@ -714,30 +715,32 @@ over the response memory that each cancel a batch of up to four paths::
    S(d, q) = Ae(d - q) for d < 0,  A(d - q) for d >= 0,  and A(j) = 0 for j < -255
    mag(v) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)
 
-   c = h,  picked = none
-   bound = p + 339 in a second cancellation whose first cancellation made an early pick p, else none
+   c = h,  picked = none,  lowered = no
+   bound = none
    search pass over d = -255..255:
        p0 = the lag with the largest mag(c(d)), ties to the lower d
        top = mag(c(p0)),  end if top = 0
-       stop = top >>> e,  early = top >>> 3
+       stop = top >>> 4,  early = top >>> 3
        batch = {p0}
-   apply passes n = 1..10, while the batch is not empty:
+   apply passes n = 1..10, while the batch is not empty or the previous pass lowered the stop:
        range = d = -255..255 for n <= 2, d = -48..255 for n >= 3
        v(q) = c(q) for each q in the batch, as the previous pass left it
        c(d) = sat16(c(d) - sum_{q in batch, q != d} ((S(d, q) * v(q)) >>> 8))   every d in range, each part
        picked = picked + batch
-       in a first cancellation, at its first batch with a member q < 0:
+       at the first batch with a member q < 0:
            p = that member,  bound = p + 339
        candidates = the d in range, not picked, with mag(c(d)) > 0, mag(c(d)) >= stop and d <= bound,
                     where d < 0 also needs mag(c(d)) >= early and every picked lag below d + 340
-       T = the 4 candidates with the largest mag(c(d)), ties to the lower d
-       batch = the members of T with mag(c(d)) >= (largest mag in T) >>> 2,
-               where a member d < 0 must be the largest in T
+       if there is no candidate and lowered = no:
+           stop = top >>> 5,  lowered = yes,  batch = none     (the next pass offers the taps again)
+       else:
+           T = the 4 candidates with the largest mag(c(d)), ties to the lower d
+           batch = the members of T with mag(c(d)) >= (largest mag in T) >>> 2,
+                   where a member d < 0 must be the largest in T,
+                   and of the members d >= 0 only as many, largest first, as keep 32 or fewer
+                   picked lags d >= 0
    c(d) = 0    for d = -48..-1
-   c(d) = 0    for every d >= 0 that is not picked and has mag(c(d)) = 0, mag(c(d)) < stop or d > bound
-
-   e = 4 for the first estimate
-   e = 5 for the second estimate, and 4 if the first cancellation of the frame made an early pick
+   c(d) = 0    for every d >= 0 that is not picked
 
 mag here is the cancellation's own magnitude, which varies with the phase
 within a factor of 1.12, against 1.41 for the |I| + |Q| of the ranking in
@@ -750,9 +753,11 @@ with one saturation. A pick takes c(q) as it stands and leaves its own tap
 unchanged, while the other members of its batch and later batches change c(q)
 by their own sidelobes, and the lags below -48 are no longer written once the
 second apply pass ends. The result c at lags 0..255 replaces h in the
-response memory, and it is the estimate that sections 4.5 to 4.8 use. A lone
-path whose received samples are exactly X times the chips has h(p) = 16 X, so
-its sidelobes cancel exactly and every other tap ends at 0.
+response memory, and it is the estimate that sections 4.5 to 4.8 use. It
+holds at most 32 nonzero taps, so the ranked taps of section 4.5 hold every
+one of them. A lone path whose received samples are exactly X times the chips
+has h(p) = 16 X, so its sidelobes cancel exactly and every other tap ends at
+0.
 
 The first batch is the main tap alone, because its sidelobes reach 0.14 of it
 and can exceed a weaker path. Later batches take up to four paths within a
@@ -770,64 +775,54 @@ because it lies outside the response. An early lag takes part at 1/8 of the
 main tap or more, and only as the largest member of its batch, because the
 sidelobes of its batch mates can lift an early lag without a path above that
 stop. Body k reaches an early lag d through a path at d + 340 or later, so an
-early lag is no candidate once such a lag has been picked. A weaker path before lag 0 leaves sidelobes of at most
-36/256 of its tap at lags 0..255, at most 0.022 of the main tap's mag and so
-under the second estimate's stop of 1/32. Lags below -48 keep their last values in the memory,
-where nothing reads them, since the response sent holds lags 0..255 only.
+early lag is no candidate once such a lag has been picked. A weaker path
+before lag 0 leaves sidelobes of at most 36/256 of its tap at lags 0..255.
+Lags below -48 keep their last values in the memory, where nothing reads
+them, since the response sent holds lags 0..255 only.
 
 Beyond its 595 chips an early path at lag p carries body k+1 into the lags
 from p + 340 on, which no pass removes, so once a first cancellation has
-picked p, no lag after p + 339 is picked or kept unless it was picked
-before, in that cancellation and in the branch's second one. With a channel
-spread of at most 256 lags no path lies there. The second estimate of such a
-frame also stops at 1/16, because with a frequency offset the early path's
-part of the own signal leaves taps between the two stops. The first early pick of a first cancellation (its lag and batch
-value) also joins the own signal of section 4.7, so that header k+1 keeps the
-early path.
+picked p, no lag after p + 339 is picked. The first early pick (its lag and
+batch value) also joins the own signal of section 4.7 and sets the
+window start W2 of the second estimate (section 4.8).
 
 A tap that is not picked holds only the sidelobes of weaker paths, noise and,
 at lags below a path's delay, the correlation of body k through that path, so
-it is cleared unless it would itself have been picked, which happens when the
-apply passes end with a batch left. The first estimate reads body k through
-every path, and the stop of 1/16 of the main tap keeps most of that
-correlation from being picked. A path of 0.1 of the main path's amplitude
-has a mag of at least 0.089 of the main tap's. The spill pass writes the
-header's own signal over body k's part of header k+1 (section 4.7), so the
-second estimate stops at 1/32. PN420 and PN945 have no cancellation.
+it is cleared. The first estimate reads body k through every path, and the
+stop of 1/16 of the main tap keeps most of that correlation from being
+picked. A path of 0.1 of the main path's amplitude has a mag of at least
+0.089 of the main tap's. The sidelobes of many weak paths on one another can
+hold them all under that stop (30 echoes of 0.1 spaced 8 lags at turns of 90
+degrees fall to about 0.065), so a pass that leaves no candidate lowers the
+stop once to 1/32, and the next pass offers the taps again. Body k's
+correlation that is picked at 1/16 or 1/32, and a first-estimate tap that is
+wrong in value, are mended by the second estimate (section 4.8), which reads
+a window that body k does not reach. The 32 picks at lags from 0 on are the
+most that the own signal of section 4.7 holds.
 
-The cancellation has the following limits in PN595. Each was found on the
-reference model with noiseless channels and one random body a channel unless
-stated, with the header 3 dB above the body unless equal power is named.
+The estimate has the following limits in PN595. Each was found on the
+reference model with noiseless channels and one random body a channel, with
+the header 3 dB above the body unless equal power is named.
 
-* Ten apply passes take at most 37 picks, and the own signal of section 4.7
-  holds only the 32 ranked taps and the early pick, so a path beyond the 32nd
-  is written out of the header samples below d_last. Of 40 channels of 40
-  echoes of 0.1 at random lags, every one leaves 2 to 9 paths missing (12.0
-  dB at worst), and of 40 channels of 45 such echoes, 5 to 11.
-* A tap of the first estimate that is wrong in value carries into the second
-  estimate in proportion to the header samples that the own signal writes
-  under it. Of 40 channels of 31 echoes of 0.1 at random lags, one leaves the
-  echo at lag 35 outside half its size (its first estimate 0.045 of the main
-  tap off, through body k), with the response 20.8 dB from the channel. The
-  30 echoes of 0.1 at lags 5, 13, ..., 237 turned by 90 i degrees leave the
-  response under 20 dB on 8 of 50 bodies, 4 of them with a path missing
-  (11.4 dB at worst), and 31 echoes of 0.1 at random lags at equal power on
-  8 of 40 channels, 6 with a path missing (17.8 dB at worst).
-* Strong echoes late in the window. With header and body at equal power, an
-  echo of 0.6 at lag 200, 230 or 255 at four turns leaves the response under
-  20 dB in 4 of 12 cases (18.8 dB at worst), and echoes of 0.8 and 1.0 in
-  every case (13.0 and 10.5 dB at worst). Three echoes of 0.6 at lags 215,
-  235 and 255 at random turns leave it under 20 dB on 32 of 40 bodies
-  (13.6 dB at worst) and at equal power on all 40 (9.3 dB), with no path
-  missing. The cancellation's mag lets more of body k's correlation below
-  strong paths pass the stop than |I| + |Q| did, which kept paths of 0.1 at
-  the worst phase under the stop of 1/16.
-* At lags below a strong path, body k's correlation through that path passes
-  the stops. Two paths of 1.0 at lags 0 and 120, at equal header and body
-  power with noise of 24 a part, leave on average 1.5 taps at lags without a
-  path over 60 bodies, with every response 25.2 dB or more from the channel.
-  A batch can also take a tap that only the sidelobes of its larger members
-  lift above the stop, which is then kept as a pick.
+* More than 32 paths. The first estimate keeps 32 taps, and each path that
+  it leaves out returns in the correction with sidelobes of up to 0.14 of its
+  size on every other lag. Of 40 channels of 40 echoes of 0.1 at random lags,
+  every response is under 20 dB from the channel (16.5 dB at worst), 2 with a
+  path missing, and of 40 channels of 45 such echoes every one (13.4 dB at
+  worst), 6 with a path missing.
+* Strong echoes late in the window. Body k's correlation through a strong
+  echo is picked at lags below it in the first estimate, and the correction
+  removes it only down to the sidelobes of those picks, which the stop of
+  1/32 can keep. With header and body at equal power, an echo of 0.8 at lag
+  200, 230 or 255 at four turns leaves the response under 20 dB in 7 of 12
+  cases (15.7 dB at worst) and an echo of 1.0 in all 12 (12.6 dB), with no
+  path missing. With the header 3 dB above the body an echo of 1.0 does so
+  in 1 of 12 cases (19.8 dB). Three echoes of 0.6 at lags 215, 235 and 255 at
+  random turns leave it under 20 dB on 4 of 40 bodies (18.0 dB at worst) and
+  at equal power on all 40 (11.8 dB at worst, 2 with a path missing).
+* Taps at lags without a path below a strong echo. A main path and an echo of
+  the same gain at lag 200 keep up to 7 such taps over 200 bodies, with every
+  response 23.2 dB or more from the channel.
 
 4.5 Ranking and spill coefficients
 ----------------------------------
@@ -846,7 +841,7 @@ out of the spill pass::
        u_im = Qi*I0 - Ii*Q0
        g_i  = sign(u) * floor(|u| * 2^14 / P0)   for each part, clamped to [-32767, 32767]
 
-Ranked taps with delta_i <= 0 take no part. A PN595 frame, which rebuilds
+Ranked taps with delta_i <= 0 take no part. A PN595 frame, which subtracts
 the header's own signal (section 4.7), takes instead the 32 ranked taps as they
 stand, h(d_i) with its lag d_i, and every one takes part, followed by the
 first early pick of section 4.4 if the first cancellation made one. If P0 of
@@ -915,29 +910,29 @@ b. Block b is written back only after restoration has read header samples
 The source of that formula is body k as received, which carries every path.
 With an echo of gain g it leaves g^2 times the spill in the header, the echo
 of the echo, and for g near 1 the header is no cleaner than before. With many
-echoes the echoes of echoes add, and with 30 echoes of 0.1 they pass the
-second estimate's stop of 1/32 as taps at lags without a path. Every PN595
-frame therefore writes header k+1's own signal, rebuilt from the ranked taps,
-over the samples that body k reaches, so that body k's part is replaced
-whatever the echoes' gains. The own signal copies the first estimate's error
-into the header instead (section 4.4). The own signal is::
+echoes the echoes of echoes add. Every PN595 frame therefore leaves body k's
+part of header k+1 alone and subtracts the header's own signal, rebuilt from
+the ranked taps, from the 256 samples from the window start W2, which body k
+does not reach::
 
-   o(n) = (sum over ranked i with d_i <= n of
-           h(d_i) * 1024 * c_595[n - d_i]
-           + h(p) * 1024 * c_595[n - p]) >>> 14                   n = 0..d_last-1
-   x(hs_{k+1} + n) = sat14(o(n))
+   W2   = p + 256 if the first cancellation made an early pick p, else 255
+   o(n) = sum over ranked i with d_i <= n of h(d_i) * 1024 * c_595[n - d_i]
+          + h(p) * 1024 * c_595[n - p]                             n = W2..W2+255
+   x(hs_{k+1} + n) = sat14(x(hs_{k+1} + n) - (o(n) >>> 14))
 
-where p < 0 is the first early pick, and its term is left out when the first
-cancellation made no early pick.
+where the early term is left out when the first cancellation made no early
+pick. Every tap that the first cancellation keeps is ranked, so those samples
+then hold only what the first estimate does not explain: its error, a path
+that it did not pick, and noise.
 
-The products and the sum are exact, as above, and d_last is that of section
-4.6. The pass runs in the same blocks, limited to n < d_last, with the MAC's
-second operand a chip of +-1024 in place of a body sample, so it reads no body
-sample. A tap with d_i > 16b + 15 is skipped in block b, and a sample n < d_i
-of a block gets nothing from tap i. The early pick takes part in every block.
-Samples from d_last on are left as
-received, because body k does not reach them when the response holds every
-path.
+The products and the sum are exact, as above. The pass runs in 16 blocks b
+of 16 samples, n = W2 + 16b..W2 + 16b + 15, with the MAC's second operand a chip
+of +-1024 in place of a body sample, so it reads no body sample. A tap with
+d_i > W2 + 16b + 15 is skipped in block b, and a sample n < d_i of a block gets
+nothing from tap i. The early pick takes part in every block. Block b is
+written back only after restoration has read header sample W2 + 16b + 15,
+which matters only after an early pick, since restoration reads samples
+0..254.
 
 A timing correction of -1 at header k+1 gives hs_{k+1} = hs_k + H + 3779, so
 header k+1 sample 0 and body sample 3,779 are one buffer location. The pass
@@ -954,11 +949,35 @@ as received, which matters only in PN595, whose window starts at hs.
 4.8 Second estimate
 -------------------
 
-The second estimate is the computation of section 4.4 on the cleaned header
-k+1, with a sidelobe cancellation of its own in PN595. Its early lags read
-header samples 84 to 593, of which those below d_last hold the own signal. The result overwrites
-the branch's response memory, it is not ranked, and it is the response sent
-to the transform.
+In PN420 and PN945 the second estimate is the computation of section 4.4 on
+the cleaned header k+1. The result overwrites the branch's response memory, it
+is not ranked, and it is the response sent to the transform.
+
+In PN595 the second estimate corrects the first. It correlates the one
+window of 256 samples from the window start W2 of section 4.7, which neither
+body k nor body k+1 reaches, with the chips that each lag sees there::
+
+   delta(d) = sat16((sum_{t=0}^{255} x(hs + W2 + t) * c_595[W2 - d + t]) >>> 4)   d = 0..min(W2, 255)
+   v(d)     = sat16(h1(d) + delta(d))                                         each part
+   h2(d)    = v(d) if mag(v(d)) > 0, mag(v(d)) >= top >>> 5 and (no early pick or d < W2), else 0
+
+h1 is the first estimate after its cancellation, top the largest mag of its
+search pass and mag that of section 4.4. Since the window holds only what h1
+does not explain, delta is h1's error at each lag, and the sidelobes that the
+window's chips leave are those of that error, a small part of each tap. A path
+that the first cancellation cleared or did not pick returns in delta at its
+size. With CONTROL.spill_enable at 0 the header is not cleaned, and delta is
+taken as 0.
+
+ceil(256 / LANES) rounds compute it. Every round broadcasts
+x(hs + W2 + t), t = 0..255, and lane j of round r takes lag d = r*LANES + j
+with the chip c_595[W2 - d + t], like a cyclic round with its own chip offset
+per lane. The lanes write delta(d) to address 256 + d of the response
+memory, so h1 stays at address d. A lag after W2, which only an early pick
+allows, leaves its lane's value unread. The canceller then forms h2 in one
+merge pass over lags 0..255, which reads both addresses and writes h2 to
+address d. The early lags of the memory are not read after the first
+cancellation.
 
 4.9 Combining
 -------------
@@ -1010,9 +1029,9 @@ nothing else.
 * Lanes in PN595: first estimate A, first estimate B, rebuild A, rebuild B,
   second estimate A, second estimate B.
 * Sidelobe canceller (PN595 only): each branch cancels its first estimate,
-  then its second estimate. A first cancellation ends with a ranking pass,
-  which also writes the 0s of section 4.4. A second cancellation writes them
-  in a clear pass after its last pick.
+  then merges its second estimate into it. A first cancellation ends with a
+  ranking pass, which also writes the 0s of section 4.4. The merge of
+  section 4.8 is one pass of its own, called the second cancellation below.
 * Restoration: A, then B.
 * Complex MAC: coefficients A and spill pass A, then coefficients B and spill
   pass B. Combining pre-empts the MAC at any time.

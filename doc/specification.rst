@@ -683,7 +683,7 @@ later path carries body k into an early lag d only from lag d + 340 on, which
 lies beyond the spread of 256 lags of a channel that has a path at d. h(d) is
 stored at address d mod 512 of the branch's 512x32 response memory as
 {Q[15:0], I[15:0]}, with I in bits 15:0, so the early lags -255..-1 of a PN595
-estimate take addresses 257 to 511 and address 256 is not written.
+estimate take addresses 257 to 511. Address 256 holds no lag of an estimate.
 
 A cyclic estimate takes ceil(D / LANES) rounds, and round r computes lag
 d = r*LANES + j on lane j (only d < D). A cyclic round broadcasts
@@ -782,9 +782,10 @@ them, since the response sent holds lags 0..255 only.
 
 Beyond its 595 chips an early path at lag p carries body k+1 into the lags
 from p + 340 on, which no pass removes, so once a first cancellation has
-picked p, no lag after p + 339 is picked. The first early pick (its lag and
-batch value) also joins the own signal of section 4.7 and sets the
-window start W2 of the second estimate (section 4.8).
+picked p, no lag after p + 339 is picked. The first two early picks (each
+lag with its batch value) also join the own signal of section 4.7, and the
+earlier of them sets the window start W2 of the second estimate (section
+4.8).
 
 A tap that is not picked holds only the sidelobes of weaker paths, noise and,
 at lags below a path's delay, the correlation of body k through that path, so
@@ -807,22 +808,27 @@ the header 3 dB above the body unless equal power is named.
 * More than 32 paths. The first estimate keeps 32 taps, and each path that
   it leaves out returns in the correction with sidelobes of up to 0.14 of its
   size on every other lag. Of 40 channels of 40 echoes of 0.1 at random lags,
-  every response is under 20 dB from the channel (16.5 dB at worst), 2 with a
-  path missing, and of 40 channels of 45 such echoes every one (13.4 dB at
-  worst), 6 with a path missing.
-* Strong echoes late in the window. Body k's correlation through a strong
-  echo is picked at lags below it in the first estimate, and the correction
-  removes it only down to the sidelobes of those picks, which the stop of
-  1/32 can keep. With header and body at equal power, an echo of 0.8 at lag
-  200, 230 or 255 at four turns leaves the response under 20 dB in 7 of 12
-  cases (15.7 dB at worst) and an echo of 1.0 in all 12 (12.6 dB), with no
-  path missing. With the header 3 dB above the body an echo of 1.0 does so
-  in 1 of 12 cases (19.8 dB). Three echoes of 0.6 at lags 215, 235 and 255 at
-  random turns leave it under 20 dB on 4 of 40 bodies (18.0 dB at worst) and
-  at equal power on all 40 (11.8 dB at worst, 2 with a path missing).
+  8 leave the response under 20 dB from the channel (16.6 dB at worst), 3 of
+  them with a path missing, and of 40 channels of 45 such echoes every one
+  does (15.7 dB at worst), 13 with a path missing.
+* A tail of weak echoes. An echo under about 0.07 of the main path that the
+  first cancellation does not pick is cleared at 1/16. Case pn595_lead's
+  channel (31 echoes of 0.12 down to 0.06 at lags 225 to 255) drawn at 40
+  random turns leaves the response under 20 dB on 9 of 40 bodies (18.0 dB at
+  worst), with no path of 0.1 missing, and the case itself reads 20.2 dB.
+* Strong echoes late in the window at equal header and body power. Body k's
+  correlation through a strong echo is picked at lags below it in the first
+  estimate, and the correction removes it only down to the sidelobes of those
+  picks. An echo of 1.0 at lag 200, 230 or 255 at four turns leaves the
+  response under 20 dB in 2 of 12 cases (19.0 dB at worst), with no path
+  missing, and three echoes of 0.6 at lags 215, 235 and 255 at random turns on
+  10 of 40 bodies (16.3 dB at worst, 2 with a path missing). With the header
+  3 dB above the body none of these fails.
 * Taps at lags without a path below a strong echo. A main path and an echo of
-  the same gain at lag 200 keep up to 7 such taps over 200 bodies, with every
-  response 23.2 dB or more from the channel.
+  the same gain at lag 200 keep up to 3 such taps over 200 bodies, with every
+  response 26.3 dB or more from the channel.
+* More than two early paths. A third path before lag 0 is not in the own
+  signal, so its sidelobes stay in the window.
 
 4.5 Ranking and spill coefficients
 ----------------------------------
@@ -844,7 +850,7 @@ out of the spill pass::
 Ranked taps with delta_i <= 0 take no part. A PN595 frame, which subtracts
 the header's own signal (section 4.7), takes instead the 32 ranked taps as they
 stand, h(d_i) with its lag d_i, and every one takes part, followed by the
-first early pick of section 4.4 if the first cancellation made one. If P0 of
+first two early picks of section 4.4, those that the first cancellation made. If P0 of
 a branch is 0, that branch has no spill pass in that frame. The MAIN_TAP
 register of the branch shows d0.
 
@@ -904,47 +910,51 @@ no restored sample is read.
 The pass runs in blocks b of 16 samples, n = 16b..16b+15 (the last block may be
 shorter). Within a block it runs tap by tap in rank order, with one MAC cycle
 per sample into 16 accumulators. A tap with delta_i <= 16b is skipped in block
-b. Block b is written back only after restoration has read header samples
-16b..16b+15. CONTROL.spill_enable at 0 skips the pass.
+b. Block b is written back only after restoration has read the header
+samples that it holds. CONTROL.spill_enable at 0 skips the pass.
 
 The source of that formula is body k as received, which carries every path.
 With an echo of gain g it leaves g^2 times the spill in the header, the echo
 of the echo, and for g near 1 the header is no cleaner than before. With many
 echoes the echoes of echoes add. Every PN595 frame therefore leaves body k's
 part of header k+1 alone and subtracts the header's own signal, rebuilt from
-the ranked taps, from the 256 samples from the window start W2, which body k
-does not reach::
+the ranked taps, from the 256 samples from the window start W2, which
+neither body k nor body k+1 reaches through a picked path::
 
-   W2   = p + 256 if the first cancellation made an early pick p, else 255
+   W2   = min(q + 339, max(q + 256, d_last + 1))   q = the earlier of the first two early picks
+   W2   = 255                                        without an early pick
    o(n) = sum over ranked i with d_i <= n of h(d_i) * 1024 * c_595[n - d_i]
-          + h(p) * 1024 * c_595[n - p]                             n = W2..W2+255
+          + sum over the early picks p of h(p) * 1024 * c_595[n - p]      n = W2..W2+255
    x(hs_{k+1} + n) = sat14(x(hs_{k+1} + n) - (o(n) >>> 14))
 
-where the early term is left out when the first cancellation made no early
-pick. Every tap that the first cancellation keeps is ranked, so those samples
-then hold only what the first estimate does not explain: its error, a path
-that it did not pick, and noise.
+d_last is that of section 4.6. Body k reaches header sample n only through a
+path after n, so not from d_last + 1 on, and body k+1 reaches it through a
+path at q only from 595 + q on, after the window's last sample W2 + 255. Every
+tap that the first cancellation keeps is ranked, so those samples then hold
+only what the first estimate does not explain: its error, a path that it did
+not pick, and noise.
 
 The products and the sum are exact, as above. The pass runs in 16 blocks b
 of 16 samples, n = W2 + 16b..W2 + 16b + 15, with the MAC's second operand a chip
 of +-1024 in place of a body sample, so it reads no body sample. A tap with
 d_i > W2 + 16b + 15 is skipped in block b, and a sample n < d_i of a block gets
-nothing from tap i. The early pick takes part in every block. Block b is
+nothing from tap i. The early picks take part in every block. Block b is
 written back only after restoration has read header sample W2 + 16b + 15,
 which matters only after an early pick, since restoration reads samples
-0..254.
+0..254. The pass thus takes at most 16 x 34 x 16 + 16 x 16 = 8,960 cycles.
 
 A timing correction of -1 at header k+1 gives hs_{k+1} = hs_k + H + 3779, so
 header k+1 sample 0 and body sample 3,779 are one buffer location. The pass
-then leaves that sample as received and writes header samples 1 to Dv-2 only.
+then leaves that sample as received, and in PN420 and PN945 writes header
+samples 1 to Dv-2 only.
 The transform needs the body as received less header k's tail, and the tail
 does not reach the end of the body, so body sample 3,779 is sent as received.
 A cleaned value in the shared location would also reach the source reads of
 later blocks, which the formula takes as received. No step of the schedule
 orders the write-back of block 0 against the body send either. The write-back
 normally comes first, but every combining burst delays it, so the value sent
-would depend on the timing of combining. The second estimate takes the sample
-as received, which matters only in PN595, whose window starts at hs.
+would depend on the timing of combining. In PN595 the pass and the second
+estimate start at W2, at least 1, and never meet that sample.
 
 4.8 Second estimate
 -------------------
@@ -954,20 +964,26 @@ the cleaned header k+1. The result overwrites the branch's response memory, it
 is not ranked, and it is the response sent to the transform.
 
 In PN595 the second estimate corrects the first. It correlates the one
-window of 256 samples from the window start W2 of section 4.7, which neither
-body k nor body k+1 reaches, with the chips that each lag sees there::
+window of 256 samples from the window start W2 of section 4.7 with the chips
+that each lag sees there::
 
    delta(d) = sat16((sum_{t=0}^{255} x(hs + W2 + t) * c_595[W2 - d + t]) >>> 4)   d = 0..min(W2, 255)
    v(d)     = sat16(h1(d) + delta(d))                                         each part
-   h2(d)    = v(d) if mag(v(d)) > 0, mag(v(d)) >= top >>> 5 and (no early pick or d < W2), else 0
+   stop(d)  = top >>> 5   if h1(d) is not 0 and the first cancellation made no early pick
+   stop(d)  = top >>> 4   otherwise
+   h2(d)    = v(d) if mag(v(d)) > 0, mag(v(d)) >= stop(d) and (no early pick or d < W2), else 0
 
 h1 is the first estimate after its cancellation, top the largest mag of its
 search pass and mag that of section 4.4. Since the window holds only what h1
 does not explain, delta is h1's error at each lag, and the sidelobes that the
-window's chips leave are those of that error, a small part of each tap. A path
-that the first cancellation cleared or did not pick returns in delta at its
-size. With CONTROL.spill_enable at 0 the header is not cleaned, and delta is
-taken as 0.
+window's chips leave are those of that error. A path that the first
+cancellation did not pick returns in delta at its size. A lag that h1 holds
+is kept down to 1/32, and any other lag only at 1/16, at which a path of 0.1
+still stays (section 4.4). The lower stop would keep the sidelobes of h1's
+error, which grows with a frequency offset (the window lies 255 samples after
+the first estimate's) and with noise, and after an early pick the stop is
+1/16 at every lag for the same reason. With CONTROL.spill_enable at 0 the
+header is not cleaned, and delta is taken as 0.
 
 ceil(256 / LANES) rounds compute it. Every round broadcasts
 x(hs + W2 + t), t = 0..255, and lane j of round r takes lag d = r*LANES + j
@@ -1075,8 +1091,8 @@ estimate is called the first cancellation of its branch.
      - Ranking A finished, which in PN595 is the end of first cancellation A
    * - Spill pass of a branch
      - Coefficients of that branch finished and restoration of that branch
-       started. Block b is written back only after that restoration has read
-       header samples 16b..16b+15.
+       started. A block is written back only after that restoration has read
+       the header samples that it holds (section 4.7).
    * - Coefficients B
      - Spill pass A finished and ranking B finished
    * - Body A, body B

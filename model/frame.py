@@ -23,6 +23,7 @@ WIDE_APPLY_PASSES = 2
 FIRST_STOP_SHIFT = 4
 LOW_STOP_SHIFT = 5
 FIRST_PICKS = 32
+EARLY_PICKS = 2
 SIDELOBE_SHIFT = 8
 EARLY_STOP_SHIFT = 3
 BOUND_LAGS = 339
@@ -103,8 +104,11 @@ def correction_estimate(buffer_i, buffer_q, mode, header_start, clean_start):
 
 # The first estimate's clean start: body k reaches header k+1 only below lag 255, or below p + 256 after
 # an early pick p, whose channel ends there.
-def clean_start(early_picks):
-    return early_picks[0][0] + CLEAN_START + 1 if early_picks else CLEAN_START
+def clean_start(early_picks, last_lag):
+    if not early_picks:
+        return CLEAN_START
+    earliest = min(lag for lag, _, _ in early_picks)
+    return min(earliest + BOUND_LAGS, max(earliest + CLEAN_START + 1, last_lag + 1))
 
 
 # ---- Ranking ----
@@ -206,7 +210,7 @@ def cancel_sidelobes(taps_i, taps_q, early, mode):
             factor[:start] = 0
             cancel_i += (factor * int(values_i[index])) >> SIDELOBE_SHIFT
             cancel_q += (factor * int(values_q[index])) >> SIDELOBE_SHIFT
-            if pick < 0 and not early_picks:
+            if pick < 0 and len(early_picks) < EARLY_PICKS:
                 early_picks.append((pick, int(values_i[index]), int(values_q[index])))
         values_i = sat16(values_i - cancel_i)
         values_q = sat16(values_q - cancel_q)
@@ -248,7 +252,9 @@ def merge_correction(first_i, first_q, delta_i, delta_q, mode, top, start, bound
     value_i = sat16(first_i[:mode.valid_taps] + delta_i)
     value_q = sat16(first_q[:mode.valid_taps] + delta_q)
     magnitude = cancel_magnitudes(value_i, value_q)
-    kept = (magnitude > 0) & (magnitude >= top >> LOW_STOP_SHIFT)
+    picked = (first_i[:mode.valid_taps] != 0) | (first_q[:mode.valid_taps] != 0)
+    low = picked & (not bounded)
+    kept = (magnitude > 0) & (magnitude >= np.where(low, top >> LOW_STOP_SHIFT, top >> FIRST_STOP_SHIFT))
     if bounded:
         kept &= lags < start
     result_i = np.zeros(mode.lags, dtype=np.int64)
@@ -388,7 +394,6 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
     *work.first_estimate, work.picks, work.early_picks, work.top = cancel_sidelobes(
         first_i, first_q, early, mode)
     work.first_estimate = tuple(work.first_estimate)
-    work.clean_start = clean_start(work.early_picks)
     work.ranked = rank(*work.first_estimate, mode)
     work.own_signal = own_signal(mode)
     work.main_tap, work.coefficients = coefficients(
@@ -397,6 +402,7 @@ def branch_work(buffer_i, buffer_q, mode, previous_start, header_start, spill_en
     # Tail rebuild and restoration
     work.tail = rebuild(*work.first_estimate, mode)
     work.last_lag = last_picked(work.picks, mode)
+    work.clean_start = clean_start(work.early_picks, work.last_lag)
     restore(buffer_i, buffer_q, mode, work.body_start, header_start, work.tail, work.last_lag)
     body = work.body_start + np.arange(BODY_LENGTH)
     work.body = (buffer_i[body].copy(), buffer_q[body].copy())

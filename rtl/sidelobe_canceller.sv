@@ -12,6 +12,7 @@ module sidelobe_canceller (
   input  logic             start,
   input  logic             start_branch,
   input  logic             start_first,
+  input  logic             start_correction,
   input  logic [1:0]       rank_allow,
   output logic [1:0]       done,
   output logic [1:0][7:0]  last_lag,
@@ -43,8 +44,9 @@ module sidelobe_canceller (
   localparam int         APPLY_PASSES      = 10;
   localparam int         WIDE_PASSES       = 2;
   localparam int         GROUPS            = APPLY_PASSES - 1;
+  localparam int         FIRST_PICKS       = 32;
   localparam int         FIRST_STOP_SHIFT  = 4;
-  localparam int         SECOND_STOP_SHIFT = 5;
+  localparam int         LOW_STOP_SHIFT    = 5;
   localparam int         EARLY_STOP_SHIFT  = 3;
   localparam int         BATCH_SHIFT       = 2;
   localparam int         NARROW_EARLY_LAGS = 48;
@@ -54,11 +56,12 @@ module sidelobe_canceller (
   localparam logic [8:0] NARROW_FIRST_LAG  = 9'(-NARROW_EARLY_LAGS);
   localparam logic [8:0] LAST_LAG          = 9'd255;
   localparam logic [8:0] NO_LAG            = 9'h100;
+  localparam logic [8:0] LAST_MERGE_READ   = 9'h1ff;
 
   localparam logic [1:0] PASS_SEARCH = 2'd0;
   localparam logic [1:0] PASS_APPLY  = 2'd1;
   localparam logic [1:0] PASS_RANK   = 2'd2;
-  localparam logic [1:0] PASS_CLEAR  = 2'd3;
+  localparam logic [1:0] PASS_MERGE  = 2'd3;
 
   localparam logic [1:0] STATE_IDLE      = 2'd0;
   localparam logic [1:0] STATE_ISSUE     = 2'd1;
@@ -76,6 +79,10 @@ module sidelobe_canceller (
 
   function automatic logic [15:0] cancel_part(input logic [15:0] value, input logic signed [16:0] sidelobe);
     return saturate(18'($signed(value)) - 18'(sidelobe));
+  endfunction
+
+  function automatic logic [15:0] merge_part(input logic [15:0] value, input logic [15:0] correction);
+    return saturate(18'($signed(value)) + 18'($signed(correction)));
   endfunction
 
   // The larger part plus half the smaller varies less with the phase than
@@ -120,17 +127,23 @@ module sidelobe_canceller (
   logic                    s1_branch;
   logic                    s1_apply;
   logic                    s1_rank;
-  logic                    s1_clear;
+  logic                    s1_merge;
+  logic                    s1_add;
   logic                    s1_track;
   logic                    s1_picked;
   logic [8:0]              s1_lag;
-  logic signed [6:0]       s1_factor [BATCH];
+  logic signed [6:0]       slot_factor [BATCH];
+  logic signed [14:0]      s1_high_i [BATCH];
+  logic signed [14:0]      s1_high_q [BATCH];
+  logic signed [6:0]       s1_carry_i [BATCH];
+  logic signed [6:0]       s1_carry_q [BATCH];
 
   logic                    s2_valid;
   logic                    s2_branch;
   logic                    s2_apply;
   logic                    s2_rank;
-  logic                    s2_clear;
+  logic                    s2_merge;
+  logic                    s2_add;
   logic                    s2_track;
   logic                    s2_picked;
   logic [8:0]              s2_lag;
@@ -141,7 +154,8 @@ module sidelobe_canceller (
   logic                    s3_branch;
   logic                    s3_apply;
   logic                    s3_rank;
-  logic                    s3_clear;
+  logic                    s3_merge;
+  logic                    s3_add;
   logic                    s3_track;
   logic                    s3_picked;
   logic [8:0]              s3_lag;
@@ -150,6 +164,9 @@ module sidelobe_canceller (
   logic [31:0]             s3_value;
   logic                    s3_kept;
   logic                    s3_drop;
+  logic                    s3_inside;
+  logic [15:0]             s3_correction_i;
+  logic [15:0]             s3_correction_q;
 
   logic                    s4_valid;
   logic                    s4_branch;
@@ -157,6 +174,9 @@ module sidelobe_canceller (
   logic                    s4_rank;
   logic                    s4_kept;
   logic                    s4_track;
+  logic                    s4_merge;
+  logic                    s4_inside;
+  logic                    s4_merge_kept;
   logic [8:0]              s4_lag;
   logic [31:0]             s4_value;
 
@@ -173,7 +193,8 @@ module sidelobe_canceller (
   logic [1:0]              issue;
   logic [1:0]              issue_apply;
   logic [1:0]              issue_rank;
-  logic [1:0]              issue_clear;
+  logic [1:0]              issue_merge;
+  logic [1:0]              issue_add;
   logic [1:0]              issue_track;
   logic [1:0]              issue_picked;
   logic [1:0]              issue_push;
@@ -188,9 +209,9 @@ module sidelobe_canceller (
 
   // The batch's table offsets and values swap between two register sets
   // every cycle while a branch is active, so the table and the products read
-  // registers with no branch select in front. The slot set serves the read
-  // of the current slot and the other set the products of stage 1, which a
-  // decision loads.
+  // registers with no branch select in front. The other set feeds the table
+  // a cycle ahead of the read, and the slot set the products in the cycle of
+  // the read. A decision loads the other set.
   logic                         context_clock;
   logic [BATCH-1:0][9:0]        slot_offset;
   logic [BATCH-1:0][9:0]        other_offset;
@@ -244,39 +265,59 @@ module sidelobe_canceller (
     end
   end
 
-  // Read and table factors
+  // The table is read a cycle before the memory, from the other register
+  // set, which then holds the offsets of the branch that reads next. That
+  // branch's pass and lag are settled by then, because they change only
+  // after its own slot. A target lag before 0 correlates the header's last
+  // chips, so it takes the early table. Bit 8 of the lag is its sign.
+  always_ff @(posedge clk_root) begin
+    for (int k = 0; k < BATCH; k++) begin
+      if (!issue_apply[!slot])
+        slot_factor[k] <= 7'sd0;
+      else if (issue_lag[!slot][8])
+        slot_factor[k] <= sidelobe_pkg::early_sidelobe(other_offset[k]);
+      else
+        slot_factor[k] <= sidelobe_pkg::sidelobe(other_offset[k]);
+    end
+  end
+
+  // Read
   always_ff @(posedge clk_root) begin
     s1_branch <= slot;
     s1_apply  <= issue_apply[slot];
     s1_rank   <= issue_rank[slot];
-    s1_clear  <= issue_clear[slot];
+    s1_merge  <= issue_merge[slot];
+    s1_add    <= issue_add[slot];
     s1_track  <= issue_track[slot];
     s1_picked <= issue_picked[slot];
     s1_lag    <= issue_lag[slot];
-
-    // A target lag before 0 correlates the header's last chips, so it takes
-    // the early table. Bit 8 of the lag is its sign.
-    for (int k = 0; k < BATCH; k++) begin
-      if (!issue_apply[slot])
-        s1_factor[k] <= 7'sd0;
-      else if (issue_lag[slot][8])
-        s1_factor[k] <= sidelobe_pkg::early_sidelobe(slot_offset[k]);
-      else
-        s1_factor[k] <= sidelobe_pkg::sidelobe(slot_offset[k]);
-    end
   end
 
-  // Products, each shifted on its own, while the macro reads
+  // Products, each shifted on its own, while the macro reads. Each product
+  // takes two cycles, because one 7 by 16 bit product with its shift misses
+  // the period. The factor times the high byte of the tap is exact after
+  // the shift, and the low byte adds only its carry.
   for (genvar k = 0; k < BATCH; k++) begin : g_product
-    logic signed [22:0] product_i;
-    logic signed [22:0] product_q;
+    logic signed [14:0] high_i;
+    logic signed [14:0] high_q;
+    logic signed [14:0] low_i;
+    logic signed [14:0] low_q;
 
-    assign product_i = s1_factor[k] * $signed(other_value[k][15:0]);
-    assign product_q = s1_factor[k] * $signed(other_value[k][31:16]);
+    assign high_i = slot_factor[k] * $signed(slot_value[k][15:8]);
+    assign high_q = slot_factor[k] * $signed(slot_value[k][31:24]);
+    assign low_i  = slot_factor[k] * $signed({1'b0, slot_value[k][7:0]});
+    assign low_q  = slot_factor[k] * $signed({1'b0, slot_value[k][23:16]});
 
     always_ff @(posedge clk_root) begin
-      s2_term_i[k] <= 15'(product_i >>> SHIFT);
-      s2_term_q[k] <= 15'(product_q >>> SHIFT);
+      s1_high_i[k]  <= high_i;
+      s1_high_q[k]  <= high_q;
+      s1_carry_i[k] <= 7'(low_i >>> SHIFT);
+      s1_carry_q[k] <= 7'(low_q >>> SHIFT);
+    end
+
+    always_ff @(posedge clk_root) begin
+      s2_term_i[k] <= s1_high_i[k] + 15'(s1_carry_i[k]);
+      s2_term_q[k] <= s1_high_q[k] + 15'(s1_carry_q[k]);
     end
   end
 
@@ -284,7 +325,8 @@ module sidelobe_canceller (
     s2_branch <= s1_branch;
     s2_apply  <= s1_apply;
     s2_rank   <= s1_rank;
-    s2_clear  <= s1_clear;
+    s2_merge  <= s1_merge;
+    s2_add    <= s1_add;
     s2_track  <= s1_track;
     s2_picked <= s1_picked;
     s2_lag    <= s1_lag;
@@ -295,7 +337,8 @@ module sidelobe_canceller (
     s3_branch <= s2_branch;
     s3_apply  <= s2_apply;
     s3_rank   <= s2_rank;
-    s3_clear  <= s2_clear;
+    s3_merge  <= s2_merge;
+    s3_add    <= s2_add;
     s3_track  <= s2_track;
     s3_picked <= s2_picked;
     s3_lag    <= s2_lag;
@@ -304,35 +347,52 @@ module sidelobe_canceller (
     s3_value  <= mem_read_data[s2_branch];
   end
 
-  // A clear keeps the picks and every other tap at the stop within the
-  // channel, and never an early lag. The magnitude is taken beside the
-  // subtraction, not after it, because a clear pass cancels nothing.
-  assign s3_kept = !s3_lag[8] && (s3_picked ||
-                   ((s3_value != 32'd0) && (magnitude(s3_value) >= {4'd0, stop_level[s3_branch]}) &&
-                    !beyond(s3_lag, early_valid[s3_branch], early_lag[s3_branch][7:0])));
-  assign s3_drop = s3_clear && !s3_kept;
+  // The ranking pass of a first cancellation keeps only its picks from lag 0
+  // on, and clears the early lags that it reads.
+  assign s3_kept = !s3_lag[8] && s3_picked;
+  assign s3_drop = s3_rank && !s3_kept;
 
-  // Cancelled or cleared tap
+  // Merge bound, from the clean start B = p + 256 after an early pick p
+  assign s3_inside = !early_valid[s3_branch] || (s3_lag[7:0] < early_lag[s3_branch][7:0]);
+
+  // A merge reads lag d and then its correction at 256 + d in the next own
+  // slot. The first read passes through unchanged, so it sits in s5 when the
+  // correction reaches s3.
+  assign s3_correction_i = s3_add ? s3_value[15:0]  : 16'd0;
+  assign s3_correction_q = s3_add ? s3_value[31:16] : 16'd0;
+
+  // Cancelled, cleared or merged tap
   always_ff @(posedge clk_root) begin
     s4_branch <= s3_branch;
-    s4_write  <= s3_apply || s3_drop;
+    s4_write  <= s3_apply || s3_drop || s3_merge;
     s4_rank   <= s3_rank;
     s4_kept   <= s3_kept;
     s4_track  <= s3_track && !s3_picked;
-    s4_lag    <= s3_lag;
+    s4_merge  <= s3_merge;
+    s4_inside <= s3_inside;
+    s4_lag    <= s3_merge ? {1'b0, s3_lag[7:0]} : s3_lag;
     if (s3_drop)
       s4_value <= 32'd0;
+    else if (s3_merge)
+      s4_value <= {merge_part(s5_value[31:16], s3_correction_q), merge_part(s5_value[15:0], s3_correction_i)};
     else
       s4_value <= {cancel_part(s3_value[31:16], s3_sum_q), cancel_part(s3_value[15:0], s3_sum_i)};
   end
+
+  // Merged tap at the low stop and inside the bound
+  assign s4_merge_kept = (s4_value != 32'd0) && (magnitude(s4_value) >= {4'd0, stop_level[s4_branch]}) &&
+                         s4_inside;
 
   // Write-back and magnitude
   always_ff @(posedge clk_root) begin
     s5_branch    <= s4_branch;
     s5_lag       <= s4_lag;
     s5_reach     <= $signed({s4_lag[8], s4_lag}) + 10'sd339;
-    s5_value     <= s4_value;
     s5_magnitude <= magnitude(s4_value);
+    if (s4_merge && !s4_merge_kept)
+      s5_value <= 32'd0;
+    else
+      s5_value <= s4_value;
   end
 
   // ---- Memory ports ----
@@ -419,6 +479,12 @@ module sidelobe_canceller (
     logic        own_slot;
     logic        begin_here;
     logic        first;
+    logic        correction;
+    logic        lowered;
+    logic        lower;
+    logic        last_issue;
+    logic [5:0]  room;
+    logic [2:0]  room_used;
     logic [1:0]  state;
     logic [1:0]  pass;
     logic [3:0]  apply_count;
@@ -447,6 +513,9 @@ module sidelobe_canceller (
     logic [BATCH-1:0][31:0] tracked_value;
     logic [BATCH-1:0][16:0] tracked_magnitude;
     logic [BATCH-1:0]       member;
+    logic [BATCH-1:0]       within_room;
+    logic [BATCH-1:0]       early_entry;
+    logic [BATCH-1:0][2:0]  ahead;
     logic [BATCH-1:0]       early_member;
     logic [BATCH-1:0][8:0]  batch_lag;
     logic [BATCH-1:0]       batch_hit;
@@ -458,6 +527,7 @@ module sidelobe_canceller (
     logic [31:0]            early_held_value;
 
     assign own_slot   = slot == 1'(b);
+    assign last_issue = (pass == PASS_MERGE) ? (address == LAST_MERGE_READ) : (address == LAST_LAG);
     assign begin_here = (state == STATE_IDLE) && start && (start_branch == 1'(b));
     assign rank_room  = (pass != PASS_RANK) || (rank_credit != 2'(QUEUE));
     assign issue[b]   = own_slot && (state == STATE_ISSUE) && rank_room;
@@ -467,15 +537,13 @@ module sidelobe_canceller (
     assign issue_rank[b]   = pass == PASS_RANK;
     assign issue_track[b]  = (pass == PASS_SEARCH) || (pass == PASS_APPLY);
     assign issue_push[b]   = (pass == PASS_RANK) && !address[8];
-
-    // The clear after the last batch is the ranking pass of a first estimate
-    // and a pass of its own in a second estimate.
-    assign issue_clear[b]  = (pass == PASS_RANK) || (pass == PASS_CLEAR);
+    assign issue_merge[b]  = (pass == PASS_MERGE) && address[8];
+    assign issue_add[b]    = (pass == PASS_MERGE) && address[8] && correction;
     assign issue_lag[b]    = address;
     assign ranking[b]      = (pass == PASS_RANK) && (state != STATE_IDLE);
 
     // Stops
-    assign stop          = (first || early_held) ? 13'(top >> FIRST_STOP_SHIFT) : 13'(top >> SECOND_STOP_SHIFT);
+    assign stop          = (first && !lowered) ? 13'(top >> FIRST_STOP_SHIFT) : 13'(top >> LOW_STOP_SHIFT);
     assign early_stop    = 14'(top >> EARLY_STOP_SHIFT);
     assign stop_level[b] = stop;
 
@@ -546,11 +614,32 @@ module sidelobe_canceller (
     // tracked tap within a quarter of the largest. Those form a head of the
     // tracker, which is sorted. A lag before 0 joins only as the largest,
     // because the sidelobes of its batch mates can lift it.
-    assign member[0] = tracked_magnitude[0] != 17'd0;
+    //
+    // Picks from lag 0 on stop at FIRST_PICKS. Every entry ahead of a member
+    // is a member unless it is an early lag, so the count of picks ahead of
+    // entry k needs only the sign bits and runs beside the magnitude compare.
+    for (genvar k = 0; k < BATCH; k++) begin : g_room
+      assign early_entry[k] = tracked_lag[k][8];
+      assign within_room[k] = early_entry[k] || ({3'd0, ahead[k]} < room);
+    end
+
+    always_comb begin
+      ahead[0] = 3'd0;
+      for (int k = 1; k < BATCH; k++)
+        ahead[k] = ahead[k-1] + {2'd0, !early_entry[k-1]};
+    end
+
+    assign member[0] = (tracked_magnitude[0] != 17'd0) && within_room[0];
 
     for (genvar k = 1; k < BATCH; k++) begin : g_member
       assign member[k] = (pass == PASS_APPLY) && (tracked_magnitude[k] != 17'd0) && !tracked_lag[k][8] &&
-                         (tracked_magnitude[k] >= (tracked_magnitude[0] >> BATCH_SHIFT));
+                         (tracked_magnitude[k] >= (tracked_magnitude[0] >> BATCH_SHIFT)) && within_room[k];
+    end
+
+    always_comb begin
+      room_used = 3'd0;
+      for (int k = 0; k < BATCH; k++)
+        room_used = room_used + {2'd0, member[k] && !early_entry[k]};
     end
 
     // Last picked lag
@@ -579,8 +668,12 @@ module sidelobe_canceller (
       assign early_member[k]    = member[k] && tracked_lag[k][8];
     end
 
+    // The first apply pass that leaves no candidate at all is followed by
+    // one pass with an empty batch at the low stop. A batch that the pick
+    // limit empties ends the cancellation instead.
     assign searching  = (pass == PASS_SEARCH) || (pass == PASS_APPLY);
-    assign go_on      = (tracked_magnitude[0] != 17'd0) &&
+    assign lower      = (pass == PASS_APPLY) && !lowered && (tracked_magnitude[0] == 17'd0);
+    assign go_on      = (member[0] || lower) &&
                         ((pass == PASS_SEARCH) || (apply_count != 4'(APPLY_PASSES)));
     assign decide     = own_slot && (state == STATE_DRAIN) && (wait_slots == 2'd0);
     assign take_batch = decide && searching && go_on;
@@ -619,27 +712,45 @@ module sidelobe_canceller (
         top         <= 17'd0;
         lag_held    <= 8'd0;
         finished    <= 1'b0;
+        correction  <= 1'b0;
+        lowered     <= 1'b0;
+        room        <= 6'(FIRST_PICKS);
       end else begin
         finished <= 1'b0;
 
         case (state)
           STATE_IDLE: begin
+            // A second cancellation is the merge, which keeps the top of
+            // the first.
             if (begin_here) begin
               state       <= STATE_ISSUE;
-              pass        <= PASS_SEARCH;
               first       <= start_first;
-              address     <= WIDE_FIRST_LAG;
+              correction  <= start_correction;
               apply_count <= 4'd0;
-              top         <= 17'd0;
-              if (start_first)
+              lowered     <= 1'b0;
+              room        <= 6'(FIRST_PICKS);
+              if (start_first) begin
+                pass     <= PASS_SEARCH;
+                address  <= WIDE_FIRST_LAG;
+                top      <= 17'd0;
                 lag_held <= 8'd0;
+              end else begin
+                pass    <= PASS_MERGE;
+                address <= 9'd0;
+              end
             end
           end
 
           STATE_ISSUE: begin
+            // A merge reads d and 256 + d in turn
             if (issue[b]) begin
-              address <= address + 9'd1;
-              if (address == LAST_LAG) begin
+              if (pass != PASS_MERGE)
+                address <= address + 9'd1;
+              else if (address[8])
+                address <= {1'b0, address[7:0] + 8'd1};
+              else
+                address <= {1'b1, address[7:0]};
+              if (last_issue) begin
                 state      <= STATE_DRAIN;
                 wait_slots <= 2'd2;
               end
@@ -659,17 +770,14 @@ module sidelobe_canceller (
               pass        <= PASS_APPLY;
               address     <= next_first_lag;
               apply_count <= apply_count + 4'd1;
+              room        <= room - {3'd0, room_used};
+              if (lower)
+                lowered <= 1'b1;
               if (pass == PASS_SEARCH)
                 top <= tracked_magnitude[0];
             end else if (decide && searching) begin
-              if (first) begin
-                state <= STATE_RANK_WAIT;
-              end else begin
-                state   <= STATE_ISSUE;
-                pass    <= PASS_CLEAR;
-                address <= NARROW_FIRST_LAG;
-              end
-            end else if (decide && pass == PASS_CLEAR) begin
+              state <= STATE_RANK_WAIT;
+            end else if (decide && pass == PASS_MERGE) begin
               finished <= 1'b1;
               state    <= STATE_IDLE;
             end
@@ -684,8 +792,8 @@ module sidelobe_canceller (
           end
         endcase
 
-        // The last lag of 0 or later that a first estimate keeps. The
-        // ranking pass reads in ascending lag order, so the last one wins.
+        // The last pick of lag 0 or later. The ranking pass reads in
+        // ascending lag order, so the last one wins.
         if (s4_valid && s4_rank && (s4_branch == 1'(b)) && !s4_lag[8] && s4_kept)
           lag_held <= s4_lag[7:0];
       end
@@ -694,9 +802,8 @@ module sidelobe_canceller (
     // ---- Early pick ----
 
     // The first pick before lag 0 of a first estimate, in batch order, as it
-    // was applied. It bounds the channel from the pass that applies it to the
-    // end of the branch's next second estimate, and keeps that second
-    // estimate at the first stop.
+    // was applied. It bounds the channel from the pass that applies it, and
+    // the merge of the branch's second estimate at B = p + 256.
     always_comb begin
       early_pick_lag   = tracked_lag[BATCH-1];
       early_pick_value = tracked_value[BATCH-1];

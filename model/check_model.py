@@ -359,7 +359,7 @@ def check_echo_set():
 # the echo set against the paths within the window. A path before the window must leave no tap where the window
 # has no path.
 PATH_CASES = ("pn595_dense", "pn595_strong", "pn595_early", "pn595_many", "pn595_far", "pn595_lead",
-              "pn595_echoes", "pn595_weak", "pn595_level", "pn595_train")
+              "pn595_echoes", "pn595_weak", "pn595_level", "pn595_train", "pn595_spaced", "pn595_behind")
 PATH_NO_FALSE_TAPS = ("pn595_early", "pn595_far", "pn595_weak", "pn595_level")
 
 

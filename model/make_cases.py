@@ -47,6 +47,7 @@ class CaseSpec:
     bodies: bool = False
     lock_delay: int = 0
     body_amplitude: float = BODY_AMPLITUDE
+    lead_data: bool = False
 
 
 @dataclass
@@ -260,6 +261,9 @@ def build_case(spec):
     tail = spec.burst_offset + 8 + spec.lock_delay
     transmission = transmit(spec.mode, rng, spec.lead, spec.frames, tail, spec.slip_frame, spec.header_gain,
                             spec.body_amplitude)
+    if spec.lead_data:
+        symbols = rng.choice([-1, 1], spec.lead) + 1j * rng.choice([-1, 1], spec.lead)
+        transmission.signal[:spec.lead] = spec.body_amplitude * symbols
     start_phase = rng.uniform(0, 2 * np.pi)
     if spec.start_phase is not None:
         start_phase = spec.start_phase
@@ -350,6 +354,15 @@ CASES = (
     CaseSpec(name="pn595_train", mode=PN595, seed=102, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
              carrier_count=0, channels=train_channels, start_phase=0.0, header_gain=1 + 1j,
              truth=True, bodies=True),
+    # The channels of pn595_many and pn595_strong after a lead of body data. Each takes the first seed
+    # from 101 up whose bodies fail the path check on a branch with the PN595 estimate of commit 86d7f10
+    # and pass it on both with the current one.
+    CaseSpec(name="pn595_spaced", mode=PN595, seed=290, cfo_hz=0.0, noise=0.0, lead=300, burst_offset=8,
+             carrier_count=0, channels=many_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True, lead_data=True),
+    CaseSpec(name="pn595_behind", mode=PN595, seed=106, cfo_hz=0.0, noise=0.0, lead=300, burst_offset=8,
+             carrier_count=0, channels=strong_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True, lead_data=True),
     # The first seed from 101 up that keeps unpicked taps in both cancellations of both branches
     CaseSpec(name="pn595_crowded", mode=PN595, seed=101, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
              carrier_count=0, channels=crowded_channels, start_phase=0.0, header_gain=1 + 1j),

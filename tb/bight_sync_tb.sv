@@ -1527,11 +1527,12 @@ module bight_sync_tb;
       mismatch($sformatf("%s: LANES reads %0d", step, lane_count));
       lane_count = 32;
     end
+    // The figures at the end are those of second estimate B
     if (case_frames > 0) begin
       expect_register(REG_MAIN_TAP_A, case_main_tap_a[15:0], step);
       expect_register(REG_MAIN_TAP_B, case_main_tap_b[15:0], step);
-      expect_register(REG_ESTIMATE_ROUNDS, 16'(estimate_rounds(case_mode, lane_count)), step);
-      expect_register(REG_ESTIMATE_CYCLES, 16'(estimate_cycles(case_mode, lane_count)), step);
+      expect_register(REG_ESTIMATE_ROUNDS, 16'(second_estimate_rounds(case_mode, lane_count)), step);
+      expect_register(REG_ESTIMATE_CYCLES, 16'(second_estimate_cycles(case_mode, lane_count)), step);
     end
   endtask
 
@@ -3216,6 +3217,7 @@ module bight_sync_tb;
         // Many echoes of 0.1
         run_case_against_truth("pn595_echoes", SIDELOBE_BODY_GAIN_DB, 1'b0);
         run_case_against_truth("pn595_train", SIDELOBE_BODY_GAIN_DB, 1'b0);
+        run_case_against_truth("pn595_spaced", SIDELOBE_BODY_GAIN_DB, 1'b0);
 
         // More echoes than the apply passes pick
         run_case("pn595_crowded", 1'b0);
@@ -3235,6 +3237,9 @@ module bight_sync_tb;
         // Weaker paths 150 and 255 samples early
         run_case_against_truth("pn595_weak", 0.0, 1'b1);
         run_case_against_truth("pn595_level", 0.0, 1'b1);
+
+        // Two paths of 1 after a lead of body data
+        run_case_against_truth("pn595_behind", SIDELOBE_BODY_GAIN_DB, 1'b0);
       end
       "reset_core":     run_reset_core();
       "reset_ring":     run_reset_ring();

@@ -47,8 +47,8 @@ package bight_sync_tb_pkg;
     return (mode == MODE_PN595) ? 255 : 0;
   endfunction
 
-  // Lane occupancy of one estimate at the given lane count. The early lags take rounds of
-  // their own.
+  // Lane occupancy of one first estimate at the given lane count. The early lags take rounds
+  // of their own.
   function automatic int estimate_rounds(input int mode, input int lanes);
     return (early_lags(mode) + lanes - 1) / lanes + (estimate_lags(mode) + lanes - 1) / lanes;
   endfunction
@@ -59,6 +59,21 @@ package bight_sync_tb_pkg;
       MODE_PN595: return estimate_rounds(mode, lanes) * (256 + lanes - 1);
       default:    return estimate_rounds(mode, lanes) * 511;
     endcase
+  endfunction
+
+  // The PN595 second estimate correlates one window of 256 header samples against chips that
+  // start one chip earlier for each lag. Its rounds therefore cover lags 0 to 255 only and
+  // broadcast the same 256 samples, like a cyclic round. The other modes repeat the first estimate.
+  function automatic int second_estimate_rounds(input int mode, input int lanes);
+    if (mode == MODE_PN595)
+      return (estimate_lags(mode) + lanes - 1) / lanes;
+    return estimate_rounds(mode, lanes);
+  endfunction
+
+  function automatic int second_estimate_cycles(input int mode, input int lanes);
+    if (mode == MODE_PN595)
+      return second_estimate_rounds(mode, lanes) * estimate_lags(mode);
+    return estimate_cycles(mode, lanes);
   endfunction
 
   // Lane occupancy of one tail rebuild, D cycles a round

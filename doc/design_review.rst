@@ -1449,3 +1449,96 @@ against its formula for j = -510..254 (values -34 to 36); the early lags'
 reads of header samples 84 to 593; that body k reaches an early lag d only
 through paths at d + 340 or later; PN420 and PN945 outputs bit-identical to
 the previous model on five cases and 47 random ones; and the model checks.
+
+13. Findings on the PN595 second estimate as a correction
+=========================================================
+
+The change of sections 4.4, 4.5, 4.7, 4.8 and 5.2 makes the PN595 second
+estimate a correction of the first. The spill pass subtracts the header's own
+signal from 256 header samples that body k does not reach, the lanes
+correlate that window, and the canceller adds the result to the first
+estimate. The first cancellation picks at most 32 lags from 0 on, lowers its
+stop once to 1/32 and keeps only its picks. The change was read once, from the
+specification and the reference model, by a reader who had not made it. The
+reading worked the cases below through the model against the model of commit
+86d7f10 on single-branch streams with one random body each, noiseless unless
+stated, with the header 3 dB above the body unless equal power is named. It did
+not read the RTL or the cycle figures of section 5.3. The fixes were then made
+in the specification and the model, and the figures after them come from the
+model as committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S32
+     - Two paths before lag 0 (0.5 at -100 and 0.4 at -200, 0.4 at -30 and
+       0.4j at -20, 0.3 at -5 and -3, 0.5 at -50 and -150, main path 1.0):
+       only the first early pick joined the own signal, so the second
+       stayed whole in the window, and when the later path was picked first
+       body k+1 reached the window through the earlier one. 10.0 to 17.0 dB
+       with 15 to 51 taps at lags without a path, against 50 to 81 dB with
+       none before.
+     - High
+     - The first two early picks join the own signal, and the earlier one
+       sets W2. 50.8 to 71.3 dB with no such tap. A third early path is
+       listed in section 4.4.
+     - Section 4.4's limits.
+   * - S33
+     - A frequency offset turns the first estimate by the 255 samples
+       between its window and the correction's, so the correction reads an
+       error of about 0.36 of every tap at 1,728 Hz, whose sidelobes pass
+       the stop of 1/32. A main path alone at 1,728 Hz with noise 24 kept 38
+       to 47 taps at lags without a path (12 dB), against 8 to 11 before.
+     - Medium
+     - A lag that the first estimate does not hold is kept only at 1/16. 5
+       to 7 such taps at 18.2 to 20.1 dB.
+     - Case pn595 (1,728 Hz, noise 24) compared with the model.
+   * - S34
+     - An early path with noise: 0.3 at -30, 1.0 at 0 and 0.3j at 40 with
+       noise 180 gave 13.1 to 15.5 dB with 23 to 37 taps at lags without a
+       path, against 30 to 38 dB with none before; the second estimate had
+       stopped at 1/16 after an early pick.
+     - Medium
+     - Every lag is kept at 1/16 after an early pick. 31.8 to 33.5 dB with
+       none; at noise 240, 17.7 to 20.4 dB with 2 to 4.
+     - Testbench cases pn595_weak and pn595_level.
+   * - S35
+     - A channel a little wider than 256 lags behind an early path lost its
+       last echo, since the merge cleared every lag from p + 256 while the
+       first cancellation picks to p + 339: 0.25 at -150 with 0.3 at 106 gave
+       10.8 dB with lag 106 missing.
+     - Medium
+     - W2 = min(q + 339, max(q + 256, d_last + 1)). 59.8 to 64.8 dB.
+     - None.
+   * - S36
+     - Section 5.2 gave the spill write-back rule of the cyclic modes for
+       PN595, which let restoration read cleaned samples when W2 lies below
+       255.
+     - Low
+     - Sections 4.7 and 5.2 state that a block waits for restoration's
+       read of the samples that it holds.
+     - None.
+   * - S37
+     - Sections 4.4, 4.7 and 4.8 said that address 256 is not written, that
+       the PN595 window starts at hs, and that neither body reaches the
+       correction's window whatever the early paths.
+     - Low
+     - The text states what holds.
+     - None.
+
+The reading found sound: PN420 and PN945 outputs and bodies bit-identical to
+the previous model on the workload, pn420, slip and restore cases; one early
+path at either header power (0.25 at -150, 0.7 and 0.5 at -255, 0.3 and 0.5 at
+-30, 0.15 at -5, 0.5 at -1) from 68 dB to exact with no tap at a lag without a
+path; W2 at its ends (1 after a pick at -255, 255 after a pick at -1); no
+false early pick over 420 random channels of 1 to 5 echoes; 31 echoes of 0.1
+in four layouts at 29 to 43 dB, against 19.7 to 30.4 dB; the cap and the
+lowered stop; saturation; CONTROL.spill_enable at 0; the window's geometry
+with one early pick; the expected files against the model; and the model
+checks.

@@ -827,6 +827,10 @@ the header 3 dB above the body unless equal power is named.
 * Taps at lags without a path below a strong echo. A main path and an echo of
   the same gain at lag 200 keep up to 3 such taps over 200 bodies, with every
   response 26.3 dB or more from the channel.
+  The first estimate's picks of body k's correlation below such an echo also
+  enter the restoration of section 4.6: case pn595_behind restores body A
+  23.8 dB from its cyclic convolution, where the cancellation of commit
+  86d7f10 gave 32.5 dB.
 * More than two early paths. A third path before lag 0 is not in the own
   signal, so its sidelobes stay in the window.
 

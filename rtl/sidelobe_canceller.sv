@@ -17,10 +17,14 @@ module sidelobe_canceller (
   output logic [1:0]       done,
   output logic [1:0][7:0]  last_lag,
 
-  // first early pick
+  // first two early picks and window start
   output logic [1:0]       early_valid,
   output logic [1:0][8:0]  early_lag,
   output logic [1:0][31:0] early_value,
+  output logic [1:0]       early2_valid,
+  output logic [1:0][8:0]  early2_lag,
+  output logic [1:0][31:0] early2_value,
+  output logic [1:0][8:0]  window_start,
 
   // response memories
   output logic [1:0]       mem_enable,
@@ -57,6 +61,8 @@ module sidelobe_canceller (
   localparam logic [8:0] LAST_LAG          = 9'd255;
   localparam logic [8:0] NO_LAG            = 9'h100;
   localparam logic [8:0] LAST_MERGE_READ   = 9'h1ff;
+  localparam logic [8:0] CLEAN_START       = 9'd255;
+  localparam logic [8:0] REACH_AFTER_EARLY = 9'd83;
 
   localparam logic [1:0] PASS_SEARCH = 2'd0;
   localparam logic [1:0] PASS_APPLY  = 2'd1;
@@ -165,6 +171,7 @@ module sidelobe_canceller (
   logic                    s3_kept;
   logic                    s3_drop;
   logic                    s3_inside;
+  logic                    s3_low;
   logic [15:0]             s3_correction_i;
   logic [15:0]             s3_correction_q;
 
@@ -176,6 +183,7 @@ module sidelobe_canceller (
   logic                    s4_track;
   logic                    s4_merge;
   logic                    s4_inside;
+  logic [12:0]             s4_stop;
   logic                    s4_merge_kept;
   logic [8:0]              s4_lag;
   logic [31:0]             s4_value;
@@ -199,7 +207,7 @@ module sidelobe_canceller (
   logic [1:0]              issue_picked;
   logic [1:0]              issue_push;
   logic [1:0][8:0]         issue_lag;
-  logic [1:0][12:0]        stop_level;
+  logic [1:0][16:0]        held_top;
   logic [1:0]              ranking;
   logic [1:0]              load;
   logic [1:0][BATCH-1:0][9:0]  load_offset;
@@ -352,8 +360,11 @@ module sidelobe_canceller (
   assign s3_kept = !s3_lag[8] && s3_picked;
   assign s3_drop = s3_rank && !s3_kept;
 
-  // Merge bound, from the clean start B = p + 256 after an early pick p
-  assign s3_inside = !early_valid[s3_branch] || (s3_lag[7:0] < early_lag[s3_branch][7:0]);
+  // Merge bound W2 and stop. A lag that the first estimate holds keeps the
+  // low stop, unless the branch made an early pick. Its first read sits in
+  // s5 while the correction is in s3.
+  assign s3_inside = !early_valid[s3_branch] || ({1'b0, s3_lag[7:0]} < window_start[s3_branch]);
+  assign s3_low    = !early_valid[s3_branch] && (s5_value != 32'd0);
 
   // A merge reads lag d and then its correction at 256 + d in the next own
   // slot. The first read passes through unchanged, so it sits in s5 when the
@@ -370,6 +381,7 @@ module sidelobe_canceller (
     s4_track  <= s3_track && !s3_picked;
     s4_merge  <= s3_merge;
     s4_inside <= s3_inside;
+    s4_stop   <= s3_low ? 13'(held_top[s3_branch] >> LOW_STOP_SHIFT) : 13'(held_top[s3_branch] >> FIRST_STOP_SHIFT);
     s4_lag    <= s3_merge ? {1'b0, s3_lag[7:0]} : s3_lag;
     if (s3_drop)
       s4_value <= 32'd0;
@@ -379,9 +391,8 @@ module sidelobe_canceller (
       s4_value <= {cancel_part(s3_value[31:16], s3_sum_q), cancel_part(s3_value[15:0], s3_sum_i)};
   end
 
-  // Merged tap at the low stop and inside the bound
-  assign s4_merge_kept = (s4_value != 32'd0) && (magnitude(s4_value) >= {4'd0, stop_level[s4_branch]}) &&
-                         s4_inside;
+  // Merged tap at its stop and inside the bound
+  assign s4_merge_kept = (s4_value != 32'd0) && (magnitude(s4_value) >= {4'd0, s4_stop}) && s4_inside;
 
   // Write-back and magnitude
   always_ff @(posedge clk_root) begin
@@ -525,6 +536,17 @@ module sidelobe_canceller (
     logic                   early_held;
     logic [8:0]             early_held_lag;
     logic [31:0]            early_held_value;
+    logic                   early2_take;
+    logic                   early2_held;
+    logic                   early2_clock;
+    logic [8:0]             early2_held_lag;
+    logic [31:0]            early2_held_value;
+    logic                   earliest_clock;
+    logic [7:0]             earliest;
+    logic [8:0]             window_reach;
+    logic [8:0]             window_floor;
+    logic [8:0]             window_next;
+    logic [8:0]             window;
 
     assign own_slot   = slot == 1'(b);
     assign last_issue = (pass == PASS_MERGE) ? (address == LAST_MERGE_READ) : (address == LAST_LAG);
@@ -545,7 +567,7 @@ module sidelobe_canceller (
     // Stops
     assign stop          = (first && !lowered) ? 13'(top >> FIRST_STOP_SHIFT) : 13'(top >> LOW_STOP_SHIFT);
     assign early_stop    = 14'(top >> EARLY_STOP_SHIFT);
-    assign stop_level[b] = stop;
+    assign held_top[b]   = top;
 
     // ---- Picked lags ----
 
@@ -799,11 +821,12 @@ module sidelobe_canceller (
       end
     end
 
-    // ---- Early pick ----
+    // ---- Early picks ----
 
-    // The first pick before lag 0 of a first estimate, in batch order, as it
-    // was applied. It bounds the channel from the pass that applies it, and
-    // the merge of the branch's second estimate at B = p + 256.
+    // The first two picks before lag 0 of a first estimate, in the order in
+    // which they are applied, each with its batch value. The first bounds the
+    // channel from the pass that applies it. Only the largest member of a
+    // batch can lie before lag 0, so a batch holds at most one.
     always_comb begin
       early_pick_lag   = tracked_lag[BATCH-1];
       early_pick_value = tracked_value[BATCH-1];
@@ -815,15 +838,22 @@ module sidelobe_canceller (
       end
     end
 
-    assign early_take = take_batch && first && !early_held && |early_member;
+    assign early_take  = take_batch && first && !early_held && |early_member;
+    assign early2_take = take_batch && first && early_held && !early2_held && |early_member;
 
     always_ff @(posedge clk_root or negedge rst_root_n) begin
-      if (!rst_root_n)
-        early_held <= 1'b0;
-      else if (begin_here && start_first)
-        early_held <= 1'b0;
-      else if (early_take)
-        early_held <= 1'b1;
+      if (!rst_root_n) begin
+        early_held  <= 1'b0;
+        early2_held <= 1'b0;
+      end else if (begin_here && start_first) begin
+        early_held  <= 1'b0;
+        early2_held <= 1'b0;
+      end else begin
+        if (early_take)
+          early_held <= 1'b1;
+        if (early2_take)
+          early2_held <= 1'b1;
+      end
     end
 
     clock_gate u_early_gate (
@@ -843,11 +873,62 @@ module sidelobe_canceller (
       end
     end
 
-    assign early_valid[b] = early_held;
-    assign early_lag[b]   = early_held_lag;
-    assign early_value[b] = early_held_value;
-    assign done[b]     = finished;
-    assign last_lag[b] = lag_held;
+    clock_gate u_early2_gate (
+      .clk     (clk_root),
+      .enable  (early2_take),
+      .scan_en (scan_en),
+      .gclk    (early2_clock)
+    );
+
+    always_ff @(posedge early2_clock or negedge rst_root_n) begin
+      if (!rst_root_n) begin
+        early2_held_lag   <= 9'd0;
+        early2_held_value <= 32'd0;
+      end else begin
+        early2_held_lag   <= early_pick_lag;
+        early2_held_value <= early_pick_value;
+      end
+    end
+
+    // Earlier of the two picks as q + 256, which is its low byte
+    clock_gate u_earliest_gate (
+      .clk     (clk_root),
+      .enable  (early_take || early2_take),
+      .scan_en (scan_en),
+      .gclk    (earliest_clock)
+    );
+
+    always_ff @(posedge earliest_clock or negedge rst_root_n) begin
+      if (!rst_root_n)
+        earliest <= 8'd0;
+      else if (!early_held || (early_pick_lag[7:0] < earliest))
+        earliest <= early_pick_lag[7:0];
+    end
+
+    // ---- Window start ----
+
+    // W2 = min(q + 339, max(q + 256, d_last + 1)) after an early pick q, set
+    // when the ranking pass ends and d_last is final
+    assign window_reach = {1'b0, earliest} + REACH_AFTER_EARLY;
+    assign window_floor = (earliest > lag_held) ? {1'b0, earliest} : {1'b0, lag_held} + 9'd1;
+    assign window_next  = !early_held ? CLEAN_START : ((window_floor > window_reach) ? window_reach : window_floor);
+
+    always_ff @(posedge clk_root or negedge rst_root_n) begin
+      if (!rst_root_n)
+        window <= CLEAN_START;
+      else if (rank_end[b])
+        window <= window_next;
+    end
+
+    assign early_valid[b]  = early_held;
+    assign early_lag[b]    = early_held_lag;
+    assign early_value[b]  = early_held_value;
+    assign early2_valid[b] = early2_held;
+    assign early2_lag[b]   = early2_held_lag;
+    assign early2_value[b] = early2_held_value;
+    assign window_start[b] = window;
+    assign done[b]         = finished;
+    assign last_lag[b]     = lag_held;
   end
 
 endmodule

@@ -18,7 +18,6 @@ module spill_pass (
   input  logic [1:0]  spill_mode,
   input  logic [12:0] spill_body_start,
   input  logic [12:0] spill_header_start,
-  input  logic [7:0]  spill_last_lag,
   output logic        spill_done,
   input  logic [9:0]  header_read,
 
@@ -79,7 +78,7 @@ module spill_pass (
   // ranks 1 to 31 into the coefficient ring as {h, lag}, so that the next
   // estimate can replace the list while combining holds the MAC. An unused
   // rank gets NO_LAG, which no block reaches. The power step then puts rank 0
-  // on the MAC for P0. PN595 writes the own signal from the copied list, so
+  // on the MAC for P0. PN595 takes the own signal from the copied list, so
   // its step ends there. Otherwise every rank after the main tap gives
   // u = h(d_i) * conj(h(d0)) on the MAC, then g by the divider, whose Q part
   // runs while the next rank is multiplied. Each g replaces its h in the ring
@@ -146,8 +145,8 @@ module spill_pass (
   assign copy_push     = copy_read & (coeff_rank != 5'd0);
   assign copy_delta    = copy_push ? (rank_rd_valid ? rank_rd_index[8:0] : NO_LAG) : 9'd0;
 
-  // Every PN595 frame rebuilds the header's own signal. The mode comes with
-  // the coefficient start.
+  // Every PN595 frame subtracts the header's own signal. The mode comes
+  // with the coefficient start.
   assign start_own = spill_mode == MODE_PN595;
 
   // One divider takes the I part and then the Q part of each rank. The
@@ -389,7 +388,6 @@ module spill_pass (
     ring <= {ring_push ? ring_push_entry : ring_head, ring[TAPS*ENTRY-1:ENTRY]};
   end
 
-  // For the own signal max_delta is loaded with d_last, where the rebuilt span ends
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       pushed_count <= 5'd0;
@@ -397,8 +395,6 @@ module spill_pass (
     end else if (coeff_start && coeff_state == COEFF_IDLE) begin
       pushed_count <= 5'd0;
       max_delta    <= 9'd0;
-    end else if (spill_start && !spill_active && own_signal) begin
-      max_delta <= {1'b0, spill_last_lag};
     end else if (coeff_copied) begin
       pushed_count <= 5'd0;
     end else if (ring_push) begin
@@ -410,31 +406,53 @@ module spill_pass (
   end
 
   // ---- Spill command ----
-  logic [12:0] body_end;
+  // PN595 cleans header samples B .. B + 255, from the clean start
+  // B = 256 + p after an early pick p (-255..-1) and 255 without one. Its
+  // passes count chip indices from B where the other modes count body
+  // samples from the body end.
+  logic [7:0]  clean_start;
+  logic [12:0] pass_origin;
+  logic [7:0]  header_origin;
   logic [12:0] header_index;
   logic        header_shared;
   logic [9:0]  last_sample;
+  logic [9:0]  restored_last;
   logic        spill_finish;
+
+  assign clean_start = early_valid ? early_lag[7:0] : 8'd255;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       spill_active  <= 1'b0;
       spill_done    <= 1'b0;
-      body_end      <= 13'd0;
+      pass_origin   <= 13'd0;
+      header_origin <= 8'd0;
       header_index  <= 13'd0;
       header_shared <= 1'b0;
       last_sample   <= 10'd253;
+      restored_last <= 10'd253;
     end else begin
       spill_done <= spill_finish;
       if (spill_start & ~spill_active) begin
         spill_active  <= 1'b1;
-        body_end      <= own_signal ? 13'd0 : spill_body_start + BODY_LENGTH;
-        header_index  <= spill_header_start;
-        header_shared <= (spill_header_start + 13'd1) == (spill_body_start + BODY_LENGTH);
+        pass_origin   <= own_signal ? {5'd0, clean_start} : spill_body_start + BODY_LENGTH;
+        header_origin <= own_signal ? clean_start : 8'd0;
+        header_index  <= spill_header_start + (own_signal ? {5'd0, clean_start} : 13'd0);
+        // Header sample 0 only, which PN595 never writes because B >= 1
+        header_shared <= ~own_signal & ((spill_header_start + 13'd1) == (spill_body_start + BODY_LENGTH));
         case (spill_mode)
-          2'd1:    last_sample <= own_signal ? {2'd0, spill_last_lag} - 10'd1 : 10'd254;
-          2'd2:    last_sample <= 10'd509;
-          default: last_sample <= 10'd253;
+          2'd1: begin
+            last_sample   <= 10'd255;
+            restored_last <= 10'd254;
+          end
+          2'd2: begin
+            last_sample   <= 10'd509;
+            restored_last <= 10'd509;
+          end
+          default: begin
+            last_sample   <= 10'd253;
+            restored_last <= 10'd253;
+          end
         endcase
       end else if (spill_finish) begin
         spill_active <= 1'b0;
@@ -548,13 +566,13 @@ module spill_pass (
 
   // ---- Scanner ----
   // Block b: every live tap (delta > 16b) in rank order, then the block's
-  // write-back. Dead taps cost one ring step each. In PN595 a tap is live
-  // once d_i <= 16b + 15, rank 0 follows the ring as a 32nd step, and the
-  // chip index 16b - d_i of the pass's first sample travels as its word and
-  // odd fields. The early pick, when the canceller holds one, is a 33rd step
-  // and is live in every block, with chip index 16b - p up to 495. A PN595
-  // block before the first lag has no live tap, so a pass of zero gain
-  // clears the accumulators ahead of its write-back.
+  // write-back. Dead taps cost one ring step each. PN595 always runs 16
+  // blocks. There a tap is live once d_i <= B + 16b + 15, rank 0 follows the
+  // ring as a 32nd step, and the chip index B + 16b - d_i of the pass's
+  // first sample travels as its word and odd fields. The early pick, when
+  // the canceller holds one, is a 33rd step and is live in every block,
+  // with chip index B + 16b - p = 256 + 16b. Every PN595 block therefore has
+  // a live tap, either rank 0 (B = 255) or the early pick.
   typedef enum logic [1:0] {
     SCAN_IDLE,
     SCAN_TAPS,
@@ -580,6 +598,7 @@ module spill_pass (
   logic [15:0] scan_g_q;
   logic [8:0]  scan_delta;
   logic [8:0]  block_offset;
+  logic [9:0]  live_limit;
   logic        tap_live;
   logic        tap_stays;
   logic        last_block;
@@ -604,17 +623,16 @@ module spill_pass (
   assign scan_offset = early_turn ? {{4{early_lag[8]}}, early_lag} : {4'd0, scan_delta};
 
   assign block_offset  = {block, 4'd0};
-  assign tap_live      = early_turn | (own_signal ? (scan_delta[8:4] <= block) : (scan_delta > block_offset));
+  assign tap_live      = early_turn | (own_signal ? ({1'b0, scan_delta} <= live_limit) : (scan_delta > block_offset));
   assign tap_stays     = {1'b0, scan_delta} > {1'b0, block_offset} + 10'd16;
-  assign last_block    = {1'b0, block_offset} + 10'd16 >= {1'b0, max_delta};
-  assign sample_base   = body_end + {4'd0, block_offset} - scan_offset;
+  assign last_block    = own_signal ? (block == 5'd15) : ({1'b0, block_offset} + 10'd16 >= {1'b0, max_delta});
+  assign sample_base   = pass_origin + {4'd0, block_offset} - scan_offset;
   assign live_samples  = scan_delta - block_offset;
   assign pass_limit    = (live_samples >= 9'd16) ? 5'd16 : live_samples[4:0];
   assign pass_cached   = sample_base[0] & (block != 5'd0) & ~own_signal;
   assign block_header  = header_index + {4'd0, block_offset};
-  assign header_cached = block_header[0] & (block != 5'd0) & ~own_signal;
-  assign skip_spill    = ~cfg_spill_enable | ~coefficients_ready |
-                         (own_signal ? (spill_last_lag == 8'd0) : (max_delta == 9'd0));
+  assign header_cached = block_header[0] & (block != 5'd0);
+  assign skip_spill    = ~cfg_spill_enable | ~coefficients_ready | (~own_signal & (max_delta == 9'd0));
 
   assign scan_advance  = (scan_state == SCAN_TAPS) & (~tap_live | descriptor_room);
   assign ring_rotate   = scan_advance & ~main_turn & ~early_turn;
@@ -628,7 +646,7 @@ module spill_pass (
   assign header_odd              = block_header[0];
   assign descriptor_push         = ((scan_state == SCAN_TAPS) & tap_live & descriptor_room) |
                                    (scan_header & descriptor_room);
-  assign descriptor_entry.header = scan_header & ~block_first;
+  assign descriptor_entry.header = scan_header;
   assign descriptor_entry.first  = block_first;
   assign descriptor_entry.odd    = scan_header ? header_odd : pass_odd;
   assign descriptor_entry.cached = scan_header ? header_cached : pass_cached;
@@ -646,6 +664,7 @@ module spill_pass (
       block       <= 5'd0;
       scan_tap    <= 6'd0;
       block_first <= 1'b1;
+      live_limit  <= 10'd0;
     end else begin
       case (scan_state)
         SCAN_IDLE: begin
@@ -653,6 +672,7 @@ module spill_pass (
             block       <= 5'd0;
             scan_tap    <= 6'd0;
             block_first <= 1'b1;
+            live_limit  <= {2'd0, clean_start} + 10'd15;
             if (skip_spill) begin
               scan_state <= SCAN_FINISH;
             end else begin
@@ -674,12 +694,11 @@ module spill_pass (
         end
 
         SCAN_HEADER: begin
-          if (descriptor_room & block_first) begin
-            block_first <= 1'b0;
-          end else if (descriptor_room) begin
+          if (descriptor_room) begin
             block       <= block + 5'd1;
             scan_tap    <= 6'd0;
             block_first <= 1'b1;
+            live_limit  <= live_limit + 10'd16;
             if (last_block) begin
               scan_state <= SCAN_FINISH;
             end else begin
@@ -720,7 +739,8 @@ module spill_pass (
   // Words of one descriptor go out back to back across descriptor edges. An
   // eight-word run starts at the word that owns the next slot and wraps, so
   // every word meets its slot. A nine-word run starts at its first word.
-  // PN595 reads no word, so its descriptors pass straight to the MAC user.
+  // A PN595 tap pass reads no word, so its descriptor passes straight to
+  // the MAC user.
   localparam int WORDS = 6;
 
   logic [11:0] read_base;
@@ -752,8 +772,8 @@ module spill_pass (
   assign request_free    = ~p0_req | p0_gnt;
   assign raise_next      = request_free & (word_alloc < 4'(WORDS)) & (read_left != 4'd0);
   assign raise_start     = request_free & (word_alloc < 4'(WORDS)) & (read_left == 4'd0) & read_available &
-                           ~own_signal;
-  assign descriptor_take = raise_start | (own_signal & read_available);
+                           (~own_signal | read_head.header);
+  assign descriptor_take = raise_start | (own_signal & read_available & ~read_head.header);
   assign start_wrap      = ~read_head.odd | read_head.cached;
   assign start_offset    = start_wrap ? {2'd0, target_slot - read_head.word[1:0]} : 4'd0;
   assign next_offset     = read_wrap ? {1'b0, read_offset[2:0] + 3'd1} : read_offset + 4'd1;
@@ -984,12 +1004,10 @@ module spill_pass (
   // A pass issues 16 products into accumulators 0..15, zero past the tap's
   // live samples. A write-back reads each accumulator with a zero product
   // against its header sample. Order within a pass follows the words.
-  // A PN595 pass issues k = 0..15 from counters, with the chip
-  // c_595[16b + k - d_i] times -1024 for its source, zero while that index is
-  // negative. The index runs from -255 to 510 in ten signed bits. The chips
-  // are negated, so an accumulator holds -S, and the write-back op adds -1
-  // against a header sample of -1 in place of a read. The usual
-  // header - (acc >>> 14) then gives S >>> 14 exactly.
+  // A PN595 tap pass issues k = 0..15 from counters, with the chip
+  // c_595[B + 16b + k - d_i] times 1024 for its source, zero while that
+  // index is negative. The index runs from -254 to 511 in ten signed bits.
+  // Its write-back reads the header words as in the other modes.
   typedef enum logic [1:0] {
     USE_IDLE,
     USE_HOLD,
@@ -1007,10 +1025,10 @@ module spill_pass (
   logic [4:0]  use_block;
   logic [3:0]  use_words;
   logic        low_done;
-  logic        use_odd;
   logic [3:0]  use_k;
   logic [9:0]  use_index;
   logic [13:0] chip_sample;
+  logic        chip_pass;
 
   logic        op_high;
   logic        op_last;
@@ -1026,38 +1044,47 @@ module spill_pass (
   logic        hold_ready;
   logic        use_gnt;
 
-  function automatic logic [9:0] block_need(input logic [4:0] block_number, input logic [9:0] last);
+  // Restoration reads header samples 0 .. last as received, so a block
+  // waits for the ones among its own samples, and a block past them waits
+  // for none.
+  function automatic logic [9:0] block_need(input logic [4:0] block_number, input logic [7:0] origin,
+                                            input logic [9:0] last);
+    logic [9:0] first;
     logic [9:0] samples;
-    samples = {1'b0, block_number, 4'd0} + 10'd16;
+    first   = {2'd0, origin} + {1'b0, block_number, 4'd0};
+    samples = first + 10'd16;
+    if (first > last) begin
+      return 10'd0;
+    end
     return (samples > last + 10'd1) ? last + 10'd1 : samples;
   endfunction
 
-  assign op_high = low_done | ~head_lanes.low_valid;
-  assign op_last = own_signal ? ((use_k[0] ^ use_odd) | (use_k == 4'd15)) :
-                                ((use_state == USE_CACHE) | op_high | ~head_lanes.high_valid);
-  assign op_k    = own_signal ? use_k :
-                   ((use_state == USE_CACHE) ? 4'd0 : (op_high ? head_lanes.high_k : head_lanes.low_k));
-  assign op_live = own_signal ? (use_header | ~use_index[9]) : (({1'b0, op_k} < use_limit) & ~use_header);
+  assign chip_pass = own_signal & ~use_header;
+  assign op_high   = low_done | ~head_lanes.low_valid;
+  assign op_last   = (use_state == USE_CACHE) | op_high | ~head_lanes.high_valid;
+  assign op_k      = chip_pass ? use_k :
+                     ((use_state == USE_CACHE) ? 4'd0 : (op_high ? head_lanes.high_k : head_lanes.low_k));
+  assign op_live   = ~use_header & (own_signal ? ~use_index[9] : ({1'b0, op_k} < use_limit));
 
-  assign chip_sample = TABLE_595[{1'b0, use_index[8:0]}] ? 14'sd1024 : -14'sd1024;
+  assign chip_sample = TABLE_595[{1'b0, use_index[8:0]}] ? -14'sd1024 : 14'sd1024;
 
   logic [27:0] head_low;
   logic [27:0] head_high;
 
   assign head_low  = head_data[27:0];
   assign head_high = head_data[55:28];
-  assign op_sample = own_signal ? {{14{use_header}}, chip_sample | {14{use_header}}} :
-                      ((use_state == USE_CACHE) ? cache_value : (op_high ? head_high : head_low));
+  assign op_sample = chip_pass ? {14'd0, chip_sample} :
+                                 ((use_state == USE_CACHE) ? cache_value : (op_high ? head_high : head_low));
 
   assign op_request = (((use_state == USE_CACHE) & cache_fresh) |
-                       ((use_state == USE_WORDS) & ((word_count != 4'd0) | own_signal))) &
+                       ((use_state == USE_WORDS) & ((word_count != 4'd0) | chip_pass))) &
                       (~use_header | write_room);
   assign use_gnt    = mac_req & mac_gnt;
   assign op_grant   = op_request & offer_room;
-  assign word_pop   = op_grant & (use_state == USE_WORDS) & op_last & ~own_signal;
-  assign pass_end   = own_signal ? (op_grant & (use_k == 4'd15)) : (word_pop & (use_words == 4'd1));
-  assign head_ready = header_read >= block_need(use_head.block, last_sample);
-  assign hold_ready = header_read >= block_need(use_block, last_sample);
+  assign word_pop   = op_grant & (use_state == USE_WORDS) & op_last & ~chip_pass;
+  assign pass_end   = chip_pass ? (op_grant & (use_k == 4'd15)) : (word_pop & (use_words == 4'd1));
+  assign head_ready = header_read >= block_need(use_head.block, header_origin, restored_last);
+  assign hold_ready = header_read >= block_need(use_block, header_origin, restored_last);
 
   assign cache_pop      = op_grant & (use_state == USE_CACHE);
   assign descriptor_pop = ((use_state == USE_IDLE) | pass_end) & use_available;
@@ -1074,7 +1101,6 @@ module spill_pass (
       use_block  <= 5'd0;
       use_words  <= 4'd0;
       low_done   <= 1'b0;
-      use_odd    <= 1'b0;
       use_k      <= 4'd0;
       use_index  <= 10'd0;
     end else begin
@@ -1083,7 +1109,6 @@ module spill_pass (
         use_index <= use_index + 10'd1;
       end
       if (descriptor_pop) begin
-        use_odd    <= use_head.odd;
         use_k      <= 4'd0;
         use_index  <= {use_head.word[8:0], use_head.odd};
         use_header <= use_head.header;
@@ -1174,7 +1199,7 @@ module spill_pass (
   assign offer_entry.clear  = use_first & ~use_header;
   assign offer_entry.live   = op_live;
   assign offer_entry.k      = op_k;
-  assign offer_entry.g_i    = use_header ? {15'd0, own_signal} : use_g_i;
+  assign offer_entry.g_i    = use_header ? 16'd0 : use_g_i;
   assign offer_entry.g_q    = use_header ? 16'd0 : use_g_q;
   assign offer_entry.sample = op_sample;
 
@@ -1426,7 +1451,7 @@ module spill_pass (
   // ---- Unused fields ----
   logic unused_fields;
 
-  assign unused_fields = use_head.keep | read_head.header | read_head.first | (|read_head.limit) | (|read_head.g_i) |
+  assign unused_fields = use_head.keep | read_head.first | (|read_head.limit) | (|read_head.g_i) |
                          (|read_head.g_q) | (|read_head.block);
 
   // ---- Completion ----

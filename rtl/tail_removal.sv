@@ -158,22 +158,6 @@ module tail_removal (
     endcase
   end
 
-  // ---- Last lag of the spill branch ----
-  // The lanes show d_last of the latest rebuild, which may already be the
-  // other branch's when a spill pass starts, so each branch keeps a copy.
-  logic [1:0][7:0] branch_last_lag;
-  logic [7:0]      spill_last_lag;
-
-  always_ff @(posedge clk_root or negedge rst_root_n) begin
-    if (!rst_root_n) begin
-      branch_last_lag <= '0;
-    end else begin
-      branch_last_lag[restore_branch] <= res_last_lag[7:0];
-    end
-  end
-
-  assign spill_last_lag = (spill_branch == restore_branch) ? res_last_lag[7:0] : branch_last_lag[spill_branch];
-
   // ---- Early pick of the spill branch ----
   // The canceller holds each branch's pick until that branch's next first
   // cancellation, which comes only in the next frame, so it is steady for
@@ -207,7 +191,6 @@ module tail_removal (
     .spill_mode         (spill_mode),
     .spill_body_start   (spill_body_start),
     .spill_header_start (spill_header_start),
-    .spill_last_lag     (spill_last_lag),
     .spill_done         (spill_done),
     .header_read        (spill_header_read),
     .early_valid        (spill_early_valid),

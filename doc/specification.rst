@@ -989,10 +989,13 @@ the first estimate's) and with noise, and after an early pick the stop is
 1/16 at every lag for the same reason. With CONTROL.spill_enable at 0 the
 header is not cleaned, and delta is taken as 0.
 
-ceil(256 / LANES) rounds compute it. Every round broadcasts
-x(hs + W2 + t), t = 0..255, and lane j of round r takes lag d = r*LANES + j
-with the chip c_595[W2 - d + t], like a cyclic round with its own chip offset
-per lane. The lanes write delta(d) to address 256 + d of the response
+ceil(256 / LANES) rounds compute it, from the round of the highest lags down
+to lags 0..LANES-1. Every round broadcasts x(hs + W2 + t), t = 0..255, and
+lane j of round r takes lag d = r*LANES + j with the chip c_595[W2 - d + t],
+like a cyclic round with its own chip offset per lane. A round's first chips
+are then those that the lanes passed on at the end of the round before, and
+only the first round's depend on W2: the chip source loads them in LANES + 1
+cycles, and the stream starts LANES + 4 cycles after the command. The lanes write delta(d) to address 256 + d of the response
 memory, so h1 stays at address d. A lag after W2, which only an early pick
 allows, leaves its lane's value unread. The canceller then forms h2 in one
 merge pass over lags 0..255, which reads both addresses and writes h2 to
@@ -1236,25 +1239,32 @@ one C2 = 3 x 1,028 + 9 x 614 = 8,610 cycles. A PN595 coefficient run copies
 the ranked list and forms P0 (section 4.7), and K = 1,550 cycles are allowed
 for it.
 
-A PN595 spill pass runs at most 33 taps (32 ranked and the early pick) over at
-most 16 blocks, 16 x 33 x 16 + 16 x 16 = 8,704 cycles. The PN595 frame is set
-by the MAC path. It runs from first estimate A through first cancellation A,
+A PN595 spill pass runs at most 34 taps (32 ranked and two early picks) over
+16 blocks, S = 16 x 34 x 16 + 16 x 16 = 8,960 cycles. The second
+cancellation is one merge pass, which reads two taps a lag in the branch's own
+slots, M = 1,031 cycles with its drain. The PN595 frame is set by the MAC
+path. It runs from first estimate A through first cancellation A,
 coefficients A, spill pass A with the writes of restorations A and B and a
-full combining burst, coefficients B, spill pass B, and second estimate B
-with its cancellation::
+full combining burst, coefficients B, spill pass B, and second estimate B with
+its merge::
 
-   E + C1 + K + (8,704 + 2 x 1,024 + 7,560) + K + 8,704 + E + C2
+   E + C1 + K + (S + 2 x 1,024 + 7,560) + K + S + E2 + M
 
 Each 1,024 cycles are the hold of the at most 128 writes of one PN595
 restoration. Restoration B runs after rebuild B, which falls inside spill
-pass A. E is the estimate of 511 lags, ceil(255 / LANES) + ceil(256 / LANES)
-rounds of 256 + LANES - 1 cycles: 5,660 at 28 lanes, 5,130 at 30, 4,592 at
-32 and 4,130 at 40, the largest at 28 lanes. Ranking B ends by 2 E + C1, which is
-earlier than coefficients B can start on this path, and moving the burst to
-spill pass B gives the same sum. With 200 cycles
-allowed for pipeline fill, the worst PN595 frame is 59,888 cycles at 28
-lanes, the worst of 28 to 40, 7,312 cycles within the budget of 67,200. It is
-58,828 cycles at 30 lanes, 57,752 at 32 and 56,828 at 40.
+pass A. E is the first estimate of 511 lags, ceil(255 / LANES) +
+ceil(256 / LANES) rounds of 256 + LANES - 1 cycles: 5,660 at 28 lanes, 5,130
+at 30, 4,592 at 32 and 4,130 at 40. E2 is the second estimate of section 4.8,
+ceil(256 / LANES) rounds of 256 cycles after a chip fill of LANES + 4 cycles:
+2,592 at 28 lanes, 2,338 at 30, 2,084 at 32 and 1,836 at 40. Ranking B ends by
+2 E + C1, which is earlier than coefficients B can start on this path, and
+moving the burst to spill pass B gives the same sum. With 200 cycles allowed
+for pipeline fill, the worst PN595 frame is 49,753 cycles at 28 lanes, 48,969
+at 30, 48,177 at 32 and 47,467 at 40. After an early pick W2 can lie below
+255, and the first blocks of spill pass A then wait for restoration A, which
+ends with rebuild A at most 2,560 cycles after spill pass A starts (28 lanes).
+The worst frame is then 52,313 cycles at 28 lanes, 14,887 cycles within the
+budget of 67,200.
 
 5.4 Measured figures
 --------------------

@@ -500,6 +500,8 @@ module bight_sync #(
     .cancel_first         (cancel_first),
     .cancel_rank_allow    (cancel_rank_allow),
     .cancel_done          (cancel_done),
+    .early_valid          (early_valid),
+    .early_lag            (early_lag),
     .bc_valid             (bc_valid),
     .bc_sel               (bc_sel),
     .broadcast_branch     (broadcast_branch),

@@ -14,6 +14,7 @@ module chip_source #(
   input  logic             start,
   input  logic [1:0]       start_kind,
   input  logic [1:0]       start_mode,
+  input  logic [7:0]       start_offset,
 
   // step of the current pass
   input  logic             step,
@@ -55,6 +56,15 @@ module chip_source #(
   localparam int         SLICES     = (LANES + 7) / 8;
   localparam logic [9:0] LANE_COUNT = 10'(LANES);
 
+  localparam logic [1:0] KIND_CYCLIC     = 2'd0;
+  localparam logic [1:0] KIND_LINEAR     = 2'd1;
+  localparam logic [1:0] KIND_REBUILD    = 2'd2;
+  localparam logic [1:0] KIND_CORRECTION = 2'd3;
+
+  localparam int         CORRECTION_ROUNDS = (TAPS_SHORT + LANES - 1) / LANES;
+  localparam logic [9:0] CORRECTION_TOP    = 10'((CORRECTION_ROUNDS - 1) * LANES);
+  localparam int         FILL_BITS         = $clog2(LANES + 1);
+
   // ---- Start chips ----
 
   localparam logic [63:0] START_CYCLIC_420  = pn_tables_pkg::cyclic_start(MODE_PN420);
@@ -69,7 +79,10 @@ module chip_source #(
 
   // Cyclic estimates walk p(k) = c_H[prefix + k] with k mod L, rebuilds walk
   // c_H[i] with i mod H, the linear estimate walks c_595[END_CHIP + t] in its
-  // early rounds and c_595[t] in its main rounds, without a wrap.
+  // early rounds and c_595[t] in its main rounds, without a wrap. The
+  // correction estimate walks c_595[B - d + t] without a wrap too. Its indices
+  // below 0 wrap to 1023 and read 0 from the table, and only lanes with d > B
+  // see them.
   localparam int LOW_420  = PREFIX_420;
   localparam int LOW_945  = PREFIX_945;
   localparam int HIGH_420 = PREFIX_420 + PERIOD_420 - 1;
@@ -87,70 +100,56 @@ module chip_source #(
     return (mode == MODE_PN945) ? 10'(TAPS_LONG) : 10'(TAPS_SHORT);
   endfunction
 
-  // Head index of step 1 of the first round.
+  // Head index of step 1 of the first round. A correction estimate takes its
+  // first index from the clean start instead.
   function automatic logic [9:0] first_index(input logic [1:0] kind, input logic [1:0] mode);
-    if (kind[1])
-      return header_length(mode) + LANE_COUNT + 10'd1 - tap_count(mode);
-    else if (kind[0])
-      return 10'(END_CHIP + 1);
-    else if (mode == MODE_PN420)
-      return 10'(LOW_420 + 1);
-    else
-      return 10'(LOW_945 + 1);
+    case (kind)
+      KIND_REBUILD: return header_length(mode) + LANE_COUNT + 10'd1 - tap_count(mode);
+      KIND_LINEAR:  return 10'(END_CHIP + 1);
+      default:      return (mode == MODE_PN420) ? 10'(LOW_420 + 1) : 10'(LOW_945 + 1);
+    endcase
   endfunction
 
   // Head index of step 1 of the second round.
   function automatic logic [9:0] second_index(input logic [1:0] kind, input logic [1:0] mode);
-    if (kind[1])
-      return first_index(kind, mode) + LANE_COUNT;
-    else if (kind[0])
-      return 10'(END_CHIP + 1);
-    else if (mode == MODE_PN420)
-      return 10'(LOW_420 + PERIOD_420 + 1) - LANE_COUNT;
-    else
-      return 10'(LOW_945 + PERIOD_945 + 1) - LANE_COUNT;
+    case (kind)
+      KIND_REBUILD: return first_index(kind, mode) + LANE_COUNT;
+      KIND_LINEAR:  return 10'(END_CHIP + 1);
+      default:      return (mode == MODE_PN420) ? 10'(LOW_420 + PERIOD_420 + 1) - LANE_COUNT
+                                                : 10'(LOW_945 + PERIOD_945 + 1) - LANE_COUNT;
+    endcase
   endfunction
 
   function automatic logic [9:0] range_low(input logic [1:0] kind, input logic [1:0] mode);
-    if (kind[1] || kind[0])
-      return 10'd0;
-    else if (mode == MODE_PN420)
-      return 10'(LOW_420);
-    else
-      return 10'(LOW_945);
+    case (kind)
+      KIND_CYCLIC: return (mode == MODE_PN420) ? 10'(LOW_420) : 10'(LOW_945);
+      default:     return 10'd0;
+    endcase
   endfunction
 
   function automatic logic [9:0] range_high(input logic [1:0] kind, input logic [1:0] mode);
-    if (kind[1])
-      return header_length(mode) - 10'd1;
-    else if (kind[0])
-      return 10'd1023;
-    else if (mode == MODE_PN420)
-      return 10'(HIGH_420);
-    else
-      return 10'(HIGH_945);
+    case (kind)
+      KIND_CYCLIC:  return (mode == MODE_PN420) ? 10'(HIGH_420) : 10'(HIGH_945);
+      KIND_REBUILD: return header_length(mode) - 10'd1;
+      default:      return 10'd1023;
+    endcase
   endfunction
 
   function automatic logic [9:0] range_span(input logic [1:0] kind, input logic [1:0] mode);
-    if (kind[1])
-      return header_length(mode);
-    else if (kind[0])
-      return 10'd0;
-    else if (mode == MODE_PN420)
-      return 10'(PERIOD_420);
-    else
-      return 10'(PERIOD_945);
+    case (kind)
+      KIND_CYCLIC:  return (mode == MODE_PN420) ? 10'(PERIOD_420) : 10'(PERIOD_945);
+      KIND_REBUILD: return header_length(mode);
+      default:      return 10'd0;
+    endcase
   endfunction
 
   function automatic logic [9:0] range_advance(input logic [1:0] kind, input logic [1:0] mode);
-    if (kind[1])
-      return LANE_COUNT;
-    else if (kind[0])
-      return 10'd0;
-    else if (mode == MODE_PN420)
-      return 10'(PERIOD_420) - LANE_COUNT;
-    else
-      return 10'(PERIOD_945) - LANE_COUNT;
+    case (kind)
+      KIND_CYCLIC: return (mode == MODE_PN420) ? 10'(PERIOD_420) - LANE_COUNT
+                                               : 10'(PERIOD_945) - LANE_COUNT;
+      KIND_LINEAR: return 10'd0;
+      default:     return LANE_COUNT;
+    endcase
   endfunction
 
   // ---- Input stage ----
@@ -161,6 +160,7 @@ module chip_source #(
   logic       begin_pass;
   logic [1:0] begin_kind;
   logic [1:0] begin_mode;
+  logic [7:0] begin_offset;
   logic       head_step;
   logic       head_first;
   logic       head_reload;
@@ -173,6 +173,7 @@ module chip_source #(
       begin_pass      <= 1'b0;
       begin_kind      <= 2'd0;
       begin_mode      <= MODE_PN420;
+      begin_offset    <= 8'd0;
       head_step       <= 1'b0;
       head_first      <= 1'b0;
       head_reload     <= 1'b0;
@@ -182,6 +183,7 @@ module chip_source #(
       begin_pass      <= start;
       begin_kind      <= start_kind;
       begin_mode      <= start_mode;
+      begin_offset    <= start_offset;
       head_step       <= step;
       head_first      <= step_first;
       head_reload     <= step_reload;
@@ -228,7 +230,15 @@ module chip_source #(
 
   // The head runs one step ahead of the chains: before step t it holds the
   // chip that enters the chain at step t, and the index already points at t+1.
+  // A correction estimate first fills the preload chain with the first
+  // round's lane chips c_595[S - j], S = B - CORRECTION_TOP, because they
+  // depend on B. The head then walks LANES chips more before the first step,
+  // and the stream is started late enough for that.
   logic        prime;
+  logic [FILL_BITS-1:0] fill_left;
+  logic        fill;
+  logic [9:0]  correction_first;
+  logic [9:0]  correction_second;
   logic [9:0]  head_index;
   logic [9:0]  next_start;
   logic [10:0] next_start_sum;
@@ -251,22 +261,36 @@ module chip_source #(
   assign table_window = (head_index < 10'(LINEAR_CHIPS)) ||
                         (head_index >= 10'(END_CHIP) && head_index < 10'(HEADER_595));
 
-  assign head_advance   = prime || (head_step && !head_first);
-  assign next_start_sum = {1'b0, next_start} + {1'b0, round_advance};
+  assign head_advance      = prime || (head_step && !head_first);
+  assign next_start_sum    = {1'b0, next_start} + {1'b0, round_advance};
+  assign fill              = prime && (fill_left != '0);
+  assign correction_first  = 10'(begin_offset) - CORRECTION_TOP - LANE_COUNT + 10'd1;
+  assign correction_second = 10'(begin_offset) - CORRECTION_TOP + LANE_COUNT + 10'd1;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       prime       <= 1'b0;
+      fill_left   <= '0;
       head_index  <= 10'd0;
       next_start  <= 10'd0;
       head_chip   <= 1'b0;
       head_window <= 1'b0;
     end else if (begin_pass) begin
-      prime      <= 1'b1;
-      head_index <= first_index(begin_kind, begin_mode);
-      next_start <= second_index(begin_kind, begin_mode);
+      prime <= 1'b1;
+      if (begin_kind == KIND_CORRECTION) begin
+        fill_left  <= FILL_BITS'(LANES);
+        head_index <= correction_first;
+        next_start <= correction_second;
+      end else begin
+        fill_left  <= '0;
+        head_index <= first_index(begin_kind, begin_mode);
+        next_start <= second_index(begin_kind, begin_mode);
+      end
     end else begin
-      prime <= 1'b0;
+      prime <= fill;
+
+      if (fill)
+        fill_left <= fill_left - 1'b1;
 
       if (head_advance) begin
         head_chip   <= table_chip;
@@ -324,9 +348,11 @@ module chip_source #(
     logic       slice_step;
     logic       slice_first;
     logic       slice_preload;
+    logic       slice_fill;
     logic       slice_first_round;
     logic       slice_rebuild;
     logic       slice_linear;
+    logic       slice_correction;
     logic [1:0] slice_mode;
 
     (* keep *)
@@ -335,19 +361,23 @@ module chip_source #(
         slice_step        <= 1'b0;
         slice_first       <= 1'b0;
         slice_preload     <= 1'b0;
+        slice_fill        <= 1'b0;
         slice_first_round <= 1'b0;
         slice_rebuild     <= 1'b0;
         slice_linear      <= 1'b0;
+        slice_correction  <= 1'b0;
         slice_mode        <= MODE_PN420;
       end else begin
         slice_step        <= step;
         slice_first       <= step_first;
         slice_preload     <= step_preload && !step_first;
+        slice_fill        <= fill;
         slice_first_round <= first_round;
         if (start) begin
-          slice_rebuild <= start_kind[1];
-          slice_linear  <= !start_kind[1] && start_kind[0];
-          slice_mode    <= start_mode;
+          slice_rebuild    <= (start_kind == KIND_REBUILD);
+          slice_linear     <= (start_kind == KIND_LINEAR);
+          slice_correction <= (start_kind == KIND_CORRECTION);
+          slice_mode       <= start_mode;
         end
       end
     end
@@ -366,7 +396,7 @@ module chip_source #(
 
     clock_gate u_preload_gate (
       .clk     (clk_root),
-      .enable  (slice_step && slice_preload),
+      .enable  ((slice_step && slice_preload) || slice_fill),
       .scan_en (scan_en),
       .gclk    (preload_clock)
     );
@@ -392,7 +422,7 @@ module chip_source #(
       end
     end
 
-    assign restart = slice_linear || slice_first_round;
+    assign restart = slice_linear || (slice_first_round && !slice_correction);
 
     // ---- Slice bits ----
 

@@ -77,20 +77,31 @@ module correlator_bank #(
   localparam int         GROUPS     = (LANES + 7) / 8;
   localparam logic [9:0] LANE_COUNT = 10'(LANES);
 
+  localparam logic [1:0] KIND_CYCLIC     = 2'd0;
+  localparam logic [1:0] KIND_LINEAR     = 2'd1;
+  localparam logic [1:0] KIND_REBUILD    = 2'd2;
+  localparam logic [1:0] KIND_CORRECTION = 2'd3;
+
+  // A correction estimate runs its rounds from the highest lags down to 0.
+  localparam int         CORRECTION_ROUNDS = (TAPS_SHORT + LANES - 1) / LANES;
+  localparam logic [9:0] CORRECTION_TOP    = 10'((CORRECTION_ROUNDS - 1) * LANES);
+
   // ---- Command ----
 
   logic       start;
   logic       start_rebuild;
   logic       start_linear;
+  logic       start_correction;
   logic       pass_rebuild;
   logic       pass_first;
   logic       pass_branch;
   logic       rebuild_next;
 
-  assign start         = cmd_start && !busy;
-  assign start_rebuild = cmd_kind[1];
-  assign start_linear  = !cmd_kind[1] && cmd_kind[0];
-  assign rebuild_next  = start ? start_rebuild : pass_rebuild;
+  assign start            = cmd_start && !busy;
+  assign start_rebuild    = (cmd_kind == KIND_REBUILD);
+  assign start_linear     = (cmd_kind == KIND_LINEAR);
+  assign start_correction = (cmd_kind == KIND_CORRECTION);
+  assign rebuild_next     = start ? start_rebuild : pass_rebuild;
 
   // The groups hold copies of pass_rebuild and the lane pipeline below. These
   // are kept too, or synthesis may move the bank's loads onto a far group's copy.
@@ -117,6 +128,7 @@ module correlator_bank #(
   // decoded from them, since synthesis would merge the equal bits of
   // registered constants anyway.
   logic       pass_linear;
+  logic       pass_correction;
   logic       pass_long;
   logic       pass_clock;
 
@@ -129,11 +141,13 @@ module correlator_bank #(
 
   always_ff @(posedge pass_clock or negedge rst_root_n) begin
     if (!rst_root_n) begin
-      pass_linear <= 1'b0;
-      pass_long   <= 1'b0;
+      pass_linear     <= 1'b0;
+      pass_correction <= 1'b0;
+      pass_long       <= 1'b0;
     end else begin
-      pass_linear <= start_linear;
-      pass_long   <= (cmd_mode == MODE_PN945);
+      pass_linear     <= start_linear;
+      pass_correction <= start_correction;
+      pass_long       <= (cmd_mode == MODE_PN945);
     end
   end
 
@@ -165,6 +179,12 @@ module correlator_bank #(
       half_shift   = 1'b0;
       preload_low  = 10'd1023;
       preload_high = 10'd0;
+    end else if (pass_correction) begin
+      valid_taps   = tap_total;
+      pass_length  = tap_total;
+      half_shift   = 1'b0;
+      preload_low  = 10'd1;
+      preload_high = LANE_COUNT;
     end else begin
       valid_taps   = tap_total - 10'd1;
       pass_length  = tap_total - 10'd1;
@@ -185,6 +205,8 @@ module correlator_bank #(
   // header's last LINEAR_CHIPS chips. Their last round, flagged by early_last,
   // drops its lanes from e = EARLY_LAGS on, since those lanes still read the
   // early window, and the main rounds go on from e = EARLY_LAGS.
+  // A correction estimate counts its rounds down, so that each round's chips
+  // lead the next round's first chips through the preload chain.
   logic       step;
   logic       estimate_step;
   logic       step_first;
@@ -207,7 +229,7 @@ module correlator_bank #(
 
   assign estimate_step = busy && !pass_rebuild && !lanes_done && bc_valid;
   assign step          = pass_rebuild ? tap_pipe[2] : estimate_step;
-  assign last_round    = (round_base + LANE_COUNT >= lag_total);
+  assign last_round    = pass_correction ? (round_base == 10'd0) : (round_base + LANE_COUNT >= lag_total);
   assign round_end     = early_round ? 10'(EARLY_LAGS) : lag_total;
   assign round_left    = round_end - round_base;
 
@@ -248,13 +270,18 @@ module correlator_bank #(
       early_last    <= 1'b0;
       lanes_done    <= 1'b0;
     end else if (start) begin
-      round_base  <= 10'd0;
+      round_base  <= start_correction ? CORRECTION_TOP : 10'd0;
       first_round <= 1'b1;
       early_round <= start_linear;
       early_last  <= 1'b0;
       lanes_done  <= 1'b0;
     end else if (step && step_last) begin
-      round_base    <= early_last ? 10'(EARLY_LAGS) : round_base + LANE_COUNT;
+      if (early_last)
+        round_base <= 10'(EARLY_LAGS);
+      else if (pass_correction)
+        round_base <= round_base - LANE_COUNT;
+      else
+        round_base <= round_base + LANE_COUNT;
       capture_base  <= round_base;
       capture_count <= (round_left > LANE_COUNT) ? 6'(LANES) : round_left[5:0];
       first_round   <= 1'b0;
@@ -292,7 +319,7 @@ module correlator_bank #(
       tap_pipe <= {tap_pipe[1:0], read_issue};
 
       if (start) begin
-        read_active  <= cmd_kind[1];
+        read_active  <= start_rebuild;
         read_ranked  <= cmd_mode != MODE_PN595;
         read_address <= tap_count(cmd_mode) - 10'd1;
         read_base    <= 10'd0;
@@ -341,6 +368,11 @@ module correlator_bank #(
   logic [LANES-1:0] chip;
   logic [LANES-1:0] window;
   logic [LANES-1:0] window_first;
+  logic [7:0]       clean_start;
+
+  // Clean start B of the branch's header window, 256 + p after an early
+  // pick p (held as p mod 512) and 255 without one.
+  assign clean_start = early_valid[cmd_branch] ? early_lag[cmd_branch][7:0] : 8'd255;
 
   chip_source #(
     .LANES (LANES)
@@ -351,6 +383,7 @@ module correlator_bank #(
     .start        (start),
     .start_kind   (cmd_kind),
     .start_mode   (cmd_mode),
+    .start_offset (clean_start),
     .step         (step),
     .step_first   (step_first),
     .step_reload  (step_reload),
@@ -468,7 +501,8 @@ module correlator_bank #(
 
   // A linear estimate writes lag d = e - EARLY_LAGS at address d mod 512,
   // which puts the early lags at 257 to 511 and lags 0..255 at their own
-  // addresses. Address 256 is not written.
+  // addresses. Address 256 is not written. A correction estimate writes lag d
+  // at 256 + d, so the first estimate stays beside it for the merge.
   logic out_clock;
 
   clock_gate u_out_gate (
@@ -484,7 +518,12 @@ module correlator_bank #(
       out_index  <= 10'd0;
     end else begin
       out_ranked <= pass_first && !pass_rebuild && !pass_linear && !result_zero;
-      out_index  <= pass_linear ? result_index - 10'(EARLY_LAGS) : result_index;
+      if (pass_linear)
+        out_index <= result_index - 10'(EARLY_LAGS);
+      else if (pass_correction)
+        out_index <= result_index + 10'(TAPS_SHORT);
+      else
+        out_index <= result_index;
     end
   end
 
@@ -526,7 +565,7 @@ module correlator_bank #(
     if (!rst_root_n) begin
       cycle_count <= 16'd0;
       round_count <= 8'd0;
-    end else if (start && !cmd_kind[1]) begin
+    end else if (start && !start_rebuild) begin
       cycle_count <= 16'd0;
       round_count <= 8'd0;
     end else if (estimate_step) begin
@@ -659,7 +698,7 @@ module correlator_bank #(
   logic [8:0]  rank_in_index;
   logic [31:0] rank_in_value;
 
-  assign rank_clear    = (start && (cmd_kind == 2'd0) && cmd_first) || cancel_rank_clear;
+  assign rank_clear    = (start && (cmd_kind == KIND_CYCLIC) && cmd_first) || cancel_rank_clear;
   assign rank_finish   = (pass_end && !pass_rebuild && !pass_linear && pass_first) || cancel_rank_finish;
   assign rank_in_valid = (out_valid && out_ranked) || cancel_rank_valid;
   assign rank_in_index = cancel_rank_valid ? cancel_rank_index : out_index[8:0];

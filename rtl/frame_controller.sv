@@ -40,6 +40,8 @@ module frame_controller #(
   output logic        cancel_first,
   output logic [1:0]  cancel_rank_allow,
   input  logic [1:0]  cancel_done,
+  input  logic [1:0]       early_valid,
+  input  logic [1:0][8:0]  early_lag,
   output logic        bc_valid,
   output logic [1:0]  bc_sel,
   output logic        broadcast_branch,
@@ -146,6 +148,16 @@ module frame_controller #(
   localparam logic [7:0]  ROUNDS_LINEAR = ROUNDS_EARLY + ROUNDS_256;
   localparam logic [7:0]  ROUNDS_512    = 8'((512 + LANES - 1) / LANES);
   localparam logic [12:0] EARLY_OFFSET  = 13'(END_CHIP - EARLY_LAGS);
+
+  localparam logic [1:0] KIND_CYCLIC     = 2'd0;
+  localparam logic [1:0] KIND_LINEAR     = 2'd1;
+  localparam logic [1:0] KIND_REBUILD    = 2'd2;
+  localparam logic [1:0] KIND_CORRECTION = 2'd3;
+
+  // The chip source fills its preload chain for LANES + 1 cycles after the
+  // command before a correction estimate's first step, so that stream waits.
+  localparam int         FILL_WAIT       = LANES + 4;
+  localparam int         WAIT_BITS       = $clog2(FILL_WAIT + 1);
 
   localparam logic [2:0] STEP_ESTIMATE_A = 3'd0;
   localparam logic [2:0] STEP_REBUILD_A  = 3'd1;
@@ -318,6 +330,9 @@ module frame_controller #(
   logic        stream_active;
   logic        stream_start;
   logic        stream_branch;
+  logic        lane_correction;
+  logic [7:0]  clean_start;
+  logic [WAIT_BITS-1:0] stream_wait;
   logic [12:0] window_start;
   logic [9:0]  round_length;
   logic [12:0] round_step;
@@ -386,6 +401,11 @@ module frame_controller #(
   assign lane_issue    = frame_active & ~lane_running & lane_ready & ~lane_busy & ~stream_active;
   assign lane_done     = lane_running & lane_seen_busy & ~lane_busy & ~stream_active;
 
+  // A PN595 second estimate correlates the window from the clean start B,
+  // 256 + p after an early pick p (held as p mod 512) and 255 without one.
+  assign lane_correction = pn595 & lane_step[2];
+  assign clean_start     = early_valid[lane_branch] ? early_lag[lane_branch][7:0] : 8'd255;
+
   // ---- Sidelobe cancellation ----
   // A PN595 estimate is cancelled as soon as the lanes have written it. Ranking B
   // replaces ranked list A, so it waits until coefficients A have copied that list.
@@ -430,6 +450,7 @@ module frame_controller #(
       cmd_branch     <= 1'b0;
       cmd_first      <= 1'b0;
       stream_start   <= 1'b0;
+      stream_wait    <= '0;
       stream_branch  <= 1'b0;
       window_start   <= '0;
       round_length   <= '0;
@@ -438,7 +459,12 @@ module frame_controller #(
       jump_rounds    <= '0;
     end else begin
       cmd_start    <= lane_issue;
-      stream_start <= lane_issue & lane_estimate;
+      stream_start <= (lane_issue & lane_estimate & ~lane_correction) | (stream_wait == WAIT_BITS'(1));
+
+      if (lane_issue && lane_correction)
+        stream_wait <= WAIT_BITS'(FILL_WAIT);
+      else if (stream_wait != '0)
+        stream_wait <= stream_wait - 1'b1;
 
       if (frame_start) begin
         lane_step <= STEP_ESTIMATE_A;
@@ -449,7 +475,14 @@ module frame_controller #(
       if (lane_issue) begin
         lane_running   <= 1'b1;
         lane_seen_busy <= 1'b0;
-        cmd_kind       <= lane_estimate ? {1'b0, frame_mode == MODE_PN595} : 2'd2;
+        if (!lane_estimate)
+          cmd_kind <= KIND_REBUILD;
+        else if (lane_correction)
+          cmd_kind <= KIND_CORRECTION;
+        else if (pn595)
+          cmd_kind <= KIND_LINEAR;
+        else
+          cmd_kind <= KIND_CYCLIC;
         cmd_mode       <= frame_mode;
         cmd_branch     <= lane_branch;
         cmd_first      <= lane_estimate & ~lane_step[2];
@@ -470,13 +503,22 @@ module frame_controller #(
             round_count  <= ROUNDS_256;
             jump_rounds  <= 8'd0;
           end
-          // early lags on the header's last 256 chips, then lags 0..255 from its start
           MODE_PN595: begin
-            window_start <= header_start[lane_branch] + EARLY_OFFSET;
-            round_length <= 10'(256 + LANES - 1);
-            round_step   <= 13'(LANES);
-            round_count  <= ROUNDS_LINEAR;
-            jump_rounds  <= ROUNDS_EARLY;
+            if (lane_step[2]) begin
+              // one window from B, read again every round
+              window_start <= header_start[lane_branch] + 13'(clean_start);
+              round_length <= 10'd256;
+              round_step   <= 13'd0;
+              round_count  <= ROUNDS_256;
+              jump_rounds  <= 8'd0;
+            end else begin
+              // early lags on the header's last 256 chips, then lags 0..255 from its start
+              window_start <= header_start[lane_branch] + EARLY_OFFSET;
+              round_length <= 10'(256 + LANES - 1);
+              round_step   <= 13'(LANES);
+              round_count  <= ROUNDS_LINEAR;
+              jump_rounds  <= ROUNDS_EARLY;
+            end
           end
           default: begin
             window_start <= header_start[lane_branch] + 13'd217;

@@ -386,6 +386,10 @@ module bight_sync #(
   logic [1:0]       early_valid;
   logic [1:0][8:0]  early_lag;
   logic [1:0][31:0] early_value;
+  logic [1:0]       early2_valid;
+  logic [1:0][8:0]  early2_lag;
+  logic [1:0][31:0] early2_value;
+  logic [1:0][8:0]  window_start;
 
   // The stream never selects the prefetch halves. Under the buffer's slot rotation a
   // held first word saves no cycle on a 511-chip round, so the input is tied off.
@@ -415,11 +419,16 @@ module bight_sync #(
     .cancel_start      (cancel_start),
     .cancel_branch     (cancel_branch),
     .cancel_first      (cancel_first),
+    .cancel_correction (cfg_spill_enable),
     .cancel_rank_allow (cancel_rank_allow),
     .cancel_done       (cancel_done),
     .early_valid       (early_valid),
     .early_lag         (early_lag),
     .early_value       (early_value),
+    .early2_valid      (early2_valid),
+    .early2_lag        (early2_lag),
+    .early2_value      (early2_value),
+    .window_start      (window_start),
     .resp_rd_en        (resp_rd_en),
     .resp_rd_branch    (resp_rd_branch),
     .resp_rd_addr      (resp_rd_addr),
@@ -500,8 +509,7 @@ module bight_sync #(
     .cancel_first         (cancel_first),
     .cancel_rank_allow    (cancel_rank_allow),
     .cancel_done          (cancel_done),
-    .early_valid          (early_valid),
-    .early_lag            (early_lag),
+    .cancel_window        (window_start),
     .bc_valid             (bc_valid),
     .bc_sel               (bc_sel),
     .broadcast_branch     (broadcast_branch),
@@ -636,6 +644,10 @@ module bight_sync #(
     .early_valid          (early_valid),
     .early_lag            (early_lag),
     .early_value          (early_value),
+    .early2_valid         (early2_valid),
+    .early2_lag           (early2_lag),
+    .early2_value         (early2_value),
+    .window_start         (window_start),
     .res_valid            (res_valid),
     .res_ready            (res_ready),
     .res_index            (res_index),

@@ -14,7 +14,7 @@ module chip_source #(
   input  logic             start,
   input  logic [1:0]       start_kind,
   input  logic [1:0]       start_mode,
-  input  logic [7:0]       start_offset,
+  input  logic [8:0]       start_offset,
 
   // step of the current pass
   input  logic             step,
@@ -160,7 +160,7 @@ module chip_source #(
   logic       begin_pass;
   logic [1:0] begin_kind;
   logic [1:0] begin_mode;
-  logic [7:0] begin_offset;
+  logic [8:0] begin_offset;
   logic       head_step;
   logic       head_first;
   logic       head_reload;
@@ -173,7 +173,7 @@ module chip_source #(
       begin_pass      <= 1'b0;
       begin_kind      <= 2'd0;
       begin_mode      <= MODE_PN420;
-      begin_offset    <= 8'd0;
+      begin_offset    <= 9'd0;
       head_step       <= 1'b0;
       head_first      <= 1'b0;
       head_reload     <= 1'b0;

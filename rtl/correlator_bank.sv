@@ -39,11 +39,16 @@ module correlator_bank #(
   input  logic        cancel_start,
   input  logic        cancel_branch,
   input  logic        cancel_first,
+  input  logic        cancel_correction,
   input  logic [1:0]  cancel_rank_allow,
   output logic [1:0]  cancel_done,
   output logic [1:0]       early_valid,
   output logic [1:0][8:0]  early_lag,
   output logic [1:0][31:0] early_value,
+  output logic [1:0]       early2_valid,
+  output logic [1:0][8:0]  early2_lag,
+  output logic [1:0][31:0] early2_value,
+  output logic [1:0][8:0]  window_start,
 
   // response send
   input  logic        resp_rd_en,
@@ -368,11 +373,10 @@ module correlator_bank #(
   logic [LANES-1:0] chip;
   logic [LANES-1:0] window;
   logic [LANES-1:0] window_first;
-  logic [7:0]       clean_start;
+  logic [8:0]       clean_start;
 
-  // Clean start B of the branch's header window, 256 + p after an early
-  // pick p (held as p mod 512) and 255 without one.
-  assign clean_start = early_valid[cmd_branch] ? early_lag[cmd_branch][7:0] : 8'd255;
+  // Window start W2 of the branch, held by the canceller
+  assign clean_start = window_start[cmd_branch];
 
   chip_source #(
     .LANES (LANES)
@@ -637,29 +641,34 @@ module correlator_bank #(
   logic [31:0]      cancel_rank_value;
 
   sidelobe_canceller u_canceller (
-    .clk_root       (clk_root),
-    .rst_root_n     (rst_root_n),
-    .scan_en        (scan_en),
-    .start          (cancel_start),
-    .start_branch   (cancel_branch),
-    .start_first    (cancel_first),
-    .rank_allow     (cancel_rank_allow),
-    .done           (cancel_done),
-    .last_lag       (cancel_last_lag),
-    .mem_enable     (cancel_enable),
-    .mem_write      (cancel_write),
-    .mem_address    (cancel_address),
-    .mem_write_data (cancel_write_data),
-    .mem_read_data  (cancel_read_data),
-    .rank_clear     (cancel_rank_clear),
-    .rank_finish    (cancel_rank_finish),
-    .rank_valid     (cancel_rank_valid),
-    .rank_ready     (rank_ready),
-    .rank_index     (cancel_rank_index),
-    .rank_value     (cancel_rank_value),
-    .early_valid    (early_valid),
-    .early_lag      (early_lag),
-    .early_value    (early_value)
+    .clk_root         (clk_root),
+    .rst_root_n       (rst_root_n),
+    .scan_en          (scan_en),
+    .start            (cancel_start),
+    .start_branch     (cancel_branch),
+    .start_first      (cancel_first),
+    .start_correction (cancel_correction),
+    .rank_allow       (cancel_rank_allow),
+    .done             (cancel_done),
+    .last_lag         (cancel_last_lag),
+    .mem_enable       (cancel_enable),
+    .mem_write        (cancel_write),
+    .mem_address      (cancel_address),
+    .mem_write_data   (cancel_write_data),
+    .mem_read_data    (cancel_read_data),
+    .rank_clear       (cancel_rank_clear),
+    .rank_finish      (cancel_rank_finish),
+    .rank_valid       (cancel_rank_valid),
+    .rank_ready       (rank_ready),
+    .rank_index       (cancel_rank_index),
+    .rank_value       (cancel_rank_value),
+    .early_valid      (early_valid),
+    .early_lag        (early_lag),
+    .early_value      (early_value),
+    .early2_valid     (early2_valid),
+    .early2_lag       (early2_lag),
+    .early2_value     (early2_value),
+    .window_start     (window_start)
   );
 
   // ---- Response memories ----

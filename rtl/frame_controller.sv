@@ -40,8 +40,7 @@ module frame_controller #(
   output logic        cancel_first,
   output logic [1:0]  cancel_rank_allow,
   input  logic [1:0]  cancel_done,
-  input  logic [1:0]       early_valid,
-  input  logic [1:0][8:0]  early_lag,
+  input  logic [1:0][8:0]  cancel_window,
   output logic        bc_valid,
   output logic [1:0]  bc_sel,
   output logic        broadcast_branch,
@@ -331,7 +330,7 @@ module frame_controller #(
   logic        stream_start;
   logic        stream_branch;
   logic        lane_correction;
-  logic [7:0]  clean_start;
+  logic [8:0]  clean_start;
   logic [WAIT_BITS-1:0] stream_wait;
   logic [12:0] window_start;
   logic [9:0]  round_length;
@@ -401,10 +400,9 @@ module frame_controller #(
   assign lane_issue    = frame_active & ~lane_running & lane_ready & ~lane_busy & ~stream_active;
   assign lane_done     = lane_running & lane_seen_busy & ~lane_busy & ~stream_active;
 
-  // A PN595 second estimate correlates the window from the clean start B,
-  // 256 + p after an early pick p (held as p mod 512) and 255 without one.
+  // PN595 second estimate window from W2
   assign lane_correction = pn595 & lane_step[2];
-  assign clean_start     = early_valid[lane_branch] ? early_lag[lane_branch][7:0] : 8'd255;
+  assign clean_start     = cancel_window[lane_branch];
 
   // ---- Sidelobe cancellation ----
   // A PN595 estimate is cancelled as soon as the lanes have written it. Ranking B

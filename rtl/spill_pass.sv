@@ -24,6 +24,10 @@ module spill_pass (
   input  logic        early_valid,
   input  logic [8:0]  early_lag,
   input  logic [31:0] early_value,
+  input  logic        early2_valid,
+  input  logic [8:0]  early2_lag,
+  input  logic [31:0] early2_value,
+  input  logic [8:0]  window_start,
 
   output logic [4:0]  rank_rd_addr,
   input  logic        rank_rd_valid,
@@ -406,27 +410,26 @@ module spill_pass (
   end
 
   // ---- Spill command ----
-  // PN595 cleans header samples B .. B + 255, from the clean start
-  // B = 256 + p after an early pick p (-255..-1) and 255 without one. Its
-  // passes count chip indices from B where the other modes count body
-  // samples from the body end.
-  logic [7:0]  clean_start;
+  // PN595 cleans header samples W2 .. W2 + 255, from the window start that
+  // the canceller holds. Its passes count chip indices from W2 where the
+  // other modes count body samples from the body end.
+  logic [8:0]  clean_start;
   logic [12:0] pass_origin;
-  logic [7:0]  header_origin;
+  logic [8:0]  header_origin;
   logic [12:0] header_index;
   logic        header_shared;
   logic [9:0]  last_sample;
   logic [9:0]  restored_last;
   logic        spill_finish;
 
-  assign clean_start = early_valid ? early_lag[7:0] : 8'd255;
+  assign clean_start = window_start;
 
   always_ff @(posedge clk_root or negedge rst_root_n) begin
     if (!rst_root_n) begin
       spill_active  <= 1'b0;
       spill_done    <= 1'b0;
       pass_origin   <= 13'd0;
-      header_origin <= 8'd0;
+      header_origin <= 9'd0;
       header_index  <= 13'd0;
       header_shared <= 1'b0;
       last_sample   <= 10'd253;
@@ -435,9 +438,9 @@ module spill_pass (
       spill_done <= spill_finish;
       if (spill_start & ~spill_active) begin
         spill_active  <= 1'b1;
-        pass_origin   <= own_signal ? {5'd0, clean_start} : spill_body_start + BODY_LENGTH;
-        header_origin <= own_signal ? clean_start : 8'd0;
-        header_index  <= spill_header_start + (own_signal ? {5'd0, clean_start} : 13'd0);
+        pass_origin   <= own_signal ? {4'd0, clean_start} : spill_body_start + BODY_LENGTH;
+        header_origin <= own_signal ? clean_start : 9'd0;
+        header_index  <= spill_header_start + (own_signal ? {4'd0, clean_start} : 13'd0);
         // Header sample 0 only, which PN595 never writes because B >= 1
         header_shared <= ~own_signal & ((spill_header_start + 13'd1) == (spill_body_start + BODY_LENGTH));
         case (spill_mode)
@@ -567,12 +570,12 @@ module spill_pass (
   // ---- Scanner ----
   // Block b: every live tap (delta > 16b) in rank order, then the block's
   // write-back. Dead taps cost one ring step each. PN595 always runs 16
-  // blocks. There a tap is live once d_i <= B + 16b + 15, rank 0 follows the
-  // ring as a 32nd step, and the chip index B + 16b - d_i of the pass's
-  // first sample travels as its word and odd fields. The early pick, when
-  // the canceller holds one, is a 33rd step and is live in every block,
-  // with chip index B + 16b - p = 256 + 16b. Every PN595 block therefore has
-  // a live tap, either rank 0 (B = 255) or the early pick.
+  // blocks. There a tap is live once d_i <= W2 + 16b + 15, rank 0 follows
+  // the ring as a 32nd step, and the chip index W2 + 16b - d_i of the pass's
+  // first sample travels as its word and odd fields. The early picks that
+  // the canceller holds are a 33rd and 34th step, live in every block.
+  // Every PN595 block therefore has a live tap, either rank 0 (W2 = 255) or
+  // an early pick.
   typedef enum logic [1:0] {
     SCAN_IDLE,
     SCAN_TAPS,
@@ -590,7 +593,9 @@ module spill_pass (
   logic [8:0]  ring_delta;
   logic        main_turn;
   logic        early_turn;
+  logic        early2_turn;
   logic        early_used;
+  logic        early2_used;
   logic [5:0]  last_turn;
   logic [12:0] scan_offset;
   logic        scan_advance;
@@ -612,18 +617,49 @@ module spill_pass (
 
   assign {ring_g_i, ring_g_q, ring_delta} = ring_head;
 
-  // The early lag is negative (-255..-1), so it enters the index sign-extended
+  // The canceller holds a second early pick only beside a first one
   assign early_used  = own_signal & early_valid;
+  assign early2_used = early_used & early2_valid;
   assign main_turn   = own_signal & (scan_tap == 6'(TAPS));
   assign early_turn  = own_signal & (scan_tap == 6'(TAPS + 1));
-  assign last_turn   = own_signal ? (early_used ? 6'(TAPS + 1) : 6'(TAPS)) : 6'(TAPS - 1);
-  assign scan_g_i    = early_turn ? early_value[15:0] : (main_turn ? main_value[15:0] : ring_g_i);
-  assign scan_g_q    = early_turn ? early_value[31:16] : (main_turn ? main_value[31:16] : ring_g_q);
+  assign early2_turn = own_signal & (scan_tap == 6'(TAPS + 2));
+
+  always_comb begin
+    if (!own_signal)
+      last_turn = 6'(TAPS - 1);
+    else if (early2_used)
+      last_turn = 6'(TAPS + 2);
+    else if (early_used)
+      last_turn = 6'(TAPS + 1);
+    else
+      last_turn = 6'(TAPS);
+  end
+
+  // Early lags are negative (-255..-1), so they enter the index sign-extended
+  always_comb begin
+    if (early2_turn) begin
+      scan_g_i    = early2_value[15:0];
+      scan_g_q    = early2_value[31:16];
+      scan_offset = {{4{early2_lag[8]}}, early2_lag};
+    end else if (early_turn) begin
+      scan_g_i    = early_value[15:0];
+      scan_g_q    = early_value[31:16];
+      scan_offset = {{4{early_lag[8]}}, early_lag};
+    end else if (main_turn) begin
+      scan_g_i    = main_value[15:0];
+      scan_g_q    = main_value[31:16];
+      scan_offset = {5'd0, main_tap[7:0]};
+    end else begin
+      scan_g_i    = ring_g_i;
+      scan_g_q    = ring_g_q;
+      scan_offset = {4'd0, ring_delta};
+    end
+  end
+
   assign scan_delta  = main_turn ? {1'b0, main_tap[7:0]} : ring_delta;
-  assign scan_offset = early_turn ? {{4{early_lag[8]}}, early_lag} : {4'd0, scan_delta};
 
   assign block_offset  = {block, 4'd0};
-  assign tap_live      = early_turn | (own_signal ? ({1'b0, scan_delta} <= live_limit) : (scan_delta > block_offset));
+  assign tap_live      = early_turn | early2_turn | (own_signal ? ({1'b0, scan_delta} <= live_limit) : (scan_delta > block_offset));
   assign tap_stays     = {1'b0, scan_delta} > {1'b0, block_offset} + 10'd16;
   assign last_block    = own_signal ? (block == 5'd15) : ({1'b0, block_offset} + 10'd16 >= {1'b0, max_delta});
   assign sample_base   = pass_origin + {4'd0, block_offset} - scan_offset;
@@ -635,7 +671,7 @@ module spill_pass (
   assign skip_spill    = ~cfg_spill_enable | ~coefficients_ready | (~own_signal & (max_delta == 9'd0));
 
   assign scan_advance  = (scan_state == SCAN_TAPS) & (~tap_live | descriptor_room);
-  assign ring_rotate   = scan_advance & ~main_turn & ~early_turn;
+  assign ring_rotate   = scan_advance & ~main_turn & ~early_turn & ~early2_turn;
 
   logic scan_header;
   logic pass_odd;
@@ -672,7 +708,7 @@ module spill_pass (
             block       <= 5'd0;
             scan_tap    <= 6'd0;
             block_first <= 1'b1;
-            live_limit  <= {2'd0, clean_start} + 10'd15;
+            live_limit  <= {1'b0, clean_start} + 10'd15;
             if (skip_spill) begin
               scan_state <= SCAN_FINISH;
             end else begin
@@ -1005,8 +1041,8 @@ module spill_pass (
   // live samples. A write-back reads each accumulator with a zero product
   // against its header sample. Order within a pass follows the words.
   // A PN595 tap pass issues k = 0..15 from counters, with the chip
-  // c_595[B + 16b + k - d_i] times 1024 for its source, zero while that
-  // index is negative. The index runs from -254 to 511 in ten signed bits.
+  // c_595[W2 + 16b + k - d_i] times 1024 for its source, zero while that
+  // index is negative. The index runs from -254 to 593 in eleven signed bits.
   // Its write-back reads the header words as in the other modes.
   typedef enum logic [1:0] {
     USE_IDLE,
@@ -1026,7 +1062,7 @@ module spill_pass (
   logic [3:0]  use_words;
   logic        low_done;
   logic [3:0]  use_k;
-  logic [9:0]  use_index;
+  logic [10:0] use_index;
   logic [13:0] chip_sample;
   logic        chip_pass;
 
@@ -1047,11 +1083,11 @@ module spill_pass (
   // Restoration reads header samples 0 .. last as received, so a block
   // waits for the ones among its own samples, and a block past them waits
   // for none.
-  function automatic logic [9:0] block_need(input logic [4:0] block_number, input logic [7:0] origin,
+  function automatic logic [9:0] block_need(input logic [4:0] block_number, input logic [8:0] origin,
                                             input logic [9:0] last);
     logic [9:0] first;
     logic [9:0] samples;
-    first   = {2'd0, origin} + {1'b0, block_number, 4'd0};
+    first   = {1'b0, origin} + {1'b0, block_number, 4'd0};
     samples = first + 10'd16;
     if (first > last) begin
       return 10'd0;
@@ -1064,9 +1100,9 @@ module spill_pass (
   assign op_last   = (use_state == USE_CACHE) | op_high | ~head_lanes.high_valid;
   assign op_k      = chip_pass ? use_k :
                      ((use_state == USE_CACHE) ? 4'd0 : (op_high ? head_lanes.high_k : head_lanes.low_k));
-  assign op_live   = ~use_header & (own_signal ? ~use_index[9] : ({1'b0, op_k} < use_limit));
+  assign op_live   = ~use_header & (own_signal ? ~use_index[10] : ({1'b0, op_k} < use_limit));
 
-  assign chip_sample = TABLE_595[{1'b0, use_index[8:0]}] ? -14'sd1024 : 14'sd1024;
+  assign chip_sample = TABLE_595[use_index[9:0]] ? -14'sd1024 : 14'sd1024;
 
   logic [27:0] head_low;
   logic [27:0] head_high;
@@ -1102,15 +1138,15 @@ module spill_pass (
       use_words  <= 4'd0;
       low_done   <= 1'b0;
       use_k      <= 4'd0;
-      use_index  <= 10'd0;
+      use_index  <= 11'd0;
     end else begin
       if (op_grant) begin
         use_k     <= use_k + 4'd1;
-        use_index <= use_index + 10'd1;
+        use_index <= use_index + 11'd1;
       end
       if (descriptor_pop) begin
         use_k      <= 4'd0;
-        use_index  <= {use_head.word[8:0], use_head.odd};
+        use_index  <= {use_head.word[9:0], use_head.odd};
         use_header <= use_head.header;
         use_first  <= use_head.first;
         use_cached <= use_head.cached;

@@ -30,6 +30,10 @@ module tail_removal (
   input  logic [1:0]       early_valid,
   input  logic [1:0][8:0]  early_lag,
   input  logic [1:0][31:0] early_value,
+  input  logic [1:0]       early2_valid,
+  input  logic [1:0][8:0]  early2_lag,
+  input  logic [1:0][31:0] early2_value,
+  input  logic [1:0][8:0]  window_start,
 
   input  logic        res_valid,
   output logic        res_ready,
@@ -158,17 +162,25 @@ module tail_removal (
     endcase
   end
 
-  // ---- Early pick of the spill branch ----
-  // The canceller holds each branch's pick until that branch's next first
-  // cancellation, which comes only in the next frame, so it is steady for
-  // the whole spill pass.
+  // ---- Early picks of the spill branch ----
+  // The canceller holds each branch's picks and W2 until that branch's next
+  // first cancellation, which comes only in the next frame, so they are
+  // steady for the whole spill pass.
   logic        spill_early_valid;
   logic [8:0]  spill_early_lag;
   logic [31:0] spill_early_value;
+  logic        spill_early2_valid;
+  logic [8:0]  spill_early2_lag;
+  logic [31:0] spill_early2_value;
+  logic [8:0]  spill_window_start;
 
-  assign spill_early_valid = early_valid[spill_branch];
-  assign spill_early_lag   = early_lag[spill_branch];
-  assign spill_early_value = early_value[spill_branch];
+  assign spill_early_valid  = early_valid[spill_branch];
+  assign spill_early_lag    = early_lag[spill_branch];
+  assign spill_early_value  = early_value[spill_branch];
+  assign spill_early2_valid = early2_valid[spill_branch];
+  assign spill_early2_lag   = early2_lag[spill_branch];
+  assign spill_early2_value = early2_value[spill_branch];
+  assign spill_window_start = window_start[spill_branch];
 
   // ---- Spill pass ----
   logic        spill_write_req;
@@ -196,6 +208,10 @@ module tail_removal (
     .early_valid        (spill_early_valid),
     .early_lag          (spill_early_lag),
     .early_value        (spill_early_value),
+    .early2_valid       (spill_early2_valid),
+    .early2_lag         (spill_early2_lag),
+    .early2_value       (spill_early2_value),
+    .window_start       (spill_window_start),
     .rank_rd_addr       (rank_rd_addr),
     .rank_rd_valid      (rank_rd_valid),
     .rank_rd_index      (rank_rd_index),

@@ -1646,8 +1646,10 @@ module bight_sync_tb;
   // None of first estimate B, rebuild B and restoration B uses the complex MAC, so body B
   // follows body A, or the end of rebuild B on the lanes, whatever the combining load. The
   // margin covers the fill of four lane passes, the results of the last round and the buffer
-  // read pipeline.
-  localparam int SCHEDULE_MARGIN = 1024;
+  // read pipeline. A PN595 rebuild B also waits for first cancellation B, which starts when
+  // estimate B is written and takes at most C1 cycles (specification, section 5.3).
+  localparam int SCHEDULE_MARGIN    = 1024;
+  localparam int FIRST_CANCEL_LIMIT = 9642;
 
   task automatic check_send_schedule(input string step);
     logic [15:0] lanes;
@@ -1679,7 +1681,10 @@ module bight_sync_tb;
       if (frame < 0)
         continue;
       window_time  = sample_time[frame_window_sample[frame]];
-      lane_cycles  = 2 * estimate_cycles(case_mode, lane_count) + 2 * rebuild_cycles(case_mode, lane_count);
+      if (case_mode == MODE_PN595)
+        lane_cycles = 2 * estimate_cycles(case_mode, lane_count) + FIRST_CANCEL_LIMIT + rebuild_cycles(case_mode, lane_count);
+      else
+        lane_cycles = 2 * estimate_cycles(case_mode, lane_count) + 2 * rebuild_cycles(case_mode, lane_count);
       after_window = int'((sent_time[k] - window_time) / period_ns);
       after_body_a = int'((sent_time[k] - sent_time[k - 1]) / period_ns);
       $display("%s: body B starts %0d root cycles after the frame window and %0d after the end of body A, lanes %0d cycles",
@@ -1688,7 +1693,7 @@ module bight_sync_tb;
       // Whole root cycles, since the simulated clock edges fall on the
       // picosecond grid and a gap of exactly 16 cycles reads a few ps long
       if (after_body_a > OUTPUT_MARGIN && after_window > lane_cycles + SCHEDULE_MARGIN)
-        mismatch($sformatf("%s: body B starts %0d root cycles after the frame window and %0d after the end of body A, later than both body A and the %0d cycles of first estimates and rebuilds on the lanes",
+        mismatch($sformatf("%s: body B starts %0d root cycles after the frame window and %0d after the end of body A, later than both body A and the %0d cycles of the lane path to rebuild B",
                            step, after_window, after_body_a, lane_cycles));
       body_a = -1;
     end

@@ -688,9 +688,10 @@ estimate take addresses 257 to 511. Address 256 holds no lag of an estimate.
 A cyclic estimate takes ceil(D / LANES) rounds, and round r computes lag
 d = r*LANES + j on lane j (only d < D). A cyclic round broadcasts
 x(W0 + t), t = 0..L-1, one sample a clk_root cycle, and lane j uses the chip
-p((t - r*LANES - j) mod L). A linear estimate takes ceil(E / LANES) early
+p((t - r*LANES - j) mod L). A linear first estimate takes ceil(E / LANES) early
 rounds and then ceil(D / LANES) rounds of lags 0 and later, 20 rounds at 28
-lanes, 16 at 32 and 14 at 40. Early round r computes d = r*LANES + j - E on
+lanes, 16 at 32 and 14 at 40 (the second estimate of section 4.8 has rounds of
+its own). Early round r computes d = r*LANES + j - E on
 lane j (only d < 0), broadcasts x(W0 + B - E + r*LANES + t),
 t = 0..N+LANES-2, and lane j uses c_595[B + t - j] when 0 <= t - j < N and 0
 otherwise. Round r of the lags from 0 computes d = r*LANES + j (only d < D),
@@ -1225,17 +1226,15 @@ and a narrow pass its 304 reads (lags -48..255) over 608. The last tap of a
 pass reaches the batch registers five cycles after its read, the next batch
 is decided in the context's following cycle, and the next pass reads its
 first tap two cycles later. Every wide pass therefore takes 1,028 cycles and
-every narrow pass 614. A cancellation makes a search pass, at most two wide
-apply passes and at most eight narrow ones. The ranking pass that ends a
+every narrow pass 614. A first cancellation makes a search pass, at most two
+wide apply passes and at most eight narrow ones, the pass of the lowered stop
+among them. The ranking pass that ends a
 first cancellation writes 0 to the early lags -48..-1, hands the 256 taps of
 lags 0..255 to tap_ranker, a cleared tap as 0, and writes that 0 back to the
 tap. tap_ranker takes a tap in one cycle when it ranks below the 32nd and in
 six when it is inserted, so the pass takes at most 48 x 2 + 256 x 6 = 1,632
-cycles and 1,646 with its start and drain. A second cancellation ends with a
-clear pass, which writes the same 0s in another 614 cycles, because the keep
-rule of section 4.4 reads each tap's final value. A first cancellation thus
-takes at most C1 = 3 x 1,028 + 8 x 614 + 1,646 = 9,642 cycles and a second
-one C2 = 3 x 1,028 + 9 x 614 = 8,610 cycles. A PN595 coefficient run copies
+cycles and 1,646 with its start and drain. A first cancellation thus takes at
+most C1 = 3 x 1,028 + 8 x 614 + 1,646 = 9,642 cycles. A PN595 coefficient run copies
 the ranked list and forms P0 (section 4.7), and K = 1,550 cycles are allowed
 for it.
 
@@ -1272,8 +1271,8 @@ budget of 67,200.
 The block measures its own throughput and shows it in registers.
 frame_cycles counts clk_root cycles from the edge that accepts the last sample
 of header k+1 (of the later branch) to the end of the last accumulate of the
-last second estimate. In PN595 it counts to the end of the second
-cancellation that finishes last, whose last write completes the responses.
+last second estimate. In PN595 it counts to the end of the merge pass
+(section 4.8) that finishes last, whose last write completes the responses.
 estimate_cycles is the lane occupancy of one estimate,
 the number of cycles in which a broadcast sample enters the lanes, from the
 first to the last accumulate. The write of the last round's results overlaps

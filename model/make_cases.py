@@ -190,6 +190,14 @@ def crowded_channels(rng):
     return channels
 
 
+# A weaker path 40 samples ahead of the main one and four echoes of about 0.5 after it, so that the
+# second apply pass takes a full batch and the early path is picked after that batch has cancelled
+# its sidelobes at the early lags
+def batch_early_channels(rng):
+    return [Channel(np.array([0, 40, 45, 50, 60, 70]), np.array([0.3, 1.0, 0.5, 0.5j, -0.5, 0.5 + 0j])),
+            Channel(np.array([0, 40, 43, 52, 66, 80]), np.array([0.2, 1.0, 0.45j, -0.5, 0.5, -0.45j]))]
+
+
 # Branch B of pn595_many on both branches
 def train_channels(rng):
     return [echo_train(np.arange(5, 238, 8), 0.1) for _ in range(2)]
@@ -340,6 +348,9 @@ CASES = (
     CaseSpec(name="pn595_far", mode=PN595, seed=79, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
              carrier_count=0, channels=far_early_channels, start_phase=0.0, header_gain=1 + 1j,
              truth=True, bodies=True, lock_delay=100, frames=3),
+    CaseSpec(name="pn595_batch", mode=PN595, seed=79, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,
+             carrier_count=0, channels=batch_early_channels, start_phase=0.0, header_gain=1 + 1j,
+             truth=True, bodies=True, lock_delay=40, frames=3),
     # Each of the next four cases takes the first seed from 101 up whose bodies fail the path check on
     # a branch with the PN595 estimate of commit cb231d9 and pass it on both with the current one.
     CaseSpec(name="pn595_echoes", mode=PN595, seed=102, cfo_hz=0.0, noise=0.0, lead=5, burst_offset=8,

@@ -3239,6 +3239,9 @@ module bight_sync_tb;
         run_truth_phase("pn595_early", 1'b0, 0.0, 1'b1);
         run_case_against_truth("pn595_far", 0.0, 1'b1);
 
+        // An early path picked after a full batch of echoes
+        run_case_against_truth("pn595_batch", 0.0, 1'b1);
+
         // Weaker paths 150 and 255 samples early
         run_case_against_truth("pn595_weak", 0.0, 1'b1);
         run_case_against_truth("pn595_level", 0.0, 1'b1);

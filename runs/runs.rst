@@ -633,6 +633,17 @@ marked as not run.
      - not read
      - 1.74 (56.77% utilization)
      - r35_layout_run.rst
+   * - r36
+     - db7e56d
+     - 28
+     - detailed route, ``make gds`` in a clean clone, stopped there
+     - -0.220 at placement (14 endpoints); -0.504 at the global route (68 endpoints)
+     - -0.888 at placement; -7.058 at the global route
+     - 0.066 at the global route (clk_h)
+     - 0
+     - not run
+     - 1.77 (57.21% utilization)
+     - r36_layout_run.rst
 
 Record r03_frame_cycles.rst covers the testbench runs that set the frame
 length and the lane count.

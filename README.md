@@ -23,13 +23,15 @@ Metal4 (orange), with the eight frame buffer SRAMs in the corners of the two mac
 drawn from the GDS by `flow/picture_gds.py` (`make picture-routed`).
 
 The block is not signed off. The current RTL estimates the PN595 channel over lags -255 to
-255 and cancels its sidelobes in batches of up to four paths a pass, and writes the header's own
-signal in every PN595 frame (block specification, sections 4.4 and 4.7). The testbench passes
-on it. Run r34 is the layout of the RTL at commit a6b67c0 (with the ECO of commit 29622a6), and
-the current RTL has not been laid out. A whole `make signoff` of a clean checkout of commit
-cb231d9 on run r34's database gave SIGNOFF PASS (`runs/r35_layout_run.rst`). Run r35, a layout
-of the current RTL, was stopped in its ECO stage with -1.133 ns of setup left. Every open item is
-listed in `signoff/pending` with its figure and cause.
+255, cancels the first estimate's sidelobes in batches of up to four paths a pass, subtracts
+the header's own signal from the 256 header samples that body k does not reach, and makes the
+second estimate a correction of the first from those samples (block specification, sections
+4.4, 4.7 and 4.8). The testbench passes on it. The last finished layout is run r34, of the RTL
+at commit a6b67c0 (with the ECO of commit 29622a6), and a whole `make signoff` of a clean
+checkout of commit cb231d9 on its database gave SIGNOFF PASS (`runs/r35_layout_run.rst`). The
+current RTL has not been laid out to the end: run r36 (`runs/r36_layout_run.rst`) reached the
+global route with -0.504 ns of setup and no overflow and was stopped in its detailed route. Every open item is listed in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -40,13 +42,13 @@ Figures of runs r28 to r32 are those of earlier RTL, and are marked where they s
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 58,597; PN595 cases 32,942 to 42,888 without combining (bound 59,888 at 28 lanes with a burst, block specification, section 5.3) | bench `+test=workload`, `+test=pn595` and `+test=restore`; PN595 figures from `signoff run --only design,bench` on commit 664ec5e |
+| Frame work, PN945 workload with a full combining burst | at most 67,200 root cycles | 58,597; PN595 cases 32,412 to 35,794 without combining (bound 52,313 at 28 lanes with a burst, block specification, section 5.3) | bench `+test=workload`, `+test=pn595` and `+test=restore`, `signoff run --only design,bench` on the current RTL |
 | One 512-tap estimate, scaled to 16 rounds | at most 8,200 root cycles | 8,176 (9,709 in 19 rounds) | run r31 function sign-off (commit 5572ae8), bench `+test=workload` |
 | Lane count | 28 to 40, nearest 32,000 cells | 28 | record r01 |
 | Cells | planned 32,000, ceiling 64,000 | 84,389 logic cells and 19,889 registers, as sign-off counts them, 20,389 over the ceiling that the limits file names (the command's size bar is 96,000 and passes); 127,240 cells in the synthesized netlist | run r34, `signoff run --only size` |
-| Utilization at the floorplan | 52% | **56.77% (pending)** on the current RTL (56.44% on run r34's) | run r35 (commit 4ff9768), floorplan check |
+| Utilization at the floorplan | 52% | **57.21% (pending)** on the current RTL (56.44% on run r34's) | run r36 (commit db7e56d), floorplan check |
 | Outline | 4:1 | core 5,320.3 x 1,326.8 um (4.010:1), die 5,340.7 x 1,345.2 um | fixed at freeze (run r07) |
-| clk_root setup, global route, slow corner | 0 | -0.365 ns (59 endpoints), no overflow; the ECO's slow pass read -0.509 ns on the detailed route, -0.028 ns on the extraction after its first round and 0.123 ns after its second | run r34 |
+| clk_root setup, global route, slow corner | 0 | current RTL: -0.504 ns (68 endpoints), no overflow (run r36, stopped in its detailed route); run r34: -0.365 ns (59 endpoints), and its ECO's slow pass read -0.509 ns on the detailed route and 0.123 ns on the extraction after its second round | runs r36 and r34 |
 | Setup at sign-off | 0 | 0.116 ns slow, 2.88 ns typical, 3.23 ns fast (func); shift 5.81, 6.80 and 7.37 ns | run r34, sign-off slack check |
 | Hold at sign-off | 0 | 0.154 ns slow, 0.082 ns typical, 0.031 ns fast (func); shift 0.202, 0.089 and 0.031 ns | run r34, sign-off slack check |
 | Clock insertion, slow corner | 2.7 ns root, 3.0 ns divided | **2.099 to 2.967 ns root (pending)**, skew 0.632 ns; the divided clocks pass | run r34, `make signoff` of commit cb231d9, own clock report |
@@ -59,9 +61,9 @@ Figures of runs r28 to r32 are those of earlier RTL, and are marked where they s
 | Static IR drop | 3% per rail | 0.08% on VDD (0.91 mV) and 0.10% on VSS (1.16 mV) at 92.72 mW on the workload | run r34, `signoff run` |
 | DRC and LVS | clean | DRC passes (3 of 3 items, extra rules included) and LVS passes (SRAM macros read as black boxes) | run r34, `make signoff` of commit cb231d9 |
 | Scan | eight chains flushed | 0011 through all eight chains of the final netlist | run r34, `make signoff` of commit cb231d9 |
-| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (98 s in all); 24 of 24 gate simulation items | run r34, `signoff run` |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.5% branches | run r34, `signoff run` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30 (survivors 9, 16, 27 and 29; two proved equivalent), control 17 of 20 (survivors 90, 94 and 100); these figures are those of run r34's RTL (commit a6b67c0) | run r34, `signoff run` |
+| Testbench | all runs pass | 16 of 16 on the current RTL, 12 runs (about 270 s in all); 24 of 24 gate simulation items on run r34 | `signoff run --only design,bench` on the current RTL; run r34, `signoff run` |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | `signoff run --only lock,design,bench,coverage,mutants` on commit 0297ff0 |
+| Mutants | 26 of 30, 14 of 20 control | **25 of 30 (pending)**, survivors 4, 9, 16, 28 and 30; control 18 of 20, survivors 90 and 95 | the same run, with case pn595_batch (commit 732d217) catching mutant 25 in a run of the mutated bench |
 | Abstract | interface slacks within 0.25 ns of the flat block, LEF matches GDS | 0.110 ns worst (slow hold, fft_out_q[14]), LEF and GDS match | run r28, `make views` and `make abstract-test` |
 
 Every open item, with its figure and cause, is listed in `signoff/pending`. The runs are in
@@ -100,14 +102,14 @@ Closed so far: the specification, interface and integration documents, the desig
 bit-accurate reference model and its cases, the full-size RTL of every unit, the top-level
 testbench, the constraints of both modes, the flow from synthesis to GDS with its own clock
 trees and the ECO stage in the chain, the floorplan check, releases 1.0 to 1.2, and CI. The PN595
-estimate covers lags -255 to 255, cancels sidelobes in batches of up to four paths a pass (at
-most 37 picks), adds a path found before lag 0 to the header's own signal, and writes the
-header's own signal in every PN595 frame (block specification, sections 4.4 and 4.7).
-The testbench judges the PN595 responses of single echoes, dense, strong, early and far early
-paths and 30 echoes of 0.1 against the channel, and sends body B before the buffer overwrites
-it with the headers of the two branches half a frame apart (16 of 16 bench items pass). The
-model checks `path_cases`, `far_echo` and `echo_set` judge the same arithmetic over more
-channels.
+first estimate covers lags -255 to 255 and cancels sidelobes in batches of up to four paths a
+pass (at most 32 picks from lag 0 on, two paths before lag 0 in the own signal), and the second
+estimate corrects it from a window that neither body reaches (block specification, sections 4.4,
+4.7 and 4.8). The testbench judges the PN595 responses of single echoes, dense, strong, early and
+far early paths, 30 and 31 echoes of 0.1 and an equal echo 200 samples late against the channel,
+and sends body B before the buffer overwrites it with the headers of the two branches half a
+frame apart (16 of 16 bench items pass). The model checks `path_cases`, `far_echo` and
+`echo_set` judge the same arithmetic over more channels.
 
 Run r34 (`runs/r34_layout_run.rst`) lays out the RTL at commit a6b67c0: 56.44% utilization, -0.365 ns on
 the global route with no overflow, 0 router violations, and an ECO in rounds that times each
@@ -115,16 +117,18 @@ pass on the extraction of its own route. Sign-off's slack check passes in both m
 corner (setup 0.116 ns slow, hold 0.031 ns fast), and so do its layout, LVS, electrical and
 clock checks.
 
-Open: the layout and sign-off of the current RTL, whose run r35 stopped with -1.133 ns of
-setup; workload power, 92.72 mW against 87.0 mW; utilization at the floorplan, 56.77% against
-52%; clk_root insertion and skew at the slow corner on run r34; the views and abstract test of
-the current RTL; the release run of release 1.2, whose database was lost. The PN595 estimate
-does not yet meet its aims in every case. A channel of more than 32 paths of 0.1 loses the
-paths beyond the own signal's 32 ranked taps. A tap of the first estimate that is wrong in
-value is carried into the second estimate by the own signal. Strong echoes late in the window
-leave the response under 20 dB. Body k's correlation at lags below a strong path passes the
-stops as taps at lags without a path. These are listed in section 4.4 of the block
-specification and in the design review, section 12. The block is not signed off.
+Open: the layout and sign-off of the current RTL; workload power, 92.72 mW against 87.0 mW
+(run r34); utilization at the floorplan, 56.77% against 52% (run r35); clk_root insertion and
+skew at the slow corner on run r34; the views and abstract test of the current RTL; the release
+run of release 1.2, whose database was lost. The PN595 estimate does not meet its aims in every
+case. A channel of more than 32 paths of 0.1 can fall under 20 dB, since the paths beyond the
+first estimate's 32 picks leave their sidelobes in the correction. A tail of echoes under about
+0.07 that the first cancellation does not pick is cleared, which takes case pn595_lead's channel
+under 20 dB on some bodies. A strong echo late in the window at equal header and body power can
+leave the response under 20 dB and taps at lags without a path, and its picks of body k's
+correlation also enter the restored body. A third path before lag 0 stays out of the own
+signal. These are listed in section 4.4 of the block specification and in the design review,
+section 13. The block is not signed off.
 
 ## Layout of the repository
 
